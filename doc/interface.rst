@@ -1,0 +1,621 @@
+==========================================
+Balbriggan-TRU interface and register file
+==========================================
+
+1. Overview
+===========
+
+Balbriggan-TRU records the changes of four 128-bit probe streams into four
+circular buffers, one in each capture slice, and uploads the frozen windows in
+timestamp order. This document gives what is seen at the ports of both levels
+(``tru_top`` and ``tru_slice``), the formats of the buffer lines, link messages,
+ring frames and upload packets, and the register file. It is written so that a
+testbench and a reference model can be built from it alone.
+
+All times are in ``clk_core`` cycles unless a clock is named. Bit 0 is the least
+significant bit. Multi-byte fields are little-endian inside buffer lines and
+upload beats, and big-endian (most significant byte first) on the trigger link
+and the register ring.
+
+2. Hub time
+===========
+
+The hub time is a 48-bit count kept by ``ts_counter`` on ``clk_core``. After
+``rst_core_n`` is released it counts up by one at every ``clk_core`` edge. A
+re-epoch (section 6.4) loads it with a new value.
+
+The time of a probe word, called its record time, is the hub time that the slice
+registers together with the word. Every slice sees the same hub time at the same
+edge, so words presented to the four probe ports at one edge carry one record
+time. The trigger stamp of a local trigger is the record time of the word that
+hit. The mark time and the arm time in slice status are hub times taken by the
+slice (section 4.7).
+
+3. Top-level ports
+==================
+
+3.1 Port list
+-------------
+
+The ports of ``tru_top`` are given in the table below. Inputs are sampled and
+outputs are launched on the rising edge of the clock named in the last column.
+
+======================  =====  =====  =======  ===========================================
+Port                    Dir    Width  Clock    Function
+======================  =====  =====  =======  ===========================================
+``clk_core``            in     1      \-       core clock, 120 MHz
+``clk_lnk``             in     1      \-       link clock, 100 MHz, forwarded by the PHY
+``clk_ring``            in     1      \-       ring clock, 20 MHz
+``rst_core_n``          in     1      async    core reset, active low
+``rst_lnk_n``           in     1      async    link reset, active low
+``rst_ring_n``          in     1      async    ring reset, active low
+``prbN_data``           in     128    core     probe word of slice N (N = 0 to 3)
+``prbN_valid``          in     1      core     probe word valid
+``lrx_data``            in     8      lnk      received link beat
+``lrx_valid``           in     1      lnk      received beat valid
+``ltx_data``            out    8      lnk      transmitted link beat
+``ltx_valid``           out    1      lnk      transmitted beat valid
+``up_tdata``            out    64     core     upload data
+``up_tvalid``           out    1      core     upload valid
+``up_tlast``            out    1      core     last beat of an upload packet
+``up_tready``           in     1      core     upload ready
+``ring_in_data``        in     8      ring     ring byte in
+``ring_in_valid``       in     1      ring     ring byte in valid
+``ring_out_data``       out    8      ring     ring byte out
+``ring_out_valid``      out    1      ring     ring byte out valid
+``pwr_good``            in     1      async    VDD_CAP is within range
+``pwr_off_req``         out    1      core     request to turn VDD_CAP off
+``scan_en``             in     1      test     scan shift enable
+``test_mode``           in     1      test     test mode
+``scan_in``             in     24     test     scan chain inputs
+``scan_out``            out    24     test     scan chain outputs
+======================  =====  =====  =======  ===========================================
+
+3.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchroniser in its own domain. While a domain is in reset its ports accept
+nothing and its outputs are low (``up_tvalid``, ``ltx_valid``,
+``ring_out_valid``). The reset of one domain alone has the effects given in the
+table below.
+
+==============  ==========================================================================
+Reset           Effect
+==============  ==========================================================================
+``rst_core_n``  Every core register, the register file and the master configuration
+                return to their reset values. The sequencer returns to ``OFF``, so the
+                clamps are asserted, the slice clocks stop and ``pwr_off_req`` is
+                asserted. Both link FIFOs are emptied, and a message in the transmit
+                FIFO is lost. A ring request in flight gets no acknowledge until the
+                core leaves reset, and is then executed.
+``rst_lnk_n``   The link receiver and transmitter and both link FIFOs are reset. Beats
+                on ``lrx_*`` are ignored. A message being sent on ``ltx_*`` is cut short
+                and ``ltx_valid`` falls, so the next hub sees a framing error. Messages
+                pushed by the core while the link is in reset are dropped and counted.
+``rst_ring_n``  The ring node is reset and ring bytes are dropped. A register access
+                whose frame was fully received before the reset is either executed in
+                the core or not, and its frame is not forwarded. The core is not
+                affected.
+==============  ==========================================================================
+
+The first transfer after a reset ends is accepted in the first cycle after the
+synchroniser releases: a probe word, a link beat, a ring byte and an upload beat
+each behave then as in any later cycle.
+
+4. Capture slice
+================
+
+4.1 Slice ports
+---------------
+
+The slice ports are given in the table below. The top keeps the same names on
+the pins of ``u_slice0`` to ``u_slice3``. Every slice output is registered.
+
+=================  =====  =====  ==================================================
+Port               Dir    Width  Function
+=================  =====  =====  ==================================================
+``clk_core``       in     1      gated core clock
+``rst_n``          in     1      synchronous reset, active low
+``prb_data``       in     128    probe word
+``prb_valid``      in     1      probe word valid
+``ts_now``         in     48     hub time
+``ts_epoch``       in     2      epoch number
+``trg_arm``        in     1      arm request, one cycle
+``trg_stamp``      in     48     trigger stamp of the arm request
+``trg_hit``        out    1      a comparator hit, one cycle per word
+``ctl_run``        in     1      capture enable, level
+``ctl_rearm``      in     1      restart capture with an empty buffer, one cycle
+``ctl_restart``    in     1      restart capture after a re-epoch, one cycle
+``cfg_we``         in     1      configuration write
+``cfg_addr``       in     8      configuration word address
+``cfg_wdata``      in     32     configuration write data
+``rd_req``         in     1      buffer read request
+``rd_addr``        in     11     buffer read address {line[8:0], lane[1:0]}
+``rd_data``        out    64     buffer read data
+``rd_valid``       out    1      buffer read data valid
+``st_state``       out    2      capture state (section 4.3)
+``st_wptr``        out    9      next line to be written
+``st_wrap``        out    1      the buffer has wrapped
+``st_late``        out    1      the last arm came after its freeze time
+``st_mark_stamp``  out    48     trigger stamp of the mark
+``st_mark_ptr``    out    9      write pointer when the mark was taken
+``st_mark_time``   out    48     hub time when the mark was taken
+``bist_start``     in     1      start the memory test, one cycle
+``bist_done``      out    1      memory test finished, level
+``bist_fail``      out    1      memory test found a fault, level
+``scan_en``        in     1      scan shift enable
+``test_mode``      in     1      test mode
+``scan_in``        in     4      scan chain inputs
+``scan_out``       out    4      scan chain outputs
+=================  =====  =====  ==================================================
+
+4.2 Probe words and change records
+----------------------------------
+
+A probe word is taken at every edge with ``prb_valid`` high. Cycles with
+``prb_valid`` low carry no word and are not compared. The word is split into
+sixteen 8-bit groups (group g is ``prb_data[8g+7:8g]``) and compared with the
+previous word. Bit g of the change mask is set when group g differs.
+
+A word with a nonzero change mask produces a change record. A key record is made
+instead, with mask 0xFFFF and all sixteen groups, for the following words:
+
+* the first word after capture starts (``ctl_run`` rising, or ``ctl_rearm``),
+* the first word after ``ctl_restart``,
+* the first recorded word once 32 lines have been written since the line in
+  which the last key record started.
+
+The bytes of a record are given in the table below. A record is 4 to 20 bytes
+long.
+
+=======  ============================================================
+Bytes    Content
+=======  ============================================================
+0 to 1   change mask, little-endian
+2 to 3   time delta, little-endian
+4 on     the changed groups, one byte each, in ascending group order
+=======  ============================================================
+
+The time delta is the record time minus the record time of the previous record
+of the slice, saturated at 0xFFFF. The first record after capture starts, the
+first record after ``ctl_restart`` and a record after a gap of 65,535 cycles or
+more carry 0xFFFF, and such a record
+always starts a new line, whose header gives its time.
+
+When 65,535 cycles have passed since the last record, the partial line is
+flushed (section 4.4). Nothing more is written until the next change.
+
+4.3 Capture states
+------------------
+
+The capture state is given in ``st_state`` with the codes in the table below.
+
+====  ===========  ================================================================
+Code  State        Behaviour
+====  ===========  ================================================================
+0     ``IDLE``     Nothing is recorded. Reads and the memory test are accepted.
+1     ``CAPTURE``  Records are written. Hits are reported. An arm request arms.
+2     ``ARMED``    As ``CAPTURE``, and the buffer freezes at the freeze time.
+3     ``FROZEN``   Nothing is written. Reads are accepted.
+====  ===========  ================================================================
+
+The state changes are:
+
+* ``IDLE`` to ``CAPTURE`` when ``ctl_run`` is high and was low in the cycle
+  before, or at ``ctl_rearm`` with ``ctl_run`` high. The buffer is emptied
+  (write pointer 0, wrap flag clear, mark fields 0, late flag clear).
+* ``FROZEN`` to ``CAPTURE`` at ``ctl_rearm`` with ``ctl_run`` high, with the
+  buffer emptied. A rearm with ``ctl_run`` low goes to ``IDLE``.
+* ``CAPTURE`` or ``ARMED`` to ``IDLE`` when ``ctl_run`` is low. The partial
+  line is flushed.
+* ``CAPTURE`` to ``ARMED`` at ``trg_arm``. The mark is taken: the mark stamp is
+  ``trg_stamp``, the mark pointer is the write pointer and the mark time is the
+  hub time. The freeze time is ``trg_stamp`` plus the post-trigger count.
+* ``ARMED`` at ``trg_arm``: the mark stamp and the freeze time are replaced
+  (the top sends this after a re-epoch, section 6.4). The mark pointer and the
+  mark time are kept.
+* ``ARMED`` to ``FROZEN`` when the hub time is equal to or greater than the
+  freeze time. The partial line is flushed first. If the freeze time has already
+  passed when the arm arrives, the buffer freezes at once and ``st_late`` is set.
+* An arm request in ``IDLE`` or ``FROZEN`` is ignored. ``rst_n`` low returns
+  the slice to ``IDLE`` with every status field 0.
+
+``ctl_restart`` in ``CAPTURE`` or ``ARMED`` flushes the partial line and makes
+the next recorded word a key record. The buffer contents and the mark are kept.
+
+4.4 Buffer lines
+----------------
+
+The buffer holds 512 lines of 256 bits. Lane k of a line (bits 64k+63 to 64k)
+is stored in SRAM k at the line's address. Lane 0 is the line header and lanes
+1 to 3 hold 24 record bytes. Record byte i of a line is line bits 64+8i+7 to
+64+8i. Records are packed byte by byte and run on from one line into the next.
+
+The header fields are given in the table below.
+
+=========  ==========  ====================================================
+Bits       Field       Content
+=========  ==========  ====================================================
+47 to 0    time        record time of the first record that starts here
+52 to 48   offset      byte offset of that record (0 to 23)
+53         start       1 when a record starts in this line
+54         key         1 when a key record starts in this line
+59 to 55   count       number of valid record bytes (1 to 24)
+61 to 60   epoch       ``ts_epoch`` when the line was started
+63 to 62   reserved    0
+=========  ==========  ====================================================
+
+A line is written when its 24 bytes are full or when it is flushed. A flushed
+line has fewer than 24 valid bytes and the rest are 0. A line with ``start``
+equal to 0 holds only the tail of a record that began in the line before, and
+its time and offset fields are 0. A reader that starts at such a line skips it.
+At most one line is written per cycle, so any change pattern sustains one word
+per cycle.
+
+The write pointer counts lines written since capture started, modulo 512, and
+``st_wrap`` is set when it first returns to 0. The oldest line of a frozen
+buffer is line 0 if ``st_wrap`` is 0, else the line at ``st_wptr``. The buffer
+holds ``st_wptr`` lines if ``st_wrap`` is 0, else 512.
+
+4.5 Trigger comparators
+-----------------------
+
+The slice has ``NUM_TRIGGERS`` value-and-mask comparators. Comparator k hits a
+word when its enable bit is set and ``((word ^ value_k) & mask_k) == 0``.
+``trg_hit`` is high for one cycle, two cycles after the edge that registered the
+word, when any comparator hits a word recorded in ``CAPTURE`` or ``ARMED``. A
+mask of 0 matches every word, so every enable bit resets to 0.
+
+4.6 Configuration words
+-----------------------
+
+The slice configuration is written over ``cfg_we``, ``cfg_addr`` and
+``cfg_wdata``. It cannot be read back from the slice; the top keeps the master
+copy (section 7.4). The word addresses are given in the table below.
+Addresses not listed, and those of comparators beyond ``NUM_TRIGGERS``, are
+ignored.
+
+==============  ==========================================  =====
+Address         Content                                     Reset
+==============  ==========================================  =====
+8k + 0 to 3     value of comparator k, bits 32i+31 to 32i    0
+8k + 4 to 7     mask of comparator k, bits 32i+31 to 32i     0
+0x20            comparator enables, bit k for comparator k   0
+0x21            post-trigger count (32 bits)                 0
+==============  ==========================================  =====
+
+A write takes effect for words registered from the second edge after it.
+
+4.7 Buffer reads
+----------------
+
+A read request with ``rd_addr`` = {line, lane} returns that lane in
+``rd_data`` with ``rd_valid`` high two cycles later. One request can be made in
+every cycle. Requests are accepted in ``IDLE`` and ``FROZEN`` only, and never
+while the memory test runs. A request that is not accepted returns nothing.
+
+4.8 Memory test
+---------------
+
+``bist_start`` in ``IDLE`` starts a March C- test of the four SRAMs through
+their test ports, with all-zero and all-one data backgrounds. ``bist_done`` and
+``bist_fail`` are cleared at the start and ``bist_done`` is set at the end, with
+``bist_fail`` set if any read differed. The test takes 10 x 512 accesses of each
+SRAM and leaves every word 0. ``bist_start`` in another state is ignored, and
+``ctl_run`` is ignored while the test runs.
+
+5. Clamps, clocks and power sequence
+====================================
+
+5.1 Clamps
+----------
+
+Every slice output passes an AND gate in the always-on top before it is used.
+While the clamp enable is asserted every slice output reads 0 in the top. When
+``test_mode`` is high the clamps are open while ``pwr_good`` is high and closed
+while it is low, whatever the sequencer state.
+
+5.2 Power states
+----------------
+
+The sequencer states are given in the table below, with the outputs that they
+hold.
+
+====  ===========  =======  ===========  ============  ===============
+Code  State        Clamps   Slice clock  ``rst_n``     ``pwr_off_req``
+====  ===========  =======  ===========  ============  ===============
+0     ``OFF``      closed   stopped low  low           1
+1     ``WAIT``     closed   stopped low  low           0
+2     ``RESET``    closed   running      low           0
+3     ``RELOAD``   closed   running      high          0
+4     ``SETTLE``   closed   running      high          0
+5     ``ON``       open     running      high          0
+6     ``DOWN``     closed   stopped low  low           0
+====  ===========  =======  ===========  ============  ===============
+
+Power-up starts when ``PWR_CTRL.on`` is written 1 in ``OFF``. The sequencer
+goes to ``WAIT`` and drops ``pwr_off_req``. Once ``pwr_good`` is seen high
+through its synchroniser it goes to ``RESET`` for 16 cycles with the clock
+running, then to ``RELOAD`` while the reload engine writes every slice's
+configuration (section 7.5). ``SETTLE`` lasts 4 cycles after the last
+configuration write, and the clamps open in ``ON``.
+
+Power-down starts when ``PWR_CTRL.on`` is written 0 in any state but ``OFF``,
+or when ``pwr_good`` falls while in ``RESET`` to ``ON``. In ``DOWN`` the slice
+clocks are stopped low in the first cycle, the clamps close in the second and
+``pwr_off_req`` is asserted in the third, when the state becomes ``OFF``. A
+fall of ``pwr_good`` also sets ``PWR_STATUS.lost``. Power-down clears the armed
+stamp of the hub and aborts a drain (section 8.4).
+
+In test mode ``pwr_off_req`` is held low and the slice clock gates are enabled
+through their test enable.
+
+6. Trigger link
+===============
+
+6.1 Beats and messages
+----------------------
+
+A message is 64 bits sent as eight beats on consecutive ``clk_lnk`` edges with
+the valid signal high, most significant byte first. A beat counter restarts
+when the valid signal is low, so a message cut short is dropped and counted as
+a framing error. Messages can follow each other with no idle cycle. The fields
+are given in the table below.
+
+=========  ========  =====================================================
+Bits       Field     Content
+=========  ========  =====================================================
+63 to 62   type      0 trigger, 1 re-epoch, 2 and 3 reserved
+61 to 60   epoch     epoch of the stamp (trigger) or the new epoch (re-epoch)
+59 to 56   source    hub number of the originating hub
+55 to 8    stamp     trigger stamp, or the sender's hub time (re-epoch)
+7 to 0     crc       CRC-8 of bits 63 to 8
+=========  ========  =====================================================
+
+The CRC uses the polynomial x^8 + x^2 + x + 1 (0x07), an initial value of 0,
+no reflection and no final XOR, over the seven bytes in the order sent. A
+message with a wrong CRC is dropped and counted.
+
+6.2 Forwarding
+--------------
+
+The hubs form a ring: each hub's transmitter feeds the next hub's receiver.
+Every received message with a good CRC whose source differs from ``HUB_ID`` is
+forwarded, in every state of the hub, including while the slices are off.
+Trigger and reserved messages are forwarded unchanged. A re-epoch message is
+forwarded with its stamp replaced by the forwarding hub's own hub time at the
+cycle in which the message enters the transmit FIFO. A received message whose
+source equals ``HUB_ID`` is not forwarded and is counted in ``LINK_RETURNS``.
+
+When a forwarded and an originated message are ready in the same cycle, the
+forwarded one enters the transmit FIFO first. A message that finds the transmit
+FIFO full is dropped and counted.
+
+6.3 Triggers and arming
+-----------------------
+
+The hub is armed with one stamp at a time. It arms only while the clamps are
+open and at least one slice is in ``CAPTURE`` or ``ARMED``. A candidate stamp
+arms the hub if the hub is not armed or the stamp is earlier than the armed
+stamp. Arming sends ``trg_arm`` with the stamp to all four slices. A stamp equal
+to the armed stamp, or later, changes nothing. The candidates are:
+
+* a local trigger, from any slice's ``trg_hit`` after the clamp,
+* a received trigger message whose epoch equals the hub's epoch,
+* a received trigger message from the previous epoch, its stamp converted by
+  the offset of the last re-epoch (section 6.4).
+
+Trigger messages of other epochs are forwarded and not acted on. When a local
+trigger and a received one are candidates in the same cycle, the earlier stamp
+wins and an equal pair counts as received.
+
+A local trigger that arms the hub originates a trigger message, with the hub's
+source number and epoch. It is sent ``LINK_CTRL.copies`` times back to back,
+without waiting for it to return, so that a copy lost to a CRC error is replaced
+by the next. The post-trigger count must cover the ring's round trip plus the
+copies' duration (8 link cycles each). A hub that receives its arm after the
+freeze time freezes at once and sets ``st_late`` in every slice.
+
+The hub's armed stamp is cleared by ``CAP_CTRL.rearm`` and by power-down.
+
+6.4 Re-epoch
+------------
+
+A re-epoch starts when ``REEPOCH`` is written. The hub loads the written value
+into its hub time, advances its epoch by one (modulo 4) and originates a
+re-epoch message that carries the new epoch and the hub time at which the
+message enters the transmit FIFO, sent ``LINK_CTRL.copies`` times.
+
+A received re-epoch message whose epoch differs from the hub's epoch is applied:
+the hub time is loaded with the message's stamp plus ``LINK_DELAY``, and the
+epoch with the message's epoch. A re-epoch message whose epoch equals the hub's
+is not applied again. Either way it is forwarded. ``LINK_DELAY`` is set to the
+cycles from the sender's time sample to the load in this hub, so that the hubs'
+times agree within 2 cycles.
+
+Applying a re-epoch, local or received, does the following in every state:
+
+* The offset (new time minus old time) is kept for converting later trigger
+  stamps of the previous epoch.
+* An armed stamp is converted by the offset and sent again to the slices with
+  ``trg_arm``, so every hub keeps the same window.
+* Slices in ``CAPTURE`` or ``ARMED`` get ``ctl_restart``. Frozen buffers are
+  left alone.
+
+The epoch of each line is kept in its header, and the merger orders lines of an
+older epoch first (section 8.2).
+
+7. Register ring and register file
+==================================
+
+7.1 Ring frames
+---------------
+
+A frame is eight bytes on consecutive ``clk_ring`` edges with the valid signal
+high. The bytes are given in the table below.
+
+=====  ===========================================================
+Byte   Content
+=====  ===========================================================
+0      bits 7 to 6 op (0 none, 1 write, 2 read, 3 reserved),
+       bit 5 done, bit 4 error, bits 3 to 0 hop count
+1      register address, bits 15 to 8
+2      register address, bits 7 to 0
+3 to 6 data, most significant byte first
+7      tag, passed on unchanged
+=====  ===========================================================
+
+Each node receives a whole frame before it sends it on. A frame with op 1 or 2,
+done 0 and hop count 0 is executed by this node: a write writes the data, a read
+replaces the data with the register's value, and done is set. An address that is
+not in the map sets error as well. Any other frame with op 1 or 2 and done 0 has
+its hop count decremented. Frames with done set, op 0 or op 3 are forwarded
+unchanged.
+
+The node sends the frame on ``ring_out_*`` once the core has acknowledged the
+access, on eight consecutive edges. A node can hold one frame, so the ring
+master must leave at least 24 ring cycles between frame starts. A frame that
+arrives while the node is busy is dropped and sets ``RING_STATUS.dropped``.
+
+7.2 Crossing to the core
+------------------------
+
+The ring node passes each access to the register file as a request with held
+address and data, synchronised into ``clk_core``, and gets an acknowledge
+synchronised back. The data is stable while the request is high.
+
+7.3 Register map
+----------------
+
+The registers are given in the table below. Unlisted addresses set the ring
+error bit on access. RW registers read back what was written, RO registers
+ignore writes, and W1 bits read 0 and act when written 1.
+
+=============  ============  ====  ===========================================  ===========
+Address        Name          Type  Bits                                         Reset
+=============  ============  ====  ===========================================  ===========
+0x0000         ``ID``        RO    31:0 0x54525501                              0x54525501
+0x0001         ``HUB_ID``    RW    3:0 hub number                               0
+0x0002         ``PWR_CTRL``  RW    0 on (slices powered)                        0
+0x0003         ``PWR_STATUS`` RO   2:0 state, 3 pwr_good, 4 clamps closed,      0x10
+                                   5 lost
+0x0004         ``CAP_CTRL``  RW    0 run; W1: 1 rearm, 2 drain, 3 bist          0
+0x0005         ``CAP_STATUS`` RO   7:0 slice states (2 bits each), 8 armed,     0
+                                   9 draining, 10 drain done, 11 aborted,
+                                   15:12 late flags
+0x0006         ``ARM_LO``    RO    31:0 armed stamp bits 31:0                   0
+0x0007         ``ARM_HI``    RO    15:0 armed stamp bits 47:32                  0
+0x0008         ``LINK_CTRL`` RW    2:0 copies (0 counts as 1)                   2
+0x0009         ``LINK_DELAY`` RW   15:0 cycles added to a received re-epoch      0
+0x000A         ``REEPOCH``   W     31:0 new hub time (bits 47:32 become 0)      \-
+0x000B         ``EPOCH``     RO    1:0 epoch                                    0
+0x000C         ``TS_LO``     RO    31:0 hub time bits 31:0; a read latches HI   0
+0x000D         ``TS_HI``     RO    15:0 latched hub time bits 47:32             0
+0x000E         ``LINK_ERR``  RO    7:0 CRC errors, 15:8 framing errors,         0
+                                   23:16 transmit drops, 24 receive overflow
+0x000F         ``LINK_RETURNS`` RO 15:0 own messages returned                   0
+0x0010         ``BIST_STATUS`` RO  3:0 slice done, 7:4 slice fail, 8 top done,  0
+                                   9 top fail
+0x0011         ``RING_STATUS`` RO  0 dropped                                    0
+0x0040 + 16s   slice s status, RO, s = 0 to 3:
+ + 0                               1:0 state, 2 wrap, 3 late                    0
+ + 1                               8:0 write pointer                            0
+ + 2                               8:0 mark pointer                             0
+ + 3, + 4                          mark stamp bits 31:0, 47:32                  0
+ + 5, + 6                          mark time bits 31:0, 47:32                   0
+0x0100 + 64s   slice s master configuration, RW, word a at + a, as in 4.6       0
+=============  ============  ====  ===========================================  ===========
+
+Counters saturate at their maximum. Slice status reads 0 while the clamps are
+closed.
+
+7.4 Master configuration
+------------------------
+
+The register file keeps every slice's configuration words. A write to a master
+word is also written to the slice when the sequencer is in ``ON``. During
+``RELOAD`` a ring write to a master word is held, and its acknowledge delayed,
+until the reload has ended. It is then applied to the master and to the slice.
+In ``OFF``, ``WAIT``, ``RESET`` and ``DOWN`` only the master is written.
+
+7.5 Reload
+----------
+
+The reload engine writes every configuration word of all four slices, the four
+slices in parallel, one word a cycle: the post-trigger count, then each
+comparator's value and mask words, then the enables last. ``SETTLE`` follows.
+
+8. Readout and upload
+=====================
+
+8.1 Drain
+---------
+
+``CAP_CTRL.drain`` starts a drain of every slice in ``FROZEN``. The merger reads
+each such buffer from its oldest line, skips lines with ``start`` 0 until the
+first line that holds a record start, and parses records from that line's
+offset. The first record parsed in a line takes the line header's time. Every
+later record takes the time of the record before plus its delta. A record that
+is cut off by the end of the buffer is dropped. Slices in other states are not
+read.
+
+8.2 Merge order
+---------------
+
+Records are uploaded in order of epoch age first (oldest epoch first, age being
+the hub's epoch minus the line's epoch, modulo 4) and then record time, with
+ties going to the lower slice number.
+
+8.3 Upload packet
+-----------------
+
+A drain sends one packet on the AXI4-Stream port. Each record is sent as one
+header beat followed by its data beats. The beat layouts are given in the
+table below.
+
+==============  ============  =====================================================
+Beat            Bits          Content
+==============  ============  =====================================================
+record header   47:0          record time
+                59:48         0
+                61:60         line epoch
+                63:62         slice number
+record data     15:0          change mask (first data beat)
+                then          changed groups in ascending order, one byte each,
+                              packed from bit 16 of the first data beat and on into
+                              the next beats, the last beat padded with 0
+trailer         0             abort
+                7:1           0
+                31:8          number of records in the packet
+                63:32         0
+==============  ============  =====================================================
+
+A record with n changed groups has 1 + ceil((2 + n) / 8) beats. The trailer is
+the last beat of the packet and the only one with ``up_tlast`` high. A drain
+with no frozen slice sends a trailer alone.
+
+The port follows AXI4-Stream: a beat moves at an edge with ``up_tvalid`` and
+``up_tready`` both high, and a beat once offered is held unchanged until it
+moves. ``up_tready`` may change in any cycle.
+
+8.4 Abort
+---------
+
+Power-down during a drain stops the merger after the record being written to the
+output FIFO. The beats already in the FIFO are sent, followed by a trailer with
+abort set. ``CAP_STATUS.aborted`` is set until the next drain.
+
+8.5 Output FIFO
+---------------
+
+The output FIFO holds 512 beats in two 256 x 64 SRAMs, even entries in one and
+odd entries in the other. When a write and a read meet on one SRAM in one
+cycle, the read goes first and the write waits one cycle in a one-entry
+register.
+
+9. Memory test of the top
+=========================
+
+``CAP_CTRL.bist`` starts the memory test in every slice in ``IDLE`` and in the
+two top SRAMs, when no drain runs. Results are in ``BIST_STATUS``.
