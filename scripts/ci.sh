@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# ci.sh: the integration test sequence with its tally
+# ==============================================================================
+set -u -o pipefail
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name="$1"
+    shift
+    local log="build/ci/${name}.log"
+    local start=$SECONDS
+    echo "=== ${name}: $*"
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- ${name}: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "--- ${name}: FAIL ($((SECONDS - start)) s), last lines of ${log}:"
+        tail -n 25 "$log"
+    fi
+    grep -E '^(SIGNOFF|BENCH|FIGURE)|^ *(FAIL|fail)' "$log" | tail -n 15 || true
+}
+
+# ------------------------------------------------------------------------------
+# Function: lock, design description and bench at both levels
+# ------------------------------------------------------------------------------
+step slice_bench signoff run signoff/tru_slice.toml --only lock,design,bench --out build/ci/signoff_slice
+step top_bench   signoff run signoff/tru_top.toml   --only lock,design,bench,mutants --out build/ci/signoff_top
+
+# ------------------------------------------------------------------------------
+# Flow through global placement of the slice, then equivalence
+# ------------------------------------------------------------------------------
+step slice_flow  make ci-flow
+step slice_equiv make eqcheck
+
+# ------------------------------------------------------------------------------
+# Early constraint checks on every level
+# ------------------------------------------------------------------------------
+step slice_early make early-slice
+step top_early   make early-top
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan targets
+# ------------------------------------------------------------------------------
+step floorplan          make check-floorplan
+step floorplan_selftest make check-floorplan-selftest
+
+# ------------------------------------------------------------------------------
+# Tally
+# ------------------------------------------------------------------------------
+if [ "$failed" -gt 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "ci: ${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
