@@ -1,0 +1,19 @@
+// ============================================================================
+// clk_gate.sv: latch-based clock gate cell wrapper
+// ============================================================================
+
+module clk_gate (
+    input  logic CLK,
+    input  logic GATE,
+    input  logic SCE,
+    output logic GCLK
+);
+
+    sg13g2_slgcp_1 u_cell (
+        .GCLK (GCLK),
+        .GATE (GATE),
+        .CLK  (CLK),
+        .SCE  (SCE)
+    );
+
+endmodule

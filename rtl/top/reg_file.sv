@@ -1,0 +1,368 @@
+// ============================================================================
+// reg_file.sv: register map and master slice configuration
+// ============================================================================
+
+module reg_file #(
+    parameter int NUM_TRIGGERS = 2
+) (
+    input  logic                clk,
+    input  logic                rst_n,
+
+    // Ring access, synchronised request with held fields
+    input  logic                req,
+    input  logic                req_write,
+    input  logic [15:0]         req_addr,
+    input  logic [31:0]         req_wdata,
+    output logic                ack,
+    output logic [31:0]         rsp_rdata,
+    output logic                rsp_error,
+    input  logic                ring_dropped,
+
+    // Control
+    output logic [3:0]          hub_id,
+    output logic                pwr_on,
+    output logic                cap_run,
+    output logic                rearm_pulse,
+    output logic                drain_pulse,
+    output logic                bist_pulse,
+    output logic [2:0]          link_copies,
+    output logic [15:0]         link_delay,
+    output logic                reepoch_pulse,
+    output logic [31:0]         reepoch_value,
+
+    // Power sequencer and trigger status
+    input  logic [2:0]          pwr_state,
+    input  logic                pwr_good_sync,
+    input  logic                clamp_closed,
+    input  logic                pwr_lost,
+    input  logic                armed,
+    input  logic [47:0]         arm_stamp,
+    input  logic [1:0]          epoch,
+    input  logic [47:0]         ts_now,
+
+    // Link status
+    input  logic [7:0]          crc_errors,
+    input  logic [7:0]          frame_errors,
+    input  logic [7:0]          tx_drops,
+    input  logic                rx_overflow,
+    input  logic [15:0]         link_returns,
+
+    // Readout and memory test status
+    input  logic                draining,
+    input  logic                drain_done,
+    input  logic                drain_aborted,
+    input  logic                top_bist_done,
+    input  logic                top_bist_fail,
+
+    // Slice status after the clamps
+    input  logic [3:0][1:0]     st_state,
+    input  logic [3:0]          st_wrap,
+    input  logic [3:0]          st_late,
+    input  logic [3:0][8:0]     st_wptr,
+    input  logic [3:0][8:0]     st_mark_ptr,
+    input  logic [3:0][47:0]    st_mark_stamp,
+    input  logic [3:0][47:0]    st_mark_time,
+    input  logic [3:0]          bist_done,
+    input  logic [3:0]          bist_fail,
+
+    // Reload engine
+    input  logic                reload_start,
+    input  logic                reload_done,
+    input  logic [5:0]          master_addr,
+    output logic [3:0][31:0]    master_data,
+
+    // Write-through to the slices
+    output logic [3:0]          wt_we,
+    output logic [5:0]          wt_addr,
+    output logic [31:0]         wt_wdata
+);
+
+    localparam int         WORDS       = 8 * NUM_TRIGGERS;
+    localparam int         INDEX_BITS  = $clog2(WORDS);
+    localparam logic [31:0] ID_VALUE   = 32'h5452_5501;
+    localparam logic [5:0] ADDR_ENABLE = 6'h20;
+    localparam logic [5:0] ADDR_POST   = 6'h21;
+
+    localparam logic [2:0] PWR_RELOAD  = 3'd3;
+    localparam logic [2:0] PWR_SETTLE  = 3'd4;
+    localparam logic [2:0] PWR_ON      = 3'd5;
+
+    typedef enum logic [1:0] {
+        IDLE,
+        EXECUTE,
+        DONE
+    } state_t;
+
+    state_t                  state;
+    logic                    acc_write;
+    logic [15:0]             acc_addr;
+    logic [31:0]             acc_wdata;
+
+    logic [31:0]             cmp_word   [4][WORDS];
+    logic [NUM_TRIGGERS-1:0] enables    [4];
+    logic [31:0]             post_count [4];
+    logic                    reload_busy;
+    logic [15:0]             ts_hi;
+
+    logic                    master_sel;
+    logic [1:0]              master_slice;
+    logic [5:0]              master_word;
+    logic                    master_known;
+    logic                    status_sel;
+    logic [1:0]              status_slice;
+    logic [3:0]              status_index;
+    logic                    hold;
+    logic                    write_through;
+    logic                    do_write;
+    logic                    do_read;
+    logic [31:0]             read_value;
+    logic                    read_known;
+
+    // ------------------------------------------------------------------------
+    // Master copy helpers
+    // ------------------------------------------------------------------------
+
+    function automatic logic word_known(input logic [5:0] word);
+        return int'(word) < WORDS || word == ADDR_ENABLE || word == ADDR_POST;
+    endfunction
+
+    function automatic logic [31:0] master_value(input logic [1:0] slice, input logic [5:0] word);
+        logic [31:0] value;
+        value = '0;
+        if (int'(word) < WORDS) begin
+            value = cmp_word[slice][word[INDEX_BITS-1:0]];
+        end else if (word == ADDR_ENABLE) begin
+            value[NUM_TRIGGERS-1:0] = enables[slice];
+        end else if (word == ADDR_POST) begin
+            value = post_count[slice];
+        end
+        return value;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Address decode
+    // ------------------------------------------------------------------------
+
+    assign master_sel    = acc_addr[15:8] == 8'h01;
+    assign master_slice  = acc_addr[7:6];
+    assign master_word   = acc_addr[5:0];
+    assign master_known  = master_sel && word_known(master_word);
+    assign status_sel    = acc_addr[15:6] == 10'h001;
+    assign status_slice  = acc_addr[5:4];
+    assign status_index  = acc_addr[3:0];
+
+    // Ring writes to the master copy wait while the reload engine reads it.
+    assign hold          = acc_write && master_sel && (pwr_state == PWR_RELOAD || reload_busy);
+    assign write_through = pwr_state == PWR_SETTLE || pwr_state == PWR_ON;
+    assign do_write      = state == EXECUTE && !hold && acc_write;
+    assign do_read       = state == EXECUTE && !acc_write;
+
+    // ------------------------------------------------------------------------
+    // Read mux
+    // ------------------------------------------------------------------------
+
+    always_comb begin
+        read_value = '0;
+        read_known = 1'b1;
+        if (master_sel) begin
+            read_value = master_value(master_slice, master_word);
+            read_known = master_known;
+        end else if (status_sel) begin
+            case (status_index)
+                4'd0:    read_value[3:0]  = {st_late[status_slice], st_wrap[status_slice], st_state[status_slice]};
+                4'd1:    read_value[8:0]  = st_wptr[status_slice];
+                4'd2:    read_value[8:0]  = st_mark_ptr[status_slice];
+                4'd3:    read_value       = st_mark_stamp[status_slice][31:0];
+                4'd4:    read_value[15:0] = st_mark_stamp[status_slice][47:32];
+                4'd5:    read_value       = st_mark_time[status_slice][31:0];
+                4'd6:    read_value[15:0] = st_mark_time[status_slice][47:32];
+                default: read_known       = 1'b0;
+            endcase
+        end else if (acc_addr[15:5] == 11'h000) begin
+            case (acc_addr[4:0])
+                5'h00:   read_value        = ID_VALUE;
+                5'h01:   read_value[3:0]   = hub_id;
+                5'h02:   read_value[0]     = pwr_on;
+                5'h03:   read_value[5:0]   = {pwr_lost, clamp_closed, pwr_good_sync, pwr_state};
+                5'h04:   read_value[0]     = cap_run;
+                5'h05:   read_value[15:0]  = {st_late, drain_aborted, drain_done, draining, armed,
+                                                st_state[3], st_state[2], st_state[1], st_state[0]};
+                5'h06:   read_value        = arm_stamp[31:0];
+                5'h07:   read_value[15:0]  = arm_stamp[47:32];
+                5'h08:   read_value[2:0]   = link_copies;
+                5'h09:   read_value[15:0]  = link_delay;
+                5'h0A:   read_value        = '0;
+                5'h0B:   read_value[1:0]   = epoch;
+                5'h0C:   read_value        = ts_now[31:0];
+                5'h0D:   read_value[15:0]  = ts_hi;
+                5'h0E:   read_value[24:0]  = {rx_overflow, tx_drops, frame_errors, crc_errors};
+                5'h0F:   read_value[15:0]  = link_returns;
+                5'h10:   read_value[9:0]   = {top_bist_fail, top_bist_done, bist_fail, bist_done};
+                5'h11:   read_value[0]     = ring_dropped;
+                default: read_known        = 1'b0;
+            endcase
+        end else begin
+            read_known = 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Access handshake
+    // ------------------------------------------------------------------------
+
+    // The fields from the ring are stable for the two synchroniser stages
+    // before req is seen, so they are sampled here without a second stage.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state     <= IDLE;
+            ack       <= 1'b0;
+            acc_write <= 1'b0;
+            acc_addr  <= '0;
+            acc_wdata <= '0;
+            rsp_rdata <= '0;
+            rsp_error <= 1'b0;
+        end else begin
+            case (state)
+                IDLE: begin
+                    if (req && !ack) begin
+                        acc_write <= req_write;
+                        acc_addr  <= req_addr;
+                        acc_wdata <= req_wdata;
+                        state     <= EXECUTE;
+                    end
+                end
+
+                EXECUTE: begin
+                    if (!hold) begin
+                        rsp_rdata <= acc_write ? 32'h0 : read_value;
+                        rsp_error <= !read_known;
+                        ack       <= 1'b1;
+                        state     <= DONE;
+                    end
+                end
+
+                DONE: begin
+                    if (!req) begin
+                        ack   <= 1'b0;
+                        state <= IDLE;
+                    end
+                end
+
+                default: begin
+                    state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Control registers
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hub_id        <= '0;
+            pwr_on        <= 1'b0;
+            cap_run       <= 1'b0;
+            link_copies   <= 3'd2;
+            link_delay    <= '0;
+            reepoch_value <= '0;
+        end else if (do_write && acc_addr[15:5] == 11'h000) begin
+            case (acc_addr[4:0])
+                5'h01:   hub_id        <= acc_wdata[3:0];
+                5'h02:   pwr_on        <= acc_wdata[0];
+                5'h04:   cap_run       <= acc_wdata[0];
+                5'h08:   link_copies   <= acc_wdata[2:0];
+                5'h09:   link_delay    <= acc_wdata[15:0];
+                5'h0A:   reepoch_value <= acc_wdata;
+                default: ;
+            endcase
+        end
+    end
+
+    // W1 bits and the re-epoch request act for one cycle
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rearm_pulse   <= 1'b0;
+            drain_pulse   <= 1'b0;
+            bist_pulse    <= 1'b0;
+            reepoch_pulse <= 1'b0;
+        end else begin
+            rearm_pulse   <= do_write && acc_addr == 16'h0004 && acc_wdata[1];
+            drain_pulse   <= do_write && acc_addr == 16'h0004 && acc_wdata[2];
+            bist_pulse    <= do_write && acc_addr == 16'h0004 && acc_wdata[3];
+            reepoch_pulse <= do_write && acc_addr == 16'h000A;
+        end
+    end
+
+    // A read of TS_LO latches the upper time bits for TS_HI
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ts_hi <= '0;
+        end else if (do_read && acc_addr == 16'h000C) begin
+            ts_hi <= ts_now[47:32];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Master configuration
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int s = 0; s < 4; s++) begin
+                for (int w = 0; w < WORDS; w++) begin
+                    cmp_word[s][w] <= '0;
+                end
+                enables[s]    <= '0;
+                post_count[s] <= '0;
+            end
+        end else if (do_write && master_known) begin
+            if (int'(master_word) < WORDS) begin
+                cmp_word[master_slice][master_word[INDEX_BITS-1:0]] <= acc_wdata;
+            end
+            if (master_word == ADDR_ENABLE) begin
+                enables[master_slice] <= acc_wdata[NUM_TRIGGERS-1:0];
+            end
+            if (master_word == ADDR_POST) begin
+                post_count[master_slice] <= acc_wdata;
+            end
+        end
+    end
+
+    // Write-through to a running slice
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wt_we    <= '0;
+            wt_addr  <= '0;
+            wt_wdata <= '0;
+        end else begin
+            for (int s = 0; s < 4; s++) begin
+                wt_we[s] <= do_write && master_known && write_through && master_slice == 2'(s);
+            end
+            wt_addr  <= master_word;
+            wt_wdata <= acc_wdata;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Reload read port
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reload_busy <= 1'b0;
+        end else if (reload_start) begin
+            reload_busy <= 1'b1;
+        end else if (reload_done) begin
+            reload_busy <= 1'b0;
+        end
+    end
+
+    always_comb begin
+        for (int s = 0; s < 4; s++) begin
+            master_data[s] = master_value(2'(s), master_addr);
+        end
+    end
+
+endmodule
