@@ -1,0 +1,19 @@
+# ==============================================================================
+# tru_top.func.tcl: functional clocks and test inputs of the top
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+create_clock -name clk_core -period 8.333 [get_ports clk_core]
+create_clock -name clk_lnk  -period 10.0  [get_ports clk_lnk]
+create_clock -name clk_ring -period 50.0  [get_ports clk_ring]
+
+# ------------------------------------------------------------------------------
+# Test inputs
+# ------------------------------------------------------------------------------
+
+# Scan and test mode are static and held off in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]

@@ -1,0 +1,34 @@
+# ==============================================================================
+# tru_top.func_off.sdc: top, functional with the slices powered off
+# ==============================================================================
+
+# The flow reads a copy of this file from its results folder, so the shared
+# parts are found through DESIGN_DIR (flow/tru_top) when not beside it.
+set constraints [file dirname [file normalize [info script]]]
+if {![file exists $constraints/tru_common.tcl]} {
+    set constraints [file normalize $::env(DESIGN_DIR)/../../constraints]
+}
+
+source $constraints/tru_top.func.tcl
+
+# ------------------------------------------------------------------------------
+# Slices off
+# ------------------------------------------------------------------------------
+
+# The sequencer holds the clamps closed while VDD_CAP is off, so every slice
+# output reads 0 and no path from a slice is timed.
+set_case_analysis 1 [get_pins -hierarchical *clamp_en_q*/Q]
+# The slice clocks are stopped low by their gates while the slices are off.
+set_case_analysis 0 [get_pins -hierarchical *u_slice_gate*/GATE]
+
+source $constraints/tru_common.tcl
+source $constraints/tru_top.ports.tcl
+source $constraints/tru_top.crossings.tcl
+
+# ------------------------------------------------------------------------------
+# Scan outputs
+# ------------------------------------------------------------------------------
+
+# A chain's last flop drives its scan output, which nothing samples outside
+# scan shift. It is timed in the scan_shift mode.
+set_false_path -to [get_ports scan_out*]
