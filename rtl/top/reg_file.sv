@@ -108,6 +108,7 @@ module reg_file #(
     logic [1:0]              master_slice;
     logic [5:0]              master_word;
     logic                    master_known;
+    logic [5:0]              read_word;
     logic                    status_sel;
     logic [1:0]              status_slice;
     logic [3:0]              status_index;
@@ -151,8 +152,9 @@ module reg_file #(
     assign status_slice  = acc_addr[5:4];
     assign status_index  = acc_addr[3:0];
 
-    // Ring writes to the master copy wait while the reload engine reads it.
-    assign hold          = acc_write && master_sel && (pwr_state == PWR_RELOAD || reload_busy);
+    // Ring writes to the master copy wait for the end of RELOAD. Ring reads
+    // of it wait only while the reload engine owns the shared word mux.
+    assign hold          = master_sel && (reload_busy || acc_write && pwr_state == PWR_RELOAD);
     assign write_through = pwr_state == PWR_SETTLE || pwr_state == PWR_ON;
     assign do_write      = state == EXECUTE && !hold && acc_write;
     assign do_read       = state == EXECUTE && !acc_write;
@@ -165,7 +167,7 @@ module reg_file #(
         read_value = '0;
         read_known = 1'b1;
         if (master_sel) begin
-            read_value = master_value(master_slice, master_word);
+            read_value = master_data[master_slice];
             read_known = master_known;
         end else if (status_sel) begin
             case (status_index)
@@ -346,7 +348,7 @@ module reg_file #(
     end
 
     // ------------------------------------------------------------------------
-    // Reload read port
+    // Reload read port and shared word mux
     // ------------------------------------------------------------------------
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -359,9 +361,12 @@ module reg_file #(
         end
     end
 
+    // One word mux per slice serves both the reload engine and ring reads
+    assign read_word = reload_busy ? master_addr : master_word;
+
     always_comb begin
         for (int s = 0; s < 4; s++) begin
-            master_data[s] = master_value(2'(s), master_addr);
+            master_data[s] = master_value(2'(s), read_word);
         end
     end
 
