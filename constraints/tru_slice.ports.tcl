@@ -35,3 +35,12 @@ set_output_delay {*}$core -min 0.0 [get_ports trg_hit]
 set clamped_outputs [get_ports {rd_data* rd_valid st_* bist_done bist_fail}]
 set_output_delay {*}$core -max 3.5 $clamped_outputs
 set_output_delay {*}$core -min 0.0 $clamped_outputs
+
+# ------------------------------------------------------------------------------
+# Scan chains, from and to the top's scan ports
+# ------------------------------------------------------------------------------
+
+set_input_delay  {*}$core -max 13.0 [get_ports scan_in*]
+set_input_delay  {*}$core -min 0.0  [get_ports scan_in*]
+set_output_delay {*}$core -max 13.0 [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0  [get_ports scan_out*]

@@ -14,6 +14,7 @@ create_clock -name clk_ring -period 50.0  [get_ports clk_ring]
 # Test inputs
 # ------------------------------------------------------------------------------
 
-# Scan and test mode are static and held off in functional operation.
+# The scan and test inputs are static and held low in functional operation.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_in*]

@@ -2,12 +2,7 @@
 # tru_top.func_off.sdc: top, functional with the slices powered off
 # ==============================================================================
 
-# The flow reads a copy of this file from its results folder, so the shared
-# parts are found through DESIGN_DIR (flow/tru_top) when not beside it.
-set constraints [file dirname [file normalize [info script]]]
-if {![file exists $constraints/tru_common.tcl]} {
-    set constraints [file normalize $::env(DESIGN_DIR)/../../constraints]
-}
+set constraints [file dirname [info script]]
 
 source $constraints/tru_top.func.tcl
 
@@ -30,5 +25,5 @@ source $constraints/tru_top.crossings.tcl
 # ------------------------------------------------------------------------------
 
 # A chain's last flop drives its scan output, which nothing samples outside
-# scan shift. It is timed in the scan_shift mode.
+# scan shift, where it is timed.
 set_false_path -to [get_ports scan_out*]

@@ -45,6 +45,15 @@ set_output_delay {*}$ring -max 20.0 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0.0  [get_ports ring_out_*]
 
 # ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+set_input_delay  {*}$core -max 10.0 [get_ports scan_in*]
+set_input_delay  {*}$core -min 0.0  [get_ports scan_in*]
+set_output_delay {*}$core -max 10.0 [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0  [get_ports scan_out*]
+
+# ------------------------------------------------------------------------------
 # Asynchronous inputs: resets and supply good
 # ------------------------------------------------------------------------------
 

@@ -2,12 +2,7 @@
 # tru_top.scan_shift.sdc: top, scan shift at 25 MHz
 # ==============================================================================
 
-# The flow reads a copy of this file from its results folder, so the shared
-# parts are found through DESIGN_DIR (flow/tru_top) when not beside it.
-set constraints [file dirname [file normalize [info script]]]
-if {![file exists $constraints/tru_common.tcl]} {
-    set constraints [file normalize $::env(DESIGN_DIR)/../../constraints]
-}
+set constraints [file dirname [info script]]
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -31,12 +26,3 @@ set_case_analysis 1 [get_ports pwr_good]
 
 source $constraints/tru_common.tcl
 source $constraints/tru_top.ports.tcl
-
-# ------------------------------------------------------------------------------
-# Scan chains
-# ------------------------------------------------------------------------------
-
-set_input_delay  {*}$core -max 10.0 [get_ports scan_in*]
-set_input_delay  {*}$core -min 0.0  [get_ports scan_in*]
-set_output_delay {*}$core -max 10.0 [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0  [get_ports scan_out*]

@@ -60,8 +60,8 @@ output_ns = [0.0, 3.5]             # clamp and wire into a spine register
 [[timing.port]]
 name      = ["scan_in", "scan_out"]
 modes     = ["scan_shift"]
-input_ns  = [0.0, 12.0]            # top scan port 10.0 + wire across the top
-output_ns = [0.0, 12.0]
+input_ns  = [0.0, 13.0]            # top scan port 10.0 + wire across the top and clamp
+output_ns = [0.0, 13.0]
 
 [[timing.port]]
 name    = ["clk_core"]
