@@ -1,0 +1,37 @@
+# ==============================================================================
+# detail_place.tcl: legal placement with design and timing repair
+# ==============================================================================
+
+source $::env(FLOW_COMMON)/open.tcl
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(FLOW_COMMON)/route_layers.tcl
+source $::env(FLOW_DIR)/place.tcl
+
+# Port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::env(MAX_WIRE_LENGTH)
+foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+    lassign $tie cell port
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 5 $library/$cell/$port
+}
+
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+report_stage legalized
+
+# Setup repair on ideal clocks
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage detail_place
+write_db $::env(STAGE_OUTPUT)
+write_def $::env(STAGE_DEF)

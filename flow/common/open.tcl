@@ -1,0 +1,10 @@
+# ==============================================================================
+# open.tcl: previous stage with constraints and parasitics
+# ==============================================================================
+
+source $::env(FLOW_COMMON)/load.tcl
+read_db $::env(STAGE_INPUT)
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_COMMON)/report.tcl

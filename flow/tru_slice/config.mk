@@ -1,0 +1,74 @@
+# ==============================================================================
+# config.mk: capture slice layout settings
+# ==============================================================================
+
+export DESIGN_NAME  = tru_slice
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+export SRAM                 = RM_IHPSG13_1P_512x64_c2_bm_bist
+export TECH_LEF             = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF               = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export LIB_FILES            = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES       = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export SDC_FILE             ?= constraints/tru_slice.func.sdc
+export SYNTH_BLACKBOXES      =
+export SYNTH_KEEP_CELLS      = sg13g2_*lgcp*
+export SYNTH_KEEP_INSTANCES  =
+export DONT_USE_CELLS        = sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1
+export TIEHI_CELL_AND_PORT   = sg13g2_tiehi L_HI
+export TIELO_CELL_AND_PORT   = sg13g2_tielo L_LO
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Core in sites of 0.48 um and rows of 3.78 um, margins on the track grid
+export CORE_SITES     = 3644
+export CORE_ROWS      = 308
+export CORE_MARGIN_X  = 4.80
+export CORE_MARGIN_Y  = 3.78
+export KEEPOUT_SIZE   = 200
+export SRAM_CHANNEL   = 70
+export IO_PLACER_H    = Metal3
+export IO_PLACER_V    = Metal2
+export CORE_UTILIZATION = 52
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_CHAINS      = 4
+export SCAN_CHAIN_MAX   = 1000
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+export POWER_NET        = VDD_CAP
+export GROUND_NET       = VSS
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER                  = Metal2
+export MAX_ROUTING_LAYER                  = Metal5
+export PLACE_DENSITY                      = 0.50
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export MAX_WIRE_LENGTH                    = 400
+export SETUP_SLACK_MARGIN                 = 0.0
+export HOLD_SLACK_MARGIN                  = 0.1
