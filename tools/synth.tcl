@@ -91,7 +91,12 @@ set counts [open $report_dir/synth_registers.rpt w]
 puts $counts "# clock registers"
 foreach clock [all_clocks] {
     set name [get_name $clock]
-    set registers [all_registers -clock $name -cells -edge_triggered]
-    puts $counts "$name [llength $registers]"
+    set flops 0
+    foreach cell [all_registers -clock $name -cells -edge_triggered] {
+        if {![string match *lgcp* [get_property $cell ref_name]]} {
+            incr flops
+        }
+    }
+    puts $counts "$name $flops"
 }
 close $counts

@@ -66,8 +66,35 @@ endef
 # Equivalence
 # ------------------------------------------------------------------------------
 
-# $(1): work folder holding the job; inputs lie one folder below it
+# $(1): work folder, $(2): netlist to prove against the RTL. The checker
+# refuses paths through links and inputs in its own folder, so it runs in the
+# real folder with its inputs one level below.
 define run_equivalence
-	cd $(1) && $(PIN) $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
-	  status=$$?; tail -5 eqcheck.log; exit $$status
+	@rm -rf $(1) && mkdir -p $(1)/in
+	$(PIN) $(GATESYN) ref --top $(DESIGN_NAME) $(foreach lib,$(LIB_FILES) $(ADDITIONAL_LIBS),--lib $(lib)) \
+	  $(foreach box,$(SYNTH_BLACKBOXES),--blackbox $(box)) --threads $(THREADS) \
+	  --findings $(1)/in/ref.found -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
+	  || { tail -20 $(1)/ref.log; exit 1; }
+	cp $(2) $(1)/in/net.v
+	cp -r $(REPORT_DIR)/stages $(1)/in/stages
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	   echo "verilog_design1_top: '$(DESIGN_NAME)'"; \
+	   echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
+	   echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(LIB_FILES) $(ADDITIONAL_LIBS),'$(lib)'))]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(CLOCK_PORTS),'$(clock)'))]"; \
+	   $(if $(word 2,$(CLOCK_PORTS)),echo "control_rule: off";) \
+	   echo "constants: {$(SCAN_ENABLE_PORT): 0}"; \
+	   echo "hints: ['in/stages']"; \
+	   echo "budget_wall_s: $(EQUIVALENCE_BUDGET)"; \
+	   echo "report_json: eqcheck.json"; } > $(1)/job.yaml
+	real=$$(realpath $(1)); cd $$real && $(PIN) $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 $$real/eqcheck.log; exit $$status
 endef
+
+comma := ,
+EQUIVALENCE_BUDGET ?= 1200
