@@ -55,7 +55,7 @@ check-floorplan:
 	$(MAKE) --no-print-directory LEVEL=tru_slice floorplan-rules
 
 check-floorplan-selftest:
-	$(PYTHON) scripts/check_floorplan.py --expect-fail \
+	$(PYTHON) scripts/check_floorplan.py --expect-fail keepout,utilization,orientation,pins,layers,scan \
 	    --config flow/tru_slice/config.mk \
 	    --registers tests/cases/floorplan_bad/registers.rpt \
 	    tests/cases/floorplan_bad/tru_slice.def
@@ -152,6 +152,9 @@ flow-checks: $(RESULT_DIR)/global_place.odb
 	$(MAKE) --no-print-directory LEVEL=$(LEVEL) equivalence
 
 PLACED_DEF ?= $(RESULT_DIR)/detail_place.def
+
+equivalence: $(RESULT_DIR)/global_place.odb
+	$(call run_equivalence,$(LEVEL_DIR)/equivalence,$(RESULT_DIR)/global_place.v)
 
 floorplan-rules: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --config $(CONFIG) \

@@ -18,3 +18,4 @@ estimate_parasitics -placement
 report_stage global_place
 write_db $::env(STAGE_OUTPUT)
 write_def $::env(STAGE_DEF)
+write_verilog [file rootname $::env(STAGE_OUTPUT)].v

@@ -23,6 +23,7 @@ export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 # ------------------------------------------------------------------------------
 
 export SDC_FILE             ?= constraints/tru_slice.func.sdc
+export CLOCK_PORTS           = clk_core
 export SYNTH_BLACKBOXES      =
 export SYNTH_KEEP_CELLS      = sg13g2_*lgcp*
 export SYNTH_KEEP_INSTANCES  =
@@ -43,14 +44,22 @@ export KEEPOUT_SIZE   = 200
 export SRAM_CHANNEL   = 70
 export IO_PLACER_H    = Metal3
 export IO_PLACER_V    = Metal2
-export CORE_UTILIZATION = 52
+
+# Rules held by the floorplan check
+export CORE_UTILIZATION      = 52
+export UTILIZATION_TOLERANCE = 3
+export KEEPOUT_LAYERS        = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+export MACRO_ORIENTATIONS    = $(SRAM)=MX,R0,MX,R0
+export MACRO_FLUSH_WEST      = $(SRAM)
+export PINS_NORTH            = prb_*
+export PINS_SOUTH            = *
 
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
 export SCAN_ENABLE_PORT = scan_en
-export SCAN_CHAINS      = 4
+export SCAN_CHAINS      = clk_core=4
 export SCAN_CHAIN_MAX   = 1000
 
 # ------------------------------------------------------------------------------

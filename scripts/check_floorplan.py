@@ -1,0 +1,289 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_floorplan.py: placed level against its floorplan rules
+# ==============================================================================
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+import tomllib
+
+ORIENT_DEF = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
+              "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+def read_config(path):
+    """Make-style `export NAME = value` lines, with $(NAME) expanded."""
+    values = {"FLOW_HOME": os.environ.get("FLOW_HOME", "/opt/orfs/flow")}
+    pattern = re.compile(r"^\s*(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[?:]?=\s*(.*?)\s*$")
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("#", 1)[0]
+            match = pattern.match(line)
+            if match:
+                name, value = match.groups()
+                if name in values and "?=" in line:
+                    continue
+                values[name] = value
+    for _ in range(5):
+        for name, value in values.items():
+            values[name] = re.sub(r"\$\((\w+)\)", lambda m: values.get(m.group(1), ""), value)
+    return values
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+# ------------------------------------------------------------------------------
+# DEF
+# ------------------------------------------------------------------------------
+
+def read_def(path):
+    design = {"components": [], "pins": [], "blockages": [], "special_layers": set(),
+              "net_layers": set()}
+    with open(path) as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    design["die"] = die
+
+    section = re.search(r"COMPONENTS \d+ ;(.*?)END COMPONENTS", text, re.S)
+    for entry in (section.group(1).split(";") if section else []):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        if match:
+            name, master, status, x, y, orient = match.groups()
+            design["components"].append((name, master, int(x) / units, int(y) / units, ORIENT_DEF[orient]))
+        elif re.search(r"-\s+\S+\s+\S+", entry):
+            name = entry.split()[1]
+            design["components"].append((name, entry.split()[2], None, None, None))
+
+    section = re.search(r"PINS \d+ ;(.*?)END PINS", text, re.S)
+    for entry in (section.group(1).split(";") if section else []):
+        name = re.search(r"-\s+(\S+)", entry)
+        if not name or "+ SPECIAL" in entry or "USE POWER" in entry or "USE GROUND" in entry:
+            continue
+        layer = re.search(r"\+ LAYER (\S+)", entry)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        design["pins"].append((name.group(1).replace("\\", ""),
+                               layer.group(1) if layer else None,
+                               (int(place.group(1)) / units, int(place.group(2)) / units) if place else None))
+
+    section = re.search(r"BLOCKAGES \d+ ;(.*?)END BLOCKAGES", text, re.S)
+    for entry in (section.group(1).split(";") if section else []):
+        rect = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        if not rect:
+            continue
+        box = [int(v) / units for v in rect.groups()]
+        layer = re.search(r"- LAYER (\S+)", entry)
+        soft = "+ SOFT" in entry or "+ PARTIAL" in entry
+        kind = layer.group(1) if layer else ("SOFT" if soft else "PLACEMENT")
+        design["blockages"].append((kind, box))
+
+    section = re.search(r"SPECIALNETS \d+ ;(.*?)END SPECIALNETS", text, re.S)
+    if section:
+        design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW|\+ LAYER)\s+(\w+)", section.group(1)))
+    section = re.search(r"\nNETS \d+ ;(.*?)END NETS", text, re.S)
+    if section:
+        design["net_layers"] = set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", section.group(1)))
+    return design
+
+
+# ------------------------------------------------------------------------------
+# Rules
+# ------------------------------------------------------------------------------
+
+def inside(box, outer):
+    return box[0] >= outer[0] - 1e-6 and box[1] >= outer[1] - 1e-6 and \
+        box[2] <= outer[2] + 1e-6 and box[3] <= outer[3] + 1e-6
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
+
+
+def footprint(component, sizes):
+    name, master, x, y, orient = component
+    width, height = sizes[master]
+    if orient in ("R90", "R270", "MX90", "MY90"):
+        width, height = height, width
+    return [x, y, x + width, y + height]
+
+
+def check(design, config, sizes, registers, limits):
+    failures = []
+    die = design["die"]
+    margin_x = float(config["CORE_MARGIN_X"])
+    margin_y = float(config["CORE_MARGIN_Y"])
+    core = [die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y]
+
+    placed = [c for c in design["components"] if c[2] is not None]
+    unplaced = [c[0] for c in design["components"] if c[2] is None]
+    if unplaced:
+        failures.append(("placement", f"{len(unplaced)} instances are not placed, such as {unplaced[0]}"))
+    unknown = sorted({c[1] for c in placed if c[1] not in sizes})
+    if unknown:
+        failures.append(("placement", f"no LEF size for {', '.join(unknown)}"))
+        placed = [c for c in placed if c[1] in sizes]
+
+    # Keep-out
+    keepout_size = float(config.get("KEEPOUT_SIZE", 0))
+    keepout = None
+    if keepout_size > 0:
+        keepout = [die[2] - keepout_size, die[1], die[2], die[1] + keepout_size]
+        inside_keepout = [c[0] for c in placed if overlaps(footprint(c, sizes), keepout)]
+        if inside_keepout:
+            failures.append(("keepout", f"{len(inside_keepout)} instances lie in the keep-out, such as {inside_keepout[0]}"))
+        kinds = {kind for kind, box in design["blockages"] if inside(keepout, box)}
+        for kind in ["PLACEMENT"] + config["KEEPOUT_LAYERS"].split():
+            if kind not in kinds:
+                failures.append(("keepout", f"no {kind.lower() if kind == 'PLACEMENT' else kind} blockage covers the keep-out"))
+
+    # Utilization
+    blocked = sum(area(box) for kind, box in design["blockages"] if kind == "PLACEMENT")
+    used = sum(area(footprint(c, sizes)) for c in placed
+               if not c[1].startswith(("sg13g2_fill", "sg13g2_decap")))
+    utilization = 100.0 * used / (area(core) - blocked)
+    target = float(config["CORE_UTILIZATION"])
+    tolerance = float(config["UTILIZATION_TOLERANCE"])
+    print(f"utilization {utilization:.1f} % (target {target:.0f} +/- {tolerance:.0f})")
+    if abs(utilization - target) > tolerance:
+        failures.append(("utilization", f"{utilization:.1f} % is not within {tolerance:.0f} points of {target:.0f} %"))
+
+    # Macros
+    for rule in config["MACRO_ORIENTATIONS"].split():
+        pattern, orients = rule.split("=")
+        orients = orients.split(",")
+        macros = sorted((c for c in placed if fnmatch.fnmatchcase(c[1], pattern) or fnmatch.fnmatchcase(c[0], pattern)),
+                        key=lambda c: (c[3], c[2]))
+        found = [c[4] for c in macros]
+        if found != orients:
+            failures.append(("orientation", f"{pattern}: {','.join(found) or 'none'} from south to north, expected {','.join(orients)}"))
+        for macro in macros:
+            if not inside(footprint(macro, sizes), core):
+                failures.append(("orientation", f"macro {macro[0]} lies outside the core"))
+    flush = config.get("MACRO_FLUSH_WEST", "")
+    for macro in (c for c in placed if flush and fnmatch.fnmatchcase(c[1], flush)):
+        if abs(macro[2] - core[0]) > 1e-3:
+            failures.append(("orientation", f"macro {macro[0]} is not flush with the west core edge"))
+
+    # Pin sides
+    sides = {}
+    for side in ("NORTH", "SOUTH", "EAST", "WEST"):
+        for pattern in config.get(f"PINS_{side}", "").split():
+            sides[pattern] = side.lower()
+    for name, layer, place in design["pins"]:
+        side = next((sides[p] for p in sides if fnmatch.fnmatchcase(name, p)), None)
+        if place is None:
+            failures.append(("pins", f"pin {name} is not placed"))
+            continue
+        x, y = place
+        actual = "north" if abs(y - die[3]) < 1.0 else "south" if abs(y - die[1]) < 1.0 else \
+            "east" if abs(x - die[2]) < 1.0 else "west" if abs(x - die[0]) < 1.0 else "inside"
+        if side is None:
+            failures.append(("pins", f"pin {name} has no edge in the settings"))
+        elif actual != side:
+            failures.append(("pins", f"pin {name} is on the {actual} edge, expected {side}"))
+        if keepout and keepout[0] < x < keepout[2] and keepout[1] <= y < keepout[3]:
+            failures.append(("pins", f"pin {name} lies on the keep-out"))
+
+    # Routing layers
+    top_layer = limits["routing"]["top_layer"]
+    supply_layer = limits["routing"]["top_supply_layer"]
+    if LAYER_ORDER.index(config["MAX_ROUTING_LAYER"]) > LAYER_ORDER.index(top_layer):
+        failures.append(("layers", f"signals may route up to {config['MAX_ROUTING_LAYER']}, above {top_layer}"))
+    for layer in design["net_layers"] | {pin[1] for pin in design["pins"] if pin[1]}:
+        if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > LAYER_ORDER.index(top_layer):
+            failures.append(("layers", f"signal wiring on {layer}, above {top_layer}"))
+    for layer in design["special_layers"]:
+        if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > LAYER_ORDER.index(supply_layer):
+            failures.append(("layers", f"supply wiring on {layer}, above {supply_layer}"))
+
+    # Scan chains
+    chain_max = int(config["SCAN_CHAIN_MAX"])
+    for rule in config["SCAN_CHAINS"].split():
+        clock, chains = rule.split("=")
+        flops = registers.get(clock)
+        if flops is None:
+            failures.append(("scan", f"no register count for {clock}"))
+            continue
+        per_chain = -(-flops // int(chains))
+        print(f"scan {clock}: {flops} flops in {chains} chains, {per_chain} per chain (at most {chain_max})")
+        if per_chain > chain_max:
+            failures.append(("scan", f"{clock}: {flops} flops need {per_chain} per chain in {chains} chains, over {chain_max}"))
+    plain = [c[0] for c in placed if re.match(r"sg13g2_dfrbpq?_\d", c[1])]
+    if plain:
+        failures.append(("scan", f"{len(plain)} flops are not scan flops, such as {plain[0]}"))
+    return failures
+
+
+def read_registers(path):
+    counts = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 2 and not line.startswith("#"):
+                counts[words[0]] = int(words[1])
+    return counts
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Check a placed DEF against the floorplan rules.")
+    parser.add_argument("def_file")
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--registers", required=True)
+    parser.add_argument("--expect-fail", default="",
+                        help="rules that must fail, for the self-test (comma-separated)")
+    args = parser.parse_args()
+
+    config = read_config(args.config)
+    lefs = [config["TECH_LEF"], config["SC_LEF"]] + config.get("ADDITIONAL_LEFS", "").split()
+    limits_path = os.path.join("signoff", f"{config['DESIGN_NAME']}.limits.toml")
+    with open(limits_path, "rb") as handle:
+        limits = tomllib.load(handle)
+
+    failures = check(read_def(args.def_file), config, read_lef_sizes(lefs),
+                     read_registers(args.registers), limits)
+    for rule, text in failures:
+        print(f"FAIL {rule}: {text}")
+
+    if args.expect_fail:
+        expected = set(args.expect_fail.split(","))
+        missed = expected - {rule for rule, _ in failures}
+        if missed:
+            print(f"self-test: rules that did not fail: {', '.join(sorted(missed))}")
+            return 1
+        print(f"self-test: the bad floorplan fails as expected ({', '.join(sorted(expected))})")
+        return 0
+    print("floorplan check " + ("failed" if failures else "passed"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
