@@ -14,6 +14,7 @@ module link_rx (
     input  logic        rst_core_n,
     output logic        rx_valid,
     output logic [55:0] rx_message,
+    input  logic        rx_ready,
     output logic [7:0]  crc_errors,
     output logic [7:0]  frame_errors,
     output logic        rx_overflow
@@ -39,6 +40,7 @@ module link_rx (
     logic [2:0]  fifo_level;
     logic        overflow_q;
     logic        head_valid;
+    logic        head_pop;
     logic [57:0] head;
     logic [7:0]  crc_errors_q;
     logic [7:0]  frame_errors_q;
@@ -116,7 +118,7 @@ module link_rx (
         .wr_level    (fifo_level),
         .rd_clk      (clk_core),
         .rd_rst_n    (rst_core_n),
-        .rd_pop      (1'b1),
+        .rd_pop      (head_pop),
         .rd_valid    (head_valid),
         .rd_data     (head)
     );
@@ -132,10 +134,12 @@ module link_rx (
     // Core side
     // ------------------------------------------------------------------------
 
-    // The core takes an entry in every cycle, so a good message is offered
-    // for exactly one cycle and the FIFO never fills in normal operation.
+    // Error entries are taken at once. The sequencer holds a good message
+    // back only in the cycle after a re-epoch, so the FIFO never fills in
+    // normal operation.
     assign rx_valid   = head_valid && head[57:56] == KIND_GOOD;
     assign rx_message = head[55:0];
+    assign head_pop   = head_valid && (head[57:56] != KIND_GOOD || rx_ready);
 
     // Error counters
     always_ff @(posedge clk_core or negedge rst_core_n) begin
