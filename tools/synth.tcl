@@ -93,7 +93,7 @@ foreach clock [all_clocks] {
     set name [get_name $clock]
     set flops 0
     foreach cell [all_registers -clock $name -cells -edge_triggered] {
-        if {![string match *lgcp* [get_property $cell ref_name]]} {
+        if {![get_property $cell is_macro] && ![string match *lgcp* [get_property $cell ref_name]]} {
             incr flops
         }
     }
