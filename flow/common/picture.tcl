@@ -9,4 +9,8 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -width 1600 $::env(PICTURE)
+# Supply wiring hides the cells, so it is left out of the picture
+save_image -width 1600 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $::env(PICTURE)

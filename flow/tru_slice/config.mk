@@ -36,8 +36,8 @@ export TIELO_CELL_AND_PORT   = sg13g2_tielo L_LO
 # ------------------------------------------------------------------------------
 
 # Core in sites of 0.48 um and rows of 3.78 um, margins on the track grid
-export CORE_SITES     = 3644
-export CORE_ROWS      = 308
+export CORE_SITES     = 3502
+export CORE_ROWS      = 296
 export CORE_MARGIN_X  = 4.80
 export CORE_MARGIN_Y  = 3.78
 export KEEPOUT_SIZE   = 200
