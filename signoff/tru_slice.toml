@@ -88,4 +88,5 @@ reason = "scan chains are stitched after the first global placement"
 
 [power]
 workload = "test=workload"
+from_ns  = "capture_start_ns"
 to_ns    = "capture_end_ns"

@@ -63,3 +63,4 @@ reason = "scan chains are stitched after the first global placement"
 [power]
 workload = "test=workload"
 from_ns  = "drain_start_ns"
+to_ns    = "drain_end_ns"
