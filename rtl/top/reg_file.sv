@@ -68,8 +68,8 @@ module reg_file #(
     // Reload engine
     input  logic                reload_start,
     input  logic                reload_done,
-    input  logic [5:0]          master_addr,
-    output logic [3:0][31:0]    master_data,
+    output logic [5:0]          head_index,
+    output logic [3:0][31:0]    head_data,
 
     // Write-through to the slices
     output logic [3:0]          wt_we,
@@ -77,8 +77,9 @@ module reg_file #(
     output logic [31:0]         wt_wdata
 );
 
-    localparam int         WORDS       = 8 * NUM_TRIGGERS;
-    localparam int         INDEX_BITS  = $clog2(WORDS);
+    localparam int          WORDS      = 8 * NUM_TRIGGERS;
+    localparam int          LOOP_WORDS = WORDS + 2;
+    localparam logic [5:0]  LAST_INDEX = 6'(LOOP_WORDS - 1);
     localparam logic [31:0] ID_VALUE   = 32'h5452_5501;
     localparam logic [5:0] ADDR_ENABLE = 6'h20;
     localparam logic [5:0] ADDR_POST   = 6'h21;
@@ -98,9 +99,7 @@ module reg_file #(
     logic [15:0]             acc_addr;
     logic [31:0]             acc_wdata;
 
-    logic [31:0]             cmp_word   [4][WORDS];
-    logic [NUM_TRIGGERS-1:0] enables    [4];
-    logic [31:0]             post_count [4];
+    logic [31:0]             loop [4][LOOP_WORDS];
     logic                    reload_busy;
     logic [15:0]             ts_hi;
 
@@ -108,7 +107,11 @@ module reg_file #(
     logic [1:0]              master_slice;
     logic [5:0]              master_word;
     logic                    master_known;
-    logic [5:0]              read_word;
+    logic [5:0]              master_index;
+    logic                    master_here;
+    logic [31:0]             master_wdata;
+    logic                    ready;
+    logic                    loop_write;
     logic                    status_sel;
     logic [1:0]              status_slice;
     logic [3:0]              status_index;
@@ -127,17 +130,17 @@ module reg_file #(
         return int'(word) < WORDS || word == ADDR_ENABLE || word == ADDR_POST;
     endfunction
 
-    function automatic logic [31:0] master_value(input logic [1:0] slice, input logic [5:0] word);
-        logic [31:0] value;
-        value = '0;
-        if (int'(word) < WORDS) begin
-            value = cmp_word[slice][word[INDEX_BITS-1:0]];
+    // Loop order is the reload order: post count, comparator words, enables
+    function automatic logic [5:0] word_index(input logic [5:0] word);
+        logic [5:0] index;
+        if (word == ADDR_POST) begin
+            index = 6'd0;
         end else if (word == ADDR_ENABLE) begin
-            value[NUM_TRIGGERS-1:0] = enables[slice];
-        end else if (word == ADDR_POST) begin
-            value = post_count[slice];
+            index = LAST_INDEX;
+        end else begin
+            index = word + 6'd1;
         end
-        return value;
+        return index;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -148,16 +151,19 @@ module reg_file #(
     assign master_slice  = acc_addr[7:6];
     assign master_word   = acc_addr[5:0];
     assign master_known  = master_sel && word_known(master_word);
+    assign master_index  = word_index(master_word);
+    assign master_here   = head_index == master_index;
     assign status_sel    = acc_addr[15:6] == 10'h001;
     assign status_slice  = acc_addr[5:4];
     assign status_index  = acc_addr[3:0];
 
-    // Ring writes to the master copy wait for the end of RELOAD. Ring reads
-    // of it wait only while the reload engine owns the shared word mux.
-    assign hold          = master_sel && (reload_busy || acc_write && pwr_state == PWR_RELOAD);
+    // Ring writes to the master copy wait for the end of RELOAD, and every
+    // master access waits until its word passes the head of the loop.
+    assign hold          = acc_write && master_sel && (reload_busy || pwr_state == PWR_RELOAD);
+    assign ready         = !hold && (!master_known || master_here);
     assign write_through = pwr_state == PWR_SETTLE || pwr_state == PWR_ON;
-    assign do_write      = state == EXECUTE && !hold && acc_write;
-    assign do_read       = state == EXECUTE && !acc_write;
+    assign do_write      = state == EXECUTE && ready && acc_write;
+    assign do_read       = state == EXECUTE && ready && !acc_write;
 
     // ------------------------------------------------------------------------
     // Read mux
@@ -167,7 +173,7 @@ module reg_file #(
         read_value = '0;
         read_known = 1'b1;
         if (master_sel) begin
-            read_value = master_data[master_slice];
+            read_value = head_data[master_slice];
             read_known = master_known;
         end else if (status_sel) begin
             case (status_index)
@@ -235,7 +241,7 @@ module reg_file #(
                 end
 
                 EXECUTE: begin
-                    if (!hold) begin
+                    if (ready) begin
                         rsp_rdata <= acc_write ? 32'h0 : read_value;
                         rsp_error <= !read_known;
                         ack       <= 1'b1;
@@ -307,28 +313,46 @@ module reg_file #(
     end
 
     // ------------------------------------------------------------------------
-    // Master configuration
+    // Master configuration loop
     // ------------------------------------------------------------------------
+
+    // Each slice's words circulate through a loop of registers, one place a
+    // cycle, and are read and written only at its head. This removes the
+    // enable and the word select of every bit, at the cost of a wait of up to
+    // one turn (18 cycles with two comparators) for each master access.
+    assign loop_write   = do_write && master_known;
+    assign master_wdata = master_word == ADDR_ENABLE ? {{(32 - NUM_TRIGGERS){1'b0}}, acc_wdata[NUM_TRIGGERS-1:0]} : acc_wdata;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_index <= '0;
+        end else if (head_index == LAST_INDEX) begin
+            head_index <= '0;
+        end else begin
+            head_index <= head_index + 6'd1;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int s = 0; s < 4; s++) begin
-                for (int w = 0; w < WORDS; w++) begin
-                    cmp_word[s][w] <= '0;
+                for (int w = 0; w < LOOP_WORDS; w++) begin
+                    loop[s][w] <= '0;
                 end
-                enables[s]    <= '0;
-                post_count[s] <= '0;
             end
-        end else if (do_write && master_known) begin
-            if (int'(master_word) < WORDS) begin
-                cmp_word[master_slice][master_word[INDEX_BITS-1:0]] <= acc_wdata;
+        end else begin
+            for (int s = 0; s < 4; s++) begin
+                for (int w = 0; w < LOOP_WORDS - 1; w++) begin
+                    loop[s][w] <= loop[s][w + 1];
+                end
+                loop[s][LOOP_WORDS - 1] <= loop_write && master_slice == 2'(s) ? master_wdata : loop[s][0];
             end
-            if (master_word == ADDR_ENABLE) begin
-                enables[master_slice] <= acc_wdata[NUM_TRIGGERS-1:0];
-            end
-            if (master_word == ADDR_POST) begin
-                post_count[master_slice] <= acc_wdata;
-            end
+        end
+    end
+
+    always_comb begin
+        for (int s = 0; s < 4; s++) begin
+            head_data[s] = loop[s][0];
         end
     end
 
@@ -343,12 +367,12 @@ module reg_file #(
                 wt_we[s] <= do_write && master_known && write_through && master_slice == 2'(s);
             end
             wt_addr  <= master_word;
-            wt_wdata <= acc_wdata;
+            wt_wdata <= master_wdata;
         end
     end
 
     // ------------------------------------------------------------------------
-    // Reload read port and shared word mux
+    // Reload
     // ------------------------------------------------------------------------
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -358,15 +382,6 @@ module reg_file #(
             reload_busy <= 1'b1;
         end else if (reload_done) begin
             reload_busy <= 1'b0;
-        end
-    end
-
-    // One word mux per slice serves both the reload engine and ring reads
-    assign read_word = reload_busy ? master_addr : master_word;
-
-    always_comb begin
-        for (int s = 0; s < 4; s++) begin
-            master_data[s] = master_value(2'(s), read_word);
         end
     end
 

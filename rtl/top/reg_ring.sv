@@ -66,8 +66,8 @@ module reg_ring #(
     // Reload engine
     input  logic             reload_start,
     input  logic             reload_done,
-    input  logic [5:0]       master_addr,
-    output logic [3:0][31:0] master_data,
+    output logic [5:0]       head_index,
+    output logic [3:0][31:0] head_data,
 
     // Write-through to the slices
     output logic [3:0]       wt_we,
@@ -192,8 +192,8 @@ module reg_ring #(
         .bist_fail     (bist_fail),
         .reload_start  (reload_start),
         .reload_done   (reload_done),
-        .master_addr   (master_addr),
-        .master_data   (master_data),
+        .head_index    (head_index),
+        .head_data     (head_data),
         .wt_we         (wt_we),
         .wt_addr       (wt_addr),
         .wt_wdata      (wt_wdata)

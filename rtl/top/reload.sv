@@ -11,9 +11,9 @@ module reload #(
     input  logic             reload_start,
     output logic             reload_done,
 
-    // Master copy read port
-    output logic [5:0]       master_addr,
-    input  logic [3:0][31:0] master_data,
+    // Head of the master configuration loop
+    input  logic [5:0]       head_index,
+    input  logic [3:0][31:0] head_data,
 
     // Write-through from the register file
     input  logic [3:0]       wt_we,
@@ -26,39 +26,47 @@ module reload #(
     output logic [3:0][31:0] cfg_wdata
 );
 
-    localparam logic [5:0] LAST_STEP   = 6'(8 * NUM_TRIGGERS + 1);
+    localparam logic [5:0] LAST_INDEX  = 6'(8 * NUM_TRIGGERS + 1);
     localparam logic [5:0] ADDR_ENABLE = 6'h20;
     localparam logic [5:0] ADDR_POST   = 6'h21;
 
-    logic       busy;
-    logic [5:0] step;
+    logic       pending;
+    logic       streaming;
+    logic       sending;
     logic       last_write;
+    logic [5:0] head_addr;
 
     // ------------------------------------------------------------------------
     // Word sequence
     // ------------------------------------------------------------------------
 
-    // The post count goes first and the enables last, so that no comparator
-    // is enabled while its value or mask still holds the reset value.
+    // The loop presents the post count at index 0, then the comparator words
+    // and the enables last, so one full turn from index 0 is the reload order
+    // and no comparator is enabled while its value or mask is still at reset.
+    assign sending = pending ? head_index == 6'd0 : streaming;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            busy        <= 1'b0;
-            step        <= '0;
-            master_addr <= ADDR_POST;
+            pending   <= 1'b0;
+            streaming <= 1'b0;
         end else if (reload_start) begin
-            busy        <= 1'b1;
-            step        <= '0;
-            master_addr <= ADDR_POST;
-        end else if (busy) begin
-            step <= step + 6'd1;
-            if (step == LAST_STEP) begin
-                busy        <= 1'b0;
-                master_addr <= ADDR_POST;
-            end else if (step == LAST_STEP - 6'd1) begin
-                master_addr <= ADDR_ENABLE;
-            end else begin
-                master_addr <= step;
+            pending   <= 1'b1;
+            streaming <= 1'b0;
+        end else begin
+            if (sending) begin
+                pending <= 1'b0;
             end
+            streaming <= sending && head_index != LAST_INDEX;
+        end
+    end
+
+    always_comb begin
+        if (head_index == 6'd0) begin
+            head_addr = ADDR_POST;
+        end else if (head_index == LAST_INDEX) begin
+            head_addr = ADDR_ENABLE;
+        end else begin
+            head_addr = head_index - 6'd1;
         end
     end
 
@@ -71,7 +79,7 @@ module reload #(
             last_write  <= 1'b0;
             reload_done <= 1'b0;
         end else begin
-            last_write  <= busy && step == LAST_STEP && !reload_start;
+            last_write  <= sending && head_index == LAST_INDEX && !reload_start;
             reload_done <= last_write;
         end
     end
@@ -84,9 +92,9 @@ module reload #(
         if (!rst_n) begin
             cfg_we   <= '0;
             cfg_addr <= '0;
-        end else if (busy) begin
+        end else if (sending && !reload_start) begin
             cfg_we   <= 4'b1111;
-            cfg_addr <= {2'b00, master_addr};
+            cfg_addr <= {2'b00, head_addr};
         end else begin
             cfg_we   <= wt_we;
             cfg_addr <= {2'b00, wt_addr};
@@ -95,7 +103,7 @@ module reload #(
 
     always_ff @(posedge clk) begin
         for (int s = 0; s < 4; s++) begin
-            cfg_wdata[s] <= busy ? master_data[s] : wt_wdata;
+            cfg_wdata[s] <= sending ? head_data[s] : wt_wdata;
         end
     end
 
