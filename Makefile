@@ -29,6 +29,7 @@ synth-top:
 	$(MAKE) --no-print-directory LEVEL=tru_top synth
 
 place-top: place-slice
+	$(MAKE) --no-print-directory LEVEL=tru_slice abstract
 	$(MAKE) --no-print-directory LEVEL=tru_top placed
 
 place: place-slice place-top
@@ -113,7 +114,7 @@ $(SYNTH_V): $(LEVEL_DIR)/synth/synth.sha
 # Layout stages
 # ------------------------------------------------------------------------------
 
-# $(1): stage, $(2): database read, $(3): level scripts it sources
+# $(1): stage, $(2): database read, $(3): level scripts and views it reads
 define layout_stage
 $(RESULT_DIR)/$(1).sha: $(2) flow/common/$(1).tcl $(COMMON_TCL) $(3) $(CONFIG) $(SDC_FILE) FORCE
 	$$(stamp)
@@ -122,12 +123,26 @@ $(RESULT_DIR)/$(1).odb: $(RESULT_DIR)/$(1).sha
 	$$(call run_layout,flow/common/$(1).tcl,$(1),$(2),$$@)
 endef
 
-$(eval $(call layout_stage,floorplan,$(SYNTH_V),flow/$(LEVEL)/floorplan.tcl flow/common/scan_swap.tcl))
+$(eval $(call layout_stage,floorplan,$(SYNTH_V),flow/$(LEVEL)/floorplan.tcl flow/common/scan_swap.tcl $(SLICE_LEF)))
 $(eval $(call layout_stage,pdn,$(RESULT_DIR)/floorplan.odb,flow/$(LEVEL)/pdn.tcl))
 $(eval $(call layout_stage,global_place,$(RESULT_DIR)/pdn.odb,flow/$(LEVEL)/place.tcl))
 $(eval $(call layout_stage,detail_place,$(RESULT_DIR)/global_place.odb,flow/$(LEVEL)/place.tcl))
 
 placed: $(RESULT_DIR)/detail_place.odb picture
+
+# ------------------------------------------------------------------------------
+# Abstract for the level above
+# ------------------------------------------------------------------------------
+
+ABSTRACT_LEF := $(LEVEL_DIR)/abstract/$(DESIGN_NAME).lef
+
+.PHONY: abstract
+abstract: $(ABSTRACT_LEF)
+
+$(ABSTRACT_LEF): export ABSTRACT_LEF := $(ABSTRACT_LEF)
+$(ABSTRACT_LEF): $(RESULT_DIR)/detail_place.odb flow/common/abstract.tcl
+	@mkdir -p $(@D)
+	$(call run_layout,flow/common/abstract.tcl,abstract,$(RESULT_DIR)/detail_place.odb,$(LEVEL_DIR)/abstract/abstract.odb)
 
 # ------------------------------------------------------------------------------
 # Picture
@@ -137,17 +152,18 @@ PICTURE := $(LEVEL_DIR)/pictures/$(LEVEL)_placed.png
 
 picture: $(PICTURE)
 
+$(PICTURE): export PICTURE_DEF := $(RESULT_DIR)/detail_place.def
+$(PICTURE): export PICTURE := $(PICTURE)
 $(PICTURE): $(RESULT_DIR)/detail_place.odb flow/common/picture.tcl
 	@mkdir -p $(@D)
-	PICTURE_DEF=$(RESULT_DIR)/detail_place.def PICTURE=$@ $(call run_picture,flow/common/picture.tcl)
+	$(call run_picture,flow/common/picture.tcl)
 
 # ------------------------------------------------------------------------------
 # CI flow checks
 # ------------------------------------------------------------------------------
 
 flow-checks: $(RESULT_DIR)/global_place.odb
-	STAGE_INPUT=$(RESULT_DIR)/global_place.odb \
-	  $(call run_layout,flow/common/ci_checks.tcl,ci_checks,$(RESULT_DIR)/global_place.odb,$(RESULT_DIR)/ci_checks.odb)
+	$(call run_layout,flow/common/ci_checks.tcl,ci_checks,$(RESULT_DIR)/global_place.odb,$(RESULT_DIR)/ci_checks.odb)
 	$(MAKE) --no-print-directory LEVEL=$(LEVEL) floorplan-rules PLACED_DEF=$(RESULT_DIR)/global_place.def
 	$(MAKE) --no-print-directory LEVEL=$(LEVEL) equivalence
 

@@ -162,9 +162,11 @@ def check(design, config, sizes, registers, limits):
                 failures.append(("keepout", f"no {kind.lower() if kind == 'PLACEMENT' else kind} blockage covers the keep-out"))
 
     # Utilization
+    hardened = config.get("HARDENED_BLOCKS", "").split()
     blocked = sum(area(box) for kind, box in design["blockages"] if kind == "PLACEMENT")
+    blocked += sum(area(footprint(c, sizes)) for c in placed if c[1] in hardened)
     used = sum(area(footprint(c, sizes)) for c in placed
-               if not c[1].startswith(("sg13g2_fill", "sg13g2_decap")))
+               if c[1] not in hardened and not c[1].startswith(("sg13g2_fill", "sg13g2_decap")))
     utilization = 100.0 * used / (area(core) - blocked)
     target = float(config["CORE_UTILIZATION"])
     tolerance = float(config["UTILIZATION_TOLERANCE"])

@@ -6,7 +6,7 @@ proc report_stage {stage} {
     set report $::env(REPORT_DIR)/$stage.rpt
     set block [ord::get_db_block]
 
-    # Area over the core less the blockages
+    # Area over the core less the blockages and the hardened blocks below
     set core [$block getCoreArea]
     set dbu [$block getDbUnitsPerMicron]
     set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
@@ -21,10 +21,13 @@ proc report_stage {stage} {
     set cell_area 0.0
     set macro_area 0.0
     set cells 0
+    set hardened [expr {[info exists ::env(HARDENED_BLOCKS)] ? $::env(HARDENED_BLOCKS) : {}}]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-        if {[$master isBlock]} {
+        if {[$master getName] in $hardened} {
+            set blocked [expr {$blocked + $area}]
+        } elseif {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
         } elseif {[$master isCore]} {
             set cell_area [expr {$cell_area + $area}]

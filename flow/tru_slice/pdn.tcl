@@ -39,7 +39,7 @@ set m5_spacing [expr {5 * $row_height - $m5_width}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5    -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer Metal5    -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.00 -spacing 20.00 -pitch 50.0 -offset 12.5 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}

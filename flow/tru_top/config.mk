@@ -1,0 +1,90 @@
+# ==============================================================================
+# config.mk: always-on top layout settings
+# ==============================================================================
+
+export DESIGN_NAME  = tru_top
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+# The slice comes in as the abstract of its placed layout; timing across it
+# waits for the slice's own timing views.
+export SRAM                 = RM_IHPSG13_1P_256x64_c2_bm_bist
+export SLICE                = tru_slice
+export SLICE_LEF           ?= build/tru_slice/abstract/tru_slice.lef
+export HARDENED_BLOCKS       = $(SLICE)
+export TECH_LEF             = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF               = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM).lef $(SLICE_LEF)
+export LIB_FILES            = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES       = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export SDC_FILE             ?= constraints/tru_top.func_on.sdc
+export CLOCK_PORTS           = clk_core clk_lnk clk_ring
+export SYNTH_BLACKBOXES      = $(SLICE)
+export SYNTH_KEEP_CELLS      = sg13g2_*lgcp*
+export SYNTH_KEEP_INSTANCES  = u_clamp*
+export DONT_USE_CELLS        = sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1
+export TIEHI_CELL_AND_PORT   = sg13g2_tiehi L_HI
+export TIELO_CELL_AND_PORT   = sg13g2_tielo L_LO
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Slices in a 2x2 array around the spine; the core fills the die
+export MARGIN          = 40.32
+export CHANNEL         = 39.84
+export SPINE_ROWS      = 91
+export CORE_MARGIN_X   = 0
+export CORE_MARGIN_Y   = 0
+export IO_PLACER_H     = Metal3
+export IO_PLACER_V     = Metal2
+
+# Rules held by the floorplan check
+export CORE_UTILIZATION      = 60
+export UTILIZATION_TOLERANCE = 15
+export KEEPOUT_SIZE          = 0
+export KEEPOUT_LAYERS        =
+export MACRO_ORIENTATIONS    = u_slice0=R0 u_slice1=MY u_slice2=MX u_slice3=R180 $(SRAM)=R0,R0
+export PINS_NORTH            = prb0_* prb1_* clk_core
+export PINS_SOUTH            = prb2_* prb3_*
+export PINS_EAST             = lrx_* ltx_* clk_lnk up_*
+export PINS_WEST             = ring_* clk_ring rst_* pwr_* scan_* test_mode
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_CHAINS      = clk_core=6 clk_lnk=1 clk_ring=1
+export SCAN_CHAIN_MAX   = 1000
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+export POWER_NET        = VDD_AON
+export SLICE_POWER_NET  = VDD_CAP
+export GROUND_NET       = VSS
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER                  = Metal2
+export MAX_ROUTING_LAYER                  = TopMetal1
+export PLACE_DENSITY                      = 0.60
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export MAX_WIRE_LENGTH                    = 400
+export SETUP_SLACK_MARGIN                 = 0.0
+export HOLD_SLACK_MARGIN                  = 0.1
