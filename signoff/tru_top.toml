@@ -47,6 +47,42 @@ name = "scan_shift"
 sdc  = ["constraints/tru_top.scan_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Port budgets beyond the locked limits
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["pwr_off_req"]
+output_ns = [0.0, 2.0]             # a level to the board regulator
+
+# The functional budgets stay in force in scan shift, at the 40 ns test clock.
+[[timing.port]]
+name      = ["prb*"]
+modes     = ["scan_shift"]
+input_ns  = [0.0, 3.3]
+
+[[timing.port]]
+name      = ["lrx_*"]
+modes     = ["scan_shift"]
+input_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["ltx_*"]
+modes     = ["scan_shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["ring_*"]
+modes     = ["scan_shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name      = ["up_*"]
+modes     = ["scan_shift"]
+input_ns  = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+
+# ------------------------------------------------------------------------------
 # Scan, added by the flow
 # ------------------------------------------------------------------------------
 
