@@ -32,7 +32,7 @@ place-top: place-slice
 	$(MAKE) --no-print-directory LEVEL=tru_slice abstract
 	$(MAKE) --no-print-directory LEVEL=tru_top placed
 
-place: place-slice place-top
+place: place-top
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -43,15 +43,15 @@ export TIELO_CELL_AND_PORT   = sg13g2_tielo L_LO
 # Slices in a 2x2 array around the spine; the core fills the die
 export MARGIN          = 40.32
 export CHANNEL         = 39.84
-export SPINE_ROWS      = 91
+export SPINE_ROWS      = 86
 export CORE_MARGIN_X   = 0
 export CORE_MARGIN_Y   = 0
 export IO_PLACER_H     = Metal3
 export IO_PLACER_V     = Metal2
 
 # Rules held by the floorplan check
-export CORE_UTILIZATION      = 60
-export UTILIZATION_TOLERANCE = 15
+export CORE_UTILIZATION      = 41
+export UTILIZATION_TOLERANCE = 5
 export KEEPOUT_SIZE          = 0
 export KEEPOUT_LAYERS        =
 export MACRO_ORIENTATIONS    = u_slice0=R0 u_slice1=MY u_slice2=MX u_slice3=R180 $(SRAM)=R0,R0
