@@ -1,349 +1,475 @@
 // ============================================================================
-// merge_reader.sv: buffer line reader and record parser
+// merge_reader.sv: shared buffer reader and record parser
 // ============================================================================
 
 module merge_reader (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         start,
-  input  logic         flush,
-  input  logic [8:0]   wptr,
-  input  logic         wrap,
-  output logic         rd_req,
-  output logic [10:0]  rd_addr,
-  input  logic [63:0]  rd_data,
-  input  logic         rd_valid,
-  input  logic         pop,
-  output logic         done,
-  output logic         head_valid,
-  output logic [47:0]  head_time,
-  output logic [1:0]   head_epoch,
-  output logic [4:0]   head_groups,
-  output logic [143:0] head_data
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [3:0]       start,
+  input  logic             stop,
+  input  logic [3:0][8:0]  wptr,
+  input  logic [3:0]       wrap,
+  output logic [3:0]       rd_req,
+  output logic [3:0][10:0] rd_addr,
+  input  logic [3:0][63:0] rd_data,
+  input  logic [3:0]       rd_valid,
+  input  logic [3:0]       pop,
+  output logic             idle,
+  output logic [3:0]       done,
+  output logic [3:0]       head_valid,
+  output logic [3:0][47:0] head_time,
+  output logic [3:0][1:0]  head_epoch,
+  output logic             beat_valid,
+  output logic             beat_last,
+  output logic [63:0]      beat_data
 );
 
-  localparam int WORDS = 4;
-  localparam int HEADERS = 2;
-
   typedef enum logic [1:0] {
-    IDLE,
-    SYNC,
-    PARSE,
-    FINISH
-  } state_t;
-
-  state_t state;
+    FETCH,
+    HEADER,
+    KEY_LOW,
+    KEY_HIGH
+  } kind_t;
 
   // ==========================================================================
-  // Read requests
+  // Slice cursors
   // ==========================================================================
 
-  logic [8:0] line;
-  logic [1:0] lane;
-  logic [9:0] lines_left;
-  logic [1:0] header_flight;
-  logic [2:0] word_flight;
-  logic [1:0] header_count;
-  logic [2:0] word_count;
-  logic       header_room;
-  logic       word_room;
-  logic       issue_done;
-  logic       issue;
-  logic       reading;
+  // Each slice keeps the position of its next record, the fields of the
+  // line it lies in, and the key of that record once it has been parsed.
+  logic [3:0][8:0]  line;
+  logic [3:0][4:0]  byte_pos;
+  logic [3:0][9:0]  lines_left;
+  logic [3:0]       active;
+  logic [3:0]       syncing;
+  logic [3:0]       line_known;
+  logic [3:0]       fresh;
+  logic [3:0][4:0]  line_count;
+  logic [3:0][4:0]  head_groups;
+  logic [3:0][15:0] head_mask;
 
-  assign reading = (state == SYNC) || (state == PARSE);
-  assign issue_done = lines_left == 10'd0;
-  assign header_room = ({1'b0, header_count} + {1'b0, header_flight}) < 3'(HEADERS);
-  assign word_room = ({1'b0, word_count} + {1'b0, word_flight}) < 4'(WORDS);
-  assign issue = reading && !flush && !issue_done && ((lane == 2'd0) ? header_room : word_room);
+  assign done = ~active & ~head_valid;
+
+  // ==========================================================================
+  // Read bursts
+  // ==========================================================================
+
+  // A burst reads one slice. After a pop it fetches the record's data lanes
+  // and then the lanes holding the next record's mask and delta. A lane
+  // number k counts data lanes from lane 1 of the burst's base line.
+  logic        burst;
+  logic [1:0]  slice;
+  logic [2:0]  fetch_left;
+  logic [2:0]  fetch_lane;
+  logic [1:0]  fetch_index;
+  logic [8:0]  fetch_line;
+  logic        header_left;
+  logic [1:0]  key_left;
+  logic [1:0]  key_lane;
+  logic [8:0]  key_line;
+  logic        issue;
+  kind_t       issue_kind;
+  logic [8:0]  issue_line;
+  logic [1:0]  issue_lane;
+  logic [2:0]  issue_k;
+  logic [1:0]  line_step;
+
+  logic        issue_last;
+  logic [3:0]  reads_left;
+
+  assign issue = burst && !stop;
+  assign reads_left = 4'(fetch_left) + 4'(header_left) + 4'(key_left);
+  assign issue_last = reads_left == 4'd1;
+
+  always_comb begin
+    issue_k = '0;
+    issue_kind = FETCH;
+    if (fetch_left != 3'd0) begin
+      issue_kind = FETCH;
+      issue_k = fetch_lane;
+    end else if (header_left) begin
+      issue_kind = HEADER;
+    end else begin
+      issue_kind = (key_left == 2'd2) ? KEY_LOW : KEY_HIGH;
+      issue_k = {1'b0, key_lane};
+    end
+    line_step = 2'(issue_k >= 3'd3) + 2'(issue_k >= 3'd6);
+  end
+
+  always_comb begin
+    if (issue_kind == FETCH) begin
+      issue_line = fetch_line + 9'(line_step);
+    end else begin
+      issue_line = key_line + 9'(line_step);
+    end
+    if (issue_kind == HEADER) begin
+      issue_lane = 2'd0;
+    end else begin
+      issue_lane = 2'(issue_k - {line_step, 1'b0} - 3'(line_step)) + 2'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      line <= '0;
-      lane <= '0;
-      lines_left <= '0;
-    end else if (start) begin
-      line <= wrap ? wptr : 9'd0;
-      lane <= '0;
-      lines_left <= wrap ? 10'd512 : {1'b0, wptr};
-    end else if (flush) begin
-      lines_left <= '0;
-    end else if (issue) begin
-      lane <= lane + 2'd1;
-      if (lane == 2'd3) begin
-        line <= line + 9'd1;
-        lines_left <= lines_left - 10'd1;
+      rd_req <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        rd_req[s] <= issue && (slice == 2'(s));
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rd_req <= 1'b0;
-      rd_addr <= '0;
-    end else begin
-      rd_req <= issue;
-      rd_addr <= {line, lane};
-    end
-  end
-
-  // ==========================================================================
-  // Returned lanes
-  // ==========================================================================
-
-  // Lanes come back in request order, so the lane number is counted here.
-  logic [1:0] rx_lane;
-  logic       arrive;
-  logic       header_push;
-  logic       word_push;
-  logic       header_issue;
-  logic       word_issue;
-
-  assign arrive = rd_valid && (state != IDLE);
-  assign header_push = arrive && (rx_lane == 2'd0);
-  assign word_push = arrive && (rx_lane != 2'd0);
-  assign header_issue = issue && (lane == 2'd0);
-  assign word_issue = issue && (lane != 2'd0);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rx_lane <= '0;
-      header_flight <= '0;
-      word_flight <= '0;
-    end else if (start || flush) begin
-      rx_lane <= '0;
-      header_flight <= '0;
-      word_flight <= '0;
-    end else begin
-      if (arrive) begin
-        rx_lane <= rx_lane + 2'd1;
-      end
-      header_flight <= header_flight + 2'(header_issue) - 2'(header_push);
-      word_flight <= word_flight + 3'(word_issue) - 3'(word_push);
-    end
-  end
-
-  // ==========================================================================
-  // Word window and header queue
-  // ==========================================================================
-
-  logic [WORDS-1:0][63:0]   word_q;
-  logic [WORDS-1:0][1:0]    word_lane;
-  logic [HEADERS-1:0][60:0] header_q;
-  logic [60:0]              line_header;
-  logic                     fresh;
-  logic                     slide;
-  logic                     new_line;
-  logic [2:0]               push_slot;
-  logic                     header_pop;
-  logic [1:0]               header_slot;
-
-  // A word that enters slot 0 with lane 1 opens a new line
-  assign push_slot = word_count - 3'(slide);
-  assign new_line = (slide && (word_count >= 3'd2) && (word_lane[1] == 2'd1))
-                  || (word_push && (rx_lane == 2'd1) && (push_slot == 3'd0));
-  assign header_pop = new_line;
-  assign header_slot = header_count - 2'(header_pop);
+  // One address bus serves all slices, and only the served one sees rd_req.
+  logic [10:0] address_q;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < WORDS; i++) begin
-      if (word_push && (push_slot == 3'(i))) begin
-        word_q[i] <= rd_data;
-        word_lane[i] <= rx_lane;
-      end else if (slide && (i < WORDS - 1)) begin
-        word_q[i] <= word_q[(i + 1) % WORDS];
-        word_lane[i] <= word_lane[(i + 1) % WORDS];
-      end
+    address_q <= {issue_line, issue_lane};
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      rd_addr[s] = address_q;
+    end
+  end
+
+  // ==========================================================================
+  // Return pipeline
+  // ==========================================================================
+
+  // Returns arrive three cycles after the issue decision and are processed
+  // one cycle later from data_q.
+  logic [3:0] tag_valid;
+  kind_t      tag_kind [4];
+  logic [1:0] tag_index [4];
+  logic [63:0] data_q;
+  logic [63:0] prev_q;
+  logic        data_ok;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid <= '0;
+    end else begin
+      tag_valid <= {tag_valid[2:0], issue};
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < HEADERS; i++) begin
-      if (header_push && (header_slot == 2'(i))) begin
-        header_q[i] <= {rd_data[61:55], rd_data[53:0]};
-      end else if (header_pop && (i < HEADERS - 1)) begin
-        header_q[i] <= header_q[(i + 1) % HEADERS];
-      end
+    tag_kind[0] <= issue_kind;
+    tag_index[0] <= fetch_index;
+    for (int i = 1; i < 4; i++) begin
+      tag_kind[i] <= tag_kind[i - 1];
+      tag_index[i] <= tag_index[i - 1];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word_count <= '0;
-      header_count <= '0;
-      line_header <= '0;
-    end else if (start || flush) begin
-      word_count <= '0;
-      header_count <= '0;
-      line_header <= '0;
-    end else begin
-      word_count <= word_count + 3'(word_push) - 3'(slide);
-      header_count <= header_count + 2'(header_push) - 2'(header_pop);
-      if (new_line) begin
-        line_header <= header_q[0];
-      end
+  always_ff @(posedge clk) begin
+    if (tag_valid[2]) begin
+      data_q <= rd_data[slice];
+      data_ok <= rd_valid[slice];
+    end
+    if (tag_valid[3]) begin
+      prev_q <= data_q;
     end
   end
 
   // ==========================================================================
-  // Record parser
+  // Byte funnel and record fields
   // ==========================================================================
 
-  logic [2:0]   offset;
-  logic [1:0]   chunk;
-  logic [127:0] window;
-  logic [63:0]  aligned;
-  logic [15:0]  mask;
-  logic [15:0]  delta;
-  logic [4:0]   mask_groups;
-  logic [4:0]   groups;
-  logic [5:0]   length;
-  logic [5:0]   remaining;
-  logic         need_next;
-  logic         last_chunk;
-  logic [4:0]   position;
-  logic         past_end;
-  logic         have_words;
-  logic         head_busy;
-  logic         starved;
-  logic         step;
-  logic         sync_hit;
+  logic [2:0]  fetch_offset;
+  logic [4:0]  emit_groups;
+  logic [1:0]  emit_final;
+  logic [15:0] emit_mask;
+  logic [2:0]  offset;
+  logic [63:0] aligned;
+  logic [15:0] mask;
+  logic [15:0] delta;
+  logic [4:0]  groups;
+  logic [5:0]  record_end;
 
-  // Header fields, with the key flag left out
-  logic [47:0]  line_time;
-  logic [4:0]   line_offset;
-  logic         line_start;
-  logic [4:0]   line_count;
-  logic [1:0]   line_epoch;
-
-  assign line_time = line_header[47:0];
-  assign line_offset = line_header[52:48];
-  assign line_start = line_header[53];
-  assign line_count = line_header[58:54];
-  assign line_epoch = line_header[60:59];
-
-  // Byte funnel over two words
-  assign window = {word_q[1], word_q[0]};
-  assign aligned = 64'(window >> {offset, 3'b000});
+  assign offset = (tag_kind[3] == FETCH) ? fetch_offset : byte_pos[slice][2:0];
+  assign aligned = 64'({data_q, prev_q} >> {offset, 3'b000});
   assign mask = aligned[15:0];
   assign delta = aligned[31:16];
 
   always_comb begin
-    mask_groups = '0;
+    groups = '0;
     for (int g = 0; g < 16; g++) begin
-      mask_groups = mask_groups + 5'(mask[g]);
+      groups = groups + 5'(mask[g]);
     end
   end
 
-  // Record extent from the current word
-  assign groups = (chunk == 2'd0) ? mask_groups : head_groups;
-  assign length = 6'(groups) + 6'd4;
-  assign remaining = 6'(offset) + length - {1'b0, chunk, 3'b000};
-  assign need_next = remaining > 6'd8;
-  assign last_chunk = (length - {1'b0, chunk, 3'b000}) <= 6'd8;
+  assign record_end = 6'(byte_pos[slice]) + 6'(groups) + 6'd4;
 
-  // Padding after the valid bytes of a flushed line
-  assign position = {word_lane[0] - 2'd1, offset};
-  assign past_end = (chunk == 2'd0) && (position >= line_count);
+  // Data beat j holds data bytes 8j to 8j+7 of mask and groups. The first
+  // takes the mask from the key, because the funnel starts after the delta.
+  logic [63:0] beat;
+  logic [63:0] keep;
+  logic [1:0]  beat_index;
 
-  assign have_words = (word_count != 3'd0) && (!need_next || (word_count >= 3'd2));
-  assign head_busy = head_valid && !pop;
-  assign starved = issue_done && (header_flight == 2'd0) && (word_flight == 3'd0);
-  assign sync_hit = fresh && line_start && ((word_lane[0] - 2'd1) == line_offset[4:3]);
-  assign step = (state == PARSE) && !flush && have_words && !past_end && !((chunk == 2'd0) && head_busy);
+  assign beat_index = tag_index[3] - 2'd1;
 
   always_comb begin
-    slide = 1'b0;
-    if ((state == SYNC) && !flush && (word_count != 3'd0) && !sync_hit) begin
-      slide = 1'b1;
-    end else if (step) begin
-      slide = !last_chunk || (remaining >= 6'd8);
+    beat = aligned;
+    if (beat_index == 2'd0) begin
+      beat[15:0] = emit_mask;
+    end
+    for (int k = 0; k < 8; k++) begin
+      keep[8*k +: 8] = ({beat_index, 3'(k)} < (emit_groups + 5'd2)) ? 8'hff : 8'h00;
     end
   end
+
+  // ==========================================================================
+  // Cursor and key updates
+  // ==========================================================================
+
+  logic        returned;
+  logic        lost;
+  logic        stopped;
+  logic        header_start;
+  logic [4:0]  header_offset;
+  logic [1:0]  winner;
+  logic        selected;
+  logic [5:0]  next_pos;
+  logic        next_cross;
+  logic [3:0]  need_key;
+  logic [1:0]  key_slice;
+  logic        last_tag;
+  logic [1:0]  data_beats;
+  logic [4:0]  fetch_start;
+
+  assign returned = tag_valid[3];
+  assign header_start = data_q[53];
+  assign header_offset = data_q[52:48];
+  assign need_key = active & ~head_valid;
+  assign selected = |pop;
+  assign last_tag = (tag_valid[2:0] == 3'd0) && !burst;
+  assign idle = !burst && (tag_valid == 4'd0);
+
+  always_comb begin
+    winner = '0;
+    for (int s = 3; s >= 0; s--) begin
+      if (pop[s]) begin
+        winner = 2'(s);
+      end
+    end
+    key_slice = '0;
+    for (int s = 3; s >= 0; s--) begin
+      if (need_key[s]) begin
+        key_slice = 2'(s);
+      end
+    end
+  end
+
+  // Position of the record after the popped one
+  assign next_pos = 6'(byte_pos[winner]) + 6'(head_groups[winner]) + 6'd4;
+  assign next_cross = next_pos >= 6'd24;
+  assign data_beats = 2'd1 + 2'(head_groups[winner] >= 5'd7) + 2'(head_groups[winner] >= 5'd15);
+  assign fetch_start = byte_pos[winner] + 5'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
-      offset <= '0;
-      chunk <= '0;
-      fresh <= 1'b0;
-    end else if (flush) begin
-      state <= IDLE;
-    end else if (start) begin
-      state <= SYNC;
-      offset <= '0;
-      chunk <= '0;
-      fresh <= 1'b0;
+      burst <= 1'b0;
+      slice <= '0;
+      fetch_left <= '0;
+      header_left <= 1'b0;
+      key_left <= '0;
+      active <= '0;
+      head_valid <= '0;
+      syncing <= '0;
+      line_known <= '0;
+      fresh <= '0;
+      line <= '0;
+      byte_pos <= '0;
+      lines_left <= '0;
+      line_count <= '0;
+      head_time <= '0;
+      head_epoch <= '0;
+      head_groups <= '0;
+      head_mask <= '0;
+      fetch_lane <= '0;
+      fetch_index <= '0;
+      fetch_line <= '0;
+      fetch_offset <= '0;
+      key_lane <= '0;
+      key_line <= '0;
+      emit_groups <= '0;
+      emit_mask <= '0;
+      emit_final <= '0;
+      lost <= 1'b0;
+      stopped <= 1'b0;
     end else begin
-      case (state)
-        SYNC: begin
-          if ((word_count != 3'd0) && sync_hit) begin
-            state <= PARSE;
-            offset <= line_offset[2:0];
-            chunk <= '0;
-          end else if ((word_count == 3'd0) && starved) begin
-            state <= FINISH;
-          end
-        end
-        PARSE: begin
-          if ((word_count != 3'd0) && past_end) begin
-            state <= SYNC;
-          end else if (step) begin
-            if (last_chunk) begin
-              chunk <= '0;
-              offset <= remaining[2:0];
-            end else begin
-              chunk <= chunk + 2'd1;
-            end
-          end else if (!have_words && starved) begin
-            // A record cut off by the end of the buffer is dropped
-            state <= FINISH;
-          end
-        end
-        default: begin
-        end
-      endcase
 
-      if (new_line) begin
-        fresh <= 1'b1;
-      end else if (step && (chunk == 2'd0)) begin
-        fresh <= 1'b0;
+      // Drain start
+      if (start != 4'd0) begin
+        stopped <= 1'b0;
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (start[s]) begin
+          line[s] <= wrap[s] ? wptr[s] : 9'd0;
+          lines_left[s] <= wrap[s] ? 10'd512 : {1'b0, wptr[s]};
+          byte_pos[s] <= '0;
+          active[s] <= wrap[s] || (wptr[s] != 9'd0);
+          head_valid[s] <= 1'b0;
+          syncing[s] <= 1'b1;
+          line_known[s] <= 1'b0;
+          fresh[s] <= 1'b0;
+        end
+      end
+
+      // Burst issue
+      if (issue) begin
+        if (fetch_left != 3'd0) begin
+          fetch_left <= fetch_left - 3'd1;
+          fetch_lane <= fetch_lane + 3'd1;
+          fetch_index <= fetch_index + 2'd1;
+        end else if (header_left) begin
+          header_left <= 1'b0;
+        end else begin
+          key_left <= key_left - 2'd1;
+          key_lane <= key_lane + 2'd1;
+        end
+        if (issue_last) begin
+          burst <= 1'b0;
+        end
+      end
+
+      // Pop: fetch the record, then read the next one's key
+      if (selected) begin
+        burst <= 1'b1;
+        lost <= 1'b0;
+        slice <= winner;
+        head_valid[winner] <= 1'b0;
+        fetch_left <= 3'(data_beats) + 3'd1;
+        fetch_lane <= 3'(fetch_start[4:3]);
+        fetch_index <= '0;
+        fetch_line <= line[winner];
+        fetch_offset <= fetch_start[2:0];
+        emit_groups <= head_groups[winner];
+        emit_mask <= head_mask[winner];
+        emit_final <= data_beats;
+        if (next_cross) begin
+          line[winner] <= line[winner] + 9'd1;
+          lines_left[winner] <= lines_left[winner] - 10'd1;
+          byte_pos[winner] <= 5'(next_pos - 6'd24);
+          line_known[winner] <= 1'b0;
+          fresh[winner] <= 1'b1;
+          key_line <= line[winner] + 9'd1;
+          key_lane <= 2'(5'(next_pos - 6'd24) >> 3);
+        end else begin
+          byte_pos[winner] <= next_pos[4:0];
+          key_line <= line[winner];
+          key_lane <= 2'(next_pos[4:3]);
+        end
+        if (next_cross && (lines_left[winner] == 10'd1)) begin
+          active[winner] <= 1'b0;
+          header_left <= 1'b0;
+          key_left <= '0;
+        end else begin
+          header_left <= next_cross;
+          key_left <= 2'd2;
+        end
+      end else if (idle && (need_key != 4'd0)) begin
+        burst <= 1'b1;
+        lost <= 1'b0;
+        slice <= key_slice;
+        fetch_left <= '0;
+        header_left <= !line_known[key_slice];
+        key_left <= syncing[key_slice] ? 2'd0 : 2'd2;
+        key_line <= line[key_slice];
+        key_lane <= 2'(byte_pos[key_slice][4:3]);
+      end
+
+      // Abort: no more reads, and returns still in flight are ignored
+      if (stop) begin
+        stopped <= 1'b1;
+        burst <= 1'b0;
+        fetch_left <= '0;
+        header_left <= 1'b0;
+        key_left <= '0;
+        active <= '0;
+        head_valid <= '0;
+      end
+
+      // A slice that stops answering has left FROZEN and is dropped
+      if (returned && !data_ok) begin
+        lost <= 1'b1;
+      end
+      if (returned && !stopped && (last_tag || (tag_kind[3] == KEY_HIGH)) && (lost || !data_ok)) begin
+        active[slice] <= 1'b0;
+      end
+
+      // Returned header
+      if (returned && data_ok && !stopped && (tag_kind[3] == HEADER)) begin
+        line_count[slice] <= data_q[59:55];
+        head_epoch[slice] <= data_q[61:60];
+        line_known[slice] <= 1'b1;
+        if (syncing[slice] && header_start) begin
+          byte_pos[slice] <= header_offset;
+          syncing[slice] <= 1'b0;
+          fresh[slice] <= 1'b1;
+          head_time[slice] <= data_q[47:0];
+        end else if (syncing[slice]) begin
+          line[slice] <= line[slice] + 9'd1;
+          lines_left[slice] <= lines_left[slice] - 10'd1;
+          line_known[slice] <= 1'b0;
+          if (lines_left[slice] == 10'd1) begin
+            active[slice] <= 1'b0;
+          end
+        end else begin
+          head_time[slice] <= data_q[47:0];
+        end
+      end
+
+      // Returned key: skip padding, drop a record cut off by the buffer end
+      if (returned && data_ok && !lost && !stopped && (tag_kind[3] == KEY_HIGH)) begin
+        if (byte_pos[slice] >= line_count[slice]) begin
+          line[slice] <= line[slice] + 9'd1;
+          lines_left[slice] <= lines_left[slice] - 10'd1;
+          line_known[slice] <= 1'b0;
+          syncing[slice] <= 1'b1;
+          if (lines_left[slice] == 10'd1) begin
+            active[slice] <= 1'b0;
+          end
+        end else if ((record_end > 6'd24) && (lines_left[slice] == 10'd1)) begin
+          active[slice] <= 1'b0;
+        end else begin
+          head_valid[slice] <= 1'b1;
+          head_groups[slice] <= groups;
+          head_mask[slice] <= mask;
+          fresh[slice] <= 1'b0;
+          if (!fresh[slice]) begin
+            head_time[slice] <= head_time[slice] + {32'd0, delta};
+          end
+        end
       end
     end
   end
 
   // ==========================================================================
-  // Head record
+  // Beats to the output FIFO
   // ==========================================================================
+
+  logic fetch_beat;
+
+  assign fetch_beat = returned && !stopped && (tag_kind[3] == FETCH) && (tag_index[3] != 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-    end else if (start || flush) begin
-      head_valid <= 1'b0;
-    end else if (step && last_chunk) begin
-      head_valid <= 1'b1;
-    end else if (pop) begin
-      head_valid <= 1'b0;
+      beat_valid <= 1'b0;
+      beat_last <= 1'b0;
+    end else begin
+      beat_valid <= !stop && (selected || fetch_beat);
+      beat_last <= !stop && fetch_beat && (tag_index[3] == emit_final);
     end
   end
 
-  // The time of the record just popped is the base for the next delta
   always_ff @(posedge clk) begin
-    if (step && (chunk == 2'd0)) begin
-      head_time <= fresh ? line_time : head_time + {32'd0, delta};
-      head_epoch <= line_epoch;
-      head_groups <= mask_groups;
-      head_data[47:0] <= {aligned[63:32], aligned[15:0]};
-    end
-    if (step && (chunk == 2'd1)) begin
-      head_data[111:48] <= aligned;
-    end
-    if (step && (chunk == 2'd2)) begin
-      head_data[143:112] <= aligned[31:0];
+    if (selected) begin
+      beat_data <= {winner, head_epoch[winner], 12'd0, head_time[winner]};
+    end else begin
+      beat_data <= beat & keep;
     end
   end
-
-  assign done = ((state == IDLE) || (state == FINISH)) && !head_valid;
 
 endmodule

@@ -41,13 +41,13 @@ module merger (
 
   state_t     state;
   logic       start;
-  logic       flush;
+  logic       stop;
   logic       abort_seen;
   logic [1:0] drain_epoch;
   logic [3:0] reader_start;
 
   assign start = drain_pulse && (state == IDLE) && !bist_busy;
-  assign flush = drain_abort && (state == RUN);
+  assign stop = drain_abort && (state == RUN);
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -56,51 +56,47 @@ module merger (
   end
 
   // ==========================================================================
-  // Slice readers
+  // Reader and merge
   // ==========================================================================
 
-  logic [3:0]         reader_done;
-  logic [3:0]         head_valid;
-  logic [3:0][47:0]   head_time;
-  logic [3:0][1:0]    head_epoch;
-  logic [3:0][4:0]    head_groups;
-  logic [3:0][143:0]  head_data;
-  logic [3:0]         pop;
+  logic [3:0]       reader_done;
+  logic [3:0]       head_valid;
+  logic [3:0][47:0] head_time;
+  logic [3:0][1:0]  head_epoch;
+  logic [3:0]       pop;
+  logic             reader_idle;
+  logic             beat_valid;
+  logic             beat_last;
+  logic [63:0]      beat_data;
+  logic             fifo_room;
+  logic             select_enable;
+  logic [23:0]      record_count;
 
-  for (genvar s = 0; s < 4; s++) begin : g_reader
-    merge_reader u_reader (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .start       (reader_start[s]),
-      .flush       (flush),
-      .wptr        (slice_wptr[s]),
-      .wrap        (slice_wrap[s]),
-      .rd_req      (rd_req[s]),
-      .rd_addr     (rd_addr[s]),
-      .rd_data     (rd_data[s]),
-      .rd_valid    (rd_valid[s]),
-      .pop         (pop[s]),
-      .done        (reader_done[s]),
-      .head_valid  (head_valid[s]),
-      .head_time   (head_time[s]),
-      .head_epoch  (head_epoch[s]),
-      .head_groups (head_groups[s]),
-      .head_data   (head_data[s])
-    );
-  end
+  merge_reader u_reader (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (reader_start),
+    .stop       (stop),
+    .wptr       (slice_wptr),
+    .wrap       (slice_wrap),
+    .rd_req     (rd_req),
+    .rd_addr    (rd_addr),
+    .rd_data    (rd_data),
+    .rd_valid   (rd_valid),
+    .pop        (pop),
+    .idle       (reader_idle),
+    .done       (reader_done),
+    .head_valid (head_valid),
+    .head_time  (head_time),
+    .head_epoch (head_epoch),
+    .beat_valid (beat_valid),
+    .beat_last  (beat_last),
+    .beat_data  (beat_data)
+  );
 
-  // ==========================================================================
-  // Merge
-  // ==========================================================================
-
-  logic emit_busy;
-  logic emit_free;
-  logic emit_accept;
-  logic emit_end;
-  logic select_enable;
-  logic fifo_ready;
-
-  assign select_enable = (state == RUN) && !abort_seen && !drain_abort && emit_free;
+  // A record is taken only when the FIFO has room for all of its beats,
+  // because the lanes it reads cannot be held back.
+  assign select_enable = (state == RUN) && !abort_seen && !drain_abort && reader_idle && fifo_room;
 
   merge_select u_select (
     .clk        (clk),
@@ -115,93 +111,6 @@ module merger (
   );
 
   // ==========================================================================
-  // Record to beats
-  // ==========================================================================
-
-  logic [1:0]   emit_beat;
-  logic [1:0]   emit_final;
-  logic [1:0]   emit_slice;
-  logic [1:0]   emit_epoch;
-  logic [47:0]  emit_time;
-  logic [143:0] emit_data;
-  logic [63:0]  emit_word;
-  logic         selected;
-  logic [1:0]   win_slice;
-  logic [47:0]  win_time;
-  logic [1:0]   win_epoch;
-  logic [4:0]   win_groups;
-  logic [143:0] win_data;
-  logic [143:0] win_keep;
-  logic [1:0]   win_final;
-  logic [23:0]  record_count;
-
-  assign selected = |pop;
-
-  always_comb begin
-    win_slice = '0;
-    win_time = '0;
-    win_epoch = '0;
-    win_groups = '0;
-    win_data = '0;
-    for (int s = 0; s < 4; s++) begin
-      if (pop[s]) begin
-        win_slice = 2'(s);
-        win_time = win_time | head_time[s];
-        win_epoch = win_epoch | head_epoch[s];
-        win_groups = win_groups | head_groups[s];
-        win_data = win_data | head_data[s];
-      end
-    end
-  end
-
-  // Mask and group bytes past the record are cleared here, once for all slices
-  always_comb begin
-    for (int i = 0; i < 18; i++) begin
-      win_keep[8*i +: 8] = (5'(i) < (win_groups + 5'd2)) ? 8'hff : 8'h00;
-    end
-  end
-
-  assign win_final = 2'd1 + 2'(win_groups >= 5'd7) + 2'(win_groups >= 5'd15);
-
-  assign emit_accept = emit_busy && fifo_ready;
-  assign emit_end = emit_accept && (emit_beat == emit_final);
-  assign emit_free = !emit_busy || emit_end;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      emit_busy <= 1'b0;
-      emit_beat <= '0;
-      emit_final <= '0;
-    end else if (selected) begin
-      emit_busy <= 1'b1;
-      emit_beat <= '0;
-      emit_final <= win_final;
-    end else if (emit_end) begin
-      emit_busy <= 1'b0;
-    end else if (emit_accept) begin
-      emit_beat <= emit_beat + 2'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (selected) begin
-      emit_slice <= win_slice;
-      emit_epoch <= win_epoch;
-      emit_time <= win_time;
-      emit_data <= win_data & win_keep;
-    end
-  end
-
-  always_comb begin
-    case (emit_beat)
-      2'd0: emit_word = {emit_slice, emit_epoch, 12'd0, emit_time};
-      2'd1: emit_word = emit_data[63:0];
-      2'd2: emit_word = emit_data[127:64];
-      default: emit_word = {48'd0, emit_data[143:128]};
-    endcase
-  end
-
-  // ==========================================================================
   // Drain control
   // ==========================================================================
 
@@ -209,10 +118,14 @@ module merger (
   logic        tail_taken;
   logic        tail_abort;
   logic        finish;
+  logic        drop;
   logic        packet_end;
 
-  assign finish = (state == RUN) && !emit_busy && (abort_seen || (&reader_done));
+  assign finish = (state == RUN) && reader_idle && !beat_valid && (abort_seen || (&reader_done));
   assign packet_end = up_tvalid && up_tready && up_tlast;
+
+  // An abort drops a record whose lanes were still being read
+  assign drop = finish && abort_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -237,11 +150,11 @@ module merger (
           end
         end
         RUN: begin
-          if (flush) begin
+          if (stop) begin
             abort_seen <= 1'b1;
             drain_aborted <= 1'b1;
           end
-          if (selected) begin
+          if (beat_last) begin
             record_count <= record_count + 24'd1;
           end
           if (finish) begin
@@ -272,9 +185,11 @@ module merger (
   out_fifo u_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
-    .in_valid   (emit_busy),
-    .in_data    (emit_word),
-    .in_ready   (fifo_ready),
+    .in_valid   (beat_valid),
+    .in_data    (beat_data),
+    .in_last    (beat_last),
+    .drop       (drop),
+    .room       (fifo_room),
     .tail_valid (tail_valid),
     .tail_data  ({32'd0, record_count, 7'd0, tail_abort}),
     .tail_taken (tail_taken),

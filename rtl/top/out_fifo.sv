@@ -7,7 +7,9 @@ module out_fifo (
   input  logic             rst_n,
   input  logic             in_valid,
   input  logic [63:0]      in_data,
-  output logic             in_ready,
+  input  logic             in_last,
+  input  logic             drop,
+  output logic             room,
   input  logic             tail_valid,
   input  logic [63:0]      tail_data,
   output logic             tail_taken,
@@ -23,22 +25,26 @@ module out_fifo (
   output logic [1:0][63:0] bist_rdata
 );
 
-  localparam int STAGES = 4;
-
   // ==========================================================================
   // Pointers
   // ==========================================================================
 
-  // wr_ptr counts accepted beats, commit_ptr beats written to a bank and
-  // rd_ptr beats read out. Bit 0 selects the bank.
+  // The writer takes a record only when room is high, so in_valid is never
+  // refused. wr_ptr counts accepted beats, commit_ptr beats written to a
+  // bank, publish_ptr beats of whole records and rd_ptr beats read out. Bit 0
+  // selects the bank. A record is read out only once its last beat is in, so
+  // that drop can take back a record cut short by an abort.
   logic [9:0] wr_ptr;
   logic [9:0] commit_ptr;
+  logic [9:0] publish_ptr;
   logic [9:0] rd_ptr;
   logic [9:0] used;
   logic [9:0] stored;
+  logic [9:0] published;
 
   assign used = wr_ptr - rd_ptr;
   assign stored = commit_ptr - rd_ptr;
+  assign published = publish_ptr - rd_ptr;
 
   // ==========================================================================
   // Bank access
@@ -47,44 +53,44 @@ module out_fifo (
   logic        held_valid;
   logic [63:0] held_data;
   logic [8:0]  held_addr;
-  logic        accept;
   logic        rd_issue;
   logic        clash;
   logic        direct_write;
-  logic        held_write;
-  logic [2:0]  queue_count;
-  logic        read_1;
-  logic        read_2;
-  logic        bank_1;
-  logic        bank_2;
-  logic [2:0]  queue_claim;
+  logic [1:0]  slot_full;
+  logic [1:0]  slot_move;
+  logic        slot_free;
 
-  assign in_ready = !held_valid && (used != 10'd512);
-  assign accept = in_valid && in_ready;
-  assign queue_claim = queue_count + 3'(read_1) + 3'(read_2);
-  assign rd_issue = !bist_en && (stored != 10'd0) && (queue_claim < 3'(STAGES));
+  // A bank is read again only once its last beat leaves its pin register,
+  // at the latest in the cycle of the read. That check includes up_tready,
+  // which lets the two pin registers and the output register alone keep
+  // up one beat a cycle.
+  assign room = used < 10'd508;
+  assign slot_free = !slot_full[rd_ptr[0]] || slot_move[rd_ptr[0]];
+  assign rd_issue = !bist_en && (stored != 10'd0) && (published != 10'd0) && slot_free;
 
   // A read and a write on one bank: the read goes first and the write is
-  // held for a cycle. The next read is on the other bank, so it never waits twice.
-  assign clash = accept && rd_issue && (wr_ptr[0] == rd_ptr[0]);
-  assign direct_write = accept && !clash;
-  assign held_write = held_valid && !(rd_issue && (held_addr[0] == rd_ptr[0]));
+  // held for a cycle. The read pointer has then moved to the other bank, so
+  // the held beat is always written in the next cycle, beside a new beat
+  // for the other bank if one comes.
+  assign clash = in_valid && rd_issue && (wr_ptr[0] == rd_ptr[0]);
+  assign direct_write = in_valid && !clash;
 
   logic [1:0]       bank_read;
   logic [1:0]       bank_write;
+  logic [1:0]       bank_held;
   logic [1:0][7:0]  bank_addr;
-  logic [63:0]      bank_wdata;
+  logic [1:0][63:0] bank_wdata;
   logic [1:0][63:0] bank_rdata;
-
-  assign bank_wdata = held_valid ? held_data : in_data;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       bank_read[b] = rd_issue && (rd_ptr[0] == 1'(b));
-      bank_write[b] = (direct_write && (wr_ptr[0] == 1'(b))) || (held_write && (held_addr[0] == 1'(b)));
+      bank_held[b] = held_valid && (held_addr[0] == 1'(b));
+      bank_write[b] = bank_held[b] || (direct_write && (wr_ptr[0] == 1'(b)));
+      bank_wdata[b] = bank_held[b] ? held_data : in_data;
       if (bank_read[b]) begin
         bank_addr[b] = rd_ptr[8:1];
-      end else if (held_valid) begin
+      end else if (bank_held[b]) begin
         bank_addr[b] = held_addr[8:1];
       end else begin
         bank_addr[b] = wr_ptr[8:1];
@@ -96,24 +102,29 @@ module out_fifo (
     if (!rst_n) begin
       wr_ptr <= '0;
       commit_ptr <= '0;
+      publish_ptr <= '0;
       rd_ptr <= '0;
       held_valid <= 1'b0;
       held_addr <= '0;
     end else begin
-      if (accept) begin
-        wr_ptr <= wr_ptr + 10'd1;
+      if (drop) begin
+        wr_ptr <= publish_ptr;
+        commit_ptr <= publish_ptr;
+      end else begin
+        if (in_valid) begin
+          wr_ptr <= wr_ptr + 10'd1;
+        end
+        commit_ptr <= commit_ptr + 10'(direct_write) + 10'(held_valid);
       end
-      if (direct_write || held_write) begin
-        commit_ptr <= commit_ptr + 10'd1;
+      if (in_valid && in_last) begin
+        publish_ptr <= wr_ptr + 10'd1;
       end
       if (rd_issue) begin
         rd_ptr <= rd_ptr + 10'd1;
       end
+      held_valid <= clash && !drop;
       if (clash) begin
-        held_valid <= 1'b1;
         held_addr <= wr_ptr[8:0];
-      end else if (held_write) begin
-        held_valid <= 1'b0;
       end
     end
   end
@@ -129,7 +140,7 @@ module out_fifo (
     .read       (bank_read[0]),
     .write      (bank_write[0]),
     .addr       (bank_addr[0]),
-    .wdata      (bank_wdata),
+    .wdata      (bank_wdata[0]),
     .rdata      (bank_rdata[0]),
     .bist_en    (bist_en),
     .bist_read  (bist_read),
@@ -143,7 +154,7 @@ module out_fifo (
     .read       (bank_read[1]),
     .write      (bank_write[1]),
     .addr       (bank_addr[1]),
-    .wdata      (bank_wdata),
+    .wdata      (bank_wdata[1]),
     .rdata      (bank_rdata[1]),
     .bist_en    (bist_en),
     .bist_read  (bist_read),
@@ -167,71 +178,64 @@ module out_fifo (
 
   assign bist_rdata = bank_q;
 
+  // ==========================================================================
+  // Output register
+  // ==========================================================================
+
+  // Beats leave the pin registers in order, so the next one is always in
+  // the bank given by out_bank. The trailer bypasses the banks and follows
+  // once they are empty.
+  logic       read_1;
+  logic       bank_1;
+  logic       out_bank;
+  logic       out_free;
+  logic       move;
+  logic       tail_push;
+
+  assign out_free = !up_tvalid || up_tready;
+  assign move = out_free && slot_full[out_bank];
+  assign tail_push = tail_valid && out_free && (used == 10'd0) && (slot_full == 2'b00) && !read_1;
+  assign tail_taken = tail_push;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      slot_move[b] = move && (out_bank == 1'(b));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_1 <= 1'b0;
-      read_2 <= 1'b0;
       bank_1 <= 1'b0;
-      bank_2 <= 1'b0;
+      slot_full <= '0;
+      out_bank <= 1'b0;
+      up_tvalid <= 1'b0;
+      up_tlast <= 1'b0;
+      up_tdata <= '0;
     end else begin
       read_1 <= rd_issue;
-      read_2 <= read_1;
       bank_1 <= rd_ptr[0];
-      bank_2 <= bank_1;
-    end
-  end
-
-  // ==========================================================================
-  // Output queue
-  // ==========================================================================
-
-  // The trailer bypasses the banks and follows once they are empty
-  logic [STAGES-1:0][63:0] queue_data;
-  logic [STAGES-1:0]       queue_last;
-  logic                    out_pop;
-  logic                    tail_push;
-  logic                    push;
-  logic [63:0]             push_data;
-  logic [2:0]              push_slot;
-
-  assign out_pop = up_tvalid && up_tready;
-  assign tail_push = tail_valid && (used == 10'd0) && !read_1 && !read_2 && (queue_count < 3'(STAGES));
-  assign tail_taken = tail_push;
-  assign push = read_2 || tail_push;
-  assign push_data = read_2 ? bank_q[bank_2] : tail_data;
-  assign push_slot = queue_count - 3'(out_pop);
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < STAGES; i++) begin
-      if (push && (push_slot == 3'(i))) begin
-        queue_data[i] <= push_data;
-      end else if (out_pop && (i < STAGES - 1)) begin
-        queue_data[i] <= queue_data[(i + 1) % STAGES];
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_last <= '0;
-      queue_count <= '0;
-      up_tvalid <= 1'b0;
-    end else begin
-      for (int i = 0; i < STAGES; i++) begin
-        if (push && (push_slot == 3'(i))) begin
-          queue_last[i] <= tail_push;
-        end else if (out_pop && (i < STAGES - 1)) begin
-          queue_last[i] <= queue_last[(i + 1) % STAGES];
-        end else if (out_pop && (i == STAGES - 1)) begin
-          queue_last[i] <= 1'b0;
+      for (int b = 0; b < 2; b++) begin
+        if (read_1 && (bank_1 == 1'(b))) begin
+          slot_full[b] <= 1'b1;
+        end else if (slot_move[b]) begin
+          slot_full[b] <= 1'b0;
         end
       end
-      queue_count <= queue_count + 3'(push) - 3'(out_pop);
-      up_tvalid <= (queue_count + 3'(push) - 3'(out_pop)) != 3'd0;
+      if (move) begin
+        out_bank <= !out_bank;
+        up_tvalid <= 1'b1;
+        up_tlast <= 1'b0;
+        up_tdata <= bank_q[out_bank];
+      end else if (tail_push) begin
+        up_tvalid <= 1'b1;
+        up_tlast <= 1'b1;
+        up_tdata <= tail_data;
+      end else if (up_tready) begin
+        up_tvalid <= 1'b0;
+        up_tlast <= 1'b0;
+      end
     end
   end
-
-  assign up_tdata = queue_data[0];
-  assign up_tlast = queue_last[0];
 
 endmodule
