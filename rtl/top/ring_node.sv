@@ -123,12 +123,13 @@ module ring_node (
             frame[0][3:0] <= frame_hop - 4'd1;
         end
 
-        // Done, error and read data of an executed frame
+        // Done, error and read data of an executed frame. A read of an
+        // unmapped address returns the frame's own data.
         if (response) begin
             frame[0][5] <= 1'b1;
             frame[0][4] <= rsp_error;
         end
-        if (response && !req_write) begin
+        if (response && !req_write && !rsp_error) begin
             frame[3] <= rsp_rdata[31:24];
             frame[4] <= rsp_rdata[23:16];
             frame[5] <= rsp_rdata[15:8];
