@@ -387,6 +387,7 @@ Trigger and reserved messages are forwarded unchanged. A re-epoch message is
 forwarded with its stamp replaced by the forwarding hub's own hub time at the
 cycle in which the message enters the transmit FIFO. A received message whose
 source equals ``HUB_ID`` is not forwarded and is counted in ``LINK_RETURNS``.
+It has no other effect, so a hub never applies its own re-epoch twice.
 
 When a forwarded and an originated message are ready in the same cycle, the
 forwarded one enters the transmit FIFO first. A message that finds the transmit
@@ -404,9 +405,18 @@ to the armed stamp, or later, changes nothing. The candidates are:
 * a local trigger, from any slice's ``trg_hit`` after the clamp,
 * a received trigger message whose epoch equals the hub's epoch,
 * a received trigger message from the previous epoch, its stamp converted by
-  the offset of the last re-epoch (section 6.4).
+  the offset of the last re-epoch (section 6.4),
+* a held stamp, when the re-epoch to its epoch is applied.
 
-Trigger messages of other epochs are forwarded and not acted on. When a local
+A received trigger message whose epoch is the hub's epoch plus one (modulo 4)
+is held, because it can overtake the re-epoch that it depends on: a hub that
+applies a re-epoch can originate a trigger before the next copy of that
+re-epoch has arrived, and the next hub may have lost the earlier copy. The hub
+keeps the earliest held stamp. The held stamp becomes a candidate when the hub
+applies the re-epoch to its epoch, and is discarded when the hub applies a
+re-epoch to any other epoch, at ``CAP_CTRL.rearm`` and at power-down.
+
+Trigger messages of any other epoch are forwarded and not acted on. When a local
 trigger and a received one are candidates in the same cycle, the earlier stamp
 wins and an equal pair counts as received.
 
@@ -426,6 +436,15 @@ A re-epoch starts when ``REEPOCH`` is written. The hub loads the written value
 into its hub time, advances its epoch by one (modulo 4) and originates a
 re-epoch message that carries the new epoch and the hub time at which the
 message enters the transmit FIFO, sent ``LINK_CTRL.copies`` times.
+
+Re-epochs must be originated by one hub of the ring only, and ``REEPOCH`` must
+not be written again on it before the ring's round trip plus the copies'
+duration has passed. The other hubs take their time from its messages. These
+are rules for the software, and the hardware does not check them. When two hubs
+originate re-epochs to the same epoch, each ignores the other's message and
+their times stay apart. When re-epochs follow closer together, or come from two
+hubs in turn, a copy or a trigger message of an older epoch can still be on the
+ring and reach a hub two epochs later, where it is not acted on.
 
 A received re-epoch message whose epoch differs from the hub's epoch is applied:
 the hub time is loaded with the message's stamp plus ``LINK_DELAY``, and the
