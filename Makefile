@@ -10,7 +10,7 @@ export FLOW_COMMON := $(CURDIR)/flow/common
 BUILD := build
 
 .DELETE_ON_ERROR:
-.PHONY: all synth-slice place-slice synth-top place-top place model bench \
+.PHONY: all synth-slice place-slice synth-top place-top place route-slice model bench \
         ci-flow eqcheck check-floorplan check-floorplan-selftest FORCE
 
 all: place
@@ -33,6 +33,9 @@ place-top: place-slice
 	$(MAKE) --no-print-directory LEVEL=tru_top placed
 
 place: place-top
+
+route-slice:
+	$(MAKE) --no-print-directory LEVEL=tru_slice routed
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -97,7 +100,7 @@ endef
 
 SYNTH_V := $(LEVEL_DIR)/synth/$(DESIGN_NAME).v
 
-.PHONY: synth placed flow-checks equivalence floorplan-rules picture
+.PHONY: synth placed routed flow-checks equivalence floorplan-rules picture
 
 synth: $(SYNTH_V)
 
@@ -127,8 +130,12 @@ $(eval $(call layout_stage,floorplan,$(SYNTH_V),flow/$(LEVEL)/floorplan.tcl flow
 $(eval $(call layout_stage,pdn,$(RESULT_DIR)/floorplan.odb,flow/$(LEVEL)/pdn.tcl))
 $(eval $(call layout_stage,global_place,$(RESULT_DIR)/pdn.odb,flow/$(LEVEL)/place.tcl))
 $(eval $(call layout_stage,detail_place,$(RESULT_DIR)/global_place.odb,flow/$(LEVEL)/place.tcl))
+$(eval $(call layout_stage,clock_tree,$(RESULT_DIR)/detail_place.odb,flow/$(LEVEL)/place.tcl))
+$(eval $(call layout_stage,global_route,$(RESULT_DIR)/clock_tree.odb,))
 
 placed: $(RESULT_DIR)/detail_place.odb picture
+
+routed: $(RESULT_DIR)/global_route.odb
 
 # ------------------------------------------------------------------------------
 # Abstract for the level above

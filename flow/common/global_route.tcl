@@ -1,0 +1,17 @@
+# ==============================================================================
+# global_route.tcl: global route and congestion
+# ==============================================================================
+
+set ::clock_tree_built 1
+source $::env(FLOW_COMMON)/open.tcl
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(FLOW_COMMON)/route_layers.tcl
+
+global_route -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+
+report_stage global_route
+tee -quiet -append -file $::env(REPORT_DIR)/global_route.rpt {report_worst_slack -min}
+write_db $::env(STAGE_OUTPUT)
+write_def $::env(STAGE_DEF)
