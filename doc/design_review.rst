@@ -1,0 +1,78 @@
+==========================
+Balbriggan-TRU plan review
+==========================
+
+1. Findings
+===========
+
+The plan was reviewed twice before design work, and the link rules were
+model-checked before the link RTL. Every fault found, its fix and the run that
+covers it are given in the table below. Bench runs are named as the testbench
+selects them, and the model is run by ``make model``.
+
+======  ================================================================  ========  ================================================================  ==============================================
+ID      Failing case                                                      Severity  Fix, or reason for none                                           Covered by
+======  ================================================================  ========  ================================================================  ==============================================
+DR-01   After a wrap only changed groups remain, so a group that never    serious   A key record with every group is written after every 32 lines     bench run ``+test=random``, which wraps the
+        changes (0xAA) is missing from the upload. The buffer wraps                 since the last one and flagged in the line header.                buffer and rebuilds every group against the
+        after 614 cycles at full change rate.                                                                                                         model
+DR-02   Comparators at reset (mask 0) hit on every word, so the hub arms  serious   Each comparator has an enable bit that resets to 0, written       bench run ``+test=power``, one comparator
+        on the first word and sends that stamp to every hub. The same               last by the reload. The clamps open no earlier than 4 cycles      enabled and the rest at reset, power-up with
+        happens for up to 3 cycles after reload.                                    after the last configuration write.                               the probes running
+DR-03   A re-epoch refused while armed leaves one hub on the old epoch,   serious   The re-epoch is applied in every state, restarts a running        ``make model``, bench run ``+test=reepoch``
+        and a re-epoch while capturing records time going backwards.                capture and leaves frozen buffers alone. Every message carries    (idle, capturing, armed and draining)
+                                                                                    a 2-bit epoch.
+DR-04   A trigger lost to a CRC error is never forwarded, so the hubs     serious   The ring is stated, every message not from this hub is            ``make model`` (one drop), bench run
+        behind the error never freeze. A stale armed stamp also blocked             forwarded in every state, the earliest stamp decides only         ``+test=link`` (CRC and framing errors,
+        forwarding.                                                                 arming and originating, and the originator sends copies.          copies, forwarding in every state)
+DR-05   A trigger received while off stays armed through power-up, and    serious   Power-down clears the armed stamp and aborts a drain with         bench run ``+test=power`` (trigger while off,
+        power-down mid-drain leaves the upload packet open.                         ``up_tlast`` and the abort flag. Nothing arms while the clamps    power-down mid-drain, then a normal capture)
+                                                                                    are asserted.
+DR-06   ``test_mode`` either clamps the slice scan outputs or lets        serious   ``test_mode`` opens the clamps only while ``pwr_good`` is high,   scan shift simulation, equivalence with scan
+        floating outputs through with VDD_CAP off, and shifting toggles             holds ``pwr_off_req`` low and enables the slice clock gates.      held, integration notes
+        ``pwr_off_req``.                                                            Scan needs VDD_CAP on.
+DR-07   Four top chains cannot hold the top's core flops at 1,000 a       serious   The top has eight chains (six core, one link, one ring) on        CI floorplan check, scan shift simulation
+        chain.                                                                      ``scan_in[23:0]``, checked against the first synthesis.
+DR-08   No workload window held every slice capturing while the merger    serious   The workload run has a capture phase then a drain phase with      signoff ir at both levels
+        drains, so the IR check never saw the peak on VDD_AON.                      the probes still changing. The slice takes its power from the
+                                                                                    capture and the top from the drain.
+DR-09   North-south straps feed some slices at one point per net, and     serious   A TopMetal2 comb over each slice crosses every TopMetal1 strap,   signoff ir at both levels, with the slice fed
+        the drop inside the slice (1.0 to 2.9 %) is seen by neither                 Metal5 straps cover the whole slice, and the slice IR run is      where the top feeds it
+        level's run.                                                                fed at the top's feed points.
+DR-10   A quiet target writes a time-only record every 65,536 cycles and  minor     The delta saturates, the partial line is flushed and nothing is   bench run ``+test=quiet``
+        fills the buffer in 1.68 s.                                                 written until the next change.
+DR-11   A write and a read of the output FIFO meet on one single-port     minor     The read wins and the write waits one cycle in a one-entry        bench run ``+test=axi``
+        bank.                                                                       register.
+DR-12   The locked cell ceilings pass a slice of 51,000 cells.            minor     None. The ceiling is twice the estimate because synthesis         README table of cells against the plan
+                                                                                    settings alone move the count by half, and the counts are
+                                                                                    reported against the plan.
+DR-13   A 250 um spine holds the top's cells at 69 % and cannot stack     minor     The spine is about 300 um, re-derived from the first top          placed top run
+        the two 256x64 SRAMs.                                                       synthesis, with the SRAMs end to end at the east end.
+DR-14   A 1,730 x 1,155 um slice is at 53.1 %, and a 2,650 um die leaves  minor     The slice core is 2.04 mm2 (about 1,749 x 1,166 um) and the die   CI floorplan check
+        45 um margins.                                                              about 3,620 x 2,710 um, with margins of at most 40 um.
+R2-1    A re-epoch leaves the hubs' times apart by the link delay.        serious   The message carries the sender's time and the receiver adds       bench run ``+test=reepoch``
+                                                                                    ``LINK_DELAY``.
+R2-2    A flushed line can hold no record start, and a reader that        serious   The line header has a start flag and a byte count, and the        bench run ``+test=random`` (line 1 oldest
+        starts there parses a tail as a record.                                     merger skips such a line at the oldest position.                  after a wrap)
+R2-3    A resent re-epoch advances some hubs twice.                       serious   The message carries the new epoch and is applied only when it     ``make model``, bench run ``+test=reepoch``
+                                                                                    differs from the hub's epoch.
+R2-4    A resent trigger arrives after the freeze time.                   serious   Copies go back to back, the post-trigger count covers the round   bench run ``+test=link``
+                                                                                    trip plus the copies, and a late arm freezes at once with
+                                                                                    ``st_late``.
+R2-5    A re-epoch while armed splits the hubs.                           serious   The re-epoch is applied in every state, and the armed stamp and   ``make model``, bench run ``+test=reepoch``
+                                                                                    previous-epoch stamps are converted by the saved offset.
+R2-6    Lines from before a re-epoch break the merge order.               serious   Every line header holds its epoch, and the merger orders by       bench run ``+test=reepoch`` (draining)
+                                                                                    epoch age first.
+LM-1    A trigger originated just after a re-epoch overtakes the          serious   A trigger of the next epoch is held until that re-epoch is        ``make model``, case
+        surviving copy of that re-epoch, so the next hub ignores it.                applied.                                                          ``link_next_epoch_trigger``
+LM-2    Two hubs originate a re-epoch to the same epoch and their times   serious   Re-epochs are originated by one hub only.                         ``make model``, case
+        stay apart.                                                                                                                                   ``link_concurrent_reepoch``
+LM-3    A second ``REEPOCH`` write within a round trip makes queued       serious   ``REEPOCH`` writes are one round trip plus the copies apart.      ``make model``, case
+        copies carry the new time with the old epoch.                                                                                                 ``link_reepoch_back_to_back``
+LM-4    Re-epochs from two hubs in turn leave a trigger two epochs old    serious   Re-epochs are originated by one hub only.                         ``make model``, case
+        on the ring.                                                                                                                                  ``link_reepoch_two_origins``
+======  ================================================================  ========  ================================================================  ==============================================
+
+The cases ``link_*`` are in ``tests/cases``. Rows LM-1 to LM-4 are the link
+model's counterexamples. LM-2 to LM-4 are rules for the software that writes
+``REEPOCH``, which the hardware does not check.
