@@ -1,0 +1,24 @@
+====
+Runs
+====
+
+Every run that decided something has a record in this folder, failed ones
+included. The table below gives the stage that each reached and its figures
+at the slow corner. Slack before the clock tree is on ideal clocks, and the
+top's slack leaves out paths inside the slices, which it sees as an abstract
+without timing. Area is the standard-cell area without the macros.
+
+===  ================================  ============  ========  ========  =========  ========  ===  ==========
+Run  Level and change                  Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)
+===  ================================  ============  ========  ========  =========  ========  ===  ==========
+01   slice, first-estimate outline     placed        +0.878    0         \-         \-        \-   358,638
+02   slice, grid with Metal5 on rails  power grid    \-        \-        \-         \-        \-   \-
+03   slice, outline from run 01        placed        +0.890    0         \-         \-        \-   357,756
+04   top, first synthesis              placed        +0.645    0         \-         \-        \-   856,266
+05   top, committed RTL, 86-row spine  placed        +0.923    0         \-         \-        \-   497,494
+06   slice, clock tree, global route   global route  +0.961    0         +0.09      6,989     \-   370,482
+===  ================================  ============  ========  ========  =========  ========  ===  ==========
+
+No run has reached detailed routing, so no DRC count exists yet. Runs 01 and
+04 were made on the RTL as it stood before its first commit. Each record
+says which stages were run and what was left unchecked.
