@@ -1,0 +1,170 @@
+============================
+Balbriggan-TRU integration
+============================
+
+1. Design
+=========
+
+``tru_top`` is a hard block of about 3,620 x 2,710 um (an estimate) with two
+supplies and three asynchronous clocks. Its four capture slices sit on
+VDD_CAP, which the board regulator turns off when no debug session is open,
+and the rest of the block sits on VDD_AON. The ports, formats and registers
+are given in *Balbriggan-TRU interface and register file*, and the plan in
+*Balbriggan-TRU specification*.
+
+2. Supplies
+===========
+
+The supplies are given in the table below. The taps are on TopMetal2.
+
+==========  =======  =========================================  ==========================
+Supply      Voltage  Feeds                                      Taps
+==========  =======  =========================================  ==========================
+VDD_AON     1.2 V    the top logic, clamps and top SRAMs        4, north and south edges
+VDD_CAP     1.2 V    ``u_slice0`` to ``u_slice3`` with SRAMs    6, north and south edges
+VSS         0 V      both domains                               6, north and south edges
+==========  =======  =========================================  ==========================
+
+The static drop is at most 2 % on each rail at 1.25 times the peak workload,
+measured from the taps. The chip's supply network must hold its own drop to
+the taps outside that budget. The 200 x 200 um corners of the slices that face
+the block centre are left free for the chip's monitor of VDD_CAP.
+
+3. Power sequence
+=================
+
+The block asks for VDD_CAP to be turned off with ``pwr_off_req`` and learns
+that it is good from ``pwr_good``. The chip must follow the sequence below.
+
+* Power-down. After ``PWR_CTRL.on`` is written 0, the block stops the slice
+  clocks low, asserts the clamps and then raises ``pwr_off_req``. The
+  regulator may remove VDD_CAP only while ``pwr_off_req`` is high.
+* Power-up. After ``PWR_CTRL.on`` is written 1, the block drops
+  ``pwr_off_req``. The regulator must raise ``pwr_good`` only once VDD_CAP is
+  within range, and hold it high while the rail stays in range. The block
+  then resets the slices for 16 cycles with the clock running, reloads their
+  configuration and opens the clamps.
+* Loss. If ``pwr_good`` falls while the slices are powered, the block powers
+  down at once and sets ``PWR_STATUS.lost``.
+
+``pwr_good`` is asynchronous and is synchronized in the block. ``pwr_off_req``
+is a registered ``clk_core`` output and is high after ``rst_core_n``.
+
+4. Clamps
+=========
+
+Every slice output passes an AND gate in the always-on top before it is used,
+so every clamp value is 0. The clamped ports are given in the table below.
+
+=================================================================  ===========
+Slice outputs                                                      Clamp value
+=================================================================  ===========
+``trg_hit``                                                        0
+``rd_data``, ``rd_valid``                                          0
+``st_state``, ``st_wptr``, ``st_wrap``, ``st_late``                0
+``st_mark_stamp``, ``st_mark_ptr``, ``st_mark_time``               0
+``bist_done``, ``bist_fail``                                       0
+``scan_out``                                                       0
+=================================================================  ===========
+
+The clamp enable is the register ``clamp_en_q`` in the power sequencer
+(``u_trig_seq/u_pwr_seq``), and the gates are instances of module ``clamp``.
+The UPF records these gates as the isolation of PD_CAP, so no tool adds a
+second set.
+
+5. Test mode and scan
+=====================
+
+Scan runs only with VDD_CAP on. With ``test_mode`` high the clamps are open
+while ``pwr_good`` is high and closed while it is low, whatever the sequencer
+state. ``test_mode`` also holds ``pwr_off_req`` low and enables the slice
+clock gates through their test enable, so shifting never requests a
+power-down. The tester must therefore raise VDD_CAP and ``pwr_good`` before
+scan.
+
+The block has 24 chains of at most 1,000 flip-flops each, shifted at 25 MHz
+on every clock port with ``scan_en`` and ``test_mode`` high. Chains 0 to 15
+run through the slices (four per slice), chains 16 to 21 through the top on
+``clk_core``, chain 22 on ``clk_lnk`` and chain 23 on ``clk_ring``. Each chain
+holds one clock domain.
+
+6. Port timing
+==============
+
+The port budgets are given in the table below as the delay outside the block,
+relative to the clock of the port. Inputs and outputs are launched and sampled
+on the rising edge.
+
+=============================  =======  ========  ===========  ===========
+Ports                          Clock    Period    Input delay  Output delay
+=============================  =======  ========  ===========  ===========
+``prb0_*`` to ``prb3_*``       core     8.333 ns  3.3 ns
+``lrx_*``                      lnk      10.0 ns   5.0 ns
+``ltx_*``                      lnk      10.0 ns                5.0 ns
+``up_tready``                  core     8.333 ns  3.75 ns
+``up_tdata``, ``up_tvalid``,   core     8.333 ns               3.75 ns
+``up_tlast``
+``ring_in_*``                  ring     50.0 ns   20 ns
+``ring_out_*``                 ring     50.0 ns                20 ns
+``scan_in``, ``scan_out``      test     40.0 ns   10 ns        10 ns
+=============================  =======  ========  ===========  ===========
+
+The probe budget assumes that the deserializers are placed next to the north
+and south edges. ``clk_lnk`` is forwarded by the link PHY with ``lrx_*``.
+``rst_core_n``, ``rst_lnk_n``, ``rst_ring_n``, ``pwr_good``, ``scan_en`` and
+``test_mode`` are asynchronous or static and carry no budget.
+
+7. Pins
+=======
+
+The pin sides are given in the table below. The orders within each edge are in
+the pin order files of the hand-off.
+
+=======  ==========================================================================================
+Edge     Ports
+=======  ==========================================================================================
+north    ``prb0_*``, ``prb1_*``, ``clk_core`` at the centre channel, supply taps
+south    ``prb2_*``, ``prb3_*``, supply taps
+east     ``lrx_*``, ``ltx_*``, ``clk_lnk``, ``up_*``
+west     ``ring_in_*``, ``ring_out_*``, ``clk_ring``, resets, ``pwr_good``, ``pwr_off_req``,
+         ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+=======  ==========================================================================================
+
+8. Hand-off views
+=================
+
+``make handoff`` builds the views below from the routed databases of both
+levels into ``build/handoff``. The corners are slow (1.08 V, 125 C) and fast
+(1.32 V, -40 C).
+
+=========================  ===============================================  ====================================
+View                       Files                                            Use
+=========================  ===============================================  ====================================
+layout                     ``build/handoff/LEVEL.gds``                      chip assembly
+abstract                   ``build/handoff/LEVEL.lef``                      chip floorplan and routing
+timing                     ``build/handoff/LEVEL_CORNER.lib``               chip timing
+netlist                    ``build/handoff/LEVEL.v``                        chip netlist and simulation
+parasitics                 ``build/handoff/LEVEL_CORNER.spef``              flat timing across the hierarchy
+constraints                ``build/handoff/LEVEL_MODE.sdc``                 per mode
+power intent               ``upf/tru_top.upf``, ``upf/tru_slice.upf``       domains, supplies and isolation
+pin orders                 ``build/handoff/LEVEL.pins``                     pin sides and orders
+IR reports                 ``build/handoff/LEVEL_ir_RAIL.rpt``              static drop on each rail
+=========================  ===============================================  ====================================
+
+LEVEL is ``tru_top`` or ``tru_slice``. The figures that rest on a typical-only
+or abstract SRAM model are estimates, as marked in the reports.
+
+9. Power intent
+===============
+
+``upf/tru_top.upf`` describes two domains: PD_TOP on VDD_AON for the top and
+PD_CAP on VDD_CAP for ``u_slice0`` to ``u_slice3``. Its power state table has
+VDD_CAP on and off with VDD_AON on. It has no retention strategy, because the
+master configuration stays in the always-on register file and the reload
+engine writes it back after power-up. The case for keeping only the state that
+a wake-up would otherwise have to rebuild is made in *Retention Strategies*
+(section "Not every flop should get this"). Here that state is already always
+on, so no flop needs a retention supply, and the check list in *How do you
+write a retention strategy with set_retention, and what supplies does it
+need?* (section "What To Check") has nothing to cover. ``upf/tru_slice.upf``
+gives the slice as one domain on VDD_CAP for the slice's own runs.
