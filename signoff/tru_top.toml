@@ -83,6 +83,52 @@ input_ns  = [0.0, 3.75]
 output_ns = [0.0, 3.75]
 
 # ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_link_rx.u_fifo.wr_gray_q", "u_link_rx.u_fifo.rd_gray_q", "u_link_tx.u_fifo.wr_gray_q", "u_link_tx.u_fifo.rd_gray_q"]
+reason = "Gray-coded FIFO pointers, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_link_rx.u_fifo.store_q*", "u_link_tx.u_fifo.store_q*"]
+reason = "FIFO words, read only behind the synchronised write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_link_rx.overflow_q"]
+reason = "sticky receive overflow flag"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_ring.u_node.req", "u_reg_ring.u_node.dropped", "u_reg_ring.u_file.ack"]
+reason = "ring request and drop flag into the core, acknowledge back, each a level held until answered"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_ring.u_node.frame*", "u_reg_ring.u_file.rsp_rdata", "u_reg_ring.u_file.rsp_error"]
+reason = "access fields held while the request is high, response held while the acknowledge is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["pwr_good"]
+reason = "supply good from the board, through two flops in the sequencer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_lnk_n", "rst_ring_n", "u_rst_core.sync_q", "u_rst_lnk.sync_q"]
+modes  = ["func_on", "func_off"]
+reason = "asserted asynchronously, released through two-flop reset synchronisers; each side of a link FIFO also waits for the other side's reset"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_lnk_n", "rst_ring_n"]
+modes  = ["scan_shift"]
+reason = "in test mode the reset synchronisers pass the port reset straight through so that shift never clears a chain; the resets are held high while shifting"
+
+# ------------------------------------------------------------------------------
 # Scan, added by the flow
 # ------------------------------------------------------------------------------
 
