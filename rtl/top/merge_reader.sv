@@ -73,7 +73,6 @@ module merge_reader (
   logic [1:0]  issue_lane;
   logic [2:0]  issue_k;
   logic [1:0]  line_step;
-
   logic        issue_last;
   logic [3:0]  reads_left;
 
@@ -85,7 +84,6 @@ module merge_reader (
     issue_k = '0;
     issue_kind = FETCH;
     if (fetch_left != 3'd0) begin
-      issue_kind = FETCH;
       issue_k = fetch_lane;
     end else if (header_left) begin
       issue_kind = HEADER;
@@ -122,8 +120,12 @@ module merge_reader (
   // One address bus serves all slices, and only the served one sees rd_req.
   logic [10:0] address_q;
 
-  always_ff @(posedge clk) begin
-    address_q <= {issue_line, issue_lane};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address_q <= '0;
+    end else begin
+      address_q <= {issue_line, issue_lane};
+    end
   end
 
   always_comb begin
