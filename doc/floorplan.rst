@@ -208,10 +208,10 @@ Slack before the clock tree is on ideal clocks.
 Figure                  Slice, placed    Slice, routed    Top, placed
                                          globally
 ======================  ===============  ===============  ===============
-Cells                   18,553           19,202           23,891
-Cell area (um2)         357,756          370,482          497,494
-Utilization             52.1 %           52.7 %           40.8 %
-Setup WNS (ns)          +0.890           +0.961           +0.923
+Cells                   18,553           19,202           24,128
+Cell area (um2)         357,756          370,482          500,571
+Utilization             52.1 %           52.7 %           41.1 %
+Setup WNS (ns)          +0.890           +0.961           +0.972
 Setup TNS (ns)          0                0                0
 Hold WNS (ns)           not timed        +0.09            not timed
 ======================  ===============  ===============  ===============

@@ -20,15 +20,16 @@ Figure                 Run 04            Run 05
 =====================  ================  ================
 Cells after synthesis  38,845            19,373
 Core flops             7,159             4,798
-Cells after placement  49,811            23,891
+Cells after placement  49,811            24,128
 Spine                  80 rows           86 rows
-Utilization            65.4 %            40.8 %
-WNS                    +0.645 ns         +0.923 ns
+Utilization            65.4 %            41.1 %
+WNS                    +0.645 ns         +0.972 ns
 =====================  ================  ================
 
 At 80 rows the first synthesis filled the spine and margins to 65 %, which
 would have needed 91 rows. With the committed RTL the spine alone holds the
-top's cells and SRAMs at 60 % in 86 rows (325.08 um).
+top's cells and SRAMs at 60 % in 86 rows (325.08 um). Run 05 also narrowed
+the margins in x from 40.32 um to 39.84 um, under the limit of 40 um.
 
 During global placement of run 04 the worst path was the core reset from
 its synchroniser through the test-mode multiplexer to the merger's FIFO

@@ -15,7 +15,7 @@ Run  Level and change                  Stage         WNS (ns)  TNS (ns)  Hold (n
 02   slice, grid with Metal5 on rails  power grid    \-        \-        \-         \-        \-   \-
 03   slice, outline from run 01        placed        +0.890    0         \-         \-        \-   357,756
 04   top, first synthesis              placed        +0.645    0         \-         \-        \-   856,266
-05   top, committed RTL, 86-row spine  placed        +0.923    0         \-         \-        \-   497,494
+05   top, committed RTL, 86-row spine  placed        +0.972    0         \-         \-        \-   500,571
 06   slice, clock tree, global route   global route  +0.961    0         +0.09      6,989     \-   370,482
 ===  ================================  ============  ========  ========  =========  ========  ===  ==========
 

@@ -10,7 +10,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # Supply wiring hides the cells, so it is left out of the picture
-save_image -width 1600 \
+save_image -width 1000 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(PICTURE)

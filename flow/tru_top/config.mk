@@ -41,7 +41,7 @@ export TIELO_CELL_AND_PORT   = sg13g2_tielo L_LO
 # ------------------------------------------------------------------------------
 
 # Slices in a 2x2 array around the spine; the core fills the die
-export MARGIN          = 40.32
+export MARGIN          = 39.84
 export CHANNEL         = 39.84
 export SPINE_ROWS      = 86
 export CORE_MARGIN_X   = 0
