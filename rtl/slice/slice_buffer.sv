@@ -18,6 +18,7 @@ module slice_buffer (
   // Word slot at stage 0 and its tags at stage 1
   input  logic         valid_s0,
   input  logic [47:0]  time_s0,
+  input  logic [47:0]  time_s1,
   output logic         take_s1,
   output logic         first_s1,
   output logic         flush_s1,
@@ -96,45 +97,73 @@ module slice_buffer (
   // before that word is judged, so the word that meets a start is the first
   // one recorded and the word that reaches the freeze time is the last.
   logic [1:0]  state;
-  logic [47:0] freeze_time;
+  logic [47:0] freeze_stamp;
+  logic [31:0] freeze_post;
+  logic        freeze_wrap;
   logic        first_pending;
   logic        closing;
+  logic        marked;
   logic        tail_written;
 
   logic        capturing;
   logic        start;
   logic        stop;
   logic        proceed;
-  logic [47:0] arm_time;
-  logic [47:0] limit;
+  logic        arm_wrap;
+  logic        arm_reached;
+  logic        freeze_reached;
+  logic        late;
+  logic        reached;
   logic        mark;
   logic        freeze;
-  logic        late;
   logic        restart;
   logic        take;
   logic        first_due;
   logic [1:0]  state_next;
 
+  // The freeze time stamp + post is never summed. A time has reached it when
+  // stamp + post - time - 1 is negative, or below 2^48 where stamp + post
+  // carries out of 48 bits, and that sign needs one carry chain after a
+  // carry-save row. With carry_in set the same test tells time > stamp + post.
+  function automatic logic past(input logic [47:0] stamp, input logic [31:0] post, input logic [47:0] now,
+                                input logic wrap, input logic carry_in);
+    logic [49:0] row_stamp;
+    logic [49:0] row_post;
+    logic [49:0] row_time;
+    logic [49:0] save_sum;
+    logic [49:0] save_carry;
+    logic [1:0]  sign;
+    row_stamp  = {2'b00, stamp};
+    row_post   = {18'd0, post};
+    row_time   = ~{2'b00, now};
+    save_sum   = row_stamp ^ row_post ^ row_time;
+    save_carry = {(row_stamp[48:0] & row_post[48:0]) | (row_stamp[48:0] & row_time[48:0]) | (row_post[48:0] & row_time[48:0]), carry_in};
+    sign       = 2'((save_sum + save_carry) >> 48);
+    return wrap ? sign == 2'b00 : sign[1];
+  endfunction
+
   always_comb begin
-    capturing = state == CAPTURE || state == ARMED;
-    start     = !march_enable && (rearm_request || (state == IDLE && run_request && !run_previous));
-    stop      = !start && capturing && !run_request;
-    proceed   = !start && !stop && capturing;
-    arm_time  = arm_stamp + {16'd0, post_count};
-    limit     = arm_request ? arm_time : freeze_time;
-    mark      = proceed && arm_request;
-    freeze    = proceed && (arm_request || state == ARMED) && time_s0 >= limit;
-    late      = mark && time_s0 > arm_time;
-    restart   = proceed && restart_request;
-    take      = valid_s0 && (proceed || (start && run_request));
-    first_due = start || restart || first_pending;
+    capturing      = (state == CAPTURE || state == ARMED) && !closing;
+    start          = !march_enable && (rearm_request || (state == IDLE && run_request && !run_previous));
+    stop           = !start && capturing && !run_request;
+    proceed        = !start && !stop && capturing;
+    arm_wrap       = arm_stamp[47:32] == 16'hFFFF && post_count > ~arm_stamp[31:0];
+    arm_reached    = past(arm_stamp, post_count, time_s0, arm_wrap, 1'b0);
+    freeze_reached = past(freeze_stamp, freeze_post, time_s0, freeze_wrap, 1'b0);
+    late           = past(freeze_stamp, freeze_post, time_s1, freeze_wrap, 1'b1);
+    reached        = arm_request ? arm_reached : freeze_reached;
+    mark           = proceed && arm_request;
+    freeze         = proceed && (arm_request || state == ARMED) && reached;
+    restart        = proceed && restart_request;
+    take           = valid_s0 && (proceed || (start && run_request));
+    first_due      = start || restart || first_pending;
 
     if (start) begin
       state_next = run_request ? CAPTURE : IDLE;
+    end else if (closing) begin
+      state_next = FROZEN;
     end else if (stop) begin
       state_next = IDLE;
-    end else if (freeze) begin
-      state_next = FROZEN;
     end else if (mark) begin
       state_next = ARMED;
     end else begin
@@ -142,8 +171,9 @@ module slice_buffer (
     end
   end
 
-  // The freeze flush goes in the slot after the last word, so that a slot
-  // never both completes a line and flushes the rest.
+  // The slot that reaches the freeze time is still recorded. The state turns
+  // FROZEN one edge later through closing, and the flush goes in that next
+  // slot, so a slot never both completes a line and flushes the rest.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       state         <= IDLE;
@@ -168,23 +198,32 @@ module slice_buffer (
 
   always_ff @(posedge clk_core) begin
     if (mark) begin
-      freeze_time <= arm_time;
+      freeze_stamp <= arm_stamp;
+      freeze_post  <= post_count;
+      freeze_wrap  <= arm_wrap;
     end
   end
 
-  // Mark, cleared whenever the buffer is emptied
+  // Mark, cleared whenever the buffer is emptied. The late flag compares the
+  // arm's slot with its freeze time one edge after the mark.
   always_ff @(posedge clk_core) begin
     if (!rst_n || start) begin
+      marked        <= 1'b0;
       st_mark_stamp <= 48'd0;
       st_mark_ptr   <= 9'd0;
       st_mark_time  <= 48'd0;
       st_late       <= 1'b0;
-    end else if (mark) begin
-      st_mark_stamp <= arm_stamp;
-      st_late       <= late;
-      if (state == CAPTURE) begin
+    end else begin
+      marked <= mark;
+      if (mark) begin
+        st_mark_stamp <= arm_stamp;
+      end
+      if (mark && state == CAPTURE) begin
         st_mark_ptr  <= st_wptr;
         st_mark_time <= ts_now;
+      end
+      if (marked) begin
+        st_late <= late;
       end
     end
   end

@@ -242,6 +242,7 @@ module tru_slice #(
     .post_count    (post_count),
     .valid_s0      (valid_s0),
     .time_s0       (time_s0),
+    .time_s1       (time_s1),
     .take_s1       (take_s1),
     .first_s1      (first_s1),
     .flush_s1      (flush_s1),
