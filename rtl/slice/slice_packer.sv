@@ -26,10 +26,26 @@ module slice_packer (
 );
 
   // --------------------------------------------------------------------------
-  // Stage 5: rotate into a window of two lines
+  // Stage 5: rotate within one line
   // --------------------------------------------------------------------------
 
-  logic [343:0] window_s5;
+  // The record is rotated left by its offset modulo 24 bytes. Bytes that land
+  // at or above the offset continue the open line, and bytes that wrap below
+  // it begin the next line.
+  logic [191:0] rotate [6];
+
+  always_comb begin
+    rotate[0] = {32'd0, bytes_s4};
+    for (int level = 0; level < 5; level++) begin
+      if (offset_s4[level]) begin
+        rotate[level+1] = (rotate[level] << (8 << level)) | (rotate[level] >> (192 - (8 << level)));
+      end else begin
+        rotate[level+1] = rotate[level];
+      end
+    end
+  end
+
+  logic [191:0] window_s5;
   logic         record_s5;
   logic [47:0]  time_s5;
   logic [1:0]   epoch_s5;
@@ -53,7 +69,7 @@ module slice_packer (
   end
 
   always_ff @(posedge clk_core) begin
-    window_s5 <= {184'd0, bytes_s4} << {offset_s4, 3'b000};
+    window_s5 <= rotate[5];
     time_s5   <= time_s4;
     epoch_s5  <= epoch_s4;
     key_s5    <= key_s4;
@@ -85,8 +101,15 @@ module slice_packer (
   logic [4:0]   out_count;
 
   always_comb begin
-    low    = window_s5[191:0];
-    high   = {40'd0, window_s5[343:192]};
+    for (int b = 0; b < 24; b++) begin
+      if (5'(b) >= offset_s5) begin
+        low[8*b +: 8]  = window_s5[8*b +: 8];
+        high[8*b +: 8] = 8'd0;
+      end else begin
+        low[8*b +: 8]  = 8'd0;
+        high[8*b +: 8] = window_s5[8*b +: 8];
+      end
+    end
     merged = open_bytes | low;
     emit   = flush_s5 || (record_s5 && split_s5);
 

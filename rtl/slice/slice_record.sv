@@ -39,15 +39,25 @@ module slice_record (
   localparam int KEY_LINES  = 32;
 
   // --------------------------------------------------------------------------
-  // Stage 2: slot tags
+  // Stage 2: slot tags and the two candidate gaps
   // --------------------------------------------------------------------------
 
+  // The gap to the last record is taken both from the slot ahead, in case it
+  // turns out a record, and from the last record before it. Stage 3 only
+  // chooses, so its loop holds no 48-bit subtraction.
   logic        record_s2;
   logic        first_s2;
   logic        flush_s2;
   logic        end_s2;
   logic [47:0] time_s2;
   logic [1:0]  epoch_s2;
+  logic [47:0] last_time;
+  logic [15:0] ahead_gap;
+  logic [15:0] last_gap;
+  logic [15:0] ahead_delta_s2;
+  logic [15:0] last_delta_s2;
+  logic        ahead_long_s2;
+  logic        last_long_s2;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -63,28 +73,45 @@ module slice_record (
     end
   end
 
+  // (now - last) mod 2^48 >= 0xFFFF without a 48-bit carry chain. The low
+  // 17 bits are subtracted, and the high bits of the difference are zero when
+  // they are equal, or when now is last + 1 and the low part borrows. That
+  // increment is recognised bit by bit: the bits that differ form a run from
+  // bit 0, below whose top last holds ones.
+  function automatic logic long_gap_of(input logic [47:0] now, input logic [47:0] last);
+    logic [17:0] low;
+    logic [30:0] differ;
+    logic        same;
+    logic        next;
+    logic        high_zero;
+    low    = {1'b0, now[16:0]} - {1'b0, last[16:0]};
+    differ = now[47:17] ^ last[47:17];
+    same   = differ == 31'd0;
+    next   = differ[0];
+    for (int i = 0; i < 30; i++) begin
+      next = next && (differ[i] || !differ[i+1]) && ((last[17+i] && differ[i]) == differ[i+1]);
+    end
+    high_zero = low[17] ? next : same;
+    return !high_zero || low[16] || low[15:0] == 16'hFFFF;
+  endfunction
+
+  always_comb begin
+    ahead_gap = time_s1[15:0] - time_s2[15:0];
+    last_gap  = time_s1[15:0] - last_time[15:0];
+  end
+
   always_ff @(posedge clk_core) begin
-    time_s2  <= time_s1;
-    epoch_s2 <= epoch_s1;
+    time_s2        <= time_s1;
+    epoch_s2       <= epoch_s1;
+    ahead_delta_s2 <= ahead_gap;
+    last_delta_s2  <= last_gap;
+    ahead_long_s2  <= long_gap_of(time_s1, time_s2);
+    last_long_s2   <= long_gap_of(time_s1, last_time);
   end
 
   // --------------------------------------------------------------------------
   // Stage 3: time delta and quiet flush
   // --------------------------------------------------------------------------
-
-  logic [47:0] last_time;
-  logic        waiting;
-  logic [47:0] gap;
-  logic        long_gap;
-  logic        quiet;
-  logic [15:0] delta;
-
-  always_comb begin
-    gap      = time_s2 - last_time;
-    long_gap = gap >= 48'h0000_0000_FFFF;
-    quiet    = !record_s2 && waiting && long_gap;
-    delta    = (first_s2 || long_gap) ? 16'hFFFF : gap[15:0];
-  end
 
   logic        record_s3;
   logic        first_s3;
@@ -93,6 +120,16 @@ module slice_record (
   logic [15:0] delta_s3;
   logic [47:0] time_s3;
   logic [1:0]  epoch_s3;
+  logic        waiting;
+  logic        long_gap;
+  logic [15:0] gap;
+  logic        quiet;
+
+  always_comb begin
+    long_gap = record_s3 ? ahead_long_s2 : last_long_s2;
+    gap      = record_s3 ? ahead_delta_s2 : last_delta_s2;
+    quiet    = !record_s2 && waiting && long_gap;
+  end
 
   // A saturated record, a restart and the end of a capture all close the
   // partial line before the slot's own record is placed.
@@ -106,14 +143,14 @@ module slice_record (
     end else begin
       record_s3 <= record_s2;
       first_s3  <= first_s2;
-      break_s3  <= flush_s2 || quiet || (record_s2 && delta == 16'hFFFF);
+      break_s3  <= flush_s2 || quiet || (record_s2 && (first_s2 || long_gap));
       end_s3    <= end_s2;
       waiting   <= record_s2 || (waiting && !quiet && !flush_s2);
     end
   end
 
   always_ff @(posedge clk_core) begin
-    delta_s3 <= delta;
+    delta_s3 <= (first_s2 || long_gap) ? 16'hFFFF : gap;
     time_s3  <= time_s2;
     epoch_s3 <= epoch_s2;
     if (record_s2) begin
@@ -127,43 +164,59 @@ module slice_record (
 
   logic [4:0]   fill;
   logic [5:0]   lines;
+  logic         key_due;
+  logic         key_on_flush;
   logic         emit_partial;
-  logic [5:0]   lines_flushed;
   logic         key;
-  logic [4:0]   length;
   logic [4:0]   offset;
-  logic [5:0]   total;
+  logic [5:0]   plain_total;
+  logic [5:0]   key_total;
+  logic         plain_split;
+  logic         key_split;
   logic         split;
+  logic [5:0]   lines_one;
+  logic [5:0]   lines_two;
   logic [4:0]   fill_next;
   logic [5:0]   lines_next;
   logic [15:0]  mask_field;
   logic [127:0] payload;
 
   // Lines counts the lines written since the one in which the last key record
-  // started, that line included, and stops at 32.
+  // started, that line included, and stops at 32. The key and plain cases are
+  // worked out side by side and chosen last, and the two ways a key falls due
+  // are registered with the count, to keep this loop short.
   always_comb begin
-    emit_partial  = break_s3 && fill != 5'd0;
-    lines_flushed = lines;
-    if (emit_partial && lines != 6'(KEY_LINES)) begin
-      lines_flushed = lines + 6'd1;
-    end
-    key    = record_s3 && (first_s3 || lines_flushed == 6'(KEY_LINES));
-    length = key ? 5'd20 : count_s3 + 5'd4;
-    offset = break_s3 ? 5'd0 : fill;
-    total  = {1'b0, offset} + {1'b0, length};
-    split  = total >= 6'(LINE_BYTES);
+    emit_partial = break_s3 && fill != 5'd0;
+    key          = record_s3 && (first_s3 || key_due || (key_on_flush && break_s3));
+    offset       = break_s3 ? 5'd0 : fill;
+    plain_total  = {1'b0, offset} + {1'b0, count_s3} + 6'd4;
+    key_total    = {1'b0, offset} + 6'd20;
+    plain_split  = plain_total >= 6'(LINE_BYTES);
+    key_split    = key_total >= 6'(LINE_BYTES);
+    split        = key ? key_split : plain_split;
+    lines_one    = lines == 6'(KEY_LINES) ? lines : lines + 6'd1;
+    lines_two    = lines >= 6'(KEY_LINES - 1) ? 6'(KEY_LINES) : lines + 6'd2;
 
-    fill_next  = offset;
-    lines_next = lines_flushed;
-    if (record_s3 && split) begin
-      fill_next = 5'(total - 6'(LINE_BYTES));
-    end else if (record_s3) begin
-      fill_next = total[4:0];
+    if (!record_s3) begin
+      fill_next = offset;
+    end else if (key && key_split) begin
+      fill_next = 5'(key_total - 6'(LINE_BYTES));
+    end else if (key) begin
+      fill_next = key_total[4:0];
+    end else if (plain_split) begin
+      fill_next = 5'(plain_total - 6'(LINE_BYTES));
+    end else begin
+      fill_next = plain_total[4:0];
     end
+
     if (key) begin
-      lines_next = {5'd0, split};
-    end else if (record_s3 && split && lines_flushed != 6'(KEY_LINES)) begin
-      lines_next = lines_flushed + 6'd1;
+      lines_next = {5'd0, key_split};
+    end else if (record_s3 && plain_split && emit_partial) begin
+      lines_next = lines_two;
+    end else if ((record_s3 && plain_split) || emit_partial) begin
+      lines_next = lines_one;
+    end else begin
+      lines_next = lines;
     end
 
     mask_field = key ? 16'hFFFF : mask_s3;
@@ -172,17 +225,21 @@ module slice_record (
 
   always_ff @(posedge clk_core) begin
     if (!rst_n || discard) begin
-      fill      <= 5'd0;
-      lines     <= 6'd0;
-      record_s4 <= 1'b0;
-      flush_s4  <= 1'b0;
-      end_s4    <= 1'b0;
+      fill         <= 5'd0;
+      lines        <= 6'd0;
+      key_due      <= 1'b0;
+      key_on_flush <= 1'b0;
+      record_s4    <= 1'b0;
+      flush_s4     <= 1'b0;
+      end_s4       <= 1'b0;
     end else begin
-      fill      <= fill_next;
-      lines     <= lines_next;
-      record_s4 <= record_s3;
-      flush_s4  <= emit_partial;
-      end_s4    <= end_s3;
+      fill         <= fill_next;
+      lines        <= lines_next;
+      key_due      <= lines_next == 6'(KEY_LINES);
+      key_on_flush <= lines_next == 6'(KEY_LINES - 1) && fill_next != 5'd0;
+      record_s4    <= record_s3;
+      flush_s4     <= emit_partial;
+      end_s4       <= end_s3;
     end
   end
 
