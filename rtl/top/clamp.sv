@@ -38,11 +38,32 @@ module clamp (
     output logic [3:0]  scan_out
 );
 
+    logic test_open;
+    logic run_open;
     logic pass;
 
     // In test mode the raw pwr_good port opens the clamps, so that the slice
-    // chains can be unloaded whatever state the sequencer holds.
-    assign pass = test_mode ? pwr_good : ~clamp_en;
+    // chains can be unloaded whatever state the sequencer holds. The select
+    // is built of kit gates that synthesis keeps, so that test_mode = 0 stops
+    // the asynchronous pwr_good at one AND gate, which the crossing check can
+    // follow through the netlist.
+    sg13g2_and2_1 u_test_open (
+        .A (test_mode),
+        .B (pwr_good),
+        .X (test_open)
+    );
+
+    sg13g2_nor2_1 u_run_open (
+        .A (test_mode),
+        .B (clamp_en),
+        .Y (run_open)
+    );
+
+    sg13g2_or2_1 u_pass (
+        .A (test_open),
+        .B (run_open),
+        .X (pass)
+    );
 
     // Gates
     assign trg_hit       = slice_trg_hit & pass;
