@@ -10,6 +10,7 @@ module link_tx (
     input  logic        tx_push,
     input  logic [55:0] tx_message,
     output logic        tx_room,
+    output logic        tx_idle,
     output logic [7:0]  tx_drops,
 
     input  logic        clk_lnk,
@@ -21,6 +22,8 @@ module link_tx (
     logic        fifo_in_reset;
     logic [2:0]  fifo_level;
     logic        fifo_full;
+    logic        busy_sync;
+    logic [1:0]  empty_count_q;
     logic [7:0]  tx_drops_q;
     logic        head_valid;
     logic [55:0] head;
@@ -53,6 +56,28 @@ module link_tx (
     end
 
     assign tx_drops = tx_drops_q;
+
+    sync_2ff u_busy_sync (
+        .clk   (clk_core),
+        .rst_n (rst_core_n),
+        .d     (busy_q),
+        .q     (busy_sync)
+    );
+
+    // The serialiser sets its busy flag at the edge that moves the read
+    // pointer, and the two cross separately, so the FIFO must read empty for
+    // two cycles before the synchronised flag is trusted.
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            empty_count_q <= '0;
+        end else if (fifo_level != 3'd0 || fifo_in_reset || tx_push) begin
+            empty_count_q <= '0;
+        end else if (empty_count_q != 2'd2) begin
+            empty_count_q <= empty_count_q + 2'd1;
+        end
+    end
+
+    assign tx_idle = empty_count_q == 2'd2 && !busy_sync;
 
     // ------------------------------------------------------------------------
     // Crossing

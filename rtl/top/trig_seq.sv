@@ -49,7 +49,8 @@ module trig_seq (
     output logic            rx_ready,
     output logic            tx_push,
     output logic [55:0]     tx_message,
-    input  logic            tx_room
+    input  logic            tx_room,
+    input  logic            tx_idle
 );
 
     // Message types
@@ -126,7 +127,11 @@ module trig_seq (
     logic        forward_q;
     logic [55:0] forward_message_q;
     logic [2:0]  copies;
+    logic        forward_reepoch;
+    logic        same_reepoch;
     logic [2:0]  reepoch_left_q;
+    logic [1:0]  reepoch_epoch_q;
+    logic [3:0]  reepoch_source_q;
     logic [2:0]  trigger_left_q;
     logic [1:0]  trigger_epoch_q;
     logic [47:0] trigger_stamp_q;
@@ -358,7 +363,7 @@ module trig_seq (
             forward_message_q <= '0;
             link_returns_q    <= '0;
         end else begin
-            forward_q         <= op_valid_q && op_forward_q;
+            forward_q         <= op_valid_q && op_forward_q && op_message_q[55:54] != TYPE_REEPOCH;
             forward_message_q <= op_message_q;
             if (op_valid_q && op_return_q && link_returns_q != 16'hFFFF) begin
                 link_returns_q <= link_returns_q + 16'd1;
@@ -374,22 +379,39 @@ module trig_seq (
 
     assign copies = link_copies == 3'd0 ? 3'd1 : link_copies;
 
-    // A forward always goes first. Copies wait for room instead of being
-    // dropped, and re-epoch copies go before trigger copies so that a
-    // trigger of the new epoch never overtakes its re-epoch.
-    assign send_reepoch = !forward_q && tx_room && reepoch_left_q != 3'd0;
-    assign send_trigger = !forward_q && tx_room && reepoch_left_q == 3'd0 && trigger_left_q != 3'd0;
+    // A forward always goes first, and originated copies wait for room
+    // instead of being dropped. A re-epoch, forwarded or originated, carries
+    // the hub time of its entry into the transmit FIFO, so it enters only when
+    // the transmitter is idle, which keeps the time from entry to the wire
+    // fixed. Trigger copies wait behind it.
+    assign forward_reepoch = op_valid_q && op_forward_q && op_message_q[55:54] == TYPE_REEPOCH;
+    assign same_reepoch    = op_message_q[53:48] == {reepoch_epoch_q, reepoch_source_q};
+    assign send_reepoch    = !forward_q && tx_idle && reepoch_left_q != 3'd0;
+    assign send_trigger    = !forward_q && tx_room && reepoch_left_q == 3'd0 && trigger_left_q != 3'd0;
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             reepoch_left_q    <= '0;
+            reepoch_epoch_q   <= '0;
+            reepoch_source_q  <= '0;
             trigger_left_q    <= '0;
             trigger_epoch_q   <= '0;
             trigger_stamp_q   <= '0;
         end else begin
+            // Copies of one re-epoch are counted, because their stamps are
+            // filled in at entry. A re-epoch of another epoch or source
+            // replaces those still waiting.
             if (apply && op_originate_q) begin
-                reepoch_left_q <= copies;
-            end else if (send_reepoch) begin
+                reepoch_left_q   <= copies;
+                reepoch_epoch_q  <= op_epoch_q;
+                reepoch_source_q <= hub_id;
+            end else if (forward_reepoch && (reepoch_left_q == 3'd0 || !same_reepoch)) begin
+                reepoch_left_q   <= 3'd1;
+                reepoch_epoch_q  <= op_message_q[53:52];
+                reepoch_source_q <= op_message_q[51:48];
+            end else if (forward_reepoch && !send_reepoch && reepoch_left_q != 3'd7) begin
+                reepoch_left_q <= reepoch_left_q + 3'd1;
+            end else if (!forward_reepoch && send_reepoch) begin
                 reepoch_left_q <= reepoch_left_q - 3'd1;
             end
 
@@ -403,18 +425,14 @@ module trig_seq (
         end
     end
 
-    // A re-epoch, forwarded or originated, carries the hub time of the cycle
-    // in which it enters the transmit FIFO.
+    // Transmit mux
     always_comb begin
         tx_push    = forward_q || send_reepoch || send_trigger;
         tx_message = {TYPE_TRIGGER, trigger_epoch_q, hub_id, trigger_stamp_q};
         if (forward_q) begin
             tx_message = forward_message_q;
-            if (forward_message_q[55:54] == TYPE_REEPOCH) begin
-                tx_message[47:0] = ts_count;
-            end
         end else if (send_reepoch) begin
-            tx_message = {TYPE_REEPOCH, epoch, hub_id, ts_count};
+            tx_message = {TYPE_REEPOCH, reepoch_epoch_q, reepoch_source_q, ts_count};
         end
     end
 
