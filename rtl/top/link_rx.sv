@@ -135,8 +135,8 @@ module link_rx (
     // ------------------------------------------------------------------------
 
     // Error entries are taken at once. The sequencer holds a good message
-    // back only in the cycle after a re-epoch, so the FIFO never fills in
-    // normal operation.
+    // back only in the cycle that applies a re-epoch, so the FIFO never fills
+    // in normal operation.
     assign rx_valid   = head_valid && head[57:56] == KIND_GOOD;
     assign rx_message = head[55:0];
     assign head_pop   = head_valid && (head[57:56] != KIND_GOOD || rx_ready);

@@ -229,7 +229,7 @@ module trig_seq (
     assign take_rx      = rx_valid && !apply;
     assign take_local   = reepoch_pending_q && !rx_valid && !apply;
     assign release_held = apply && held_q && op_epoch_q == epoch + 2'd1 && !clear;
-    assign new_time   = take_local ? {16'd0, reepoch_value_q} : rx_stamp + {32'd0, link_delay};
+    assign new_time     = take_local ? {16'd0, reepoch_value_q} : rx_stamp + {32'd0, link_delay};
 
     // The offset is taken two counts ahead, because the load happens at the
     // next edge and the counter would have advanced twice by then.
