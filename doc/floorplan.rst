@@ -73,7 +73,9 @@ lane 3     R0           4.80, 725.76                    south
 
 The column ends 917.10 um up, and the 205 um of rows above it hold part of
 the input stage under the probe pins. The logic fills the 897 um east of the
-column.
+column. Every route between the SRAM pins and the logic leaves a channel by
+its east mouth, so a soft placement blockage covers 60 um either side of
+each mouth and keeps other logic out of it.
 
 2.3 Keep-out
 ------------
@@ -218,7 +220,10 @@ Hold WNS (ns)           not timed        +0.09            not timed
 
 The slice's global route uses 22 % of the routing resources, with an
 overflow of 6,989 tracks, 2.9 % of the die above what detailed routing can
-fill, mostly on Metal3 in the mouths of the SRAM channels. The run records in
+fill, mostly on Metal3 in the mouths of the SRAM channels. Freeing the mouths
+and repairing after a first global route brought the overflow to 6,146
+tracks, and left a hold miss of 0.29 ns into the lane registers that the
+next change addresses. The run records in
 ``runs/`` give the causes and the figures of each run.
 
 Pictures of the placed levels are in ``doc/floorplan_tru_slice.png`` and

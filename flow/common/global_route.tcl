@@ -8,6 +8,17 @@ source $::env(FLOW_COMMON)/open.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(FLOW_COMMON)/route_layers.tcl
 
+global_route -allow_congestion
+estimate_parasitics -global_routing
+report_stage first_route
+
+# Long wires that placement could not see get their buffers and sizes here
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+
 global_route -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 

@@ -42,6 +42,7 @@ export CORE_MARGIN_X  = 4.80
 export CORE_MARGIN_Y  = 3.78
 export KEEPOUT_SIZE   = 200
 export SRAM_CHANNEL   = 70
+export CHANNEL_MOUTH  = 60
 export IO_PLACER_H    = Metal3
 export IO_PLACER_V    = Metal2
 

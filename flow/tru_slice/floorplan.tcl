@@ -48,6 +48,19 @@ foreach {lower upper} $srams {
 set sram_east [expr {$margin_x + $sram_width}]
 set sram_top  $y
 
+# Every route between the SRAM pins and the logic leaves a channel by its
+# east mouth, so the placer keeps other logic out of the last stretch of each
+# channel and the first stretch east of it.
+set block [ord::get_db_block]
+foreach {lower upper} $srams {
+    set bottom [[[$block findInst $lower] getBBox] yMax]
+    set top    [[[$block findInst $upper] getBBox] yMin]
+    set mouth  [odb::dbBlockage_create $block \
+        [expr {round(($sram_east - $::env(CHANNEL_MOUTH)) * $dbu)}] $bottom \
+        [expr {round(($sram_east + $::env(CHANNEL_MOUTH)) * $dbu)}] $top]
+    $mouth setSoft
+}
+
 # ------------------------------------------------------------------------------
 # Keep-out
 # ------------------------------------------------------------------------------
