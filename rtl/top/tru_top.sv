@@ -104,6 +104,7 @@ module tru_top (
     logic             tx_push;
     logic [55:0]      tx_message;
     logic             tx_room;
+    logic             tx_idle;
     logic [7:0]       tx_drops;
 
     // Readout and memory test
@@ -311,7 +312,8 @@ module tru_top (
         .rx_ready      (rx_ready),
         .tx_push       (tx_push),
         .tx_message    (tx_message),
-        .tx_room       (tx_room)
+        .tx_room       (tx_room),
+        .tx_idle       (tx_idle)
     );
 
     // ------------------------------------------------------------------------
@@ -341,6 +343,7 @@ module tru_top (
         .tx_push    (tx_push),
         .tx_message (tx_message),
         .tx_room    (tx_room),
+        .tx_idle    (tx_idle),
         .tx_drops   (tx_drops),
         .clk_lnk    (clk_lnk),
         .rst_lnk_n  (rst_lnk_sync_n),
