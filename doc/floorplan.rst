@@ -221,9 +221,9 @@ Hold WNS (ns)           not timed        +0.09            not timed
 The slice's global route uses 22 % of the routing resources, with an
 overflow of 6,989 tracks, 2.9 % of the die above what detailed routing can
 fill, mostly on Metal3 in the mouths of the SRAM channels. Freeing the mouths
-and repairing after a first global route brought the overflow to 6,146
-tracks, and left a hold miss of 0.29 ns into the lane registers that the
-next change addresses. The run records in
+and repairing after a first global route, with hold repaired last in an
+incremental route, brought the overflow to 6,098 tracks with setup met by
+1.253 ns and hold by 0.10 ns. The run records in
 ``runs/`` give the causes and the figures of each run.
 
 Pictures of the placed levels are in ``doc/floorplan_tru_slice.png`` and

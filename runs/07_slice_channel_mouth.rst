@@ -13,6 +13,7 @@ first global route, followed by a second global route.
    as run 06     Total 21.56 %  14 / 8 / 6695   Tightest area (748.8, 259.2): 147 %
    mouths free   Total 21.50 %  13 / 8 / 6278   Tightest area (734.4, 259.2): 138 %
    with repair   Total 21.76 %  14 / 8 / 6146   Tightest area (0.0, 619.2):   145 %
+   hold last     Total 21.80 %  13 / 8 / 6098   Tightest area (0.0, 619.2):   141 %
 
 Freeing the mouths took 6 % off the overflow and moved the tightest area off
 the mouth, to the west end of the upper channel. It also let the BIST result
@@ -26,21 +27,22 @@ slew limits.
 
 The figures of the three are given in the table below.
 
-=================  ===========  ============  ===========
-Figure             As run 06    Mouths free   With repair
-=================  ===========  ============  ===========
-Overflow (tracks)  6,695        6,278         6,146
-Setup WNS (ns)     +0.888       -0.355        +0.597
-Hold WNS (ns)      +0.09        not read      -0.29
-Cells              19,041       19,099        20,135
-=================  ===========  ============  ===========
+=================  ===========  ============  ===========  ===========
+Figure             As run 06    Mouths free   With repair  Hold last
+=================  ===========  ============  ===========  ===========
+Overflow (tracks)  6,695        6,278         6,146        6,098
+Setup WNS (ns)     +0.888       -0.355        +0.597       +1.253
+Hold WNS (ns)      +0.09        not read      -0.29        +0.10
+Cells              19,041       19,099        20,135       20,171
+=================  ===========  ============  ===========  ===========
 
-Hold then failed by 0.29 ns at the fast corner from the packer's line
-registers into the lane registers in the channel. The lane registers' clock
-arrives 0.52 ns after the packer's, and the second global route undid the
-hold buffers of the first. Hold repair belongs after the last global route,
-which is the next change. The remaining overflow is on Metal3 inside both
-channels, where every route between the SRAM pins and the logic runs.
+With repair after the first route, hold failed by 0.29 ns at the fast
+corner from the packer's line registers into the lane registers in the
+channel. The lane registers' clock arrives 0.52 ns after the packer's, and
+the second global route undid the hold buffers of the first. Hold repair now
+comes last, inside an incremental global route, which met hold with the
+0.1 ns margin. The remaining overflow is on Metal3 inside both channels,
+where every route between the SRAM pins and the logic runs.
 
 Not run: detailed routing, so neither overflow figure has been checked
 against the router.

@@ -17,7 +17,7 @@ Run  Level and change                  Stage         WNS (ns)  TNS (ns)  Hold (n
 04   top, first synthesis              placed        +0.645    0         \-         \-        \-   856,266
 05   top, committed RTL, 86-row spine  placed        +0.972    0         \-         \-        \-   500,571
 06   slice, clock tree, global route   global route  +0.961    0         +0.09      6,989     \-   370,482
-07   slice, free channel mouths        global route  +0.597    0         -0.29      6,146     \-   380,656
+07   slice, free channel mouths        global route  +1.253    0         +0.10      6,098     \-   381,136
 ===  ================================  ============  ========  ========  =========  ========  ===  ==========
 
 No run has reached detailed routing, so no DRC count exists yet. Runs 01 and
