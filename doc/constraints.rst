@@ -189,7 +189,15 @@ ring drop flag           ring to core        two-flop synchroniser              
 
 The reset synchronisers pass the port reset straight through in test mode, so
 in scan shift the reset ports reach every clear pin. The same bound of one
-``clk_core`` period (40 ns in that mode) covers them there.
+``clk_core`` period (40 ns in that mode) covers them there. The clamps also
+take ``pwr_good`` where ``test_mode`` selects it. That branch is held off in the
+functional modes, but the synthesized gates can leave it visible to the timer,
+and the bound then covers it too.
+
+The scheme of each crossing, as the crossings check of sign-off reads it, is
+listed in the top's sign-off configuration. The reset entry covers the
+functional modes, and scan shift has an entry of its own because the bypass
+is live there.
 
 5.2 Case analysis and false paths
 ---------------------------------

@@ -21,6 +21,10 @@ gds   = "build/tru_slice/final/tru_slice.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The slice is tested inside the top's bench, which also holds the top's SRAMs.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
