@@ -33,7 +33,8 @@ The modes differ by case analysis, as the table below shows.
 ==============  ==========================================================
 Mode            Held values
 ==============  ==========================================================
-``func_on``     ``scan_en``, ``test_mode`` and ``scan_in`` at 0
+``func_on``     ``scan_en``, ``test_mode`` and ``scan_in`` at 0, also at the
+                clamps' test-mode gates
 ``func_off``    as ``func_on``, and the clamp enable register at 1 and the
                 enables of the slice clock gates at 0
 ``scan_shift``  ``scan_en``, ``test_mode`` and ``pwr_good`` at 1
@@ -190,9 +191,9 @@ ring drop flag           ring to core        two-flop synchroniser              
 The reset synchronisers pass the port reset straight through in test mode, so
 in scan shift the reset ports reach every clear pin. The same bound of one
 ``clk_core`` period (40 ns in that mode) covers them there. The clamps also
-take ``pwr_good`` where ``test_mode`` selects it. That branch is held off in the
-functional modes, but the synthesized gates can leave it visible to the timer,
-and the bound then covers it too.
+take ``pwr_good`` where ``test_mode`` selects it. In the functional modes that
+branch ends at a kept AND gate whose ``test_mode`` pin is held at 0, so
+``pwr_good`` reaches only its synchroniser.
 
 The scheme of each crossing, as the crossings check of sign-off reads it, is
 listed in the top's sign-off configuration. The reset entry covers the
@@ -209,6 +210,8 @@ Exception                               Modes        Reason                     
 ======================================  ===========  ======================================================  ===============================
 ``scan_en``, ``test_mode``,             functional   static in operation                                     bench runs with the inputs low
 ``scan_in`` at 0
+``test_mode`` pin of each clamp's       functional   the same net behind buffers, held at the gate so that   sign-off crossings check
+kept AND gate at 0                                   the crossings check sees ``pwr_good`` stop there
 ``scan_en``, ``test_mode`` at 1         scan_shift   the mode itself                                         scan shift simulation
 ``pwr_good`` at 1                       scan_shift   scan runs only with VDD_CAP on, so the clamps are open  scan shift simulation
 clamp enable register output at 1       func_off     the sequencer holds the clamps closed in ``OFF``,       bench ``+test=power``

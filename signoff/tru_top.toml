@@ -98,8 +98,8 @@ reason = "FIFO words, read only behind the synchronised write pointer"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_link_rx.overflow_q"]
-reason = "sticky receive overflow flag"
+from   = ["u_link_rx.overflow_q", "u_link_tx.busy_q"]
+reason = "receive overflow flag and transmitter busy flag, both levels"
 
 [[crossing]]
 scheme = "synchroniser"
