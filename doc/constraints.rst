@@ -176,6 +176,7 @@ link receive FIFO        lnk to core         Gray pointers through two flops, th
                                              FIFO word read behind them             bench ``+test=link``
 link transmit FIFO       core to lnk         as the receive FIFO                    as above
 link overflow flag       lnk to core         two-flop synchroniser                  as above
+transmitter busy flag    lnk to core         two-flop synchroniser                  as above
 ring request             ring to core        request through two flops, address     sign-off crossings check,
                                              and data held while it is high         bench ``+test=ring``
 ring acknowledge         core to ring        acknowledge through two flops, read    as above
