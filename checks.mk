@@ -4,7 +4,7 @@
 
 include tools/sim_checks.mk
 
-.PHONY: checks checks-selftest xcheck xcheck-selftest
+.PHONY: checks checks-selftest xcheck xcheck-selftest clampcheck clampcheck-selftest bistsim bistsim-selftest
 
 CHECK_DIR ?= build/checks
 PDK_ROOT  ?= /opt/pdk
@@ -43,9 +43,9 @@ define need_netlist
 	@test -f $(1) || { echo "FAILED: $(1) is missing; build it with make synth-top and make synth-slice"; exit 1; }
 endef
 
-checks: xcheck
+checks: xcheck clampcheck bistsim
 
-checks-selftest: xcheck-selftest
+checks-selftest: xcheck-selftest clampcheck-selftest bistsim-selftest
 
 # ------------------------------------------------------------------------------
 # Four-state reset check
@@ -68,3 +68,55 @@ xcheck-selftest:
 	patch -s -o - rtl/top/pwr_seq.sv $(XCHECK_FAULT) > $(XCHECK_DIR)/fault/pwr_seq.sv
 	$(call file_list,$(XCHECK_DIR)/fault.f,$(subst rtl/top/pwr_seq.sv,$(XCHECK_DIR)/fault/pwr_seq.sv,$(TOP_RTL)) $(KIT_CELLS) $(KIT_MACROS) tb/xcheck_tb.sv)
 	$(call run_simulation_fault,$(XCHECK_DIR)/fault.f,xcheck_tb,$(XCHECK_DIR)/fault.log,,XCHECK FAIL)
+
+# ------------------------------------------------------------------------------
+# Off and on cycle with the clamps
+# ------------------------------------------------------------------------------
+
+NETSIM_DIR   := $(CHECK_DIR)/netsim
+NETSIM_BENCH := tb/tru_model.sv tb/netsim_tb.sv
+CLAMP_FAULT  := tests/faults/clamp_open_bit.patch
+SRAM_FAULT   := tests/faults/sram_stuck_bit.patch
+
+# The clamp outputs keep their names in the flat netlist as escaped nets, one
+# a bit. Every one of the 4 x 186 bits must be found, or the run stops.
+define clamp_nets
+	@mkdir -p $(dir $(1))
+	grep -oE '^\s*wire \\u_clamp[0-3]\.(trg_hit|rd_data|rd_valid|st_[a-z_]+|bist_done|bist_fail)(\[[0-9]+\])? ;' $(TOP_NETLIST) \
+	  | sed -E 's/^\s*wire (\\(\S+)) ;/clamp_bit(dut.\1 , "\2");/' > $(1)
+	@test $$(wc -l < $(1)) -eq 744 || { echo "FAILED: $$(wc -l < $(1)) clamp output nets in $(TOP_NETLIST), 744 wanted"; exit 1; }
+endef
+
+clampcheck:
+	$(call file_list,$(NETSIM_DIR)/rtl.f,$(TOP_RTL) $(KIT_CELLS) $(KIT_MACROS) $(NETSIM_BENCH))
+	$(call run_simulation,$(NETSIM_DIR)/rtl.f,netsim_tb,$(NETSIM_DIR)/clamp_rtl.log,+test=clamp,NETSIM PASS)
+	$(call need_netlist,$(TOP_NETLIST))
+	$(call clamp_nets,$(NETSIM_DIR)/include/clamp_nets.svh)
+	$(call file_list,$(NETSIM_DIR)/netlist.f,$(SLICE_MODEL) $(TOP_NETLIST) $(KIT_CELLS) $(KIT_MACROS) $(NETSIM_BENCH))
+	$(call run_simulation,$(NETSIM_DIR)/netlist.f,netsim_tb,$(NETSIM_DIR)/clamp_netlist.log,+test=clamp -DNETLIST +incdir+$(NETSIM_DIR)/include,NETSIM PASS)
+
+clampcheck-selftest:
+	@mkdir -p $(NETSIM_DIR)/fault
+	patch -s -o - rtl/top/clamp.sv $(CLAMP_FAULT) > $(NETSIM_DIR)/fault/clamp.sv
+	$(call file_list,$(NETSIM_DIR)/clamp_fault.f,$(subst rtl/top/clamp.sv,$(NETSIM_DIR)/fault/clamp.sv,$(TOP_RTL)) $(KIT_CELLS) $(KIT_MACROS) $(NETSIM_BENCH))
+	$(call run_simulation_fault,$(NETSIM_DIR)/clamp_fault.f,netsim_tb,$(NETSIM_DIR)/clamp_fault.log,+test=clamp,clamp output u_clamp.* is x)
+
+# ------------------------------------------------------------------------------
+# Memory test on the netlists
+# ------------------------------------------------------------------------------
+
+bistsim:
+	$(call need_netlist,$(TOP_NETLIST))
+	$(call need_netlist,$(SLICE_NETLIST))
+	$(call clamp_nets,$(NETSIM_DIR)/include/clamp_nets.svh)
+	$(call file_list,$(NETSIM_DIR)/gates.f,$(SLICE_NETLIST) $(TOP_NETLIST) $(KIT_CELLS) $(KIT_MACROS) $(NETSIM_BENCH))
+	$(call run_simulation,$(NETSIM_DIR)/gates.f,netsim_tb,$(NETSIM_DIR)/bist_netlist.log,+test=bist -DNETLIST +incdir+$(NETSIM_DIR)/include,NETSIM PASS)
+
+bistsim-selftest:
+	$(call need_netlist,$(TOP_NETLIST))
+	$(call need_netlist,$(SLICE_NETLIST))
+	$(call clamp_nets,$(NETSIM_DIR)/include/clamp_nets.svh)
+	@mkdir -p $(NETSIM_DIR)/fault
+	patch -s -o - $(KIT_SRAM) $(SRAM_FAULT) > $(NETSIM_DIR)/fault/sram_core.v
+	$(call file_list,$(NETSIM_DIR)/bist_fault.f,$(SLICE_NETLIST) $(TOP_NETLIST) $(KIT_CELLS) $(subst $(KIT_SRAM),$(NETSIM_DIR)/fault/sram_core.v,$(KIT_MACROS)) $(NETSIM_BENCH))
+	$(call run_simulation_fault,$(NETSIM_DIR)/bist_fault.f,netsim_tb,$(NETSIM_DIR)/bist_fault.log,+test=bist -DNETLIST +incdir+$(NETSIM_DIR)/include,memory test fails in slices 1111)
