@@ -4,7 +4,8 @@
 
 include tools/sim_checks.mk
 
-.PHONY: checks checks-selftest xcheck xcheck-selftest clampcheck clampcheck-selftest bistsim bistsim-selftest
+.PHONY: checks checks-selftest xcheck xcheck-selftest clampcheck clampcheck-selftest bistsim bistsim-selftest \
+        irsum irsum-selftest
 
 CHECK_DIR ?= build/checks
 PDK_ROOT  ?= /opt/pdk
@@ -43,9 +44,9 @@ define need_netlist
 	@test -f $(1) || { echo "FAILED: $(1) is missing; build it with make synth-top and make synth-slice"; exit 1; }
 endef
 
-checks: xcheck clampcheck bistsim
+checks: xcheck clampcheck bistsim irsum
 
-checks-selftest: xcheck-selftest clampcheck-selftest bistsim-selftest
+checks-selftest: xcheck-selftest clampcheck-selftest bistsim-selftest irsum-selftest
 
 # ------------------------------------------------------------------------------
 # Four-state reset check
@@ -120,3 +121,23 @@ bistsim-selftest:
 	patch -s -o - $(KIT_SRAM) $(SRAM_FAULT) > $(NETSIM_DIR)/fault/sram_core.v
 	$(call file_list,$(NETSIM_DIR)/bist_fault.f,$(SLICE_NETLIST) $(TOP_NETLIST) $(KIT_CELLS) $(subst $(KIT_SRAM),$(NETSIM_DIR)/fault/sram_core.v,$(KIT_MACROS)) $(NETSIM_BENCH))
 	$(call run_simulation_fault,$(NETSIM_DIR)/bist_fault.f,netsim_tb,$(NETSIM_DIR)/bist_fault.log,+test=bist -DNETLIST +incdir+$(NETSIM_DIR)/include,memory test fails in slices 1111)
+
+# ------------------------------------------------------------------------------
+# Static drop of both levels added
+# ------------------------------------------------------------------------------
+
+SIGNOFF_DIR ?= build/signoff
+IRSUM_CASES := tests/cases/irsum
+
+irsum:
+	python3 scripts/irsum.py --slice $(SIGNOFF_DIR)/tru_slice/report.json --top $(SIGNOFF_DIR)/tru_top/report.json
+
+irsum-selftest:
+	@mkdir -p $(CHECK_DIR)/irsum
+	python3 scripts/irsum.py --slice $(IRSUM_CASES)/slice.json --top $(IRSUM_CASES)/top_good.json
+	python3 scripts/irsum.py --slice $(IRSUM_CASES)/slice.json --top $(IRSUM_CASES)/top_over.json \
+	  > $(CHECK_DIR)/irsum/over.log; test $$? -eq 1 && grep "over 1.6" $(CHECK_DIR)/irsum/over.log
+	python3 scripts/irsum.py --slice $(IRSUM_CASES)/slice.json --top $(IRSUM_CASES)/top_missing.json \
+	  > $(CHECK_DIR)/irsum/missing.log; test $$? -eq 1 && grep "no drop figure" $(CHECK_DIR)/irsum/missing.log
+	python3 scripts/irsum.py --slice $(IRSUM_CASES)/absent.json --top $(IRSUM_CASES)/top_good.json \
+	  > $(CHECK_DIR)/irsum/absent.log; test $$? -eq 1 && grep "No such file" $(CHECK_DIR)/irsum/absent.log
