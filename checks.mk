@@ -5,7 +5,7 @@
 include tools/sim_checks.mk
 
 .PHONY: checks checks-selftest xcheck xcheck-selftest clampcheck clampcheck-selftest bistsim bistsim-selftest \
-        irsum irsum-selftest
+        irsum irsum-selftest flat-timing flat-timing-selftest
 
 CHECK_DIR ?= build/checks
 PDK_ROOT  ?= /opt/pdk
@@ -44,9 +44,10 @@ define need_netlist
 	@test -f $(1) || { echo "FAILED: $(1) is missing; build it with make synth-top and make synth-slice"; exit 1; }
 endef
 
-checks: xcheck clampcheck bistsim irsum
+checks: xcheck clampcheck bistsim irsum flat-timing
 
-checks-selftest: xcheck-selftest clampcheck-selftest bistsim-selftest irsum-selftest
+checks-selftest: xcheck-selftest clampcheck-selftest bistsim-selftest irsum-selftest \
+                 flat-timing-selftest
 
 # ------------------------------------------------------------------------------
 # Four-state reset check
@@ -141,3 +142,67 @@ irsum-selftest:
 	  > $(CHECK_DIR)/irsum/missing.log; test $$? -eq 1 && grep "no drop figure" $(CHECK_DIR)/irsum/missing.log
 	python3 scripts/irsum.py --slice $(IRSUM_CASES)/absent.json --top $(IRSUM_CASES)/top_good.json \
 	  > $(CHECK_DIR)/irsum/absent.log; test $$? -eq 1 && grep "No such file" $(CHECK_DIR)/irsum/absent.log
+
+# ------------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ------------------------------------------------------------------------------
+
+STA            ?= sta
+PLATFORM_DIR   ?= /opt/orfs/flow/platforms/ihp-sg13g2
+FLAT_DIR       := $(CHECK_DIR)/flat_timing
+FLAT_TOP_OUT   ?= $(SIGNOFF_DIR)/tru_top
+FLAT_SLICE_OUT ?= $(SIGNOFF_DIR)/tru_slice
+FLAT_SLICE_LIB ?= build/tru_slice/final/tru_slice
+FLAT_CASES     := tests/cases/flat_timing
+
+# $(1): mode, $(2): view (flat or abstract), $(3): SDC, $(4): netlists and
+# parasitics as variable settings
+define flat_run
+	@echo "flat timing $(1) $(2)"
+	@FLAT_MODE=$(1) FLAT_VIEW=$(2) FLAT_SDC=$(3) FLAT_RESULT=$(FLAT_DIR)/results.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(4) $(CHECK_PIN) $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
+	  > $(FLAT_DIR)/$(1)_$(2).log 2>&1 || { tail -5 $(FLAT_DIR)/$(1)_$(2).log; echo "FAILED: $(FLAT_DIR)/$(1)_$(2).log"; exit 1; }
+endef
+
+FLAT_SIGNED_OFF = FLAT_TOP_NETLIST=$(FLAT_TOP_OUT)/layout/final.v \
+  FLAT_SLICE_NETLIST=$(FLAT_SLICE_OUT)/layout/final.v \
+  FLAT_TOP_SPEF_SLOW=$(FLAT_TOP_OUT)/parasitics/slow_1p08V_125C.spef \
+  FLAT_TOP_SPEF_FAST=$(FLAT_TOP_OUT)/parasitics/fast_1p32V_m40C.spef \
+  FLAT_SLICE_SPEF_SLOW=$(FLAT_SLICE_OUT)/parasitics/slow_1p08V_125C.spef \
+  FLAT_SLICE_SPEF_FAST=$(FLAT_SLICE_OUT)/parasitics/fast_1p32V_m40C.spef \
+  FLAT_SLICE_LIB_SLOW=$(FLAT_SLICE_LIB)_slow.lib \
+  FLAT_SLICE_LIB_FAST=$(FLAT_SLICE_LIB)_fast.lib
+
+# $(1): rows wanted. A flat row with negative setup or hold slack fails;
+# the abstract rows are there for comparison.
+define flat_table
+	@awk 'BEGIN { printf "%-10s %-8s %-5s %9s %10s %9s %10s\n", "Mode", "View", "Corner", "Setup", "Setup TNS", "Hold", "Hold TNS" } \
+	  { print; rows++; if ($$2 == "flat" && ($$4 < 0 || $$6 < 0)) misses++ } \
+	  END { if (rows != $(1)) { print "FLAT TIMING FAIL: " rows " rows, $(1) wanted"; exit 1 } \
+	        if (misses) { print "FLAT TIMING FAIL: " misses " flat mode and corner pairs with negative slack"; exit 1 } \
+	        print "FLAT TIMING PASS" }' $(FLAT_DIR)/results.txt
+endef
+
+flat-timing:
+	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	$(call flat_run,func_on,flat,constraints/tru_top.func_on.sdc,$(FLAT_SIGNED_OFF))
+	$(call flat_run,func_off,flat,constraints/tru_top.func_off.sdc,$(FLAT_SIGNED_OFF))
+	$(call flat_run,scan_shift,flat,constraints/tru_top.scan_shift.sdc,$(FLAT_SIGNED_OFF))
+	$(call flat_run,func_on,abstract,constraints/tru_top.func_on.sdc,$(FLAT_SIGNED_OFF))
+	$(call flat_run,func_off,abstract,constraints/tru_top.func_off.sdc,$(FLAT_SIGNED_OFF))
+	$(call flat_run,scan_shift,abstract,constraints/tru_top.scan_shift.sdc,$(FLAT_SIGNED_OFF))
+	$(call flat_table,12)
+
+flat-timing-selftest:
+	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing FLAT_TOP_OUT=$(FLAT_CASES)/absent \
+	  CHECK_DIR=$(CHECK_DIR) > $(CHECK_DIR)/flat_missing.log 2>&1; \
+	  test $$? -ne 0 && grep "is missing" $(CHECK_DIR)/flat_timing/func_on_flat.log
+	$(call need_netlist,$(TOP_NETLIST))
+	$(call need_netlist,$(SLICE_NETLIST))
+	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	$(call flat_run,tight,flat,$(FLAT_CASES)/tight.sdc,FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_SLICE_NETLIST=$(SLICE_NETLIST) \
+	  FLAT_TOP_SPEF_SLOW=$(FLAT_CASES)/empty.spef FLAT_TOP_SPEF_FAST=$(FLAT_CASES)/empty.spef \
+	  FLAT_SLICE_SPEF_SLOW=$(FLAT_CASES)/empty.spef FLAT_SLICE_SPEF_FAST=$(FLAT_CASES)/empty.spef)
+	$(call flat_table,2) > $(CHECK_DIR)/flat_tight.log; test $$? -ne 0 && cat $(CHECK_DIR)/flat_tight.log \
+	  && grep "negative slack" $(CHECK_DIR)/flat_tight.log
