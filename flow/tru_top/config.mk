@@ -44,6 +44,7 @@ export TIELO_CELL_AND_PORT   = sg13g2_tielo L_LO
 export MARGIN          = 39.84
 export CHANNEL         = 39.84
 export SPINE_ROWS      = 86
+export EDGE_ROWS       = 4
 export CORE_MARGIN_X   = 0
 export CORE_MARGIN_Y   = 0
 export IO_PLACER_H     = Metal3
@@ -75,6 +76,14 @@ export SCAN_CHAIN_MAX   = 1000
 export POWER_NET        = VDD_AON
 export SLICE_POWER_NET  = VDD_CAP
 export GROUND_NET       = VSS
+
+# TopMetal2 comb over each slice and the spine's straps, sized for 1.0 % of
+# drop in doc/floorplan.rst
+export TRUNK_WIDTH       = 80
+export FINGER_WIDTH      = 20
+export FINGER_PITCH      = 80
+export SPINE_STRAP_WIDTH = 20
+export EDGE_BUS_WIDTH    = 7.5
 
 # ------------------------------------------------------------------------------
 # Placement

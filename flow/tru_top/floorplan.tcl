@@ -73,7 +73,39 @@ foreach sram $srams {
     set sram_x [expr {$sram_x + $sram_width}]
 }
 
-cut_rows -halo_width_x [expr {4 * $site_width}] -halo_width_y 0
+# A rail on the SRAM edge would overlap its Metal1 obstruction, so one row
+# above and below each SRAM stays free.
+cut_rows -halo_width_x [expr {4 * $site_width}] -halo_width_y $row_height
+
+# ------------------------------------------------------------------------------
+# Rows outside the spine
+# ------------------------------------------------------------------------------
+
+# The west and east margins and the centre channel beside the slices carry
+# the supply corridors and keep no rows. The north and south margins keep
+# their four middle rows for the probe input buffers; the rows next to the
+# die edge and next to the slices lie under the supply edge buses.
+set block [ord::get_db_block]
+set margin_rows [expr {round($margin_y / $row_height)}]
+set kept_first  [expr {($margin_rows - $::env(EDGE_ROWS)) / 2}]
+set kept_last   [expr {$kept_first + $::env(EDGE_ROWS) - 1}]
+set top_margin  [expr {$north_y + $slice_height}]
+foreach row [$block getRows] {
+    set y [expr {double([[$row getBBox] yMin]) / $dbu}]
+    if {$y < $margin_y} {
+        set index [expr {round($y / $row_height)}]
+    } elseif {$y >= $top_margin - 0.001} {
+        set index [expr {round(($y - $top_margin) / $row_height)}]
+    } elseif {$y < $spine_y - 0.001 || $y >= $spine_y + $spine_height - 0.001} {
+        odb::dbRow_destroy $row
+        continue
+    } else {
+        continue
+    }
+    if {$index < $kept_first || $index > $kept_last} {
+        odb::dbRow_destroy $row
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Ports
