@@ -5,7 +5,8 @@
 include tools/sim_checks.mk
 
 .PHONY: checks checks-selftest xcheck xcheck-selftest clampcheck clampcheck-selftest bistsim bistsim-selftest \
-        irsum irsum-selftest flat-timing flat-timing-selftest
+        irsum irsum-selftest flat-timing flat-timing-selftest scansim scansim-slice scansim-top \
+        scansim-selftest
 
 CHECK_DIR ?= build/checks
 PDK_ROOT  ?= /opt/pdk
@@ -44,10 +45,15 @@ define need_netlist
 	@test -f $(1) || { echo "FAILED: $(1) is missing; build it with make synth-top and make synth-slice"; exit 1; }
 endef
 
-checks: xcheck clampcheck bistsim irsum flat-timing
+# $(1): layout result that a run needs
+define need_layout
+	@test -f $(1) || { echo "FAILED: $(1) is missing; it comes from the layout of its level"; exit 1; }
+endef
+
+checks: xcheck clampcheck bistsim scansim irsum flat-timing
 
 checks-selftest: xcheck-selftest clampcheck-selftest bistsim-selftest irsum-selftest \
-                 flat-timing-selftest
+                 scansim-selftest flat-timing-selftest
 
 # ------------------------------------------------------------------------------
 # Four-state reset check
@@ -206,3 +212,46 @@ flat-timing-selftest:
 	  FLAT_SLICE_SPEF_SLOW=$(FLAT_CASES)/empty.spef FLAT_SLICE_SPEF_FAST=$(FLAT_CASES)/empty.spef)
 	$(call flat_table,2) > $(CHECK_DIR)/flat_tight.log; test $$? -ne 0 && cat $(CHECK_DIR)/flat_tight.log \
 	  && grep "negative slack" $(CHECK_DIR)/flat_tight.log
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------------------------
+
+SCAN_DIR           := $(CHECK_DIR)/scansim
+SCAN_SLICE_NETLIST ?= build/tru_slice/pnr/global_place.v
+SCAN_TOP_NETLIST   ?= build/tru_top/pnr/global_place.v
+SCAN_SLICE_REPORT  ?= build/tru_slice/reports/scan_chains.rpt
+SCAN_TOP_REPORT    ?= build/tru_top/reports/scan_chains.rpt
+
+scansim: scansim-slice scansim-top
+
+scansim-slice:
+	$(call need_layout,$(SCAN_SLICE_NETLIST))
+	$(call need_layout,$(SCAN_SLICE_REPORT))
+	@mkdir -p $(SCAN_DIR)/slice
+	python3 scripts/scansim.py lengths --slice-report $(SCAN_SLICE_REPORT) --output $(SCAN_DIR)/slice/scan_chains.svh
+	$(call file_list,$(SCAN_DIR)/slice.f,$(SCAN_SLICE_NETLIST) $(KIT_CELLS) $(KIT_MACROS) scripts/scansim_tb.sv)
+	$(call run_simulation,$(SCAN_DIR)/slice.f,scansim_tb,$(SCAN_DIR)/slice.log,+incdir+$(SCAN_DIR)/slice,SCANSIM PASS)
+
+scansim-top:
+	$(call need_layout,$(SCAN_SLICE_NETLIST))
+	$(call need_layout,$(SCAN_SLICE_REPORT))
+	$(call need_layout,$(SCAN_TOP_NETLIST))
+	$(call need_layout,$(SCAN_TOP_REPORT))
+	@mkdir -p $(SCAN_DIR)/top
+	python3 scripts/scansim.py lengths --slice-report $(SCAN_SLICE_REPORT) --top-report $(SCAN_TOP_REPORT) \
+	  --output $(SCAN_DIR)/top/scan_chains.svh
+	$(call file_list,$(SCAN_DIR)/top.f,$(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST) $(KIT_CELLS) $(KIT_MACROS) scripts/scansim_tb.sv)
+	$(call run_simulation,$(SCAN_DIR)/top.f,scansim_tb,$(SCAN_DIR)/top.log,+incdir+$(SCAN_DIR)/top,SCANSIM PASS)
+
+# Two neighbours of slice chain 2 swap their scan inputs, which cuts one flop
+# out of the chain.
+scansim-selftest:
+	$(call need_layout,$(SCAN_SLICE_NETLIST))
+	$(call need_layout,$(SCAN_SLICE_REPORT))
+	@mkdir -p $(SCAN_DIR)/fault
+	python3 scripts/scansim.py lengths --slice-report $(SCAN_SLICE_REPORT) --output $(SCAN_DIR)/fault/scan_chains.svh
+	python3 scripts/scansim.py swap --netlist $(SCAN_SLICE_NETLIST) --report $(SCAN_SLICE_REPORT) \
+	  --chain 2 --position 10 --output $(SCAN_DIR)/fault/tru_slice.v
+	$(call file_list,$(SCAN_DIR)/fault.f,$(SCAN_DIR)/fault/tru_slice.v $(KIT_CELLS) $(KIT_MACROS) scripts/scansim_tb.sv)
+	$(call run_simulation_fault,$(SCAN_DIR)/fault.f,scansim_tb,$(SCAN_DIR)/fault.log,+incdir+$(SCAN_DIR)/fault,SCANSIM FAIL chain 2)
