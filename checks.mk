@@ -4,7 +4,8 @@
 
 include tools/sim_checks.mk
 
-.PHONY: checks checks-selftest xcheck xcheck-selftest clampcheck clampcheck-selftest bistsim bistsim-selftest \
+.PHONY: checks checks-selftest xcheck xcheck-rtl xcheck-netlist xcheck-selftest clampcheck clampcheck-rtl \
+        clampcheck-netlist clampcheck-selftest bistsim bistsim-selftest \
         irsum irsum-selftest flat-timing flat-timing-selftest scansim scansim-slice scansim-top \
         scansim-selftest
 
@@ -62,10 +63,14 @@ checks-selftest: xcheck-selftest clampcheck-selftest bistsim-selftest irsum-self
 XCHECK_DIR   := $(CHECK_DIR)/xcheck
 XCHECK_FAULT := tests/faults/xcheck_lost_reset.patch
 
-xcheck:
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
 	$(call file_list,$(XCHECK_DIR)/rtl.f,$(TOP_RTL) $(KIT_CELLS) $(KIT_MACROS) tb/xcheck_tb.sv)
 	$(call run_simulation,$(XCHECK_DIR)/rtl.f,xcheck_tb,$(XCHECK_DIR)/rtl.log,,XCHECK PASS)
 	$(call run_simulation,$(XCHECK_DIR)/rtl.f,xcheck_tb,$(XCHECK_DIR)/rtl_random.log,$(call random_start,11,tru_top),XCHECK PASS)
+
+xcheck-netlist:
 	$(call need_netlist,$(TOP_NETLIST))
 	$(call file_list,$(XCHECK_DIR)/netlist.f,$(SLICE_MODEL) $(TOP_NETLIST) $(KIT_CELLS) $(KIT_MACROS) tb/xcheck_tb.sv)
 	$(call run_simulation,$(XCHECK_DIR)/netlist.f,xcheck_tb,$(XCHECK_DIR)/netlist.log,,XCHECK PASS)
@@ -95,9 +100,13 @@ define clamp_nets
 	@test $$(wc -l < $(1)) -eq 744 || { echo "FAILED: $$(wc -l < $(1)) clamp output nets in $(TOP_NETLIST), 744 wanted"; exit 1; }
 endef
 
-clampcheck:
+clampcheck: clampcheck-rtl clampcheck-netlist
+
+clampcheck-rtl:
 	$(call file_list,$(NETSIM_DIR)/rtl.f,$(TOP_RTL) $(KIT_CELLS) $(KIT_MACROS) $(NETSIM_BENCH))
 	$(call run_simulation,$(NETSIM_DIR)/rtl.f,netsim_tb,$(NETSIM_DIR)/clamp_rtl.log,+test=clamp,NETSIM PASS)
+
+clampcheck-netlist:
 	$(call need_netlist,$(TOP_NETLIST))
 	$(call clamp_nets,$(NETSIM_DIR)/include/clamp_nets.svh)
 	$(call file_list,$(NETSIM_DIR)/netlist.f,$(SLICE_MODEL) $(TOP_NETLIST) $(KIT_CELLS) $(KIT_MACROS) $(NETSIM_BENCH))

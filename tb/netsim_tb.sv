@@ -285,14 +285,14 @@ module netsim_tb;
   // Clamp and power sequence watch
   // ==========================================================================
 
-  // The clamp gates as the design names them: module outputs in the RTL, the
-  // nets that keep those names in a netlist.
+  // The clamps' kept select gate, by its hierarchical name in the RTL and by
+  // its escaped flat name in a netlist
   logic [3:0] clamp_pass;
 
 `ifdef NETLIST
-  assign clamp_pass = {dut.\u_clamp3.pass , dut.\u_clamp2.pass , dut.\u_clamp1.pass , dut.\u_clamp0.pass };
+  assign clamp_pass = {dut.\u_clamp3.u_pass .X, dut.\u_clamp2.u_pass .X, dut.\u_clamp1.u_pass .X, dut.\u_clamp0.u_pass .X};
 `else
-  assign clamp_pass = {dut.u_clamp3.pass, dut.u_clamp2.pass, dut.u_clamp1.pass, dut.u_clamp0.pass};
+  assign clamp_pass = {dut.u_clamp3.u_pass.X, dut.u_clamp2.u_pass.X, dut.u_clamp1.u_pass.X, dut.u_clamp0.u_pass.X};
 `endif
 
   int clamp_bits;
