@@ -1,0 +1,233 @@
+=====================================
+Balbriggan-TRU checks beside sign-off
+=====================================
+
+1. Design
+=========
+
+The sign-off command judges the bench, equivalence, the timing of each level,
+the layout and the decks. The hub has its own checks for what it leaves out:
+a four-state reset simulation, the off and on cycle behind the clamps, the
+memory test and the scan shift on the netlists, the static drop of both
+levels added per rail, and the timing of the top with the slices flat. Each
+check is a make target in ``checks.mk``. It exits non-zero when it fails or
+cannot run, and a missing netlist, report or section counts as a failure.
+Every check has a selftest that plants one fault and must see the check
+report it. The simulator's command lines are kept in ``tools/sim_checks.mk``
+(see ``tools/README.rst``).
+
+The checks are given in the table below.
+
+===================  ===========================================  ===============================================
+Target               Checks                                       Design under test
+===================  ===========================================  ===============================================
+``xcheck``           no control output unknown after reset        top RTL, top netlist with the slice netlist
+``clampcheck``       off and on cycle, clamps, reload, capture    top RTL, top netlist with the slice netlist
+``bistsim``          ``CAP_CTRL.bist`` passes                     top and slice netlists
+``scansim``          shift through every chain                    stitched slice netlist, stitched top netlist
+``irsum``            slice drop plus top drop per rail            both levels' sign-off reports
+``flat-timing``      setup and hold with the slices flat          both levels' final netlists and parasitics
+===================  ===========================================  ===============================================
+
+2. Running
+==========
+
+``make -k checks`` runs every check and ``make -k checks-selftest`` every
+selftest. The RTL and netlist runs of ``xcheck`` and ``clampcheck`` are
+separate targets (``xcheck-rtl``, ``xcheck-netlist`` and so on), so ``-k``
+reports both when one fails. Results go to ``build/checks`` unless
+``CHECK_DIR`` names another folder. The simulations run on 4 threads pinned
+to ``CHECK_CPUS`` (4 to 7 by default).
+
+The inputs are given in the table below, with the variable that can point a
+check at another file.
+
+=====================  ===============================================  ====================================
+Variable               Default                                          Made by
+=====================  ===============================================  ====================================
+``TOP_NETLIST``        ``build/tru_top/synth/tru_top.v``                ``make synth-top``
+``SLICE_NETLIST``      ``build/tru_slice/synth/tru_slice.v``            ``make synth-slice``
+``SCAN_TOP_NETLIST``   ``build/tru_top/pnr/global_place.v``             layout, global placement with scan
+``SCAN_SLICE_NETLIST`` ``build/tru_slice/pnr/global_place.v``           layout, global placement with scan
+``SCAN_TOP_REPORT``    ``build/tru_top/reports/scan_chains.rpt``        layout, scan stitching
+``SCAN_SLICE_REPORT``  ``build/tru_slice/reports/scan_chains.rpt``      layout, scan stitching
+``SIGNOFF_DIR``        ``build/signoff``                                sign-off runs of both levels
+``FLAT_SLICE_LIB``     ``build/tru_slice/final/tru_slice``              the slice's timing views
+=====================  ===============================================  ====================================
+
+The top netlist holds the slices as black boxes. They take the slice netlist
+when it exists and the slice RTL otherwise.
+
+3. Four-state reset check
+=========================
+
+The bench ``tb/xcheck_tb.sv`` holds every input at an idle value, asserts
+all three resets and releases them one domain at a time. Each control output
+is then sampled just before the rising edge of its own clock for 400 core
+cycles: ``pwr_off_req``, ``up_tvalid``, ``up_tlast`` and ``scan_out`` on
+``clk_core``, ``ltx_valid`` on ``clk_lnk`` and ``ring_out_valid`` on
+``clk_ring``. Every sample must be known and equal to the reset value
+(``pwr_off_req`` 1, the rest 0).
+
+The check runs four times: the RTL from unknown registers, the RTL from
+random register contents, the top netlist from unknown registers and the top
+netlist from random contents. The netlists run with the kit's cell and SRAM
+models and without specify blocks. A random start runs the top in two states,
+so such a run judges the reset values only.
+
+4. Off and on cycle
+===================
+
+The bench ``tb/netsim_tb.sv`` (``+test=clamp``) drives the hub as the board
+and the chip do: a ring master, a regulator that raises ``pwr_good`` 20
+cycles after ``pwr_off_req`` falls and drops it 10 cycles after it rises, a
+trigger link sender and probe streams that change a few groups at every edge.
+The run has the following steps.
+
+1. The comparator of slice 0 (on the marker ``0x5AA5`` in groups 15 and 14)
+   and the post-trigger count of 120 are written to the master copy while
+   the slices are off.
+2. Power-up through ``PWR_CTRL``, then a capture that the marker word freezes,
+   a drain, and a comparison of every upload beat with the reference model
+   (``tb/tru_model.sv``).
+3. Power-down. Every output port of ``u_slice0`` to ``u_slice3`` is then
+   forced unknown, as a slice without supply drives it.
+4. 4,000 core cycles with the slices off, ``CAP_CTRL.run`` set, the probes
+   running and six trigger messages received. At every edge all 744 clamp
+   outputs must be 0 and every top output known. The hub must not arm, and
+   slice status must read 0.
+5. Release of the forces, power-up with reload, and a second capture compared
+   beat by beat with the model.
+
+Throughout the run the bench also holds the power sequence's own order: the
+off request rises only with every clamp closed and the slice clock low, the
+slice clock runs for at least 16 edges with ``rst_n`` low at power-up, and
+the clamps open at least 4 cycles after the last configuration write.
+The release is counted from the edge that takes the last write at the
+``u_slice0`` pins to the edge after which the clamp select opens.
+
+In the netlist the clamp outputs are escaped nets, one a bit. The target
+collects their names from the netlist into an include file and stops if it
+does not find all 744. The clamp state is read at the output of the kept
+select gate ``u_clampN.u_pass``, which has the same name in both views.
+
+5. Memory test on the netlists
+==============================
+
+The same bench (``+test=bist``) powers the slices up, writes
+``CAP_CTRL.bist`` and polls ``BIST_STATUS`` until the four slices and the top
+are done. No fail bit may be set. The run uses the top and slice netlists
+with the kit's SRAM models, so all six macros are tested through their
+BIST ports.
+
+6. Scan shift
+=============
+
+``scripts/scansim.py`` reads the chain reports of the layout and writes the
+length of every scan port into an include file for ``scripts/scansim_tb.sv``.
+At the top, ports 0 to 15 run through the slices (port ``4s + k`` is chain
+``k`` of ``u_slice<s>``) and ports 16 to 23 are the top's own chains. A chain
+report with a gap, a repeated position, a missing port or a chain of more
+than 1,000 flops stops the check.
+
+The bench ties every clock port to one 25 MHz clock, holds ``test_mode``,
+``scan_en`` and ``pwr_good`` at 1 and the resets released, and shifts a
+random pattern into every chain for its length plus 256 cycles. A chain
+passes when all 256 bits leave it exactly its length later and the sequence
+does not match at one cycle less or more. ``scansim-slice`` runs the slice's
+4 chains and ``scansim-top`` the top's 24.
+
+7. Static drop of both levels
+=============================
+
+The drops of the slice and the top add, so the limit of 2 % at 1.25 times
+the peak workload is held as 1.6 % at the workload's power for each rail.
+``scripts/irsum.py`` reads the figure of each rail (item ``drop/NET`` of the
+``ir`` check) from the report of each level's sign-off run and adds them.
+The slice must report VDD_CAP and VSS, and the top VDD_AON, VDD_CAP and VSS.
+VDD_AON has no slice part. A missing report, check or rail fails.
+
+8. Flat timing
+==============
+
+``scripts/flat_timing.tcl`` runs in the static timing analyser, one session
+for each mode. It reads the kit's slow and fast libraries, links the top's
+final netlist with the slice's final netlist, reads the top's parasitics and
+the slice's for each of ``u_slice0`` to ``u_slice3``, applies the mode's SDC
+with propagated clocks, and reports the worst setup and hold slack and their
+totals at both corners. The same modes are also timed with the slices as their
+timing views, for comparison with the top's own sign-off. The modes are
+``func_on``, ``func_off`` and ``scan_shift``.
+
+The check fails when any input is missing, when fewer than 12 rows come out,
+or when a flat row has negative setup or hold slack. The rows on the timing
+views are not judged here, since the top's sign-off judges them.
+
+9. Selftests
+============
+
+Each selftest and the fault that it plants are given in the table below. A
+selftest passes only when the check reports that fault in its own words, so a
+compile error or a crash fails it.
+
+=========================  =============================================  ==========================================
+Target                     Fault                                          Seen as
+=========================  =============================================  ==========================================
+``xcheck-selftest``        ``tests/faults/xcheck_lost_reset.patch``:      ``pwr_off_req`` unknown in reset
+                           the off request register loses its reset
+``clampcheck-selftest``    ``tests/faults/clamp_open_bit.patch``:         clamp output ``st_wrap`` unknown while
+                           ``st_wrap`` passes without its clamp           the slices are off, in all four clamps
+``bistsim-selftest``       ``tests/faults/sram_stuck_bit.patch`` on a     ``BIST_STATUS`` fail bits of the four
+                           copy of the kit's SRAM model: read bit 0       slices and the top
+                           stuck at 1 at address 5
+``scansim-selftest``       the scan inputs of positions 10 and 11 of      slice chain 2 matches at one cycle less
+                           slice chain 2 swapped in a netlist copy
+``irsum-selftest``         ``tests/cases/irsum``: VSS at 0.58 % + 1.05 %, rail over 1.6 %, rail without a figure,
+                           a report without VDD_AON, an absent report     report missing
+``flat-timing-selftest``   ``tests/cases/flat_timing``: absent sign-off   input missing, negative slack at both
+                           folder, and 0.5 ns clocks on the synthesized   corners
+                           netlists without parasitics
+=========================  =============================================  ==========================================
+
+10. Results
+===========
+
+The results below come from ``make -k checks`` and ``make -k checks-selftest``
+at commit ``b659032``, on the synthesized netlists of that time.
+
+===============  ====================================  ========  ===================================================
+Check            Run                                   Result    Figures
+===============  ====================================  ========  ===================================================
+xcheck           RTL, unknown and random start         pass      2,014 samples, 0 unknown or wrong
+xcheck           top and slice netlists, both starts   pass      2,014 samples, 0 unknown or wrong
+clampcheck       RTL                                   fail      clamp outputs 0 in 3,092,808 bit samples over
+                                                                 4,157 cycles off; clamps open 5 cycles after the
+                                                                 last write; 16 reset edges; upload 1 beat against
+                                                                 9,900 in the model
+clampcheck       top and slice netlists                fail      the same figures as the RTL
+bistsim          top and slice netlists                pass      ``BIST_STATUS`` = 0x10F
+scansim          stitched netlists                     not run   no chain report from the layout yet
+irsum            sign-off reports                      not run   no sign-off run of either level yet
+flat-timing      final netlists and parasitics         not run   no sign-off run of either level yet
+===============  ====================================  ========  ===================================================
+
+Every selftest found its fault, except that ``scansim-selftest`` needs a
+stitched netlist and did not run. The scan bench and its selftest were tried
+on a copy of each synthesized netlist stitched by a throwaway script (4
+chains of 928 flops in the slice, 24 at the top): all chains passed, and the
+swapped pair was reported as chain 2 matching one cycle short. That trial
+checks the bench, not the design. The flat timing script was tried on the
+synthesized netlists without parasitics, where it ran in 16 s a mode.
+
+The clamp check fails on two findings in the design, which it keeps as
+listed misses.
+
+* The drain uploads only a trailer with no records while all four slices are
+  frozen with about 420 lines each. A read request taken at edge 3384 shows
+  ``rd_valid`` at edge 3387, one edge after the merger samples it, so the
+  merger drops every slice as no longer frozen. The interface gives two
+  cycles from request to data. The sign-off bench's workload run fails the
+  same way on the RTL.
+* ``ARM_LO`` keeps the last armed stamp (0xA50) after power-down, where the
+  interface says that power-down clears the armed stamp. The armed bit itself
+  is cleared, and no arming happens while the slices are off.
