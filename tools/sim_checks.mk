@@ -21,11 +21,12 @@ random_start = --two-state=random:$(1) --two-state-module $(2)
 # ------------------------------------------------------------------------------
 
 # $(1): file list, $(2): bench top, $(3): log, $(4): more options, $(5): the
-# line that the bench prints on a pass. Netlists run without specify blocks.
+# line that the bench prints on a pass. Netlists run without specify blocks,
+# and FUNCTIONAL gives the kit's SRAM models their plain functional form.
 define run_simulation
 	@mkdir -p $(dir $(3))
 	@echo "simulate $(2) -f $(1) $(4)"
-	@timeout $(CHECK_TIMEOUT) $(CHECK_PIN) $(POPPY) sim -f $(1) --top $(2) -nospecify \
+	@timeout $(CHECK_TIMEOUT) $(CHECK_PIN) $(POPPY) sim -f $(1) --top $(2) -nospecify -DFUNCTIONAL \
 	  --threads $(CHECK_THREADS) --seed 1 $(4) > $(3) 2>&1; \
 	  status=$$?; grep -E "FAIL|FIGURE|PASS|rror" $(3) | head -30; \
 	  if [ $$status -ne 0 ] || ! grep -qx "$(5)" $(3); then \
@@ -38,7 +39,7 @@ endef
 define run_simulation_fault
 	@mkdir -p $(dir $(3))
 	@echo "simulate with fault $(2) -f $(1) $(4)"
-	@timeout $(CHECK_TIMEOUT) $(CHECK_PIN) $(POPPY) sim -f $(1) --top $(2) -nospecify \
+	@timeout $(CHECK_TIMEOUT) $(CHECK_PIN) $(POPPY) sim -f $(1) --top $(2) -nospecify -DFUNCTIONAL \
 	  --threads $(CHECK_THREADS) --seed 1 $(4) > $(3) 2>&1; \
 	  status=$$?; grep -E "FAIL|FIGURE|PASS|rror" $(3) | head -12; \
 	  if [ $$status -ne 0 ] && grep -q "$(5)" $(3); then \
