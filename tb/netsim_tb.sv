@@ -367,6 +367,81 @@ module netsim_tb;
   end
 
   // ==========================================================================
+  // Buffer contents against the model
+  // ==========================================================================
+
+  // The kit's SRAM model keeps its words in an array, which the bench reads
+  // by the macro's name in the RTL or in the slice netlist.
+  function automatic logic [63:0] sram_word(int slice, int lane, int address);
+    logic [63:0] word;
+    case (4'(4 * slice + lane))
+`ifdef NETLIST
+      4'h0: word = dut.u_slice0.\u_buffer.u_sram0.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'h1: word = dut.u_slice0.\u_buffer.u_sram1.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'h2: word = dut.u_slice0.\u_buffer.u_sram2.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'h3: word = dut.u_slice0.\u_buffer.u_sram3.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'h4: word = dut.u_slice1.\u_buffer.u_sram0.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'h5: word = dut.u_slice1.\u_buffer.u_sram1.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'h6: word = dut.u_slice1.\u_buffer.u_sram2.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'h7: word = dut.u_slice1.\u_buffer.u_sram3.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'h8: word = dut.u_slice2.\u_buffer.u_sram0.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'h9: word = dut.u_slice2.\u_buffer.u_sram1.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'ha: word = dut.u_slice2.\u_buffer.u_sram2.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'hb: word = dut.u_slice2.\u_buffer.u_sram3.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'hc: word = dut.u_slice3.\u_buffer.u_sram0.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'hd: word = dut.u_slice3.\u_buffer.u_sram1.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'he: word = dut.u_slice3.\u_buffer.u_sram2.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'hf: word = dut.u_slice3.\u_buffer.u_sram3.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[address];
+`else
+      4'h0: word = dut.u_slice0.u_buffer.u_sram0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'h1: word = dut.u_slice0.u_buffer.u_sram1.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'h2: word = dut.u_slice0.u_buffer.u_sram2.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'h3: word = dut.u_slice0.u_buffer.u_sram3.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'h4: word = dut.u_slice1.u_buffer.u_sram0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'h5: word = dut.u_slice1.u_buffer.u_sram1.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'h6: word = dut.u_slice1.u_buffer.u_sram2.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'h7: word = dut.u_slice1.u_buffer.u_sram3.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'h8: word = dut.u_slice2.u_buffer.u_sram0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'h9: word = dut.u_slice2.u_buffer.u_sram1.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'ha: word = dut.u_slice2.u_buffer.u_sram2.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'hb: word = dut.u_slice2.u_buffer.u_sram3.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'hc: word = dut.u_slice3.u_buffer.u_sram0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'hd: word = dut.u_slice3.u_buffer.u_sram1.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'he: word = dut.u_slice3.u_buffer.u_sram2.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      4'hf: word = dut.u_slice3.u_buffer.u_sram3.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+`endif
+      default: word = 'x;
+    endcase
+    return word;
+  endfunction
+
+  // Every line written since capture started, lane by lane
+  task automatic compare_buffers(string what);
+    int lines;
+    int differ;
+    lines = 0;
+    differ = 0;
+    for (int s = 0; s < 4; s++) begin
+      int count;
+      count = slices[s].wrap ? LINES : slices[s].wptr;
+      for (int line = 0; line < count; line++)
+        for (int lane = 0; lane < 4; lane++) begin
+          logic [63:0] word;
+          word = sram_word(s, lane, line);
+          lines += lane == 0;
+          if (word !== slices[s].lines[line][64*lane +: 64]) begin
+            differ++;
+            if (differ <= 5)
+              fail($sformatf("%s: slice %0d line %0d lane %0d holds %h, model %h", what, s, line, lane, word,
+                             slices[s].lines[line][64*lane +: 64]));
+          end
+        end
+    end
+    $display("FIGURE %s_buffer_lines %0d", what, lines);
+    $display("FIGURE %s_buffer_words_differing %0d", what, differ);
+  endtask
+
+  // ==========================================================================
   // Sequences
   // ==========================================================================
 
@@ -473,6 +548,7 @@ module netsim_tb;
       void'(slices[s].parse(per_slice[s], problem));
       check(problem == "", $sformatf("%s: model of slice %0d: %s", what, s, problem));
     end
+    compare_buffers(what);
     merge(per_slice, 0, merged);
     packet_beats(merged, 1'b0, expected, owner);
 
