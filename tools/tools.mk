@@ -73,9 +73,10 @@ define run_equivalence
 	@rm -rf $(1) && mkdir -p $(1)/in
 	$(PIN) $(GATESYN) ref --top $(DESIGN_NAME) $(foreach lib,$(LIB_FILES) $(ADDITIONAL_LIBS),--lib $(lib)) \
 	  $(foreach box,$(SYNTH_BLACKBOXES),--blackbox $(box)) --threads $(THREADS) \
+	  --remove-port $(SCAN_OUT_PORT) \
 	  --findings $(1)/in/ref.found -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
 	  || { tail -20 $(1)/ref.log; exit 1; }
-	cp $(2) $(1)/in/net.v
+	perl -0pe '$(call drop_port,$(SCAN_OUT_PORT))' $(2) > $(1)/in/net.v
 	cp -r $(REPORT_DIR)/stages $(1)/in/stages
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -98,3 +99,8 @@ endef
 
 comma := ,
 EQUIVALENCE_BUDGET ?= 1200
+
+# The stitched scan outputs carry the chains, which the RTL ties low, so they
+# leave the reference and a copy of the netlist, where they become wires.
+SCAN_OUT_PORT ?= scan_out
+drop_port = s/(module\s+$(DESIGN_NAME)\s*\()([^;]*?)(\);)/my ($$h,$$p,$$t)=($$1,$$2,$$3); $$p =~ s{\s*\b$(1)\b\s*,?}{}; $$p =~ s{,\s*$$}{}; "$$h$$p$$t"/se; s/^(\s*)output(\s+\[\d+:\d+\])?\s+$(1);/$$1wire$$2 $(1);/m
