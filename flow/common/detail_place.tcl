@@ -8,15 +8,18 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(FLOW_COMMON)/route_layers.tcl
 source $::env(FLOW_DIR)/place.tcl
 
-# Port buffers and electrical repair
-estimate_parasitics -placement
-buffer_ports
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::env(MAX_WIRE_LENGTH)
+# Tie cells beside their loads, port buffers and electrical repair
 foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
     lassign $tie cell port
+    foreach inst [get_cells -quiet -filter "ref_name == $cell"] {
+        unset_dont_touch [get_nets -of_objects [get_pins [get_full_name $inst]/$port]]
+    }
     set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
     repair_tie_fanout -separation 5 $library/$cell/$port
 }
+estimate_parasitics -placement
+buffer_ports
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::env(MAX_WIRE_LENGTH)
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

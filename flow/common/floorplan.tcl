@@ -10,11 +10,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_COMMON)/report.tcl
 
+# Scan flops go in first, so that the level can place registers by their
+# final size
+source $::env(FLOW_COMMON)/scan_swap.tcl
+
 # Outline, macros, blockages and pins of the level
 source $::env(FLOW_DIR)/floorplan.tcl
-
-# Scan flops go in before the grid
-source $::env(FLOW_COMMON)/scan_swap.tcl
 
 report_stage floorplan
 write_db $::env(STAGE_OUTPUT)

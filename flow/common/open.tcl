@@ -5,6 +5,11 @@
 source $::env(FLOW_COMMON)/load.tcl
 read_db $::env(STAGE_INPUT)
 read_sdc $::env(SDC_FILE)
+
+# The scan enable is left free in the layout, so that shift paths get hold
+# repair and the enable gets its buffer tree. Sign-off holds it in each mode.
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
