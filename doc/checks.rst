@@ -87,9 +87,10 @@ The run has the following steps.
 1. The comparator of slice 0 (on the marker ``0x5AA5`` in groups 15 and 14)
    and the post-trigger count of 120 are written to the master copy while
    the slices are off.
-2. Power-up through ``PWR_CTRL``, then a capture that the marker word freezes,
-   a drain, and a comparison of every upload beat with the reference model
-   (``tb/tru_model.sv``).
+2. Power-up through ``PWR_CTRL``, then a capture that the marker word
+   freezes. Every buffer line written is compared with the reference model
+   (``tb/tru_model.sv``), read from the kit's SRAM models, and then every
+   beat of the drain's upload.
 3. Power-down. Every output port of ``u_slice0`` to ``u_slice3`` is then
    forced unknown, as a slice without supply drives it.
 4. 4,000 core cycles with the slices off, ``CAP_CTRL.run`` set, the probes
@@ -97,7 +98,8 @@ The run has the following steps.
    outputs must be 0 and every top output known. The hub must not arm, and
    slice status must read 0.
 5. Release of the forces, power-up with reload, and a second capture compared
-   beat by beat with the model.
+   line by line and beat by beat with the model. Only the reloaded comparator
+   can freeze it.
 
 Throughout the run the bench also holds the power sequence's own order: the
 off request rises only with every clamp closed and the slice clock low, the
@@ -192,8 +194,12 @@ Target                     Fault                                          Seen a
 10. Results
 ===========
 
-The results below come from ``make -k checks`` and ``make -k checks-selftest``
-at commit ``b659032``, on the synthesized netlists of that time.
+The results below come from ``make -k checks`` and ``make -k
+checks-selftest`` at commit ``d114c7f``. The netlists were the synthesized
+ones of that time for ``xcheck``, ``clampcheck`` and ``bistsim``, and the
+netlists after global placement with stitched chains for ``scansim`` (the
+slice's from a layout run outside ``build/tru_slice``, named with
+``SCAN_SLICE_NETLIST`` and ``SCAN_SLICE_REPORT``).
 
 ===============  ====================================  ========  ===================================================
 Check            Run                                   Result    Figures
@@ -202,22 +208,24 @@ xcheck           RTL, unknown and random start         pass      2,014 samples, 
 xcheck           top and slice netlists, both starts   pass      2,014 samples, 0 unknown or wrong
 clampcheck       RTL                                   fail      clamp outputs 0 in 3,092,808 bit samples over
                                                                  4,157 cycles off; clamps open 5 cycles after the
-                                                                 last write; 16 reset edges; upload 1 beat against
-                                                                 9,900 in the model
+                                                                 last write; 16 reset edges; 1,682 buffer lines
+                                                                 equal to the model after each capture; upload
+                                                                 1 beat against 9,900 in the model
 clampcheck       top and slice netlists                fail      the same figures as the RTL
 bistsim          top and slice netlists                pass      ``BIST_STATUS`` = 0x10F
-scansim          stitched netlists                     not run   no chain report from the layout yet
+scansim          slice, 4 chains                       pass      4 x 928 flops
+scansim          top, 24 chains                        pass      16 x 928 through the slices, 5 x 810, 808,
+                                                                 416 (``clk_lnk``) and 97 (``clk_ring``)
 irsum            sign-off reports                      not run   no sign-off run of either level yet
 flat-timing      final netlists and parasitics         not run   no sign-off run of either level yet
 ===============  ====================================  ========  ===================================================
 
-Every selftest found its fault, except that ``scansim-selftest`` needs a
-stitched netlist and did not run. The scan bench and its selftest were tried
-on a copy of each synthesized netlist stitched by a throwaway script (4
-chains of 928 flops in the slice, 24 at the top): all chains passed, and the
-swapped pair was reported as chain 2 matching one cycle short. That trial
-checks the bench, not the design. The flat timing script was tried on the
-synthesized netlists without parasitics, where it ran in 16 s a mode.
+Every selftest found its fault. The flat timing script was also tried on the
+synthesized netlists without parasitics, where it took 16 s a mode. The scan
+shift ran on netlists before the clock tree, whose zero-delay simulation
+has no clock buffers to race. The simulator was seen to order a flop behind
+three clock buffers correctly in a small trial, but the scan shift has not
+yet run on a netlist with its clock tree.
 
 The clamp check fails on two findings in the design, which it keeps as
 listed misses.
