@@ -270,6 +270,24 @@ module netsim_tb;
     lrx_data = 8'h00;
   endtask
 
+  // Messages leaving on the link, whole and with a good CRC
+  logic [63:0] ltx_shift;
+  int          ltx_count;
+  logic [63:0] ltx_messages [$];
+
+  always @(posedge clk_lnk) begin
+    if (ltx_valid === 1'b1) begin
+      ltx_shift = {ltx_shift[55:0], ltx_data};
+      ltx_count++;
+      if (ltx_count == 8) begin
+        ltx_messages.push_back(ltx_shift);
+        ltx_count = 0;
+      end
+    end else begin
+      ltx_count = 0;
+    end
+  end
+
   logic [63:0] up_beats [$];
   bit          up_last_seen;
 
@@ -604,6 +622,7 @@ module netsim_tb;
     start_edge = core_edge;
     reg_write(REG_CAP_CTRL, CAP_RUN);
     streaming = 1;
+    ltx_messages.delete();
     for (int i = 0; i < 6; i++) begin
       link_send(link_message(MSG_TRIGGER, 0, 3, 48'd400 + 48'(i)));
       repeat (300) @(posedge clk_core);
@@ -615,6 +634,14 @@ module netsim_tb;
     end
     reg_read(status_addr(0, SST_MARK_STAMP), data);
     check(data == 0, "slice status reads nonzero while the slices are off");
+
+    // Received triggers are still forwarded, unchanged
+    check(ltx_messages.size() == 6, $sformatf("%0d of 6 triggers forwarded while the slices are off",
+                                              ltx_messages.size()));
+    foreach (ltx_messages[i])
+      check(ltx_messages[i] === link_message(MSG_TRIGGER, 0, 3, 48'd400 + 48'(i)),
+            $sformatf("forwarded message %0d is %h", i, ltx_messages[i]));
+    $display("FIGURE off_triggers_forwarded %0d", ltx_messages.size());
     while (core_edge - start_edge < OFF_CYCLES)
       @(posedge clk_core);
     streaming = 0;
