@@ -95,8 +95,8 @@ The run has the following steps.
    forced unknown, as a slice without supply drives it.
 4. 4,000 core cycles with the slices off, ``CAP_CTRL.run`` set, the probes
    running and six trigger messages received. At every edge all 744 clamp
-   outputs must be 0 and every top output known. The hub must not arm, and
-   slice status must read 0.
+   outputs must be 0 and every top output known. The hub must not arm,
+   slice status must read 0, and each message must be forwarded unchanged.
 5. Release of the forces, power-up with reload, and a second capture compared
    line by line and beat by beat with the model. Only the reloaded comparator
    can freeze it.
@@ -209,8 +209,9 @@ xcheck           top and slice netlists, both starts   pass      2,014 samples, 
 clampcheck       RTL                                   fail      clamp outputs 0 in 3,092,808 bit samples over
                                                                  4,157 cycles off; clamps open 5 cycles after the
                                                                  last write; 16 reset edges; 1,682 buffer lines
-                                                                 equal to the model after each capture; upload
-                                                                 1 beat against 9,900 in the model
+                                                                 equal to the model after each capture; 6 of 6
+                                                                 triggers forwarded while off; upload 1 beat
+                                                                 against 9,900 in the model
 clampcheck       top and slice netlists                fail      the same figures as the RTL
 bistsim          top and slice netlists                pass      ``BIST_STATUS`` = 0x10F
 scansim          slice, 4 chains                       pass      4 x 928 flops
