@@ -2,21 +2,130 @@
 # clock_tree.tcl: clock tree with setup and hold repair
 # ==============================================================================
 
-# The port budgets follow the tree, so the constraints are read as after it
-set ::clock_tree_built 1
 source $::env(FLOW_COMMON)/open.tcl
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(FLOW_COMMON)/route_layers.tcl
 source $::env(FLOW_DIR)/place.tcl
 
-# The cells' fanout limit of 8 binds the leaves of the tree too
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Macro clock pins
+# ------------------------------------------------------------------------------
+
+# The tree builder gives macros a tree of their own, which clocked the SRAMs
+# 1.1 ns ahead of the lane registers. Their clock pins are taken off before
+# the tree and joined to the register tree after it.
+proc clocks_registers {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [clocks_registers $net]} {
+            lappend pins $iterm
+        }
+    }
+    foreach iterm $pins {
+        $iterm disconnect
+    }
+    if {[llength $pins] > 0} {
+        lappend macro_clocks $inst $pins
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------------------
+
+# The cells' fanout limit of 8 binds the leaves of the tree too, and the skew
+# bound keeps the port registers near the mean arrival that the budgets use.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60
+    -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -max_skew [expr {[info exists ::env(CTS_MAX_SKEW)] ? $::env(CTS_MAX_SKEW) : 0.15}]
+
+# Each macro's clock pins go onto the nearest leaf net that has room for them
+# under the fanout limit
+proc leaf_nets {} {
+    set leaves {}
+    foreach net [$::block getNets] {
+        set driver NULL
+        set sinks 0
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                incr sinks
+                if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+                    incr registers
+                }
+            }
+        }
+        if {$driver ne "NULL" && $registers > 0} {
+            lappend leaves [list $net $sinks {*}[[$driver getInst] getLocation]]
+        }
+    }
+    return $leaves
+}
+
+set leaves [leaf_nets]
+foreach {inst pins} $macro_clocks {
+    set box [[lindex $pins 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best NULL
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign $leaf net sinks leaf_x leaf_y
+        if {$sinks + [llength $pins] > 8} {
+            continue
+        }
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        error "no leaf of the clock tree has room for [$inst getName]"
+    }
+    foreach iterm $pins {
+        $iterm connect $best
+    }
+    set leaves [leaf_nets]
+    puts "clock of [$inst getName] on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
+}
+
+# ------------------------------------------------------------------------------
+# Constraints after the tree
+# ------------------------------------------------------------------------------
+
+# The port budgets count from the registers' mean clock arrival, so the
+# constraints are read again now that the tree exists
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
 
 # Hold into the SRAMs needs the wider margin
 estimate_parasitics -placement
@@ -28,4 +137,5 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage clock_tree
 tee -quiet -append -file $::env(REPORT_DIR)/clock_tree.rpt {report_worst_slack -min}
+tee -quiet -append -file $::env(REPORT_DIR)/clock_tree.rpt {report_clock_skew}
 write_db $::env(STAGE_OUTPUT)

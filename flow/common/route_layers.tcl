@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # Metal2 holds the pin access of every cell and Metal3 the short hops above
-# it, so both lose a large share of their tracks. The placer reads these too.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
+# it, so both lose a share of their tracks. The placer reads these too.
+set_global_routing_layer_adjustment Metal2 0.55
+set_global_routing_layer_adjustment Metal3 0.40
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15

@@ -17,6 +17,8 @@ export LIB_FILES            = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C
 export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 export FAST_LIB_FILES       = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES        = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS  = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -41,7 +43,7 @@ export CORE_ROWS      = 296
 export CORE_MARGIN_X  = 4.80
 export CORE_MARGIN_Y  = 3.78
 export KEEPOUT_SIZE   = 200
-export SRAM_CHANNEL   = 70
+export SRAM_CHANNEL   = 151
 export CHANNEL_MOUTH  = 60
 export IO_PLACER_H    = Metal3
 export IO_PLACER_V    = Metal2
@@ -70,6 +72,16 @@ export SCAN_CHAIN_MAX   = 1000
 export POWER_NET        = VDD_CAP
 export GROUND_NET       = VSS
 
+# The top's TopMetal2 comb over each slice, as placed: a trunk of each net
+# along its west (VDD_CAP) and east (VSS) side, and fingers of 20 um, a pair
+# every 80 um from 15 um above its south edge, that stop 10 um short of the
+# other net's trunk
+export COMB_PITCH       = 80
+export COMB_FINGER      = 20
+export COMB_START       = 15
+export COMB_TRUNK       = 80
+export COMB_GAP         = 10
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
@@ -82,3 +94,14 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export MAX_WIRE_LENGTH                    = 400
 export SETUP_SLACK_MARGIN                 = 0.0
 export HOLD_SLACK_MARGIN                  = 0.1
+export CTS_MAX_SKEW                       = 0.15
+
+# ------------------------------------------------------------------------------
+# Routing and final
+# ------------------------------------------------------------------------------
+
+export ANTENNA_CELL   = sg13g2_antennanp
+export ANTENNA_MARGIN = 30
+export FILL_CELLS     = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export GDS_FILES      = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds
+export GDS_ALLOW_EMPTY = RM_IHPSG13_1P_BITKIT_.*

@@ -49,14 +49,17 @@ set sram_east [expr {$margin_x + $sram_width}]
 set sram_top  $y
 
 # Every route between the SRAM pins and the logic leaves a channel by its
-# east mouth, so the placer keeps other logic out of the last stretch of each
-# channel and the first stretch east of it.
+# east mouth. A soft blockage over each whole channel and the first stretch
+# east of it keeps logic out, so that nothing but the lane registers, their
+# buffers and the tie cells of the SRAMs is placed between the SRAMs. The read
+# multiplexer, placed there, drew the other channel's read data round the
+# west end of the column.
 set block [ord::get_db_block]
 foreach {lower upper} $srams {
     set bottom [[[$block findInst $lower] getBBox] yMax]
     set top    [[[$block findInst $upper] getBBox] yMin]
     set mouth  [odb::dbBlockage_create $block \
-        [expr {round(($sram_east - $::env(CHANNEL_MOUTH)) * $dbu)}] $bottom \
+        [expr {round($margin_x * $dbu)}] $bottom \
         [expr {round(($sram_east + $::env(CHANNEL_MOUTH)) * $dbu)}] $top]
     $mouth setSoft
 }
@@ -94,6 +97,73 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
     if {$sites > 0} {
         odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Lane registers
+# ------------------------------------------------------------------------------
+
+# The registers on each SRAM's data pins (write data out of them, read data
+# into them) fill the rows along its pin edge, each as near its pin as the
+# row allows, and are fixed there.
+proc lane_registers {sram} {
+    set registers {}
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match {A_D*} [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {$inst ne $sram && [$inst findITerm SCD] ne "NULL" &&
+                ([$other isOutputSignal] || [[$other getMTerm] getName] eq "D")} {
+                set box [$iterm getBBox]
+                lappend registers [list $inst [expr {([$box xMin] + [$box xMax]) / 2}]]
+            }
+        }
+    }
+    lsort -integer -index 1 $registers
+}
+
+proc row_orient {y} {
+    foreach row [$::block getRows] {
+        if {[[$row getBBox] yMin] == $y} {
+            return [$row getOrient]
+        }
+    }
+    error "no row at [expr {$y / double($::dbu)}] um"
+}
+
+set lane_rows 4
+set site  [expr {round($site_width * $dbu)}]
+set row   [expr {round($row_height * $dbu)}]
+set left  [expr {round($margin_x * $dbu)}]
+set right [expr {round(($sram_east + $::env(CHANNEL_MOUTH)) * $dbu)}]
+foreach {lower upper} $srams {
+    set bottom [[[$block findInst $lower] getBBox] yMax]
+    set bottom [expr {round($margin_y * $dbu) + int(ceil(double($bottom - round($margin_y * $dbu)) / $row)) * $row}]
+    set top    [expr {$bottom + $channel_rows * $row}]
+    foreach sram [list $lower $upper] first [list $bottom [expr {$top - $row}]] step [list $row [expr {-$row}]] {
+        set free [lrepeat $lane_rows $left]
+        set index 0
+        foreach entry [lane_registers [$block findInst $sram]] {
+            lassign $entry inst pin_x
+            set line  [expr {$index % $lane_rows}]
+            set y     [expr {$first + $line * $step}]
+            set width [[$inst getMaster] getWidth]
+            set x     [expr {$left + int(ceil(double($pin_x - $width / 2 - $left) / $site)) * $site}]
+            set x     [expr {max($x, [lindex $free $line])}]
+            if {$x + $width > $right} {
+                error "lane registers of $sram overrun the channel"
+            }
+            lset free $line [expr {$x + $width}]
+            $inst setOrient [row_orient $y]
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            incr index
+        }
+        puts "lane registers of $sram: $index"
     }
 }
 
