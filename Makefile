@@ -10,8 +10,9 @@ export FLOW_COMMON := $(CURDIR)/flow/common
 BUILD := build
 
 .DELETE_ON_ERROR:
-.PHONY: all synth-slice place-slice synth-top place-top place route-slice model bench \
-        ci-flow eqcheck check-floorplan check-floorplan-selftest FORCE
+.PHONY: all synth-slice place-slice synth-top place-top place route-slice final-slice \
+        handoff-slice signoff-slice model bench ci-flow eqcheck check-floorplan \
+        check-floorplan-selftest FORCE
 
 all: place
 
@@ -35,7 +36,17 @@ place-top: place-slice
 place: place-top
 
 route-slice:
-	$(MAKE) --no-print-directory LEVEL=tru_slice routed
+	$(MAKE) --no-print-directory LEVEL=tru_slice route
+
+final-slice:
+	$(MAKE) --no-print-directory LEVEL=tru_slice final
+
+handoff-slice:
+	$(MAKE) --no-print-directory LEVEL=tru_slice handoff
+
+# The whole sign-off of the slice on its final layout
+signoff-slice: final-slice
+	$(SIGNOFF) run signoff/tru_slice.toml --out $(BUILD)/signoff/tru_slice
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -100,7 +111,7 @@ endef
 
 SYNTH_V := $(LEVEL_DIR)/synth/$(DESIGN_NAME).v
 
-.PHONY: synth placed routed flow-checks equivalence floorplan-rules picture
+.PHONY: synth placed routed route flow-checks equivalence floorplan-rules picture
 
 synth: $(SYNTH_V)
 
@@ -132,10 +143,74 @@ $(eval $(call layout_stage,global_place,$(RESULT_DIR)/pdn.odb,flow/$(LEVEL)/plac
 $(eval $(call layout_stage,detail_place,$(RESULT_DIR)/global_place.odb,flow/$(LEVEL)/place.tcl))
 $(eval $(call layout_stage,clock_tree,$(RESULT_DIR)/detail_place.odb,flow/$(LEVEL)/place.tcl))
 $(eval $(call layout_stage,global_route,$(RESULT_DIR)/clock_tree.odb,))
+$(eval $(call layout_stage,detail_route,$(RESULT_DIR)/global_route.odb,))
 
 placed: $(RESULT_DIR)/detail_place.odb picture
 
 routed: $(RESULT_DIR)/global_route.odb
+
+route: $(RESULT_DIR)/detail_route.odb
+
+# ------------------------------------------------------------------------------
+# Final layout, GDS and hand-off views
+# ------------------------------------------------------------------------------
+
+FINAL_DIR  := $(LEVEL_DIR)/final
+FINAL_ODB  := $(FINAL_DIR)/$(DESIGN_NAME).odb
+FINAL_GDS  := $(FINAL_DIR)/$(DESIGN_NAME).gds
+FINAL_LEF  := $(FINAL_DIR)/$(DESIGN_NAME).lef
+FINAL_LIBS := $(foreach corner,slow typ fast,$(FINAL_DIR)/$(DESIGN_NAME)_$(corner).lib)
+
+.PHONY: final views handoff
+
+final: $(FINAL_GDS) views
+
+views: $(FINAL_LEF) $(FINAL_LIBS)
+
+$(FINAL_DIR)/final.sha: $(RESULT_DIR)/detail_route.odb flow/common/final.tcl $(COMMON_TCL) $(CONFIG) $(SDC_FILE) FORCE
+	$(stamp)
+
+$(FINAL_ODB): $(FINAL_DIR)/final.sha
+	$(call run_layout,flow/common/final.tcl,final,$(RESULT_DIR)/detail_route.odb,$@)
+
+$(FINAL_GDS): $(FINAL_ODB) flow/common/stream_gds.py
+	$(PIN) $(PYTHON) flow/common/stream_gds.py --def $(FINAL_DIR)/$(DESIGN_NAME).def \
+	    --tech $(PLATFORM_DIR)/sg13g2.lyt --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	    --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(LOG_DIR)/stream.log 2>&1 \
+	    || { rm -f $@; tail -20 $(LOG_DIR)/stream.log; exit 1; }
+	@tail -1 $(LOG_DIR)/stream.log
+
+$(FINAL_LEF): export ABSTRACT_LEF := $(FINAL_LEF)
+$(FINAL_LEF): $(FINAL_ODB) flow/common/abstract.tcl
+	$(call run_layout,flow/common/abstract.tcl,final_abstract,$(FINAL_ODB),$@)
+
+# Each corner's view is written in a session of its own
+VIEW_LIBS_slow := $(LIB_FILES) $(ADDITIONAL_LIBS)
+VIEW_LIBS_typ  := $(TYP_LIB_FILES) $(ADDITIONAL_TYP_LIBS)
+VIEW_LIBS_fast := $(FAST_LIB_FILES) $(ADDITIONAL_FAST_LIBS)
+
+define view_rule
+$(FINAL_DIR)/$(DESIGN_NAME)_$(1).lib: export VIEW_CORNER := $(1)
+$(FINAL_DIR)/$(DESIGN_NAME)_$(1).lib: export VIEW_LIBS := $(VIEW_LIBS_$(1))
+$(FINAL_DIR)/$(DESIGN_NAME)_$(1).lib: export VIEW_DIR := $(FINAL_DIR)
+$(FINAL_DIR)/$(DESIGN_NAME)_$(1).lib: $(FINAL_ODB) flow/common/views.tcl
+	$$(call run_layout,flow/common/views.tcl,view_$(1),$(FINAL_ODB),$$@)
+endef
+$(foreach corner,slow typ fast,$(eval $(call view_rule,$(corner))))
+
+# Supply feed points of the level's own IR run, where the level above feeds it
+.PHONY: ir-sources
+ir-sources: export SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+ir-sources: $(FINAL_ODB) flow/$(LEVEL)/ir_sources.tcl
+	$(call run_layout,flow/$(LEVEL)/ir_sources.tcl,ir_sources,$(FINAL_ODB),$(FINAL_DIR)/ir_sources.odb)
+
+HANDOFF_DIR := $(BUILD)/handoff/$(DESIGN_NAME)
+
+handoff: final
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_GDS) $(FINAL_LEF) $(FINAL_LIBS) $(FINAL_DIR)/$(DESIGN_NAME).v \
+	    $(FINAL_DIR)/$(DESIGN_NAME).sdc $(FINAL_DIR)/$(DESIGN_NAME)_*.spef $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
 
 # ------------------------------------------------------------------------------
 # Abstract for the level above
@@ -162,6 +237,17 @@ picture: $(PICTURE)
 $(PICTURE): export PICTURE_DEF := $(RESULT_DIR)/detail_place.def
 $(PICTURE): export PICTURE := $(PICTURE)
 $(PICTURE): $(RESULT_DIR)/detail_place.odb flow/common/picture.tcl
+	@mkdir -p $(@D)
+	$(call run_picture,flow/common/picture.tcl)
+
+FINAL_PICTURE := $(LEVEL_DIR)/pictures/$(LEVEL)_final.png
+
+.PHONY: final-picture
+final-picture: $(FINAL_PICTURE)
+
+$(FINAL_PICTURE): export PICTURE_DEF := $(FINAL_DIR)/$(DESIGN_NAME).def
+$(FINAL_PICTURE): export PICTURE := $(FINAL_PICTURE)
+$(FINAL_PICTURE): $(FINAL_ODB) flow/common/picture.tcl
 	@mkdir -p $(@D)
 	$(call run_picture,flow/common/picture.tcl)
 

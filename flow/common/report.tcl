@@ -29,7 +29,7 @@ proc report_stage {stage} {
             set blocked [expr {$blocked + $area}]
         } elseif {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
-        } elseif {[$master isCore]} {
+        } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
             set cell_area [expr {$cell_area + $area}]
             incr cells
         }
