@@ -4,14 +4,13 @@
 
 `timescale 1ns/1ps
 
-module tru_tb;
+import tru_model::*;
 
-  import tru_model::*;
+// ============================================================================
+// Bench signals
+// ============================================================================
 
-  // ==========================================================================
-  // Ports
-  // ==========================================================================
-
+interface tru_bench_if;
   logic         clk_core;
   logic         clk_lnk;
   logic         clk_ring;
@@ -22,57 +21,34 @@ module tru_tb;
   logic         probe_valid [4];
   logic [7:0]   lrx_data;
   logic         lrx_valid;
-  wire  [7:0]   ltx_data;
-  wire          ltx_valid;
-  wire  [63:0]  up_tdata;
-  wire          up_tvalid;
-  wire          up_tlast;
+  logic [7:0]   ltx_data;
+  logic         ltx_valid;
+  logic [63:0]  up_tdata;
+  logic         up_tvalid;
+  logic         up_tlast;
   logic         up_tready;
   logic [7:0]   ring_in_data;
   logic         ring_in_valid;
-  wire  [7:0]   ring_out_data;
-  wire          ring_out_valid;
+  logic [7:0]   ring_out_data;
+  logic         ring_out_valid;
   logic         pwr_good;
-  wire          pwr_off_req;
+  logic         pwr_off_req;
   logic         scan_en;
   logic         test_mode;
   logic [23:0]  scan_in;
-  wire  [23:0]  scan_out;
+  logic [23:0]  scan_out;
+endinterface
 
-  tru_top dut (
-    .clk_core       (clk_core),
-    .clk_lnk        (clk_lnk),
-    .clk_ring       (clk_ring),
-    .rst_core_n     (rst_core_n),
-    .rst_lnk_n      (rst_lnk_n),
-    .rst_ring_n     (rst_ring_n),
-    .prb0_data      (probe_data[0]),
-    .prb0_valid     (probe_valid[0]),
-    .prb1_data      (probe_data[1]),
-    .prb1_valid     (probe_valid[1]),
-    .prb2_data      (probe_data[2]),
-    .prb2_valid     (probe_valid[2]),
-    .prb3_data      (probe_data[3]),
-    .prb3_valid     (probe_valid[3]),
-    .lrx_data       (lrx_data),
-    .lrx_valid      (lrx_valid),
-    .ltx_data       (ltx_data),
-    .ltx_valid      (ltx_valid),
-    .up_tdata       (up_tdata),
-    .up_tvalid      (up_tvalid),
-    .up_tlast       (up_tlast),
-    .up_tready      (up_tready),
-    .ring_in_data   (ring_in_data),
-    .ring_in_valid  (ring_in_valid),
-    .ring_out_data  (ring_out_data),
-    .ring_out_valid (ring_out_valid),
-    .pwr_good       (pwr_good),
-    .pwr_off_req    (pwr_off_req),
-    .scan_en        (scan_en),
-    .test_mode      (test_mode),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out)
-  );
+// ============================================================================
+// Sequences and checks
+// ============================================================================
+
+// The runs live in a class, so that each task is compiled once rather than
+// copied into every place that calls it.
+class tru_bench;
+
+  virtual tru_bench_if vif;
+  real core_period;
 
   // ==========================================================================
   // Run settings and result tally
@@ -80,33 +56,32 @@ module tru_tb;
 
   string   test_name;
   int      seed;
-  real     core_period;
   int      errors;
   rng      random;
   localparam int HUB = 5;
   localparam int OTHER_HUB = 3;
 
-  function automatic void fail(string message);
+  function void fail(string message);
     errors++;
     if (errors <= 40)
       $display("BENCH FAIL [%0t] %s", $time, message);
   endfunction
 
-  function automatic void check(bit condition, string message);
+  function void check(bit condition, string message);
     if (!condition)
       fail(message);
   endfunction
 
-  function automatic void check_value(longint seen, longint expected, string what);
+  function void check_value(longint seen, longint expected, string what);
     if (seen != expected)
       fail($sformatf("%s: expected 0x%0h, seen 0x%0h", what, expected, seen));
   endfunction
 
-  function automatic void note(string message);
+  function void note(string message);
     $display("[%0t] %s", $time, message);
   endfunction
 
-  task automatic finish_bench();
+  task finish_bench();
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -118,42 +93,15 @@ module tru_tb;
   // Clocks and edge count
   // ==========================================================================
 
-  // The clocks start at unrelated phases so that no two edge trains line up.
-  initial begin
-    clk_core = 1'b0;
-    #0.4;
-    forever #(core_period / 2.0) clk_core = ~clk_core;
-  end
-
-  initial begin
-    clk_lnk = 1'b0;
-    #2.9;
-    forever #5.0 clk_lnk = ~clk_lnk;
-  end
-
-  initial begin
-    clk_ring = 1'b0;
-    #13.7;
-    forever #25.0 clk_ring = ~clk_ring;
-  end
-
   longint core_edge;
   real    edge_time [$];
   longint ring_edge;
 
-  always @(posedge clk_core) begin
-    core_edge++;
-    edge_time.push_back($realtime);
-  end
-
-  always @(posedge clk_ring)
-    ring_edge++;
-
-  task automatic wait_core(int cycles);
-    repeat (cycles) @(posedge clk_core);
+  task wait_core(int cycles);
+    repeat (cycles) @(posedge vif.clk_core);
   endtask
 
-  function automatic real time_of_edge(longint cycle);
+  function real time_of_edge(longint cycle);
     if (cycle < 1 || cycle > edge_time.size())
       return 0.0;
     return edge_time[cycle - 1];
@@ -179,11 +127,12 @@ module tru_tb;
   logic [127:0] probe_last [4];
   logic [127:0] logged_last [4];
   logic [127:0] forced_word [longint];
+  bit           log_unchanged;
   int           forced_slice [longint];
 
   // Every group changes at every edge, and groups 0 and 1 together name the
   // edge modulo 65,536, so a comparator on them picks exactly one word.
-  function automatic logic [127:0] full_word(int slice, longint cycle);
+  function logic [127:0] full_word(int slice, longint cycle);
     logic [127:0] word;
     longint high;
     high = cycle >> 8;
@@ -195,7 +144,7 @@ module tru_tb;
   // Groups 15 and 14 hold 0x5A and 0xA5 only in a forced trigger word
   localparam logic [15:0] MARKER = 16'h5AA5;
 
-  function automatic logic [127:0] random_word(int slice, logic [127:0] previous);
+  function logic [127:0] random_word(int slice, logic [127:0] previous);
     logic [127:0] word;
     word = previous;
     for (int g = 0; g < 16; g++)
@@ -206,51 +155,7 @@ module tru_tb;
     return word;
   endfunction
 
-  always @(negedge clk_core) begin
-    longint next_edge;
-    next_edge = core_edge + 1;
-    for (int s = 0; s < 4; s++) begin
-      logic [127:0] word;
-      logic         valid;
-      word = probe_last[s];
-      valid = 1'b0;
-      case (probe_mode[s])
-        PROBE_FULL: begin
-          word = full_word(s, next_edge);
-          valid = 1'b1;
-        end
-        PROBE_RANDOM: begin
-          if (random.chance(valid_permille[s])) begin
-            word = random_word(s, probe_last[s]);
-            valid = 1'b1;
-          end
-        end
-        PROBE_HOLD:
-          valid = 1'b1;
-        default:
-          valid = 1'b0;
-      endcase
-      if (forced_word.exists(next_edge) && forced_slice[next_edge] == s) begin
-        word = forced_word[next_edge];
-        valid = 1'b1;
-      end
-      if (valid)
-        probe_last[s] = word;
-
-      // Invalid cycles carry junk, which the slice must not compare
-      probe_valid[s] <= valid;
-      probe_data[s] <= valid ? word : ~probe_last[s] ^ {4{random.next()}};
-
-      // Unchanged words add nothing to the model unless they start a capture
-      if (valid && probe_log[s] && (probe_start[s] || word != logged_last[s])) begin
-        slices[s].add_word(next_edge, word, probe_segment, probe_start[s]);
-        probe_start[s] = 0;
-        logged_last[s] = word;
-      end
-    end
-  end
-
-  task automatic streams(int mode, bit log_words);
+  task streams(int mode, bit log_words);
     for (int s = 0; s < 4; s++) begin
       probe_mode[s] = mode;
       probe_log[s] = log_words;
@@ -259,13 +164,13 @@ module tru_tb;
 
   // Stop the streams, wait for the last word to pass, and start logging a new
   // capture from the next valid word
-  task automatic streams_off();
+  task streams_off();
     streams(PROBE_OFF, 0);
     wait_core(2);
   endtask
 
-  task automatic streams_start(int mode, bit restart_model);
-    @(posedge clk_core);
+  task streams_start(int mode, bit restart_model);
+    @(posedge vif.clk_core);
     for (int s = 0; s < 4; s++) begin
       if (restart_model)
         slices[s].clear();
@@ -275,12 +180,12 @@ module tru_tb;
     end
   endtask
 
-  function automatic void force_word(int slice, longint cycle, logic [127:0] word);
+  function void force_word(int slice, longint cycle, logic [127:0] word);
     forced_word[cycle] = word;
     forced_slice[cycle] = slice;
   endfunction
 
-  function automatic logic [127:0] marker_word(int slice);
+  function logic [127:0] marker_word(int slice);
     logic [127:0] word;
     word = probe_last[slice];
     word[8*0 +: 8] = word[8*0 +: 8] + 8'h33;
@@ -300,38 +205,22 @@ module tru_tb;
   longint      ring_last_start;
   int          ring_tag;
 
-  always @(posedge clk_ring) begin
-    if (ring_out_valid === 1'b1) begin
-      ring_shift = {ring_shift[55:0], ring_out_data};
-      ring_count++;
-      if (ring_count == 8) begin
-        ring_frames.push_back(ring_shift);
-        ring_frame_edge.push_back(ring_edge);
-        ring_count = 0;
-      end
-    end else begin
-      if (ring_count != 0)
-        ring_partial++;
-      ring_count = 0;
-    end
-  end
-
-  task automatic ring_send(logic [63:0] frame);
+  task ring_send(logic [63:0] frame);
     while (ring_edge - ring_last_start < 26)
-      @(negedge clk_ring);
-    @(negedge clk_ring);
+      @(negedge vif.clk_ring);
+    @(negedge vif.clk_ring);
     ring_last_start = ring_edge;
     for (int b = 0; b < 8; b++) begin
-      ring_in_valid = 1'b1;
-      ring_in_data = frame[63 - 8*b -: 8];
-      @(negedge clk_ring);
+      vif.ring_in_valid = 1'b1;
+      vif.ring_in_data = frame[63 - 8*b -: 8];
+      @(negedge vif.clk_ring);
     end
-    ring_in_valid = 1'b0;
-    ring_in_data = 8'h00;
+    vif.ring_in_valid = 1'b0;
+    vif.ring_in_data = 8'h00;
   endtask
 
   // Wait for the frame with a tag to come round
-  task automatic ring_receive(int tag, int timeout, output logic [63:0] frame, output bit got);
+  task ring_receive(int tag, int timeout, output logic [63:0] frame, output bit got);
     got = 0;
     frame = 0;
     for (int cycle = 0; cycle < timeout && !got; cycle++) begin
@@ -343,20 +232,35 @@ module tru_tb;
           break;
         end
       if (!got)
-        @(posedge clk_ring);
+        @(posedge vif.clk_ring);
     end
   endtask
 
-  task automatic ring_access(int op, int hop, int addr, int unsigned data, bit done,
-                             output logic [63:0] reply, output bit got);
-    logic [63:0] frame;
-    ring_tag = (ring_tag + 1) & 8'hFF;
-    frame = ring_frame(op, done, 1'b0, hop, addr, data, ring_tag);
-    ring_send(frame);
-    ring_receive(ring_tag, 400, reply, got);
+  logic [63:0] ring_job_frame;
+  int          ring_job_timeout;
+  bit          ring_job_pending;
+  logic [63:0] ring_job_reply;
+  bit          ring_job_got;
+
+  task ring_transact(logic [63:0] frame, int timeout, output logic [63:0] reply, output bit got);
+    while (ring_job_pending)
+      @(posedge vif.clk_ring);
+    ring_job_frame = frame;
+    ring_job_timeout = timeout;
+    ring_job_pending = 1;
+    while (ring_job_pending)
+      @(posedge vif.clk_ring);
+    reply = ring_job_reply;
+    got = ring_job_got;
   endtask
 
-  task automatic reg_write(int addr, int unsigned data);
+  task ring_access(int op, int hop, int addr, int unsigned data, bit done,
+                             output logic [63:0] reply, output bit got);
+    ring_tag = (ring_tag + 1) & 8'hFF;
+    ring_transact(ring_frame(op, done, 1'b0, hop, addr, data, ring_tag), 400, reply, got);
+  endtask
+
+  task reg_write(int addr, int unsigned data);
     logic [63:0] reply;
     bit got;
     ring_access(OP_WRITE, 0, addr, data, 1'b0, reply, got);
@@ -367,7 +271,7 @@ module tru_tb;
       fail($sformatf("ring write 0x%04h data 0x%08h: reply 0x%016h", addr, data, reply));
   endtask
 
-  task automatic reg_read(int addr, output int unsigned data);
+  task reg_read(int addr, output int unsigned data);
     logic [63:0] reply;
     bit got;
     ring_access(OP_READ, 0, addr, 0, 1'b0, reply, got);
@@ -379,14 +283,14 @@ module tru_tb;
       fail($sformatf("ring read 0x%04h: reply 0x%016h", addr, reply));
   endtask
 
-  task automatic reg_expect(int addr, int unsigned expected, string what);
+  task reg_expect(int addr, int unsigned expected, string what);
     int unsigned data;
     reg_read(addr, data);
     if (data != expected)
       fail($sformatf("%s (0x%04h): expected 0x%08h, read 0x%08h", what, addr, expected, data));
   endtask
 
-  task automatic reg_read48(int addr, output longint value);
+  task reg_read48(int addr, output longint value);
     int unsigned low;
     int unsigned high;
     reg_read(addr, low);
@@ -395,7 +299,7 @@ module tru_tb;
   endtask
 
   // Read a register until the masked value matches
-  task automatic reg_poll(int addr, int unsigned mask, int unsigned expected, int attempts, string what,
+  task reg_poll(int addr, int unsigned mask, int unsigned expected, int attempts, string what,
                           output int unsigned data);
     for (int i = 0; i < attempts; i++) begin
       reg_read(addr, data);
@@ -406,11 +310,11 @@ module tru_tb;
                    expected, mask));
   endtask
 
-  function automatic int unsigned all_states(int state);
+  function int unsigned all_states(int state);
     return {state[1:0], state[1:0], state[1:0], state[1:0]};
   endfunction
 
-  task automatic wait_states(int state, int attempts, string what);
+  task wait_states(int state, int attempts, string what);
     int unsigned data;
     reg_poll(REG_CAP_STATUS, 'hFF, all_states(state), attempts, what, data);
   endtask
@@ -425,7 +329,7 @@ module tru_tb;
     longint mark_time;
   } slice_status_t;
 
-  task automatic read_slice_status(int slice, output slice_status_t status);
+  task read_slice_status(int slice, output slice_status_t status);
     int unsigned word;
     reg_read(status_addr(slice, SST_STATE), word);
     status.state = word[1:0];
@@ -450,24 +354,8 @@ module tru_tb;
   logic [63:0] ltx_shift;
   int          ltx_next;
 
-  always @(posedge clk_lnk) begin
-    if (ltx_valid === 1'b1) begin
-      ltx_shift = {ltx_shift[55:0], ltx_data};
-      ltx_count++;
-      if (ltx_count == 8) begin
-        ltx_messages.push_back(ltx_shift);
-        ltx_time.push_back($realtime);
-        ltx_count = 0;
-      end
-    end else begin
-      if (ltx_count != 0)
-        ltx_fragments++;
-      ltx_count = 0;
-    end
-  end
-
   // Send messages back to back; the edge count of each last beat is returned
-  task automatic link_send(logic [63:0] messages [$], logic [63:0] corrupt [$], output longint last_edge [$],
+  task link_send(logic [63:0] messages [$], logic [63:0] corrupt [$], output longint last_edge [$],
                            input int cut_after = 8);
     last_edge.delete();
     foreach (messages[m]) begin
@@ -476,23 +364,23 @@ module tru_tb;
       if (m < corrupt.size())
         message = message ^ corrupt[m];
       for (int b = 0; b < 8; b++) begin
-        @(negedge clk_lnk);
+        @(negedge vif.clk_lnk);
         if (b >= cut_after) begin
-          lrx_valid = 1'b0;
+          vif.lrx_valid = 1'b0;
           break;
         end
-        lrx_valid = 1'b1;
-        lrx_data = message[63 - 8*b -: 8];
+        vif.lrx_valid = 1'b1;
+        vif.lrx_data = message[63 - 8*b -: 8];
       end
-      @(posedge clk_lnk);
+      @(posedge vif.clk_lnk);
       last_edge.push_back(core_edge);
     end
-    @(negedge clk_lnk);
-    lrx_valid = 1'b0;
-    lrx_data = 8'h00;
+    @(negedge vif.clk_lnk);
+    vif.lrx_valid = 1'b0;
+    vif.lrx_data = 8'h00;
   endtask
 
-  task automatic link_send_one(logic [63:0] message, output longint last_edge);
+  task link_send_one(logic [63:0] message, output longint last_edge);
     logic [63:0] messages [$];
     logic [63:0] corrupt [$];
     longint      edges [$];
@@ -502,7 +390,7 @@ module tru_tb;
   endtask
 
   // Next message seen on the transmit side, within a number of link cycles
-  task automatic ltx_take(int timeout, output logic [63:0] message, output bit got);
+  task ltx_take(int timeout, output logic [63:0] message, output bit got);
     got = 0;
     message = 0;
     for (int cycle = 0; cycle <= timeout; cycle++) begin
@@ -512,11 +400,11 @@ module tru_tb;
         got = 1;
         return;
       end
-      @(posedge clk_lnk);
+      @(posedge vif.clk_lnk);
     end
   endtask
 
-  task automatic ltx_expect(logic [63:0] expected, int timeout, string what);
+  task ltx_expect(logic [63:0] expected, int timeout, string what);
     logic [63:0] message;
     bit got;
     ltx_take(timeout, message, got);
@@ -526,7 +414,7 @@ module tru_tb;
       fail($sformatf("%s: sent %s, expected %s", what, msg_text(message), msg_text(expected)));
   endtask
 
-  task automatic ltx_expect_none(int cycles, string what);
+  task ltx_expect_none(int cycles, string what);
     logic [63:0] message;
     bit got;
     ltx_take(cycles, message, got);
@@ -552,50 +440,8 @@ module tru_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_BURSTY = 2;
 
-  always @(posedge clk_core) begin
-    if (up_held && rst_core_n === 1'b1) begin
-      if (up_tvalid !== 1'b1 || up_tdata !== up_held_data || up_tlast !== up_held_last)
-        fail($sformatf("upload beat 0x%016h changed or withdrew while up_tready was low (now valid %b data 0x%016h)",
-                       up_held_data, up_tvalid, up_tdata));
-    end
-    up_held = 0;
-    if (rst_core_n === 1'b1 && up_tvalid === 1'b1) begin
-      if (up_tready === 1'b1) begin
-        up_beats.push_back(up_tdata);
-        up_lasts.push_back(up_tlast);
-        up_edges.push_back(core_edge);
-      end else begin
-        up_held = 1;
-        up_held_data = up_tdata;
-        up_held_last = up_tlast;
-      end
-    end
-    if (rst_core_n !== 1'b1 && up_tvalid === 1'b1)
-      fail("up_tvalid high during core reset");
-  end
-
-  always @(negedge clk_core) begin
-    case (ready_mode)
-      READY_RANDOM:
-        up_tready <= random.chance(ready_permille);
-      READY_BURSTY: begin
-        if (ready_stall > 0) begin
-          ready_stall--;
-          up_tready <= 1'b0;
-        end else if (random.chance(4)) begin
-          ready_stall = 100 + random.below(500);
-          up_tready <= 1'b0;
-        end else begin
-          up_tready <= random.chance(ready_permille);
-        end
-      end
-      default:
-        up_tready <= 1'b1;
-    endcase
-  end
-
   // Collect one packet, up to its last beat
-  task automatic collect_packet(int timeout, output logic [63:0] beats [$], output bit complete);
+  task collect_packet(int timeout, output logic [63:0] beats [$], output bit complete);
     beats.delete();
     complete = 0;
     for (int cycle = 0; cycle < timeout; cycle++) begin
@@ -607,7 +453,7 @@ module tru_tb;
           return;
         end
       end
-      @(posedge clk_core);
+      @(posedge vif.clk_core);
     end
   endtask
 
@@ -617,42 +463,28 @@ module tru_tb;
 
   bit regulator_auto;
 
-  always @(posedge clk_core) begin
-    if (regulator_auto) begin
-      if (pwr_off_req === 1'b0 && !pwr_good) begin
-        repeat (20) @(posedge clk_core);
-        if (regulator_auto && pwr_off_req === 1'b0)
-          pwr_good <= 1'b1;
-      end else if (pwr_off_req === 1'b1 && pwr_good) begin
-        repeat (10) @(posedge clk_core);
-        if (regulator_auto && pwr_off_req === 1'b1)
-          pwr_good <= 1'b0;
-      end
-    end
-  end
-
   // ==========================================================================
   // Common sequences
   // ==========================================================================
 
   longint core_release_edge;
 
-  task automatic apply_resets();
-    rst_core_n = 1'b0;
-    rst_lnk_n = 1'b0;
-    rst_ring_n = 1'b0;
-    repeat (4) @(posedge clk_ring);
-    @(negedge clk_lnk);
-    rst_lnk_n = 1'b1;
-    @(negedge clk_ring);
-    rst_ring_n = 1'b1;
-    @(negedge clk_core);
-    rst_core_n = 1'b1;
+  task apply_resets();
+    vif.rst_core_n = 1'b0;
+    vif.rst_lnk_n = 1'b0;
+    vif.rst_ring_n = 1'b0;
+    repeat (4) @(posedge vif.clk_ring);
+    @(negedge vif.clk_lnk);
+    vif.rst_lnk_n = 1'b1;
+    @(negedge vif.clk_ring);
+    vif.rst_ring_n = 1'b1;
+    @(negedge vif.clk_core);
+    vif.rst_core_n = 1'b1;
     core_release_edge = core_edge;
-    repeat (4) @(posedge clk_ring);
+    repeat (4) @(posedge vif.clk_ring);
   endtask
 
-  task automatic power_up();
+  task power_up();
     int unsigned data;
     reg_write(REG_PWR_CTRL, 1);
     reg_poll(REG_PWR_STATUS, 'h7, PWR_ON, 40, "sequencer reaches ON", data);
@@ -660,7 +492,7 @@ module tru_tb;
     check(data[3] == 1, "PWR_STATUS.pwr_good low in ON");
   endtask
 
-  task automatic bring_up(bit powered);
+  task bring_up(bit powered);
     apply_resets();
     reg_expect(REG_ID, ID_VALUE, "ID");
     reg_write(REG_HUB_ID, HUB);
@@ -668,24 +500,24 @@ module tru_tb;
       power_up();
   endtask
 
-  task automatic write_post(int count);
+  task write_post(int count);
     for (int s = 0; s < 4; s++)
       reg_write(master_addr(s, CFG_POST), count);
   endtask
 
   // Comparator 0 of a slice on one 32-bit word of the probe
-  task automatic comparator(int slice, int word, int unsigned value, int unsigned mask, bit enable);
+  task comparator(int slice, int word, int unsigned value, int unsigned mask, bit enable);
     reg_write(master_addr(slice, word), value);
     reg_write(master_addr(slice, 4 + word), mask);
     reg_write(master_addr(slice, CFG_ENABLES), enable);
   endtask
 
-  task automatic start_run();
+  task start_run();
     reg_write(REG_CAP_CTRL, CAP_RUN);
     wait_states(ST_CAPTURE, 10, "slices capture after CAP_CTRL.run");
   endtask
 
-  task automatic rearm();
+  task rearm();
     int unsigned data;
     reg_write(REG_CAP_CTRL, CAP_RUN | CAP_REARM);
     wait_states(ST_CAPTURE, 10, "slices capture after CAP_CTRL.rearm");
@@ -700,7 +532,7 @@ module tru_tb;
   record_t expected_records [$];
 
   // Pack the frozen buffers, check their status, and predict the packet
-  task automatic predict(bit frozen [4], int hub_epoch, bit check_status);
+  task predict(bit frozen [4], int hub_epoch, bit check_status);
     record_t per_slice [4][$];
     string   problem;
     for (int s = 0; s < 4; s++) begin
@@ -722,7 +554,7 @@ module tru_tb;
   endtask
 
   // Compare an upload packet beat by beat with the prediction
-  function automatic void compare_packet(logic [63:0] seen [$], bit abort_allowed, string what);
+  function void compare_packet(logic [63:0] seen [$], bit abort_allowed, string what);
     logic [63:0] expected [$];
     int          owner [$];
     int          limit;
@@ -756,7 +588,7 @@ module tru_tb;
 
   // Every group's value rebuilt from the upload agrees with the probe word
   // once a full record has been seen, and that happens within 32 lines.
-  function automatic void rebuild_check(int slice, int segment, string what);
+  function void rebuild_check(int slice, int segment, string what);
     logic [127:0] value;
     logic [15:0]  known;
     logic [127:0] word_at [longint];
@@ -806,7 +638,7 @@ module tru_tb;
   endfunction
 
   // Packet as seen against the records uploaded by the merger
-  task automatic drain_and_compare(int timeout, string what);
+  task drain_and_compare(int timeout, string what);
     logic [63:0] seen [$];
     bit complete;
     int unsigned data;
@@ -821,7 +653,7 @@ module tru_tb;
   endtask
 
   // Calibrate a segment from the local trigger that marked every slice
-  task automatic calibrate_from_mark(int segment, longint trigger_edge, output slice_status_t status [4]);
+  task calibrate_from_mark(int segment, longint trigger_edge, output slice_status_t status [4]);
     for (int s = 0; s < 4; s++)
       read_slice_status(s, status[s]);
     clock.calibrate(segment, status[0].mark_stamp, trigger_edge);
@@ -837,7 +669,7 @@ module tru_tb;
   // a 20-byte key record, a 6-byte record (groups 0 and 5) and a 5-byte record
   // (group 15). Line 0 holds the key record and the first 4 bytes of the
   // second; line 1 holds its 2 group bytes and then the third record.
-  task automatic model_selftest();
+  task model_selftest();
     slice_model   model;
     hub_clock     times;
     record_t      records [$];
@@ -879,7 +711,7 @@ module tru_tb;
   // Run: workload
   // ==========================================================================
 
-  task automatic run_workload();
+  task run_workload();
     localparam int POST_RECEIVED = 120;
     localparam int LEAD = 900;
     localparam int POST = 300;
@@ -926,12 +758,12 @@ module tru_tb;
     streams_off();
     write_post(POST);
     rearm();
-    start_edge = core_edge + 40;
+    start_edge = core_edge + 600;
     trigger_edge = start_edge + LEAD;
     data = full_word(2, trigger_edge);
     comparator(2, 0, data & 'hFFFF, 'hFFFF, 1'b1);
     while (core_edge < start_edge - 1)
-      @(posedge clk_core);
+      @(posedge vif.clk_core);
     streams_start(PROBE_FULL, 1);
     check_value(slices[0].log.size() == 0 ? core_edge + 1 : slices[0].log[0].cycle, start_edge,
                 "first logged cycle");
@@ -1016,12 +848,1181 @@ module tru_tb;
   endtask
 
   // ==========================================================================
+  // Packet decoding and calibration
+  // ==========================================================================
+
+  // Records of an upload packet as seen, without its trailer
+  function void decode_packet(logic [63:0] beats [$], ref record_t records [$]);
+    int index;
+    records.delete();
+    index = 0;
+    while (index < beats.size() - 1) begin
+      record_t    record;
+      logic [7:0] stream [$];
+      int         length;
+      record.time_stamp = beats[index][47:0];
+      record.epoch = beats[index][61:60];
+      record.slice = beats[index][63:62];
+      record.word = 0;
+      index++;
+      if (index >= beats.size() - 1)
+        break;
+      record.mask = beats[index][15:0];
+      length = 2 + popcount16(record.mask);
+      for (int b = 0; b < length; b++)
+        stream.push_back(beats[index + b / 8][8 * (b % 8) +: 8]);
+      index += (length + 7) / 8;
+      begin
+        int position;
+        position = 2;
+        for (int g = 0; g < 16; g++)
+          if (record.mask[g]) begin
+            record.word[8*g +: 8] = stream[position];
+            position++;
+          end
+      end
+      records.push_back(record);
+    end
+  endfunction
+
+  // The first record of a segment in the packet is the segment's first logged word
+  function bit calibrate_from_packet(ref record_t records [$], input int segment, input int slice);
+    longint first_edge;
+    first_edge = -1;
+    foreach (slices[slice].log[i])
+      if (slices[slice].log[i].segment == segment) begin
+        first_edge = slices[slice].log[i].cycle;
+        break;
+      end
+    foreach (records[i])
+      if (records[i].slice == slice && records[i].epoch == clock.epoch[segment] && first_edge >= 0) begin
+        clock.calibrate(segment, records[i].time_stamp, first_edge);
+        return 1;
+      end
+    fail($sformatf("no record of slice %0d in epoch %0d to time segment %0d", slice, clock.epoch[segment], segment));
+    return 0;
+  endfunction
+
+  task ring_send_now(logic [63:0] frame, int bytes);
+    @(negedge vif.clk_ring);
+    ring_last_start = ring_edge;
+    for (int b = 0; b < bytes; b++) begin
+      vif.ring_in_valid = 1'b1;
+      vif.ring_in_data = frame[63 - 8*b -: 8];
+      @(negedge vif.clk_ring);
+    end
+    vif.ring_in_valid = 1'b0;
+    vif.ring_in_data = 8'h00;
+  endtask
+
+  task freeze_on_marker(int slice, int lead, int post, int segment, output longint trigger_edge,
+                                  output slice_status_t status [4]);
+    trigger_edge = core_edge + lead;
+    while (core_edge < trigger_edge - 2)
+      @(posedge vif.clk_core);
+    force_word(slice, trigger_edge, marker_word(slice));
+    wait_states(ST_FROZEN, 40, "slices freeze after the trigger word");
+    for (int s = 0; s < 4; s++)
+      slices[s].cut(trigger_edge + post);
+    calibrate_from_mark(segment, trigger_edge, status);
+  endtask
+
+  // ==========================================================================
+  // Run: random change patterns
+  // ==========================================================================
+
+  task run_random();
+    int            post;
+    int            trigger_slice;
+    longint        trigger_edge;
+    slice_status_t status [4];
+    bit            frozen [4];
+    int            densities [6] = '{20, 60, 150, 400, 800, 1000};
+    int            valids [3] = '{400, 800, 1000};
+    bring_up(1);
+    post = 100 + random.below(300);
+    trigger_slice = random.below(4);
+    write_post(post);
+    comparator(trigger_slice, 3, {MARKER, 16'h0000}, 32'hFFFF_0000, 1'b1);
+    start_run();
+    for (int s = 0; s < 4; s++) begin
+      change_permille[s] = 1000;
+      valid_permille[s] = 1000;
+    end
+    streams_start(PROBE_RANDOM, 1);
+    for (int phase = 0; phase < 8; phase++) begin
+      for (int s = 0; s < 4; s++) begin
+        change_permille[s] = densities[random.below(6)];
+        valid_permille[s] = valids[random.below(3)];
+      end
+      wait_core(150 + random.below(350));
+    end
+    freeze_on_marker(trigger_slice, 5, post, 0, trigger_edge, status);
+    streams(PROBE_RANDOM, 0);
+    for (int s = 0; s < 4; s++) begin
+      frozen[s] = 1;
+      note($sformatf("slice %0d: %0d words logged", s, slices[s].log.size()));
+    end
+    ready_mode = READY_RANDOM;
+    ready_permille = 700;
+    predict(frozen, 0, 1);
+    for (int s = 0; s < 4; s++)
+      note($sformatf("slice %0d: %0d lines written, wrap %0d", s, slices[s].lines_written, slices[s].wrap));
+    drain_and_compare(60000, "random upload");
+    for (int s = 0; s < 4; s++)
+      rebuild_check(s, 0, "random");
+  endtask
+
+  // ==========================================================================
+  // Run: quiet gap
+  // ==========================================================================
+
+  // Two full-change words leave line 1 holding only the tail of the second
+  // record. After a gap longer than the delta, full-change words run until
+  // exactly 513 lines are written, so line 1 is the oldest line when the
+  // buffer freezes and the merger must skip it.
+  task run_quiet();
+    localparam int POST = 100;
+    localparam longint GAP = 65900;
+    longint        first_edge;
+    longint        resume_edge;
+    longint        trigger_edge;
+    int            words;
+    int unsigned   data;
+    slice_status_t status [4];
+    bit            frozen [4];
+    bring_up(1);
+    write_post(POST);
+    start_run();
+    streams_start(PROBE_FULL, 1);
+    first_edge = core_edge + 1;
+    while (core_edge < first_edge + 1)
+      @(posedge vif.clk_core);
+    streams(PROBE_HOLD, 1);
+    resume_edge = first_edge + 1 + GAP;
+
+    // plan the run length on a scratch model
+    words = 0;
+    for (int count = 600; count < 640 && words == 0; count++) begin
+      slice_model plan;
+      hub_clock   times;
+      plan = new(0);
+      times = new();
+      plan.add_word(first_edge, full_word(0, first_edge), 0, 1);
+      plan.add_word(first_edge + 1, full_word(0, first_edge + 1), 0, 0);
+      for (int k = 0; k < count; k++)
+        plan.add_word(resume_edge + k, full_word(0, resume_edge + k), 0, 0);
+      plan.cut(resume_edge + count - 1);
+      plan.build(times);
+      if (plan.lines_written == 513 && plan.lines[1][53] == 1'b0)
+        words = count;
+    end
+    check(words > 0, "quiet run: no run length gives 513 lines");
+    trigger_edge = resume_edge + words - 1 - POST;
+    data = full_word(0, trigger_edge);
+    check(data[15:0] != full_word(0, first_edge) && data[15:0] != full_word(0, first_edge + 1),
+          "quiet run: trigger word is not unique");
+    comparator(0, 0, data & 'hFFFF, 'hFFFF, 1'b1);
+
+    // line 0 written, line 1 open until the delta saturates
+    wait_core(100);
+    reg_expect(status_addr(0, SST_WPTR), 1, "write pointer before the quiet flush");
+    while (core_edge < first_edge + 1 + QUIET + 20)
+      @(posedge vif.clk_core);
+    reg_expect(status_addr(0, SST_WPTR), 2, "write pointer after the quiet flush");
+    while (core_edge < resume_edge - 1)
+      @(posedge vif.clk_core);
+    streams(PROBE_FULL, 1);
+    wait_states(ST_FROZEN, 60, "slices freeze after the quiet gap");
+    for (int s = 0; s < 4; s++) begin
+      slices[s].cut(trigger_edge + POST);
+      frozen[s] = 1;
+    end
+    calibrate_from_mark(0, trigger_edge, status);
+    streams(PROBE_FULL, 0);
+    predict(frozen, 0, 1);
+    check(slices[0].wrap && slices[0].wptr == 1 && slices[0].lines[1][53] == 1'b0,
+          "quiet run: oldest line of slice 0 is not a tail-only line");
+    drain_and_compare(40000, "quiet upload");
+  endtask
+
+  // ==========================================================================
+  // Run: upload back-pressure
+  // ==========================================================================
+
+  task run_axi();
+    localparam int POST = 100;
+    localparam int LEAD = 260;
+    longint        trigger_edge;
+    longint        start_edge;
+    slice_status_t status [4];
+    bit            frozen [4];
+    int unsigned   data;
+    bring_up(1);
+    write_post(POST);
+    start_run();
+    start_edge = core_edge + 600;
+    trigger_edge = start_edge + LEAD;
+    data = full_word(3, trigger_edge);
+    comparator(3, 0, data & 'hFFFF, 'hFFFF, 1'b1);
+    while (core_edge < start_edge - 1)
+      @(posedge vif.clk_core);
+    streams_start(PROBE_FULL, 1);
+    wait_states(ST_FROZEN, 40, "slices freeze on the local trigger");
+    for (int s = 0; s < 4; s++) begin
+      slices[s].cut(trigger_edge + POST);
+      frozen[s] = 1;
+    end
+    calibrate_from_mark(0, trigger_edge, status);
+    ready_mode = READY_BURSTY;
+    ready_permille = 500;
+    predict(frozen, 0, 1);
+    drain_and_compare(60000, "upload under back-pressure");
+  endtask
+
+  // ==========================================================================
+  // Run: memory test
+  // ==========================================================================
+
+  task run_bist();
+    int unsigned   data;
+    longint        trigger_edge;
+    slice_status_t status [4];
+    bit            frozen [4];
+    bring_up(1);
+    wait_states(ST_IDLE, 2, "slices idle before the memory test");
+    reg_write(REG_CAP_CTRL, CAP_BIST);
+    reg_poll(REG_BIST_STATUS, 'h10F, 'h10F, 80, "memory test finishes", data);
+    check_value(data & 'h2F0, 0, "memory test fail bits");
+
+    // a capture after the test
+    write_post(60);
+    comparator(1, 3, {MARKER, 16'h0000}, 32'hFFFF_0000, 1'b1);
+    start_run();
+    for (int s = 0; s < 4; s++) begin
+      change_permille[s] = 300;
+      valid_permille[s] = 900;
+    end
+    streams_start(PROBE_RANDOM, 1);
+    wait_core(150);
+    freeze_on_marker(1, 5, 60, 0, trigger_edge, status);
+    streams(PROBE_RANDOM, 0);
+    for (int s = 0; s < 4; s++)
+      frozen[s] = 1;
+    predict(frozen, 0, 1);
+    drain_and_compare(20000, "upload after the memory test");
+  endtask
+
+  // ==========================================================================
+  // Run: register ring
+  // ==========================================================================
+
+  task ring_expect_frame(logic [63:0] frame, bit mapped, int unsigned read_value, string what);
+    logic [63:0] reply;
+    bit got;
+    ring_tag = (ring_tag + 1) & 8'hFF;
+    frame[7:0] = ring_tag;
+    ring_transact(frame, 400, reply, got);
+    if (!got)
+      fail($sformatf("%s: frame 0x%016h did not come back", what, frame));
+    else
+      check_value(reply, ring_expected(frame, mapped, read_value), what);
+  endtask
+
+  task run_ring();
+    int unsigned reset_value;
+    int unsigned writable;
+    int unsigned data;
+    int          unmapped [6] = '{'h0012, 'h003F, 'h0047, 'h0200, 'h8000, 'hFFFF};
+    logic [63:0] reply;
+    bit          got;
+    apply_resets();
+
+    // reset values
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    for (int addr = 0; addr < 'h12; addr++)
+      if (rw_register(addr, reset_value, writable))
+        reg_expect(addr, reset_value, $sformatf("reset value of register 0x%04h", addr));
+    reg_expect(REG_PWR_STATUS, 'h10, "PWR_STATUS after reset");
+    reg_expect(REG_CAP_STATUS, 0, "CAP_STATUS after reset");
+    reg_expect(REG_ARM_LO, 0, "ARM_LO after reset");
+    reg_expect(REG_ARM_HI, 0, "ARM_HI after reset");
+    reg_expect(REG_EPOCH, 0, "EPOCH after reset");
+    reg_expect(REG_LINK_ERR, 0, "LINK_ERR after reset");
+    reg_expect(REG_LINK_RETURNS, 0, "LINK_RETURNS after reset");
+    reg_expect(REG_BIST_STATUS, 0, "BIST_STATUS after reset");
+    reg_expect(REG_RING_STATUS, 0, "RING_STATUS after reset");
+    for (int s = 0; s < 4; s++)
+      for (int w = 0; w < 7; w++)
+        reg_expect(status_addr(s, w), 0, $sformatf("slice %0d status word %0d with the clamps closed", s, w));
+    for (int s = 0; s < 4; s++) begin
+      for (int w = 0; w < 8; w++)
+        reg_expect(master_addr(s, w), 0, $sformatf("slice %0d configuration word %0d reset", s, w));
+      reg_expect(master_addr(s, CFG_ENABLES), 0, $sformatf("slice %0d enables reset", s));
+      reg_expect(master_addr(s, CFG_POST), 0, $sformatf("slice %0d post count reset", s));
+    end
+
+    // read back
+    reg_write(REG_HUB_ID, 'hA);
+    reg_expect(REG_HUB_ID, 'hA, "HUB_ID read back");
+    reg_write(REG_LINK_CTRL, 7);
+    reg_expect(REG_LINK_CTRL, 7, "LINK_CTRL read back");
+    reg_write(REG_LINK_CTRL, 2);
+    reg_write(REG_LINK_DELAY, 'hBEEF);
+    reg_expect(REG_LINK_DELAY, 'hBEEF, "LINK_DELAY read back");
+    reg_write(REG_LINK_DELAY, 0);
+    reg_write(REG_CAP_CTRL, CAP_RUN);
+    reg_expect(REG_CAP_CTRL, CAP_RUN, "CAP_CTRL.run read back");
+    reg_write(REG_CAP_CTRL, 0);
+    reg_expect(REG_CAP_CTRL, 0, "CAP_CTRL cleared");
+    for (int s = 0; s < 4; s++) begin
+      for (int w = 0; w < 8; w++)
+        reg_write(master_addr(s, w), 32'hC0DE_0000 ^ (s << 12) ^ (w * 32'h0101_0111));
+      reg_write(master_addr(s, CFG_ENABLES), 1);
+      reg_write(master_addr(s, CFG_POST), 32'h8765_4320 + s);
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int w = 0; w < 8; w++)
+        reg_expect(master_addr(s, w), 32'hC0DE_0000 ^ (s << 12) ^ (w * 32'h0101_0111),
+                   $sformatf("slice %0d configuration word %0d read back", s, w));
+      reg_expect(master_addr(s, CFG_ENABLES), 1, $sformatf("slice %0d enables read back", s));
+      reg_expect(master_addr(s, CFG_POST), 32'h8765_4320 + s, $sformatf("slice %0d post count read back", s));
+    end
+
+    // read-only registers ignore writes
+    reg_write(REG_ID, 0);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_write(REG_EPOCH, 3);
+    reg_expect(REG_EPOCH, 0, "EPOCH after a write");
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      ring_expect_frame(ring_frame(OP_READ, 0, 0, 0, unmapped[i], 32'h1234_5678, 0), 0, 0,
+                        $sformatf("read of unmapped 0x%04h", unmapped[i]));
+      ring_expect_frame(ring_frame(OP_WRITE, 0, 0, 0, unmapped[i], 32'h1234_5678, 0), 0, 0,
+                        $sformatf("write of unmapped 0x%04h", unmapped[i]));
+    end
+
+    // frames for other hubs pass with their hop count decremented
+    for (int hop = 1; hop < 16; hop += 3) begin
+      ring_expect_frame(ring_frame(OP_WRITE, 0, 0, hop, REG_HUB_ID, 9, 0), 1, 0,
+                        $sformatf("write for the hub %0d along", hop));
+      ring_expect_frame(ring_frame(OP_READ, 0, 0, hop, REG_ID, 32'hAAAA_5555, 0), 1, 0,
+                        $sformatf("read for the hub %0d along", hop));
+    end
+    ring_expect_frame(ring_frame(OP_WRITE, 1, 0, 0, REG_HUB_ID, 9, 0), 1, 0, "write already done");
+    ring_expect_frame(ring_frame(OP_READ, 1, 1, 0, REG_ID, 32'h0BAD_0BAD, 0), 1, 0, "read already done");
+    ring_expect_frame(ring_frame(OP_NONE, 0, 0, 0, REG_HUB_ID, 9, 0), 1, 0, "frame with op 0");
+    ring_expect_frame(ring_frame(OP_RSVD, 0, 0, 0, REG_HUB_ID, 9, 0), 1, 0, "frame with op 3");
+    ring_expect_frame(ring_frame(OP_READ, 0, 0, 0, REG_HUB_ID, 0, 0), 1, 'hA, "read of HUB_ID");
+
+    // a frame that arrives while the node holds one is dropped
+    reg_expect(REG_RING_STATUS, 0, "RING_STATUS before a drop");
+    ring_tag = (ring_tag + 1) & 8'hFF;
+    ring_send_now(ring_frame(OP_READ, 0, 0, 0, REG_ID, 0, ring_tag), 8);
+    ring_send_now(ring_frame(OP_WRITE, 0, 0, 0, REG_HUB_ID, 'hC, ring_tag ^ 8'h80), 8);
+    ring_receive(ring_tag, 200, reply, got);
+    check(got && frame_data(reply) == ID_VALUE && frame_done(reply), "first of two close frames");
+    ring_receive(ring_tag ^ 8'h80, 100, reply, got);
+    check(!got, "frame sent while the node was busy came back");
+    reg_expect(REG_HUB_ID, 'hA, "HUB_ID after a dropped write");
+    reg_expect(REG_RING_STATUS, 1, "RING_STATUS.dropped after a drop");
+    check(ring_partial == 0, "partial frame on ring_out");
+
+    // the master copy reaches the slices at power-up
+    reg_write(REG_HUB_ID, HUB);
+    for (int s = 0; s < 4; s++)
+      reg_write(master_addr(s, CFG_ENABLES), 0);
+    power_up();
+    for (int s = 0; s < 4; s++)
+      reg_expect(master_addr(s, CFG_POST), 32'h8765_4320 + s, $sformatf("slice %0d post count after power-up", s));
+  endtask
+
+  // ==========================================================================
+  // Run: trigger link
+  // ==========================================================================
+
+  task link_expect_forward(logic [63:0] message, string what);
+    longint last_edge;
+    link_send_one(message, last_edge);
+    ltx_expect(message, 60, what);
+  endtask
+
+  task expect_armed(longint stamp, string what);
+    int unsigned data;
+    longint      armed;
+    reg_read(REG_CAP_STATUS, data);
+    check(data[8] == 1, {what, ": CAP_STATUS.armed clear"});
+    reg_read48(REG_ARM_LO, armed);
+    check_value(armed, stamp, {what, ": armed stamp"});
+  endtask
+
+  task expect_unarmed(string what);
+    int unsigned data;
+    longint      armed;
+    reg_read(REG_CAP_STATUS, data);
+    check(data[8] == 0, {what, ": CAP_STATUS.armed set"});
+    reg_read48(REG_ARM_LO, armed);
+    check_value(armed, 0, {what, ": armed stamp"});
+  endtask
+
+  task run_link();
+    logic [63:0]   messages [$];
+    logic [63:0]   corrupt [$];
+    longint        edges [$];
+    longint        last_edge;
+    longint        estimate;
+    longint        received;
+    longint        local_stamp;
+    longint        local_edge;
+    longint        later_edge;
+    longint        mark_time [4];
+    int unsigned   data;
+    slice_status_t status;
+    real           gap;
+
+    // forwarding while the slices are off
+    bring_up(0);
+    link_expect_forward(link_message(MSG_TRIGGER, 0, OTHER_HUB, 48'h0000_0012_3456), "trigger forwarded while off");
+    link_expect_forward(link_message(2, 1, 7, 48'hFEDC_BA98_7654), "type 2 forwarded");
+    link_expect_forward(link_message(3, 2, 0, 48'h0000_0000_0001), "type 3 forwarded");
+    expect_unarmed("trigger while off");
+
+    // forwarding while on and idle, where nothing arms
+    power_up();
+    link_expect_forward(link_message(MSG_TRIGGER, 0, OTHER_HUB, 48'h0000_0000_0100), "trigger forwarded while idle");
+    expect_unarmed("trigger while idle");
+
+    // CRC error and framing error
+    messages.push_back(link_message(MSG_TRIGGER, 0, OTHER_HUB, 48'h0000_0000_0200));
+    corrupt.push_back(64'h0000_0100_0000_0000);
+    link_send(messages, corrupt, edges);
+    ltx_expect_none(60, "message with a CRC error");
+    corrupt.delete();
+    link_send(messages, corrupt, edges, 5);
+    ltx_expect_none(60, "message cut after five beats");
+    link_expect_forward(link_message(MSG_TRIGGER, 0, OTHER_HUB, 48'h0000_0000_0300), "message after a cut one");
+    reg_read(REG_LINK_ERR, data);
+    check_value(data[7:0], 1, "LINK_ERR CRC errors");
+    check_value(data[15:8], 1, "LINK_ERR framing errors");
+    check_value(data[23:16], 0, "LINK_ERR transmit drops");
+
+    // received before local: the earlier local stamp re-arms and originates
+    write_post(3000);
+    start_run();
+    streams(PROBE_FULL, 0);
+    link_expect_forward(link_message(MSG_TRIGGER, 2, OTHER_HUB, 48'h0000_0000_0400), "trigger of epoch 2");
+    link_expect_forward(link_message(MSG_TRIGGER, 1, OTHER_HUB, 48'h0000_0000_0400), "trigger of epoch 1");
+    expect_unarmed("triggers of other epochs");
+    reg_read48(REG_TS_LO, estimate);
+    received = estimate + 2500;
+    link_expect_forward(link_message(MSG_TRIGGER, 0, OTHER_HUB, received), "received trigger forwarded");
+    expect_armed(received, "received trigger");
+    ltx_expect_none(10, "no message originated for a received trigger");
+    for (int s = 0; s < 4; s++) begin
+      read_slice_status(s, status);
+      mark_time[s] = status.mark_time;
+      check_value(status.state, ST_ARMED, $sformatf("slice %0d armed", s));
+    end
+    local_edge = core_edge + 400;
+    later_edge = local_edge + 300;
+    comparator(1, 0, full_word(1, local_edge) & 'hFFFF, 'hFFFF, 1'b1);
+    comparator(0, 0, full_word(0, later_edge) & 'hFFFF, 'hFFFF, 1'b1);
+    while (core_edge < later_edge + 20)
+      @(posedge vif.clk_core);
+    reg_read48(REG_ARM_LO, local_stamp);
+    clock.calibrate(0, local_stamp, local_edge);
+    check(local_stamp < received && local_stamp > estimate, "local stamp between the estimate and the received stamp");
+    ltx_expect(link_message(MSG_TRIGGER, 0, HUB, local_stamp), 200, "originated trigger, copy 0");
+    ltx_expect(link_message(MSG_TRIGGER, 0, HUB, local_stamp), 20, "originated trigger, copy 1");
+    gap = ltx_time[ltx_next - 1] - ltx_time[ltx_next - 2];
+    check(gap > 79.0 && gap < 81.0, $sformatf("copies %0.1f ns apart, not back to back", gap));
+    ltx_expect_none(100, "no message for a later local hit");
+    for (int s = 0; s < 4; s++) begin
+      read_slice_status(s, status);
+      check_value(status.mark_stamp, local_stamp, $sformatf("slice %0d mark stamp replaced", s));
+      check_value(status.mark_time, mark_time[s], $sformatf("slice %0d mark time kept", s));
+    end
+
+    // equal, later and earlier received stamps
+    link_expect_forward(link_message(MSG_TRIGGER, 0, OTHER_HUB, local_stamp), "equal stamp forwarded");
+    expect_armed(local_stamp, "equal received stamp");
+    link_expect_forward(link_message(MSG_TRIGGER, 0, OTHER_HUB, local_stamp + 10), "later stamp forwarded");
+    expect_armed(local_stamp, "later received stamp");
+    link_expect_forward(link_message(MSG_TRIGGER, 0, OTHER_HUB, local_stamp - 5), "earlier stamp forwarded");
+    expect_armed(local_stamp - 5, "earlier received stamp");
+    ltx_expect_none(10, "no message originated for received stamps");
+
+    // own messages come back
+    messages.delete();
+    messages.push_back(link_message(MSG_TRIGGER, 0, HUB, local_stamp));
+    messages.push_back(link_message(MSG_TRIGGER, 0, HUB, local_stamp));
+    link_send(messages, corrupt, edges);
+    ltx_expect_none(60, "own messages returned");
+    reg_expect(REG_LINK_RETURNS, 2, "LINK_RETURNS");
+    expect_armed(local_stamp - 5, "own messages returned");
+
+    // local before received, with three copies
+    reg_write(REG_LINK_CTRL, 3);
+    reg_write(master_addr(0, CFG_ENABLES), 0);
+    reg_write(master_addr(1, CFG_ENABLES), 0);
+    rearm();
+    expect_unarmed("after rearm");
+    local_edge = core_edge + 300;
+    comparator(2, 0, full_word(2, local_edge) & 'hFFFF, 'hFFFF, 1'b1);
+    while (core_edge < local_edge + 20)
+      @(posedge vif.clk_core);
+    local_stamp = clock.hub(local_edge, 0);
+    expect_armed(local_stamp, "local trigger");
+    for (int copy = 0; copy < 3; copy++)
+      ltx_expect(link_message(MSG_TRIGGER, 0, HUB, local_stamp), 200, $sformatf("originated trigger, copy %0d of 3", copy));
+    gap = ltx_time[ltx_next - 1] - ltx_time[ltx_next - 3];
+    check(gap > 159.0 && gap < 161.0, $sformatf("three copies over %0.1f ns, not back to back", gap));
+    link_expect_forward(link_message(MSG_TRIGGER, 0, OTHER_HUB, local_stamp + 20), "later stamp after a local arm");
+    expect_armed(local_stamp, "later stamp after a local arm");
+
+    // two copies from another hub, back to back
+    messages.delete();
+    messages.push_back(link_message(MSG_TRIGGER, 0, OTHER_HUB, local_stamp - 3));
+    messages.push_back(link_message(MSG_TRIGGER, 0, OTHER_HUB, local_stamp - 3));
+    link_send(messages, corrupt, edges);
+    ltx_expect(messages[0], 60, "first copy forwarded");
+    ltx_expect(messages[1], 60, "second copy forwarded");
+    expect_armed(local_stamp - 3, "copies from another hub");
+    ltx_expect_none(10, "no message originated for received copies");
+
+    // forwarding while frozen
+    wait_states(ST_FROZEN, 40, "slices freeze");
+    link_expect_forward(link_message(MSG_TRIGGER, 0, OTHER_HUB, 48'h0000_0000_0010), "trigger forwarded while frozen");
+    expect_armed(local_stamp - 3, "trigger while frozen");
+    reg_read(REG_LINK_ERR, data);
+    check_value(data, 32'h0000_0101, "LINK_ERR at the end");
+    check(ltx_fragments == 0, "cut message on ltx");
+  endtask
+
+  // ==========================================================================
+  // Run: re-epoch
+  // ==========================================================================
+
+  // Originated re-epoch copies, whose stamps lie within a window of hub time
+  task expect_reepoch_copies(int copies, int epoch, longint low, longint high, string what);
+    for (int copy = 0; copy < copies; copy++) begin
+      logic [63:0] message;
+      bit          got;
+      ltx_take(400, message, got);
+      if (!got) begin
+        fail($sformatf("%s: copy %0d not sent", what, copy));
+        return;
+      end
+      check(msg_crc_good(message) && msg_kind(message) == MSG_REEPOCH && msg_epoch(message) == epoch &&
+            msg_source(message) == HUB, $sformatf("%s: copy %0d is %s", what, copy, msg_text(message)));
+      check(msg_stamp(message) >= low && msg_stamp(message) <= high,
+            $sformatf("%s: copy %0d stamp %0d outside %0d to %0d", what, copy, msg_stamp(message), low, high));
+    end
+  endtask
+
+  task run_reepoch();
+    localparam int     POST = 300;
+    localparam int     DELAY = 100;
+    localparam longint TIME1 = 48'h0000_0100_0000;
+    localparam longint TIME2 = 48'h0000_0000_2000;
+    localparam longint TIME3 = 48'h0000_0200_0000;
+    localparam longint TIME4 = 48'h0000_0300_0000;
+    int            segment [5];
+    longint        write_low [5];
+    longint        write_high [5];
+    longint        trigger_edge;
+    longint        beat_edge;
+    longint        resend_edge;
+    longint        stamp;
+    longint        armed;
+    logic [63:0]   forwarded [2];
+    logic [63:0]   message;
+    logic [63:0]   seen [$];
+    record_t       records [$];
+    bit            got;
+    bit            complete;
+    bit            frozen [4];
+    int unsigned   data;
+    slice_status_t status [4];
+    bring_up(1);
+    reg_write(REG_LINK_DELAY, DELAY);
+
+    // while idle
+    write_low[1] = core_edge;
+    reg_write(REG_REEPOCH, TIME1);
+    write_high[1] = core_edge;
+    segment[1] = clock.add_segment(1);
+    probe_segment = segment[1];
+    reg_expect(REG_EPOCH, 1, "EPOCH after a re-epoch while idle");
+    expect_reepoch_copies(2, 1, TIME1, TIME1 + write_high[1] - write_low[1], "re-epoch while idle");
+
+    // while capturing: time goes back
+    write_post(POST);
+    comparator(0, 3, {MARKER, 16'h0000}, 32'hFFFF_0000, 1'b1);
+    start_run();
+    streams_start(PROBE_FULL, 1);
+    wait_core(100);
+    streams_off();
+    write_low[2] = core_edge;
+    reg_write(REG_REEPOCH, TIME2);
+    write_high[2] = core_edge;
+    segment[2] = clock.add_segment(2);
+    expect_reepoch_copies(2, 2, TIME2, TIME2 + write_high[2] - write_low[2], "re-epoch while capturing");
+    wait_core(30);
+    probe_segment = segment[2];
+    streams_start(PROBE_FULL, 0);
+    wait_core(80);
+
+    // while armed: a received re-epoch moves time forward
+    trigger_edge = core_edge + 20;
+    while (core_edge < trigger_edge - 2)
+      @(posedge vif.clk_core);
+    force_word(0, trigger_edge, marker_word(0));
+    while (core_edge < trigger_edge + 14)
+      @(posedge vif.clk_core);
+    streams_off();
+    link_send_one(link_message(MSG_REEPOCH, 3, OTHER_HUB, TIME3), beat_edge);
+    segment[3] = clock.add_segment(3);
+    ltx_take(60, forwarded[0], got);
+    check(got, "received re-epoch not forwarded");
+    wait_core(40);
+    probe_segment = segment[3];
+    streams_start(PROBE_FULL, 0);
+
+    // the same re-epoch again is forwarded and not applied
+    wait_core(60);
+    link_send_one(link_message(MSG_REEPOCH, 3, OTHER_HUB, TIME3), resend_edge);
+    ltx_take(60, forwarded[1], got);
+    check(got, "resent re-epoch not forwarded");
+    wait_states(ST_FROZEN, 40, "slices freeze after the re-epochs");
+    for (int s = 0; s < 4; s++) begin
+      slices[s].cut(trigger_edge + POST);
+      frozen[s] = 1;
+      read_slice_status(s, status[s]);
+    end
+    reg_expect(REG_EPOCH, 3, "EPOCH after a resent re-epoch");
+    reg_read48(REG_ARM_LO, armed);
+    streams(PROBE_FULL, 0);
+
+    // while draining
+    ready_mode = READY_RANDOM;
+    ready_permille = 600;
+    reg_write(REG_CAP_CTRL, CAP_RUN | CAP_DRAIN);
+    while (up_beats.size() < 40)
+      @(posedge vif.clk_core);
+    write_low[4] = core_edge;
+    reg_write(REG_REEPOCH, TIME4);
+    write_high[4] = core_edge;
+    segment[4] = clock.add_segment(0);
+    probe_segment = segment[4];
+    collect_packet(40000, seen, complete);
+    check(complete, "packet not finished after a re-epoch while draining");
+    reg_expect(REG_EPOCH, 0, "EPOCH after a re-epoch while draining");
+    expect_reepoch_copies(2, 0, TIME4, TIME4 + write_high[4] - write_low[4], "re-epoch while draining");
+
+    // time each segment from its first record, then compare the packet
+    decode_packet(seen, records);
+    for (int k = 1; k <= 3; k++)
+      void'(calibrate_from_packet(records, segment[k], 0));
+    predict(frozen, 3, 0);
+    compare_packet(seen, 1'b0, "upload across three epochs");
+    check(write_low[1] <= TIME1 - clock.offset[segment[1]] && TIME1 - clock.offset[segment[1]] <= write_high[1],
+          "epoch 1 time does not start from the REEPOCH write");
+    check(write_low[2] <= TIME2 - clock.offset[segment[2]] && TIME2 - clock.offset[segment[2]] <= write_high[2],
+          "epoch 2 time does not start from the REEPOCH write");
+    check(TIME3 + DELAY - clock.offset[segment[3]] >= beat_edge &&
+          TIME3 + DELAY - clock.offset[segment[3]] <= beat_edge + 12,
+          $sformatf("received re-epoch loaded at edge %0d, last beat at %0d, with LINK_DELAY %0d",
+                    TIME3 + DELAY - clock.offset[segment[3]], beat_edge, DELAY));
+
+    // forwarded re-epochs carry the hub time when they were queued
+    for (int k = 0; k < 2; k++) begin
+      longint low;
+      longint high;
+      longint sent;
+      longint beat;
+      beat = k == 0 ? beat_edge : resend_edge;
+      sent = msg_stamp(forwarded[k]);
+      check(msg_crc_good(forwarded[k]) && msg_kind(forwarded[k]) == MSG_REEPOCH && msg_epoch(forwarded[k]) == 3 &&
+            msg_source(forwarded[k]) == OTHER_HUB, $sformatf("forwarded re-epoch %0d is %s", k, msg_text(forwarded[k])));
+      low = clock.hub(beat, segment[3]);
+      high = clock.hub(beat + 20, segment[3]);
+      if (k == 0 && sent < low)
+        check(sent >= clock.hub(beat, segment[2]) && sent <= clock.hub(beat + 20, segment[2]),
+              $sformatf("forwarded re-epoch stamp %0d is neither hub time", sent));
+      else
+        check(sent >= low && sent <= high, $sformatf("forwarded re-epoch %0d stamp %0d outside %0d to %0d", k, sent,
+                                                   low, high));
+    end
+
+    // the armed stamp was converted and the window kept
+    stamp = clock.hub(trigger_edge, segment[3]);
+    check_value(armed, stamp, "armed stamp converted by the re-epoch");
+    for (int s = 0; s < 4; s++) begin
+      check_value(status[s].mark_stamp, stamp, $sformatf("slice %0d mark stamp converted", s));
+      check(status[s].mark_time > clock.hub(trigger_edge, segment[2]) &&
+            status[s].mark_time <= clock.hub(trigger_edge + 10, segment[2]),
+            $sformatf("slice %0d mark time %0d not kept from epoch 2", s, status[s].mark_time));
+    end
+
+    // stamps of the previous epoch are converted, older ones ignored
+    rearm();
+    streams(PROBE_FULL, 0);
+    trigger_edge = core_edge + 40;
+    while (core_edge < trigger_edge - 2)
+      @(posedge vif.clk_core);
+    force_word(0, trigger_edge, marker_word(0));
+    wait_core(40);
+    reg_read48(REG_ARM_LO, stamp);
+    clock.calibrate(segment[4], stamp, trigger_edge);
+    for (int copy = 0; copy < 2; copy++)
+      ltx_expect(link_message(MSG_TRIGGER, 0, HUB, stamp), 200, "originated trigger in epoch 0");
+    link_expect_forward(link_message(MSG_TRIGGER, 2, OTHER_HUB, stamp - 1000), "trigger two epochs old");
+    expect_armed(stamp, "trigger two epochs old");
+    link_expect_forward(link_message(MSG_TRIGGER, 1, OTHER_HUB, 1), "trigger of a later epoch");
+    expect_armed(stamp, "trigger of a later epoch");
+    link_expect_forward(link_message(MSG_TRIGGER, 3, OTHER_HUB,
+                                     stamp - 5 - (clock.offset[segment[4]] - clock.offset[segment[3]])),
+                        "trigger of the previous epoch");
+    expect_armed(stamp - 5, "trigger of the previous epoch, converted");
+  endtask
+
+  // ==========================================================================
+  // Run: power sequence
+  // ==========================================================================
+
+  longint off_request_fall;
+  longint off_request_rise;
+  longint power_good_rise;
+
+  task run_power();
+    longint        request_edge;
+    longint        on_edge;
+    longint        trigger_edge;
+    longint        first_edge;
+    longint        armed;
+    int unsigned   data;
+    int            previous;
+    slice_status_t status [4];
+    bit            frozen [4];
+    logic [63:0]   seen [$];
+    record_t       records [$];
+    bit            complete;
+    apply_resets();
+    reg_write(REG_HUB_ID, HUB);
+    check(vif.pwr_off_req === 1'b1, "vif.pwr_off_req low in OFF");
+    reg_expect(REG_PWR_STATUS, 'h10, "PWR_STATUS in OFF");
+
+    // a trigger while off is forwarded and does not arm
+    link_expect_forward(link_message(MSG_TRIGGER, 0, OTHER_HUB, 48'h0000_0000_0040), "trigger forwarded while off");
+    expect_unarmed("trigger while off");
+
+    // comparator 0 of slice 0 enabled in the master copy, the rest at reset
+    comparator(0, 3, {MARKER, 16'h0000}, 32'hFFFF_0000, 1'b1);
+    write_post(150);
+    reg_write(REG_CAP_CTRL, CAP_RUN);
+    for (int s = 0; s < 4; s++) begin
+      change_permille[s] = 300;
+      valid_permille[s] = 900;
+      probe_log[s] = 1;
+      probe_mode[s] = PROBE_RANDOM;
+    end
+    log_unchanged = 1;
+
+    // power-up with the probes running
+    request_edge = core_edge;
+    reg_write(REG_PWR_CTRL, 1);
+    previous = PWR_OFF;
+    on_edge = 0;
+    for (int poll = 0; poll < 40 && on_edge == 0; poll++) begin
+      reg_read(REG_PWR_STATUS, data);
+      check(data[2:0] >= previous && data[2:0] <= PWR_ON, $sformatf("power state %0d after %0d", data[2:0], previous));
+      check(data[4] == (data[2:0] != PWR_ON), $sformatf("clamp bit %0d in power state %0d", data[4], data[2:0]));
+      previous = data[2:0];
+      if (data[2:0] == PWR_ON)
+        on_edge = core_edge;
+    end
+    check(on_edge > 0, "sequencer does not reach ON");
+    check(off_request_fall > request_edge, "vif.pwr_off_req does not fall at power-up");
+    check(power_good_rise > off_request_fall, "vif.pwr_good did not rise after the off request fell");
+    note($sformatf("vif.pwr_off_req fell %0d cycles after the request was sent; ON seen %0d cycles after vif.pwr_good",
+                   off_request_fall - request_edge, on_edge - power_good_rise));
+    wait_states(ST_CAPTURE, 4, "slices capture after power-up with run set");
+    expect_unarmed("no early hit after power-up");
+
+    // the first trigger word arms with its own stamp
+    freeze_on_marker(0, 30, 150, 0, trigger_edge, status);
+    reg_read48(REG_ARM_LO, armed);
+    check_value(armed, status[0].mark_stamp, "armed stamp is the trigger word's");
+    for (int s = 0; s < 4; s++)
+      frozen[s] = 1;
+    reg_write(REG_CAP_CTRL, CAP_RUN | CAP_DRAIN);
+    collect_packet(30000, seen, complete);
+    check(complete, "packet after power-up not finished");
+
+    // the capture began at the first record uploaded
+    decode_packet(seen, records);
+    for (int s = 0; s < 4; s++) begin
+      first_edge = -1;
+      foreach (records[i])
+        if (records[i].slice == s) begin
+          first_edge = clock.edge_of(records[i].time_stamp, 0);
+          break;
+        end
+      while (slices[s].log.size() > 0 && slices[s].log[0].cycle < first_edge)
+        void'(slices[s].log.pop_front());
+      if (first_edge < 0 || slices[s].log.size() == 0 || slices[s].log[0].cycle != first_edge)
+        fail($sformatf("slice %0d: first record at edge %0d is no word presented", s, first_edge));
+      else begin
+        slices[s].log[0].start = 1;
+        check(first_edge > power_good_rise && first_edge <= on_edge,
+              $sformatf("slice %0d capture starts at edge %0d, outside power-up (%0d to %0d)", s, first_edge,
+                        power_good_rise, on_edge));
+      end
+    end
+    log_unchanged = 0;
+    predict(frozen, 0, 0);
+    compare_packet(seen, 1'b0, "upload of the capture through power-up");
+
+    // power-down in the middle of a drain
+    streams_off();
+    rearm();
+    streams_start(PROBE_RANDOM, 1);
+    wait_core(300);
+    freeze_on_marker(0, 5, 150, 0, trigger_edge, status);
+    streams(PROBE_RANDOM, 0);
+    predict(frozen, 0, 0);
+    ready_mode = READY_RANDOM;
+    ready_permille = 300;
+    reg_write(REG_CAP_CTRL, CAP_RUN | CAP_DRAIN);
+    while (up_beats.size() < 30)
+      @(posedge vif.clk_core);
+    reg_write(REG_PWR_CTRL, 0);
+    collect_packet(20000, seen, complete);
+    check(complete, "aborted packet not closed");
+    check(seen.size() > 0 && seen[seen.size() - 1][0] == 1'b1, "last beat of an aborted drain has no abort flag");
+    compare_packet(seen, 1'b1, "aborted upload");
+    wait_core(20);
+    check(vif.pwr_off_req === 1'b1, "vif.pwr_off_req after power-down");
+    reg_read(REG_PWR_STATUS, data);
+    check_value(data & 'h17, 'h10, "PWR_STATUS after power-down");
+    reg_read(REG_CAP_STATUS, data);
+    check(data[11] == 1, "CAP_STATUS.aborted after power-down mid-drain");
+    expect_unarmed("power-down clears the armed stamp");
+
+    // trigger while off, then power-up: nothing armed, slices reset
+    link_expect_forward(link_message(MSG_TRIGGER, 0, OTHER_HUB, clock.hub(core_edge, 0) + 500),
+                        "trigger forwarded after power-down");
+    expect_unarmed("trigger after power-down");
+    power_up();
+    expect_unarmed("power-up after a trigger while off");
+    for (int s = 0; s < 4; s++) begin
+      slice_status_t fresh;
+      read_slice_status(s, fresh);
+      check(fresh.mark_stamp == 0 && fresh.mark_time == 0 && fresh.late == 0,
+            $sformatf("slice %0d status not reset by power-up", s));
+    end
+
+    // normal capture after power-up
+    streams_off();
+    rearm();
+    streams_start(PROBE_RANDOM, 1);
+    wait_core(200);
+    freeze_on_marker(0, 5, 150, 0, trigger_edge, status);
+    streams(PROBE_RANDOM, 0);
+    ready_mode = READY_ALWAYS;
+    predict(frozen, 0, 1);
+    drain_and_compare(20000, "upload after a power cycle");
+
+    // vif.pwr_good lost while on
+    regulator_auto = 0;
+    @(negedge vif.clk_core);
+    vif.pwr_good = 1'b0;
+    wait_core(40);
+    check(vif.pwr_off_req === 1'b1, "vif.pwr_off_req after vif.pwr_good fell");
+    reg_read(REG_PWR_STATUS, data);
+    check_value(data & 'h37, 'h30, "PWR_STATUS after vif.pwr_good fell");
+  endtask
+
+  // ==========================================================================
+  // Run: resets of one domain
+  // ==========================================================================
+
+  task run_resets();
+    logic [63:0] messages [$];
+    logic [63:0] corrupt [$];
+    longint      edges [$];
+    logic [63:0] reply;
+    logic [63:0] frame;
+    bit          got;
+    int unsigned data;
+    longint      ts;
+    longint      release_edge;
+    bring_up(1);
+    reg_write(REG_LINK_CTRL, 3);
+    start_run();
+    streams(PROBE_FULL, 0);
+
+    // ring reset in the middle of a frame; the core keeps its state
+    ring_tag = (ring_tag + 1) & 8'hFF;
+    frame = ring_frame(OP_WRITE, 0, 0, 0, REG_HUB_ID, 'hE, ring_tag);
+    fork
+      ring_send_now(frame, 8);
+      begin
+        repeat (5) @(negedge vif.clk_ring);
+        vif.rst_ring_n = 1'b0;
+      end
+    join
+    repeat (4) @(negedge vif.clk_ring);
+    vif.rst_ring_n = 1'b1;
+    repeat (2) @(posedge vif.clk_ring);
+    ring_tag = (ring_tag + 1) & 8'hFF;
+    ring_send_now(ring_frame(OP_READ, 0, 0, 0, REG_HUB_ID, 0, ring_tag), 8);
+    ring_receive(ring_tag, 200, reply, got);
+    check(got, "frame in the first ring cycle after reset lost");
+    check_value(frame_data(reply), HUB, "HUB_ID after a ring reset");
+    ring_receive(ring_tag - 1, 1, reply, got);
+    check(!got, "frame cut by a ring reset came back");
+    wait_states(ST_CAPTURE, 2, "capture continues through a ring reset");
+
+    // link reset while a message is sent
+    for (int m = 0; m < 3; m++)
+      messages.push_back(link_message(MSG_TRIGGER, 1, OTHER_HUB, 48'h0000_0000_1000 + m));
+    fork
+      link_send(messages, corrupt, edges);
+      begin
+        do
+          @(posedge vif.clk_lnk);
+        while (!(vif.ltx_valid === 1'b1 && ltx_count == 3));
+        @(negedge vif.clk_lnk);
+        vif.rst_lnk_n = 1'b0;
+      end
+    join
+    ltx_next = ltx_messages.size();
+    check(ltx_fragments == 1, $sformatf("%0d cut messages on ltx after a link reset", ltx_fragments));
+    link_send(messages, corrupt, edges);
+    reg_write(REG_REEPOCH, 48'h0000_0000_4000);
+    check(vif.ltx_valid === 1'b0, "vif.ltx_valid during link reset");
+    @(negedge vif.clk_lnk);
+    vif.rst_lnk_n = 1'b1;
+    repeat (2) @(posedge vif.clk_lnk);
+    messages.delete();
+    messages.push_back(link_message(MSG_TRIGGER, 2, OTHER_HUB, 48'h0000_0000_2000));
+    link_send(messages, corrupt, edges);
+    ltx_expect(messages[0], 60, "message in the first link cycle after reset");
+    ltx_expect_none(100, "messages lost in the link reset");
+    reg_read(REG_LINK_ERR, data);
+    check_value(data[23:16], 3, "LINK_ERR transmit drops during link reset");
+    reg_expect(REG_EPOCH, 1, "EPOCH after a re-epoch during link reset");
+
+    // core reset with a register write in flight
+    ring_tag = (ring_tag + 1) & 8'hFF;
+    frame = ring_frame(OP_WRITE, 0, 0, 0, REG_LINK_DELAY, 'h55, ring_tag);
+    fork
+      ring_send_now(frame, 8);
+      begin
+        repeat (4) @(negedge vif.clk_ring);
+        @(negedge vif.clk_core);
+        vif.rst_core_n = 1'b0;
+      end
+    join
+    ring_receive(ring_tag, 30, reply, got);
+    check(!got, "register write acknowledged during core reset");
+    check(vif.pwr_off_req === 1'b1, "vif.pwr_off_req during core reset");
+    @(negedge vif.clk_core);
+    vif.rst_core_n = 1'b1;
+    release_edge = core_edge;
+    ring_receive(ring_tag, 100, reply, got);
+    check(got && frame_done(reply) && !frame_error(reply), "register write held over core reset");
+    reg_expect(REG_LINK_DELAY, 'h55, "write executed after core reset");
+    reg_expect(REG_HUB_ID, 0, "HUB_ID after core reset");
+    reg_expect(REG_LINK_CTRL, 2, "LINK_CTRL after core reset");
+    reg_expect(REG_EPOCH, 0, "EPOCH after core reset");
+    reg_expect(REG_CAP_CTRL, 0, "CAP_CTRL after core reset");
+    reg_expect(master_addr(2, CFG_POST), 0, "master configuration after core reset");
+    reg_read(REG_PWR_STATUS, data);
+    check_value(data & 'h17, 'h10, "PWR_STATUS after core reset");
+    check(vif.pwr_off_req === 1'b1, "vif.pwr_off_req after core reset");
+    reg_read48(REG_TS_LO, ts);
+    check(ts >= 0 && ts <= core_edge - release_edge, $sformatf("hub time %0d after core reset", ts));
+    link_expect_forward(link_message(MSG_TRIGGER, 0, OTHER_HUB, 48'h0000_0000_3000), "forwarding after core reset");
+    reg_expect(REG_LINK_RETURNS, 0, "LINK_RETURNS after core reset");
+  endtask
+
+  // ==========================================================================
+  // Edge handlers, called by the bench top
+  // ==========================================================================
+
+  function void core_rise();
+    core_edge++;
+    edge_time.push_back($realtime);
+
+    // upload monitor
+    if (up_held && vif.rst_core_n === 1'b1) begin
+      if (vif.up_tvalid !== 1'b1 || vif.up_tdata !== up_held_data || vif.up_tlast !== up_held_last)
+        fail($sformatf("upload beat 0x%016h changed or withdrew while vif.up_tready was low (now valid %b data 0x%016h)",
+                       up_held_data, vif.up_tvalid, vif.up_tdata));
+    end
+    up_held = 0;
+    if (vif.rst_core_n === 1'b1 && vif.up_tvalid === 1'b1) begin
+      if (vif.up_tready === 1'b1) begin
+        up_beats.push_back(vif.up_tdata);
+        up_lasts.push_back(vif.up_tlast);
+        up_edges.push_back(core_edge);
+      end else begin
+        up_held = 1;
+        up_held_data = vif.up_tdata;
+        up_held_last = vif.up_tlast;
+      end
+    end
+    if (vif.rst_core_n !== 1'b1 && vif.up_tvalid === 1'b1)
+      fail("vif.up_tvalid high during core reset");
+
+    // power monitor
+    if (vif.pwr_off_req === 1'b0 && off_request_rise >= off_request_fall)
+      off_request_fall = core_edge;
+    if (vif.pwr_off_req === 1'b1 && off_request_fall > off_request_rise)
+      off_request_rise = core_edge;
+    if (vif.pwr_good && power_good_rise < off_request_fall)
+      power_good_rise = core_edge;
+  endfunction
+
+  function void core_fall();
+    longint next_edge;
+    next_edge = core_edge + 1;
+    for (int s = 0; s < 4; s++) begin
+      logic [127:0] word;
+      logic         valid;
+      word = probe_last[s];
+      valid = 1'b0;
+      case (probe_mode[s])
+        PROBE_FULL: begin
+          word = full_word(s, next_edge);
+          valid = 1'b1;
+        end
+        PROBE_RANDOM: begin
+          if (random.chance(valid_permille[s])) begin
+            word = random_word(s, probe_last[s]);
+            valid = 1'b1;
+          end
+        end
+        PROBE_HOLD:
+          valid = 1'b1;
+        default:
+          valid = 1'b0;
+      endcase
+      if (forced_word.exists(next_edge) && forced_slice[next_edge] == s) begin
+        word = forced_word[next_edge];
+        valid = 1'b1;
+      end
+      if (valid)
+        probe_last[s] = word;
+
+      // Invalid cycles carry junk, which the slice must not compare
+      vif.probe_valid[s] = valid;
+      vif.probe_data[s] = valid ? word : ~probe_last[s] ^ {4{random.next()}};
+
+      // Unchanged words add nothing to the model unless they start a capture
+      if (valid && probe_log[s] && (probe_start[s] || log_unchanged || word != logged_last[s])) begin
+        slices[s].add_word(next_edge, word, probe_segment, probe_start[s]);
+        probe_start[s] = 0;
+        logged_last[s] = word;
+      end
+    end
+
+    // upload ready
+    case (ready_mode)
+      READY_RANDOM:
+        vif.up_tready = random.chance(ready_permille);
+      READY_BURSTY: begin
+        if (ready_stall > 0) begin
+          ready_stall--;
+          vif.up_tready = 1'b0;
+        end else if (random.chance(4)) begin
+          ready_stall = 100 + random.below(500);
+          vif.up_tready = 1'b0;
+        end else begin
+          vif.up_tready = random.chance(ready_permille);
+        end
+      end
+      default:
+        vif.up_tready = 1'b1;
+    endcase
+  endfunction
+
+  function void ring_rise();
+    ring_edge++;
+    if (vif.ring_out_valid === 1'b1) begin
+      ring_shift = {ring_shift[55:0], vif.ring_out_data};
+      ring_count++;
+      if (ring_count == 8) begin
+        ring_frames.push_back(ring_shift);
+        ring_frame_edge.push_back(ring_edge);
+        ring_count = 0;
+      end
+    end else begin
+      if (ring_count != 0)
+        ring_partial++;
+      ring_count = 0;
+    end
+  endfunction
+
+  function void link_rise();
+    if (vif.ltx_valid === 1'b1) begin
+      ltx_shift = {ltx_shift[55:0], vif.ltx_data};
+      ltx_count++;
+      if (ltx_count == 8) begin
+        ltx_messages.push_back(ltx_shift);
+        ltx_time.push_back($realtime);
+        ltx_count = 0;
+      end
+    end else begin
+      if (ltx_count != 0)
+        ltx_fragments++;
+      ltx_count = 0;
+    end
+  endfunction
+
+  // One process drives the ring, so that the many register accesses share
+  // its code.
+  task ring_server();
+    forever begin
+      @(negedge vif.clk_ring);
+      if (ring_job_pending) begin
+        ring_send(ring_job_frame);
+        ring_receive(frame_tag(ring_job_frame), ring_job_timeout, ring_job_reply, ring_job_got);
+        ring_job_pending = 0;
+      end
+    end
+  endtask
+
+  task regulator();
+    forever begin
+      @(posedge vif.clk_core);
+      if (regulator_auto) begin
+        if (vif.pwr_off_req === 1'b0 && !vif.pwr_good) begin
+          repeat (20) @(posedge vif.clk_core);
+          if (regulator_auto && vif.pwr_off_req === 1'b0)
+            vif.pwr_good = 1'b1;
+        end else if (vif.pwr_off_req === 1'b1 && vif.pwr_good) begin
+          repeat (10) @(posedge vif.clk_core);
+          if (regulator_auto && vif.pwr_off_req === 1'b1)
+            vif.pwr_good = 1'b0;
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Test selection
   // ==========================================================================
 
-  real watchdog_us;
+  function new(virtual tru_bench_if bus);
+    vif = bus;
+  endfunction
 
-  initial begin
+  task run();
     errors = 0;
     core_edge = 0;
     ring_edge = 0;
@@ -1033,6 +2034,10 @@ module tru_tb;
     ready_permille = 1000;
     ready_stall = 0;
     probe_segment = 0;
+    log_unchanged = 0;
+    off_request_fall = 0;
+    off_request_rise = 0;
+    power_good_rise = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -1050,36 +2055,135 @@ module tru_tb;
       logged_last[s] = 0;
       change_permille[s] = 1000;
       valid_permille[s] = 1000;
-      probe_data[s] = 0;
-      probe_valid[s] = 0;
+      vif.probe_data[s] = 0;
+      vif.probe_valid[s] = 0;
     end
-    rst_core_n = 1'b0;
-    rst_lnk_n = 1'b0;
-    rst_ring_n = 1'b0;
-    lrx_data = 0;
-    lrx_valid = 0;
-    ring_in_data = 0;
-    ring_in_valid = 0;
-    up_tready = 1'b1;
-    pwr_good = 1'b0;
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    scan_in = 0;
+    vif.rst_core_n = 1'b0;
+    vif.rst_lnk_n = 1'b0;
+    vif.rst_ring_n = 1'b0;
+    vif.lrx_data = 0;
+    vif.lrx_valid = 0;
+    vif.ring_in_data = 0;
+    vif.ring_in_valid = 0;
+    vif.up_tready = 1'b1;
+    vif.pwr_good = 1'b0;
+    vif.scan_en = 1'b0;
+    vif.test_mode = 1'b0;
+    vif.scan_in = 0;
     note($sformatf("run %s, seed %0d, core period %0.3f ns", test_name, seed, core_period));
     model_selftest();
-    watchdog_us = test_name == "quiet" ? 1500.0 : 800.0;
     case (test_name)
       "workload": run_workload();
+      "random":   run_random();
+      "quiet":    run_quiet();
+      "axi":      run_axi();
+      "bist":     run_bist();
+      "ring":     run_ring();
+      "link":     run_link();
+      "reepoch":  run_reepoch();
+      "power":    run_power();
+      "resets":   run_resets();
       default:    fail($sformatf("no run named %s", test_name));
     endcase
     finish_bench();
+  endtask
+
+  task watchdog();
+    real limit;
+    limit = test_name == "quiet" ? 1500.0 : 800.0;
+    #(limit * 1000.0);
+    fail($sformatf("watchdog: %s still running after %0.0f us", test_name, limit));
+    finish_bench();
+  endtask
+
+endclass
+
+// ============================================================================
+// Bench top
+// ============================================================================
+
+module tru_tb;
+
+  tru_bench_if bus ();
+  tru_bench    bench;
+  real         core_period;
+
+  tru_top dut (
+    .clk_core       (bus.clk_core),
+    .clk_lnk        (bus.clk_lnk),
+    .clk_ring       (bus.clk_ring),
+    .rst_core_n     (bus.rst_core_n),
+    .rst_lnk_n      (bus.rst_lnk_n),
+    .rst_ring_n     (bus.rst_ring_n),
+    .prb0_data      (bus.probe_data[0]),
+    .prb0_valid     (bus.probe_valid[0]),
+    .prb1_data      (bus.probe_data[1]),
+    .prb1_valid     (bus.probe_valid[1]),
+    .prb2_data      (bus.probe_data[2]),
+    .prb2_valid     (bus.probe_valid[2]),
+    .prb3_data      (bus.probe_data[3]),
+    .prb3_valid     (bus.probe_valid[3]),
+    .lrx_data       (bus.lrx_data),
+    .lrx_valid      (bus.lrx_valid),
+    .ltx_data       (bus.ltx_data),
+    .ltx_valid      (bus.ltx_valid),
+    .up_tdata       (bus.up_tdata),
+    .up_tvalid      (bus.up_tvalid),
+    .up_tlast       (bus.up_tlast),
+    .up_tready      (bus.up_tready),
+    .ring_in_data   (bus.ring_in_data),
+    .ring_in_valid  (bus.ring_in_valid),
+    .ring_out_data  (bus.ring_out_data),
+    .ring_out_valid (bus.ring_out_valid),
+    .pwr_good       (bus.pwr_good),
+    .pwr_off_req    (bus.pwr_off_req),
+    .scan_en        (bus.scan_en),
+    .test_mode      (bus.test_mode),
+    .scan_in        (bus.scan_in),
+    .scan_out       (bus.scan_out)
+  );
+
+  // The clocks start at unrelated phases so that no two edge trains line up.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 8.333;
+    bus.clk_core = 1'b0;
+    #0.4;
+    forever #(core_period / 2.0) bus.clk_core = ~bus.clk_core;
   end
 
   initial begin
-    #1;
-    #(watchdog_us * 1000.0);
-    fail($sformatf("watchdog: %s still running after %0.0f us", test_name, watchdog_us));
-    finish_bench();
+    bus.clk_lnk = 1'b0;
+    #2.9;
+    forever #5.0 bus.clk_lnk = ~bus.clk_lnk;
   end
+
+  initial begin
+    bus.clk_ring = 1'b0;
+    #13.7;
+    forever #25.0 bus.clk_ring = ~bus.clk_ring;
+  end
+
+  initial begin
+    bench = new(bus);
+    fork
+      bench.ring_server();
+      bench.regulator();
+      bench.watchdog();
+    join_none
+    bench.run();
+  end
+
+  always @(posedge bus.clk_core)
+    bench.core_rise();
+
+  always @(negedge bus.clk_core)
+    bench.core_fall();
+
+  always @(posedge bus.clk_ring)
+    bench.ring_rise();
+
+  always @(posedge bus.clk_lnk)
+    bench.link_rise();
 
 endmodule
