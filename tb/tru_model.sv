@@ -242,7 +242,7 @@ package tru_model;
     bit     known[$];
 
     function new();
-      add_segment(0);
+      void'(add_segment(0));
     endfunction
 
     function int add_segment(int new_epoch);

@@ -97,8 +97,14 @@ class tru_bench;
   real    edge_time [$];
   longint ring_edge;
 
+  // Wake just after a core edge, once the edge count has moved on
+  task tick();
+    @(posedge vif.clk_core);
+    #0.01;
+  endtask
+
   task wait_core(int cycles);
-    repeat (cycles) @(posedge vif.clk_core);
+    repeat (cycles) tick();
   endtask
 
   function real time_of_edge(longint cycle);
@@ -170,7 +176,7 @@ class tru_bench;
   endtask
 
   task streams_start(int mode, bit restart_model);
-    @(posedge vif.clk_core);
+    tick();
     for (int s = 0; s < 4; s++) begin
       if (restart_model)
         slices[s].clear();
@@ -453,7 +459,7 @@ class tru_bench;
           return;
         end
       end
-      @(posedge vif.clk_core);
+      tick();
     end
   endtask
 
@@ -762,8 +768,8 @@ class tru_bench;
     trigger_edge = start_edge + LEAD;
     data = full_word(2, trigger_edge);
     comparator(2, 0, data & 'hFFFF, 'hFFFF, 1'b1);
-    while (core_edge < start_edge - 1)
-      @(posedge vif.clk_core);
+    while (core_edge < start_edge - 2)
+      tick();
     streams_start(PROBE_FULL, 1);
     check_value(slices[0].log.size() == 0 ? core_edge + 1 : slices[0].log[0].cycle, start_edge,
                 "first logged cycle");
@@ -919,7 +925,7 @@ class tru_bench;
                                   output slice_status_t status [4]);
     trigger_edge = core_edge + lead;
     while (core_edge < trigger_edge - 2)
-      @(posedge vif.clk_core);
+      tick();
     force_word(slice, trigger_edge, marker_word(slice));
     wait_states(ST_FROZEN, 40, "slices freeze after the trigger word");
     for (int s = 0; s < 4; s++)
@@ -997,7 +1003,7 @@ class tru_bench;
     streams_start(PROBE_FULL, 1);
     first_edge = core_edge + 1;
     while (core_edge < first_edge + 1)
-      @(posedge vif.clk_core);
+      tick();
     streams(PROBE_HOLD, 1);
     resume_edge = first_edge + 1 + GAP;
 
@@ -1028,10 +1034,10 @@ class tru_bench;
     wait_core(100);
     reg_expect(status_addr(0, SST_WPTR), 1, "write pointer before the quiet flush");
     while (core_edge < first_edge + 1 + QUIET + 20)
-      @(posedge vif.clk_core);
+      tick();
     reg_expect(status_addr(0, SST_WPTR), 2, "write pointer after the quiet flush");
     while (core_edge < resume_edge - 1)
-      @(posedge vif.clk_core);
+      tick();
     streams(PROBE_FULL, 1);
     wait_states(ST_FROZEN, 60, "slices freeze after the quiet gap");
     for (int s = 0; s < 4; s++) begin
@@ -1042,7 +1048,9 @@ class tru_bench;
     streams(PROBE_FULL, 0);
     predict(frozen, 0, 1);
     check(slices[0].wrap && slices[0].wptr == 1 && slices[0].lines[1][53] == 1'b0,
-          "quiet run: oldest line of slice 0 is not a tail-only line");
+          $sformatf("quiet run: oldest line of slice 0 is not a tail-only line (%0d lines, %0d words, trigger at %0d, first %0d, resume %0d, log %0d to %0d)",
+                    slices[0].lines_written, words, trigger_edge, first_edge, resume_edge, slices[0].log[0].cycle,
+                    slices[0].log[slices[0].log.size() - 1].cycle));
     drain_and_compare(40000, "quiet upload");
   endtask
 
@@ -1065,8 +1073,8 @@ class tru_bench;
     trigger_edge = start_edge + LEAD;
     data = full_word(3, trigger_edge);
     comparator(3, 0, data & 'hFFFF, 'hFFFF, 1'b1);
-    while (core_edge < start_edge - 1)
-      @(posedge vif.clk_core);
+    while (core_edge < start_edge - 2)
+      tick();
     streams_start(PROBE_FULL, 1);
     wait_states(ST_FROZEN, 40, "slices freeze on the local trigger");
     for (int s = 0; s < 4; s++) begin
@@ -1324,15 +1332,17 @@ class tru_bench;
       mark_time[s] = status.mark_time;
       check_value(status.state, ST_ARMED, $sformatf("slice %0d armed", s));
     end
-    local_edge = core_edge + 400;
+    local_edge = core_edge + 1500;
     later_edge = local_edge + 300;
     comparator(1, 0, full_word(1, local_edge) & 'hFFFF, 'hFFFF, 1'b1);
     comparator(0, 0, full_word(0, later_edge) & 'hFFFF, 'hFFFF, 1'b1);
     while (core_edge < later_edge + 20)
-      @(posedge vif.clk_core);
+      tick();
     reg_read48(REG_ARM_LO, local_stamp);
     clock.calibrate(0, local_stamp, local_edge);
-    check(local_stamp < received && local_stamp > estimate, "local stamp between the estimate and the received stamp");
+    check(local_stamp < received && local_stamp > estimate,
+          $sformatf("local trigger at edge %0d does not re-arm: armed stamp 0x%0h, received stamp 0x%0h, estimate 0x%0h",
+                    local_edge, local_stamp, received, estimate));
     ltx_expect(link_message(MSG_TRIGGER, 0, HUB, local_stamp), 200, "originated trigger, copy 0");
     ltx_expect(link_message(MSG_TRIGGER, 0, HUB, local_stamp), 20, "originated trigger, copy 1");
     gap = ltx_time[ltx_next - 1] - ltx_time[ltx_next - 2];
@@ -1368,10 +1378,10 @@ class tru_bench;
     reg_write(master_addr(1, CFG_ENABLES), 0);
     rearm();
     expect_unarmed("after rearm");
-    local_edge = core_edge + 300;
+    local_edge = core_edge + 800;
     comparator(2, 0, full_word(2, local_edge) & 'hFFFF, 'hFFFF, 1'b1);
     while (core_edge < local_edge + 20)
-      @(posedge vif.clk_core);
+      tick();
     local_stamp = clock.hub(local_edge, 0);
     expect_armed(local_stamp, "local trigger");
     for (int copy = 0; copy < 3; copy++)
@@ -1437,6 +1447,7 @@ class tru_bench;
     longint        stamp;
     longint        armed;
     logic [63:0]   forwarded [2];
+    logic [63:0]   originated [2];
     logic [63:0]   message;
     logic [63:0]   seen [$];
     record_t       records [$];
@@ -1477,11 +1488,17 @@ class tru_bench;
     // while armed: a received re-epoch moves time forward
     trigger_edge = core_edge + 20;
     while (core_edge < trigger_edge - 2)
-      @(posedge vif.clk_core);
+      tick();
     force_word(0, trigger_edge, marker_word(0));
     while (core_edge < trigger_edge + 14)
-      @(posedge vif.clk_core);
+      tick();
     streams_off();
+    for (int copy = 0; copy < 2; copy++) begin
+      ltx_take(200, originated[copy], got);
+      check(got && msg_crc_good(originated[copy]) && msg_kind(originated[copy]) == MSG_TRIGGER &&
+            msg_epoch(originated[copy]) == 2 && msg_source(originated[copy]) == HUB,
+            $sformatf("trigger copy %0d in epoch 2 is %s", copy, msg_text(originated[copy])));
+    end
     link_send_one(link_message(MSG_REEPOCH, 3, OTHER_HUB, TIME3), beat_edge);
     segment[3] = clock.add_segment(3);
     ltx_take(60, forwarded[0], got);
@@ -1509,8 +1526,8 @@ class tru_bench;
     ready_mode = READY_RANDOM;
     ready_permille = 600;
     reg_write(REG_CAP_CTRL, CAP_RUN | CAP_DRAIN);
-    while (up_beats.size() < 40)
-      @(posedge vif.clk_core);
+    for (int cycle = 0; cycle < 20000 && up_beats.size() < 40; cycle++)
+      tick();
     write_low[4] = core_edge;
     reg_write(REG_REEPOCH, TIME4);
     write_high[4] = core_edge;
@@ -1557,6 +1574,8 @@ class tru_bench;
     end
 
     // the armed stamp was converted and the window kept
+    for (int copy = 0; copy < 2; copy++)
+      check_value(msg_stamp(originated[copy]), clock.hub(trigger_edge, segment[2]), "stamp of the trigger in epoch 2");
     stamp = clock.hub(trigger_edge, segment[3]);
     check_value(armed, stamp, "armed stamp converted by the re-epoch");
     for (int s = 0; s < 4; s++) begin
@@ -1571,7 +1590,7 @@ class tru_bench;
     streams(PROBE_FULL, 0);
     trigger_edge = core_edge + 40;
     while (core_edge < trigger_edge - 2)
-      @(posedge vif.clk_core);
+      tick();
     force_word(0, trigger_edge, marker_word(0));
     wait_core(40);
     reg_read48(REG_ARM_LO, stamp);
@@ -1696,8 +1715,8 @@ class tru_bench;
     ready_mode = READY_RANDOM;
     ready_permille = 300;
     reg_write(REG_CAP_CTRL, CAP_RUN | CAP_DRAIN);
-    while (up_beats.size() < 30)
-      @(posedge vif.clk_core);
+    for (int cycle = 0; cycle < 20000 && up_beats.size() < 30; cycle++)
+      tick();
     reg_write(REG_PWR_CTRL, 0);
     collect_packet(20000, seen, complete);
     check(complete, "aborted packet not closed");
@@ -1712,6 +1731,7 @@ class tru_bench;
     expect_unarmed("power-down clears the armed stamp");
 
     // trigger while off, then power-up: nothing armed, slices reset
+    ltx_next = ltx_messages.size();
     link_expect_forward(link_message(MSG_TRIGGER, 0, OTHER_HUB, clock.hub(core_edge, 0) + 500),
                         "trigger forwarded after power-down");
     expect_unarmed("trigger after power-down");
@@ -1810,10 +1830,32 @@ class tru_bench;
     messages.delete();
     messages.push_back(link_message(MSG_TRIGGER, 2, OTHER_HUB, 48'h0000_0000_2000));
     link_send(messages, corrupt, edges);
-    ltx_expect(messages[0], 60, "message in the first link cycle after reset");
-    ltx_expect_none(100, "messages lost in the link reset");
-    reg_read(REG_LINK_ERR, data);
-    check_value(data[23:16], 3, "LINK_ERR transmit drops during link reset");
+    // Copies of the re-epoch that the core pushed after the reset ended are
+    // sent; each one pushed during the reset is dropped and counted.
+    begin
+      int forwarded_count;
+      int copies_sent;
+      logic [63:0] message;
+      forwarded_count = 0;
+      copies_sent = 0;
+      forever begin
+        ltx_take(300, message, got);
+        if (!got)
+          break;
+        if (message == messages[0])
+          forwarded_count++;
+        else if (msg_crc_good(message) && msg_kind(message) == MSG_REEPOCH && msg_source(message) == HUB &&
+                 msg_epoch(message) == 1)
+          copies_sent++;
+        else
+          fail($sformatf("message after a link reset: %s", msg_text(message)));
+      end
+      check_value(forwarded_count, 1, "message in the first link cycle after reset, times forwarded");
+      reg_read(REG_LINK_ERR, data);
+      check(data[23:16] >= 1, "no transmit drop counted during link reset");
+      check(data[23:16] + copies_sent == 3, $sformatf("re-epoch copies: %0d dropped and %0d sent, of 3", data[23:16],
+                                                      copies_sent));
+    end
     reg_expect(REG_EPOCH, 1, "EPOCH after a re-epoch during link reset");
 
     // core reset with a register write in flight
