@@ -1,0 +1,36 @@
+#!/bin/sh
+# ============================================================================
+# sim.sh: top testbench runs in Poppy
+# ============================================================================
+#
+# Usage: tools/sim.sh BUILD_DIR SEED PLUSARGS...
+# Compiles and runs one testbench run in four states. The file list comes
+# from designs/tru_top.json, with the kit's SRAM and cell models.
+
+set -e
+build=$1
+seed=$2
+shift 2
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+mkdir -p "$build"
+
+python3 - "$root" > "$build/bench.f" <<'PY'
+import json, sys
+root = sys.argv[1]
+design = json.load(open(root + "/designs/tru_top.json"))
+for name in design["bench"]["files"] + design["files"]:
+    print(root + "/" + name)
+PY
+cat >> "$build/bench.f" <<LIST
+$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+$cells/sg13g2_stdcell.v
+$cells/sg13g2_udp.v
+LIST
+
+cd "$root"
+exec poppy sim -f "$build/bench.f" -DFUNCTIONAL --top tru_tb --seed "$seed" "$@" +period_ns=8.333
