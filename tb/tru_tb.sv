@@ -1903,7 +1903,7 @@ class tru_bench;
     // upload monitor
     if (up_held && vif.rst_core_n === 1'b1) begin
       if (vif.up_tvalid !== 1'b1 || vif.up_tdata !== up_held_data || vif.up_tlast !== up_held_last)
-        fail($sformatf("upload beat 0x%016h changed or withdrew while vif.up_tready was low (now valid %b data 0x%016h)",
+        fail($sformatf("upload beat 0x%016h changed or withdrew while up_tready was low (now valid %b data 0x%016h)",
                        up_held_data, vif.up_tvalid, vif.up_tdata));
     end
     up_held = 0;
