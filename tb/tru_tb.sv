@@ -773,7 +773,7 @@ class tru_bench;
     streams_start(PROBE_FULL, 1);
     check_value(slices[0].log.size() == 0 ? core_edge + 1 : slices[0].log[0].cycle, start_edge,
                 "first logged cycle");
-    $display("FIGURE capture_start_ns %0d", longint'(time_of_edge(start_edge) + 0.5));
+    $display("FIGURE capture_start_ns %0d", longint'($realtime));
     wait_states(ST_FROZEN, 60, "slices freeze on the local trigger");
     for (int s = 0; s < 4; s++)
       slices[s].cut(trigger_edge + POST);
