@@ -227,8 +227,8 @@ flat-timing-selftest:
 # ------------------------------------------------------------------------------
 
 SCAN_DIR           := $(CHECK_DIR)/scansim
-SCAN_SLICE_NETLIST ?= build/tru_slice/pnr/global_place.v
-SCAN_TOP_NETLIST   ?= build/tru_top/pnr/global_place.v
+SCAN_SLICE_NETLIST ?= build/tru_slice/final/tru_slice.v
+SCAN_TOP_NETLIST   ?= build/tru_top/final/tru_top.v
 SCAN_SLICE_REPORT  ?= build/tru_slice/reports/scan_chains.rpt
 SCAN_TOP_REPORT    ?= build/tru_top/reports/scan_chains.rpt
 

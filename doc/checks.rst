@@ -42,18 +42,18 @@ to ``CHECK_CPUS`` (4 to 7 by default).
 The inputs are given in the table below, with the variable that can point a
 check at another file.
 
-=====================  ===============================================  ====================================
-Variable               Default                                          Made by
-=====================  ===============================================  ====================================
-``TOP_NETLIST``        ``build/tru_top/synth/tru_top.v``                ``make synth-top``
-``SLICE_NETLIST``      ``build/tru_slice/synth/tru_slice.v``            ``make synth-slice``
-``SCAN_TOP_NETLIST``   ``build/tru_top/pnr/global_place.v``             layout, global placement with scan
-``SCAN_SLICE_NETLIST`` ``build/tru_slice/pnr/global_place.v``           layout, global placement with scan
-``SCAN_TOP_REPORT``    ``build/tru_top/reports/scan_chains.rpt``        layout, scan stitching
-``SCAN_SLICE_REPORT``  ``build/tru_slice/reports/scan_chains.rpt``      layout, scan stitching
-``SIGNOFF_DIR``        ``build/signoff``                                sign-off runs of both levels
-``FLAT_SLICE_LIB``     ``build/tru_slice/final/tru_slice``              the slice's timing views
-=====================  ===============================================  ====================================
+======================  ===============================================  ====================================
+Variable                Default                                          Made by
+======================  ===============================================  ====================================
+``TOP_NETLIST``         ``build/tru_top/synth/tru_top.v``                ``make synth-top``
+``SLICE_NETLIST``       ``build/tru_slice/synth/tru_slice.v``            ``make synth-slice``
+``SCAN_TOP_NETLIST``    ``build/tru_top/final/tru_top.v``                layout, final database
+``SCAN_SLICE_NETLIST``  ``build/tru_slice/final/tru_slice.v``            layout, final database
+``SCAN_TOP_REPORT``     ``build/tru_top/reports/scan_chains.rpt``        layout, scan stitching
+``SCAN_SLICE_REPORT``   ``build/tru_slice/reports/scan_chains.rpt``      layout, scan stitching
+``SIGNOFF_DIR``         ``build/signoff``                                sign-off runs of both levels
+``FLAT_SLICE_LIB``      ``build/tru_slice/final/tru_slice``              the slice's timing views
+======================  ===============================================  ====================================
 
 The top netlist holds the slices as black boxes. They take the slice netlist
 when it exists and the slice RTL otherwise.
@@ -184,8 +184,9 @@ Target                     Fault                                          Seen a
                            stuck at 1 at address 5
 ``scansim-selftest``       the scan inputs of positions 10 and 11 of      slice chain 2 matches at one cycle less
                            slice chain 2 swapped in a netlist copy
-``irsum-selftest``         ``tests/cases/irsum``: VSS at 0.58 % + 1.05 %, rail over 1.6 %, rail without a figure,
-                           a report without VDD_AON, an absent report     report missing
+``irsum-selftest``         ``tests/cases/irsum``: VSS drops of 0.58 %     rail over 1.6 %, rail without a figure,
+                           and 1.05 %, a report without VDD_AON, an       report missing
+                           absent report
 ``flat-timing-selftest``   ``tests/cases/flat_timing``: absent sign-off   input missing, negative slack at both
                            folder, and 0.5 ns clocks on the synthesized   corners
                            netlists without parasitics
