@@ -312,8 +312,14 @@ module trig_seq (
             applied_q     <= apply;
             ctl_restart_q <= applied_q;
 
-            armed_q     <= !clear && (armed_q || arm_now);
-            arm_stamp_q <= arm_now ? win_stamp : converted;
+            armed_q <= !clear && (armed_q || arm_now);
+            if (clear) begin
+                arm_stamp_q <= '0;
+            end else if (arm_now) begin
+                arm_stamp_q <= win_stamp;
+            end else begin
+                arm_stamp_q <= converted;
+            end
 
             trg_arm_q <= !clear && ((arm_now && !apply) || (applied_q && armed_q));
             if (arm_now) begin
