@@ -2150,6 +2150,17 @@ module tru_tb;
   tru_bench    bench;
   real         core_period;
 
+  // DUT outputs
+  logic [7:0]  dut_ltx_data;
+  logic        dut_ltx_valid;
+  logic [63:0] dut_up_tdata;
+  logic        dut_up_tvalid;
+  logic        dut_up_tlast;
+  logic [7:0]  dut_ring_out_data;
+  logic        dut_ring_out_valid;
+  logic        dut_pwr_off_req;
+  logic [23:0] dut_scan_out;
+
   tru_top dut (
     .clk_core       (bus.clk_core),
     .clk_lnk        (bus.clk_lnk),
@@ -2167,23 +2178,63 @@ module tru_tb;
     .prb3_valid     (bus.probe_valid[3]),
     .lrx_data       (bus.lrx_data),
     .lrx_valid      (bus.lrx_valid),
-    .ltx_data       (bus.ltx_data),
-    .ltx_valid      (bus.ltx_valid),
-    .up_tdata       (bus.up_tdata),
-    .up_tvalid      (bus.up_tvalid),
-    .up_tlast       (bus.up_tlast),
+    .ltx_data       (dut_ltx_data),
+    .ltx_valid      (dut_ltx_valid),
+    .up_tdata       (dut_up_tdata),
+    .up_tvalid      (dut_up_tvalid),
+    .up_tlast       (dut_up_tlast),
     .up_tready      (bus.up_tready),
     .ring_in_data   (bus.ring_in_data),
     .ring_in_valid  (bus.ring_in_valid),
-    .ring_out_data  (bus.ring_out_data),
-    .ring_out_valid (bus.ring_out_valid),
+    .ring_out_data  (dut_ring_out_data),
+    .ring_out_valid (dut_ring_out_valid),
     .pwr_good       (bus.pwr_good),
-    .pwr_off_req    (bus.pwr_off_req),
+    .pwr_off_req    (dut_pwr_off_req),
     .scan_en        (bus.scan_en),
     .test_mode      (bus.test_mode),
     .scan_in        (bus.scan_in),
-    .scan_out       (bus.scan_out)
+    .scan_out       (dut_scan_out)
   );
+
+  // Each output is copied into the interface only when it changes. Verilator
+  // raises an interface member's trigger at every write, changed or not, so a
+  // port wired straight to a member re-runs its own driver until the NBA
+  // region gives up.
+  always_comb
+    if (bus.ltx_data !== dut_ltx_data)
+      bus.ltx_data = dut_ltx_data;
+
+  always_comb
+    if (bus.ltx_valid !== dut_ltx_valid)
+      bus.ltx_valid = dut_ltx_valid;
+
+  always_comb
+    if (bus.up_tdata !== dut_up_tdata)
+      bus.up_tdata = dut_up_tdata;
+
+  always_comb
+    if (bus.up_tvalid !== dut_up_tvalid)
+      bus.up_tvalid = dut_up_tvalid;
+
+  always_comb
+    if (bus.up_tlast !== dut_up_tlast)
+      bus.up_tlast = dut_up_tlast;
+
+  always_comb
+    if (bus.ring_out_data !== dut_ring_out_data)
+      bus.ring_out_data = dut_ring_out_data;
+
+  always_comb
+    if (bus.ring_out_valid !== dut_ring_out_valid)
+      bus.ring_out_valid = dut_ring_out_valid;
+
+  always_comb
+    if (bus.pwr_off_req !== dut_pwr_off_req)
+      bus.pwr_off_req = dut_pwr_off_req;
+
+  always_comb
+    if (bus.scan_out !== dut_scan_out)
+      bus.scan_out = dut_scan_out;
 
   // The clocks start at unrelated phases so that no two edge trains line up.
   initial begin
