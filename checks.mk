@@ -7,7 +7,7 @@ include tools/sim_checks.mk
 .PHONY: checks checks-selftest xcheck xcheck-rtl xcheck-netlist xcheck-selftest clampcheck clampcheck-rtl \
         clampcheck-netlist clampcheck-selftest bistsim bistsim-selftest \
         irsum irsum-selftest flat-timing flat-timing-selftest scansim scansim-slice scansim-top \
-        scansim-selftest
+        scansim-selftest slice-shape slice-shape-selftest
 
 CHECK_DIR ?= build/checks
 PDK_ROOT  ?= /opt/pdk
@@ -51,10 +51,10 @@ define need_layout
 	@test -f $(1) || { echo "FAILED: $(1) is missing; it comes from the layout of its level"; exit 1; }
 endef
 
-checks: xcheck clampcheck bistsim scansim irsum flat-timing
+checks: xcheck clampcheck bistsim scansim irsum flat-timing slice-shape
 
 checks-selftest: xcheck-selftest clampcheck-selftest bistsim-selftest irsum-selftest \
-                 scansim-selftest flat-timing-selftest
+                 scansim-selftest flat-timing-selftest slice-shape-selftest
 
 # ------------------------------------------------------------------------------
 # Four-state reset check
@@ -264,3 +264,18 @@ scansim-selftest:
 	  --chain 2 --position 10 --output $(SCAN_DIR)/fault/tru_slice.v
 	$(call file_list,$(SCAN_DIR)/fault.f,$(SCAN_DIR)/fault/tru_slice.v $(KIT_CELLS) $(KIT_MACROS) scripts/scansim_tb.sv)
 	$(call run_simulation_fault,$(SCAN_DIR)/fault.f,scansim_tb,$(SCAN_DIR)/fault.log,+incdir+$(SCAN_DIR)/fault,SCANSIM FAIL chain 2)
+
+# ------------------------------------------------------------------------------
+# Slice outline
+# ------------------------------------------------------------------------------
+
+SLICE_DEF ?= build/tru_slice/final/tru_slice.def
+
+slice-shape:
+	$(call need_layout,$(SLICE_DEF))
+	python3 scripts/slice_shape.py $(SLICE_DEF)
+
+slice-shape-selftest:
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/slice_shape.py tests/cases/slice_shape/square.def > $(CHECK_DIR)/slice_shape.log; \
+	  test $$? -eq 1 && grep "SHAPE FAIL" $(CHECK_DIR)/slice_shape.log

@@ -27,6 +27,7 @@ Target               Checks                                       Design under t
 ``scansim``          shift through every chain                    stitched slice netlist, stitched top netlist
 ``irsum``            slice drop plus top drop per rail            both levels' sign-off reports
 ``flat-timing``      setup and hold with the slices flat          both levels' final netlists and parasitics
+``slice-shape``      3:2 outline of the slice                     the slice's final DEF
 ===================  ===========================================  ===============================================
 
 2. Running
@@ -165,8 +166,17 @@ The check fails when any input is missing, when fewer than 12 rows come out,
 or when a flat row has negative setup or hold slack. The rows on the timing
 views are not judged here, since the top's sign-off judges them.
 
-9. Selftests
-============
+9. Slice outline
+================
+
+The requirements give the slice as a 3:2 rectangle. The layout checks of
+the floorplan hold its utilization, keep-out, pins and layers, and
+``scripts/slice_shape.py`` holds its shape. It reads the die area and the
+rows from the slice's final DEF and requires the width over the height of
+the die and of the core to lie within 1 % of 1.5.
+
+10. Selftests
+=============
 
 Each selftest and the fault that it plants are given in the table below. A
 selftest passes only when the check reports that fault in its own words, so a
@@ -190,9 +200,11 @@ Target                     Fault                                          Seen a
 ``flat-timing-selftest``   ``tests/cases/flat_timing``: absent sign-off   input missing, negative slack at both
                            folder, and 0.5 ns clocks on the synthesized   corners
                            netlists without parasitics
+``slice-shape-selftest``   ``tests/cases/slice_shape/square.def``: a      outline not within 1 % of 1.5
+                           square outline
 =========================  =============================================  ==========================================
 
-10. Results
+11. Results
 ===========
 
 The results below come from ``make -k checks`` and ``make -k
