@@ -291,9 +291,11 @@ A write takes effect for words registered from the second edge after it.
 ----------------
 
 A read request with ``rd_addr`` = {line, lane} returns that lane in
-``rd_data`` with ``rd_valid`` high two cycles later. One request can be made in
-every cycle. Requests are accepted in ``IDLE`` and ``FROZEN`` only, and never
-while the memory test runs. A request that is not accepted returns nothing.
+``rd_data`` with ``rd_valid`` high for one cycle, launched at the second edge
+after the edge that samples the request, as ``trg_hit`` is timed from its
+word. One request can be made in every cycle. Requests are accepted in
+``IDLE`` and ``FROZEN`` only, and never while the memory test runs. A request
+that is not accepted returns nothing.
 
 4.8 Memory test
 ---------------

@@ -138,11 +138,13 @@ module merge_reader (
   // Return pipeline
   // ==========================================================================
 
-  // Returns arrive three cycles after the issue decision and are processed
-  // one cycle later from data_q.
-  logic [3:0] tag_valid;
-  kind_t      tag_kind [4];
-  logic [1:0] tag_index [4];
+  // The request leaves one edge after the issue decision and the slice
+  // launches its data at the second edge after taking it, so returns are
+  // captured four cycles after the decision and processed one cycle later
+  // from data_q.
+  logic [4:0] tag_valid;
+  kind_t      tag_kind [5];
+  logic [1:0] tag_index [5];
   logic [63:0] data_q;
   logic [63:0] prev_q;
   logic        data_ok;
@@ -151,25 +153,25 @@ module merge_reader (
     if (!rst_n) begin
       tag_valid <= '0;
     end else begin
-      tag_valid <= {tag_valid[2:0], issue};
+      tag_valid <= {tag_valid[3:0], issue};
     end
   end
 
   always_ff @(posedge clk) begin
     tag_kind[0] <= issue_kind;
     tag_index[0] <= fetch_index;
-    for (int i = 1; i < 4; i++) begin
+    for (int i = 1; i < 5; i++) begin
       tag_kind[i] <= tag_kind[i - 1];
       tag_index[i] <= tag_index[i - 1];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tag_valid[2]) begin
+    if (tag_valid[3]) begin
       data_q <= rd_data[slice];
       data_ok <= rd_valid[slice];
     end
-    if (tag_valid[3]) begin
+    if (tag_valid[4]) begin
       prev_q <= data_q;
     end
   end
@@ -189,7 +191,7 @@ module merge_reader (
   logic [4:0]  groups;
   logic [5:0]  record_end;
 
-  assign offset = (tag_kind[3] == FETCH) ? fetch_offset : byte_pos[slice][2:0];
+  assign offset = (tag_kind[4] == FETCH) ? fetch_offset : byte_pos[slice][2:0];
   assign aligned = 64'({data_q, prev_q} >> {offset, 3'b000});
   assign mask = aligned[15:0];
   assign delta = aligned[31:16];
@@ -209,7 +211,7 @@ module merge_reader (
   logic [63:0] keep;
   logic [1:0]  beat_index;
 
-  assign beat_index = tag_index[3] - 2'd1;
+  assign beat_index = tag_index[4] - 2'd1;
 
   always_comb begin
     beat = aligned;
@@ -240,13 +242,13 @@ module merge_reader (
   logic [1:0]  data_beats;
   logic [4:0]  fetch_start;
 
-  assign returned = tag_valid[3];
+  assign returned = tag_valid[4];
   assign header_start = data_q[53];
   assign header_offset = data_q[52:48];
   assign need_key = active & ~head_valid;
   assign selected = |pop;
-  assign last_tag = (tag_valid[2:0] == 3'd0) && !burst;
-  assign idle = !burst && (tag_valid == 4'd0);
+  assign last_tag = (tag_valid[3:0] == 4'd0) && !burst;
+  assign idle = !burst && (tag_valid == 5'd0);
 
   always_comb begin
     winner = '0;
@@ -397,12 +399,12 @@ module merge_reader (
       if (returned && !data_ok) begin
         lost <= 1'b1;
       end
-      if (returned && !stopped && (last_tag || (tag_kind[3] == KEY_HIGH)) && (lost || !data_ok)) begin
+      if (returned && !stopped && (last_tag || (tag_kind[4] == KEY_HIGH)) && (lost || !data_ok)) begin
         active[slice] <= 1'b0;
       end
 
       // Returned header
-      if (returned && data_ok && !stopped && (tag_kind[3] == HEADER)) begin
+      if (returned && data_ok && !stopped && (tag_kind[4] == HEADER)) begin
         line_count[slice] <= data_q[59:55];
         head_epoch[slice] <= data_q[61:60];
         line_known[slice] <= 1'b1;
@@ -424,7 +426,7 @@ module merge_reader (
       end
 
       // Returned key: skip padding, drop a record cut off by the buffer end
-      if (returned && data_ok && !lost && !stopped && (tag_kind[3] == KEY_HIGH)) begin
+      if (returned && data_ok && !lost && !stopped && (tag_kind[4] == KEY_HIGH)) begin
         if (byte_pos[slice] >= line_count[slice]) begin
           line[slice] <= line[slice] + 9'd1;
           lines_left[slice] <= lines_left[slice] - 10'd1;
@@ -454,7 +456,7 @@ module merge_reader (
 
   logic fetch_beat;
 
-  assign fetch_beat = returned && !stopped && (tag_kind[3] == FETCH) && (tag_index[3] != 2'd0);
+  assign fetch_beat = returned && !stopped && (tag_kind[4] == FETCH) && (tag_index[4] != 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -462,7 +464,7 @@ module merge_reader (
       beat_last <= 1'b0;
     end else begin
       beat_valid <= !stop && (selected || fetch_beat);
-      beat_last <= !stop && fetch_beat && (tag_index[3] == emit_final);
+      beat_last <= !stop && fetch_beat && (tag_index[4] == emit_final);
     end
   end
 
