@@ -581,6 +581,11 @@ later record takes the time of the record before plus its delta. A record that
 is cut off by the end of the buffer is dropped. Slices in other states are not
 read.
 
+The merger re-reads each record's lanes after choosing it, so a drain with
+``up_tready`` held high takes up to 16 cycles for each record uploaded. A
+full buffer of 20-byte records in every slice (about 2,500 records) takes
+about 35,000 cycles.
+
 8.2 Merge order
 ---------------
 

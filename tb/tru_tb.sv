@@ -1677,7 +1677,7 @@ class tru_bench;
     for (int s = 0; s < 4; s++)
       frozen[s] = 1;
     reg_write(REG_CAP_CTRL, CAP_RUN | CAP_DRAIN);
-    collect_packet(30000, seen, complete);
+    collect_packet(60000, seen, complete);
     check(complete, "packet after power-up not finished");
 
     // the capture began at the first record uploaded
