@@ -93,6 +93,9 @@ Reset           Effect
                 on ``lrx_*`` are ignored. A message being sent on ``ltx_*`` is cut short
                 and ``ltx_valid`` falls, so the next hub sees a framing error. Messages
                 pushed by the core while the link is in reset are dropped and counted.
+                Originated trigger and re-epoch copies are not pushed then. They wait
+                and are sent once the reset ends, a re-epoch copy with the hub time of
+                its own entry.
 ``rst_ring_n``  The ring node is reset and ring bytes are dropped. A register access
                 whose frame was fully received before the reset is either executed in
                 the core or not, and its frame is not forwarded. The core is not

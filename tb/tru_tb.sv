@@ -1777,6 +1777,7 @@ class tru_bench;
     logic [63:0] frame;
     bit          got;
     int unsigned data;
+    int unsigned drops_before;
     longint      ts;
     longint      release_edge;
     bring_up(1);
@@ -1822,6 +1823,8 @@ class tru_bench;
     ltx_next = ltx_messages.size();
     check(ltx_fragments == 1, $sformatf("%0d cut messages on ltx after a link reset", ltx_fragments));
     link_send(messages, corrupt, edges);
+    reg_read(REG_LINK_ERR, data);
+    drops_before = data[23:16];
     reg_write(REG_REEPOCH, 48'h0000_0000_4000);
     check(vif.ltx_valid === 1'b0, "vif.ltx_valid during link reset");
     @(negedge vif.clk_lnk);
@@ -1830,8 +1833,8 @@ class tru_bench;
     messages.delete();
     messages.push_back(link_message(MSG_TRIGGER, 2, OTHER_HUB, 48'h0000_0000_2000));
     link_send(messages, corrupt, edges);
-    // Copies of the re-epoch that the core pushed after the reset ended are
-    // sent; each one pushed during the reset is dropped and counted.
+    // Originated copies wait for the link to leave reset, so every copy is
+    // sent and none adds to the drops that the cut forwards left.
     begin
       int forwarded_count;
       int copies_sent;
@@ -1853,8 +1856,8 @@ class tru_bench;
       check_value(forwarded_count, 1, "message in the first link cycle after reset, times forwarded");
       reg_read(REG_LINK_ERR, data);
       check(data[23:16] >= 1, "no transmit drop counted during link reset");
-      check(data[23:16] + copies_sent == 3, $sformatf("re-epoch copies: %0d dropped and %0d sent, of 3", data[23:16],
-                                                      copies_sent));
+      check(data[23:16] == drops_before && copies_sent == 3,
+            $sformatf("re-epoch copies: %0d dropped and %0d sent, of 3", data[23:16] - drops_before, copies_sent));
     end
     reg_expect(REG_EPOCH, 1, "EPOCH after a re-epoch during link reset");
 
