@@ -160,37 +160,121 @@ The margins at the die edges are 39.84 um (83 sites) in x and 37.80 um
 (10 rows) in y, and the channel between the slice columns is 39.84 um, all
 under the limit of 40 um. The spine height follows from the first top
 synthesis. The top's cells after detailed placement (495,754 um2) and the
-two 256x64 SRAMs (186,361 um2) fill a spine of 325 um at 60 %, so the spine
-is 86 rows (325.08 um). The die is then 3,500.64 x 2,653.56 um.
+two 256x64 SRAMs (186,361 um2) fill a spine of 325 um at 60 %, which gave the
+first spine of 86 rows (325.08 um). Its global route overflowed by 45,446
+tracks in the middle of the spine, where the wires to all four slices meet,
+so the spine was raised to 100 rows (378.00 um), as recorded in
+``runs/10_top_global_route.rst``. The die is then 3,500.64 x 2,706.48 um.
 
-The top places its cells in the spine and in the margins and channel around
-the slices, so the utilization over all that area is lower than in the spine
-alone. The floorplan check holds it at 41 % with 5 points either way.
+The west and east margins and the centre channel beside the slices keep no
+rows, because they carry the supply corridors. The north and south margins
+keep their four middle rows for the probe input buffers and the antenna
+diodes of the probe pins. The utilization over the core less the slices is
+lower than in the spine alone, and the floorplan check holds it at 41 % with
+5 points either way.
 
 3.2 Spine SRAMs and ports
 -------------------------
 
-The two SRAMs of the output FIFO stand end to end at the east end of the
-spine, centred in its height in R0, with about 100 um of rows above and
-below them for the clamps and hit combine at the slices' spine pins.
+The two SRAMs of the output FIFO stand one above the other at the east end of
+the spine, flush with its long edges, the lower one in MX and the upper one
+in R0, so that their pin edges face each other across 140.4 um of rows that
+hold the FIFO and the link and upload logic. They span x = 2,676.32 to
+3,460.80 um, east of the east slices' spine pins (1,980 to 2,661 um). Placed
+end to end, as first planned for a lower spine, they reached under those pins
+and cut every Metal2 to Metal4 route from them across the spine, which left
+19,952 tracks of overflow. Stacked, the overflow fell to 662.
 
 Each probe port is placed on its die edge straight above or below the slice
-pin that it feeds, found through the placed slice's pin, so the probe input
-buffers sit in the margin rows. ``clk_core`` enters on the north edge at the
+pin that it feeds, found through the placed slice's pin. A buffer and an
+antenna diode stand beside every slice pin that a port feeds, in the margin
+rows for the probe inputs. ``clk_core`` enters on the north edge at the
 centre channel. The link, upload and ``clk_lnk`` ports are spread over the
-spine's height on the east edge, and the ring, reset, power and test ports on
-the west edge.
+rows between the SRAMs on the east edge, and the ring, reset, power and test
+ports over the spine's height on the west edge.
 
 3.3 Power grid
 --------------
 
-The top's grid in this trial carries VDD_AON and VSS on Metal1 rails,
-TopMetal1 straps in the margins, the centre channel and the spine, and
-TopMetal2 straps along the spine. Over each slice, TopMetal2 straps of
-VDD_CAP and VSS, interleaved at 40 um, cross every TopMetal1 strap of the
-slice and join it by vias. The trunks that feed these straps from the edge
-taps, the six VDD_CAP and VSS taps and four VDD_AON taps on the north and
-south edges, and the VDD_AON buses are not yet drawn.
+The top's supplies are VDD_AON for its own cells, VDD_CAP for the slices and
+a shared VSS. TopMetal2 carries all three, and TopMetal1 joins them to the
+rails and to the slices' supply pins. Every supply enters at TopMetal2 pins on
+the north and south die edges, as given in the table below (x in um, each pin
+10 um deep at its edge).
+
+=========  ====  ==================================================================
+Net        Taps  Positions on each edge (north and south alike)
+=========  ====  ==================================================================
+VDD_AON    4     1.00 to 33.84 and 3,466.80 to 3,499.64 (west and east margins)
+VDD_CAP    6     39.84 to 119.84 (west slice), 1,752.82 to 1,770.24 and
+                 1,770.24 to 1,850.24 (east slice, channel half and its strip)
+VSS        6     1,650.40 to 1,730.40 and 1,730.40 to 1,747.82 (west slice, its
+                 strip and channel half), 3,380.80 to 3,460.80 (east slice)
+=========  ====  ==================================================================
+
+Each slice is fed by a TopMetal2 comb. A VDD_CAP trunk runs over the slice's
+west strip and a VSS trunk over its east strip, each from its taps at the
+nearer die edge to the spine. Fingers 20 um wide leave the trunks every
+80 um, VDD_CAP and VSS in turn, 40 um apart, and stop 10 um short of the
+other trunk. They cross the slice's TopMetal1 straps and join those of their
+own net by TopVia2 arrays. The trunks beside the centre channel widen into it
+up to a 5 um slit at its middle, and carry two taps each. Three of the
+slice's 67 TopMetal1 straps lie under a trunk of the other net (two VSS
+straps under the VDD_CAP trunk and one VDD_CAP strap under the VSS trunk)
+and are fed through the slice's own Metal5 straps. The VSS trunks end in the
+spine's edge straps. The VDD_CAP trunks pass through gaps in those straps to a
+6 um VDD_CAP strap on each side of the spine, and a 10 um TopMetal1 link
+across the spine joins the two, so that the four combs form one net. These
+joins carry no supply current, because every comb has taps of its own.
+
+VDD_AON reaches the spine through three corridors. In the west and east
+margins a 32.84 um TopMetal2 corridor runs from the north taps to the south
+taps above a TopMetal1 corridor of the same width. Along each of the north and
+south edges an always-on TopMetal1 bus of 7.5 um joins the two taps of that
+edge and feeds the centre channel's TopMetal1 corridor, 16.4 um wide, which
+crosses the spine from edge bus to edge bus. A 7.5 um VSS bus lies along each
+edge beside the slices and is fed by the VSS trunks above it. The north and
+south margins keep their four middle rows for the probe input buffers, whose
+TopMetal1 straps reach up or down to the bus of their own net. Across the
+spine, four VDD_AON straps and five VSS straps of 20 um alternate on
+TopMetal2 over TopMetal1 straps of 2.2 um, one of each net every 75.6 um. The
+rails reach those straps by via stacks, which block every Metal2 and Metal4
+track under a strap, so the straps are kept narrow and sparse. The two 256x64
+SRAMs join the TopMetal1 straps through Metal5 straps across their Metal4
+supply pins.
+
+The grid is written by ``flow/tru_top/pdn.tcl``, which finds the slices, their
+TopMetal1 pins and the SRAMs by query. The stage ends with a connectivity
+check of each of the three nets, which passes with every shape connected.
+
+3.3.1 Sizing
+~~~~~~~~~~~~
+
+The top's share of the static drop is 1.0 % of 1.2 V, which is 12 mV on each
+net at the workload's own power (the specification's 2 % at 1.25 times the
+peak, less the slice's 0.6 %). A slice draws about 65 mW at its capture peak,
+which is 54 mA from VDD_CAP and back through VSS. TopMetal2 has 14.5 mohm a
+square and a TopVia2 cut 2.2 ohm. The VDD_CAP trunk carries the whole slice
+current across the 37.8 um margin and then sheds it evenly along the
+1,126 um of the slice, so its drop is I x R(37.8 + 1,126 / 2) / W. Each of the
+14 fingers of a net carries 1/14 of the current, shed evenly along about
+1,520 um from one end, so its drop is (I / 14) x R x 1,520 / (2 W). The
+figures are given in the table below for the chosen widths.
+
+==================================  ===============  ==============
+Part of the path                    Width            Drop (mV)
+==================================  ===============  ==============
+Trunk, tap to far finger            80 um            5.9
+Finger, trunk to far end            20 um            2.1
+TopVia2 arrays, about 30 cuts each  \-               under 0.1
+Total, VDD_CAP or slice VSS         \-               8.0 (0.67 %)
+==================================  ===============  ==============
+
+A trunk of 50 um would have reached 11.5 mV, too close to the limit for an
+estimate of the slice's power. The fingers cover half of the TopMetal2 over
+the slices, inside the kit's density range of 25 to 70 %. The figures are
+estimates from the slice's planned power and will be replaced by the
+sign-off IR runs of both levels.
 
 3.4 Scan
 --------

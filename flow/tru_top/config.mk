@@ -9,19 +9,22 @@ export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 # Views
 # ------------------------------------------------------------------------------
 
-# The slice comes in as the abstract of its placed layout; timing across it
-# waits for the slice's own timing views.
+# The slice comes in as its final layout's abstract and timing views, one
+# session a corner, whose clock latency the top's tree is balanced against.
 export SRAM                 = RM_IHPSG13_1P_256x64_c2_bm_bist
 export SLICE                = tru_slice
-export SLICE_LEF           ?= build/tru_slice/abstract/tru_slice.lef
+export SLICE_VIEWS         ?= build/tru_slice/final
+export SLICE_LEF           ?= $(SLICE_VIEWS)/$(SLICE).lef
 export HARDENED_BLOCKS       = $(SLICE)
 export TECH_LEF             = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export SC_LEF               = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM).lef $(SLICE_LEF)
 export LIB_FILES            = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(SLICE_VIEWS)/$(SLICE)_slow.lib
 export FAST_LIB_FILES       = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(SLICE_VIEWS)/$(SLICE)_fast.lib
+export TYP_LIB_FILES        = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS  = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(SLICE_VIEWS)/$(SLICE)_typ.lib
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -43,7 +46,7 @@ export TIELO_CELL_AND_PORT   = sg13g2_tielo L_LO
 # Slices in a 2x2 array around the spine; the core fills the die
 export MARGIN          = 39.84
 export CHANNEL         = 39.84
-export SPINE_ROWS      = 86
+export SPINE_ROWS      = 100
 export EDGE_ROWS       = 4
 export CORE_MARGIN_X   = 0
 export CORE_MARGIN_Y   = 0
@@ -55,7 +58,7 @@ export CORE_UTILIZATION      = 41
 export UTILIZATION_TOLERANCE = 5
 export KEEPOUT_SIZE          = 0
 export KEEPOUT_LAYERS        =
-export MACRO_ORIENTATIONS    = u_slice0=R0 u_slice1=MY u_slice2=MX u_slice3=R180 $(SRAM)=R0,R0
+export MACRO_ORIENTATIONS    = u_slice0=R0 u_slice1=MY u_slice2=MX u_slice3=R180 $(SRAM)=MX,R0
 export PINS_NORTH            = prb0_* prb1_* clk_core
 export PINS_SOUTH            = prb2_* prb3_*
 export PINS_EAST             = lrx_* ltx_* clk_lnk up_*
@@ -66,6 +69,7 @@ export PINS_WEST             = ring_* clk_ring rst_* pwr_* scan_* test_mode
 # ------------------------------------------------------------------------------
 
 export SCAN_ENABLE_PORT = scan_en
+export SCAN_PORT_BASE   = 16
 export SCAN_CHAINS      = clk_core=6 clk_lnk=1 clk_ring=1
 export SCAN_CHAIN_MAX   = 1000
 
@@ -97,3 +101,15 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export MAX_WIRE_LENGTH                    = 400
 export SETUP_SLACK_MARGIN                 = 0.0
 export HOLD_SLACK_MARGIN                  = 0.1
+export CTS_MAX_SKEW                       = 0.15
+
+# ------------------------------------------------------------------------------
+# Routing and final
+# ------------------------------------------------------------------------------
+
+export ANTENNA_CELL    = sg13g2_antennanp
+export ANTENNA_MARGIN  = 10
+export FILL_CELLS      = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export SLICE_GDS      ?= $(SLICE_VIEWS)/$(SLICE).gds
+export GDS_FILES       = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = RM_IHPSG13_1P_BITKIT_.*

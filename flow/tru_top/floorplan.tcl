@@ -56,9 +56,11 @@ foreach {name x y orient} [list \
 # Spine SRAMs
 # ------------------------------------------------------------------------------
 
-# The two output FIFO SRAMs stand end to end at the east end of the spine,
-# centred in its height, so that rows stay free above and below them for the
-# clamps at the slices' pins.
+# The two output FIFO SRAMs stand one above the other at the east end of the
+# spine, flush with its long edges, with their pin edges facing each other
+# across the rows between them. Standing end to end they reached under the
+# pins of the east slices and cut every Metal2 to Metal4 route from those
+# pins across the spine.
 set srams [lsort -dictionary [lmap cell [get_cells -hierarchical -filter "ref_name == $::env(SRAM)"] {get_full_name $cell}]]
 if {[llength $srams] != 2} {
     error "expected 2 SRAMs of $::env(SRAM), found [llength $srams]"
@@ -66,12 +68,10 @@ if {[llength $srams] != 2} {
 set sram_master [$db findMaster $::env(SRAM)]
 set sram_width  [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
-set sram_y [expr {$spine_y + round(($spine_height - $sram_height) / 2 / $row_height) * $row_height}]
-set sram_x [expr {$die_width - $margin_x - 2 * $sram_width}]
-foreach sram $srams {
-    place_macro -macro_name $sram -location [list $sram_x $sram_y] -orientation R0 -exact
-    set sram_x [expr {$sram_x + $sram_width}]
-}
+set sram_x      [expr {$die_width - $margin_x - $sram_width}]
+place_macro -macro_name [lindex $srams 0] -location [list $sram_x $spine_y] -orientation MX -exact
+place_macro -macro_name [lindex $srams 1] -location [list $sram_x [expr {$spine_y + $spine_height - $sram_height}]] \
+    -orientation R0 -exact
 
 # A rail on the SRAM edge would overlap its Metal1 obstruction, so one row
 # above and below each SRAM stays free.
@@ -128,8 +128,9 @@ foreach {index edge} {0 north 1 north 2 south 3 south} {
 place_pin -pin_name clk_core -layer $::env(IO_PLACER_V) \
     -location [list [expr {round($die_width / 2 / $site_width) * $site_width}] $die_height] -force_to_die_boundary
 
-# The link, upload, ring, reset and test ports are spread over the spine's
-# height on the east and west edges.
+# The ring, reset and test ports are spread over the spine's height on the
+# west edge, and the link and upload ports over the rows between the SRAMs on
+# the east edge.
 proc place_side_pins {patterns edge from to} {
     set ports {}
     foreach pattern $patterns {
@@ -146,7 +147,7 @@ proc place_side_pins {patterns edge from to} {
 }
 
 set spine_top [expr {$spine_y + $spine_height}]
-place_side_pins {lrx_* ltx_* clk_lnk up_*} east $spine_y $spine_top
+place_side_pins {lrx_* ltx_* clk_lnk up_*} east [expr {$spine_y + $sram_height}] [expr {$spine_top - $sram_height}]
 place_side_pins {ring_* clk_ring rst_* pwr_* scan_en test_mode scan_in* scan_out*} west $spine_y $spine_top
 
 set unplaced {}

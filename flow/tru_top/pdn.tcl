@@ -39,10 +39,12 @@ set_voltage_domain -name CORE -power $power -ground $ground -secondary_power $sl
 
 # Metal1 rails reach TopMetal1 straps by via stacks wherever TopMetal1 is
 # free: in the spine, the margins and the centre channel. The slices'
-# obstructions cut the straps above the array.
+# obstructions cut the straps above the array. Each stack blocks every
+# Metal2 and Metal4 track under its strap, so the straps are narrow and
+# sparse: at 5 um every 20 um they took a quarter of those tracks.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -spacing 15.0 -pitch 40.0 -offset 5.0 -nets [list $power $ground]
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 35.6 -pitch 75.6 -offset 20.0 -nets [list $power $ground]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # The SRAMs' supply pins run upright on Metal4
@@ -191,7 +193,9 @@ foreach {edge_y direction slice_edge} [list 0.0 1 $south_outer $die_h -1 $north_
     lappend tm1_shapes [list $ground $vss_from [lindex $vss_y 0] [expr {$channel_mid - 1.0}] [lindex $vss_y 1]]
     lappend tm1_shapes [list $ground [expr {$channel_east + $gap_tm1}] [lindex $vss_y 0] $vss_to [lindex $vss_y 1]]
 }
-lappend tm1_shapes [list $power [expr {$channel_mid + $gap_tm1}] 0.5 $channel_east [expr {$die_h - 0.5}]]
+# The corridor keeps clear of the short ground straps that the grid adds in
+# the channel at the spine's edges
+lappend tm1_shapes [list $power [expr {$channel_mid + 3.5}] 0.5 $channel_east [expr {$die_h - 0.5}]]
 foreach x [list 1.0 [expr {$die_w - 1.0 - $corridor}]] {
     lappend tm1_shapes [list $power $x $south_outer [expr {$x + $corridor}] [expr {$spine_bottom - 4.0}]]
     lappend tm1_shapes [list $power $x [expr {$spine_top + 4.0}] [expr {$x + $corridor}] $north_outer]
@@ -390,9 +394,28 @@ foreach north {0 1} {
     wire $slice_power $tm2 $x1 $cap_y($north) $x2 [expr {$cap_y($north) + $link}]
 }
 
-# The grid's TopMetal1 straps stand at 5 and 25 um in every 40 um; the link
-# takes the middle of the first free 15 um inside the west trunk.
-set link_x [expr {40.0 * ceil(($west_outer - 10.0) / 40.0) + 10.0}]
+# The link takes the first 10 um inside the west trunk that is clear of the
+# grid's straps by 2 um
+set spine_straps {}
+foreach net_object [list [$block findNet $power] [$block findNet $ground]] {
+    foreach swire [$net_object getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $tm1 && [micron [$box yMax]] > $spine_bottom && [micron [$box yMin]] < $spine_top} {
+                lappend spine_straps [list [micron [$box xMin]] [micron [$box xMax]]]
+            }
+        }
+    }
+}
+set link_x [expr {$west_outer + $gap_tm1}]
+foreach strap [lsort -real -index 0 $spine_straps] {
+    lassign $strap x1 x2
+    if {$x1 - $gap_tm1 < $link_x + 10.0 && $x2 + $gap_tm1 > $link_x} {
+        set link_x [expr {$x2 + $gap_tm1}]
+    }
+}
+if {$link_x + 10.0 > $west_outer + $trunk} {
+    error "no room for the VDD_CAP link inside the west trunk"
+}
 wire $slice_power $tm1 $link_x $cap_y(0) [expr {$link_x + 10.0}] [expr {$cap_y(1) + $link}]
 
 # ------------------------------------------------------------------------------
