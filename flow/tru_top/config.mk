@@ -87,7 +87,7 @@ export TRUNK_WIDTH       = 80
 export FINGER_WIDTH      = 20
 export FINGER_PITCH      = 80
 export SPINE_STRAP_WIDTH = 20
-export EDGE_BUS_WIDTH    = 7.5
+export EDGE_BUS_WIDTH    = 7.0
 
 # ------------------------------------------------------------------------------
 # Placement

@@ -184,7 +184,7 @@ set vss_to   [expr {$die_w - $vss_from}]
 foreach {edge_y direction slice_edge} [list 0.0 1 $south_outer $die_h -1 $north_outer] {
     set aon_outer [expr {$edge_y + $direction * 0.5}]
     set aon_inner [expr {$aon_outer + $direction * $bus}]
-    set vss_outer [expr {$slice_edge - $direction * 1.0}]
+    set vss_outer [expr {$slice_edge - $direction * $gap_tm1}]
     set vss_inner [expr {$vss_outer - $direction * $bus}]
     set aon_y [lsort -real [list $aon_outer $aon_inner]]
     set vss_y [lsort -real [list $vss_outer $vss_inner]]
@@ -194,8 +194,8 @@ foreach {edge_y direction slice_edge} [list 0.0 1 $south_outer $die_h -1 $north_
     lappend tm1_shapes [list $ground [expr {$channel_east + $gap_tm1}] [lindex $vss_y 0] $vss_to [lindex $vss_y 1]]
 }
 # The corridor keeps clear of the short ground straps that the grid adds in
-# the channel at the spine's edges
-lappend tm1_shapes [list $power [expr {$channel_mid + 3.5}] 0.5 $channel_east [expr {$die_h - 0.5}]]
+# the channel at the spine's edges, and of the slices
+lappend tm1_shapes [list $power [expr {$channel_mid + 3.5}] 0.5 [expr {$channel_east - $gap_tm1}] [expr {$die_h - 0.5}]]
 foreach x [list 1.0 [expr {$die_w - 1.0 - $corridor}]] {
     lappend tm1_shapes [list $power $x $south_outer [expr {$x + $corridor}] [expr {$spine_bottom - 4.0}]]
     lappend tm1_shapes [list $power $x [expr {$spine_top + 4.0}] [expr {$x + $corridor}] $north_outer]
@@ -455,27 +455,58 @@ foreach slice $slices {
     }
 }
 
+# A strap of the grid can lie inside a wider TopMetal1 shape of its net, so
+# the widest shapes take their vias first and an array is left out where it
+# would overlap one already there.
+set lower [lsort -real -decreasing -index 5 [lmap shape $lower {
+    lassign $shape net x1 y1 x2 y2
+    list $net $x1 $y1 $x2 $y2 [expr {($x2 - $x1) * ($y2 - $y1)}]
+}]]
+
+set bin 50.0
+array set placed {}
+proc overlaps_placed {x1 y1 x2 y2} {
+    set margin [expr {$::via_step - $::via_cut + $::via_enclosure}]
+    for {set bx [expr {int(floor(($x1 - $margin) / $::bin))}]} {$bx <= int(floor(($x2 + $margin) / $::bin))} {incr bx} {
+        for {set by [expr {int(floor(($y1 - $margin) / $::bin))}]} {$by <= int(floor(($y2 + $margin) / $::bin))} {incr by} {
+            if {![info exists ::placed($bx,$by)]} {
+                continue
+            }
+            foreach box $::placed($bx,$by) {
+                lassign $box px1 py1 px2 py2
+                if {$x1 < $px2 + $margin && $px1 < $x2 + $margin && $y1 < $py2 + $margin && $py1 < $y2 + $margin} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
 set cuts 0
 set via_count 0
-foreach upper $wires {
-    lassign $upper net layer ux1 uy1 ux2 uy2
-    if {$layer ne "TopMetal2"} {
-        continue
-    }
-    foreach shape $lower {
-        lassign $shape other lx1 ly1 lx2 ly2
-        if {$other ne $net} {
+foreach shape $lower {
+    lassign $shape net lx1 ly1 lx2 ly2 area
+    foreach upper $wires {
+        lassign $upper other layer ux1 uy1 ux2 uy2
+        if {$layer ne "TopMetal2" || $other ne $net} {
             continue
         }
         set x1 [expr {max($ux1, $lx1)}]
         set y1 [expr {max($uy1, $ly1)}]
         set x2 [expr {min($ux2, $lx2)}]
         set y2 [expr {min($uy2, $ly2)}]
-        if {$x2 > $x1 && $y2 > $y1} {
-            set added [via_array $net $x1 $y1 $x2 $y2]
-            if {$added > 0} {
-                incr cuts $added
-                incr via_count
+        if {$x2 <= $x1 || $y2 <= $y1 || [overlaps_placed $x1 $y1 $x2 $y2]} {
+            continue
+        }
+        set added [via_array $net $x1 $y1 $x2 $y2]
+        if {$added > 0} {
+            incr cuts $added
+            incr via_count
+            for {set bx [expr {int(floor($x1 / $bin))}]} {$bx <= int(floor($x2 / $bin))} {incr bx} {
+                for {set by [expr {int(floor($y1 / $bin))}]} {$by <= int(floor($y2 / $bin))} {incr by} {
+                    lappend placed($bx,$by) [list $x1 $y1 $x2 $y2]
+                }
             }
         }
     }
