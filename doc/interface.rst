@@ -159,15 +159,20 @@ Port               Dir    Width  Function
 A probe word is taken at every edge with ``prb_valid`` high. Cycles with
 ``prb_valid`` low carry no word and are not compared. The word is split into
 sixteen 8-bit groups (group g is ``prb_data[8g+7:8g]``) and compared with the
-previous word. Bit g of the change mask is set when group g differs.
+previous valid word, whatever the capture state. Bit g of the change mask is
+set when group g differs.
 
 A word with a nonzero change mask produces a change record. A key record is made
 instead, with mask 0xFFFF and all sixteen groups, for the following words:
 
 * the first word after capture starts (``ctl_run`` rising, or ``ctl_rearm``),
 * the first word after ``ctl_restart``,
-* the first recorded word once 32 lines have been written since the line in
-  which the last key record started.
+* the first word with a nonzero change mask once 32 lines have been written
+  since the last key record, counting the line in which it started.
+
+The first two are key records even when the word is unchanged. A partial line
+that is flushed because the word's own delta saturates counts toward the 32
+lines before the word is judged.
 
 The bytes of a record are given in the table below. A record is 4 to 20 bytes
 long.
@@ -203,6 +208,12 @@ Code  State        Behaviour
 3     ``FROZEN``   Nothing is written. Reads are accepted.
 ====  ===========  ================================================================
 
+The slice registers ``ctl_run``, ``ctl_rearm``, ``ctl_restart`` and
+``trg_arm`` at the same edge as the probe word, and a request acts before the
+word registered with it is judged. The word registered with a rising
+``ctl_run``, or with ``ctl_rearm`` while ``ctl_run`` is high, is the first
+recorded. The word registered with ``ctl_run`` low is not recorded.
+
 The state changes are:
 
 * ``IDLE`` to ``CAPTURE`` when ``ctl_run`` is high and was low in the cycle
@@ -210,22 +221,48 @@ The state changes are:
   (write pointer 0, wrap flag clear, mark fields 0, late flag clear).
 * ``FROZEN`` to ``CAPTURE`` at ``ctl_rearm`` with ``ctl_run`` high, with the
   buffer emptied. A rearm with ``ctl_run`` low goes to ``IDLE``.
+* ``CAPTURE`` or ``ARMED`` at ``ctl_rearm``: the buffer is emptied and the
+  state becomes ``CAPTURE``, or ``IDLE`` if ``ctl_run`` is low. A rearm in any
+  state clears the write pointer, the wrap flag, the mark fields and the late
+  flag.
 * ``CAPTURE`` or ``ARMED`` to ``IDLE`` when ``ctl_run`` is low. The partial
   line is flushed.
 * ``CAPTURE`` to ``ARMED`` at ``trg_arm``. The mark is taken: the mark stamp is
-  ``trg_stamp``, the mark pointer is the write pointer and the mark time is the
-  hub time. The freeze time is ``trg_stamp`` plus the post-trigger count.
+  ``trg_stamp``, the mark pointer is the write pointer and the mark time is
+  ``ts_now`` at the edge that loads the mark, one edge after the slice
+  registers ``trg_arm``. The freeze time is ``trg_stamp`` plus the
+  post-trigger count.
 * ``ARMED`` at ``trg_arm``: the mark stamp and the freeze time are replaced
   (the top sends this after a re-epoch, section 6.4). The mark pointer and the
   mark time are kept.
-* ``ARMED`` to ``FROZEN`` when the hub time is equal to or greater than the
-  freeze time. The partial line is flushed first. If the freeze time has already
-  passed when the arm arrives, the buffer freezes at once and ``st_late`` is set.
-* An arm request in ``IDLE`` or ``FROZEN`` is ignored. ``rst_n`` low returns
-  the slice to ``IDLE`` with every status field 0.
+* ``ARMED`` to ``FROZEN`` at the first edge whose record time is equal to or
+  greater than the freeze time, whether or not ``prb_valid`` is high then. A
+  word registered at that edge is the last recorded, and the partial line is
+  flushed after it. If the freeze time has already passed when the arm
+  arrives, the buffer freezes at once and ``st_late`` is set.
+* An arm request in ``IDLE`` or ``FROZEN`` is ignored, and so is one registered
+  with ``ctl_rearm`` or with ``ctl_run`` low. ``rst_n`` low returns the slice to
+  ``IDLE`` with every status field 0.
+
+An arm is judged at the edge that registers it, against the new freeze time.
+If the record time of that edge is greater than the freeze time, the buffer
+freezes at once and ``st_late`` is set one edge after the mark. If it is
+equal, the buffer freezes at once and ``st_late`` stays clear. The freeze time
+is compared with the record time as a 48-bit unsigned number, so a stamp plus
+post-trigger count that wraps past 2^48 freezes at once and sets ``st_late``.
 
 ``ctl_restart`` in ``CAPTURE`` or ``ARMED`` flushes the partial line and makes
 the next recorded word a key record. The buffer contents and the mark are kept.
+A restart and a freeze at the same edge both apply. After a re-epoch the top
+presents ``ctl_restart`` together with the first ``ts_now`` of the new time
+base, and the converted ``trg_arm`` no later than that, so that no word of the
+new time base is judged against the old freeze time.
+
+``st_state`` leaves ``CAPTURE`` or ``ARMED`` only once the last line of the
+capture is in the SRAMs. It shows ``IDLE`` 8 edges after the edge that
+registers ``ctl_run`` low, and ``FROZEN`` 9 edges after the freeze edge. Reads
+and ``bist_start`` are refused until then. A rearm shows in ``st_state`` one
+edge after the slice registers it, and ``ARMED`` shows together with the mark.
 
 4.4 Buffer lines
 ----------------
@@ -245,7 +282,7 @@ Bits       Field       Content
 53         start       1 when a record starts in this line
 54         key         1 when a key record starts in this line
 59 to 55   count       number of valid record bytes (1 to 24)
-61 to 60   epoch       ``ts_epoch`` when the line was started
+61 to 60   epoch       ``ts_epoch`` of the word whose bytes begin the line
 63 to 62   reserved    0
 =========  ==========  ====================================================
 
@@ -261,14 +298,21 @@ The write pointer counts lines written since capture started, modulo 512, and
 buffer is line 0 if ``st_wrap`` is 0, else the line at ``st_wptr``. The buffer
 holds ``st_wptr`` lines if ``st_wrap`` is 0, else 512.
 
+At a rearm the lines of the old capture that are still in the slice pipeline
+are discarded. One line that is already on its way to the SRAMs is still
+written at its old address, so the lines beyond the write pointer of a buffer
+that has not wrapped have no defined content.
+
 4.5 Trigger comparators
 -----------------------
 
 The slice has ``NUM_TRIGGERS`` value-and-mask comparators. Comparator k hits a
 word when its enable bit is set and ``((word ^ value_k) & mask_k) == 0``.
 ``trg_hit`` is high for one cycle, two cycles after the edge that registered the
-word, when any comparator hits a word recorded in ``CAPTURE`` or ``ARMED``. A
-mask of 0 matches every word, so every enable bit resets to 0.
+word, when any comparator hits a valid word taken in ``CAPTURE`` or ``ARMED``.
+Every such word counts, from the first word of the capture to the freeze word,
+whether or not it changed. A mask of 0 matches every word, so every enable bit
+resets to 0.
 
 4.6 Configuration words
 -----------------------
@@ -298,17 +342,23 @@ A read request with ``rd_addr`` = {line, lane} returns that lane in
 after the edge that samples the request, as ``trg_hit`` is timed from its
 word. One request can be made in every cycle. Requests are accepted in
 ``IDLE`` and ``FROZEN`` only, and never while the memory test runs. A request
-that is not accepted returns nothing.
+that is not accepted returns nothing. A request in the first cycle in which
+``st_state`` shows ``IDLE`` after a rearm can be refused, because a line of the
+old capture may be written then.
 
 4.8 Memory test
 ---------------
 
 ``bist_start`` in ``IDLE`` starts a March C- test of the four SRAMs through
-their test ports, with all-zero and all-one data backgrounds. ``bist_done`` and
-``bist_fail`` are cleared at the start and ``bist_done`` is set at the end, with
-``bist_fail`` set if any read differed. The test takes 10 x 512 accesses of each
-SRAM and leaves every word 0. ``bist_start`` in another state is ignored, and
-``ctl_run`` is ignored while the test runs.
+their test ports. The elements are
+``{up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)}``, where 0
+and 1 are the all-zero and all-one words. ``bist_done`` and ``bist_fail`` are
+cleared at the start and ``bist_done`` is set at the end, with ``bist_fail``
+set if any read differed. The test takes exactly 10 x 512 accesses of each
+SRAM and leaves every word 0. ``bist_done`` is set 5,124 edges after the edge
+that takes ``bist_start``. ``bist_start`` in another state is ignored.
+``ctl_run`` and ``ctl_rearm`` are ignored while the test runs, and a rise of
+``ctl_run`` during the test is lost.
 
 5. Clamps, clocks and power sequence
 ====================================
