@@ -88,18 +88,21 @@ Reset           Effect
                 clamps are asserted, the slice clocks stop and ``pwr_off_req`` is
                 asserted. Both link FIFOs are emptied, and a message in the transmit
                 FIFO is lost. A ring request in flight gets no acknowledge until the
-                core leaves reset, and is then executed.
+                core leaves reset, and is then executed. An access that the core
+                acknowledged just before the reset, before the ring node saw the
+                acknowledge, is executed a second time.
 ``rst_lnk_n``   The link receiver and transmitter and both link FIFOs are reset. Beats
                 on ``lrx_*`` are ignored. A message being sent on ``ltx_*`` is cut short
                 and ``ltx_valid`` falls, so the next hub sees a framing error. Messages
                 pushed by the core while the link is in reset are dropped and counted.
                 Originated trigger and re-epoch copies are not pushed then. They wait
                 and are sent once the reset ends, a re-epoch copy with the hub time of
-                its own entry.
+                its own entry. The error counts in ``LINK_ERR`` are kept, and its
+                receive overflow flag is cleared.
 ``rst_ring_n``  The ring node is reset and ring bytes are dropped. A register access
                 whose frame was fully received before the reset is either executed in
                 the core or not, and its frame is not forwarded. The core is not
-                affected.
+                affected. ``RING_STATUS.dropped`` is cleared.
 ==============  ==========================================================================
 
 The first transfer after a reset ends is accepted in the first cycle after the
@@ -389,19 +392,22 @@ Code  State        Clamps   Slice clock  ``rst_n``     ``pwr_off_req``
 6     ``DOWN``     closed   stopped low  low           0
 ====  ===========  =======  ===========  ============  ===============
 
-Power-up starts when ``PWR_CTRL.on`` is written 1 in ``OFF``. The sequencer
-goes to ``WAIT`` and drops ``pwr_off_req``. Once ``pwr_good`` is seen high
-through its synchroniser it goes to ``RESET`` for 16 cycles with the clock
-running, then to ``RELOAD`` while the reload engine writes every slice's
-configuration (section 7.5). ``SETTLE`` lasts 4 cycles after the last
-configuration write, and the clamps open in ``ON``.
+Power-up starts when ``PWR_CTRL.on`` changes from 0 to 1. A change made while
+the sequencer is still in ``DOWN`` is kept and starts the power-up once ``OFF``
+is reached. The sequencer goes to ``WAIT`` and drops ``pwr_off_req``. Once
+``pwr_good`` is seen high through its synchroniser it goes to ``RESET`` for 16
+cycles with the clock running, then to ``RELOAD`` while the reload engine writes
+every slice's configuration (section 7.5). ``SETTLE`` lasts 4 cycles after the
+last configuration write, and the clamps open in ``ON``.
 
 Power-down starts when ``PWR_CTRL.on`` is written 0 in any state but ``OFF``,
 or when ``pwr_good`` falls while in ``RESET`` to ``ON``. In ``DOWN`` the slice
 clocks are stopped low in the first cycle, the clamps close in the second and
 ``pwr_off_req`` is asserted in the third, when the state becomes ``OFF``. A
-fall of ``pwr_good`` also sets ``PWR_STATUS.lost``. Power-down clears the armed
-stamp of the hub and aborts a drain (section 8.4).
+fall of ``pwr_good`` also sets ``PWR_STATUS.lost``, which stays set until the
+next power-up starts. After such a loss the sequencer stays in ``OFF`` until
+``PWR_CTRL.on`` is written 0 and then 1. Power-down clears the armed stamp of
+the hub and aborts a drain (section 8.4).
 
 In test mode ``pwr_off_req`` is held low and the slice clock gates are enabled
 through their test enable.
@@ -446,7 +452,11 @@ It has no other effect, so a hub never applies its own re-epoch twice.
 
 When a forwarded and an originated message are ready in the same cycle, the
 forwarded one enters the transmit FIFO first. A message that finds the transmit
-FIFO full is dropped and counted.
+FIFO full is dropped and counted. Originated copies never find it full,
+because each waits until the FIFO has at least two free entries, which keeps
+one entry free for a forward. Re-epochs, forwarded or originated, wait for an
+idle transmitter (section 6.4). Forwarded triggers can overtake a waiting
+re-epoch, and originated trigger copies wait behind it.
 
 6.3 Triggers and arming
 -----------------------
@@ -478,11 +488,15 @@ wins and an equal pair counts as received.
 A local trigger that arms the hub originates a trigger message, with the hub's
 source number and epoch. It is sent ``LINK_CTRL.copies`` times back to back,
 without waiting for it to return, so that a copy lost to a CRC error is replaced
-by the next. The post-trigger count must cover the ring's round trip plus the
-copies' duration (8 link cycles each). A hub that receives its arm after the
-freeze time freezes at once and sets ``st_late`` in every slice.
+by the next. Forwarded messages can come between the copies, and the copies
+follow a re-epoch that is waiting to be sent. The post-trigger count must cover
+the ring's round trip plus the copies' duration (8 link cycles each). A hub that
+receives its arm after the freeze time freezes at once and sets ``st_late`` in
+every slice.
 
-The hub's armed stamp is cleared by ``CAP_CTRL.rearm`` and by power-down.
+The hub's armed stamp is cleared by ``CAP_CTRL.rearm`` and by power-down. A
+clear wins over a candidate in the same cycle, which then neither arms the hub
+nor originates a message.
 
 6.4 Re-epoch
 ------------
@@ -490,23 +504,39 @@ The hub's armed stamp is cleared by ``CAP_CTRL.rearm`` and by power-down.
 A re-epoch starts when ``REEPOCH`` is written. The hub loads the written value
 into its hub time, advances its epoch by one (modulo 4) and originates a
 re-epoch message that carries the new epoch and the hub time at which the
-message enters the transmit FIFO, sent ``LINK_CTRL.copies`` times.
+message enters the transmit FIFO, sent ``LINK_CTRL.copies`` times. The written
+value is latched, and the re-epoch is applied in the first cycle in which no
+received message is waiting. No received message is taken in a cycle that
+applies a re-epoch, local or received, so a message that arrives then waits
+one cycle.
+
+Every copy of a re-epoch, originated or forwarded, enters the transmit FIFO
+only when the transmitter is idle, which is when the FIFO has been empty for 2
+cycles and the serializer is not sending. The time from the stamp's sample to
+the wire is then fixed. The copies are therefore not back to back but 15 to 16
+core cycles apart at the nominal clocks. Waiting copies of the same epoch and
+source are counted and sent in turn, each with its own entry time. A re-epoch
+of another epoch or source replaces those still waiting. A re-epoch can wait
+without bound while the ring keeps the transmitter busy.
 
 Re-epochs must be originated by one hub of the ring only, and ``REEPOCH`` must
 not be written again on it before the ring's round trip plus the copies'
-duration has passed. The other hubs take their time from its messages. These
-are rules for the software, and the hardware does not check them. When two hubs
-originate re-epochs to the same epoch, each ignores the other's message and
-their times stay apart. When re-epochs follow closer together, or come from two
-hubs in turn, a copy or a trigger message of an older epoch can still be on the
-ring and reach a hub two epochs later, where it is not acted on.
+duration (16 core cycles a copy) has passed. The other hubs take their time from
+its messages. These are rules for the software, and the hardware does not check
+them. When two hubs originate re-epochs to the same epoch, each ignores the
+other's message and their times stay apart. When re-epochs follow closer
+together, or come from two hubs in turn, a copy or a trigger message of an older
+epoch can still be on the ring and reach a hub two epochs later, where it is not
+acted on.
 
 A received re-epoch message whose epoch differs from the hub's epoch is applied:
 the hub time is loaded with the message's stamp plus ``LINK_DELAY``, and the
 epoch with the message's epoch. A re-epoch message whose epoch equals the hub's
 is not applied again. Either way it is forwarded. ``LINK_DELAY`` is set to the
 cycles from the sender's time sample to the load in this hub, so that the hubs'
-times agree within 2 cycles.
+times agree within 2 cycles. That agreement rests on every copy entering an
+idle transmitter, so the cycles from sample to load vary only by the
+clock-domain crossings.
 
 Applying a re-epoch, local or received, does the following in every state:
 
@@ -529,35 +559,44 @@ older epoch first (section 8.2).
 A frame is eight bytes on consecutive ``clk_ring`` edges with the valid signal
 high. The bytes are given in the table below.
 
-=====  ===========================================================
-Byte   Content
-=====  ===========================================================
-0      bits 7 to 6 op (0 none, 1 write, 2 read, 3 reserved),
-       bit 5 done, bit 4 error, bits 3 to 0 hop count
-1      register address, bits 15 to 8
-2      register address, bits 7 to 0
-3 to 6 data, most significant byte first
-7      tag, passed on unchanged
-=====  ===========================================================
+======  ===========================================================
+Byte    Content
+======  ===========================================================
+0       bits 7 to 6 op (0 none, 1 write, 2 read, 3 reserved),
+        bit 5 done, bit 4 error, bits 3 to 0 hop count
+1       register address, bits 15 to 8
+2       register address, bits 7 to 0
+3 to 6  data, most significant byte first
+7       tag, passed on unchanged
+======  ===========================================================
 
 Each node receives a whole frame before it sends it on. A frame with op 1 or 2,
 done 0 and hop count 0 is executed by this node: a write writes the data, a read
 replaces the data with the register's value, and done is set. An address that is
-not in the map sets error as well. Any other frame with op 1 or 2 and done 0 has
+not in the map sets error as well and leaves the data of the frame as it came,
+so such a write changes nothing. Any other frame with op 1 or 2 and done 0 has
 its hop count decremented. Frames with done set, op 0 or op 3 are forwarded
 unchanged.
 
 The node sends the frame on ``ring_out_*`` once the core has acknowledged the
 access, on eight consecutive edges. A node can hold one frame, so the ring
-master must leave at least 24 ring cycles between frame starts. A frame that
-arrives while the node is busy is dropped and sets ``RING_STATUS.dropped``.
+master must leave at least 24 ring cycles between frame starts. A frame whose
+first byte arrives while the node is busy is dropped, and
+``RING_STATUS.dropped`` is set at that byte and stays set until ``rst_ring_n``.
+A frame cut short, with the valid signal low before its eighth byte, is
+discarded without setting ``dropped``.
 
 7.2 Crossing to the core
 ------------------------
 
 The ring node passes each access to the register file as a request with held
 address and data, synchronised into ``clk_core``, and gets an acknowledge
-synchronised back. The data is stable while the request is high.
+synchronised back. The data is stable while the request is high. A new
+request is raised only while the acknowledge is low, so after a ring reset in
+mid-handshake the next access waits until the core has finished the last one.
+An access to the master configuration waits in the core until its word comes
+round the master copy, up to 8 x ``NUM_TRIGGERS`` + 1 core cycles (17 at
+``NUM_TRIGGERS`` = 2).
 
 7.3 Register map
 ----------------
@@ -566,59 +605,71 @@ The registers are given in the table below. Unlisted addresses set the ring
 error bit on access. RW registers read back what was written, RO registers
 ignore writes, and W1 bits read 0 and act when written 1.
 
-=============  ============  ====  ===========================================  ===========
-Address        Name          Type  Bits                                         Reset
-=============  ============  ====  ===========================================  ===========
-0x0000         ``ID``        RO    31:0 0x54525501                              0x54525501
-0x0001         ``HUB_ID``    RW    3:0 hub number                               0
-0x0002         ``PWR_CTRL``  RW    0 on (slices powered)                        0
-0x0003         ``PWR_STATUS`` RO   2:0 state, 3 pwr_good, 4 clamps closed,      0x10
-                                   5 lost
-0x0004         ``CAP_CTRL``  RW    0 run; W1: 1 rearm, 2 drain, 3 bist          0
-0x0005         ``CAP_STATUS`` RO   7:0 slice states (2 bits each), 8 armed,     0
-                                   9 draining, 10 drain done, 11 aborted,
-                                   15:12 late flags
-0x0006         ``ARM_LO``    RO    31:0 armed stamp bits 31:0                   0
-0x0007         ``ARM_HI``    RO    15:0 armed stamp bits 47:32                  0
-0x0008         ``LINK_CTRL`` RW    2:0 copies (0 counts as 1)                   2
-0x0009         ``LINK_DELAY`` RW   15:0 cycles added to a received re-epoch      0
-0x000A         ``REEPOCH``   W     31:0 new hub time (bits 47:32 become 0)      \-
-0x000B         ``EPOCH``     RO    1:0 epoch                                    0
-0x000C         ``TS_LO``     RO    31:0 hub time bits 31:0; a read latches HI   0
-0x000D         ``TS_HI``     RO    15:0 latched hub time bits 47:32             0
-0x000E         ``LINK_ERR``  RO    7:0 CRC errors, 15:8 framing errors,         0
-                                   23:16 transmit drops, 24 receive overflow
-0x000F         ``LINK_RETURNS`` RO 15:0 own messages returned                   0
-0x0010         ``BIST_STATUS`` RO  3:0 slice done, 7:4 slice fail, 8 top done,  0
-                                   9 top fail
-0x0011         ``RING_STATUS`` RO  0 dropped                                    0
-0x0040 + 16s   slice s status, RO, s = 0 to 3:
- + 0                               1:0 state, 2 wrap, 3 late                    0
- + 1                               8:0 write pointer                            0
- + 2                               8:0 mark pointer                             0
- + 3, + 4                          mark stamp bits 31:0, 47:32                  0
- + 5, + 6                          mark time bits 31:0, 47:32                   0
-0x0100 + 64s   slice s master configuration, RW, word a at + a, as in 4.6       0
-=============  ============  ====  ===========================================  ===========
+=============  ================  ====  ===========================================  ===========
+Address        Name              Type  Bits                                         Reset
+=============  ================  ====  ===========================================  ===========
+0x0000         ``ID``            RO    31:0 0x54525501                              0x54525501
+0x0001         ``HUB_ID``        RW    3:0 hub number                               0
+0x0002         ``PWR_CTRL``      RW    0 on (slices powered)                        0
+0x0003         ``PWR_STATUS``    RO    2:0 state, 3 pwr_good, 4 clamps closed,      0x10
+                                       5 lost
+0x0004         ``CAP_CTRL``      RW    0 run; W1: 1 rearm, 2 drain, 3 bist          0
+0x0005         ``CAP_STATUS``    RO    7:0 slice states (2 bits each), 8 armed,     0
+                                       9 draining, 10 drain done, 11 aborted,
+                                       15:12 late flags
+0x0006         ``ARM_LO``        RO    31:0 armed stamp bits 31:0                   0
+0x0007         ``ARM_HI``        RO    15:0 armed stamp bits 47:32                  0
+0x0008         ``LINK_CTRL``     RW    2:0 copies (0 counts as 1)                   2
+0x0009         ``LINK_DELAY``    RW    15:0 cycles added to a received re-epoch     0
+0x000A         ``REEPOCH``       W     31:0 new hub time (bits 47:32 become 0)      \-
+0x000B         ``EPOCH``         RO    1:0 epoch                                    0
+0x000C         ``TS_LO``         RO    31:0 hub time bits 31:0; a read latches HI   0
+0x000D         ``TS_HI``         RO    15:0 latched hub time bits 47:32             0
+0x000E         ``LINK_ERR``      RO    7:0 CRC errors, 15:8 framing errors,         0
+                                       23:16 transmit drops, 24 receive overflow
+0x000F         ``LINK_RETURNS``  RO    15:0 own messages returned                   0
+0x0010         ``BIST_STATUS``   RO    3:0 slice done, 7:4 slice fail, 8 top done,  0
+                                       9 top fail
+0x0011         ``RING_STATUS``   RO    0 dropped                                    0
+0x0040 + 16s   slice s status    RO    s = 0 to 3, words as below
+ + 0                                   1:0 state, 2 wrap, 3 late                    0
+ + 1                                   8:0 write pointer                            0
+ + 2                                   8:0 mark pointer                             0
+ + 3, + 4                              mark stamp bits 31:0, 47:32                  0
+ + 5, + 6                              mark time bits 31:0, 47:32                   0
+0x0100 + 64s   slice s master    RW    configuration word a at + a, as in 4.6       0
+=============  ================  ====  ===========================================  ===========
 
-Counters saturate at their maximum. Slice status reads 0 while the clamps are
-closed.
+Writes to RO registers are ignored without an error, and ``REEPOCH`` reads 0.
+In the master configuration, words 0x22 to 0x3F and the words of comparators
+beyond ``NUM_TRIGGERS`` are unmapped, and enable bits above ``NUM_TRIGGERS``
+read 0. ``TS_LO`` reads the hub time as the slices receive it (``ts_now``). ``PWR_STATUS`` bit 4 is the
+sequencer's clamp enable, which ``test_mode`` does not change.
+
+Counters saturate at their maximum. Slice status, and the slice fields of
+``CAP_STATUS`` and ``BIST_STATUS``, read 0 while the clamps are closed, because
+they are taken after the clamps.
 
 7.4 Master configuration
 ------------------------
 
 The register file keeps every slice's configuration words. A write to a master
-word is also written to the slice when the sequencer is in ``ON``. During
-``RELOAD`` a ring write to a master word is held, and its acknowledge delayed,
-until the reload has ended. It is then applied to the master and to the slice.
-In ``OFF``, ``WAIT``, ``RESET`` and ``DOWN`` only the master is written.
+word is also written to the slice when the sequencer is in ``SETTLE`` or
+``ON``. During ``RELOAD`` a ring write to a master word is held, and its
+acknowledge delayed, until the sequencer has left ``RELOAD`` and the reload
+has ended. It is then applied to the master, and to the slice if the sequencer
+is in ``SETTLE`` or ``ON``. Reads of master words are not held. In ``OFF``,
+``WAIT``, ``RESET`` and ``DOWN`` only the master is written.
 
 7.5 Reload
 ----------
 
 The reload engine writes every configuration word of all four slices, the four
 slices in parallel, one word a cycle: the post-trigger count, then each
-comparator's value and mask words, then the enables last. ``SETTLE`` follows.
+comparator's value and mask words, then the enables last. It starts when the
+master copy next presents the post-trigger count, up to 8 x ``NUM_TRIGGERS`` +
+1 cycles after ``RELOAD`` is entered, and writes the 8 x ``NUM_TRIGGERS`` + 2
+words on consecutive cycles. ``SETTLE`` follows.
 
 8. Readout and upload
 =====================
@@ -634,6 +685,16 @@ later record takes the time of the record before plus its delta. A record that
 is cut off by the end of the buffer is dropped. Slices in other states are not
 read.
 
+When the parse position reaches a line's count, the rest of the line is
+skipped. Parsing resumes at the next line with ``start`` 1, from its offset,
+as for the oldest line. A slice that stops answering reads during the drain,
+because it has left ``FROZEN`` (at a rearm, for example), is dropped from the
+drain.
+
+``CAP_STATUS.draining`` is set from the start of the drain until the trailer
+has left the port, and drain done is set then. ``CAP_CTRL.drain`` is ignored
+while a drain or the memory test of the top runs.
+
 The merger re-reads each record's lanes after choosing it, so a drain with
 ``up_tready`` held high takes up to 16 cycles for each record uploaded. A
 full buffer of 20-byte records in every slice (about 2,500 records) takes
@@ -644,7 +705,8 @@ about 35,000 cycles.
 
 Records are uploaded in order of epoch age first (oldest epoch first, age being
 the hub's epoch minus the line's epoch, modulo 4) and then record time, with
-ties going to the lower slice number.
+ties going to the lower slice number. The hub's epoch is taken when the drain
+starts, and a record's epoch is that of the line in which it starts.
 
 8.3 Upload packet
 -----------------
@@ -683,7 +745,10 @@ moves. ``up_tready`` may change in any cycle.
 
 Power-down during a drain stops the merger after the record being written to the
 output FIFO. The beats already in the FIFO are sent, followed by a trailer with
-abort set. ``CAP_STATUS.aborted`` is set until the next drain.
+abort set. ``CAP_STATUS.aborted`` is set until the next drain. The trailer
+counts the records actually sent. A power-down after the trailer has been
+formed does not abort the drain, so the trailer has abort 0 and
+``CAP_STATUS.aborted`` stays clear.
 
 8.5 Output FIFO
 ---------------
@@ -697,4 +762,12 @@ register.
 =========================
 
 ``CAP_CTRL.bist`` starts the memory test in every slice in ``IDLE`` and in the
-two top SRAMs, when no drain runs. Results are in ``BIST_STATUS``.
+two top SRAMs, when no drain runs. Results are in ``BIST_STATUS``. When
+``CAP_CTRL.drain`` and ``CAP_CTRL.bist`` are written together, the drain runs
+and neither test starts.
+
+The top test runs March C- on both SRAMs at once, with the elements of section
+4.8, first with the all-one word as background and then with the all-zero
+word, so it leaves every word 0. It takes 20 x 256 accesses of each SRAM, and
+top done is set 5,124 cycles after the test starts. The slices start their
+own test one cycle after the top.
