@@ -82,6 +82,10 @@ clock gates through their test enable, so shifting never requests a
 power-down. The tester must therefore raise VDD_CAP and ``pwr_good`` before
 scan.
 
+With ``test_mode`` high every reset synchronizer is bypassed and each domain's
+reset follows its port, so shifting through the synchronizer flops never
+resets the logic behind them. The reset ports must be held high during shift.
+
 The block has 24 chains of at most 1,000 flip-flops each, shifted at 25 MHz
 on every clock port with ``scan_en`` and ``test_mode`` high. Chains 0 to 15
 run through the slices (four per slice), chains 16 to 21 through the top on

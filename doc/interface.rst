@@ -643,8 +643,9 @@ Address        Name              Type  Bits                                     
 Writes to RO registers are ignored without an error, and ``REEPOCH`` reads 0.
 In the master configuration, words 0x22 to 0x3F and the words of comparators
 beyond ``NUM_TRIGGERS`` are unmapped, and enable bits above ``NUM_TRIGGERS``
-read 0. ``TS_LO`` reads the hub time as the slices receive it (``ts_now``). ``PWR_STATUS`` bit 4 is the
-sequencer's clamp enable, which ``test_mode`` does not change.
+read 0. ``TS_LO`` reads the hub time as the slices receive it (``ts_now``).
+``PWR_STATUS`` bit 4 is the sequencer's clamp enable, which ``test_mode`` does
+not change.
 
 Counters saturate at their maximum. Slice status, and the slice fields of
 ``CAP_STATUS`` and ``BIST_STATUS``, read 0 while the clamps are closed, because

@@ -122,6 +122,14 @@ trip plus the duration of the trigger copies, so that every hub freezes the
 same window. An arm that arrives after its freeze time freezes the buffer at
 once and sets ``st_late``.
 
+The freeze time is never summed. The compare forms the sign of stamp plus
+post-trigger count minus record time in one carry-save row and one carry
+chain, with a flag for a sum that carries out of 48 bits. The reported state
+follows the capture state only once the last line has been written, so reads
+and the memory test never meet a line write. ``rd_req`` and ``rd_addr`` reach
+the SRAM pins through one decode and multiplexer level in the cycle of the
+request, so the top must drive them from registers near the slice pins.
+
 The SRAM read data is registered in flip-flops placed at the macro pins with
 nothing between, because the 512x64 macro has a clock-to-output time of
 6.42 ns at the slow corner. That leaves about 1 ns of the 8.333 ns period for
@@ -185,6 +193,17 @@ The model leaves out time. It assumes that the post-trigger count covers the
 round trip, that the hubs' offsets at a re-epoch are equal and that the
 transmit FIFO never overflows.
 
+Re-epoch copies, forwarded or originated, enter the transmit FIFO only when
+it has been empty for 2 cycles and the serializer's busy flag, synchronized
+into ``clk_core``, is low. The two conditions are both needed because the busy
+flag and the read pointer cross separately. A standalone simulation of
+``link_tx`` with a driver that pushes whenever the transmitter is idle gave 15
+to 16 core cycles between entries at 120 MHz and 100 MHz, for four phases of
+``clk_lnk``. Receive errors cross to the core as flagged entries of the receive
+FIFO, so the error counters live on ``clk_core`` and keep their values through
+a link reset. The overflow flag is held on ``clk_lnk`` and cleared by a reset
+of either side.
+
 The second model named in the requirements, of a pipeline that reads the
 protocol's state and writes it later, is not needed. The arm register is read
 and written in the same cycle by the stamp compare, and the received messages
@@ -192,8 +211,11 @@ reach it one at a time through the receive FIFO. The local trigger stamp is
 formed from the hub time counter less a fixed delay, so a re-epoch in the last
 few cycles moves it by the same offset as the armed stamp. The one
 cross-cycle rule is an alignment: after a re-epoch the converted ``trg_arm``
-must reach the slices in the same cycle as the first new hub time, so that no
-slice compares a new time against an old freeze time. The bench run
+must reach the slices no later than the first new hub time, and
+``ctl_restart`` with it, so that no slice compares a new time against an old
+freeze time. The sequencer holds an arm that falls in the cycle of a re-epoch
+back by one cycle for this, and sends both one cycle after the counter
+loads, when the spine copy ``ts_now`` changes. The bench run
 ``+test=reepoch`` covers it with a re-epoch while armed.
 
 4.3 Power sequence
@@ -217,6 +239,26 @@ flop should get this" and "Naming which flops, not just deciding to:
 -elements"): the configuration is the state worth keeping, and here it already
 lives in an always-on domain.
 
+4.4 Register file and readout
+-----------------------------
+
+Each slice's master configuration circulates through a loop of
+8 x ``NUM_TRIGGERS`` + 2 registers, one place a cycle, and is read and written
+only at the loop's head. This removes a word select from every bit, at the
+cost of a wait of up to one turn for each master access. The loop presents
+the words in the reload order, so the reload engine waits for the post-trigger
+count to reach the head and then writes one word a cycle for one turn.
+
+The merger drives one read address bus to all four slices, and only
+``rd_req`` selects the slice. It takes a record only when the output FIFO has
+at least 4 free entries, because the lanes being read cannot be held back. The
+trailer bypasses the SRAMs, so all 512 entries hold record beats. The read
+side of the FIFO hands out only whole records, so that an abort can take back
+a record cut short. Writes never stall, because the held beat and a new beat
+for the other bank can be written in the same cycle. ``up_tready`` drives the
+SRAM read enable within the cycle, so the port's input budget sits on a path
+to a macro pin.
+
 5. Latency budgets
 ==================
 
@@ -238,7 +280,9 @@ Cycle  Step
 6      mark taken
 =====  ====================================================================
 
-The mark is taken at cycle 6, which leaves 2 of the 8 cycles spare.
+The mark is taken at cycle 6, which leaves 2 of the 8 cycles spare. The mark
+time in slice status is then the trigger stamp plus 6, which is the mark
+latency that the testbench reports.
 
 5.2 Arm
 -------
@@ -259,7 +303,11 @@ armed register in the slice                         1.0
 Total                                               9.4
 ==================================================  ============
 
-The total of 9.4 cycles leaves 1.6 cycles spare. The post-trigger count must
+The total of 9.4 cycles leaves 1.6 cycles spare. Counted from the RTL, the
+design takes 4.2 to 5.2 cycles from the last beat to ``trg_arm`` at the slice
+pins and 6.2 to 7.2 cycles to the armed mark. A synchronizer that resolves one
+cycle late gives 8.2, and a message held back by a re-epoch in the same cycle
+takes one cycle more. The post-trigger count must
 exceed this latency plus the ring's round trip and the copies' duration.
 
 6. Floorplan
