@@ -744,9 +744,10 @@ moves. ``up_tready`` may change in any cycle.
 8.4 Abort
 ---------
 
-Power-down during a drain stops the merger after the record being written to the
-output FIFO. The beats already in the FIFO are sent, followed by a trailer with
-abort set. ``CAP_STATUS.aborted`` is set until the next drain. The trailer
+Power-down during a drain stops the merger at once, because the slice clocks
+stop in the same cycle and a read in flight never returns. Every record whose
+beats are all in the output FIFO is sent, and a record that is only partly
+written is removed from the FIFO. A trailer with abort set follows. ``CAP_STATUS.aborted`` is set until the next drain. The trailer
 counts the records actually sent. A power-down after the trailer has been
 formed does not abort the drain, so the trailer has abort 0 and
 ``CAP_STATUS.aborted`` stays clear.
