@@ -1315,15 +1315,17 @@ class tru_bench;
     check_value(data[15:8], 1, "LINK_ERR framing errors");
     check_value(data[23:16], 0, "LINK_ERR transmit drops");
 
-    // received before local: the earlier local stamp re-arms and originates
-    write_post(3000);
+    // received before local: the earlier local stamp re-arms and originates.
+    // The 28 status reads before the local word take about 5,000 cycles on
+    // the ring, so the received stamp and the window lie beyond them.
+    write_post(10000);
     start_run();
     streams(PROBE_FULL, 0);
     link_expect_forward(link_message(MSG_TRIGGER, 2, OTHER_HUB, 48'h0000_0000_0400), "trigger of epoch 2");
     link_expect_forward(link_message(MSG_TRIGGER, 1, OTHER_HUB, 48'h0000_0000_0400), "trigger of epoch 1");
     expect_unarmed("triggers of other epochs");
     reg_read48(REG_TS_LO, estimate);
-    received = estimate + 2500;
+    received = estimate + 10000;
     link_expect_forward(link_message(MSG_TRIGGER, 0, OTHER_HUB, received), "received trigger forwarded");
     expect_armed(received, "received trigger");
     ltx_expect_none(10, "no message originated for a received trigger");
@@ -1373,6 +1375,7 @@ class tru_bench;
     expect_armed(local_stamp - 5, "own messages returned");
 
     // local before received, with three copies
+    write_post(3000);
     reg_write(REG_LINK_CTRL, 3);
     reg_write(master_addr(0, CFG_ENABLES), 0);
     reg_write(master_addr(1, CFG_ENABLES), 0);
