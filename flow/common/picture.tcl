@@ -10,7 +10,8 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # Supply wiring hides the cells, so it is left out of the picture
-save_image -width 1000 \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1000}]
+save_image -width $width \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(PICTURE)

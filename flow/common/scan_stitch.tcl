@@ -7,6 +7,7 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set port_base [expr {[info exists ::env(SCAN_PORT_BASE)] ? $::env(SCAN_PORT_BASE) : 0}]
 set band      [expr {[info exists ::env(SCAN_BAND)] ? $::env(SCAN_BAND) : 20.0}]
+set buffer_cell sg13g2_buf_2
 
 # A chain that ends on a synchroniser's first stage would let the scan output
 # carry a metastable value, so that flop never comes last.
@@ -126,9 +127,19 @@ foreach {clock flops} $chains {
         set order [concat [lreplace $order $last-1 $last-1] [list $tail]]
     }
 
+    # The port's buffer is put in here, because the port buffering of the
+    # layout skips inputs held by case analysis
+    set in_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] "scan_in_buffer_$port"]
+    set in_start  [odb::dbNet_create $block "scan_in_buffered_$port"]
+    [$in_buffer findITerm A] connect $in_net
+    [$in_buffer findITerm X] connect $in_start
+    $in_buffer setLocation [$in_pin xMin] [expr {max([$in_pin yMin], [[$block getCoreArea] yMin])}]
+    $in_buffer setPlacementStatus PLACED
+    $in_buffer setDoNotTouch 1
+
     # scan_in, then each flop's Q into the next flop's SCD; this also drops
     # the self-loop that the swap left on every SCD
-    set previous $in_net
+    set previous $in_start
     set position 0
     foreach inst $order {
         set scd [$inst findITerm SCD]
@@ -158,6 +169,7 @@ foreach {clock flops} $chains {
                 $term connect $previous
             }
         }
+        [$driver getInst] setDoNotTouch 1
         if {$tied ne "NULL" && [llength [lsearch -all -inline [lmap term [$tied getITerms] {$term isInputSignal}] 1]] == 0} {
             foreach term [$tied getITerms] {
                 odb::dbInst_destroy [$term getInst]
@@ -168,12 +180,13 @@ foreach {clock flops} $chains {
         if {$driver ne "NULL"} {
             $driver disconnect
         }
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$port"]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] "scan_out_buffer_$port"]
         [$buffer findITerm A] connect $previous
         [$buffer findITerm X] connect $out_net
         lassign [centre [lindex $order end]] x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
     }
     puts "scan chain $port: $clock, [llength $order] flops"
     incr index

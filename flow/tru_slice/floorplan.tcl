@@ -81,7 +81,9 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
 }
 
-cut_rows -halo_width_x [expr {4 * $site_width}] -halo_width_y 0
+# The row under each upper SRAM goes too, because the Metal1 rail on its top
+# boundary would overlap the SRAM's own Metal1 by half its width
+cut_rows -halo_width_x [expr {4 * $site_width}] -halo_width_y 0.1
 
 # cut_rows sees only macros, so the rows under the keep-out are shortened here
 foreach row [$block getRows] {
@@ -143,7 +145,7 @@ set right [expr {round(($sram_east + $::env(CHANNEL_MOUTH)) * $dbu)}]
 foreach {lower upper} $srams {
     set bottom [[[$block findInst $lower] getBBox] yMax]
     set bottom [expr {round($margin_y * $dbu) + int(ceil(double($bottom - round($margin_y * $dbu)) / $row)) * $row}]
-    set top    [expr {$bottom + $channel_rows * $row}]
+    set top    [expr {$bottom + ($channel_rows - 1) * $row}]
     foreach sram [list $lower $upper] first [list $bottom [expr {$top - $row}]] step [list $row [expr {-$row}]] {
         set free [lrepeat $lane_rows $left]
         set index 0
