@@ -247,6 +247,7 @@ final-picture: $(FINAL_PICTURE)
 
 $(FINAL_PICTURE): export PICTURE_DEF := $(FINAL_DIR)/$(DESIGN_NAME).def
 $(FINAL_PICTURE): export PICTURE := $(FINAL_PICTURE)
+$(FINAL_PICTURE): export PICTURE_WIDTH := 640
 $(FINAL_PICTURE): $(FINAL_ODB) flow/common/picture.tcl
 	@mkdir -p $(@D)
 	$(call run_picture,flow/common/picture.tcl)
