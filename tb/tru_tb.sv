@@ -1588,7 +1588,9 @@ class tru_bench;
             $sformatf("slice %0d mark time %0d not kept from epoch 2", s, status[s].mark_time));
     end
 
-    // stamps of the previous epoch are converted, older ones ignored
+    // stamps of the previous epoch are converted, older ones ignored. The
+    // window must outlast the nine ring accesses before the last message.
+    write_post(5000);
     rearm();
     streams(PROBE_FULL, 0);
     trigger_edge = core_edge + 40;
