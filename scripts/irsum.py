@@ -40,6 +40,12 @@ def read_drops(path, rails):
     for rail in rails:
         if rail not in drops:
             problems.append(f"{path}: no drop figure for {rail}")
+
+    # A check that could not run says why in its other items
+    if problems:
+        for item in check.get("items", []):
+            if not item.get("name", "").startswith("drop/") and item.get("status") != "pass":
+                problems.append(f"{path}: ir {item.get('name')}: {item.get('text', '')[:200]}")
     return drops, problems
 
 
