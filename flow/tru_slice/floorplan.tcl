@@ -81,9 +81,11 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
 }
 
-# The row under each upper SRAM goes too, because the Metal1 rail on its top
-# boundary would overlap the SRAM's own Metal1 by half its width
-cut_rows -halo_width_x [expr {4 * $site_width}] -halo_width_y 0.1
+# Rows closer than 1.8 um to an SRAM go too. The Metal1 rail on the row
+# under an upper SRAM would overlap the SRAM's own Metal1, and a row 1.44 um
+# above a lower SRAM left less than the kit's 1.8 um of p-well between its
+# n-well and the SRAM's (rule NW.b1).
+cut_rows -halo_width_x [expr {4 * $site_width}] -halo_width_y 1.8
 
 # cut_rows sees only macros, so the rows under the keep-out are shortened here
 foreach row [$block getRows] {
@@ -128,31 +130,40 @@ proc lane_registers {sram} {
     lsort -integer -index 1 $registers
 }
 
-proc row_orient {y} {
+# Rows of the channel, bottom first, as the cuts left them
+proc channel_rows {lower upper} {
+    set bottom [[$lower getBBox] yMax]
+    set top    [[$upper getBBox] yMin]
+    set rows {}
     foreach row [$::block getRows] {
-        if {[[$row getBBox] yMin] == $y} {
-            return [$row getOrient]
+        set box [$row getBBox]
+        if {[$box yMin] >= $bottom && [$box yMax] <= $top && [$box xMin] < [[$lower getBBox] xMax]} {
+            dict set rows [$box yMin] [$row getOrient]
         }
     }
-    error "no row at [expr {$y / double($::dbu)}] um"
+    set sorted {}
+    foreach y [lsort -integer [dict keys $rows]] {
+        lappend sorted [list $y [dict get $rows $y]]
+    }
+    return $sorted
 }
 
 set lane_rows 4
 set site  [expr {round($site_width * $dbu)}]
-set row   [expr {round($row_height * $dbu)}]
 set left  [expr {round($margin_x * $dbu)}]
 set right [expr {round(($sram_east + $::env(CHANNEL_MOUTH)) * $dbu)}]
 foreach {lower upper} $srams {
-    set bottom [[[$block findInst $lower] getBBox] yMax]
-    set bottom [expr {round($margin_y * $dbu) + int(ceil(double($bottom - round($margin_y * $dbu)) / $row)) * $row}]
-    set top    [expr {$bottom + ($channel_rows - 1) * $row}]
-    foreach sram [list $lower $upper] first [list $bottom [expr {$top - $row}]] step [list $row [expr {-$row}]] {
+    set rows [channel_rows [$block findInst $lower] [$block findInst $upper]]
+    if {[llength $rows] < 2 * $lane_rows} {
+        error "channel above $lower has [llength $rows] rows"
+    }
+    foreach sram [list $lower $upper] lines [list [lrange $rows 0 $lane_rows-1] [lreverse [lrange $rows end-[expr {$lane_rows - 1}] end]]] {
         set free [lrepeat $lane_rows $left]
         set index 0
         foreach entry [lane_registers [$block findInst $sram]] {
             lassign $entry inst pin_x
             set line  [expr {$index % $lane_rows}]
-            set y     [expr {$first + $line * $step}]
+            lassign [lindex $lines $line] y orient
             set width [[$inst getMaster] getWidth]
             set x     [expr {$left + int(ceil(double($pin_x - $width / 2 - $left) / $site)) * $site}]
             set x     [expr {max($x, [lindex $free $line])}]
@@ -160,7 +171,7 @@ foreach {lower upper} $srams {
                 error "lane registers of $sram overrun the channel"
             }
             lset free $line [expr {$x + $width}]
-            $inst setOrient [row_orient $y]
+            $inst setOrient $orient
             $inst setLocation $x $y
             $inst setPlacementStatus FIRM
             incr index
