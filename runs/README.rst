@@ -19,6 +19,7 @@ Run  Level and change                  Stage         WNS (ns)  TNS (ns)  Hold (n
 06   slice, clock tree, global route   global route  +0.961    0         +0.09      6,989     \-   370,482
 07   slice, free channel mouths        global route  +1.253    0         +0.10      6,098     \-   381,136
 08   slice, comparator count 1 to 4    synthesis     \-        \-        \-         \-        \-   \-
+09   slice, SRAM channels and ties     global route  +0.747    0         +0.10      23        \-   409,755
 10   top, SRAMs stacked, sparse grid   global route  +0.832    0         +0.10      662       \-   566,214
 ===  ================================  ============  ========  ========  =========  ========  ===  ==========
 
