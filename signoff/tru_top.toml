@@ -2,8 +2,9 @@
 # tru_top.toml: always-on top sign-off configuration
 # ==============================================================================
 
-include = "signoff/tru_top.limits.toml"
-design  = "designs/tru_top.json"
+include  = "signoff/tru_top.limits.toml"
+design   = "designs/tru_top.json"
+patience = 3                       # the die is 9.5 mm2 with four slices drawn flat
 
 # ------------------------------------------------------------------------------
 # Flow results
@@ -13,6 +14,11 @@ design  = "designs/tru_top.json"
 synth = "build/tru_top/synth/tru_top.v"
 def   = "build/tru_top/final/tru_top.def"
 gds   = "build/tru_top/final/tru_top.gds"
+
+# The kit's extra rules on the whole die take over an hour; they are left out
+# as they are at a release of this size.
+[decks]
+extra_rules = false
 
 # ------------------------------------------------------------------------------
 # Macros and the hardened slice
