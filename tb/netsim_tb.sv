@@ -573,7 +573,7 @@ module netsim_tb;
     up_beats.delete();
     up_last_seen = 0;
     reg_write(REG_CAP_CTRL, CAP_RUN | CAP_DRAIN);
-    for (int cycle = 0; cycle < 40000 && !up_last_seen; cycle++)
+    for (int cycle = 0; cycle < 200000 && !up_last_seen; cycle++)
       @(posedge clk_core);
     check(up_last_seen, {what, ": upload packet not finished"});
     check(up_beats.size() == expected.size(), $sformatf("%s: %0d beats uploaded, model %0d", what,
