@@ -1093,14 +1093,24 @@ class tru_bench;
   // ==========================================================================
 
   task run_bist();
+    localparam int BIST_CYCLES = 5120;
     int unsigned   data;
+    longint        start_edge;
     longint        trigger_edge;
     slice_status_t status [4];
     bit            frozen [4];
     bring_up(1);
     wait_states(ST_IDLE, 2, "slices idle before the memory test");
+    start_edge = core_edge;
     reg_write(REG_CAP_CTRL, CAP_BIST);
-    reg_poll(REG_BIST_STATUS, 'h10F, 'h10F, 80, "memory test finishes", data);
+    for (int poll = 0; poll < 80; poll++) begin
+      reg_read(REG_BIST_STATUS, data);
+      if (core_edge - start_edge < BIST_CYCLES)
+        check_value(data & 'h10F, 0, $sformatf("BIST_STATUS done bits %0d cycles after the start", core_edge - start_edge));
+      if ((data & 'h10F) == 'h10F)
+        break;
+    end
+    check_value(data & 'h10F, 'h10F, "memory test finishes");
     check_value(data & 'h2F0, 0, "memory test fail bits");
 
     // a capture after the test
@@ -1119,6 +1129,34 @@ class tru_bench;
       frozen[s] = 1;
     predict(frozen, 0, 1);
     drain_and_compare(20000, "upload after the memory test");
+
+    // Each comparator word alone: a mask on one 32-bit word picks exactly
+    // one full-change word, so the arm carries that word's stamp only if
+    // the value and mask words both reached the slice.
+    reg_write(master_addr(1, CFG_ENABLES), 0);
+    for (int step = 0; step < 9; step++) begin
+      int           slice;
+      int           unit;
+      int           word;
+      longint       hit_edge;
+      logic [127:0] target;
+      slice = step < 8 ? 0 : 1;
+      unit = step < 8 ? step / 4 : 1;
+      word = step % 4;
+      rearm();
+      streams(PROBE_FULL, 0);
+      hit_edge = core_edge + 1000;
+      target = full_word(slice, hit_edge);
+      reg_write(master_addr(slice, 8 * unit + word), target[32 * word +: 32]);
+      reg_write(master_addr(slice, 8 * unit + 4 + word), 32'hFFFF_FFFF);
+      reg_write(master_addr(slice, CFG_ENABLES), 1 << unit);
+      while (core_edge < hit_edge + 20)
+        tick();
+      expect_armed(clock.hub(hit_edge, 0), $sformatf("slice %0d comparator %0d on word %0d", slice, unit, word));
+      reg_write(master_addr(slice, CFG_ENABLES), 0);
+      reg_write(master_addr(slice, 8 * unit + 4 + word), 0);
+    end
+    streams_off();
   endtask
 
   // ==========================================================================
@@ -1373,6 +1411,16 @@ class tru_bench;
     ltx_expect_none(60, "own messages returned");
     reg_expect(REG_LINK_RETURNS, 2, "LINK_RETURNS");
     expect_armed(local_stamp - 5, "own messages returned");
+
+    // an own message with an earlier stamp is counted and does nothing else
+    reg_read(REG_CAP_STATUS, data);
+    check_value(data[7:0], all_states(ST_ARMED), "slice states before an earlier own message");
+    messages.delete();
+    messages.push_back(link_message(MSG_TRIGGER, 0, HUB, local_stamp - 50));
+    link_send(messages, corrupt, edges);
+    ltx_expect_none(60, "earlier own message returned");
+    reg_expect(REG_LINK_RETURNS, 3, "LINK_RETURNS after an earlier own message");
+    expect_armed(local_stamp - 5, "earlier own message returned");
 
     // local before received, with three copies
     write_post(3000);
