@@ -989,7 +989,7 @@ class tru_bench;
   // buffer freezes and the merger must skip it.
   task run_quiet();
     localparam int POST = 100;
-    localparam longint GAP = 65900;
+    localparam longint GAP = 66600;
     longint        first_edge;
     longint        resume_edge;
     longint        trigger_edge;
@@ -1032,10 +1032,13 @@ class tru_bench;
 
     // line 0 written, line 1 open until the delta saturates
     wait_core(100);
-    reg_expect(status_addr(0, SST_WPTR), 1, "write pointer before the quiet flush");
+    for (int s = 0; s < 4; s++)
+      reg_expect(status_addr(s, SST_WPTR), 1, $sformatf("slice %0d write pointer before the quiet flush", s));
     while (core_edge < first_edge + 1 + QUIET + 20)
       tick();
-    reg_expect(status_addr(0, SST_WPTR), 2, "write pointer after the quiet flush");
+    for (int s = 0; s < 4; s++)
+      reg_expect(status_addr(s, SST_WPTR), 2, $sformatf("slice %0d write pointer after the quiet flush", s));
+    check(core_edge < resume_edge, "quiet run: write pointers read after the gap ended");
     while (core_edge < resume_edge - 1)
       tick();
     streams(PROBE_FULL, 1);
