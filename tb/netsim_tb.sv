@@ -339,6 +339,7 @@ module netsim_tb;
   // while the slices are off.
   bit off_watch;
   int off_samples;
+  int scan_out_unknown;
 
   always @(negedge clk_core) begin
     if (off_watch) begin
@@ -351,8 +352,15 @@ module netsim_tb;
       clamp_vector(`CLAMP_OUTPUTS(2), "u_clamp2");
       clamp_vector(`CLAMP_OUTPUTS(3), "u_clamp3");
 `endif
-      check(!$isunknown({ltx_data, ltx_valid, up_tdata, up_tvalid, up_tlast, ring_out_data, ring_out_valid,
-                         pwr_off_req, scan_out}), "a top output is unknown while the slices are off");
+      check(!$isunknown({ltx_data, ltx_valid}), "ltx_* unknown while the slices are off");
+      check(!$isunknown({up_tdata, up_tvalid, up_tlast}), "up_* unknown while the slices are off");
+      check(!$isunknown({ring_out_data, ring_out_valid}), "ring_out_* unknown while the slices are off");
+      check(!$isunknown(pwr_off_req), "pwr_off_req unknown while the slices are off");
+      if ($isunknown(scan_out)) begin
+        if (scan_out_unknown == 0)
+          fail($sformatf("scan_out is %b while the slices are off", scan_out));
+        scan_out_unknown++;
+      end
       check(clamp_pass === 4'b0000, $sformatf("clamps open while the slices are off (%b)", clamp_pass));
     end
   end
@@ -650,6 +658,7 @@ module netsim_tb;
     $display("FIGURE off_cycles %0d", core_edge - start_edge);
     $display("FIGURE off_clamp_bits_checked %0d", clamp_bits);
     $display("FIGURE off_clamp_bits_bad %0d", clamp_bad);
+    $display("FIGURE off_scan_out_unknown_cycles %0d", scan_out_unknown);
     `RELEASE_SLICE(0)
     `RELEASE_SLICE(1)
     `RELEASE_SLICE(2)
