@@ -54,11 +54,23 @@ routing tracks. The margins are ten sites and one row.
 The four SRAMs stand in a column flush with the west core edge, in two pairs.
 Their pins are all on one long edge, so the lower SRAM of each pair is
 mirrored (MX) and both pin edges face a shared channel. Each channel spans
-19 whole rows above the row boundary next to the lower SRAM, which gives
-73.26 um between the SRAMs and 71.82 um of rows for the lane registers. The
-pairs stand back to back. The macros are found by their master
+40 whole rows above the row boundary next to the lower SRAM, which gives
+152.64 um between the SRAMs. Rows closer than 1.8 um to an SRAM are cut:
+the Metal1 rail on top of the row under the upper SRAM would overlap the
+SRAM's own Metal1, and the first row above the lower SRAM would leave less
+p-well than rule NW.b1 asks between the n-wells. So 38 rows (143.64 um)
+remain. The pairs stand back to back. The macros are found by their master
 (``get_cells -filter "ref_name == ..."``) and placed in the order of their
 names, lane 0 at the bottom.
+
+Every wire between an SRAM pair and the logic leaves its channel by the east
+mouth, since the SRAMs block Metal1 to Metal4 and the vertical layers cannot
+cross them. The first placed and routed slice had about 420 nets through each
+mouth: the 256 data bits of the pair, their addresses and controls, and the
+buffers and scan links on them. The mouth carries about 2.8 tracks a micron
+on Metal3 and Metal5 at the router's adjustments, so the channel needs at
+least 150 um, which 40 rows give. The derivation and the trials of other
+widths are in run 09.
 
 The macro positions are given in the table below, in die coordinates.
 
@@ -66,16 +78,22 @@ The macro positions are given in the table below, in die coordinates.
 SRAM       Orientation  Lower left (um)                 Pin edge
 =========  ===========  ==============================  ============
 lane 0     MX           4.80, 3.78                      north
-lane 1     R0           4.80, 268.38                    south
-lane 2     MX           4.80, 459.72                    north
-lane 3     R0           4.80, 725.76                    south
+lane 1     R0           4.80, 347.76                    south
+lane 2     MX           4.80, 539.10                    north
+lane 3     R0           4.80, 884.52                    south
 =========  ===========  ==============================  ============
 
-The column ends 917.10 um up, and the 205 um of rows above it hold part of
+The column ends 1,075.86 um up, and the 47 um of rows above it hold part of
 the input stage under the probe pins. The logic fills the 897 um east of the
-column. Every route between the SRAM pins and the logic leaves a channel by
-its east mouth, so a soft placement blockage covers 60 um either side of
-each mouth and keeps other logic out of it.
+column.
+
+The 128 registers on each SRAM's data pins (write data out of them and read
+data into them) fill the four rows along its pin edge, each as near its pin
+as the row allows, and are fixed there by the floorplan script. A soft
+placement blockage covers the rest of each channel and 60 um east of its
+mouth, so that only buffers and tie cells join the lane registers there. The
+read multiplexer pairs lanes of different channels, and its gates, when
+placed inside a channel, drew read data round the west end of the column.
 
 2.3 Keep-out
 ------------
@@ -128,14 +146,71 @@ neighbouring rails because its vias need two cuts. The Metal5 straps are
 therefore 1.2 um wide and centred between two rails. The SRAMs join the grid
 through vias from their Metal4 pins to the Metal5 straps that cross them.
 
+The top feeds each slice from a TopMetal2 comb (section 3.3): a VDD_CAP trunk
+80 um wide along the slice's west side as placed and a VSS trunk along its
+east side, and fingers 20 um wide, one pair every 80 um from 15 um above its
+south edge, that cross the TopMetal1 straps and join those of their own net.
+The slice's static drop is computed with its supplies fed only at these
+joins (``[power] sources`` in ``signoff/tru_slice.toml``), written by
+``make LEVEL=tru_slice ir-sources``. The four placements move the trunks and
+the finger phase in the slice's own frame, so the script takes, for each net,
+the placement whose feed points lie farthest from the load, with every
+cell's and SRAM's area weighing the square of its distance to the nearest
+point. That is R180 for VDD_CAP (475 points) and R0 for VSS (510 points). A
+strap under its own trunk is joined over its whole length and is given a
+point every 20 um.
+
 2.6 Scan
 --------
 
-Every flop is swapped for its scan twin after the floorplan and before the
-grid (``flow/common/scan_swap.tcl``). The enable goes to ``scan_en`` and each
-scan input to the flop's own output until the chains are stitched by
-location. The first synthesis gave 3,677 flops, all on ``clk_core``, which
-fill four chains with 920 flops each, under the limit of 1,000.
+Every flop is swapped for its scan twin before the floorplan
+(``flow/common/scan_swap.tcl``). The enable goes to ``scan_en`` and each scan
+input to the flop's own output until the chains are stitched by location
+after global placement (``flow/common/scan_stitch.tcl``). The slice has
+3,712 flops, all on ``clk_core``, in four chains of 928, under the limit of
+1,000.
+
+The flops are split into four strips of equal count from west to east, one
+chain each, from ``scan_in[k]`` to ``scan_out[k]`` with k counted from the
+west. A chain runs up the west half of its strip and down the east half, in
+bands of 20 um swept from alternate ends, so that it starts and ends near
+the south edge where its ports are. No chain ends on the first stage of a
+synchroniser. The output buffer of each ``scan_out`` port, which synthesis
+drove from a tie cell, is turned to the last flop. The order of every chain
+is written to ``build/tru_slice/reports/scan_chains.rpt``, one flop a line
+as chain, position and instance name, position 0 next to ``scan_in``. The
+enable is left free during layout, so that shift paths get hold repair and
+``scan_en`` gets its buffer tree.
+
+2.7 Clock tree
+--------------
+
+``clk_core`` has one tree, built with a skew bound of 0.15 ns and at most
+eight sinks on every leaf, the cells' fanout limit. The tree builder gave the
+SRAMs a tree of their own, which clocked them 1.1 ns ahead of the lane
+registers, so their clock pins are taken off before the tree and joined to
+the nearest register leaf that has room for them. The constraints are read
+again after the tree, because the port budgets count from the registers'
+mean clock arrival. In the final layout the registers' clock arrivals at
+the slow corner lie between 0.93 and 1.13 ns.
+
+2.8 Routing and final views
+---------------------------
+
+Signals route on Metal2 to Metal5, with Metal1 for pin access. The global
+router's capacity is reduced by 55 % on Metal2, 40 % on Metal3 and 15 % on
+Metal4 and Metal5. Antenna diodes are added after the global route and again
+on the routed nets while any rule is broken. Fill cells carry no decaps,
+because the kit's decap cells break its Metal1 spacing rule next to routed
+wires.
+
+The final database is written as DEF and netlist, and the GDS is streamed
+from the DEF with the layouts of the kit's cells and the SRAM. The LEF
+abstract and a Liberty view for each of the slow, typical and fast corners
+are written from the final database, each view in a session with only its
+own corner's libraries, from the constraints without port driving cells. The
+final layout is shown in ``doc/tru_slice_final.png``, drawn by
+``make LEVEL=tru_slice final-picture`` from the final DEF of run 11.
 
 3. Top
 ======
@@ -286,29 +361,29 @@ ring chains hold all of their domains, under the limit of 1,000.
 4. Results
 ==========
 
-The results of the placed levels are given in the table below, at the slow
+The results of the levels are given in the table below, at the slow
 corner with the 5 % derates and 250 ps setup uncertainty of the constraints.
-Slack before the clock tree is on ideal clocks.
+Slack before the clock tree is on ideal clocks. The final slice's figures are
+the sign-off command's, from extracted parasitics, with hold at the worst
+corner (run 11).
 
 ======================  ===============  ===============  ===============
-Figure                  Slice, placed    Slice, routed    Top, placed
-                                         globally
+Figure                  Slice, placed    Slice, final     Top, placed
+                        (run 03)         (run 11)         (run 05)
 ======================  ===============  ===============  ===============
-Cells                   18,553           19,202           24,128
-Cell area (um2)         357,756          370,482          500,571
-Utilization             52.1 %           52.7 %           41.1 %
-Setup WNS (ns)          +0.890           +0.961           +0.972
+Cells                   18,553           23,828           24,128
+Cell area (um2)         357,756          411,549          500,571
+Utilization             52.1 %           53.8 %           41.1 %
+Setup WNS (ns)          +0.890           +0.641           +0.972
 Setup TNS (ns)          0                0                0
-Hold WNS (ns)           not timed        +0.09            not timed
+Hold WNS (ns)           not timed        +0.058           not timed
 ======================  ===============  ===============  ===============
 
-The slice's global route uses 22 % of the routing resources, with an
-overflow of 6,989 tracks, 2.9 % of the die above what detailed routing can
-fill, mostly on Metal3 in the mouths of the SRAM channels. Freeing the mouths
-and repairing after a first global route, with hold repaired last in an
-incremental route, brought the overflow to 6,098 tracks with setup met by
-1.253 ns and hold by 0.10 ns. The run records in
-``runs/`` give the causes and the figures of each run.
+The final slice's cells include 4,243 tie cells, one for each tied pin, and
+the tree, hold and repair buffers. Its global route left 9 tracks of
+overflow, all on edges with free tracks, and the detailed route no marker.
+Run 09 derives the channel width from the global route, and run 11 gives
+the sign-off results.
 
 Pictures of the placed levels are in ``doc/floorplan_tru_slice.png`` and
 ``doc/floorplan_tru_top.png``. They are drawn by ``flow/common/picture.tcl``
