@@ -192,3 +192,6 @@ foreach {clock flops} $chains {
     incr index
 }
 close $report
+
+# The new buffers join the supply nets
+global_connect
