@@ -262,8 +262,12 @@ and cut every Metal2 to Metal4 route from them across the spine, which left
 
 Each probe port is placed on its die edge straight above or below the slice
 pin that it feeds, found through the placed slice's pin. A buffer and an
-antenna diode stand beside every slice pin that a port feeds, in the margin
-rows for the probe inputs. ``clk_core`` enters on the north edge at the
+antenna diode stand beside every slice input but the clock, in the margin rows
+for the probe inputs and in the spine's edge rows for the others, and a diode
+beside every gate that a slice output drives. The buffer keeps the long net
+of the top away from the slice pin. Without it the router joined some diodes
+only on Metal5, and the Metal4 wire into the slice pin broke the antenna rule
+(ratio 288 against 200). ``clk_core`` enters on the north edge at the
 centre channel. The link, upload and ``clk_lnk`` ports are spread over the
 rows between the SRAMs on the east edge, and the ring, reset, power and test
 ports over the spine's height on the west edge.
@@ -351,7 +355,22 @@ the slices, inside the kit's density range of 25 to 70 %. The figures are
 estimates from the slice's planned power and will be replaced by the
 sign-off IR runs of both levels.
 
-3.4 Scan
+3.4 Clock trees
+---------------
+
+The core tree is balanced against the slices' own clock latency (about
+1.1 ns at the slow corner, from their timing views), which puts the core
+registers about 2.5 ns after the clock port. The link and ring trees reach
+their registers after 0.5 to 1.0 ns. In scan shift every clock port carries
+the one test clock, so every crossing into a core register failed hold, by up
+to 1.60 ns at the slow corner on 245 endpoints. After routing, a chain of
+buffers at the root of the link and ring trees delays each to the core tree's
+mean latency, 11 and 15 stages, with the nets of moved cells routed again
+(``flow/tru_top/eco_clocks.tcl``). Both clocks are asynchronous to the core
+in function, and their port budgets count from the mean arrival at their
+registers, so the chains cost nothing else.
+
+3.5 Scan
 --------
 
 The first top synthesis gave 4,798 flops on ``clk_core``, 416 on ``clk_lnk``

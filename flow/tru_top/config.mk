@@ -70,6 +70,11 @@ export PINS_WEST             = ring_* clk_ring rst_* pwr_* scan_* test_mode
 
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_PORT_BASE   = 16
+
+# No chain may end on a synchroniser's first stage (meta_q) or on data that is
+# read across a clock boundary (store_q, frame), or the scan output would
+# carry a crossing. The one pattern matches all three.
+export SCAN_NOT_LAST    = *.[fms][rte][aot]*
 export SCAN_CHAINS      = clk_core=6 clk_lnk=1 clk_ring=1
 export SCAN_CHAIN_MAX   = 1000
 

@@ -22,14 +22,15 @@ set_dont_touch [get_cells $clamps]
 puts "clamp cells held: [llength $clamps]"
 
 # ------------------------------------------------------------------------------
-# Buffers between ports and slice pins
+# Buffers beside the slice inputs
 # ------------------------------------------------------------------------------
 
 # The repair cannot buffer a net that reaches a slice pin, because it may not
-# edit the pins of a block without timing, so a port that feeds slices
-# straight (the probe inputs, the slices' scan inputs and the test controls)
-# would stay unbuffered. Each such slice pin gets a buffer of its own beside
-# it, and the port net is left to the repair.
+# edit the pins of a block without timing, and the antenna check sees a long
+# wire into a slice pin without the diode beside it wherever the router joins
+# that diode only on Metal5. Every slice input but the clock therefore gets a
+# buffer of its own, put in once and moved back beside its pin at every stage,
+# and the net before it is left to the repair.
 set block  [ord::get_db_block]
 set buffer [[ord::get_db] findMaster sg13g2_buf_4]
 
@@ -54,7 +55,19 @@ foreach slice [$block getInsts] {
     }
     foreach iterm [$slice getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || ![$iterm isInputSignal] || [llength [$net getBTerms]] == 0} {
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk_core"} {
+            continue
+        }
+        set driver NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        lassign [pin_centre $slice $iterm] x y
+        if {$driver ne "NULL" && [string match input_buffer_* [$driver getName]]} {
+            $driver setLocation $x [beside_pin $slice $x $y]
+            $driver setPlacementStatus PLACED
             continue
         }
         set name [string map {[ _ ] _} "input_buffer_[$slice getName]_[[$iterm getMTerm] getName]"]
@@ -67,15 +80,15 @@ foreach slice [$block getInsts] {
         $slice setDoNotTouch $held
         [$inst findITerm A] connect $net
         [$inst findITerm X] connect $buffered
-        lassign [pin_centre $slice $iterm] x y
         $inst setLocation $x [beside_pin $slice $x $y]
         $inst setPlacementStatus PLACED
         incr slice_buffers
     }
 }
 if {$slice_buffers > 0} {
-    puts "buffers between ports and slice pins: $slice_buffers"
+    puts "buffers beside slice inputs: $slice_buffers"
 }
+
 
 # ------------------------------------------------------------------------------
 # Antenna diodes at the slices
@@ -132,3 +145,11 @@ foreach slice [$block getInsts] {
 }
 global_connect
 puts "antenna diodes at the slices: $diodes"
+
+# The short net from each slice input buffer to its pin is held, so that the
+# repair puts no buffer of its own there while the placer has the buffer
+# elsewhere
+set held [get_nets -quiet input_buffer_*_out]
+if {[llength $held] > 0} {
+    set_dont_touch $held
+}
