@@ -234,7 +234,8 @@ The state changes are:
   ``trg_stamp``, the mark pointer is the write pointer and the mark time is
   ``ts_now`` at the edge that loads the mark, one edge after the slice
   registers ``trg_arm``. The freeze time is ``trg_stamp`` plus the
-  post-trigger count.
+  post-trigger count, fixed at the arm, so a count written while armed applies
+  from the next arm.
 * ``ARMED`` at ``trg_arm``: the mark stamp and the freeze time are replaced
   (the top sends this after a re-epoch, section 6.4). The mark pointer and the
   mark time are kept.

@@ -1146,6 +1146,8 @@ class tru_bench;
       slice = step < 8 ? 0 : 1;
       unit = step < 8 ? step / 4 : 1;
       word = step % 4;
+      if (step == 0)
+        write_post(2000);
       rearm();
       streams(PROBE_FULL, 0);
       hit_edge = core_edge + 1000;
@@ -1156,6 +1158,13 @@ class tru_bench;
       while (core_edge < hit_edge + 20)
         tick();
       expect_armed(clock.hub(hit_edge, 0), $sformatf("slice %0d comparator %0d on word %0d", slice, unit, word));
+
+      // A post-trigger count written while armed waits for the next arm
+      if (step == 0) begin
+        write_post(60000);
+        check(core_edge < hit_edge + 2000, "post-trigger count written after the freeze time");
+        wait_states(ST_FROZEN, 20, "slices freeze at the window of their arm");
+      end
       reg_write(master_addr(slice, CFG_ENABLES), 0);
       reg_write(master_addr(slice, 8 * unit + 4 + word), 0);
     end
