@@ -3,6 +3,8 @@
 # ==============================================================================
 
 include tools/tools.mk
+include checks.mk
+include ci.mk
 
 export FLOW_HOME   ?= /opt/orfs/flow
 export FLOW_COMMON := $(CURDIR)/flow/common
