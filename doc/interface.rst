@@ -765,10 +765,7 @@ register.
 =========================
 
 ``CAP_CTRL.bist`` starts the memory test in every slice in ``IDLE`` and in the
-two top SRAMs, when no drain runs. Results are in ``BIST_STATUS``. The top's
-test runs March C- on both SRAMs at once, with an all-one and then an all-zero
-background, so it takes 20 x 256 accesses of each and leaves every word 0. No
-done bit is set sooner than 5,120 cycles after the test starts. When
+two top SRAMs, when no drain runs. Results are in ``BIST_STATUS``. When
 ``CAP_CTRL.drain`` and ``CAP_CTRL.bist`` are written together, the drain runs
 and neither test starts.
 
