@@ -54,7 +54,9 @@ while read -r entry; do
     "$root/tools/sim.sh" "$build/sim" "${seed:-1}" $entry > "$build/$name.log" 2>&1 || true
   fi
   end=$(date +%s.%N)
-  if [ "$(tail -n 1 "$build/$name.log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$build/$name.log"; then
+  # Verilator prints its own run report after $finish, so its lines are skipped.
+  last=$(grep -v '^- ' "$build/$name.log" | tail -n 1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$build/$name.log"; then
     result=pass
   else
     result=FAIL
