@@ -13,7 +13,7 @@ BUILD := build
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-slice place-slice synth-top place-top place route-slice final-slice \
-        handoff-slice signoff-slice model bench ci-flow eqcheck check-floorplan \
+        handoff-slice signoff-slice model bench ci-flow equivalence-slice check-floorplan \
         check-floorplan-selftest FORCE
 
 all: place
@@ -65,7 +65,7 @@ bench:
 ci-flow:
 	$(MAKE) --no-print-directory LEVEL=tru_slice flow-checks
 
-eqcheck:
+equivalence-slice:
 	$(MAKE) --no-print-directory LEVEL=tru_slice equivalence
 
 check-floorplan:

@@ -31,14 +31,14 @@ step() {
 # ------------------------------------------------------------------------------
 # Function: lock, design description and bench at both levels
 # ------------------------------------------------------------------------------
-step slice_bench signoff run signoff/tru_slice.toml --only lock,design,bench --out build/ci/signoff_slice
-step top_bench   signoff run signoff/tru_top.toml   --only lock,design,bench,mutants --out build/ci/signoff_top
+step slice_bench signoff run signoff/tru_slice.toml -j 8 --only lock,design,bench --out build/ci/signoff_slice
+step top_bench   signoff run signoff/tru_top.toml   -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 
 # ------------------------------------------------------------------------------
 # Flow through global placement of the slice, then equivalence
 # ------------------------------------------------------------------------------
 step slice_flow  make ci-flow
-step slice_equiv make eqcheck
+step slice_equiv make equivalence-slice
 
 # ------------------------------------------------------------------------------
 # Early constraint checks on every level
