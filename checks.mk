@@ -170,13 +170,15 @@ FLAT_SLICE_OUT ?= $(SIGNOFF_DIR)/tru_slice
 FLAT_SLICE_LIB ?= build/tru_slice/final/tru_slice
 FLAT_CASES     := tests/cases/flat_timing
 
-# $(1): mode, $(2): view (flat or abstract), $(3): SDC, $(4): netlists and
-# parasitics as variable settings
+# $(1): mode, $(2): view (flat or abstract), $(3): corner, $(4): SDC, $(5):
+# netlists and parasitics as variable settings
 define flat_run
-	@echo "flat timing $(1) $(2)"
-	@FLAT_MODE=$(1) FLAT_VIEW=$(2) FLAT_SDC=$(3) FLAT_RESULT=$(FLAT_DIR)/results.txt PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(4) $(CHECK_PIN) $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
-	  > $(FLAT_DIR)/$(1)_$(2).log 2>&1 || { tail -5 $(FLAT_DIR)/$(1)_$(2).log; echo "FAILED: $(FLAT_DIR)/$(1)_$(2).log"; exit 1; }
+	@echo "flat timing $(1) $(2) $(3)"
+	@FLAT_MODE=$(1) FLAT_VIEW=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(4) FLAT_RESULT=$(FLAT_DIR)/results.txt \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(5) \
+	  $(CHECK_PIN) $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
+	  > $(FLAT_DIR)/$(1)_$(2)_$(3).log 2>&1 \
+	  || { tail -5 $(FLAT_DIR)/$(1)_$(2)_$(3).log; echo "FAILED: $(FLAT_DIR)/$(1)_$(2)_$(3).log"; exit 1; }
 endef
 
 FLAT_SIGNED_OFF = FLAT_TOP_NETLIST=$(FLAT_TOP_OUT)/layout/final.v \
@@ -200,26 +202,42 @@ endef
 
 flat-timing:
 	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
-	$(call flat_run,func_on,flat,constraints/tru_top.func_on.sdc,$(FLAT_SIGNED_OFF))
-	$(call flat_run,func_off,flat,constraints/tru_top.func_off.sdc,$(FLAT_SIGNED_OFF))
-	$(call flat_run,scan_shift,flat,constraints/tru_top.scan_shift.sdc,$(FLAT_SIGNED_OFF))
-	$(call flat_run,func_on,abstract,constraints/tru_top.func_on.sdc,$(FLAT_SIGNED_OFF))
-	$(call flat_run,func_off,abstract,constraints/tru_top.func_off.sdc,$(FLAT_SIGNED_OFF))
-	$(call flat_run,scan_shift,abstract,constraints/tru_top.scan_shift.sdc,$(FLAT_SIGNED_OFF))
+	$(call flat_run,func_on,flat,slow,constraints/tru_top.func_on.sdc,$(FLAT_SIGNED_OFF))
+	$(call flat_run,func_on,flat,fast,constraints/tru_top.func_on.sdc,$(FLAT_SIGNED_OFF))
+	$(call flat_run,func_off,flat,slow,constraints/tru_top.func_off.sdc,$(FLAT_SIGNED_OFF))
+	$(call flat_run,func_off,flat,fast,constraints/tru_top.func_off.sdc,$(FLAT_SIGNED_OFF))
+	$(call flat_run,scan_shift,flat,slow,constraints/tru_top.scan_shift.sdc,$(FLAT_SIGNED_OFF))
+	$(call flat_run,scan_shift,flat,fast,constraints/tru_top.scan_shift.sdc,$(FLAT_SIGNED_OFF))
+	$(call flat_run,func_on,abstract,slow,constraints/tru_top.func_on.sdc,$(FLAT_SIGNED_OFF))
+	$(call flat_run,func_on,abstract,fast,constraints/tru_top.func_on.sdc,$(FLAT_SIGNED_OFF))
+	$(call flat_run,func_off,abstract,slow,constraints/tru_top.func_off.sdc,$(FLAT_SIGNED_OFF))
+	$(call flat_run,func_off,abstract,fast,constraints/tru_top.func_off.sdc,$(FLAT_SIGNED_OFF))
+	$(call flat_run,scan_shift,abstract,slow,constraints/tru_top.scan_shift.sdc,$(FLAT_SIGNED_OFF))
+	$(call flat_run,scan_shift,abstract,fast,constraints/tru_top.scan_shift.sdc,$(FLAT_SIGNED_OFF))
 	$(call flat_table,12)
 
+# $(1) to $(5) as for flat_run, $(6): the words that the failure must print
+define flat_run_fault
+	@echo "flat timing with fault $(1) $(2) $(3)"
+	@FLAT_MODE=$(1) FLAT_VIEW=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(4) FLAT_RESULT=$(FLAT_DIR)/results.txt \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(5) \
+	  $(CHECK_PIN) $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
+	  > $(FLAT_DIR)/fault.log 2>&1; status=$$?; grep "$(6)" $(FLAT_DIR)/fault.log | head -3; \
+	  if [ $$status -ne 0 ] && grep -q "$(6)" $(FLAT_DIR)/fault.log; then echo "selftest: the fault was found"; \
+	  else echo "SELFTEST FAILED: $(FLAT_DIR)/fault.log (exit $$status)"; exit 1; fi
+endef
+
+# Three bad inputs: a missing netlist, slices without parasitics, and clocks
+# of 0.5 ns
 flat-timing-selftest:
 	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing FLAT_TOP_OUT=$(FLAT_CASES)/absent \
-	  CHECK_DIR=$(CHECK_DIR) > $(CHECK_DIR)/flat_missing.log 2>&1; \
-	  test $$? -ne 0 && grep "is missing" $(CHECK_DIR)/flat_timing/func_on_flat.log
-	$(call need_netlist,$(TOP_NETLIST))
-	$(call need_netlist,$(SLICE_NETLIST))
-	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
-	$(call flat_run,tight,flat,$(FLAT_CASES)/tight.sdc,FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_SLICE_NETLIST=$(SLICE_NETLIST) \
-	  FLAT_TOP_SPEF_SLOW=$(FLAT_CASES)/empty.spef FLAT_TOP_SPEF_FAST=$(FLAT_CASES)/empty.spef \
-	  FLAT_SLICE_SPEF_SLOW=$(FLAT_CASES)/empty.spef FLAT_SLICE_SPEF_FAST=$(FLAT_CASES)/empty.spef)
-	$(call flat_table,2) > $(CHECK_DIR)/flat_tight.log; test $$? -ne 0 && cat $(CHECK_DIR)/flat_tight.log \
+	$(call flat_run_fault,func_on,flat,slow,constraints/tru_top.func_on.sdc,$(FLAT_SIGNED_OFF) \
+	  FLAT_TOP_NETLIST=$(FLAT_CASES)/absent.v,is missing)
+	$(call flat_run_fault,func_on,flat,slow,constraints/tru_top.func_on.sdc,$(FLAT_SIGNED_OFF) \
+	  FLAT_SLICE_SPEF_SLOW=$(FLAT_CASES)/empty.spef,parasitics are missing)
+	@rm -f $(FLAT_DIR)/results.txt
+	$(call flat_run,tight,flat,slow,$(FLAT_CASES)/tight.sdc,$(FLAT_SIGNED_OFF))
+	$(call flat_table,1) > $(CHECK_DIR)/flat_tight.log; test $$? -ne 0 && cat $(CHECK_DIR)/flat_tight.log \
 	  && grep "negative slack" $(CHECK_DIR)/flat_tight.log
 
 # ------------------------------------------------------------------------------

@@ -154,13 +154,19 @@ VDD_AON has no slice part. A missing report, check or rail fails.
 ==============
 
 ``scripts/flat_timing.tcl`` runs in the static timing analyser, one session
-for each mode. It reads the kit's slow and fast libraries, links the top's
-final netlist with the slice's final netlist, reads the top's parasitics and
-the slice's for each of ``u_slice0`` to ``u_slice3``, applies the mode's SDC
-with propagated clocks, and reports the worst setup and hold slack and their
-totals at both corners. The same modes are also timed with the slices as their
-timing views, for comparison with the top's own sign-off. The modes are
-``func_on``, ``func_off`` and ``scan_shift``.
+for each mode and corner. It reads the kit's libraries of the corner, links
+the top's final netlist with the slice's final netlist, reads the top's
+parasitics and the slice's for each of ``u_slice0`` to ``u_slice3``, applies
+the mode's SDC with the clock trees marked built and the clocks propagated,
+and reports the worst setup and hold slack and their totals. Every driver
+must carry parasitics, or the session stops. The same modes are also timed
+with the slices as their timing views, for comparison with the top's own
+sign-off. The modes are ``func_on``, ``func_off`` and ``scan_shift``, and the
+corners slow (1.08 V, 125 C) and fast (1.32 V, -40 C).
+
+Each corner has a session of its own because the analyser, with two corners
+defined, kept only the last of the four ``read_spef -path`` reads of a
+corner, which left three slices without parasitics.
 
 The check fails when any input is missing, when fewer than 12 rows come out,
 or when a flat row has negative setup or hold slack. The rows on the timing
@@ -197,9 +203,10 @@ Target                     Fault                                          Seen a
 ``irsum-selftest``         ``tests/cases/irsum``: VSS drops of 0.58 %     rail over 1.6 %, rail without a figure,
                            and 1.05 %, a report without VDD_AON, an       report missing
                            absent report
-``flat-timing-selftest``   ``tests/cases/flat_timing``: absent sign-off   input missing, negative slack at both
-                           folder, and 0.5 ns clocks on the synthesized   corners
-                           netlists without parasitics
+``flat-timing-selftest``   an absent top netlist, ``empty.spef`` as the   input missing, parasitics missing,
+                           slices' parasitics, and ``tight.sdc`` with     negative slack
+                           0.5 ns clocks (both in
+                           ``tests/cases/flat_timing``)
 ``slice-shape-selftest``   ``tests/cases/slice_shape/square.def``: a      outline not within 1 % of 1.5
                            square outline
 =========================  =============================================  ==========================================

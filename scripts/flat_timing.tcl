@@ -4,18 +4,18 @@
 
 # Every input must be there: a missing file ends the run with an error, so
 # that no mode or corner is reported from partial data.
-foreach name {FLAT_MODE FLAT_VIEW FLAT_SDC FLAT_RESULT PLATFORM_DIR FLAT_TOP_NETLIST
-              FLAT_TOP_SPEF_SLOW FLAT_TOP_SPEF_FAST} {
+foreach name {FLAT_MODE FLAT_VIEW FLAT_CORNER FLAT_SDC FLAT_RESULT PLATFORM_DIR FLAT_TOP_NETLIST} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "flat timing: $name is not set"
     }
 }
+set corner [string toupper $::env(FLAT_CORNER)]
 if {$::env(FLAT_VIEW) eq "flat"} {
-    set slice_files {FLAT_SLICE_NETLIST FLAT_SLICE_SPEF_SLOW FLAT_SLICE_SPEF_FAST}
+    set slice_files [list FLAT_SLICE_NETLIST FLAT_SLICE_SPEF_$corner]
 } else {
-    set slice_files {FLAT_SLICE_LIB_SLOW FLAT_SLICE_LIB_FAST}
+    set slice_files [list FLAT_SLICE_LIB_$corner]
 }
-foreach name [concat {FLAT_SDC FLAT_TOP_NETLIST FLAT_TOP_SPEF_SLOW FLAT_TOP_SPEF_FAST} $slice_files] {
+foreach name [concat FLAT_SDC FLAT_TOP_NETLIST FLAT_TOP_SPEF_$corner $slice_files] {
     if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
         error "flat timing: $name ([expr {[info exists ::env($name)] ? $::env($name) : {unset}}]) is missing"
     }
@@ -26,24 +26,28 @@ set view $::env(FLAT_VIEW)
 set lib  $::env(PLATFORM_DIR)/lib
 
 # ------------------------------------------------------------------------------
-# Libraries by corner
+# Libraries of the corner
 # ------------------------------------------------------------------------------
 
-define_corners slow fast
-
-foreach file [list sg13g2_stdcell_slow_1p08V_125C.lib \
-                   RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-                   RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib] {
-    read_liberty -corner slow $lib/$file
+# Each corner runs in a session of its own: with two corners defined, a
+# second read_spef -path into one corner dropped the first instance's
+# parasitics, so the four slices could not all be annotated.
+if {$corner eq "SLOW"} {
+    set files {sg13g2_stdcell_slow_1p08V_125C.lib
+               RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+               RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib}
+} elseif {$corner eq "FAST"} {
+    set files {sg13g2_stdcell_fast_1p32V_m40C.lib
+               RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+               RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib}
+} else {
+    error "flat timing: corner $::env(FLAT_CORNER) is neither slow nor fast"
 }
-foreach file [list sg13g2_stdcell_fast_1p32V_m40C.lib \
-                   RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
-                   RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib] {
-    read_liberty -corner fast $lib/$file
+foreach file $files {
+    read_liberty $lib/$file
 }
 if {$view eq "abstract"} {
-    read_liberty -corner slow $::env(FLAT_SLICE_LIB_SLOW)
-    read_liberty -corner fast $::env(FLAT_SLICE_LIB_FAST)
+    read_liberty $::env(FLAT_SLICE_LIB_$corner)
 }
 
 # ------------------------------------------------------------------------------
@@ -56,38 +60,46 @@ if {$view eq "flat"} {
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design tru_top
 
-read_spef -corner slow $::env(FLAT_TOP_SPEF_SLOW)
-read_spef -corner fast $::env(FLAT_TOP_SPEF_FAST)
+read_spef $::env(FLAT_TOP_SPEF_$corner)
 if {$view eq "flat"} {
     foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
-        read_spef -corner slow -path $slice $::env(FLAT_SLICE_SPEF_SLOW)
-        read_spef -corner fast -path $slice $::env(FLAT_SLICE_SPEF_FAST)
+        read_spef -path $slice $::env(FLAT_SLICE_SPEF_$corner)
     }
+}
+# Every driver must carry parasitics, or the slack means little
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+puts $annotation
+if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated} $annotation]} {
+    error "flat timing: parasitics are missing on some nets"
 }
 
 # ------------------------------------------------------------------------------
 # Constraints of the mode
 # ------------------------------------------------------------------------------
 
+# The layouts are routed, so the port budgets count from the built trees'
+# mean arrival, as the constraints' helper does once the tree is marked built.
+set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
-# Slack at both corners
+# Slack
 # ------------------------------------------------------------------------------
 
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns  [sta::worst_slack -min]
+set hold_tns  [sta::total_negative_slack -min]
+set line [format "%-10s %-8s %-5s %9.3f %10.3f %9.3f %10.3f" $mode $view $::env(FLAT_CORNER) \
+              $setup_wns $setup_tns $hold_wns $hold_tns]
+puts "flat timing: $line"
 set result [open $::env(FLAT_RESULT) a]
-foreach corner {slow fast} {
-    set setup_wns [sta::worst_slack -max -corner $corner]
-    set setup_tns [sta::total_negative_slack -max -corner $corner]
-    set hold_wns  [sta::worst_slack -min -corner $corner]
-    set hold_tns  [sta::total_negative_slack -min -corner $corner]
-    set line [format "%-10s %-8s %-5s %9.3f %10.3f %9.3f %10.3f" $mode $view $corner \
-                  $setup_wns $setup_tns $hold_wns $hold_tns]
-    puts "flat timing: $line"
-    puts $result $line
-}
+puts $result $line
 close $result
 
-report_checks -path_delay max -corner slow -group_path_count 3 -format end
-report_checks -path_delay min -corner fast -group_path_count 3 -format end
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay min -format full_clock_expanded
