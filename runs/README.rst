@@ -21,8 +21,11 @@ Run  Level and change                  Stage         WNS (ns)  TNS (ns)  Hold (n
 08   slice, comparator count 1 to 4    synthesis     \-        \-        \-         \-        \-   \-
 09   slice, SRAM channels and ties     global route  +0.747    0         +0.10      23        \-   409,755
 10   top, SRAMs stacked, sparse grid   global route  +0.832    0         +0.10      662       \-   566,214
+11   slice, routed, sign-off           final         +0.641    0         +0.058     9         0    411,549
 ===  ================================  ============  ========  ========  =========  ========  ===  ==========
 
-No run has reached detailed routing, so no DRC count exists yet. Runs 01 and
-04 were made on the RTL as it stood before its first commit. Each record
-says which stages were run and what was left unchecked.
+Run 11 is the first to reach detailed routing. Its slacks and DRC count are
+the sign-off command's, from extracted parasitics and the kit's rule deck, and
+its hold figure is the worst corner's. Runs 01 and 04 were made on the RTL as
+it stood before its first commit. Each record says which stages were run and
+what was left unchecked.
