@@ -285,10 +285,10 @@ the north and south die edges, as given in the table below (x in um, each pin
 Net        Taps  Positions on each edge (north and south alike)
 =========  ====  ==================================================================
 VDD_AON    4     1.00 to 33.84 and 3,466.80 to 3,499.64 (west and east margins)
-VDD_CAP    6     39.84 to 119.84 (west slice), 1,752.82 to 1,770.24 and
-                 1,770.24 to 1,850.24 (east slice, channel half and its strip)
-VSS        6     1,650.40 to 1,730.40 and 1,730.40 to 1,747.82 (west slice, its
-                 strip and channel half), 3,380.80 to 3,460.80 (east slice)
+VDD_CAP    6     39.84 to 139.84 (west slice), 1,752.82 to 1,770.24 and
+                 1,770.24 to 1,870.24 (east slice, channel half and its strip)
+VSS        6     1,630.40 to 1,730.40 and 1,730.40 to 1,747.82 (west slice, its
+                 strip and channel half), 3,360.80 to 3,460.80 (east slice)
 =========  ====  ==================================================================
 
 Each slice is fed by a TopMetal2 comb. A VDD_CAP trunk runs over the slice's
@@ -297,10 +297,10 @@ nearer die edge to the spine. Fingers 20 um wide leave the trunks every
 80 um, VDD_CAP and VSS in turn, 40 um apart, and stop 10 um short of the
 other trunk. They cross the slice's TopMetal1 straps and join those of their
 own net by TopVia2 arrays. The trunks beside the centre channel widen into it
-up to a 5 um slit at its middle, and carry two taps each. Three of the
-slice's 67 TopMetal1 straps lie under a trunk of the other net (two VSS
-straps under the VDD_CAP trunk and one VDD_CAP strap under the VSS trunk)
-and are fed through the slice's own Metal5 straps. The VSS trunks end in the
+up to a 5 um slit at its middle, and carry two taps each. Each finger reaches
+5 um into its own trunk. Four of the slice's 67 TopMetal1 straps lie under a
+trunk of the other net (two of each net) and are fed through the slice's own
+Metal5 straps. The VSS trunks end in the
 spine's edge straps. The VDD_CAP trunks pass through gaps in those straps to a
 6 um VDD_CAP strap on each side of the spine, and a 10 um TopMetal1 link
 across the spine joins the two, so that the four combs form one net. These
@@ -343,17 +343,23 @@ figures are given in the table below for the chosen widths.
 ==================================  ===============  ==============
 Part of the path                    Width            Drop (mV)
 ==================================  ===============  ==============
-Trunk, tap to far finger            80 um            5.9
+Trunk, tap to far finger            100 um           4.7
 Finger, trunk to far end            20 um            2.1
 TopVia2 arrays, about 30 cuts each  \-               under 0.1
-Total, VDD_CAP or slice VSS         \-               8.0 (0.67 %)
+Total, VDD_CAP or slice VSS         \-               6.8 (0.57 %)
 ==================================  ===============  ==============
 
 A trunk of 50 um would have reached 11.5 mV, too close to the limit for an
 estimate of the slice's power. The fingers cover half of the TopMetal2 over
-the slices, inside the kit's density range of 25 to 70 %. The figures are
-estimates from the slice's planned power and will be replaced by the
-sign-off IR runs of both levels.
+the slices, inside the kit's density range of 25 to 70 %.
+
+The sign-off's static analysis, with every slice at the planned 65 mW and the
+top's own cells at the drain phase's activity (301.3 mW in all), first read
+1.04 % on VSS with trunks of 80 um, 12.5 mV at ``u_slice3``, where the ground
+trunks also carry the spine's current. Trunks of 100 um brought every net
+under the limit, with the figures given in section 4. The slice's power is
+the plan's estimate, because the slice's timing views carry none, so these
+figures are estimates too.
 
 3.4 Clock trees
 ---------------
@@ -368,7 +374,10 @@ buffers at the root of the link and ring trees delays each to the core tree's
 mean latency, 11 and 15 stages, with the nets of moved cells routed again
 (``flow/tru_top/eco_clocks.tcl``). Both clocks are asynchronous to the core
 in function, and their port budgets count from the mean arrival at their
-registers, so the chains cost nothing else.
+registers, so the chains cost nothing else. A second stage
+(``flow/tru_top/eco_hold.tcl``) repairs hold under the scan-shift constraints
+with a margin of 0.05 ns, because the flow repairs hold only in function,
+where the scan inputs are held. It added 106 buffers at 7 endpoints.
 
 3.5 Scan
 --------

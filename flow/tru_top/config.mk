@@ -88,7 +88,7 @@ export GROUND_NET       = VSS
 
 # TopMetal2 comb over each slice and the spine's straps, sized for 1.0 % of
 # drop in doc/floorplan.rst
-export TRUNK_WIDTH       = 80
+export TRUNK_WIDTH       = 100
 export FINGER_WIDTH      = 20
 export FINGER_PITCH      = 80
 export SPINE_STRAP_WIDTH = 20
@@ -106,6 +106,7 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export MAX_WIRE_LENGTH                    = 400
 export SETUP_SLACK_MARGIN                 = 0.0
 export HOLD_SLACK_MARGIN                  = 0.1
+export SCAN_HOLD_MARGIN                   = 0.05
 export CTS_MAX_SKEW                       = 0.15
 
 # ------------------------------------------------------------------------------

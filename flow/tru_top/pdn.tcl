@@ -324,10 +324,12 @@ foreach slice $slices {
         wire $ground $tm2 $vss_x1 0.0 $vss_x2 [expr {$spine_bottom + $strap / 2}]
     }
 
+    # Each finger reaches 5 um into its own trunk, so that the grid analysis
+    # sees the two joined, which it does not for shapes that only abut
     for {set y [expr {$y1 + 15.0}]} {$y + $pitch / 2 + $finger <= $y2 - 5.0} {set y [expr {$y + $pitch}]} {
-        wire $slice_power $tm2 $cap_x2 $y [expr {$vss_x1 - $finger_gap}] [expr {$y + $finger}]
+        wire $slice_power $tm2 [expr {$cap_x2 - 5.0}] $y [expr {$vss_x1 - $finger_gap}] [expr {$y + $finger}]
         set y_vss [expr {$y + $pitch / 2}]
-        wire $ground $tm2 [expr {$cap_x2 + $finger_gap}] $y_vss $vss_x1 [expr {$y_vss + $finger}]
+        wire $ground $tm2 [expr {$cap_x2 + $finger_gap}] $y_vss [expr {$vss_x1 + 5.0}] [expr {$y_vss + $finger}]
         incr fingers 2
     }
 }
