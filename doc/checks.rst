@@ -215,48 +215,82 @@ Target                     Fault                                          Seen a
 ===========
 
 The results below come from ``make -k checks`` and ``make -k
-checks-selftest`` at commit ``d114c7f``. The netlists were the synthesized
-ones of that time for ``xcheck``, ``clampcheck`` and ``bistsim``, and the
-netlists after global placement with stitched chains for ``scansim`` (the
-slice's from a layout run outside ``build/tru_slice``, named with
-``SCAN_SLICE_NETLIST`` and ``SCAN_SLICE_REPORT``).
+checks-selftest`` at commit ``e2cdcf4``. ``xcheck``, ``clampcheck`` and
+``bistsim`` ran on the synthesized netlists, ``scansim`` on the final
+netlists of both levels, and ``flat-timing`` on the outputs of the sign-off
+runs of both levels. The rows marked final come from the same targets with
+``TOP_NETLIST`` and ``SLICE_NETLIST`` set to the final netlists.
 
 ===============  ====================================  ========  ===================================================
 Check            Run                                   Result    Figures
 ===============  ====================================  ========  ===================================================
 xcheck           RTL, unknown and random start         pass      2,014 samples, 0 unknown or wrong
-xcheck           top and slice netlists, both starts   pass      2,014 samples, 0 unknown or wrong
-clampcheck       RTL                                   fail      clamp outputs 0 in 3,092,808 bit samples over
-                                                                 4,157 cycles off; clamps open 5 cycles after the
-                                                                 last write; 16 reset edges; 1,682 buffer lines
-                                                                 equal to the model after each capture; 6 of 6
-                                                                 triggers forwarded while off; upload 1 beat
-                                                                 against 9,900 in the model
-clampcheck       top and slice netlists                fail      the same figures as the RTL
-bistsim          top and slice netlists                pass      ``BIST_STATUS`` = 0x10F
-scansim          slice, 4 chains                       pass      4 x 928 flops
-scansim          top, 24 chains                        pass      16 x 928 through the slices, 5 x 810, 808,
-                                                                 416 (``clk_lnk``) and 97 (``clk_ring``)
-irsum            sign-off reports                      not run   no sign-off run of either level yet
-flat-timing      final netlists and parasitics         not run   no sign-off run of either level yet
+xcheck           synthesized netlists, both starts     pass      2,014 samples, 0 unknown or wrong
+xcheck           final netlists                        fail      ``scan_out`` unknown in 403 of 2,014 samples
+clampcheck       RTL                                   pass      clamp outputs 0 in 3,093,552 bit samples over
+                                                                 4,158 cycles off; 6 of 6 triggers forwarded;
+                                                                 clamps open 5 cycles after the last write;
+                                                                 16 reset edges; 1,682 buffer lines and 9,900
+                                                                 and 9,904 upload beats equal to the model
+clampcheck       synthesized netlists                  pass      the same figures as the RTL
+clampcheck       final netlists                        fail      the same figures, with ``scan_out`` unknown in
+                                                                 2,007 of 4,158 cycles off
+bistsim          synthesized and final netlists        pass      ``BIST_STATUS`` = 0x10F
+scansim          final slice netlist                   pass      4 x 928 flops
+scansim          final top and slice netlists          pass      16 x 928 through the slices, 5 x 811 and 808
+                                                                 (``clk_core``), 416 (``clk_lnk``), 97
+                                                                 (``clk_ring``)
+irsum            sign-off reports                      fail      the slice's ``ir`` check has no figures, and the
+                                                                 top's run had not finished
+flat-timing      sign-off outputs of both levels       fail      ``scan_shift`` hold -1.603 ns at slow
+slice-shape      final slice DEF                       pass      die 1.5008, core 1.5024
 ===============  ====================================  ========  ===================================================
 
-Every selftest found its fault. The flat timing script was also tried on the
-synthesized netlists without parasitics, where it took 16 s a mode. The scan
-shift ran on netlists before the clock tree, whose zero-delay simulation
-has no clock buffers to race. The simulator was seen to order a flop behind
-three clock buffers correctly in a small trial, but the scan shift has not
-yet run on a netlist with its clock tree.
+The flat timing rows are given in the table below, in ns.
 
-The clamp check fails on two findings in the design, which it keeps as
-listed misses.
+==========  ========  ======  =======  =========  =======  ========
+Mode        View      Corner  Setup    Setup TNS  Hold     Hold TNS
+==========  ========  ======  =======  =========  =======  ========
+func_on     flat      slow    0.701    0.000      0.189    0.000
+func_on     flat      fast    3.049    0.000      0.064    0.000
+func_off    flat      slow    0.836    0.000      0.189    0.000
+func_off    flat      fast    3.051    0.000      0.064    0.000
+scan_shift  flat      slow    18.200   0.000      -1.603   -167.596
+scan_shift  flat      fast    19.185   0.000      -0.638   -66.429
+func_on     abstract  slow    0.836    0.000      0.189    0.000
+func_on     abstract  fast    3.051    0.000      0.064    0.000
+func_off    abstract  slow    0.836    0.000      0.189    0.000
+func_off    abstract  fast    3.051    0.000      0.064    0.000
+scan_shift  abstract  slow    18.200   0.000      -1.603   -167.669
+scan_shift  abstract  fast    19.185   0.000      -0.638   -66.427
+==========  ========  ======  =======  =========  =======  ========
 
-* The drain uploads only a trailer with no records while all four slices are
-  frozen with about 420 lines each. A read request taken at edge 3384 shows
-  ``rd_valid`` at edge 3387, one edge after the merger samples it, so the
-  merger drops every slice as no longer frozen. The interface gives two
-  cycles from request to data. The sign-off bench's workload run fails the
-  same way on the RTL.
-* ``ARM_LO`` keeps the last armed stamp (0xA50) after power-down, where the
-  interface says that power-down clears the armed stamp. The armed bit itself
-  is cleared, and no arming happens while the slices are off.
+The flat worst setup path at slow (0.701 ns) runs inside a slice, from an
+SRAM's read data to its register, and agrees with the slice's own sign-off.
+The slice's outputs were those of its sign-off run on the layout of 12:24,
+the top's those of its run on the layout of 12:57.
+
+Every selftest found its fault.
+
+The checks found the misses below, which stay listed until they are mended.
+
+* In ``scan_shift`` the request, drop flag and access fields that cross
+  from ``clk_ring`` into ``clk_core`` miss hold by up to 1.603 ns at slow
+  (``u_reg_ring.u_node.req`` to ``u_reg_ring.u_sync_req.meta_q``), because
+  every clock port carries the one test clock and the trees of the two
+  clocks differ in latency. The abstract view shows the same paths, so the
+  top's own sign-off will report them.
+* The final top netlist drives ``scan_out[16]`` to ``scan_out[23]`` from the
+  last flop of each top chain, where the RTL ties them to 0. In functional
+  mode ``scan_out[19]`` and ``scan_out[21]`` to ``scan_out[23]`` are unknown
+  after reset, because those chains end on flops without reset
+  (``u_merger.u_fifo.bank_q[127]``, ``u_link_rx.u_fifo.store_q[2][37]``,
+  ``u_reg_ring.u_node.frame[4][3]``) or on one that loads unknown data
+  (``u_trig_seq.op_time_q[37]``).
+* The slice's sign-off ``ir`` check could not run, because its workload did
+  not converge on the final netlist in the bench's simulator, so the drop
+  sum has no figures yet.
+
+Two misses found earlier were mended in the design before this run: the
+merger took slice read data one cycle too early, so a drain sent only its
+trailer, and ``ARM_LO`` kept the last armed stamp after power-down.
