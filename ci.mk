@@ -21,6 +21,11 @@ early-slice:
 	$(MAKE) --no-print-directory LEVEL=tru_slice $(BUILD)/tru_slice/pnr/global_place.odb
 	$(SIGNOFF) run signoff/tru_slice.toml --early $(BUILD)/tru_slice/pnr/global_place.def --out $(BUILD)/ci/early_slice
 
+# CI does not lay out the slice, so the top is synthesized with the slice as
+# a black box without timing views, in a folder of its own.
+BLACKBOX_BUILD := $(BUILD)/ci/blackbox
+TOP_SRAM_LIB   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
 early-top:
-	$(MAKE) --no-print-directory synth-top
-	$(SIGNOFF) run signoff/tru_top.toml --early $(BUILD)/tru_top/synth/tru_top.v --out $(BUILD)/ci/early_top
+	$(MAKE) --no-print-directory LEVEL=tru_top synth BUILD=$(BLACKBOX_BUILD) ADDITIONAL_LIBS=$(TOP_SRAM_LIB)
+	$(SIGNOFF) run signoff/tru_top.toml --early $(BLACKBOX_BUILD)/tru_top/synth/tru_top.v --out $(BUILD)/ci/early_top

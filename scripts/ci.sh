@@ -49,7 +49,7 @@ step top_early   make early-top
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets
 # ------------------------------------------------------------------------------
-step floorplan          make check-floorplan
+step floorplan          make check-floorplan PLACED_DEF=build/tru_slice/pnr/global_place.def
 step floorplan_selftest make check-floorplan-selftest
 
 # ------------------------------------------------------------------------------
