@@ -393,25 +393,33 @@ The results of the levels are given in the table below, at the slow
 corner with the 5 % derates and 250 ps setup uncertainty of the constraints.
 Slack before the clock tree is on ideal clocks. The final slice's figures are
 the sign-off command's, from extracted parasitics, with hold at the worst
-corner (run 11).
+corner (run 11), and so are the final top's (run 12), which times the slices
+by their views.
 
-======================  ===============  ===============  ===============
-Figure                  Slice, placed    Slice, final     Top, placed
-                        (run 03)         (run 11)         (run 05)
-======================  ===============  ===============  ===============
-Cells                   18,553           23,828           24,128
-Cell area (um2)         357,756          411,549          500,571
-Utilization             52.1 %           53.8 %           41.1 %
-Setup WNS (ns)          +0.890           +0.641           +0.972
-Setup TNS (ns)          0                0                0
-Hold WNS (ns)           not timed        +0.058           not timed
-======================  ===============  ===============  ===============
+======================  ===============  ===============  ===============  ===============
+Figure                  Slice, placed    Slice, final     Top, placed      Top, final
+                        (run 03)         (run 11)         (run 05)         (run 12)
+======================  ===============  ===============  ===============  ===============
+Cells                   18,553           23,828           24,128           32,464
+Cell area (um2)         357,756          411,549          500,571          573,467
+Utilization             52.1 %           53.8 %           41.1 %           40.9 %
+Setup WNS (ns)          +0.890           +0.641           +0.972           +0.816
+Setup TNS (ns)          0                0                0                0
+Hold WNS (ns)           not timed        +0.058           not timed        +0.103
+======================  ===============  ===============  ===============  ===============
 
 The final slice's cells include 4,243 tie cells, one for each tied pin, and
 the tree, hold and repair buffers. Its global route left 9 tracks of
 overflow, all on edges with free tracks, and the detailed route no marker.
 Run 09 derives the channel width from the global route, and run 11 gives
 the sign-off results.
+
+The final top's global route left 176 tracks of overflow, all on edges with
+free tracks, and the detailed route no marker. Its static IR drops at
+301.3 mW, with each slice at the planned 65 mW, are 4.93 mV (0.41 %) on
+VDD_AON, 8.89 mV (0.74 %) on VDD_CAP and 10.4 mV (0.87 %) on VSS, under the
+top's share of 1.0 %. The final top is drawn in ``doc/tru_top_final.png``
+by ``flow/common/picture.tcl`` from the final DEF of run 12.
 
 Pictures of the placed levels are in ``doc/floorplan_tru_slice.png`` and
 ``doc/floorplan_tru_top.png``. They are drawn by ``flow/common/picture.tcl``

@@ -22,6 +22,7 @@ Run  Level and change                  Stage         WNS (ns)  TNS (ns)  Hold (n
 09   slice, SRAM channels and ties     global route  +0.747    0         +0.10      23        \-   409,755
 10   top, SRAMs stacked, sparse grid   global route  +0.832    0         +0.10      662       \-   566,214
 11   slice, routed, sign-off           final         +0.641    0         +0.058     9         0    411,549
+12   top, routed, ECOs, sign-off       final         +0.816    0         +0.103     176       \-   573,467
 ===  ================================  ============  ========  ========  =========  ========  ===  ==========
 
 Run 11 is the first to reach detailed routing. Its slacks and DRC count are

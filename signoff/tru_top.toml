@@ -152,3 +152,7 @@ reason = "scan chains are stitched after the first global placement"
 workload = "test=workload"
 from_ns  = "drain_start_ns"
 to_ns    = "drain_end_ns"
+
+# Each slice counts at its capture peak while the merger drains. Its timing
+# views carry no power, so the plan's estimate of 65 mW a slice stands in.
+macro_mw.tru_slice = 65.0
