@@ -77,4 +77,13 @@ chains reaches a core-timed port whatever it is. That needs the port's clock
 in the constraints or a listed crossing, and stands in ``signoff/pending``.
 
 The two ECO stages are run by hand between detailed route and final,
-because the build has no rule for a level's own stages yet.
+because the build has no rule for a level's own stages yet. The final layout
+was made by ``make LEVEL=tru_top route``, then the layout tool on
+``flow/tru_top/eco_clocks.tcl`` (from ``detail_route.odb``) and on
+``flow/tru_top/eco_hold.tcl`` with ``SDC_FILE`` set to the scan-shift
+constraints, then ``flow/common/final.tcl`` and ``flow/common/stream_gds.py``
+as the Makefile's ``final`` rules run them.
+
+The whole sign-off's DRC of the first layout had not finished when this
+record was written, so no DRC count is recorded, and DRC and LVS were not run
+on the final layout.
