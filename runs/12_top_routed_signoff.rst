@@ -71,6 +71,20 @@ IR drop on VSS                     not run         1.04 %          passed
 Sign-off slack items passed        60 of 66        66 of 66        see README
 =================================  ==============  ==============  ==============
 
+The single checks on the final layout reported:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   PASS  electrical   28 of 28 items passed
+   PASS  slack        66 of 66 items passed
+   PASS  routing      6 of 6 items passed
+   figures: setup_slack_ns=0.81614 hold_slack_ns=0.1029
+   PASS  power        5 of 5 items passed
+   PASS  ir           3 of 3 items passed
+   figures: power_mw=301.3
+   FAIL  crossings    10 of 12 items passed
+
 The scan outputs 22 and 23 still cross: the functional modes time every
 ``scan_out`` port against ``clk_core``, so the last flop of the link and ring
 chains reaches a core-timed port whatever it is. That needs the port's clock
