@@ -88,6 +88,14 @@ modes     = ["scan_shift"]
 input_ns  = [0.0, 3.75]
 output_ns = [0.0, 3.75]
 
+# The scan ports keep their shift budget in the functional modes, where the
+# chains' last flops still drive them.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func_on", "func_off"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
 # ------------------------------------------------------------------------------
 # Clock-domain crossings
 # ------------------------------------------------------------------------------
