@@ -1964,9 +1964,22 @@ class tru_bench;
   // Edge handlers, called by the bench top
   // ==========================================================================
 
+  // Power-on reset
+  // A simulator applies a reset that is low from the start only at the first
+  // edge of its clock, and flops behind a reset synchroniser that starts low
+  // do the same. The monitors therefore judge a domain's outputs only from
+  // the edge after the first one that sees its reset low.
+  bit core_reset_acted;
+  bit lnk_reset_acted;
+  bit ring_reset_acted;
+
   function void core_rise();
     core_edge++;
     edge_time.push_back($realtime);
+    if (!core_reset_acted) begin
+      core_reset_acted = vif.rst_core_n === 1'b0;
+      return;
+    end
 
     // upload monitor
     if (up_held && vif.rst_core_n === 1'b1) begin
@@ -2063,6 +2076,10 @@ class tru_bench;
 
   function void ring_rise();
     ring_edge++;
+    if (!ring_reset_acted) begin
+      ring_reset_acted = vif.rst_ring_n === 1'b0;
+      return;
+    end
     if (vif.ring_out_valid === 1'b1) begin
       ring_shift = {ring_shift[55:0], vif.ring_out_data};
       ring_count++;
@@ -2079,6 +2096,10 @@ class tru_bench;
   endfunction
 
   function void link_rise();
+    if (!lnk_reset_acted) begin
+      lnk_reset_acted = vif.rst_lnk_n === 1'b0;
+      return;
+    end
     if (vif.ltx_valid === 1'b1) begin
       ltx_shift = {ltx_shift[55:0], vif.ltx_data};
       ltx_count++;
@@ -2138,7 +2159,15 @@ class tru_bench;
     ring_edge = 0;
     ring_last_start = -100;
     ring_tag = 0;
+    ring_count = 0;
+    ring_partial = 0;
     ltx_next = 0;
+    ltx_count = 0;
+    ltx_fragments = 0;
+    up_held = 0;
+    core_reset_acted = 0;
+    lnk_reset_acted = 0;
+    ring_reset_acted = 0;
     regulator_auto = 1;
     ready_mode = READY_ALWAYS;
     ready_permille = 1000;
