@@ -938,14 +938,24 @@ class tru_bench;
   // ==========================================================================
 
   task run_random();
+    localparam longint HIGH_TIME = 48'h0800_0010_0000;
     int            post;
     int            trigger_slice;
+    int            segment;
     longint        trigger_edge;
+    longint        beat_edge;
     slice_status_t status [4];
     bit            frozen [4];
     int            densities [6] = '{20, 60, 150, 400, 800, 1000};
     int            valids [3] = '{400, 800, 1000};
     bring_up(1);
+
+    // A received re-epoch moves the hub time to bits 43 and 20 set, so that
+    // record times and gaps use the high time bits
+    link_expect_forward(link_message(MSG_REEPOCH, 1, OTHER_HUB, HIGH_TIME), "re-epoch to a high hub time");
+    segment = clock.add_segment(1);
+    probe_segment = segment;
+    reg_expect(REG_EPOCH, 1, "EPOCH after a re-epoch to a high hub time");
     post = 100 + random.below(300);
     trigger_slice = random.below(4);
     write_post(post);
@@ -963,20 +973,22 @@ class tru_bench;
       end
       wait_core(150 + random.below(350));
     end
-    freeze_on_marker(trigger_slice, 5, post, 0, trigger_edge, status);
+    freeze_on_marker(trigger_slice, 5, post, segment, trigger_edge, status);
     streams(PROBE_RANDOM, 0);
+    check(status[0].mark_stamp >= HIGH_TIME && status[0].mark_stamp < HIGH_TIME + 'h10_0000,
+          $sformatf("mark stamp %0h not on the high hub time", status[0].mark_stamp));
     for (int s = 0; s < 4; s++) begin
       frozen[s] = 1;
       note($sformatf("slice %0d: %0d words logged", s, slices[s].log.size()));
     end
     ready_mode = READY_RANDOM;
     ready_permille = 700;
-    predict(frozen, 0, 1);
+    predict(frozen, 1, 1);
     for (int s = 0; s < 4; s++)
       note($sformatf("slice %0d: %0d lines written, wrap %0d", s, slices[s].lines_written, slices[s].wrap));
     drain_and_compare(60000, "random upload");
     for (int s = 0; s < 4; s++)
-      rebuild_check(s, 0, "random");
+      rebuild_check(s, segment, "random");
   endtask
 
   // ==========================================================================
@@ -1089,7 +1101,66 @@ class tru_bench;
     ready_permille = 500;
     predict(frozen, 0, 1);
     drain_and_compare(60000, "upload under back-pressure");
+    streams_off();
+    drain_cut_by_rearm();
   endtask
+
+  // The buffers are drained again with the upload stalled, and a rearm in
+  // the drain takes every slice out of FROZEN. The merger must drop them,
+  // so the packet holds only a head of each slice's records. The data bytes
+  // of a slice's last record are not compared, because the rearm can refuse
+  // its re-read and the merger still sends the record.
+  task drain_cut_by_rearm();
+    logic [63:0] seen [$];
+    record_t     records [$];
+    int          taken [4];
+    bit          complete;
+    ready_mode = READY_RANDOM;
+    ready_permille = 0;
+    reg_write(REG_CAP_CTRL, CAP_RUN | CAP_DRAIN);
+    reg_write(REG_CAP_CTRL, CAP_RUN | CAP_REARM);
+    ready_mode = READY_ALWAYS;
+    collect_packet(20000, seen, complete);
+    check(complete, "drain cut by a rearm: packet not finished");
+    if (!complete)
+      return;
+    decode_packet(seen, records);
+    check_value(seen[seen.size() - 1], trailer_beat(records.size(), 1'b0), "drain cut by a rearm: trailer");
+    check(records.size() < expected_records.size() / 2,
+          $sformatf("drain cut by a rearm: %0d of %0d records uploaded", records.size(), expected_records.size()));
+    taken = '{0, 0, 0, 0};
+    foreach (records[i]) begin
+      int slice;
+      int order;
+      bit last;
+      slice = records[i].slice;
+      last = 1;
+      for (int later = i + 1; later < records.size(); later++)
+        if (records[later].slice == slice)
+          last = 0;
+      order = 0;
+      foreach (expected_records[k])
+        if (expected_records[k].slice == slice) begin
+          if (order == taken[slice]) begin
+            check(same_record(records[i], expected_records[k], !last),
+                  $sformatf("drain cut by a rearm: record %0d is %s, expected %s", i, record_text(records[i]),
+                            record_text(expected_records[k])));
+            break;
+          end
+          order++;
+        end
+      taken[slice]++;
+    end
+    wait_states(ST_CAPTURE, 10, "slices capture after the rearm");
+  endtask
+
+  function bit same_record(record_t a, record_t b, bit with_data);
+    logic [127:0] keep;
+    for (int g = 0; g < 16; g++)
+      keep[8*g +: 8] = {8{a.mask[g] && with_data}};
+    return a.time_stamp == b.time_stamp && a.epoch == b.epoch && a.slice == b.slice && a.mask == b.mask &&
+           (a.word & keep) == (b.word & keep);
+  endfunction
 
   // ==========================================================================
   // Run: memory test
@@ -1106,6 +1177,8 @@ class tru_bench;
     wait_states(ST_IDLE, 2, "slices idle before the memory test");
     start_edge = core_edge;
     reg_write(REG_CAP_CTRL, CAP_BIST);
+    reg_write(REG_CAP_CTRL, CAP_RUN);
+    check(core_edge - start_edge < BIST_CYCLES, "run not written during the memory test");
     for (int poll = 0; poll < 80; poll++) begin
       reg_read(REG_BIST_STATUS, data);
       if (core_edge - start_edge < BIST_CYCLES)
@@ -1115,6 +1188,12 @@ class tru_bench;
     end
     check_value(data & 'h10F, 'h10F, "memory test finishes");
     check_value(data & 'h2F0, 0, "memory test fail bits");
+
+    // the rise of run during the test was lost
+    wait_core(20);
+    reg_read(REG_CAP_STATUS, data);
+    check_value(data & 'hFF, 0, "slice states after a run written during the memory test");
+    reg_write(REG_CAP_CTRL, 0);
 
     // a capture after the test
     write_post(60);
