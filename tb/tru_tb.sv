@@ -1547,6 +1547,14 @@ class tru_bench;
     wait_states(ST_FROZEN, 40, "slices freeze");
     link_expect_forward(link_message(MSG_TRIGGER, 0, OTHER_HUB, 48'h0000_0000_0010), "trigger forwarded while frozen");
     expect_armed(local_stamp - 3, "trigger while frozen");
+
+    // a freeze time that wraps past 2^48 has already passed
+    write_post('h200);
+    rearm();
+    link_expect_forward(link_message(MSG_TRIGGER, 0, OTHER_HUB, 48'hFFFF_FFFF_FF00), "trigger whose freeze time wraps");
+    wait_states(ST_FROZEN, 40, "slices freeze at once when the freeze time wraps");
+    reg_read(REG_CAP_STATUS, data);
+    check_value(data[15:12], 'hF, "late flags after an arm whose freeze time wraps");
     reg_read(REG_LINK_ERR, data);
     check_value(data, 32'h0000_0101, "LINK_ERR at the end");
     check(ltx_fragments == 0, "cut message on ltx");
