@@ -1212,6 +1212,23 @@ class tru_bench;
     predict(frozen, 0, 1);
     drain_and_compare(20000, "upload after the memory test");
 
+    // A post-trigger count of 7 puts the freeze time one or two edges after
+    // the edge that registers the arm, so the arm is not late. Two trigger
+    // phases vary the low bits of the stamp.
+    write_post(7);
+    for (int lead = 5; lead <= 6; lead++) begin
+      streams_off();
+      rearm();
+      streams_start(PROBE_FULL, 1);
+      wait_core(40);
+      freeze_on_marker(1, lead, 7, 0, trigger_edge, status);
+      streams(PROBE_FULL, 0);
+      for (int s = 0; s < 4; s++)
+        check(status[s].late == 0, $sformatf("slice %0d late after a post-trigger count of 7", s));
+      predict(frozen, 0, 1);
+      drain_and_compare(20000, $sformatf("upload of a window of 7 words after the trigger, lead %0d", lead));
+    end
+
     // Each comparator word alone: a mask on one 32-bit word picks exactly
     // one full-change word, so the arm carries that word's stamp only if
     // the value and mask words both reached the slice.
