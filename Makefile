@@ -84,6 +84,7 @@ check-floorplan-selftest:
 ifdef LEVEL
 
 include flow/$(LEVEL)/config.mk
+-include flow/$(LEVEL)/eco.mk
 
 export FLOW_DIR   := $(CURDIR)/flow/$(LEVEL)
 LEVEL_DIR         := $(BUILD)/$(LEVEL)
@@ -147,6 +148,21 @@ $(eval $(call layout_stage,clock_tree,$(RESULT_DIR)/detail_place.odb,flow/$(LEVE
 $(eval $(call layout_stage,global_route,$(RESULT_DIR)/clock_tree.odb,))
 $(eval $(call layout_stage,detail_route,$(RESULT_DIR)/global_route.odb,))
 
+# ECO stages of a level (ECO_STAGES in its eco.mk) run in order on the
+# routed database, each from flow/LEVEL/NAME.tcl, with ECO_SDC_NAME as its
+# constraints where it needs another mode's.
+define eco_stage
+$(RESULT_DIR)/$(1).sha: $(2) flow/$(LEVEL)/$(1).tcl flow/$(LEVEL)/eco.mk $(COMMON_TCL) $(CONFIG) $(or $(ECO_SDC_$(1)),$(SDC_FILE)) FORCE
+	$$(stamp)
+
+$(RESULT_DIR)/$(1).odb: export SDC_FILE := $(or $(ECO_SDC_$(1)),$(SDC_FILE))
+$(RESULT_DIR)/$(1).odb: $(RESULT_DIR)/$(1).sha
+	$$(call run_layout,flow/$(LEVEL)/$(1).tcl,$(1),$(2),$$@)
+endef
+
+ROUTED_ODB := $(RESULT_DIR)/detail_route.odb
+$(foreach stage,$(ECO_STAGES),$(eval $(call eco_stage,$(stage),$(ROUTED_ODB)))$(eval ROUTED_ODB := $(RESULT_DIR)/$(stage).odb))
+
 placed: $(RESULT_DIR)/detail_place.odb picture
 
 routed: $(RESULT_DIR)/global_route.odb
@@ -169,11 +185,11 @@ final: $(FINAL_GDS) views
 
 views: $(FINAL_LEF) $(FINAL_LIBS)
 
-$(FINAL_DIR)/final.sha: $(RESULT_DIR)/detail_route.odb flow/common/final.tcl $(COMMON_TCL) $(CONFIG) $(SDC_FILE) FORCE
+$(FINAL_DIR)/final.sha: $(ROUTED_ODB) flow/common/final.tcl $(COMMON_TCL) $(CONFIG) $(SDC_FILE) FORCE
 	$(stamp)
 
 $(FINAL_ODB): $(FINAL_DIR)/final.sha
-	$(call run_layout,flow/common/final.tcl,final,$(RESULT_DIR)/detail_route.odb,$@)
+	$(call run_layout,flow/common/final.tcl,final,$(ROUTED_ODB),$@)
 
 $(FINAL_GDS): $(FINAL_ODB) flow/common/stream_gds.py
 	$(PIN) $(PYTHON) flow/common/stream_gds.py --def $(FINAL_DIR)/$(DESIGN_NAME).def \

@@ -1,0 +1,8 @@
+# ==============================================================================
+# eco.mk: top ECO stages on the routed database
+# ==============================================================================
+
+# Link and ring trees delayed to the core tree, then hold repair under the
+# scan-shift constraints, which the functional repair does not see.
+export ECO_STAGES       = eco_clocks eco_hold
+export ECO_SDC_eco_hold = constraints/tru_top.scan_shift.sdc
