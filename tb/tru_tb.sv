@@ -943,7 +943,6 @@ class tru_bench;
     int            trigger_slice;
     int            segment;
     longint        trigger_edge;
-    longint        beat_edge;
     slice_status_t status [4];
     bit            frozen [4];
     int            densities [6] = '{20, 60, 150, 400, 800, 1000};
