@@ -70,6 +70,8 @@ parasitics.
 | --- | --- | --- | --- | --- |
 | clk_core setup, slow corner | >= 0 at 8.333 ns | +0.641 ns | +0.816 ns | 11, 12 |
 | Hold, worst corner and mode | >= 0 | +0.058 ns | +0.103 ns | 11, 12 |
+| Setup TNS, every mode and corner | 0 | 0 | 0 | 11, 12 |
+| Placed setup WNS, slow corner, before the clock tree | within 5 % of the period | +0.890 ns | +0.972 ns | 03, 05 |
 | Flat timing, every mode, slow and fast | >= 0 | setup +0.642 ns, hold +0.097 ns | | 13 |
 | clk_lnk 100 MHz, clk_ring 20 MHz, scan shift 25 MHz | met | | met in func_on, func_off, scan_shift | 12 |
 | Probe words recorded | 1000 per 1000 | | 1000 | bench workload |
@@ -83,7 +85,8 @@ parasitics.
 | Sum of both levels' drops | <= 1.6 % (2 % at 1.25 x) | | 0.91 % (VSS) | 13 |
 | Routing layers | slice Metal1 to Metal5, top to TopMetal1 | met | met | 11, 12 |
 | Scan chains | <= 1,000 flops, one clock each | 4 x 928 | 6 core, 1 link, 1 ring, longest 811 | 11, 12 |
-| Cells at synthesis (plan) | 17,000 and 14,000 | 14,737 | 19,373 | 08 |
+| Cells at synthesis (plan), comparators | 17,000 and 14,000, 1 to 4 | 14,737, 2 comparators | 19,373 | 08 |
+| Cells in the final layout | | 23,828 (4,243 ties) | 32,464 | 11, 12 |
 | DRC and LVS | no marker | pass | not run on the final layout | 11 |
 
 ## Building and testing
