@@ -24,6 +24,7 @@ Run  Level and change                  Stage         WNS (ns)  TNS (ns)  Hold (n
 11   slice, routed, sign-off           final         +0.641    0         +0.058     9         0    411,549
 12   top, routed, ECOs, sign-off       final         +0.816    0         +0.103     176       \-   573,467
 13   both, flat timing and drop sum    final         +0.642    0         +0.097     \-        \-   \-
+14   slice, whole sign-off             final         +0.641    0         +0.058     9         0    411,549
 ===  ================================  ============  ========  ========  =========  ========  ===  ==========
 
 Run 11 is the first to reach detailed routing. Its slacks and DRC count are
