@@ -30,11 +30,11 @@ Closed:
   random and all-ones starts. Coverage is 97.9 % of lines and 96.9 % of
   branches. Mutants caught: 27 of 30 and 17 of 20 in control logic at the
   top, 27 of 30 and 15 of 20 in the slice.
-- Both levels routed to GDS with their hand-off views. At the slice every
-  layout, timing and deck check of the sign-off command passed on the final
-  layout, in runs of single checks (run 11). At the top every check re-run on
-  the final layout passed: slack in all three modes, electrical, antenna,
-  routing, power, IR, placement, grid, macros and crossings (run 12).
+- Both levels routed to GDS with their hand-off views. At the top every
+  check re-run on the final layout passed: slack in all three modes,
+  electrical, clocks, sdc, crossings, antenna, routing, power, IR,
+  placement, grid, macros, size, equivalence, RTL match, structure and the
+  gate-level runs (run 12).
 - Flat timing across the hierarchy, and the sum of both levels' static
   drops, pass (run 13).
 - The trigger link protocol was model-checked (`make model`); its four
@@ -42,15 +42,22 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- No whole sign-off run has been made on the final layout of either level.
-  The slice's only whole run judged an earlier layout and failed three layout
-  checks that run 11 then fixed. TOPWHOLE_PLACEHOLDER
+- The slice's whole sign-off on its final layout (run 14) passed all 28
+  checks it judged, DRC with the extra rules and LVS included, and ended
+  SIGNOFF FAIL only on a pending row for its own missing record, which the
+  run then wrote and which has been removed since.
+- The top has no whole sign-off run on its final layout. Its one whole run,
+  on the layout before the ECOs, stopped in DRC after two hours with no
+  verdict. The checks listed above were run again on the final layout and
+  passed. Constrained and exceptions were judged by the early run only, and
+  levels needs a passing whole run of the slice on the same GDS.
 - DRC and LVS of the top's final layout have not been run.
 - The stitched scan chains end on flops without a reset, so `scan_out` is
   unknown after reset in functional mode on the final netlists (the
   project's four-state and clamp checks fail on those bits only). The fix is
   in the chain stitcher and needs a new layout of both levels.
-- `runs/signoff.csv` has no row yet, since it is written by a whole run.
+- `runs/signoff.csv` holds the slice's figures only, since the top's are
+  written by its whole run.
 
 Known limits that are not misses: the slice is 14,737 cells at synthesis
 against the planned 17,000, and the top's own logic 19,373 against 14,000
@@ -87,7 +94,7 @@ parasitics.
 | Scan chains | <= 1,000 flops, one clock each | 4 x 928 | 6 core, 1 link, 1 ring, longest 811 | 11, 12 |
 | Cells at synthesis (plan), comparators | 17,000 and 14,000, 1 to 4 | 14,737, 2 comparators | 19,373 | 08 |
 | Cells in the final layout | | 23,828 (4,243 ties) | 32,464 | 11, 12 |
-| DRC and LVS | no marker | pass | not run on the final layout | 11 |
+| DRC and LVS | no marker | pass | not run on the final layout | 14 |
 
 ## Building and testing
 
