@@ -24,6 +24,16 @@ The row was removed. ``runs/signoff.csv`` holds the figures that this run
 recorded; it is written by the sign-off command's ``--record`` option and is
 not edited by hand.
 
+A second whole run on the same layout and pending list, without
+``--record``, then passed every check and held the run's figures to the
+recorded ones:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS tru_slice: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
 The main figures of the run are given in the table below.
 
 =========================  ==============

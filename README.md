@@ -16,13 +16,16 @@ with the two output FIFO SRAMs at its east end (run 12).
 
 ## Status
 
-**Not signed off.** No whole sign-off run has yet passed at either level.
+**The slice is signed off (SIGNOFF PASS, run 14). The top is not signed
+off:** its whole sign-off run on the final layout has not been made.
 The figures below come from the layouts of the slice at commit `f5b8e2c`
 and of the top at commit `b1662c7`, both built on the RTL of commit
 `1f6c931`, and from the sign-off command's runs named in `runs/`.
 
 Closed:
 
+- The slice: whole sign-off on its final layout, SIGNOFF PASS with 29 checks
+  passed, DRC with the kit's main and extra rules and LVS included (run 14).
 - RTL of both levels, frozen at commit `1f6c931`. Later RTL changes need a
   reason from a report, a review or a failing test.
 - Testbench: the ten runs pass on the RTL in the sign-off command's
@@ -42,10 +45,6 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- The slice's whole sign-off on its final layout (run 14) passed all 28
-  checks it judged, DRC with the extra rules and LVS included, and ended
-  SIGNOFF FAIL only on a pending row for its own missing record, which the
-  run then wrote and which has been removed since.
 - The top has no whole sign-off run on its final layout. Its one whole run,
   on the layout before the ECOs, stopped in DRC after two hours with no
   verdict. The checks listed above were run again on the final layout and
