@@ -8,6 +8,16 @@ set dbu   [$block getDbUnitsPerMicron]
 set port_base [expr {[info exists ::env(SCAN_PORT_BASE)] ? $::env(SCAN_PORT_BASE) : 0}]
 set band      [expr {[info exists ::env(SCAN_BAND)] ? $::env(SCAN_BAND) : 20.0}]
 set buffer_cell sg13g2_buf_2
+set gate_cell   sg13g2_and2_1
+
+# In functional mode the scan outputs are held low by test_mode, as the RTL
+# ties them: the last flop of a chain may have no reset, and its state would
+# otherwise reach the port unknown after reset.
+set test_mode_net [[$block findBTerm test_mode] getNet]
+if {$test_mode_net eq "NULL"} {
+    set test_mode_net [odb::dbNet_create $block test_mode]
+    [$block findBTerm test_mode] connect $test_mode_net
+}
 
 # A chain that ends on a synchroniser's first stage would let the scan output
 # carry a metastable value, so that flop never comes last.
@@ -150,7 +160,19 @@ foreach {clock flops} $chains {
         incr position
     }
 
-    # The scan output's driver is turned from its tied input to the last Q
+    # The last Q reaches the scan output through an AND with test_mode
+    set gate     [odb::dbInst_create $block [[ord::get_db] findMaster $gate_cell] "scan_out_gate_$port"]
+    set gated    [odb::dbNet_create $block "scan_out_gated_$port"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_mode_net
+    [$gate findITerm X] connect $gated
+    lassign [centre [lindex $order end]] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    $gate setDoNotTouch 1
+    set previous $gated
+
+    # The scan output's driver is turned from its tied input to the gate
     set out_net [port_net $out_name]
     set driver  NULL
     foreach iterm [$out_net getITerms] {
