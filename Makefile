@@ -13,7 +13,7 @@ BUILD := build
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-slice place-slice synth-top place-top place route-slice final-slice \
-        handoff-slice signoff-slice model bench ci-flow equivalence-slice check-floorplan \
+        final-top handoff-slice signoff-slice signoff model bench ci-flow equivalence-slice check-floorplan \
         check-floorplan-selftest FORCE
 
 all: place
@@ -46,9 +46,24 @@ final-slice:
 handoff-slice:
 	$(MAKE) --no-print-directory LEVEL=tru_slice handoff
 
+final-top: final-slice
+	$(MAKE) --no-print-directory LEVEL=tru_top final
+
 # The whole sign-off of the slice on its final layout
 signoff-slice: final-slice
 	$(SIGNOFF) run signoff/tru_slice.toml --out $(BUILD)/signoff/tru_slice
+
+# Both levels from the RTL to GDS, the whole sign-off of each, one after the
+# other, and the project's own checks on the final netlists and the sign-off
+# outputs. Every step runs; make fails if any of them failed.
+signoff: final-top
+	@status=0; \
+	$(SIGNOFF) run signoff/tru_slice.toml --out $(BUILD)/signoff/tru_slice || status=1; \
+	$(SIGNOFF) run signoff/tru_top.toml --out $(BUILD)/signoff/tru_top || status=1; \
+	$(MAKE) --no-print-directory -k checks \
+	  TOP_NETLIST=$(BUILD)/tru_top/final/tru_top.v \
+	  SLICE_NETLIST=$(BUILD)/tru_slice/final/tru_slice.v || status=1; \
+	test $$status -eq 0 || { echo "FAILED: make signoff: a sign-off run or a check failed"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Checks
