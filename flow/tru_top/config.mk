@@ -104,7 +104,11 @@ export PLACE_DENSITY                      = 0.60
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export MAX_WIRE_LENGTH                    = 400
-export SETUP_SLACK_MARGIN                 = 0.0
+# Sign-off counts the slow corner's wire capacitance at 1.12 times the
+# extraction rules', which the layout's estimates do not; on the top's long
+# spine wires that cost 0.55 ns (flow +0.563 ns, sign-off +0.008 ns), so
+# setup is repaired with that much to spare.
+export SETUP_SLACK_MARGIN                 = 0.5
 export HOLD_SLACK_MARGIN                  = 0.1
 export SCAN_HOLD_MARGIN                   = 0.05
 export CTS_MAX_SKEW                       = 0.15
