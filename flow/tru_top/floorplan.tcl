@@ -74,8 +74,11 @@ place_macro -macro_name [lindex $srams 1] -location [list $sram_x [expr {$spine_
     -orientation R0 -exact
 
 # A rail on the SRAM edge would overlap its Metal1 obstruction, so one row
-# above and below each SRAM stays free.
-cut_rows -halo_width_x [expr {4 * $site_width}] -halo_width_y $row_height
+# above and below each SRAM stays free. The SRAM's n-well reaches its east
+# edge and a cell's n-well reaches 0.24 um past its outline, so the rows stop
+# 8 sites short of each side: with 4 the p-well between them was 1.68 um,
+# under the 1.8 um of rule NW.b1.
+cut_rows -halo_width_x [expr {8 * $site_width}] -halo_width_y $row_height
 
 # ------------------------------------------------------------------------------
 # Rows outside the spine
