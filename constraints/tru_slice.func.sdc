@@ -26,6 +26,6 @@ source $constraints/tru_slice.ports.tcl
 # Scan outputs
 # ------------------------------------------------------------------------------
 
-# A chain's last flop drives its scan output, which nothing samples outside
-# scan shift, where it is timed.
-set_false_path -to [get_ports scan_out*]
+# Each chain's last flop reaches its scan output through an AND gate with
+# test_mode, which this mode holds at 0, so the outputs are constant here and
+# need no exception; scan shift times them.

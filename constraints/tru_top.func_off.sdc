@@ -24,6 +24,9 @@ source $constraints/tru_top.crossings.tcl
 # Scan outputs
 # ------------------------------------------------------------------------------
 
-# A chain's last flop drives its scan output, which nothing samples outside
-# scan shift, where it is timed.
+# Each slice holds its scan outputs low in this mode (an AND gate with
+# test_mode at each chain's end), so the only paths that reach these ports
+# come from the clamp enables, and they carry a constant 0. The top's own
+# chains end on the same gates. The four-state reset check asserts that
+# scan_out is 0 in every sample with test_mode low. Scan shift times them.
 set_false_path -to [get_ports scan_out*]
