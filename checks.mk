@@ -62,6 +62,7 @@ checks-selftest: xcheck-selftest clampcheck-selftest bistsim-selftest irsum-self
 
 XCHECK_DIR   := $(CHECK_DIR)/xcheck
 XCHECK_FAULT := tests/faults/xcheck_lost_reset.patch
+XCHECK_SCAN_FAULT := tests/faults/xcheck_scan_out_high.patch
 
 xcheck: xcheck-rtl xcheck-netlist
 
@@ -81,6 +82,9 @@ xcheck-selftest:
 	patch -s -o - rtl/top/pwr_seq.sv $(XCHECK_FAULT) > $(XCHECK_DIR)/fault/pwr_seq.sv
 	$(call file_list,$(XCHECK_DIR)/fault.f,$(subst rtl/top/pwr_seq.sv,$(XCHECK_DIR)/fault/pwr_seq.sv,$(TOP_RTL)) $(KIT_CELLS) $(KIT_MACROS) tb/xcheck_tb.sv)
 	$(call run_simulation_fault,$(XCHECK_DIR)/fault.f,xcheck_tb,$(XCHECK_DIR)/fault.log,,XCHECK FAIL)
+	patch -s -o - rtl/top/tru_top.sv $(XCHECK_SCAN_FAULT) > $(XCHECK_DIR)/fault/tru_top.sv
+	$(call file_list,$(XCHECK_DIR)/scan_fault.f,$(subst rtl/top/tru_top.sv,$(XCHECK_DIR)/fault/tru_top.sv,$(TOP_RTL)) $(KIT_CELLS) $(KIT_MACROS) tb/xcheck_tb.sv)
+	$(call run_simulation_fault,$(XCHECK_DIR)/scan_fault.f,xcheck_tb,$(XCHECK_DIR)/scan_fault.log,,held at 0 with test_mode low)
 
 # ------------------------------------------------------------------------------
 # Off and on cycle with the clamps

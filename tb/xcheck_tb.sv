@@ -111,12 +111,23 @@ module xcheck_tb;
     end
   endtask
 
+  // With test_mode low every chain's output is held at 0, which is what lets
+  // the functional modes leave scan_out untimed: any other value fails.
+  task automatic expect_low(string name, logic [23:0] value);
+    if (value !== 24'd0) begin
+      errors++;
+      if (errors <= 20)
+        $display("XCHECK FAIL %t: %s = %b, held at 0 with test_mode low", $realtime, name, value);
+    end
+  endtask
+
   always @(negedge clk_core) begin
     if (checking) begin
       expect_known("pwr_off_req", 24'(pwr_off_req));
       expect_known("up_tvalid", 24'(up_tvalid));
       expect_known("up_tlast", 24'(up_tlast));
       expect_known("scan_out", scan_out);
+      expect_low("scan_out", scan_out);
       expect_value("pwr_off_req", pwr_off_req, 1'b1);
       expect_value("up_tvalid", up_tvalid, 1'b0);
       expect_value("up_tlast", up_tlast, 1'b0);
