@@ -86,11 +86,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after the first global placement"
 
-[[allow]]
-what   = "unread_input"
-names  = ["test_mode"]
-reason = "in the synthesized netlist the slice has no clock gate, reset synchroniser or clamp for test_mode to hold (the layout adds only the AND gates that hold the scan outputs low in functional mode); the pin is kept because the port table gives every slice the top's test_mode, so the chip's scan wiring and pin order stay as planned"
-
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
