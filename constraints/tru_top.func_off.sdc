@@ -24,9 +24,6 @@ source $constraints/tru_top.crossings.tcl
 # Scan outputs
 # ------------------------------------------------------------------------------
 
-# Each slice holds its scan outputs low in this mode (an AND gate with
-# test_mode at each chain's end), so the only paths that reach these ports
-# come from the clamp enables, and they carry a constant 0. The top's own
-# chains end on the same gates. The four-state reset check asserts that
-# scan_out is 0 in every sample with test_mode low. Scan shift times them.
-set_false_path -to [get_ports scan_out*]
+# Every chain ends on an AND gate with test_mode, held at 0, and the closed
+# clamps hold the slices' chain outputs at 0 as well, so the scan outputs are
+# constant in this mode and need no exception. Scan shift times them.

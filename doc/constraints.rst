@@ -218,8 +218,8 @@ kept AND gate at 0                                   the crossings check sees ``
 clamp enable register output at 1       func_off     the sequencer holds the clamps closed in ``OFF``,       bench ``+test=power``
                                                      ``WAIT`` and ``DOWN``
 slice clock gate enables at 0           func_off     the slice clocks are stopped low in those states        bench ``+test=power``
-false path to ``scan_out``              func_on,     the slices hold their chain outputs at 0, so the        four-state reset check:
-                                        func_off     clamp enables' paths to the ports carry a constant      ``scan_out`` is 0 in every
+false path to ``scan_out``              func_on      the slices hold their chain outputs at 0, so the        four-state reset check:
+                                                     clamp enables' paths to the ports carry a constant      ``scan_out`` is 0 in every
                                                                                                              sample (``make xcheck``)
 ======================================  ===========  ======================================================  ===============================
 
@@ -228,6 +228,9 @@ last flop reaches its ``scan_out`` port through an AND gate with
 ``test_mode``, which the functional modes hold at 0. The slice's functional
 mode therefore needs no exception on ``scan_out`` (a false path there
 matched no path once the gates were in, and the sign-off's exceptions check
-failed it). At the top the clamp enables still reach the slices' chain
-outputs through the clamps, on a constant 0, hence the false path in the
-table.
+failed it), and neither does the top's ``func_off``, where the closed clamps
+hold the slices' chain outputs at 0 too. In ``func_on`` the clamp enables
+still reach the ports through the clamps, on a constant 0, hence the false
+path in the table. The slice's timing views are written with ``test_mode``
+free, so that they keep the chains' clock-to-output arcs for the top's scan
+shift.

@@ -23,6 +23,14 @@ set ::env(SDC_PORT_DRIVERS) 0
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Each scan chain ends on an AND gate with test_mode, which the functional
+# constraints hold at 0. The view leaves test_mode free, so that it keeps the
+# chains' clock-to-output arcs, which the level above times in scan shift.
+set test_mode_ports [get_ports -quiet test_mode]
+if {[llength $test_mode_ports]} {
+    unset_case_analysis $test_mode_ports
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Extraction fills the database only; timing reads the written SPEF back
