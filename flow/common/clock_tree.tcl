@@ -26,15 +26,33 @@ proc clocks_registers {net} {
     return 0
 }
 
+# The registers on each macro clock pin's net are kept, so that the pin goes
+# back onto a leaf of its own clock: at the top the nearest leaf can belong to
+# another clock's tree.
+proc net_registers {net} {
+    set names {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+            dict set names [[$iterm getInst] getName] 1
+        }
+    }
+    return $names
+}
+
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     set pins {}
+    set registers {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {[$iterm isInputSignal] && $net ne "NULL" && [clocks_registers $net]} {
+            if {[llength $pins] > 0 && [dict keys [net_registers $net]] ne [dict keys $registers]} {
+                error "[$inst getName]: clock pins on different clock nets"
+            }
+            set registers [net_registers $net]
             lappend pins $iterm
         }
     }
@@ -42,7 +60,7 @@ foreach inst [$block getInsts] {
         $iterm disconnect
     }
     if {[llength $pins] > 0} {
-        lappend macro_clocks $inst $pins
+        lappend macro_clocks $inst [list $pins $registers]
     }
 }
 
@@ -56,41 +74,52 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
     -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -max_skew [expr {[info exists ::env(CTS_MAX_SKEW)] ? $::env(CTS_MAX_SKEW) : 0.15}]
 
-# Each macro's clock pins go onto the nearest leaf net that has room for them
-# under the fanout limit
+# Each macro's clock pins go onto the nearest leaf net of their own clock
+# that has room for them under the fanout limit: a leaf qualifies when it
+# clocks a register that shared the pins' net before the tree.
 proc leaf_nets {} {
     set leaves {}
     foreach net [$::block getNets] {
         set driver NULL
         set sinks 0
-        set registers 0
+        set registers {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
             } else {
                 incr sinks
                 if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm SCD] ne "NULL"} {
-                    incr registers
+                    lappend registers [[$iterm getInst] getName]
                 }
             }
         }
-        if {$driver ne "NULL" && $registers > 0} {
-            lappend leaves [list $net $sinks {*}[[$driver getInst] getLocation]]
+        if {$driver ne "NULL" && [llength $registers] > 0} {
+            lappend leaves [list $net $sinks {*}[[$driver getInst] getLocation] $registers]
         }
     }
     return $leaves
 }
 
+proc same_clock {leaf_registers registers} {
+    foreach name $leaf_registers {
+        if {[dict exists $registers $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set leaves [leaf_nets]
-foreach {inst pins} $macro_clocks {
+foreach {inst entry} $macro_clocks {
+    lassign $entry pins registers
     set box [[lindex $pins 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best NULL
     set best_distance 0
     foreach leaf $leaves {
-        lassign $leaf net sinks leaf_x leaf_y
-        if {$sinks + [llength $pins] > 8} {
+        lassign $leaf net sinks leaf_x leaf_y leaf_registers
+        if {$sinks + [llength $pins] > 8 || ![same_clock $leaf_registers $registers]} {
             continue
         }
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
@@ -100,7 +129,7 @@ foreach {inst pins} $macro_clocks {
         }
     }
     if {$best eq "NULL"} {
-        error "no leaf of the clock tree has room for [$inst getName]"
+        error "no leaf of the clock tree of [$inst getName] has room for it"
     }
     foreach iterm $pins {
         $iterm connect $best
