@@ -142,13 +142,6 @@ from   = ["rst_core_n", "rst_lnk_n", "rst_ring_n"]
 modes  = ["scan_shift"]
 reason = "in test mode the reset synchronisers pass the port reset straight through so that shift never clears a chain; the resets are held high while shifting"
 
-[[crossing]]
-scheme = "static"
-from   = ["u_slice*.scan_out"]
-to     = ["scan_out"]
-modes  = ["func_on", "func_off"]
-reason = "each slice ends its scan chains on AND gates with test_mode, so its scan_out pins are held at 0 in the functional modes and the clamp passes a constant; the slice's timing view gives them no clock. The four-state reset check asserts scan_out = 0 in every sample with test_mode low"
-
 # ------------------------------------------------------------------------------
 # Scan, added by the flow
 # ------------------------------------------------------------------------------
