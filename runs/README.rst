@@ -25,6 +25,9 @@ Run  Level and change                  Stage         WNS (ns)  TNS (ns)  Hold (n
 12   top, routed, ECOs, sign-off       final         +0.816    0         +0.103     176       \-   573,467
 13   both, flat timing and drop sum    final         +0.642    0         +0.097     \-        \-   \-
 14   slice, whole sign-off             final         +0.641    0         +0.058     9         0    411,549
+15   top, whole sign-off               final         +0.816    0         +0.103     176       32   573,467
+16   slice, gated scan outputs         final         +0.644    0         +0.042     12        0    413,712
+16   top, rebuilt, whole sign-off      final         +0.789    0         +0.090     684       0    572,282
 ===  ================================  ============  ========  ========  =========  ========  ===  ==========
 
 Run 11 is the first to reach detailed routing. Its slacks and DRC count are
