@@ -68,7 +68,10 @@ is then sampled just before the rising edge of its own clock for 400 core
 cycles: ``pwr_off_req``, ``up_tvalid``, ``up_tlast`` and ``scan_out`` on
 ``clk_core``, ``ltx_valid`` on ``clk_lnk`` and ``ring_out_valid`` on
 ``clk_ring``. Every sample must be known and equal to the reset value
-(``pwr_off_req`` 1, the rest 0).
+(``pwr_off_req`` 1, the rest 0). ``scan_out`` must also be 0 in every
+sample, since ``test_mode`` is low: the layout ends each chain on an AND gate
+with ``test_mode``, and the top's functional modes leave ``scan_out`` untimed
+on the strength of this assertion (``doc/constraints.rst``).
 
 The check runs four times: the RTL from unknown registers, the RTL from
 random register contents, the top netlist from unknown registers and the top
@@ -193,6 +196,8 @@ Target                     Fault                                          Seen a
 =========================  =============================================  ==========================================
 ``xcheck-selftest``        ``tests/faults/xcheck_lost_reset.patch``:      ``pwr_off_req`` unknown in reset
                            the off request register loses its reset
+                           ``tests/faults/xcheck_scan_out_high.patch``:   ``scan_out`` not held at 0 with
+                           ``scan_out[16]`` tied high                     ``test_mode`` low
 ``clampcheck-selftest``    ``tests/faults/clamp_open_bit.patch``:         clamp output ``st_wrap`` unknown while
                            ``st_wrap`` passes without its clamp           the slices are off, in all four clamps
 ``bistsim-selftest``       ``tests/faults/sram_stuck_bit.patch`` on a     ``BIST_STATUS`` fail bits of the four
@@ -215,34 +220,33 @@ Target                     Fault                                          Seen a
 ===========
 
 The results below come from ``make -k checks`` and ``make -k
-checks-selftest`` at commit ``e2cdcf4``. ``xcheck``, ``clampcheck`` and
-``bistsim`` ran on the synthesized netlists, ``scansim`` on the final
-netlists of both levels, and ``flat-timing`` on the outputs of the sign-off
-runs of both levels. The rows marked final come from the same targets with
-``TOP_NETLIST`` and ``SLICE_NETLIST`` set to the final netlists.
+checks-selftest`` on the layouts of run 16 (built from commit ``29e35ed``),
+with ``TOP_NETLIST`` and ``SLICE_NETLIST`` set to the final netlists of both
+levels and ``SIGNOFF_DIR`` holding the whole sign-off runs of run 16.
+``xcheck`` and ``clampcheck`` also ran on the RTL in the same call.
 
 ===============  ====================================  ========  ===================================================
 Check            Run                                   Result    Figures
 ===============  ====================================  ========  ===================================================
-xcheck           RTL, unknown and random start         pass      2,014 samples, 0 unknown or wrong
-xcheck           synthesized netlists, both starts     pass      2,014 samples, 0 unknown or wrong
-xcheck           final netlists                        fail      ``scan_out`` unknown in 403 of 2,014 samples
-clampcheck       RTL                                   pass      clamp outputs 0 in 3,093,552 bit samples over
-                                                                 4,158 cycles off; 6 of 6 triggers forwarded;
-                                                                 clamps open 5 cycles after the last write;
-                                                                 16 reset edges; 1,682 buffer lines and 9,900
-                                                                 and 9,904 upload beats equal to the model
-clampcheck       synthesized netlists                  pass      the same figures as the RTL
-clampcheck       final netlists                        fail      the same figures, with ``scan_out`` unknown in
-                                                                 2,007 of 4,158 cycles off
-bistsim          synthesized and final netlists        pass      ``BIST_STATUS`` = 0x10F
+xcheck           RTL, unknown and random start         pass      2,014 samples, 0 unknown, wrong or ``scan_out``
+                                                                 not 0
+xcheck           final netlists, both starts           pass      2,014 samples, 0 unknown, wrong or ``scan_out``
+                                                                 not 0
+clampcheck       RTL and final netlists                pass      clamp outputs 0 in 3,093,552 bit samples over
+                                                                 4,158 cycles off, ``scan_out`` never unknown;
+                                                                 6 of 6 triggers forwarded; clamps open 5 cycles
+                                                                 after the last write; 16 reset edges; 1,682
+                                                                 buffer lines and 9,904 upload beats equal to the
+                                                                 model after the reload
+bistsim          final netlists                        pass      ``BIST_STATUS`` = 0x10F
 scansim          final slice netlist                   pass      4 x 928 flops
 scansim          final top and slice netlists          pass      16 x 928 through the slices, 5 x 811 and 808
                                                                  (``clk_core``), 416 (``clk_lnk``), 97
                                                                  (``clk_ring``)
-irsum            sign-off reports                      fail      the slice's ``ir`` check has no figures, and the
-                                                                 top's run had not finished
-flat-timing      sign-off outputs of both levels       fail      ``scan_shift`` hold -1.603 ns at slow
+irsum            sign-off reports of run 16            pass      VDD_AON 0.40 %, VDD_CAP 0.77 %, VSS 0.90 %
+                                                                 (limit 1.6 %)
+flat-timing      sign-off outputs of run 16            pass      worst flat setup +0.644 ns (slow), hold
+                                                                 +0.070 ns (fast)
 slice-shape      final slice DEF                       pass      die 1.5008, core 1.5024
 ===============  ====================================  ========  ===================================================
 
@@ -251,46 +255,39 @@ The flat timing rows are given in the table below, in ns.
 ==========  ========  ======  =======  =========  =======  ========
 Mode        View      Corner  Setup    Setup TNS  Hold     Hold TNS
 ==========  ========  ======  =======  =========  =======  ========
-func_on     flat      slow    0.701    0.000      0.189    0.000
-func_on     flat      fast    3.049    0.000      0.064    0.000
-func_off    flat      slow    0.836    0.000      0.189    0.000
-func_off    flat      fast    3.051    0.000      0.064    0.000
-scan_shift  flat      slow    18.200   0.000      -1.603   -167.596
-scan_shift  flat      fast    19.185   0.000      -0.638   -66.429
-func_on     abstract  slow    0.836    0.000      0.189    0.000
-func_on     abstract  fast    3.051    0.000      0.064    0.000
-func_off    abstract  slow    0.836    0.000      0.189    0.000
-func_off    abstract  fast    3.051    0.000      0.064    0.000
-scan_shift  abstract  slow    18.200   0.000      -1.603   -167.669
-scan_shift  abstract  fast    19.185   0.000      -0.638   -66.427
+func_on     flat      slow    0.644    0.000      0.259    0.000
+func_on     flat      fast    3.020    0.000      0.070    0.000
+func_off    flat      slow    0.789    0.000      0.259    0.000
+func_off    flat      fast    3.043    0.000      0.090    0.000
+scan_shift  flat      slow    18.155   0.000      0.259    0.000
+scan_shift  flat      fast    19.173   0.000      0.070    0.000
+func_on     abstract  slow    0.789    0.000      0.259    0.000
+func_on     abstract  fast    3.044    0.000      0.090    0.000
+func_off    abstract  slow    0.789    0.000      0.259    0.000
+func_off    abstract  fast    3.043    0.000      0.090    0.000
+scan_shift  abstract  slow    18.155   0.000      0.259    0.000
+scan_shift  abstract  fast    19.173   0.000      0.091    0.000
 ==========  ========  ======  =======  =========  =======  ========
 
-The flat worst setup path at slow (0.701 ns) runs inside a slice, from an
-SRAM's read data to its register, and agrees with the slice's own sign-off.
-The slice's outputs were those of its sign-off run on the layout of 12:24,
-the top's those of its run on the layout of 12:57.
+The flat worst setup path at slow (+0.644 ns) lies inside a slice and
+equals the slice's own sign-off figure. The flat hold at the fast corner
+(+0.070 ns) is 20 ps below what the top reads on the slice views
+(+0.090 ns); both are positive.
 
-Every selftest found its fault.
+Every selftest found its fault, the new ``scan_out`` fault of
+``xcheck-selftest`` included.
 
-The checks found the misses below, which stay listed until they are mended.
+The CI floorplan script, run on the final DEFs with ``make LEVEL=LEVEL
+floorplan-rules PLACED_DEF=build/LEVEL/final/LEVEL.def``, passes on the final
+top and fails on the final slice: 55.1 % utilization against 52 +/- 3 %.
+That miss is listed in ``signoff/pending``.
 
-* In ``scan_shift`` the request, drop flag and access fields that cross
-  from ``clk_ring`` into ``clk_core`` miss hold by up to 1.603 ns at slow
-  (``u_reg_ring.u_node.req`` to ``u_reg_ring.u_sync_req.meta_q``), because
-  every clock port carries the one test clock and the trees of the two
-  clocks differ in latency. The abstract view shows the same paths, so the
-  top's own sign-off will report them.
-* The final top netlist drives ``scan_out[16]`` to ``scan_out[23]`` from the
-  last flop of each top chain, where the RTL ties them to 0. In functional
-  mode ``scan_out[19]`` and ``scan_out[21]`` to ``scan_out[23]`` are unknown
-  after reset, because those chains end on flops without reset
-  (``u_merger.u_fifo.bank_q[127]``, ``u_link_rx.u_fifo.store_q[2][37]``,
-  ``u_reg_ring.u_node.frame[4][3]``) or on one that loads unknown data
-  (``u_trig_seq.op_time_q[37]``).
-* The slice's sign-off ``ir`` check could not run, because its workload did
-  not converge on the final netlist in the bench's simulator, so the drop
-  sum has no figures yet.
-
-Two misses found earlier were mended in the design before this run: the
-merger took slice read data one cycle too early, so a drain sent only its
-trailer, and ``ARM_LO`` kept the last armed stamp after power-down.
+Misses found by these checks on earlier layouts, and mended since: the final
+netlists of runs 11 and 12 drove ``scan_out`` from the last flop of each
+chain, which was unknown after reset where the chain ended on a flop
+without reset; every chain now ends on an AND gate with ``test_mode``. The
+first flat run had shown a scan-shift hold miss of -1.603 ns on the
+crossings into core registers, which the clock-latency ECO of run 12
+cleared. The merger took slice read data one cycle too early, and
+``ARM_LO`` kept the last armed stamp after power-down; both were mended in
+the RTL before the freeze.

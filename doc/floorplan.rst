@@ -175,8 +175,9 @@ chain each, from ``scan_in[k]`` to ``scan_out[k]`` with k counted from the
 west. A chain runs up the west half of its strip and down the east half, in
 bands of 20 um swept from alternate ends, so that it starts and ends near
 the south edge where its ports are. No chain ends on the first stage of a
-synchroniser. The output buffer of each ``scan_out`` port, which synthesis
-drove from a tie cell, is turned to the last flop. The order of every chain
+synchroniser. The last flop drives its ``scan_out`` port through an AND gate
+with ``test_mode``, so that the port stays low in functional mode, as the RTL
+ties it, whatever the last flop holds after reset. The order of every chain
 is written to ``build/tru_slice/reports/scan_chains.rpt``, one flop a line
 as chain, position and instance name, position 0 next to ``scan_in``. The
 enable is left free during layout, so that shift paths get hold repair and
@@ -189,9 +190,12 @@ enable is left free during layout, so that shift paths get hold repair and
 eight sinks on every leaf, the cells' fanout limit. The tree builder gave the
 SRAMs a tree of their own, which clocked them 1.1 ns ahead of the lane
 registers, so their clock pins are taken off before the tree and joined to
-the nearest register leaf that has room for them. The constraints are read
+the nearest register leaf of their own clock that has room for them; a leaf
+is of their own clock when it drives a register that shared their net before
+the tree. (At the top, the nearest leaf regardless of clock once put an
+output FIFO SRAM on the ``clk_lnk`` tree, run 16.) The constraints are read
 again after the tree, because the port budgets count from the registers'
-mean clock arrival. In the final layout the registers' clock arrivals at
+mean clock arrival. In the final layout of run 11 the registers' clock arrivals at
 the slow corner lie between 0.93 and 1.13 ns.
 
 2.8 Routing and final views
@@ -208,9 +212,11 @@ The final database is written as DEF and netlist, and the GDS is streamed
 from the DEF with the layouts of the kit's cells and the SRAM. The LEF
 abstract and a Liberty view for each of the slow, typical and fast corners
 are written from the final database, each view in a session with only its
-own corner's libraries, from the constraints without port driving cells. The
-final layout is shown in ``doc/tru_slice_final.png``, drawn by
-``make LEVEL=tru_slice final-picture`` from the final DEF of run 11.
+own corner's libraries, from the constraints without port driving cells and
+with ``test_mode`` left free, so that the scan outputs keep their
+clock-to-output arcs. The final layout is shown in
+``doc/tru_slice_final.png``, drawn by ``make LEVEL=tru_slice final-picture``
+from the final DEF of run 16.
 
 3. Top
 ======
@@ -258,7 +264,10 @@ hold the FIFO and the link and upload logic. They span x = 2,676.32 to
 3,460.80 um, east of the east slices' spine pins (1,980 to 2,661 um). Placed
 end to end, as first planned for a lower spine, they reached under those pins
 and cut every Metal2 to Metal4 route from them across the spine, which left
-19,952 tracks of overflow. Stacked, the overflow fell to 662.
+19,952 tracks of overflow. Stacked, the overflow fell to 662. The rows stop
+8 sites (3.84 um) short of each SRAM's sides: the SRAM's n-well reaches its
+east edge, and with 4 sites the fill cells beside it left 1.68 um of p-well
+against the 1.8 um of rule NW.b1 (32 markers in run 15).
 
 Each probe port is placed on its die edge straight above or below the slice
 pin that it feeds, found through the placed slice's pin. A buffer and an
@@ -371,55 +380,68 @@ their registers after 0.5 to 1.0 ns. In scan shift every clock port carries
 the one test clock, so every crossing into a core register failed hold, by up
 to 1.60 ns at the slow corner on 245 endpoints. After routing, a chain of
 buffers at the root of the link and ring trees delays each to the core tree's
-mean latency, 11 and 15 stages, with the nets of moved cells routed again
+mean latency (13 and 16 stages in run 16), with the nets of moved cells routed again
 (``flow/tru_top/eco_clocks.tcl``). Both clocks are asynchronous to the core
 in function, and their port budgets count from the mean arrival at their
 registers, so the chains cost nothing else. A second stage
 (``flow/tru_top/eco_hold.tcl``) repairs hold under the scan-shift constraints
 with a margin of 0.05 ns, because the flow repairs hold only in function,
-where the scan inputs are held. It added 106 buffers at 7 endpoints.
+where the scan inputs are held. In run 16 it found 3 endpoints and added
+162 buffers. The hold repair of this stage does not see the functional
+constraints, so a functional setup path that it lengthens shows only in the
+final timing.
+
+Setup is repaired with 0.5 ns to spare (``SETUP_SLACK_MARGIN``), because the
+sign-off counts the slow corner's wire capacitance at 1.12 times the
+extraction rules' and the flow does not: on the spine's long wires the
+rebuilt top met setup in sign-off by +0.008 ns where the flow read
++0.563 ns (run 16).
 
 3.5 Scan
 --------
 
 The first top synthesis gave 4,798 flops on ``clk_core``, 416 on ``clk_lnk``
 and 97 on ``clk_ring``. Six core chains hold 800 flops each, and the link and
-ring chains hold all of their domains, under the limit of 1,000.
+ring chains hold all of their domains, under the limit of 1,000. In the
+final layout of run 16 the core chains hold 811 (five) and 808 flops, the
+link chain 416 and the ring chain 97. As in the slice, each chain reaches
+its ``scan_out`` port through an AND gate with ``test_mode``.
 
 4. Results
 ==========
 
 The results of the levels are given in the table below, at the slow
 corner with the 5 % derates and 250 ps setup uncertainty of the constraints.
-Slack before the clock tree is on ideal clocks. The final slice's figures are
-the sign-off command's, from extracted parasitics, with hold at the worst
-corner (run 11), and so are the final top's (run 12), which times the slices
-by their views.
+Slack before the clock tree is on ideal clocks. The final figures are the
+sign-off command's, from extracted parasitics, with hold at the worst corner
+and mode (run 16); the top's time the slices by their views.
 
 ======================  ===============  ===============  ===============  ===============
 Figure                  Slice, placed    Slice, final     Top, placed      Top, final
-                        (run 03)         (run 11)         (run 05)         (run 12)
+                        (run 03)         (run 16)         (run 05)         (run 16)
 ======================  ===============  ===============  ===============  ===============
-Cells                   18,553           23,828           24,128           32,464
-Cell area (um2)         357,756          411,549          500,571          573,467
-Utilization             52.1 %           53.8 %           41.1 %           40.9 %
-Setup WNS (ns)          +0.890           +0.641           +0.972           +0.816
+Cells                   18,553           24,027           24,128           32,373
+Cell area (um2)         357,756          413,712          500,571          572,282
+Utilization             52.1 %           55.1 %           41.1 %           40.8 %
+Setup WNS (ns)          +0.890           +0.644           +0.972           +0.789
 Setup TNS (ns)          0                0                0                0
-Hold WNS (ns)           not timed        +0.058           not timed        +0.103
+Hold WNS (ns)           not timed        +0.042           not timed        +0.090
 ======================  ===============  ===============  ===============  ===============
 
-The final slice's cells include 4,243 tie cells, one for each tied pin, and
-the tree, hold and repair buffers. Its global route left 9 tracks of
-overflow, all on edges with free tracks, and the detailed route no marker.
-Run 09 derives the channel width from the global route, and run 11 gives
-the sign-off results.
+Utilization is counted as cells and macros over the core less the keep-out,
+as the CI floorplan script counts it. The final slice's 55.1 % is 0.1 point
+over that script's 52 +/- 3 %: the clock tree, hold and repair buffers and
+one tie cell for each tied pin came on top of the placed 52.1 %. The miss is
+listed in ``signoff/pending``.
 
-The final top's global route left 176 tracks of overflow, all on edges with
-free tracks, and the detailed route no marker. Its static IR drops at
-301.3 mW, with each slice at the planned 65 mW, are 4.93 mV (0.41 %) on
-VDD_AON, 8.89 mV (0.74 %) on VDD_CAP and 10.4 mV (0.87 %) on VSS, under the
-top's share of 1.0 %. The final top is drawn in ``doc/tru_top_final.png``
-by ``flow/common/picture.tcl`` from the final DEF of run 12.
+The final slice's global route left 12 tracks of overflow and the top's
+684, all on edges with free tracks, and the detailed routes leave no
+violation in the sign-off's routing and DRC checks. The top's static IR
+drops at 300.4 mW, with each slice at the planned 65 mW, are 4.8 mV
+(0.40 %) on VDD_AON, 8.89 mV (0.74 %) on VDD_CAP and 10.3 mV (0.86 %) on
+VSS, under the top's share of 1.0 %. The final layouts are drawn in
+``doc/tru_slice_final.png`` and ``doc/tru_top_final.png`` by
+``flow/common/picture.tcl`` from the final DEFs of run 16.
 
 Pictures of the placed levels are in ``doc/floorplan_tru_slice.png`` and
 ``doc/floorplan_tru_top.png``. They are drawn by ``flow/common/picture.tcl``
