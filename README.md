@@ -12,88 +12,99 @@ hardened once and placed four times in the top (`tru_top`).
 ![Top layout](doc/tru_top_final.png)
 
 The top as routed: the four slices in R0, MY, MX and R180 around the spine,
-with the two output FIFO SRAMs at its east end (run 12).
+with the two output FIFO SRAMs at its east end (run 16).
 
 ## Status
 
-**The slice is signed off (SIGNOFF PASS, run 14). The top is not signed
-off:** its whole sign-off run on the final layout has not been made.
-The figures below come from the layouts of the slice at commit `f5b8e2c`
-and of the top at commit `b1662c7`, both built on the RTL of commit
-`1f6c931`, and from the sign-off command's runs named in `runs/`.
+**Both levels are signed off: the whole sign-off run of each level on its
+final layout ends in SIGNOFF PASS (run 16).** The figures below come from
+the layouts that `make final-top` builds from commit `29e35ed` (RTL
+frozen at `1f6c931`; no later commit changes an input of the layouts), from
+the whole sign-off runs of run 16 with the sign-off configurations of the
+commit after it, and from the project's own checks on those layouts.
 
 Closed:
 
-- The slice: whole sign-off on its final layout, SIGNOFF PASS with 29 checks
-  passed, DRC with the kit's main and extra rules and LVS included (run 14).
+- The slice: whole sign-off on its final layout, SIGNOFF PASS with 28 checks
+  passed, DRC with the kit's main and extra rules and LVS included (run 16).
+- The top: whole sign-off on its final layout in `func_on`, `func_off` and
+  `scan_shift`, SIGNOFF PASS with 30 checks passed, DRC with the
+  kit's main rules and LVS included, the slices and SRAMs as black boxes
+  (run 16).
+- Both levels rebuild from a clean checkout to the same layout: a rebuild in
+  a fresh clone gave the same DEF, netlists and timing views byte for byte,
+  and GDS files that differ only in their date stamps (run 16).
 - RTL of both levels, frozen at commit `1f6c931`. Later RTL changes need a
-  reason from a report, a review or a failing test.
+  reason from a report, a review or a failing test; there has been none.
 - Testbench: the ten runs pass on the RTL in the sign-off command's
-  simulation, and on the synthesized and final netlists of both levels from
-  random and all-ones starts. Coverage is 97.9 % of lines and 96.9 % of
-  branches. Mutants caught: 27 of 30 and 17 of 20 in control logic at the
-  top, 27 of 30 and 15 of 20 in the slice.
-- Both levels routed to GDS with their hand-off views. At the top every
-  check re-run on the final layout passed: slack in all three modes,
-  electrical, clocks, sdc, crossings, antenna, routing, power, IR,
-  placement, grid, macros, size, equivalence, RTL match, structure and the
-  gate-level runs (run 12).
-- Flat timing across the hierarchy, and the sum of both levels' static
-  drops, pass (run 13).
+  simulation, and on the synthesized and final netlists of both levels.
+  Coverage is 98.1 % of lines and 97.2 % of branches at the
+  top and 98.8 % and 97.5 % in the slice. Mutants caught: 27 of 30 and
+  17 of 20 in control logic at the top, 27 of 30 and 15 of 20 in the
+  slice.
+- The project's own checks pass on the final layouts: four-state reset and
+  clamp checks, memory test, scan shift through all 4 slice and 24 top
+  chains, flat timing across the hierarchy in every mode at slow and fast,
+  the drop sum of both levels, and the slice's outline (`doc/checks.rst`).
+  Each was seen to fail on its planted fault.
 - The trigger link protocol was model-checked (`make model`); its four
   counterexamples changed the specification and are bench cases.
 
-Open (each with its figure in `signoff/pending`):
+Open (in `signoff/pending` with its figure):
 
-- The top has no whole sign-off run on its final layout. Its one whole run,
-  on the layout before the ECOs, stopped in DRC after two hours with no
-  verdict. The checks listed above were run again on the final layout and
-  passed. Constrained and exceptions were judged by the early run only, and
-  levels needs a passing whole run of the slice on the same GDS.
-- DRC and LVS of the top's final layout have not been run.
-- The stitched scan chains end on flops without a reset, so `scan_out` is
-  unknown after reset in functional mode on the final netlists (the
-  project's four-state and clamp checks fail on those bits only). The fix is
-  in the chain stitcher and needs a new layout of both levels.
-- `runs/signoff.csv` holds the slice's figures only, since the top's are
-  written by its whole run.
+- The CI floorplan script, run on the final slice layout, reads 55.1 %
+  utilization, 0.1 point over its 52 +/- 3 %. The slice was placed at
+  52.1 %; the clock tree, hold and repair buffers and the tie cells added
+  the rest. Every other rule of the script passes on both final layouts.
 
-Known limits that are not misses: the slice is 14,737 cells at synthesis
-against the planned 17,000, and the top's own logic 19,373 against 14,000
+Not run: the kit's extra DRC rules and the density rules on the top, as its
+sign-off configuration sets (the extra rules ran on the slice; density on
+neither). The slices' power at the top is the planned 65 mW each
+(`macro_mw`), since their timing views carry none, so the top's power and
+drop figures are estimates for that part.
+
+Known limits that are not misses: the slice is 14,734 cells at synthesis
+against the planned 17,000, and the top's own logic 19,728 against 14,000
 (both under the locked ceilings; run 08 gives the comparator count of 2). A
 drain uploads about one record every 12 to 14 cycles. When a rearm drops a
 slice during a drain, the last record sent for it can carry data bytes that
-were not read (its header and mask are right).
+were not read (its header and mask are right). The top's scan-shift hold
+stage does not see the functional constraints, so its delay cells can
+lengthen a functional path; the final timing and the sign-off show it, and
+they pass. The router leaves 3 markers of its own after the top's
+ECO stages, which the sign-off's routing and DRC checks do not count as
+violations.
 
 ## Targets and results
 
 The specification's targets are given in the table below with the measured
 result and the run that measured it. Timing is at the slow corner
 (1.08 V, 125 C) with 5 % OCV and 250 ps setup uncertainty, from extracted
-parasitics.
+parasitics, by the sign-off command.
 
 | Target | Limit | Slice | Top | Run |
 | --- | --- | --- | --- | --- |
-| clk_core setup, slow corner | >= 0 at 8.333 ns | +0.641 ns | +0.816 ns | 11, 12 |
-| Hold, worst corner and mode | >= 0 | +0.058 ns | +0.103 ns | 11, 12 |
-| Setup TNS, every mode and corner | 0 | 0 | 0 | 11, 12 |
+| clk_core setup, slow corner | >= 0 at 8.333 ns | +0.644 ns | +0.789 ns | 16 |
+| Hold, worst corner and mode | >= 0 | +0.042 ns | +0.090 ns | 16 |
+| Setup TNS, every mode and corner | 0 | 0 | 0 | 16 |
 | Placed setup WNS, slow corner, before the clock tree | within 5 % of the period | +0.890 ns | +0.972 ns | 03, 05 |
-| Flat timing, every mode, slow and fast | >= 0 | setup +0.642 ns, hold +0.097 ns | | 13 |
-| clk_lnk 100 MHz, clk_ring 20 MHz, scan shift 25 MHz | met | | met in func_on, func_off, scan_shift | 12 |
+| Flat timing, every mode, slow and fast | >= 0 | setup +0.644 ns, hold +0.070 ns | | 16 |
+| clk_lnk 100 MHz, clk_ring 20 MHz, scan shift 25 MHz | met | | met in func_on, func_off, scan_shift | 16 |
 | Probe words recorded | 1000 per 1000 | | 1000 | bench workload |
 | Probe word to mark in all buffers | <= 8 cycles | | 6 cycles | bench workload |
 | Last link beat to armed freeze | <= 11 cycles | | 7 cycles | bench workload |
-| Slice shape and utilization | 3:2 at 52 % | 1.500, 53.8 % | | 11 |
-| Slice keep-out facing the centre | 200 x 200 um | blocked, empty | R0, MY, MX, R180 | 11, 12 |
-| Channels and margins | <= 40 um | | 39.84 um | 12 |
-| Supply taps, north and south | 6 VDD_CAP, 6 VSS, 4 VDD_AON | | 6, 6, 4 | 12 |
-| Static drop at the workload's power | 0.6 % slice, 1.0 % top | 0.028 % VDD_CAP, 0.038 % VSS | 0.41 % VDD_AON, 0.74 % VDD_CAP, 0.87 % VSS | 11, 12 |
-| Sum of both levels' drops | <= 1.6 % (2 % at 1.25 x) | | 0.91 % (VSS) | 13 |
-| Routing layers | slice Metal1 to Metal5, top to TopMetal1 | met | met | 11, 12 |
-| Scan chains | <= 1,000 flops, one clock each | 4 x 928 | 6 core, 1 link, 1 ring, longest 811 | 11, 12 |
-| Cells at synthesis (plan), comparators | 17,000 and 14,000, 1 to 4 | 14,737, 2 comparators | 19,373 | 08 |
-| Cells in the final layout | | 23,828 (4,243 ties) | 32,464 | 11, 12 |
-| DRC and LVS | no marker | pass | not run on the final layout | 14 |
+| Slice shape and utilization | 3:2 at 52 % | 1.501; 52.1 % placed, 55.1 % final (open) | | 03, 16 |
+| Slice keep-out facing the centre | 200 x 200 um | blocked, empty | R0, MY, MX, R180 | 16 |
+| Channels and margins | <= 40 um | | 39.84 um | 16 |
+| Supply taps, north and south | 6 VDD_CAP, 6 VSS, 4 VDD_AON | | 6, 6, 4 | 16 |
+| Power at the workload | | 61.9 mW (capture) | 300.4 mW (drain, slices at 65 mW) | 16 |
+| Static drop at the workload's power | 0.6 % slice, 1.0 % top | 0.028 % VDD_CAP, 0.038 % VSS | 0.40 % VDD_AON, 0.74 % VDD_CAP, 0.86 % VSS | 16 |
+| Sum of both levels' drops | <= 1.6 % (2 % at 1.25 x) | | 0.90 % (VSS), 0.77 % (VDD_CAP), 0.40 % (VDD_AON) | 16 |
+| Routing layers | slice Metal1 to Metal5, top to TopMetal1 | met | met | 16 |
+| Scan chains | <= 1,000 flops, one clock each | 4 x 928 | 5 x 811 and 808 core, 416 link, 97 ring | 16 |
+| Cells at synthesis (plan), comparators | 17,000 and 14,000, 1 to 4 | 14,734, 2 comparators | 19,728 | 16 |
+| Cells in the final layout | | 24,027 | 32,373 | 16 |
+| DRC and LVS | no marker | pass (main and extra rules) | pass (main rules) | 16 |
 
 ## Building and testing
 
@@ -106,11 +117,12 @@ to a cache folder.
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | the test command: `make ci`, about 12 minutes |
+| `bash .ci/run` | the test command: `make ci`, about 10 minutes |
 | `make place` | both levels synthesized and placed |
 | `make final-slice` | the slice to GDS with its LEF and Liberty views |
-| `make LEVEL=tru_top final` | the top to GDS, with the slice's views |
+| `make final-top` | both levels to GDS, the top with the slice's views |
 | `make signoff-slice` | the whole sign-off of the slice |
+| `make signoff` | both levels to GDS, the whole sign-off of each and the own checks (about an hour) |
 | `make -k checks` | the project's own checks beside sign-off (`doc/checks.rst`) |
 | `make model` | the Murphi model of the trigger link (outside CI) |
 
@@ -134,4 +146,4 @@ the floorplan rules with their failing case.
 | [tb/README.rst](tb/README.rst) | the testbench runs |
 | [model/README.rst](model/README.rst) | the link model and its findings |
 | [runs/README.rst](runs/README.rst) | the table of runs and their records |
-| [signoff/pending](signoff/pending) | every open sign-off item with its figure |
+| [signoff/pending](signoff/pending) | every open sign-off item with its figure (none) |
