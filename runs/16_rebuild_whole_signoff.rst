@@ -35,10 +35,11 @@ Changes
 * Top rows beside the SRAMs (``flow/tru_top/floorplan.tcl``): 8 sites of
   halo in place of 4, for the 32 NW.b1 markers of run 15.
 
-The layout built in a fresh clone of the committed files into an empty
-build folder was the same as the one signed off: the DEF, the netlists and
-the timing views were equal byte for byte, and the GDS files differed only
-in their date stamps (equal sizes, about 1,200 bytes apart).
+The layouts built by ``make final-top`` in a fresh clone of commit
+``68e310f`` into an empty build folder were the same as the ones signed off:
+the DEFs, netlists, constraints and timing views were equal byte for byte,
+and the GDS files had equal sizes and differed, record by record, only in
+the date stamps of the library and cell headers.
 
 Slice
 =====
