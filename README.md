@@ -71,9 +71,14 @@ slice during a drain, the last record sent for it can carry data bytes that
 were not read (its header and mask are right). The top's scan-shift hold
 stage does not see the functional constraints, so its delay cells can
 lengthen a functional path; the final timing and the sign-off show it, and
-they pass. The router leaves 3 markers of its own after the top's
-ECO stages, which the sign-off's routing and DRC checks do not count as
-violations.
+they pass. In one rebuild the clock-tree stage joined an output FIFO SRAM
+to a leaf of the link clock's tree; the stage now takes only a leaf of the
+SRAM's own clock, and that layout was never signed off, so whether the
+sign-off's equivalence check would have caught the fault is not known. The
+flat hold at the fast corner is 20 ps below the top's figure on the slice
+views (+0.070 against +0.090 ns). The router leaves 3 markers of its own
+after the top's ECO stages, which the sign-off's routing and DRC checks do
+not count as violations.
 
 ## Targets and results
 
