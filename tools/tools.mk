@@ -51,6 +51,11 @@ define run_layout
 	@grep -h "^stage " $(LOG_DIR)/$(2).log || true
 endef
 
+# Stage hooks that hold commands of laypnr's own, sourced by the flow's
+# stage scripts where they are set
+export TIE_SHARE_HOOK := $(CURDIR)/$(TOOLS_DIR)/hooks/share_ties.tcl
+LAYOUT_HOOKS          := $(TOOLS_DIR)/hooks/share_ties.tcl
+
 # ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
