@@ -48,11 +48,11 @@ set_output_delay {*}$ring -min 0.0  [get_ports ring_out_*]
 # Scan chains
 # ------------------------------------------------------------------------------
 
-# Chains 22 and 23 hold the link and ring flops, so their ports count from
+# Chains 27 and 28 hold the link and ring flops, so their ports count from
 # those clocks. The other chains are on clk_core or the slices' copies of it.
 set core_scan_in  {}
 set core_scan_out {}
-for {set chain 0} {$chain < 22} {incr chain} {
+for {set chain 0} {$chain < 27} {incr chain} {
     lappend core_scan_in  "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -62,15 +62,15 @@ set_input_delay  {*}$core -min 0.0  [get_ports $core_scan_in]
 set_output_delay {*}$core -max 10.0 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0.0  [get_ports $core_scan_out]
 
-set_input_delay  {*}$lnk  -max 10.0 [get_ports {scan_in[22]}]
-set_input_delay  {*}$lnk  -min 0.0  [get_ports {scan_in[22]}]
-set_output_delay {*}$lnk  -max 10.0 [get_ports {scan_out[22]}]
-set_output_delay {*}$lnk  -min 0.0  [get_ports {scan_out[22]}]
+set_input_delay  {*}$lnk  -max 10.0 [get_ports {scan_in[27]}]
+set_input_delay  {*}$lnk  -min 0.0  [get_ports {scan_in[27]}]
+set_output_delay {*}$lnk  -max 10.0 [get_ports {scan_out[27]}]
+set_output_delay {*}$lnk  -min 0.0  [get_ports {scan_out[27]}]
 
-set_input_delay  {*}$ring -max 10.0 [get_ports {scan_in[23]}]
-set_input_delay  {*}$ring -min 0.0  [get_ports {scan_in[23]}]
-set_output_delay {*}$ring -max 10.0 [get_ports {scan_out[23]}]
-set_output_delay {*}$ring -min 0.0  [get_ports {scan_out[23]}]
+set_input_delay  {*}$ring -max 10.0 [get_ports {scan_in[28]}]
+set_input_delay  {*}$ring -min 0.0  [get_ports {scan_in[28]}]
+set_output_delay {*}$ring -max 10.0 [get_ports {scan_out[28]}]
+set_output_delay {*}$ring -min 0.0  [get_ports {scan_out[28]}]
 
 # ------------------------------------------------------------------------------
 # Asynchronous inputs: resets and supply good

@@ -7,10 +7,10 @@ import argparse
 import re
 import sys
 
-SLICE_CHAINS = 4
+SLICE_CHAINS = 5
 SLICES = 4
-TOP_PORT_BASE = 16
-TOP_CHAINS = 8
+TOP_PORT_BASE = 20
+TOP_CHAINS = 9
 CHAIN_MAX = 1000
 
 
@@ -48,7 +48,7 @@ def lengths(arguments):
     if arguments.top_report:
         top_chains = read_chains(arguments.top_report)
         expect_ports(top_chains, range(TOP_PORT_BASE, TOP_PORT_BASE + TOP_CHAINS), arguments.top_report)
-        # Chains 0 to 15 run through the slices, four a slice
+        # Chains 0 to 19 run through the slices, five a slice
         length = [len(slice_chains[port % SLICE_CHAINS]) for port in range(SLICES * SLICE_CHAINS)]
         length += [len(top_chains[port]) for port in range(TOP_PORT_BASE, TOP_PORT_BASE + TOP_CHAINS)]
         level = "SCAN_TOP"

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module slice_config #(
-  parameter int NUM_TRIGGERS = 2
+  parameter int NUM_TRIGGERS = 3
 ) (
   input  logic                        clk_core,
   input  logic                        rst_n,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module tru_slice #(
-  parameter int NUM_TRIGGERS = 2
+  parameter int NUM_TRIGGERS = 3
 ) (
   input  logic         clk_core,
   input  logic         rst_n,
@@ -53,12 +53,12 @@ module tru_slice #(
   // verilator lint_off UNUSEDSIGNAL
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [3:0]   scan_in,
+  input  logic [4:0]   scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [3:0]   scan_out
+  output logic [4:0]   scan_out
 );
 
-  assign scan_out = 4'd0;
+  assign scan_out = 5'd0;
 
   // --------------------------------------------------------------------------
   // Input and group compare, stages 0 and 1

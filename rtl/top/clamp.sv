@@ -20,7 +20,7 @@ module clamp (
     input  logic [47:0] slice_st_mark_time,
     input  logic        slice_bist_done,
     input  logic        slice_bist_fail,
-    input  logic [3:0]  slice_scan_out,
+    input  logic [4:0]  slice_scan_out,
 
     // Spine side
     output logic        trg_hit,
@@ -35,7 +35,7 @@ module clamp (
     output logic [47:0] st_mark_time,
     output logic        bist_done,
     output logic        bist_fail,
-    output logic [3:0]  scan_out
+    output logic [4:0]  scan_out
 );
 
     logic test_open;
@@ -78,6 +78,6 @@ module clamp (
     assign st_mark_time  = slice_st_mark_time & {48{pass}};
     assign bist_done     = slice_bist_done & pass;
     assign bist_fail     = slice_bist_fail & pass;
-    assign scan_out      = slice_scan_out & {4{pass}};
+    assign scan_out      = slice_scan_out & {5{pass}};
 
 endmodule

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module reg_ring #(
-    parameter int NUM_TRIGGERS = 2
+    parameter int NUM_TRIGGERS = 3
 ) (
     input  logic             clk_ring,
     input  logic             rst_ring_n,

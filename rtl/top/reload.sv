@@ -3,7 +3,7 @@
 // ============================================================================
 
 module reload #(
-    parameter int NUM_TRIGGERS = 2
+    parameter int NUM_TRIGGERS = 3
 ) (
     input  logic             clk,
     input  logic             rst_n,

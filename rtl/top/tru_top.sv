@@ -47,14 +47,14 @@ module tru_top (
     input  logic         scan_en,
     input  logic         test_mode,
     // verilator lint_off UNUSEDSIGNAL
-    input  logic [23:0]  scan_in,
+    input  logic [28:0]  scan_in,
     // verilator lint_on UNUSEDSIGNAL
-    output logic [23:0]  scan_out
+    output logic [28:0]  scan_out
 );
 
     // The slices are hardened with their default comparator count, so this
     // must equal the default of tru_slice.
-    localparam int NUM_TRIGGERS = 2;
+    localparam int NUM_TRIGGERS = 3;
 
     // Domain resets
     logic             rst_core_sync_n;
@@ -150,7 +150,7 @@ module tru_top (
     logic [3:0][47:0] slice_st_mark_time;
     logic [3:0]       slice_bist_done;
     logic [3:0]       slice_bist_fail;
-    logic [3:0][3:0]  slice_scan_out;
+    logic [3:0][4:0]  slice_scan_out;
 
     // Slice outputs after the clamps
     logic [3:0]       trg_hit;
@@ -355,10 +355,25 @@ module tru_top (
     // Readout and memory test
     // ------------------------------------------------------------------------
 
+    // The drain and test requests cross the spine from the register file and
+    // are taken again beside the merger, both together to keep their order.
+    logic             drain_request;
+    logic             bist_request;
+
+    always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+        if (!rst_core_sync_n) begin
+            drain_request <= 1'b0;
+            bist_request  <= 1'b0;
+        end else begin
+            drain_request <= drain_pulse;
+            bist_request  <= bist_pulse;
+        end
+    end
+
     merger u_merger (
         .clk           (clk_core),
         .rst_n         (rst_core_sync_n),
-        .drain_pulse   (drain_pulse),
+        .drain_pulse   (drain_request),
         .drain_abort   (drain_abort),
         .epoch         (epoch),
         .slice_state   (st_state),
@@ -387,8 +402,8 @@ module tru_top (
     top_bist u_top_bist (
         .clk           (clk_core),
         .rst_n         (rst_core_sync_n),
-        .bist_pulse    (bist_pulse),
-        .drain_pulse   (drain_pulse),
+        .bist_pulse    (bist_request),
+        .drain_pulse   (drain_request),
         .draining      (draining),
         .bist_busy     (bist_busy),
         .top_bist_done (top_bist_done),
@@ -407,7 +422,7 @@ module tru_top (
         if (!rst_core_sync_n) begin
             slice_bist_start <= 1'b0;
         end else begin
-            slice_bist_start <= bist_pulse && !drain_pulse && !draining;
+            slice_bist_start <= bist_request && !drain_request && !draining;
         end
     end
 
@@ -454,7 +469,7 @@ module tru_top (
         .bist_fail     (slice_bist_fail[0]),
         .scan_en       (scan_en),
         .test_mode     (test_mode),
-        .scan_in       (scan_in[3:0]),
+        .scan_in       (scan_in[4:0]),
         .scan_out      (slice_scan_out[0])
     );
 
@@ -487,7 +502,7 @@ module tru_top (
         .st_mark_time        (st_mark_time[0]),
         .bist_done           (bist_done[0]),
         .bist_fail           (bist_fail[0]),
-        .scan_out            (scan_out[3:0])
+        .scan_out            (scan_out[4:0])
     );
 
     // ------------------------------------------------------------------------
@@ -533,7 +548,7 @@ module tru_top (
         .bist_fail     (slice_bist_fail[1]),
         .scan_en       (scan_en),
         .test_mode     (test_mode),
-        .scan_in       (scan_in[7:4]),
+        .scan_in       (scan_in[9:5]),
         .scan_out      (slice_scan_out[1])
     );
 
@@ -566,7 +581,7 @@ module tru_top (
         .st_mark_time        (st_mark_time[1]),
         .bist_done           (bist_done[1]),
         .bist_fail           (bist_fail[1]),
-        .scan_out            (scan_out[7:4])
+        .scan_out            (scan_out[9:5])
     );
 
     // ------------------------------------------------------------------------
@@ -612,7 +627,7 @@ module tru_top (
         .bist_fail     (slice_bist_fail[2]),
         .scan_en       (scan_en),
         .test_mode     (test_mode),
-        .scan_in       (scan_in[11:8]),
+        .scan_in       (scan_in[14:10]),
         .scan_out      (slice_scan_out[2])
     );
 
@@ -645,7 +660,7 @@ module tru_top (
         .st_mark_time        (st_mark_time[2]),
         .bist_done           (bist_done[2]),
         .bist_fail           (bist_fail[2]),
-        .scan_out            (scan_out[11:8])
+        .scan_out            (scan_out[14:10])
     );
 
     // ------------------------------------------------------------------------
@@ -691,7 +706,7 @@ module tru_top (
         .bist_fail     (slice_bist_fail[3]),
         .scan_en       (scan_en),
         .test_mode     (test_mode),
-        .scan_in       (scan_in[15:12]),
+        .scan_in       (scan_in[19:15]),
         .scan_out      (slice_scan_out[3])
     );
 
@@ -724,14 +739,14 @@ module tru_top (
         .st_mark_time        (st_mark_time[3]),
         .bist_done           (bist_done[3]),
         .bist_fail           (bist_fail[3]),
-        .scan_out            (scan_out[15:12])
+        .scan_out            (scan_out[19:15])
     );
 
     // ------------------------------------------------------------------------
     // Top scan chains
     // ------------------------------------------------------------------------
 
-    // Chains 16 to 23 are stitched in the layout.
-    assign scan_out[23:16] = '0;
+    // Chains 20 to 28 are stitched in the layout.
+    assign scan_out[28:20] = '0;
 
 endmodule
