@@ -107,7 +107,7 @@ export LOG_DIR    := $(LEVEL_DIR)/logs
 export REPORT_DIR := $(LEVEL_DIR)/reports
 RESULT_DIR        := $(LEVEL_DIR)/pnr
 CONFIG            := flow/$(LEVEL)/config.mk
-COMMON_TCL        := $(addprefix flow/common/,load.tcl open.tcl report.tcl tracks.tcl route_layers.tcl)
+COMMON_TCL        := $(addprefix flow/common/,load.tcl open.tcl report.tcl tracks.tcl route_layers.tcl wire_rc.tcl) $(LAYOUT_HOOKS)
 
 # RTL sources as the design file lists them
 DESIGN_JSON ?= designs/$(DESIGN_NAME).json

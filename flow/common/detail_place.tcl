@@ -17,6 +17,13 @@ foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
     set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
     repair_tie_fanout -separation 5 $library/$cell/$port
 }
+
+# One tie for each tied pin put over 4,000 cells into the slice, most of them
+# on the reset pins of flops without a reset. Neighbours share one, up to
+# TIE_FANOUT pins within TIE_WIRE_LENGTH.
+if {[info exists ::env(TIE_SHARE_HOOK)] && $::env(TIE_SHARE_HOOK) ne ""} {
+    source $::env(TIE_SHARE_HOOK)
+}
 estimate_parasitics -placement
 buffer_ports
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::env(MAX_WIRE_LENGTH)

@@ -6,7 +6,7 @@ source $::env(FLOW_COMMON)/load.tcl
 read_verilog $::env(STAGE_INPUT)
 link_design $::env(DESIGN_NAME)
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_COMMON)/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_COMMON)/report.tcl
 

@@ -13,6 +13,6 @@ unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_COMMON)/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_COMMON)/report.tcl

@@ -32,14 +32,16 @@ export SYNTH_KEEP_INSTANCES  =
 export DONT_USE_CELLS        = sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1
 export TIEHI_CELL_AND_PORT   = sg13g2_tiehi L_HI
 export TIELO_CELL_AND_PORT   = sg13g2_tielo L_LO
+export TIE_FANOUT            = 8
+export TIE_WIRE_LENGTH       = 100
 
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
 
 # Core in sites of 0.48 um and rows of 3.78 um, margins on the track grid
-export CORE_SITES     = 3502
-export CORE_ROWS      = 296
+export CORE_SITES     = 3610
+export CORE_ROWS      = 306
 export CORE_MARGIN_X  = 4.80
 export CORE_MARGIN_Y  = 3.78
 export KEEPOUT_SIZE   = 200
@@ -62,7 +64,7 @@ export PINS_SOUTH            = *
 # ------------------------------------------------------------------------------
 
 export SCAN_ENABLE_PORT = scan_en
-export SCAN_CHAINS      = clk_core=4
+export SCAN_CHAINS      = clk_core=5
 export SCAN_CHAIN_MAX   = 1000
 
 # ------------------------------------------------------------------------------
@@ -92,6 +94,7 @@ export PLACE_DENSITY                      = 0.50
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export MAX_WIRE_LENGTH                    = 400
+export SLOW_WIRE_CAP_SCALE                = 1.12
 export SETUP_SLACK_MARGIN                 = 0.0
 export HOLD_SLACK_MARGIN                  = 0.15
 export CTS_MAX_SKEW                       = 0.15

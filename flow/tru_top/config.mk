@@ -38,6 +38,8 @@ export SYNTH_KEEP_INSTANCES  = u_clamp*
 export DONT_USE_CELLS        = sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1
 export TIEHI_CELL_AND_PORT   = sg13g2_tiehi L_HI
 export TIELO_CELL_AND_PORT   = sg13g2_tielo L_LO
+export TIE_FANOUT            = 8
+export TIE_WIRE_LENGTH       = 40
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -46,7 +48,7 @@ export TIELO_CELL_AND_PORT   = sg13g2_tielo L_LO
 # Slices in a 2x2 array around the spine; the core fills the die
 export MARGIN          = 39.84
 export CHANNEL         = 39.84
-export SPINE_ROWS      = 100
+export SPINE_ROWS      = 108
 export EDGE_ROWS       = 4
 export CORE_MARGIN_X   = 0
 export CORE_MARGIN_Y   = 0
@@ -69,13 +71,13 @@ export PINS_WEST             = ring_* clk_ring rst_* pwr_* scan_* test_mode
 # ------------------------------------------------------------------------------
 
 export SCAN_ENABLE_PORT = scan_en
-export SCAN_PORT_BASE   = 16
+export SCAN_PORT_BASE   = 20
 
 # No chain may end on a synchroniser's first stage (meta_q) or on data that is
 # read across a clock boundary (store_q, frame), or the scan output would
 # carry a crossing. The one pattern matches all three.
 export SCAN_NOT_LAST    = *.[fms][rte][aot]*
-export SCAN_CHAINS      = clk_core=6 clk_lnk=1 clk_ring=1
+export SCAN_CHAINS      = clk_core=7 clk_lnk=1 clk_ring=1
 export SCAN_CHAIN_MAX   = 1000
 
 # ------------------------------------------------------------------------------
@@ -104,11 +106,8 @@ export PLACE_DENSITY                      = 0.60
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export MAX_WIRE_LENGTH                    = 400
-# Sign-off counts the slow corner's wire capacitance at 1.12 times the
-# extraction rules', which the layout's estimates do not; on the top's long
-# spine wires that cost 0.55 ns (flow +0.563 ns, sign-off +0.008 ns), so
-# setup is repaired with that much to spare.
-export SETUP_SLACK_MARGIN                 = 0.5
+export SLOW_WIRE_CAP_SCALE                = 1.12
+export SETUP_SLACK_MARGIN                 = 0.1
 export HOLD_SLACK_MARGIN                  = 0.1
 export SCAN_HOLD_MARGIN                   = 0.05
 export CTS_MAX_SKEW                       = 0.15
