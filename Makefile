@@ -5,6 +5,9 @@
 include tools/tools.mk
 include checks.mk
 include ci.mk
+include flow/guards.mk
+
+.DEFAULT_GOAL := all
 
 export FLOW_HOME   ?= /opt/orfs/flow
 export FLOW_COMMON := $(CURDIR)/flow/common
@@ -159,7 +162,7 @@ $(eval $(call layout_stage,floorplan,$(SYNTH_V),flow/$(LEVEL)/floorplan.tcl flow
 $(eval $(call layout_stage,pdn,$(RESULT_DIR)/floorplan.odb,flow/$(LEVEL)/pdn.tcl))
 $(eval $(call layout_stage,global_place,$(RESULT_DIR)/pdn.odb,flow/$(LEVEL)/place.tcl flow/common/scan_stitch.tcl))
 $(eval $(call layout_stage,detail_place,$(RESULT_DIR)/global_place.odb,flow/$(LEVEL)/place.tcl))
-$(eval $(call layout_stage,clock_tree,$(RESULT_DIR)/detail_place.odb,flow/$(LEVEL)/place.tcl))
+$(eval $(call layout_stage,clock_tree,$(RESULT_DIR)/detail_place.odb,flow/$(LEVEL)/place.tcl flow/common/clock_domains.tcl))
 $(eval $(call layout_stage,global_route,$(RESULT_DIR)/clock_tree.odb,))
 $(eval $(call layout_stage,detail_route,$(RESULT_DIR)/global_route.odb,))
 
@@ -167,7 +170,8 @@ $(eval $(call layout_stage,detail_route,$(RESULT_DIR)/global_route.odb,))
 # routed database, each from flow/LEVEL/NAME.tcl, with ECO_SDC_NAME as its
 # constraints where it needs another mode's.
 define eco_stage
-$(RESULT_DIR)/$(1).sha: $(2) flow/$(LEVEL)/$(1).tcl flow/$(LEVEL)/eco.mk $(COMMON_TCL) $(CONFIG) $(or $(ECO_SDC_$(1)),$(SDC_FILE)) FORCE
+$(RESULT_DIR)/$(1).sha: $(2) flow/$(LEVEL)/$(1).tcl flow/$(LEVEL)/eco.mk $(COMMON_TCL) $(CONFIG) $(or $(ECO_SDC_$(1)),$(SDC_FILE)) \
+    $(foreach mode,$(ECO_MODES),constraints/$(DESIGN_NAME).$(mode).sdc) FORCE
 	$$(stamp)
 
 $(RESULT_DIR)/$(1).odb: export SDC_FILE := $(or $(ECO_SDC_$(1)),$(SDC_FILE))

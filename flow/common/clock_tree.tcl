@@ -11,6 +11,14 @@ source $::env(FLOW_DIR)/place.tcl
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
+# Clocks at the clock pins
+# ------------------------------------------------------------------------------
+
+# Taken with ideal clocks, before any pin leaves its net
+source $::env(FLOW_COMMON)/clock_domains.tcl
+set domains [clock_domains]
+
+# ------------------------------------------------------------------------------
 # Macro clock pins
 # ------------------------------------------------------------------------------
 
@@ -167,4 +175,7 @@ estimate_parasitics -placement
 report_stage clock_tree
 tee -quiet -append -file $::env(REPORT_DIR)/clock_tree.rpt {report_worst_slack -min}
 tee -quiet -append -file $::env(REPORT_DIR)/clock_tree.rpt {report_clock_skew}
+
+# Every clock pin keeps the one clock that it had before the tree
+check_clock_domains $domains
 write_db $::env(STAGE_OUTPUT)

@@ -3,9 +3,11 @@
 # ==============================================================================
 
 # The flow repairs hold under the functional constraints, where the scan
-# inputs are held at 0 and the shift paths are not timed. This stage reads
-# the scan-shift constraints instead (SDC_FILE), repairs hold on the routed
-# wires and routes the touched nets again.
+# inputs are held at 0 and the shift paths are not timed. This stage repairs
+# hold under the scan-shift constraints on the routed wires and routes the
+# touched nets again. The functional modes are loaded beside scan shift, so
+# that the repair keeps their paths above the setup margin, and every mode is
+# timed again on the new wires before the database is written.
 set ::clock_tree_built 1
 source $::env(FLOW_COMMON)/open.tcl
 
@@ -15,16 +17,111 @@ source $::env(FLOW_COMMON)/route_layers.tcl
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+# Each mode gets a slow and a fast scene. The first mode takes over the
+# session's own pair of scenes, since its name replaces the mode that was
+# read on opening. The scan enable stays free in every mode, as in the
+# other stages, so each mode is timed with the enable at 0 and at 1.
+set constraints [file dirname $::env(SDC_FILE)]
+set slow_libs   [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)]
+set fast_libs   [concat $::env(FAST_LIB_FILES) $::env(ADDITIONAL_FAST_LIBS)]
+
+foreach mode $::env(ECO_MODES) {
+    set_mode $mode
+    if {[llength [get_modes]] > 1} {
+        define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+        define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+    }
+    set sdc $constraints/$::env(DESIGN_NAME).$mode.sdc
+    if {[catch {read_sdc -mode $mode $sdc} message]} {
+        error "mode $mode can't be read from $sdc: $message"
+    }
+    if {[llength [all_clocks]] == 0} {
+        error "mode $mode has no clocks in $sdc"
+    }
+    unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+    set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
 # Parasitics of the routed wires
 # ------------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Every scene takes the one extraction. A scene left without it would be
+# timed on bare pins and look far better than it is, so each scene's wire
+# capacitance over all nets must come to that of the others.
+proc read_routed_parasitics {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+
+    with_output_to_variable annotation {report_parasitic_annotation}
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing] || $missing > 0} {
+        error "nets without parasitics: $annotation"
+    }
+    set nets [get_nets *]
+    set totals {}
+    foreach scene [get_scenes] {
+        set total 0.0
+        foreach net $nets {
+            set total [expr {$total + [$net wire_capacitance $scene max]}]
+        }
+        dict set totals [get_name $scene] $total
+    }
+    set most [tcl::mathfunc::max {*}[dict values $totals]]
+    dict for {name total} $totals {
+        if {$most <= 0 || $total < 0.99 * $most} {
+            error [format "scene %s has %.1f pF of wire against %.1f pF in another" $name [expr {$total * 1e12}] [expr {$most * 1e12}]]
+        }
+    }
+    puts [format "parasitics: %d scenes, %.1f pF of wire each" [dict size $totals] [expr {$most * 1e12}]]
+}
+
+# Worst setup and hold of each scene, one line a scene; returns the scenes
+# below the setup margin or below 0 for hold
+proc report_modes {file label setup_margin} {
+    set report [open $file w]
+    puts $report [format "%-12s %-6s %9s %9s  %s" Mode Corner Setup Hold Result]
+    set misses {}
+    foreach mode $::env(ECO_MODES) {
+        set scenes [get_scenes -modes $mode]
+        if {[llength $scenes] != 2} {
+            error "mode $mode has [llength $scenes] scenes, not a slow and a fast one"
+        }
+        foreach scene $scenes {
+            set corner [string map [list ${mode}_ {}] [get_name $scene]]
+            set setup  [worst_slack -max -scene $scene]
+            set hold   [worst_slack -min -scene $scene]
+            set faults {}
+            if {abs($setup) > 1e6 || abs($hold) > 1e6} {
+                lappend faults "no paths timed"
+            }
+            if {$setup < $setup_margin} {
+                lappend faults "setup below $setup_margin"
+            }
+            if {$hold < 0} {
+                lappend faults "hold below 0"
+            }
+            set result [expr {[llength $faults] > 0 ? [join $faults ", "] : "pass"}]
+            set line [format "%-12s %-6s %9.3f %9.3f  %s" $mode $corner $setup $hold $result]
+            puts $report $line
+            puts "$label $line"
+            if {[llength $faults] > 0} {
+                lappend misses [get_name $scene] "$mode $corner: $result"
+            }
+        }
+    }
+    close $report
+    return $misses
+}
+
+set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0.0}]
 set spef [file rootname $::env(STAGE_OUTPUT)].spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-tee -quiet -file $::env(REPORT_DIR)/eco_hold_before.rpt {report_worst_slack -min}
+read_routed_parasitics $spef
+report_modes $::env(REPORT_DIR)/eco_hold_before.rpt before $setup_margin
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -36,7 +133,10 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getLocation]
 }
-repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN)
+
+# The setup margin binds the hold cells in every mode, the functional ones
+# included
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN) -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 global_connect
@@ -67,6 +167,26 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTIN
     -output_drc $::env(REPORT_DIR)/eco_hold_drc.rpt -verbose 1
 puts "router markers left: [finish_route]"
 tee -quiet -file $::env(REPORT_DIR)/eco_hold_antennas.rpt {check_antennas -verbose}
+
+# ------------------------------------------------------------------------------
+# Every mode on the new wires
+# ------------------------------------------------------------------------------
+
+# The stage stops before the database is written when any mode ends below
+# its setup margin or below 0 for hold, at either corner
+read_routed_parasitics $spef
+set misses [report_modes $::env(REPORT_DIR)/eco_hold_after.rpt after $setup_margin]
+
+# Paths that miss, under the table
+foreach {scene miss} $misses {
+    tee -quiet -append -file $::env(REPORT_DIR)/eco_hold_after.rpt \
+        "report_checks -scenes $scene -path_delay max -slack_max $setup_margin -group_path_count 5 -digits 3"
+    tee -quiet -append -file $::env(REPORT_DIR)/eco_hold_after.rpt \
+        "report_checks -scenes $scene -path_delay min -slack_max 0 -group_path_count 5 -digits 3"
+}
+if {[llength $misses] > 0} {
+    error "eco_hold stopped, [expr {[llength $misses] / 2}] scenes miss: [join [dict values $misses] {; }]"
+}
 
 write_db $::env(STAGE_OUTPUT)
 write_def $::env(STAGE_DEF)
