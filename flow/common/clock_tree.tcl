@@ -82,9 +82,8 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
     -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -max_skew [expr {[info exists ::env(CTS_MAX_SKEW)] ? $::env(CTS_MAX_SKEW) : 0.15}]
 
-# Each macro's clock pins go onto the nearest leaf net of their own clock
-# that has room for them under the fanout limit: a leaf qualifies when it
-# clocks a register that shared the pins' net before the tree.
+# A leaf is of a macro's own clock when it clocks a register that shared the
+# macro's clock net before the tree
 proc leaf_nets {} {
     set leaves {}
     foreach net [$::block getNets] {
@@ -117,33 +116,74 @@ proc same_clock {leaf_registers registers} {
     return 0
 }
 
+# An SRAM's write data needs 0.25 to 0.41 ns of hold at the fast corner.
+# Clocked from a leaf, each data bit of the slice took two delay cells and a
+# buffer, so a macro may hang up to MACRO_CLOCK_LEVELS tree buffers above a
+# leaf, on the lowest net on the way that still has room for its pins.
+proc climb {net pins levels} {
+    set climbed 0
+    while {$climbed < $levels} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} {
+            break
+        }
+        set input [[$driver findITerm A] getNet]
+        if {$input eq "NULL" || [llength [$input getITerms]] - 1 + $pins > 8} {
+            break
+        }
+        set net $input
+        incr climbed
+    }
+    list $net $climbed
+}
+
+# Among the leaves of its own clock within 100 um of the nearest one with
+# room, a macro takes the one from which it climbs furthest
+set levels [expr {[info exists ::env(MACRO_CLOCK_LEVELS)] ? $::env(MACRO_CLOCK_LEVELS) : 0}]
 set leaves [leaf_nets]
 foreach {inst entry} $macro_clocks {
     lassign $entry pins registers
     set box [[lindex $pins 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best NULL
-    set best_distance 0
+    set candidates {}
     foreach leaf $leaves {
         lassign $leaf net sinks leaf_x leaf_y leaf_registers
-        if {$sinks + [llength $pins] > 8 || ![same_clock $leaf_registers $registers]} {
+        if {![same_clock $leaf_registers $registers]} {
             continue
         }
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "NULL" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+        lassign [climb $net [llength $pins] $levels] target climbed
+        if {$climbed == 0 && $sinks + [llength $pins] > 8} {
+            continue
         }
+        lappend candidates [list $target $climbed $distance]
     }
-    if {$best eq "NULL"} {
+    if {[llength $candidates] == 0} {
         error "no leaf of the clock tree of [$inst getName] has room for it"
     }
+    set candidates [lsort -integer -index 2 $candidates]
+    set reach [expr {[lindex $candidates 0 2] + 100000}]
+    set best [lindex $candidates 0]
+    foreach candidate $candidates {
+        if {[lindex $candidate 2] > $reach} {
+            break
+        }
+        if {[lindex $candidate 1] > [lindex $best 1]} {
+            set best $candidate
+        }
+    }
+    lassign $best net climbed distance
     foreach iterm $pins {
-        $iterm connect $best
+        $iterm connect $net
     }
     set leaves [leaf_nets]
-    puts "clock of [$inst getName] on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
+    puts "clock of [$inst getName] on [$net getName], $climbed above a leaf [expr {$distance / 1000.0}] um away"
 }
 
 # ------------------------------------------------------------------------------

@@ -98,6 +98,7 @@ export SLOW_WIRE_CAP_SCALE                = 1.12
 export SETUP_SLACK_MARGIN                 = 0.0
 export HOLD_SLACK_MARGIN                  = 0.15
 export CTS_MAX_SKEW                       = 0.15
+export MACRO_CLOCK_LEVELS                 = 3
 
 # ------------------------------------------------------------------------------
 # Routing and final
