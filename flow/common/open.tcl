@@ -15,4 +15,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 source $::env(FLOW_COMMON)/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Cells that synthesis may use but repair may not add
+if {[info exists ::env(REPAIR_DONT_USE)] && $::env(REPAIR_DONT_USE) ne ""} {
+    set_dont_use $::env(REPAIR_DONT_USE)
+}
 source $::env(FLOW_COMMON)/report.tcl

@@ -48,7 +48,7 @@ export TIE_WIRE_LENGTH       = 40
 # Slices in a 2x2 array around the spine; the core fills the die
 export MARGIN          = 39.84
 export CHANNEL         = 39.84
-export SPINE_ROWS      = 108
+export SPINE_ROWS      = 110
 export EDGE_ROWS       = 4
 export CORE_MARGIN_X   = 0
 export CORE_MARGIN_Y   = 0
@@ -107,6 +107,10 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export MAX_WIRE_LENGTH                    = 400
 export SLOW_WIRE_CAP_SCALE                = 1.12
+# Repeaters of 400 um on sg13g2_buf_1 take 0.5 to 0.6 ns each at the slow
+# corner, and repair resized none of them on paths that the flow's estimate
+# passed; sign-off then read 0.4 ns less on the register file's read paths
+export REPAIR_DONT_USE                    = sg13g2_buf_1
 export SETUP_SLACK_MARGIN                 = 0.1
 export HOLD_SLACK_MARGIN                  = 0.1
 export SCAN_HOLD_MARGIN                   = 0.05
