@@ -67,8 +67,8 @@ Port                    Dir    Width  Clock    Function
 ``pwr_off_req``         out    1      core     request to turn VDD_CAP off
 ``scan_en``             in     1      test     scan shift enable
 ``test_mode``           in     1      test     test mode
-``scan_in``             in     24     test     scan chain inputs
-``scan_out``            out    24     test     scan chain outputs
+``scan_in``             in     29     test     scan chain inputs
+``scan_out``            out    29     test     scan chain outputs
 ======================  =====  =====  =======  ===========================================
 
 3.2 Resets
@@ -152,8 +152,8 @@ Port               Dir    Width  Function
 ``bist_fail``      out    1      memory test found a fault, level
 ``scan_en``        in     1      scan shift enable
 ``test_mode``      in     1      test mode
-``scan_in``        in     4      scan chain inputs
-``scan_out``       out    4      scan chain outputs
+``scan_in``        in     5      scan chain inputs
+``scan_out``       out    5      scan chain outputs
 =================  =====  =====  ==================================================
 
 4.2 Probe words and change records
@@ -310,28 +310,28 @@ that has not wrapped have no defined content.
 4.5 Trigger comparators
 -----------------------
 
-The slice has ``NUM_TRIGGERS`` value-and-mask comparators. Comparator k hits a
-word when its enable bit is set and ``((word ^ value_k) & mask_k) == 0``.
-``trg_hit`` is high for one cycle, two cycles after the edge that registered the
-word, when any comparator hits a valid word taken in ``CAPTURE`` or ``ARMED``.
-Every such word counts, from the first word of the capture to the freeze word,
-whether or not it changed. A mask of 0 matches every word, so every enable bit
-resets to 0.
+The slice has ``NUM_TRIGGERS`` value-and-mask comparators, 3 in this design
+(k = 0 to 2). Comparator k hits a word when its enable bit is set and
+``((word ^ value_k) & mask_k) == 0``. ``trg_hit`` is high for one cycle, two
+cycles after the edge that registered the word, when any comparator hits a
+valid word taken in ``CAPTURE`` or ``ARMED``. Every such word counts, from the
+first word of the capture to the freeze word, whether or not it changed. A
+mask of 0 matches every word, so every enable bit resets to 0.
 
 4.6 Configuration words
 -----------------------
 
 The slice configuration is written over ``cfg_we``, ``cfg_addr`` and
 ``cfg_wdata``. It cannot be read back from the slice; the top keeps the master
-copy (section 7.4). The word addresses are given in the table below.
-Addresses not listed, and those of comparators beyond ``NUM_TRIGGERS``, are
-ignored.
+copy (section 7.4). The word addresses are given in the table below, with
+i = 0 to 3 the word of a value or a mask. Addresses not listed are ignored,
+among them 0x18 to 0x1F, which would hold a fourth comparator.
 
 ==============  ==========================================  =====
 Address         Content                                     Reset
 ==============  ==========================================  =====
-8k + 0 to 3     value of comparator k, bits 32i+31 to 32i    0
-8k + 4 to 7     mask of comparator k, bits 32i+31 to 32i     0
+8k + i          value of comparator k, bits 32i+31 to 32i    0
+8k + 4 + i      mask of comparator k, bits 32i+31 to 32i     0
 0x20            comparator enables, bit k for comparator k   0
 0x21            post-trigger count (32 bits)                 0
 ==============  ==========================================  =====
@@ -596,8 +596,7 @@ synchronised back. The data is stable while the request is high. A new
 request is raised only while the acknowledge is low, so after a ring reset in
 mid-handshake the next access waits until the core has finished the last one.
 An access to the master configuration waits in the core until its word comes
-round the master copy, up to 8 x ``NUM_TRIGGERS`` + 1 core cycles (17 at
-``NUM_TRIGGERS`` = 2).
+round the master copy, up to 8 x ``NUM_TRIGGERS`` + 1 = 25 core cycles.
 
 7.3 Register map
 ----------------
@@ -638,15 +637,17 @@ Address        Name              Type  Bits                                     
  + 2                                   8:0 mark pointer                             0
  + 3, + 4                              mark stamp bits 31:0, 47:32                  0
  + 5, + 6                              mark time bits 31:0, 47:32                   0
-0x0100 + 64s   slice s master    RW    configuration word a at + a, as in 4.6       0
+0x0100 + 64s   slice s master    RW    s = 0 to 3, words as in 4.6
+ + 0 to 0x17                           31:0 values and masks of comparators 0 to 2  0
+ + 0x20                                2:0 comparator enables                       0
+ + 0x21                                31:0 post-trigger count                      0
 =============  ================  ====  ===========================================  ===========
 
 Writes to RO registers are ignored without an error, and ``REEPOCH`` reads 0.
-In the master configuration, words 0x22 to 0x3F and the words of comparators
-beyond ``NUM_TRIGGERS`` are unmapped, and enable bits above ``NUM_TRIGGERS``
-read 0. ``TS_LO`` reads the hub time as the slices receive it (``ts_now``).
-``PWR_STATUS`` bit 4 is the sequencer's clamp enable, which ``test_mode`` does
-not change.
+In the master configuration, words 0x18 to 0x1F and 0x22 to 0x3F are
+unmapped, and enable bits 31 to 3 read 0. ``TS_LO`` reads the hub time as the
+slices receive it (``ts_now``). ``PWR_STATUS`` bit 4 is the sequencer's clamp
+enable, which ``test_mode`` does not change.
 
 Counters saturate at their maximum. Slice status, and the slice fields of
 ``CAP_STATUS`` and ``BIST_STATUS``, read 0 while the clamps are closed, because
@@ -669,9 +670,10 @@ is in ``SETTLE`` or ``ON``. Reads of master words are not held. In ``OFF``,
 The reload engine writes every configuration word of all four slices, the four
 slices in parallel, one word a cycle: the post-trigger count, then each
 comparator's value and mask words, then the enables last. It starts when the
-master copy next presents the post-trigger count, up to 8 x ``NUM_TRIGGERS`` +
-1 cycles after ``RELOAD`` is entered, and writes the 8 x ``NUM_TRIGGERS`` + 2
-words on consecutive cycles. ``SETTLE`` follows.
+master copy next presents the post-trigger count, up to
+8 x ``NUM_TRIGGERS`` + 1 = 25 cycles after ``RELOAD`` is entered, and writes
+the 8 x ``NUM_TRIGGERS`` + 2 = 26 words on consecutive cycles. ``SETTLE``
+follows.
 
 8. Readout and upload
 =====================
@@ -689,9 +691,7 @@ read.
 
 When the parse position reaches a line's count, the rest of the line is
 skipped. Parsing resumes at the next line with ``start`` 1, from its offset,
-as for the oldest line. A slice that stops answering reads during the drain,
-because it has left ``FROZEN`` (at a rearm, for example), is dropped from the
-drain.
+as for the oldest line.
 
 ``CAP_STATUS.draining`` is set from the start of the drain until the trailer
 has left the port, and drain done is set then. ``CAP_CTRL.drain`` is ignored
@@ -701,6 +701,16 @@ The merger re-reads each record's lanes after choosing it, so a drain with
 ``up_tready`` held high takes up to 16 cycles for each record uploaded. A
 full buffer of 20-byte records in every slice (about 2,500 records) takes
 about 35,000 cycles.
+
+Every record in the packet is whole and as the buffer held it when the drain
+started. A record is sent only when every buffer lane that holds a byte of it
+was read in this drain while its slice stayed in ``FROZEN``. A slice that
+leaves ``FROZEN`` during the drain (at a rearm, for example) is dropped from
+the drain at its last whole record, even when it freezes again before the
+merger reads it once more. A record whose lanes were still being read when
+the slice left is not sent. The records sent of such a slice are therefore
+the first ones of its window, in order, and the trailer counts only the
+records sent.
 
 8.2 Merge order
 ---------------

@@ -28,7 +28,7 @@ module netsim_tb;
   logic         pwr_good = 1'b0;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [23:0]  scan_in = '0;
+  logic [28:0]  scan_in = '0;
   wire  [7:0]   ltx_data;
   wire          ltx_valid;
   wire  [63:0]  up_tdata;
@@ -37,7 +37,7 @@ module netsim_tb;
   wire  [7:0]   ring_out_data;
   wire          ring_out_valid;
   wire          pwr_off_req;
-  wire  [23:0]  scan_out;
+  wire  [28:0]  scan_out;
 
   tru_top dut (
     .clk_core       (clk_core),
@@ -610,9 +610,9 @@ module netsim_tb;
     // Configuration in the master copy only, reloaded at power-up
     apply_resets();
     reg_write(REG_HUB_ID, 5);
-    reg_write(master_addr(0, 3), {MARKER, 16'h0000});
-    reg_write(master_addr(0, 7), 32'hFFFF_0000);
-    reg_write(master_addr(0, CFG_ENABLES), 1);
+    reg_write(master_addr(0, 8 * (NUM_TRIGGERS - 1) + 3), {MARKER, 16'h0000});
+    reg_write(master_addr(0, 8 * (NUM_TRIGGERS - 1) + 7), 32'hFFFF_0000);
+    reg_write(master_addr(0, CFG_ENABLES), 1 << (NUM_TRIGGERS - 1));
     for (int s = 0; s < 4; s++)
       reg_write(master_addr(s, CFG_POST), POST);
 

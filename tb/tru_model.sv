@@ -39,8 +39,10 @@ package tru_model;
   localparam int SST_MARK_TIME  = 5;
 
   // slice configuration words, at REG_MASTER + 64 s
-  localparam int CFG_ENABLES = 'h20;
-  localparam int CFG_POST    = 'h21;
+  localparam int NUM_TRIGGERS = 3;
+  localparam int CFG_WORDS    = 8 * NUM_TRIGGERS;
+  localparam int CFG_ENABLES  = 'h20;
+  localparam int CFG_POST     = 'h21;
 
   // capture and power states
   localparam int ST_IDLE    = 0;

@@ -35,8 +35,8 @@ interface tru_bench_if;
   logic         pwr_off_req;
   logic         scan_en;
   logic         test_mode;
-  logic [23:0]  scan_in;
-  logic [23:0]  scan_out;
+  logic [28:0]  scan_in;
+  logic [28:0]  scan_out;
 endinterface
 
 // ============================================================================
@@ -446,12 +446,18 @@ class tru_bench;
   localparam int READY_RANDOM = 1;
   localparam int READY_BURSTY = 2;
 
+  longint      packet_first_edge;
+  longint      packet_last_edge;
+
   // Collect one packet, up to its last beat
   task collect_packet(int timeout, output logic [63:0] beats [$], output bit complete);
     beats.delete();
     complete = 0;
     for (int cycle = 0; cycle < timeout; cycle++) begin
       while (up_beats.size() > 0) begin
+        if (beats.size() == 0)
+          packet_first_edge = up_edges[0];
+        packet_last_edge = up_edges[0];
         beats.push_back(up_beats.pop_front());
         void'(up_edges.pop_front());
         if (up_lasts.pop_front()) begin
@@ -561,10 +567,14 @@ class tru_bench;
 
   // Compare an upload packet beat by beat with the prediction
   function void compare_packet(logic [63:0] seen [$], bit abort_allowed, string what);
+    compare_records(seen, expected_records, abort_allowed, what);
+  endfunction
+
+  function void compare_records(logic [63:0] seen [$], record_t records [$], bit abort_allowed, string what);
     logic [63:0] expected [$];
     int          owner [$];
     int          limit;
-    packet_beats(expected_records, 1'b0, expected, owner);
+    packet_beats(records, 1'b0, expected, owner);
     limit = seen.size() < expected.size() ? seen.size() : expected.size();
     for (int i = 0; i < limit; i++)
       if (seen[i] != expected[i]) begin
@@ -574,14 +584,14 @@ class tru_bench;
                 $sformatf("%s: abort trailer inside a record at beat %0d", what, i));
           if (i > 0 && owner[i] >= 0)
             check(owner[i] != owner[i - 1], $sformatf("%s: aborted inside record %0d", what, owner[i]));
-          check_value(seen[i], trailer_beat(owner[i] < 0 ? expected_records.size() : owner[i], 1'b1),
+          check_value(seen[i], trailer_beat(owner[i] < 0 ? records.size() : owner[i], 1'b1),
                       $sformatf("%s: abort trailer", what));
           return;
         end
         if (owner[i] >= 0)
           fail($sformatf("%s: beat %0d of %0d differs, expected 0x%016h, seen 0x%016h, in record %0d (%s)",
                          what, i, expected.size(), expected[i], seen[i], owner[i],
-                         record_text(expected_records[owner[i]])));
+                         record_text(records[owner[i]])));
         else
           fail($sformatf("%s: trailer beat %0d differs, expected 0x%016h, seen 0x%016h", what, i,
                          expected[i], seen[i]));
@@ -589,7 +599,7 @@ class tru_bench;
       end
     if (seen.size() != expected.size())
       fail($sformatf("%s: %0d beats seen, %0d expected (%0d records)", what, seen.size(), expected.size(),
-                     expected_records.size()));
+                     records.size()));
   endfunction
 
   // Every group's value rebuilt from the upload agrees with the probe word
@@ -823,6 +833,8 @@ class tru_bench;
     $display("FIGURE drain_start_ns %0d", longint'($realtime));
     drain_and_compare(40000, "workload upload");
     $display("FIGURE drain_end_ns %0d", longint'($realtime));
+    $display("FIGURE drain_cycles_per_record %0.2f",
+             real'(packet_last_edge - packet_first_edge) / real'(expected_records.size()));
     for (int s = 0; s < 4; s++)
       rebuild_check(s, 0, "workload");
 
@@ -1074,15 +1086,35 @@ class tru_bench;
 
   task run_axi();
     localparam int POST = 100;
+    bit frozen [4];
+    bring_up(1);
+    write_post(POST);
+    start_run();
+    capture_on_slice3(POST);
+    ready_mode = READY_BURSTY;
+    ready_permille = 500;
+    for (int s = 0; s < 4; s++)
+      frozen[s] = 1;
+    predict(frozen, 0, 1);
+    drain_and_compare(60000, "upload under back-pressure");
+    streams_off();
+    drain_cut_by_rearm(0);
+
+    // a second window, drained while a new capture replaces it
+    capture_on_slice3(POST);
+    streams(PROBE_FULL, 0);
+    predict(frozen, 0, 1);
+    drain_cut_by_rearm(1);
+  endtask
+
+  // Full change on every slice from 600 cycles on, frozen by a comparator of
+  // slice 3 on the word 260 cycles after the start
+  task capture_on_slice3(int post);
     localparam int LEAD = 260;
     longint        trigger_edge;
     longint        start_edge;
     slice_status_t status [4];
-    bit            frozen [4];
     int unsigned   data;
-    bring_up(1);
-    write_post(POST);
-    start_run();
     start_edge = core_edge + 600;
     trigger_edge = start_edge + LEAD;
     data = full_word(3, trigger_edge);
@@ -1091,75 +1123,65 @@ class tru_bench;
       tick();
     streams_start(PROBE_FULL, 1);
     wait_states(ST_FROZEN, 40, "slices freeze on the local trigger");
-    for (int s = 0; s < 4; s++) begin
-      slices[s].cut(trigger_edge + POST);
-      frozen[s] = 1;
-    end
+    for (int s = 0; s < 4; s++)
+      slices[s].cut(trigger_edge + post);
     calibrate_from_mark(0, trigger_edge, status);
-    ready_mode = READY_BURSTY;
-    ready_permille = 500;
-    predict(frozen, 0, 1);
-    drain_and_compare(60000, "upload under back-pressure");
-    streams_off();
-    drain_cut_by_rearm();
   endtask
 
   // The buffers are drained again with the upload stalled, and a rearm in
-  // the drain takes every slice out of FROZEN. The merger must drop them,
-  // so the packet holds only a head of each slice's records. The data bytes
-  // of a slice's last record are not compared, because the rearm can refuse
-  // its re-read and the merger still sends the record.
-  task drain_cut_by_rearm();
+  // the drain takes every slice out of FROZEN. The merger drops each slice
+  // at its last whole record, so the packet holds a head of each slice's
+  // records in merge order, every byte as the model has it, and a trailer
+  // that counts them. With refreeze set, the upload stays stalled until the
+  // output FIFO is full and the merger has stopped reading, and the slices
+  // capture over the old window and freeze again before it resumes.
+  task drain_cut_by_rearm(bit refreeze);
     logic [63:0] seen [$];
     record_t     records [$];
+    record_t     sent [$];
     int          taken [4];
+    int          listed [4];
     bit          complete;
+    longint      beat_edge;
     ready_mode = READY_RANDOM;
     ready_permille = 0;
     reg_write(REG_CAP_CTRL, CAP_RUN | CAP_DRAIN);
+    if (refreeze)
+      wait_core(4000);
     reg_write(REG_CAP_CTRL, CAP_RUN | CAP_REARM);
+    if (refreeze) begin
+      wait_core(600);
+      link_send_one(link_message(MSG_TRIGGER, 0, OTHER_HUB, clock.hub(core_edge, 0) + 20), beat_edge);
+      wait_states(ST_FROZEN, 20, "slices freeze again during the stalled drain");
+    end
     ready_mode = READY_ALWAYS;
     collect_packet(20000, seen, complete);
     check(complete, "drain cut by a rearm: packet not finished");
     if (!complete)
       return;
+
+    // Records that the packet should hold
     decode_packet(seen, records);
-    check_value(seen[seen.size() - 1], trailer_beat(records.size(), 1'b0), "drain cut by a rearm: trailer");
+    taken = '{0, 0, 0, 0};
+    foreach (records[i])
+      taken[records[i].slice]++;
+    listed = '{0, 0, 0, 0};
+    foreach (expected_records[k]) begin
+      int slice;
+      slice = expected_records[k].slice;
+      if (listed[slice] < taken[slice])
+        sent.push_back(expected_records[k]);
+      listed[slice]++;
+    end
     check(records.size() < expected_records.size() / 2,
           $sformatf("drain cut by a rearm: %0d of %0d records uploaded", records.size(), expected_records.size()));
-    taken = '{0, 0, 0, 0};
-    foreach (records[i]) begin
-      int slice;
-      int order;
-      bit last;
-      slice = records[i].slice;
-      last = 1;
-      for (int later = i + 1; later < records.size(); later++)
-        if (records[later].slice == slice)
-          last = 0;
-      order = 0;
-      foreach (expected_records[k])
-        if (expected_records[k].slice == slice) begin
-          if (order == taken[slice]) begin
-            check(same_record(records[i], expected_records[k], !last),
-                  $sformatf("drain cut by a rearm: record %0d is %s, expected %s", i, record_text(records[i]),
-                            record_text(expected_records[k])));
-            break;
-          end
-          order++;
-        end
-      taken[slice]++;
-    end
-    wait_states(ST_CAPTURE, 10, "slices capture after the rearm");
-  endtask
+    note($sformatf("drain cut by a rearm: %0d, %0d, %0d and %0d records of the slices uploaded", taken[0], taken[1],
+                   taken[2], taken[3]));
 
-  function bit same_record(record_t a, record_t b, bit with_data);
-    logic [127:0] keep;
-    for (int g = 0; g < 16; g++)
-      keep[8*g +: 8] = {8{a.mask[g] && with_data}};
-    return a.time_stamp == b.time_stamp && a.epoch == b.epoch && a.slice == b.slice && a.mask == b.mask &&
-           (a.word & keep) == (b.word & keep);
-  endfunction
+    compare_records(seen, sent, 1'b0, "drain cut by a rearm");
+    if (!refreeze)
+      wait_states(ST_CAPTURE, 10, "slices capture after the rearm");
+  endtask
 
   // ==========================================================================
   // Run: memory test
@@ -1230,17 +1252,21 @@ class tru_bench;
 
     // Each comparator word alone: a mask on one 32-bit word picks exactly
     // one full-change word, so the arm carries that word's stamp only if
-    // the value and mask words both reached the slice.
+    // the value and mask words both reached the slice. Every comparator of
+    // every slice is tried, and the slices take different words, so that
+    // every word of every comparator is tried once. A write to another
+    // comparator after the enable must leave the tried one as it is.
     reg_write(master_addr(1, CFG_ENABLES), 0);
-    for (int step = 0; step < 9; step++) begin
+    reg_write(master_addr(1, 7), 0);
+    for (int step = 0; step < 4 * NUM_TRIGGERS; step++) begin
       int           slice;
       int           unit;
       int           word;
       longint       hit_edge;
       logic [127:0] target;
-      slice = step < 8 ? 0 : 1;
-      unit = step < 8 ? step / 4 : 1;
-      word = step % 4;
+      slice = step % 4;
+      unit = step / 4;
+      word = (slice + 2 * unit) % 4;
       if (step == 0)
         write_post(2000);
       rearm();
@@ -1250,6 +1276,9 @@ class tru_bench;
       reg_write(master_addr(slice, 8 * unit + word), target[32 * word +: 32]);
       reg_write(master_addr(slice, 8 * unit + 4 + word), 32'hFFFF_FFFF);
       reg_write(master_addr(slice, CFG_ENABLES), 1 << unit);
+      if (NUM_TRIGGERS > 1)
+        reg_write(master_addr(slice, 8 * ((unit + 1) % NUM_TRIGGERS) + word), 32'hFFFF_FFFF);
+      check(core_edge < hit_edge, $sformatf("slice %0d comparator %0d written after its word", slice, unit));
       while (core_edge < hit_edge + 20)
         tick();
       expect_armed(clock.hub(hit_edge, 0), $sformatf("slice %0d comparator %0d on word %0d", slice, unit, word));
@@ -1286,10 +1315,18 @@ class tru_bench;
     int unsigned reset_value;
     int unsigned writable;
     int unsigned data;
-    int          unmapped [6] = '{'h0012, 'h003F, 'h0047, 'h0200, 'h8000, 'hFFFF};
+    int          unmapped [$] = '{'h0012, 'h003F, 'h0047, 'h0200, 'h8000, 'hFFFF};
     logic [63:0] reply;
     bit          got;
     apply_resets();
+
+    // Master words past the last comparator and past the post count
+    if (NUM_TRIGGERS < 4) begin
+      unmapped.push_back(master_addr(0, CFG_WORDS));
+      unmapped.push_back(master_addr(2, 'h1F));
+    end
+    unmapped.push_back(master_addr(1, CFG_POST + 1));
+    unmapped.push_back(master_addr(3, 'h3F));
 
     // reset values
     reg_expect(REG_ID, ID_VALUE, "ID");
@@ -1309,7 +1346,7 @@ class tru_bench;
       for (int w = 0; w < 7; w++)
         reg_expect(status_addr(s, w), 0, $sformatf("slice %0d status word %0d with the clamps closed", s, w));
     for (int s = 0; s < 4; s++) begin
-      for (int w = 0; w < 8; w++)
+      for (int w = 0; w < CFG_WORDS; w++)
         reg_expect(master_addr(s, w), 0, $sformatf("slice %0d configuration word %0d reset", s, w));
       reg_expect(master_addr(s, CFG_ENABLES), 0, $sformatf("slice %0d enables reset", s));
       reg_expect(master_addr(s, CFG_POST), 0, $sformatf("slice %0d post count reset", s));
@@ -1329,16 +1366,17 @@ class tru_bench;
     reg_write(REG_CAP_CTRL, 0);
     reg_expect(REG_CAP_CTRL, 0, "CAP_CTRL cleared");
     for (int s = 0; s < 4; s++) begin
-      for (int w = 0; w < 8; w++)
+      for (int w = 0; w < CFG_WORDS; w++)
         reg_write(master_addr(s, w), 32'hC0DE_0000 ^ (s << 12) ^ (w * 32'h0101_0111));
-      reg_write(master_addr(s, CFG_ENABLES), 1);
+      reg_write(master_addr(s, CFG_ENABLES), ~(32'd1 << s));
       reg_write(master_addr(s, CFG_POST), 32'h8765_4320 + s);
     end
     for (int s = 0; s < 4; s++) begin
-      for (int w = 0; w < 8; w++)
+      for (int w = 0; w < CFG_WORDS; w++)
         reg_expect(master_addr(s, w), 32'hC0DE_0000 ^ (s << 12) ^ (w * 32'h0101_0111),
                    $sformatf("slice %0d configuration word %0d read back", s, w));
-      reg_expect(master_addr(s, CFG_ENABLES), 1, $sformatf("slice %0d enables read back", s));
+      reg_expect(master_addr(s, CFG_ENABLES), ~(32'd1 << s) & ((32'd1 << NUM_TRIGGERS) - 1),
+                 $sformatf("slice %0d enables read back", s));
       reg_expect(master_addr(s, CFG_POST), 32'h8765_4320 + s, $sformatf("slice %0d post count read back", s));
     end
 
@@ -2359,7 +2397,7 @@ module tru_tb;
   logic [7:0]  dut_ring_out_data;
   logic        dut_ring_out_valid;
   logic        dut_pwr_off_req;
-  logic [23:0] dut_scan_out;
+  logic [28:0] dut_scan_out;
 
   tru_top dut (
     .clk_core       (bus.clk_core),

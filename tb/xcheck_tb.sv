@@ -26,7 +26,7 @@ module xcheck_tb;
   logic         pwr_good = 1'b0;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [23:0]  scan_in = '0;
+  logic [28:0]  scan_in = '0;
   wire  [7:0]   ltx_data;
   wire          ltx_valid;
   wire  [63:0]  up_tdata;
@@ -35,7 +35,7 @@ module xcheck_tb;
   wire  [7:0]   ring_out_data;
   wire          ring_out_valid;
   wire          pwr_off_req;
-  wire  [23:0]  scan_out;
+  wire  [28:0]  scan_out;
 
   tru_top dut (
     .clk_core       (clk_core),
@@ -94,7 +94,7 @@ module xcheck_tb;
   // Each output is sampled just before the rising edge of its own clock. From
   // the release on, the registered outputs must also hold their reset values,
   // which a start from random state shows that the reset really sets.
-  task automatic expect_known(string name, logic [23:0] value);
+  task automatic expect_known(string name, logic [31:0] value);
     checks++;
     if ($isunknown(value)) begin
       errors++;
@@ -113,8 +113,8 @@ module xcheck_tb;
 
   // With test_mode low every chain's output is held at 0, which is what lets
   // the functional modes leave scan_out untimed: any other value fails.
-  task automatic expect_low(string name, logic [23:0] value);
-    if (value !== 24'd0) begin
+  task automatic expect_low(string name, logic [28:0] value);
+    if (value !== '0) begin
       errors++;
       if (errors <= 20)
         $display("XCHECK FAIL %t: %s = %b, held at 0 with test_mode low", $realtime, name, value);
@@ -123,10 +123,10 @@ module xcheck_tb;
 
   always @(negedge clk_core) begin
     if (checking) begin
-      expect_known("pwr_off_req", 24'(pwr_off_req));
-      expect_known("up_tvalid", 24'(up_tvalid));
-      expect_known("up_tlast", 24'(up_tlast));
-      expect_known("scan_out", scan_out);
+      expect_known("pwr_off_req", 32'(pwr_off_req));
+      expect_known("up_tvalid", 32'(up_tvalid));
+      expect_known("up_tlast", 32'(up_tlast));
+      expect_known("scan_out", 32'(scan_out));
       expect_low("scan_out", scan_out);
       expect_value("pwr_off_req", pwr_off_req, 1'b1);
       expect_value("up_tvalid", up_tvalid, 1'b0);
@@ -136,14 +136,14 @@ module xcheck_tb;
 
   always @(negedge clk_lnk) begin
     if (checking) begin
-      expect_known("ltx_valid", 24'(ltx_valid));
+      expect_known("ltx_valid", 32'(ltx_valid));
       expect_value("ltx_valid", ltx_valid, 1'b0);
     end
   end
 
   always @(negedge clk_ring) begin
     if (checking) begin
-      expect_known("ring_out_valid", 24'(ring_out_valid));
+      expect_known("ring_out_valid", 32'(ring_out_valid));
       expect_value("ring_out_valid", ring_out_valid, 1'b0);
     end
   end

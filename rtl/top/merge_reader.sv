@@ -7,6 +7,7 @@ module merge_reader (
   input  logic             rst_n,
   input  logic [3:0]       start,
   input  logic             stop,
+  input  logic [3:0]       frozen,
   input  logic [3:0][8:0]  wptr,
   input  logic [3:0]       wrap,
   output logic [3:0]       rd_req,
@@ -21,6 +22,7 @@ module merge_reader (
   output logic [3:0][1:0]  head_epoch,
   output logic             beat_valid,
   output logic             beat_last,
+  output logic             beat_drop,
   output logic [63:0]      beat_data
 );
 
@@ -166,10 +168,30 @@ module merge_reader (
     end
   end
 
+  // Returns from a slice that has left FROZEN since the drain started count
+  // as refused, even once it freezes again, because its buffer then holds
+  // another window. A stalled upload can keep the merger from reading the
+  // slice in between.
+  logic [3:0] left;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      left <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (start[s]) begin
+          left[s] <= 1'b0;
+        end else if (!frozen[s]) begin
+          left[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (tag_valid[3]) begin
       data_q <= rd_data[slice];
-      data_ok <= rd_valid[slice];
+      data_ok <= rd_valid[slice] && !left[slice];
     end
     if (tag_valid[4]) begin
       prev_q <= data_q;
@@ -455,16 +477,26 @@ module merge_reader (
   // ==========================================================================
 
   logic fetch_beat;
+  logic fetch_final;
+  logic fetch_whole;
 
   assign fetch_beat = returned && !stopped && (tag_kind[4] == FETCH) && (tag_index[4] != 2'd0);
+  assign fetch_final = fetch_beat && (tag_index[4] == emit_final);
+
+  // A record is closed only when every lane of it came back. If the slice
+  // refused one, the record's last beat is replaced by a drop, which takes
+  // the beats already in the output FIFO back out.
+  assign fetch_whole = !lost && data_ok;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
       beat_last <= 1'b0;
+      beat_drop <= 1'b0;
     end else begin
-      beat_valid <= !stop && (selected || fetch_beat);
-      beat_last <= !stop && fetch_beat && (tag_index[4] == emit_final);
+      beat_valid <= !stop && (selected || (fetch_beat && (fetch_whole || !fetch_final)));
+      beat_last <= !stop && fetch_final && fetch_whole;
+      beat_drop <= !stop && fetch_final && !fetch_whole;
     end
   end
 

@@ -44,6 +44,7 @@ module merger (
   logic       stop;
   logic       abort_seen;
   logic [1:0] drain_epoch;
+  logic [3:0] slice_frozen;
   logic [3:0] reader_start;
 
   assign start = drain_pulse && (state == IDLE) && !bist_busy;
@@ -51,7 +52,8 @@ module merger (
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      reader_start[s] = start && (slice_state[s] == FROZEN);
+      slice_frozen[s] = slice_state[s] == FROZEN;
+      reader_start[s] = start && slice_frozen[s];
     end
   end
 
@@ -67,6 +69,7 @@ module merger (
   logic             reader_idle;
   logic             beat_valid;
   logic             beat_last;
+  logic             beat_drop;
   logic [63:0]      beat_data;
   logic             fifo_room;
   logic             select_enable;
@@ -77,6 +80,7 @@ module merger (
     .rst_n      (rst_n),
     .start      (reader_start),
     .stop       (stop),
+    .frozen     (slice_frozen),
     .wptr       (slice_wptr),
     .wrap       (slice_wrap),
     .rd_req     (rd_req),
@@ -91,6 +95,7 @@ module merger (
     .head_epoch (head_epoch),
     .beat_valid (beat_valid),
     .beat_last  (beat_last),
+    .beat_drop  (beat_drop),
     .beat_data  (beat_data)
   );
 
@@ -124,8 +129,9 @@ module merger (
   assign finish = (state == RUN) && reader_idle && !beat_valid && (abort_seen || (&reader_done));
   assign packet_end = up_tvalid && up_tready && up_tlast;
 
-  // An abort drops a record whose lanes were still being read
-  assign drop = finish && abort_seen;
+  // A record cut short leaves the FIFO, whether a slice refused one of its
+  // lanes or an abort stopped the reads
+  assign drop = beat_drop || (finish && abort_seen);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
