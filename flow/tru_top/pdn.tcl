@@ -12,8 +12,13 @@ set dbu   [$block getDbUnitsPerMicron]
 set tm1   [$tech findLayer TopMetal1]
 set tm2   [$tech findLayer TopMetal2]
 
+# Every coordinate lands on the kit's 5 nm drawing grid. The spine's straps
+# are spaced by quarters and eighths of its height, which left TopMetal1,
+# TopMetal2 and TopVia2 shapes between grid points at 110 rows.
+set grid [$tech getManufacturingGrid]
+
 proc dbu {value} {
-    expr {round($value * $::dbu)}
+    expr {round($value * $::dbu / $::grid) * $::grid}
 }
 
 proc micron {value} {
