@@ -88,8 +88,8 @@ cycles after ``pwr_off_req`` falls and drops it 10 cycles after it rises, a
 trigger link sender and probe streams that change a few groups at every edge.
 The run has the following steps.
 
-1. The comparator of slice 0 (on the marker ``0x5AA5`` in groups 15 and 14)
-   and the post-trigger count of 120 are written to the master copy while
+1. The last comparator (2) of slice 0 (on the marker ``0x5AA5`` in groups 15
+   and 14) and the post-trigger count of 120 are written to the master copy while
    the slices are off.
 2. Power-up through ``PWR_CTRL``, then a capture that the marker word
    freezes. Every buffer line written is compared with the reference model
@@ -131,8 +131,8 @@ BIST ports.
 
 ``scripts/scansim.py`` reads the chain reports of the layout and writes the
 length of every scan port into an include file for ``scripts/scansim_tb.sv``.
-At the top, ports 0 to 15 run through the slices (port ``4s + k`` is chain
-``k`` of ``u_slice<s>``) and ports 16 to 23 are the top's own chains. A chain
+At the top, ports 0 to 19 run through the slices (port ``5s + k`` is chain
+``k`` of ``u_slice<s>``) and ports 20 to 28 are the top's own chains. A chain
 report with a gap, a repeated position, a missing port or a chain of more
 than 1,000 flops stops the check.
 
@@ -141,7 +141,7 @@ The bench ties every clock port to one 25 MHz clock, holds ``test_mode``,
 random pattern into every chain for its length plus 256 cycles. A chain
 passes when all 256 bits leave it exactly its length later and the sequence
 does not match at one cycle less or more. ``scansim-slice`` runs the slice's
-4 chains and ``scansim-top`` the top's 24.
+5 chains and ``scansim-top`` the top's 29.
 
 7. Static drop of both levels
 =============================
@@ -197,7 +197,7 @@ Target                     Fault                                          Seen a
 ``xcheck-selftest``        ``tests/faults/xcheck_lost_reset.patch``:      ``pwr_off_req`` unknown in reset
                            the off request register loses its reset
                            ``tests/faults/xcheck_scan_out_high.patch``:   ``scan_out`` not held at 0 with
-                           ``scan_out[16]`` tied high                     ``test_mode`` low
+                           ``scan_out[20]`` tied high                     ``test_mode`` low
 ``clampcheck-selftest``    ``tests/faults/clamp_open_bit.patch``:         clamp output ``st_wrap`` unknown while
                            ``st_wrap`` passes without its clamp           the slices are off, in all four clamps
 ``bistsim-selftest``       ``tests/faults/sram_stuck_bit.patch`` on a     ``BIST_STATUS`` fail bits of the four
@@ -220,9 +220,9 @@ Target                     Fault                                          Seen a
 ===========
 
 The results below come from ``make -k checks`` and ``make -k
-checks-selftest`` on the layouts of run 16 (built from commit ``29e35ed``),
+checks-selftest`` on the layouts of run 18 (built from commit ``67b25eb``),
 with ``TOP_NETLIST`` and ``SLICE_NETLIST`` set to the final netlists of both
-levels and ``SIGNOFF_DIR`` holding the whole sign-off runs of run 16.
+levels and ``SIGNOFF_DIR`` holding the whole sign-off runs of run 18.
 ``xcheck`` and ``clampcheck`` also ran on the RTL in the same call.
 
 ===============  ====================================  ========  ===================================================
@@ -239,15 +239,15 @@ clampcheck       RTL and final netlists                pass      clamp outputs 0
                                                                  buffer lines and 9,904 upload beats equal to the
                                                                  model after the reload
 bistsim          final netlists                        pass      ``BIST_STATUS`` = 0x10F
-scansim          final slice netlist                   pass      4 x 928 flops
-scansim          final top and slice netlists          pass      16 x 928 through the slices, 5 x 811 and 808
+scansim          final slice netlist                   pass      5 chains of 794 to 798 flops
+scansim          final top and slice netlists          pass      29 chains: 20 through the slices, 7 x 842
                                                                  (``clk_core``), 416 (``clk_lnk``), 97
                                                                  (``clk_ring``)
-irsum            sign-off reports of run 16            pass      VDD_AON 0.40 %, VDD_CAP 0.77 %, VSS 0.90 %
+irsum            sign-off reports of run 18            pass      VDD_AON 0.49 %, VDD_CAP 0.79 %, VSS 0.91 %
                                                                  (limit 1.6 %)
-flat-timing      sign-off outputs of run 16            pass      worst flat setup +0.644 ns (slow), hold
-                                                                 +0.070 ns (fast)
-slice-shape      final slice DEF                       pass      die 1.5008, core 1.5024
+flat-timing      sign-off outputs of run 18            pass      worst flat setup +0.629 ns (slow), hold
+                                                                 +0.085 ns (fast)
+slice-shape      final slice DEF                       pass      die 1.4966, core 1.4981
 ===============  ====================================  ========  ===================================================
 
 The flat timing rows are given in the table below, in ns.
@@ -255,32 +255,43 @@ The flat timing rows are given in the table below, in ns.
 ==========  ========  ======  =======  =========  =======  ========
 Mode        View      Corner  Setup    Setup TNS  Hold     Hold TNS
 ==========  ========  ======  =======  =========  =======  ========
-func_on     flat      slow    0.644    0.000      0.259    0.000
-func_on     flat      fast    3.020    0.000      0.070    0.000
-func_off    flat      slow    0.789    0.000      0.259    0.000
-func_off    flat      fast    3.043    0.000      0.090    0.000
-scan_shift  flat      slow    18.155   0.000      0.259    0.000
-scan_shift  flat      fast    19.173   0.000      0.070    0.000
-func_on     abstract  slow    0.789    0.000      0.259    0.000
-func_on     abstract  fast    3.044    0.000      0.090    0.000
-func_off    abstract  slow    0.789    0.000      0.259    0.000
-func_off    abstract  fast    3.043    0.000      0.090    0.000
-scan_shift  abstract  slow    18.155   0.000      0.259    0.000
-scan_shift  abstract  fast    19.173   0.000      0.091    0.000
+func_on     flat      slow    0.629    0.000      0.256    0.000
+func_on     flat      fast    3.108    0.000      0.085    0.000
+func_off    flat      slow    0.629    0.000      0.256    0.000
+func_off    flat      fast    3.140    0.000      0.085    0.000
+scan_shift  flat      slow    18.027   0.000      0.256    0.000
+scan_shift  flat      fast    19.117   0.000      0.085    0.000
+func_on     abstract  slow    0.629    0.000      0.256    0.000
+func_on     abstract  fast    3.140    0.000      0.085    0.000
+func_off    abstract  slow    0.629    0.000      0.256    0.000
+func_off    abstract  fast    3.140    0.000      0.085    0.000
+scan_shift  abstract  slow    18.027   0.000      0.256    0.000
+scan_shift  abstract  fast    19.117   0.000      0.085    0.000
 ==========  ========  ======  =======  =========  =======  ========
 
-The flat worst setup path at slow (+0.644 ns) lies inside a slice and
-equals the slice's own sign-off figure. The flat hold at the fast corner
-(+0.070 ns) is 20 ps below what the top reads on the slice views
-(+0.090 ns); both are positive.
+The flat worst setup path at slow (+0.629 ns) is the top's own, in the
+register file's read path, and equals the top's sign-off figure; the worst
+path inside a slice has +1.32 ns. Flat hold equals what the top reads on the
+slice views (+0.085 ns), where run 16 had left 20 ps between them.
 
-Every selftest found its fault, the new ``scan_out`` fault of
-``xcheck-selftest`` included.
+Every selftest found its fault. The CI floorplan script, run on the final
+DEFs with ``make LEVEL=LEVEL floorplan-rules
+PLACED_DEF=build/LEVEL/final/LEVEL.def``, passes on both levels: the final
+slice is at 51.9 % against 52 +/- 3 %.
 
-The CI floorplan script, run on the final DEFs with ``make LEVEL=LEVEL
-floorplan-rules PLACED_DEF=build/LEVEL/final/LEVEL.def``, passes on the final
-top and fails on the final slice: 55.1 % utilization against 52 +/- 3 %.
-That miss is listed in ``signoff/pending``.
+The two stage guards of the layout flow have selftests of their own, given
+in the table below (``flow/guards.mk``). They ran on the layouts of run 18.
+
+==============================  ===============================================  ==========================================
+Target                          Fault                                            Seen as
+==============================  ===============================================  ==========================================
+``clock-domains-selftest``      an output FIFO SRAM's clock pin moved onto a     ``changed clock pin ...A_CLK: clk_lnk
+                                ``clk_lnk`` leaf in a copy of the top's          after the tree, clk_core before it``,
+                                clock-tree database                              the check stops
+``eco-hold-guard-selftest``     three delay cells before the worst functional    ``setup below 0.1`` in func_on and
+                                endpoint ahead of the hold stage, and a mode     func_off slow, the stage stops with no
+                                without constraints                              database; ``mode absent can't be read``
+==============================  ===============================================  ==========================================
 
 Misses found by these checks on earlier layouts, and mended since: the final
 netlists of runs 11 and 12 drove ``scan_out`` from the last flop of each

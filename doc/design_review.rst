@@ -6,8 +6,10 @@ Balbriggan-TRU plan review
 ===========
 
 The plan was reviewed twice before design work, and the link rules were
-model-checked before the link RTL. Every fault found, its fix and the run that
-covers it are given in the table below. Bench runs are named as the testbench
+model-checked before the link RTL. Rows CR-1 to CR-6 are findings on the
+signed-off layouts of run 16 and their records, fixed in runs 17 and 18.
+Every fault found, its fix and the run that covers it are given in the table
+below. Bench runs are named as the testbench
 selects them, and the model is run by ``make model``.
 
 ======  ================================================================  ========  ================================================================  ==============================================
@@ -71,6 +73,29 @@ LM-3    A second ``REEPOCH`` write within a round trip makes queued       seriou
         copies carry the new time with the old epoch.                                                                                                 ``link_reepoch_back_to_back``
 LM-4    Re-epochs from two hubs in turn leave a trigger two epochs old    serious   Re-epochs are originated by one hub only.                         ``make model``, case
         on the ring.                                                                                                                                  ``link_reepoch_two_origins``
+CR-1    ``NUM_TRIGGERS`` was set by the scan plan (two comparators),      serious   Set by size alone: synthesis of both levels at 2, 3 and 4         run 17, CI floorplan check, scan shift
+        which left the slice 13 % under its planned 17,000 cells.                   comparators gives larger misses of 13.3, 5.5 and 11.2 %, so 3.    simulation
+                                                                                    The chains follow the flops: five a slice and seven top core
+                                                                                    chains, 29 scan ports.
+CR-2    A rearm that took a slice out of FROZEN during a drain let the    serious   A record is sent only when every lane of it came back in this     bench run ``+test=axi``:
+        merger upload that slice's last record with data bytes that were            drain, and any return from a slice that has left FROZEN since     ``drain_cut_by_rearm`` compares every beat and
+        never read; with the upload stalled, a rearm, a new capture and             the drain started counts as refused. The cut record's beats are   the trailer, also with the upload stalled
+        a new freeze could pass unseen and mix old headers with new                 taken back out of the output FIFO, so the slice ends at its last  through a refreeze; it failed on the old
+        data.                                                                       whole record and the trailer counts what was sent.                merger
+CR-3    The final slice was at 55.1 %, outside the 52 +/- 3 % of the      serious   Tie cells shared by up to 8 pins, the SRAMs clocked three tree    run 18, sign-off goal ``die_area_vs_outline``,
+        floorplan check; 4,243 of its 24,027 cells were tie cells.                  buffers above a leaf (873 to 553 hold cells), and the outline     CI floorplan check
+                                                                                    derived from the final areas: 3,610 sites by 306 rows, final
+                                                                                    51.9 %.
+CR-4    The top's worst path crossed the spine on sg13g2_buf_1 repeaters  moderate  The drain and test requests are registered again beside the       run 18, sign-off slack
+        and met setup in sign-off only with 0.5 ns of extra margin in               merger, and the flow times the slow corner with sign-off's 1.12
+        the flow.                                                                   times wire capacitance, so repair sees the real loads, and the
+                                                                                    top's repair adds no sg13g2_buf_1; the margin is 0.1 ns.
+CR-5    Detailed routing of the top started with a global-route overflow  moderate  The spine grows from 100 to 110 rows, which keeps the cell        run 18
+        of 684 tracks.                                                              density at detailed placement under run 16's (38.6 % against
+                                                                                    38.7 %); global routing ends one track over on one gcell edge.
+CR-6    The clock-tree stage could join a clock pin to another clock's    moderate  The tree stage stops when any clock pin changes clock; the hold   make clock-domains-selftest, make eco-hold-
+        tree, and the top's scan-shift hold stage could break a                     stage repairs with every mode loaded and stops when any mode      guard-selftest, run 18
+        functional path, both unseen until sign-off.                                misses its margin after routing.
 ======  ================================================================  ========  ================================================================  ==============================================
 
 The cases ``link_*`` are in ``tests/cases``. Rows LM-1 to LM-4 are the link

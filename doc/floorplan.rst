@@ -14,11 +14,10 @@ repair. The stage scripts are in ``flow/``, the settings of each level in
 ``flow/LEVEL/config.mk``, and the tools behind each step are listed in
 ``tools/README.rst``.
 
-Every size below is derived from the first placement of the committed RTL.
-The figures come from the stage reports in ``build/LEVEL/reports`` and are
-estimates before routing: clocks are ideal up to the clock tree, wires are
-estimated from placement, and the top sees the slice as the abstract of its
-placed layout, without timing across it.
+The outlines are derived from the final layouts of run 18, and the other
+sizes from the placements and routes named where they are given. Stage
+figures come from the stage reports in ``build/LEVEL/reports``, and final
+timing, power and drop from the sign-off command.
 
 2. Slice
 ========
@@ -27,26 +26,74 @@ placed layout, without timing across it.
 -----------
 
 The slice is drawn with the probe edge north, the spine edge south and the
-keep-out in the south-east corner. The core is a 3:2 rectangle at 52 %
-utilization, counted as cells and macros over the core less the keep-out.
-The first placement of the slice RTL gave the areas in the table below, from
-which the core follows.
+keep-out in the south-east corner. The core is a 3:2 rectangle whose final
+layout is at 52 % utilization, counted as cells and macros over the core less
+the keep-out. The 52 % is taken on the final layout, because every stage after
+the floorplan adds cells. The stages of the slice's build with three
+comparators (run 18) are given in the table below, with each stage's
+utilization on the outline that follows from them.
+
+============================================  =======  ============  ===========
+Stage, and what it adds                       Cells    Area (um2)    Utilization
+============================================  =======  ============  ===========
+Synthesis                                     16,061   303,293       \-
+Floorplan: scan twins of the flops            16,050   361,688       49.0 %
+Global placement: chains, scan gates          17,689   371,553       49.5 %
+Detailed placement: ties, port buffers,       19,981   387,226       50.3 %
+electrical and setup repair
+Clock tree: tree and hold repair              21,348   410,243       51.5 %
+Global route: repair on routed estimates      22,614   419,856       51.9 %
+Final                                         22,617   419,872       51.9 %
+============================================  =======  ============  ===========
+
+The final cells fall into the classes given in the table below, by the names
+that the layout flow gives to the cells it adds (``scripts/cell_classes.py``
+on the final netlist of run 18).
+
+============================  =======  ============
+Class                         Cells    Area (um2)
+============================  =======  ============
+Logic and flops               14,651   349,357
+Setup repair buffers          2,616    18,073
+Wire length repeaters         1,222    9,166
+Tie cells                     1,400    10,161
+Clock tree buffers            968      14,327
+Slew and fanout buffers       721      5,461
+Hold delay cells              553      7,769
+Port buffers                  473      5,451
+Scan stitch and antenna       13       107
+Total                         22,617   419,872
+============================  =======  ============
+
+Every flop of the kit has a reset pin, so each flop without a reset has a
+tied pin. With a tie cell for each tied pin the slice held 4,517 tie cells
+(32,783 um2); neighbours now share one, up to 8 pins within 100 um. The
+SRAM's hold time on ``A_DIN`` is 0.25 to 0.41 ns at the fast corner. With
+its clock pin on a leaf of the register tree, each of the 256 data bits
+carried two ``sg13g2_dlygate4sd3_1`` and a buffer, about 770 of the slice's
+873 hold cells. The SRAMs now hang three tree buffers above a leaf (section
+2.7), and 553 hold cells remain (run 18).
+
+The core follows from the final areas, as given in the table below.
 
 ===========================================  ================
 Quantity                                     Value
 ===========================================  ================
-Cells after detailed placement               358,638 um2
+Cells of the final layout                    419,872 um2
 Four 512x64 SRAMs (784.48 x 191.34 um)       600,410 um2
-Core less keep-out at 52 %                   1,844,323 um2
+Core less keep-out at 52 %                   1,962,081 um2
 Keep-out, 200 x 200 um                       40,000 um2
-Core for a 3:2 rectangle                     1,681 x 1,121 um
-Core on the grid, 3,502 sites x 296 rows     1,680.96 x 1,118.88 um
-Die, with 4.80 um and 3.78 um margins        1,690.56 x 1,126.44 um
+Core for a 3:2 rectangle                     1,733 x 1,155 um
+Core on the grid, 3,610 sites x 306 rows     1,732.80 x 1,156.68 um
+Die, with 4.80 um and 3.78 um margins        1,742.40 x 1,164.24 um
+Die area                                     2,028,572 um2
 ===========================================  ================
 
 The width is a whole number of 0.48 um sites and the height a whole number of
 3.78 um rows, so that the mirrored copies in the top keep their pins on the
-routing tracks. The margins are ten sites and one row.
+routing tracks. The margins are ten sites and one row. The die is 1.001
+times the die that the 3:2 outline at 52 % gives for the final cells, which
+the sign-off's outline goal holds within 0.95 to 1.05.
 
 2.2 SRAM column
 ---------------
@@ -83,9 +130,9 @@ lane 2     MX           4.80, 539.10                    north
 lane 3     R0           4.80, 884.52                    south
 =========  ===========  ==============================  ============
 
-The column ends 1,075.86 um up, and the 47 um of rows above it hold part of
-the input stage under the probe pins. The logic fills the 897 um east of the
-column.
+The column ends 1,075.86 um up, and the 84.6 um of rows above it hold part
+of the input stage under the probe pins. The logic fills the 948 um east of
+the column.
 
 The 128 registers on each SRAM's data pins (write data out of them and read
 data into them) fill the four rows along its pin edge, each as near its pin
@@ -113,9 +160,9 @@ Metal2. The edges are given in the table below.
 =========  =====  ==================================================  =====================
 Edge       Pins   Order, west to east                                 Span (um)
 =========  =====  ==================================================  =====================
-north      129    ``prb_data[0..63]``, ``prb_valid``,                 20 to 1,670.56
+north      129    ``prb_data[0..63]``, ``prb_valid``,                 26.40 to 1,717.30
                   ``prb_data[64..127]``
-south      355    ``rd_*``, ``bist_*``, ``st_*``, ``clk_core``,       799.28 to 1,480.56
+south      356    ``rd_*``, ``bist_*``, ``st_*``, ``clk_core``,       800.16 to 1,531.20
                   ``rst_n``, ``trg_*``, ``ts_*``, ``ctl_*``,
                   ``cfg_*``, ``scan_*``, ``test_mode``
 =========  =====  ==================================================  =====================
@@ -167,10 +214,10 @@ Every flop is swapped for its scan twin before the floorplan
 (``flow/common/scan_swap.tcl``). The enable goes to ``scan_en`` and each scan
 input to the flop's own output until the chains are stitched by location
 after global placement (``flow/common/scan_stitch.tcl``). The slice has
-3,712 flops, all on ``clk_core``, in four chains of 928, under the limit of
-1,000.
+3,986 flops, all on ``clk_core``, in five chains of 798 (the last 794), under
+the limit of 1,000 and the 950 at which a chain is added.
 
-The flops are split into four strips of equal count from west to east, one
+The flops are split into five strips of equal count from west to east, one
 chain each, from ``scan_in[k]`` to ``scan_out[k]`` with k counted from the
 west. A chain runs up the west half of its strip and down the east half, in
 bands of 20 um swept from alternate ends, so that it starts and ends near
@@ -190,13 +237,24 @@ enable is left free during layout, so that shift paths get hold repair and
 eight sinks on every leaf, the cells' fanout limit. The tree builder gave the
 SRAMs a tree of their own, which clocked them 1.1 ns ahead of the lane
 registers, so their clock pins are taken off before the tree and joined to
-the nearest register leaf of their own clock that has room for them; a leaf
-is of their own clock when it drives a register that shared their net before
-the tree. (At the top, the nearest leaf regardless of clock once put an
-output FIFO SRAM on the ``clk_lnk`` tree, run 16.) The constraints are read
-again after the tree, because the port budgets count from the registers'
-mean clock arrival. In the final layout of run 11 the registers' clock arrivals at
-the slow corner lie between 0.93 and 1.13 ns.
+the tree afterwards, on a net of their own clock; a leaf is of their own
+clock when it drives a register that shared their net before the tree. (At
+the top, the nearest leaf regardless of clock once put an output FIFO SRAM
+on the ``clk_lnk`` tree, run 16.) In the slice each SRAM hangs on the net
+three tree buffers above a leaf (``MACRO_CLOCK_LEVELS``), taken from the
+leaves within 100 um of the nearest one that climb furthest with room for
+the pin under the fanout limit. That clocks the SRAMs about 0.2 ns ahead of
+their lane registers at the fast corner, which covers most of the write
+data's hold time and gives the read path the same time more. The top's
+SRAMs stay on leaves.
+
+The stage records the clock at every register, clock-gate and macro clock
+pin before the tree and stops, writing no database, if any pin has another
+clock, none or two after the tree, the macro reconnection and the repairs
+(``flow/common/clock_domains.tcl``; ``make clock-domains-selftest`` moves an
+output FIFO SRAM's clock pin onto a ``clk_lnk`` leaf and sees the stage
+stop). The constraints are read again after the tree, because the port
+budgets count from the registers' mean clock arrival.
 
 2.8 Routing and final views
 ---------------------------
@@ -216,7 +274,7 @@ own corner's libraries, from the constraints without port driving cells and
 with ``test_mode`` left free, so that the scan outputs keep their
 clock-to-output arcs. The final layout is shown in
 ``doc/tru_slice_final.png``, drawn by ``make LEVEL=tru_slice final-picture``
-from the final DEF of run 16.
+from the final DEF of run 18.
 
 3. Top
 ======
@@ -239,13 +297,36 @@ Instance      Position    Orientation  Keep-out corner
 
 The margins at the die edges are 39.84 um (83 sites) in x and 37.80 um
 (10 rows) in y, and the channel between the slice columns is 39.84 um, all
-under the limit of 40 um. The spine height follows from the first top
-synthesis. The top's cells after detailed placement (495,754 um2) and the
-two 256x64 SRAMs (186,361 um2) fill a spine of 325 um at 60 %, which gave the
-first spine of 86 rows (325.08 um). Its global route overflowed by 45,446
-tracks in the middle of the spine, where the wires to all four slices meet,
-so the spine was raised to 100 rows (378.00 um), as recorded in
-``runs/10_top_global_route.rst``. The die is then 3,500.64 x 2,706.48 um.
+under the limit of 40 um. The first spine of 86 rows, sized from the first
+top synthesis at 60 %, overflowed by 45,446 tracks in global routing in the
+middle of the spine, where the wires to all four slices meet, and 100 rows
+held run 16's top at 38.7 % after detailed placement
+(``runs/10_top_global_route.rst``). With three comparators and the merger's
+fix the top's cells grow by about 73,000 um2 after detailed placement. A
+spine of 108 rows held them at 38.8 %, and the spine has 110 rows
+(415.80 um), which keeps the cell density at detailed placement at 38.6 %,
+under run 16's 38.7 %. Global routing then ends one track over on one gcell
+edge (run 18).
+
+The die follows from the slices and the spine, as given in the table below
+for the final layout of run 18. The rows of the spine and of the edge
+margins hold the top's own cells and its two SRAMs at 52 %, so the top's die
+is the one that 52 % gives for its final cells and SRAMs, beside four slice
+dies, the channel and the margins.
+
+===========================================  ==========================
+Quantity                                     Value
+===========================================  ==========================
+Slice die (section 2.1)                      1,742.40 x 1,164.24 um
+Top cells of the final layout                650,159 um2
+Two 256x64 SRAMs                             186,361 um2
+Rows at 52 %                                 1,608,692 um2
+Rows of the layout (spine and edge rows)     1,607,671 um2, 52.0 %
+Spine, 110 rows                              415.80 um
+Die width, two slices, channel, margins      3,604.32 um
+Die height, two slices, spine, margins       2,819.88 um
+Die area                                     10,163,750 um2
+===========================================  ==========================
 
 The west and east margins and the centre channel beside the slices keep no
 rows, because they carry the supply corridors. The north and south margins
@@ -259,9 +340,9 @@ lower than in the spine alone, and the floorplan check holds it at 41 % with
 
 The two SRAMs of the output FIFO stand one above the other at the east end of
 the spine, flush with its long edges, the lower one in MX and the upper one
-in R0, so that their pin edges face each other across 140.4 um of rows that
-hold the FIFO and the link and upload logic. They span x = 2,676.32 to
-3,460.80 um, east of the east slices' spine pins (1,980 to 2,661 um). Placed
+in R0, so that their pin edges face each other across 178.2 um of rows that
+hold the FIFO and the link and upload logic. They span x = 2,780.00 to
+3,564.48 um, east of the east slices' spine pins (2,033 to 2,764 um). Placed
 end to end, as first planned for a lower spine, they reached under those pins
 and cut every Metal2 to Metal4 route from them across the spine, which left
 19,952 tracks of overflow. Stacked, the overflow fell to 662. The rows stop
@@ -293,11 +374,11 @@ the north and south die edges, as given in the table below (x in um, each pin
 =========  ====  ==================================================================
 Net        Taps  Positions on each edge (north and south alike)
 =========  ====  ==================================================================
-VDD_AON    4     1.00 to 33.84 and 3,466.80 to 3,499.64 (west and east margins)
-VDD_CAP    6     39.84 to 139.84 (west slice), 1,752.82 to 1,770.24 and
-                 1,770.24 to 1,870.24 (east slice, channel half and its strip)
-VSS        6     1,630.40 to 1,730.40 and 1,730.40 to 1,747.82 (west slice, its
-                 strip and channel half), 3,360.80 to 3,460.80 (east slice)
+VDD_AON    4     1.00 to 33.84 and 3,570.48 to 3,603.32 (west and east margins)
+VDD_CAP    6     39.84 to 139.84 (west slice), 1,804.66 to 1,822.08 and
+                 1,822.08 to 1,922.08 (east slice, channel half and its strip)
+VSS        6     1,682.24 to 1,782.24 and 1,782.24 to 1,799.66 (west slice, its
+                 strip and channel half), 3,464.48 to 3,564.48 (east slice)
 =========  ====  ==================================================================
 
 Each slice is fed by a TopMetal2 comb. A VDD_CAP trunk runs over the slice's
@@ -307,10 +388,9 @@ nearer die edge to the spine. Fingers 20 um wide leave the trunks every
 other trunk. They cross the slice's TopMetal1 straps and join those of their
 own net by TopVia2 arrays. The trunks beside the centre channel widen into it
 up to a 5 um slit at its middle, and carry two taps each. Each finger reaches
-5 um into its own trunk. Four of the slice's 67 TopMetal1 straps lie under a
-trunk of the other net (two of each net) and are fed through the slice's own
-Metal5 straps. The VSS trunks end in the
-spine's edge straps. The VDD_CAP trunks pass through gaps in those straps to a
+5 um into its own trunk. The few TopMetal1 straps of the slice that lie
+under a trunk of the other net are fed through the slice's own Metal5
+straps. The VSS trunks end in the spine's edge straps. The VDD_CAP trunks pass through gaps in those straps to a
 6 um VDD_CAP strap on each side of the spine, and a 10 um TopMetal1 link
 across the spine joins the two, so that the four combs form one net. These
 joins carry no supply current, because every comb has taps of its own.
@@ -344,21 +424,21 @@ peak, less the slice's 0.6 %). A slice draws about 65 mW at its capture peak,
 which is 54 mA from VDD_CAP and back through VSS. TopMetal2 has 14.5 mohm a
 square and a TopVia2 cut 2.2 ohm. The VDD_CAP trunk carries the whole slice
 current across the 37.8 um margin and then sheds it evenly along the
-1,126 um of the slice, so its drop is I x R(37.8 + 1,126 / 2) / W. Each of the
+1,164 um of the slice, so its drop is I x R(37.8 + 1,164 / 2) / W. Each of the
 14 fingers of a net carries 1/14 of the current, shed evenly along about
-1,520 um from one end, so its drop is (I / 14) x R x 1,520 / (2 W). The
+1,570 um from one end, so its drop is (I / 14) x R x 1,570 / (2 W). The
 figures are given in the table below for the chosen widths.
 
 ==================================  ===============  ==============
 Part of the path                    Width            Drop (mV)
 ==================================  ===============  ==============
-Trunk, tap to far finger            100 um           4.7
-Finger, trunk to far end            20 um            2.1
+Trunk, tap to far finger            100 um           4.9
+Finger, trunk to far end            20 um            2.2
 TopVia2 arrays, about 30 cuts each  \-               under 0.1
-Total, VDD_CAP or slice VSS         \-               6.8 (0.57 %)
+Total, VDD_CAP or slice VSS         \-               7.1 (0.59 %)
 ==================================  ===============  ==============
 
-A trunk of 50 um would have reached 11.5 mV, too close to the limit for an
+A trunk of 50 um would have reached 11.9 mV, too close to the limit for an
 estimate of the slice's power. The fingers cover half of the TopMetal2 over
 the slices, inside the kit's density range of 25 to 70 %.
 
@@ -380,68 +460,78 @@ their registers after 0.5 to 1.0 ns. In scan shift every clock port carries
 the one test clock, so every crossing into a core register failed hold, by up
 to 1.60 ns at the slow corner on 245 endpoints. After routing, a chain of
 buffers at the root of the link and ring trees delays each to the core tree's
-mean latency (13 and 16 stages in run 16), with the nets of moved cells routed again
-(``flow/tru_top/eco_clocks.tcl``). Both clocks are asynchronous to the core
-in function, and their port budgets count from the mean arrival at their
-registers, so the chains cost nothing else. A second stage
+mean latency (11 and 13 stages in run 18), with the nets of moved cells
+routed again (``flow/tru_top/eco_clocks.tcl``). Both clocks are asynchronous
+to the core in function, and their port budgets count from the mean arrival
+at their registers, so the chains cost nothing else. A second stage
 (``flow/tru_top/eco_hold.tcl``) repairs hold under the scan-shift constraints
 with a margin of 0.05 ns, because the flow repairs hold only in function,
-where the scan inputs are held. In run 16 it found 3 endpoints and added
-162 buffers. The hold repair of this stage does not see the functional
-constraints, so a functional setup path that it lengthens shows only in the
-final timing.
+where the scan inputs are held. It loads the functional modes beside scan
+shift and repairs with the functional setup margin, so that its delay cells
+do not lengthen a functional path past it. After routing it times every mode
+at both corners on the extracted wires and stops, writing no database, when
+any mode misses (``make eco-hold-guard-selftest`` puts delay cells on a
+functional path and sees it stop). In run 18 it found 1 endpoint and added
+79 buffers.
 
-Setup is repaired with 0.5 ns to spare (``SETUP_SLACK_MARGIN``), because the
-sign-off counts the slow corner's wire capacitance at 1.12 times the
-extraction rules' and the flow does not: on the spine's long wires the
-rebuilt top met setup in sign-off by +0.008 ns where the flow read
-+0.563 ns (run 16).
+The flow times the slow corner with the wire capacitance scaled by 1.12, as
+the sign-off extracts it (``SLOW_WIRE_CAP_SCALE``, ``flow/common/wire_rc.tcl``).
+Without the scale the rebuilt top of run 16 met setup in sign-off by only
++0.008 ns where the flow read +0.563 ns: the worst path ran from the
+register file's drain request along the spine to the merger, on 400 um
+repeaters of ``sg13g2_buf_1``, which repair left alone because the flow's
+estimate passed them. The drain and test requests are now registered again
+beside the merger, repair may not add ``sg13g2_buf_1`` at the top
+(``REPAIR_DONT_USE``), and setup is repaired with 0.1 ns to spare
+(``SETUP_SLACK_MARGIN``), in place of the 0.5 ns of run 16.
 
 3.5 Scan
 --------
 
-The first top synthesis gave 4,798 flops on ``clk_core``, 416 on ``clk_lnk``
-and 97 on ``clk_ring``. Six core chains hold 800 flops each, and the link and
-ring chains hold all of their domains, under the limit of 1,000. In the
-final layout of run 16 the core chains hold 811 (five) and 808 flops, the
-link chain 416 and the ring chain 97. As in the slice, each chain reaches
-its ``scan_out`` port through an AND gate with ``test_mode``.
+Synthesis with three comparators gives 5,887 flops on ``clk_core``, 416 on
+``clk_lnk`` and 97 on ``clk_ring`` (run 17). Six core chains would hold 981
+flops, over the 950 at which a chain is added, so the top has seven core
+chains on ports 20 to 26, and the link and ring chains on ports 27 and 28
+hold all of their domains. In the final layout of run 18 the core chains
+hold 842 flops each, the link chain 416 and the ring chain 97. As
+in the slice, each chain reaches its ``scan_out`` port through an AND gate
+with ``test_mode``.
 
 4. Results
 ==========
 
 The results of the levels are given in the table below, at the slow
 corner with the 5 % derates and 250 ps setup uncertainty of the constraints.
-Slack before the clock tree is on ideal clocks. The final figures are the
-sign-off command's, from extracted parasitics, with hold at the worst corner
-and mode (run 16); the top's time the slices by their views.
+Slack after detailed placement is the flow's, on ideal clocks. The final
+figures are the sign-off command's, from extracted parasitics, with hold at
+the worst corner and mode (run 18); the top's time the slices by their views.
 
 ======================  ===============  ===============  ===============  ===============
 Figure                  Slice, placed    Slice, final     Top, placed      Top, final
-                        (run 03)         (run 16)         (run 05)         (run 16)
 ======================  ===============  ===============  ===============  ===============
-Cells                   18,553           24,027           24,128           32,373
-Cell area (um2)         357,756          413,712          500,571          572,282
-Utilization             52.1 %           55.1 %           41.1 %           40.8 %
-Setup WNS (ns)          +0.890           +0.644           +0.972           +0.789
+Cells                   19,981           22,617           29,842           33,889
+Cell area (um2)         387,226          419,872          605,073          650,159
+Utilization             50.3 %           51.9 %           38.6 %           40.8 %
+Setup WNS (ns)          +0.876           +1.322           +1.276           +0.629
 Setup TNS (ns)          0                0                0                0
-Hold WNS (ns)           not timed        +0.042           not timed        +0.090
+Hold WNS (ns)           not timed        +0.059           not timed        +0.085
 ======================  ===============  ===============  ===============  ===============
 
 Utilization is counted as cells and macros over the core less the keep-out,
-as the CI floorplan script counts it. The final slice's 55.1 % is 0.1 point
-over that script's 52 +/- 3 %: the clock tree, hold and repair buffers and
-one tie cell for each tied pin came on top of the placed 52.1 %. The miss is
-listed in ``signoff/pending``.
+as the CI floorplan script counts it; at the top the core less the slices
+includes the margins and the channel, which keep no rows. The final slice's
+51.9 % is inside that script's 52 +/- 3 %, and its die is 1.001 times the one
+that the 3:2 outline at 52 % gives for its final cells.
 
-The final slice's global route left 12 tracks of overflow and the top's
-684, all on edges with free tracks, and the detailed routes leave no
-violation in the sign-off's routing and DRC checks. The top's static IR
-drops at 300.4 mW, with each slice at the planned 65 mW, are 4.8 mV
-(0.40 %) on VDD_AON, 8.89 mV (0.74 %) on VDD_CAP and 10.3 mV (0.86 %) on
-VSS, under the top's share of 1.0 %. The final layouts are drawn in
+The final slice's global route ended 8 tracks over on 8 gcell edges and the
+top's 1 track over on one, all on edges with free tracks, and the detailed
+routes leave no violation in the sign-off's routing and DRC checks. The
+top's static IR drops at 307.6 mW, with each slice at the planned 65 mW, are
+5.86 mV (0.49 %) on VDD_AON, 9.14 mV (0.76 %) on VDD_CAP and 10.5 mV
+(0.88 %) on VSS, under the top's share of 1.0 %. The slice's own run reads
+64.1 mW and 0.025 % and 0.034 %. The final layouts are drawn in
 ``doc/tru_slice_final.png`` and ``doc/tru_top_final.png`` by
-``flow/common/picture.tcl`` from the final DEFs of run 16.
+``flow/common/picture.tcl`` from the final DEFs of run 18.
 
 Pictures of the placed levels are in ``doc/floorplan_tru_slice.png`` and
 ``doc/floorplan_tru_top.png``. They are drawn by ``flow/common/picture.tcl``

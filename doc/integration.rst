@@ -86,11 +86,11 @@ With ``test_mode`` high every reset synchronizer is bypassed and each domain's
 reset follows its port, so shifting through the synchronizer flops never
 resets the logic behind them. The reset ports must be held high during shift.
 
-The block has 24 chains of at most 1,000 flip-flops each, shifted at 25 MHz
-on every clock port with ``scan_en`` and ``test_mode`` high. Chains 0 to 15
-run through the slices (four per slice), chains 16 to 21 through the top on
-``clk_core``, chain 22 on ``clk_lnk`` and chain 23 on ``clk_ring``. Each chain
-holds one clock domain.
+The block has 29 chains of at most 1,000 flip-flops each, shifted at 25 MHz
+on every clock port with ``scan_en`` and ``test_mode`` high. Chains 0 to 19
+run through the slices (five per slice, 798 flip-flops or fewer), chains 20
+to 26 through the top on ``clk_core`` (842 each), chain 27 on ``clk_lnk``
+(416) and chain 28 on ``clk_ring`` (97). Each chain holds one clock domain.
 
 6. Port timing
 ==============

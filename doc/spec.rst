@@ -15,22 +15,28 @@ port. The ports, formats and registers are given in *Balbriggan-TRU interface
 and register file*, which this document does not repeat.
 
 The design has two levels. The level names are fixed because the sign-off
-limits use them. The planned sizes are given in the table below, and every cell
-count in it is an estimate.
+limits use them. The sizes are given in the table below: the planned cell
+counts of the specification and the counts measured at synthesis with three
+comparators (run 17).
 
-=============  ==========================================  ==============  ==================  =====================================
-Level          Contents                                    Supply          Cells (estimate)    Macros
-=============  ==========================================  ==============  ==================  =====================================
-``tru_slice``  one capture slice, placed as ``u_slice0``   VDD_CAP, VSS    17,000              4 x RM_IHPSG13_1P_512x64_c2_bm_bist
+=============  ==========================================  ==============  ==========  ================  =====================================
+Level          Contents                                    Supply          Planned     Synthesized       Macros
+=============  ==========================================  ==============  ==========  ================  =====================================
+``tru_slice``  one capture slice, placed as ``u_slice0``   VDD_CAP, VSS    17,000      16,061            4 x RM_IHPSG13_1P_512x64_c2_bm_bist
                to ``u_slice3``
-``tru_top``    top logic, clamps and the four slices       VDD_AON, VSS    14,000 of its own   2 x RM_IHPSG13_1P_256x64_c2_bm_bist
-=============  ==========================================  ==============  ==================  =====================================
+``tru_top``    top logic, clamps and the four slices       VDD_AON, VSS    14,000      20,986 of its     2 x RM_IHPSG13_1P_256x64_c2_bm_bist
+                                                                           of its own  own
+Hub            four slices and the top's own logic         \-              82,000      85,230            \-
+=============  ==========================================  ==============  ==========  ================  =====================================
 
 The number of value-and-mask comparators in a slice, ``NUM_TRIGGERS``, moves
-the size most. It may be 1 to 4 and is planned at 2. Each comparator costs
-about 650 cells in the slice and about 1,000 cells in the top, where the master
-configuration keeps 256 flops for each of the four slices. It is fixed after
-the first synthesis at the value that comes nearest to 17,000 cells a slice.
+the size most. It may be 1 to 4. Each comparator costs about 1,290 cells in
+the slice and 900 to 1,260 in the top, where the master configuration keeps
+256 flops for each of the four slices. The count is the one whose larger
+relative miss, the slice against 17,000 cells or the hub against 82,000, is
+smallest. Synthesis of both levels at 2, 3 and 4 comparators gave misses of
+13.3, 5.5 and 11.2 %, so ``NUM_TRIGGERS`` is 3. The top's own logic is about
+21,000 cells, not the planned 14,000, and stays under its ceiling of 28,000.
 
 2. Clocks, modes and resets
 ===========================
@@ -456,14 +462,16 @@ given in the table below.
 ==========  ========  ============  ==================================
 Chains      Level     Clock         Ports
 ==========  ========  ============  ==================================
-0 to 15     slice     ``clk_core``  four per slice, ``scan_in[3:0]``
-16 to 21    top       ``clk_core``  ``scan_in[21:16]``
-22          top       ``clk_lnk``   ``scan_in[22]``
-23          top       ``clk_ring``  ``scan_in[23]``
+0 to 19     slice     ``clk_core``  five per slice, ``scan_in[4:0]``
+20 to 26    top       ``clk_core``  ``scan_in[26:20]``
+27          top       ``clk_lnk``   ``scan_in[27]``
+28          top       ``clk_ring``  ``scan_in[28]``
 ==========  ========  ============  ==================================
 
-The counts are checked against the flip-flops of the first synthesis before the
-pin orders are fixed. Scan runs only with VDD_CAP on, and ``test_mode`` opens
+A chain is added wherever one would pass about 950 flip-flops. Synthesis with
+three comparators gave 3,986 flip-flops in the slice and 5,887 on the top's
+``clk_core`` (run 17), so the slice has five chains and the top seven core
+chains. Scan runs only with VDD_CAP on, and ``test_mode`` opens
 the clamps only while ``pwr_good`` is high.
 
 9. Second review cases

@@ -28,6 +28,9 @@ Run  Level and change                  Stage         WNS (ns)  TNS (ns)  Hold (n
 15   top, whole sign-off               final         +0.816    0         +0.103     176       32   573,467
 16   slice, gated scan outputs         final         +0.644    0         +0.042     12        0    413,712
 16   top, rebuilt, whole sign-off      final         +0.789    0         +0.090     684       0    572,282
+17   both, comparator count 2 to 4     synthesis     \-        \-        \-         \-        \-   \-
+18   slice, three comparators          final         +1.322    0         +0.059     8         0    419,872
+18   top, three comparators            final         +0.629    0         +0.085     1         0    650,159
 ===  ================================  ============  ========  ========  =========  ========  ===  ==========
 
 Run 11 is the first to reach detailed routing. Its slacks and DRC count are

@@ -101,5 +101,6 @@ puts $result $line
 close $result
 
 report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -format summary
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay min -format full_clock_expanded

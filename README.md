@@ -12,73 +12,79 @@ hardened once and placed four times in the top (`tru_top`).
 ![Top layout](doc/tru_top_final.png)
 
 The top as routed: the four slices in R0, MY, MX and R180 around the spine,
-with the two output FIFO SRAMs at its east end (run 16).
+with the two output FIFO SRAMs at its east end (run 18).
 
 ## Status
 
-**Both levels are signed off: the whole sign-off run of each level on its
-final layout ends in SIGNOFF PASS (run 16).** The figures below come from
-the layouts that `make final-top` builds from commit `29e35ed` (RTL
-frozen at `1f6c931`; no later commit changes an input of the layouts), from
-the whole sign-off runs of run 16 with the sign-off configurations of the
-commit after it, and from the project's own checks on those layouts.
+**Both levels are signed off with three comparators a slice: the whole
+sign-off run of each level on its final layout ends in SIGNOFF PASS
+(run 18).** The figures below come from the layouts that `make final-top`
+builds from commit `67b25eb`, the whole sign-off runs of run 18 on them
+with the sign-off configurations of the same commit, and the project's own
+checks on those layouts. The RTL is frozen at commit `a6cb0de`, and no later
+commit changes an input of the layouts.
 
 Closed:
 
-- The slice: whole sign-off on its final layout, SIGNOFF PASS with 28 checks
-  passed, DRC with the kit's main and extra rules and LVS included (run 16).
-- The top: whole sign-off on its final layout in `func_on`, `func_off` and
-  `scan_shift`, SIGNOFF PASS with 30 checks passed, DRC with the
-  kit's main rules and LVS included, the slices and SRAMs as black boxes
-  (run 16).
-- Both levels rebuild from a clean checkout to the same layout: a rebuild in
-  a fresh clone gave the same DEF, netlists and timing views byte for byte,
-  and GDS files that differ only in their date stamps (run 16).
-- RTL of both levels, frozen at commit `1f6c931`. Later RTL changes need a
-  reason from a report, a review or a failing test; there has been none.
+- The slice: whole sign-off, SIGNOFF PASS with 29 checks passed, DRC with
+  the kit's main and extra rules and LVS included, and the outline goal
+  (die 1.001 times the 3:2 outline at 52 % for the final cells) met
+  (run 18).
+- The top: whole sign-off in `func_on`, `func_off` and `scan_shift`,
+  SIGNOFF PASS with 30 checks passed, DRC with the kit's main rules
+  and LVS included, the slices and SRAMs as black boxes (run 18).
+- Comparator count: synthesis of both levels at 2, 3 and 4 comparators set
+  `NUM_TRIGGERS` to 3, the count whose larger miss against the planned sizes
+  is smallest (5.5 %). The slice has five scan chains and the top seven core
+  chains, 29 scan ports in all (run 17).
+- The merger uploads only whole records: a record that a rearm cuts is taken
+  back out of the output FIFO, and the bench compares every byte of every
+  record of the cut drain and its trailer (run 18, bench run `axi`).
+- The final slice is at 51.9 % (placed at 50.3 %): tie cells shared, the
+  SRAMs clocked three tree buffers above a leaf, which removed 320 hold
+  cells, and the outline derived from the final areas (run 18).
+- The top's worst path no longer needs extra margin: the flow times the
+  slow corner with sign-off's wire capacitance, the drain and test requests
+  are registered beside the merger, and repair adds no `sg13g2_buf_1`
+  (setup margin 0.1 ns, sign-off +0.629 ns). The spine of 110 rows keeps
+  run 16's cell density, and global routing ends one track over (run 18).
+- The clock-tree stage stops when a clock pin changes clock, and the top's
+  scan-shift hold stage times every mode and stops on a miss; both were
+  seen to stop on planted faults (`make clock-domains-selftest`,
+  `make eco-hold-guard-selftest`).
 - Testbench: the ten runs pass on the RTL in the sign-off command's
-  simulation, and on the synthesized and final netlists of both levels.
-  Coverage is 98.1 % of lines and 97.2 % of branches at the
-  top and 98.8 % and 97.5 % in the slice. Mutants caught: 27 of 30 and
-  17 of 20 in control logic at the top, 27 of 30 and 15 of 20 in the
-  slice.
+  simulation and on the synthesized and final netlists of both levels, and
+  the slice's own bench (`tb/slice_tb.sv`) passes. Coverage is
+  98.1 % of lines and 97.3 % of branches at the top and 98.8 % of lines and 98.1 % of branches in the
+  slice. Mutants caught: 27 of 30 and 17 of 20 in control logic at the top, 28 of 30 and 15 of 20 in
+  control logic in the slice.
 - The project's own checks pass on the final layouts: four-state reset and
-  clamp checks, memory test, scan shift through all 4 slice and 24 top
+  clamp checks, memory test, scan shift through all 5 slice and 29 top
   chains, flat timing across the hierarchy in every mode at slow and fast,
   the drop sum of both levels, and the slice's outline (`doc/checks.rst`).
   Each was seen to fail on its planted fault.
 - The trigger link protocol was model-checked (`make model`); its four
   counterexamples changed the specification and are bench cases.
 
-Open (in `signoff/pending` with its figure):
-
-- The CI floorplan script, run on the final slice layout, reads 55.1 %
-  utilization, 0.1 point over its 52 +/- 3 %. The slice was placed at
-  52.1 %; the clock tree, hold and repair buffers and the tie cells added
-  the rest. Every other rule of the script passes on both final layouts.
+Open: nothing is in `signoff/pending`.
 
 Not run: the kit's extra DRC rules and the density rules on the top, as its
 sign-off configuration sets (the extra rules ran on the slice; density on
 neither). The slices' power at the top is the planned 65 mW each
 (`macro_mw`), since their timing views carry none, so the top's power and
-drop figures are estimates for that part.
+drop figures are estimates for that part; the slice's own run reads
+64.1 mW.
 
-Known limits that are not misses: the slice is 14,734 cells at synthesis
-against the planned 17,000, and the top's own logic 19,728 against 14,000
-(both under the locked ceilings; run 08 gives the comparator count of 2). A
-drain uploads about one record every 12 to 14 cycles. When a rearm drops a
-slice during a drain, the last record sent for it can carry data bytes that
-were not read (its header and mask are right). The top's scan-shift hold
-stage does not see the functional constraints, so its delay cells can
-lengthen a functional path; the final timing and the sign-off show it, and
-they pass. In one rebuild the clock-tree stage joined an output FIFO SRAM
-to a leaf of the link clock's tree; the stage now takes only a leaf of the
-SRAM's own clock, and that layout was never signed off, so whether the
-sign-off's equivalence check would have caught the fault is not known. The
-flat hold at the fast corner is 20 ps below the top's figure on the slice
-views (+0.070 against +0.090 ns). The router leaves 3 markers of its own
-after the top's ECO stages, which the sign-off's routing and DRC checks do
-not count as violations.
+Known limits that are not misses: the top's own logic is 20,986 cells at
+synthesis against the planned 14,000 (under the locked ceiling of 28,000),
+and the hub about 85,200 against 82,000. A drain uploads one record every
+13.8 cycles at full change. The flow's slow-corner timing after routing
+reads the extraction without sign-off's wire capacitance scale and via
+resistances, so on the top it reads 0.3 ns more setup slack than sign-off
+(+0.938 against +0.629 ns). The router leaves 4 wire loops on Metal1 at
+clamp cells of the top, which break no rule (run 18). At a release only the
+slice's own bench counts for its mutants, which gives 26 of 30 (86.7 %,
+above the 85 % bar).
 
 ## Targets and results
 
@@ -89,27 +95,26 @@ parasitics, by the sign-off command.
 
 | Target | Limit | Slice | Top | Run |
 | --- | --- | --- | --- | --- |
-| clk_core setup, slow corner | >= 0 at 8.333 ns | +0.644 ns | +0.789 ns | 16 |
-| Hold, worst corner and mode | >= 0 | +0.042 ns | +0.090 ns | 16 |
-| Setup TNS, every mode and corner | 0 | 0 | 0 | 16 |
-| Placed setup WNS, slow corner, before the clock tree | within 5 % of the period | +0.890 ns | +0.972 ns | 03, 05 |
-| Flat timing, every mode, slow and fast | >= 0 | setup +0.644 ns, hold +0.070 ns | | 16 |
-| clk_lnk 100 MHz, clk_ring 20 MHz, scan shift 25 MHz | met | | met in func_on, func_off, scan_shift | 16 |
-| Probe words recorded | 1000 per 1000 | | 1000 | bench workload |
-| Probe word to mark in all buffers | <= 8 cycles | | 6 cycles | bench workload |
-| Last link beat to armed freeze | <= 11 cycles | | 7 cycles | bench workload |
-| Slice shape and utilization | 3:2 at 52 % | 1.501; 52.1 % placed, 55.1 % final (open) | | 03, 16 |
-| Slice keep-out facing the centre | 200 x 200 um | blocked, empty | R0, MY, MX, R180 | 16 |
-| Channels and margins | <= 40 um | | 39.84 um | 16 |
-| Supply taps, north and south | 6 VDD_CAP, 6 VSS, 4 VDD_AON | | 6, 6, 4 | 16 |
-| Power at the workload | | 61.9 mW (capture) | 300.4 mW (drain, slices at 65 mW) | 16 |
-| Static drop at the workload's power | 0.6 % slice, 1.0 % top | 0.028 % VDD_CAP, 0.038 % VSS | 0.40 % VDD_AON, 0.74 % VDD_CAP, 0.86 % VSS | 16 |
-| Sum of both levels' drops | <= 1.6 % (2 % at 1.25 x) | | 0.90 % (VSS), 0.77 % (VDD_CAP), 0.40 % (VDD_AON) | 16 |
-| Routing layers | slice Metal1 to Metal5, top to TopMetal1 | met | met | 16 |
-| Scan chains | <= 1,000 flops, one clock each | 4 x 928 | 5 x 811 and 808 core, 416 link, 97 ring | 16 |
-| Cells at synthesis (plan), comparators | 17,000 and 14,000, 1 to 4 | 14,734, 2 comparators | 19,728 | 16 |
-| Cells in the final layout | | 24,027 | 32,373 | 16 |
-| DRC and LVS | no marker | pass (main and extra rules) | pass (main rules) | 16 |
+| clk_core setup, slow corner | >= 0 at 8.333 ns | +1.322 ns | +0.629 ns | 18 |
+| Hold, worst corner and mode | >= 0 | +0.059 ns | +0.085 ns | 18 |
+| Setup TNS, every mode and corner | 0 | 0 | 0 | 18 |
+| Flat timing, every mode, slow and fast | >= 0 | setup @FLATSETUP@ ns, hold @FLATHOLD@ ns | | 18 |
+| clk_lnk 100 MHz, clk_ring 20 MHz, scan shift 25 MHz | met | | met in func_on, func_off, scan_shift | 18 |
+| Probe words recorded | 1000 per 1000 | | 1000 | 18, bench workload |
+| Probe word to mark in all buffers | <= 8 cycles | | 6 cycles | 18, bench workload |
+| Last link beat to armed freeze | <= 11 cycles | | 7 cycles | 18, bench workload |
+| Slice outline | 3:2 at 52 % | 1.501; 50.3 % placed, 51.9 % final; die 1.001 of the outline | | 18 |
+| Slice keep-out facing the centre | 200 x 200 um | blocked, empty | R0, MY, MX, R180 | 18 |
+| Channels and margins | <= 40 um | | 39.84 um | 18 |
+| Supply taps, north and south | 6 VDD_CAP, 6 VSS, 4 VDD_AON | | 6, 6, 4 | 18 |
+| Power at the workload | | 64.1 mW (capture) | 307.6 mW (drain, slices at 65 mW) | 18 |
+| Static drop at the workload's power | 0.6 % slice, 1.0 % top | 0.025 % VDD_CAP, 0.034 % VSS | 0.49 % VDD_AON, 0.76 % VDD_CAP, 0.88 % VSS | 18 |
+| Sum of both levels' drops | <= 1.6 % (2 % at 1.25 x) | | 0.91 % (VSS), 0.79 % (VDD_CAP), 0.49 % (VDD_AON) | 18 |
+| Routing layers | slice Metal1 to Metal5, top to TopMetal1 | met | met | 18 |
+| Scan chains | <= 1,000 flops, one clock each | 5 x 798 (last 794) | 7 x 842 core, 416 link, 97 ring | 18 |
+| Cells at synthesis (plan), comparators | 17,000 and 14,000, 1 to 4 | 16,061, 3 comparators | 20,986 | 17 |
+| Cells in the final layout | | 22,617 | 33,889 | 18 |
+| DRC and LVS | no marker | pass (main and extra rules) | pass (main rules) | 18 |
 
 ## Building and testing
 
@@ -129,6 +134,8 @@ to a cache folder.
 | `make signoff-slice` | the whole sign-off of the slice |
 | `make signoff` | both levels to GDS, the whole sign-off of each and the own checks (about an hour) |
 | `make -k checks` | the project's own checks beside sign-off (`doc/checks.rst`) |
+| `make clock-domains-check` | the clock of every clock pin across the tree stage, both levels |
+| `make clock-domains-selftest eco-hold-guard-selftest` | the two stage guards stopping on planted faults |
 | `make model` | the Murphi model of the trigger link (outside CI) |
 
 `make ci` runs, and tallies, the sign-off command's lock, design, bench,
