@@ -16,7 +16,7 @@ BUILD := build
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-slice place-slice synth-top place-top place route-slice final-slice \
-        final-top handoff-slice signoff-slice signoff model bench ci-flow equivalence-slice check-floorplan \
+        final-top handoff handoff-slice signoff-slice signoff model bench ci-flow equivalence-slice check-floorplan \
         check-floorplan-selftest FORCE
 
 all: place
@@ -46,9 +46,6 @@ route-slice:
 final-slice:
 	$(MAKE) --no-print-directory LEVEL=tru_slice final
 
-handoff-slice:
-	$(MAKE) --no-print-directory LEVEL=tru_slice handoff
-
 final-top: final-slice
 	$(MAKE) --no-print-directory LEVEL=tru_top final
 
@@ -67,6 +64,22 @@ signoff: final-top
 	  TOP_NETLIST=$(BUILD)/tru_top/final/tru_top.v \
 	  SLICE_NETLIST=$(BUILD)/tru_slice/final/tru_slice.v || status=1; \
 	test $$status -eq 0 || { echo "FAILED: make signoff: a sign-off run or a check failed"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+
+# Views, constraints by mode, pin orders and drop reports of both levels from
+# the final layouts, with the sign-off runs' outputs in $(BUILD)/signoff.
+handoff: final-top
+	$(MAKE) --no-print-directory LEVEL=tru_slice handoff-level
+	$(MAKE) --no-print-directory LEVEL=tru_top handoff-level
+
+handoff-slice: final-slice
+	$(MAKE) --no-print-directory LEVEL=tru_slice handoff-level
+
+HANDOFF_ROOT      ?= $(BUILD)/handoff
+HANDOFF_LEVELS    := tru_slice:func,scan_shift tru_top:func_on,func_off,scan_shift
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -198,7 +211,7 @@ FINAL_GDS  := $(FINAL_DIR)/$(DESIGN_NAME).gds
 FINAL_LEF  := $(FINAL_DIR)/$(DESIGN_NAME).lef
 FINAL_LIBS := $(foreach corner,slow typ fast,$(FINAL_DIR)/$(DESIGN_NAME)_$(corner).lib)
 
-.PHONY: final views handoff
+.PHONY: final views
 
 final: $(FINAL_GDS) views
 
@@ -241,13 +254,72 @@ ir-sources: export SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 ir-sources: $(FINAL_ODB) flow/$(LEVEL)/ir_sources.tcl
 	$(call run_layout,flow/$(LEVEL)/ir_sources.tcl,ir_sources,$(FINAL_ODB),$(FINAL_DIR)/ir_sources.odb)
 
-HANDOFF_DIR := $(BUILD)/handoff/$(DESIGN_NAME)
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
 
-handoff: final
-	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(FINAL_GDS) $(FINAL_LEF) $(FINAL_LIBS) $(FINAL_DIR)/$(DESIGN_NAME).v \
-	    $(FINAL_DIR)/$(DESIGN_NAME).sdc $(FINAL_DIR)/$(DESIGN_NAME)_*.spef $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)
+HANDOFF_DIR     := $(HANDOFF_ROOT)/$(DESIGN_NAME)
+HANDOFF_MODES   ?= $(subst $(comma), ,$(patsubst $(DESIGN_NAME):%,%,$(filter $(DESIGN_NAME):%,$(HANDOFF_LEVELS))))
+HANDOFF_RAILS   := $(POWER_NET) $(SLICE_POWER_NET) $(GROUND_NET)
+HANDOFF_SIGNOFF := $(BUILD)/signoff/$(DESIGN_NAME)
+HANDOFF_COPIES  := $(DESIGN_NAME).gds $(DESIGN_NAME).lef $(DESIGN_NAME).v \
+                   $(foreach corner,slow typ fast,$(DESIGN_NAME)_$(corner).lib $(DESIGN_NAME)_$(corner).spef)
+HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN_NAME).$(mode).sdc)
+HANDOFF_FILES   := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COPIES) $(DESIGN_NAME).upf $(DESIGN_NAME).pins) \
+                   $(HANDOFF_SDCS) $(HANDOFF_DIR)/ir/summary.txt
+
+.PHONY: handoff-level
+
+handoff-level: $(HANDOFF_DIR)/README.rst
+
+# The final stage and each view's session write these beside their results
+$(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).v: | $(FINAL_ODB) ;
+$(foreach corner,slow typ fast,$(eval $(FINAL_DIR)/$(DESIGN_NAME)_$(corner).spef: | $(FINAL_DIR)/$(DESIGN_NAME)_$(corner).lib ;))
+
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COPIES)): $(HANDOFF_DIR)/%: $(FINAL_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).upf: upf/$(DESIGN_NAME).upf
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).pins: $(FINAL_DIR)/$(DESIGN_NAME).def scripts/pin_order.py
+	@mkdir -p $(@D)
+	$(PIN) $(PYTHON) scripts/pin_order.py $< --output $@ || { rm -f $@; exit 1; }
+
+# Each mode is read after the tree on the final layout at the slow corner,
+# and written back with the port budgets resolved
+define handoff_sdc_rule
+$(HANDOFF_DIR)/$(DESIGN_NAME).$(1).sdc: export HANDOFF_MODE := $(1)
+$(HANDOFF_DIR)/$(DESIGN_NAME).$(1).sdc: export HANDOFF_MODE_SDC := constraints/$(DESIGN_NAME).$(1).sdc
+$(HANDOFF_DIR)/$(DESIGN_NAME).$(1).sdc: export HANDOFF_SPEF := $(FINAL_DIR)/$(DESIGN_NAME)_slow.spef
+$(HANDOFF_DIR)/$(DESIGN_NAME).$(1).sdc: export VIEW_LIBS := $(VIEW_LIBS_slow)
+$(HANDOFF_DIR)/$(DESIGN_NAME).$(1).sdc: $(FINAL_ODB) $(FINAL_DIR)/$(DESIGN_NAME)_slow.spef \
+    constraints/$(DESIGN_NAME).$(1).sdc $(wildcard constraints/*.tcl) scripts/handoff_sdc.tcl
+	$$(call run_layout,scripts/handoff_sdc.tcl,handoff_sdc_$(1),$(FINAL_ODB),$$@)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(mode))))
+
+# Drop reports and maps of every rail from the level's sign-off run
+$(HANDOFF_DIR)/ir/summary.txt: $(HANDOFF_SIGNOFF)/report.json signoff/$(DESIGN_NAME).toml \
+    $(FINAL_DIR)/$(DESIGN_NAME).def scripts/drop_map.py
+	@test -f $(HANDOFF_SIGNOFF)/ir/$(GROUND_NET).voltage.csv \
+	  || { echo "FAILED: $(HANDOFF_SIGNOFF)/ir holds no drop results; run the level's sign-off first"; exit 1; }
+	@mkdir -p $(@D)
+	$(PIN) $(PYTHON) scripts/drop_map.py --level $(DESIGN_NAME) --nets $(HANDOFF_RAILS) \
+	    --signoff $(HANDOFF_SIGNOFF) --config signoff/$(DESIGN_NAME).toml --def $(FINAL_DIR)/$(DESIGN_NAME).def \
+	    $(if $(SLICE),--slice-report $(BUILD)/signoff/$(SLICE)/report.json) \
+	    --reports $(@D) --pictures $(@D) > $(@D)/drop_map.log || { cat $(@D)/drop_map.log; rm -f $@; exit 1; }
+	@cat $@
+
+$(HANDOFF_SIGNOFF)/report.json:
+	@echo "FAILED: $@ is missing; run the level's sign-off on the final layout first"; exit 1
+
+$(HANDOFF_DIR)/README.rst: $(HANDOFF_FILES) scripts/handoff_readme.py
+	$(PYTHON) scripts/handoff_readme.py $(HANDOFF_DIR) --level $(DESIGN_NAME) --modes $(HANDOFF_MODES) \
+	    --rails $(HANDOFF_RAILS) --blocks $(HARDENED_BLOCKS) --signoff-report $(HANDOFF_SIGNOFF)/report.json \
+	    --final-gds $(FINAL_GDS) || { rm -f $@; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Abstract for the level above

@@ -1,0 +1,124 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# handoff_readme.py: contents list of a hand-off folder
+# ==============================================================================
+
+import argparse
+import hashlib
+import json
+import os
+import sys
+
+CORNERS = {
+    "slow": "slow_1p08V_125C",
+    "typ": "typ_1p20V_25C",
+    "fast": "fast_1p32V_m40C",
+}
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def expected_files(level, modes, rails, blocks):
+    """Every file of the folder with what it is, in the order listed."""
+    files = [
+        (f"{level}.gds", "layout, the final DEF streamed with the kit's cell and SRAM layouts"
+                         + (f" and the {', '.join(blocks)} layout" if blocks else "")),
+        (f"{level}.lef", "abstract for the level above: outline, pins and obstructions"),
+        (f"{level}.v", "final netlist, fill cells and supply connections left out"),
+        (f"{level}.upf", "power intent: domains, supplies and power states"),
+        (f"{level}.pins", "pin order: every pin shape with its edge, layer and position, in order along each edge"),
+    ]
+    for corner, name in CORNERS.items():
+        files.append((f"{level}_{corner}.lib", f"timing view at {name}, from the final layout"))
+    for corner, name in CORNERS.items():
+        files.append((f"{level}_{corner}.spef",
+                      f"parasitics for the {name} view, from the flow's own extraction"))
+    for mode in modes:
+        files.append((f"{level}.{mode}.sdc",
+                      f"constraints of mode {mode}, resolved on the final layout, sourcing nothing"))
+    for rail in rails:
+        files.append((f"ir/{rail}.txt", f"static drop report of {rail}"))
+        files.append((f"ir/ir_{level}_{rail}.png", f"drop map of {rail}: worst drop in each pixel over the die"))
+    files.append(("ir/summary.txt", "static drop of every rail in one table"))
+    return files
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder")
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--modes", required=True, nargs="+")
+    parser.add_argument("--rails", required=True, nargs="+")
+    parser.add_argument("--blocks", nargs="*", default=[], help="hardened blocks placed in the level")
+    parser.add_argument("--signoff-report", required=True, help="the level's sign-off report.json")
+    parser.add_argument("--final-gds", required=True, help="the GDS path as the sign-off report names it")
+    arguments = parser.parse_args()
+
+    files = expected_files(arguments.level, arguments.modes, arguments.rails, arguments.blocks)
+    problems = []
+    rows = []
+    for name, description in files:
+        path = os.path.join(arguments.folder, name)
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            problems.append(f"{name} is missing or empty")
+            continue
+        rows.append((name, description, os.path.getsize(path), sha256(path)))
+
+    # The GDS handed off must be the one that was signed off
+    try:
+        with open(arguments.signoff_report) as stream:
+            report = json.load(stream)
+        signed = report["inputs"][arguments.final_gds]
+        verdict = report["verdict"]
+    except (OSError, KeyError, ValueError) as error:
+        problems.append(f"{arguments.signoff_report}: no GDS input or verdict ({error})")
+        signed, verdict = None, None
+    gds = next((row for row in rows if row[0] == f"{arguments.level}.gds"), None)
+    if signed and gds and gds[3] != signed:
+        problems.append(f"{arguments.level}.gds differs from the GDS that the sign-off run read")
+
+    if problems:
+        for problem in problems:
+            print(f"HANDOFF FAIL: {arguments.level}: {problem}")
+        return 1
+
+    width = max(len(row[0]) for row in rows)
+    rule = f"{'=' * width}  {'=' * 11}  {'=' * 64}"
+    title = f"{arguments.level} hand-off views"
+    lines = [
+        "=" * len(title), title, "=" * len(title), "",
+        f"These files are the hand-off views of {arguments.level}, written by ``make handoff`` from",
+        f"the final layout whose sign-off run gave SIGNOFF {verdict}. The GDS is the one that run read.",
+        "",
+        "The constraints were read as the flow reads them after the clock tree, on the final layout with",
+        "the slow corner's view and parasitics, and written back with every value resolved. The port",
+        "delays count from the clock pin of the register nearest the clock tree's mean arrival",
+        "(``-reference_pin``), as the project's constraints set them, and the units are named in each",
+        "file. The parasitics come from the flow's extraction, one set of wire RC for every corner; the",
+        "sign-off extracts its own, with the wire capacitance scaled by 1.12 at slow and 0.88 at fast.",
+        "",
+        "The files are given in the table below with their sizes, and their SHA-256 sums follow.",
+        "",
+        rule,
+        f"{'File':<{width}}  {'Bytes':>11}  Contents",
+        rule,
+    ]
+    for name, description, size, digest in rows:
+        lines.append(f"{name:<{width}}  {size:>11,}  {description}")
+    lines.append(rule)
+    lines += ["", "::", ""]
+    lines += [f"    {digest}  {name}" for name, _, _, digest in rows]
+    with open(os.path.join(arguments.folder, "README.rst"), "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    print(f"hand-off {arguments.level}: {len(rows)} files listed in {arguments.folder}/README.rst")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
