@@ -16,7 +16,8 @@ BUILD := build
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-slice place-slice synth-top place-top place route-slice final-slice \
-        final-top handoff handoff-slice signoff-slice signoff model bench ci-flow equivalence-slice check-floorplan \
+        final-top handoff handoff-slice handoff-check handoff-check-selftest signoff-slice signoff model bench \
+        ci-flow equivalence-slice check-floorplan \
         check-floorplan-selftest FORCE
 
 all: place
@@ -79,7 +80,51 @@ handoff-slice: final-slice
 	$(MAKE) --no-print-directory LEVEL=tru_slice handoff-level
 
 HANDOFF_ROOT      ?= $(BUILD)/handoff
+HANDOFF_CHECK_DIR ?= $(HANDOFF_ROOT)/check
 HANDOFF_LEVELS    := tru_slice:func,scan_shift tru_top:func_on,func_off,scan_shift
+
+# Each mode's constraints at each corner in a fresh timing session, on the
+# hand-off files alone, against the sign-off's slacks. It builds nothing.
+handoff-check:
+	@rm -rf $(HANDOFF_CHECK_DIR)
+	$(MAKE) --no-print-directory LEVEL=tru_slice handoff-check-level
+	$(MAKE) --no-print-directory LEVEL=tru_top handoff-check-level SLICE_VIEWS=$(HANDOFF_ROOT)/tru_slice
+	$(PYTHON) scripts/handoff_table.py --results $(HANDOFF_CHECK_DIR) --signoff $(BUILD)/signoff \
+	    $(foreach level,$(HANDOFF_LEVELS),--level $(subst $(comma), ,$(subst :, ,$(level)))) \
+	    --output $(HANDOFF_CHECK_DIR)/timing.rst
+
+# Three bad inputs: a hand-off folder without the slice's scan-shift
+# constraints, one whose functional constraints hold no clock and so time no
+# path, and one whose functional constraints source the port budget helper.
+HANDOFF_FAULT_DIR := $(BUILD)/handoff_fault
+
+handoff-check-selftest:
+	@rm -rf $(HANDOFF_FAULT_DIR) && mkdir -p $(HANDOFF_FAULT_DIR)/tru_slice
+	@for file in $(HANDOFF_ROOT)/tru_slice/*; do ln -s $$(realpath $$file) $(HANDOFF_FAULT_DIR)/tru_slice/; done
+	rm $(HANDOFF_FAULT_DIR)/tru_slice/tru_slice.scan_shift.sdc
+	@$(MAKE) --no-print-directory LEVEL=tru_slice handoff-check-level HANDOFF_ROOT=$(HANDOFF_FAULT_DIR) \
+	  HANDOFF_MODES=scan_shift > $(HANDOFF_FAULT_DIR)/missing.log 2>&1; status=$$?; \
+	  grep -h "is missing" $(HANDOFF_FAULT_DIR)/missing.log | head -2; \
+	  if [ $$status -ne 0 ] && grep -q "tru_slice.scan_shift.sdc is missing" $(HANDOFF_FAULT_DIR)/missing.log; then \
+	    echo "selftest: the missing mode stopped the check"; \
+	  else echo "SELFTEST FAILED: $(HANDOFF_FAULT_DIR)/missing.log (exit $$status)"; exit 1; fi
+	rm $(HANDOFF_FAULT_DIR)/tru_slice/tru_slice.func.sdc
+	{ grep -E "^(current_design|set_units|set_load)" $(HANDOFF_ROOT)/tru_slice/tru_slice.func.sdc; \
+	  echo "set_input_delay 1.0 [get_ports {prb_valid}]"; } > $(HANDOFF_FAULT_DIR)/tru_slice/tru_slice.func.sdc
+	@$(MAKE) --no-print-directory LEVEL=tru_slice handoff-check-level HANDOFF_ROOT=$(HANDOFF_FAULT_DIR) \
+	  HANDOFF_MODES=func > $(HANDOFF_FAULT_DIR)/no_clock.log 2>&1; status=$$?; \
+	  grep -h "no setup slack" $(HANDOFF_FAULT_DIR)/no_clock.log | head -2; \
+	  if [ $$status -ne 0 ] && grep -q "no setup slack" $(HANDOFF_FAULT_DIR)/no_clock.log; then \
+	    echo "selftest: the slack that could not be read stopped the check"; \
+	  else echo "SELFTEST FAILED: $(HANDOFF_FAULT_DIR)/no_clock.log (exit $$status)"; exit 1; fi
+	{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF_ROOT)/tru_slice/tru_slice.func.sdc; } \
+	  > $(HANDOFF_FAULT_DIR)/tru_slice/tru_slice.func.sdc
+	@$(MAKE) --no-print-directory LEVEL=tru_slice handoff-check-level HANDOFF_ROOT=$(HANDOFF_FAULT_DIR) \
+	  HANDOFF_MODES=func > $(HANDOFF_FAULT_DIR)/sourced.log 2>&1; status=$$?; \
+	  grep -h "reads another file" $(HANDOFF_FAULT_DIR)/sourced.log | head -2; \
+	  if [ $$status -ne 0 ] && grep -q "reads another file" $(HANDOFF_FAULT_DIR)/sourced.log; then \
+	    echo "selftest: the constraints that source a file stopped the check"; \
+	  else echo "SELFTEST FAILED: $(HANDOFF_FAULT_DIR)/sourced.log (exit $$status)"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -268,7 +313,11 @@ HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN_NAME)
 HANDOFF_FILES   := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COPIES) $(DESIGN_NAME).upf $(DESIGN_NAME).pins) \
                    $(HANDOFF_SDCS) $(HANDOFF_DIR)/ir/summary.txt
 
-.PHONY: handoff-level
+CORNER_slow := slow_1p08V_125C
+CORNER_typ  := typ_1p20V_25C
+CORNER_fast := fast_1p32V_m40C
+
+.PHONY: handoff-level handoff-check-level
 
 handoff-level: $(HANDOFF_DIR)/README.rst
 
@@ -320,6 +369,29 @@ $(HANDOFF_DIR)/README.rst: $(HANDOFF_FILES) scripts/handoff_readme.py
 	$(PYTHON) scripts/handoff_readme.py $(HANDOFF_DIR) --level $(DESIGN_NAME) --modes $(HANDOFF_MODES) \
 	    --rails $(HANDOFF_RAILS) --blocks $(HARDENED_BLOCKS) --signoff-report $(HANDOFF_SIGNOFF)/report.json \
 	    --final-gds $(FINAL_GDS) || { rm -f $@; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Hand-off check
+# ------------------------------------------------------------------------------
+
+# $(1): mode, $(2): corner, $(3): parasitics, hand-off or sign-off
+define handoff_timing_rule
+$(HANDOFF_CHECK_DIR)/$(DESIGN_NAME)/$(1).$(2).$(3).txt: FORCE
+	@mkdir -p $$(@D) && rm -f $$@
+	@HANDOFF_LEVEL=$(DESIGN_NAME) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(CORNER_$(2)) HANDOFF_PARASITICS=$(3) \
+	  HANDOFF_LIBS="$(VIEW_LIBS_$(2))" HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v \
+	  HANDOFF_SPEF=$(if $(filter handoff,$(3)),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(2).spef,$(HANDOFF_SIGNOFF)/parasitics/$(CORNER_$(2)).spef) \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/$(DESIGN_NAME).$(1).sdc HANDOFF_RESULT=$$@ \
+	  $(CHECK_PIN) $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/handoff_timing.tcl \
+	  > $$(basename $$@).log 2>&1 \
+	  || { rm -f $$@; grep -h "^Error\|^Warning" $$(basename $$@).log | head -3; echo "FAILED: $$(basename $$@).log"; exit 1; }
+	@cat $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,$(foreach parasitics,handoff signoff,\
+  $(eval $(call handoff_timing_rule,$(mode),$(corner),$(parasitics))))))
+
+handoff-check-level: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,\
+  $(foreach parasitics,handoff signoff,$(HANDOFF_CHECK_DIR)/$(DESIGN_NAME)/$(mode).$(corner).$(parasitics).txt)))
 
 # ------------------------------------------------------------------------------
 # Abstract for the level above
