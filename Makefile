@@ -357,7 +357,8 @@ $(HANDOFF_DIR)/ir/summary.txt: $(HANDOFF_SIGNOFF)/report.json signoff/$(DESIGN_N
 	  || { echo "FAILED: $(HANDOFF_SIGNOFF)/ir holds no drop results; run the level's sign-off first"; exit 1; }
 	@mkdir -p $(@D)
 	$(PIN) $(PYTHON) scripts/drop_map.py --level $(DESIGN_NAME) --nets $(HANDOFF_RAILS) \
-	    --signoff $(HANDOFF_SIGNOFF) --config signoff/$(DESIGN_NAME).toml --def $(FINAL_DIR)/$(DESIGN_NAME).def \
+	    --signoff $(HANDOFF_SIGNOFF) --config signoff/$(DESIGN_NAME).toml \
+	    --def $(FINAL_DIR)/$(DESIGN_NAME).def --lef $(ADDITIONAL_LEFS) \
 	    $(if $(SLICE),--slice-report $(BUILD)/signoff/$(SLICE)/report.json) \
 	    --reports $(@D) --pictures $(@D) > $(@D)/drop_map.log || { cat $(@D)/drop_map.log; rm -f $@; exit 1; }
 	@cat $@

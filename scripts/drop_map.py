@@ -21,7 +21,8 @@ COLOURS = numpy.array([
 ], dtype=float)
 EMPTY = (236, 236, 236)
 OUTLINE = (0, 0, 0)
-PASSIVE = ("FILLER_", "TAP_", "PHY_", "ANTENNA_", "DECAP_")
+BLOCK_OUTLINE = (96, 96, 96)
+PASSIVE = ("FILLER_", "TAP_", "PHY_", "ANTENNA_", "antenna_", "DECAP_")
 MARK = (228, 26, 28)
 
 
@@ -39,6 +40,34 @@ def die_outline(path):
             if line.startswith("COMPONENTS"):
                 break
     raise ValueError(f"{path}: no UNITS and DIEAREA ahead of COMPONENTS")
+
+
+def block_outlines(def_path, lef_paths):
+    """Placed outline in um of every instance of a LEF block, by instance name."""
+    sizes = {}
+    for path in lef_paths:
+        with open(path) as stream:
+            text = stream.read()
+        for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+            size = re.search(r"SIZE ([0-9.]+) BY ([0-9.]+)", body)
+            if size and re.search(r"CLASS BLOCK", body):
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+    if not sizes:
+        return {}
+
+    with open(def_path) as stream:
+        text = stream.read()
+    scale = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    outlines = {}
+    pattern = (r"^\s*-\s+(\S+)\s+(" + "|".join(re.escape(name) for name in sizes)
+               + r")\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
+    for instance, master, x, y, orient in re.findall(pattern, text, re.M):
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        left, bottom = int(x) / scale, int(y) / scale
+        outlines[instance.replace("\\", "")] = (left, bottom, left + width, bottom + height)
+    return outlines
 
 
 def supply_voltage(log_path):
@@ -91,8 +120,12 @@ def write_png(path, pixels):
         stream.write(chunk(b"IEND", b""))
 
 
-def draw_map(path, outline, points, drops, worst_at, width):
-    """Worst drop in each pixel over the die, a scale bar on the right."""
+def draw_map(path, outline, points, drops, worst_at, width, blocks):
+    """Worst drop in each pixel over the die, a scale bar on the right.
+
+    A block (an SRAM, or a hardened level at the top) is one instance to the
+    solver, so its whole outline takes the colour of its worst terminal.
+    """
     left, bottom, right, top = outline
     border, bar, gap = 4, 12, 8
     map_width = width - 2 * border - bar - gap
@@ -113,10 +146,25 @@ def draw_map(path, outline, points, drops, worst_at, width):
                       for dy in range(-2, 3) for dx in range(-2, 3)], axis=0)
     grid = numpy.where(grid >= 0, grid, near)
 
-    worst = drops.max()
+    def box_pixels(box):
+        x1, y1, x2, y2 = box
+        return (int((top - y2) / (top - bottom) * map_height), int((top - y1) / (top - bottom) * map_height),
+                int((x1 - left) / (right - left) * map_width), int((x2 - left) / (right - left) * map_width))
+
+    for box, drop in blocks:
+        row1, row2, column1, column2 = box_pixels(box)
+        block = grid[row1:row2, column1:column2]
+        block[block < 0] = drop
+
+    worst = max([drops.max(initial=0.0)] + [drop for _, drop in blocks])
     area = numpy.full((map_height, map_width, 3), EMPTY, dtype=numpy.uint8)
     filled = grid >= 0
     area[filled] = colour(grid[filled] / worst if worst > 0 else grid[filled] * 0)
+    for box, _ in blocks:
+        row1, row2, column1, column2 = box_pixels(box)
+        row2, column2 = min(row2, map_height - 1), min(column2, map_width - 1)
+        area[row1, column1:column2 + 1] = area[row2, column1:column2 + 1] = BLOCK_OUTLINE
+        area[row1:row2 + 1, column1] = area[row1:row2 + 1, column2] = BLOCK_OUTLINE
     pixels[border:border + map_height, border:border + map_width] = area
 
     # Die outline
@@ -164,7 +212,8 @@ def main():
     parser.add_argument("--nets", required=True, nargs="+")
     parser.add_argument("--signoff", required=True, help="the level's sign-off output folder")
     parser.add_argument("--config", required=True, help="the level's sign-off configuration")
-    parser.add_argument("--def", dest="def_file", required=True, help="the final DEF, for the die outline")
+    parser.add_argument("--def", dest="def_file", required=True, help="the final DEF, for the die and block outlines")
+    parser.add_argument("--lef", nargs="*", default=[], help="LEF files of the blocks placed in the level")
     parser.add_argument("--slice-report", help="the slice's report.json, for the top's slice power")
     parser.add_argument("--reports", required=True, help="folder for the rail reports")
     parser.add_argument("--pictures", required=True, help="folder for the drop maps")
@@ -180,6 +229,7 @@ def main():
         power_mw = float(figures["power_mw"])
         window_names, window = window_of(config, figures)
         outline = die_outline(arguments.def_file)
+        outlines = block_outlines(arguments.def_file, arguments.lef)
         items = {item["name"]: item.get("text", "") for item in report["checks"]["ir"]["items"]}
         slice_mw = None
         planned_mw = config.get("power", {}).get("macro_mw", {})
@@ -222,7 +272,13 @@ def main():
         worst_mv = drops[worst] * 1e3
         worst_pct = drops[worst] / nominal * 100
         picture = os.path.join(arguments.pictures, f"ir_{arguments.level}_{net}.png")
-        size = draw_map(picture, outline, points, drops, points[worst], arguments.width)
+        worst_of = {}
+        for name, drop in zip(names, drops):
+            if name in outlines:
+                worst_of[name] = max(drop, worst_of.get(name, 0.0))
+        blocks = [(outlines[name], drop) for name, drop in worst_of.items()]
+        cells = numpy.array([name not in worst_of for name in names])
+        size = draw_map(picture, outline, points[cells], drops[cells], points[worst], arguments.width, blocks)
 
         start, end = window
         lines = [
@@ -239,7 +295,8 @@ def main():
             f"{'mean drop':<20} {drops.mean() * 1e3:.3f} mV over {len(drops)} instance terminals",
             f"{'sign-off item':<20} {items.get(f'drop/{net}', 'none')}",
             f"{'map':<20} {os.path.basename(picture)}, {size[0]} x {size[1]} px, "
-            f"0 to {worst_mv:.3f} mV from dark blue to yellow, worst point ringed",
+            f"0 to {worst_mv:.3f} mV from dark blue to yellow, worst point ringed, "
+            f"{len(blocks)} block{'s' if len(blocks) != 1 else ''} filled in the colour of their worst terminal",
         ]
         if slice_mw is not None:
             for block, planned in planned_mw.items():
