@@ -368,8 +368,8 @@ $(HANDOFF_SIGNOFF)/report.json:
 
 $(HANDOFF_DIR)/README.rst: $(HANDOFF_FILES) scripts/handoff_readme.py
 	$(PYTHON) scripts/handoff_readme.py $(HANDOFF_DIR) --level $(DESIGN_NAME) --modes $(HANDOFF_MODES) \
-	    --rails $(HANDOFF_RAILS) --blocks $(HARDENED_BLOCKS) --signoff-report $(HANDOFF_SIGNOFF)/report.json \
-	    --final-gds $(FINAL_GDS) || { rm -f $@; exit 1; }
+	    --rails $(HANDOFF_RAILS) --blocks $(HARDENED_BLOCKS) --final-gds $(FINAL_GDS) \
+	    --signoff-report $(wildcard $(BUILD)/signoff/*/report.json) || { rm -f $@; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Hand-off check

@@ -56,7 +56,8 @@ def main():
     parser.add_argument("--modes", required=True, nargs="+")
     parser.add_argument("--rails", required=True, nargs="+")
     parser.add_argument("--blocks", nargs="*", default=[], help="hardened blocks placed in the level")
-    parser.add_argument("--signoff-report", required=True, help="the level's sign-off report.json")
+    parser.add_argument("--signoff-report", required=True, nargs="+",
+                        help="report.json of the sign-off runs that read the level's files")
     parser.add_argument("--final-gds", required=True, help="the GDS path as the sign-off report names it")
     arguments = parser.parse_args()
 
@@ -70,18 +71,28 @@ def main():
             continue
         rows.append((name, description, os.path.getsize(path), sha256(path)))
 
-    # The GDS handed off must be the one that was signed off
-    try:
-        with open(arguments.signoff_report) as stream:
-            report = json.load(stream)
-        signed = report["inputs"][arguments.final_gds]
-        verdict = report["verdict"]
-    except (OSError, KeyError, ValueError) as error:
-        problems.append(f"{arguments.signoff_report}: no GDS input or verdict ({error})")
-        signed, verdict = None, None
-    gds = next((row for row in rows if row[0] == f"{arguments.level}.gds"), None)
-    if signed and gds and gds[3] != signed:
-        problems.append(f"{arguments.level}.gds differs from the GDS that the sign-off run read")
+    # Every file that a sign-off run read must be handed off unchanged, the GDS above all
+    final_dir = os.path.dirname(arguments.final_gds)
+    digests = {row[0]: row[3] for row in rows}
+    signed = {}
+    verdicts = []
+    for path in arguments.signoff_report:
+        try:
+            with open(path) as stream:
+                report = json.load(stream)
+            inputs = report["inputs"]
+            verdicts.append(f"SIGNOFF {report['verdict']} for {report['name']}")
+        except (OSError, KeyError, ValueError) as error:
+            problems.append(f"{path}: no inputs or verdict ({error})")
+            continue
+        for source, digest in inputs.items():
+            if os.path.dirname(source) == final_dir and os.path.basename(source) in digests:
+                signed[os.path.basename(source)] = (digest, report["name"])
+    if f"{arguments.level}.gds" not in signed:
+        problems.append(f"no sign-off run read {arguments.final_gds}")
+    for name, (digest, run) in sorted(signed.items()):
+        if digests[name] != digest:
+            problems.append(f"{name} differs from the file that the sign-off run of {run} read")
 
     if problems:
         for problem in problems:
@@ -94,7 +105,8 @@ def main():
     lines = [
         "=" * len(title), title, "=" * len(title), "",
         f"These files are the hand-off views of {arguments.level}, written by ``make handoff`` from",
-        f"the final layout whose sign-off run gave SIGNOFF {verdict}. The GDS is the one that run read.",
+        f"its final layout. The sign-off runs gave {' and '.join(verdicts)}. Of the files below,",
+        f"{', '.join(sorted(signed))} {'is' if len(signed) == 1 else 'are'} byte for byte what those runs read.",
         "",
         "The constraints were read as the flow reads them after the clock tree, on the final layout with",
         "the slow corner's view and parasitics, and written back with every value resolved. The port",
@@ -102,6 +114,9 @@ def main():
         "(``-reference_pin``), as the project's constraints set them, and the units are named in each",
         "file. The parasitics come from the flow's extraction, one set of wire RC for every corner; the",
         "sign-off extracts its own, with the wire capacitance scaled by 1.12 at slow and 0.88 at fast.",
+        "A written SDC keeps no comments, so the reason for each exception stands in the project's",
+        "constraints and their document. The drop reports and maps read the sign-off run's static IR",
+        "results at the workload's power.",
         "",
         "The files are given in the table below with their sizes, and their SHA-256 sums follow.",
         "",
