@@ -16,7 +16,7 @@ BUILD := build
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-slice place-slice synth-top place-top place route-slice final-slice \
-        final-top handoff handoff-slice handoff-check handoff-check-selftest signoff-slice signoff model bench \
+        final-top handoff handoff-slice handoff-check handoff-selftest signoff-slice signoff model bench \
         ci-flow equivalence-slice check-floorplan \
         check-floorplan-selftest FORCE
 
@@ -93,12 +93,14 @@ handoff-check:
 	    $(foreach level,$(HANDOFF_LEVELS),--level $(subst $(comma), ,$(subst :, ,$(level)))) \
 	    --output $(HANDOFF_CHECK_DIR)/timing.rst
 
-# Three bad inputs: a hand-off folder without the slice's scan-shift
-# constraints, one whose functional constraints hold no clock and so time no
-# path, and one whose functional constraints source the port budget helper.
+# Five bad inputs: for the check, a hand-off folder without the slice's
+# scan-shift constraints, one whose functional constraints hold no clock and
+# so time no path, and one whose functional constraints source the port
+# budget helper; for the contents list, a GDS that is not the one signed off;
+# for the drop reports, a rail without the solver's voltages.
 HANDOFF_FAULT_DIR := $(BUILD)/handoff_fault
 
-handoff-check-selftest:
+handoff-selftest:
 	@rm -rf $(HANDOFF_FAULT_DIR) && mkdir -p $(HANDOFF_FAULT_DIR)/tru_slice
 	@for file in $(HANDOFF_ROOT)/tru_slice/*; do ln -s $$(realpath $$file) $(HANDOFF_FAULT_DIR)/tru_slice/; done
 	rm $(HANDOFF_FAULT_DIR)/tru_slice/tru_slice.scan_shift.sdc
@@ -125,6 +127,26 @@ handoff-check-selftest:
 	  if [ $$status -ne 0 ] && grep -q "reads another file" $(HANDOFF_FAULT_DIR)/sourced.log; then \
 	    echo "selftest: the constraints that source a file stopped the check"; \
 	  else echo "SELFTEST FAILED: $(HANDOFF_FAULT_DIR)/sourced.log (exit $$status)"; exit 1; fi
+	rm $(HANDOFF_FAULT_DIR)/tru_slice/tru_slice.gds
+	{ cat $(HANDOFF_ROOT)/tru_slice/tru_slice.gds; printf '\0'; } > $(HANDOFF_FAULT_DIR)/tru_slice/tru_slice.gds
+	@$(PYTHON) scripts/handoff_readme.py $(HANDOFF_FAULT_DIR)/tru_slice --level tru_slice --modes func \
+	  --rails VDD_CAP VSS --final-gds $(BUILD)/tru_slice/final/tru_slice.gds \
+	  --signoff-report $(BUILD)/signoff/tru_slice/report.json > $(HANDOFF_FAULT_DIR)/gds.log 2>&1; status=$$?; \
+	  cat $(HANDOFF_FAULT_DIR)/gds.log; \
+	  if [ $$status -ne 0 ] && grep -q "tru_slice.gds differs" $(HANDOFF_FAULT_DIR)/gds.log; then \
+	    echo "selftest: the GDS that was not signed off stopped the contents list"; \
+	  else echo "SELFTEST FAILED: $(HANDOFF_FAULT_DIR)/gds.log (exit $$status)"; exit 1; fi
+	@mkdir -p $(HANDOFF_FAULT_DIR)/signoff/ir
+	@ln -sf $$(realpath $(BUILD)/signoff/tru_slice/report.json) $(HANDOFF_FAULT_DIR)/signoff/
+	@for file in $(BUILD)/signoff/tru_slice/ir/VDD_CAP.* $(BUILD)/signoff/tru_slice/ir/VSS.log; do \
+	  ln -sf $$(realpath $$file) $(HANDOFF_FAULT_DIR)/signoff/ir/; done
+	@$(PYTHON) scripts/drop_map.py --level tru_slice --nets VDD_CAP VSS --signoff $(HANDOFF_FAULT_DIR)/signoff \
+	  --config signoff/tru_slice.toml --def $(BUILD)/tru_slice/final/tru_slice.def \
+	  --reports $(HANDOFF_FAULT_DIR)/ir --pictures $(HANDOFF_FAULT_DIR)/ir > $(HANDOFF_FAULT_DIR)/ir.log 2>&1; \
+	  status=$$?; grep "FAIL" $(HANDOFF_FAULT_DIR)/ir.log; \
+	  if [ $$status -ne 0 ] && grep -q "DROP MAP FAIL: tru_slice VSS" $(HANDOFF_FAULT_DIR)/ir.log; then \
+	    echo "selftest: the rail without voltages stopped the drop reports"; \
+	  else echo "SELFTEST FAILED: $(HANDOFF_FAULT_DIR)/ir.log (exit $$status)"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Checks
