@@ -85,7 +85,7 @@ def main():
             figure = row[f"signoff_{side}"]
             signoff_spef, own = row["signoff"][index], row["handoff"][index]
             cells += [f"{figure:>+8.3f}", f"{signoff_spef:>+8.3f}", f"{own:>+8.3f}",
-                      f"{(signoff_spef - figure) * 1e3:>+5.0f}", f"{(own - signoff_spef) * 1e3:>+5.0f}"]
+                      f"{round((signoff_spef - figure) * 1e3):>+5d}", f"{round((own - signoff_spef) * 1e3):>+5d}"]
             for parasitics, value in zip(PARASITICS, (own, signoff_spef)):
                 if value < 0:
                     negative.append(f"{row['level']} {row['mode']} {row['corner']} {side} "
