@@ -69,15 +69,13 @@ def main():
             print(f"HANDOFF CHECK FAIL: {problem}")
         return 1
 
-    widths = (9, 10, 6) + (8, 8, 8, 5, 5) * 2
+    widths = (9, 10, 6) + (8, 8, 8, 6, 6) * 2
     rule = "  ".join("=" * width for width in widths)
-    titles = ("Level", "Mode", "Corner") + ("Setup", "Setup", "Setup", "SDC", "RC") + ("Hold", "Hold", "Hold", "SDC", "RC")
-    subtitles = ("", "", "") + ("sign-off", "SO SPEF", "hand-off", "ps", "ps") * 2
-    lines = [rule]
-    for cells in (titles, subtitles):
-        lines.append("  ".join(f"{cell:<{width}}" if index < 3 else f"{cell:>{width}}"
-                               for index, (cell, width) in enumerate(zip(cells, widths))).rstrip())
-    lines.append(rule)
+    titles = ("Level", "Mode", "Corner") + ("Setup", "SO SPEF", "Hand-off", "SDC ps", "RC ps") \
+        + ("Hold", "SO SPEF", "Hand-off", "SDC ps", "RC ps")
+    title = "  ".join(f"{cell:<{width}}" if index < 3 else f"{cell:>{width}}"
+                      for index, (cell, width) in enumerate(zip(titles, widths)))
+    lines = [rule, title, rule]
     negative = []
     for row in rows:
         cells = [f"{row['level']:<9}", f"{row['mode']:<10}", f"{row['corner']:<6}"]
@@ -85,7 +83,7 @@ def main():
             figure = row[f"signoff_{side}"]
             signoff_spef, own = row["signoff"][index], row["handoff"][index]
             cells += [f"{figure:>+8.3f}", f"{signoff_spef:>+8.3f}", f"{own:>+8.3f}",
-                      f"{round((signoff_spef - figure) * 1e3):>+5d}", f"{round((own - signoff_spef) * 1e3):>+5d}"]
+                      f"{round((signoff_spef - figure) * 1e3):>+6d}", f"{round((own - signoff_spef) * 1e3):>+6d}"]
             for parasitics, value in zip(PARASITICS, (own, signoff_spef)):
                 if value < 0:
                     negative.append(f"{row['level']} {row['mode']} {row['corner']} {side} "
