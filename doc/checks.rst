@@ -291,3 +291,48 @@ crossings into core registers, which the clock-latency ECO of run 12
 cleared. The merger took slice read data one cycle too early, and
 ``ARM_LO`` kept the last armed stamp after power-down; both were mended in
 the RTL before the freeze.
+
+12. Hand-off check
+==================
+
+``make handoff`` writes the views of both levels into ``build/handoff/LEVEL``
+from the final layouts and the sign-off runs' outputs. Each mode's SDC is read
+on the final database at the slow corner, with the flow's parasitics and the
+clock trees marked built, and written back, so that the port budgets hold
+numbers on a reference register and the file sources nothing. The contents
+list ``README.rst`` is written only when every file is there and every file
+that a sign-off run read has the hash that the run recorded.
+
+``make handoff-check`` reads the hand-off files alone and builds nothing.
+``scripts/handoff_timing.tcl`` runs in the static timing analyser, one session
+for each level, mode, corner and set of parasitics, with only the corner's
+libraries: the kit's cells and SRAMs, and at the top the slice's hand-off
+timing view for ``u_slice0`` to ``u_slice3``. A session links the hand-off
+netlist, reads the parasitics and requires every driver to carry them. The
+SDC must source nothing, give every port delay as a number and read without a
+warning. Each mode and corner runs once with the hand-off parasitics and once
+with the sign-off's own extraction (``parasitics/CORNER.spef``), so that a
+difference in the constraints can be told from one in the parasitics.
+``scripts/handoff_table.py`` then sets the worst setup and hold slack of every
+session beside the sign-off's figures (``setup_slack_MODE_CORNER_ns`` and
+``hold_slack_MODE_CORNER_ns``). The check fails when a file, session or
+figure is missing, when a slack can't be read and when any slack is negative.
+
+``make handoff-selftest`` plants the faults in the table below, each in a copy
+of the slice's hand-off folder or sign-off results.
+
+=======================================  ===========================================
+Fault                                    Seen as
+=======================================  ===========================================
+no scan-shift SDC                        the mode's SDC is missing
+functional SDC without a clock           no setup slack in the mode
+functional SDC that sources the helper   the SDC reads another file
+GDS with one byte appended               the GDS differs from the signed-off one
+no VSS voltages from the solver          the drop reports stop on VSS
+=======================================  ===========================================
+
+On the layouts of run 18 the check read every slack of the 15 modes and
+corners, all positive. On the sign-off's parasitics the hand-off SDCs give the
+sign-off's slack within 15 ps, and the hand-off parasitics move the top's
+worst setup at slow by +0.31 ns (``runs/19_handoff.rst``). Every selftest
+found its fault.
