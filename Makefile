@@ -95,9 +95,9 @@ handoff-check:
 
 # Five bad inputs: for the check, a hand-off folder without the slice's
 # scan-shift constraints, one whose functional constraints hold no clock and
-# so time no path, and one whose functional constraints source the port
-# budget helper; for the contents list, a GDS that is not the one signed off;
-# for the drop reports, a rail without the solver's voltages.
+# so time no path, and one whose functional constraints source the sign-off's
+# port budget script; for the contents list, a GDS that is not the one signed
+# off; for the drop reports, a rail without the solver's voltages.
 HANDOFF_FAULT_DIR := $(BUILD)/handoff_fault
 
 handoff-selftest:

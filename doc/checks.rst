@@ -326,7 +326,7 @@ Fault                                    Seen as
 =======================================  ===========================================
 no scan-shift SDC                        the mode's SDC is missing
 functional SDC without a clock           no setup slack in the mode
-functional SDC that sources the helper   the SDC reads another file
+functional SDC that sources ``sdc.tcl``  the SDC reads another file
 GDS with one byte appended               the GDS differs from the signed-off one
 no VSS voltages from the solver          the drop reports stop on VSS
 =======================================  ===========================================

@@ -21,10 +21,11 @@ is written only when every file is there and every file that a sign-off run
 read is unchanged. The slice's GDS, LEF and three Liberty views, and the top's
 GDS, have the hashes that the two sign-off runs recorded for their inputs.
 
-The mode SDCs of the project source the port budget helper, which counts each
-budget from the mean clock arrival of the built tree. Each mode was read on
-the final database at the slow corner with the flow's parasitics, the trees
-marked built and the clocks propagated, and written back. The files hold 964
+The mode SDCs of the project source the sign-off's port budget script, which
+counts each budget from the mean clock arrival of the built tree. Each mode
+was read on the final database at the slow corner with the flow's
+parasitics, the trees marked built and the clocks propagated, and written
+back. The files hold 964
 port delays in each slice mode and 1,356 in each top mode, all as numbers on
 a ``-reference_pin``, name their units (ns, pF) and source nothing. A written
 SDC keeps no comments, so the reasons for the exceptions stay in
@@ -151,7 +152,7 @@ Fault                                      Message
 no ``tru_slice.scan_shift.sdc``            ``tru_slice.scan_shift.sdc is missing``
 functional SDC without a clock             ``no setup slack (1.0000000433293989e+39) in func at
                                            slow_1p08V_125C``
-functional SDC that sources the helper     ``tru_slice.func.sdc reads another file: source
+functional SDC that sources ``sdc.tcl``    ``tru_slice.func.sdc reads another file: source
                                            /opt/signoff/sdc.tcl``
 GDS with one byte appended                 ``tru_slice.gds differs from the file that the sign-off
                                            run of tru_slice read``
