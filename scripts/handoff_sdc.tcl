@@ -52,10 +52,9 @@ close $stream
 # ------------------------------------------------------------------------------
 
 # The written file must source nothing and hold every port delay as a number
-
 set problems {}
 foreach word {source at_mean_arrival mean_clock_arrival clock_tree_built} {
-    if {[regexp -line "^\[^#\]*\\m[string map {: \\:} $word]\\M" $text line]} {
+    if {[regexp -line "^\[^#\]*\\m$word\\M.*$" $text line]} {
         lappend problems "refers to $word: $line"
     }
 }
