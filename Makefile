@@ -16,7 +16,8 @@ BUILD := build
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-slice place-slice synth-top place-top place route-slice final-slice \
-        final-top handoff-slice signoff-slice signoff model bench ci-flow equivalence-slice check-floorplan \
+        final-top handoff handoff-slice handoff-check handoff-selftest signoff-slice signoff model bench \
+        ci-flow equivalence-slice check-floorplan \
         check-floorplan-selftest FORCE
 
 all: place
@@ -46,9 +47,6 @@ route-slice:
 final-slice:
 	$(MAKE) --no-print-directory LEVEL=tru_slice final
 
-handoff-slice:
-	$(MAKE) --no-print-directory LEVEL=tru_slice handoff
-
 final-top: final-slice
 	$(MAKE) --no-print-directory LEVEL=tru_top final
 
@@ -67,6 +65,88 @@ signoff: final-top
 	  TOP_NETLIST=$(BUILD)/tru_top/final/tru_top.v \
 	  SLICE_NETLIST=$(BUILD)/tru_slice/final/tru_slice.v || status=1; \
 	test $$status -eq 0 || { echo "FAILED: make signoff: a sign-off run or a check failed"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+
+# Views, constraints by mode, pin orders and drop reports of both levels from
+# the final layouts, with the sign-off runs' outputs in $(BUILD)/signoff.
+handoff: final-top
+	$(MAKE) --no-print-directory LEVEL=tru_slice handoff-level
+	$(MAKE) --no-print-directory LEVEL=tru_top handoff-level
+
+handoff-slice: final-slice
+	$(MAKE) --no-print-directory LEVEL=tru_slice handoff-level
+
+HANDOFF_ROOT      ?= $(BUILD)/handoff
+HANDOFF_CHECK_DIR ?= $(HANDOFF_ROOT)/check
+HANDOFF_LEVELS    := tru_slice:func,scan_shift tru_top:func_on,func_off,scan_shift
+
+# Each mode's constraints at each corner in a fresh timing session, on the
+# hand-off files alone, against the sign-off's slacks. It builds nothing.
+handoff-check:
+	@rm -rf $(HANDOFF_CHECK_DIR)
+	$(MAKE) --no-print-directory LEVEL=tru_slice handoff-check-level
+	$(MAKE) --no-print-directory LEVEL=tru_top handoff-check-level SLICE_VIEWS=$(HANDOFF_ROOT)/tru_slice
+	$(PYTHON) scripts/handoff_table.py --results $(HANDOFF_CHECK_DIR) --signoff $(BUILD)/signoff \
+	    $(foreach level,$(HANDOFF_LEVELS),--level $(subst $(comma), ,$(subst :, ,$(level)))) \
+	    --output $(HANDOFF_CHECK_DIR)/timing.rst
+
+# Five bad inputs: for the check, a hand-off folder without the slice's
+# scan-shift constraints, one whose functional constraints hold no clock and
+# so time no path, and one whose functional constraints source the sign-off's
+# port budget script; for the contents list, a GDS that is not the one signed
+# off; for the drop reports, a rail without the solver's voltages.
+HANDOFF_FAULT_DIR := $(BUILD)/handoff_fault
+
+handoff-selftest:
+	@rm -rf $(HANDOFF_FAULT_DIR) && mkdir -p $(HANDOFF_FAULT_DIR)/tru_slice
+	@for file in $(HANDOFF_ROOT)/tru_slice/*; do ln -s $$(realpath $$file) $(HANDOFF_FAULT_DIR)/tru_slice/; done
+	rm $(HANDOFF_FAULT_DIR)/tru_slice/tru_slice.scan_shift.sdc
+	@$(MAKE) --no-print-directory LEVEL=tru_slice handoff-check-level HANDOFF_ROOT=$(HANDOFF_FAULT_DIR) \
+	  HANDOFF_MODES=scan_shift > $(HANDOFF_FAULT_DIR)/missing.log 2>&1; status=$$?; \
+	  grep -h "is missing" $(HANDOFF_FAULT_DIR)/missing.log | head -2; \
+	  if [ $$status -ne 0 ] && grep -q "tru_slice.scan_shift.sdc is missing" $(HANDOFF_FAULT_DIR)/missing.log; then \
+	    echo "selftest: the missing mode stopped the check"; \
+	  else echo "SELFTEST FAILED: $(HANDOFF_FAULT_DIR)/missing.log (exit $$status)"; exit 1; fi
+	rm $(HANDOFF_FAULT_DIR)/tru_slice/tru_slice.func.sdc
+	{ grep -E "^(current_design|set_units|set_load)" $(HANDOFF_ROOT)/tru_slice/tru_slice.func.sdc; \
+	  echo "set_input_delay 1.0 [get_ports {prb_valid}]"; } > $(HANDOFF_FAULT_DIR)/tru_slice/tru_slice.func.sdc
+	@$(MAKE) --no-print-directory LEVEL=tru_slice handoff-check-level HANDOFF_ROOT=$(HANDOFF_FAULT_DIR) \
+	  HANDOFF_MODES=func > $(HANDOFF_FAULT_DIR)/no_clock.log 2>&1; status=$$?; \
+	  grep -h "no setup slack" $(HANDOFF_FAULT_DIR)/no_clock.log | head -2; \
+	  if [ $$status -ne 0 ] && grep -q "no setup slack" $(HANDOFF_FAULT_DIR)/no_clock.log; then \
+	    echo "selftest: the slack that could not be read stopped the check"; \
+	  else echo "SELFTEST FAILED: $(HANDOFF_FAULT_DIR)/no_clock.log (exit $$status)"; exit 1; fi
+	{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF_ROOT)/tru_slice/tru_slice.func.sdc; } \
+	  > $(HANDOFF_FAULT_DIR)/tru_slice/tru_slice.func.sdc
+	@$(MAKE) --no-print-directory LEVEL=tru_slice handoff-check-level HANDOFF_ROOT=$(HANDOFF_FAULT_DIR) \
+	  HANDOFF_MODES=func > $(HANDOFF_FAULT_DIR)/sourced.log 2>&1; status=$$?; \
+	  grep -h "reads another file" $(HANDOFF_FAULT_DIR)/sourced.log | head -2; \
+	  if [ $$status -ne 0 ] && grep -q "reads another file" $(HANDOFF_FAULT_DIR)/sourced.log; then \
+	    echo "selftest: the constraints that source a file stopped the check"; \
+	  else echo "SELFTEST FAILED: $(HANDOFF_FAULT_DIR)/sourced.log (exit $$status)"; exit 1; fi
+	rm $(HANDOFF_FAULT_DIR)/tru_slice/tru_slice.gds
+	{ cat $(HANDOFF_ROOT)/tru_slice/tru_slice.gds; printf '\0'; } > $(HANDOFF_FAULT_DIR)/tru_slice/tru_slice.gds
+	@$(PYTHON) scripts/handoff_readme.py $(HANDOFF_FAULT_DIR)/tru_slice --level tru_slice --modes func \
+	  --rails VDD_CAP VSS --final-gds $(BUILD)/tru_slice/final/tru_slice.gds \
+	  --signoff-report $(BUILD)/signoff/tru_slice/report.json > $(HANDOFF_FAULT_DIR)/gds.log 2>&1; status=$$?; \
+	  cat $(HANDOFF_FAULT_DIR)/gds.log; \
+	  if [ $$status -ne 0 ] && grep -q "tru_slice.gds differs" $(HANDOFF_FAULT_DIR)/gds.log; then \
+	    echo "selftest: the GDS that was not signed off stopped the contents list"; \
+	  else echo "SELFTEST FAILED: $(HANDOFF_FAULT_DIR)/gds.log (exit $$status)"; exit 1; fi
+	@mkdir -p $(HANDOFF_FAULT_DIR)/signoff/ir
+	@ln -sf $$(realpath $(BUILD)/signoff/tru_slice/report.json) $(HANDOFF_FAULT_DIR)/signoff/
+	@for file in $(BUILD)/signoff/tru_slice/ir/VDD_CAP.* $(BUILD)/signoff/tru_slice/ir/VSS.log; do \
+	  ln -sf $$(realpath $$file) $(HANDOFF_FAULT_DIR)/signoff/ir/; done
+	@$(PYTHON) scripts/drop_map.py --level tru_slice --nets VDD_CAP VSS --signoff $(HANDOFF_FAULT_DIR)/signoff \
+	  --config signoff/tru_slice.toml --def $(BUILD)/tru_slice/final/tru_slice.def \
+	  --reports $(HANDOFF_FAULT_DIR)/ir --pictures $(HANDOFF_FAULT_DIR)/ir > $(HANDOFF_FAULT_DIR)/ir.log 2>&1; \
+	  status=$$?; grep "FAIL" $(HANDOFF_FAULT_DIR)/ir.log; \
+	  if [ $$status -ne 0 ] && grep -q "DROP MAP FAIL: tru_slice VSS" $(HANDOFF_FAULT_DIR)/ir.log; then \
+	    echo "selftest: the rail without voltages stopped the drop reports"; \
+	  else echo "SELFTEST FAILED: $(HANDOFF_FAULT_DIR)/ir.log (exit $$status)"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -198,7 +278,7 @@ FINAL_GDS  := $(FINAL_DIR)/$(DESIGN_NAME).gds
 FINAL_LEF  := $(FINAL_DIR)/$(DESIGN_NAME).lef
 FINAL_LIBS := $(foreach corner,slow typ fast,$(FINAL_DIR)/$(DESIGN_NAME)_$(corner).lib)
 
-.PHONY: final views handoff
+.PHONY: final views
 
 final: $(FINAL_GDS) views
 
@@ -241,13 +321,100 @@ ir-sources: export SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 ir-sources: $(FINAL_ODB) flow/$(LEVEL)/ir_sources.tcl
 	$(call run_layout,flow/$(LEVEL)/ir_sources.tcl,ir_sources,$(FINAL_ODB),$(FINAL_DIR)/ir_sources.odb)
 
-HANDOFF_DIR := $(BUILD)/handoff/$(DESIGN_NAME)
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
 
-handoff: final
-	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(FINAL_GDS) $(FINAL_LEF) $(FINAL_LIBS) $(FINAL_DIR)/$(DESIGN_NAME).v \
-	    $(FINAL_DIR)/$(DESIGN_NAME).sdc $(FINAL_DIR)/$(DESIGN_NAME)_*.spef $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)
+HANDOFF_DIR     := $(HANDOFF_ROOT)/$(DESIGN_NAME)
+HANDOFF_MODES   ?= $(subst $(comma), ,$(patsubst $(DESIGN_NAME):%,%,$(filter $(DESIGN_NAME):%,$(HANDOFF_LEVELS))))
+HANDOFF_RAILS   := $(POWER_NET) $(SLICE_POWER_NET) $(GROUND_NET)
+HANDOFF_SIGNOFF := $(BUILD)/signoff/$(DESIGN_NAME)
+HANDOFF_COPIES  := $(DESIGN_NAME).gds $(DESIGN_NAME).lef $(DESIGN_NAME).v \
+                   $(foreach corner,slow typ fast,$(DESIGN_NAME)_$(corner).lib $(DESIGN_NAME)_$(corner).spef)
+HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN_NAME).$(mode).sdc)
+HANDOFF_FILES   := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COPIES) $(DESIGN_NAME).upf $(DESIGN_NAME).pins) \
+                   $(HANDOFF_SDCS) $(HANDOFF_DIR)/ir/summary.txt
+
+CORNER_slow := slow_1p08V_125C
+CORNER_typ  := typ_1p20V_25C
+CORNER_fast := fast_1p32V_m40C
+
+.PHONY: handoff-level handoff-check-level
+
+handoff-level: $(HANDOFF_DIR)/README.rst
+
+# The final stage and each view's session write these beside their results
+$(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).v: | $(FINAL_ODB) ;
+$(foreach corner,slow typ fast,$(eval $(FINAL_DIR)/$(DESIGN_NAME)_$(corner).spef: | $(FINAL_DIR)/$(DESIGN_NAME)_$(corner).lib ;))
+
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COPIES)): $(HANDOFF_DIR)/%: $(FINAL_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).upf: upf/$(DESIGN_NAME).upf
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).pins: $(FINAL_DIR)/$(DESIGN_NAME).def scripts/pin_order.py
+	@mkdir -p $(@D)
+	$(PIN) $(PYTHON) scripts/pin_order.py $< --output $@ || { rm -f $@; exit 1; }
+
+# Each mode is read after the tree on the final layout at the slow corner,
+# and written back with the port budgets resolved
+define handoff_sdc_rule
+$(HANDOFF_DIR)/$(DESIGN_NAME).$(1).sdc: export HANDOFF_MODE := $(1)
+$(HANDOFF_DIR)/$(DESIGN_NAME).$(1).sdc: export HANDOFF_MODE_SDC := constraints/$(DESIGN_NAME).$(1).sdc
+$(HANDOFF_DIR)/$(DESIGN_NAME).$(1).sdc: export HANDOFF_SPEF := $(FINAL_DIR)/$(DESIGN_NAME)_slow.spef
+$(HANDOFF_DIR)/$(DESIGN_NAME).$(1).sdc: export VIEW_LIBS := $(VIEW_LIBS_slow)
+$(HANDOFF_DIR)/$(DESIGN_NAME).$(1).sdc: $(FINAL_ODB) $(FINAL_DIR)/$(DESIGN_NAME)_slow.spef \
+    constraints/$(DESIGN_NAME).$(1).sdc $(wildcard constraints/*.tcl) scripts/handoff_sdc.tcl
+	$$(call run_layout,scripts/handoff_sdc.tcl,handoff_sdc_$(1),$(FINAL_ODB),$$@)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(mode))))
+
+# Drop reports and maps of every rail from the level's sign-off run
+$(HANDOFF_DIR)/ir/summary.txt: $(HANDOFF_SIGNOFF)/report.json signoff/$(DESIGN_NAME).toml \
+    $(FINAL_DIR)/$(DESIGN_NAME).def scripts/drop_map.py
+	@test -f $(HANDOFF_SIGNOFF)/ir/$(GROUND_NET).voltage.csv \
+	  || { echo "FAILED: $(HANDOFF_SIGNOFF)/ir holds no drop results; run the level's sign-off first"; exit 1; }
+	@mkdir -p $(@D)
+	$(PIN) $(PYTHON) scripts/drop_map.py --level $(DESIGN_NAME) --nets $(HANDOFF_RAILS) \
+	    --signoff $(HANDOFF_SIGNOFF) --config signoff/$(DESIGN_NAME).toml \
+	    --def $(FINAL_DIR)/$(DESIGN_NAME).def --lef $(ADDITIONAL_LEFS) \
+	    $(if $(SLICE),--slice-report $(BUILD)/signoff/$(SLICE)/report.json) \
+	    --reports $(@D) --pictures $(@D) > $(@D)/drop_map.log || { cat $(@D)/drop_map.log; rm -f $@; exit 1; }
+	@cat $@
+
+$(HANDOFF_SIGNOFF)/report.json:
+	@echo "FAILED: $@ is missing; run the level's sign-off on the final layout first"; exit 1
+
+$(HANDOFF_DIR)/README.rst: $(HANDOFF_FILES) scripts/handoff_readme.py
+	$(PYTHON) scripts/handoff_readme.py $(HANDOFF_DIR) --level $(DESIGN_NAME) --modes $(HANDOFF_MODES) \
+	    --rails $(HANDOFF_RAILS) --blocks $(HARDENED_BLOCKS) --final-gds $(FINAL_GDS) \
+	    --signoff-report $(wildcard $(BUILD)/signoff/*/report.json) || { rm -f $@; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Hand-off check
+# ------------------------------------------------------------------------------
+
+# $(1): mode, $(2): corner, $(3): parasitics, hand-off or sign-off
+define handoff_timing_rule
+$(HANDOFF_CHECK_DIR)/$(DESIGN_NAME)/$(1).$(2).$(3).txt: FORCE
+	@mkdir -p $$(@D) && rm -f $$@
+	@HANDOFF_LEVEL=$(DESIGN_NAME) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(CORNER_$(2)) HANDOFF_PARASITICS=$(3) \
+	  HANDOFF_LIBS="$(VIEW_LIBS_$(2))" HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v \
+	  HANDOFF_SPEF=$(if $(filter handoff,$(3)),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(2).spef,$(HANDOFF_SIGNOFF)/parasitics/$(CORNER_$(2)).spef) \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/$(DESIGN_NAME).$(1).sdc HANDOFF_RESULT=$$@ \
+	  $(CHECK_PIN) $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/handoff_timing.tcl \
+	  > $$(basename $$@).log 2>&1 \
+	  || { rm -f $$@; grep -h "^Error\|^Warning" $$(basename $$@).log | head -3; echo "FAILED: $$(basename $$@).log"; exit 1; }
+	@cat $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,$(foreach parasitics,handoff signoff,\
+  $(eval $(call handoff_timing_rule,$(mode),$(corner),$(parasitics))))))
+
+handoff-check-level: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,\
+  $(foreach parasitics,handoff signoff,$(HANDOFF_CHECK_DIR)/$(DESIGN_NAME)/$(mode).$(corner).$(parasitics).txt)))
 
 # ------------------------------------------------------------------------------
 # Abstract for the level above
