@@ -5,8 +5,8 @@ Balbriggan-TRU integration
 1. Design
 =========
 
-``tru_top`` is a hard block of about 3,620 x 2,710 um (an estimate) with two
-supplies and three asynchronous clocks. Its four capture slices sit on
+``tru_top`` is a hard block of 3,604.32 x 2,819.88 um with two supplies and
+three asynchronous clocks. Its four capture slices sit on
 VDD_CAP, which the board regulator turns off when no debug session is open,
 and the rest of the block sits on VDD_AON. The ports, formats and registers
 are given in *Balbriggan-TRU interface and register file*, and the plan in
@@ -25,10 +25,44 @@ VDD_CAP     1.2 V    ``u_slice0`` to ``u_slice3`` with SRAMs    6, north and sou
 VSS         0 V      both domains                               6, north and south edges
 ==========  =======  =========================================  ==========================
 
+The taps are pins 10 um deep at the north and south die edges, at the x
+positions given in the table below, alike on both edges. Each is a TopMetal2
+pin of its net in the LEF abstract and in the pin order file.
+
+=========  ================================================================
+Supply     Tap spans in x (um)
+=========  ================================================================
+VDD_AON    1.00 to 33.84, 3,570.48 to 3,603.32
+VDD_CAP    39.84 to 139.84, 1,804.66 to 1,822.08, 1,822.08 to 1,922.08
+VSS        1,682.24 to 1,782.24, 1,782.24 to 1,799.66, 3,464.48 to 3,564.48
+=========  ================================================================
+
 The static drop is at most 2 % on each rail at 1.25 times the peak workload,
-measured from the taps. The chip's supply network must hold its own drop to
-the taps outside that budget. The 200 x 200 um corners of the slices that face
-the block centre are left free for the chip's monitor of VDD_CAP.
+which is 1.6 % at the workload's own power, measured from the taps. The
+block's share is split between the levels: 1.0 % in the top and 0.6 % inside
+a slice. The chip's supply network must hold its own drop to the taps outside
+that budget, and feed every tap. The sign-off runs of run 18 read the drops
+given in the table below, summed over both levels with each slice at its
+planned 65 mW at the top.
+
+=========  ============  ============  ============  =========
+Rail       Slice         Top           Sum           Limit
+=========  ============  ============  ============  =========
+VDD_AON    \-            0.49 %        0.49 %        1.6 %
+VDD_CAP    0.025 %       0.76 %        0.79 %        1.6 %
+VSS        0.034 %       0.88 %        0.91 %        1.6 %
+=========  ============  ============  ============  =========
+
+For the chip's own drop analysis the block draws 307.6 mW at the drain
+workload (typical corner, 1.2 V), of which each slice counts at 65 mW. A
+slice's own sign-off run measures 64.1 mW at its capture peak. The hand-off
+drop reports (``build/handoff/LEVEL/ir``) give the worst point of each rail.
+
+The 200 x 200 um corners of the slices that face the block centre are left
+free for the chip's monitor of VDD_CAP: no cell, wire or pin of the block's
+own layers up to TopMetal1 is inside them. They lie at x 1,582.24 to
+1,782.24 um and 1,822.08 to 2,022.08 um, and y 1,002.04 to 1,202.04 um and
+1,617.84 to 1,817.84 um (the four combinations).
 
 3. Power sequence
 =================
@@ -43,7 +77,10 @@ that it is good from ``pwr_good``. The chip must follow the sequence below.
   ``pwr_off_req``. The regulator must raise ``pwr_good`` only once VDD_CAP is
   within range, and hold it high while the rail stays in range. The block
   then resets the slices for 16 cycles with the clock running, reloads their
-  configuration and opens the clamps.
+  configuration and opens the clamps. From ``pwr_good`` high this takes at
+  most 2 cycles of synchroniser, 16 of reset, up to 25 before the reload
+  starts, 26 of reload and 4 of settling, about 73 ``clk_core`` cycles
+  (0.61 us at 120 MHz).
 * Loss. If ``pwr_good`` falls while the slices are powered, the block powers
   down at once and sets ``PWR_STATUS.lost``.
 
@@ -121,8 +158,9 @@ and south edges. ``clk_lnk`` is forwarded by the link PHY with ``lrx_*``.
 7. Pins
 =======
 
-The pin sides are given in the table below. The orders within each edge are in
-the pin order files of the hand-off.
+The pin sides are given in the table below. The order of the pins along each
+edge, with each pin's layer, position and size, is in the pin order file of
+the hand-off (``LEVEL.pins``).
 
 =======  ==========================================================================================
 Edge     Ports
@@ -137,26 +175,34 @@ west     ``ring_in_*``, ``ring_out_*``, ``clk_ring``, resets, ``pwr_good``, ``pw
 8. Hand-off views
 =================
 
-``make handoff`` builds the views below from the routed databases of both
-levels into ``build/handoff``. The corners are slow (1.08 V, 125 C) and fast
-(1.32 V, -40 C).
+``make handoff`` writes the views below from the final layouts of both
+levels into ``build/handoff/LEVEL``, where LEVEL is ``tru_top`` or
+``tru_slice``, and ``make handoff-check`` times every mode's constraints at
+every corner on them (run 19). The corners are slow (1.08 V, 125 C), typical
+(1.2 V, 25 C) and fast (1.32 V, -40 C). A ``README.rst`` in each folder lists
+every file with its SHA-256 sum, and is written only when the GDS and the
+views that a sign-off run read are the ones it read.
 
-=========================  ===============================================  ====================================
-View                       Files                                            Use
-=========================  ===============================================  ====================================
-layout                     ``build/handoff/LEVEL.gds``                      chip assembly
-abstract                   ``build/handoff/LEVEL.lef``                      chip floorplan and routing
-timing                     ``build/handoff/LEVEL_CORNER.lib``               chip timing
-netlist                    ``build/handoff/LEVEL.v``                        chip netlist and simulation
-parasitics                 ``build/handoff/LEVEL_CORNER.spef``              flat timing across the hierarchy
-constraints                ``build/handoff/LEVEL_MODE.sdc``                 per mode
-power intent               ``upf/tru_top.upf``, ``upf/tru_slice.upf``       domains, supplies and isolation
-pin orders                 ``build/handoff/LEVEL.pins``                     pin sides and orders
-IR reports                 ``build/handoff/LEVEL_ir_RAIL.rpt``              static drop on each rail
-=========================  ===============================================  ====================================
+=============  ==================================================  =========================================
+View           File in ``build/handoff/LEVEL``                      Use
+=============  ==================================================  =========================================
+layout         ``LEVEL.gds``                                       chip assembly
+abstract       ``LEVEL.lef``                                       chip floorplan and routing
+timing         ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``     chip timing
+netlist        ``LEVEL.v``                                         chip netlist and simulation
+parasitics     ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``  flat timing across the hierarchy
+constraints    ``LEVEL.MODE.sdc``, one a mode                      stand-alone, port delays as numbers
+power intent   ``LEVEL.upf``                                       domains, supplies and isolation
+pin order      ``LEVEL.pins``                                      every pin with edge, layer and position
+drop reports   ``ir/RAIL.txt``, ``ir/ir_LEVEL_RAIL.png``           static drop of each rail, worst point
+=============  ==================================================  =========================================
 
-LEVEL is ``tru_top`` or ``tru_slice``. The figures that rest on a typical-only
-or abstract SRAM model are estimates, as marked in the reports.
+The modes are ``func`` and ``scan_shift`` for the slice, and ``func_on``,
+``func_off`` and ``scan_shift`` for the top. The parasitics come from one
+extraction with the rules' nominal values at every corner, so at the slow
+corner they read up to 0.31 ns more setup slack on the top's worst path
+than the sign-off's own extraction (run 19). The top's drop reports count
+each slice at its planned 65 mW.
 
 9. Power intent
 ===============
