@@ -30,7 +30,9 @@ Run  Level and change                  Stage         WNS (ns)  TNS (ns)  Hold (n
 16   top, rebuilt, whole sign-off      final         +0.789    0         +0.090     684       0    572,282
 17   both, comparator count 2 to 4     synthesis     \-        \-        \-         \-        \-   \-
 18   slice, three comparators          final         +1.322    0         +0.059     8         0    419,872
+18   top, grid off the 5 nm grid       final         +0.629    0         +0.085     1         132  650,159
 18   top, three comparators            final         +0.629    0         +0.085     1         0    650,159
+19   both, hand-off views and check    hand-off      +0.629    0         +0.085     \-        \-   \-
 ===  ================================  ============  ========  ========  =========  ========  ===  ==========
 
 Run 11 is the first to reach detailed routing. Its slacks and DRC count are
