@@ -50,17 +50,20 @@ final-slice:
 final-top: final-slice
 	$(MAKE) --no-print-directory LEVEL=tru_top final
 
+# Sign-off options for every whole run (--release, --record)
+SIGNOFF_FLAGS ?=
+
 # The whole sign-off of the slice on its final layout
 signoff-slice: final-slice
-	$(SIGNOFF) run signoff/tru_slice.toml --out $(BUILD)/signoff/tru_slice
+	$(SIGNOFF) run signoff/tru_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_slice
 
 # Both levels from the RTL to GDS, the whole sign-off of each, one after the
 # other, and the project's own checks on the final netlists and the sign-off
 # outputs. Every step runs; make fails if any of them failed.
 signoff: final-top
 	@status=0; \
-	$(SIGNOFF) run signoff/tru_slice.toml --out $(BUILD)/signoff/tru_slice || status=1; \
-	$(SIGNOFF) run signoff/tru_top.toml --out $(BUILD)/signoff/tru_top || status=1; \
+	$(SIGNOFF) run signoff/tru_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_slice || status=1; \
+	$(SIGNOFF) run signoff/tru_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_top || status=1; \
 	$(MAKE) --no-print-directory -k checks \
 	  TOP_NETLIST=$(BUILD)/tru_top/final/tru_top.v \
 	  SLICE_NETLIST=$(BUILD)/tru_slice/final/tru_slice.v || status=1; \

@@ -98,7 +98,7 @@ parasitics, by the sign-off command.
 | clk_core setup, slow corner | >= 0 at 8.333 ns | +1.322 ns | +0.629 ns | 18 |
 | Hold, worst corner and mode | >= 0 | +0.059 ns | +0.085 ns | 18 |
 | Setup TNS, every mode and corner | 0 | 0 | 0 | 18 |
-| Flat timing, every mode, slow and fast | >= 0 | setup @FLATSETUP@ ns, hold @FLATHOLD@ ns | | 18 |
+| Flat timing, every mode, slow and fast | >= 0 | | setup +0.629 ns, hold +0.085 ns, slices flat | 18 |
 | clk_lnk 100 MHz, clk_ring 20 MHz, scan shift 25 MHz | met | | met in func_on, func_off, scan_shift | 18 |
 | Probe words recorded | 1000 per 1000 | | 1000 | 18, bench workload |
 | Probe word to mark in all buffers | <= 8 cycles | | 6 cycles | 18, bench workload |
@@ -132,7 +132,9 @@ to a cache folder.
 | `make final-slice` | the slice to GDS with its LEF and Liberty views |
 | `make final-top` | both levels to GDS, the top with the slice's views |
 | `make signoff-slice` | the whole sign-off of the slice |
-| `make signoff` | both levels to GDS, the whole sign-off of each and the own checks (about an hour) |
+| `make signoff` | both levels to GDS, the whole sign-off of each and the own checks (about an hour); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make handoff` | the hand-off views, constraints by mode, pin orders and drop reports of both levels |
+| `make handoff-check handoff-selftest` | each hand-off constraint file timed on its own, and the check's planted faults |
 | `make -k checks` | the project's own checks beside sign-off (`doc/checks.rst`) |
 | `make clock-domains-check` | the clock of every clock pin across the tree stage, both levels |
 | `make clock-domains-selftest eco-hold-guard-selftest` | the two stage guards stopping on planted faults |
