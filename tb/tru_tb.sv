@@ -1086,7 +1086,10 @@ class tru_bench;
 
   task run_axi();
     localparam int POST = 100;
-    bit frozen [4];
+    bit          frozen [4];
+    int unsigned data;
+    logic [63:0] seen [$];
+    bit          complete;
     bring_up(1);
     write_post(POST);
     start_run();
@@ -1096,7 +1099,24 @@ class tru_bench;
     for (int s = 0; s < 4; s++)
       frozen[s] = 1;
     predict(frozen, 0, 1);
-    drain_and_compare(60000, "upload under back-pressure");
+
+    // While the drain runs, a second drain, run low and a test request are
+    // written. The drain goes on, every slice stays frozen, no test starts
+    // and exactly one packet is sent.
+    reg_write(REG_CAP_CTRL, CAP_RUN | CAP_DRAIN);
+    reg_write(REG_CAP_CTRL, CAP_DRAIN);
+    reg_write(REG_CAP_CTRL, CAP_BIST);
+    reg_read(REG_CAP_STATUS, data);
+    check_value(data & 'h6FF, 'h200 | all_states(ST_FROZEN), "CAP_STATUS after requests written in a drain");
+    reg_write(REG_CAP_CTRL, CAP_RUN);
+    collect_packet(60000, seen, complete);
+    check(complete, "upload under back-pressure: packet not finished");
+    compare_packet(seen, 1'b0, "upload under back-pressure");
+    wait_core(300);
+    check(up_beats.size() == 0, "a second packet after a drain written in a drain");
+    reg_read(REG_CAP_STATUS, data);
+    check_value(data & 'h6FF, 'h400 | all_states(ST_FROZEN), "CAP_STATUS after the drain");
+    reg_expect(REG_BIST_STATUS, 0, "BIST_STATUS after a test request in a drain");
     streams_off();
     drain_cut_by_rearm(0);
 
@@ -1191,6 +1211,9 @@ class tru_bench;
     localparam int BIST_CYCLES = 5120;
     int unsigned   data;
     longint        start_edge;
+    longint        second_edge;
+    logic [63:0]   seen [$];
+    bit            complete;
     longint        trigger_edge;
     slice_status_t status [4];
     bit            frozen [4];
@@ -1199,7 +1222,13 @@ class tru_bench;
     start_edge = core_edge;
     reg_write(REG_CAP_CTRL, CAP_BIST);
     reg_write(REG_CAP_CTRL, CAP_RUN);
-    check(core_edge - start_edge < BIST_CYCLES, "run not written during the memory test");
+
+    // rearm, drain and a second test request while the test runs
+    reg_write(REG_CAP_CTRL, CAP_RUN | CAP_REARM);
+    reg_write(REG_CAP_CTRL, CAP_RUN | CAP_DRAIN);
+    second_edge = core_edge;
+    reg_write(REG_CAP_CTRL, CAP_RUN | CAP_BIST);
+    check(core_edge - start_edge < BIST_CYCLES, "requests not written during the memory test");
     for (int poll = 0; poll < 80; poll++) begin
       reg_read(REG_BIST_STATUS, data);
       if (core_edge - start_edge < BIST_CYCLES)
@@ -1209,12 +1238,28 @@ class tru_bench;
     end
     check_value(data & 'h10F, 'h10F, "memory test finishes");
     check_value(data & 'h2F0, 0, "memory test fail bits");
+    check(core_edge < second_edge + BIST_CYCLES,
+          $sformatf("memory test restarted by a second request: done seen %0d cycles after it", core_edge - second_edge));
 
-    // the rise of run during the test was lost
+    // the rise of run and the rearm during the test were lost, and the drain
+    // request was ignored
     wait_core(20);
     reg_read(REG_CAP_STATUS, data);
-    check_value(data & 'hFF, 0, "slice states after a run written during the memory test");
+    check_value(data & 'hFF, 0, "slice states after run and rearm written during the memory test");
+    check_value(data & 'hE00, 0, "CAP_STATUS drain bits after a drain written during the memory test");
+    check(up_beats.size() == 0, "upload packet after a drain written during the memory test");
     reg_write(REG_CAP_CTRL, 0);
+
+    // Power-down in a test: the top finishes its own, and the slices' test
+    // is lost with their supply
+    reg_write(REG_CAP_CTRL, CAP_BIST);
+    wait_core(600);
+    reg_write(REG_PWR_CTRL, 0);
+    reg_poll(REG_BIST_STATUS, 'h100, 'h100, 60, "top memory test after a power-down in the test", data);
+    check_value(data & 'h3FF, 'h100, "BIST_STATUS after a power-down in the test");
+    reg_poll(REG_PWR_STATUS, 'h7, PWR_OFF, 10, "sequencer off after a power-down in the test", data);
+    power_up();
+    reg_expect(REG_BIST_STATUS, 'h100, "BIST_STATUS after the power-up that follows");
 
     // a capture after the test
     write_post(60);
@@ -1226,12 +1271,32 @@ class tru_bench;
     end
     streams_start(PROBE_RANDOM, 1);
     wait_core(150);
+
+    // A test request while capturing runs on the top SRAMs alone. The probes
+    // hold still meanwhile, to keep the window short.
+    for (int s = 0; s < 4; s++)
+      change_permille[s] = 0;
+    reg_write(REG_CAP_CTRL, CAP_RUN | CAP_BIST);
+    reg_expect(REG_BIST_STATUS, 0, "BIST_STATUS after a test request while capturing");
+    reg_poll(REG_BIST_STATUS, 'h100, 'h100, 60, "top memory test while capturing", data);
+    check_value(data & 'h3FF, 'h100, "BIST_STATUS after a test while capturing");
+    wait_states(ST_CAPTURE, 1, "slices capture through a test request");
+    for (int s = 0; s < 4; s++)
+      change_permille[s] = 300;
+    wait_core(150);
     freeze_on_marker(1, 5, 60, 0, trigger_edge, status);
     streams(PROBE_RANDOM, 0);
     for (int s = 0; s < 4; s++)
       frozen[s] = 1;
     predict(frozen, 0, 1);
-    drain_and_compare(20000, "upload after the memory test");
+
+    // drain and test requested together: the drain runs and no test starts
+    reg_write(REG_CAP_CTRL, CAP_RUN | CAP_DRAIN | CAP_BIST);
+    reg_expect(REG_BIST_STATUS, 'h100, "BIST_STATUS after drain and test written together");
+    collect_packet(20000, seen, complete);
+    check(complete, "upload after the memory test: packet not finished");
+    compare_packet(seen, 1'b0, "upload after the memory test");
+    reg_expect(REG_BIST_STATUS, 'h100, "BIST_STATUS after the drain");
 
     // A post-trigger count of 7 puts the freeze time one or two edges after
     // the edge that registers the arm, so the arm is not late. Two trigger
@@ -1312,6 +1377,8 @@ class tru_bench;
   endtask
 
   task run_ring();
+    localparam int RELOAD_LEAD = 30;
+    longint      good_edge;
     int unsigned reset_value;
     int unsigned writable;
     int unsigned data;
@@ -1424,9 +1491,46 @@ class tru_bench;
     reg_write(REG_HUB_ID, HUB);
     for (int s = 0; s < 4; s++)
       reg_write(master_addr(s, CFG_ENABLES), 0);
-    power_up();
+    for (int w = 4; w < 8; w++)
+      reg_write(master_addr(0, w), 0);
+
+    // A ring write of the enables that the reload also writes. pwr_good rises
+    // so that the frame reaches the core about ten cycles into RELOAD (2
+    // synchroniser cycles, 16 in RESET), and the write must be held until
+    // the reload has ended, which takes at least 26 cycles more.
+    regulator_auto = 0;
+    reg_write(REG_PWR_CTRL, 1);
+    while (vif.pwr_off_req !== 1'b0)
+      tick();
+    ring_tag = (ring_tag + 1) & 8'hFF;
+    fork
+      ring_send_now(ring_frame(OP_WRITE, 0, 0, 0, master_addr(0, CFG_ENABLES), 1, ring_tag), 8);
+      begin
+        wait_core(RELOAD_LEAD);
+        @(negedge vif.clk_core);
+        vif.pwr_good = 1'b1;
+        good_edge = core_edge + 1;
+      end
+    join
+    ring_receive(ring_tag, 200, reply, got);
+    check(got && frame_done(reply) && !frame_error(reply), "enables written during RELOAD not acknowledged");
+    check(core_edge >= good_edge + 3 + 16 + 26 + 48,
+          $sformatf("write during RELOAD acknowledged %0d cycles after pwr_good", core_edge - good_edge));
+    regulator_auto = 1;
+    reg_poll(REG_PWR_STATUS, 'h7, PWR_ON, 10, "sequencer reaches ON", data);
     for (int s = 0; s < 4; s++)
       reg_expect(master_addr(s, CFG_POST), 32'h8765_4320 + s, $sformatf("slice %0d post count after power-up", s));
+    reg_expect(master_addr(0, CFG_ENABLES), 1, "slice 0 enables written during RELOAD");
+
+    // Comparator 0 of slice 0 has mask 0, so it arms on the first word only
+    // if the ring's enable reached the slice after the reload's.
+    reg_write(REG_CAP_CTRL, CAP_RUN);
+    streams(PROBE_FULL, 0);
+    wait_core(40);
+    reg_read(REG_CAP_STATUS, data);
+    check(data[8] == 1, "comparator enabled during RELOAD does not arm");
+    streams(PROBE_OFF, 0);
+    reg_write(REG_CAP_CTRL, 0);
   endtask
 
   // ==========================================================================
@@ -1961,6 +2065,41 @@ class tru_bench;
     predict(frozen, 0, 1);
     drain_and_compare(20000, "upload after a power cycle");
 
+    // Power-down once the trailer is formed: a sparse window fits the output
+    // FIFO, the upload stalls until the merger has read every record, and the
+    // packet then leaves whole with abort 0.
+    streams_off();
+    rearm();
+    for (int s = 0; s < 4; s++)
+      change_permille[s] = 10;
+    streams_start(PROBE_RANDOM, 1);
+    wait_core(200);
+    freeze_on_marker(0, 5, 150, 0, trigger_edge, status);
+    streams(PROBE_RANDOM, 0);
+    predict(frozen, 0, 1);
+    begin
+      logic [63:0] planned [$];
+      int          owner [$];
+      packet_beats(expected_records, 1'b0, planned, owner);
+      check(planned.size() < 400, $sformatf("sparse window of %0d beats does not fit the output FIFO", planned.size()));
+    end
+    ready_mode = READY_RANDOM;
+    ready_permille = 0;
+    reg_write(REG_CAP_CTRL, CAP_RUN | CAP_DRAIN);
+    wait_core(16 * expected_records.size() + 200);
+    reg_read(REG_CAP_STATUS, data);
+    check(data[9] == 1 && up_beats.size() == 0, "drain not held by the stalled upload");
+    reg_write(REG_PWR_CTRL, 0);
+    ready_mode = READY_ALWAYS;
+    collect_packet(20000, seen, complete);
+    check(complete, "packet after a power-down behind the trailer not finished");
+    compare_packet(seen, 1'b0, "upload with a power-down behind the trailer");
+    reg_read(REG_CAP_STATUS, data);
+    check(data[11] == 0 && data[10] == 1, "CAP_STATUS after a power-down behind the trailer");
+    power_up();
+    streams_off();
+    rearm();
+
     // vif.pwr_good lost while on
     regulator_auto = 0;
     @(negedge vif.clk_core);
@@ -2370,7 +2509,7 @@ class tru_bench;
 
   task watchdog();
     real limit;
-    limit = test_name == "quiet" ? 1500.0 : 800.0;
+    limit = test_name inside {"quiet", "bist", "power"} ? 1500.0 : 800.0;
     #(limit * 1000.0);
     fail($sformatf("watchdog: %s still running after %0.0f us", test_name, limit));
     finish_bench();
