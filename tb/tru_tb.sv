@@ -1746,9 +1746,20 @@ class tru_bench;
     localparam longint TIME2 = 48'h0000_0000_2000;
     localparam longint TIME3 = 48'h0000_0200_0000;
     localparam longint TIME4 = 48'h0000_0300_0000;
-    int            segment [5];
-    longint        write_low [5];
-    longint        write_high [5];
+    localparam longint TIME5 = 48'h0000_0040_0000;
+    localparam longint TIME6 = 48'h0000_0500_0000;
+    localparam int     WINDOW = 12000;
+    localparam int     BURST = 3;
+    localparam int     REEPOCH_LEAD = 30;
+    logic [63:0]   burst [$];
+    logic [63:0]   corrupt [$];
+    longint        edges [$];
+    logic [63:0]   reply;
+    longint        mark_stamp [4];
+    int            hub_epoch;
+    int            segment [7];
+    longint        write_low [6];
+    longint        write_high [6];
     longint        trigger_edge;
     longint        beat_edge;
     longint        resend_edge;
@@ -1915,6 +1926,115 @@ class tru_bench;
                                      stamp - 5 - (clock.offset[segment[4]] - clock.offset[segment[3]])),
                         "trigger of the previous epoch");
     expect_armed(stamp - 5, "trigger of the previous epoch, converted");
+
+    // REEPOCH writes while armed, each sent so that it reaches the core
+    // during a burst of received triggers. The burst starts one cycle later
+    // at each write, so that over the ten writes the re-epoch meets a
+    // waiting message at every phase of the message rate (9.6 cycles). The
+    // rearm first drops the held stamp of epoch 1, which would otherwise arm
+    // at the first of them.
+    streams_off();
+    write_post(WINDOW);
+    rearm();
+    for (int s = 0; s < 4; s++) begin
+      change_permille[s] = 3;
+      valid_permille[s] = 1000;
+    end
+    streams_start(PROBE_RANDOM, 1);
+    trigger_edge = core_edge + 100;
+    while (core_edge < trigger_edge - 2)
+      tick();
+    force_word(0, trigger_edge, marker_word(0));
+    wait_core(20);
+    expect_armed(clock.hub(trigger_edge, segment[4]), "marker word before the REEPOCH writes");
+    for (int copy = 0; copy < 2; copy++)
+      ltx_expect(link_message(MSG_TRIGGER, 0, HUB, clock.hub(trigger_edge, segment[4])), 200,
+                 "originated trigger before the REEPOCH writes");
+    streams_off();
+    hub_epoch = 0;
+    armed = clock.hub(trigger_edge, segment[4]);
+    for (int attempt = 0; attempt < 10; attempt++) begin
+      longint value;
+      int     forwards;
+      int     copies;
+      value = TIME5 + attempt * 48'h1_0000;
+      burst.delete();
+      for (int m = 0; m < BURST; m++)
+        burst.push_back(link_message(MSG_TRIGGER, hub_epoch, OTHER_HUB, armed + 100 + m));
+      while (ring_edge - ring_last_start < 26)
+        @(negedge vif.clk_ring);
+      ring_tag = (ring_tag + 1) & 8'hFF;
+      write_low[5] = core_edge;
+      fork
+        ring_send_now(ring_frame(OP_WRITE, 0, 0, 0, REG_REEPOCH, value, ring_tag), 8);
+        begin
+          wait_core(REEPOCH_LEAD + attempt);
+          link_send(burst, corrupt, edges);
+        end
+      join
+      ring_receive(ring_tag, 200, reply, got);
+      write_high[5] = core_edge;
+      check(got && frame_done(reply) && !frame_error(reply), "REEPOCH write during a burst not acknowledged");
+      hub_epoch = (hub_epoch + 1) % 4;
+      segment[5] = clock.add_segment(hub_epoch);
+
+      // every trigger forwarded in order, and both re-epoch copies sent
+      forwards = 0;
+      copies = 0;
+      forever begin
+        ltx_take(300, message, got);
+        if (!got)
+          break;
+        if (forwards < BURST && message == burst[forwards])
+          forwards++;
+        else if (msg_crc_good(message) && msg_kind(message) == MSG_REEPOCH && msg_epoch(message) == hub_epoch &&
+                 msg_source(message) == HUB && msg_stamp(message) >= value &&
+                 msg_stamp(message) <= value + write_high[5] - write_low[5])
+          copies++;
+        else
+          fail($sformatf("message after REEPOCH write %0d during a burst: %s", attempt, msg_text(message)));
+      end
+      check(forwards == BURST && copies == 2,
+            $sformatf("REEPOCH write %0d during a burst: %0d of %0d triggers forwarded, %0d of 2 copies", attempt,
+                      forwards, BURST, copies));
+      reg_read48(REG_ARM_LO, armed);
+    end
+    probe_segment = segment[5];
+    streams_start(PROBE_RANDOM, 0);
+    reg_expect(REG_EPOCH, hub_epoch, "EPOCH after REEPOCH writes while armed");
+    wait_states(ST_FROZEN, 40, "slices freeze after REEPOCH writes while armed");
+    for (int s = 0; s < 4; s++) begin
+      slices[s].cut(trigger_edge + WINDOW);
+      reg_read48(status_addr(s, SST_MARK_STAMP), mark_stamp[s]);
+    end
+    streams(PROBE_RANDOM, 0);
+
+    // a received re-epoch while draining leaves the frozen buffers alone
+    ready_mode = READY_RANDOM;
+    ready_permille = 600;
+    reg_write(REG_CAP_CTRL, CAP_RUN | CAP_DRAIN);
+    for (int cycle = 0; cycle < 20000 && up_beats.size() < 40; cycle++)
+      tick();
+    link_send_one(link_message(MSG_REEPOCH, (hub_epoch + 1) % 4, OTHER_HUB, TIME6), beat_edge);
+    segment[6] = clock.add_segment((hub_epoch + 1) % 4);
+    ltx_take(60, message, got);
+    check(got && msg_crc_good(message) && msg_kind(message) == MSG_REEPOCH && msg_epoch(message) == (hub_epoch + 1) % 4 &&
+          msg_source(message) == OTHER_HUB, $sformatf("re-epoch received while draining forwarded as %s",
+                                                      msg_text(message)));
+    collect_packet(40000, seen, complete);
+    check(complete, "packet not finished after a received re-epoch while draining");
+    reg_expect(REG_EPOCH, (hub_epoch + 1) % 4, "EPOCH after a re-epoch received while draining");
+    decode_packet(seen, records);
+    void'(calibrate_from_packet(records, segment[5], 0));
+    predict(frozen, hub_epoch, 0);
+    compare_packet(seen, 1'b0, "upload across REEPOCH writes while armed and a received re-epoch");
+    check(write_low[5] <= TIME5 + 9 * 48'h1_0000 - clock.offset[segment[5]] &&
+          TIME5 + 9 * 48'h1_0000 - clock.offset[segment[5]] <= write_high[5],
+          "hub time does not start from the last REEPOCH write");
+    stamp = clock.hub(trigger_edge, segment[5]);
+    check_value(armed, stamp, "armed stamp converted by a REEPOCH write");
+    for (int s = 0; s < 4; s++)
+      check_value(mark_stamp[s], stamp, $sformatf("slice %0d mark stamp converted by a REEPOCH write", s));
   endtask
 
   // ==========================================================================
