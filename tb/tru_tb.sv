@@ -1716,6 +1716,232 @@ class tru_bench;
     reg_read(REG_LINK_ERR, data);
     check_value(data, 32'h0000_0101, "LINK_ERR at the end");
     check(ltx_fragments == 0, "cut message on ltx");
+
+    // requests that meet in one cycle
+    reg_write(REG_LINK_CTRL, 1);
+    write_post('h200);
+    trigger_sweeps();
+    clear_sweep();
+    freeze_sweep();
+    check(ltx_fragments == 0, "cut message on ltx after the meeting sweeps");
+  endtask
+
+  // ==========================================================================
+  // Meeting sweeps
+  // ==========================================================================
+
+  // The ports cannot name the cycle in which two requests reach the hub, so
+  // each case is repeated with one request moved by one cycle at a time,
+  // across the cycle in which they meet. Each request is timed from a clock
+  // edge of its own port: the last beat of a link message or the last byte of
+  // a ring frame. Ring and link clocks keep a fixed phase to the core clock
+  // over a sweep, so the distance between the two requests at the hub moves
+  // by exactly one cycle from one attempt to the next.
+
+  localparam int LOCAL_LEAD = -1;
+  localparam int CLEAR_LEAD = 15;
+  localparam int FREEZE_LEAD = 19;
+  localparam int SWEEP = 4;
+
+  // Index of the first core edge after a time
+  function longint edge_after(real at);
+    real    period;
+    longint cycle;
+    period = (edge_time[edge_time.size() - 1] - edge_time[0]) / (edge_time.size() - 1);
+    cycle = longint'((at - edge_time[0]) / period) + 1;
+    while (cycle > 1 && edge_time[0] + (cycle - 2) * period > at)
+      cycle--;
+    while (edge_time[0] + (cycle - 1) * period <= at)
+      cycle++;
+    return cycle;
+  endfunction
+
+  // Messages sent on the link within a number of link cycles
+  task ltx_gather(int cycles, output logic [63:0] messages [$]);
+    logic [63:0] message;
+    bit          got;
+    messages.delete();
+    forever begin
+      ltx_take(cycles, message, got);
+      if (!got)
+        return;
+      messages.push_back(message);
+    end
+  endtask
+
+  // A local hit on slice 2 and a received trigger whose stamp is the local
+  // stamp plus delta. The message starts at the link edge that follows a
+  // lead time. Its last beat is sampled 75 ns later, and the link edge after
+  // that one writes it into the receive FIFO.
+  task trigger_meeting(int delta, int offset, output longint armed, output longint mark_time,
+                       output bit originated, output bit forward_first);
+    real          start;
+    longint       base;
+    longint       word_edge;
+    longint       beat_edge;
+    longint       local_stamp;
+    logic [63:0]  message;
+    logic [63:0]  sent [$];
+    streams_off();
+    rearm();
+    streams(PROBE_FULL, 0);
+    start = 12.9 + 10.0 * $ceil(($realtime + 3000.0 - 12.9) / 10.0);
+    base = edge_after(start + 85.0);
+    word_edge = base + LOCAL_LEAD + offset;
+    local_stamp = clock.hub(word_edge, 0);
+    reg_write(master_addr(2, 0), full_word(2, word_edge) & 'hFFFF);
+    message = link_message(MSG_TRIGGER, 0, OTHER_HUB, local_stamp + delta);
+    check($realtime + 10.0 < start, "meeting sweep: comparator written after the message was due");
+    while ($realtime + 11.0 < start)
+      @(negedge vif.clk_lnk);
+    link_send_one(message, beat_edge);
+    ltx_gather(100, sent);
+    originated = 0;
+    forward_first = sent.size() > 0 && sent[0] == message;
+    foreach (sent[i])
+      if (sent[i] == link_message(MSG_TRIGGER, 0, HUB, local_stamp))
+        originated = 1;
+      else if (sent[i] != message)
+        fail($sformatf("meeting sweep: unexpected message %s", msg_text(sent[i])));
+    reg_read48(REG_ARM_LO, armed);
+    reg_read48(status_addr(0, SST_MARK_TIME), mark_time);
+    armed -= local_stamp;
+    mark_time -= local_stamp;
+  endtask
+
+  // A rearm whose frame starts at a ring edge after a lead time. The last
+  // byte is sampled 375 ns later, and the core edge after that one is
+  // returned.
+  task timed_rearm_plan(output real start, output longint base);
+    start = 38.7 + 50.0 * $ceil(($realtime + 3000.0 - 38.7) / 50.0);
+    base = edge_after(start + 375.0);
+  endtask
+
+  task timed_rearm(real start);
+    logic [63:0] reply;
+    bit          got;
+    while (ring_edge - ring_last_start < 26)
+      @(negedge vif.clk_ring);
+    check($realtime + 50.0 < start, "meeting sweep: ring busy when the rearm was due");
+    while ($realtime + 51.0 < start)
+      @(negedge vif.clk_ring);
+    ring_tag = (ring_tag + 1) & 8'hFF;
+    ring_send_now(ring_frame(OP_WRITE, 0, 0, 0, REG_CAP_CTRL, CAP_RUN | CAP_REARM, ring_tag), 8);
+    ring_receive(ring_tag, 200, reply, got);
+    check(got && frame_done(reply) && !frame_error(reply), "meeting sweep: timed rearm not acknowledged");
+  endtask
+
+  // A rearm swept across a local trigger. A trigger before the clear arms
+  // and originates a message, and the clear then takes the armed stamp. One
+  // in the same cycle must do neither, and one after it arms. The sweep must
+  // show exactly one attempt of the middle kind, between the other two.
+  task clear_sweep();
+    string  kinds;
+    string  expected;
+    int     middle;
+    for (int offset = -SWEEP; offset <= SWEEP; offset++) begin
+      real          start;
+      longint       base;
+      longint       word_edge;
+      logic [63:0]  sent [$];
+      bit           originated;
+      int unsigned  data;
+      streams_off();
+      rearm();
+      streams(PROBE_FULL, 0);
+      timed_rearm_plan(start, base);
+      word_edge = base + CLEAR_LEAD + offset;
+      reg_write(master_addr(2, 0), full_word(2, word_edge) & 'hFFFF);
+      timed_rearm(start);
+      ltx_gather(100, sent);
+      originated = 0;
+      foreach (sent[i])
+        if (sent[i] == link_message(MSG_TRIGGER, 0, HUB, clock.hub(word_edge, 0)))
+          originated = 1;
+        else
+          fail($sformatf("clear sweep: unexpected message %s", msg_text(sent[i])));
+      reg_read(REG_CAP_STATUS, data);
+      if (!data[8] && originated)
+        kinds = {kinds, "b"};
+      else if (!data[8] && !originated)
+        kinds = {kinds, "m"};
+      else if (data[8] && originated)
+        kinds = {kinds, "a"};
+      else
+        kinds = {kinds, "?"};
+    end
+    note($sformatf("clear sweep: %s (b before the clear, m meeting it, a after it)", kinds));
+    middle = -1;
+    for (int i = 0; i < kinds.len(); i++)
+      if (kinds[i] == "m" && middle < 0)
+        middle = i;
+    expected = "";
+    for (int i = 0; i < kinds.len(); i++)
+      expected = {expected, i < middle ? "b" : i == middle ? "m" : "a"};
+    check(middle > 0 && middle < kinds.len() - 1 && kinds == expected,
+          $sformatf("clear sweep: outcomes %s, expected one meeting between triggers before and after the clear", kinds));
+  endtask
+
+  // A rearm swept across the freeze edge of an armed window. Whatever the
+  // order, the rearm must leave every slice capturing with an empty buffer,
+  // no mark, no late flag and the hub unarmed.
+  task freeze_sweep();
+    for (int offset = -SWEEP; offset <= SWEEP; offset++) begin
+      real          start;
+      longint       base;
+      longint       freeze_edge;
+      int unsigned  data;
+      streams_off();
+      rearm();
+      streams(PROBE_FULL, 0);
+      timed_rearm_plan(start, base);
+      freeze_edge = base + FREEZE_LEAD + offset;
+      link_expect_forward(link_message(MSG_TRIGGER, 0, OTHER_HUB, clock.hub(freeze_edge, 0) - 'h200),
+                          "trigger for the freeze sweep");
+      timed_rearm(start);
+      wait_core(20);
+      reg_read(REG_CAP_STATUS, data);
+      check_value(data & 'hF1FF, all_states(ST_CAPTURE),
+                  $sformatf("CAP_STATUS after a rearm %0d cycles from the freeze edge", -offset));
+      reg_expect(status_addr(1, SST_MARK_STAMP), 0, $sformatf("slice 1 mark after a rearm %0d cycles from the freeze edge",
+                                                             -offset));
+    end
+  endtask
+
+  // A local trigger and a received one are swept across each other at three
+  // stamp orders. With the local stamp earlier the mark time keeps its
+  // distance to the local stamp until the received trigger comes first,
+  // which finds the last offset at which the local one is not later, the
+  // cycle in which both reach the hub. There the forwarded message must leave
+  // before the originated one, the earlier stamp must win, and an equal pair
+  // must count as received, so that no message is originated.
+  task trigger_sweeps();
+    longint armed [3][2*SWEEP+1];
+    longint mark [3][2*SWEEP+1];
+    bit     originated [3][2*SWEEP+1];
+    bit     forward_first [3][2*SWEEP+1];
+    int     meet;
+    for (int order = 0; order < 3; order++)
+      for (int offset = -SWEEP; offset <= SWEEP; offset++)
+        trigger_meeting(1 - order, offset, armed[order][offset + SWEEP], mark[order][offset + SWEEP],
+                        originated[order][offset + SWEEP], forward_first[order][offset + SWEEP]);
+    meet = 0;
+    while (meet < 2 * SWEEP && mark[0][meet + 1] == mark[0][0])
+      meet++;
+    note($sformatf("meeting sweep: local and received triggers meet at offset %0d", meet - SWEEP));
+    check(meet > 0 && meet < 2 * SWEEP, "meeting sweep: the triggers never meet inside the sweep");
+    for (int i = 0; i <= 2 * SWEEP; i++) begin
+      string at;
+      at = $sformatf("meeting sweep at offset %0d, %0d from the meeting", i - SWEEP, i - meet);
+      check_value(armed[0][i], 0, {at, ": armed stamp with the local stamp earlier"});
+      check(originated[0][i], {at, ": no message originated with the local stamp earlier"});
+      check(forward_first[0][i] == (i >= meet), {at, ": order of the forwarded and originated messages"});
+      check_value(mark[0][i], mark[0][0] - (i > meet ? i - meet : 0), {at, ": mark time after the local stamp"});
+      check_value(armed[1][i], 0, {at, ": armed stamp with equal stamps"});
+      check(originated[1][i] == (i < meet), {at, ": equal stamps and the messages originated"});
+      check_value(armed[2][i], -1, {at, ": armed stamp with the received stamp earlier"});
+      check(originated[2][i] == (i < meet), {at, ": received stamp earlier and the messages originated"});
+    end
   endtask
 
   // ==========================================================================
@@ -2629,7 +2855,7 @@ class tru_bench;
 
   task watchdog();
     real limit;
-    limit = test_name inside {"quiet", "bist", "power"} ? 1500.0 : 800.0;
+    limit = test_name inside {"quiet", "bist", "power", "link"} ? 1500.0 : 800.0;
     #(limit * 1000.0);
     fail($sformatf("watchdog: %s still running after %0.0f us", test_name, limit));
     finish_bench();
