@@ -223,11 +223,13 @@ The state changes are:
   before, or at ``ctl_rearm`` with ``ctl_run`` high. The buffer is emptied
   (write pointer 0, wrap flag clear, mark fields 0, late flag clear).
 * ``FROZEN`` to ``CAPTURE`` at ``ctl_rearm`` with ``ctl_run`` high, with the
-  buffer emptied. A rearm with ``ctl_run`` low goes to ``IDLE``.
+  buffer emptied. A rearm with ``ctl_run`` low goes to ``IDLE``. A change of
+  ``ctl_run`` alone leaves a slice in ``FROZEN``.
 * ``CAPTURE`` or ``ARMED`` at ``ctl_rearm``: the buffer is emptied and the
   state becomes ``CAPTURE``, or ``IDLE`` if ``ctl_run`` is low. A rearm in any
   state clears the write pointer, the wrap flag, the mark fields and the late
-  flag.
+  flag. A rearm at the edge at which the buffer would freeze wins, so the
+  buffer does not freeze.
 * ``CAPTURE`` or ``ARMED`` to ``IDLE`` when ``ctl_run`` is low. The partial
   line is flushed.
 * ``CAPTURE`` to ``ARMED`` at ``trg_arm``. The mark is taken: the mark stamp is
@@ -360,7 +362,8 @@ and 1 are the all-zero and all-one words. ``bist_done`` and ``bist_fail`` are
 cleared at the start and ``bist_done`` is set at the end, with ``bist_fail``
 set if any read differed. The test takes exactly 10 x 512 accesses of each
 SRAM and leaves every word 0. ``bist_done`` is set 5,124 edges after the edge
-that takes ``bist_start``. ``bist_start`` in another state is ignored.
+that takes ``bist_start``. ``bist_start`` in another state, or while the test
+runs, is ignored.
 ``ctl_run`` and ``ctl_rearm`` are ignored while the test runs, and a rise of
 ``ctl_run`` during the test is lost.
 
@@ -695,7 +698,9 @@ as for the oldest line.
 
 ``CAP_STATUS.draining`` is set from the start of the drain until the trailer
 has left the port, and drain done is set then. ``CAP_CTRL.drain`` is ignored
-while a drain or the memory test of the top runs.
+while a drain or the memory test of the top runs. A write of ``CAP_CTRL.run``
+during a drain leaves the frozen slices in ``FROZEN`` (section 4.3), so the
+drain goes on.
 
 The merger re-reads each record's lanes after choosing it, so a drain with
 ``up_tready`` held high takes up to 16 cycles for each record uploaded. A
@@ -784,3 +789,59 @@ The top test runs March C- on both SRAMs at once, with the elements of section
 word, so it leaves every word 0. It takes 20 x 256 accesses of each SRAM, and
 top done is set 5,124 cycles after the test starts. The slices start their
 own test one cycle after the top.
+
+A slice that is not in ``IDLE`` ignores the request (section 4.8), so a request
+while capturing tests the top SRAMs alone and the capture goes on. A request
+while a test runs does not restart it. The top test goes on, and a slice that
+is testing ignores the request.
+
+The top test runs in the always-on domain and is not stopped by a power-down.
+A slice test stops with the slice clock and is lost with VDD_CAP. Its done and
+fail bits read 0 while the clamps are closed, and stay 0 after the slice reset
+of the next power-up.
+
+10. Concurrent requests
+=======================
+
+The table below lists every place where two requests can meet on one register,
+address or resource, with the outcome, the section that specifies it and the
+testbench run that covers it.
+
+======================================================  ==============================================  ========  ===================
+Meeting point                                           Outcome                                         Section   Run
+======================================================  ==============================================  ========  ===================
+Ring write to a master word during its reload           held until the reload has ended, then written   7.4       ``ring``
+                                                        to the master and the slice
+Ring access while the slices are off                    master words written in the master only and     7.3, 7.4  ``ring``, ``power``
+                                                        reloaded at power-up, slice status reads 0
+Ring frame while the node holds one                     dropped, ``RING_STATUS.dropped`` set            7.1       ``ring``
+Ring access and ``rst_core_n``                          executed after the reset, twice if              3.2       ``resets``
+                                                        acknowledged just before it
+``CAP_CTRL.drain`` during a drain                       ignored, one packet                             8.1       ``axi``
+``CAP_CTRL.run`` during a drain                         frozen slices stay frozen, the drain goes on    4.3, 8.1  ``axi``
+``CAP_CTRL.rearm`` during a drain                       the slice is dropped from the drain at its      8.1       ``axi``
+                                                        last whole record
+``CAP_CTRL.bist`` during a drain                        ignored by the top and the slices               9         ``axi``
+Power-down during a drain                               packet closed at a record boundary with an      8.4       ``power``
+                                                        abort trailer
+Power-down once the trailer is formed                   packet whole, abort 0                           8.4       ``power``
+Drain and test requested in one write                   the drain runs and no test starts               9         ``bist``
+Run or rearm written during the memory test             ignored, a rise of run is lost                  4.8       ``bist``
+``CAP_CTRL.drain`` during the memory test               ignored                                         8.1       ``bist``
+``CAP_CTRL.bist`` during the memory test                ignored, the test is not restarted              4.8, 9    ``bist``
+Power-down during the memory test                       the top test ends normally, the slice test is   9         ``bist``
+                                                        lost
+``CAP_CTRL.bist`` while capturing                       the top SRAMs are tested alone, the capture     9         ``bist``
+                                                        goes on
+Local and received trigger in one cycle                 the earlier stamp arms, an equal pair counts    6.3       ``link``
+                                                        as received
+Forwarded and originated message in one cycle           the forwarded message enters the FIFO first     6.2       ``link``
+Rearm or power-down and a candidate in one cycle        the clear wins, nothing is armed or originated  6.3       ``link``
+Rearm and freeze at one edge                            the rearm wins, the buffer is emptied           4.3       ``link``
+``REEPOCH`` write and a received message in one cycle   the message is taken first, the re-epoch in     6.4       ``reepoch``
+                                                        the next cycle with none waiting
+Re-epoch while capturing or armed, written or received  restart, armed stamp converted, window kept     6.4       ``reepoch``
+Re-epoch during a drain, written or received            frozen buffers left alone, merge order by the   6.4, 8.2  ``reepoch``
+                                                        epoch at the drain start
+Write and read on one output FIFO SRAM                  the read goes first, the write waits one cycle  8.5       ``axi``
+======================================================  ==============================================  ========  ===================
