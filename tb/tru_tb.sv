@@ -1250,8 +1250,8 @@ class tru_bench;
     check(up_beats.size() == 0, "upload packet after a drain written during the memory test");
     reg_write(REG_CAP_CTRL, 0);
 
-    // Power-down in a test: the top finishes its own, and the slices' test
-    // is lost with their supply
+    // Power-down in a test. The top finishes its own, and the slices' test
+    // is lost with their supply.
     reg_write(REG_CAP_CTRL, CAP_BIST);
     wait_core(600);
     reg_write(REG_PWR_CTRL, 0);
@@ -1732,11 +1732,11 @@ class tru_bench;
 
   // The ports cannot name the cycle in which two requests reach the hub, so
   // each case is repeated with one request moved by one cycle at a time,
-  // across the cycle in which they meet. Each request is timed from a clock
-  // edge of its own port: the last beat of a link message or the last byte of
-  // a ring frame. Ring and link clocks keep a fixed phase to the core clock
-  // over a sweep, so the distance between the two requests at the hub moves
-  // by exactly one cycle from one attempt to the next.
+  // across the cycle in which they meet. A link message is timed from the
+  // link edge after its last beat and a ring frame from the core edge after
+  // its last byte. The crossings into the core take a fixed number of core
+  // edges from there, so the distance between the two requests at the hub
+  // moves by exactly one cycle from one attempt to the next.
 
   localparam int LOCAL_LEAD = -1;
   localparam int CLEAR_LEAD = 15;
@@ -2411,7 +2411,7 @@ class tru_bench;
     predict(frozen, 0, 1);
     drain_and_compare(20000, "upload after a power cycle");
 
-    // Power-down once the trailer is formed: a sparse window fits the output
+    // Power-down once the trailer is formed. A sparse window fits the output
     // FIFO, the upload stalls until the merger has read every record, and the
     // packet then leaves whole with abort 0.
     streams_off();
