@@ -1299,20 +1299,25 @@ class tru_bench;
     reg_expect(REG_BIST_STATUS, 'h100, "BIST_STATUS after the drain");
 
     // A post-trigger count of 7 puts the freeze time one or two edges after
-    // the edge that registers the arm, so the arm is not late. Two trigger
-    // phases vary the low bits of the stamp.
+    // the edge that registers the arm, so the arm is not late. The trigger
+    // word is chosen so that the low two bits of its stamp take every value,
+    // because the freeze compare carries out of them differently for each.
     write_post(7);
-    for (int lead = 5; lead <= 6; lead++) begin
+    for (int phase = 0; phase < 4; phase++) begin
+      int lead;
       streams_off();
       rearm();
       streams_start(PROBE_FULL, 1);
       wait_core(40);
+      lead = 5;
+      while (clock.hub(core_edge + lead, 0) % 4 != phase)
+        lead++;
       freeze_on_marker(1, lead, 7, 0, trigger_edge, status);
       streams(PROBE_FULL, 0);
       for (int s = 0; s < 4; s++)
         check(status[s].late == 0, $sformatf("slice %0d late after a post-trigger count of 7", s));
       predict(frozen, 0, 1);
-      drain_and_compare(20000, $sformatf("upload of a window of 7 words after the trigger, lead %0d", lead));
+      drain_and_compare(20000, $sformatf("upload of a window of 7 words after a stamp of %0d modulo 4", phase));
     end
 
     // Each comparator word alone: a mask on one 32-bit word picks exactly
