@@ -1086,7 +1086,10 @@ class tru_bench;
 
   task run_axi();
     localparam int POST = 100;
-    bit frozen [4];
+    bit          frozen [4];
+    int unsigned data;
+    logic [63:0] seen [$];
+    bit          complete;
     bring_up(1);
     write_post(POST);
     start_run();
@@ -1096,7 +1099,24 @@ class tru_bench;
     for (int s = 0; s < 4; s++)
       frozen[s] = 1;
     predict(frozen, 0, 1);
-    drain_and_compare(60000, "upload under back-pressure");
+
+    // While the drain runs, a second drain, run low and a test request are
+    // written. The drain goes on, every slice stays frozen, no test starts
+    // and exactly one packet is sent.
+    reg_write(REG_CAP_CTRL, CAP_RUN | CAP_DRAIN);
+    reg_write(REG_CAP_CTRL, CAP_DRAIN);
+    reg_write(REG_CAP_CTRL, CAP_BIST);
+    reg_read(REG_CAP_STATUS, data);
+    check_value(data & 'h6FF, 'h200 | all_states(ST_FROZEN), "CAP_STATUS after requests written in a drain");
+    reg_write(REG_CAP_CTRL, CAP_RUN);
+    collect_packet(60000, seen, complete);
+    check(complete, "upload under back-pressure: packet not finished");
+    compare_packet(seen, 1'b0, "upload under back-pressure");
+    wait_core(300);
+    check(up_beats.size() == 0, "a second packet after a drain written in a drain");
+    reg_read(REG_CAP_STATUS, data);
+    check_value(data & 'h6FF, 'h400 | all_states(ST_FROZEN), "CAP_STATUS after the drain");
+    reg_expect(REG_BIST_STATUS, 0, "BIST_STATUS after a test request in a drain");
     streams_off();
     drain_cut_by_rearm(0);
 
@@ -1191,6 +1211,9 @@ class tru_bench;
     localparam int BIST_CYCLES = 5120;
     int unsigned   data;
     longint        start_edge;
+    longint        second_edge;
+    logic [63:0]   seen [$];
+    bit            complete;
     longint        trigger_edge;
     slice_status_t status [4];
     bit            frozen [4];
@@ -1199,7 +1222,13 @@ class tru_bench;
     start_edge = core_edge;
     reg_write(REG_CAP_CTRL, CAP_BIST);
     reg_write(REG_CAP_CTRL, CAP_RUN);
-    check(core_edge - start_edge < BIST_CYCLES, "run not written during the memory test");
+
+    // rearm, drain and a second test request while the test runs
+    reg_write(REG_CAP_CTRL, CAP_RUN | CAP_REARM);
+    reg_write(REG_CAP_CTRL, CAP_RUN | CAP_DRAIN);
+    second_edge = core_edge;
+    reg_write(REG_CAP_CTRL, CAP_RUN | CAP_BIST);
+    check(core_edge - start_edge < BIST_CYCLES, "requests not written during the memory test");
     for (int poll = 0; poll < 80; poll++) begin
       reg_read(REG_BIST_STATUS, data);
       if (core_edge - start_edge < BIST_CYCLES)
@@ -1209,12 +1238,28 @@ class tru_bench;
     end
     check_value(data & 'h10F, 'h10F, "memory test finishes");
     check_value(data & 'h2F0, 0, "memory test fail bits");
+    check(core_edge < second_edge + BIST_CYCLES,
+          $sformatf("memory test restarted by a second request: done seen %0d cycles after it", core_edge - second_edge));
 
-    // the rise of run during the test was lost
+    // the rise of run and the rearm during the test were lost, and the drain
+    // request was ignored
     wait_core(20);
     reg_read(REG_CAP_STATUS, data);
-    check_value(data & 'hFF, 0, "slice states after a run written during the memory test");
+    check_value(data & 'hFF, 0, "slice states after run and rearm written during the memory test");
+    check_value(data & 'hE00, 0, "CAP_STATUS drain bits after a drain written during the memory test");
+    check(up_beats.size() == 0, "upload packet after a drain written during the memory test");
     reg_write(REG_CAP_CTRL, 0);
+
+    // Power-down in a test. The top finishes its own, and the slices' test
+    // is lost with their supply.
+    reg_write(REG_CAP_CTRL, CAP_BIST);
+    wait_core(600);
+    reg_write(REG_PWR_CTRL, 0);
+    reg_poll(REG_BIST_STATUS, 'h100, 'h100, 60, "top memory test after a power-down in the test", data);
+    check_value(data & 'h3FF, 'h100, "BIST_STATUS after a power-down in the test");
+    reg_poll(REG_PWR_STATUS, 'h7, PWR_OFF, 10, "sequencer off after a power-down in the test", data);
+    power_up();
+    reg_expect(REG_BIST_STATUS, 'h100, "BIST_STATUS after the power-up that follows");
 
     // a capture after the test
     write_post(60);
@@ -1226,28 +1271,53 @@ class tru_bench;
     end
     streams_start(PROBE_RANDOM, 1);
     wait_core(150);
+
+    // A test request while capturing runs on the top SRAMs alone. The probes
+    // hold still meanwhile, to keep the window short.
+    for (int s = 0; s < 4; s++)
+      change_permille[s] = 0;
+    reg_write(REG_CAP_CTRL, CAP_RUN | CAP_BIST);
+    reg_expect(REG_BIST_STATUS, 0, "BIST_STATUS after a test request while capturing");
+    reg_poll(REG_BIST_STATUS, 'h100, 'h100, 60, "top memory test while capturing", data);
+    check_value(data & 'h3FF, 'h100, "BIST_STATUS after a test while capturing");
+    wait_states(ST_CAPTURE, 1, "slices capture through a test request");
+    for (int s = 0; s < 4; s++)
+      change_permille[s] = 300;
+    wait_core(150);
     freeze_on_marker(1, 5, 60, 0, trigger_edge, status);
     streams(PROBE_RANDOM, 0);
     for (int s = 0; s < 4; s++)
       frozen[s] = 1;
     predict(frozen, 0, 1);
-    drain_and_compare(20000, "upload after the memory test");
+
+    // drain and test requested together: the drain runs and no test starts
+    reg_write(REG_CAP_CTRL, CAP_RUN | CAP_DRAIN | CAP_BIST);
+    reg_expect(REG_BIST_STATUS, 'h100, "BIST_STATUS after drain and test written together");
+    collect_packet(20000, seen, complete);
+    check(complete, "upload after the memory test: packet not finished");
+    compare_packet(seen, 1'b0, "upload after the memory test");
+    reg_expect(REG_BIST_STATUS, 'h100, "BIST_STATUS after the drain");
 
     // A post-trigger count of 7 puts the freeze time one or two edges after
-    // the edge that registers the arm, so the arm is not late. Two trigger
-    // phases vary the low bits of the stamp.
+    // the edge that registers the arm, so the arm is not late. The trigger
+    // word is chosen so that the low two bits of its stamp take every value,
+    // because the freeze compare carries out of them differently for each.
     write_post(7);
-    for (int lead = 5; lead <= 6; lead++) begin
+    for (int phase = 0; phase < 4; phase++) begin
+      int lead;
       streams_off();
       rearm();
       streams_start(PROBE_FULL, 1);
       wait_core(40);
+      lead = 5;
+      while (clock.hub(core_edge + lead, 0) % 4 != phase)
+        lead++;
       freeze_on_marker(1, lead, 7, 0, trigger_edge, status);
       streams(PROBE_FULL, 0);
       for (int s = 0; s < 4; s++)
         check(status[s].late == 0, $sformatf("slice %0d late after a post-trigger count of 7", s));
       predict(frozen, 0, 1);
-      drain_and_compare(20000, $sformatf("upload of a window of 7 words after the trigger, lead %0d", lead));
+      drain_and_compare(20000, $sformatf("upload of a window of 7 words after a stamp of %0d modulo 4", phase));
     end
 
     // Each comparator word alone: a mask on one 32-bit word picks exactly
@@ -1312,6 +1382,8 @@ class tru_bench;
   endtask
 
   task run_ring();
+    localparam int RELOAD_LEAD = 30;
+    longint      good_edge;
     int unsigned reset_value;
     int unsigned writable;
     int unsigned data;
@@ -1424,9 +1496,46 @@ class tru_bench;
     reg_write(REG_HUB_ID, HUB);
     for (int s = 0; s < 4; s++)
       reg_write(master_addr(s, CFG_ENABLES), 0);
-    power_up();
+    for (int w = 4; w < 8; w++)
+      reg_write(master_addr(0, w), 0);
+
+    // A ring write of the enables that the reload also writes. pwr_good rises
+    // so that the frame reaches the core about ten cycles into RELOAD (2
+    // synchroniser cycles, 16 in RESET), and the write must be held until
+    // the reload has ended, which takes at least 26 cycles more.
+    regulator_auto = 0;
+    reg_write(REG_PWR_CTRL, 1);
+    while (vif.pwr_off_req !== 1'b0)
+      tick();
+    ring_tag = (ring_tag + 1) & 8'hFF;
+    fork
+      ring_send_now(ring_frame(OP_WRITE, 0, 0, 0, master_addr(0, CFG_ENABLES), 1, ring_tag), 8);
+      begin
+        wait_core(RELOAD_LEAD);
+        @(negedge vif.clk_core);
+        vif.pwr_good = 1'b1;
+        good_edge = core_edge + 1;
+      end
+    join
+    ring_receive(ring_tag, 200, reply, got);
+    check(got && frame_done(reply) && !frame_error(reply), "enables written during RELOAD not acknowledged");
+    check(core_edge >= good_edge + 3 + 16 + 26 + 48,
+          $sformatf("write during RELOAD acknowledged %0d cycles after pwr_good", core_edge - good_edge));
+    regulator_auto = 1;
+    reg_poll(REG_PWR_STATUS, 'h7, PWR_ON, 10, "sequencer reaches ON", data);
     for (int s = 0; s < 4; s++)
       reg_expect(master_addr(s, CFG_POST), 32'h8765_4320 + s, $sformatf("slice %0d post count after power-up", s));
+    reg_expect(master_addr(0, CFG_ENABLES), 1, "slice 0 enables written during RELOAD");
+
+    // Comparator 0 of slice 0 has mask 0, so it arms on the first word only
+    // if the ring's enable reached the slice after the reload's.
+    reg_write(REG_CAP_CTRL, CAP_RUN);
+    streams(PROBE_FULL, 0);
+    wait_core(40);
+    reg_read(REG_CAP_STATUS, data);
+    check(data[8] == 1, "comparator enabled during RELOAD does not arm");
+    streams(PROBE_OFF, 0);
+    reg_write(REG_CAP_CTRL, 0);
   endtask
 
   // ==========================================================================
@@ -1612,6 +1721,232 @@ class tru_bench;
     reg_read(REG_LINK_ERR, data);
     check_value(data, 32'h0000_0101, "LINK_ERR at the end");
     check(ltx_fragments == 0, "cut message on ltx");
+
+    // requests that meet in one cycle
+    reg_write(REG_LINK_CTRL, 1);
+    write_post('h200);
+    trigger_sweeps();
+    clear_sweep();
+    freeze_sweep();
+    check(ltx_fragments == 0, "cut message on ltx after the meeting sweeps");
+  endtask
+
+  // ==========================================================================
+  // Meeting sweeps
+  // ==========================================================================
+
+  // The ports cannot name the cycle in which two requests reach the hub, so
+  // each case is repeated with one request moved by one cycle at a time,
+  // across the cycle in which they meet. A link message is timed from the
+  // link edge after its last beat and a ring frame from the core edge after
+  // its last byte. The crossings into the core take a fixed number of core
+  // edges from there, so the distance between the two requests at the hub
+  // moves by exactly one cycle from one attempt to the next.
+
+  localparam int LOCAL_LEAD = -1;
+  localparam int CLEAR_LEAD = 15;
+  localparam int FREEZE_LEAD = 19;
+  localparam int SWEEP = 4;
+
+  // Index of the first core edge after a time
+  function longint edge_after(real at);
+    real    period;
+    longint cycle;
+    period = (edge_time[edge_time.size() - 1] - edge_time[0]) / (edge_time.size() - 1);
+    cycle = longint'((at - edge_time[0]) / period) + 1;
+    while (cycle > 1 && edge_time[0] + (cycle - 2) * period > at)
+      cycle--;
+    while (edge_time[0] + (cycle - 1) * period <= at)
+      cycle++;
+    return cycle;
+  endfunction
+
+  // Messages sent on the link within a number of link cycles
+  task ltx_gather(int cycles, output logic [63:0] messages [$]);
+    logic [63:0] message;
+    bit          got;
+    messages.delete();
+    forever begin
+      ltx_take(cycles, message, got);
+      if (!got)
+        return;
+      messages.push_back(message);
+    end
+  endtask
+
+  // A local hit on slice 2 and a received trigger whose stamp is the local
+  // stamp plus delta. The message starts at the link edge that follows a
+  // lead time. Its last beat is sampled 75 ns later, and the link edge after
+  // that one writes it into the receive FIFO.
+  task trigger_meeting(int delta, int offset, output longint armed, output longint mark_time,
+                       output bit originated, output bit forward_first);
+    real          start;
+    longint       base;
+    longint       word_edge;
+    longint       beat_edge;
+    longint       local_stamp;
+    logic [63:0]  message;
+    logic [63:0]  sent [$];
+    streams_off();
+    rearm();
+    streams(PROBE_FULL, 0);
+    start = 12.9 + 10.0 * $ceil(($realtime + 3000.0 - 12.9) / 10.0);
+    base = edge_after(start + 85.0);
+    word_edge = base + LOCAL_LEAD + offset;
+    local_stamp = clock.hub(word_edge, 0);
+    reg_write(master_addr(2, 0), full_word(2, word_edge) & 'hFFFF);
+    message = link_message(MSG_TRIGGER, 0, OTHER_HUB, local_stamp + delta);
+    check($realtime + 10.0 < start, "meeting sweep: comparator written after the message was due");
+    while ($realtime + 11.0 < start)
+      @(negedge vif.clk_lnk);
+    link_send_one(message, beat_edge);
+    ltx_gather(100, sent);
+    originated = 0;
+    forward_first = sent.size() > 0 && sent[0] == message;
+    foreach (sent[i])
+      if (sent[i] == link_message(MSG_TRIGGER, 0, HUB, local_stamp))
+        originated = 1;
+      else if (sent[i] != message)
+        fail($sformatf("meeting sweep: unexpected message %s", msg_text(sent[i])));
+    reg_read48(REG_ARM_LO, armed);
+    reg_read48(status_addr(0, SST_MARK_TIME), mark_time);
+    armed -= local_stamp;
+    mark_time -= local_stamp;
+  endtask
+
+  // A rearm whose frame starts at a ring edge after a lead time. The last
+  // byte is sampled 375 ns later, and the core edge after that one is
+  // returned.
+  task timed_rearm_plan(output real start, output longint base);
+    start = 38.7 + 50.0 * $ceil(($realtime + 3000.0 - 38.7) / 50.0);
+    base = edge_after(start + 375.0);
+  endtask
+
+  task timed_rearm(real start);
+    logic [63:0] reply;
+    bit          got;
+    while (ring_edge - ring_last_start < 26)
+      @(negedge vif.clk_ring);
+    check($realtime + 50.0 < start, "meeting sweep: ring busy when the rearm was due");
+    while ($realtime + 51.0 < start)
+      @(negedge vif.clk_ring);
+    ring_tag = (ring_tag + 1) & 8'hFF;
+    ring_send_now(ring_frame(OP_WRITE, 0, 0, 0, REG_CAP_CTRL, CAP_RUN | CAP_REARM, ring_tag), 8);
+    ring_receive(ring_tag, 200, reply, got);
+    check(got && frame_done(reply) && !frame_error(reply), "meeting sweep: timed rearm not acknowledged");
+  endtask
+
+  // A rearm swept across a local trigger. A trigger before the clear arms
+  // and originates a message, and the clear then takes the armed stamp. One
+  // in the same cycle must do neither, and one after it arms. The sweep must
+  // show exactly one attempt of the middle kind, between the other two.
+  task clear_sweep();
+    string  kinds;
+    string  expected;
+    int     middle;
+    for (int offset = -SWEEP; offset <= SWEEP; offset++) begin
+      real          start;
+      longint       base;
+      longint       word_edge;
+      logic [63:0]  sent [$];
+      bit           originated;
+      int unsigned  data;
+      streams_off();
+      rearm();
+      streams(PROBE_FULL, 0);
+      timed_rearm_plan(start, base);
+      word_edge = base + CLEAR_LEAD + offset;
+      reg_write(master_addr(2, 0), full_word(2, word_edge) & 'hFFFF);
+      timed_rearm(start);
+      ltx_gather(100, sent);
+      originated = 0;
+      foreach (sent[i])
+        if (sent[i] == link_message(MSG_TRIGGER, 0, HUB, clock.hub(word_edge, 0)))
+          originated = 1;
+        else
+          fail($sformatf("clear sweep: unexpected message %s", msg_text(sent[i])));
+      reg_read(REG_CAP_STATUS, data);
+      if (!data[8] && originated)
+        kinds = {kinds, "b"};
+      else if (!data[8] && !originated)
+        kinds = {kinds, "m"};
+      else if (data[8] && originated)
+        kinds = {kinds, "a"};
+      else
+        kinds = {kinds, "?"};
+    end
+    note($sformatf("clear sweep: %s (b before the clear, m meeting it, a after it)", kinds));
+    middle = -1;
+    for (int i = 0; i < kinds.len(); i++)
+      if (kinds[i] == "m" && middle < 0)
+        middle = i;
+    expected = "";
+    for (int i = 0; i < kinds.len(); i++)
+      expected = {expected, i < middle ? "b" : i == middle ? "m" : "a"};
+    check(middle > 0 && middle < kinds.len() - 1 && kinds == expected,
+          $sformatf("clear sweep: outcomes %s, expected one meeting between triggers before and after the clear", kinds));
+  endtask
+
+  // A rearm swept across the freeze edge of an armed window. Whatever the
+  // order, the rearm must leave every slice capturing with an empty buffer,
+  // no mark, no late flag and the hub unarmed.
+  task freeze_sweep();
+    for (int offset = -SWEEP; offset <= SWEEP; offset++) begin
+      real          start;
+      longint       base;
+      longint       freeze_edge;
+      int unsigned  data;
+      streams_off();
+      rearm();
+      streams(PROBE_FULL, 0);
+      timed_rearm_plan(start, base);
+      freeze_edge = base + FREEZE_LEAD + offset;
+      link_expect_forward(link_message(MSG_TRIGGER, 0, OTHER_HUB, clock.hub(freeze_edge, 0) - 'h200),
+                          "trigger for the freeze sweep");
+      timed_rearm(start);
+      wait_core(20);
+      reg_read(REG_CAP_STATUS, data);
+      check_value(data & 'hF1FF, all_states(ST_CAPTURE),
+                  $sformatf("CAP_STATUS after a rearm %0d cycles from the freeze edge", -offset));
+      reg_expect(status_addr(1, SST_MARK_STAMP), 0, $sformatf("slice 1 mark after a rearm %0d cycles from the freeze edge",
+                                                             -offset));
+    end
+  endtask
+
+  // A local trigger and a received one are swept across each other at three
+  // stamp orders. With the local stamp earlier the mark time keeps its
+  // distance to the local stamp until the received trigger comes first,
+  // which finds the last offset at which the local one is not later, the
+  // cycle in which both reach the hub. There the forwarded message must leave
+  // before the originated one, the earlier stamp must win, and an equal pair
+  // must count as received, so that no message is originated.
+  task trigger_sweeps();
+    longint armed [3][2*SWEEP+1];
+    longint mark [3][2*SWEEP+1];
+    bit     originated [3][2*SWEEP+1];
+    bit     forward_first [3][2*SWEEP+1];
+    int     meet;
+    for (int order = 0; order < 3; order++)
+      for (int offset = -SWEEP; offset <= SWEEP; offset++)
+        trigger_meeting(1 - order, offset, armed[order][offset + SWEEP], mark[order][offset + SWEEP],
+                        originated[order][offset + SWEEP], forward_first[order][offset + SWEEP]);
+    meet = 0;
+    while (meet < 2 * SWEEP && mark[0][meet + 1] == mark[0][0])
+      meet++;
+    note($sformatf("meeting sweep: local and received triggers meet at offset %0d", meet - SWEEP));
+    check(meet > 0 && meet < 2 * SWEEP, "meeting sweep: the triggers never meet inside the sweep");
+    for (int i = 0; i <= 2 * SWEEP; i++) begin
+      string at;
+      at = $sformatf("meeting sweep at offset %0d, %0d from the meeting", i - SWEEP, i - meet);
+      check_value(armed[0][i], 0, {at, ": armed stamp with the local stamp earlier"});
+      check(originated[0][i], {at, ": no message originated with the local stamp earlier"});
+      check(forward_first[0][i] == (i >= meet), {at, ": order of the forwarded and originated messages"});
+      check_value(mark[0][i], mark[0][0] - (i > meet ? i - meet : 0), {at, ": mark time after the local stamp"});
+      check_value(armed[1][i], 0, {at, ": armed stamp with equal stamps"});
+      check(originated[1][i] == (i < meet), {at, ": equal stamps and the messages originated"});
+      check_value(armed[2][i], -1, {at, ": armed stamp with the received stamp earlier"});
+      check(originated[2][i] == (i < meet), {at, ": received stamp earlier and the messages originated"});
+    end
   endtask
 
   // ==========================================================================
@@ -1642,9 +1977,20 @@ class tru_bench;
     localparam longint TIME2 = 48'h0000_0000_2000;
     localparam longint TIME3 = 48'h0000_0200_0000;
     localparam longint TIME4 = 48'h0000_0300_0000;
-    int            segment [5];
-    longint        write_low [5];
-    longint        write_high [5];
+    localparam longint TIME5 = 48'h0000_0040_0000;
+    localparam longint TIME6 = 48'h0000_0500_0000;
+    localparam int     WINDOW = 12000;
+    localparam int     BURST = 3;
+    localparam int     REEPOCH_LEAD = 30;
+    logic [63:0]   burst [$];
+    logic [63:0]   corrupt [$];
+    longint        edges [$];
+    logic [63:0]   reply;
+    longint        mark_stamp [4];
+    int            hub_epoch;
+    int            segment [7];
+    longint        write_low [6];
+    longint        write_high [6];
     longint        trigger_edge;
     longint        beat_edge;
     longint        resend_edge;
@@ -1811,6 +2157,115 @@ class tru_bench;
                                      stamp - 5 - (clock.offset[segment[4]] - clock.offset[segment[3]])),
                         "trigger of the previous epoch");
     expect_armed(stamp - 5, "trigger of the previous epoch, converted");
+
+    // REEPOCH writes while armed, each sent so that it reaches the core
+    // during a burst of received triggers. The burst starts one cycle later
+    // at each write, so that over the ten writes the re-epoch meets a
+    // waiting message at every phase of the message rate (9.6 cycles). The
+    // rearm first drops the held stamp of epoch 1, which would otherwise arm
+    // at the first of them.
+    streams_off();
+    write_post(WINDOW);
+    rearm();
+    for (int s = 0; s < 4; s++) begin
+      change_permille[s] = 3;
+      valid_permille[s] = 1000;
+    end
+    streams_start(PROBE_RANDOM, 1);
+    trigger_edge = core_edge + 100;
+    while (core_edge < trigger_edge - 2)
+      tick();
+    force_word(0, trigger_edge, marker_word(0));
+    wait_core(20);
+    expect_armed(clock.hub(trigger_edge, segment[4]), "marker word before the REEPOCH writes");
+    for (int copy = 0; copy < 2; copy++)
+      ltx_expect(link_message(MSG_TRIGGER, 0, HUB, clock.hub(trigger_edge, segment[4])), 200,
+                 "originated trigger before the REEPOCH writes");
+    streams_off();
+    hub_epoch = 0;
+    armed = clock.hub(trigger_edge, segment[4]);
+    for (int attempt = 0; attempt < 10; attempt++) begin
+      longint value;
+      int     forwards;
+      int     copies;
+      value = TIME5 + attempt * 48'h1_0000;
+      burst.delete();
+      for (int m = 0; m < BURST; m++)
+        burst.push_back(link_message(MSG_TRIGGER, hub_epoch, OTHER_HUB, armed + 100 + m));
+      while (ring_edge - ring_last_start < 26)
+        @(negedge vif.clk_ring);
+      ring_tag = (ring_tag + 1) & 8'hFF;
+      write_low[5] = core_edge;
+      fork
+        ring_send_now(ring_frame(OP_WRITE, 0, 0, 0, REG_REEPOCH, value, ring_tag), 8);
+        begin
+          wait_core(REEPOCH_LEAD + attempt);
+          link_send(burst, corrupt, edges);
+        end
+      join
+      ring_receive(ring_tag, 200, reply, got);
+      write_high[5] = core_edge;
+      check(got && frame_done(reply) && !frame_error(reply), "REEPOCH write during a burst not acknowledged");
+      hub_epoch = (hub_epoch + 1) % 4;
+      segment[5] = clock.add_segment(hub_epoch);
+
+      // every trigger forwarded in order, and both re-epoch copies sent
+      forwards = 0;
+      copies = 0;
+      forever begin
+        ltx_take(300, message, got);
+        if (!got)
+          break;
+        if (forwards < BURST && message == burst[forwards])
+          forwards++;
+        else if (msg_crc_good(message) && msg_kind(message) == MSG_REEPOCH && msg_epoch(message) == hub_epoch &&
+                 msg_source(message) == HUB && msg_stamp(message) >= value &&
+                 msg_stamp(message) <= value + write_high[5] - write_low[5])
+          copies++;
+        else
+          fail($sformatf("message after REEPOCH write %0d during a burst: %s", attempt, msg_text(message)));
+      end
+      check(forwards == BURST && copies == 2,
+            $sformatf("REEPOCH write %0d during a burst: %0d of %0d triggers forwarded, %0d of 2 copies", attempt,
+                      forwards, BURST, copies));
+      reg_read48(REG_ARM_LO, armed);
+    end
+    probe_segment = segment[5];
+    streams_start(PROBE_RANDOM, 0);
+    reg_expect(REG_EPOCH, hub_epoch, "EPOCH after REEPOCH writes while armed");
+    wait_states(ST_FROZEN, 40, "slices freeze after REEPOCH writes while armed");
+    for (int s = 0; s < 4; s++) begin
+      slices[s].cut(trigger_edge + WINDOW);
+      reg_read48(status_addr(s, SST_MARK_STAMP), mark_stamp[s]);
+    end
+    streams(PROBE_RANDOM, 0);
+
+    // a received re-epoch while draining leaves the frozen buffers alone
+    ready_mode = READY_RANDOM;
+    ready_permille = 600;
+    reg_write(REG_CAP_CTRL, CAP_RUN | CAP_DRAIN);
+    for (int cycle = 0; cycle < 20000 && up_beats.size() < 40; cycle++)
+      tick();
+    link_send_one(link_message(MSG_REEPOCH, (hub_epoch + 1) % 4, OTHER_HUB, TIME6), beat_edge);
+    segment[6] = clock.add_segment((hub_epoch + 1) % 4);
+    ltx_take(60, message, got);
+    check(got && msg_crc_good(message) && msg_kind(message) == MSG_REEPOCH && msg_epoch(message) == (hub_epoch + 1) % 4 &&
+          msg_source(message) == OTHER_HUB, $sformatf("re-epoch received while draining forwarded as %s",
+                                                      msg_text(message)));
+    collect_packet(40000, seen, complete);
+    check(complete, "packet not finished after a received re-epoch while draining");
+    reg_expect(REG_EPOCH, (hub_epoch + 1) % 4, "EPOCH after a re-epoch received while draining");
+    decode_packet(seen, records);
+    void'(calibrate_from_packet(records, segment[5], 0));
+    predict(frozen, hub_epoch, 0);
+    compare_packet(seen, 1'b0, "upload across REEPOCH writes while armed and a received re-epoch");
+    check(write_low[5] <= TIME5 + 9 * 48'h1_0000 - clock.offset[segment[5]] &&
+          TIME5 + 9 * 48'h1_0000 - clock.offset[segment[5]] <= write_high[5],
+          "hub time does not start from the last REEPOCH write");
+    stamp = clock.hub(trigger_edge, segment[5]);
+    check_value(armed, stamp, "armed stamp converted by a REEPOCH write");
+    for (int s = 0; s < 4; s++)
+      check_value(mark_stamp[s], stamp, $sformatf("slice %0d mark stamp converted by a REEPOCH write", s));
   endtask
 
   // ==========================================================================
@@ -1960,6 +2415,41 @@ class tru_bench;
     ready_mode = READY_ALWAYS;
     predict(frozen, 0, 1);
     drain_and_compare(20000, "upload after a power cycle");
+
+    // Power-down once the trailer is formed. A sparse window fits the output
+    // FIFO, the upload stalls until the merger has read every record, and the
+    // packet then leaves whole with abort 0.
+    streams_off();
+    rearm();
+    for (int s = 0; s < 4; s++)
+      change_permille[s] = 10;
+    streams_start(PROBE_RANDOM, 1);
+    wait_core(200);
+    freeze_on_marker(0, 5, 150, 0, trigger_edge, status);
+    streams(PROBE_RANDOM, 0);
+    predict(frozen, 0, 1);
+    begin
+      logic [63:0] planned [$];
+      int          owner [$];
+      packet_beats(expected_records, 1'b0, planned, owner);
+      check(planned.size() < 400, $sformatf("sparse window of %0d beats does not fit the output FIFO", planned.size()));
+    end
+    ready_mode = READY_RANDOM;
+    ready_permille = 0;
+    reg_write(REG_CAP_CTRL, CAP_RUN | CAP_DRAIN);
+    wait_core(16 * expected_records.size() + 200);
+    reg_read(REG_CAP_STATUS, data);
+    check(data[9] == 1 && up_beats.size() == 0, "drain not held by the stalled upload");
+    reg_write(REG_PWR_CTRL, 0);
+    ready_mode = READY_ALWAYS;
+    collect_packet(20000, seen, complete);
+    check(complete, "packet after a power-down behind the trailer not finished");
+    compare_packet(seen, 1'b0, "upload with a power-down behind the trailer");
+    reg_read(REG_CAP_STATUS, data);
+    check(data[11] == 0 && data[10] == 1, "CAP_STATUS after a power-down behind the trailer");
+    power_up();
+    streams_off();
+    rearm();
 
     // vif.pwr_good lost while on
     regulator_auto = 0;
@@ -2370,7 +2860,7 @@ class tru_bench;
 
   task watchdog();
     real limit;
-    limit = test_name == "quiet" ? 1500.0 : 800.0;
+    limit = test_name inside {"quiet", "bist", "power", "link"} ? 1500.0 : 800.0;
     #(limit * 1000.0);
     fail($sformatf("watchdog: %s still running after %0.0f us", test_name, limit));
     finish_bench();
