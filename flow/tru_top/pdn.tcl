@@ -108,15 +108,52 @@ set corridor [expr {$west_outer - $gap_wide - 2.0}]
 
 set wires {}
 
+# The kit's slit rule allows no TopMetal1 or TopMetal2 area wider than
+# 30 um in both directions. A wider shape is drawn as strips along its
+# length, at most 28 um wide and 5 um apart, which the fingers, spine
+# straps and tap bars that cross it join again.
+set strip_max 28.0
+set strip_gap $gap_wide
+
 proc wire {net layer x1 y1 x2 y2} {
     set net_object [$::block findNet $net]
     set swire [lindex [$net_object getSWires] 0]
     if {$swire eq ""} {
         set swire [odb::dbSWire_create $net_object ROUTED]
     }
-    odb::dbSBox_create $swire $layer [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2] STRIPE
-    lappend ::wires [list $net [$layer getName] $x1 $y1 $x2 $y2]
+    set width [expr {min($x2 - $x1, $y2 - $y1)}]
+    if {$width <= $::strip_max} {
+        odb::dbSBox_create $swire $layer [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2] STRIPE
+        lappend ::wires [list $net [$layer getName] $x1 $y1 $x2 $y2]
+        return
+    }
+    set count [expr {int(ceil(($width + $::strip_gap) / ($::strip_max + $::strip_gap)))}]
+    # Special wires need an even size in one direction at least, so strips
+    # are whole multiples of two grid steps, and the last one starts one step
+    # later where its remainder is odd
+    set step_grid [expr {2.0 * $::grid / $::dbu}]
+    set strip [expr {floor(($width - ($count - 1) * $::strip_gap) / $count / $step_grid) * $step_grid}]
+    set upright [expr {$y2 - $y1 >= $x2 - $x1}]
+    set low [expr {$upright ? $x1 : $y1}]
+    set high [expr {$upright ? $x2 : $y2}]
+    for {set index 0} {$index < $count} {incr index} {
+        set from [expr {$low + $index * ($strip + $::strip_gap)}]
+        set to [expr {$index == $count - 1 ? $high : $from + $strip}]
+        if {([dbu $to] - [dbu $from]) % (2 * $::grid) != 0} {
+            set from [expr {$from + $::grid / double($::dbu)}]
+        }
+        if {$upright} {
+            set box [list $from $y1 $to $y2]
+        } else {
+            set box [list $x1 $from $x2 $to]
+        }
+        lassign $box bx1 by1 bx2 by2
+        odb::dbSBox_create $swire $layer [dbu $bx1] [dbu $by1] [dbu $bx2] [dbu $by2] STRIPE
+        lappend ::wires [list $net [$layer getName] $bx1 $by1 $bx2 $by2]
+    }
+    incr ::split_shapes
 }
+set split_shapes 0
 
 # A TopVia2 array over the overlap of a TopMetal1 and a TopMetal2 shape,
 # built from the kit's via rule with its cut, space and enclosures
@@ -172,6 +209,10 @@ proc tap {net x1 y1 x2 y2} {
     set pin [odb::dbBPin_create $bterm]
     $pin setPlacementStatus FIRM
     odb::dbBox_create $pin $::tm2 [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+
+    # A bar under the pin joins the strips of a split trunk or corridor
+    set swire [lindex [$net_object getSWires] 0]
+    odb::dbSBox_create $swire $::tm2 [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2] STRIPE
 }
 
 # ------------------------------------------------------------------------------
@@ -329,12 +370,11 @@ foreach slice $slices {
         wire $ground $tm2 $vss_x1 0.0 $vss_x2 [expr {$spine_bottom + $strap / 2}]
     }
 
-    # Each finger reaches 5 um into its own trunk, so that the grid analysis
-    # sees the two joined, which it does not for shapes that only abut
+    # Each finger crosses its own trunk, so that it joins the trunk's strips
     for {set y [expr {$y1 + 15.0}]} {$y + $pitch / 2 + $finger <= $y2 - 5.0} {set y [expr {$y + $pitch}]} {
-        wire $slice_power $tm2 [expr {$cap_x2 - 5.0}] $y [expr {$vss_x1 - $finger_gap}] [expr {$y + $finger}]
+        wire $slice_power $tm2 $cap_x1 $y [expr {$vss_x1 - $finger_gap}] [expr {$y + $finger}]
         set y_vss [expr {$y + $pitch / 2}]
-        wire $ground $tm2 [expr {$cap_x2 + $finger_gap}] $y_vss [expr {$vss_x1 + 5.0}] [expr {$y_vss + $finger}]
+        wire $ground $tm2 [expr {$cap_x2 + $finger_gap}] $y_vss $vss_x2 [expr {$y_vss + $finger}]
         incr fingers 2
     }
 }
@@ -519,6 +559,7 @@ foreach shape $lower {
     }
 }
 puts "TopVia2 arrays: $via_count with $cuts cuts"
+puts "shapes drawn as strips: $split_shapes"
 
 # ------------------------------------------------------------------------------
 # Supply taps
