@@ -14,7 +14,8 @@ repair. The stage scripts are in ``flow/``, the settings of each level in
 ``flow/LEVEL/config.mk``, and the tools behind each step are listed in
 ``tools/README.rst``.
 
-The outlines are derived from the final layouts of run 18, and the other
+The slice's outline is derived from its final layout of run 18 and the top's
+die from its final layout of run 20, and the other
 sizes from the placements and routes named where they are given. Stage
 figures come from the stage reports in ``build/LEVEL/reports``, and final
 timing, power and drop from the sign-off command.
@@ -309,7 +310,7 @@ under run 16's 38.7 %. Global routing then ends one track over on one gcell
 edge (run 18).
 
 The die follows from the slices and the spine, as given in the table below
-for the final layout of run 18. The rows of the spine and of the edge
+for the final layout of run 20. The rows of the spine and of the edge
 margins hold the top's own cells and its two SRAMs at 52 %, so the top's die
 is the one that 52 % gives for its final cells and SRAMs, beside four slice
 dies, the channel and the margins.
@@ -318,9 +319,9 @@ dies, the channel and the margins.
 Quantity                                     Value
 ===========================================  ==========================
 Slice die (section 2.1)                      1,742.40 x 1,164.24 um
-Top cells of the final layout                650,159 um2
+Top cells of the final layout                649,777 um2
 Two 256x64 SRAMs                             186,361 um2
-Rows at 52 %                                 1,608,692 um2
+Rows at 52 %                                 1,607,958 um2
 Rows of the layout (spine and edge rows)     1,607,671 um2, 52.0 %
 Spine, 110 rows                              415.80 um
 Die width, two slices, channel, margins      3,604.32 um
@@ -387,13 +388,23 @@ nearer die edge to the spine. Fingers 20 um wide leave the trunks every
 80 um, VDD_CAP and VSS in turn, 40 um apart, and stop 10 um short of the
 other trunk. They cross the slice's TopMetal1 straps and join those of their
 own net by TopVia2 arrays. The trunks beside the centre channel widen into it
-up to a 5 um slit at its middle, and carry two taps each. Each finger reaches
-5 um into its own trunk. The few TopMetal1 straps of the slice that lie
+up to a 5 um slit at its middle, and carry two taps each. Each finger crosses
+its own trunk. The few TopMetal1 straps of the slice that lie
 under a trunk of the other net are fed through the slice's own Metal5
 straps. The VSS trunks end in the spine's edge straps. The VDD_CAP trunks pass through gaps in those straps to a
 6 um VDD_CAP strap on each side of the spine, and a 10 um TopMetal1 link
 across the spine joins the two, so that the four combs form one net. These
 joins carry no supply current, because every comb has taps of its own.
+
+The kit's slit rule (Slt.c) allows no TopMetal1 or TopMetal2 area that is
+wider than 30 um in both directions. Every wider shape is therefore drawn as
+strips along its length, at most 28 um wide and 5 um apart: a trunk of
+100 um as four strips of 21.25 um, a trunk that widens into the channel
+(117.42 um) as four strips of 25.6 um, and each margin corridor on both
+layers as two strips of 13.92 um. The fingers and the spine's straps cross
+the strips, and a 10 um bar under each tap joins them at the die edge, so no
+solid area wider than 28 um remains. Each strip also takes TopVia2 arrays to
+every TopMetal1 shape of its net that it crosses.
 
 VDD_AON reaches the spine through three corridors. In the west and east
 margins a 32.84 um TopMetal2 corridor runs from the north taps to the south
@@ -427,15 +438,17 @@ current across the 37.8 um margin and then sheds it evenly along the
 1,164 um of the slice, so its drop is I x R(37.8 + 1,164 / 2) / W. Each of the
 14 fingers of a net carries 1/14 of the current, shed evenly along about
 1,570 um from one end, so its drop is (I / 14) x R x 1,570 / (2 W). The
-figures are given in the table below for the chosen widths.
+figures are given in the table below for the chosen widths. A trunk of
+100 um holds 85 um of metal in its four strips, which the trunk's figure
+counts.
 
 ==================================  ===============  ==============
 Part of the path                    Width            Drop (mV)
 ==================================  ===============  ==============
-Trunk, tap to far finger            100 um           4.9
+Trunk, tap to far finger            100 um           5.8
 Finger, trunk to far end            20 um            2.2
 TopVia2 arrays, about 30 cuts each  \-               under 0.1
-Total, VDD_CAP or slice VSS         \-               7.1 (0.59 %)
+Total, VDD_CAP or slice VSS         \-               8.0 (0.67 %)
 ==================================  ===============  ==============
 
 A trunk of 50 um would have reached 11.9 mV, too close to the limit for an
@@ -460,7 +473,7 @@ their registers after 0.5 to 1.0 ns. In scan shift every clock port carries
 the one test clock, so every crossing into a core register failed hold, by up
 to 1.60 ns at the slow corner on 245 endpoints. After routing, a chain of
 buffers at the root of the link and ring trees delays each to the core tree's
-mean latency (11 and 13 stages in run 18), with the nets of moved cells
+mean latency (11 and 13 stages in run 20), with the nets of moved cells
 routed again (``flow/tru_top/eco_clocks.tcl``). Both clocks are asynchronous
 to the core in function, and their port budgets count from the mean arrival
 at their registers, so the chains cost nothing else. A second stage
@@ -471,8 +484,8 @@ shift and repairs with the functional setup margin, so that its delay cells
 do not lengthen a functional path past it. After routing it times every mode
 at both corners on the extracted wires and stops, writing no database, when
 any mode misses (``make eco-hold-guard-selftest`` puts delay cells on a
-functional path and sees it stop). In run 18 it found 1 endpoint and added
-79 buffers.
+functional path and sees it stop). In run 20 it found 1 endpoint and added
+85 buffers.
 
 The flow times the slow corner with the wire capacitance scaled by 1.12, as
 the sign-off extracts it (``SLOW_WIRE_CAP_SCALE``, ``flow/common/wire_rc.tcl``).
