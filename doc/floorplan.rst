@@ -517,17 +517,18 @@ The results of the levels are given in the table below, at the slow
 corner with the 5 % derates and 250 ps setup uncertainty of the constraints.
 Slack after detailed placement is the flow's, on ideal clocks. The final
 figures are the sign-off command's, from extracted parasitics, with hold at
-the worst corner and mode (run 18); the top's time the slices by their views.
+the worst corner and mode (run 18 for the slice, run 20 for the top); the
+top's time the slices by their views.
 
 ======================  ===============  ===============  ===============  ===============
 Figure                  Slice, placed    Slice, final     Top, placed      Top, final
 ======================  ===============  ===============  ===============  ===============
-Cells                   19,981           22,617           29,842           33,889
-Cell area (um2)         387,226          419,872          605,073          650,159
+Cells                   19,981           22,617           29,842           33,694
+Cell area (um2)         387,226          419,872          605,073          649,777
 Utilization             50.3 %           51.9 %           38.6 %           40.8 %
-Setup WNS (ns)          +0.876           +1.322           +1.276           +0.629
+Setup WNS (ns)          +0.876           +1.322           +1.276           +0.454
 Setup TNS (ns)          0                0                0                0
-Hold WNS (ns)           not timed        +0.059           not timed        +0.085
+Hold WNS (ns)           not timed        +0.059           not timed        +0.087
 ======================  ===============  ===============  ===============  ===============
 
 Utilization is counted as cells and macros over the core less the keep-out,
@@ -540,11 +541,11 @@ The final slice's global route ended 8 tracks over on 8 gcell edges and the
 top's 1 track over on one, all on edges with free tracks, and the detailed
 routes leave no violation in the sign-off's routing and DRC checks. The
 top's static IR drops at 307.6 mW, with each slice at the planned 65 mW, are
-5.86 mV (0.49 %) on VDD_AON, 9.14 mV (0.76 %) on VDD_CAP and 10.5 mV
-(0.88 %) on VSS, under the top's share of 1.0 %. The slice's own run reads
+7.05 mV (0.59 %) on VDD_AON, 5.50 mV (0.46 %) on VDD_CAP and 8.72 mV
+(0.73 %) on VSS, under the top's share of 1.0 % (run 20). The slice's own run reads
 64.1 mW and 0.025 % and 0.034 %. The final layouts are drawn in
 ``doc/tru_slice_final.png`` and ``doc/tru_top_final.png`` by
-``flow/common/picture.tcl`` from the final DEFs of run 18.
+``flow/common/picture.tcl`` from the final DEFs of runs 18 and 20.
 
 Pictures of the placed levels are in ``doc/floorplan_tru_slice.png`` and
 ``doc/floorplan_tru_top.png``. They are drawn by ``flow/common/picture.tcl``
