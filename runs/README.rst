@@ -33,7 +33,14 @@ Run  Level and change                  Stage         WNS (ns)  TNS (ns)  Hold (n
 18   top, grid off the 5 nm grid       final         +0.629    0         +0.085     1         132  650,159
 18   top, three comparators            final         +0.629    0         +0.085     1         0    650,159
 19   both, hand-off views and check    hand-off      +0.629    0         +0.085     \-        \-   \-
+20   top, extra rules on run 18's GDS  DRC           \-        \-        \-         \-        14   \-
+20   top, trunks drawn as strips       final         +0.454    0         +0.087     1         0    649,777
+20   both, release from a clean clone  release       +0.454    0         +0.087     1         0    \-
 ===  ================================  ============  ========  ========  =========  ========  ===  ==========
+
+Release 1.0 is the commit tagged ``v1.0``. Its figures are those of run 20,
+whose release runs were made on a clean clone of commit ``2569d79``; the
+commits after it up to the tag change only documents and run records.
 
 Run 11 is the first to reach detailed routing. Its slacks and DRC count are
 the sign-off command's, from extracted parasitics and the kit's rule deck, and

@@ -12,52 +12,81 @@ hardened once and placed four times in the top (`tru_top`).
 ![Top layout](doc/tru_top_final.png)
 
 The top as routed: the four slices in R0, MY, MX and R180 around the spine,
-with the two output FIFO SRAMs at its east end (run 18).
+with the two output FIFO SRAMs at its east end (run 20).
+
+## Targets and results
+
+The specification's targets are given in the table below with the measured
+result and the run that measured it. Timing is at the slow corner
+(1.08 V, 125 C) with 5 % OCV and 250 ps setup uncertainty, from extracted
+parasitics, by the sign-off command. Run 20 is the release: both levels
+built from a clean clone and signed off with the release bars.
+
+| Target | Limit | Slice | Top | Run |
+| --- | --- | --- | --- | --- |
+| clk_core setup, slow corner | >= 0 at 8.333 ns | +1.322 ns | +0.454 ns | 20 |
+| Hold, worst corner and mode | >= 0 | +0.059 ns | +0.087 ns | 20 |
+| Setup TNS, every mode and corner | 0 | 0 | 0 | 20 |
+| Flat timing, every mode, slow and fast | >= 0 | | setup +0.454 ns, hold +0.087 ns, slices flat | 20 |
+| clk_lnk 100 MHz, clk_ring 20 MHz, scan shift 25 MHz | met | | met in func_on, func_off, scan_shift | 20 |
+| Probe words recorded | 1000 per 1000 | | 1000 | 20, bench workload |
+| Probe word to mark in all buffers | <= 8 cycles | | 6 cycles | 20, bench workload |
+| Last link beat to armed freeze | <= 11 cycles | | 7 cycles | 20, bench workload |
+| Slice outline | 3:2 at 52 % | 1.501; 50.3 % placed, 51.9 % final; die 1.001 of the outline | | 20 |
+| Slice keep-out facing the centre | 200 x 200 um | blocked, empty | R0, MY, MX, R180 | 20 |
+| Channels and margins | <= 40 um | | 39.84 um | 20 |
+| Supply taps, north and south | 6 VDD_CAP, 6 VSS, 4 VDD_AON | | 6, 6, 4 | 20 |
+| Power at the workload | | 64.1 mW (capture) | 307.6 mW (drain, slices at 65 mW) | 20 |
+| Static drop at the workload's power | 0.6 % slice, 1.0 % top | 0.025 % VDD_CAP, 0.034 % VSS | 0.59 % VDD_AON, 0.46 % VDD_CAP, 0.73 % VSS | 20 |
+| Sum of both levels' drops | <= 1.6 % (2 % at 1.25 x) | | 0.76 % (VSS), 0.48 % (VDD_CAP), 0.59 % (VDD_AON) | 20 |
+| Routing layers | slice Metal1 to Metal5, top to TopMetal1 | met | met | 20 |
+| Scan chains | <= 1,000 flops, one clock each | 5 x 798 (last 794) | 7 x 842 core, 416 link, 97 ring | 20 |
+| Cells at synthesis (plan), comparators | 17,000 and 14,000, 1 to 4 | 16,061, 3 comparators | 20,986 | 17 |
+| Cells in the final layout | | 22,617 | 33,694 | 20 |
+| DRC and LVS | no marker | pass (main and extra rules) | pass (main and extra rules) | 20 |
+| Coverage, lines and branches | >= 90 % | 99.2 %, 98.1 % | 98.2 %, 97.4 % | 20 |
+| Mutants caught, all and control | >= 85 % of 30, 70 % of 20 | 27 of 30, 15 of 20 | 27 of 30, 17 of 20 | 20 |
 
 ## Status
 
-**Both levels are signed off with three comparators a slice: the whole
-sign-off run of each level on its final layout ends in SIGNOFF PASS
-(run 18).** The figures below come from the layouts that `make final-top`
-builds from commit `67b25eb`, the whole sign-off runs of run 18 on them
-with the sign-off configurations of the same commit, and the project's own
-checks on those layouts. The RTL is frozen at commit `a6cb0de`, and no later
-commit changes an input of the layouts.
+**Release 1.0 is tagged `v1.0`. Both levels pass the sign-off command's
+whole run with the release bars (`signoff run --release`): SIGNOFF PASS for
+the slice and for the top (run 20).** The figures above come from the
+layouts that `make final-top` builds from commit `2569d79`, the release
+runs of run 20 on a clean clone of that commit, and the project's own
+checks on those layouts. The RTL is frozen at commit `a6cb0de`. The
+commits after `2569d79` up to the tag change only documents and run
+records.
 
 Closed:
 
-- The slice: whole sign-off, SIGNOFF PASS with 29 checks passed, DRC with
-  the kit's main and extra rules and LVS included, and the outline goal
-  (die 1.001 times the 3:2 outline at 52 % for the final cells) met
-  (run 18).
-- The top: whole sign-off in `func_on`, `func_off` and `scan_shift`,
-  SIGNOFF PASS with 30 checks passed, DRC with the kit's main rules
-  and LVS included, the slices and SRAMs as black boxes (run 18).
-- Comparator count: synthesis of both levels at 2, 3 and 4 comparators set
-  `NUM_TRIGGERS` to 3, the count whose larger miss against the planned sizes
-  is smallest (5.5 %). The slice has five scan chains and the top seven core
-  chains, 29 scan ports in all (run 17).
-- The merger uploads only whole records: a record that a rearm cuts is taken
-  back out of the output FIFO, and the bench compares every byte of every
-  record of the cut drain and its trailer (run 18, bench run `axi`).
-- The final slice is at 51.9 % (placed at 50.3 %): tie cells shared, the
-  SRAMs clocked three tree buffers above a leaf, which removed 320 hold
-  cells, and the outline derived from the final areas (run 18).
-- The top's worst path no longer needs extra margin: the flow times the
-  slow corner with sign-off's wire capacitance, the drain and test requests
-  are registered beside the merger, and repair adds no `sg13g2_buf_1`
-  (setup margin 0.1 ns, sign-off +0.629 ns). The spine of 110 rows keeps
-  run 16's cell density, and global routing ends one track over (run 18).
-- The clock-tree stage stops when a clock pin changes clock, and the top's
-  scan-shift hold stage times every mode and stops on a miss; both were
-  seen to stop on planted faults (`make clock-domains-selftest`,
-  `make eco-hold-guard-selftest`).
+- The slice: whole sign-off with the release bars, SIGNOFF PASS, DRC with
+  the kit's main rules and LVS included, and the outline goal (die 1.001
+  times the 3:2 outline at 52 % for the final cells) met. Its DRC with the
+  kit's extra rules, which a release of this size leaves out, passed in its
+  whole run that recorded the figures (run 20).
+- The top: whole sign-off with the release bars in `func_on`, `func_off`
+  and `scan_shift`, SIGNOFF PASS, DRC with the kit's main rules and LVS
+  included, the slices and SRAMs as black boxes. Its DRC with the kit's
+  extra rules ran once in a run of its own (`signoff/tru_top.drc_extra.toml`)
+  and found 14 slit-rule markers on the wide supply trunks and corridors;
+  they are now drawn as strips, and the rerun has no marker (run 20).
+- Every place where two requests meet on one register, address or resource
+  has its outcome in `doc/interface.rst` (section 10, 24 cases) and a case
+  in the testbench.
+- Hand-off: `make handoff` writes the GDS, LEF, Liberty and SPEF at three
+  corners, netlist, UPF, pin order, one stand-alone SDC a mode and the drop
+  reports of every rail for both levels, and `make handoff-check` times each
+  SDC in a fresh session against the sign-off's figures
+  (`doc/integration.rst`, run 20).
+- Comparator count 3, set by synthesis of both levels at 2, 3 and 4
+  comparators (run 17); the merger uploads only whole records (run 18);
+  the final slice at 51.9 % (run 18); the top's worst path without extra
+  margin and the spine sized for routing (run 18); the stage guards of the
+  tree and hold stages, each seen to stop on a planted fault (run 18).
 - Testbench: the ten runs pass on the RTL in the sign-off command's
   simulation and on the synthesized and final netlists of both levels, and
-  the slice's own bench (`tb/slice_tb.sv`) passes. Coverage is
-  98.1 % of lines and 97.3 % of branches at the top and 98.8 % of lines and 98.1 % of branches in the
-  slice. Mutants caught: 27 of 30 and 17 of 20 in control logic at the top, 28 of 30 and 15 of 20 in
-  control logic in the slice.
+  the slice's own bench (`tb/slice_tb.sv`) passes.
 - The project's own checks pass on the final layouts: four-state reset and
   clamp checks, memory test, scan shift through all 5 slice and 29 top
   chains, flat timing across the hierarchy in every mode at slow and fast,
@@ -68,53 +97,33 @@ Closed:
 
 Open: nothing is in `signoff/pending`.
 
-Not run: the kit's extra DRC rules and the density rules on the top, as its
-sign-off configuration sets (the extra rules ran on the slice; density on
-neither). The slices' power at the top is the planned 65 mW each
-(`macro_mw`), since their timing views carry none, so the top's power and
-drop figures are estimates for that part; the slice's own run reads
-64.1 mW.
+Not run: density rules at either level, as their sign-off configurations
+set. The slices' power at the top is the planned 65 mW each (`macro_mw`),
+since their timing views carry none, so the top's power and drop figures
+are estimates for that part; the slice's own run reads 64.1 mW.
 
-Known limits that are not misses: the top's own logic is 20,986 cells at
-synthesis against the planned 14,000 (under the locked ceiling of 28,000),
-and the hub about 85,200 against 82,000. A drain uploads one record every
-13.8 cycles at full change. The flow's slow-corner timing after routing
-reads the extraction without sign-off's wire capacitance scale and via
-resistances, so on the top it reads 0.3 ns more setup slack than sign-off
-(+0.938 against +0.629 ns). The router leaves 4 wire loops on Metal1 at
-clamp cells of the top, which break no rule (run 18). At a release only the
-slice's own bench counts for its mutants, which gives 26 of 30 (86.7 %,
-above the 85 % bar).
+Known limits that are not misses:
 
-## Targets and results
-
-The specification's targets are given in the table below with the measured
-result and the run that measured it. Timing is at the slow corner
-(1.08 V, 125 C) with 5 % OCV and 250 ps setup uncertainty, from extracted
-parasitics, by the sign-off command.
-
-| Target | Limit | Slice | Top | Run |
-| --- | --- | --- | --- | --- |
-| clk_core setup, slow corner | >= 0 at 8.333 ns | +1.322 ns | +0.629 ns | 18 |
-| Hold, worst corner and mode | >= 0 | +0.059 ns | +0.085 ns | 18 |
-| Setup TNS, every mode and corner | 0 | 0 | 0 | 18 |
-| Flat timing, every mode, slow and fast | >= 0 | | setup +0.629 ns, hold +0.085 ns, slices flat | 18 |
-| clk_lnk 100 MHz, clk_ring 20 MHz, scan shift 25 MHz | met | | met in func_on, func_off, scan_shift | 18 |
-| Probe words recorded | 1000 per 1000 | | 1000 | 18, bench workload |
-| Probe word to mark in all buffers | <= 8 cycles | | 6 cycles | 18, bench workload |
-| Last link beat to armed freeze | <= 11 cycles | | 7 cycles | 18, bench workload |
-| Slice outline | 3:2 at 52 % | 1.501; 50.3 % placed, 51.9 % final; die 1.001 of the outline | | 18 |
-| Slice keep-out facing the centre | 200 x 200 um | blocked, empty | R0, MY, MX, R180 | 18 |
-| Channels and margins | <= 40 um | | 39.84 um | 18 |
-| Supply taps, north and south | 6 VDD_CAP, 6 VSS, 4 VDD_AON | | 6, 6, 4 | 18 |
-| Power at the workload | | 64.1 mW (capture) | 307.6 mW (drain, slices at 65 mW) | 18 |
-| Static drop at the workload's power | 0.6 % slice, 1.0 % top | 0.025 % VDD_CAP, 0.034 % VSS | 0.49 % VDD_AON, 0.76 % VDD_CAP, 0.88 % VSS | 18 |
-| Sum of both levels' drops | <= 1.6 % (2 % at 1.25 x) | | 0.91 % (VSS), 0.79 % (VDD_CAP), 0.49 % (VDD_AON) | 18 |
-| Routing layers | slice Metal1 to Metal5, top to TopMetal1 | met | met | 18 |
-| Scan chains | <= 1,000 flops, one clock each | 5 x 798 (last 794) | 7 x 842 core, 416 link, 97 ring | 18 |
-| Cells at synthesis (plan), comparators | 17,000 and 14,000, 1 to 4 | 16,061, 3 comparators | 20,986 | 17 |
-| Cells in the final layout | | 22,617 | 33,889 | 18 |
-| DRC and LVS | no marker | pass (main and extra rules) | pass (main rules) | 18 |
+- The top's own logic is 20,986 cells at synthesis against the planned
+  14,000 (under the locked ceiling of 28,000), and the hub about 85,200
+  against 82,000.
+- A drain uploads one record every 13.8 cycles at full change.
+- The flow's slow-corner timing after routing reads the extraction without
+  sign-off's wire capacitance scale and via resistances, so on the top it
+  reads about 0.3 ns more setup slack than sign-off (+0.781 against
+  +0.454 ns).
+- The top's scan-shift hold stage checks every mode after routing on the
+  same unscaled extraction, so its guard against functional setup misses
+  also reads about 0.3 ns optimistic at slow.
+- The hand-off parasitics are one nominal extraction for every corner, which
+  reads up to 0.33 ns more setup slack at slow on the top's worst path
+  than the sign-off's own extraction.
+- The router counts 20 wire loops on Metal1 after the top's ECO stages,
+  which break no rule (run 20).
+- At a release the slice's extra bench (`tb/slice_tb.sv`) does not count
+  for its coverage and mutants. Without it the slice's release run reads
+  98.1 % of branches and 27 of 30 mutants, and with it 98.8 % and 28 of 30
+  (run 20).
 
 ## Building and testing
 
