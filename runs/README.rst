@@ -38,9 +38,9 @@ Run  Level and change                  Stage         WNS (ns)  TNS (ns)  Hold (n
 20   both, release from a clean clone  release       +0.454    0         +0.087     1         0    \-
 ===  ================================  ============  ========  ========  =========  ========  ===  ==========
 
-Release 1.0 is the commit tagged ``v1.0``. Its figures are those of run 20,
-whose release runs were made on a clean clone of commit ``2569d79``; the
-commits after it up to the tag change only documents and run records.
+Release 1.0 is commit ``43de27b``, tagged ``v1.0``. Its figures are those
+of run 20, whose release runs were made on a clean clone of commit
+``2569d79``; the commits after it change only documents and run records.
 
 Run 11 is the first to reach detailed routing. Its slacks and DRC count are
 the sign-off command's, from extracted parasitics and the kit's rule deck, and

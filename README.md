@@ -49,14 +49,14 @@ built from a clean clone and signed off with the release bars.
 
 ## Status
 
-**Release 1.0 is tagged `v1.0`. Both levels pass the sign-off command's
+**Release 1.0 is commit `43de27b`, tagged `v1.0`. Both levels pass the sign-off command's
 whole run with the release bars (`signoff run --release`): SIGNOFF PASS for
 the slice and for the top (run 20).** The figures above come from the
 layouts that `make final-top` builds from commit `2569d79`, the release
 runs of run 20 on a clean clone of that commit, and the project's own
 checks on those layouts. The RTL is frozen at commit `a6cb0de`. The
-commits after `2569d79` up to the tag change only documents and run
-records.
+commits after `2569d79` change only documents and run records. CI
+(`bash .ci/run`) passed on a clean clone of `43de27b`.
 
 Closed:
 
