@@ -123,14 +123,42 @@ The own checks (``make -k checks``) passed in the clone, as they did on the
 working build with ``make -k checks-selftest``, where every selftest found
 its fault. The drop sums of both levels are 0.59 % on VDD_AON, 0.48 % on
 VDD_CAP and 0.76 % on VSS, against 1.6 %. Flat timing reads +0.454 ns of
-setup and +0.087 ns of hold, equal to the top's sign-off. ``make handoff
-handoff-check handoff-selftest`` wrote the hand-off views of both levels
+setup and +0.087 ns of hold, equal to the top's sign-off. On the working
+build, ``make handoff handoff-check handoff-selftest`` wrote the hand-off
+views of both levels
 and read every mode's SDC at every corner in a fresh session: the SDCs give
 the sign-off's slack within 4 ps on the top and 15 ps on the slice, and the
 hand-off parasitics read 0.33 ns more setup at slow on the top's worst path
 than the sign-off's own extraction. The floorplan script reads 40.8 % on the
 final top, the stage guards' selftests stop on their faults, and the link
 model (``make model``) finds no error in 607,432 states.
+
+The hand-off check's worst slacks are given in the table below in ns, as
+``make handoff-check`` wrote it (``build/handoff/check/timing.rst``), with
+the columns of ``runs/19_handoff.rst``: Setup and Hold are the
+sign-off's, SO SPEF the hand-off SDC on the sign-off's parasitics and
+Hand-off the hand-off SDC on the hand-off parasitics.
+
+=========  ==========  ======  ========  ========  ========  ======  ======  ========  ========  ========  ======  ======
+Level      Mode        Corner     Setup   SO SPEF  Hand-off  SDC ps   RC ps      Hold   SO SPEF  Hand-off  SDC ps   RC ps
+=========  ==========  ======  ========  ========  ========  ======  ======  ========  ========  ========  ======  ======
+tru_slice  func        slow      +1.322    +1.322    +1.314      +0      -8    +0.351    +0.351    +0.336      +0     -15
+tru_slice  func        typ       +2.880    +2.866    +2.863     -14      -3    +0.218    +0.218    +0.221      +0      +3
+tru_slice  func        fast      +3.581    +3.567    +3.569     -15      +2    +0.122    +0.136    +0.135     +13      -1
+tru_slice  scan_shift  slow     +23.988   +23.980   +24.135      -9    +155    +0.201    +0.209    +0.198      +8     -11
+tru_slice  scan_shift  typ      +25.148   +25.134   +25.136     -14      +2    +0.115    +0.128    +0.118     +12     -10
+tru_slice  scan_shift  fast     +25.791   +25.777   +25.717     -15     -60    +0.059    +0.072    +0.065     +13      -8
+tru_top    func_on     slow      +0.454    +0.454    +0.784      +0    +330    +0.253    +0.253    +0.239      +0     -14
+tru_top    func_on     typ       +2.519    +2.518    +2.515      +0      -4    +0.155    +0.151    +0.151      -3      +0
+tru_top    func_on     fast      +3.117    +3.121    +3.085      +4     -36    +0.087    +0.084    +0.084      -4      +0
+tru_top    func_off    slow      +0.454    +0.454    +0.784      +0    +330    +0.253    +0.253    +0.239      +0     -14
+tru_top    func_off    typ       +2.519    +2.518    +2.515      +0      -4    +0.155    +0.151    +0.151      -3      +0
+tru_top    func_off    fast      +3.117    +3.121    +3.085      +4     -36    +0.087    +0.084    +0.084      -4      +0
+tru_top    scan_shift  slow     +18.038   +18.039   +18.119      +2     +80    +0.253    +0.253    +0.239      +0     -14
+tru_top    scan_shift  typ      +18.723   +18.725   +18.726      +2      +2    +0.155    +0.151    +0.151      -3      +0
+tru_top    scan_shift  fast     +19.118   +19.120   +19.089      +2     -31    +0.087    +0.084    +0.084      -4      +0
+=========  ==========  ======  ========  ========  ========  ======  ======  ========  ========  ========  ======  ======
+
 
 Not run and open points
 =======================
