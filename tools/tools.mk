@@ -56,6 +56,10 @@ endef
 export TIE_SHARE_HOOK := $(CURDIR)/$(TOOLS_DIR)/hooks/share_ties.tcl
 LAYOUT_HOOKS          := $(TOOLS_DIR)/hooks/share_ties.tcl
 
+# Routed parasitics come from OpenROAD's extractor, started by the stages
+# after routing on the layout's DEF
+export RC_EXTRACT_COMMAND := $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+
 # ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
