@@ -16,7 +16,7 @@ BUILD := build
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-slice place-slice synth-top place-top place route-slice final-slice \
-        final-top handoff handoff-slice handoff-check handoff-selftest signoff-slice signoff model bench \
+        final-top flow-timing handoff handoff-slice handoff-check handoff-selftest signoff-slice signoff model bench \
         ci-flow equivalence-slice check-floorplan \
         check-floorplan-selftest FORCE
 
@@ -86,6 +86,10 @@ HANDOFF_ROOT      ?= $(BUILD)/handoff
 HANDOFF_CHECK_DIR ?= $(HANDOFF_ROOT)/check
 HANDOFF_LEVELS    := tru_slice:func,scan_shift tru_top:func_on,func_off,scan_shift
 
+# Largest gap in worst slack, at any mode and corner, between the hand-off
+# parasitics and sign-off's own
+HANDOFF_TOLERANCE_PS ?= 20
+
 # Each mode's constraints at each corner in a fresh timing session, on the
 # hand-off files alone, against the sign-off's slacks. It builds nothing.
 handoff-check:
@@ -94,13 +98,26 @@ handoff-check:
 	$(MAKE) --no-print-directory LEVEL=tru_top handoff-check-level SLICE_VIEWS=$(HANDOFF_ROOT)/tru_slice
 	$(PYTHON) scripts/handoff_table.py --results $(HANDOFF_CHECK_DIR) --signoff $(BUILD)/signoff \
 	    $(foreach level,$(HANDOFF_LEVELS),--level $(subst $(comma), ,$(subst :, ,$(level)))) \
-	    --output $(HANDOFF_CHECK_DIR)/timing.rst
+	    --parasitics-tolerance-ps $(HANDOFF_TOLERANCE_PS) --output $(HANDOFF_CHECK_DIR)/timing.rst
 
-# Five bad inputs: for the check, a hand-off folder without the slice's
+# The flow's worst setup and hold of every mode and corner on the final
+# layouts against the sign-off runs' figures; more than TIMING_TOLERANCE_PS
+# apart fails
+TIMING_TOLERANCE_PS ?= 20
+
+flow-timing: final-top
+	$(MAKE) --no-print-directory LEVEL=tru_slice flow-timing-level
+	$(MAKE) --no-print-directory LEVEL=tru_top flow-timing-level
+	$(PYTHON) scripts/timing_table.py --results $(BUILD) --signoff $(BUILD)/signoff \
+	    $(foreach level,$(HANDOFF_LEVELS),--level $(subst $(comma), ,$(subst :, ,$(level)))) \
+	    --tolerance-ps $(TIMING_TOLERANCE_PS) --output $(BUILD)/timing.rst
+
+# Six bad inputs: for the check, a hand-off folder without the slice's
 # scan-shift constraints, one whose functional constraints hold no clock and
-# so time no path, and one whose functional constraints source the sign-off's
-# port budget script; for the contents list, a GDS that is not the one signed
-# off; for the drop reports, a rail without the solver's voltages.
+# so time no path, one whose functional constraints source the sign-off's
+# port budget script, and a top whose slow parasitics are the nominal
+# extraction; for the contents list, a GDS that is not the one signed off;
+# for the drop reports, a rail without the solver's voltages.
 HANDOFF_FAULT_DIR := $(BUILD)/handoff_fault
 
 handoff-selftest:
@@ -130,6 +147,18 @@ handoff-selftest:
 	  if [ $$status -ne 0 ] && grep -q "reads another file" $(HANDOFF_FAULT_DIR)/sourced.log; then \
 	    echo "selftest: the constraints that source a file stopped the check"; \
 	  else echo "SELFTEST FAILED: $(HANDOFF_FAULT_DIR)/sourced.log (exit $$status)"; exit 1; fi
+	@mkdir -p $(HANDOFF_FAULT_DIR)/tru_top
+	@for file in $(HANDOFF_ROOT)/tru_top/*; do ln -s $$(realpath $$file) $(HANDOFF_FAULT_DIR)/tru_top/; done
+	ln -sf $$(realpath $(HANDOFF_ROOT)/tru_top/tru_top_typ.spef) $(HANDOFF_FAULT_DIR)/tru_top/tru_top_slow.spef
+	@$(MAKE) --no-print-directory LEVEL=tru_top handoff-check-level HANDOFF_ROOT=$(HANDOFF_FAULT_DIR) \
+	  HANDOFF_MODES=func_on SLICE_VIEWS=$(HANDOFF_ROOT)/tru_slice > $(HANDOFF_FAULT_DIR)/nominal.log 2>&1 \
+	  && $(PYTHON) scripts/handoff_table.py --results $(HANDOFF_FAULT_DIR)/check --signoff $(BUILD)/signoff \
+	    --level tru_top func_on --parasitics-tolerance-ps $(HANDOFF_TOLERANCE_PS) \
+	    --output $(HANDOFF_FAULT_DIR)/nominal.rst >> $(HANDOFF_FAULT_DIR)/nominal.log 2>&1; status=$$?; \
+	  grep -h "HANDOFF CHECK FAIL" $(HANDOFF_FAULT_DIR)/nominal.log | head -2; \
+	  if [ $$status -ne 0 ] && grep -q "HANDOFF CHECK FAIL: parasitics .* tru_top func_on slow setup" $(HANDOFF_FAULT_DIR)/nominal.log; then \
+	    echo "selftest: the nominal parasitics at the slow corner stopped the check"; \
+	  else echo "SELFTEST FAILED: $(HANDOFF_FAULT_DIR)/nominal.log (exit $$status)"; exit 1; fi
 	rm $(HANDOFF_FAULT_DIR)/tru_slice/tru_slice.gds
 	{ cat $(HANDOFF_ROOT)/tru_slice/tru_slice.gds; printf '\0'; } > $(HANDOFF_FAULT_DIR)/tru_slice/tru_slice.gds
 	@$(PYTHON) scripts/handoff_readme.py $(HANDOFF_FAULT_DIR)/tru_slice --level tru_slice --modes func \
@@ -194,6 +223,7 @@ export REPORT_DIR := $(LEVEL_DIR)/reports
 RESULT_DIR        := $(LEVEL_DIR)/pnr
 CONFIG            := flow/$(LEVEL)/config.mk
 COMMON_TCL        := $(addprefix flow/common/,load.tcl open.tcl report.tcl tracks.tcl route_layers.tcl wire_rc.tcl) $(LAYOUT_HOOKS)
+ROUTED_TCL        := flow/common/parasitics.tcl flow/common/extract_rc.tcl
 
 # RTL sources as the design file lists them
 DESIGN_JSON ?= designs/$(DESIGN_NAME).json
@@ -253,7 +283,7 @@ $(eval $(call layout_stage,detail_route,$(RESULT_DIR)/global_route.odb,))
 # routed database, each from flow/LEVEL/NAME.tcl, with ECO_SDC_NAME as its
 # constraints where it needs another mode's.
 define eco_stage
-$(RESULT_DIR)/$(1).sha: $(2) flow/$(LEVEL)/$(1).tcl flow/$(LEVEL)/eco.mk $(COMMON_TCL) $(CONFIG) $(or $(ECO_SDC_$(1)),$(SDC_FILE)) \
+$(RESULT_DIR)/$(1).sha: $(2) flow/$(LEVEL)/$(1).tcl flow/$(LEVEL)/eco.mk $(COMMON_TCL) $(ROUTED_TCL) $(CONFIG) $(or $(ECO_SDC_$(1)),$(SDC_FILE)) \
     $(foreach mode,$(ECO_MODES),constraints/$(DESIGN_NAME).$(mode).sdc) FORCE
 	$$(stamp)
 
@@ -287,7 +317,7 @@ final: $(FINAL_GDS) views
 
 views: $(FINAL_LEF) $(FINAL_LIBS)
 
-$(FINAL_DIR)/final.sha: $(ROUTED_ODB) flow/common/final.tcl $(COMMON_TCL) $(CONFIG) $(SDC_FILE) FORCE
+$(FINAL_DIR)/final.sha: $(ROUTED_ODB) flow/common/final.tcl $(COMMON_TCL) $(ROUTED_TCL) $(CONFIG) $(SDC_FILE) FORCE
 	$(stamp)
 
 $(FINAL_ODB): $(FINAL_DIR)/final.sha
@@ -346,9 +376,9 @@ CORNER_fast := fast_1p32V_m40C
 
 handoff-level: $(HANDOFF_DIR)/README.rst
 
-# The final stage and each view's session write these beside their results
+# The final stage writes these beside its database
 $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).v: | $(FINAL_ODB) ;
-$(foreach corner,slow typ fast,$(eval $(FINAL_DIR)/$(DESIGN_NAME)_$(corner).spef: | $(FINAL_DIR)/$(DESIGN_NAME)_$(corner).lib ;))
+$(foreach corner,slow typ fast,$(eval $(FINAL_DIR)/$(DESIGN_NAME)_$(corner).spef: | $(FINAL_ODB) ;))
 
 $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COPIES)): $(HANDOFF_DIR)/%: $(FINAL_DIR)/%
 	@mkdir -p $(@D)
@@ -395,6 +425,28 @@ $(HANDOFF_DIR)/README.rst: $(HANDOFF_FILES) scripts/handoff_readme.py
 	$(PYTHON) scripts/handoff_readme.py $(HANDOFF_DIR) --level $(DESIGN_NAME) --modes $(HANDOFF_MODES) \
 	    --rails $(HANDOFF_RAILS) --blocks $(HARDENED_BLOCKS) --final-gds $(FINAL_GDS) \
 	    --signoff-report $(wildcard $(BUILD)/signoff/*/report.json) || { rm -f $@; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Flow timing by mode and corner
+# ------------------------------------------------------------------------------
+
+# Each mode at each corner in a session of its own on the final layout, as
+# sign-off times them, for the table against sign-off's slacks
+TIMING_DIR := $(LEVEL_DIR)/timing
+
+define mode_timing_rule
+$(TIMING_DIR)/$(1).$(2).txt: export TIMING_MODE := $(1)
+$(TIMING_DIR)/$(1).$(2).txt: export TIMING_SDC := constraints/$(DESIGN_NAME).$(1).sdc
+$(TIMING_DIR)/$(1).$(2).txt: export VIEW_CORNER := $(2)
+$(TIMING_DIR)/$(1).$(2).txt: export VIEW_LIBS := $(VIEW_LIBS_$(2))
+$(TIMING_DIR)/$(1).$(2).txt: $(FINAL_ODB) flow/common/mode_timing.tcl constraints/$(DESIGN_NAME).$(1).sdc \
+    $(wildcard constraints/*.tcl)
+	$$(call run_layout,flow/common/mode_timing.tcl,timing_$(1)_$(2),$(FINAL_ODB),$$@)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,$(eval $(call mode_timing_rule,$(mode),$(corner)))))
+
+.PHONY: flow-timing-level
+flow-timing-level: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,$(TIMING_DIR)/$(mode).$(corner).txt))
 
 # ------------------------------------------------------------------------------
 # Hand-off check

@@ -36,9 +36,11 @@ def expected_files(level, modes, rails, blocks):
     ]
     for corner, name in CORNERS.items():
         files.append((f"{level}_{corner}.lib", f"timing view at {name}, from the final layout"))
+    scales = {"slow": "maximum RC (nominal capacitance times 1.12)", "typ": "nominal RC",
+              "fast": "minimum RC (nominal capacitance times 0.88)"}
     for corner, name in CORNERS.items():
         files.append((f"{level}_{corner}.spef",
-                      f"parasitics for the {name} view, from the flow's own extraction"))
+                      f"parasitics at {name}, {scales[corner]}"))
     for mode in modes:
         files.append((f"{level}.{mode}.sdc",
                       f"constraints of mode {mode}, resolved on the final layout, sourcing nothing"))
@@ -112,8 +114,9 @@ def main():
         "the slow corner's view and parasitics, and written back with every value resolved. The port",
         "delays count from the clock pin of the register nearest the clock tree's mean arrival",
         "(``-reference_pin``), as the project's constraints set them, and the units are named in each",
-        "file. The parasitics come from the flow's extraction, one set of wire RC for every corner; the",
-        "sign-off extracts its own, with the wire capacitance scaled by 1.12 at slow and 0.88 at fast.",
+        "file. Each corner's parasitics come from the extraction with the kit's rules and the technology",
+        "LEF's cut resistances, as sign-off extracts, with the capacitance at its maximum (slow), nominal",
+        "(typical) or minimum (fast) value.",
         "A written SDC keeps no comments, so the reason for each exception stands in the project's",
         "constraints and their document. The drop reports and maps read the sign-off run's static IR",
         "results at the workload's power.",

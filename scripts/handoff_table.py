@@ -35,6 +35,8 @@ def main():
     parser.add_argument("--signoff", required=True, help="folder of the sign-off runs, one folder a level")
     parser.add_argument("--level", required=True, action="append", nargs="+", metavar=("LEVEL", "MODE"),
                         help="a level and its modes; repeat for each level")
+    parser.add_argument("--parasitics-tolerance-ps", type=float, required=True,
+                        help="largest gap in worst slack between the hand-off and the sign-off parasitics")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -77,6 +79,7 @@ def main():
                       for index, (cell, width) in enumerate(zip(titles, widths)))
     lines = [rule, title, rule]
     negative = []
+    apart = []
     for row in rows:
         cells = [f"{row['level']:<9}", f"{row['mode']:<10}", f"{row['corner']:<6}"]
         for index, side in enumerate(("setup", "hold")):
@@ -84,6 +87,9 @@ def main():
             signoff_spef, own = row["signoff"][index], row["handoff"][index]
             cells += [f"{figure:>+8.3f}", f"{signoff_spef:>+8.3f}", f"{own:>+8.3f}",
                       f"{round((signoff_spef - figure) * 1e3):>+6d}", f"{round((own - signoff_spef) * 1e3):>+6d}"]
+            if abs(own - signoff_spef) * 1e3 > arguments.parasitics_tolerance_ps:
+                apart.append(f"{row['level']} {row['mode']} {row['corner']} {side}: {own:+.4f} ns with the hand-off "
+                             f"parasitics, {signoff_spef:+.4f} ns with sign-off's")
             for parasitics, value in zip(PARASITICS, (own, signoff_spef)):
                 if value < 0:
                     negative.append(f"{row['level']} {row['mode']} {row['corner']} {side} "
@@ -95,11 +101,14 @@ def main():
         stream.write(text)
     print(text)
 
-    if negative:
-        for miss in negative:
-            print(f"HANDOFF CHECK FAIL: negative slack, {miss}")
+    for miss in apart:
+        print(f"HANDOFF CHECK FAIL: parasitics more than {arguments.parasitics_tolerance_ps:g} ps apart, {miss}")
+    for miss in negative:
+        print(f"HANDOFF CHECK FAIL: negative slack, {miss}")
+    if apart or negative:
         return 1
-    print(f"HANDOFF CHECK PASS: {len(rows)} modes and corners, both parasitics, every slack read")
+    print(f"HANDOFF CHECK PASS: {len(rows)} modes and corners, both parasitics, every slack read, "
+          f"hand-off parasitics within {arguments.parasitics_tolerance_ps:g} ps of sign-off's")
     return 0
 
 

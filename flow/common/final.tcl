@@ -24,12 +24,12 @@ write_sdc $final.sdc
 
 tee -quiet -file $::env(REPORT_DIR)/final_antennas.rpt {check_antennas -verbose}
 
-# Extraction fills the database only; timing reads the written SPEF back
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $final.spef
-read_spef -corner slow $final.spef
-read_spef -corner fast $final.spef
+# Extraction fills the database only; timing reads the written SPEF back.
+# The views and the hand-off take these files.
+source $::env(FLOW_COMMON)/parasitics.tcl
+extract_corners $final
+read_corner_parasitics $final
+read_constraints_on_parasitics $final
 report_stage final
 tee -quiet -append -file $::env(REPORT_DIR)/final.rpt {report_worst_slack -min}
 tee -quiet -append -file $::env(REPORT_DIR)/final.rpt {report_clock_skew}

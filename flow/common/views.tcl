@@ -31,13 +31,12 @@ set test_mode_ports [get_ports -quiet test_mode]
 if {[llength $test_mode_ports]} {
     unset_case_analysis $test_mode_ports
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Extraction fills the database only; timing reads the written SPEF back
+# The final stage extracted every corner
 set spef $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
+if {![file isfile $spef]} {
+    error "$spef is missing; the final stage writes it"
+}
 read_spef $spef
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib

@@ -95,6 +95,7 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export MAX_WIRE_LENGTH                    = 400
 export SLOW_WIRE_CAP_SCALE                = 1.12
+export FAST_WIRE_CAP_SCALE                = 0.88
 export SETUP_SLACK_MARGIN                 = 0.0
 export HOLD_SLACK_MARGIN                  = 0.15
 export CTS_MAX_SKEW                       = 0.15

@@ -107,6 +107,7 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export MAX_WIRE_LENGTH                    = 400
 export SLOW_WIRE_CAP_SCALE                = 1.12
+export FAST_WIRE_CAP_SCALE                = 0.88
 # Repeaters of 400 um on sg13g2_buf_1 take 0.5 to 0.6 ns each at the slow
 # corner, and repair resized none of them on paths that the flow's estimate
 # passed; sign-off then read 0.4 ns less on the register file's read paths

@@ -22,12 +22,9 @@ set stage_cell [[ord::get_db] findMaster sg13g2_buf_4]
 # Latency on the routed wires
 # ------------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef [file rootname $::env(STAGE_OUTPUT)].spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+source $::env(FLOW_COMMON)/parasitics.tcl
+extract_corners [file rootname $::env(STAGE_OUTPUT)]
+read_corner_parasitics [file rootname $::env(STAGE_OUTPUT)]
 
 # Mean arrival at the clock pins of a clock's registers, slow corner
 proc mean_latency {clock} {

@@ -34,29 +34,51 @@ foreach mode $::env(ECO_MODES) {
         define_scene ${mode}_slow -mode $mode -liberty $slow_libs
         define_scene ${mode}_fast -mode $mode -liberty $fast_libs
     }
-    set sdc $constraints/$::env(DESIGN_NAME).$mode.sdc
-    if {[catch {read_sdc -mode $mode $sdc} message]} {
-        error "mode $mode can't be read from $sdc: $message"
+}
+
+# The port budgets count from the registers' mean clock arrival, so each
+# mode's constraints are read on the routed wires
+proc read_mode_constraints {} {
+    foreach mode $::env(ECO_MODES) {
+        set_mode $mode
+        set sdc $::constraints/$::env(DESIGN_NAME).$mode.sdc
+        if {[catch {read_sdc -mode $mode $sdc} message]} {
+            error "mode $mode can't be read from $sdc: $message"
+        }
+        if {[llength [all_clocks]] == 0} {
+            error "mode $mode has no clocks in $sdc"
+        }
+        unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+        set_propagated_clock [all_clocks]
     }
-    if {[llength [all_clocks]] == 0} {
-        error "mode $mode has no clocks in $sdc"
-    }
-    unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
-    set_propagated_clock [all_clocks]
 }
 
 # ------------------------------------------------------------------------------
 # Parasitics of the routed wires
 # ------------------------------------------------------------------------------
 
-# Every scene takes the one extraction. A scene left without it would be
-# timed on bare pins and look far better than it is, so each scene's wire
-# capacitance over all nets must come to that of the others.
-proc read_routed_parasitics {spef} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
+# Every scene takes the extraction of its corner. A scene left without it
+# would be timed on bare pins and look far better than it is, so each
+# scene's wire capacitance over all nets, taken back to nominal by its
+# corner's scale, must come to that of the others.
+source $::env(FLOW_COMMON)/parasitics.tcl
+
+proc read_scene_parasitics {base} {
+    foreach scene [get_scenes] {
+        set corner [lindex [split [get_name $scene] _] end]
+        if {![dict exists $::rc_corner_scales $corner]} {
+            error "scene [get_name $scene] names no corner"
+        }
+        read_spef -corner [get_name $scene] ${base}_$corner.spef
+    }
+}
+
+# The files are read again after the constraints for the loads that they set
+proc read_routed_parasitics {base} {
+    extract_corners $base
+    read_scene_parasitics $base
+    read_mode_constraints
+    read_scene_parasitics $base
 
     with_output_to_variable annotation {report_parasitic_annotation}
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing] || $missing > 0} {
@@ -65,19 +87,20 @@ proc read_routed_parasitics {spef} {
     set nets [get_nets *]
     set totals {}
     foreach scene [get_scenes] {
+        set corner [lindex [split [get_name $scene] _] end]
         set total 0.0
         foreach net $nets {
             set total [expr {$total + [$net wire_capacitance $scene max]}]
         }
-        dict set totals [get_name $scene] $total
+        dict set totals [get_name $scene] [expr {$total / [dict get $::rc_corner_scales $corner]}]
     }
     set most [tcl::mathfunc::max {*}[dict values $totals]]
     dict for {name total} $totals {
         if {$most <= 0 || $total < 0.99 * $most} {
-            error [format "scene %s has %.1f pF of wire against %.1f pF in another" $name [expr {$total * 1e12}] [expr {$most * 1e12}]]
+            error [format "scene %s has %.1f pF of nominal wire against %.1f pF in another" $name [expr {$total * 1e12}] [expr {$most * 1e12}]]
         }
     }
-    puts [format "parasitics: %d scenes, %.1f pF of wire each" [dict size $totals] [expr {$most * 1e12}]]
+    puts [format "parasitics: %d scenes, %.1f pF of nominal wire each" [dict size $totals] [expr {$most * 1e12}]]
 }
 
 # Worst setup and hold of each scene, one line a scene; returns the scenes
@@ -119,8 +142,8 @@ proc report_modes {file label setup_margin} {
 }
 
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0.0}]
-set spef [file rootname $::env(STAGE_OUTPUT)].spef
-read_routed_parasitics $spef
+set parasitics [file rootname $::env(STAGE_OUTPUT)]
+read_routed_parasitics $parasitics
 report_modes $::env(REPORT_DIR)/eco_hold_before.rpt before $setup_margin
 
 # ------------------------------------------------------------------------------
@@ -174,7 +197,7 @@ tee -quiet -file $::env(REPORT_DIR)/eco_hold_antennas.rpt {check_antennas -verbo
 
 # The stage stops before the database is written when any mode ends below
 # its setup margin or below 0 for hold, at either corner
-read_routed_parasitics $spef
+read_routed_parasitics $parasitics
 set misses [report_modes $::env(REPORT_DIR)/eco_hold_after.rpt after $setup_margin]
 
 # Paths that miss, under the table

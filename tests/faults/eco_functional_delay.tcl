@@ -15,11 +15,9 @@ set delay [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 # Worst register endpoint of the functional mode
 # ------------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef [file rootname $::env(STAGE_OUTPUT)].spef
-write_spef $spef
-read_spef $spef
+source $::env(FLOW_COMMON)/parasitics.tcl
+extract_corners [file rootname $::env(STAGE_OUTPUT)]
+read_corner_parasitics [file rootname $::env(STAGE_OUTPUT)]
 
 set endpoint NULL
 foreach path [find_timing_paths -path_delay max -group_path_count 200 -sort_by_slack] {
