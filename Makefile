@@ -16,7 +16,7 @@ BUILD := build
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-slice place-slice synth-top place-top place route-slice final-slice \
-        final-top flow-timing handoff handoff-slice handoff-check handoff-selftest signoff-slice signoff model bench \
+        final-top flow-timing flow-timing-selftest handoff handoff-slice handoff-check handoff-selftest signoff-slice signoff model bench \
         ci-flow equivalence-slice check-floorplan \
         check-floorplan-selftest FORCE
 
@@ -111,6 +111,36 @@ flow-timing: final-top
 	$(PYTHON) scripts/timing_table.py --results $(BUILD) --signoff $(BUILD)/signoff \
 	    $(foreach level,$(HANDOFF_LEVELS),--level $(subst $(comma), ,$(subst :, ,$(level)))) \
 	    --tolerance-ps $(TIMING_TOLERANCE_PS) --output $(BUILD)/timing.rst
+
+# A top whose slow parasitics are the nominal extraction, as the flow read
+# them before: the table must find its functional setup too far from
+# sign-off's. A results folder without the slice's files must fail too.
+FLOW_TIMING_FAULT_DIR := $(BUILD)/flow_timing_fault
+
+flow-timing-selftest:
+	@rm -rf $(FLOW_TIMING_FAULT_DIR) && mkdir -p $(FLOW_TIMING_FAULT_DIR)/final
+	ln -s $$(realpath $(BUILD)/tru_top/final/tru_top.odb) $(FLOW_TIMING_FAULT_DIR)/final/tru_top.odb
+	ln -s $$(realpath $(BUILD)/tru_top/final/tru_top_typ.spef) $(FLOW_TIMING_FAULT_DIR)/final/tru_top_slow.spef
+	$(MAKE) --no-print-directory LEVEL=tru_top FINAL_ODB=$(FLOW_TIMING_FAULT_DIR)/final/tru_top.odb \
+	  TIMING_DIR=$(FLOW_TIMING_FAULT_DIR)/tru_top/timing LOG_DIR=$(FLOW_TIMING_FAULT_DIR)/logs \
+	  REPORT_DIR=$(FLOW_TIMING_FAULT_DIR)/reports $(FLOW_TIMING_FAULT_DIR)/tru_top/timing/func_on.slow.txt
+	@for corner in typ fast; do test -f $(BUILD)/tru_top/timing/func_on.$$corner.txt \
+	  || { echo "FAILED: run make flow-timing first"; exit 1; }; \
+	  ln -s $$(realpath $(BUILD)/tru_top/timing/func_on.$$corner.txt) $(FLOW_TIMING_FAULT_DIR)/tru_top/timing/; done
+	@$(PYTHON) scripts/timing_table.py --results $(FLOW_TIMING_FAULT_DIR) --signoff $(BUILD)/signoff \
+	  --level tru_top func_on --tolerance-ps $(TIMING_TOLERANCE_PS) --output $(FLOW_TIMING_FAULT_DIR)/nominal.rst \
+	  > $(FLOW_TIMING_FAULT_DIR)/nominal.log 2>&1; status=$$?; \
+	  grep -h "FLOW TIMING FAIL" $(FLOW_TIMING_FAULT_DIR)/nominal.log | head -3; \
+	  if [ $$status -ne 0 ] && grep -q "FLOW TIMING FAIL: more than .* tru_top func_on slow setup" $(FLOW_TIMING_FAULT_DIR)/nominal.log; then \
+	    echo "selftest: the nominal parasitics at the slow corner failed the table"; \
+	  else echo "SELFTEST FAILED: $(FLOW_TIMING_FAULT_DIR)/nominal.log (exit $$status)"; exit 1; fi
+	@$(PYTHON) scripts/timing_table.py --results $(FLOW_TIMING_FAULT_DIR) --signoff $(BUILD)/signoff \
+	  --level tru_slice func --tolerance-ps $(TIMING_TOLERANCE_PS) --output $(FLOW_TIMING_FAULT_DIR)/missing.rst \
+	  > $(FLOW_TIMING_FAULT_DIR)/missing.log 2>&1; status=$$?; \
+	  grep -h "FLOW TIMING FAIL" $(FLOW_TIMING_FAULT_DIR)/missing.log | head -1; \
+	  if [ $$status -ne 0 ] && grep -q "FLOW TIMING FAIL: .*func.slow.txt" $(FLOW_TIMING_FAULT_DIR)/missing.log; then \
+	    echo "selftest: the missing results failed the table"; \
+	  else echo "SELFTEST FAILED: $(FLOW_TIMING_FAULT_DIR)/missing.log (exit $$status)"; exit 1; fi
 
 # Six bad inputs: for the check, a hand-off folder without the slice's
 # scan-shift constraints, one whose functional constraints hold no clock and
