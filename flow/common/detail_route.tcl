@@ -24,11 +24,9 @@ global_connect
 # Detailed route
 # ------------------------------------------------------------------------------
 
-# Wires may run on Metal1 between neighbouring cells unless the level keeps
-# Metal1 for the ways into pins. The grid alone uses the layers above the
-# signal stack.
-set bottom_layer [expr {[info exists ::env(ROUTE_BOTTOM_LAYER)] ? $::env(ROUTE_BOTTOM_LAYER) : "Metal1"}]
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+# Metal1 serves pin access only; the grid alone uses the layers above
+# the signal stack
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1
 
 # ------------------------------------------------------------------------------
@@ -46,7 +44,7 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
     detailed_placement
     global_connect
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1
 }
 set markers [finish_route]

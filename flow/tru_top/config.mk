@@ -120,13 +120,9 @@ export CTS_MAX_SKEW                       = 0.15
 # Routing and final
 # ------------------------------------------------------------------------------
 
-# Metal1 carries only the ways into pins. Where the router joined a gate's
-# input to the antenna diode beside it on Metal1, it laid wire over the
-# diode's own pin and closed a loop through it.
-export ROUTE_BOTTOM_LAYER = Metal2
-export ANTENNA_CELL       = sg13g2_antennanp
-export ANTENNA_MARGIN     = 10
-export FILL_CELLS         = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-export SLICE_GDS         ?= $(SLICE_VIEWS)/$(SLICE).gds
-export GDS_FILES          = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds $(SLICE_GDS)
-export GDS_ALLOW_EMPTY    = RM_IHPSG13_1P_BITKIT_.*
+export ANTENNA_CELL    = sg13g2_antennanp
+export ANTENNA_MARGIN  = 10
+export FILL_CELLS      = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export SLICE_GDS      ?= $(SLICE_VIEWS)/$(SLICE).gds
+export GDS_FILES       = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = RM_IHPSG13_1P_BITKIT_.*

@@ -122,7 +122,7 @@ dict for {name net} $touched {
 puts "nets routed again: [dict size $touched]"
 
 global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(ROUTE_BOTTOM_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $::env(REPORT_DIR)/eco_clocks_drc.rpt -verbose 1
 puts "router markers left: [finish_route]"
 tee -quiet -file $::env(REPORT_DIR)/eco_clocks_antennas.rpt {check_antennas -verbose}
