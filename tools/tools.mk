@@ -54,7 +54,8 @@ endef
 # Stage hooks that hold commands of laypnr's own, sourced by the flow's
 # stage scripts where they are set
 export TIE_SHARE_HOOK := $(CURDIR)/$(TOOLS_DIR)/hooks/share_ties.tcl
-LAYOUT_HOOKS          := $(TOOLS_DIR)/hooks/share_ties.tcl
+export LOOP_NET_HOOK  := $(CURDIR)/$(TOOLS_DIR)/hooks/loop_nets.tcl
+LAYOUT_HOOKS          := $(TOOLS_DIR)/hooks/share_ties.tcl $(TOOLS_DIR)/hooks/loop_nets.tcl
 
 # ------------------------------------------------------------------------------
 # Pictures
