@@ -29,6 +29,19 @@ global_connect
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1
 
+# Where the router joins a pin to its neighbour on Metal1 and also enters it
+# by a via, the pin's own metal closes a loop with the wire, mostly at the
+# antenna diodes that abut the gates they protect. A level that sets
+# LOOP_NET_LAYERS routes those nets again with Metal1 left to their pin
+# access.
+if {[info exists ::env(LOOP_NET_LAYERS)]} {
+    source $::env(LOOP_NET_HOOK)
+    if {[llength $loop_nets] > 0} {
+        detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+            -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Antennas and markers on the routed nets
 # ------------------------------------------------------------------------------

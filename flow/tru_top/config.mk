@@ -122,6 +122,7 @@ export CTS_MAX_SKEW                       = 0.15
 
 export ANTENNA_CELL    = sg13g2_antennanp
 export ANTENNA_MARGIN  = 10
+export LOOP_NET_LAYERS = Metal2-$(MAX_ROUTING_LAYER)
 export FILL_CELLS      = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export SLICE_GDS      ?= $(SLICE_VIEWS)/$(SLICE).gds
 export GDS_FILES       = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds $(SLICE_GDS)
