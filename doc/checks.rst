@@ -330,20 +330,24 @@ difference in the constraints can be told from one in the parasitics.
 ``scripts/handoff_table.py`` then sets the worst setup and hold slack of every
 session beside the sign-off's figures (``setup_slack_MODE_CORNER_ns`` and
 ``hold_slack_MODE_CORNER_ns``). The check fails when a file, session or
-figure is missing, when a slack can't be read and when any slack is negative.
+figure is missing, when a slack can't be read, when any slack is negative,
+and when the hand-off parasitics give a worst setup or hold slack more than
+20 ps from that on the sign-off's parasitics at any mode and corner
+(``HANDOFF_TOLERANCE_PS``).
 
 ``make handoff-selftest`` plants the faults in the table below, each in a copy
-of the slice's hand-off folder or sign-off results.
+of the slice's or the top's hand-off folder or sign-off results.
 
-=======================================  ===========================================
+=======================================  ========================================================================
 Fault                                    Seen as
-=======================================  ===========================================
+=======================================  ========================================================================
 no scan-shift SDC                        the mode's SDC is missing
 functional SDC without a clock           no setup slack in the mode
 functional SDC that sources ``sdc.tcl``  the SDC reads another file
+the top's nominal SPEF as its slow one   ``func_on`` setup at slow more than 20 ps from the sign-off's parasitics
 GDS with one byte appended               the GDS differs from the signed-off one
 no VSS voltages from the solver          the drop reports stop on VSS
-=======================================  ===========================================
+=======================================  ========================================================================
 
 On the layouts of run 20 the check read every slack of the 15 modes and
 corners, all positive. On the sign-off's parasitics the hand-off SDCs give the

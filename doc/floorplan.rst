@@ -267,6 +267,18 @@ on the routed nets while any rule is broken. Fill cells carry no decaps,
 because the kit's decap cells break its Metal1 spacing rule next to routed
 wires.
 
+After routing, the final stage, and at the top the ECO stages, extract the
+routed wires as the sign-off does, with the kit's rules and the technology
+LEF's cut resistances, and write one SPEF a corner: the nominal values for
+typical, and the capacitance times 1.12 for slow and times 0.88 for fast
+(``SLOW_WIRE_CAP_SCALE``, ``FAST_WIRE_CAP_SCALE``,
+``flow/common/parasitics.tcl``). Each corner is timed on its own file. The
+constraints are read again once the wires are in, because the port budgets
+count from the registers' mean clock arrival. The views and the hand-off
+take the same files. ``make flow-timing`` times every mode at every corner
+on the final layouts, a session each (``flow/common/mode_timing.tcl``), and
+sets the worst slacks beside the sign-off's, failing beyond 20 ps.
+
 The final database is written as DEF and netlist, and the GDS is streamed
 from the DEF with the layouts of the kit's cells and the SRAM. The LEF
 abstract and a Liberty view for each of the slow, typical and fast corners
