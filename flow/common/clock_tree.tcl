@@ -73,6 +73,18 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Planned trunk
+# ------------------------------------------------------------------------------
+
+# A level with a trunk of its own leaves the tree builder only the nets below
+# its taps (tree_nets)
+set tree_options {}
+if {[info exists ::env(CLOCK_TRUNK_TCL)] && $::env(CLOCK_TRUNK_TCL) ne ""} {
+    source $::env(CLOCK_TRUNK_TCL)
+    lappend tree_options -clk_nets $tree_nets
+}
+
+# ------------------------------------------------------------------------------
 # Tree
 # ------------------------------------------------------------------------------
 
@@ -80,7 +92,8 @@ foreach inst [$block getInsts] {
 # bound keeps the port registers near the mean arrival that the budgets use.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -max_skew [expr {[info exists ::env(CTS_MAX_SKEW)] ? $::env(CTS_MAX_SKEW) : 0.15}]
+    -max_skew [expr {[info exists ::env(CTS_MAX_SKEW)] ? $::env(CTS_MAX_SKEW) : 0.15}] \
+    {*}$tree_options
 
 # A leaf is of a macro's own clock when it clocks a register that shared the
 # macro's clock net before the tree
@@ -197,6 +210,11 @@ read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# A planned trunk is balanced on the built tree
+if {[llength $tree_options] > 0} {
+    balance_trunk
+}
 repair_clock_nets
 detailed_placement
 

@@ -114,7 +114,22 @@ export REPAIR_DONT_USE                    = sg13g2_buf_1
 export SETUP_SLACK_MARGIN                 = 0.1
 export HOLD_SLACK_MARGIN                  = 0.1
 export SCAN_HOLD_MARGIN                   = 0.05
-export CTS_MAX_SKEW                       = 0.15
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The core clock's trunk and taps are planned from the floorplan, and the
+# tree builder builds only below the taps. The slices' own clock latency at
+# the slow corner, with the late derate, sets the registers' mean arrival
+# behind the slice clock pins (doc/floorplan.rst, section 3.4).
+export CLOCK_TRUNK_TCL     = flow/tru_top/clock_trunk.tcl
+export TRUNK_COLUMNS       = 8
+export TRUNK_CELL          = sg13g2_buf_16
+export TAP_CELL            = sg13g2_buf_8
+export TRUNK_DELAY_STEP    = 0.09
+export SLICE_CLOCK_LATENCY = 1.24
+export CTS_MAX_SKEW        = 0.15
 
 # ------------------------------------------------------------------------------
 # Routing and final
