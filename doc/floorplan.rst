@@ -466,16 +466,61 @@ figures are estimates too.
 3.4 Clock trees
 ---------------
 
-The core tree is balanced against the slices' own clock latency (about
-1.1 ns at the slow corner, from their timing views), which puts the core
-registers about 2.5 ns after the clock port. The link and ring trees reach
-their registers after 0.5 to 1.0 ns. In scan shift every clock port carries
-the one test clock, so every crossing into a core register failed hold, by up
-to 1.60 ns at the slow corner on 245 endpoints. After routing, a chain of
-buffers at the root of the link and ring trees delays each to the core tree's
-mean latency (11 and 13 stages in run 20), with the nets of moved cells
-routed again (``flow/tru_top/eco_clocks.tcl``). Both clocks are asynchronous
-to the core in function, and their port budgets count from the mean arrival
+The core clock has a trunk that is planned from the floorplan
+(``flow/tru_top/clock_trunk.tcl``), and the tree builder builds only below
+its 16 taps. Every trunk cell stands on the row site nearest a point that
+the script derives from the slices' outlines, the spine and the core, and
+is held there, as given in the table below (run 21). The core is split into
+8 columns of 450.54 um, and each column has a tap in the south and the north
+half of the spine. The rows are cut around the SRAMs, so the taps of the two
+east columns stand in the rows between them.
+
+=========================  ==============  ========================================  ==========================
+Cell                       Type            Position (um)                             Drives
+=========================  ==============  ========================================  ==========================
+``clk_trunk_root``         sg13g2_buf_16   north margin row at the port, (1802.40,   1,190 um down the centre
+                                           2804.76)                                  channel
+``clk_trunk_entry``        sg13g2_buf_16   top spine row at the channel, (1802.40,   centre and slice branches
+                                           1614.06)
+``clk_trunk_centre``       sg13g2_buf_16   spine centre line at the channel          delay buffers, halves
+``clk_trunk_west``         sg13g2_buf_16   centre line at 2/8 of the core width      two column pairs
+``clk_trunk_east``         sg13g2_buf_16   centre line at 6/8 of the core width      two column pairs
+``clk_trunk_pairN``        sg13g2_buf_16   centre line at 1/8, 3/8, 5/8 and 7/8      four taps
+``clk_tap_Cs``, ``Cn``     sg13g2_buf_8    centre of column C, at 1/4 and 3/4 of     tree of that column and
+                                           the spine height                          half
+``clk_trunk_slices_*``     sg13g2_buf_16   centre line under the slice clock pins    two slice clock gates
+``u_slice_gateN``          sg13g2_slgcp_1  spine edge row under the slice clock pin  ``clk_trunk_u_sliceN``
+``clk_trunk_u_sliceN``     sg13g2_buf_16   beside its gate                           the slice clock pin
+=========================  ==============  ========================================  ==========================
+
+The tree builder balances each tap's tree on its own, and a tap of 128
+registers came out 0.3 ns shallower than one of 734. After the tree, buffers
+beside the early taps bring each to the latest one, and buffers after
+``clk_trunk_centre`` then delay every tap until the registers' mean arrival
+follows the slice clock pins by the slices' own latency. The slice's timing
+view gives its clock tree at the slow corner as 1.16 to 1.20 ns for 40 to
+100 ps of slew at its pin, about 1.18 ns, which is 1.24 ns with the 5 % late
+derate (``SLICE_CLOCK_LATENCY``). The tree builder without a trunk had put the
+registers 1.237 ns behind the slice pins (run 20). The buffers are counted
+from the gap and 0.09 ns a buffer, with a second round for the rest, and
+run 21 has 4 after the centre and 26 at the taps. The whole tree is then
+held in place, because the repair that follows moves cells off the supply
+rails that sag most by its own estimate, which depends on the grid (run 21
+gives the evidence). The two output FIFO SRAMs keep their handling of
+section 2.7 and hang on leaves of the trees of taps ``7s`` and ``6n``. The
+registers reach their clock through 15 or 16 cells, 2.24 to 2.41 ns after
+the port at the slow corner, and the slice clock pins through 5 cells after
+0.99 ns. ``scripts/clock_tree_report.tcl`` gives these figures from a final
+netlist and its slow SPEF (run 21).
+
+The link and ring trees reach their registers after 0.5 to 1.0 ns. In scan
+shift every clock port carries the one test clock, so every crossing into a
+core register failed hold, by up to 1.60 ns at the slow corner on 245
+endpoints. After routing, a chain of buffers at the root of the link and ring
+trees delays each to the core tree's mean latency (11 and 13 stages in run
+20, 9 and 11 in run 21), with the nets of moved cells routed again
+(``flow/tru_top/eco_clocks.tcl``). Both clocks are asynchronous to the core
+in function, and their port budgets count from the mean arrival
 at their registers, so the chains cost nothing else. A second stage
 (``flow/tru_top/eco_hold.tcl``) repairs hold under the scan-shift constraints
 with a margin of 0.05 ns, because the flow repairs hold only in function,

@@ -36,11 +36,18 @@ Run  Level and change                  Stage         WNS (ns)  TNS (ns)  Hold (n
 20   top, extra rules on run 18's GDS  DRC           \-        \-        \-         \-        14   \-
 20   top, trunks drawn as strips       final         +0.454    0         +0.087     1         0    649,777
 20   both, release from a clean clone  release       +0.454    0         +0.087     1         0    \-
+21   top, run 18 rebuilt to the tree   clock tree    +1.209    0         \-         \-        \-   629,239
+21   top, planned core clock trunk     final         +0.937    0         +0.084     55        \-   656,731
+21   top, trunk with run 18's grid     final         +0.857    0         +0.086     64        \-   656,757
 ===  ================================  ============  ========  ========  =========  ========  ===  ==========
 
 Release 1.0 is commit ``43de27b``, tagged ``v1.0``. Its figures are those
 of run 20, whose release runs were made on a clean clone of commit
 ``2569d79``; the commits after it change only documents and run records.
+
+Run 21's final layouts were timed by the sign-off command's slack,
+electrical and clocks checks alone, and its first row gives the flow's slack
+after the tree stage.
 
 Run 11 is the first to reach detailed routing. Its slacks and DRC count are
 the sign-off command's, from extracted parasitics and the kit's rule deck, and
