@@ -28,16 +28,16 @@ tru_top,bench_drain_cycles_per_record,13.83
 tru_top,bench_drain_end_ns,448639
 tru_top,bench_drain_start_ns,163039
 tru_top,bench_mark_latency_cycles,6
-tru_top,cell_area_um2,649777
+tru_top,cell_area_um2,658716
 tru_top,core_area_um2,1.0082e+07
 tru_top,die_area_um2,1.01637e+07
 tru_top,excepted_endpoints,13336
 tru_top,exceptions,20
-tru_top,hold_slack_ns,0.087342
+tru_top,hold_slack_ns,0.103893
 tru_top,max_delays_ns,48.333
 tru_top,period_ns,8.333
-tru_top,power_mw,307.598
-tru_top,setup_slack_ns,0.453912
-tru_top,synth_cells,20850
+tru_top,power_mw,310.854
+tru_top,setup_slack_ns,0.811024
+tru_top,synth_cells,20879
 tru_top,timed_endpoints,57952
-tru_top,wire_length_um,2.64014e+06
+tru_top,wire_length_um,2.63825e+06
