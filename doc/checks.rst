@@ -220,10 +220,10 @@ Target                     Fault                                          Seen a
 ===========
 
 The results below come from ``make -k checks`` and ``make -k
-checks-selftest`` on the layouts of run 20 (built from commit ``2569d79``),
+checks-selftest`` on the layouts of run 22 (built from commit ``7528596``),
 with ``TOP_NETLIST`` and ``SLICE_NETLIST`` set to the final netlists of both
-levels and ``SIGNOFF_DIR`` holding the whole sign-off runs of run 20 that
-recorded the figures.
+levels and ``SIGNOFF_DIR`` holding the whole sign-off runs of run 22 that
+passed with the record.
 ``xcheck`` and ``clampcheck`` also ran on the RTL in the same call.
 
 ===============  ====================================  ========  ===================================================
@@ -244,10 +244,10 @@ scansim          final slice netlist                   pass      5 chains of 794
 scansim          final top and slice netlists          pass      29 chains: 20 through the slices, 7 x 842
                                                                  (``clk_core``), 416 (``clk_lnk``), 97
                                                                  (``clk_ring``)
-irsum            sign-off reports of run 20            pass      VDD_AON 0.59 %, VDD_CAP 0.48 %, VSS 0.76 %
+irsum            sign-off reports of run 22            pass      VDD_AON 0.63 %, VDD_CAP 0.48 %, VSS 0.79 %
                                                                  (limit 1.6 %)
-flat-timing      sign-off outputs of run 20            pass      worst flat setup +0.454 ns (slow), hold
-                                                                 +0.087 ns (fast)
+flat-timing      sign-off outputs of run 22            pass      worst flat setup +0.811 ns (slow), hold
+                                                                 +0.063 ns (fast)
 slice-shape      final slice DEF                       pass      die 1.4966, core 1.4981
 ===============  ====================================  ========  ===================================================
 
@@ -256,34 +256,35 @@ The flat timing rows are given in the table below, in ns.
 ==========  ========  ======  =======  =========  =======  ========
 Mode        View      Corner  Setup    Setup TNS  Hold     Hold TNS
 ==========  ========  ======  =======  =========  =======  ========
-func_on     flat      slow    0.454    0.000      0.253    0.000
-func_on     flat      fast    3.090    0.000      0.087    0.000
-func_off    flat      slow    0.454    0.000      0.253    0.000
-func_off    flat      fast    3.117    0.000      0.087    0.000
-scan_shift  flat      slow    18.038   0.000      0.253    0.000
-scan_shift  flat      fast    19.118   0.000      0.087    0.000
-func_on     abstract  slow    0.454    0.000      0.253    0.000
-func_on     abstract  fast    3.117    0.000      0.087    0.000
-func_off    abstract  slow    0.454    0.000      0.253    0.000
-func_off    abstract  fast    3.117    0.000      0.087    0.000
-scan_shift  abstract  slow    18.038   0.000      0.253    0.000
-scan_shift  abstract  fast    19.118   0.000      0.087    0.000
+func_on     flat      slow    0.811    0.000      0.262    0.000
+func_on     flat      fast    3.044    0.000      0.104    0.000
+func_off    flat      slow    0.937    0.000      0.262    0.000
+func_off    flat      fast    2.994    0.000      0.104    0.000
+scan_shift  flat      slow    18.105   0.000      0.262    0.000
+scan_shift  flat      fast    19.138   0.000      0.063    0.000
+func_on     abstract  slow    0.811    0.000      0.262    0.000
+func_on     abstract  fast    2.994    0.000      0.104    0.000
+func_off    abstract  slow    0.937    0.000      0.262    0.000
+func_off    abstract  fast    2.994    0.000      0.104    0.000
+scan_shift  abstract  slow    18.105   0.000      0.262    0.000
+scan_shift  abstract  fast    19.138   0.000      0.104    0.000
 ==========  ========  ======  =======  =========  =======  ========
 
-The flat worst setup path at slow (+0.454 ns) is the top's own, in the
-register file's read path, and equals the top's sign-off figure; the worst
-path inside a slice has +1.32 ns. Flat hold equals what the top reads on the
-slice views (+0.087 ns), where run 16 had left 20 ps between them.
+The flat worst setup path at slow (+0.811 ns) is the top's own, through a
+clamp select into the register file's read path, and equals the top's
+sign-off figure; the worst path inside a slice has +1.32 ns. The worst flat
+hold (+0.063 ns) is a scan-shift path inside a slice, whose own sign-off
+reads +0.059 ns, and the top's own paths read +0.104 ns on both views.
 
 Every selftest found its fault. The CI floorplan script, run on the final
 DEFs with ``make LEVEL=LEVEL floorplan-rules
 PLACED_DEF=build/LEVEL/final/LEVEL.def``, passes on both levels: the final
-slice is at 51.9 % against 52 +/- 3 %.
+slice is at 51.9 % against 52 +/- 3 % and the final top at 41.2 % against 41 +/- 5 % (run 22).
 
 The two stage guards of the layout flow have selftests of their own, given
-in the table below (``flow/guards.mk``). They ran on the layouts of run 20,
-and the floorplan script read 51.9 % on the final slice and 40.8 % on the
-final top (41 +/- 5 %).
+in the table below (``flow/guards.mk``). They ran on the layouts of run 22,
+with ``make flow-timing-selftest``, whose planted nominal SPEF at the slow
+corner failed the flow-timing table (section 2.8 of ``doc/floorplan.rst``).
 
 ==============================  ===============================================  ==========================================
 Target                          Fault                                            Seen as
@@ -349,9 +350,9 @@ GDS with one byte appended               the GDS differs from the signed-off one
 no VSS voltages from the solver          the drop reports stop on VSS
 =======================================  ========================================================================
 
-On the layouts of run 20 the check read every slack of the 15 modes and
-corners, all positive. On the sign-off's parasitics the hand-off SDCs give the
-sign-off's slack within 15 ps, and the hand-off parasitics move the top's
-worst setup at slow by +0.33 ns (``runs/20_release.rst``; run 19 had the
-same on the layouts of run 18, with +0.31 ns). Every selftest found its
+On the layouts of run 22 the check read every slack of the 15 modes and
+corners, all positive. The hand-off and the sign-off parasitics give the same
+worst slacks to the picosecond, where run 20's nominal SPEF moved the top's
+worst setup at slow by +0.33 ns, and the hand-off SDCs give the sign-off's
+slack within 3 ps (``runs/22_release_1_1.rst``). Every selftest found its
 fault.

@@ -8,6 +8,8 @@ Balbriggan-TRU plan review
 The plan was reviewed twice before design work, and the link rules were
 model-checked before the link RTL. Rows CR-1 to CR-6 are findings on the
 signed-off layouts of run 16 and their records, fixed in runs 17 and 18.
+Rows RL-1 to RL-5 are findings on release 1.0 and its views, fixed for
+release 1.1 in runs 21 and 22.
 Every fault found, its fix and the run that covers it are given in the table
 below. Bench runs are named as the testbench
 selects them, and the model is run by ``make model``.
@@ -96,6 +98,26 @@ CR-5    Detailed routing of the top started with a global-route overflow  modera
 CR-6    The clock-tree stage could join a clock pin to another clock's    moderate  The tree stage stops when any clock pin changes clock; the hold   make clock-domains-selftest, make eco-hold-
         tree, and the top's scan-shift hold stage could break a                     stage repairs with every mode loaded and stops when any mode      guard-selftest, run 18
         functional path, both unseen until sign-off.                                misses its margin after routing.
+RL-1    The flow timed every corner on one nominal extraction without     serious   The stages after routing extract as sign-off does, with the       run 22, ``make flow-timing`` (27 of 30 within
+        the via resistances, so after routing it read the top's slow                kit's rules and the LEF's cut resistances, and time slow,         20 ps, three timer gaps of 20 to 33 ps
+        setup 0.33 ns better than sign-off (+0.781 against +0.454 ns),              typical and fast each on its own file (capacitance times 1.12, 1  listed in the record) and its selftest
+        and the top's ECO stages and their guard decided on those                   and 0.88). The constraints are read again on the routed wires
+        figures.                                                                    for the port budgets.
+RL-2    The hand-off SPEF was one nominal extraction for all three        serious   Each corner's SPEF is the final stage's extraction at that        run 22, ``make handoff-check``, ``make
+        corners, 0.33 ns optimistic at slow on the top's worst path.                corner, and the hand-off check fails when the hand-off            handoff-selftest`` (the nominal SPEF at slow)
+                                                                                    parasitics move any mode's worst slack more than 20 ps from
+                                                                                    sign-off's. doc/integration.rst names each file's corner.
+RL-3    The top's power grid change of run 20 moved the tree stage and    moderate  Cause: repair moved clock leaf buffers off the supply rails that  run 21 (the same tree cell for cell with both
+        the worst setup by 0.175 ns, cause not traced, and the core tree            sag most by its own grid estimate (9 cells with one grid, 5 with  grids), run 22
+        ran 12 buffers deep on a buf_4 after the root.                              the other), and the repairs diverged from there. The core clock
+                                                                                    now has a trunk and 16 taps planned from the floorplan, held in
+                                                                                    place before repair.
+RL-4    The router left 35 wire loops on Metal1 after detailed routing    minor     Cause: Metal1 joins of a pin that the route also entered by a     run 22, ``reports/route_wiring.rpt`` of each
+        and 20 after the top's ECO stages, 27 on nets of the clamp                  via, 31 of them at antenna diodes abutting the gates they         stage
+        outputs.                                                                    protect. The nets with loops are routed again with Metal1 left
+                                                                                    to their pin access.
+RL-5    The README named release 1.0 by a tag that a clone does not       minor     Each release is named by its commit in the README's list of       README
+        carry.                                                                      releases, with what changed.
 ======  ================================================================  ========  ================================================================  ==============================================
 
 The cases ``link_*`` are in ``tests/cases``. Rows LM-1 to LM-4 are the link

@@ -341,6 +341,11 @@ Die height, two slices, spine, margins       2,819.88 um
 Die area                                     10,163,750 um2
 ===========================================  ==========================
 
+The final top of run 22 has 658,716 um2 of cells, with the trunk, the
+deeper tree and more hold cells, which with the SRAMs fill 52.6 % of the
+same rows. The die was kept, since the 0.6 points lie inside the floorplan
+check's band and routing closed on it.
+
 The west and east margins and the centre channel beside the slices keep no
 rows, because they carry the supply corridors. The north and south margins
 keep their four middle rows for the probe input buffers and the antenna
@@ -515,22 +520,22 @@ view gives its clock tree at the slow corner as 1.16 to 1.20 ns for 40 to
 derate (``SLICE_CLOCK_LATENCY``). The tree builder without a trunk had put the
 registers 1.237 ns behind the slice pins (run 20). The buffers are counted
 from the gap and 0.09 ns a buffer, with a second round for the rest, and
-run 21 has 4 after the centre and 26 at the taps. The whole tree is then
+run 22 has 28 of them, 4 after the centre and the rest at the taps. The whole tree is then
 held in place, because the repair that follows moves cells off the supply
 rails that sag most by its own estimate, which depends on the grid (run 21
 gives the evidence). The two output FIFO SRAMs keep their handling of
 section 2.7 and hang on leaves of the trees of taps ``7s`` and ``6n``. The
-registers reach their clock through 15 or 16 cells, 2.24 to 2.41 ns after
+registers reach their clock through 14 to 16 cells, 2.21 to 2.39 ns after
 the port at the slow corner, and the slice clock pins through 5 cells after
-0.99 ns. ``scripts/clock_tree_report.tcl`` gives these figures from a final
-netlist and its slow SPEF (run 21).
+1.00 ns. ``scripts/clock_tree_report.tcl`` gives these figures from a final
+netlist and the sign-off's slow SPEF (run 22).
 
 The link and ring trees reach their registers after 0.5 to 1.0 ns. In scan
 shift every clock port carries the one test clock, so every crossing into a
 core register failed hold, by up to 1.60 ns at the slow corner on 245
 endpoints. After routing, a chain of buffers at the root of the link and ring
 trees delays each to the core tree's mean latency (11 and 13 stages in run
-20, 9 and 11 in run 21), with the nets of moved cells routed again
+20, 9 and 11 in run 22), with the nets of moved cells routed again
 (``flow/tru_top/eco_clocks.tcl``). Both clocks are asynchronous to the core
 in function, and their port budgets count from the mean arrival
 at their registers, so the chains cost nothing else. A second stage
@@ -538,11 +543,13 @@ at their registers, so the chains cost nothing else. A second stage
 with a margin of 0.05 ns, because the flow repairs hold only in function,
 where the scan inputs are held. It loads the functional modes beside scan
 shift and repairs with the functional setup margin, so that its delay cells
-do not lengthen a functional path past it. After routing it times every mode
-at both corners on the extracted wires and stops, writing no database, when
-any mode misses (``make eco-hold-guard-selftest`` puts delay cells on a
-functional path and sees it stop). In run 20 it found 1 endpoint and added
-85 buffers.
+do not lengthen a functional path past it. Each mode is timed at the slow
+and the fast corner on that corner's extraction (section 2.8), before the
+repair and again after the touched nets are routed, and the stage stops,
+writing no database, when any mode misses (``make eco-hold-guard-selftest``
+puts delay cells on a functional path and sees it stop). In run 22 it found
+6 endpoints and added 172 buffers, where run 20, on one nominal extraction,
+found 1 and added 85.
 
 The flow times the slow corner with the wire capacitance scaled by 1.12, as
 the sign-off extracts it (``SLOW_WIRE_CAP_SCALE``, ``flow/common/wire_rc.tcl``).
@@ -574,18 +581,18 @@ The results of the levels are given in the table below, at the slow
 corner with the 5 % derates and 250 ps setup uncertainty of the constraints.
 Slack after detailed placement is the flow's, on ideal clocks. The final
 figures are the sign-off command's, from extracted parasitics, with hold at
-the worst corner and mode (run 18 for the slice, run 20 for the top); the
+the worst corner and mode (run 18 for the slice, run 22 for the top); the
 top's time the slices by their views.
 
 ======================  ===============  ===============  ===============  ===============
 Figure                  Slice, placed    Slice, final     Top, placed      Top, final
 ======================  ===============  ===============  ===============  ===============
-Cells                   19,981           22,617           29,842           33,694
-Cell area (um2)         387,226          419,872          605,073          649,777
-Utilization             50.3 %           51.9 %           38.6 %           40.8 %
-Setup WNS (ns)          +0.876           +1.322           +1.276           +0.454
+Cells                   19,981           22,617           29,412           33,687
+Cell area (um2)         387,226          419,872          601,142          658,716
+Utilization             50.3 %           51.9 %           38.4 %           41.2 %
+Setup WNS (ns)          +0.876           +1.322           +0.715           +0.811
 Setup TNS (ns)          0                0                0                0
-Hold WNS (ns)           not timed        +0.059           not timed        +0.087
+Hold WNS (ns)           not timed        +0.059           not timed        +0.104
 ======================  ===============  ===============  ===============  ===============
 
 Utilization is counted as cells and macros over the core less the keep-out,
@@ -595,14 +602,14 @@ includes the margins and the channel, which keep no rows. The final slice's
 that the 3:2 outline at 52 % gives for its final cells.
 
 The final slice's global route ended 8 tracks over on 8 gcell edges and the
-top's 1 track over on one, all on edges with free tracks, and the detailed
+top's 23 tracks over on 22, all on edges with free tracks, and the detailed
 routes leave no violation in the sign-off's routing and DRC checks. The
-top's static IR drops at 307.6 mW, with each slice at the planned 65 mW, are
-7.05 mV (0.59 %) on VDD_AON, 5.50 mV (0.46 %) on VDD_CAP and 8.72 mV
-(0.73 %) on VSS, under the top's share of 1.0 % (run 20). The slice's own run reads
+top's static IR drops at 310.9 mW, with each slice at the planned 65 mW, are
+7.50 mV (0.62 %) on VDD_AON, 5.50 mV (0.46 %) on VDD_CAP and 9.06 mV
+(0.75 %) on VSS, under the top's share of 1.0 % (run 22). The slice's own run reads
 64.1 mW and 0.025 % and 0.034 %. The final layouts are drawn in
 ``doc/tru_slice_final.png`` and ``doc/tru_top_final.png`` by
-``flow/common/picture.tcl`` from the final DEFs of runs 18 and 20.
+``flow/common/picture.tcl`` from the final DEFs of runs 18 and 22.
 
 Pictures of the placed levels are in ``doc/floorplan_tru_slice.png`` and
 ``doc/floorplan_tru_top.png``. They are drawn by ``flow/common/picture.tcl``

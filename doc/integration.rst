@@ -41,19 +41,19 @@ The static drop is at most 2 % on each rail at 1.25 times the peak workload,
 which is 1.6 % at the workload's own power, measured from the taps. The
 block's share is split between the levels: 1.0 % in the top and 0.6 % inside
 a slice. The chip's supply network must hold its own drop to the taps outside
-that budget, and feed every tap. The sign-off runs of run 20 read the drops
+that budget, and feed every tap. The sign-off runs of run 22 read the drops
 given in the table below, summed over both levels with each slice at its
 planned 65 mW at the top.
 
 =========  ============  ============  ============  =========
 Rail       Slice         Top           Sum           Limit
 =========  ============  ============  ============  =========
-VDD_AON    \-            0.59 %        0.59 %        1.6 %
+VDD_AON    \-            0.62 %        0.63 %        1.6 %
 VDD_CAP    0.025 %       0.46 %        0.48 %        1.6 %
-VSS        0.034 %       0.73 %        0.76 %        1.6 %
+VSS        0.034 %       0.75 %        0.79 %        1.6 %
 =========  ============  ============  ============  =========
 
-For the chip's own drop analysis the block draws 307.6 mW at the drain
+For the chip's own drop analysis the block draws 310.9 mW at the drain
 workload (typical corner, 1.2 V), of which each slice counts at 65 mW. A
 slice's own sign-off run measures 64.1 mW at its capture peak. The hand-off
 drop reports (``build/handoff/LEVEL/ir``) give the worst point of each rail.
@@ -178,7 +178,7 @@ west     ``ring_in_*``, ``ring_out_*``, ``clk_ring``, resets, ``pwr_good``, ``pw
 ``make handoff`` writes the views below from the final layouts of both
 levels into ``build/handoff/LEVEL``, where LEVEL is ``tru_top`` or
 ``tru_slice``, and ``make handoff-check`` times every mode's constraints at
-every corner on them (run 20). The corners are slow (1.08 V, 125 C), typical
+every corner on them (run 22). The corners are slow (1.08 V, 125 C), typical
 (1.2 V, 25 C) and fast (1.32 V, -40 C). A ``README.rst`` in each folder lists
 every file with its SHA-256 sum, and is written only when the GDS and the
 views that a sign-off run read are the ones it read.
@@ -198,11 +198,18 @@ drop reports   ``ir/RAIL.txt``, ``ir/ir_LEVEL_RAIL.png``           static drop o
 =============  ==================================================  =========================================
 
 The modes are ``func`` and ``scan_shift`` for the slice, and ``func_on``,
-``func_off`` and ``scan_shift`` for the top. The parasitics come from one
-extraction with the rules' nominal values at every corner, so at the slow
-corner they read up to 0.33 ns more setup slack on the top's worst path
-than the sign-off's own extraction (run 20). The top's drop reports count
-each slice at its planned 65 mW.
+``func_off`` and ``scan_shift`` for the top. The parasitics are extracted as
+the sign-off extracts them, with the kit's rules and the technology LEF's cut
+resistances, and each file holds one corner, as given in the table below.
+The top's drop reports count each slice at its planned 65 mW.
+
+===================  =====================  ===============================
+File                 Corner                 Wire capacitance
+===================  =====================  ===============================
+``LEVEL_slow.spef``  slow (1.08 V, 125 C)   maximum, the nominal times 1.12
+``LEVEL_typ.spef``   typical (1.2 V, 25 C)  nominal
+``LEVEL_fast.spef``  fast (1.32 V, -40 C)   minimum, the nominal times 0.88
+===================  =====================  ===============================
 
 9. Power intent
 ===============

@@ -39,15 +39,22 @@ Run  Level and change                  Stage         WNS (ns)  TNS (ns)  Hold (n
 21   top, run 18 rebuilt to the tree   clock tree    +1.209    0         \-         \-        \-   629,239
 21   top, planned core clock trunk     final         +0.937    0         +0.084     55        \-   656,731
 21   top, trunk with run 18's grid     final         +0.857    0         +0.086     64        \-   656,757
+22   top, corner parasitics, loops     final         +0.811    0         +0.104     23        0    658,716
+22   top, extra rules on the new GDS   DRC           \-        \-        \-         \-        0    \-
+22   both, release from a clean clone  release       +0.811    0         +0.104     23        0    \-
 ===  ================================  ============  ========  ========  =========  ========  ===  ==========
 
-Release 1.0 is commit ``43de27b``, tagged ``v1.0``. Its figures are those
-of run 20, whose release runs were made on a clean clone of commit
-``2569d79``; the commits after it change only documents and run records.
+Releases are named by their commits. Release 1.0 is commit ``43de27b``,
+with the figures of run 20, whose release runs were made on a clean clone
+of commit ``2569d79``. Release 1.1 is the commit that adds run 22's
+records, with the figures of run 22, whose release runs were made on a
+clean clone of commit ``7528596``.
+The commits after each figure commit change only documents and run records.
 
 Run 21's final layouts were timed by the sign-off command's slack,
 electrical and clocks checks alone, and its first row gives the flow's slack
-after the tree stage.
+after the tree stage. From run 21 on, the overflow column counts the tracks
+over the global router's reduced capacity, all on edges with free tracks.
 
 Run 11 is the first to reach detailed routing. Its slacks and DRC count are
 the sign-off command's, from extracted parasitics and the kit's rule deck, and

@@ -12,90 +12,99 @@ hardened once and placed four times in the top (`tru_top`).
 ![Top layout](doc/tru_top_final.png)
 
 The top as routed: the four slices in R0, MY, MX and R180 around the spine,
-with the two output FIFO SRAMs at its east end (run 20).
+with the two output FIFO SRAMs at its east end (run 22).
 
 ## Targets and results
 
 The specification's targets are given in the table below with the measured
 result and the run that measured it. Timing is at the slow corner
 (1.08 V, 125 C) with 5 % OCV and 250 ps setup uncertainty, from extracted
-parasitics, by the sign-off command. Run 20 is the release: both levels
+parasitics, by the sign-off command. Run 22 is release 1.1: both levels
 built from a clean clone and signed off with the release bars.
 
 | Target | Limit | Slice | Top | Run |
 | --- | --- | --- | --- | --- |
-| clk_core setup, slow corner | >= 0 at 8.333 ns | +1.322 ns | +0.454 ns | 20 |
-| Hold, worst corner and mode | >= 0 | +0.059 ns | +0.087 ns | 20 |
-| Setup TNS, every mode and corner | 0 | 0 | 0 | 20 |
-| Flat timing, every mode, slow and fast | >= 0 | | setup +0.454 ns, hold +0.087 ns, slices flat | 20 |
-| clk_lnk 100 MHz, clk_ring 20 MHz, scan shift 25 MHz | met | | met in func_on, func_off, scan_shift | 20 |
-| Probe words recorded | 1000 per 1000 | | 1000 | 20, bench workload |
-| Probe word to mark in all buffers | <= 8 cycles | | 6 cycles | 20, bench workload |
-| Last link beat to armed freeze | <= 11 cycles | | 7 cycles | 20, bench workload |
-| Slice outline | 3:2 at 52 % | 1.501; 50.3 % placed, 51.9 % final; die 1.001 of the outline | | 20 |
-| Slice keep-out facing the centre | 200 x 200 um | blocked, empty | R0, MY, MX, R180 | 20 |
-| Channels and margins | <= 40 um | | 39.84 um | 20 |
-| Supply taps, north and south | 6 VDD_CAP, 6 VSS, 4 VDD_AON | | 6, 6, 4 | 20 |
-| Power at the workload | | 64.1 mW (capture) | 307.6 mW (drain, slices at 65 mW) | 20 |
-| Static drop at the workload's power | 0.6 % slice, 1.0 % top | 0.025 % VDD_CAP, 0.034 % VSS | 0.59 % VDD_AON, 0.46 % VDD_CAP, 0.73 % VSS | 20 |
-| Sum of both levels' drops | <= 1.6 % (2 % at 1.25 x) | | 0.76 % (VSS), 0.48 % (VDD_CAP), 0.59 % (VDD_AON) | 20 |
-| Routing layers | slice Metal1 to Metal5, top to TopMetal1 | met | met | 20 |
-| Scan chains | <= 1,000 flops, one clock each | 5 x 798 (last 794) | 7 x 842 core, 416 link, 97 ring | 20 |
-| Cells at synthesis (plan), comparators | 17,000 and 14,000, 1 to 4 | 16,061, 3 comparators | 20,986 | 17 |
-| Cells in the final layout | | 22,617 | 33,694 | 20 |
-| DRC and LVS | no marker | pass (main and extra rules) | pass (main and extra rules) | 20 |
-| Coverage, lines and branches | >= 90 % | 99.2 %, 98.1 % | 98.2 %, 97.4 % | 20 |
-| Mutants caught, all and control | >= 85 % of 30, 70 % of 20 | 27 of 30, 15 of 20 | 27 of 30, 17 of 20 | 20 |
+| clk_core setup, slow corner | >= 0 at 8.333 ns | +1.322 ns | +0.811 ns | 22 |
+| Hold, worst corner and mode | >= 0 | +0.059 ns | +0.104 ns | 22 |
+| Setup TNS, every mode and corner | 0 | 0 | 0 | 22 |
+| Flat timing, every mode, slow and fast | >= 0 | | setup +0.811 ns, hold +0.063 ns (inside the slices), slices flat | 22 |
+| clk_lnk 100 MHz, clk_ring 20 MHz, scan shift 25 MHz | met | | met in func_on, func_off, scan_shift | 22 |
+| Probe words recorded | 1000 per 1000 | | 1000 | 22, bench workload |
+| Probe word to mark in all buffers | <= 8 cycles | | 6 cycles | 22, bench workload |
+| Last link beat to armed freeze | <= 11 cycles | | 7 cycles | 22, bench workload |
+| Slice outline | 3:2 at 52 % | 1.501; 50.3 % placed, 51.9 % final; die 1.001 of the outline | | 22 |
+| Slice keep-out facing the centre | 200 x 200 um | blocked, empty | R0, MY, MX, R180 | 22 |
+| Channels and margins | <= 40 um | | 39.84 um | 22 |
+| Supply taps, north and south | 6 VDD_CAP, 6 VSS, 4 VDD_AON | | 6, 6, 4 | 22 |
+| Power at the workload | | 64.1 mW (capture) | 310.9 mW (drain, slices at 65 mW) | 22 |
+| Static drop at the workload's power | 0.6 % slice, 1.0 % top | 0.025 % VDD_CAP, 0.034 % VSS | 0.62 % VDD_AON, 0.46 % VDD_CAP, 0.75 % VSS | 22 |
+| Sum of both levels' drops | <= 1.6 % (2 % at 1.25 x) | | 0.79 % (VSS), 0.48 % (VDD_CAP), 0.63 % (VDD_AON) | 22 |
+| Routing layers | slice Metal1 to Metal5, top to TopMetal1 | met | met | 22 |
+| Scan chains | <= 1,000 flops, one clock each | 5 x 798 (last 794) | 7 x 842 core, 416 link, 97 ring | 22 |
+| Cells at synthesis (plan), comparators | 17,000 and 14,000, 1 to 4 | 16,050, 3 comparators | 20,879 | 22 |
+| Cells in the final layout | | 22,617 | 33,687 | 22 |
+| DRC and LVS | no marker | pass (main and extra rules) | pass (main and extra rules) | 22 |
+| Coverage, lines and branches | >= 90 % | 99.2 %, 98.1 % | 98.2 %, 97.4 % | 22 |
+| Mutants caught, all and control | >= 85 % of 30, 70 % of 20 | 27 of 30, 15 of 20 | 27 of 30, 17 of 20 | 22 |
+
+## Releases
+
+Each release is named by its commit, as given in the table below. The
+figures of a release come from the layouts that `make final-top` builds
+from the commit named under "Figures", and the commits between that one and
+the release change only documents and run records.
+
+| Release | Commit | Figures | Changes |
+| --- | --- | --- | --- |
+| 1.0 | `43de27b` | `2569d79`, run 20 | first release: both levels signed off with the release bars, hand-off views and their check |
+| 1.1 | this commit | `7528596`, run 22 | the flow and the hand-off SPEF files extract each corner as sign-off does, a planned core clock trunk at the top, the router's wire loops routed again; setup +0.811 ns and hold +0.104 ns at the top |
 
 ## Status
 
-**Release 1.0 is commit `43de27b`, tagged `v1.0`. Both levels pass the sign-off command's
+**Release 1.1 is this commit. Both levels pass the sign-off command's
 whole run with the release bars (`signoff run --release`): SIGNOFF PASS for
-the slice and for the top (run 20).** The figures above come from the
-layouts that `make final-top` builds from commit `2569d79`, the release
-runs of run 20 on a clean clone of that commit, and the project's own
-checks on those layouts. The RTL is frozen at commit `a6cb0de`. The
-commits after `2569d79` change only documents and run records. CI
-(`bash .ci/run`) passed on a clean clone of `43de27b`.
+the slice and for the top (run 22).** The figures above come from the
+layouts that `make final-top` builds from commit `7528596`, the release
+runs of run 22 on a clean clone of that commit, and the project's own
+checks on those layouts. The RTL is frozen at commit `a6cb0de`.
 
-Closed:
+Closed in release 1.1 (`doc/design_review.rst`, rows RL-1 to RL-5):
 
-- The slice: whole sign-off with the release bars, SIGNOFF PASS, DRC with
-  the kit's main rules and LVS included, and the outline goal (die 1.001
-  times the 3:2 outline at 52 % for the final cells) met. Its DRC with the
-  kit's extra rules, which a release of this size leaves out, passed in its
-  whole run that recorded the figures (run 20).
-- The top: whole sign-off with the release bars in `func_on`, `func_off`
-  and `scan_shift`, SIGNOFF PASS, DRC with the kit's main rules and LVS
-  included, the slices and SRAMs as black boxes. Its DRC with the kit's
-  extra rules ran once in a run of its own (`signoff/tru_top.drc_extra.toml`)
-  and found 14 slit-rule markers on the wide supply trunks and corridors;
-  they are now drawn as strips, and the rerun has no marker (run 20).
-- Every place where two requests meet on one register, address or resource
-  has its outcome in `doc/interface.rst` (section 10, 24 cases) and a case
-  in the testbench.
-- Hand-off: `make handoff` writes the GDS, LEF, Liberty and SPEF at three
-  corners, netlist, UPF, pin order, one stand-alone SDC a mode and the drop
-  reports of every rail for both levels, and `make handoff-check` times each
-  SDC in a fresh session against the sign-off's figures
-  (`doc/integration.rst`, run 20).
-- Comparator count 3, set by synthesis of both levels at 2, 3 and 4
-  comparators (run 17); the merger uploads only whole records (run 18);
-  the final slice at 51.9 % (run 18); the top's worst path without extra
-  margin and the spine sized for routing (run 18); the stage guards of the
-  tree and hold stages, each seen to stop on a planted fault (run 18).
-- Testbench: the ten runs pass on the RTL in the sign-off command's
-  simulation and on the synthesized and final netlists of both levels, and
-  the slice's own bench (`tb/slice_tb.sv`) passes.
-- The project's own checks pass on the final layouts: four-state reset and
-  clamp checks, memory test, scan shift through all 5 slice and 29 top
-  chains, flat timing across the hierarchy in every mode at slow and fast,
-  the drop sum of both levels, and the slice's outline (`doc/checks.rst`).
-  Each was seen to fail on its planted fault.
-- The trigger link protocol was model-checked (`make model`); its four
-  counterexamples changed the specification and are bench cases.
+- The final stage and the top's ECO stages extract the routed wires as the
+  sign-off does, with the kit's rules and the technology LEF's cut
+  resistances, and time slow, typical and fast each on its own SPEF, with the
+  capacitance times 1.12, 1 and 0.88. `make flow-timing` sets the flow's
+  worst setup and hold of every mode and corner beside the sign-off's: 27 of
+  30 lie within 20 ps (run 22).
+- The hand-off SPEF files hold one corner each, the final stage's, and
+  `make handoff-check` reads them 0 ps from the sign-off's parasitics at
+  every mode and corner. It fails beyond 20 ps, which its selftest shows
+  with a nominal SPEF at the slow corner (run 22).
+- The top's tree stage moved with the power grid because repair moved clock
+  leaf buffers off the supply rails that sag most, by its own grid estimate
+  (run 21). The core clock now has a trunk and 16 taps planned from the
+  floorplan and held in place, the same cell for cell with either grid
+  (runs 21 and 22).
+- The router's wire loops, on Metal1 at antenna diodes beside the gates they
+  protect, are routed again above Metal1; none is left after routing, after
+  the ECO stages or in the final layout (run 22).
+- Releases are named by commit in the table above.
 
-Open: nothing is in `signoff/pending`.
+Closed in release 1.0 and signed off again in run 22: both levels' whole
+sign-off with DRC (main rules) and LVS, the top's DRC with the kit's extra
+rules in a run of its own (862 rules, no marker, run 22), the hand-off views, every meeting of
+two requests in `doc/interface.rst` section 10 with its bench case, the
+comparator count of 3 (run 17), whole-record uploads and the slice's outline
+(run 18), the stage guards of the tree and hold stages, the testbench on the
+RTL and both netlists, the project's own checks (`doc/checks.rst`) and the
+model-checked trigger link (`make model`).
+
+Open: nothing is in `signoff/pending`. Three of the 30 flow and sign-off
+timing figures lie 20 to 33 ps apart, where the layout tool's timer and the
+sign-off's differ (run 22): the top's `func_on` setup at slow reads 28 ps
+better in the flow, at a NOR gate whose other input is held, and its
+`scan_shift` setup at slow and typical 33 and 20 ps worse, at outputs whose
+budgets count from a reference register.
 
 Not run: density rules at either level, as their sign-off configurations
 set. The slices' power at the top is the planned 65 mW each (`macro_mw`),
@@ -104,26 +113,19 @@ are estimates for that part; the slice's own run reads 64.1 mW.
 
 Known limits that are not misses:
 
-- The top's own logic is 20,986 cells at synthesis against the planned
-  14,000 (under the locked ceiling of 28,000), and the hub about 85,200
-  against 82,000.
+- The top's own logic is 20,879 cells at synthesis against the planned
+  14,000 (under the locked ceiling of 28,000).
 - A drain uploads one record every 13.8 cycles at full change.
-- The flow's slow-corner timing after routing reads the extraction without
-  sign-off's wire capacitance scale and via resistances, so on the top it
-  reads about 0.3 ns more setup slack than sign-off (+0.781 against
-  +0.454 ns).
-- The top's scan-shift hold stage checks every mode after routing on the
-  same unscaled extraction, so its guard against functional setup misses
-  also reads about 0.3 ns optimistic at slow.
-- The hand-off parasitics are one nominal extraction for every corner, which
-  reads up to 0.33 ns more setup slack at slow on the top's worst path
-  than the sign-off's own extraction.
-- The router counts 20 wire loops on Metal1 after the top's ECO stages,
-  which break no rule (run 20).
+- Repair still moves data cells off the supply rails that sag most, so the
+  top's data paths, and its setup, still move with the power grid (run 21).
+- The core clock passes 14 to 16 cells to the top's registers, where the
+  tree of release 1.0 had 12, and their arrivals spread over 0.178 ns
+  against 0.117 ns (run 22).
+- The top's global route ends 23 tracks over the router's reduced capacity
+  on 22 gcell edges, all with free tracks; detailed routing leaves no
+  violation (run 22).
 - At a release the slice's extra bench (`tb/slice_tb.sv`) does not count
-  for its coverage and mutants. Without it the slice's release run reads
-  98.1 % of branches and 27 of 30 mutants, and with it 98.8 % and 28 of 30
-  (run 20).
+  for its coverage and mutants. Without it the slice's release run reads 98.1 % of branches and 27 of 30 mutants, and with it 98.8 % and 28 of 30 in its whole run of run 22.
 
 ## Building and testing
 
@@ -144,6 +146,7 @@ to a cache folder.
 | `make signoff` | both levels to GDS, the whole sign-off of each and the own checks (about an hour); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make handoff` | the hand-off views, constraints by mode, pin orders and drop reports of both levels |
 | `make handoff-check handoff-selftest` | each hand-off constraint file timed on its own, and the check's planted faults |
+| `make flow-timing flow-timing-selftest` | the flow's worst slacks of every mode and corner against the sign-off's, and a planted nominal SPEF |
 | `make -k checks` | the project's own checks beside sign-off (`doc/checks.rst`) |
 | `make clock-domains-check` | the clock of every clock pin across the tree stage, both levels |
 | `make clock-domains-selftest eco-hold-guard-selftest` | the two stage guards stopping on planted faults |
