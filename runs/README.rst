@@ -46,10 +46,9 @@ Run  Level and change                  Stage         WNS (ns)  TNS (ns)  Hold (n
 
 Releases are named by their commits. Release 1.0 is commit ``43de27b``,
 with the figures of run 20, whose release runs were made on a clean clone
-of commit ``2569d79``. Release 1.1 is the commit that adds run 22's
-records, with the figures of run 22, whose release runs were made on a
-clean clone of commit ``7528596``.
-The commits after each figure commit change only documents and run records.
+of commit ``2569d79``. Release 1.1 is commit ``226cc18``, with the
+figures of run 22, whose release runs were made on a clean clone of commit
+``7528596``. The commits after each figure commit change only documents and run records.
 
 Run 21's final layouts were timed by the sign-off command's slack,
 electrical and clocks checks alone, and its first row gives the flow's slack

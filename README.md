@@ -57,16 +57,19 @@ the release change only documents and run records.
 | Release | Commit | Figures | Changes |
 | --- | --- | --- | --- |
 | 1.0 | `43de27b` | `2569d79`, run 20 | first release: both levels signed off with the release bars, hand-off views and their check |
-| 1.1 | this commit | `7528596`, run 22 | the flow and the hand-off SPEF files extract each corner as sign-off does, a planned core clock trunk at the top, the router's wire loops routed again; setup +0.811 ns and hold +0.104 ns at the top |
+| 1.1 | `226cc18` | `7528596`, run 22 | the flow and the hand-off SPEF files extract each corner as sign-off does, a planned core clock trunk at the top, the router's wire loops routed again; setup +0.811 ns and hold +0.104 ns at the top |
 
 ## Status
 
-**Release 1.1 is this commit. Both levels pass the sign-off command's
+**Release 1.1 is commit `226cc18`. Both levels pass the sign-off command's
 whole run with the release bars (`signoff run --release`): SIGNOFF PASS for
 the slice and for the top (run 22).** The figures above come from the
 layouts that `make final-top` builds from commit `7528596`, the release
 runs of run 22 on a clean clone of that commit, and the project's own
-checks on those layouts. The RTL is frozen at commit `a6cb0de`.
+checks on those layouts. The RTL is frozen at commit `a6cb0de`. The
+commits after `7528596` change only documents and run records. CI
+(`bash .ci/run`, empty HOME) passed on a clean clone of `226cc18` (8 passed,
+0 failed).
 
 Closed in release 1.1 (`doc/design_review.rst`, rows RL-1 to RL-5):
 
