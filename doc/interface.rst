@@ -98,7 +98,8 @@ Reset           Effect
                 Originated trigger and re-epoch copies are not pushed then. They wait
                 and are sent once the reset ends, a re-epoch copy with the hub time of
                 its own entry. The error counts in ``LINK_ERR`` are kept, and its
-                receive overflow flag is cleared.
+                receive overflow flag is cleared and held clear until the FIFO's core
+                side leaves reset, two ``clk_core`` edges after the link synchroniser.
 ``rst_ring_n``  The ring node is reset and ring bytes are dropped. A register access
                 whose frame was fully received before the reset is either executed in
                 the core or not, and its frame is not forwarded. The core is not
@@ -442,6 +443,14 @@ The CRC uses the polynomial x^8 + x^2 + x + 1 (0x07), an initial value of 0,
 no reflection and no final XOR, over the seven bytes in the order sent. A
 message with a wrong CRC is dropped and counted.
 
+A received message enters the receive FIFO at the ``clk_lnk`` edge after the
+one that takes its last beat, or after the one that takes the low valid
+signal of a message cut short. When the FIFO holds nothing older, a CRC or
+framing error is counted at the third ``clk_core`` edge after that entry edge,
+and a message of this hub's own is counted in ``LINK_RETURNS`` at the fourth.
+A message that finds the FIFO full at its entry edge is lost and sets the
+receive overflow flag (section 7.3).
+
 6.2 Forwarding
 --------------
 
@@ -601,12 +610,23 @@ mid-handshake the next access waits until the core has finished the last one.
 An access to the master configuration waits in the core until its word comes
 round the master copy, up to 8 x ``NUM_TRIGGERS`` + 1 = 25 core cycles.
 
+The node raises the request at the second ``clk_ring`` edge after the one that
+takes the frame's last byte. The register file takes the access at the third
+``clk_core`` edge after the request rises and executes any other access at the
+next edge. A request that is high when the core leaves reset is taken at the
+third ``clk_core`` edge after the core synchroniser releases. These edge counts
+hold in simulation, where a synchroniser takes exactly two edges. In silicon
+each crossing can take one edge more.
+
 7.3 Register map
 ----------------
 
 The registers are given in the table below. Unlisted addresses set the ring
 error bit on access. RW registers read back what was written, RO registers
-ignore writes, and W1 bits read 0 and act when written 1.
+ignore writes, and W1 bits read 0 and act when written 1. RW1C registers hold
+counters and flags that read their value and are cleared by a write (write one
+to clear): a write with any bit of a field set clears that field, and a field
+written with all bits 0 keeps its value.
 
 =============  ================  ====  ===========================================  ===========
 Address        Name              Type  Bits                                         Reset
@@ -628,9 +648,9 @@ Address        Name              Type  Bits                                     
 0x000B         ``EPOCH``         RO    1:0 epoch                                    0
 0x000C         ``TS_LO``         RO    31:0 hub time bits 31:0; a read latches HI   0
 0x000D         ``TS_HI``         RO    15:0 latched hub time bits 47:32             0
-0x000E         ``LINK_ERR``      RO    7:0 CRC errors, 15:8 framing errors,         0
+0x000E         ``LINK_ERR``      RW1C  7:0 CRC errors, 15:8 framing errors,         0
                                        23:16 transmit drops, 24 receive overflow
-0x000F         ``LINK_RETURNS``  RO    15:0 own messages returned                   0
+0x000F         ``LINK_RETURNS``  RW1C  15:0 own messages returned                   0
 0x0010         ``BIST_STATUS``   RO    3:0 slice done, 7:4 slice fail, 8 top done,  0
                                        9 top fail
 0x0011         ``RING_STATUS``   RO    0 dropped                                    0
@@ -655,6 +675,23 @@ enable, which ``test_mode`` does not change.
 Counters saturate at their maximum. Slice status, and the slice fields of
 ``CAP_STATUS`` and ``BIST_STATUS``, read 0 while the clamps are closed, because
 they are taken after the clamps.
+
+The five fields of ``LINK_ERR`` and ``LINK_RETURNS`` are cleared at the
+``clk_core`` edge after the one that executes the write, and the acknowledge
+does not wait for the clear. An event that is counted at the edge of the clear
+is counted after it, so the field then reads 1. A saturated counter is cleared
+to 0 and counts again. Bits 31 to 25 of ``LINK_ERR`` and 31 to 16 of
+``LINK_RETURNS`` clear nothing.
+
+The receive overflow flag (``LINK_ERR`` bit 24) is kept on ``clk_core``. Each
+message that finds the receive FIFO full changes a toggle on ``clk_lnk``,
+which is synchronized into ``clk_core``, and the flag is set at the third
+``clk_core`` edge after the message's entry edge (section 6.1). A clear is
+therefore a core access alone. It completes while ``clk_lnk`` is stopped and
+while the link domain is in reset. A flag set at the edge of the clear stays
+set. The flag is held clear while either side of the receive FIFO is in reset,
+that is from the assertion of ``rst_core_n`` or ``rst_lnk_n`` until the second
+``clk_core`` edge after both synchronisers have released.
 
 7.4 Master configuration
 ------------------------
@@ -844,4 +881,18 @@ Re-epoch while capturing or armed, written or received  restart, armed stamp con
 Re-epoch during a drain, written or received            frozen buffers left alone, merge order by the   6.4, 8.2  ``reepoch``
                                                         epoch at the drain start
 Write and read on one output FIFO SRAM                  the read goes first, the write waits one cycle  8.5       ``axi``
+A ``LINK_ERR`` or ``LINK_RETURNS`` clear and an         the field is cleared and the event counted      7.3       ``linkclear``
+increment of that field at one edge                     after it, so it reads 1
+Clear of a saturated counter                            the field reads 0 and counts again              7.3       ``linkclear``
+Clear of one field while another counts                 only the field written is cleared, the other    7.3       ``linkclear``
+                                                        keeps its count
+Clear whose request is high when ``rst_core_n`` ends    taken at the third core edge after the          3.2, 7.2  ``linkclear``
+                                                        synchroniser releases, every field reads 0
+Clear at the first core edge after the link             executed, the counts kept through the link      3.2, 7.3  ``linkclear``
+synchroniser releases                                   reset are cleared, the flag reads 0
+Clear in a frame that starts at the first ring edge     executed                                        3.2, 7.3  ``linkclear``
+after the ring synchroniser releases
+Overflow flag clear and the flag set at one edge        the flag stays set and reads 1                  7.3       ``linkclear``
+Overflow flag clear while ``clk_lnk`` is stopped        the access completes and the flag reads 0       7.3       ``linkclear``
+Overflow flag clear while ``rst_lnk_n`` is asserted     the access completes and the flag reads 0       3.2, 7.3  ``linkclear``
 ======================================================  ==============================================  ========  ===================
