@@ -561,4 +561,6 @@ floorplan-rules: $(PLACED_DEF)
 
 endif
 
+include flow/tru_top/eco1.mk
+
 FORCE:

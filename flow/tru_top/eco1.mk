@@ -1,0 +1,142 @@
+# ==============================================================================
+# eco1.mk: functional ECO 1 on the release 1.1 top
+# ==============================================================================
+
+include flow/tru_top/eco1_config.mk
+
+ECO1_DIR       := $(BUILD)/eco1
+ECO1_LEVEL_DIR := $(BUILD)/tru_top_eco1
+ECO1_TOP_RTL    = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/tru_top.json"))["files"]))')
+ECO1_RTL_FILES  = $(patsubst rtl/%,$(ECO1_DIR)/rtl/%,$(ECO1_TOP_RTL))
+
+# The ECO runs as the top's level in a folder of its own, on the patched RTL.
+# Its layout stage takes the place of the routed stages, and the final stage
+# fills, extracts and writes the database as it does for the release.
+ECO1_MAKE = @echo "make $@ in $(ECO1_LEVEL_DIR)"; $(MAKE) --no-print-directory LEVEL=tru_top LEVEL_DIR=$(ECO1_LEVEL_DIR) \
+            RTL_FILES="$(ECO1_RTL_FILES)" ECO_STAGES= ROUTED_ODB=$(ECO1_LEVEL_DIR)/pnr/eco1.odb
+
+.PHONY: eco1-sources synth-eco1 eco1-estimate final-eco1 eco1-equivalence
+
+eco1-sources:
+	$(ECO1_MAKE) $(ECO1_DIR)/applied
+
+synth-eco1:
+	$(ECO1_MAKE) synth
+
+eco1-estimate: synth-eco1
+	$(ECO1_MAKE) $(ECO1_LEVEL_DIR)/reports/eco1_estimate.rpt
+
+final-eco1: final-top synth-eco1
+	$(MAKE) --no-print-directory LEVEL=tru_top flow-timing-level
+	$(ECO1_MAKE) eco1-level
+
+eco1-equivalence: final-eco1
+	$(ECO1_MAKE) eco1-equivalence-level
+
+# ==============================================================================
+# The ECO's own level
+# ==============================================================================
+
+ifdef LEVEL
+ifeq ($(LEVEL_DIR),$(ECO1_LEVEL_DIR))
+
+.PHONY: eco1-level eco1-equivalence-level
+
+# ------------------------------------------------------------------------------
+# Patched sources
+# ------------------------------------------------------------------------------
+
+# The copy is made again when the content of rtl/, tb/ or eco/ changes. A
+# patch that leaves a reject, or needs fuzz, stops it.
+ECO1_INPUTS := $(sort $(shell find rtl tb eco -type f 2>/dev/null))
+
+$(ECO1_DIR)/sources.sha: STAMP_TEXT = $(ECO1_PATCHES)
+$(ECO1_DIR)/sources.sha: $(ECO1_INPUTS) FORCE
+	$(stamp)
+
+$(ECO1_DIR)/applied: $(ECO1_DIR)/sources.sha
+	@test -n "$(ECO1_PATCHES)" || { echo "FAILED: eco/ holds no patch"; exit 1; }
+	@rm -rf $(ECO1_DIR)/rtl $(ECO1_DIR)/tb $@
+	cp -r rtl tb $(ECO1_DIR)/
+	@for patch in $(ECO1_PATCHES); do \
+	  echo "patch -p1 < $$patch"; \
+	  patch -p1 -d $(ECO1_DIR) --fuzz=0 --batch --no-backup-if-mismatch --reject-file=- \
+	    < $$patch > $(ECO1_DIR)/patch.log 2>&1; status=$$?; cat $(ECO1_DIR)/patch.log; \
+	  if [ $$status -ne 0 ] || grep -q "FAILED\|fuzz\|reject" $(ECO1_DIR)/patch.log; then \
+	    echo "FAILED: $$patch does not apply cleanly"; exit 1; fi; \
+	done
+	@sha256sum $(ECO1_PATCHES) > $@
+
+$(ECO1_RTL_FILES): $(ECO1_DIR)/applied ;
+
+# ------------------------------------------------------------------------------
+# Estimate and plan from the netlists
+# ------------------------------------------------------------------------------
+
+ECO1_START_ODB := $(ECO1_START_DIR)/$(DESIGN_NAME).odb
+ECO1_PLAN      := $(LEVEL_DIR)/eco1/plan.tcl
+ECO1_ESTIMATE  := $(REPORT_DIR)/eco1_estimate.rpt
+
+$(ECO1_ESTIMATE) $(ECO1_PLAN) &: $(SYNTH_V) $(ECO1_START_DIR)/$(DESIGN_NAME).v scripts/eco_cones.py \
+    flow/tru_top/eco1_config.mk
+	@mkdir -p $(dir $(ECO1_PLAN)) $(REPORT_DIR)
+	$(PIN) $(PYTHON) scripts/eco_cones.py --patched $(SYNTH_V) --start $(ECO1_START_DIR)/$(DESIGN_NAME).v \
+	    --liberty $(LIB_FILES) $(ADDITIONAL_LIBS) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	    --registers $(ECO1_REGISTERS) --prefix $(ECO1_PREFIX) \
+	    --estimate $(ECO1_ESTIMATE) --plan $(ECO1_PLAN) || { rm -f $(ECO1_ESTIMATE) $(ECO1_PLAN); exit 1; }
+	@sed -n '/^# figures/,$$p' $(ECO1_ESTIMATE)
+
+# ------------------------------------------------------------------------------
+# Layout stage
+# ------------------------------------------------------------------------------
+
+export ECO1_PLAN
+export ECO1_PREFIX
+export ECO1_CLOCK_FANOUT
+export ECO1_FANOUT
+export ECO1_FANOUT_BUFFER
+export ECO1_START_CHAINS := $(BUILD)/tru_top/reports/scan_chains.rpt
+export ECO_MODES          = func_on func_off scan_shift
+
+$(RESULT_DIR)/eco1.sha: $(ECO1_START_ODB) $(ECO1_PLAN) flow/tru_top/eco1_patch.tcl flow/tru_top/eco1_timing.tcl \
+    $(COMMON_TCL) $(ROUTED_TCL) $(CONFIG) $(foreach mode,$(ECO_MODES),constraints/$(DESIGN_NAME).$(mode).sdc) FORCE
+	$(stamp)
+
+$(RESULT_DIR)/eco1.odb: $(RESULT_DIR)/eco1.sha
+	$(call run_layout,flow/tru_top/eco1_patch.tcl,eco1,$(ECO1_START_ODB),$@)
+
+# ------------------------------------------------------------------------------
+# Picture and figures
+# ------------------------------------------------------------------------------
+
+ECO1_PICTURE := $(LEVEL_DIR)/pictures/tru_top_eco1.png
+
+$(ECO1_PICTURE): export PICTURE_DEF := $(FINAL_DIR)/$(DESIGN_NAME).def
+$(ECO1_PICTURE): export PICTURE := $(ECO1_PICTURE)
+$(ECO1_PICTURE): export ECO1_CELLS := $(REPORT_DIR)/eco1_cells.rpt
+$(ECO1_PICTURE): $(FINAL_ODB) flow/tru_top/eco1_picture.tcl
+	@mkdir -p $(@D)
+	$(call run_picture,flow/tru_top/eco1_picture.tcl)
+
+ECO1_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,$(TIMING_DIR)/$(mode).$(corner).txt))
+
+$(REPORT_DIR)/eco1.rpt: $(FINAL_ODB) $(ECO1_TIMING) $(ECO1_ESTIMATE) scripts/eco_figures.py
+	$(PIN) $(PYTHON) scripts/eco_figures.py --start-def $(ECO1_START_DIR)/$(DESIGN_NAME).def \
+	    --final-def $(FINAL_DIR)/$(DESIGN_NAME).def --fill $(FILL_CELLS) \
+	    --start-report $(BUILD)/tru_top/reports/final.rpt --final-report $(REPORT_DIR)/final.rpt \
+	    --estimate $(ECO1_ESTIMATE) \
+	    --start-timing $(BUILD)/tru_top/timing --final-timing $(TIMING_DIR) --modes $(HANDOFF_MODES) \
+	    --output $@ || { rm -f $@; exit 1; }
+	@cat $@
+
+eco1-level: $(FINAL_GDS) views $(ECO1_PICTURE) $(REPORT_DIR)/eco1.rpt
+
+# ------------------------------------------------------------------------------
+# Equivalence of the final netlist with the patched RTL
+# ------------------------------------------------------------------------------
+
+eco1-equivalence-level: $(FINAL_ODB)
+	$(call run_equivalence,$(LEVEL_DIR)/equivalence,$(FINAL_DIR)/$(DESIGN_NAME).v)
+
+endif
+endif

@@ -1,0 +1,712 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# eco_cones.py: fan-in cones of a functional ECO
+# ==============================================================================
+
+import argparse
+import fnmatch
+import re
+import sys
+from collections import defaultdict
+
+
+def fail(message):
+    sys.exit(f"ECO CONES FAIL: {message}")
+
+
+# ------------------------------------------------------------------------------
+# Cell views
+# ------------------------------------------------------------------------------
+
+def liberty_cells(paths):
+    """Pin directions, clock pins and sequential flag of every Liberty cell."""
+    cells = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"\bcell\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{", text):
+            name = match.group(1)
+            depth = 1
+            index = match.end()
+            while depth and index < len(text):
+                char = text[index]
+                if char == "{":
+                    depth += 1
+                elif char == "}":
+                    depth -= 1
+                index += 1
+            body = text[match.end():index]
+            pins = {}
+            clocks = set()
+            for pin in re.finditer(r"\b(pin|bus)\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{", body):
+                window = body[pin.end():pin.end() + 400]
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", window)
+                if direction:
+                    pins[pin.group(2)] = direction.group(1)
+                if re.search(r"\bclock\s*:\s*true", window):
+                    clocks.add(pin.group(2))
+            sequential = bool(re.search(r"\b(ff|latch|statetable)\s*\(", body))
+            cells.setdefault(name, {"pins": pins, "clocks": clocks, "sequential": sequential})
+    return cells
+
+
+def lef_macros(paths, cells):
+    """Pin directions of LEF macros that no Liberty cell gave."""
+    for path in paths:
+        macro = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                if macro not in cells:
+                    cells[macro] = {"pins": {}, "clocks": set(), "sequential": False, "block": True}
+                else:
+                    macro = None
+            elif macro and words[0] == "PIN":
+                pin = re.sub(r"\[\d+\]$", "", words[1])
+            elif macro and pin and words[0] == "DIRECTION":
+                cells[macro]["pins"][pin] = words[1].lower()
+            elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = None
+    return cells
+
+
+# ------------------------------------------------------------------------------
+# Netlist
+# ------------------------------------------------------------------------------
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'[bhd][0-9a-fA-FxXzZ]+|[{},]")
+
+
+def net_name(token):
+    return token[1:] if token.startswith("\\") else token
+
+
+class Netlist:
+    def __init__(self, path):
+        self.path = path
+        self.instances = {}
+        self.ports = {}
+        text = open(path).read()
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", "", text)
+        header = re.search(r"\bmodule\s+(\S+)\s*\((.*?)\)\s*;", text, re.S)
+        if not header:
+            fail(f"{path} holds no module")
+        self.top = header.group(1)
+        body = text[header.end():text.index("endmodule", header.end())]
+        for statement in self.statements(body):
+            self.read_statement(statement)
+        self.build()
+
+    @staticmethod
+    def statements(body):
+        statement = []
+        for token in re.split(r"(\\\S+|;)", body):
+            if token == ";":
+                yield "".join(statement).strip()
+                statement = []
+            else:
+                statement.append(token)
+
+    def read_statement(self, statement):
+        words = statement.split(None, 1)
+        if not words:
+            return
+        if words[0] in ("input", "output", "inout"):
+            rest = words[1].strip()
+            width = re.match(r"\[(\d+):(\d+)\]\s*(.*)", rest, re.S)
+            names = width.group(3) if width else rest
+            for name in (net_name(item.strip()) for item in names.split(",")):
+                if width:
+                    high, low = int(width.group(1)), int(width.group(2))
+                    for bit in range(min(high, low), max(high, low) + 1):
+                        self.ports[f"{name}[{bit}]"] = words[0]
+                else:
+                    self.ports[name] = words[0]
+            return
+        if words[0] in ("wire", "reg", "supply0", "supply1"):
+            return
+        if words[0] == "assign":
+            fail(f"{self.path}: assign statements are not handled: {statement[:80]}")
+        match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, re.S)
+        if not match:
+            fail(f"{self.path}: statement not understood: {statement[:80]}")
+        master, name, pins = match.group(1), net_name(match.group(2)), match.group(3)
+        connections = {}
+        for pin in re.finditer(r"\.(\w+)\s*\(", pins):
+            depth = 1
+            index = pin.end()
+            while depth:
+                if pins[index] == "(":
+                    depth += 1
+                elif pins[index] == ")":
+                    depth -= 1
+                index += 1
+            tokens = [token for token in TOKEN.findall(pins[pin.end():index - 1]) if token not in "{},"]
+            if not tokens:
+                continue
+            if len(tokens) == 1:
+                connections[pin.group(1)] = net_name(tokens[0])
+            else:
+                for bit, token in enumerate(reversed(tokens)):
+                    connections[f"{pin.group(1)}[{bit}]"] = net_name(token)
+        self.instances[name] = (master, connections)
+
+    def build(self):
+        self.loads = defaultdict(list)
+        self.driver = {}
+        self.cells = None
+
+    def index(self, cells):
+        self.cells = cells
+        for name, (master, connections) in self.instances.items():
+            if master not in cells:
+                fail(f"{self.path}: {name} is a {master}, which no Liberty or LEF view holds")
+            for pin, net in connections.items():
+                if net.startswith(("1'", "0'")) or re.match(r"\d+'", net):
+                    continue
+                direction = self.direction(master, pin)
+                if direction == "output":
+                    if net in self.driver:
+                        fail(f"{self.path}: net {net} has two drivers")
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+
+    def direction(self, master, pin):
+        pins = self.cells[master]["pins"]
+        base = re.sub(r"\[\d+\]$", "", pin)
+        if pin in pins:
+            return pins[pin]
+        if base in pins:
+            return pins[base]
+        fail(f"{self.path}: {master} has no pin {pin}")
+
+    def kind(self, name):
+        master = self.instances[name][0]
+        view = self.cells[master]
+        if view.get("block"):
+            return "macro"
+        if view["sequential"]:
+            return "register"
+        return "gate"
+
+    def registers(self):
+        return {base_name(name): name for name in self.instances if self.kind(name) == "register"}
+
+
+def base_name(instance):
+    """A register's RTL name, without the suffix that synthesis gives its type."""
+    return instance.split("$", 1)[0]
+
+
+def constant(net):
+    match = re.match(r"\d+'[bhd](\w+)$", net)
+    return None if not match else int(match.group(1), 2 if "'b" in net else 16)
+
+
+# ------------------------------------------------------------------------------
+# Matching the patched logic to the start database
+# ------------------------------------------------------------------------------
+
+BUFFER = re.compile(r"sg13g2_buf_\d+$")
+INVERTER = re.compile(r"sg13g2_inv_\d+$")
+SYMMETRIC = re.compile(r"sg13g2_(nand|nor|and|or|xor|xnor)\d_\d+$")
+
+
+def family(master):
+    """A cell's function, whatever its drive strength."""
+    return re.sub(r"_\d+$", "", master)
+
+
+class StartIndex:
+    """The start netlist's gates by function and input signals, buffers seen through."""
+
+    def __init__(self, start):
+        self.start = start
+        self.roots = {}
+        self.gates = {}
+        for name, (master, connections) in start.instances.items():
+            if start.kind(name) != "gate" or BUFFER.match(master) or "antenna" in master:
+                continue
+            outputs = [net for pin, net in connections.items() if start.direction(master, pin) == "output"]
+            if len(outputs) != 1:
+                continue
+            key = self.key(master, {pin: self.root(net) for pin, net in connections.items()
+                                    if start.direction(master, pin) == "input"})
+            self.gates.setdefault(key, outputs[0])
+
+    def root(self, net):
+        """The net at the head of a net's buffer tree."""
+        if net in self.roots:
+            return self.roots[net]
+        head = net
+        seen = set()
+        while head in self.start.driver and head not in seen:
+            seen.add(head)
+            name, _ = self.start.driver[head]
+            master, connections = self.start.instances[name]
+            if BUFFER.match(master):
+                head = connections["A"]
+                continue
+            # Repair's inverter pairs carry the signal as a buffer does
+            inner = connections.get("A")
+            if not INVERTER.match(master) or inner not in self.start.driver:
+                break
+            name, _ = self.start.driver[inner]
+            master, connections = self.start.instances[name]
+            if not INVERTER.match(master):
+                break
+            head = connections["A"]
+        self.roots[net] = head
+        return head
+
+    @staticmethod
+    def key(master, inputs):
+        if SYMMETRIC.match(master):
+            return (family(master), tuple(sorted(inputs.values())))
+        return (family(master), tuple(sorted(inputs.items())))
+
+
+def match_nets(patched, start, index, start_registers):
+    """Patched cone nets that an existing start net already carries."""
+    mapped = {}
+
+    def lookup(net):
+        if net in mapped:
+            return mapped[net]
+        mapped[net] = None
+        edge = boundary(patched, net)
+        result = None
+        if edge:
+            kind, source = edge
+            if kind == "reg" and source in start_registers:
+                result = index.root(start_output(start, start_registers[source]))
+            elif kind == "port":
+                result = source if source in start.loads or source in start.driver else None
+            elif kind == "macro":
+                instance, pin = source.split("/", 1)
+                if instance in start.instances:
+                    result = start.instances[instance][1].get(pin)
+                    result = index.root(result) if result else None
+        elif BUFFER.match(patched.instances[patched.driver[net][0]][0]):
+            result = lookup(patched.instances[patched.driver[net][0]][1]["A"])
+        else:
+            gate, _ = patched.driver[net]
+            master, connections = patched.instances[gate]
+            inputs = {}
+            for pin, source in connections.items():
+                if patched.direction(master, pin) == "input":
+                    inputs[pin] = lookup(source)
+                    if inputs[pin] is None:
+                        break
+            else:
+                hit = index.gates.get(index.key(master, inputs))
+                result = index.root(hit) if hit else None
+        mapped[net] = result
+        return result
+
+    return lookup
+
+
+def start_output(start, instance):
+    master, connections = start.instances[instance]
+    outputs = [net for pin, net in connections.items() if start.direction(master, pin) == "output"]
+    if len(outputs) != 1:
+        fail(f"start register {instance} has {len(outputs)} outputs")
+    return outputs[0]
+
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+def functional_pins(netlist, name):
+    """Input pins of a register but its clock, in the patched netlist."""
+    master, connections = netlist.instances[name]
+    view = netlist.cells[master]
+    return sorted(pin for pin in connections
+                  if netlist.direction(master, pin) == "input" and pin not in view["clocks"])
+
+
+def boundary(netlist, net):
+    """What drives a net at the edge of a cone, or None for a gate inside it."""
+    value = constant(net)
+    if value is not None:
+        return ("const", str(value))
+    if net in netlist.driver:
+        name, pin = netlist.driver[net]
+        kind = netlist.kind(name)
+        if kind == "register":
+            return ("reg", base_name(name))
+        if kind == "macro":
+            return ("macro", f"{name}/{pin}")
+        return None
+    if netlist.ports.get(net) == "input":
+        return ("port", net)
+    fail(f"{netlist.path}: net {net} has no driver")
+
+
+def cone(netlist, register, cells, reads, lookup=None, pins=None):
+    """Gates behind the functional pins of one register, added to cells. With
+    lookup, the cone also stops at nets that the start database carries."""
+    pins = functional_pins(netlist, register) if pins is None else pins
+    stack = [netlist.instances[register][1][pin] for pin in pins]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if lookup and lookup(net) is not None:
+            reads.add(("net", lookup(net)))
+            continue
+        edge = boundary(netlist, net)
+        if edge:
+            reads.add(edge)
+            continue
+        gate, _ = netlist.driver[net]
+        if gate in cells:
+            continue
+        cells.add(gate)
+        master, connections = netlist.instances[gate]
+        for pin, source in connections.items():
+            if netlist.direction(master, pin) == "input":
+                stack.append(source)
+
+
+def dead_cells(start, endpoints, removed):
+    """Start cells that drive nothing once the endpoints' pins are cut."""
+    cut = {(name, pin) for name, pin in endpoints}
+    loads = {net: [load for load in items if load not in cut] for net, items in start.loads.items()}
+    dead = set(removed)
+    changed = True
+    outputs = defaultdict(list)
+    for net, (name, pin) in start.driver.items():
+        outputs[name].append(net)
+
+    def live_loads(net):
+        live = []
+        for name, pin in loads.get(net, []):
+            if name in dead:
+                continue
+            if "antenna" in start.instances[name][0]:
+                continue
+            live.append((name, pin))
+        return live
+
+    while changed:
+        changed = False
+        for name, (master, connections) in start.instances.items():
+            if name in dead or start.kind(name) != "gate":
+                continue
+            nets = outputs.get(name, [])
+            if not nets:
+                continue
+            if any(live_loads(net) or start.ports.get(net) == "output" for net in nets):
+                continue
+            dead.add(name)
+            changed = True
+    # Diodes whose net died go with it
+    for name, (master, connections) in start.instances.items():
+        if "antenna" in master and name not in dead:
+            nets = list(connections.values())
+            if nets and all(net in start.driver and start.driver[net][0] in dead for net in nets):
+                dead.add(name)
+    return dead
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
+    parser.add_argument("--start", required=True, help="netlist of the start database")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--lef", nargs="*", default=[])
+    parser.add_argument("--registers", nargs="*", default=[], help="registers the RTL change touches")
+    parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--estimate", help="report of the registers and figures to write")
+    parser.add_argument("--plan", help="Tcl plan for the layout stage to write")
+    arguments = parser.parse_args()
+
+    cells = lef_macros(arguments.lef, liberty_cells(arguments.liberty))
+    patched = Netlist(arguments.patched)
+    patched.index(cells)
+    start = Netlist(arguments.start)
+    start.index(cells)
+
+    patched_registers = patched.registers()
+    start_registers = start.registers()
+
+    # Registers added, removed and changed
+    added = sorted(set(patched_registers) - set(start_registers))
+    removed = sorted(set(start_registers) - set(patched_registers))
+    listed = set()
+    for pattern in arguments.registers:
+        matches = [name for name in patched_registers if fnmatch.fnmatchcase(name, pattern)]
+        if not matches:
+            fail(f"the listed register {pattern} matches no register of {arguments.patched}")
+        listed.update(matches)
+
+    reason = {name: "added" for name in added}
+    for name in sorted(listed):
+        reason.setdefault(name, "listed")
+
+    # A register whose cone reads an added register changes with it
+    added_set = set(added)
+    for name in sorted(patched_registers):
+        if name in reason:
+            continue
+        gates, reads = set(), set()
+        cone(patched, patched_registers[name], gates, reads)
+        if any(kind == "reg" and source in added_set for kind, source in reads):
+            reason[name] = "reads an added register"
+
+    # A register whose start cone reads a removed register changes with it
+    removed_nets = {}
+    for name in removed:
+        instance = start_registers[name]
+        for pin, net in start.instances[instance][1].items():
+            if start.direction(start.instances[instance][0], pin) == "output":
+                removed_nets[net] = name
+    frontier = list(removed_nets)
+    seen = set(frontier)
+    while frontier:
+        net = frontier.pop()
+        for load, pin in start.loads.get(net, []):
+            kind = start.kind(load)
+            if kind == "register":
+                if pin in ("SCD", "SCE"):
+                    continue
+                register = base_name(load)
+                if register in patched_registers:
+                    reason.setdefault(register, "reads a removed register")
+            elif kind == "macro":
+                fail(f"removed register {removed_nets.get(net, net)} reaches macro pin {load}/{pin}")
+            else:
+                master, connections = start.instances[load]
+                for out_pin, out_net in connections.items():
+                    if start.direction(master, out_pin) == "output" and out_net not in seen:
+                        seen.add(out_net)
+                        frontier.append(out_net)
+        if start.ports.get(net) == "output":
+            fail(f"removed register {removed_nets.get(net, net)} reaches output port {net}")
+
+    changed = sorted(name for name in reason if name not in added_set)
+
+    # Pins whose signal changes, and the cones behind them. A cone stops at
+    # nets that the start database already carries, buffers seen through.
+    index = StartIndex(start)
+    lookup = match_nets(patched, start, index, start_registers)
+    pins = {}
+    for name in changed:
+        instance = start_registers[name]
+        for pin in functional_pins(patched, patched_registers[name]):
+            if pin not in start.instances[instance][1]:
+                fail(f"{instance} in the start database has no pin {pin}")
+            wanted = lookup(patched.instances[patched_registers[name]][1][pin])
+            if wanted is None or wanted != index.root(start.instances[instance][1][pin]):
+                pins.setdefault(name, []).append(pin)
+    unchanged = [name for name in changed if name not in pins]
+    changed = [name for name in changed if name in pins]
+    if not added and not changed and not removed:
+        fail("the patched netlist changes no register of the start database")
+
+    gates, reads = set(), set()
+    for name in added:
+        cone(patched, patched_registers[name], gates, reads, lookup)
+    for name in changed:
+        cone(patched, patched_registers[name], gates, reads, lookup, pins[name])
+    for kind, source in sorted(reads):
+        if kind == "reg" and source not in added_set:
+            fail(f"cone input {source} is a register that neither the start database holds nor the ECO adds")
+
+    # Start cells left dead
+    endpoints = [(start_registers[name], pin) for name in changed for pin in pins[name]]
+    removed_instances = [start_registers[name] for name in removed]
+    dead = dead_cells(start, endpoints, removed_instances)
+
+    # Nets with a pin on an added or removed cell
+    new_nets = set()
+    boundary_nets = set()
+    for instance in list(gates) + [patched_registers[name] for name in added]:
+        master, connections = patched.instances[instance]
+        for pin, net in connections.items():
+            if pin in patched.cells[master]["clocks"]:
+                continue
+            existing = lookup(net) if patched.direction(master, pin) == "input" else None
+            if existing is not None:
+                boundary_nets.add(existing)
+            elif constant(net) is None:
+                new_nets.add(net)
+    dead_nets = set()
+    for name in dead:
+        for pin, net in start.instances[name][1].items():
+            if constant(net) is None:
+                dead_nets.add(net)
+    endpoint_nets = {start.instances[instance][1][pin] for instance, pin in endpoints}
+    clock_leaves = len(added)
+    nets_rerouted = len(new_nets | dead_nets | endpoint_nets | boundary_nets) + clock_leaves
+    constants = sum(1 for kind, _ in reads if kind == "const")
+    cells_added = len(gates) + len(added) + constants
+
+    figures = {
+        "registers_added": len(added),
+        "registers_changed": len(changed),
+        "registers_removed": len(removed),
+        "cells_added": cells_added,
+        "cells_removed": len(dead),
+        "nets_rerouted": nets_rerouted,
+        "cells_moved": 0,
+    }
+    if arguments.estimate:
+        write_estimate(arguments, patched, start, patched_registers, added, removed, changed, unchanged,
+                       reason, pins, gates, dead, reads, figures,
+                       (new_nets, boundary_nets, endpoint_nets, dead_nets, clock_leaves))
+    if arguments.plan:
+        write_plan(arguments, patched, patched_registers, start_registers, added, removed, changed,
+                   pins, gates, lookup)
+    print(f"eco cones: {len(added)} registers added, {len(changed)} changed, {len(removed)} removed; "
+          f"{cells_added} cells to add, {len(dead)} to remove, {nets_rerouted} nets to route")
+
+
+def write_estimate(arguments, patched, start, patched_registers, added, removed, changed, unchanged,
+                   reason, pins, gates, dead, reads, figures, nets):
+    new_nets, boundary_nets, endpoint_nets, dead_nets, clock_leaves = nets
+    masters = defaultdict(int)
+    for gate in gates:
+        masters[patched.instances[gate][0]] += 1
+    with open(arguments.estimate, "w") as out:
+        out.write("# ECO estimate from the netlists, before layout\n")
+        out.write(f"# patched netlist {arguments.patched}\n# start netlist   {arguments.start}\n\n")
+        out.write("# registers\n")
+        for name in added:
+            out.write(f"register {name:48s} added      {patched.instances[patched_registers[name]][0]}\n")
+        for name in changed:
+            out.write(f"register {name:48s} changed    {','.join(pins[name])} ({reason[name]})\n")
+        for name in removed:
+            out.write(f"register {name:48s} removed\n")
+        for name in unchanged:
+            out.write(f"register {name:48s} unchanged  (listed, its logic is already in the database)\n")
+        out.write("\n# cells of the copied cones\n")
+        for master in sorted(masters):
+            out.write(f"cone {master:28s} {masters[master]:5d}\n")
+        counts = defaultdict(int)
+        for kind, _ in reads:
+            counts[kind] += 1
+        out.write(f"\n# cone inputs: {counts['net']} start nets, {counts['const']} constants\n")
+        out.write("\n# start cells left driving nothing\n")
+        for name in sorted(dead):
+            out.write(f"dead {name} {start.instances[name][0]}\n")
+        out.write("\n# figures\n")
+        for key, value in figures.items():
+            out.write(f"{key:18s} {value}\n")
+        out.write(f"# nets_rerouted: {len(new_nets)} new nets, {len(boundary_nets)} start nets read, "
+                  f"{len(endpoint_nets)} register inputs, {len(dead_nets)} nets of removed cells "
+                  f"(counted once each) and {clock_leaves} clock leaves\n")
+
+
+def tcl_word(text):
+    return "{" + text + "}"
+
+
+def write_plan(arguments, patched, patched_registers, start_registers, added, removed, changed,
+               pins, gates, lookup):
+    prefix = arguments.prefix
+    outputs = {}
+    for name in added:
+        outputs[patched_output(patched, patched_registers[name])] = patched_output(patched, patched_registers[name])
+
+    def local(net):
+        if net not in outputs:
+            outputs[net] = prefix + re.sub(r"[^\w]", "_", net).strip("_")
+        return outputs[net]
+
+    def reference(net):
+        existing = lookup(net)
+        if existing is not None:
+            return f"net {tcl_word(existing)}"
+        value = constant(net)
+        if value is not None:
+            return f"const {value}"
+        return f"new {tcl_word(local(net))}"
+
+    with open(arguments.plan, "w") as out:
+        out.write("# ECO plan from eco_cones.py\n")
+        out.write("set eco_added {\n")
+        for name in added:
+            instance = patched_registers[name]
+            master, connections = patched.instances[instance]
+            clocks = patched.cells[master]["clocks"]
+            clock = [connections[pin] for pin in clocks if pin in connections]
+            if len(clock) != 1:
+                fail(f"added register {instance} has {len(clock)} clock pins")
+            connected = []
+            for pin, net in sorted(connections.items()):
+                if pin in clocks:
+                    continue
+                if patched.direction(master, pin) == "output":
+                    connected.append(f"{{{pin} new {tcl_word(local(net))}}}")
+                else:
+                    connected.append(f"{{{pin} {reference(net)}}}")
+            sibling = clock_sibling(patched, patched_registers, start_registers, clock[0], name)
+            out.write(f"    {{{tcl_word(instance)} {master} {tcl_word(sibling)} {{{' '.join(connected)}}}}}\n")
+        out.write("}\n")
+
+        out.write("set eco_gates {\n")
+        for gate in sorted(gates):
+            master, connections = patched.instances[gate]
+            connected = []
+            for pin, net in sorted(connections.items()):
+                if patched.direction(master, pin) == "output":
+                    connected.append(f"{{{pin} new {tcl_word(local(net))}}}")
+                else:
+                    connected.append(f"{{{pin} {reference(net)}}}")
+            name = prefix + re.sub(r"[^\w]", "_", gate).strip("_")
+            out.write(f"    {{{tcl_word(name)} {master} {{{' '.join(connected)}}}}}\n")
+        out.write("}\n")
+
+        out.write("set eco_changed {\n")
+        for name in changed:
+            instance = patched_registers[name]
+            connected = [f"{{{pin} {reference(patched.instances[instance][1][pin])}}}" for pin in pins[name]]
+            out.write(f"    {{{tcl_word(start_registers[name])} {{{' '.join(connected)}}}}}\n")
+        out.write("}\n")
+
+        out.write("set eco_removed {\n")
+        for name in removed:
+            out.write(f"    {tcl_word(start_registers[name])}\n")
+        out.write("}\n")
+
+
+def patched_output(patched, instance):
+    master, connections = patched.instances[instance]
+    outputs = [net for pin, net in connections.items() if patched.direction(master, pin) == "output"]
+    if len(outputs) != 1:
+        fail(f"register {instance} has {len(outputs)} outputs")
+    return outputs[0]
+
+
+def clock_sibling(patched, patched_registers, start_registers, clock, name):
+    """A start register on the same clock net, nearest by name."""
+    candidates = []
+    for other, instance in patched_registers.items():
+        if other not in start_registers or other == name:
+            continue
+        master, connections = patched.instances[instance]
+        if clock in [connections.get(pin) for pin in patched.cells[master]["clocks"]]:
+            prefix = 0
+            for a, b in zip(other, name):
+                if a != b:
+                    break
+                prefix += 1
+            candidates.append((-prefix, other))
+    if not candidates:
+        fail(f"added register {name}: no start register shares its clock {clock}")
+    return start_registers[min(candidates)[1]]
+
+
+if __name__ == "__main__":
+    main()
