@@ -264,6 +264,35 @@ class StartIndex:
         self.roots[net] = head
         return head
 
+    def tree(self, root):
+        """Nets that carry a root net's signal through buffers and inverter pairs."""
+        nets = [root]
+        queue = [root]
+        while queue:
+            net = queue.pop()
+            for name, pin in self.start.loads.get(net, []):
+                master, connections = self.start.instances[name]
+                if BUFFER.match(master):
+                    nets.append(connections["X"])
+                    queue.append(connections["X"])
+                elif INVERTER.match(master):
+                    for inner_name, _ in self.start.loads.get(connections["Y"], []):
+                        inner_master, inner = self.start.instances[inner_name]
+                        if INVERTER.match(inner_master):
+                            nets.append(inner["Y"])
+                            queue.append(inner["Y"])
+        return nets
+
+    def room(self, root, limit):
+        """Loads that a root's tree can take below the fanout limit."""
+        total = 0
+        for net in self.tree(root):
+            loads = sum(1 for name, _ in self.start.loads.get(net, [])
+                        if "antenna" not in self.start.instances[name][0])
+            loads += 1 if self.start.ports.get(net) == "output" else 0
+            total += max(0, limit - loads)
+        return total
+
     @staticmethod
     def key(master, inputs):
         if SYMMETRIC.match(master):
@@ -427,6 +456,7 @@ def main():
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--registers", nargs="*", default=[], help="registers the RTL change touches")
     parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--fanout", type=int, default=8, help="loads a net may drive")
     parser.add_argument("--estimate", help="report of the registers and figures to write")
     parser.add_argument("--plan", help="Tcl plan for the layout stage to write")
     arguments = parser.parse_args()
@@ -548,9 +578,30 @@ def main():
                 dead_nets.add(net)
     endpoint_nets = {start.instances[instance][1][pin] for instance, pin in endpoints}
     clock_leaves = len(added)
-    nets_rerouted = len(new_nets | dead_nets | endpoint_nets | boundary_nets) + clock_leaves
+
+    # A start net whose tree is full gets a buffer for every fanout's worth
+    # of new loads
+    new_loads = defaultdict(int)
+    for instance in list(gates) + [patched_registers[name] for name in added]:
+        master, connections = patched.instances[instance]
+        for pin, net in connections.items():
+            if pin not in patched.cells[master]["clocks"] and patched.direction(master, pin) == "input":
+                if lookup(net) is not None:
+                    new_loads[lookup(net)] += 1
+    for name in changed:
+        for pin in pins[name]:
+            existing = lookup(patched.instances[patched_registers[name]][1][pin])
+            if existing is not None:
+                new_loads[existing] += 1
+    fanout_buffers = 0
+    for net, count in new_loads.items():
+        short = count - index.room(net, arguments.fanout)
+        if short > 0:
+            fanout_buffers += -(-short // (arguments.fanout - 1))
+
+    nets_rerouted = len(new_nets | dead_nets | endpoint_nets | boundary_nets) + clock_leaves + fanout_buffers
     constants = sum(1 for kind, _ in reads if kind == "const")
-    cells_added = len(gates) + len(added) + constants
+    cells_added = len(gates) + len(added) + constants + fanout_buffers
 
     figures = {
         "registers_added": len(added),
@@ -564,7 +615,7 @@ def main():
     if arguments.estimate:
         write_estimate(arguments, patched, start, patched_registers, added, removed, changed, unchanged,
                        reason, pins, gates, dead, reads, figures,
-                       (new_nets, boundary_nets, endpoint_nets, dead_nets, clock_leaves))
+                       (new_nets, boundary_nets, endpoint_nets, dead_nets, clock_leaves, fanout_buffers))
     if arguments.plan:
         write_plan(arguments, patched, patched_registers, start_registers, added, removed, changed,
                    pins, gates, lookup)
@@ -574,7 +625,7 @@ def main():
 
 def write_estimate(arguments, patched, start, patched_registers, added, removed, changed, unchanged,
                    reason, pins, gates, dead, reads, figures, nets):
-    new_nets, boundary_nets, endpoint_nets, dead_nets, clock_leaves = nets
+    new_nets, boundary_nets, endpoint_nets, dead_nets, clock_leaves, fanout_buffers = nets
     masters = defaultdict(int)
     for gate in gates:
         masters[patched.instances[gate][0]] += 1
@@ -605,7 +656,7 @@ def write_estimate(arguments, patched, start, patched_registers, added, removed,
             out.write(f"{key:18s} {value}\n")
         out.write(f"# nets_rerouted: {len(new_nets)} new nets, {len(boundary_nets)} start nets read, "
                   f"{len(endpoint_nets)} register inputs, {len(dead_nets)} nets of removed cells "
-                  f"(counted once each) and {clock_leaves} clock leaves\n")
+                  f"(counted once each), {clock_leaves} clock leaves and {fanout_buffers} fanout buffers' nets\n")
 
 
 def tcl_word(text):

@@ -30,8 +30,10 @@ final-eco1: final-top synth-eco1
 	$(MAKE) --no-print-directory LEVEL=tru_top flow-timing-level
 	$(ECO1_MAKE) eco1-level
 
+# The checker runs in its own folder, so the slice's views are named by
+# their full paths there
 eco1-equivalence: final-eco1
-	$(ECO1_MAKE) eco1-equivalence-level
+	$(ECO1_MAKE) SLICE_VIEWS=$(CURDIR)/build/tru_slice/final eco1-equivalence-level
 
 # ==============================================================================
 # The ECO's own level
@@ -82,7 +84,7 @@ $(ECO1_ESTIMATE) $(ECO1_PLAN) &: $(SYNTH_V) $(ECO1_START_DIR)/$(DESIGN_NAME).v s
 	@mkdir -p $(dir $(ECO1_PLAN)) $(REPORT_DIR)
 	$(PIN) $(PYTHON) scripts/eco_cones.py --patched $(SYNTH_V) --start $(ECO1_START_DIR)/$(DESIGN_NAME).v \
 	    --liberty $(LIB_FILES) $(ADDITIONAL_LIBS) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
-	    --registers $(ECO1_REGISTERS) --prefix $(ECO1_PREFIX) \
+	    --registers $(ECO1_REGISTERS) --prefix $(ECO1_PREFIX) --fanout $(ECO1_FANOUT) \
 	    --estimate $(ECO1_ESTIMATE) --plan $(ECO1_PLAN) || { rm -f $(ECO1_ESTIMATE) $(ECO1_PLAN); exit 1; }
 	@sed -n '/^# figures/,$$p' $(ECO1_ESTIMATE)
 
@@ -135,7 +137,8 @@ eco1-level: $(FINAL_GDS) views $(ECO1_PICTURE) $(REPORT_DIR)/eco1.rpt
 # Equivalence of the final netlist with the patched RTL
 # ------------------------------------------------------------------------------
 
-eco1-equivalence-level: $(FINAL_ODB)
+eco1-equivalence-level:
+	@test -f $(FINAL_DIR)/$(DESIGN_NAME).v || { echo "FAILED: $(FINAL_DIR)/$(DESIGN_NAME).v is missing"; exit 1; }
 	$(call run_equivalence,$(LEVEL_DIR)/equivalence,$(FINAL_DIR)/$(DESIGN_NAME).v)
 
 endif
