@@ -4,7 +4,6 @@
 # ==============================================================================
 
 import argparse
-import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -475,7 +474,9 @@ def main():
     removed = sorted(set(start_registers) - set(patched_registers))
     listed = set()
     for pattern in arguments.registers:
-        matches = [name for name in patched_registers if fnmatch.fnmatchcase(name, pattern)]
+        # Only * is a wildcard, so that a bit select such as [24] names a bit
+        wanted = re.compile(".*".join(re.escape(part) for part in pattern.split("*")) + "$")
+        matches = [name for name in patched_registers if wanted.match(name)]
         if not matches:
             fail(f"the listed register {pattern} matches no register of {arguments.patched}")
         listed.update(matches)
