@@ -449,7 +449,11 @@ signal of a message cut short. When the FIFO holds nothing older, a CRC or
 framing error is counted at the third ``clk_core`` edge after that entry edge,
 and a message of this hub's own is counted in ``LINK_RETURNS`` at the fourth.
 A message that finds the FIFO full at its entry edge is lost and sets the
-receive overflow flag (section 7.3).
+receive overflow flag (section 7.3). The FIFO holds four entries, and the core
+takes one at each of its edges, an error at once and a message unless a
+re-epoch is being applied, so the FIFO fills only while ``clk_core`` is stopped
+or far slower than ``clk_lnk``. With ``clk_core`` stopped and the FIFO empty,
+the fifth message overflows it.
 
 6.2 Forwarding
 --------------

@@ -18,6 +18,7 @@ ECO1_PATCHES   = $(sort $(wildcard eco/*.patch))
 # netlists and need no entry.
 ECO1_REGISTERS = u_link_rx.crc_errors_q* u_link_rx.frame_errors_q* \
                  u_link_tx.tx_drops_q* u_trig_seq.link_returns_q* \
+                 u_link_rx.overflow_q u_link_rx.u_overflow_sync.* \
                  u_reg_ring.u_file.rsp_rdata[24]
 
 ECO1_PREFIX    = eco1_

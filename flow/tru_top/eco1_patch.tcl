@@ -265,10 +265,21 @@ proc new_inst {name master_name} {
     return $inst
 }
 
+# Added flops are scan flops, as every flop of the top is
+set scan_twin {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
 set cells {}
 foreach entry $eco_added {
     lassign $entry name master sibling pins
-    dict set cells $name [list [new_inst $name $master] $pins]
+    if {![dict exists $scan_twin $master]} {
+        error "added flop $name is a $master, which has no scan twin"
+    }
+    dict set cells $name [list [new_inst $name [dict get $scan_twin $master]] $pins]
 }
 foreach entry $eco_gates {
     lassign $entry name master pins
@@ -457,6 +468,24 @@ foreach entry $eco_added {
     dict set clock_leaves $name [$best getName]
     puts [format "clock of %s: leaf %s, %d loads, %.1f um away" $name [$best getName] [load_count $best] \
         [expr {$best_distance / 1000.0}]]
+}
+
+# The added flops stay off the chains: the scan enable on SCE, from a net of
+# its tree near the flop, and the flop's own output on SCD
+set scan_enable_root [find_net $::env(SCAN_ENABLE_PORT)]
+foreach entry $eco_added {
+    lassign $entry name
+    set inst [dict get $added $name]
+    set enable [pick_net $scan_enable_root [dict get $places $name] $::fanout]
+    [$inst findITerm SCE] connect $enable
+    dict set touched [$enable getName] $enable
+    set own_q [[$inst findITerm Q] getNet]
+    if {$own_q eq "NULL"} {
+        set own_q [new_net ${name}_scan_hold]
+        [$inst findITerm Q] connect $own_q
+    }
+    [$inst findITerm SCD] connect $own_q
+    puts "scan of $name: SCE on [$enable getName], off the chains"
 }
 
 # Changed registers take the new cones on their functional pins
