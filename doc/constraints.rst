@@ -175,7 +175,8 @@ Crossing                 Clocks              Structure                          
 link receive FIFO        lnk to core         Gray pointers through two flops, the   sign-off crossings check,
                                              FIFO word read behind them             bench ``+test=link``
 link transmit FIFO       core to lnk         as the receive FIFO                    as above
-link overflow flag       lnk to core         two-flop synchroniser                  as above
+link overflow toggle     lnk to core         two-flop synchroniser, one change for  as above, bench
+                                             each overflow                          ``+test=linkclear``
 transmitter busy flag    lnk to core         two-flop synchroniser                  as above
 ring request             ring to core        request through two flops, address     sign-off crossings check,
                                              and data held while it is high         bench ``+test=ring``

@@ -129,6 +129,15 @@ run through the slices (five per slice, 798 flip-flops or fewer), chains 20
 to 26 through the top on ``clk_core`` (842 each), chain 27 on ``clk_lnk``
 (416) and chain 28 on ``clk_ring`` (97). Each chain holds one clock domain.
 
+Seven flip-flops added by ECO 1 (release 1.2) are off the chains: the five
+clear requests of ``LINK_ERR`` and ``LINK_RETURNS`` in the register file and
+the receive overflow flag with its last-seen toggle in the link receiver
+(``u_link_rx.overflow_seen_q`` and ``overflow_flag_q``). They are scan flops
+with the scan enable on their select and their own output on their scan
+input, so they hold their value while shifting. Scan patterns neither load
+nor observe them, and the faults of their input logic are not covered by a
+scan test. The chains and their lengths are those of release 1.1.
+
 6. Port timing
 ==============
 

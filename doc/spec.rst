@@ -207,8 +207,9 @@ flag and the read pointer cross separately. A standalone simulation of
 to 16 core cycles between entries at 120 MHz and 100 MHz, for four phases of
 ``clk_lnk``. Receive errors cross to the core as flagged entries of the receive
 FIFO, so the error counters live on ``clk_core`` and keep their values through
-a link reset. The overflow flag is held on ``clk_lnk`` and cleared by a reset
-of either side.
+a link reset. The overflow flag is kept on ``clk_core`` and set by a toggle
+that changes on ``clk_lnk`` at each overflow, so that a ring write clears it
+without waiting on ``clk_lnk``. A reset of either side clears it.
 
 The second model named in the requirements, of a pipeline that reads the
 protocol's state and writes it later, is not needed. The arm register is read
