@@ -57,16 +57,19 @@ SIGNOFF_FLAGS ?=
 signoff-slice: final-slice
 	$(SIGNOFF) run signoff/tru_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_slice
 
-# Both levels from the RTL to GDS, the whole sign-off of each, one after the
-# other, and the project's own checks on the final netlists and the sign-off
-# outputs. Every step runs; make fails if any of them failed.
-signoff: final-top
+# Both levels from the RTL to GDS, the release 1.1 top and then its ECO 1,
+# the whole sign-off of each, one after the other, and the project's own
+# checks on the final netlists and the sign-off outputs of the release 1.1
+# top and of the ECO. Every step runs; make fails if any of them failed.
+signoff: final-top final-eco1
 	@status=0; \
 	$(SIGNOFF) run signoff/tru_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_slice || status=1; \
 	$(SIGNOFF) run signoff/tru_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_top || status=1; \
+	$(SIGNOFF) run signoff/tru_top_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_top_eco1 || status=1; \
 	$(MAKE) --no-print-directory -k checks \
 	  TOP_NETLIST=$(BUILD)/tru_top/final/tru_top.v \
 	  SLICE_NETLIST=$(BUILD)/tru_slice/final/tru_slice.v || status=1; \
+	$(MAKE) --no-print-directory -k eco1-checks || status=1; \
 	test $$status -eq 0 || { echo "FAILED: make signoff: a sign-off run or a check failed"; exit 1; }
 
 # ------------------------------------------------------------------------------
@@ -74,10 +77,11 @@ signoff: final-top
 # ------------------------------------------------------------------------------
 
 # Views, constraints by mode, pin orders and drop reports of both levels from
-# the final layouts, with the sign-off runs' outputs in $(BUILD)/signoff.
-handoff: final-top
+# the final layouts of the current release, with the sign-off runs' outputs
+# in $(BUILD)/signoff. The top's come from its ECO 1 layout (release 1.2).
+handoff: final-top final-eco1
 	$(MAKE) --no-print-directory LEVEL=tru_slice handoff-level
-	$(MAKE) --no-print-directory LEVEL=tru_top handoff-level
+	$(MAKE) --no-print-directory $(HANDOFF_TOP) handoff-level
 
 handoff-slice: final-slice
 	$(MAKE) --no-print-directory LEVEL=tru_slice handoff-level
@@ -85,6 +89,19 @@ handoff-slice: final-slice
 HANDOFF_ROOT      ?= $(BUILD)/handoff
 HANDOFF_CHECK_DIR ?= $(HANDOFF_ROOT)/check
 HANDOFF_LEVELS    := tru_slice:func,scan_shift tru_top:func_on,func_off,scan_shift
+
+# The released top is ECO 1's layout, signed off as tru_top-eco1. The tables
+# read each level's sign-off run from a folder of links named by level.
+HANDOFF_TOP       := LEVEL=tru_top LEVEL_DIR=$(BUILD)/tru_top_eco1 HANDOFF_SIGNOFF=$(BUILD)/signoff/tru_top_eco1
+HANDOFF_RUNS      := $(HANDOFF_ROOT)/signoff_runs
+
+define handoff_runs
+	@rm -rf $(HANDOFF_RUNS) && mkdir -p $(HANDOFF_RUNS)
+	@test -f $(BUILD)/signoff/tru_slice/report.json && test -f $(BUILD)/signoff/tru_top_eco1/report.json \
+	  || { echo "FAILED: the sign-off runs of tru_slice and tru_top-eco1 are missing"; exit 1; }
+	ln -s $$(realpath $(BUILD)/signoff/tru_slice) $(HANDOFF_RUNS)/tru_slice
+	ln -s $$(realpath $(BUILD)/signoff/tru_top_eco1) $(HANDOFF_RUNS)/tru_top
+endef
 
 # Largest gap in worst slack, at any mode and corner, between the hand-off
 # parasitics and sign-off's own
@@ -94,9 +111,10 @@ HANDOFF_TOLERANCE_PS ?= 20
 # hand-off files alone, against the sign-off's slacks. It builds nothing.
 handoff-check:
 	@rm -rf $(HANDOFF_CHECK_DIR)
+	$(call handoff_runs)
 	$(MAKE) --no-print-directory LEVEL=tru_slice handoff-check-level
-	$(MAKE) --no-print-directory LEVEL=tru_top handoff-check-level SLICE_VIEWS=$(HANDOFF_ROOT)/tru_slice
-	$(PYTHON) scripts/handoff_table.py --results $(HANDOFF_CHECK_DIR) --signoff $(BUILD)/signoff \
+	$(MAKE) --no-print-directory $(HANDOFF_TOP) handoff-check-level SLICE_VIEWS=$(HANDOFF_ROOT)/tru_slice
+	$(PYTHON) scripts/handoff_table.py --results $(HANDOFF_CHECK_DIR) --signoff $(HANDOFF_RUNS) \
 	    $(foreach level,$(HANDOFF_LEVELS),--level $(subst $(comma), ,$(subst :, ,$(level)))) \
 	    --parasitics-tolerance-ps $(HANDOFF_TOLERANCE_PS) --output $(HANDOFF_CHECK_DIR)/timing.rst
 
@@ -180,9 +198,10 @@ handoff-selftest:
 	@mkdir -p $(HANDOFF_FAULT_DIR)/tru_top
 	@for file in $(HANDOFF_ROOT)/tru_top/*; do ln -s $$(realpath $$file) $(HANDOFF_FAULT_DIR)/tru_top/; done
 	ln -sf $$(realpath $(HANDOFF_ROOT)/tru_top/tru_top_typ.spef) $(HANDOFF_FAULT_DIR)/tru_top/tru_top_slow.spef
-	@$(MAKE) --no-print-directory LEVEL=tru_top handoff-check-level HANDOFF_ROOT=$(HANDOFF_FAULT_DIR) \
+	$(call handoff_runs)
+	@$(MAKE) --no-print-directory $(HANDOFF_TOP) handoff-check-level HANDOFF_ROOT=$(HANDOFF_FAULT_DIR) \
 	  HANDOFF_MODES=func_on SLICE_VIEWS=$(HANDOFF_ROOT)/tru_slice > $(HANDOFF_FAULT_DIR)/nominal.log 2>&1 \
-	  && $(PYTHON) scripts/handoff_table.py --results $(HANDOFF_FAULT_DIR)/check --signoff $(BUILD)/signoff \
+	  && $(PYTHON) scripts/handoff_table.py --results $(HANDOFF_FAULT_DIR)/check --signoff $(HANDOFF_RUNS) \
 	    --level tru_top func_on --parasitics-tolerance-ps $(HANDOFF_TOLERANCE_PS) \
 	    --output $(HANDOFF_FAULT_DIR)/nominal.rst >> $(HANDOFF_FAULT_DIR)/nominal.log 2>&1; status=$$?; \
 	  grep -h "HANDOFF CHECK FAIL" $(HANDOFF_FAULT_DIR)/nominal.log | head -2; \
