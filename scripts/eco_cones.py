@@ -4,8 +4,11 @@
 # ==============================================================================
 
 import argparse
+import os
 import re
+import subprocess
 import sys
+import tempfile
 from collections import defaultdict
 
 
@@ -17,25 +20,31 @@ def fail(message):
 # Cell views
 # ------------------------------------------------------------------------------
 
+def group_end(text, start):
+    """Index just past the brace that closes a group opened before start."""
+    depth = 1
+    index = start
+    while depth and index < len(text):
+        char = text[index]
+        if char == "{":
+            depth += 1
+        elif char == "}":
+            depth -= 1
+        index += 1
+    return index
+
+
 def liberty_cells(paths):
-    """Pin directions, clock pins and sequential flag of every Liberty cell."""
+    """Pin directions, clock pins, arcs and constant output of every Liberty cell."""
     cells = {}
     for path in paths:
         text = open(path).read()
         for match in re.finditer(r"\bcell\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{", text):
             name = match.group(1)
-            depth = 1
-            index = match.end()
-            while depth and index < len(text):
-                char = text[index]
-                if char == "{":
-                    depth += 1
-                elif char == "}":
-                    depth -= 1
-                index += 1
-            body = text[match.end():index]
+            body = text[match.end():group_end(text, match.end())]
             pins = {}
             clocks = set()
+            functions = {}
             for pin in re.finditer(r"\b(pin|bus)\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{", body):
                 window = body[pin.end():pin.end() + 400]
                 direction = re.search(r"direction\s*:\s*\"?(\w+)", window)
@@ -43,13 +52,30 @@ def liberty_cells(paths):
                     pins[pin.group(2)] = direction.group(1)
                 if re.search(r"\bclock\s*:\s*true", window):
                     clocks.add(pin.group(2))
+                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", body[pin.end():group_end(body, pin.end())])
+                if function and direction and direction.group(1) == "output":
+                    functions[pin.group(2)] = function.group(1)
             sequential = bool(re.search(r"\b(ff|latch|statetable)\s*\(", body))
-            cells.setdefault(name, {"pins": pins, "clocks": clocks, "sequential": sequential})
+
+            # A timing group without a type is combinational
+            combinational = False
+            for arc in re.finditer(r"\btiming\s*\(\s*\)\s*\{", body):
+                group = body[arc.end():group_end(body, arc.end())]
+                timing_type = re.search(r"timing_type\s*:\s*\"?(\w+)", group)
+                if timing_type is None or timing_type.group(1).startswith("combinational"):
+                    combinational = True
+                    break
+            value = None
+            if "input" not in pins.values():
+                function = re.search(r"function\s*:\s*\"\s*([01])\s*\"", body)
+                value = int(function.group(1)) if function else None
+            cells.setdefault(name, {"pins": pins, "clocks": clocks, "sequential": sequential,
+                                    "combinational": combinational, "constant": value, "functions": functions})
     return cells
 
 
 def lef_macros(paths, cells):
-    """Pin directions of LEF macros that no Liberty cell gave."""
+    """Blocks by their LEF class, and pin directions that no Liberty cell gave."""
     for path in paths:
         macro = None
         pin = None
@@ -60,15 +86,17 @@ def lef_macros(paths, cells):
             if words[0] == "MACRO":
                 macro = words[1]
                 if macro not in cells:
-                    cells[macro] = {"pins": {}, "clocks": set(), "sequential": False, "block": True}
-                else:
-                    macro = None
-            elif macro and words[0] == "PIN":
+                    cells[macro] = {"pins": {}, "clocks": set(), "sequential": False, "combinational": False,
+                                    "constant": None, "functions": {}, "block": True, "lef_only": True}
+            elif macro and words[0] == "CLASS" and words[1] == "BLOCK":
+                cells[macro]["block"] = True
+            elif macro and words[0] == "PIN" and cells[macro].get("lef_only"):
                 pin = re.sub(r"\[\d+\]$", "", words[1])
-            elif macro and pin and words[0] == "DIRECTION":
+            elif macro and pin and words[0] == "DIRECTION" and cells[macro].get("lef_only"):
                 cells[macro]["pins"][pin] = words[1].lower()
             elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
                 macro = None
+                pin = None
     return cells
 
 
@@ -185,12 +213,20 @@ class Netlist:
         fail(f"{self.path}: {master} has no pin {pin}")
 
     def kind(self, name):
+        """gate, register, constant, passive (no output), or macro: a block or
+        any other cell without a combinational arc, which bounds every cone."""
         master = self.instances[name][0]
         view = self.cells[master]
         if view.get("block"):
             return "macro"
         if view["sequential"]:
             return "register"
+        if view["constant"] is not None:
+            return "constant"
+        if "output" not in view["pins"].values():
+            return "passive"
+        if not view["combinational"]:
+            return "macro"
         return "gate"
 
     def registers(self):
@@ -212,8 +248,19 @@ def constant(net):
 # ------------------------------------------------------------------------------
 
 BUFFER = re.compile(r"sg13g2_buf_\d+$")
+DELAY = re.compile(r"sg13g2_dlygate\w+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 SYMMETRIC = re.compile(r"sg13g2_(nand|nor|and|or|xor|xnor)\d_\d+$")
+
+# And-or cells whose inputs swap within a term, and whose two-input terms
+# swap with each other
+TERMS = {
+    "sg13g2_a21o":   [("A1", "A2")],
+    "sg13g2_a21oi":  [("A1", "A2")],
+    "sg13g2_o21ai":  [("A1", "A2")],
+    "sg13g2_a22oi":  [("A1", "A2"), ("B1", "B2")],
+    "sg13g2_a221oi": [("A1", "A2"), ("B1", "B2")],
+}
 
 
 def family(master):
@@ -229,7 +276,7 @@ class StartIndex:
         self.roots = {}
         self.gates = {}
         for name, (master, connections) in start.instances.items():
-            if start.kind(name) != "gate" or BUFFER.match(master) or "antenna" in master:
+            if start.kind(name) != "gate" or BUFFER.match(master) or DELAY.match(master):
                 continue
             outputs = [net for pin, net in connections.items() if start.direction(master, pin) == "output"]
             if len(outputs) != 1:
@@ -248,7 +295,8 @@ class StartIndex:
             seen.add(head)
             name, _ = self.start.driver[head]
             master, connections = self.start.instances[name]
-            if BUFFER.match(master):
+            # Hold repair's delay cells carry the signal as a buffer does
+            if BUFFER.match(master) or DELAY.match(master):
                 head = connections["A"]
                 continue
             # Repair's inverter pairs carry the signal as a buffer does
@@ -296,12 +344,20 @@ class StartIndex:
     def key(master, inputs):
         if SYMMETRIC.match(master):
             return (family(master), tuple(sorted(inputs.values())))
+        terms = TERMS.get(family(master))
+        if terms:
+            grouped = {pin for term in terms for pin in term}
+            swapped = tuple(sorted(tuple(sorted(str(inputs.get(pin)) for pin in term)) for term in terms))
+            rest = tuple(sorted((pin, net) for pin, net in inputs.items() if pin not in grouped))
+            return (family(master), swapped, rest)
         return (family(master), tuple(sorted(inputs.items())))
 
 
-def match_nets(patched, start, index, start_registers):
-    """Patched cone nets that an existing start net already carries."""
+def match_nets(patched, start, index, start_registers, substitute=None):
+    """Patched cone nets that an existing start net already carries. With
+    substitute, a patched register's output stands for another register's."""
     mapped = {}
+    substitute = substitute or {}
 
     def lookup(net):
         if net in mapped:
@@ -311,6 +367,7 @@ def match_nets(patched, start, index, start_registers):
         result = None
         if edge:
             kind, source = edge
+            source = substitute.get(source, source) if kind == "reg" else source
             if kind == "reg" and source in start_registers:
                 result = index.root(start_output(start, start_registers[source]))
             elif kind == "port":
@@ -320,7 +377,8 @@ def match_nets(patched, start, index, start_registers):
                 if instance in start.instances:
                     result = start.instances[instance][1].get(pin)
                     result = index.root(result) if result else None
-        elif BUFFER.match(patched.instances[patched.driver[net][0]][0]):
+        elif BUFFER.match(patched.instances[patched.driver[net][0]][0]) or \
+                DELAY.match(patched.instances[patched.driver[net][0]][0]):
             result = lookup(patched.instances[patched.driver[net][0]][1]["A"])
         else:
             gate, _ = patched.driver[net]
@@ -338,6 +396,75 @@ def match_nets(patched, start, index, start_registers):
         return result
 
     return lookup
+
+
+# ------------------------------------------------------------------------------
+# Cone functions
+# ------------------------------------------------------------------------------
+
+def cone_verilog(netlist, net, edge_name, prefix, lines, inputs):
+    """Assignments for the logic behind a net back to its cone's edges, from
+    the cells' Liberty functions; returns the net's signal."""
+    signals = {}
+
+    def signal(net):
+        if net in signals:
+            return signals[net]
+        value = constant(net)
+        edge = ("const", str(value)) if value is not None else boundary(netlist, net)
+        if edge and edge[0] == "const":
+            result = f"1'b{edge[1]}"
+        elif edge:
+            key = edge_name(edge)
+            inputs.setdefault(key, f"in{len(inputs)}")
+            result = inputs[key]
+        else:
+            gate, pin = netlist.driver[net]
+            master, connections = netlist.instances[gate]
+            function = netlist.cells[master]["functions"].get(pin)
+            if function is None:
+                fail(f"{master} has no function for pin {pin}")
+            function = function.replace("!", "~").replace("*", "&").replace("+", "|")
+            result = f"{prefix}{len(signals)}"
+            signals[net] = result
+            expression = re.sub(r"[A-Za-z_]\w*", lambda match: signal(connections[match.group(0)]), function)
+            lines.append(f"  assign {result} = {expression};")
+        signals[net] = result
+        return result
+
+    return signal(net)
+
+
+def same_function(patched, start, patched_net, start_net, substitute):
+    """Proves that a patched net, a substituted register read as the old one,
+    computes the start net's function. A proof that does not finish fails."""
+    lines = []
+    inputs = {}
+    renamed = lambda edge: ("reg", substitute.get(edge[1], edge[1])) if edge[0] == "reg" else edge
+    left = cone_verilog(patched, patched_net, renamed, "patched_", lines, inputs)
+    right = cone_verilog(start, start_net, lambda edge: edge, "start_", lines, inputs)
+    wires = [line.split()[1] for line in lines]
+    with tempfile.TemporaryDirectory() as folder:
+        path = os.path.join(folder, "miter.v")
+        with open(path, "w") as out:
+            out.write(f"module miter({', '.join(list(inputs.values()) + ['differ'])});\n")
+            for name in inputs.values():
+                out.write(f"  input {name};\n")
+            out.write("  output differ;\n")
+            for wire in wires:
+                out.write(f"  wire {wire};\n")
+            out.write("\n".join(lines) + "\n")
+            out.write(f"  assign differ = {left} ^ {right};\nendmodule\n")
+        try:
+            run = subprocess.run(["yosys", "-p", f"read_verilog {path}; sat -prove differ 0 -timeout 120"],
+                                 capture_output=True, text=True, timeout=300)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            fail(f"the cone proof did not run: {error}")
+    if "SUCCESS!" in run.stdout and run.returncode == 0:
+        return True
+    if "model found: FAIL!" in run.stdout:
+        return False
+    fail(f"the cone proof of {patched_net} did not finish:\n{run.stdout[-800:]}{run.stderr[-400:]}")
 
 
 def start_output(start, instance):
@@ -372,7 +499,11 @@ def boundary(netlist, net):
             return ("reg", base_name(name))
         if kind == "macro":
             return ("macro", f"{name}/{pin}")
-        return None
+        if kind == "constant":
+            return ("const", str(netlist.cells[netlist.instances[name][0]]["constant"]))
+        if kind == "gate":
+            return None
+        fail(f"{netlist.path}: net {net} is driven by {name}, a {kind} cell")
     if netlist.ports.get(net) == "input":
         return ("port", net)
     fail(f"{netlist.path}: net {net} has no driver")
@@ -399,6 +530,9 @@ def cone(netlist, register, cells, reads, lookup=None, pins=None):
         gate, _ = netlist.driver[net]
         if gate in cells:
             continue
+        if netlist.kind(gate) != "gate":
+            fail(f"the cone of {register} would copy {gate}, a {netlist.instances[gate][0]} "
+                 f"({netlist.kind(gate)}); only combinational cells are copied")
         cells.add(gate)
         master, connections = netlist.instances[gate]
         for pin, source in connections.items():
@@ -429,7 +563,7 @@ def dead_cells(start, endpoints, removed):
     while changed:
         changed = False
         for name, (master, connections) in start.instances.items():
-            if name in dead or start.kind(name) != "gate":
+            if name in dead or start.kind(name) not in ("gate", "constant"):
                 continue
             nets = outputs.get(name, [])
             if not nets:
@@ -447,6 +581,73 @@ def dead_cells(start, endpoints, removed):
     return dead
 
 
+def reconnect_moves(start, start_registers, substitute, reconnected, changed):
+    """Start pins on an old register's output tree to move to the new
+    register: those whose fan-out reaches only reconnected registers. A
+    buffer whose loads all move is moved whole."""
+    moves = []
+    reached = set()
+
+    def ends(instance, pin):
+        kind = start.kind(instance)
+        if kind == "register":
+            if pin in ("SCD", "SCE") or pin in start.cells[start.instances[instance][0]]["clocks"]:
+                return set()
+            return {("reg", base_name(instance))}
+        if kind == "passive":
+            return set()
+        if kind != "gate":
+            return {("macro", instance)}
+        found = set()
+        stack = [instance]
+        seen = {instance}
+        while stack:
+            name = stack.pop()
+            master, connections = start.instances[name]
+            for out_pin, net in connections.items():
+                if start.direction(master, out_pin) != "output":
+                    continue
+                if start.ports.get(net) == "output":
+                    found.add(("port", net))
+                for load, load_pin in start.loads.get(net, []):
+                    load_kind = start.kind(load)
+                    if load_kind == "gate":
+                        if load not in seen:
+                            seen.add(load)
+                            stack.append(load)
+                    elif load_kind == "register":
+                        if load_pin not in ("SCD", "SCE"):
+                            found.add(("reg", base_name(load)))
+                    elif load_kind != "passive":
+                        found.add(("macro", load))
+        return found
+
+    def visit(net, new):
+        for load, pin in start.loads.get(net, []):
+            found = ends(load, pin)
+            moving = {end for end in found if end[0] == "reg" and end[1] in reconnected}
+            keeping = {end for end in found if end not in moving and not (end[0] == "reg" and end[1] in changed)}
+            if not moving:
+                continue
+            if not keeping:
+                moves.append((load, pin, new))
+                reached.update(end[1] for end in moving)
+                continue
+            master, connections = start.instances[load]
+            if BUFFER.match(master) or DELAY.match(master):
+                visit(connections["X"], new)
+                continue
+            fail(f"{load}/{pin} feeds both reconnected registers ({sorted(moving)[0][1]}) "
+                 f"and others ({sorted(keeping)[0][1]}); list one of them with the changed registers")
+
+    for new, old in sorted(substitute.items()):
+        visit(start_output(start, start_registers[old]), new)
+    for name in sorted(reconnected - reached):
+        fail(f"register {name} reads a reconnected register in the patched netlist, "
+             f"but no load of the old register reaches it")
+    return moves
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
@@ -454,6 +655,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--registers", nargs="*", default=[], help="registers the RTL change touches")
+    parser.add_argument("--reconnect", nargs="*", default=[],
+                        help="OLD:NEW, registers whose loads in unchanged cones move from OLD to NEW")
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--fanout", type=int, default=8, help="loads a net may drive")
     parser.add_argument("--estimate", help="report of the registers and figures to write")
@@ -514,6 +717,8 @@ def main():
                 register = base_name(load)
                 if register in patched_registers:
                     reason.setdefault(register, "reads a removed register")
+            elif kind == "passive":
+                continue
             elif kind == "macro":
                 fail(f"removed register {removed_nets.get(net, net)} reaches macro pin {load}/{pin}")
             else:
@@ -525,12 +730,45 @@ def main():
         if start.ports.get(net) == "output":
             fail(f"removed register {removed_nets.get(net, net)} reaches output port {net}")
 
-    changed = sorted(name for name in reason if name not in added_set)
-
     # Pins whose signal changes, and the cones behind them. A cone stops at
     # nets that the start database already carries, buffers seen through.
     index = StartIndex(start)
     lookup = match_nets(patched, start, index, start_registers)
+
+    # Registers that read a new register where the start read an old one,
+    # with their cones otherwise the same, keep their cones; the old
+    # register's loads in those cones move to the new one instead.
+    substitute = {}
+    for pair in arguments.reconnect:
+        old, _, new = pair.partition(":")
+        if old not in start_registers or old not in patched_registers:
+            fail(f"reconnect {pair}: {old} is not a register of both netlists")
+        if new not in added_set:
+            fail(f"reconnect {pair}: {new} is not a register that the ECO adds")
+        substitute[new] = old
+    swapped = match_nets(patched, start, index, start_registers, substitute)
+    reconnected = []
+    for name in sorted(reason):
+        if reason[name] != "reads an added register" or not substitute:
+            continue
+        instance = start_registers[name]
+        same = True
+        for pin in functional_pins(patched, patched_registers[name]):
+            if pin not in start.instances[instance][1]:
+                same = False
+                break
+            patched_net = patched.instances[patched_registers[name]][1][pin]
+            start_net = start.instances[instance][1][pin]
+            wanted = swapped(patched_net)
+            if wanted is not None and wanted == index.root(start_net):
+                continue
+            if not same_function(patched, start, patched_net, start_net, substitute):
+                same = False
+                break
+        if same:
+            reason[name] = "reconnected"
+            reconnected.append(name)
+    changed = sorted(name for name in reason if name not in added_set and reason[name] != "reconnected")
     pins = {}
     for name in changed:
         instance = start_registers[name]
@@ -542,6 +780,7 @@ def main():
                 pins.setdefault(name, []).append(pin)
     unchanged = [name for name in changed if name not in pins]
     changed = [name for name in changed if name in pins]
+    moves = reconnect_moves(start, start_registers, substitute, set(reconnected), set(changed) | set(removed))
     if not added and not changed and not removed:
         fail("the patched netlist changes no register of the start database")
 
@@ -578,6 +817,7 @@ def main():
             if constant(net) is None:
                 dead_nets.add(net)
     endpoint_nets = {start.instances[instance][1][pin] for instance, pin in endpoints}
+    endpoint_nets |= {start.instances[instance][1][pin] for instance, pin, _ in moves}
     clock_leaves = len(added)
 
     # A start net whose tree is full gets a buffer for every fanout's worth
@@ -601,12 +841,21 @@ def main():
             fanout_buffers += -(-short // (arguments.fanout - 1))
 
     nets_rerouted = len(new_nets | dead_nets | endpoint_nets | boundary_nets) + clock_leaves + fanout_buffers
-    constants = sum(1 for kind, _ in reads if kind == "const")
+    constants = 0
+    for instance in list(gates) + [patched_registers[name] for name in added]:
+        master, connections = patched.instances[instance]
+        for pin, net in connections.items():
+            if patched.direction(master, pin) != "input" or pin in patched.cells[master]["clocks"]:
+                continue
+            edge = ("const", net) if constant(net) is not None else boundary(patched, net)
+            if edge and edge[0] == "const":
+                constants += 1
     cells_added = len(gates) + len(added) + constants + fanout_buffers
 
     figures = {
         "registers_added": len(added),
         "registers_changed": len(changed),
+        "registers_reconnected": len(reconnected),
         "registers_removed": len(removed),
         "cells_added": cells_added,
         "cells_removed": len(dead),
@@ -615,17 +864,17 @@ def main():
     }
     if arguments.estimate:
         write_estimate(arguments, patched, start, patched_registers, added, removed, changed, unchanged,
-                       reason, pins, gates, dead, reads, figures,
+                       reconnected, moves, reason, pins, gates, dead, reads, figures,
                        (new_nets, boundary_nets, endpoint_nets, dead_nets, clock_leaves, fanout_buffers))
     if arguments.plan:
         write_plan(arguments, patched, patched_registers, start_registers, added, removed, changed,
-                   pins, gates, lookup)
+                   pins, gates, lookup, moves)
     print(f"eco cones: {len(added)} registers added, {len(changed)} changed, {len(removed)} removed; "
           f"{cells_added} cells to add, {len(dead)} to remove, {nets_rerouted} nets to route")
 
 
 def write_estimate(arguments, patched, start, patched_registers, added, removed, changed, unchanged,
-                   reason, pins, gates, dead, reads, figures, nets):
+                   reconnected, moves, reason, pins, gates, dead, reads, figures, nets):
     new_nets, boundary_nets, endpoint_nets, dead_nets, clock_leaves, fanout_buffers = nets
     masters = defaultdict(int)
     for gate in gates:
@@ -642,6 +891,11 @@ def write_estimate(arguments, patched, start, patched_registers, added, removed,
             out.write(f"register {name:48s} removed\n")
         for name in unchanged:
             out.write(f"register {name:48s} unchanged  (listed, its logic is already in the database)\n")
+        for name in reconnected:
+            out.write(f"register {name:48s} reconnected (its cone differs only by a reconnected register)\n")
+        out.write("\n# start pins moved to a new register's output\n")
+        for instance, pin, new in moves:
+            out.write(f"move {instance}/{pin} to {new}\n")
         out.write("\n# cells of the copied cones\n")
         for master in sorted(masters):
             out.write(f"cone {master:28s} {masters[master]:5d}\n")
@@ -654,7 +908,7 @@ def write_estimate(arguments, patched, start, patched_registers, added, removed,
             out.write(f"dead {name} {start.instances[name][0]}\n")
         out.write("\n# figures\n")
         for key, value in figures.items():
-            out.write(f"{key:18s} {value}\n")
+            out.write(f"{key:22s} {value}\n")
         out.write(f"# nets_rerouted: {len(new_nets)} new nets, {len(boundary_nets)} start nets read, "
                   f"{len(endpoint_nets)} register inputs, {len(dead_nets)} nets of removed cells "
                   f"(counted once each), {clock_leaves} clock leaves and {fanout_buffers} fanout buffers' nets\n")
@@ -665,7 +919,7 @@ def tcl_word(text):
 
 
 def write_plan(arguments, patched, patched_registers, start_registers, added, removed, changed,
-               pins, gates, lookup):
+               pins, gates, lookup, moves):
     prefix = arguments.prefix
     outputs = {}
     for name in added:
@@ -725,6 +979,13 @@ def write_plan(arguments, patched, patched_registers, start_registers, added, re
             instance = patched_registers[name]
             connected = [f"{{{pin} {reference(patched.instances[instance][1][pin])}}}" for pin in pins[name]]
             out.write(f"    {{{tcl_word(start_registers[name])} {{{' '.join(connected)}}}}}\n")
+        out.write("}\n")
+
+        out.write("set eco_moved {\n")
+        for instance, pin, new in moves:
+            register = patched_registers[new]
+            net = patched_output(patched, register)
+            out.write(f"    {{{tcl_word(instance)} {pin} {tcl_word(register)} {tcl_word(outputs.get(net, net))}}}\n")
         out.write("}\n")
 
         out.write("set eco_removed {\n")

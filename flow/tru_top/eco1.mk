@@ -84,7 +84,7 @@ $(ECO1_ESTIMATE) $(ECO1_PLAN) &: $(SYNTH_V) $(ECO1_START_DIR)/$(DESIGN_NAME).v s
 	@mkdir -p $(dir $(ECO1_PLAN)) $(REPORT_DIR)
 	$(PIN) $(PYTHON) scripts/eco_cones.py --patched $(SYNTH_V) --start $(ECO1_START_DIR)/$(DESIGN_NAME).v \
 	    --liberty $(LIB_FILES) $(ADDITIONAL_LIBS) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
-	    --registers $(ECO1_REGISTERS) --prefix $(ECO1_PREFIX) --fanout $(ECO1_FANOUT) \
+	    --registers $(ECO1_REGISTERS) --reconnect $(ECO1_RECONNECT) --prefix $(ECO1_PREFIX) --fanout $(ECO1_FANOUT) \
 	    --estimate $(ECO1_ESTIMATE) --plan $(ECO1_PLAN) || { rm -f $(ECO1_ESTIMATE) $(ECO1_PLAN); exit 1; }
 	@sed -n '/^# figures/,$$p' $(ECO1_ESTIMATE)
 

@@ -18,8 +18,13 @@ ECO1_PATCHES   = $(sort $(wildcard eco/*.patch))
 # netlists and need no entry.
 ECO1_REGISTERS = u_link_rx.crc_errors_q* u_link_rx.frame_errors_q* \
                  u_link_tx.tx_drops_q* u_trig_seq.link_returns_q* \
-                 u_link_rx.overflow_q u_link_rx.u_overflow_sync.* \
-                 u_reg_ring.u_file.rsp_rdata[24]
+                 u_link_rx.overflow_q u_link_rx.u_overflow_sync.*
+
+# OLD:NEW pairs. Registers whose patched cones read NEW where the start's
+# read OLD, and differ in nothing else, keep their cones: the loads of OLD
+# in those cones move to NEW. LINK_ERR bit 24 of the read mux reads the core
+# side flag in place of the synchronizer's output.
+ECO1_RECONNECT = u_link_rx.u_overflow_sync.sync_q:u_link_rx.overflow_flag_q
 
 ECO1_PREFIX    = eco1_
 
