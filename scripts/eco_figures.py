@@ -106,6 +106,7 @@ def main():
     parser.add_argument("--start-report", required=True, help="final stage report of the start layout")
     parser.add_argument("--final-report", required=True)
     parser.add_argument("--estimate", required=True)
+    parser.add_argument("--cells", required=True, help="the layout stage's list of added and removed cells")
     parser.add_argument("--start-timing", required=True)
     parser.add_argument("--final-timing", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
@@ -141,6 +142,14 @@ def main():
         if key not in estimate:
             fail(f"{arguments.estimate} has no {key}")
 
+    repair = set()
+    for line in open(arguments.cells):
+        words = line.split()
+        if words and words[0] == "repair":
+            repair.add(words[1])
+    if not repair <= set(added):
+        fail(f"repair cells of {arguments.cells} are not in the final layout, such as {sorted(repair - set(added))[0]}")
+
     start_count, start_area = stage_figures(arguments.start_report)
     final_count, final_area = stage_figures(arguments.final_report)
 
@@ -152,6 +161,7 @@ def main():
     lines.append(f"{'Figure':24s} {'Estimate':>10s} {'Layout':>10s}")
     figures = [
         ("cells_added", estimate["cells_added"], len(added)),
+        ("  of them by repair", "", len(repair)),
         ("cells_removed", estimate["cells_removed"], len(removed)),
         ("cells_resized", "", len(resized)),
         ("cells_moved", estimate.get("cells_moved", 0), len(moved)),

@@ -126,7 +126,7 @@ $(REPORT_DIR)/eco1.rpt: $(FINAL_ODB) $(ECO1_TIMING) $(ECO1_ESTIMATE) scripts/eco
 	$(PIN) $(PYTHON) scripts/eco_figures.py --start-def $(ECO1_START_DIR)/$(DESIGN_NAME).def \
 	    --final-def $(FINAL_DIR)/$(DESIGN_NAME).def --fill $(FILL_CELLS) \
 	    --start-report $(BUILD)/tru_top/reports/final.rpt --final-report $(REPORT_DIR)/final.rpt \
-	    --estimate $(ECO1_ESTIMATE) \
+	    --estimate $(ECO1_ESTIMATE) --cells $(REPORT_DIR)/eco1_cells.rpt \
 	    --start-timing $(BUILD)/tru_top/timing --final-timing $(TIMING_DIR) --modes $(HANDOFF_MODES) \
 	    --output $@ || { rm -f $@; exit 1; }
 	@cat $@

@@ -257,6 +257,9 @@ proc new_inst {name master_name} {
     if {$master eq "NULL"} {
         error "no cell $master_name"
     }
+    if {[$master isBlock]} {
+        error "$name would copy the macro $master_name; cones stop at macros"
+    }
     if {[$::block findInst $name] ne "NULL"} {
         error "instance $name of the plan is in the start database"
     }
@@ -325,6 +328,10 @@ dict for {name cell} $cells {
             dict lappend net_cells $net $name
         }
     }
+}
+foreach entry $eco_moved {
+    lassign $entry inst_name pin_name register
+    dict lappend anchors $register [center [find_inst $inst_name]]
 }
 if {[info exists net_anchor]} {
     dict for {net places} $net_anchor {
@@ -486,6 +493,19 @@ foreach entry $eco_added {
     }
     [$inst findITerm SCD] connect $own_q
     puts "scan of $name: SCE on [$enable getName], off the chains"
+}
+
+# Loads of an old register in unchanged cones move to the new register
+foreach entry $eco_moved {
+    lassign $entry inst_name pin_name register net_name
+    set iterm [[find_inst $inst_name] findITerm $pin_name]
+    set old [$iterm getNet]
+    dict set touched [$old getName] $old
+    set net [new_net $net_name]
+    $iterm disconnect
+    $iterm connect $net
+    dict set touched $net_name $net
+    puts "moved $inst_name/$pin_name from [$old getName] to $net_name"
 }
 
 # Changed registers take the new cones on their functional pins
@@ -657,30 +677,38 @@ if {[info exists ::env(LOOP_NET_LAYERS)]} {
 }
 
 # Rerouted nets can break the antenna rule again; the diodes are placed with
-# the start cells held
-for {set round 1} {$round <= 3} {incr round} {
-    set violations [check_antennas]
-    puts "antenna round $round: $violations nets"
-    if {$violations == 0} {
-        break
+# the start cells held. Each route of the stage is followed by this.
+proc repair_eco_antennas {label} {
+    for {set round 1} {$round <= 3} {incr round} {
+        set violations [check_antennas]
+        puts "antenna $label round $round: $violations nets"
+        if {$violations == 0} {
+            break
+        }
+        repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+        lock_start
+        detailed_placement
+        unlock_start
+        global_connect
+        detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+            -output_drc $::env(REPORT_DIR)/eco1_drc.rpt -verbose 1
     }
-    repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
-    lock_start
-    detailed_placement
-    unlock_start
-    global_connect
-    detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-        -output_drc $::env(REPORT_DIR)/eco1_drc.rpt -verbose 1
+    set violations [check_antennas]
+    if {$violations > 0} {
+        error "$violations nets still break the antenna rule after the $label route"
+    }
+    puts "router markers left: [finish_route]"
 }
-puts "router markers left: [finish_route]"
-tee -quiet -file $::env(REPORT_DIR)/eco1_antennas.rpt {check_antennas -verbose}
-tee -quiet -file $::env(REPORT_DIR)/eco1_wiring.rpt {check_wiring -verbose}
+repair_eco_antennas edit
 
 # ------------------------------------------------------------------------------
 # Timing on the routed wires
 # ------------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/eco1_timing.tcl
+
+tee -quiet -file $::env(REPORT_DIR)/eco1_antennas.rpt {check_antennas -verbose}
+tee -quiet -file $::env(REPORT_DIR)/eco1_wiring.rpt {check_wiring -verbose}
 
 # ------------------------------------------------------------------------------
 # Cell lists and scan chains
@@ -689,9 +717,12 @@ source $::env(FLOW_DIR)/eco1_timing.tcl
 set cell_list [open $::env(REPORT_DIR)/eco1_cells.rpt w]
 puts $cell_list "# change cell master"
 foreach inst [$block getInsts] {
-    if {![dict exists $start_places [$inst getName]]} {
-        puts $cell_list "added [$inst getName] [[$inst getMaster] getName]"
+    set name [$inst getName]
+    if {[dict exists $start_places $name]} {
+        continue
     }
+    set change [expr {[dict exists $repair_cells $name] ? "repair" : "added"}]
+    puts $cell_list "$change $name [[$inst getMaster] getName]"
 }
 dict for {name master} $removed {
     puts $cell_list "removed $name $master"
@@ -701,24 +732,97 @@ dict for {name leaf} $clock_leaves {
 }
 close $cell_list
 
-# The chains lose the removed registers and keep their order
-set chains_in  [open $::env(ECO1_START_CHAINS)]
-set chains_out [open $::env(REPORT_DIR)/scan_chains.rpt w]
-set position {}
+# The frozen table's exceptions, named as sign-off prints them: the start
+# cells removed and the flops added
+set except [open $::env(REPORT_DIR)/eco1_frozen_except.txt w]
+dict for {name master} $removed {
+    puts $except [plain $name]
+}
+foreach entry $eco_added {
+    puts $except [plain [lindex $entry 0]]
+}
+close $except
+
+# Scan chains as wired: from each scan input through buffers, delay cells
+# and inverter pairs to the next SCD pin, and on from that flop's output
+proc scan_loads {net} {
+    set flops {}
+    set queue [list [list $net 0]]
+    set seen {}
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net inverted
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set cell [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                if {$inverted} {
+                    error "the scan path into [$inst getName] is inverted"
+                }
+                lappend flops $inst
+            } elseif {[regexp {^sg13g2_(buf|dlygate)} $cell]} {
+                foreach out [output_nets $inst] {
+                    lappend queue [list $out $inverted]
+                }
+            } elseif {[regexp {^sg13g2_inv_} $cell]} {
+                foreach out [output_nets $inst] {
+                    lappend queue [list $out [expr {!$inverted}]]
+                }
+            }
+        }
+    }
+    return $flops
+}
+
+set traced [open $::env(REPORT_DIR)/scan_chains.rpt w]
+puts $traced "# chain position flop (scan_in first, scan_out last), traced in the ECO's database"
+set chain_ids {}
+set chains_in [open $::env(ECO1_START_CHAINS)]
 while {[gets $chains_in line] >= 0} {
-    if {[string match "#*" $line] || [string trim $line] eq ""} {
-        puts $chains_out $line
-        continue
+    if {![string match "#*" $line] && [string trim $line] ne ""} {
+        dict set chain_ids [lindex $line 0] 1
     }
-    lassign $line chain index flop
-    if {[dict exists $removed $flop] || [dict exists $removed [string map {[ \\[ ] \\]} $flop]]} {
-        continue
-    }
-    dict incr position $chain
-    puts $chains_out "$chain [expr {[dict get $position $chain] - 1}] $flop"
 }
 close $chains_in
-close $chains_out
+foreach chain [dict keys $chain_ids] {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set position 0
+    while {1} {
+        set flops [scan_loads $net]
+        if {[llength $flops] == 0} {
+            break
+        }
+        if {[llength $flops] > 1} {
+            error "scan chain $chain forks after position $position: [lmap flop $flops {$flop getName}]"
+        }
+        set flop [lindex $flops 0]
+        puts $traced "$chain $position [plain [$flop getName]]"
+        incr position
+        set net [[$flop findITerm Q] getNet]
+        if {$position > 100000} {
+            error "scan chain $chain does not end"
+        }
+    }
+}
+close $traced
+
+# The chains must keep the release's length and order exactly
+set start_lines [lsearch -all -inline -not -regexp [split [string trim [read [set file [open $::env(ECO1_START_CHAINS)]]]] \n] {^#}]
+close $file
+set eco_lines [lsearch -all -inline -not -regexp [split [string trim [read [set file [open $::env(REPORT_DIR)/scan_chains.rpt]]]] \n] {^#}]
+close $file
+if {$start_lines ne $eco_lines} {
+    set first [lindex [lmap a $start_lines b $eco_lines {expr {$a ne $b ? "start '$a', ECO '$b'" : [continue]}}] 0]
+    error "scan chains differ from the release ($::env(ECO1_START_CHAINS)): [llength $start_lines] against [llength $eco_lines] flops, first difference $first"
+}
+puts "scan chains: [llength $eco_lines] flops in [dict size $chain_ids] chains, as in the release"
 
 write_db $::env(STAGE_OUTPUT)
 write_def $::env(STAGE_DEF)

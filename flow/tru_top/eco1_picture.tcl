@@ -14,7 +14,7 @@ set cells [open $::env(ECO1_CELLS)]
 set added {}
 while {[gets $cells line] >= 0} {
     lassign $line change name
-    if {$change eq "added"} {
+    if {$change in {added repair}} {
         if {[$block findInst $name] eq "NULL"} {
             error "added cell $name is not in $::env(PICTURE_DEF)"
         }

@@ -80,17 +80,63 @@ proc report_modes {file label} {
     return $misses
 }
 
+# Signal nets with a pin on a new cell
+proc eco_nets {} {
+    set nets {}
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::start_places [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return $nets
+}
+
+# Slew, capacitance and fanout on the ECO's nets at every scene. The start
+# layout's own exceptions, such as the SRAM outputs against their pins'
+# capacitance limit, are sign-off's to judge.
+proc electrical_faults {} {
+    set pins {}
+    set faults 0
+    dict for {name net} [eco_nets] {
+        foreach iterm [$net getITerms] {
+            dict set pins "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]" 1
+        }
+        if {[load_count $net] > $::fanout} {
+            puts "fanout [load_count $net] on $name over $::fanout"
+            incr faults
+        }
+    }
+    with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+    foreach line [split $limits \n] {
+        if {[string match "*VIOLATED*" $line] && [dict exists $pins [plain [lindex $line 0]]]} {
+            puts "limit: $line"
+            incr faults
+        }
+    }
+    puts "electrical faults on the ECO's nets: $faults"
+    return $faults
+}
+
 source $::env(FLOW_COMMON)/parasitics.tcl
 set parasitics [file rootname $::env(STAGE_OUTPUT)]
 read_routed_parasitics $parasitics
 set misses [report_modes $::env(REPORT_DIR)/eco1_timing_before.rpt before]
+set electrical [electrical_faults]
 
 # ------------------------------------------------------------------------------
 # Repair on the ECO's cells
 # ------------------------------------------------------------------------------
 
 set resized {}
-if {[llength $misses]} {
+set repair_cells {}
+set repaired [expr {[llength $misses] || $electrical}]
+if {$repaired} {
     global_route -start_incremental
     set held_cells {}
     foreach inst [$block getInsts] {
@@ -99,16 +145,35 @@ if {[llength $misses]} {
         }
     }
     set_dont_touch $held_cells
+
+    # Start nets that no new cell touches are held too, so that repair
+    # buffers only the ECO's own nets
+    set touched_nets [eco_nets]
+    set held_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && ![dict exists $touched_nets [$net getName]] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
     set masters {}
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
+    if {$electrical} {
+        repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::env(MAX_WIRE_LENGTH)
+    }
     repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(SCAN_HOLD_MARGIN)
     unset_dont_touch $held_cells
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
 
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        if {![dict exists $masters $name]} {
+            dict set repair_cells $name [[$inst getMaster] getName]
+        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
             dict set resized $name [[$inst getMaster] getName]
         }
     }
@@ -136,14 +201,17 @@ if {[llength $misses]} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "repair: [dict size $resized] cells resized, [dict size $rerouted] nets routed again"
+    puts "repair: [dict size $repair_cells] cells added, [dict size $resized] resized, [dict size $rerouted] nets routed again"
     global_route -end_incremental
     detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -output_drc $::env(REPORT_DIR)/eco1_drc.rpt -verbose 1
-    puts "router markers left: [finish_route]"
+    repair_eco_antennas repair
 
     read_routed_parasitics $parasitics
     set misses [report_modes $::env(REPORT_DIR)/eco1_timing_after.rpt after]
+    if {[electrical_faults]} {
+        error "eco1 stopped, slew, capacitance or fanout limits still broken after repair"
+    }
     if {[llength $misses]} {
         foreach scene $misses {
             tee -quiet -append -file $::env(REPORT_DIR)/eco1_timing_after.rpt \
@@ -151,4 +219,7 @@ if {[llength $misses]} {
         }
         error "eco1 stopped, scenes still miss after repair: $misses"
     }
+}
+if {!$repaired} {
+    file copy -force $::env(REPORT_DIR)/eco1_timing_before.rpt $::env(REPORT_DIR)/eco1_timing_after.rpt
 }
