@@ -69,7 +69,9 @@ def liberty_cells(paths):
             if "input" not in pins.values():
                 function = re.search(r"function\s*:\s*\"\s*([01])\s*\"", body)
                 value = int(function.group(1)) if function else None
-            cells.setdefault(name, {"pins": pins, "clocks": clocks, "sequential": sequential,
+            # A timing model of a block has clock pins but no state of its own
+            block = bool(re.search(r"\bis_macro_cell\s*:\s*true", body)) or bool(clocks and not sequential)
+            cells.setdefault(name, {"pins": pins, "clocks": clocks, "sequential": sequential, "block": block,
                                     "combinational": combinational, "constant": value, "functions": functions})
     return cells
 

@@ -15,7 +15,7 @@ ECO1_RTL_FILES  = $(patsubst rtl/%,$(ECO1_DIR)/rtl/%,$(ECO1_TOP_RTL))
 ECO1_MAKE = @echo "make $@ in $(ECO1_LEVEL_DIR)"; $(MAKE) --no-print-directory LEVEL=tru_top LEVEL_DIR=$(ECO1_LEVEL_DIR) \
             RTL_FILES="$(ECO1_RTL_FILES)" ECO_STAGES= ROUTED_ODB=$(ECO1_LEVEL_DIR)/pnr/eco1.odb
 
-.PHONY: eco1-sources synth-eco1 eco1-estimate final-eco1 eco1-equivalence
+.PHONY: eco1-sources synth-eco1 eco1-estimate final-eco1 eco1-equivalence eco1-chains-selftest
 
 eco1-sources:
 	$(ECO1_MAKE) $(ECO1_DIR)/applied
@@ -30,6 +30,11 @@ final-eco1: final-top synth-eco1
 	$(MAKE) --no-print-directory LEVEL=tru_top flow-timing-level
 	$(ECO1_MAKE) eco1-level
 
+# The ECO's chains against a release list with two flops swapped: the chain
+# check must stop on it
+eco1-chains-selftest:
+	$(ECO1_MAKE) eco1-chains-selftest-level
+
 # The checker runs in its own folder, so the slice's views are named by
 # their full paths there
 eco1-equivalence: final-eco1
@@ -42,7 +47,7 @@ eco1-equivalence: final-eco1
 ifdef LEVEL
 ifeq ($(LEVEL_DIR),$(ECO1_LEVEL_DIR))
 
-.PHONY: eco1-level eco1-equivalence-level
+.PHONY: eco1-level eco1-equivalence-level eco1-chains-selftest-level
 
 # ------------------------------------------------------------------------------
 # Patched sources
@@ -101,6 +106,7 @@ export ECO1_START_CHAINS := $(BUILD)/tru_top/reports/scan_chains.rpt
 export ECO_MODES          = func_on func_off scan_shift
 
 $(RESULT_DIR)/eco1.sha: $(ECO1_START_ODB) $(ECO1_PLAN) flow/tru_top/eco1_patch.tcl flow/tru_top/eco1_timing.tcl \
+    flow/tru_top/eco1_chains.tcl \
     $(COMMON_TCL) $(ROUTED_TCL) $(CONFIG) $(foreach mode,$(ECO_MODES),constraints/$(DESIGN_NAME).$(mode).sdc) FORCE
 	$(stamp)
 
@@ -140,6 +146,27 @@ eco1-level: $(FINAL_GDS) views $(ECO1_PICTURE) $(REPORT_DIR)/eco1.rpt
 eco1-equivalence-level:
 	@test -f $(FINAL_DIR)/$(DESIGN_NAME).v || { echo "FAILED: $(FINAL_DIR)/$(DESIGN_NAME).v is missing"; exit 1; }
 	$(call run_equivalence,$(LEVEL_DIR)/equivalence,$(FINAL_DIR)/$(DESIGN_NAME).v)
+
+# ------------------------------------------------------------------------------
+# Chain check on a bad list
+# ------------------------------------------------------------------------------
+
+ECO1_CHAIN_FAULT := $(LEVEL_DIR)/chain_fault
+
+eco1-chains-selftest-level: export CHAINS_EXPECTED := $(ECO1_CHAIN_FAULT)/swapped.rpt
+eco1-chains-selftest-level: export CHAINS_TRACED := $(ECO1_CHAIN_FAULT)/traced.rpt
+eco1-chains-selftest-level:
+	@test -f $(RESULT_DIR)/eco1.odb || { echo "FAILED: run make final-eco1 first"; exit 1; }
+	@rm -rf $(ECO1_CHAIN_FAULT) && mkdir -p $(ECO1_CHAIN_FAULT)
+	awk '/^#/ { print; next } $$2 == 0 && !done { first = $$0; next } \
+	  first != "" && !done { print $$1, 0, $$3; split(first, word); print word[1], 1, word[3]; done = 1; next } { print }' \
+	  $(ECO1_START_CHAINS) > $(CHAINS_EXPECTED)
+	@STAGE_INPUT=$(RESULT_DIR)/eco1.odb $(PIN) $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit \
+	  -log $(ECO1_CHAIN_FAULT)/check.log flow/tru_top/eco1_chains_check.tcl > /dev/null 2>&1; status=$$?; \
+	  grep -h "scan chains differ" $(ECO1_CHAIN_FAULT)/check.log | head -1; \
+	  if [ $$status -ne 0 ] && grep -q "scan chains differ" $(ECO1_CHAIN_FAULT)/check.log; then \
+	    echo "selftest: the swapped flops stopped the chain check"; \
+	  else echo "SELFTEST FAILED: $(ECO1_CHAIN_FAULT)/check.log (exit $$status)"; exit 1; fi
 
 endif
 endif

@@ -10,6 +10,7 @@ source $::env(FLOW_COMMON)/route_layers.tcl
 
 set block  [ord::get_db_block]
 set prefix $::env(ECO1_PREFIX)
+source $::env(FLOW_DIR)/eco1_chains.tcl
 set fanout $::env(ECO1_FANOUT)
 source $::env(ECO1_PLAN)
 
@@ -19,10 +20,6 @@ source $::env(ECO1_PLAN)
 
 remove_fillers
 global_route -start_incremental
-
-proc plain {name} {
-    string map {\\ {}} $name
-}
 
 set start_insts {}
 foreach inst [$block getInsts] {
@@ -78,16 +75,6 @@ proc driver_inst {net} {
         }
     }
     return NULL
-}
-
-proc output_nets {inst} {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend nets [$iterm getNet]
-        }
-    }
-    return $nets
 }
 
 proc center {inst} {
@@ -743,86 +730,7 @@ foreach entry $eco_added {
 }
 close $except
 
-# Scan chains as wired: from each scan input through buffers, delay cells
-# and inverter pairs to the next SCD pin, and on from that flop's output
-proc scan_loads {net} {
-    set flops {}
-    set queue [list [list $net 0]]
-    set seen {}
-    while {[llength $queue]} {
-        lassign [lindex $queue 0] net inverted
-        set queue [lrange $queue 1 end]
-        if {[dict exists $seen [$net getName]]} {
-            continue
-        }
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set cell [[$inst getMaster] getName]
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
-                if {$inverted} {
-                    error "the scan path into [$inst getName] is inverted"
-                }
-                lappend flops $inst
-            } elseif {[regexp {^sg13g2_(buf|dlygate)} $cell]} {
-                foreach out [output_nets $inst] {
-                    lappend queue [list $out $inverted]
-                }
-            } elseif {[regexp {^sg13g2_inv_} $cell]} {
-                foreach out [output_nets $inst] {
-                    lappend queue [list $out [expr {!$inverted}]]
-                }
-            }
-        }
-    }
-    return $flops
-}
-
-set traced [open $::env(REPORT_DIR)/scan_chains.rpt w]
-puts $traced "# chain position flop (scan_in first, scan_out last), traced in the ECO's database"
-set chain_ids {}
-set chains_in [open $::env(ECO1_START_CHAINS)]
-while {[gets $chains_in line] >= 0} {
-    if {![string match "#*" $line] && [string trim $line] ne ""} {
-        dict set chain_ids [lindex $line 0] 1
-    }
-}
-close $chains_in
-foreach chain [dict keys $chain_ids] {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set position 0
-    while {1} {
-        set flops [scan_loads $net]
-        if {[llength $flops] == 0} {
-            break
-        }
-        if {[llength $flops] > 1} {
-            error "scan chain $chain forks after position $position: [lmap flop $flops {$flop getName}]"
-        }
-        set flop [lindex $flops 0]
-        puts $traced "$chain $position [plain [$flop getName]]"
-        incr position
-        set net [[$flop findITerm Q] getNet]
-        if {$position > 100000} {
-            error "scan chain $chain does not end"
-        }
-    }
-}
-close $traced
-
-# The chains must keep the release's length and order exactly
-set start_lines [lsearch -all -inline -not -regexp [split [string trim [read [set file [open $::env(ECO1_START_CHAINS)]]]] \n] {^#}]
-close $file
-set eco_lines [lsearch -all -inline -not -regexp [split [string trim [read [set file [open $::env(REPORT_DIR)/scan_chains.rpt]]]] \n] {^#}]
-close $file
-if {$start_lines ne $eco_lines} {
-    set first [lindex [lmap a $start_lines b $eco_lines {expr {$a ne $b ? "start '$a', ECO '$b'" : [continue]}}] 0]
-    error "scan chains differ from the release ($::env(ECO1_START_CHAINS)): [llength $start_lines] against [llength $eco_lines] flops, first difference $first"
-}
-puts "scan chains: [llength $eco_lines] flops in [dict size $chain_ids] chains, as in the release"
+check_scan_chains $::env(ECO1_START_CHAINS) $::env(REPORT_DIR)/scan_chains.rpt
 
 write_db $::env(STAGE_OUTPUT)
 write_def $::env(STAGE_DEF)
