@@ -542,8 +542,9 @@ def cone(netlist, register, cells, reads, lookup=None, pins=None):
                 stack.append(source)
 
 
-def dead_cells(start, endpoints, removed):
-    """Start cells that drive nothing once the endpoints' pins are cut."""
+def dead_cells(start, endpoints, removed, read):
+    """Start cells that drive nothing once the endpoints' pins are cut, but
+    for the drivers of nets that the new cones read."""
     cut = {(name, pin) for name, pin in endpoints}
     loads = {net: [load for load in items if load not in cut] for net, items in start.loads.items()}
     dead = set(removed)
@@ -570,7 +571,7 @@ def dead_cells(start, endpoints, removed):
             nets = outputs.get(name, [])
             if not nets:
                 continue
-            if any(live_loads(net) or start.ports.get(net) == "output" for net in nets):
+            if any(live_loads(net) or start.ports.get(net) == "output" or net in read for net in nets):
                 continue
             dead.add(name)
             changed = True
@@ -798,7 +799,8 @@ def main():
     # Start cells left dead
     endpoints = [(start_registers[name], pin) for name in changed for pin in pins[name]]
     removed_instances = [start_registers[name] for name in removed]
-    dead = dead_cells(start, endpoints, removed_instances)
+    read = {source for kind, source in reads if kind == "net"}
+    dead = dead_cells(start, endpoints, removed_instances, read)
 
     # Nets with a pin on an added or removed cell
     new_nets = set()
