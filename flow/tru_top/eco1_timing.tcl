@@ -114,7 +114,14 @@ proc electrical_faults {} {
     }
     with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
     foreach line [split $limits \n] {
-        if {[string match "*VIOLATED*" $line] && [dict exists $pins [plain [lindex $line 0]]]} {
+        if {![string match "*VIOLATED*" $line]} {
+            continue
+        }
+        set pin [plain [lindex $line 0]]
+        if {![string match */* $pin] && [$::block findBTerm $pin] eq "NULL"} {
+            error "limit report line not understood: $line"
+        }
+        if {[dict exists $pins $pin]} {
             puts "limit: $line"
             incr faults
         }
