@@ -10,6 +10,7 @@ source $::env(FLOW_COMMON)/route_layers.tcl
 
 set block  [ord::get_db_block]
 set prefix $::env(ECO1_PREFIX)
+source $::env(FLOW_DIR)/eco1_chains.tcl
 set fanout $::env(ECO1_FANOUT)
 source $::env(ECO1_PLAN)
 
@@ -19,10 +20,6 @@ source $::env(ECO1_PLAN)
 
 remove_fillers
 global_route -start_incremental
-
-proc plain {name} {
-    string map {\\ {}} $name
-}
 
 set start_insts {}
 foreach inst [$block getInsts] {
@@ -78,16 +75,6 @@ proc driver_inst {net} {
         }
     }
     return NULL
-}
-
-proc output_nets {inst} {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend nets [$iterm getNet]
-        }
-    }
-    return $nets
 }
 
 proc center {inst} {
@@ -257,6 +244,9 @@ proc new_inst {name master_name} {
     if {$master eq "NULL"} {
         error "no cell $master_name"
     }
+    if {[$master isBlock]} {
+        error "$name would copy the macro $master_name; cones stop at macros"
+    }
     if {[$::block findInst $name] ne "NULL"} {
         error "instance $name of the plan is in the start database"
     }
@@ -325,6 +315,10 @@ dict for {name cell} $cells {
             dict lappend net_cells $net $name
         }
     }
+}
+foreach entry $eco_moved {
+    lassign $entry inst_name pin_name register
+    dict lappend anchors $register [center [find_inst $inst_name]]
 }
 if {[info exists net_anchor]} {
     dict for {net places} $net_anchor {
@@ -486,6 +480,19 @@ foreach entry $eco_added {
     }
     [$inst findITerm SCD] connect $own_q
     puts "scan of $name: SCE on [$enable getName], off the chains"
+}
+
+# Loads of an old register in unchanged cones move to the new register
+foreach entry $eco_moved {
+    lassign $entry inst_name pin_name register net_name
+    set iterm [[find_inst $inst_name] findITerm $pin_name]
+    set old [$iterm getNet]
+    dict set touched [$old getName] $old
+    set net [new_net $net_name]
+    $iterm disconnect
+    $iterm connect $net
+    dict set touched $net_name $net
+    puts "moved $inst_name/$pin_name from [$old getName] to $net_name"
 }
 
 # Changed registers take the new cones on their functional pins
@@ -657,30 +664,38 @@ if {[info exists ::env(LOOP_NET_LAYERS)]} {
 }
 
 # Rerouted nets can break the antenna rule again; the diodes are placed with
-# the start cells held
-for {set round 1} {$round <= 3} {incr round} {
-    set violations [check_antennas]
-    puts "antenna round $round: $violations nets"
-    if {$violations == 0} {
-        break
+# the start cells held. Each route of the stage is followed by this.
+proc repair_eco_antennas {label} {
+    for {set round 1} {$round <= 3} {incr round} {
+        set violations [check_antennas]
+        puts "antenna $label round $round: $violations nets"
+        if {$violations == 0} {
+            break
+        }
+        repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+        lock_start
+        detailed_placement
+        unlock_start
+        global_connect
+        detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+            -output_drc $::env(REPORT_DIR)/eco1_drc.rpt -verbose 1
     }
-    repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
-    lock_start
-    detailed_placement
-    unlock_start
-    global_connect
-    detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-        -output_drc $::env(REPORT_DIR)/eco1_drc.rpt -verbose 1
+    set violations [check_antennas]
+    if {$violations > 0} {
+        error "$violations nets still break the antenna rule after the $label route"
+    }
+    puts "router markers left: [finish_route]"
 }
-puts "router markers left: [finish_route]"
-tee -quiet -file $::env(REPORT_DIR)/eco1_antennas.rpt {check_antennas -verbose}
-tee -quiet -file $::env(REPORT_DIR)/eco1_wiring.rpt {check_wiring -verbose}
+repair_eco_antennas edit
 
 # ------------------------------------------------------------------------------
 # Timing on the routed wires
 # ------------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/eco1_timing.tcl
+
+tee -quiet -file $::env(REPORT_DIR)/eco1_antennas.rpt {check_antennas -verbose}
+tee -quiet -file $::env(REPORT_DIR)/eco1_wiring.rpt {check_wiring -verbose}
 
 # ------------------------------------------------------------------------------
 # Cell lists and scan chains
@@ -689,9 +704,12 @@ source $::env(FLOW_DIR)/eco1_timing.tcl
 set cell_list [open $::env(REPORT_DIR)/eco1_cells.rpt w]
 puts $cell_list "# change cell master"
 foreach inst [$block getInsts] {
-    if {![dict exists $start_places [$inst getName]]} {
-        puts $cell_list "added [$inst getName] [[$inst getMaster] getName]"
+    set name [$inst getName]
+    if {[dict exists $start_places $name]} {
+        continue
     }
+    set change [expr {[dict exists $repair_cells $name] ? "repair" : "added"}]
+    puts $cell_list "$change $name [[$inst getMaster] getName]"
 }
 dict for {name master} $removed {
     puts $cell_list "removed $name $master"
@@ -701,24 +719,18 @@ dict for {name leaf} $clock_leaves {
 }
 close $cell_list
 
-# The chains lose the removed registers and keep their order
-set chains_in  [open $::env(ECO1_START_CHAINS)]
-set chains_out [open $::env(REPORT_DIR)/scan_chains.rpt w]
-set position {}
-while {[gets $chains_in line] >= 0} {
-    if {[string match "#*" $line] || [string trim $line] eq ""} {
-        puts $chains_out $line
-        continue
-    }
-    lassign $line chain index flop
-    if {[dict exists $removed $flop] || [dict exists $removed [string map {[ \\[ ] \\]} $flop]]} {
-        continue
-    }
-    dict incr position $chain
-    puts $chains_out "$chain [expr {[dict get $position $chain] - 1}] $flop"
+# The frozen table's exceptions, named as sign-off prints them: the start
+# cells removed and the flops added
+set except [open $::env(REPORT_DIR)/eco1_frozen_except.txt w]
+dict for {name master} $removed {
+    puts $except [plain $name]
 }
-close $chains_in
-close $chains_out
+foreach entry $eco_added {
+    puts $except [plain [lindex $entry 0]]
+}
+close $except
+
+check_scan_chains $::env(ECO1_START_CHAINS) $::env(REPORT_DIR)/scan_chains.rpt
 
 write_db $::env(STAGE_OUTPUT)
 write_def $::env(STAGE_DEF)
