@@ -178,5 +178,58 @@ macro_mw.tru_slice = 65.0
 [frozen]
 start  = "build/tru_top/final/tru_top.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "ECO 1 adds flops that join existing clock leaves and removes the cells of the old cones"
+reason = "ECO 1 removes the cells of the old counter and overflow cones, and adds seven flops on existing clock leaves below the fanout limit"
+# The removed start cells and the added flops, as the ECO stage lists them in
+# build/tru_top_eco1/reports/eco1_frozen_except.txt (written by
+# flow/tru_top/eco1_patch.tcl), copied here
+except = [
+    "_17991_", "_17995_", "_17996_", "_17998_", "_18000_", "_18002_", "_18004_",
+    "_18005_", "_18014_", "_18017_", "_18018_", "_18021_", "_18022_", "_18025_",
+    "_18026_", "_18030_", "_18031_", "_18034_", "_18035_", "_18039_", "_18040_",
+    "_18042_", "_18044_", "_18046_", "_18055_", "_18057_", "_18060_", "_18061_",
+    "_18063_", "_18066_", "_18068_", "_18069_", "_18088_", "_18092_", "_18094_",
+    "_18095_", "_18097_", "_18100_", "_18101_", "_18102_", "_28269_", "_13893_",
+    "_17994_", "_18003_", "_18015_", "_18019_", "_18023_", "_18024_", "_18029_",
+    "_18032_", "_18041_", "_18045_", "_18064_", "_18065_", "_18090_", "_18091_",
+    "_18098_", "_18099_", "_13884_", "_18001_", "_18016_", "_18020_", "_18043_",
+    "_18062_", "_18096_", "_13878_", "_13880_", "_13883_", "_17999_", "_18038_",
+    "_18059_", "_18093_", "_13875_", "_13879_", "_13882_", "_17997_", "_18036_",
+    "_18037_", "_18058_", "max_length14897", "_17992_", "_18033_", "_18056_",
+    "rebuffer5058", "_18028_", "_18087_", "rebuffer5118", "rebuffer10273",
+    "_17993_", "_18013_", "_18054_", "_18071_", "max_length13572",
+    "max_length14053", "_17990_", "_18012_", "_18050_", "_18073_", "_18074_",
+    "rebuffer12019", "_17985_", "_18011_", "_18048_", "_18049_", "_18072_",
+    "_17984_", "_18008_", "_18009_", "_18010_", "_17982_", "_17983_", "_18007_",
+    "_18006_", "u_link_rx.overflow_flag_q$_DFFE_PP0P_",
+    "u_link_rx.overflow_seen_q$_DFF_PP0_",
+    "u_reg_ring.u_file.clear_crc_errors$_DFF_PP0_",
+    "u_reg_ring.u_file.clear_frame_errors$_DFF_PP0_",
+    "u_reg_ring.u_file.clear_link_returns$_DFF_PP0_",
+    "u_reg_ring.u_file.clear_rx_overflow$_DFF_PP0_",
+    "u_reg_ring.u_file.clear_tx_drops$_DFF_PP0_",
+]
+
+# ------------------------------------------------------------------------------
+# ECO goals, bounded from make eco1-estimate before the layout run (282 cells
+# added, 113 removed, 540 nets): cells within a third of the estimate, nets
+# within a half, since the router also moves neighbouring nets
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_added"
+min    = 188
+max    = 376
+
+[[goal]]
+figure = "cells_removed"
+min    = 75
+max    = 150
+
+[[goal]]
+figure = "nets_rerouted"
+min    = 360
+max    = 810
+
+[[goal]]
+figure = "cells_moved"
+max    = 0

@@ -137,7 +137,17 @@ $(REPORT_DIR)/eco1.rpt: $(FINAL_ODB) $(ECO1_TIMING) $(ECO1_ESTIMATE) scripts/eco
 	    --output $@ || { rm -f $@; exit 1; }
 	@cat $@
 
-eco1-level: $(FINAL_GDS) views $(ECO1_PICTURE) $(REPORT_DIR)/eco1.rpt
+# The whole die with the added cells in red and the removed ones in blue,
+# each drawn as a square large enough to see
+ECO1_DIE_PICTURE := $(LEVEL_DIR)/pictures/tru_top_eco1_die.png
+
+$(ECO1_DIE_PICTURE): $(FINAL_ODB) $(REPORT_DIR)/eco1_cells.rpt scripts/eco_picture.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(PIN) $(PYTHON) scripts/eco_picture.py \
+	    --start-def $(ECO1_START_DIR)/$(DESIGN_NAME).def --final-def $(FINAL_DIR)/$(DESIGN_NAME).def \
+	    --cells $(REPORT_DIR)/eco1_cells.rpt --lef $(SC_LEF) $(ADDITIONAL_LEFS) --output $@
+
+eco1-level: $(FINAL_GDS) views $(ECO1_PICTURE) $(ECO1_DIE_PICTURE) $(REPORT_DIR)/eco1.rpt
 
 # ------------------------------------------------------------------------------
 # Equivalence of the final netlist with the patched RTL
