@@ -309,7 +309,9 @@ slice-shape-selftest:
 # ------------------------------------------------------------------------------
 
 # The checks above on the ECO's final netlist and sign-off run, with the
-# patched RTL and reference model, and the floorplan rules on its layout
+# patched RTL and reference model, and the floorplan rules on its layout. The
+# rules read the layout directly: the top's own floorplan-rules target would
+# rebuild the release flow in the ECO's folder.
 ECO1_CHECK_SETTINGS = CHECK_DIR=build/checks_eco1 \
   TOP_RTL="$(patsubst rtl/%,build/eco1/rtl/%,$(TOP_RTL))" \
   TOP_NETLIST=build/tru_top_eco1/final/tru_top.v \
@@ -324,6 +326,6 @@ eco1-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory -k xcheck clampcheck bistsim scansim-top irsum flat-timing \
 	  $(ECO1_CHECK_SETTINGS) || status=1; \
-	$(MAKE) --no-print-directory LEVEL=tru_top LEVEL_DIR=build/tru_top_eco1 floorplan-rules \
-	  PLACED_DEF=build/tru_top_eco1/final/tru_top.def || status=1; \
+	python3 scripts/check_floorplan.py --config flow/tru_top/config.mk \
+	  --registers build/tru_top_eco1/reports/synth_registers.rpt build/tru_top_eco1/final/tru_top.def || status=1; \
 	test $$status -eq 0 || { echo "FAILED: an own check of the ECO 1 layout failed"; exit 1; }
