@@ -97,7 +97,8 @@ Reset           Effect
                 pushed by the core while the link is in reset are dropped and counted.
                 Originated trigger and re-epoch copies are not pushed then. They wait
                 and are sent once the reset ends, a re-epoch copy with the hub time of
-                its own entry. The error counts in ``LINK_ERR`` are kept, and its
+                its own entry. A forwarded re-epoch that waits for an idle transmitter
+                waits in the same way. The error counts in ``LINK_ERR`` are kept, and its
                 receive overflow flag is cleared and held clear until the FIFO's core
                 side leaves reset, two ``clk_core`` edges after the link synchroniser.
 ``rst_ring_n``  The ring node is reset and ring bytes are dropped. A register access
@@ -468,8 +469,9 @@ source equals ``HUB_ID`` is not forwarded and is counted in ``LINK_RETURNS``.
 It has no other effect, so a hub never applies its own re-epoch twice.
 
 When a forwarded and an originated message are ready in the same cycle, the
-forwarded one enters the transmit FIFO first. A message that finds the transmit
-FIFO full is dropped and counted. Originated copies never find it full,
+forwarded one enters the transmit FIFO first. The transmit FIFO holds four
+messages. A message that finds it full, or in reset, is dropped and counted in
+``LINK_ERR``. Originated copies never find it full,
 because each waits until the FIFO has at least two free entries, which keeps
 one entry free for a forward. Re-epochs, forwarded or originated, wait for an
 idle transmitter (section 6.4). Forwarded triggers can overtake a waiting
@@ -687,11 +689,15 @@ is counted after it, so the field then reads 1. A saturated counter is cleared
 to 0 and counts again. Bits 31 to 25 of ``LINK_ERR`` and 31 to 16 of
 ``LINK_RETURNS`` clear nothing.
 
-The receive overflow flag (``LINK_ERR`` bit 24) is kept on ``clk_core``. Each
-message that finds the receive FIFO full changes a toggle on ``clk_lnk``,
-which is synchronized into ``clk_core``, and the flag is set at the third
-``clk_core`` edge after the message's entry edge (section 6.1). A clear is
-therefore a core access alone. It completes while ``clk_lnk`` is stopped and
+The receive overflow flag (``LINK_ERR`` bit 24) is kept on ``clk_core``. An
+overflow changes a toggle on ``clk_lnk``, which is synchronized into
+``clk_core``, and the flag is set at the third ``clk_core`` edge after the
+message's entry edge (section 6.1). The core returns each change to
+``clk_lnk`` through a second synchronizer, and the overflows that occur before
+the change has come back wait as one more change, made when it has. Any number
+of overflows therefore sets the flag, also while ``clk_core`` is stopped or
+slow, and an overflow that waited can set the flag again after a clear. A
+clear is a core access alone. It completes while ``clk_lnk`` is stopped and
 while the link domain is in reset. A flag set at the edge of the clear stays
 set. The flag is held clear while either side of the receive FIFO is in reset,
 that is from the assertion of ``rst_core_n`` or ``rst_lnk_n`` until the second

@@ -35,7 +35,7 @@ Applied with patch -p1 to a copy of the release 1.1 RTL (make eco1-sources).
  );
  
      // Entry kinds in the crossing FIFO
-@@ -37,13 +40,21 @@
+@@ -37,13 +40,24 @@
      logic        push;
      logic [1:0]  push_kind;
      logic        fifo_in_reset;
@@ -43,7 +43,10 @@ Applied with patch -p1 to a copy of the release 1.1 RTL (make eco1-sources).
 +    logic        link_side_rst_n;
 +    logic        core_side_rst_n;
      logic [2:0]  fifo_level;
++    logic        overflow;
      logic        overflow_q;
++    logic        overflow_pending_q;
++    logic        overflow_ack;
 +    logic        overflow_sync;
 +    logic        overflow_seen_q;
 +    logic        overflow_flag_q;
@@ -57,7 +60,7 @@ Applied with patch -p1 to a copy of the release 1.1 RTL (make eco1-sources).
  
      // ------------------------------------------------------------------------
      // Link side
-@@ -90,14 +101,19 @@
+@@ -90,14 +104,35 @@
      assign push      = last_beat | cut_short;
      assign push_kind = cut_short ? KIND_FRAME : (crc_q == lrx_data_q ? KIND_GOOD : KIND_CRC);
  
@@ -66,24 +69,42 @@ Applied with patch -p1 to a copy of the release 1.1 RTL (make eco1-sources).
 -        if (!rst_lnk_n) begin
 -            overflow_q <= 1'b0;
 -        end else if (fifo_in_reset) begin
+-            overflow_q <= 1'b0;
+-        end else if (push && fifo_level == 3'd4) begin
+-            overflow_q <= 1'b1;
 +    // Overflow toggle
-+    // overflow_q changes at each overflow, so that the core can keep and
-+    // clear the flag without a handshake on clk_lnk. It and its core-side
-+    // copies take the FIFO's two side resets, which either domain's reset
-+    // asserts, so that a reset never shows as a change.
++    // overflow_q changes at an overflow, so that the core can keep and clear
++    // the flag without a handshake on clk_lnk. It changes again only once the
++    // core's copy has come back, because a stopped or slow clk_core would
++    // miss a second change; overflows in the meantime wait as one pending
++    // change. The toggle and its copies take the FIFO's two side resets,
++    // which either domain's reset asserts, so a reset never shows as a change.
 +    assign link_side_rst_n = ~fifo_in_reset;
 +    assign core_side_rst_n = ~fifo_out_reset;
++    assign overflow        = push && fifo_level == 3'd4;
++
++    sync_2ff u_overflow_ack_sync (
++        .clk   (clk_lnk),
++        .rst_n (link_side_rst_n),
++        .d     (overflow_seen_q),
++        .q     (overflow_ack)
++    );
 +
 +    always_ff @(posedge clk_lnk or negedge link_side_rst_n) begin
 +        if (!link_side_rst_n) begin
-             overflow_q <= 1'b0;
-         end else if (push && fifo_level == 3'd4) begin
--            overflow_q <= 1'b1;
-+            overflow_q <= ~overflow_q;
++            overflow_q         <= 1'b0;
++            overflow_pending_q <= 1'b0;
++        end else if (overflow_q == overflow_ack) begin
++            if (overflow || overflow_pending_q) begin
++                overflow_q <= ~overflow_q;
++            end
++            overflow_pending_q <= 1'b0;
++        end else if (overflow) begin
++            overflow_pending_q <= 1'b1;
          end
      end
  
-@@ -120,14 +136,15 @@
+@@ -120,14 +155,15 @@
          .rd_rst_n    (rst_core_n),
          .rd_pop      (head_pop),
          .rd_valid    (head_valid),
@@ -102,7 +123,7 @@ Applied with patch -p1 to a copy of the release 1.1 RTL (make eco1-sources).
      );
  
      // ------------------------------------------------------------------------
-@@ -141,16 +158,42 @@
+@@ -141,16 +177,42 @@
      assign rx_message = head[55:0];
      assign head_pop   = head_valid && (head[57:56] != KIND_GOOD || rx_ready);
  
