@@ -9,7 +9,11 @@ The plan was reviewed twice before design work, and the link rules were
 model-checked before the link RTL. Rows CR-1 to CR-6 are findings on the
 signed-off layouts of run 16 and their records, fixed in runs 17 and 18.
 Rows RL-1 to RL-5 are findings on release 1.0 and its views, fixed for
-release 1.1 in runs 21 and 22.
+release 1.1 in runs 21 and 22. Rows E1-1 to E1-9 are the review of ECO 1
+(``doc/eco.rst``), its crossing and its plan against the specification, made
+before the patch was written, and rows E1-10 and E1-11 were found while its
+testbench was written from the specification. All are fixed for release 1.2
+in run 23.
 Every fault found, its fix and the run that covers it are given in the table
 below. Bench runs are named as the testbench
 selects them, and the model is run by ``make model``.
@@ -118,6 +122,35 @@ RL-4    The router left 35 wire loops on Metal1 after detailed routing    minor 
                                                                                     to their pin access.
 RL-5    The README named release 1.0 by a tag that a clone does not       minor     Each release is named by its commit in the README's list of       README
         carry.                                                                      releases, with what changed.
+E1-1    The plan removed ``u_link_rx.overflow_q`` and its synchroniser,   serious   The three flops are reused: ``overflow_q`` becomes the toggle     ``make scansim`` on the ECO's layout, chain
+        three flops stitched into chains 25 and 27, which would open                and ``u_overflow_sync`` its synchroniser, with their names,       report equal to release 1.1's, sign-off
+        both chains or shorten them against the hand-off.                           chain places and the hold cell on their path kept.                ``equiv``, run 23
+E1-2    The ECO had no repair round: ``acc_addr[0]`` already drives 8     moderate  A start net without room gives one load to a new buffer, hold     sign-off ``electrical``, ``slack`` (scan shift
+        pins, the fanout limit, the toggle path needs hold repair in                and setup are repaired on the ECO's own cells in every mode,      at fast) and ``antenna`` on the ECO, run 23
+        scan shift, and rerouted nets were not checked for antennas.                and antennas are repaired before fill.
+E1-3    Copying the whole cone of ``rsp_rdata[24]`` copies 225 cells,     moderate  The read mux keeps its cells, and only its leaf moves from the    sign-off ``equiv``, goal ``cells_added``,
+        slice clamp gates among them, without their antenna diodes and              synchroniser's output to the new flag.                            run 23
+        outside the constraints' case analysis.
+E1-4    The frozen table could not pass: removed start cells count        moderate  Removed cells and added flops are listed under ``except`` from    sign-off ``frozen`` and ``goals``, run 23
+        against placement, added and removed sinks against the clock                the stage's own list, and the four goals are bounded from the
+        tree, and the goals were missing.                                           estimate.
+E1-5    New flops from synthesis are plain flops, which the floorplan     moderate  The added flops are placed as scan flops, off the chains, with    ``make check-floorplan`` on the ECO's layout,
+        rules reject.                                                               the scan enable on their select and their own output on SCD.      integration notes section 5, run 23
+E1-6    The goal bounds counted only the copied cones, without the        minor     The bounds take the estimate plus a third (cells) and half        sign-off ``goals``, run 23
+        router's moves of neighbouring nets or repair cells.                        (nets), from a trial that rerouted 321 nets against 251.
+E1-7    An overflow "in one cycle" with a clear had no defined cycle,     minor     Interface 6.1 and 7.3 give the edge at which the flag is set      bench run ``+test=linkclear``
+        and the text said the flag sets again two to three cycles                   from the message's entry edge, and the row reads "the flag
+        later.                                                                      stays set and reads 1".
+E1-8    The rows for a clear after each reset did not say which cycle     minor     Interface 7.2 gives the ring and core edges of an access, and     bench run ``+test=linkclear``
+        the bench aligns, for three clocks.                                         each row names the edge it aligns to.
+E1-9    Specification, constraints, integration notes and model notes     minor     Each document follows the change, and the FIFO's new reset        documents at the release commit
+        still described the overflow flag on ``clk_lnk``.                           output is in the change table.
+E1-10   With ``clk_core`` stopped, an even number of overflows left the   serious   The toggle changes again only after the core's copy has come      bench run ``+test=linkclear`` (five to eight
+        flag clear, since the toggle changed back before the core saw               back through a second synchroniser, and overflows in the          messages into a stopped core, a slow core),
+        it: six messages into a stopped core read 0.                                meantime wait as one pending change.                              sign-off ``crossings``, run 23
+E1-11   The interface gave neither the transmit FIFO's depth nor the      minor     Interface 3.2 and 6.2 state both.                                 bench run ``+test=linkclear`` (drops counted
+        wait of a forwarded re-epoch through a link reset, so drops                                                                                   and cleared)
+        could not be predicted from it.
 ======  ================================================================  ========  ================================================================  ==============================================
 
 The cases ``link_*`` are in ``tests/cases``. Rows LM-1 to LM-4 are the link

@@ -44,8 +44,11 @@ Register                                Clock       Change
 ``u_link_rx.frame_errors_q``            clk_core    as above
 ``u_link_tx.tx_drops_q``                clk_core    as above
 ``u_trig_seq.link_returns_q``           clk_core    as above
-``u_link_rx.overflow_q``                clk_lnk     a toggle at each receive overflow, reset by the
-                                                    FIFO's write side reset
+``u_link_rx.overflow_q``                clk_lnk     a toggle at an overflow, reset by the FIFO's
+                                                    write side reset
+``u_link_rx.overflow_pending_q``        clk_lnk     added, overflows that wait for the acknowledge
+``u_link_rx.u_overflow_ack_sync``       clk_lnk     added, synchronizes the core's copy back as the
+                                                    acknowledge
 ``u_link_rx.u_overflow_sync``           clk_core    synchronizes the toggle, reset by the FIFO's read
                                                     side reset
 ``u_link_rx.overflow_seen_q``           clk_core    added, the toggle value last seen
@@ -63,15 +66,23 @@ The receive FIFO overflows on the ``clk_lnk`` side, where a write finds the
 FIFO full. Release 1.1 held the flag there and synchronized the level into
 ``clk_core``. A clear from the ring would then need a handshake with a clock
 that the link PHY may stop. ECO 1 keeps the flag in ``clk_core`` instead. The
-``clk_lnk`` side toggles ``overflow_q`` at each overflow, the toggle crosses
-through the project's two-flop synchronizer wrapper (``u_overflow_sync``),
-and each change of the synchronized value sets ``overflow_flag_q``. A clear is a core-side
-write alone, so it completes while ``clk_lnk`` is stopped or the link domain
-is in reset.
+``clk_lnk`` side toggles ``overflow_q`` at an overflow, the toggle crosses
+through the project's two-flop synchronizer wrapper (``u_overflow_sync``), and
+each change of the synchronized value sets ``overflow_flag_q``. A clear is a
+core-side write alone, so it completes while ``clk_lnk`` is stopped or the
+link domain is in reset.
 
-Two overflows are at least two ``clk_lnk`` cycles apart, because a push needs
-a beat of its own before it, so every toggle level lasts 20 ns and is sampled
-by ``clk_core`` at 8.333 ns. The toggle register is reset by the FIFO's write
+The FIFO overflows only while ``clk_core`` is stopped or far slower than
+``clk_lnk``, so the core cannot be relied on to see every change of the
+toggle. The core's copy (``overflow_seen_q``) therefore returns to ``clk_lnk``
+through a second synchronizer (``u_overflow_ack_sync``), and the toggle changes
+again only when the copy equals it. Overflows in the meantime set
+``overflow_pending_q``, which makes one more change once the copy has come
+back. The flag is thus set by any number of overflows. A plain toggle, as first
+planned, lost an even number of overflows while ``clk_core`` was stopped
+(section 4, E1-10).
+
+The toggle, the pending bit and the returned copy are reset by the FIFO's write
 side reset, and the synchronizer and ``overflow_seen_q`` by its read side
 reset. Both are asserted asynchronously by either ``rst_core_n`` or
 ``rst_lnk_n``, so the toggle and its copies return to 0 together and a reset
@@ -79,15 +90,15 @@ makes no false change, also with ``clk_lnk`` stopped. The flag itself is
 reset by the read side reset, which keeps the rule of release 1.1 that a link
 reset clears it.
 
-The crossing is listed in the sign-off configuration of the ECO as a
-synchroniser from ``u_link_rx.overflow_q``, with the toggle as its reason.
-Release 1.1 needed a hold delay cell on this path in scan shift, where all
-three clocks are timed together, and the ECO keeps it.
+The two crossings are listed in the sign-off configuration of the ECO as
+synchronisers from ``u_link_rx.overflow_q`` and ``u_link_rx.overflow_seen_q``.
+Release 1.1 needed a hold delay cell on the first path in scan shift, where
+all three clocks are timed together, and the ECO keeps it.
 
 2.3 Scan
 --------
 
-The seven added flops are scan flops, as every flop of the top is, but they
+The ten added flops are scan flops, as every flop of the top is, but they
 are left off the chains, with the scan enable on their select and their own
 output on the scan input. Stitching them in would change the length and order
 of the frozen chains and of the hand-off. The reused overflow flops keep their

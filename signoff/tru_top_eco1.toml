@@ -119,7 +119,12 @@ reason = "transmitter busy flag, a level"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_link_rx.overflow_q"]
-reason = "receive overflow toggle, one change for each overflow, at least two link cycles apart"
+reason = "receive overflow toggle, changed again only after the core's copy has come back"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_link_rx.overflow_seen_q"]
+reason = "the core's copy of the overflow toggle, returned to the link side as its acknowledge"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -178,7 +183,7 @@ macro_mw.tru_slice = 65.0
 [frozen]
 start  = "build/tru_top/final/tru_top.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 1 removes the cells of the old counter and overflow cones, and adds seven flops on existing clock leaves below the fanout limit"
+reason = "ECO 1 removes the cells of the old counter and overflow cones, and adds ten flops on existing clock leaves below the fanout limit"
 # The removed start cells and the added flops, as the ECO stage lists them in
 # build/tru_top_eco1/reports/eco1_frozen_except.txt (written by
 # flow/tru_top/eco1_patch.tcl), copied here
@@ -201,7 +206,10 @@ except = [
     "rebuffer12019", "_17985_", "_18011_", "_18048_", "_18049_", "_18072_",
     "_17984_", "_18008_", "_18009_", "_18010_", "_17982_", "_17983_", "_18007_",
     "_18006_", "u_link_rx.overflow_flag_q$_DFFE_PP0P_",
+    "u_link_rx.overflow_pending_q$_DFFE_PP0P_",
     "u_link_rx.overflow_seen_q$_DFF_PP0_",
+    "u_link_rx.u_overflow_ack_sync.meta_q$_DFF_PP0_",
+    "u_link_rx.u_overflow_ack_sync.sync_q$_DFF_PP0_",
     "u_reg_ring.u_file.clear_crc_errors$_DFF_PP0_",
     "u_reg_ring.u_file.clear_frame_errors$_DFF_PP0_",
     "u_reg_ring.u_file.clear_link_returns$_DFF_PP0_",
@@ -210,15 +218,15 @@ except = [
 ]
 
 # ------------------------------------------------------------------------------
-# ECO goals, bounded from make eco1-estimate before the layout run (282 cells
-# added, 113 removed, 540 nets): cells within a third of the estimate, nets
+# ECO goals, bounded from make eco1-estimate before the layout run (297 cells
+# added, 113 removed, 516 nets): cells within a third of the estimate, nets
 # within a half, since the router also moves neighbouring nets
 # ------------------------------------------------------------------------------
 
 [[goal]]
 figure = "cells_added"
-min    = 188
-max    = 376
+min    = 198
+max    = 396
 
 [[goal]]
 figure = "cells_removed"
@@ -227,8 +235,8 @@ max    = 150
 
 [[goal]]
 figure = "nets_rerouted"
-min    = 360
-max    = 810
+min    = 344
+max    = 774
 
 [[goal]]
 figure = "cells_moved"
