@@ -123,7 +123,7 @@ Applied with patch -p1 after eco/eco1_rtl.patch to a copy of the release 1.1 tes
  
    // Wake just after a core edge, once the edge count has moved on
    task tick();
-@@ -2592,6 +2598,532 @@
+@@ -2592,6 +2598,650 @@
    endtask
  
    // ==========================================================================
@@ -324,13 +324,13 @@ Applied with patch -p1 after eco/eco1_rtl.patch to a copy of the release 1.1 tes
 +    expect_counters(what);
 +  endtask
 +
-+  // Five messages of this hub's own while clk_core is held: four fill the
-+  // receive FIFO and the fifth overflows it
-+  task overflow_burst();
++  // Messages of this hub's own while clk_core is held: four fill the receive
++  // FIFO and every further one overflows it
++  task overflow_burst(int messages_sent = 5);
 +    logic [63:0] messages [$];
 +    logic [63:0] corrupt [$];
 +    longint      edges [$];
-+    for (int m = 0; m < 5; m++)
++    for (int m = 0; m < messages_sent; m++)
 +      messages.push_back(link_message(MSG_TRIGGER, 0, HUB, 48'h0000_0000_0F00 + m));
 +    link_send(messages, corrupt, edges);
 +    repeat (2) @(posedge vif.clk_lnk);
@@ -338,14 +338,121 @@ Applied with patch -p1 after eco/eco1_rtl.patch to a copy of the release 1.1 tes
 +      counters.add(LINK_RETURNED);
 +  endtask
 +
-+  task overflow();
++  task overflow(int messages_sent = 5);
 +    link_settle();
 +    vif.core_hold = 1'b1;
 +    @(negedge vif.clk_core);
-+    overflow_burst();
++    overflow_burst(messages_sent);
 +    vif.core_hold = 1'b0;
 +    counters.add(LINK_OVERFLOW);
 +    wait_core(10);
++  endtask
++
++  // An overflow that waited for the previous change to come back can set the
++  // flag once more just after a clear, so a second clear is allowed before
++  // the flag must read 0 and stay clear.
++  task overflow_clear(string what);
++    int unsigned data;
++    reg_write(REG_LINK_ERR, 32'h0100_0000);
++    counters.write(REG_LINK_ERR, 32'h0100_0000);
++    reg_read(REG_LINK_ERR, data);
++    check_value(data & 32'h00FF_FFFF, counters.value(REG_LINK_ERR), {what, ": LINK_ERR counts after the clear"});
++    if (data[24]) begin
++      note({what, ": flag set again after the first clear"});
++      reg_write(REG_LINK_ERR, 32'h0100_0000);
++    end
++    expect_counters({what, ": flag cleared"});
++    expect_counters({what, ": flag still clear"});
++  endtask
++
++  task stopped_overflows(int messages_sent);
++    string what;
++    what = $sformatf("%0d messages into a stopped clk_core", messages_sent);
++    overflow(messages_sent);
++    expect_counters({what, ": flag set"});
++    overflow_clear(what);
++  endtask
++
++  // Own messages back to back while clk_core gives one edge per few message
++  // periods. The core takes at most one message at each edge, so the own
++  // messages counted can be bounded but not predicted, and are read.
++  task slow_core_overflows(int messages_sent, int messages_per_edge);
++    logic [63:0] messages [$];
++    logic [63:0] corrupt [$];
++    longint      edges [$];
++    longint      burst_edges;
++    real         gap;
++    int unsigned data;
++    int unsigned taken;
++    bit          sending;
++    string       what;
++    what = $sformatf("%0d messages with one clk_core edge per %0d message periods", messages_sent,
++                     messages_per_edge);
++    for (int m = 0; m < messages_sent; m++)
++      messages.push_back(link_message(MSG_TRIGGER, 0, HUB, 48'h0000_0000_0C00 + m));
++    link_settle();
++    gap = messages_per_edge * 8.0 * (link_time[1] - link_time[0]) - core_period;
++    vif.core_hold = 1'b1;
++    @(negedge vif.clk_core);
++    sending = 1'b1;
++    fork
++      begin
++        link_send(messages, corrupt, edges);
++        repeat (2) @(posedge vif.clk_lnk);
++        sending = 1'b0;
++      end
++      while (sending) begin
++        #(gap);
++        vif.core_hold = 1'b0;
++        @(posedge vif.clk_core);
++        vif.core_hold = 1'b1;
++        @(negedge vif.clk_core);
++      end
++    join
++    vif.core_hold = 1'b0;
++    burst_edges = edges[messages_sent - 1] - edges[0] + 1;
++    check(messages_sent - 4 - burst_edges >= 2, $sformatf("%s: %0d core edges leave fewer than two overflows",
++                                                         what, burst_edges));
++    wait_core(10);
++    reg_read(REG_LINK_RETURNS, data);
++    taken = data - counters.count[LINK_RETURNED];
++    check(taken >= 4 && taken <= 4 + burst_edges,
++          $sformatf("%s: %0d own messages counted, expected 4 to %0d", what, taken, 4 + burst_edges));
++    note($sformatf("%s: %0d own messages counted in %0d core edges", what, taken, burst_edges));
++    counters.count[LINK_RETURNED] = data;
++    counters.add(LINK_OVERFLOW);
++    expect_counters({what, ": flag set"});
++    overflow_clear(what);
++  endtask
++
++  // Seven messages into a stopped clk_core: the fifth changes the toggle and
++  // the sixth and seventh wait as one change until the first has come back
++  // on clk_lnk. With clk_lnk held after the burst, that cannot happen, so a
++  // clear holds until clk_lnk restarts and the waiting change sets the flag.
++  task waiting_overflow();
++    string what;
++    what = "7 messages into a stopped clk_core, clk_lnk held after them";
++    link_settle();
++    vif.core_hold = 1'b1;
++    @(negedge vif.clk_core);
++    overflow_burst(7);
++    vif.lnk_hold = 1'b1;
++    @(negedge vif.clk_lnk);
++    vif.core_hold = 1'b0;
++    counters.add(LINK_OVERFLOW);
++    wait_core(10);
++    expect_counters({what, ": flag set"});
++    counters_write(REG_LINK_ERR, 32'h0100_0000, {what, ": flag cleared with an overflow waiting"});
++    wait_core(20);
++    expect_counters({what, ": flag still clear while clk_lnk is held"});
++
++    vif.lnk_hold = 1'b0;
++    repeat (4) @(posedge vif.clk_lnk);
++    wait_core(10);
++    counters.add(LINK_OVERFLOW);
++    expect_counters({what, ": waiting overflow sets the flag after clk_lnk restarts"});
++    counters_write(REG_LINK_ERR, 32'h0100_0000, {what, ": flag cleared after the waiting overflow"});
++    expect_counters({what, ": flag still clear with nothing waiting"});
 +  endtask
 +
 +  // A clear of the overflow flag whose request rises a number of core edges
@@ -593,6 +700,17 @@ Applied with patch -p1 after eco/eco1_rtl.patch to a copy of the release 1.1 tes
 +    overflow_meeting(2, "overflow flag set at the edge of its clear");
 +    overflow_meeting(3, "overflow flag set one core edge after its clear");
 +
++    // one to four overflows in one clk_core stop
++    for (int messages_sent = 5; messages_sent <= 8; messages_sent++)
++      stopped_overflows(messages_sent);
++
++    // overflows while clk_core runs far slower than clk_lnk
++    slow_core_overflows(12, 3);
++    slow_core_overflows(16, 2);
++
++    // an overflow that waited sets the flag again after a clear
++    waiting_overflow();
++
 +    // clear with clk_lnk stopped
 +    vif.lnk_hold = 1'b1;
 +    @(negedge vif.clk_lnk);
@@ -656,7 +774,7 @@ Applied with patch -p1 after eco/eco1_rtl.patch to a copy of the release 1.1 tes
    // Edge handlers, called by the bench top
    // ==========================================================================
  
-@@ -2707,6 +3239,7 @@
+@@ -2707,6 +3357,7 @@
  
    function void ring_rise();
      ring_edge++;
@@ -664,7 +782,7 @@ Applied with patch -p1 after eco/eco1_rtl.patch to a copy of the release 1.1 tes
      if (!ring_reset_acted) begin
        ring_reset_acted = vif.rst_ring_n === 1'b0;
        return;
-@@ -2727,6 +3260,7 @@
+@@ -2727,6 +3378,7 @@
    endfunction
  
    function void link_rise();
@@ -672,7 +790,7 @@ Applied with patch -p1 after eco/eco1_rtl.patch to a copy of the release 1.1 tes
      if (!lnk_reset_acted) begin
        lnk_reset_acted = vif.rst_lnk_n === 1'b0;
        return;
-@@ -2853,6 +3387,7 @@
+@@ -2853,6 +3505,7 @@
        "reepoch":  run_reepoch();
        "power":    run_power();
        "resets":   run_resets();
@@ -680,7 +798,7 @@ Applied with patch -p1 after eco/eco1_rtl.patch to a copy of the release 1.1 tes
        default:    fail($sformatf("no run named %s", test_name));
      endcase
      finish_bench();
-@@ -2965,18 +3500,31 @@
+@@ -2965,18 +3618,31 @@
        bus.scan_out = dut_scan_out;
  
    // The clocks start at unrelated phases so that no two edge trains line up.
