@@ -41,3 +41,24 @@ tru_top,setup_slack_ns,0.811024
 tru_top,synth_cells,20879
 tru_top,timed_endpoints,57952
 tru_top,wire_length_um,2.63825e+06
+tru_top-eco1,bench_arm_latency_cycles,7
+tru_top-eco1,bench_capture_end_ns,85387
+tru_top-eco1,bench_capture_rate_permille,1000
+tru_top-eco1,bench_capture_start_ns,75377
+tru_top-eco1,bench_drain_cycles_per_record,13.83
+tru_top-eco1,bench_drain_end_ns,448639
+tru_top-eco1,bench_drain_start_ns,163039
+tru_top-eco1,bench_mark_latency_cycles,6
+tru_top-eco1,cell_area_um2,661051
+tru_top-eco1,core_area_um2,1.0082e+07
+tru_top-eco1,die_area_um2,1.01637e+07
+tru_top-eco1,excepted_endpoints,13358
+tru_top-eco1,exceptions,20
+tru_top-eco1,hold_slack_ns,0.103893
+tru_top-eco1,max_delays_ns,48.333
+tru_top-eco1,period_ns,8.333
+tru_top-eco1,power_mw,310.919
+tru_top-eco1,setup_slack_ns,0.789435
+tru_top-eco1,synth_cells,20996
+tru_top-eco1,timed_endpoints,58042
+tru_top-eco1,wire_length_um,2.65614e+06
