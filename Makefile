@@ -92,7 +92,7 @@ HANDOFF_LEVELS    := tru_slice:func,scan_shift tru_top:func_on,func_off,scan_shi
 
 # The released top is ECO 1's layout, signed off as tru_top-eco1. The tables
 # read each level's sign-off run from a folder of links named by level.
-HANDOFF_TOP       := LEVEL=tru_top LEVEL_DIR=$(BUILD)/tru_top_eco1 HANDOFF_SIGNOFF=$(BUILD)/signoff/tru_top_eco1
+HANDOFF_TOP        = $(ECO1_SETTINGS) HANDOFF_SIGNOFF=$(BUILD)/signoff/tru_top_eco1
 HANDOFF_RUNS      := $(HANDOFF_ROOT)/signoff_runs
 
 define handoff_runs

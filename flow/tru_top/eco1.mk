@@ -12,8 +12,9 @@ ECO1_RTL_FILES  = $(patsubst rtl/%,$(ECO1_DIR)/rtl/%,$(ECO1_TOP_RTL))
 # The ECO runs as the top's level in a folder of its own, on the patched RTL.
 # Its layout stage takes the place of the routed stages, and the final stage
 # fills, extracts and writes the database as it does for the release.
-ECO1_MAKE = @echo "make $@ in $(ECO1_LEVEL_DIR)"; $(MAKE) --no-print-directory LEVEL=tru_top LEVEL_DIR=$(ECO1_LEVEL_DIR) \
-            RTL_FILES="$(ECO1_RTL_FILES)" ECO_STAGES= ROUTED_ODB=$(ECO1_LEVEL_DIR)/pnr/eco1.odb
+ECO1_SETTINGS = LEVEL=tru_top LEVEL_DIR=$(ECO1_LEVEL_DIR) RTL_FILES="$(ECO1_RTL_FILES)" ECO_STAGES= \
+                ROUTED_ODB=$(ECO1_LEVEL_DIR)/pnr/eco1.odb
+ECO1_MAKE     = @echo "make $@ in $(ECO1_LEVEL_DIR)"; $(MAKE) --no-print-directory $(ECO1_SETTINGS)
 
 .PHONY: eco1-sources synth-eco1 eco1-estimate final-eco1 eco1-equivalence eco1-chains-selftest
 
@@ -46,6 +47,12 @@ eco1-equivalence: final-eco1
 
 ifdef LEVEL
 ifeq ($(LEVEL_DIR),$(ECO1_LEVEL_DIR))
+
+# A make of the ECO's folder without the ECO's settings would rebuild the
+# release flow there, over the ECO's database
+ifneq ($(ROUTED_ODB),$(ECO1_LEVEL_DIR)/pnr/eco1.odb)
+$(error $(ECO1_LEVEL_DIR) is made only with the ECO's settings, $$(ECO1_SETTINGS))
+endif
 
 .PHONY: eco1-level eco1-equivalence-level eco1-chains-selftest-level
 
