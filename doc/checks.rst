@@ -356,3 +356,43 @@ worst slacks to the picosecond, where run 20's nominal SPEF moved the top's
 worst setup at slow by +0.33 ns, and the hand-off SDCs give the sign-off's
 slack within 3 ps (``runs/22_release_1_1.rst``). Every selftest found its
 fault.
+
+13. ECO 1
+=========
+
+``make eco1-checks`` runs ``xcheck``, ``clampcheck``, ``bistsim``,
+``scansim-top``, ``irsum`` and ``flat-timing`` on the ECO's final netlist
+and its sign-off run (``build/signoff/tru_top_eco1``), with the patched RTL
+and reference model, and the floorplan rules of ``scripts/check_floorplan.py``
+on the ECO's DEF. ``make signoff`` runs it after the three sign-off runs.
+
+The ECO stage (``flow/tru_top/eco1_patch.tcl``) stops on its own when a
+cone would copy a macro, when the reconnected leaf's cone is not proved
+unchanged, when a start cell has moved after placement, when a scan chain
+differs from release 1.1's in length or order, and when an ECO net breaks a
+fanout, slew or capacitance limit after the repair round. The results on the
+layout of run 23 are given in the table below.
+
+=====================  ======================================  ========  ===============================================
+Check                  Run                                     Result    Figures
+=====================  ======================================  ========  ===============================================
+xcheck                 patched RTL and ECO netlist, both       pass      2,014 samples, 0 unknown
+                       starts
+clampcheck             patched RTL and ECO netlist             pass      clamp outputs 0 in 3,093,552 bit samples
+bistsim                ECO and slice netlists                  pass      ``BIST_STATUS`` = 0x10F
+scansim                ECO and slice netlists                  pass      29 chains, the lengths of release 1.1
+irsum                  sign-off reports of run 23              pass      VDD_AON 0.63 %, VDD_CAP 0.48 %, VSS 0.79 %
+flat-timing            sign-off outputs of run 23              pass      worst flat setup +0.789 ns (slow), hold
+                                                                         +0.061 ns (fast, inside a slice)
+floorplan rules        ECO's final DEF                         pass      utilization 41.3 %, every flop a scan flop
+chains (ECO stage)     ECO database against release 1.1        pass      6,407 flops in 9 top chains, equal
+electrical (ECO        ECO nets after placement                fault,    fanout 9 on ``clear_frame_errors``, buffered
+stage)                                                         repaired  by the repair round
+=====================  ======================================  ========  ===============================================
+
+``make eco1-chains-selftest`` swaps two flops in a copy of the release's
+chain list, and the chain comparison stops on it. The reconnect proof was
+seen to fail on a wrong pair of registers (``sync_q`` for
+``overflow_seen_q``) while the stage was written. The moved-cell and
+macro-cone stops have not been seen to fail, since no build moved a start
+cell or reached a macro after the cone walk stopped at macros.
