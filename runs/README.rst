@@ -42,13 +42,19 @@ Run  Level and change                  Stage         WNS (ns)  TNS (ns)  Hold (n
 22   top, corner parasitics, loops     final         +0.811    0         +0.104     23        0    658,716
 22   top, extra rules on the new GDS   DRC           \-        \-        \-         \-        0    \-
 22   both, release from a clean clone  release       +0.811    0         +0.104     23        0    \-
+23   top, ECO 1 on release 1.1         final         +0.789    0         +0.104     \-        0    661,050
+23   all, release from a clean clone   release       +0.789    0         +0.104     \-        0    \-
 ===  ================================  ============  ========  ========  =========  ========  ===  ==========
 
 Releases are named by their commits. Release 1.0 is commit ``43de27b``,
 with the figures of run 20, whose release runs were made on a clean clone
 of commit ``2569d79``. Release 1.1 is commit ``226cc18``, with the
 figures of run 22, whose release runs were made on a clean clone of commit
-``7528596``. The commits after each figure commit change only documents and run records.
+``7528596``. Release 1.2 is the commit that adds the record of run 23, with the figures of run 23,
+whose release runs were made on a clean clone of commit ``6f2e059``. The
+commits after each figure commit change only documents and run records.
+Run 23's ECO routes incrementally, so it has no global-route overflow
+figure of its own.
 
 Run 21's final layouts were timed by the sign-off command's slack,
 electrical and clocks checks alone, and its first row gives the flow's slack
