@@ -50,7 +50,7 @@ Releases are named by their commits. Release 1.0 is commit ``43de27b``,
 with the figures of run 20, whose release runs were made on a clean clone
 of commit ``2569d79``. Release 1.1 is commit ``226cc18``, with the
 figures of run 22, whose release runs were made on a clean clone of commit
-``7528596``. Release 1.2 is the commit that adds the record of run 23, with the figures of run 23,
+``7528596``. Release 1.2 is commit ``26df47b``, with the figures of run 23,
 whose release runs were made on a clean clone of commit ``6f2e059``. The
 commits after each figure commit change only documents and run records.
 Run 23's ECO routes incrementally, so it has no global-route overflow

@@ -62,11 +62,11 @@ release change only documents and run records.
 | --- | --- | --- | --- |
 | 1.0 | `43de27b` | `2569d79`, run 20 | first release: both levels signed off with the release bars, hand-off views and their check |
 | 1.1 | `226cc18` | `7528596`, run 22 | the flow and the hand-off SPEF files extract each corner as sign-off does, a planned core clock trunk at the top, the router's wire loops routed again; setup +0.811 ns and hold +0.104 ns at the top |
-| 1.2 | the commit that adds `runs/23_eco1_release_1_2.rst` | `6f2e059`, run 23 | ECO 1 on the release 1.1 top: `LINK_ERR` and `LINK_RETURNS` cleared by a ring write, the receive overflow flag on `clk_core`; setup +0.789 ns and hold +0.104 ns at the top |
+| 1.2 | `26df47b` | `6f2e059`, run 23 | ECO 1 on the release 1.1 top: `LINK_ERR` and `LINK_RETURNS` cleared by a ring write, the receive overflow flag on `clk_core`; setup +0.789 ns and hold +0.104 ns at the top |
 
 ## Status
 
-**Release 1.2 is the commit that adds run 23's record. All three configurations pass the sign-off
+**Release 1.2 is commit `26df47b`. All three configurations pass the sign-off
 command's whole run with the release bars (`signoff run --release`) on a
 clean clone: SIGNOFF PASS for `tru_slice` (30 checks), for the release 1.1
 top `tru_top` (31) and for the ECO's top `tru_top-eco1` (32), and every own
@@ -79,9 +79,9 @@ release 1.1 scripts are unchanged, so `make final-top` rebuilds the release
 which `make eco1-sources` applies to a copy under `build/eco1`, and its
 layout is a scripted stage on the release 1.1 database (`make final-eco1`).
 The commits after `6f2e059` change only documents and run records.
-CI (`bash .ci/run`, empty HOME) passed on a clean clone of an earlier
-commit of this release with the same code (10 passed, 0 failed, 15.7 minutes
-on 5 cores).
+CI (`bash .ci/run`, empty HOME) passed on a clean clone of `26df47b`
+(10 passed, 0 failed, 9.9 minutes, of which the ECO's bench, coverage and
+mutants took 4.5).
 
 Closed in release 1.2 (`doc/design_review.rst`, rows E1-1 to E1-11, and
 `runs/23_eco1_release_1_2.rst`):
@@ -144,7 +144,7 @@ to a cache folder.
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | the test command: `make ci`, about 16 minutes |
+| `bash .ci/run` | the test command: `make ci`, about 10 minutes (16 on 5 cores) |
 | `make place` | both levels synthesized and placed |
 | `make final-slice` | the slice to GDS with its LEF and Liberty views |
 | `make final-top` | both levels to GDS as of release 1.1, the top with the slice's views |
