@@ -70,7 +70,7 @@ release change only documents and run records.
 command's whole run with the release bars (`signoff run --release`) on a
 clean clone: SIGNOFF PASS for `tru_slice` (30 checks), for the release 1.1
 top `tru_top` (31) and for the ECO's top `tru_top-eco1` (32), and every own
-check passes on both tops (run 23).**** The figures above
+check passes on both tops (run 23).** The figures above
 come from the layouts that `make signoff` builds from commit `6f2e059` on a
 clean clone, the release runs of run 23, and the project's own checks on
 those layouts. The release 1.1 RTL is frozen at commit `a6cb0de`, and the
@@ -119,6 +119,13 @@ Known limits that are not misses:
 - A drain uploads one record every 13.8 cycles at full change.
 - The ten flops that ECO 1 adds are off the scan chains, so a scan test
   does not cover their input logic (`doc/integration.rst` section 5).
+- The ECO stage's stops on a moved start cell and on a macro in a copied
+  cone have not been seen to fail, and the proof that lets one leaf of
+  `rsp_rdata[24]` be moved rather than its cone copied runs on an open SAT
+  solver; the final netlist is proved by the equivalence checker and by
+  sign-off (`doc/checks.rst` section 13, `tools/README.rst`).
+- `make flow-timing` exits with a failure on the three release 1.1 figures
+  above, which stay listed as misses.
 - Repair still moves data cells off the supply rails that sag most, so the
   top's data paths, and its setup, still move with the power grid (run 21).
 - The core clock passes 14 to 16 cells to the top's registers, where the
