@@ -59,7 +59,8 @@
       "+test=resets",
       "+test=axi",
       "+test=bist",
-      "+test=quiet"
+      "+test=quiet",
+      "+test=linkclear"
     ]
   },
   "spec": "doc/spec.rst",

@@ -112,8 +112,18 @@ reason = "FIFO words, read only behind the synchronised write pointer"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_link_rx.overflow_q", "u_link_tx.busy_q"]
-reason = "receive overflow flag and transmitter busy flag, both levels"
+from   = ["u_link_tx.busy_q"]
+reason = "transmitter busy flag, a level"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_link_rx.overflow_q"]
+reason = "receive overflow toggle, changed again only after the core's copy has come back"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_link_rx.overflow_seen_q"]
+reason = "the core's copy of the overflow toggle, returned to the link side as its acknowledge"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -88,6 +88,97 @@ package tru_model;
   endfunction
 
   // ==========================================================================
+  // Link counters
+  // ==========================================================================
+
+  // Fields of LINK_ERR and LINK_RETURNS, which clear on a write with any bit
+  // of the field set and keep their value on a write of zeros
+  localparam int LINK_CRC      = 0;
+  localparam int LINK_FRAMING  = 1;
+  localparam int LINK_DROPS    = 2;
+  localparam int LINK_OVERFLOW = 3;
+  localparam int LINK_RETURNED = 4;
+  localparam int LINK_FIELDS   = 5;
+
+  function automatic int field_register(int field);
+    return field == LINK_RETURNED ? REG_LINK_RETURNS : REG_LINK_ERR;
+  endfunction
+
+  function automatic int field_low(int field);
+    case (field)
+      LINK_FRAMING:  return 8;
+      LINK_DROPS:    return 16;
+      LINK_OVERFLOW: return 24;
+      default:       return 0;
+    endcase
+  endfunction
+
+  function automatic int field_width(int field);
+    case (field)
+      LINK_OVERFLOW: return 1;
+      LINK_RETURNED: return 16;
+      default:       return 8;
+    endcase
+  endfunction
+
+  function automatic int unsigned field_mask(int field);
+    return ((64'd1 << field_width(field)) - 1) << field_low(field);
+  endfunction
+
+  function automatic string field_name(int field);
+    case (field)
+      LINK_CRC:      return "CRC errors";
+      LINK_FRAMING:  return "framing errors";
+      LINK_DROPS:    return "transmit drops";
+      LINK_OVERFLOW: return "receive overflow";
+      default:       return "own messages returned";
+    endcase
+  endfunction
+
+  // Write-one-to-clear registers and the bits that clear something
+  function automatic bit rw1c_register(int addr, output int unsigned clearing);
+    clearing = 0;
+    for (int field = 0; field < LINK_FIELDS; field++)
+      if (field_register(field) == addr)
+        clearing |= field_mask(field);
+    return clearing != 0;
+  endfunction
+
+  class link_counters;
+    int unsigned count [LINK_FIELDS];
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      foreach (count[field])
+        count[field] = 0;
+    endfunction
+
+    // Counters saturate, and the overflow flag is a one-bit count
+    function void add(int field);
+      if (count[field] < (64'd1 << field_width(field)) - 1)
+        count[field]++;
+    endfunction
+
+    function void write(int addr, int unsigned data);
+      for (int field = 0; field < LINK_FIELDS; field++)
+        if (field_register(field) == addr && (data & field_mask(field)) != 0)
+          count[field] = 0;
+    endfunction
+
+    function int unsigned value(int addr);
+      int unsigned result;
+      result = 0;
+      for (int field = 0; field < LINK_FIELDS; field++)
+        if (field_register(field) == addr)
+          result |= count[field] << field_low(field);
+      return result;
+    endfunction
+  endclass
+
+  // ==========================================================================
   // Random numbers
   // ==========================================================================
 

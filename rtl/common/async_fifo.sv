@@ -19,7 +19,8 @@ module async_fifo #(
     input  logic                  rd_rst_n,
     input  logic                  rd_pop,
     output logic                  rd_valid,
-    output logic [WIDTH-1:0]      rd_data
+    output logic [WIDTH-1:0]      rd_data,
+    output logic                  rd_in_reset
 );
 
     localparam int DEPTH = 1 << ADDR_WIDTH;
@@ -110,6 +111,7 @@ module async_fifo #(
         .q     (wr_gray_sync)
     );
 
+    assign rd_in_reset = ~rd_side_rst_n;
     assign rd_valid = rd_gray_q != wr_gray_sync;
     assign rd_data = store_q[rd_bin_q[ADDR_WIDTH-1:0]];
     assign read = rd_pop & rd_valid;

@@ -17,7 +17,10 @@ module link_rx (
     input  logic        rx_ready,
     output logic [7:0]  crc_errors,
     output logic [7:0]  frame_errors,
-    output logic        rx_overflow
+    output logic        rx_overflow,
+    input  logic        clear_crc_errors,
+    input  logic        clear_frame_errors,
+    input  logic        clear_rx_overflow
 );
 
     // Entry kinds in the crossing FIFO
@@ -37,13 +40,24 @@ module link_rx (
     logic        push;
     logic [1:0]  push_kind;
     logic        fifo_in_reset;
+    logic        fifo_out_reset;
+    logic        link_side_rst_n;
+    logic        core_side_rst_n;
     logic [2:0]  fifo_level;
+    logic        overflow;
     logic        overflow_q;
+    logic        overflow_pending_q;
+    logic        overflow_ack;
+    logic        overflow_sync;
+    logic        overflow_seen_q;
+    logic        overflow_flag_q;
     logic        head_valid;
     logic        head_pop;
     logic [57:0] head;
     logic [7:0]  crc_errors_q;
     logic [7:0]  frame_errors_q;
+    logic        crc_error;
+    logic        frame_error;
 
     // ------------------------------------------------------------------------
     // Link side
@@ -90,14 +104,35 @@ module link_rx (
     assign push      = last_beat | cut_short;
     assign push_kind = cut_short ? KIND_FRAME : (crc_q == lrx_data_q ? KIND_GOOD : KIND_CRC);
 
-    // Overflow
-    always_ff @(posedge clk_lnk or negedge rst_lnk_n) begin
-        if (!rst_lnk_n) begin
-            overflow_q <= 1'b0;
-        end else if (fifo_in_reset) begin
-            overflow_q <= 1'b0;
-        end else if (push && fifo_level == 3'd4) begin
-            overflow_q <= 1'b1;
+    // Overflow toggle
+    // overflow_q changes at an overflow, so that the core can keep and clear
+    // the flag without a handshake on clk_lnk. It changes again only once the
+    // core's copy has come back, because a stopped or slow clk_core would
+    // miss a second change; overflows in the meantime wait as one pending
+    // change. The toggle and its copies take the FIFO's two side resets,
+    // which either domain's reset asserts, so a reset never shows as a change.
+    assign link_side_rst_n = ~fifo_in_reset;
+    assign core_side_rst_n = ~fifo_out_reset;
+    assign overflow        = push && fifo_level == 3'd4;
+
+    sync_2ff u_overflow_ack_sync (
+        .clk   (clk_lnk),
+        .rst_n (link_side_rst_n),
+        .d     (overflow_seen_q),
+        .q     (overflow_ack)
+    );
+
+    always_ff @(posedge clk_lnk or negedge link_side_rst_n) begin
+        if (!link_side_rst_n) begin
+            overflow_q         <= 1'b0;
+            overflow_pending_q <= 1'b0;
+        end else if (overflow_q == overflow_ack) begin
+            if (overflow || overflow_pending_q) begin
+                overflow_q <= ~overflow_q;
+            end
+            overflow_pending_q <= 1'b0;
+        end else if (overflow) begin
+            overflow_pending_q <= 1'b1;
         end
     end
 
@@ -120,14 +155,15 @@ module link_rx (
         .rd_rst_n    (rst_core_n),
         .rd_pop      (head_pop),
         .rd_valid    (head_valid),
-        .rd_data     (head)
+        .rd_data     (head),
+        .rd_in_reset (fifo_out_reset)
     );
 
     sync_2ff u_overflow_sync (
         .clk   (clk_core),
-        .rst_n (rst_core_n),
+        .rst_n (core_side_rst_n),
         .d     (overflow_q),
-        .q     (rx_overflow)
+        .q     (overflow_sync)
     );
 
     // ------------------------------------------------------------------------
@@ -141,16 +177,42 @@ module link_rx (
     assign rx_message = head[55:0];
     assign head_pop   = head_valid && (head[57:56] != KIND_GOOD || rx_ready);
 
+    // Overflow flag
+    // A change of the toggle at the edge of a clear sets the flag again.
+    always_ff @(posedge clk_core or negedge core_side_rst_n) begin
+        if (!core_side_rst_n) begin
+            overflow_seen_q <= 1'b0;
+            overflow_flag_q <= 1'b0;
+        end else begin
+            overflow_seen_q <= overflow_sync;
+            if (overflow_sync != overflow_seen_q) begin
+                overflow_flag_q <= 1'b1;
+            end else if (clear_rx_overflow) begin
+                overflow_flag_q <= 1'b0;
+            end
+        end
+    end
+
+    assign rx_overflow = overflow_flag_q;
+
     // Error counters
+    // An error counted at the edge of a clear is counted after it.
+    assign crc_error   = head_valid && head[57:56] == KIND_CRC;
+    assign frame_error = head_valid && head[57:56] == KIND_FRAME;
+
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             crc_errors_q   <= '0;
             frame_errors_q <= '0;
-        end else if (head_valid) begin
-            if (head[57:56] == KIND_CRC && crc_errors_q != 8'hFF) begin
+        end else begin
+            if (clear_crc_errors) begin
+                crc_errors_q <= {7'd0, crc_error};
+            end else if (crc_error && crc_errors_q != 8'hFF) begin
                 crc_errors_q <= crc_errors_q + 8'd1;
             end
-            if (head[57:56] == KIND_FRAME && frame_errors_q != 8'hFF) begin
+            if (clear_frame_errors) begin
+                frame_errors_q <= {7'd0, frame_error};
+            end else if (frame_error && frame_errors_q != 8'hFF) begin
                 frame_errors_q <= frame_errors_q + 8'd1;
             end
         end

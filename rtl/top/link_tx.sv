@@ -12,6 +12,7 @@ module link_tx (
     output logic        tx_room,
     output logic        tx_idle,
     output logic [7:0]  tx_drops,
+    input  logic        clear_tx_drops,
 
     input  logic        clk_lnk,
     input  logic        rst_lnk_n,
@@ -25,6 +26,7 @@ module link_tx (
     logic        busy_sync;
     logic [1:0]  empty_count_q;
     logic [7:0]  tx_drops_q;
+    logic        drop;
     logic        head_valid;
     logic [55:0] head;
     logic        load;
@@ -47,10 +49,14 @@ module link_tx (
     assign fifo_full = fifo_level == 3'd4 || fifo_in_reset;
 
     // Drop counter
+    assign drop = tx_push && fifo_full;
+
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             tx_drops_q <= '0;
-        end else if (tx_push && fifo_full && tx_drops_q != 8'hFF) begin
+        end else if (clear_tx_drops) begin
+            tx_drops_q <= {7'd0, drop};
+        end else if (drop && tx_drops_q != 8'hFF) begin
             tx_drops_q <= tx_drops_q + 8'd1;
         end
     end
@@ -98,7 +104,8 @@ module link_tx (
         .rd_rst_n    (rst_lnk_n),
         .rd_pop      (load),
         .rd_valid    (head_valid),
-        .rd_data     (head)
+        .rd_data     (head),
+        .rd_in_reset ()
     );
 
     // ------------------------------------------------------------------------

@@ -46,6 +46,11 @@ module reg_file #(
     input  logic [7:0]          tx_drops,
     input  logic                rx_overflow,
     input  logic [15:0]         link_returns,
+    output logic                clear_crc_errors,
+    output logic                clear_frame_errors,
+    output logic                clear_tx_drops,
+    output logic                clear_rx_overflow,
+    output logic                clear_link_returns,
 
     // Readout and memory test status
     input  logic                draining,
@@ -291,15 +296,25 @@ module reg_file #(
     // W1 bits and the re-epoch request act for one cycle
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rearm_pulse   <= 1'b0;
-            drain_pulse   <= 1'b0;
-            bist_pulse    <= 1'b0;
-            reepoch_pulse <= 1'b0;
+            rearm_pulse        <= 1'b0;
+            drain_pulse        <= 1'b0;
+            bist_pulse         <= 1'b0;
+            reepoch_pulse      <= 1'b0;
+            clear_crc_errors   <= 1'b0;
+            clear_frame_errors <= 1'b0;
+            clear_tx_drops     <= 1'b0;
+            clear_rx_overflow  <= 1'b0;
+            clear_link_returns <= 1'b0;
         end else begin
-            rearm_pulse   <= do_write && acc_addr == 16'h0004 && acc_wdata[1];
-            drain_pulse   <= do_write && acc_addr == 16'h0004 && acc_wdata[2];
-            bist_pulse    <= do_write && acc_addr == 16'h0004 && acc_wdata[3];
-            reepoch_pulse <= do_write && acc_addr == 16'h000A;
+            rearm_pulse        <= do_write && acc_addr == 16'h0004 && acc_wdata[1];
+            drain_pulse        <= do_write && acc_addr == 16'h0004 && acc_wdata[2];
+            bist_pulse         <= do_write && acc_addr == 16'h0004 && acc_wdata[3];
+            reepoch_pulse      <= do_write && acc_addr == 16'h000A;
+            clear_crc_errors   <= do_write && acc_addr == 16'h000E && |acc_wdata[7:0];
+            clear_frame_errors <= do_write && acc_addr == 16'h000E && |acc_wdata[15:8];
+            clear_tx_drops     <= do_write && acc_addr == 16'h000E && |acc_wdata[23:16];
+            clear_rx_overflow  <= do_write && acc_addr == 16'h000E && acc_wdata[24];
+            clear_link_returns <= do_write && acc_addr == 16'h000F && |acc_wdata[15:0];
         end
     end
 

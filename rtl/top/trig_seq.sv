@@ -24,6 +24,7 @@ module trig_seq (
     output logic [1:0]      epoch,
     output logic [47:0]     ts_now,
     output logic [15:0]     link_returns,
+    input  logic            clear_link_returns,
 
     // Supply and reload
     input  logic            pwr_good,
@@ -371,7 +372,9 @@ module trig_seq (
         end else begin
             forward_q         <= op_valid_q && op_forward_q && op_message_q[55:54] != TYPE_REEPOCH;
             forward_message_q <= op_message_q;
-            if (op_valid_q && op_return_q && link_returns_q != 16'hFFFF) begin
+            if (clear_link_returns) begin
+                link_returns_q <= {15'd0, op_valid_q && op_return_q};
+            end else if (op_valid_q && op_return_q && link_returns_q != 16'hFFFF) begin
                 link_returns_q <= link_returns_q + 16'd1;
             end
         end
