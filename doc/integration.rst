@@ -126,19 +126,12 @@ resets the logic behind them. The reset ports must be held high during shift.
 The block has 29 chains of at most 1,000 flip-flops each, shifted at 25 MHz
 on every clock port with ``scan_en`` and ``test_mode`` high. Chains 0 to 19
 run through the slices (five per slice, 798 flip-flops or fewer), chains 20
-to 26 through the top on ``clk_core`` (842 each), chain 27 on ``clk_lnk``
-(416) and chain 28 on ``clk_ring`` (97). Each chain holds one clock domain.
+to 26 through the top on ``clk_core`` (843 each), chain 27 on ``clk_lnk``
+(419) and chain 28 on ``clk_ring`` (97). Each chain holds one clock domain.
 
-Ten flip-flops added by ECO 1 (release 1.2) are off the chains: the five
-clear requests of ``LINK_ERR`` and ``LINK_RETURNS`` in the register file, the
-receive overflow flag and its copy of the toggle in the link receiver
-(``u_link_rx.overflow_flag_q`` and ``overflow_seen_q``) on ``clk_core``, and
-the pending overflow and the two stages that return the copy
-(``u_link_rx.overflow_pending_q`` and ``u_overflow_ack_sync``) on ``clk_lnk``. They are scan flops
-with the scan enable on their select and their own output on their scan
-input, so they hold their value while shifting. Scan patterns neither load
-nor observe them, and the faults of their input logic are not covered by a
-scan test. The chains and their lengths are those of release 1.1.
+Every functional flip-flop of both levels is on a chain, the ten that
+ECO 1 added in release 1.2 included, which are now part of the RTL. The
+spare flip-flops are not (section 10).
 
 6. Port timing
 ==============
