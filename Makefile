@@ -322,7 +322,8 @@ endef
 
 $(eval $(call layout_stage,floorplan,$(SYNTH_V),flow/$(LEVEL)/floorplan.tcl flow/common/scan_swap.tcl $(SLICE_LEF)))
 $(eval $(call layout_stage,pdn,$(RESULT_DIR)/floorplan.odb,flow/$(LEVEL)/pdn.tcl))
-$(eval $(call layout_stage,global_place,$(RESULT_DIR)/pdn.odb,flow/$(LEVEL)/place.tcl flow/common/scan_stitch.tcl))
+$(eval $(call layout_stage,global_place,$(RESULT_DIR)/pdn.odb,flow/$(LEVEL)/place.tcl flow/common/scan_stitch.tcl \
+  flow/common/spares.tcl $(SPARE_TCL)))
 $(eval $(call layout_stage,detail_place,$(RESULT_DIR)/global_place.odb,flow/$(LEVEL)/place.tcl))
 $(eval $(call layout_stage,clock_tree,$(RESULT_DIR)/detail_place.odb,flow/$(LEVEL)/place.tcl flow/common/clock_domains.tcl $(CLOCK_TRUNK_TCL)))
 $(eval $(call layout_stage,global_route,$(RESULT_DIR)/clock_tree.odb,))

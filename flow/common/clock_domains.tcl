@@ -52,7 +52,18 @@ proc check_clock_domains {before} {
     set pins   [lsort -unique [concat [dict keys $before] [dict keys $after]]]
     set counts {}
     set faults {}
+    set spare_pattern [expr {[info exists ::env(SPARE_PREFIX)] ? "$::env(SPARE_PREFIX)*" : ""}]
     foreach pin $pins {
+        # A spare flop's clock pin is tied and must stay off every tree
+        if {$spare_pattern ne "" && [string match $spare_pattern $pin]} {
+            foreach record [list $before $after] {
+                if {[dict exists $record $pin] && [llength [dict get $record $pin]] > 0} {
+                    lappend faults "$pin: spare clock pin reached by [clock_names [dict get $record $pin]]"
+                }
+            }
+            dict incr counts spare
+            continue
+        }
         if {![dict exists $after $pin]} {
             lappend faults "$pin: no clock pin after the tree, [clock_names [dict get $before $pin]] before it"
             continue

@@ -8,10 +8,15 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(FLOW_COMMON)/route_layers.tcl
 source $::env(FLOW_DIR)/place.tcl
 
-# Tie cells beside their loads, port buffers and electrical repair
+# Tie cells beside their loads, port buffers and electrical repair. The
+# spare groups' tie nets stay dont_touch, which the tie repair keeps whole.
+set spare_pattern [expr {[info exists ::env(SPARE_PREFIX)] ? "$::env(SPARE_PREFIX)*" : ""}]
 foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
     lassign $tie cell port
     foreach inst [get_cells -quiet -filter "ref_name == $cell"] {
+        if {$spare_pattern ne "" && [string match $spare_pattern [get_full_name $inst]]} {
+            continue
+        }
         unset_dont_touch [get_nets -of_objects [get_pins [get_full_name $inst]/$port]]
     }
     set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]

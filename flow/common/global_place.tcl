@@ -30,6 +30,11 @@ global_placement -timing_driven -routability_driven \
 
 source $::env(FLOW_COMMON)/scan_stitch.tcl
 
+# Spare groups come after the stitch, so that no chain takes their flops
+if {[info exists ::env(SPARE_TCL)] && $::env(SPARE_TCL) ne ""} {
+    source $::env(FLOW_COMMON)/spares.tcl
+}
+
 estimate_parasitics -placement
 report_stage global_place
 write_db $::env(STAGE_OUTPUT)

@@ -102,6 +102,24 @@ export CTS_MAX_SKEW                       = 0.15
 export MACRO_CLOCK_LEVELS                 = 3
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Groups for metal-only ECOs, put in after the scan stitch, each within
+# SPARE_DISTANCE um of every register near it (doc/floorplan.rst, section 5)
+export SPARE_PREFIX = spare_
+export SPARE_TCL    = flow/tru_slice/spares.tcl
+export SPARE_GROUP  = sg13g2_sdfrbpq_1=1 sg13g2_mux2_1=1 sg13g2_xor2_1=1 sg13g2_a21oi_1=2 sg13g2_o21ai_1=1 \
+                      sg13g2_nand2_1=4 sg13g2_nor2_1=4 sg13g2_inv_1=6 sg13g2_buf_2=2
+export SPARE_FIELD_COLUMNS  = 4
+export SPARE_FIELD_LINES    = 6
+export SPARE_CHANNEL_GROUPS = 3
+export SPARE_ABOVE_GROUPS   = 2
+export SPARE_GROUPS         = 32
+export SPARE_TIES           = 6
+export SPARE_DISTANCE       = 150
+
+# ------------------------------------------------------------------------------
 # Routing and final
 # ------------------------------------------------------------------------------
 

@@ -117,6 +117,22 @@ export HOLD_SLACK_MARGIN                  = 0.1
 export SCAN_HOLD_MARGIN                   = 0.05
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Groups for metal-only ECOs, put in after the scan stitch, each within
+# SPARE_DISTANCE um of every register near it (doc/floorplan.rst, section 5)
+export SPARE_PREFIX = spare_
+export SPARE_TCL    = flow/tru_top/spares.tcl
+export SPARE_GROUP  = sg13g2_sdfrbpq_1=1 sg13g2_mux2_1=1 sg13g2_xor2_1=1 sg13g2_a21oi_1=2 sg13g2_o21ai_1=1 \
+                      sg13g2_nand2_1=4 sg13g2_nor2_1=4 sg13g2_inv_1=6 sg13g2_buf_2=2
+export SPARE_LINE_GROUPS      = 24
+export SPARE_LINE_OFFSET_ROWS = 3
+export SPARE_GROUPS           = 48
+export SPARE_TIES             = 6
+export SPARE_DISTANCE         = 150
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 
