@@ -489,7 +489,7 @@ $(TIMING_DIR)/$(1).$(2).txt: export TIMING_MODE := $(1)
 $(TIMING_DIR)/$(1).$(2).txt: export TIMING_SDC := constraints/$(DESIGN_NAME).$(1).sdc
 $(TIMING_DIR)/$(1).$(2).txt: export VIEW_CORNER := $(2)
 $(TIMING_DIR)/$(1).$(2).txt: export VIEW_LIBS := $(VIEW_LIBS_$(2))
-$(TIMING_DIR)/$(1).$(2).txt: $(FINAL_ODB) flow/common/mode_timing.tcl constraints/$(DESIGN_NAME).$(1).sdc \
+$(TIMING_DIR)/$(1).$(2).txt: $(FINAL_ODB) flow/common/mode_timing.tcl flow/common/parasitics.tcl constraints/$(DESIGN_NAME).$(1).sdc \
     $(wildcard constraints/*.tcl)
 	$$(call run_layout,flow/common/mode_timing.tcl,timing_$(1)_$(2),$(FINAL_ODB),$$@)
 endef

@@ -34,10 +34,8 @@ if {[llength [all_clocks]] == 0} {
 }
 set_propagated_clock [all_clocks]
 read_spef $spef
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing] || $missing > 0} {
-    error "nets without parasitics: $annotation"
-}
+source $::env(FLOW_COMMON)/parasitics.tcl
+unannotated_drivers
 
 set setup [sta::worst_slack -max]
 set hold  [sta::worst_slack -min]

@@ -9,6 +9,34 @@
 set ::rc_corner_scales [dict create \
     slow $::env(SLOW_WIRE_CAP_SCALE) typ 1.0 fast $::env(FAST_WIRE_CAP_SCALE)]
 
+# Drivers without parasitics. The open outputs of the spare groups drive no
+# net, so they are left out of the count; an unreadable report is an error.
+proc unannotated_drivers {} {
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
+        error "parasitic annotation not read: $annotation"
+    }
+    set spare_pattern [expr {[info exists ::env(SPARE_PREFIX)] ? " $::env(SPARE_PREFIX)*/*" : ""}]
+    set listed 0
+    set missing {}
+    set start [lsearch -regexp [split $annotation \n] {^Found \d+ unannotated}]
+    foreach line [lrange [split $annotation \n] [expr {$start + 1}] end] {
+        if {[regexp {^Found } $line]} {
+            break
+        }
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        incr listed
+        if {$spare_pattern eq "" || ![string match $spare_pattern $line]} {
+            lappend missing [string trim $line]
+        }
+    }
+    if {$listed != $count || [llength $missing] > 0} {
+        error "nets without parasitics: $count drivers, such as [lindex $missing 0]"
+    }
+}
+
 # A copy of a SPEF file with every capacitance scaled, by its unit line
 proc write_scaled_spef {source target scale} {
     set in  [open $source]

@@ -80,10 +80,7 @@ proc read_routed_parasitics {base} {
     read_mode_constraints
     read_scene_parasitics $base
 
-    with_output_to_variable annotation {report_parasitic_annotation}
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing] || $missing > 0} {
-        error "nets without parasitics: $annotation"
-    }
+    unannotated_drivers
     set nets [get_nets *]
     set totals {}
     foreach scene [get_scenes] {
