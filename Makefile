@@ -250,11 +250,20 @@ equivalence-slice:
 check-floorplan:
 	$(MAKE) --no-print-directory LEVEL=tru_slice floorplan-rules
 
+# The spare rule's case holds two groups, one short of a NAND and a NOR,
+# with a misnamed cell, a tie that also drives a register, the flop's clock
+# on clk_core and on a chain, and a register 1 mm from both groups
 check-floorplan-selftest:
 	$(PYTHON) scripts/check_floorplan.py --expect-fail keepout,utilization,orientation,pins,layers,scan \
 	    --config flow/tru_slice/config.mk \
 	    --registers tests/cases/floorplan_bad/registers.rpt \
 	    tests/cases/floorplan_bad/tru_slice.def
+	$(PYTHON) scripts/check_floorplan.py \
+	    --expect-fail spare_count,spare_name,spare_tie,spare_clock,spare_chain,spare_distance \
+	    --config flow/tru_slice/config.mk \
+	    --registers tests/cases/floorplan_bad/registers.rpt \
+	    --chains tests/cases/spares_bad/scan_chains.rpt \
+	    tests/cases/spares_bad/tru_slice.def
 
 # ==============================================================================
 # One level, by LEVEL=name
@@ -577,7 +586,7 @@ equivalence: $(RESULT_DIR)/global_place.odb
 
 floorplan-rules: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --config $(CONFIG) \
-	    --registers $(REPORT_DIR)/synth_registers.rpt $(PLACED_DEF)
+	    --registers $(REPORT_DIR)/synth_registers.rpt --chains $(REPORT_DIR)/scan_chains.rpt $(PLACED_DEF)
 
 endif
 

@@ -51,7 +51,7 @@ define need_layout
 	@test -f $(1) || { echo "FAILED: $(1) is missing; it comes from the layout of its level"; exit 1; }
 endef
 
-checks: xcheck clampcheck bistsim scansim irsum flat-timing slice-shape
+checks: xcheck clampcheck bistsim scansim irsum flat-timing slice-shape floorplan-final
 
 checks-selftest: xcheck-selftest clampcheck-selftest bistsim-selftest irsum-selftest \
                  scansim-selftest flat-timing-selftest slice-shape-selftest
@@ -327,5 +327,23 @@ eco1-checks:
 	$(MAKE) --no-print-directory -k xcheck clampcheck bistsim scansim-top irsum flat-timing \
 	  $(ECO1_CHECK_SETTINGS) || status=1; \
 	python3 scripts/check_floorplan.py --config flow/tru_top/config.mk \
-	  --registers build/tru_top_eco1/reports/synth_registers.rpt build/tru_top_eco1/final/tru_top.def || status=1; \
+	  --registers build/tru_top_eco1/reports/synth_registers.rpt \
+	  --chains build/tru_top_eco1/reports/scan_chains.rpt build/tru_top_eco1/final/tru_top.def || status=1; \
 	test $$status -eq 0 || { echo "FAILED: an own check of the ECO 1 layout failed"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+.PHONY: floorplan-final
+
+# The floorplan rules, spare groups included, on both final layouts
+floorplan-final:
+	$(call need_layout,build/tru_slice/final/tru_slice.def)
+	$(call need_layout,build/tru_top/final/tru_top.def)
+	python3 scripts/check_floorplan.py --config flow/tru_slice/config.mk \
+	  --registers build/tru_slice/reports/synth_registers.rpt \
+	  --chains build/tru_slice/reports/scan_chains.rpt build/tru_slice/final/tru_slice.def
+	python3 scripts/check_floorplan.py --config flow/tru_top/config.mk \
+	  --registers build/tru_top/reports/synth_registers.rpt \
+	  --chains build/tru_top/reports/scan_chains.rpt build/tru_top/final/tru_top.def

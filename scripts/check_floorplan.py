@@ -5,6 +5,7 @@
 
 import argparse
 import fnmatch
+import math
 import os
 import re
 import sys
@@ -24,7 +25,8 @@ def read_config(path):
     values = {"FLOW_HOME": os.environ.get("FLOW_HOME", "/opt/orfs/flow")}
     pattern = re.compile(r"^\s*(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[?:]?=\s*(.*?)\s*$")
     with open(path) as handle:
-        for line in handle:
+        text = handle.read().replace("\\\n", " ")
+        for line in text.splitlines():
             line = line.split("#", 1)[0]
             match = pattern.match(line)
             if match:
@@ -50,6 +52,31 @@ def read_lef_sizes(paths):
                 elif macro and len(words) >= 4 and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_lef_pins(paths):
+    """Signal and clock pins of each macro with their direction."""
+    pins = {}
+    for path in paths:
+        macro = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro, pin = words[1], None
+                    pins[macro] = {}
+                elif macro and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                    pins[macro][pin] = {"direction": None, "use": "SIGNAL"}
+                elif pin and len(words) >= 2 and words[0] == "DIRECTION":
+                    pins[macro][pin]["direction"] = words[1]
+                elif pin and len(words) >= 2 and words[0] == "USE":
+                    pins[macro][pin]["use"] = words[1]
+                elif pin and len(words) >= 2 and words[0] == "END" and words[1] == pin:
+                    pin = None
+    return {macro: {name: info["direction"] for name, info in entries.items()
+                    if info["use"] in ("SIGNAL", "CLOCK")}
+            for macro, entries in pins.items()}
 
 
 # ------------------------------------------------------------------------------
@@ -102,8 +129,15 @@ def read_def(path):
     if section:
         design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW|\+ LAYER)\s+(\w+)", section.group(1)))
     section = re.search(r"\nNETS \d+ ;(.*?)END NETS", text, re.S)
+    design["nets"] = {}
     if section:
         design["net_layers"] = set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", section.group(1)))
+        for entry in re.split(r";\s*\n", section.group(1)):
+            name = re.match(r"\s*-\s+(\S+)", entry)
+            if name:
+                head = entry.split("+", 1)[0]
+                design["nets"][name.group(1).replace("\\", "")] = [
+                    (comp.replace("\\", ""), pin) for comp, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
     return design
 
 
@@ -241,6 +275,123 @@ def check(design, config, sizes, registers, limits):
     return failures
 
 
+# ------------------------------------------------------------------------------
+# Spare groups
+# ------------------------------------------------------------------------------
+
+def check_spares(design, config, sizes, pins, chains):
+    """Spare groups: count by type, names, ties, clock, chains and distance."""
+    failures = []
+    prefix = config["SPARE_PREFIX"]
+    tie_cell, tie_port = config["TIELO_CELL_AND_PORT"].split()
+    tie_fanout = int(config["TIE_FANOUT"])
+    rule = float(config["SPARE_DISTANCE"])
+    wanted = {}
+    for entry in config["SPARE_GROUP"].split():
+        master, count = entry.split("=")
+        wanted[master] = int(count)
+    wanted[tie_cell] = int(config["SPARE_TIES"])
+    naming = re.compile(rf"^{re.escape(prefix)}(\d\d)_(\w+)_(\d+)$")
+
+    # Names and groups
+    groups = {}
+    for component in design["components"]:
+        name, master = component[0], component[1]
+        if not name.startswith(prefix):
+            continue
+        match = naming.match(name)
+        if not match or f"sg13g2_{match.group(2)}" != master:
+            failures.append(("spare_name", f"{name} ({master}) is not named {prefix}GG_TYPE_K after its master"))
+            continue
+        groups.setdefault(match.group(1), []).append(component)
+
+    # Count by type in every group and at the level
+    if len(groups) != int(config["SPARE_GROUPS"]):
+        failures.append(("spare_count", f"{len(groups)} groups, {config['SPARE_GROUPS']} wanted"))
+    totals = {}
+    for group, members in sorted(groups.items()):
+        counts = {}
+        for member in members:
+            counts[member[1]] = counts.get(member[1], 0) + 1
+            totals[member[1]] = totals.get(member[1], 0) + 1
+        for master in sorted(set(wanted) | set(counts)):
+            if counts.get(master, 0) != wanted.get(master, 0):
+                failures.append(("spare_count", f"group {group} holds {counts.get(master, 0)} {master}, "
+                                 f"{wanted.get(master, 0)} wanted"))
+    print("spares by type: " + ", ".join(f"{master} {count}" for master, count in sorted(totals.items())))
+
+    # Ties: every input on a tie net of its own group, outputs open
+    nets_of = {}
+    for net, terms in design["nets"].items():
+        for comp, pin in terms:
+            nets_of[(comp, pin)] = net
+    for group, members in sorted(groups.items()):
+        ties = {nets_of.get((member[0], tie_port)) for member in members if member[1] == tie_cell}
+        for member in members:
+            name, master = member[0], member[1]
+            if master not in pins:
+                failures.append(("spare_tie", f"no LEF pins for {master}"))
+                continue
+            for pin, direction in pins[master].items():
+                net = nets_of.get((name, pin))
+                if master == tie_cell:
+                    loads = [term for term in design["nets"].get(net, []) if term != (name, pin)]
+                    if net is None or not loads:
+                        failures.append(("spare_tie", f"tie {name} drives nothing"))
+                    elif len(loads) > tie_fanout:
+                        failures.append(("spare_tie", f"tie {name} drives {len(loads)} pins, over {tie_fanout}"))
+                    elif any(not comp.startswith(f"{prefix}{group}_") for comp, _ in loads):
+                        failures.append(("spare_tie", f"tie {name} drives a pin outside group {group}"))
+                elif direction == "INPUT":
+                    if net is None or net not in ties:
+                        rule_name = "spare_clock" if pin == "CLK" else "spare_tie"
+                        failures.append((rule_name, f"{name}/{pin} is on {net or 'no net'}, not on a tie of group {group}"))
+                elif net is not None and len(design["nets"].get(net, [])) > 1:
+                    failures.append(("spare_tie", f"output {name}/{pin} drives {net}"))
+
+    # Chains
+    if chains is None:
+        failures.append(("spare_chain", "no scan chain report to check the spare flops against"))
+    else:
+        chained = [name for name in chains if name.startswith(prefix)]
+        if chained:
+            failures.append(("spare_chain", f"{len(chained)} spare flops are on a scan chain, such as {chained[0]}"))
+
+    # Register to group distance
+    centres = {}
+    for group, members in groups.items():
+        boxes = [footprint(member, sizes) for member in members if member[2] is not None and member[1] in sizes]
+        if boxes:
+            centres[group] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                              (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
+    registers = [c for c in design["components"] if c[1].startswith("sg13g2_sdf") and not c[0].startswith(prefix)
+                 and c[2] is not None]
+    if not centres or not registers:
+        failures.append(("spare_distance", f"{len(centres)} placed groups and {len(registers)} registers to measure"))
+        return failures
+    worst, worst_name = 0.0, None
+    for register in registers:
+        box = footprint(register, sizes)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        nearest = min(math.hypot(x - cx, y - cy) for cx, cy in centres.values())
+        if nearest > worst:
+            worst, worst_name = nearest, register[0]
+    print(f"spares: {len(groups)} groups, worst register distance {worst:.1f} um ({worst_name}), rule {rule:.0f} um")
+    if worst > rule:
+        failures.append(("spare_distance", f"{worst_name} is {worst:.1f} um from the nearest group, over {rule:.0f} um"))
+    return failures
+
+
+def read_chains(path):
+    names = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 3 and not line.startswith("#"):
+                names.append(words[2])
+    return names
+
+
 def read_registers(path):
     counts = {}
     with open(path) as handle:
@@ -260,6 +411,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--config", required=True)
     parser.add_argument("--registers", required=True)
+    parser.add_argument("--chains", help="scan chain report, for the spare rule")
     parser.add_argument("--expect-fail", default="",
                         help="rules that must fail, for the self-test (comma-separated)")
     args = parser.parse_args()
@@ -270,8 +422,12 @@ def main():
     with open(limits_path, "rb") as handle:
         limits = tomllib.load(handle)
 
-    failures = check(read_def(args.def_file), config, read_lef_sizes(lefs),
-                     read_registers(args.registers), limits)
+    design = read_def(args.def_file)
+    sizes = read_lef_sizes(lefs)
+    failures = check(design, config, sizes, read_registers(args.registers), limits)
+    if config.get("SPARE_PREFIX"):
+        chains = read_chains(args.chains) if args.chains else None
+        failures += check_spares(design, config, sizes, read_lef_pins(lefs), chains)
     for rule, text in failures:
         print(f"FAIL {rule}: {text}")
 
