@@ -125,6 +125,10 @@ export SPARE_DISTANCE       = 150
 
 export ANTENNA_CELL   = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
+
+# With the spare groups in place the router left one Metal1 loop on a data
+# net, so loop nets are routed again as at the top
+export LOOP_NET_LAYERS = Metal2-$(MAX_ROUTING_LAYER)
 export FILL_CELLS     = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export GDS_FILES      = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds
 export GDS_ALLOW_EMPTY = RM_IHPSG13_1P_BITKIT_.*
