@@ -9,6 +9,37 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
+# ------------------------------------------------------------------------------
+# Spare groups
+# ------------------------------------------------------------------------------
+
+# The offscreen picture draws no highlight, and a group is a few pixels
+# wide, so each group gets a 30 um square on TopMetal1 at its centre. The
+# squares live in this session only; nothing is written back.
+set block [ord::get_db_block]
+set groups {}
+if {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) ne ""} {
+    foreach inst [$block getInsts] {
+        if {![regexp "^$::env(SPARE_PREFIX)(\\d+)_" [$inst getName] -> group]} {
+            continue
+        }
+        set box [$inst getBBox]
+        dict lappend groups $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+set half  [expr {15 * [$block getDbUnitsPerMicron]}]
+set layer [[ord::get_db_tech] findLayer TopMetal1]
+dict for {group corners} $groups {
+    set xs [lmap {x0 y0 x1 y1} $corners {list $x0 $x1}]
+    set ys [lmap {x0 y0 x1 y1} $corners {list $y0 $y1}]
+    set x [expr {([tcl::mathfunc::min {*}[concat {*}$xs]] + [tcl::mathfunc::max {*}[concat {*}$xs]]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}[concat {*}$ys]] + [tcl::mathfunc::max {*}[concat {*}$ys]]) / 2}]
+    odb::dbObstruction_create $block $layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+}
+if {[dict size $groups] > 0} {
+    puts "spare groups marked: [dict size $groups]"
+}
+
 # Supply wiring hides the cells, so it is left out of the picture
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1000}]
 save_image -width $width \
