@@ -335,7 +335,25 @@ eco1-checks:
 # Spare cells
 # ------------------------------------------------------------------------------
 
-.PHONY: floorplan-final
+# ECO 1's added cells with the register each is charged to, written once from
+# the ECO's layout of release 1.2 and kept in scripts/, since later builds
+# hold no ECO 1 layout
+ECO1_CHARGES := scripts/eco1_added_cells.txt
+ECO1_LEFS     = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef build/tru_slice/final/tru_slice.lef
+
+.PHONY: eco1-charges spare-fit floorplan-final
+
+eco1-charges:
+	$(call need_layout,build/tru_top_eco1/final/tru_top.v)
+	python3 scripts/eco1_charges.py --cells build/tru_top_eco1/reports/eco1_cells.rpt \
+	  --netlist build/tru_top_eco1/final/tru_top.v --lef $(ECO1_LEFS) --output $(ECO1_CHARGES)
+
+# How many of those cells the top's spare groups would have held
+spare-fit:
+	$(call need_layout,build/tru_top/final/tru_top.def)
+	python3 scripts/spare_fit.py --cells $(ECO1_CHARGES) --def build/tru_top/final/tru_top.def \
+	  --config flow/tru_top/config.mk
 
 # The floorplan rules, spare groups included, on both final layouts
 floorplan-final:
