@@ -14,8 +14,8 @@ read_def $::env(PICTURE_DEF)
 # ------------------------------------------------------------------------------
 
 # The offscreen picture draws no highlight, and a group is a few pixels
-# wide, so each group gets a 30 um square on TopMetal1 at its centre. The
-# squares live in this session only; nothing is written back.
+# wide, so each group gets a square on TopMetal2 at its centre, 1/40 of the
+# die wide. The squares live in this session only; nothing is written back.
 set block [ord::get_db_block]
 set groups {}
 if {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) ne ""} {
@@ -27,8 +27,8 @@ if {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) ne ""} {
         dict lappend groups $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }
 }
-set half  [expr {15 * [$block getDbUnitsPerMicron]}]
-set layer [[ord::get_db_tech] findLayer TopMetal1]
+set half  [expr {[[$block getDieArea] dx] / 80}]
+set layer [[ord::get_db_tech] findLayer TopMetal2]
 dict for {group corners} $groups {
     set xs [lmap {x0 y0 x1 y1} $corners {list $x0 $x1}]
     set ys [lmap {x0 y0 x1 y1} $corners {list $y0 $y1}]
