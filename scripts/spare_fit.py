@@ -62,7 +62,7 @@ def main():
     lefs = [config["TECH_LEF"], config["SC_LEF"]] + config.get("ADDITIONAL_LEFS", "").split()
     sizes = read_lef_sizes(lefs)
     design = read_def(args.def_file)
-    placed = {c[0]: c for c in design["components"] if c[2] is not None}
+    placed = {c[0].replace("\\", ""): c for c in design["components"] if c[2] is not None}
 
     # Spare inventory and centre of each group
     members = {}
@@ -83,8 +83,11 @@ def main():
             unit = UNITS.get(cell_type(component[1]), cell_type(component[1]))
             stock[group][unit] = stock[group].get(unit, 0) + 1
 
+    members_units = {group: dict(units) for group, units in stock.items()}
+
     # Cells with the groups in reach of their register, nearest first
     cells = []
+    registers = set()
     with open(args.cells) as handle:
         for line in handle:
             if line.startswith("#") or not line.strip():
@@ -102,6 +105,7 @@ def main():
             reach = sorted((math.hypot(x - cx, y - cy), group) for group, (cx, cy) in centres.items())
             reach = [group for distance, group in reach if distance <= rule]
             cells.append((name, master, kind, reach))
+            registers.add(register)
     if not cells:
         print(f"SPARE FIT FAIL: no added cell in {args.cells}")
         return 1
@@ -131,13 +135,18 @@ def main():
             stock[group][unit] += 1
 
     reached = sorted({group for _, _, _, reach in cells for group in reach})
-    print(f"{len(cells)} ECO 1 cells on {len({c[3][0] if c[3] else None for c in cells})} nearest groups; "
-          f"{len(reached)} groups within {rule:.0f} um of their registers")
+    supply = {}
+    for group in reached:
+        for unit, count in members_units[group].items():
+            supply[unit] = supply.get(unit, 0) + count
+    print(f"{len(cells)} ECO 1 cells charged to {len(registers)} registers, "
+          f"{len(reached)} groups within {rule:.0f} um of them")
     print(f"{'ECO 1 master':<20} {'Added':>6} {'Fitted':>7}")
     for master in sorted(added, key=lambda m: (-added[m], m)):
         print(f"{master:<20} {added[master]:>6} {fitted.get(master, 0):>7}")
     total = sum(fitted.values())
-    print(f"spare cells needed: " + ", ".join(f"{unit} {count}" for unit, count in sorted(needed.items())))
+    print("spare cells needed: " + ", ".join(f"{unit} {count}" for unit, count in sorted(needed.items())))
+    print("spare cells in reach: " + ", ".join(f"{unit} {count}" for unit, count in sorted(supply.items())))
     print(f"SPARE FIT: {total} of {len(cells)} ECO 1 cells fit the spares within {rule:.0f} um of their registers")
     return 0
 
