@@ -614,3 +614,321 @@ top's static IR drops at 310.9 mW, with each slice at the planned 65 mW, are
 Pictures of the placed levels are in ``doc/floorplan_tru_slice.png`` and
 ``doc/floorplan_tru_top.png``. They are drawn by ``flow/common/picture.tcl``
 from the placed DEF, without the supply wiring.
+
+5. Spare cells
+==============
+
+Release 2.0 places groups of spare cells in both levels, so that a
+metal-only ECO can change the logic by rewiring. They are put in by
+``flow/common/spares.tcl`` in the global placement stage, after the scan
+stitch, at the group centres that ``flow/LEVEL/spares.tcl`` derives from
+the floorplan. The settings are in the spare cell section of
+``flow/LEVEL/config.mk``.
+
+5.1 Group
+---------
+
+The group holds the cell types that a functional fix in this design needs,
+in the proportions that ECO 1 used. ECO 1 added 321 cells (run 23): 297 in
+the copied cones and the ten new flops, and 24 repair buffers. Each of them
+can be rebuilt from the group's types, as given in the table below, which
+takes 522 spare cells.
+
+=====================  =====  =====================================
+ECO 1 type             Added  Spare cells for one
+=====================  =====  =====================================
+inv                    35     inv
+nor2                   32     nor2
+nand2                  30     nand2
+o21ai                  26     o21ai
+a21oi                  24     a21oi
+nor3                   19     2 nor2, inv
+buf                    42     buf
+and2                   15     nand2, inv
+xnor2                  11     xor2, inv
+nor2b                  11     nor2, inv
+sdfrbpq                10     flop
+nor4                   10     2 nor2, nand2, inv
+a221oi                 10     2 a21oi, inv
+xor2                   8      xor2
+nand3                  7      2 nand2, inv
+nand4                  6      2 nand2, nor2, inv
+nand2b                 6      nand2, inv
+a22oi                  5      a21oi, nand2, inv
+a21o                   4      a21oi, inv
+and3                   4      2 nand2, 2 inv
+nand3b                 3      2 nand2, 2 inv
+or2                    1      nor2, inv
+mux2                   1      mux2
+and4                   1      2 nand2, nor2
+=====================  =====  =====================================
+
+Inverters make 30 % of those cells, NOR2 and NAND2 21 % each, AOI21 10 %,
+buffers 8 %, OAI21 5 %, XOR2 4 % and flops 2 %. The group follows these
+shares with at least one cell of every type, as given in the table below.
+The flop is the flow's own scan flop with reset. Every input is tied low
+through one of the group's six ``sg13g2_tielo`` cells, eight pins at most a
+tie, which keeps every tie net inside the fanout limit. The flop is
+therefore held in reset with its clock pin tied, and every output is open.
+
+==================  =====  ====  ==========
+Cell                Count  Pins  Area (um2)
+==================  =====  ====  ==========
+sg13g2_sdfrbpq_1    1      5     63.50
+sg13g2_nand2_1      4      8     29.03
+sg13g2_nor2_1       4      8     29.03
+sg13g2_a21oi_1      2      6     18.14
+sg13g2_o21ai_1      1      3     9.07
+sg13g2_mux2_1       1      3     18.14
+sg13g2_xor2_1       1      2     14.52
+sg13g2_inv_1        6      6     32.66
+sg13g2_buf_2        2      2     18.14
+sg13g2_tielo        6      \-    43.55
+Group               28     43    275.79
+==================  =====  ====  ==========
+
+A group is laid in two abutting rows, 38.4 um long. The lower row holds the
+flop, the multiplexer, the XOR, the AOI and OAI gates and three ties, and
+the upper row the NANDs, NORs, inverters, buffers and the other three ties,
+so that no tie net leaves its row.
+
+5.2 Amount
+----------
+
+The amount is about 2 % of each level's standard-cell area in release 1.2,
+as derived in the table below. The group count is then set by the placement
+rule of section 5.3.
+
+=================================  ==============  ==============
+Figure                             Slice           Top
+=================================  ==============  ==============
+Standard cells of release 1.2      419,872 um2     658,716 um2
+2 % of them                        8,397 um2       13,174 um2
+Groups of 275.79 um2 in 2 %        30.4            47.8
+Groups placed                      32              48
+Spare cells                        896             1,344
+Spare area                         8,825 um2       13,238 um2
+Share of release 1.2's cells       2.10 %          2.01 %
+=================================  ==============  ==============
+
+The utilization of the final layouts is given with and without the spares in
+the table below (run of release 2.0, section 5.6). It is counted as in
+section 4, cells and macros over the core less the keep-out in the slice and
+less the slices at the top.
+
+=====================================  ==============  ==============
+Figure                                 Slice           Top
+=====================================  ==============  ==============
+Standard cells, final                  423,849 um2     668,171 um2
+Utilization with spares                52.1 %          41.7 %
+Utilization without spares             51.7 %          41.1 %
+Die against the 3:2 outline at 52 %    0.997           \-
+=====================================  ==============  ==============
+
+The slice keeps its outline of 3,610 sites by 306 rows. Its die stays
+within the band of 0.95 to 1.05 of the outline goal, which counts the spares
+as cells.
+
+5.3 Placement
+-------------
+
+The level scripts find the regions by query and lay a lattice of group
+centres over the registers in each. The common script moves every centre to
+the nearest site on which the whole group fits in two rows, clear of the
+cells that are already fixed, and holds the group there (FIRM). The rows are
+cut at the SRAMs and the keep-out before, so a centre over an SRAM or in the
+keep-out moves to the rows beside it.
+
+In the slice there are three regions:
+
+* The logic field, the extent of the registers east of the SRAM column,
+  which holds the compaction, the rotate of the packer, the record and the
+  SRAM-strip control. It gets a lattice of 4 columns and 6 lines, about 217
+  by 192 um (``SPARE_FIELD_COLUMNS``, ``SPARE_FIELD_LINES``).
+* The two SRAM channels, found from the SRAM pairs. Three groups stand on
+  the middle rows of each channel between the lane registers, spread from
+  the westmost lane register to the column's east edge
+  (``SPARE_CHANNEL_GROUPS``). The lane registers at the channel mouths lie
+  within the field's first column.
+* The rows above the SRAM column, where part of the input stage sits, with
+  two groups over its registers (``SPARE_ABOVE_GROUPS``).
+
+At the top all registers lie in the spine, which is found between the north
+and south slice rows. The register file, ring node, link, sequencer, merger
+and clamps stand along it, so the groups form two lines of 24 over the
+registers' extent (``SPARE_LINE_GROUPS``), at a pitch of about 145 um. The
+lines lie at a quarter and three quarters of the spine height, moved 3 rows
+towards the long edges (``SPARE_LINE_OFFSET_ROWS``). The tree stage puts the
+clock taps and their delay buffers at exactly a quarter and three quarters,
+centred on the eight trunk columns, and holds them there. Over the SRAMs
+both move to the rows between them, where a group once took a tap's site and
+stopped the tree stage, so no group is placed within 30 um of a trunk
+column's centre line.
+
+5.4 Distance rule
+-----------------
+
+The distance of a register to a group is taken from the register's centre to
+the centre of the group's outline. The rule is 150 um at both levels
+(``SPARE_DISTANCE``). In the slice it is the lattice's worst case, the
+channel's half pitch of 129 um and a lane register 72 um off the middle
+line, which gives 148 um. At the top the lattice leaves 136 um (72.6 um of
+half pitch and 115.3 um to the spine edge), and a group that keeps clear of a
+trunk column moves up to 49 um along its line, which the rule covers. The
+worst distances measured on the final layouts are given in the table below.
+
+======  ==========  ==============  ============================================
+Level   Rule (um)   Worst (um)      Register
+======  ==========  ==============  ============================================
+Slice   150         148.9           ``u_buffer.lane_data[128]``, a lane register
+Top     150         142.2           ``u_merger.u_reader.syncing[1]``
+======  ==========  ==============  ============================================
+
+5.5 Insertion and checks
+------------------------
+
+The groups are inserted after global placement, so the placer never sees
+them, and after the scan stitch, so no chain takes their flops. The
+protections through the later stages are given in the table below.
+
+==================  ============================================================
+Stage               Protection
+==================  ============================================================
+Legalization        the groups are FIRM, so the other cells are placed around
+                    them
+Tie repair          the spare tie nets stay dont_touch, which the repair keeps
+                    whole, and the stage releases only the other tie nets
+Tie sharing         the gates and ties are dont_touch, whose ties the sharing
+                    leaves alone
+Repair              gates and ties are dont_touch and never resized or
+                    removed; the flop has only constant inputs
+Clock tree          the flop's clock pin is on a tie net, not on a clock net;
+                    the clock-domain guard of the tree stage stops when a spare
+                    clock pin has a clock before or after the tree
+Parasitic checks    the open outputs drive no net, so the flow's annotation
+                    checks leave them out of the count of drivers without
+                    parasitics
+Fill and routing    ordinary cells, with the tie nets routed as signals
+==================  ============================================================
+
+Every spare cell is named ``spare_GG_TYPE_K``, with GG the group, TYPE the
+master without its ``sg13g2_`` prefix and K the index in the group, so
+``get_cells spare_*`` finds them all and ``get_cells spare_07_*`` one group.
+
+The floorplan rules (``scripts/check_floorplan.py``, run by ``make
+check-floorplan``, the CI flow and ``make checks``) check the spares of a
+placed or final layout. They fail on a group that does not hold exactly the
+group's cells, a spare cell that is not named after its master, an input
+that is not on a tie of its own group, a tie with more than eight pins or a
+load outside its group, an output that drives a net, a flop clock that is
+not tied, a spare flop in the chain report, and a register farther from
+every group than the rule. ``make check-floorplan-selftest`` runs them on
+``tests/cases/spares_bad``, which holds one fault of each kind, and each
+must fail.
+
+5.6 Results
+-----------
+
+Both levels were built from the RTL of release 1.1 to GDS at 4 threads by
+``make final-top``. A second build of the top from its synthesis gave the
+same final DEF byte for byte. The flow's worst slacks at each stage are
+given in the table below against the release 1.2 build, in ns, at the slow
+corner for setup and at the fast corner for hold. The final setup is the
+final stage's; the top's rows by mode come from ``make flow-timing`` on the
+final layout.
+
+==================  ==============  ==============  ==============  ==============
+Stage               Slice, 1.2      Slice, 2.0      Top, 1.2        Top, 2.0
+==================  ==============  ==============  ==============  ==============
+Global placement    -0.750          -0.750          -0.180          +0.171
+Detailed placement  +0.876          +0.876          +0.715          +1.257
+Clock tree          +1.139          +1.215          +0.876          +1.068
+Global route        +0.903          +0.934          +0.480          +0.454
+Final               +1.322          +1.302          +0.839          +0.568
+Hold, final         +0.12           +0.14           +0.10           +0.10
+func_on slow        \-              \-              +0.839          +0.568
+func_off slow       \-              \-              +0.937          +0.986
+func_on fast hold   \-              \-              +0.100          +0.095
+==================  ==============  ==============  ==============  ==============
+
+The top's functional setup at the slow corner fell by 0.27 ns. The worst path
+is the one of release 1.1, from ``u_trig_seq.u_pwr_seq.clamp_en_q`` through
+the clamp of ``u_slice3`` and the register file's read multiplexer to
+``u_reg_ring.u_file.rsp_rdata[3]``, with more repeaters on its long wires.
+The groups stand in the rows that this path crosses, and the top has not been
+signed off with them. The slice's sign-off slack and electrical checks
+(``signoff run --only slack,electrical``) passed on its final layout, with
+setup +1.303 ns and hold +0.048 ns against +1.322 ns and +0.059 ns in
+release 1.2. The whole sign-off of either level was not run.
+
+The router left no marker at either level. In the slice it first left one
+Metal1 loop on a data net, ``u_buffer.freeze_stamp[10]``, next to a group,
+so the slice now routes its loop nets again as the top does
+(``LOOP_NET_LAYERS``). The floorplan rules pass on both final layouts with
+the spare rule (section 5.4), the tree stage's guard counts 32 and 48 spare
+clock pins without a clock, no chain report holds a spare cell, and the
+slice's placed netlist, spares included, is proved equal to the RTL by the
+equivalence checker. The final layout of the slice is drawn in
+``doc/tru_slice_final.png`` with a square on each group.
+
+5.7 ECO 1 fit
+-------------
+
+``scripts/eco1_charges.py`` charged each of ECO 1's 321 added cells to the
+first register of the release 1.1 design that it feeds, through its data or
+reset pin and past ECO 1's own ten flops, from the ECO's final netlist of
+release 1.2. The 24 repair buffers on the scan enable are charged by the
+scan enable pin. The result is kept in ``scripts/eco1_added_cells.txt``,
+since later builds hold no ECO 1 layout. The cells fall on 47 registers,
+most of them the link counters in ``u_link_rx``, ``u_link_tx`` and
+``u_trig_seq`` and the register file's read data.
+
+``make spare-fit`` maps every cell onto the group's cells by the table of
+section 5.1 and takes them from the groups within 150 um of its register,
+nearest first, the cells with the fewest groups in reach first. A cell fits
+when all the cells it needs are found. On the final top of release 2.0, 14
+groups lie within reach of those registers. They hold 84 inverters, 56
+NAND2, 56 NOR2, 28 AOI21, 28 buffers and 14 each of the other types, against
+ECO 1's need of 154 inverters, 109 NOR2, 108 NAND2, 53 AOI21 and 42 buffers.
+So 126 of the 321 cells would have fitted, as given by type in the table
+below, and ECO 1 as a whole would not have been a metal-only ECO on these
+spares.
+
+==================  =====  ======
+ECO 1 master        Added  Fitted
+==================  =====  ======
+sg13g2_buf_2        38     17
+sg13g2_inv_1        34     19
+sg13g2_nor2_1       32     13
+sg13g2_nand2_1      28     15
+sg13g2_o21ai_1      26     7
+sg13g2_a21oi_1      24     12
+sg13g2_nor3_1       19     6
+sg13g2_and2_1       13     3
+sg13g2_nor2b_1      11     5
+sg13g2_xnor2_1      11     4
+sg13g2_a221oi_1     10     1
+sg13g2_nor4_1       10     0
+sg13g2_sdfrbpq_1    10     7
+sg13g2_xor2_1       8      4
+sg13g2_nand3_1      7      2
+sg13g2_nand4_1      6      2
+sg13g2_a22oi_1      5      0
+sg13g2_nand2b_1     5      3
+sg13g2_a21o_1       3      1
+sg13g2_buf_8        3      3
+sg13g2_nand3b_1     3      0
+sg13g2_and2_2       2      0
+sg13g2_and3_1       2      0
+sg13g2_and3_2       2      0
+sg13g2_nand2_2      2      0
+sg13g2_a21o_2       1      0
+sg13g2_and4_1       1      0
+sg13g2_buf_1        1      1
+sg13g2_inv_2        1      0
+sg13g2_mux2_1       1      1
+sg13g2_nand2b_2     1      0
+sg13g2_or2_1        1      0
+Total               321    126
+==================  =====  ======
+

@@ -260,3 +260,44 @@ on, so no flop needs a retention supply, and the check list in *How do you
 write a retention strategy with set_retention, and what supplies does it
 need?* (section "What To Check") has nothing to cover. ``upf/tru_slice.upf``
 gives the slice as one domain on VDD_CAP for the slice's own runs.
+
+10. Spare cells
+===============
+
+Both levels of release 2.0 hold groups of spare cells for metal-only ECOs,
+as given in the table below. Every spare cell is named ``spare_GG_TYPE_K``
+(group, master without ``sg13g2_``, index), so ``get_cells spare_*`` finds
+them in each level's netlist and database. The slice's spares are on
+VDD_CAP and go off with it, so the slices take only ECOs whose logic may be
+off with them. The top's spares are on VDD_AON.
+
+==================  ==========  ============
+Cell                Slice       Top
+==================  ==========  ============
+sg13g2_sdfrbpq_1    32          48
+sg13g2_nand2_1      128         192
+sg13g2_nor2_1       128         192
+sg13g2_a21oi_1      64          96
+sg13g2_o21ai_1      32          48
+sg13g2_mux2_1       32          48
+sg13g2_xor2_1       32          48
+sg13g2_inv_1        192         288
+sg13g2_buf_2        64          96
+sg13g2_tielo        192         288
+Groups              32          48
+==================  ==========  ============
+
+Every input of a spare cell is tied low through a tie cell of its own group,
+and every output is open. The spare flops are held in reset with the clock
+pin tied, so they are on no clock tree and on no scan chain, and the chain
+lengths of section 5 count none of them. The four slices hold 128 spare
+flops and the top 48, in addition to the flops that the chains hold.
+
+A metal-only ECO may change only the wiring and vias: it disconnects spare
+inputs from their ties, connects them and the spare outputs to the changed
+nets, and may leave a tie cell without loads. It may not move, add, remove
+or resize a cell, change a well or diffusion, or use a fill cell. A spare
+flop put into service must get its clock from a leaf of its own clock's tree
+and its reset from its domain's reset, and it stays off the chains, as ECO
+1's flops are (section 5). The slice's spares can be used only by an ECO of
+the slice itself, which then applies to all four copies.
