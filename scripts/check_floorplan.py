@@ -366,6 +366,19 @@ def check_spares(design, config, sizes, pins, chains):
                               (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
     registers = [c for c in design["components"] if c[1].startswith("sg13g2_sdf") and not c[0].startswith(prefix)
                  and c[2] is not None]
+
+    # After global placement a register may still lie on a macro, where it
+    # has no site; it is measured once it is legalized
+    macros = [footprint(c, sizes) for c in design["components"]
+              if c[2] is not None and c[1] in sizes and not c[1].startswith("sg13g2_")]
+    def on_macro(component):
+        box = footprint(component, sizes)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        return any(m[0] < x < m[2] and m[1] < y < m[3] for m in macros)
+    unsited = [c for c in registers if on_macro(c)]
+    if unsited:
+        print(f"spares: {len(unsited)} registers lie on a macro and are not measured, such as {unsited[0][0]}")
+        registers = [c for c in registers if not on_macro(c)]
     if not centres or not registers:
         failures.append(("spare_distance", f"{len(centres)} placed groups and {len(registers)} registers to measure"))
         return failures
