@@ -250,11 +250,20 @@ equivalence-slice:
 check-floorplan:
 	$(MAKE) --no-print-directory LEVEL=tru_slice floorplan-rules
 
+# The spare rule's case holds two groups, one short of a NAND and a NOR,
+# with a misnamed cell, a tie that also drives a register, the flop's clock
+# on clk_core and on a chain, and a register 1 mm from both groups
 check-floorplan-selftest:
 	$(PYTHON) scripts/check_floorplan.py --expect-fail keepout,utilization,orientation,pins,layers,scan \
 	    --config flow/tru_slice/config.mk \
 	    --registers tests/cases/floorplan_bad/registers.rpt \
 	    tests/cases/floorplan_bad/tru_slice.def
+	$(PYTHON) scripts/check_floorplan.py \
+	    --expect-fail spare_count,spare_name,spare_tie,spare_clock,spare_chain,spare_distance \
+	    --config flow/tru_slice/config.mk \
+	    --registers tests/cases/floorplan_bad/registers.rpt \
+	    --chains tests/cases/spares_bad/scan_chains.rpt \
+	    tests/cases/spares_bad/tru_slice.def
 
 # ==============================================================================
 # One level, by LEVEL=name
@@ -322,7 +331,8 @@ endef
 
 $(eval $(call layout_stage,floorplan,$(SYNTH_V),flow/$(LEVEL)/floorplan.tcl flow/common/scan_swap.tcl $(SLICE_LEF)))
 $(eval $(call layout_stage,pdn,$(RESULT_DIR)/floorplan.odb,flow/$(LEVEL)/pdn.tcl))
-$(eval $(call layout_stage,global_place,$(RESULT_DIR)/pdn.odb,flow/$(LEVEL)/place.tcl flow/common/scan_stitch.tcl))
+$(eval $(call layout_stage,global_place,$(RESULT_DIR)/pdn.odb,flow/$(LEVEL)/place.tcl flow/common/scan_stitch.tcl \
+  flow/common/spares.tcl $(SPARE_TCL)))
 $(eval $(call layout_stage,detail_place,$(RESULT_DIR)/global_place.odb,flow/$(LEVEL)/place.tcl))
 $(eval $(call layout_stage,clock_tree,$(RESULT_DIR)/detail_place.odb,flow/$(LEVEL)/place.tcl flow/common/clock_domains.tcl $(CLOCK_TRUNK_TCL)))
 $(eval $(call layout_stage,global_route,$(RESULT_DIR)/clock_tree.odb,))
@@ -488,7 +498,7 @@ $(TIMING_DIR)/$(1).$(2).txt: export TIMING_MODE := $(1)
 $(TIMING_DIR)/$(1).$(2).txt: export TIMING_SDC := constraints/$(DESIGN_NAME).$(1).sdc
 $(TIMING_DIR)/$(1).$(2).txt: export VIEW_CORNER := $(2)
 $(TIMING_DIR)/$(1).$(2).txt: export VIEW_LIBS := $(VIEW_LIBS_$(2))
-$(TIMING_DIR)/$(1).$(2).txt: $(FINAL_ODB) flow/common/mode_timing.tcl constraints/$(DESIGN_NAME).$(1).sdc \
+$(TIMING_DIR)/$(1).$(2).txt: $(FINAL_ODB) flow/common/mode_timing.tcl flow/common/parasitics.tcl constraints/$(DESIGN_NAME).$(1).sdc \
     $(wildcard constraints/*.tcl)
 	$$(call run_layout,flow/common/mode_timing.tcl,timing_$(1)_$(2),$(FINAL_ODB),$$@)
 endef
@@ -576,7 +586,7 @@ equivalence: $(RESULT_DIR)/global_place.odb
 
 floorplan-rules: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --config $(CONFIG) \
-	    --registers $(REPORT_DIR)/synth_registers.rpt $(PLACED_DEF)
+	    --registers $(REPORT_DIR)/synth_registers.rpt --chains $(REPORT_DIR)/scan_chains.rpt $(PLACED_DEF)
 
 endif
 

@@ -51,7 +51,7 @@ define need_layout
 	@test -f $(1) || { echo "FAILED: $(1) is missing; it comes from the layout of its level"; exit 1; }
 endef
 
-checks: xcheck clampcheck bistsim scansim irsum flat-timing slice-shape
+checks: xcheck clampcheck bistsim scansim irsum flat-timing slice-shape floorplan-final
 
 checks-selftest: xcheck-selftest clampcheck-selftest bistsim-selftest irsum-selftest \
                  scansim-selftest flat-timing-selftest slice-shape-selftest
@@ -327,5 +327,41 @@ eco1-checks:
 	$(MAKE) --no-print-directory -k xcheck clampcheck bistsim scansim-top irsum flat-timing \
 	  $(ECO1_CHECK_SETTINGS) || status=1; \
 	python3 scripts/check_floorplan.py --config flow/tru_top/config.mk \
-	  --registers build/tru_top_eco1/reports/synth_registers.rpt build/tru_top_eco1/final/tru_top.def || status=1; \
+	  --registers build/tru_top_eco1/reports/synth_registers.rpt \
+	  --chains build/tru_top_eco1/reports/scan_chains.rpt build/tru_top_eco1/final/tru_top.def || status=1; \
 	test $$status -eq 0 || { echo "FAILED: an own check of the ECO 1 layout failed"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# ECO 1's added cells with the register each is charged to, written once from
+# the ECO's layout of release 1.2 and kept in scripts/, since later builds
+# hold no ECO 1 layout
+ECO1_CHARGES := scripts/eco1_added_cells.txt
+ECO1_LEFS     = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef build/tru_slice/final/tru_slice.lef
+
+.PHONY: eco1-charges spare-fit floorplan-final
+
+eco1-charges:
+	$(call need_layout,build/tru_top_eco1/final/tru_top.v)
+	python3 scripts/eco1_charges.py --cells build/tru_top_eco1/reports/eco1_cells.rpt \
+	  --netlist build/tru_top_eco1/final/tru_top.v --lef $(ECO1_LEFS) --output $(ECO1_CHARGES)
+
+# How many of those cells the top's spare groups would have held
+spare-fit:
+	$(call need_layout,build/tru_top/final/tru_top.def)
+	python3 scripts/spare_fit.py --cells $(ECO1_CHARGES) --def build/tru_top/final/tru_top.def \
+	  --config flow/tru_top/config.mk
+
+# The floorplan rules, spare groups included, on both final layouts
+floorplan-final:
+	$(call need_layout,build/tru_slice/final/tru_slice.def)
+	$(call need_layout,build/tru_top/final/tru_top.def)
+	python3 scripts/check_floorplan.py --config flow/tru_slice/config.mk \
+	  --registers build/tru_slice/reports/synth_registers.rpt \
+	  --chains build/tru_slice/reports/scan_chains.rpt build/tru_slice/final/tru_slice.def
+	python3 scripts/check_floorplan.py --config flow/tru_top/config.mk \
+	  --registers build/tru_top/reports/synth_registers.rpt \
+	  --chains build/tru_top/reports/scan_chains.rpt build/tru_top/final/tru_top.def
