@@ -280,7 +280,7 @@ export LOG_DIR    := $(LEVEL_DIR)/logs
 export REPORT_DIR := $(LEVEL_DIR)/reports
 RESULT_DIR        := $(LEVEL_DIR)/pnr
 CONFIG            := flow/$(LEVEL)/config.mk
-COMMON_TCL        := $(addprefix flow/common/,load.tcl open.tcl report.tcl tracks.tcl route_layers.tcl wire_rc.tcl) $(LAYOUT_HOOKS)
+COMMON_TCL        := $(addprefix flow/common/,load.tcl open.tcl report.tcl dead_cells.tcl tracks.tcl route_layers.tcl wire_rc.tcl) $(LAYOUT_HOOKS)
 ROUTED_TCL        := flow/common/parasitics.tcl flow/common/extract_rc.tcl
 
 # RTL sources as the design file lists them

@@ -226,6 +226,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+remove_dead_cells
 detailed_placement
 check_placement -verbose
 

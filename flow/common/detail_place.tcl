@@ -41,6 +41,7 @@ report_stage legalized
 # Setup repair on ideal clocks
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+remove_dead_cells
 detailed_placement
 improve_placement
 optimize_mirroring

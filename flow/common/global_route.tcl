@@ -15,6 +15,7 @@ report_stage first_route
 # Long wires that placement could not see get their buffers and sizes here
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+remove_dead_cells
 detailed_placement
 global_route -allow_congestion
 estimate_parasitics -global_routing
@@ -23,6 +24,7 @@ estimate_parasitics -global_routing
 # by more than the hold margin
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+remove_dead_cells
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -allow_congestion -verbose

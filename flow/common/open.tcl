@@ -21,3 +21,4 @@ if {[info exists ::env(REPAIR_DONT_USE)] && $::env(REPAIR_DONT_USE) ne ""} {
     set_dont_use $::env(REPAIR_DONT_USE)
 }
 source $::env(FLOW_COMMON)/report.tcl
+source $::env(FLOW_COMMON)/dead_cells.tcl
