@@ -57,19 +57,16 @@ SIGNOFF_FLAGS ?=
 signoff-slice: final-slice
 	$(SIGNOFF) run signoff/tru_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_slice
 
-# Both levels from the RTL to GDS, the release 1.1 top and then its ECO 1,
-# the whole sign-off of each, one after the other, and the project's own
-# checks on the final netlists and the sign-off outputs of the release 1.1
-# top and of the ECO. Every step runs; make fails if any of them failed.
-signoff: final-top final-eco1
+# Both levels from the RTL to GDS, the whole sign-off of each, one after the
+# other, and the project's own checks on the final netlists and the sign-off
+# outputs. Every step runs; make fails if any of them failed.
+signoff: final-top
 	@status=0; \
 	$(SIGNOFF) run signoff/tru_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_slice || status=1; \
 	$(SIGNOFF) run signoff/tru_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_top || status=1; \
-	$(SIGNOFF) run signoff/tru_top_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_top_eco1 || status=1; \
 	$(MAKE) --no-print-directory -k checks \
 	  TOP_NETLIST=$(BUILD)/tru_top/final/tru_top.v \
 	  SLICE_NETLIST=$(BUILD)/tru_slice/final/tru_slice.v || status=1; \
-	$(MAKE) --no-print-directory -k eco1-checks || status=1; \
 	test $$status -eq 0 || { echo "FAILED: make signoff: a sign-off run or a check failed"; exit 1; }
 
 # ------------------------------------------------------------------------------
@@ -77,9 +74,8 @@ signoff: final-top final-eco1
 # ------------------------------------------------------------------------------
 
 # Views, constraints by mode, pin orders and drop reports of both levels from
-# the final layouts of the current release, with the sign-off runs' outputs
-# in $(BUILD)/signoff. The top's come from its ECO 1 layout (release 1.2).
-handoff: final-top final-eco1
+# the final layouts, with the sign-off runs' outputs in $(BUILD)/signoff.
+handoff: final-top
 	$(MAKE) --no-print-directory LEVEL=tru_slice handoff-level
 	$(MAKE) --no-print-directory $(HANDOFF_TOP) handoff-level
 
@@ -90,17 +86,17 @@ HANDOFF_ROOT      ?= $(BUILD)/handoff
 HANDOFF_CHECK_DIR ?= $(HANDOFF_ROOT)/check
 HANDOFF_LEVELS    := tru_slice:func,scan_shift tru_top:func_on,func_off,scan_shift
 
-# The released top is ECO 1's layout, signed off as tru_top-eco1. The tables
-# read each level's sign-off run from a folder of links named by level.
-HANDOFF_TOP        = $(ECO1_SETTINGS) HANDOFF_SIGNOFF=$(BUILD)/signoff/tru_top_eco1
+# The tables read each level's sign-off run from a folder of links named by
+# level, so that a top built in another folder can be handed off the same way
+HANDOFF_TOP        = LEVEL=tru_top HANDOFF_SIGNOFF=$(BUILD)/signoff/tru_top
 HANDOFF_RUNS      := $(HANDOFF_ROOT)/signoff_runs
 
 define handoff_runs
 	@rm -rf $(HANDOFF_RUNS) && mkdir -p $(HANDOFF_RUNS)
-	@test -f $(BUILD)/signoff/tru_slice/report.json && test -f $(BUILD)/signoff/tru_top_eco1/report.json \
-	  || { echo "FAILED: the sign-off runs of tru_slice and tru_top-eco1 are missing"; exit 1; }
+	@test -f $(BUILD)/signoff/tru_slice/report.json && test -f $(BUILD)/signoff/tru_top/report.json \
+	  || { echo "FAILED: the sign-off runs of tru_slice and tru_top are missing"; exit 1; }
 	ln -s $$(realpath $(BUILD)/signoff/tru_slice) $(HANDOFF_RUNS)/tru_slice
-	ln -s $$(realpath $(BUILD)/signoff/tru_top_eco1) $(HANDOFF_RUNS)/tru_top
+	ln -s $$(realpath $(BUILD)/signoff/tru_top) $(HANDOFF_RUNS)/tru_top
 endef
 
 # Largest gap in worst slack, at any mode and corner, between the hand-off
@@ -580,6 +576,5 @@ floorplan-rules: $(PLACED_DEF)
 
 endif
 
-include flow/tru_top/eco1.mk
 
 FORCE:

@@ -4,7 +4,7 @@
 
 include tools/sim_checks.mk
 
-.PHONY: checks checks-selftest eco1-checks xcheck xcheck-rtl xcheck-netlist xcheck-selftest clampcheck clampcheck-rtl \
+.PHONY: checks checks-selftest xcheck xcheck-rtl xcheck-netlist xcheck-selftest clampcheck clampcheck-rtl \
         clampcheck-netlist clampcheck-selftest bistsim bistsim-selftest \
         irsum irsum-selftest flat-timing flat-timing-selftest scansim scansim-slice scansim-top \
         scansim-selftest slice-shape slice-shape-selftest
@@ -303,29 +303,3 @@ slice-shape-selftest:
 	@mkdir -p $(CHECK_DIR)
 	python3 scripts/slice_shape.py tests/cases/slice_shape/square.def > $(CHECK_DIR)/slice_shape.log; \
 	  test $$? -eq 1 && grep "SHAPE FAIL" $(CHECK_DIR)/slice_shape.log
-
-# ------------------------------------------------------------------------------
-# ECO 1 layout
-# ------------------------------------------------------------------------------
-
-# The checks above on the ECO's final netlist and sign-off run, with the
-# patched RTL and reference model, and the floorplan rules on its layout. The
-# rules read the layout directly: the top's own floorplan-rules target would
-# rebuild the release flow in the ECO's folder.
-ECO1_CHECK_SETTINGS = CHECK_DIR=build/checks_eco1 \
-  TOP_RTL="$(patsubst rtl/%,build/eco1/rtl/%,$(TOP_RTL))" \
-  TOP_NETLIST=build/tru_top_eco1/final/tru_top.v \
-  SLICE_NETLIST=build/tru_slice/final/tru_slice.v \
-  NETSIM_BENCH="build/eco1/tb/tru_model.sv tb/netsim_tb.sv" \
-  SCAN_TOP_NETLIST=build/tru_top_eco1/final/tru_top.v \
-  SCAN_TOP_REPORT=build/tru_top_eco1/reports/scan_chains.rpt \
-  IRSUM_TOP=$(SIGNOFF_DIR)/tru_top_eco1/report.json \
-  FLAT_TOP_OUT=$(SIGNOFF_DIR)/tru_top_eco1
-
-eco1-checks:
-	@status=0; \
-	$(MAKE) --no-print-directory -k xcheck clampcheck bistsim scansim-top irsum flat-timing \
-	  $(ECO1_CHECK_SETTINGS) || status=1; \
-	python3 scripts/check_floorplan.py --config flow/tru_top/config.mk \
-	  --registers build/tru_top_eco1/reports/synth_registers.rpt build/tru_top_eco1/final/tru_top.def || status=1; \
-	test $$status -eq 0 || { echo "FAILED: an own check of the ECO 1 layout failed"; exit 1; }

@@ -35,12 +35,6 @@ step slice_bench signoff run signoff/tru_slice.toml -j 8 --only lock,design,benc
 step top_bench   signoff run signoff/tru_top.toml   -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 
 # ------------------------------------------------------------------------------
-# ECO 1: the patched copy, then the same checks on its configuration
-# ------------------------------------------------------------------------------
-step eco1_sources make eco1-sources
-step eco1_bench   signoff run signoff/tru_top_eco1.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_eco1
-
-# ------------------------------------------------------------------------------
 # Flow through global placement of the slice, then equivalence
 # ------------------------------------------------------------------------------
 step slice_flow  make ci-flow
