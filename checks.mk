@@ -7,7 +7,7 @@ include tools/sim_checks.mk
 .PHONY: checks checks-selftest xcheck xcheck-rtl xcheck-netlist xcheck-selftest clampcheck clampcheck-rtl \
         clampcheck-netlist clampcheck-selftest bistsim bistsim-selftest \
         irsum irsum-selftest flat-timing flat-timing-selftest scansim scansim-slice scansim-top \
-        scansim-selftest slice-shape slice-shape-selftest
+        scansim-selftest slice-shape slice-shape-selftest chain-trace chain-trace-selftest
 
 CHECK_DIR ?= build/checks
 PDK_ROOT  ?= /opt/pdk
@@ -51,10 +51,10 @@ define need_layout
 	@test -f $(1) || { echo "FAILED: $(1) is missing; it comes from the layout of its level"; exit 1; }
 endef
 
-checks: xcheck clampcheck bistsim scansim irsum flat-timing slice-shape
+checks: xcheck clampcheck bistsim scansim irsum flat-timing slice-shape chain-trace
 
 checks-selftest: xcheck-selftest clampcheck-selftest bistsim-selftest irsum-selftest \
-                 scansim-selftest flat-timing-selftest slice-shape-selftest
+                 scansim-selftest flat-timing-selftest slice-shape-selftest chain-trace-selftest
 
 # ------------------------------------------------------------------------------
 # Four-state reset check
@@ -303,3 +303,68 @@ slice-shape-selftest:
 	@mkdir -p $(CHECK_DIR)
 	python3 scripts/slice_shape.py tests/cases/slice_shape/square.def > $(CHECK_DIR)/slice_shape.log; \
 	  test $$? -eq 1 && grep "SHAPE FAIL" $(CHECK_DIR)/slice_shape.log
+
+# ------------------------------------------------------------------------------
+# Scan chains traced in the final layouts
+# ------------------------------------------------------------------------------
+
+CHAIN_DIR    := $(CHECK_DIR)/chain_trace
+CHAIN_LIMIT  ?= 1000
+SPARE_PREFIX ?= spare_
+
+chain-trace:
+	$(MAKE) --no-print-directory LEVEL=tru_slice chain-trace-level
+	$(MAKE) --no-print-directory LEVEL=tru_top chain-trace-level
+
+# Three bad inputs on the slice: two flops swapped in the stitched list, a
+# spare prefix that names flops on the chains, and a chain limit of 500
+chain-trace-selftest:
+	$(MAKE) --no-print-directory LEVEL=tru_slice chain-trace-fault
+
+ifdef LEVEL
+
+.PHONY: chain-trace-level chain-trace-fault
+
+CHAIN_LEVEL_DIR = $(CHAIN_DIR)/$(LEVEL)
+
+# $(1): run name, $(2): stitched list, $(3): chain limit, $(4): spare prefix
+define chain_run
+	CHAINS_EXPECTED=$(2) CHAINS_TRACED=$(CHAIN_LEVEL_DIR)/$(1).rpt CHAIN_LIMIT=$(3) SPARE_PREFIX='$(4)' \
+	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) LOG_DIR=$(CHAIN_LEVEL_DIR) chain-trace-run CHAIN_RUN_NAME=$(1)
+endef
+
+.PHONY: chain-trace-run
+chain-trace-run:
+	$(call run_layout,flow/common/chain_check.tcl,$(CHAIN_RUN_NAME),$(FINAL_ODB),$(CHAIN_LEVEL_DIR)/$(CHAIN_RUN_NAME).odb)
+
+chain-trace-level:
+	$(call need_layout,$(FINAL_ODB))
+	$(call need_layout,$(REPORT_DIR)/scan_chains.rpt)
+	@mkdir -p $(CHAIN_LEVEL_DIR)
+	@$(call chain_run,chains,$(REPORT_DIR)/scan_chains.rpt,$(CHAIN_LIMIT),$(SPARE_PREFIX)) > $(CHAIN_LEVEL_DIR)/chains.out 2>&1; \
+	  status=$$?; grep -h "^chain \|^CHAIN TRACE" $(CHAIN_LEVEL_DIR)/chains.log; exit $$status
+
+# $(1): run name, $(2) to $(4) as for chain_run, $(5): the fault it must report
+define chain_fault
+	@$(call chain_run,$(1),$(2),$(3),$(4)) > $(CHAIN_LEVEL_DIR)/$(1).out 2>&1; status=$$?; \
+	  grep -h "^CHAIN TRACE F" $(CHAIN_LEVEL_DIR)/$(1).log | head -3; \
+	  if [ $$status -ne 0 ] && grep -q "^CHAIN TRACE FAULT: $(5)" $(CHAIN_LEVEL_DIR)/$(1).log; then \
+	    echo "selftest: $(1) stopped the chain trace"; \
+	  else echo "SELFTEST FAILED: $(CHAIN_LEVEL_DIR)/$(1).log (exit $$status)"; exit 1; fi
+endef
+
+chain-trace-fault:
+	$(call need_layout,$(FINAL_ODB))
+	$(call need_layout,$(REPORT_DIR)/scan_chains.rpt)
+	@rm -rf $(CHAIN_LEVEL_DIR)/fault && mkdir -p $(CHAIN_LEVEL_DIR)/fault
+	awk '/^#/ { print; next } $$2 == 0 && !done { first = $$0; next } \
+	  first != "" && !done { print $$1, 0, $$3; split(first, word); print word[1], 1, word[3]; done = 1; next } { print }' \
+	  $(REPORT_DIR)/scan_chains.rpt > $(CHAIN_LEVEL_DIR)/fault/swapped.rpt
+	$(call chain_fault,swapped,$(CHAIN_LEVEL_DIR)/fault/swapped.rpt,$(CHAIN_LIMIT),$(SPARE_PREFIX),scan chains differ)
+	$(call chain_fault,spare,$(REPORT_DIR)/scan_chains.rpt,$(CHAIN_LIMIT),$(CHAIN_FAULT_SPARES),spare flop)
+	$(call chain_fault,long,$(REPORT_DIR)/scan_chains.rpt,500,$(SPARE_PREFIX),chain [0-9]* holds [0-9]* flops, over 500)
+
+# Flops on the slice's chains, named as if they were spares
+CHAIN_FAULT_SPARES ?= u_buffer.lane_data
+
+endif
