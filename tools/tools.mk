@@ -57,6 +57,10 @@ export TIE_SHARE_HOOK := $(CURDIR)/$(TOOLS_DIR)/hooks/share_ties.tcl
 export LOOP_NET_HOOK  := $(CURDIR)/$(TOOLS_DIR)/hooks/loop_nets.tcl
 LAYOUT_HOOKS          := $(TOOLS_DIR)/hooks/share_ties.tcl $(TOOLS_DIR)/hooks/loop_nets.tcl
 
+# Sourced by the ECO stage scripts after each detailed route
+export ROUTE_FINISH_HOOK := $(CURDIR)/$(TOOLS_DIR)/hooks/route_finish.tcl
+ECO_HOOKS                := $(TOOLS_DIR)/hooks/route_finish.tcl
+
 # Routed parasitics come from OpenROAD's extractor, started by the stages
 # after routing on the layout's DEF
 export RC_EXTRACT_COMMAND := $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
