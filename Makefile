@@ -269,6 +269,7 @@ RESULT_DIR        := $(LEVEL_DIR)/pnr
 CONFIG            := flow/$(LEVEL)/config.mk
 COMMON_TCL        := $(addprefix flow/common/,load.tcl open.tcl report.tcl tracks.tcl route_layers.tcl wire_rc.tcl) $(LAYOUT_HOOKS)
 ROUTED_TCL        := flow/common/parasitics.tcl flow/common/extract_rc.tcl
+ECO_TCL           := $(addprefix flow/common/,eco_route.tcl eco_antenna.tcl eco_timing.tcl) $(ECO_HOOKS)
 
 # RTL sources as the design file lists them
 DESIGN_JSON ?= designs/$(DESIGN_NAME).json
@@ -328,7 +329,7 @@ $(eval $(call layout_stage,detail_route,$(RESULT_DIR)/global_route.odb,))
 # routed database, each from flow/LEVEL/NAME.tcl, with ECO_SDC_NAME as its
 # constraints where it needs another mode's.
 define eco_stage
-$(RESULT_DIR)/$(1).sha: $(2) flow/$(LEVEL)/$(1).tcl flow/$(LEVEL)/eco.mk $(COMMON_TCL) $(ROUTED_TCL) $(CONFIG) $(or $(ECO_SDC_$(1)),$(SDC_FILE)) \
+$(RESULT_DIR)/$(1).sha: $(2) flow/$(LEVEL)/$(1).tcl flow/$(LEVEL)/eco.mk $(COMMON_TCL) $(ROUTED_TCL) $(ECO_TCL) $(CONFIG) $(or $(ECO_SDC_$(1)),$(SDC_FILE)) \
     $(foreach mode,$(ECO_MODES),constraints/$(DESIGN_NAME).$(mode).sdc) FORCE
 	$$(stamp)
 
@@ -576,5 +577,6 @@ floorplan-rules: $(PLACED_DEF)
 
 endif
 
+include flow/eco_stage.mk
 
 FORCE:

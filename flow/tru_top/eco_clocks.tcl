@@ -16,6 +16,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(FLOW_COMMON)/route_layers.tcl
 
 set block [ord::get_db_block]
+source $::env(FLOW_COMMON)/eco_route.tcl
 set stage_cell [[ord::get_db] findMaster sg13g2_buf_4]
 
 # ------------------------------------------------------------------------------
@@ -90,38 +91,13 @@ foreach clock {clk_lnk clk_ring} {
 
 # Cells that the legalizer moves lose their wires, and every net of a moved
 # or new cell is routed again
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
-}
+set before [record_places]
 detailed_placement
 check_placement -verbose
 global_connect
 
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation] || $inst in $chains} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "nets routed again: [dict size $touched]"
-
-global_route -end_incremental
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $::env(REPORT_DIR)/eco_clocks_drc.rpt -verbose 1
-puts "router markers left: [finish_route]"
+route_again [signal_nets [changed_cells $before $chains]] $::env(REPORT_DIR)/eco_clocks_drc.rpt
+finish_eco_route
 tee -quiet -file $::env(REPORT_DIR)/eco_clocks_antennas.rpt {check_antennas -verbose}
 
 write_db $::env(STAGE_OUTPUT)

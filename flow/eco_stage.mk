@@ -1,0 +1,123 @@
+# ==============================================================================
+# eco_stage.mk: an ECO on a level's final database
+# ==============================================================================
+
+# An ECO named by ECO=NAME brings its settings in flow/LEVEL/NAME.mk, its
+# edit script, and any RTL or testbench change as patches in eco/NAME/. It
+# runs as its level in a folder of its own, on the level's final database,
+# and the level's final stage then fills, extracts and writes its views.
+
+.PHONY: eco-sources eco-final eco-chains
+
+ifdef ECO
+
+ECO_CONFIG ?= $(firstword $(wildcard flow/*/$(ECO).mk))
+ifeq ($(ECO_CONFIG),)
+$(error ECO=$(ECO) has no settings file flow/LEVEL/$(ECO).mk)
+endif
+include $(ECO_CONFIG)
+
+ifeq ($(ECO_LEVEL),)
+$(error $(ECO_CONFIG) sets no ECO_LEVEL)
+endif
+
+# ------------------------------------------------------------------------------
+# Settings that an ECO may change
+# ------------------------------------------------------------------------------
+
+ECO_START_DIR    ?= $(BUILD)/$(ECO_LEVEL)/final
+ECO_START_CHAINS ?= $(BUILD)/$(ECO_LEVEL)/reports/scan_chains.rpt
+ECO_REMOVE_FILL  ?= 0
+ECO_FANOUT       ?= 8
+ECO_OFF_CHAIN    ?=
+ECO_PATCHES      ?= $(sort $(wildcard eco/$(ECO)/*.patch))
+
+ECO_DIR       := $(BUILD)/$(ECO)
+ECO_LEVEL_DIR := $(BUILD)/$(ECO_LEVEL)_$(ECO)
+ECO_ODB       := $(ECO_LEVEL_DIR)/pnr/$(ECO).odb
+ECO_RTL       = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                  designs/$(ECO_LEVEL).json)
+
+# The ECO's stage takes the place of the routed stages in its own folder,
+# on the patched RTL copy where it has patches
+ECO_SETTINGS = LEVEL=$(ECO_LEVEL) LEVEL_DIR=$(ECO_LEVEL_DIR) ECO_STAGES= ROUTED_ODB=$(ECO_ODB) \
+               $(if $(ECO_PATCHES),RTL_FILES="$(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(ECO_RTL))")
+ECO_MAKE     = @echo "make $@ in $(ECO_LEVEL_DIR)"; $(MAKE) --no-print-directory $(ECO_SETTINGS)
+
+eco-sources:
+	$(ECO_MAKE) $(ECO_DIR)/applied
+
+eco-final:
+	$(MAKE) --no-print-directory final-top
+	$(if $(ECO_PATCHES),$(ECO_MAKE) $(ECO_DIR)/applied)
+	$(ECO_MAKE) final
+
+# The release chain trace on the ECO's final database
+eco-chains:
+	$(ECO_MAKE) CHECK_DIR=$(BUILD)/checks_$(ECO) chain-trace-level
+
+# ==============================================================================
+# The ECO's own level
+# ==============================================================================
+
+ifdef LEVEL
+ifeq ($(LEVEL_DIR),$(ECO_LEVEL_DIR))
+
+# A make of the ECO's folder without its settings would rebuild the level's
+# own flow there, over the ECO's database
+ifneq ($(ROUTED_ODB),$(ECO_ODB))
+$(error $(ECO_LEVEL_DIR) is made only with the ECO's settings, $$(ECO_SETTINGS))
+endif
+
+# ------------------------------------------------------------------------------
+# Patched sources
+# ------------------------------------------------------------------------------
+
+# The copy is made again when the content of rtl/, tb/ or the patches
+# changes. A patch that leaves a reject, or needs fuzz, stops it.
+$(ECO_DIR)/sources.sha: STAMP_TEXT = $(ECO_PATCHES)
+$(ECO_DIR)/sources.sha: $(sort $(shell find rtl tb -type f)) $(ECO_PATCHES) FORCE
+	$(stamp)
+
+$(ECO_DIR)/applied: $(ECO_DIR)/sources.sha
+	@test -n "$(ECO_PATCHES)" || { echo "FAILED: eco/$(ECO) holds no patch"; exit 1; }
+	@rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $@
+	cp -r rtl tb $(ECO_DIR)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "patch -p1 < $$patch"; \
+	  patch -p1 -d $(ECO_DIR) --fuzz=0 --batch --no-backup-if-mismatch --reject-file=- \
+	    < $$patch > $(ECO_DIR)/patch.log 2>&1; status=$$?; cat $(ECO_DIR)/patch.log; \
+	  if [ $$status -ne 0 ] || grep -q "FAILED\|fuzz\|reject" $(ECO_DIR)/patch.log; then \
+	    echo "FAILED: $$patch does not apply cleanly"; exit 1; fi; \
+	done
+	@sha256sum $(ECO_PATCHES) > $@
+
+$(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(ECO_RTL)): $(ECO_DIR)/applied ;
+
+# ------------------------------------------------------------------------------
+# Stage
+# ------------------------------------------------------------------------------
+
+export ECO_NAME := $(ECO)
+export ECO_EDIT
+export ECO_START_CHAINS
+export ECO_REMOVE_FILL
+export ECO_FANOUT
+export ECO_OFF_CHAIN
+export ECO_MODES
+export CHAIN_LIMIT
+export SPARE_PREFIX
+
+ECO_START_ODB := $(ECO_START_DIR)/$(DESIGN_NAME).odb
+
+$(RESULT_DIR)/$(ECO).sha: $(ECO_START_ODB) $(ECO_START_CHAINS) $(ECO_EDIT) $(ECO_CONFIG) flow/common/eco.tcl \
+    flow/common/chain_trace.tcl $(ECO_TCL) $(COMMON_TCL) $(ROUTED_TCL) $(CONFIG) \
+    $(foreach mode,$(ECO_MODES),constraints/$(DESIGN_NAME).$(mode).sdc) FORCE
+	$(stamp)
+
+$(ECO_ODB): $(RESULT_DIR)/$(ECO).sha
+	$(call run_layout,flow/common/eco.tcl,$(ECO),$(ECO_START_ODB),$@)
+
+endif
+endif
+endif
