@@ -9,7 +9,8 @@ The sign-off command judges the bench, equivalence, the timing of each level,
 the layout and the decks. The hub has its own checks for what it leaves out:
 a four-state reset simulation, the off and on cycle behind the clamps, the
 memory test and the scan shift on the netlists, the static drop of both
-levels added per rail, and the timing of the top with the slices flat. Each
+levels added per rail, the timing of the top with the slices flat, and the
+scan chains traced in the final layouts. Each
 check is a make target in ``checks.mk``. It exits non-zero when it fails or
 cannot run, and a missing netlist, report or section counts as a failure.
 Every check has a selftest that plants one fault and must see the check
@@ -28,6 +29,7 @@ Target               Checks                                       Design under t
 ``irsum``            slice drop plus top drop per rail            both levels' sign-off reports
 ``flat-timing``      setup and hold with the slices flat          both levels' final netlists and parasitics
 ``slice-shape``      3:2 outline of the slice                     the slice's final DEF
+``chain-trace``      scan chains from port to port as stitched    both levels' final databases
 ===================  ===========================================  ===============================================
 
 2. Running
@@ -214,6 +216,9 @@ Target                     Fault                                          Seen a
                            ``tests/cases/flat_timing``)
 ``slice-shape-selftest``   ``tests/cases/slice_shape/square.def``: a      outline not within 1 % of 1.5
                            square outline
+``chain-trace-selftest``   the slice's list with the first two flops of   chains differ from the list, spare flop
+                           chain 0 swapped; ``SPARE_PREFIX`` set to       on chain 0, chain 0 holds 798 flops
+                           ``u_buffer.lane_data``; ``CHAIN_LIMIT`` 500     over 500
 =========================  =============================================  ==========================================
 
 11. Results
@@ -357,42 +362,51 @@ worst setup at slow by +0.33 ns, and the hand-off SDCs give the sign-off's
 slack within 3 ps (``runs/22_release_1_1.rst``). Every selftest found its
 fault.
 
-13. ECO 1
-=========
+13. Scan chain trace
+====================
 
-``make eco1-checks`` runs ``xcheck``, ``clampcheck``, ``bistsim``,
-``scansim-top``, ``irsum`` and ``flat-timing`` on the ECO's final netlist
-and its sign-off run (``build/signoff/tru_top_eco1``), with the patched RTL
-and reference model, and the floorplan rules of ``scripts/check_floorplan.py``
-on the ECO's DEF. ``make signoff`` runs it after the three sign-off runs.
+``make chain-trace`` reads the final database of each level with its
+functional constraints and traces every scan input. From ``scan_in[k]`` the
+trace follows buffers, delay cells and inverter pairs to the next ``SCD``
+pin, and from that flop's ``Q`` on, until no ``SCD`` pin follows. The last
+``Q`` must then reach ``scan_out[k]`` through the AND gate with
+``test_mode``. At the top, a scan input that is not in the top's list must
+reach one slice's ``scan_in[j]``, and that slice's ``scan_out[j]`` must reach
+``scan_out[k]`` through its clamp. The traced chains are written to
+``build/checks/chain_trace/LEVEL/chains.rpt``.
 
-The ECO stage (``flow/tru_top/eco1_patch.tcl``) stops on its own when a
-cone would copy a macro, when the reconnected leaf's cone is not proved
-unchanged, when a start cell has moved after placement, when a scan chain
-differs from release 1.1's in length or order, and when an ECO net breaks a
-fanout, slew or capacitance limit after the repair round. The results on the
-layout of run 23 are given in the table below.
+The check fails on any of the faults below:
 
-=====================  ======================================  ========  ===============================================
-Check                  Run                                     Result    Figures
-=====================  ======================================  ========  ===============================================
-xcheck                 patched RTL and ECO netlist, both       pass      2,014 samples, 0 unknown
-                       starts
-clampcheck             patched RTL and ECO netlist             pass      clamp outputs 0 in 3,093,552 bit samples
-bistsim                ECO and slice netlists                  pass      ``BIST_STATUS`` = 0x10F
-scansim                ECO and slice netlists                  pass      29 chains, the lengths of release 1.1
-irsum                  sign-off reports of run 23              pass      VDD_AON 0.63 %, VDD_CAP 0.48 %, VSS 0.79 %
-flat-timing            sign-off outputs of run 23              pass      worst flat setup +0.789 ns (slow), hold
-                                                                         +0.061 ns (fast, inside a slice)
-floorplan rules        ECO's final DEF                         pass      utilization 41.3 %, every flop a scan flop
-chains (ECO stage)     ECO database against release 1.1        pass      6,407 flops in 9 top chains, equal
-electrical (ECO        ECO nets after placement                fault,    fanout 9 on ``clear_frame_errors``, buffered
-stage)                                                         repaired  by the repair round
-=====================  ======================================  ========  ===============================================
+- the traced chains differ from the stitched list
+  (``build/LEVEL/reports/scan_chains.rpt``) in any chain, position or flop;
+- a flop that a clock of the functional constraints reaches is on no chain;
+- a chain holds more than ``CHAIN_LIMIT`` flops (1,000) or flops of two clocks;
+- a flop whose name starts with ``SPARE_PREFIX`` (``spare_``) is on a chain;
+- a chain forks, runs inverted into an ``SCD`` pin, or ends short of its
+  scan output.
 
-``make eco1-chains-selftest`` swaps two flops in a copy of the release's
-chain list, and the chain comparison stops on it. The reconnect proof was
-seen to fail on a wrong pair of registers (``sync_q`` for
-``overflow_seen_q``) while the stage was written. The moved-cell and
-macro-cone stops have not been seen to fail, since no build moved a start
-cell or reached a macro after the cone walk stopped at macros.
+``make checks`` runs it, so ``make signoff`` runs it on both levels. The ECO
+stage of ``doc/eco.rst`` runs the same trace against its start's list, with
+the flops that it leaves off the chains named in ``ECO_OFF_CHAIN``.
+
+The results on the final layouts that ``make final-top`` builds from the
+frozen release 1.1 RTL, at 2 threads, are given in the table below.
+
+=========  ==============================================  ========  ==========================================
+Level      Chains                                          Result    Figures
+=========  ==============================================  ========  ==========================================
+tru_slice  5 chains, ``clk_core``                          pass      3,986 flops (794 to 798 a chain), 3,986
+                                                                     clocked flops
+tru_top    9 chains of its own, 20 through the slices      pass      6,407 flops: 7 x 842 (``clk_core``), 416
+                                                                     (``clk_lnk``), 97 (``clk_ring``), 6,407
+                                                                     clocked flops
+=========  ==============================================  ========  ==========================================
+
+The selftest stopped the check on each of its three planted faults (section
+10). The faults of a clocked flop off the chains, of a chain of two clocks
+and of a chain that forks or ends short have not been seen to fail, since no
+layout has had them.
+
+Release 1.2 had ``make eco1-checks``, which ran these checks on ECO 1's
+layout and its sign-off run and passed (run 23), and ECO 1's stage compared
+its chains with release 1.1's. Both left main with ECO 1.

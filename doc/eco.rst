@@ -1,154 +1,200 @@
-===========================================
-Balbriggan-TRU ECO 1: clearable link counters
-===========================================
+=====================
+Balbriggan-TRU ECOs
+=====================
 
-1. Change
+1. Method
 =========
 
-Release 1.1 counts link errors and returned messages in ``LINK_ERR`` and
-``LINK_RETURNS``, which saturate and are cleared only by a reset. Once 255
-CRC errors are counted, software cannot tell whether the link still fails
-without a core reset, which also ends the capture. ECO 1 makes each of the
-five fields clearable by a ring write, with the addresses and the field
-layout kept. The encoding, the clear timing and the meetings with increments
-and resets are specified in ``doc/interface.rst`` sections 3.2, 6.1, 7.2, 7.3
-and 10.
+An ECO changes a level after its layout is signed off, without a new run of
+the flow. The RTL and the scripts of the start release stay as they are, so
+``make final-top`` still rebuilds the start database. The ECO is a script on
+that database, and any RTL, reference model or testbench change is a patch
+in ``eco/NAME/``, which ``make`` applies to a copy under ``build/NAME``. The
+ECO is signed off under its own configuration, ``signoff/LEVEL_NAME.toml``,
+with the locked limits of its level, a ``[frozen]`` table on the start
+database and goals of its own.
 
-The change is made as a functional ECO on the release 1.1 routed top. The
-slice, the RTL frozen at release 1.1 and every release 1.1 script are left as
-they are, so ``make final-top`` still rebuilds the release 1.1 database. The
-RTL, reference model and testbench changes are patches in ``eco/``, which
-``make`` applies to a copy under ``build/``.
+The ECO starts from its level's final database (``build/LEVEL/final``) and
+runs as that level in a folder of its own, ``build/LEVEL_NAME``. Its stage
+takes the place of the routed stages there, and the level's final stage then
+fills, extracts the routed wires at each corner and writes the GDS and the
+views, as it does for a release. The hand-off takes such a layout only where
+``HANDOFF_TOP`` in the ``Makefile`` names its folder and sign-off run.
 
-2. Logic
-========
+2. What an ECO supplies
+=======================
 
-2.1 Clear requests
-------------------
+An ECO brings the files given in the table below. Everything else is the
+general stage of section 3.
 
-The register file decodes a write to ``LINK_ERR`` or ``LINK_RETURNS`` into one
-clear request for each field that has a bit of the write data set. The
-requests are registered, as the W1 bits of ``CAP_CTRL`` are, and act for one
-core cycle, one cycle after the write is executed. The acknowledge does not
-wait for them.
+==============================  ===================================================
+File                            Contents
+==============================  ===================================================
+``flow/LEVEL/NAME.mk``          the settings of table 2.1
+``flow/LEVEL/NAME.tcl``         the edit, named by ``ECO_EDIT``
+``eco/NAME/*.patch``            RTL, reference model and testbench changes, if any
+``signoff/LEVEL_NAME.toml``     the ECO's sign-off configuration
+==============================  ===================================================
 
-The registers changed and added are given in the table below. The receive
-overflow register and its synchronizer keep their release 1.1 names and scan
-positions, and take a new function.
-
-======================================  ==========  ==================================================
-Register                                Clock       Change
-======================================  ==========  ==================================================
-``u_reg_ring.u_file.clear_*``           clk_core    added, one clear request for each field
-``u_link_rx.crc_errors_q``              clk_core    cleared by its request, an increment counts after
-``u_link_rx.frame_errors_q``            clk_core    as above
-``u_link_tx.tx_drops_q``                clk_core    as above
-``u_trig_seq.link_returns_q``           clk_core    as above
-``u_link_rx.overflow_q``                clk_lnk     a toggle at an overflow, reset by the FIFO's
-                                                    write side reset
-``u_link_rx.overflow_pending_q``        clk_lnk     added, overflows that wait for the acknowledge
-``u_link_rx.u_overflow_ack_sync``       clk_lnk     added, synchronizes the core's copy back as the
-                                                    acknowledge
-``u_link_rx.u_overflow_sync``           clk_core    synchronizes the toggle, reset by the FIFO's read
-                                                    side reset
-``u_link_rx.overflow_seen_q``           clk_core    added, the toggle value last seen
-``u_link_rx.overflow_flag_q``           clk_core    added, the flag read at ``LINK_ERR`` bit 24
-``u_reg_ring.u_file.rsp_rdata[24]``     clk_core    reads the new flag in place of the synchronizer
-======================================  ==========  ==================================================
-
-The link FIFO (``async_fifo``) gains an output that gives the state of its
-read side reset, as it already gives that of its write side.
-
-2.2 Receive overflow crossing
------------------------------
-
-The receive FIFO overflows on the ``clk_lnk`` side, where a write finds the
-FIFO full. Release 1.1 held the flag there and synchronized the level into
-``clk_core``. A clear from the ring would then need a handshake with a clock
-that the link PHY may stop. ECO 1 keeps the flag in ``clk_core`` instead. The
-``clk_lnk`` side toggles ``overflow_q`` at an overflow, the toggle crosses
-through the project's two-flop synchronizer wrapper (``u_overflow_sync``), and
-each change of the synchronized value sets ``overflow_flag_q``. A clear is a
-core-side write alone, so it completes while ``clk_lnk`` is stopped or the
-link domain is in reset.
-
-The FIFO overflows only while ``clk_core`` is stopped or far slower than
-``clk_lnk``, so the core cannot be relied on to see every change of the
-toggle. The core's copy (``overflow_seen_q``) therefore returns to ``clk_lnk``
-through a second synchronizer (``u_overflow_ack_sync``), and the toggle changes
-again only when the copy equals it. Overflows in the meantime set
-``overflow_pending_q``, which makes one more change once the copy has come
-back. The flag is thus set by any number of overflows. A plain toggle, as first
-planned, lost an even number of overflows while ``clk_core`` was stopped
-(section 4, E1-10).
-
-The toggle, the pending bit and the returned copy are reset by the FIFO's write
-side reset, and the synchronizer and ``overflow_seen_q`` by its read side
-reset. Both are asserted asynchronously by either ``rst_core_n`` or
-``rst_lnk_n``, so the toggle and its copies return to 0 together and a reset
-makes no false change, also with ``clk_lnk`` stopped. The flag itself is
-reset by the read side reset, which keeps the rule of release 1.1 that a link
-reset clears it.
-
-The two crossings are listed in the sign-off configuration of the ECO as
-synchronisers from ``u_link_rx.overflow_q`` and ``u_link_rx.overflow_seen_q``.
-Release 1.1 needed a hold delay cell on the first path in scan shift, where
-all three clocks are timed together, and the ECO keeps it.
-
-2.3 Scan
---------
-
-The ten added flops are scan flops, as every flop of the top is, but they
-are left off the chains, with the scan enable on their select and their own
-output on the scan input. Stitching them in would change the length and order
-of the frozen chains and of the hand-off. The reused overflow flops keep their
-chain positions. The added flops are not observed by a scan test, which
-``doc/integration.rst`` section 5 states.
-
-3. Implementation
-=================
-
-3.1 Steps
----------
-
-The ECO is one scripted stage on the release 1.1 routed database:
-
-1. The patched RTL copy is synthesized with the release 1.1 settings.
-2. The fan-in cone of every changed or added register, back to registers,
-   ports and macro pins, is copied from that netlist into the database, with
-   new instance and net names. Registers keep their names, so the cone
-   inputs are found by register name, and cone logic that the database
-   already has, seen through buffers and inverter pairs, is reused rather
-   than copied. The cells that drove the old cones and drive nothing else are
-   removed.
-3. Fill is removed and the new cells are placed in free sites near their
-   loads, with every cell of the start database locked. The added flops join
-   the clock tree at a leaf of their own clock that has room under the fanout
-   limit of 8. A start net that has no room for a new load gives one of its
-   loads to a new buffer.
-4. The changed nets are routed again incrementally, hold and setup are
-   repaired on the ECO's own cells in every mode, antennas are checked and
-   repaired, the fill is renewed and the routed wires are extracted at each
-   corner, as the final stage does.
-
-3.2 Estimates
--------------
-
-The bounds of the ECO's goals are set from the patched netlist before the
-layout run, by ``make eco1-estimate``. The copied cones and the buffers for
-full start nets give the cells added, and the cones that they replace in the
-start database give the cells removed. The nets rerouted are the nets with a
-pin on an added or removed cell, and the router also moves some of their
-neighbours. A trial change of two counters rerouted 321 nets against an
-estimate of 251, so the bound on nets rerouted is 1.5 times the estimate and
-the other bounds are the estimate plus a third. No start cell is moved.
-
-3.3 Sign-off
+2.1 Settings
 ------------
 
-``signoff/tru_top_eco1.toml`` signs off the ECO under the name
-``tru_top-eco1``, with the locked limits of the top unchanged. Its
-``[frozen]`` table starts from the release 1.1 final database and keeps the
-pins, the pin order, the outline, the placement and the clock tree, with the
-added flops under ``except``. Its synthesis netlist is the patched copy's, and
-its design file names the patched RTL.
+The settings and their defaults are given in the table below. Those from the
+level's ``config.mk`` and ``eco.mk`` apply unless the ECO sets them again.
+
+======================  ==========================================  ===========================================
+Variable                Default                                     Meaning
+======================  ==========================================  ===========================================
+``ECO_LEVEL``           none, must be set                           ``tru_slice`` or ``tru_top``
+``ECO_EDIT``            none, must be set                           the edit script
+``ECO_START_DIR``       ``build/LEVEL/final``                       folder of the start database
+``ECO_START_CHAINS``    ``build/LEVEL/reports/scan_chains.rpt``     stitched chains of the start
+``ECO_REMOVE_FILL``     0                                           1 where the edit adds cells
+``ECO_FANOUT``          8                                           loads a net of the ECO may drive
+``ECO_OFF_CHAIN``       empty                                       flops that stay off the chains
+``ECO_MODES``           ``func_on func_off scan_shift`` (top)       modes timed after the route
+``ECO_PATCHES``         ``eco/NAME/*.patch``                        patches applied to the copy
+``SPARE_PREFIX``        ``spare_``                                  name prefix of the spare cells
+``CHAIN_LIMIT``         1000                                        flops a chain may hold
+``SETUP_SLACK_MARGIN``  the level's                                 setup margin of the timing and repair
+``SCAN_HOLD_MARGIN``    the level's                                 hold margin of the repair
+======================  ==========================================  ===========================================
+
+Every flop named in ``ECO_OFF_CHAIN`` needs a written reason in the settings
+file, and the integration notes must list it, because scan patterns will not
+observe it.
+
+2.2 Edit script
+---------------
+
+The edit script is sourced after the start database is read, its fill
+removed where ``ECO_REMOVE_FILL`` is 1, its places recorded in
+``start_places`` and the incremental global route started. It edits the
+database in ``block`` with plain database commands and adds every net whose
+pins it changed to the dict ``touched``, keyed by net name. New cells get a
+place near their loads and status ``PLACED``. Start cells must not be moved.
+The nets of new cells are added to ``touched`` by the stage.
+
+3. Stages
+=========
+
+The stage is ``flow/common/eco.tcl``. Its steps are given in the table below,
+in the order in which they run.
+
+====  ===================================================================  ==========================
+Step  Work                                                                 Script
+====  ===================================================================  ==========================
+1     fill removed where set, incremental global route started, places     ``eco.tcl``
+      and masters of the start recorded
+2     the edit                                                             ``ECO_EDIT``
+3     detailed placement with every start cell locked                      ``eco_route.tcl``
+4     wires of the touched nets destroyed, global route ended, detailed    ``eco_route.tcl``
+      route; nets with wire loops routed again where the level sets
+      ``LOOP_NET_LAYERS``
+5     up to three antenna rounds of diodes, held placement and route       ``eco_antenna.tcl``
+6     every mode of ``ECO_MODES`` at the slow and fast corner on the       ``eco_timing.tcl``
+      extracted wires, and the limits on the ECO's nets
+7     where a scene misses or a limit breaks: repair on the ECO's cells    ``eco.tcl``
+      and nets with every other cell and net held, then steps 3 to 6
+      again
+8     cell list (``NAME_cells.rpt``) and chain trace against the start's   ``chain_trace.tcl``
+      list
+9     fill, global connect, extraction at three corners, GDS and views     ``final.tcl``
+====  ===================================================================  ==========================
+
+The make targets are given in the table below. Each takes ``ECO=NAME``.
+
+================  ================================================================
+Target            Work
+================  ================================================================
+``eco-sources``   the patches applied to a copy of ``rtl/`` and ``tb/``
+``eco-final``     the start release, then the ECO's stage and final stage
+``eco-chains``    the release chain trace (``doc/checks.rst`` section 13) on the
+                  ECO's final database
+================  ================================================================
+
+The top's own stages after routing (``eco_clocks.tcl`` and ``eco_hold.tcl``
+in ``flow/tru_top``) use the same route and timing scripts. A make of an
+ECO's folder without its settings stops, because it would rebuild the
+level's flow there over the ECO's database.
+
+3.1 Metal-only ECO with spare cells
+-----------------------------------
+
+Spare cells are placed by the flow, with names that start with
+``SPARE_PREFIX``, their inputs tied and their outputs open. A metal-only ECO
+keeps ``ECO_REMOVE_FILL`` at 0 and starts from the final database. Its edit
+moves spare inputs from their ties to the nets of the change and the loads
+of the change to spare outputs, and adds each of those nets to ``touched``.
+No cell is added or moved, so the held placement leaves the fill and every
+mask below the routing as they are. A spare flop taken into use is joined to
+a leaf of its clock's tree and stays off the chains, under
+``ECO_OFF_CHAIN``. A spare flop is never stitched into a chain, and the
+chain trace fails when one is.
+
+4. Checks and stops
+===================
+
+The stage stops and writes no database in each case given in the table
+below.
+
+==========================================================  =====================  =========================================
+Stop                                                        Step                   Seen failing
+==========================================================  =====================  =========================================
+a start cell moved by the held placement                    3, 5, 7                no
+a net still over the antenna rule after three rounds        5                      no
+a scene without its extraction, or with less wire than      6                      no
+the others
+a scene below the setup margin or below 0 for hold after    7                      in ``eco_hold.tcl`` (``make
+repair                                                                             eco-hold-guard-selftest``)
+a net of the ECO over ``ECO_FANOUT`` or a slew or           7                      trial edit with ``ECO_FANOUT`` 0
+capacitance limit after repair
+a chain that differs from the start's list, a clocked flop  8                      ``make chain-trace-selftest``
+off the chains and not in ``ECO_OFF_CHAIN``, a chain over
+``CHAIN_LIMIT`` or of two clocks, a spare flop on a chain
+a patch that needs fuzz or leaves a reject                  sources                no
+==========================================================  =====================  =========================================
+
+The general stage was run on the final top of the current release with a
+trial edit that put one buffer on a net of the register file, in a scratch
+folder and not as a design change. It added the one cell, routed 2 nets
+again, found no antenna fault, passed all six scenes and traced the 29
+chains equal to the release's. After the stage, the ECO is judged by its own
+sign-off configuration, by ``make eco-chains`` and by the checks of
+``doc/checks.rst`` with their netlist and sign-off settings pointed at the
+ECO's folder.
+
+5. ECO 1 (release 1.2)
+======================
+
+ECO 1 made the five fields of ``LINK_ERR`` and ``LINK_RETURNS`` clearable by a
+ring write and kept the receive overflow flag on ``clk_core`` behind a toggle
+(``doc/interface.rst`` sections 7.3 and 10). It was a functional ECO on the
+release 1.1 routed top, built, signed off as ``tru_top-eco1`` and handed off
+as release 1.2 from commit ``26df47b``, and run 23 records it.
+
+Its stage copied the fan-in cone of every changed register from a synthesis
+of the patched RTL into the database, with the cones estimated before the
+layout. It added 321 cells, removed 113, moved no release 1.1 cell and
+routed 758 nets again. Ten added flops stayed off the chains. The figures
+after the ECO were setup +0.789 ns and hold +0.104 ns at sign-off.
+
+Release 2.0 takes ECO 1's RTL change into ``rtl/`` and builds both levels
+from the RTL again, so the ECO's configuration left main. The parts of its
+stage that a later ECO reuses became the general stage of section 3, as the
+table below gives. The others stand in ``26df47b``.
+
+====================================================  ===================================================
+ECO 1 at ``26df47b``                                  On main
+====================================================  ===================================================
+incremental route, held placement, wire destruction   ``flow/common/eco_route.tcl``
+antenna rounds                                        ``flow/common/eco_antenna.tcl``
+modes, extraction, timing, limits, held repair        ``flow/common/eco_timing.tcl``, ``eco.tcl``
+chain trace against the release                       ``flow/common/chain_trace.tcl``, and
+                                                      ``make chain-trace`` as a release check
+fill, global connect, extraction at each corner       ``flow/common/final.tcl``, as before
+patched copy of ``rtl/`` and ``tb/``                  ``flow/eco_stage.mk`` (``eco-sources``)
+cone copy, estimate and goal bounds                   left main: a metal-only ECO adds no cells
+figures and die picture                               left main: the figures read the cone estimate,
+                                                      and the picture needs an added cell
+====================================================  ===================================================

@@ -186,11 +186,11 @@ west     ``ring_in_*``, ``ring_out_*``, ``clk_ring``, resets, ``pwr_good``, ``pw
 8. Hand-off views
 =================
 
-``make handoff`` writes the views below from the final layouts of release
-1.2 into ``build/handoff/LEVEL``, where LEVEL is ``tru_top`` or
-``tru_slice``, and ``make handoff-check`` times every mode's constraints at
-every corner on them (run 23). The slice's views are those of release 1.1.
-The top's come from the layout of ECO 1, signed off as ``tru_top-eco1``. The corners are slow (1.08 V, 125 C), typical
+``make handoff`` writes the views below from the final layouts of both
+levels (``build/tru_slice`` and ``build/tru_top``) and their sign-off runs
+into ``build/handoff/LEVEL``, where LEVEL is ``tru_top`` or ``tru_slice``,
+and ``make handoff-check`` times every mode's constraints at every corner on
+them. The corners are slow (1.08 V, 125 C), typical
 (1.2 V, 25 C) and fast (1.32 V, -40 C). A ``README.rst`` in each folder lists
 every file with its SHA-256 sum, and is written only when the GDS and the
 views that a sign-off run read are the ones it read.
@@ -223,28 +223,29 @@ File                 Corner                 Wire capacitance
 ``LEVEL_fast.spef``  fast (1.32 V, -40 C)   minimum, the nominal times 0.88
 ===================  =====================  ===============================
 
-8.1 Changes in release 1.2
---------------------------
+8.1 Release 1.2
+---------------
 
-For the integrator, release 1.2 differs from release 1.1 as given in the
-table below. Ports, pins, the outline, the supplies, the power intent and the
-constraints are unchanged.
+Release 1.2 (commit ``26df47b``, run 23) handed off the slice of release 1.1
+and the top from the layout of ECO 1, signed off as ``tru_top-eco1``. Against
+release 1.1 its top differed as given in the table below. Ports, pins, the
+outline, the supplies, the power intent and the constraints were unchanged.
 
 ==============================  ===========================================================
-Item                            Change
+Item                            Change in release 1.2
 ==============================  ===========================================================
-``LINK_ERR``, ``LINK_RETURNS``  write one to clear (``doc/interface.rst`` section 7.3);
-                                software that wrote these read-only registers now clears
-                                counts
+``LINK_ERR``, ``LINK_RETURNS``  write one to clear (``doc/interface.rst`` section 7.3)
 Receive overflow flag           set by any number of overflows and cleared by a ring write
                                 or a reset of either link FIFO side
 Top netlist, GDS, SPEF, views   321 cells added and 113 removed in the spine, no cell of
-                                release 1.1 moved, 758 nets routed again (run 23)
+                                release 1.1 moved, 758 nets routed again
 Top timing                      setup +0.789 ns and hold +0.104 ns at sign-off, against
                                 +0.811 and +0.104 ns
-Scan                            the same chains and lengths; ten new flops off the chains
-                                (section 5)
+Scan                            the same chains and lengths, ten added flops off the chains
 ==============================  ===========================================================
+
+From release 2.0 the ECO's change is part of the RTL, and the hand-off takes
+the top from its own final layout again.
 
 9. Power intent
 ===============
