@@ -60,14 +60,18 @@ signoff-slice: final-slice
 # Both levels from the RTL to GDS, the whole sign-off of each, one after the
 # other, and the project's own checks on the final netlists and the sign-off
 # outputs. Every step runs; make fails if any of them failed.
+SIGNOFF_FAILED := $(BUILD)/signoff/failed
+
+# The sign-off runs stand on lines of their own, without $(MAKE), so that
+# make -n prints them rather than running them
 signoff: final-top
-	@status=0; \
-	$(SIGNOFF) run signoff/tru_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_slice || status=1; \
-	$(SIGNOFF) run signoff/tru_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_top || status=1; \
+	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/tru_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_slice || echo tru_slice >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/tru_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_top || echo tru_top >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k checks \
 	  TOP_NETLIST=$(BUILD)/tru_top/final/tru_top.v \
-	  SLICE_NETLIST=$(BUILD)/tru_slice/final/tru_slice.v || status=1; \
-	test $$status -eq 0 || { echo "FAILED: make signoff: a sign-off run or a check failed"; exit 1; }
+	  SLICE_NETLIST=$(BUILD)/tru_slice/final/tru_slice.v || echo checks >> $(SIGNOFF_FAILED)
+	@test ! -f $(SIGNOFF_FAILED) || { echo "FAILED: make signoff: $$(cat $(SIGNOFF_FAILED) | tr '\n' ' ')failed"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Hand-off
