@@ -316,8 +316,9 @@ chain-trace:
 	$(MAKE) --no-print-directory LEVEL=tru_slice chain-trace-level
 	$(MAKE) --no-print-directory LEVEL=tru_top chain-trace-level
 
-# Three bad inputs on the slice: two flops swapped in the stitched list, a
-# spare prefix that names flops on the chains, and a chain limit of 500
+# Four bad inputs on the slice: two flops swapped in the stitched list, a
+# spare prefix that names flops on the chains, a chain limit of 500, and a
+# copy of the database with one flop taken off its chain
 chain-trace-selftest:
 	$(MAKE) --no-print-directory LEVEL=tru_slice chain-trace-fault
 
@@ -327,15 +328,20 @@ ifdef LEVEL
 
 CHAIN_LEVEL_DIR = $(CHAIN_DIR)/$(LEVEL)
 
-# $(1): run name, $(2): stitched list, $(3): chain limit, $(4): spare prefix
+# $(1): run name, $(2): stitched list, $(3): chain limit, $(4): spare prefix,
+# $(5): database, the final one unless given
 define chain_run
 	CHAINS_EXPECTED=$(2) CHAINS_TRACED=$(CHAIN_LEVEL_DIR)/$(1).rpt CHAIN_LIMIT=$(3) SPARE_PREFIX='$(4)' \
-	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) LOG_DIR=$(CHAIN_LEVEL_DIR) chain-trace-run CHAIN_RUN_NAME=$(1)
+	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) LOG_DIR=$(CHAIN_LEVEL_DIR) chain-trace-run CHAIN_RUN_NAME=$(1) \
+	  CHAIN_ODB=$(or $(5),$(FINAL_ODB))
 endef
 
-.PHONY: chain-trace-run
+.PHONY: chain-trace-run chain-trace-plant
 chain-trace-run:
-	$(call run_layout,flow/common/chain_check.tcl,$(CHAIN_RUN_NAME),$(FINAL_ODB),$(CHAIN_LEVEL_DIR)/$(CHAIN_RUN_NAME).odb)
+	$(call run_layout,flow/common/chain_check.tcl,$(CHAIN_RUN_NAME),$(CHAIN_ODB),$(CHAIN_LEVEL_DIR)/$(CHAIN_RUN_NAME).odb)
+
+chain-trace-plant:
+	$(call run_layout,tests/faults/chain_bypass.tcl,chain_bypass,$(FINAL_ODB),$(CHAIN_LEVEL_DIR)/fault/bypass.odb)
 
 chain-trace-level:
 	$(call need_layout,$(FINAL_ODB))
@@ -344,9 +350,10 @@ chain-trace-level:
 	@$(call chain_run,chains,$(REPORT_DIR)/scan_chains.rpt,$(CHAIN_LIMIT),$(SPARE_PREFIX)) > $(CHAIN_LEVEL_DIR)/chains.out 2>&1; \
 	  status=$$?; grep -h "^chain \|^CHAIN TRACE" $(CHAIN_LEVEL_DIR)/chains.log; exit $$status
 
-# $(1): run name, $(2) to $(4) as for chain_run, $(5): the fault it must report
+# $(1): run name, $(2) to $(4) as for chain_run, $(5): the fault it must
+# report, $(6): database as for chain_run
 define chain_fault
-	@$(call chain_run,$(1),$(2),$(3),$(4)) > $(CHAIN_LEVEL_DIR)/$(1).out 2>&1; status=$$?; \
+	@$(call chain_run,$(1),$(2),$(3),$(4),$(6)) > $(CHAIN_LEVEL_DIR)/$(1).out 2>&1; status=$$?; \
 	  grep -h "^CHAIN TRACE F" $(CHAIN_LEVEL_DIR)/$(1).log | head -3; \
 	  if [ $$status -ne 0 ] && grep -q "^CHAIN TRACE FAULT: $(5)" $(CHAIN_LEVEL_DIR)/$(1).log; then \
 	    echo "selftest: $(1) stopped the chain trace"; \
@@ -362,7 +369,10 @@ chain-trace-fault:
 	  $(REPORT_DIR)/scan_chains.rpt > $(CHAIN_LEVEL_DIR)/fault/swapped.rpt
 	$(call chain_fault,swapped,$(CHAIN_LEVEL_DIR)/fault/swapped.rpt,$(CHAIN_LIMIT),$(SPARE_PREFIX),scan chains differ)
 	$(call chain_fault,spare,$(REPORT_DIR)/scan_chains.rpt,$(CHAIN_LIMIT),$(CHAIN_FAULT_SPARES),spare flop)
-	$(call chain_fault,long,$(REPORT_DIR)/scan_chains.rpt,500,$(SPARE_PREFIX),chain [0-9]* holds [0-9]* flops, over 500)
+	$(call chain_fault,long,$(REPORT_DIR)/scan_chains.rpt,500,$(SPARE_PREFIX),chain [0-9]* holds [0-9]* flops$(comma) over 500)
+	CHAINS_EXPECTED=$(REPORT_DIR)/scan_chains.rpt $(MAKE) --no-print-directory LEVEL=$(LEVEL) \
+	  LOG_DIR=$(CHAIN_LEVEL_DIR) chain-trace-plant
+	$(call chain_fault,bypass,$(REPORT_DIR)/scan_chains.rpt,$(CHAIN_LIMIT),$(SPARE_PREFIX),1 clocked flops are on no chain,$(CHAIN_LEVEL_DIR)/fault/bypass.odb)
 
 # Flops on the slice's chains, named as if they were spares
 CHAIN_FAULT_SPARES ?= u_buffer.lane_data

@@ -218,7 +218,10 @@ Target                     Fault                                          Seen a
                            square outline
 ``chain-trace-selftest``   the slice's list with the first two flops of   chains differ from the list, spare flop
                            chain 0 swapped; ``SPARE_PREFIX`` set to       on chain 0, chain 0 holds 798 flops
-                           ``u_buffer.lane_data``; ``CHAIN_LIMIT`` 500     over 500
+                           ``u_buffer.lane_data``; ``CHAIN_LIMIT`` 500;   over 500, one clocked flop on no chain
+                           ``tests/faults/chain_bypass.tcl`` on a copy
+                           of the slice: the sixth flop of chain 0
+                           bypassed, its own Q on its SCD
 =========================  =============================================  ==========================================
 
 11. Results
@@ -402,10 +405,10 @@ tru_top    9 chains of its own, 20 through the slices      pass      6,407 flops
                                                                      clocked flops
 =========  ==============================================  ========  ==========================================
 
-The selftest stopped the check on each of its three planted faults (section
-10). The faults of a clocked flop off the chains, of a chain of two clocks
-and of a chain that forks or ends short have not been seen to fail, since no
-layout has had them.
+The selftest stopped the check on each of its four planted faults (section
+10). The faults of a chain of two clocks and of a chain that forks, runs
+inverted or ends short have not been seen to fail, since no layout or plant
+has had them.
 
 Release 1.2 had ``make eco1-checks``, which ran these checks on ECO 1's
 layout and its sign-off run and passed (run 23), and ECO 1's stage compared
