@@ -52,7 +52,8 @@ Variable                Default                                     Meaning
 ``ECO_REMOVE_FILL``     0                                           1 where the edit adds cells
 ``ECO_FANOUT``          8                                           loads a net of the ECO may drive
 ``ECO_OFF_CHAIN``       empty                                       flops that stay off the chains
-``ECO_MODES``           ``func_on func_off scan_shift`` (top)       modes timed after the route
+``ECO_MODES``           ``func_on func_off scan_shift`` (top),      modes timed after the route, the
+                        ``func scan_shift`` (slice)                 functional one first
 ``ECO_PATCHES``         ``eco/NAME/*.patch``                        patches applied to the copy
 ``SPARE_PREFIX``        ``spare_``                                  name prefix of the spare cells
 ``CHAIN_LIMIT``         1000                                        flops a chain may hold

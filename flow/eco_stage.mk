@@ -30,6 +30,7 @@ ECO_START_CHAINS ?= $(BUILD)/$(ECO_LEVEL)/reports/scan_chains.rpt
 ECO_REMOVE_FILL  ?= 0
 ECO_FANOUT       ?= 8
 ECO_OFF_CHAIN    ?=
+ECO_MODES        ?= func scan_shift
 ECO_PATCHES      ?= $(sort $(wildcard eco/$(ECO)/*.patch))
 
 ECO_DIR       := $(BUILD)/$(ECO)
