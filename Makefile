@@ -57,29 +57,29 @@ SIGNOFF_FLAGS ?=
 signoff-slice: final-slice
 	$(SIGNOFF) run signoff/tru_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_slice
 
-# Both levels from the RTL to GDS, the release 1.1 top and then its ECO 1,
-# the whole sign-off of each, one after the other, and the project's own
-# checks on the final netlists and the sign-off outputs of the release 1.1
-# top and of the ECO. Every step runs; make fails if any of them failed.
-signoff: final-top final-eco1
-	@status=0; \
-	$(SIGNOFF) run signoff/tru_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_slice || status=1; \
-	$(SIGNOFF) run signoff/tru_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_top || status=1; \
-	$(SIGNOFF) run signoff/tru_top_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_top_eco1 || status=1; \
+# Both levels from the RTL to GDS, the whole sign-off of each, one after the
+# other, and the project's own checks on the final netlists and the sign-off
+# outputs. Every step runs; make fails if any of them failed.
+SIGNOFF_FAILED := $(BUILD)/signoff/failed
+
+# The sign-off runs stand on lines of their own, without $(MAKE), so that
+# make -n prints them rather than running them
+signoff: final-top
+	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/tru_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_slice || echo tru_slice >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/tru_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_top || echo tru_top >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k checks \
 	  TOP_NETLIST=$(BUILD)/tru_top/final/tru_top.v \
-	  SLICE_NETLIST=$(BUILD)/tru_slice/final/tru_slice.v || status=1; \
-	$(MAKE) --no-print-directory -k eco1-checks || status=1; \
-	test $$status -eq 0 || { echo "FAILED: make signoff: a sign-off run or a check failed"; exit 1; }
+	  SLICE_NETLIST=$(BUILD)/tru_slice/final/tru_slice.v || echo checks >> $(SIGNOFF_FAILED)
+	@test ! -f $(SIGNOFF_FAILED) || { echo "FAILED: make signoff: $$(cat $(SIGNOFF_FAILED) | tr '\n' ' ')failed"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Hand-off
 # ------------------------------------------------------------------------------
 
 # Views, constraints by mode, pin orders and drop reports of both levels from
-# the final layouts of the current release, with the sign-off runs' outputs
-# in $(BUILD)/signoff. The top's come from its ECO 1 layout (release 1.2).
-handoff: final-top final-eco1
+# the final layouts, with the sign-off runs' outputs in $(BUILD)/signoff.
+handoff: final-top
 	$(MAKE) --no-print-directory LEVEL=tru_slice handoff-level
 	$(MAKE) --no-print-directory $(HANDOFF_TOP) handoff-level
 
@@ -90,17 +90,17 @@ HANDOFF_ROOT      ?= $(BUILD)/handoff
 HANDOFF_CHECK_DIR ?= $(HANDOFF_ROOT)/check
 HANDOFF_LEVELS    := tru_slice:func,scan_shift tru_top:func_on,func_off,scan_shift
 
-# The released top is ECO 1's layout, signed off as tru_top-eco1. The tables
-# read each level's sign-off run from a folder of links named by level.
-HANDOFF_TOP        = $(ECO1_SETTINGS) HANDOFF_SIGNOFF=$(BUILD)/signoff/tru_top_eco1
+# The tables read each level's sign-off run from a folder of links named by
+# level, so that a top built in another folder can be handed off the same way
+HANDOFF_TOP        = LEVEL=tru_top HANDOFF_SIGNOFF=$(BUILD)/signoff/tru_top
 HANDOFF_RUNS      := $(HANDOFF_ROOT)/signoff_runs
 
 define handoff_runs
 	@rm -rf $(HANDOFF_RUNS) && mkdir -p $(HANDOFF_RUNS)
-	@test -f $(BUILD)/signoff/tru_slice/report.json && test -f $(BUILD)/signoff/tru_top_eco1/report.json \
-	  || { echo "FAILED: the sign-off runs of tru_slice and tru_top-eco1 are missing"; exit 1; }
+	@test -f $(BUILD)/signoff/tru_slice/report.json && test -f $(BUILD)/signoff/tru_top/report.json \
+	  || { echo "FAILED: the sign-off runs of tru_slice and tru_top are missing"; exit 1; }
 	ln -s $$(realpath $(BUILD)/signoff/tru_slice) $(HANDOFF_RUNS)/tru_slice
-	ln -s $$(realpath $(BUILD)/signoff/tru_top_eco1) $(HANDOFF_RUNS)/tru_top
+	ln -s $$(realpath $(BUILD)/signoff/tru_top) $(HANDOFF_RUNS)/tru_top
 endef
 
 # Largest gap in worst slack, at any mode and corner, between the hand-off
@@ -282,6 +282,7 @@ RESULT_DIR        := $(LEVEL_DIR)/pnr
 CONFIG            := flow/$(LEVEL)/config.mk
 COMMON_TCL        := $(addprefix flow/common/,load.tcl open.tcl report.tcl dead_cells.tcl tracks.tcl route_layers.tcl wire_rc.tcl) $(LAYOUT_HOOKS)
 ROUTED_TCL        := flow/common/parasitics.tcl flow/common/extract_rc.tcl
+ECO_TCL           := $(addprefix flow/common/,eco_route.tcl eco_antenna.tcl eco_timing.tcl) $(ECO_HOOKS)
 
 # RTL sources as the design file lists them
 DESIGN_JSON ?= designs/$(DESIGN_NAME).json
@@ -342,7 +343,7 @@ $(eval $(call layout_stage,detail_route,$(RESULT_DIR)/global_route.odb,))
 # routed database, each from flow/LEVEL/NAME.tcl, with ECO_SDC_NAME as its
 # constraints where it needs another mode's.
 define eco_stage
-$(RESULT_DIR)/$(1).sha: $(2) flow/$(LEVEL)/$(1).tcl flow/$(LEVEL)/eco.mk $(COMMON_TCL) $(ROUTED_TCL) $(CONFIG) $(or $(ECO_SDC_$(1)),$(SDC_FILE)) \
+$(RESULT_DIR)/$(1).sha: $(2) flow/$(LEVEL)/$(1).tcl flow/$(LEVEL)/eco.mk $(COMMON_TCL) $(ROUTED_TCL) $(ECO_TCL) $(CONFIG) $(or $(ECO_SDC_$(1)),$(SDC_FILE)) \
     $(foreach mode,$(ECO_MODES),constraints/$(DESIGN_NAME).$(mode).sdc) FORCE
 	$$(stamp)
 
@@ -590,6 +591,6 @@ floorplan-rules: $(PLACED_DEF)
 
 endif
 
-include flow/tru_top/eco1.mk
+include flow/eco_stage.mk
 
 FORCE:

@@ -4,10 +4,10 @@
 
 include tools/sim_checks.mk
 
-.PHONY: checks checks-selftest eco1-checks xcheck xcheck-rtl xcheck-netlist xcheck-selftest clampcheck clampcheck-rtl \
+.PHONY: checks checks-selftest xcheck xcheck-rtl xcheck-netlist xcheck-selftest clampcheck clampcheck-rtl \
         clampcheck-netlist clampcheck-selftest bistsim bistsim-selftest \
         irsum irsum-selftest flat-timing flat-timing-selftest scansim scansim-slice scansim-top \
-        scansim-selftest slice-shape slice-shape-selftest
+        scansim-selftest slice-shape slice-shape-selftest chain-trace chain-trace-selftest
 
 CHECK_DIR ?= build/checks
 PDK_ROOT  ?= /opt/pdk
@@ -51,10 +51,10 @@ define need_layout
 	@test -f $(1) || { echo "FAILED: $(1) is missing; it comes from the layout of its level"; exit 1; }
 endef
 
-checks: xcheck clampcheck bistsim scansim irsum flat-timing slice-shape floorplan-final
+checks: xcheck clampcheck bistsim scansim irsum flat-timing slice-shape floorplan-final chain-trace
 
 checks-selftest: xcheck-selftest clampcheck-selftest bistsim-selftest irsum-selftest \
-                 scansim-selftest flat-timing-selftest slice-shape-selftest
+                 scansim-selftest flat-timing-selftest slice-shape-selftest chain-trace-selftest
 
 # ------------------------------------------------------------------------------
 # Four-state reset check
@@ -305,31 +305,79 @@ slice-shape-selftest:
 	  test $$? -eq 1 && grep "SHAPE FAIL" $(CHECK_DIR)/slice_shape.log
 
 # ------------------------------------------------------------------------------
-# ECO 1 layout
+# Scan chains traced in the final layouts
 # ------------------------------------------------------------------------------
 
-# The checks above on the ECO's final netlist and sign-off run, with the
-# patched RTL and reference model, and the floorplan rules on its layout. The
-# rules read the layout directly: the top's own floorplan-rules target would
-# rebuild the release flow in the ECO's folder.
-ECO1_CHECK_SETTINGS = CHECK_DIR=build/checks_eco1 \
-  TOP_RTL="$(patsubst rtl/%,build/eco1/rtl/%,$(TOP_RTL))" \
-  TOP_NETLIST=build/tru_top_eco1/final/tru_top.v \
-  SLICE_NETLIST=build/tru_slice/final/tru_slice.v \
-  NETSIM_BENCH="build/eco1/tb/tru_model.sv tb/netsim_tb.sv" \
-  SCAN_TOP_NETLIST=build/tru_top_eco1/final/tru_top.v \
-  SCAN_TOP_REPORT=build/tru_top_eco1/reports/scan_chains.rpt \
-  IRSUM_TOP=$(SIGNOFF_DIR)/tru_top_eco1/report.json \
-  FLAT_TOP_OUT=$(SIGNOFF_DIR)/tru_top_eco1
+CHAIN_DIR    := $(CHECK_DIR)/chain_trace
+CHAIN_LIMIT  ?= 1000
+SPARE_PREFIX ?= spare_
 
-eco1-checks:
-	@status=0; \
-	$(MAKE) --no-print-directory -k xcheck clampcheck bistsim scansim-top irsum flat-timing \
-	  $(ECO1_CHECK_SETTINGS) || status=1; \
-	python3 scripts/check_floorplan.py --config flow/tru_top/config.mk \
-	  --registers build/tru_top_eco1/reports/synth_registers.rpt \
-	  --chains build/tru_top_eco1/reports/scan_chains.rpt build/tru_top_eco1/final/tru_top.def || status=1; \
-	test $$status -eq 0 || { echo "FAILED: an own check of the ECO 1 layout failed"; exit 1; }
+chain-trace:
+	$(MAKE) --no-print-directory LEVEL=tru_slice chain-trace-level
+	$(MAKE) --no-print-directory LEVEL=tru_top chain-trace-level
+
+# Four bad inputs on the slice: two flops swapped in the stitched list, a
+# spare prefix that names flops on the chains, a chain limit of 500, and a
+# copy of the database with one flop taken off its chain
+chain-trace-selftest:
+	$(MAKE) --no-print-directory LEVEL=tru_slice chain-trace-fault
+
+ifdef LEVEL
+
+.PHONY: chain-trace-level chain-trace-fault
+
+CHAIN_LEVEL_DIR = $(CHAIN_DIR)/$(LEVEL)
+
+# $(1): run name, $(2): stitched list, $(3): chain limit, $(4): spare prefix,
+# $(5): database, the final one unless given
+define chain_run
+	CHAINS_EXPECTED=$(2) CHAINS_TRACED=$(CHAIN_LEVEL_DIR)/$(1).rpt CHAIN_LIMIT=$(3) SPARE_PREFIX='$(4)' \
+	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) LOG_DIR=$(CHAIN_LEVEL_DIR) chain-trace-run CHAIN_RUN_NAME=$(1) \
+	  CHAIN_ODB=$(or $(5),$(FINAL_ODB))
+endef
+
+.PHONY: chain-trace-run chain-trace-plant
+chain-trace-run:
+	$(call run_layout,flow/common/chain_check.tcl,$(CHAIN_RUN_NAME),$(CHAIN_ODB),$(CHAIN_LEVEL_DIR)/$(CHAIN_RUN_NAME).odb)
+
+chain-trace-plant:
+	$(call run_layout,tests/faults/chain_bypass.tcl,chain_bypass,$(FINAL_ODB),$(CHAIN_LEVEL_DIR)/fault/bypass.odb)
+
+chain-trace-level:
+	$(call need_layout,$(FINAL_ODB))
+	$(call need_layout,$(REPORT_DIR)/scan_chains.rpt)
+	@mkdir -p $(CHAIN_LEVEL_DIR)
+	@$(call chain_run,chains,$(REPORT_DIR)/scan_chains.rpt,$(CHAIN_LIMIT),$(SPARE_PREFIX)) > $(CHAIN_LEVEL_DIR)/chains.out 2>&1; \
+	  status=$$?; grep -h "^chain \|^CHAIN TRACE" $(CHAIN_LEVEL_DIR)/chains.log; exit $$status
+
+# $(1): run name, $(2) to $(4) as for chain_run, $(5): the fault it must
+# report, $(6): database as for chain_run
+define chain_fault
+	@$(call chain_run,$(1),$(2),$(3),$(4),$(6)) > $(CHAIN_LEVEL_DIR)/$(1).out 2>&1; status=$$?; \
+	  grep -h "^CHAIN TRACE F" $(CHAIN_LEVEL_DIR)/$(1).log | head -3; \
+	  if [ $$status -ne 0 ] && grep -q "^CHAIN TRACE FAULT: $(5)" $(CHAIN_LEVEL_DIR)/$(1).log; then \
+	    echo "selftest: $(1) stopped the chain trace"; \
+	  else echo "SELFTEST FAILED: $(CHAIN_LEVEL_DIR)/$(1).log (exit $$status)"; exit 1; fi
+endef
+
+chain-trace-fault:
+	$(call need_layout,$(FINAL_ODB))
+	$(call need_layout,$(REPORT_DIR)/scan_chains.rpt)
+	@rm -rf $(CHAIN_LEVEL_DIR)/fault && mkdir -p $(CHAIN_LEVEL_DIR)/fault
+	awk '/^#/ { print; next } $$2 == 0 && !done { first = $$0; next } \
+	  first != "" && !done { print $$1, 0, $$3; split(first, word); print word[1], 1, word[3]; done = 1; next } { print }' \
+	  $(REPORT_DIR)/scan_chains.rpt > $(CHAIN_LEVEL_DIR)/fault/swapped.rpt
+	$(call chain_fault,swapped,$(CHAIN_LEVEL_DIR)/fault/swapped.rpt,$(CHAIN_LIMIT),$(SPARE_PREFIX),scan chains differ)
+	$(call chain_fault,spare,$(REPORT_DIR)/scan_chains.rpt,$(CHAIN_LIMIT),$(CHAIN_FAULT_SPARES),spare flop)
+	$(call chain_fault,long,$(REPORT_DIR)/scan_chains.rpt,500,$(SPARE_PREFIX),chain [0-9]* holds [0-9]* flops$(comma) over 500)
+	CHAINS_EXPECTED=$(REPORT_DIR)/scan_chains.rpt $(MAKE) --no-print-directory LEVEL=$(LEVEL) \
+	  LOG_DIR=$(CHAIN_LEVEL_DIR) chain-trace-plant
+	$(call chain_fault,bypass,$(REPORT_DIR)/scan_chains.rpt,$(CHAIN_LIMIT),$(SPARE_PREFIX),1 clocked flops are on no chain,$(CHAIN_LEVEL_DIR)/fault/bypass.odb)
+
+# Flops on the slice's chains, named as if they were spares
+CHAIN_FAULT_SPARES ?= u_buffer.lane_data
+
+endif
 
 # ------------------------------------------------------------------------------
 # Spare cells
