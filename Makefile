@@ -230,6 +230,25 @@ handoff-selftest:
 	  else echo "SELFTEST FAILED: $(HANDOFF_FAULT_DIR)/ir.log (exit $$status)"; exit 1; fi
 
 # ------------------------------------------------------------------------------
+# Release figures
+# ------------------------------------------------------------------------------
+
+# This release's figures from both sign-off runs against release 1.2's, with
+# every slack loss over RELEASE_LOSS_PS listed for tracing
+RELEASE_BEFORE  ?= runs/release_1_2_figures.csv
+RELEASE_LOSS_PS ?= 50
+
+.PHONY: release-table
+
+release-table:
+	@mkdir -p $(BUILD)/release
+	$(PYTHON) scripts/release_table.py --extract tru_slice $(BUILD)/signoff/tru_slice/report.json \
+	    --extract tru_top $(BUILD)/signoff/tru_top/report.json \
+	    --source "the sign-off runs in $(BUILD)/signoff" --output $(BUILD)/release/figures.csv
+	$(PYTHON) scripts/release_table.py --before $(RELEASE_BEFORE) --after $(BUILD)/release/figures.csv \
+	    --loss-ps $(RELEASE_LOSS_PS) --output $(BUILD)/release/table.rst
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
