@@ -230,6 +230,20 @@ handoff-selftest:
 	  else echo "SELFTEST FAILED: $(HANDOFF_FAULT_DIR)/ir.log (exit $$status)"; exit 1; fi
 
 # ------------------------------------------------------------------------------
+# DRC with the kit's extra rules
+# ------------------------------------------------------------------------------
+
+# A release run leaves the kit's extra rules out at these sizes, so they run
+# once on each final GDS, the drc check alone, each in a folder of its own
+.PHONY: drc-extra
+
+drc-extra: final-top
+	@status=0; \
+	$(SIGNOFF) run signoff/tru_slice.drc_extra.toml --only drc --out $(BUILD)/signoff/drc_extra_slice || status=1; \
+	$(SIGNOFF) run signoff/tru_top.drc_extra.toml --only drc --out $(BUILD)/signoff/drc_extra_top || status=1; \
+	test $$status -eq 0 || { echo "FAILED: DRC with the extra rules"; exit 1; }
+
+# ------------------------------------------------------------------------------
 # Release figures
 # ------------------------------------------------------------------------------
 
