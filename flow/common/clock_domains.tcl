@@ -56,12 +56,16 @@ proc check_clock_domains {before} {
     foreach pin $pins {
         # A spare flop's clock pin is tied and must stay off every tree
         if {$spare_pattern ne "" && [string match $spare_pattern $pin]} {
+            set clocked 0
             foreach record [list $before $after] {
                 if {[dict exists $record $pin] && [llength [dict get $record $pin]] > 0} {
                     lappend faults "$pin: spare clock pin reached by [clock_names [dict get $record $pin]]"
+                    set clocked 1
                 }
             }
-            dict incr counts spare
+            if {!$clocked && [dict exists $after $pin]} {
+                dict incr counts spare
+            }
             continue
         }
         if {![dict exists $after $pin]} {
@@ -75,6 +79,21 @@ proc check_clock_domains {before} {
             lappend faults "$pin: [clock_names $clocks] after the tree, [clock_names [dict get $before $pin]] before it"
         } else {
             dict incr counts $clocks
+        }
+    }
+
+    # Unclocked pins must be exactly the spare flops' clock pins
+    if {$spare_pattern ne ""} {
+        set expected 0
+        foreach entry $::env(SPARE_GROUP) {
+            lassign [split $entry =] master count
+            if {[string match *_sdf* $master]} {
+                incr expected [expr {$count * $::env(SPARE_GROUPS)}]
+            }
+        }
+        set unclocked [expr {[dict exists $counts spare] ? [dict get $counts spare] : 0}]
+        if {$unclocked != $expected} {
+            lappend faults "spare flops: $unclocked clock pins without a clock, $expected expected"
         }
     }
 
