@@ -250,20 +250,30 @@ equivalence-slice:
 check-floorplan:
 	$(MAKE) --no-print-directory LEVEL=tru_slice floorplan-rules
 
-# The spare rule's case holds two groups, one short of a NAND and a NOR,
-# with a misnamed cell, a tie that also drives a register, the flop's clock
-# on clk_core and on a chain, and a register 1 mm from both groups
+# Planted spare cases: two groups and two registers that pass as they are in
+# spares_good, and in each folder of spares_bad one fault that must fail its
+# own rule and no other
+SPARE_CASE_FLAGS = --spares-only --after-tree --config flow/tru_slice/config.mk \
+  --registers tests/cases/floorplan_bad/registers.rpt \
+  --set SPARE_GROUPS=2 --set 'SPARE_TAP_CELLS=clk_tap_*' --set SPARE_TAP_CLEARANCE=30
+SPARE_CASES := $(notdir $(wildcard tests/cases/spares_bad/*))
+
 check-floorplan-selftest:
 	$(PYTHON) scripts/check_floorplan.py --expect-fail keepout,utilization,orientation,pins,layers,scan \
 	    --config flow/tru_slice/config.mk \
 	    --registers tests/cases/floorplan_bad/registers.rpt \
 	    tests/cases/floorplan_bad/tru_slice.def
-	$(PYTHON) scripts/check_floorplan.py \
-	    --expect-fail spare_count,spare_name,spare_tie,spare_clock,spare_chain,spare_distance \
-	    --config flow/tru_slice/config.mk \
-	    --registers tests/cases/floorplan_bad/registers.rpt \
-	    --chains tests/cases/spares_bad/scan_chains.rpt \
-	    tests/cases/spares_bad/tru_slice.def
+	$(PYTHON) scripts/check_floorplan.py $(SPARE_CASE_FLAGS) \
+	    --chains tests/cases/spares_good/scan_chains.rpt tests/cases/spares_good/tru_slice.def
+	@test -n "$(SPARE_CASES)" || { echo "no planted spare case in tests/cases/spares_bad"; exit 1; }
+	@for case in $(SPARE_CASES); do \
+	  echo "planted case $$case"; \
+	  output=$$($(PYTHON) scripts/check_floorplan.py $(SPARE_CASE_FLAGS) --expect-fail $$case \
+	    --chains tests/cases/spares_bad/$$case/scan_chains.rpt tests/cases/spares_bad/$$case/tru_slice.def 2>&1); \
+	  status=$$?; \
+	  printf '%s\n' "$$output" | grep -E '^(FAIL|self-test)|Error'; \
+	  test $$status -eq 0 || exit 1; \
+	done
 
 # ==============================================================================
 # One level, by LEVEL=name

@@ -361,7 +361,7 @@ floorplan-final:
 	$(call need_layout,build/tru_top/final/tru_top.def)
 	python3 scripts/check_floorplan.py --config flow/tru_slice/config.mk \
 	  --registers build/tru_slice/reports/synth_registers.rpt \
-	  --chains build/tru_slice/reports/scan_chains.rpt build/tru_slice/final/tru_slice.def
+	  --chains build/tru_slice/reports/scan_chains.rpt --after-tree build/tru_slice/final/tru_slice.def
 	python3 scripts/check_floorplan.py --config flow/tru_top/config.mk \
 	  --registers build/tru_top/reports/synth_registers.rpt \
-	  --chains build/tru_top/reports/scan_chains.rpt build/tru_top/final/tru_top.def
+	  --chains build/tru_top/reports/scan_chains.rpt --after-tree build/tru_top/final/tru_top.def

@@ -79,13 +79,33 @@ def read_lef_pins(paths):
             for macro, entries in pins.items()}
 
 
+def read_lef_supplies(paths):
+    """Power and ground pins of each macro."""
+    supplies = {}
+    for path in paths:
+        macro = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro, pin = words[1], None
+                    supplies[macro] = {}
+                elif macro and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif pin and len(words) >= 2 and words[0] == "USE" and words[1].rstrip(";") in ("POWER", "GROUND"):
+                    supplies[macro][pin] = words[1].rstrip(";")
+                elif pin and len(words) >= 2 and words[0] == "END" and words[1] == pin:
+                    pin = None
+    return supplies
+
+
 # ------------------------------------------------------------------------------
 # DEF
 # ------------------------------------------------------------------------------
 
 def read_def(path):
     design = {"components": [], "pins": [], "blockages": [], "special_layers": set(),
-              "net_layers": set()}
+              "net_layers": set(), "status": {}, "supplies": {}}
     with open(path) as handle:
         text = handle.read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -99,6 +119,7 @@ def read_def(path):
         if match:
             name, master, status, x, y, orient = match.groups()
             design["components"].append((name, master, int(x) / units, int(y) / units, ORIENT_DEF[orient]))
+            design["status"][name] = status
         elif re.search(r"-\s+\S+\s+\S+", entry):
             name = entry.split()[1]
             design["components"].append((name, entry.split()[2], None, None, None))
@@ -128,6 +149,13 @@ def read_def(path):
     section = re.search(r"SPECIALNETS \d+ ;(.*?)END SPECIALNETS", text, re.S)
     if section:
         design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW|\+ LAYER)\s+(\w+)", section.group(1)))
+        for entry in re.split(r";\s*\n", section.group(1)):
+            name = re.match(r"\s*-\s+(\S+)", entry)
+            if name:
+                head = re.split(r"\s\+\s", entry, maxsplit=1)[0]
+                for comp, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+                    if comp != "PIN":
+                        design["supplies"].setdefault((comp.replace("\\", ""), pin), []).append(name.group(1))
     section = re.search(r"\nNETS \d+ ;(.*?)END NETS", text, re.S)
     design["nets"] = {}
     if section:
@@ -279,13 +307,14 @@ def check(design, config, sizes, registers, limits):
 # Spare groups
 # ------------------------------------------------------------------------------
 
-def check_spares(design, config, sizes, pins, chains):
-    """Spare groups: count by type, names, ties, clock, chains and distance."""
+def check_spares(design, config, sizes, pins, supplies, chains, after_tree):
+    """Spare groups: cells, names, ties, clock, chains, supply, box, status, taps and reach."""
     failures = []
     prefix = config["SPARE_PREFIX"]
     tie_cell, tie_port = config["TIELO_CELL_AND_PORT"].split()
     tie_fanout = int(config["TIE_FANOUT"])
     rule = float(config["SPARE_DISTANCE"])
+    box_width, box_height = (float(value) for value in config["SPARE_GROUP_BOX"].split())
     wanted = {}
     for entry in config["SPARE_GROUP"].split():
         master, count = entry.split("=")
@@ -320,6 +349,22 @@ def check_spares(design, config, sizes, pins, chains):
                                  f"{wanted.get(master, 0)} wanted"))
     print("spares by type: " + ", ".join(f"{master} {count}" for master, count in sorted(totals.items())))
 
+    # Placement status and supplies
+    power = config["SPARE_SUPPLY"]
+    ground = config.get("SPARE_GROUND", "VSS")
+    for group, members in sorted(groups.items()):
+        for member in members:
+            name, master = member[0], member[1]
+            status = design["status"].get(name)
+            if status not in ("FIRM", "FIXED"):
+                failures.append(("spare_status", f"{name} is {status or 'not placed'}, not FIRM or FIXED"))
+            for pin, use in supplies.get(master, {}).items():
+                nets = design["supplies"].get((name, pin)) or design["supplies"].get(("*", pin), [])
+                expected = power if use == "POWER" else ground
+                if nets != [expected]:
+                    failures.append(("spare_supply", f"{name}/{pin} is on {' and '.join(nets) or 'no supply'}, "
+                                     f"not {expected}"))
+
     # Ties: every input on a tie net of its own group, outputs open
     nets_of = {}
     for net, terms in design["nets"].items():
@@ -347,25 +392,63 @@ def check_spares(design, config, sizes, pins, chains):
                         rule_name = "spare_clock" if pin == "CLK" else "spare_tie"
                         failures.append((rule_name, f"{name}/{pin} is on {net or 'no net'}, not on a tie of group {group}"))
                 elif net is not None and len(design["nets"].get(net, [])) > 1:
-                    failures.append(("spare_tie", f"output {name}/{pin} drives {net}"))
+                    failures.append(("spare_output", f"output {name}/{pin} drives {net}"))
 
-    # Chains
+    # Chains: no spare flop on a chain, every other flop on one
+    registers = [c for c in design["components"] if c[1].startswith("sg13g2_sdf") and not c[0].startswith(prefix)]
     if chains is None:
-        failures.append(("spare_chain", "no scan chain report to check the spare flops against"))
+        failures.append(("spare_chain", "no scan chain report to check the flops against"))
     else:
         chained = [name for name in chains if name.startswith(prefix)]
         if chained:
             failures.append(("spare_chain", f"{len(chained)} spare flops are on a scan chain, such as {chained[0]}"))
+        listed = set(chains)
+        off_chain = [c[0].replace("\\", "") for c in registers if c[0].replace("\\", "") not in listed]
+        print(f"chains: {len(registers) - len(off_chain)} of {len(registers)} flops outside the spares on a chain")
+        if off_chain:
+            failures.append(("chain_member", f"{len(off_chain)} flops are on no scan chain, such as {off_chain[0]}"))
 
-    # Register to group distance
-    centres = {}
+    # Group outlines
+    outlines = {}
     for group, members in groups.items():
         boxes = [footprint(member, sizes) for member in members if member[2] is not None and member[1] in sizes]
         if boxes:
-            centres[group] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
-                              (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
-    registers = [c for c in design["components"] if c[1].startswith("sg13g2_sdf") and not c[0].startswith(prefix)
-                 and c[2] is not None]
+            outlines[group] = (min(b[0] for b in boxes), min(b[1] for b in boxes),
+                               max(b[2] for b in boxes), max(b[3] for b in boxes))
+    for group, (x0, y0, x1, y1) in sorted(outlines.items()):
+        if x1 - x0 > box_width + 1e-6 or y1 - y0 > box_height + 1e-6:
+            failures.append(("spare_box", f"group {group} spans {x1 - x0:.2f} x {y1 - y0:.2f} um, "
+                             f"over {box_width:g} x {box_height:g} um"))
+    centres = {group: ((x0 + x1) / 2, (y0 + y1) / 2) for group, (x0, y0, x1, y1) in outlines.items()}
+
+    # Clock taps, trunk and delay buffers of the tree stage
+    patterns = config.get("SPARE_TAP_CELLS", "").split()
+    if patterns:
+        clearance = float(config["SPARE_TAP_CLEARANCE"])
+        taps = [c for c in design["components"] if c[2] is not None and c[1] in sizes
+                and any(fnmatch.fnmatchcase(c[0], pattern) for pattern in patterns)]
+        if not taps and after_tree:
+            failures.append(("spare_tap", f"no clock tap or trunk cell ({' '.join(patterns)}) in a layout after the tree"))
+        elif not taps:
+            print("spares: no clock tap or trunk cell yet, tap clearance not measured before the tree")
+        else:
+            nearest, nearest_pair = None, None
+            for tap in taps:
+                box = footprint(tap, sizes)
+                x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+                for group, (x0, y0, x1, y1) in outlines.items():
+                    gap = math.hypot(max(x0 - x, 0, x - x1), max(y0 - y, 0, y - y1))
+                    if nearest is None or gap < nearest:
+                        nearest, nearest_pair = gap, (tap[0], group)
+                    if gap < clearance:
+                        failures.append(("spare_tap", f"group {group} is {gap:.1f} um from {tap[0]}, "
+                                         f"within {clearance:g} um"))
+            if nearest is not None:
+                print(f"spares: {len(taps)} clock tap and trunk cells, nearest {nearest:.1f} um "
+                      f"({nearest_pair[0]} to group {nearest_pair[1]}), clearance {clearance:g} um")
+
+    # Register to group distance
+    registers = [c for c in registers if c[2] is not None]
 
     # After global placement a register may still lie on a macro, where it
     # has no site; it is measured once it is legalized
@@ -382,16 +465,43 @@ def check_spares(design, config, sizes, pins, chains):
     if not centres or not registers:
         failures.append(("spare_distance", f"{len(centres)} placed groups and {len(registers)} registers to measure"))
         return failures
+
+    # The rule is Euclidean; the Manhattan figure bounds an ECO net's wire
     worst, worst_name = 0.0, None
+    worst_manhattan, manhattan_name = 0.0, None
+    reach = {}
     for register in registers:
         box = footprint(register, sizes)
         x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-        nearest = min(math.hypot(x - cx, y - cy) for cx, cy in centres.values())
+        distances = {group: math.hypot(x - cx, y - cy) for group, (cx, cy) in centres.items()}
+        nearest = min(distances.values())
+        manhattan = min(abs(x - cx) + abs(y - cy) for cx, cy in centres.values())
+        reach[register[0].replace("\\", "")] = (sorted(group for group, distance in distances.items() if distance <= rule), nearest)
         if nearest > worst:
-            worst, worst_name = nearest, register[0]
-    print(f"spares: {len(groups)} groups, worst register distance {worst:.1f} um ({worst_name}), rule {rule:.0f} um")
+            worst, worst_name = nearest, register[0].replace("\\", "")
+        if manhattan > worst_manhattan:
+            worst_manhattan, manhattan_name = manhattan, register[0].replace("\\", "")
+    print(f"spares: {len(groups)} groups, worst register distance {worst:.1f} um Euclidean ({worst_name}), "
+          f"{worst_manhattan:.1f} um Manhattan ({manhattan_name}), rule {rule:.0f} um Euclidean")
     if worst > rule:
         failures.append(("spare_distance", f"{worst_name} is {worst:.1f} um from the nearest group, over {rule:.0f} um"))
+
+    # Groups in reach of each register, and what the least served one reaches
+    histogram = {}
+    for groups_in_reach, _ in reach.values():
+        histogram[min(len(groups_in_reach), 4)] = histogram.get(min(len(groups_in_reach), 4), 0) + 1
+    fewest = min(len(entry[0]) for entry in reach.values())
+    print(f"spares: groups in reach of a register, at least {fewest}: " + ", ".join(
+        f"{'4 or more' if count == 4 else count} {100.0 * histogram[count] / len(reach):.1f} %"
+        for count in sorted(histogram)))
+    least = max((name for name in reach), key=lambda name: (-len(reach[name][0]), reach[name][1]))
+    cells = {}
+    for group in reach[least][0]:
+        for member in groups[group]:
+            if member[1] != tie_cell:
+                cells[member[1]] = cells.get(member[1], 0) + 1
+    print(f"spares: least served register {least}, {len(reach[least][0])} groups in reach "
+          f"({', '.join(reach[least][0])}): " + ", ".join(f"{master} {count}" for master, count in sorted(cells.items())))
     return failures
 
 
@@ -425,11 +535,20 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--registers", required=True)
     parser.add_argument("--chains", help="scan chain report, for the spare rule")
+    parser.add_argument("--after-tree", action="store_true",
+                        help="the layout has its clock tree, so the clock taps must be found")
+    parser.add_argument("--spares-only", action="store_true",
+                        help="only the spare rules, for the planted spare cases")
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
+                        help="a setting over the config file's, for the planted cases")
     parser.add_argument("--expect-fail", default="",
                         help="rules that must fail, for the self-test (comma-separated)")
     args = parser.parse_args()
 
     config = read_config(args.config)
+    for setting in args.set:
+        name, value = setting.split("=", 1)
+        config[name] = value
     lefs = [config["TECH_LEF"], config["SC_LEF"]] + config.get("ADDITIONAL_LEFS", "").split()
     limits_path = os.path.join("signoff", f"{config['DESIGN_NAME']}.limits.toml")
     with open(limits_path, "rb") as handle:
@@ -437,18 +556,27 @@ def main():
 
     design = read_def(args.def_file)
     sizes = read_lef_sizes(lefs)
-    failures = check(design, config, sizes, read_registers(args.registers), limits)
+    failures = [] if args.spares_only else check(design, config, sizes, read_registers(args.registers), limits)
     if config.get("SPARE_PREFIX"):
         chains = read_chains(args.chains) if args.chains else None
-        failures += check_spares(design, config, sizes, read_lef_pins(lefs), chains)
+        failures += check_spares(design, config, sizes, read_lef_pins(lefs), read_lef_supplies(lefs),
+                                 chains, args.after_tree)
+    elif args.spares_only:
+        failures.append(("spare_count", "no SPARE_PREFIX in the settings"))
     for rule, text in failures:
         print(f"FAIL {rule}: {text}")
 
-    if args.expect_fail:
+    # A planted spare case must fail on its own rule and on no other
+    if args.expect_fail is not None and args.expect_fail != "":
         expected = set(args.expect_fail.split(","))
-        missed = expected - {rule for rule, _ in failures}
+        failed = {rule for rule, _ in failures}
+        missed = expected - failed
         if missed:
             print(f"self-test: rules that did not fail: {', '.join(sorted(missed))}")
+            return 1
+        if args.spares_only and failed - expected:
+            print(f"self-test: rules that failed besides {', '.join(sorted(expected))}: "
+                  f"{', '.join(sorted(failed - expected))}")
             return 1
         print(f"self-test: the bad floorplan fails as expected ({', '.join(sorted(expected))})")
         return 0

@@ -136,9 +136,12 @@ export SPARE_DISTANCE         = 150
 export SPARE_SUPPLY           = VDD_AON
 export SPARE_GROUP_BOX        = 40 8
 
-# No group within this distance of a clock tap, trunk or delay buffer, which
-# the tree stage places at planned sites and holds there
+# No group within SPARE_TAP_CLEARANCE of a clock tap, trunk or delay buffer,
+# which the tree stage places at planned sites and holds there. The groups
+# keep SPARE_TAP_MARGIN from each trunk column's centre line, since the taps
+# and their delay buffers stand up to 6 um off it.
 export SPARE_TAP_CLEARANCE    = 30
+export SPARE_TAP_MARGIN       = 40
 export SPARE_TAP_CELLS        = clk_tap_* clk_trunk_*
 
 # ------------------------------------------------------------------------------

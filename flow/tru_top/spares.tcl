@@ -48,11 +48,11 @@ set east [tcl::mathfunc::max {*}$xs]
 # The tree stage puts a clock tap and its delay buffers at the centre of each
 # trunk column and holds them there. Over the SRAMs the taps and the groups
 # both move to the rows between them, where the row offset below no longer
-# parts them, so no group is placed within SPARE_TAP_CLEARANCE of a column
+# parts them, so no group is placed within SPARE_TAP_MARGIN of a column
 # centre.
 set core   [$block getCoreArea]
 set step   [expr {double([$core dx]) / $::env(TRUNK_COLUMNS)}]
-set margin [expr {round($::env(SPARE_TAP_CLEARANCE) * $dbu)}]
+set margin [expr {round($::env(SPARE_TAP_MARGIN) * $dbu)}]
 for {set column 0} {$column < $::env(TRUNK_COLUMNS)} {incr column} {
     set centre [expr {round([$core xMin] + ($column + 0.5) * $step)}]
     lappend obstacles [list [expr {$centre - $margin}] $spine_bottom [expr {$centre + $margin}] $spine_top]
