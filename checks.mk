@@ -335,25 +335,34 @@ eco1-checks:
 # Spare cells
 # ------------------------------------------------------------------------------
 
-# ECO 1's added cells with the register each is charged to, written once from
-# the ECO's layout of release 1.2 and kept in scripts/, since later builds
-# hold no ECO 1 layout
+# ECO 1's added cells at their sites in the ECO's layout of release 1.2,
+# written once and kept in scripts/, since later builds hold no ECO 1 layout.
+# The top's floorplan is that of release 1.1, so the sites carry over.
 ECO1_CHARGES := scripts/eco1_added_cells.txt
-ECO1_LEFS     = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+ECO1_DEF     ?= build/tru_top_eco1/final/tru_top.def
+ECO1_CELLS   ?= build/tru_top_eco1/reports/eco1_cells.rpt
+ECO1_LEFS     = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                 $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef build/tru_slice/final/tru_slice.lef
 
-.PHONY: eco1-charges spare-fit floorplan-final
+.PHONY: eco1-charges spare-fit spare-fit-selftest floorplan-final
 
 eco1-charges:
-	$(call need_layout,build/tru_top_eco1/final/tru_top.v)
-	python3 scripts/eco1_charges.py --cells build/tru_top_eco1/reports/eco1_cells.rpt \
-	  --netlist build/tru_top_eco1/final/tru_top.v --lef $(ECO1_LEFS) --output $(ECO1_CHARGES)
+	$(call need_layout,$(ECO1_DEF))
+	python3 scripts/eco1_charges.py --cells $(ECO1_CELLS) --def $(ECO1_DEF) --lef $(ECO1_LEFS) \
+	  --output $(ECO1_CHARGES)
 
-# How many of those cells the top's spare groups would have held
-spare-fit:
+# How many of those cells the top's spare groups would have held, greedily
+# and at most
+spare-fit: spare-fit-selftest
 	$(call need_layout,build/tru_top/final/tru_top.def)
 	python3 scripts/spare_fit.py --cells $(ECO1_CHARGES) --def build/tru_top/final/tru_top.def \
 	  --config flow/tru_top/config.mk
+
+# Three XOR2 cells and three groups, of which greedy places two and the
+# exact allocation all three
+spare-fit-selftest:
+	python3 scripts/spare_fit.py --cells tests/cases/spare_fit_greedy/cells.txt \
+	  --def tests/cases/spare_fit_greedy/tru_slice.def --config flow/tru_slice/config.mk --expect 2,3
 
 # The floorplan rules, spare groups included, on both final layouts
 floorplan-final:
