@@ -580,6 +580,20 @@ $(FINAL_PICTURE): $(FINAL_ODB) flow/common/picture.tcl
 	@mkdir -p $(@D)
 	$(call run_picture,flow/common/picture.tcl)
 
+# The top's spine with its cells and spare groups, for the floorplan document
+SPINE_PICTURE := $(LEVEL_DIR)/pictures/$(LEVEL)_spine.png
+
+.PHONY: spine-picture
+spine-picture: $(SPINE_PICTURE)
+
+$(SPINE_PICTURE): export PICTURE_DEF := $(FINAL_DIR)/$(DESIGN_NAME).def
+$(SPINE_PICTURE): export PICTURE := $(SPINE_PICTURE)
+$(SPINE_PICTURE): export PICTURE_WIDTH := 1600
+$(SPINE_PICTURE): export PICTURE_SPINE := 1
+$(SPINE_PICTURE): $(FINAL_ODB) flow/common/picture.tcl
+	@mkdir -p $(@D)
+	$(call run_picture,flow/common/picture.tcl)
+
 # ------------------------------------------------------------------------------
 # CI flow checks
 # ------------------------------------------------------------------------------

@@ -632,7 +632,9 @@ The group holds the cell types that a functional fix in this design needs,
 in the proportions that ECO 1 used. ECO 1 added 321 cells (run 23): 297 in
 the copied cones and the ten new flops, and 24 repair buffers. Each of them
 can be rebuilt from the group's types, as given in the table below, which
-takes 522 spare cells.
+takes 522 spare cells. The mapping holds the function, not the drive, so an
+ECO 1 cell of drive 2 maps onto the group's drive 1 cells. ``sg13g2_buf_8``
+has no match in the group and counts as unfit.
 
 =====================  =====  =====================================
 ECO 1 type             Added  Spare cells for one
@@ -643,7 +645,8 @@ nand2                  30     nand2
 o21ai                  26     o21ai
 a21oi                  24     a21oi
 nor3                   19     2 nor2, inv
-buf                    42     buf
+buf                    39     buf
+buf_8                  3      none
 and2                   15     nand2, inv
 xnor2                  11     xor2, inv
 nor2b                  11     nor2, inv
@@ -665,11 +668,16 @@ and4                   1      2 nand2, nor2
 
 Inverters make 30 % of those cells, NOR2 and NAND2 21 % each, AOI21 10 %,
 buffers 8 %, OAI21 5 %, XOR2 4 % and flops 2 %. The group follows these
-shares with at least one cell of every type, as given in the table below.
-The flop is the flow's own scan flop with reset. Every input is tied low
-through one of the group's six ``sg13g2_tielo`` cells, eight pins at most a
-tie, which keeps every tie net inside the fanout limit. The flop is
-therefore held in reset with its clock pin tied, and every output is open.
+shares with at least one cell of every type, and adds one ``sg13g2_tiehi``
+and one ``sg13g2_antennanp``, as given in the table below. The flop is the
+flow's own scan flop with reset. Every input, the diode's included, is tied
+low through one of the group's six ``sg13g2_tielo`` cells, eight pins at most
+a tie. The flop is therefore held in reset with its clock pin tied, and every
+output is open. The tie-high cell gives an ECO a logic 1 inside the group
+(a register without reset, a mux select), and its output stays open until it
+is used. The diode lets a metal-only ECO protect a long new net, because
+the router's antenna repair would otherwise insert a diode, which is a
+base-layer change.
 
 ==================  =====  ====  ==========
 Cell                Count  Pins  Area (um2)
@@ -683,51 +691,52 @@ sg13g2_mux2_1       1      3     18.14
 sg13g2_xor2_1       1      2     14.52
 sg13g2_inv_1        6      6     32.66
 sg13g2_buf_2        2      2     18.14
+sg13g2_tiehi        1      \-    7.26
+sg13g2_antennanp    1      1     5.44
 sg13g2_tielo        6      \-    43.55
-Group               28     43    275.79
+Group               30     44    288.49
 ==================  =====  ====  ==========
 
-A group is laid in two abutting rows, 38.4 um long. The lower row holds the
-flop, the multiplexer, the XOR, the AOI and OAI gates and three ties, and
-the upper row the NANDs, NORs, inverters, buffers and the other three ties,
-so that no tie net leaves its row.
+A group is laid in two abutting rows. The lower row holds the flop, the
+multiplexer, the diode, the XOR, the AOI and OAI gates and three ties
+(39.84 um), and the upper row the NANDs, NORs, inverters, buffers, the
+tie-high cell and the other three ties (36.48 um), so that no tie net leaves
+its row. The group's outline is therefore 39.84 x 7.56 um, which the spare
+rule holds within 40 x 8 um (``SPARE_GROUP_BOX``).
 
 5.2 Amount
 ----------
 
 The amount is about 2 % of each level's standard-cell area in release 1.2,
-as derived in the table below. The group count is then set by the placement
-rule of section 5.3.
+as derived in the table below. The group count is set by the placement rule
+of section 5.3, and the tie-high cell and the diode add 4.6 % to a group.
 
 =================================  ==============  ==============
 Figure                             Slice           Top
 =================================  ==============  ==============
 Standard cells of release 1.2      419,872 um2     658,716 um2
 2 % of them                        8,397 um2       13,174 um2
-Groups of 275.79 um2 in 2 %        30.4            47.8
+Groups of 288.49 um2 in 2 %        29.1            45.7
 Groups placed                      32              48
-Spare cells                        896             1,344
-Spare area                         8,825 um2       13,238 um2
-Share of release 1.2's cells       2.10 %          2.01 %
+Spare cells                        960             1,440
+Spare area                         9,232 um2       13,848 um2
+Share of release 1.2's cells       2.20 %          2.10 %
 =================================  ==============  ==============
 
 The utilization of the final layouts is given with and without the spares in
-the table below (run of release 2.0, section 5.6). It is counted as in
-section 4, cells and macros over the core less the keep-out in the slice and
-less the slices at the top.
+the table below (release 2.0, section 5.6). It is counted as in section 4,
+cells and macros over the core less the keep-out in the slice and less the
+slices at the top.
 
 =====================================  ==============  ==============
 Figure                                 Slice           Top
 =====================================  ==============  ==============
-Standard cells, final                  423,849 um2     668,171 um2
-Utilization with spares                52.1 %          41.7 %
-Utilization without spares             51.7 %          41.1 %
-Die against the 3:2 outline at 52 %    0.997           \-
+Standard cells, final                  425,535 um2     672,086 um2
+Utilization with spares                52.2 %          41.9 %
+Utilization without spares             51.8 %          41.2 %
 =====================================  ==============  ==============
 
-The slice keeps its outline of 3,610 sites by 306 rows. Its die stays
-within the band of 0.95 to 1.05 of the outline goal, which counts the spares
-as cells.
+The slice keeps its outline of 3,610 sites by 306 rows.
 
 5.3 Placement
 -------------
@@ -748,41 +757,74 @@ In the slice there are three regions:
 * The two SRAM channels, found from the SRAM pairs. Three groups stand on
   the middle rows of each channel between the lane registers, spread from
   the westmost lane register to the column's east edge
-  (``SPARE_CHANNEL_GROUPS``). The lane registers at the channel mouths lie
-  within the field's first column.
+  (``SPARE_CHANNEL_GROUPS``).
 * The rows above the SRAM column, where part of the input stage sits, with
   two groups over its registers (``SPARE_ABOVE_GROUPS``).
 
 At the top all registers lie in the spine, which is found between the north
-and south slice rows. The register file, ring node, link, sequencer, merger
-and clamps stand along it, so the groups form two lines of 24 over the
-registers' extent (``SPARE_LINE_GROUPS``), at a pitch of about 145 um. The
-lines lie at a quarter and three quarters of the spine height, moved 3 rows
-towards the long edges (``SPARE_LINE_OFFSET_ROWS``). The tree stage puts the
-clock taps and their delay buffers at exactly a quarter and three quarters,
-centred on the eight trunk columns, and holds them there. Over the SRAMs
-both move to the rows between them, where a group once took a tap's site and
-stopped the tree stage, so no group is placed within 30 um of a trunk
-column's centre line.
+and south slice rows. The groups form two lines of 24 over the registers'
+extent (``SPARE_LINE_GROUPS``), at a quarter and three quarters of the spine
+height, moved 3 rows towards the long edges (``SPARE_LINE_OFFSET_ROWS``).
+The tree stage puts the clock taps and their delay buffers at exactly a
+quarter and three quarters, centred on the eight trunk columns, and holds
+them there. Over the SRAMs both move to the rows between them, where the row
+offset no longer parts them. Every group therefore keeps 40 um from a trunk
+column's centre line (``SPARE_TAP_MARGIN``), so that the built taps, which
+stand up to 6 um off the line with their delay buffers, are at least 30 um
+from every group (``SPARE_TAP_CLEARANCE``). With a margin of 30 um the
+first build left five groups 24.2 to 28.7 um from a tap or delay buffer.
+The spine with its groups marked is drawn in ``doc/tru_top_spine.png``.
 
 5.4 Distance rule
 -----------------
 
 The distance of a register to a group is taken from the register's centre to
-the centre of the group's outline. The rule is 150 um at both levels
-(``SPARE_DISTANCE``). In the slice it is the lattice's worst case, the
-channel's half pitch of 129 um and a lane register 72 um off the middle
-line, which gives 148 um. At the top the lattice leaves 136 um (72.6 um of
-half pitch and 115.3 um to the spine edge), and a group that keeps clear of a
-trunk column moves up to 49 um along its line, which the rule covers. The
-worst distances measured on the final layouts are given in the table below.
+the centre of the group's outline. The rule is Euclidean and is 150 um at
+both levels (``SPARE_DISTANCE``). It is taken from the built lattices, not
+from the planned ones:
 
-======  ==========  ==============  ============================================
-Level   Rule (um)   Worst (um)      Register
-======  ==========  ==============  ============================================
-Slice   150         148.9           ``u_buffer.lane_data[128]``, a lane register
-Top     150         142.2           ``u_merger.u_reader.syncing[1]``
-======  ==========  ==============  ============================================
+* In the slice the worst case is a lane register in an SRAM channel, half
+  the channel pitch (129 um) along the channel from its group and 72 um off
+  the middle line, 148.7 um on the final layout.
+* At the top the line pitch is 144.1 um west of the SRAMs. The five groups
+  of each line over the SRAMs move to the rows between them (y = 1,330.6 and
+  1,489.3 um against 1,292.8 and 1,523.3 um), and the 40 um margin moves the
+  groups beside each trunk column by up to 60 um along the line. The worst
+  register, ``u_merger.u_reader.head_time[161]`` beside the SRAMs, reaches
+  only group 18 (2,755.9, 1,292.8) and is 149.4 um from it.
+
+The top therefore keeps only 0.6 um to the rule, and a changed placement of
+the merger can break it, which the spare rule then reports. The routed
+length of an ECO net is nearer the Manhattan distance, which the check prints
+next to the rule's figure. The figures of the final layouts are given in the
+table below.
+
+======  ==========  ===============  ===============  ==============================================
+Level   Rule (um)   Euclidean (um)   Manhattan (um)   Worst register (Euclidean)
+======  ==========  ===============  ===============  ==============================================
+Slice   150         148.7            205.3            ``u_buffer.lane_data[128]``
+Top     150         149.4            207.2            ``u_merger.u_reader.head_time[161]``
+======  ==========  ===============  ===============  ==============================================
+
+A register near a lattice point reaches only the one group there. The shares
+of registers by the number of groups within the rule are given in the table
+below. Where only one group is in reach, the ECO has one flop, one XOR2, one
+multiplexer, two AOI21, one OAI21, four NAND2, four NOR2, six inverters and
+two buffers. That covers an enabled register with reset, one comparator bit,
+a changed select or a polarity, but no two-flop synchronizer, no second
+register and no 8-bit group compare. Such a fix needs groups from beyond
+the rule and a longer net, which must then be timed as in the integration
+notes. The amount was not raised, because about 2 % of the cell area is
+already spent. Half the slice's registers reach one group only.
+
+===========================  ======  ======
+Groups in reach              Slice   Top
+===========================  ======  ======
+1                            49.4 %  9.1 %
+2                            49.3 %  77.7 %
+3                            1.2 %   9.2 %
+4 or more                    0.1 %   4.0 %
+===========================  ======  ======
 
 5.5 Insertion and checks
 ------------------------
@@ -802,9 +844,12 @@ Tie sharing         the gates and ties are dont_touch, whose ties the sharing
                     leaves alone
 Repair              gates and ties are dont_touch and never resized or
                     removed; the flop has only constant inputs
+Dead cells          cells named ``spare_*`` are kept by the removal of cells
+                    that drive nothing
 Clock tree          the flop's clock pin is on a tie net, not on a clock net;
-                    the clock-domain guard of the tree stage stops when a spare
-                    clock pin has a clock before or after the tree
+                    the clock-domain guard stops when a spare clock pin has a
+                    clock or when the pins without a clock are not exactly the
+                    spare flops' (32 in the slice, 48 at the top)
 Parasitic checks    the open outputs drive no net, so the flow's annotation
                     checks leave them out of the count of drivers without
                     parasitics
@@ -816,119 +861,128 @@ master without its ``sg13g2_`` prefix and K the index in the group, so
 ``get_cells spare_*`` finds them all and ``get_cells spare_07_*`` one group.
 
 The floorplan rules (``scripts/check_floorplan.py``, run by ``make
-check-floorplan``, the CI flow and ``make checks``) check the spares of a
-placed or final layout. They fail on a group that does not hold exactly the
-group's cells, a spare cell that is not named after its master, an input
-that is not on a tie of its own group, a tie with more than eight pins or a
-load outside its group, an output that drives a net, a flop clock that is
-not tied, a spare flop in the chain report, and a register farther from
-every group than the rule. ``make check-floorplan-selftest`` runs them on
-``tests/cases/spares_bad``, which holds one fault of each kind, and each
-must fail.
+check-floorplan``, the CI flow and ``make floorplan-final``) check the spares
+of a placed or final layout. Each rule and its planted case in
+``tests/cases/spares_bad`` are given in the table below. ``make
+check-floorplan-selftest`` runs every case, which must fail its own rule and
+no other, and ``tests/cases/spares_good``, which must pass.
+
+==================  ==========================================================
+Rule                Fails on
+==================  ==========================================================
+``spare_count``     a group that does not hold exactly the group's cells, or a
+                    wrong number of groups
+``spare_name``      a spare cell not named after its master
+``spare_tie``       an input not on a tie of its own group, or a tie with a
+                    load outside its group or more than eight loads
+``spare_output``    a spare output that drives a net
+``spare_clock``     a flop clock that is not tied
+``spare_chain``     a spare flop in the chain report
+``chain_member``    a flop outside the spares that is on no chain
+``spare_supply``    a spare whose power pin is not on ``SPARE_SUPPLY``
+                    (VDD_CAP in the slice, VDD_AON at the top) or whose ground
+                    pin is not on VSS, as the DEF connects them
+``spare_box``       a group outline over 40 x 8 um
+``spare_status``    a spare that is not FIRM or FIXED
+``spare_tap``       a group within 30 um of a clock tap, trunk or delay buffer
+                    (``clk_tap_*``, ``clk_trunk_*``) of a layout after the
+                    tree; such a layout without any of them also fails
+``spare_distance``  a register farther from every group than the rule
+==================  ==========================================================
+
+The rule also prints the worst Manhattan distance, the shares of section 5.4
+and the cells in reach of the register that reaches the fewest groups.
 
 5.6 Results
 -----------
 
-Both levels were built from the RTL of release 1.1 to GDS at 4 threads by
-``make final-top``. A second build of the top from its synthesis gave the
-same final DEF byte for byte. The flow's worst slacks at each stage are
-given in the table below against the release 1.2 build, in ns, at the slow
-corner for setup and at the fast corner for hold. The final setup is the
-final stage's; the top's rows by mode come from ``make flow-timing`` on the
-final layout.
+Both levels of release 2.0, with the group of section 5.1, were built from
+the RTL to GDS at 4 threads by ``make final-top``. The flow's worst setup
+slacks at each stage are given in the table below against the release 1.2
+build, in ns, at the slow corner, with the final hold at the fast corner.
 
 ==================  ==============  ==============  ==============  ==============
 Stage               Slice, 1.2      Slice, 2.0      Top, 1.2        Top, 2.0
 ==================  ==============  ==============  ==============  ==============
-Global placement    -0.750          -0.750          -0.180          +0.171
-Detailed placement  +0.876          +0.876          +0.715          +1.257
-Clock tree          +1.139          +1.215          +0.876          +1.068
-Global route        +0.903          +0.934          +0.480          +0.454
-Final               +1.322          +1.302          +0.839          +0.568
-Hold, final         +0.12           +0.14           +0.10           +0.10
-func_on slow        \-              \-              +0.839          +0.568
-func_off slow       \-              \-              +0.937          +0.986
-func_on fast hold   \-              \-              +0.100          +0.095
+Global placement    -0.750          -0.750          -0.180          +0.254
+Detailed placement  +0.876          +0.876          +0.715          +1.393
+Clock tree          +1.139          +0.911          +0.876          +1.289
+Global route        +0.903          +0.773          +0.480          +0.772
+Final               +1.322          +0.957          +0.839          +1.279
+Hold, final         +0.12           +0.02           +0.10           +0.09
 ==================  ==============  ==============  ==============  ==============
 
-The top's functional setup at the slow corner fell by 0.27 ns. The worst path
-is the one of release 1.1, from ``u_trig_seq.u_pwr_seq.clamp_en_q`` through
-the clamp of ``u_slice3`` and the register file's read multiplexer to
-``u_reg_ring.u_file.rsp_rdata[3]``, with more repeaters on its long wires.
-The groups stand in the rows that this path crosses, and the top has not been
-signed off with them. The slice's sign-off slack and electrical checks
-(``signoff run --only slack,electrical``) passed on its final layout, with
-setup +1.303 ns and hold +0.048 ns against +1.322 ns and +0.059 ns in
-release 1.2. The whole sign-off of either level was not run.
-
-The router left no marker at either level. In the slice it first left one
-Metal1 loop on a data net, ``u_buffer.freeze_stamp[10]``, next to a group,
-so the slice now routes its loop nets again as the top does
-(``LOOP_NET_LAYERS``). The floorplan rules pass on both final layouts with
-the spare rule (section 5.4), the tree stage's guard counts 32 and 48 spare
-clock pins without a clock, no chain report holds a spare cell, and the
-slice's placed netlist, spares included, is proved equal to the RTL by the
-equivalence checker. The final layout of the slice is drawn in
-``doc/tru_slice_final.png`` with a square on each group.
+The floorplan rules pass on both final layouts with every spare rule of
+section 5.5, the nearest tap at 31.0 um from a group
+(``clk_tap_6n_delay12254``, group 43). The tree stage's guard counts 32 and
+48 clock pins without a clock, all of them spare flops. Every flop outside
+the spares is on a chain (3,986 in the slice, 6,417 at the top). The whole
+sign-off of both levels with the spares is the release run (run 24). The
+final layouts are drawn in ``doc/tru_slice_final.png`` and
+``doc/tru_top_final.png`` with a square on each group.
 
 5.7 ECO 1 fit
 -------------
 
-``scripts/eco1_charges.py`` charged each of ECO 1's 321 added cells to the
-first register of the release 1.1 design that it feeds, through its data or
-reset pin and past ECO 1's own ten flops, from the ECO's final netlist of
-release 1.2. The 24 repair buffers on the scan enable are charged by the
-scan enable pin. The result is kept in ``scripts/eco1_added_cells.txt``,
-since later builds hold no ECO 1 layout. The cells fall on 47 registers,
-most of them the link counters in ``u_link_rx``, ``u_link_tx`` and
-``u_trig_seq`` and the register file's read data.
+``scripts/eco1_charges.py`` takes each of ECO 1's 321 added cells at the
+centre of its site in the ECO's final layout of release 1.2, whose top
+floorplan is that of release 2.0, and writes them to
+``scripts/eco1_added_cells.txt``. ECO 1's ten flops are registers of
+release 2.0 now. They are counted at their own sites like the other cells,
+each needing one spare flop, and the distance rule measures them as
+registers.
 
 ``make spare-fit`` maps every cell onto the group's cells by the table of
-section 5.1 and takes them from the groups within 150 um of its register,
-nearest first, the cells with the fewest groups in reach first. A cell fits
-when all the cells it needs are found. On the final top of release 2.0, 14
-groups lie within reach of those registers. They hold 84 inverters, 56
-NAND2, 56 NOR2, 28 AOI21, 28 buffers and 14 each of the other types, against
-ECO 1's need of 154 inverters, 109 NOR2, 108 NAND2, 53 AOI21 and 42 buffers.
-So 126 of the 321 cells would have fitted, as given by type in the table
-below, and ECO 1 as a whole would not have been a metal-only ECO on these
-spares.
+section 5.1 and takes all the spares of one cell from the groups within
+150 um of its site. A cell fits when all the cells it needs are found. Two
+allocations are given: greedy, the cells with the fewest groups in reach
+first and the nearest group first, and the exact maximum, an integer program
+over classes of like cells solved by the SMT solver z3, with each allocation
+checked as a flow per cell type. ``tests/cases/spare_fit_greedy`` holds three
+XOR2 cells that greedy fits two of and the exact allocation all three, and
+``make spare-fit`` runs it first. On the final top of release 2.0, 21 groups
+lie within reach of the cells. They hold 126 inverters, 84 NAND2, 84 NOR2,
+42 AOI21, 42 buffers and 21 each of the other types, against ECO 1's need of
+154 inverters, 109 NOR2, 108 NAND2, 53 AOI21 and 39 buffers. So 145 of the
+321 cells fit greedily and 176 at most, as given by type in the table below,
+and ECO 1 as a whole would not have been a metal-only ECO on these spares.
+The fit counts cells only. It does not route the nets that feed a cell from
+registers farther away.
 
-==================  =====  ======
-ECO 1 master        Added  Fitted
-==================  =====  ======
-sg13g2_buf_2        38     17
-sg13g2_inv_1        34     19
-sg13g2_nor2_1       32     13
-sg13g2_nand2_1      28     15
-sg13g2_o21ai_1      26     7
-sg13g2_a21oi_1      24     12
-sg13g2_nor3_1       19     6
-sg13g2_and2_1       13     3
-sg13g2_nor2b_1      11     5
-sg13g2_xnor2_1      11     4
-sg13g2_a221oi_1     10     1
-sg13g2_nor4_1       10     0
-sg13g2_sdfrbpq_1    10     7
-sg13g2_xor2_1       8      4
-sg13g2_nand3_1      7      2
-sg13g2_nand4_1      6      2
-sg13g2_a22oi_1      5      0
-sg13g2_nand2b_1     5      3
-sg13g2_a21o_1       3      1
-sg13g2_buf_8        3      3
-sg13g2_nand3b_1     3      0
-sg13g2_and2_2       2      0
-sg13g2_and3_1       2      0
-sg13g2_and3_2       2      0
-sg13g2_nand2_2      2      0
-sg13g2_a21o_2       1      0
-sg13g2_and4_1       1      0
-sg13g2_buf_1        1      1
-sg13g2_inv_2        1      0
-sg13g2_mux2_1       1      1
-sg13g2_nand2b_2     1      0
-sg13g2_or2_1        1      0
-Total               321    126
-==================  =====  ======
-
+==================  =====  ======  =====
+ECO 1 master        Added  Greedy  Exact
+==================  =====  ======  =====
+sg13g2_buf_2        38     28      29
+sg13g2_inv_1        34     20      27
+sg13g2_nor2_1       32     11      23
+sg13g2_nand2_1      28     13      22
+sg13g2_o21ai_1      26     8       8
+sg13g2_a21oi_1      24     11      12
+sg13g2_nor3_1       19     4       4
+sg13g2_and2_1       13     4       9
+sg13g2_nor2b_1      11     7       3
+sg13g2_xnor2_1      11     4       5
+sg13g2_a221oi_1     10     0       0
+sg13g2_nor4_1       10     4       4
+sg13g2_sdfrbpq_1    10     7       7
+sg13g2_xor2_1       8      5       5
+sg13g2_nand3_1      7      3       1
+sg13g2_nand4_1      6      2       0
+sg13g2_a22oi_1      5      4       4
+sg13g2_nand2b_1     5      1       3
+sg13g2_a21o_1       3      0       1
+sg13g2_buf_8        3      0       0
+sg13g2_nand3b_1     3      1       2
+sg13g2_and2_2       2      1       1
+sg13g2_and3_1       2      0       0
+sg13g2_and3_2       2      1       0
+sg13g2_nand2_2      2      1       2
+sg13g2_a21o_2       1      0       0
+sg13g2_and4_1       1      1       0
+sg13g2_buf_1        1      1       1
+sg13g2_inv_2        1      1       1
+sg13g2_mux2_1       1      1       1
+sg13g2_nand2b_2     1      1       0
+sg13g2_or2_1        1      0       1
+Total               321    145     176
+==================  =====  ======  =====

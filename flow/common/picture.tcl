@@ -15,7 +15,7 @@ read_def $::env(PICTURE_DEF)
 
 # The offscreen picture draws no highlight, and a group is a few pixels
 # wide, so each group gets a square on TopMetal2 at its centre, 1/40 of the
-# die wide. The squares live in this session only; nothing is written back.
+# die wide, or 1/160 in the spine view. The squares live in this session only; nothing is written back.
 set block [ord::get_db_block]
 set groups {}
 if {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) ne ""} {
@@ -27,7 +27,7 @@ if {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) ne ""} {
         dict lappend groups $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }
 }
-set half  [expr {[[$block getDieArea] dx] / 80}]
+set half  [expr {[[$block getDieArea] dx] / ([info exists ::env(PICTURE_SPINE)] ? 320 : 80)}]
 set layer [[ord::get_db_tech] findLayer TopMetal2]
 dict for {group corners} $groups {
     set xs [lmap {x0 y0 x1 y1} $corners {list $x0 $x1}]
@@ -42,7 +42,28 @@ if {[dict size $groups] > 0} {
 
 # Supply wiring hides the cells, so it is left out of the picture
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1000}]
-save_image -width $width \
-    -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    $::env(PICTURE)
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+
+# Spine view: the rows between the slices, without signal wiring, so that
+# the cells and the group marks show
+if {[info exists ::env(PICTURE_SPINE)] && $::env(PICTURE_SPINE)} {
+    set die [$block getDieArea]
+    set south 0
+    set north [$die yMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(SLICE)} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box yMin] > [$die yMax] / 2} {
+            set north [expr {min($north, [$box yMin])}]
+        } else {
+            set south [expr {max($south, [$box yMax])}]
+        }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    lappend options -area [list [expr {[$die xMin] / double($dbu)}] [expr {$south / double($dbu)}] \
+        [expr {[$die xMax] / double($dbu)}] [expr {$north / double($dbu)}]] \
+        -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+}
+save_image -width $width {*}$options $::env(PICTURE)
