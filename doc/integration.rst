@@ -260,9 +260,8 @@ gives the slice as one domain on VDD_CAP for the slice's own runs.
 Both levels of release 2.0 hold groups of spare cells for metal-only ECOs,
 as given in the table below. Every spare cell is named ``spare_GG_TYPE_K``
 (group, master without ``sg13g2_``, index), so ``get_cells spare_*`` finds
-them in each level's netlist and database. The slice's spares are on
-VDD_CAP and go off with it, so the slices take only ECOs whose logic may be
-off with them. The top's spares are on VDD_AON.
+them in each level's netlist and database. Their placement, distance rule
+and checks are given in section 5 of the floorplan document.
 
 ==================  ==========  ============
 Cell                Slice       Top
@@ -276,21 +275,84 @@ sg13g2_mux2_1       32          48
 sg13g2_xor2_1       32          48
 sg13g2_inv_1        192         288
 sg13g2_buf_2        64          96
+sg13g2_tiehi        32          48
+sg13g2_antennanp    32          48
 sg13g2_tielo        192         288
 Groups              32          48
 ==================  ==========  ============
 
-Every input of a spare cell is tied low through a tie cell of its own group,
-and every output is open. The spare flops are held in reset with the clock
-pin tied, so they are on no clock tree and on no scan chain, and the chain
-lengths of section 5 count none of them. The four slices hold 128 spare
-flops and the top 48, in addition to the flops that the chains hold.
+Every input of a spare cell, the diode's included, is tied low through a tie
+cell of its own group, and every output, the tie-high cell's included, is
+open. The spare flops are held in reset with the clock pin tied, so they are
+on no clock tree and on no scan chain, and the chain lengths of section 5
+count none of them. The four slices hold 128 spare flops and the top 48, in
+addition to the flops that the chains hold.
 
-A metal-only ECO may change only the wiring and vias: it disconnects spare
+10.1 Metal-only ECOs
+--------------------
+
+A metal-only ECO changes only the wiring and vias. It disconnects spare
 inputs from their ties, connects them and the spare outputs to the changed
-nets, and may leave a tie cell without loads. It may not move, add, remove
-or resize a cell, change a well or diffusion, or use a fill cell. A spare
-flop put into service must get its clock from a leaf of its own clock's tree
-and its reset from its domain's reset, and it stays off the chains, as ECO
-1's flops are (section 5). The slice's spares can be used only by an ECO of
-the slice itself, which then applies to all four copies.
+nets, and may leave a tie cell without loads. It must not move, add, remove
+or resize a cell, change a well or diffusion, or use a fill cell. The spares
+of one ECO cell should come from the groups within the rule distance of its
+site (150 um), so that no new net is longer than about 210 um of routed
+wire.
+
+A logic 1 is taken from the group's ``sg13g2_tiehi``, whose output is open
+until then. A logic 0 is taken from a ``sg13g2_tielo`` of the group that
+has a pin to spare, or from the tie that the re-tied pins free.
+
+10.2 Using a spare flop
+-----------------------
+
+A spare flop put into service as a register is re-tied as given in the table
+below. Each pin leaves its tie net.
+
+==========  ==================================================================
+Pin         Connection
+==========  ==================================================================
+D           the new logic
+CLK         the nearest leaf net of the register's own clock tree
+            (``clk_core``, ``clk_lnk`` or ``clk_ring``)
+RESET_B     the domain's reset net, or the group's tie-high output for a
+            register without an asynchronous reset
+SCE         the scan enable net of the level (``scan_en`` after its buffer
+            tree)
+SCD         the Q of a neighbouring flop on the same clock's chain
+Q           the new loads, and the SCD of the neighbour's old successor
+==========  ==================================================================
+
+The flop must then be stitched into a chain, or it repeats the fault of
+ECO 1, whose ten flops were left off the chains. The nearest link of a chain
+of the same clock is split: the flop takes the neighbour's Q on its SCD, and
+the neighbour's old successor takes the flop's Q. The hand-off chain lengths
+and the scan DEF are then updated, and no chain may exceed 1,000 flops. The
+slice's chains hold 798 flops and the top's ``clk_core`` chains 843, so every
+chain has room.
+
+A new sink on a clock leaf changes that leaf's load and its skew, which the
+tree was balanced without. After every ECO that uses a spare flop, setup and
+hold are timed again with extracted parasitics in every mode at the slow and
+fast corners, with the clock skew at the ECO's registers reported against
+the tree's before the ECO.
+
+10.3 Power domains
+------------------
+
+The slice's spares are on VDD_CAP and go off with it, so they serve the
+slice's own logic only. A slice ECO applies to all four copies. The top's
+spares are on VDD_AON. A top spare input may take a slice output only after
+that output's clamp, because the unclamped output floats while the slices
+are off and the always-on gate would then pass an unknown value and draw
+crossbar current. A function that must work with the slices off is never
+put into a slice spare.
+
+10.4 Antennas
+-------------
+
+The router's antenna repair inserts diodes, which a metal-only ECO may not
+do. A long new net is mended with layer jumpers, or with the group's own
+``sg13g2_antennanp``, which is taken off its tie and connected to the net
+next to the gate input that it protects. The ECO fails on any diode that the
+repair would add.
