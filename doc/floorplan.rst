@@ -916,7 +916,9 @@ The floorplan rules pass on both final layouts with every spare rule of
 section 5.5, the nearest tap at 31.0 um from a group
 (``clk_tap_6n_delay12254``, group 43). The tree stage's guard counts 32 and
 48 clock pins without a clock, all of them spare flops. Every flop outside
-the spares is on a chain (3,986 in the slice, 6,417 at the top). The whole
+the spares is on a chain (3,986 in the slice, 6,417 at the top), and the
+slice's placed netlist, spares included, is proved equal to the RTL by the
+equivalence checker. No sign-off check was run on these layouts. The whole
 sign-off of both levels with the spares is the release run (run 24). The
 final layouts are drawn in ``doc/tru_slice_final.png`` and
 ``doc/tru_top_final.png`` with a square on each group.
