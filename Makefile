@@ -352,7 +352,7 @@ SYNTH_V := $(LEVEL_DIR)/synth/$(DESIGN_NAME).v
 synth: $(SYNTH_V)
 
 $(LEVEL_DIR)/synth/synth.sha: STAMP_TEXT = $(RTL_FILES)
-$(LEVEL_DIR)/synth/synth.sha: $(RTL_FILES) $(SDC_FILE) $(CONFIG) tools/synth.tcl FORCE
+$(LEVEL_DIR)/synth/synth.sha: $(RTL_FILES) $(SDC_FILE) $(CONFIG) tools/synth.tcl $(LEVEL_VIEWS) FORCE
 	$(stamp)
 
 $(SYNTH_V): $(LEVEL_DIR)/synth/synth.sha
@@ -366,7 +366,7 @@ $(SYNTH_V): $(LEVEL_DIR)/synth/synth.sha
 
 # $(1): stage, $(2): database read, $(3): level scripts and views it reads
 define layout_stage
-$(RESULT_DIR)/$(1).sha: $(2) flow/common/$(1).tcl $(COMMON_TCL) $(3) $(CONFIG) $(SDC_FILE) FORCE
+$(RESULT_DIR)/$(1).sha: $(2) flow/common/$(1).tcl $(COMMON_TCL) $(3) $(CONFIG) $(SDC_FILE) $(LEVEL_VIEWS) FORCE
 	$$(stamp)
 
 $(RESULT_DIR)/$(1).odb: $(RESULT_DIR)/$(1).sha
@@ -387,7 +387,7 @@ $(eval $(call layout_stage,detail_route,$(RESULT_DIR)/global_route.odb,))
 # constraints where it needs another mode's.
 define eco_stage
 $(RESULT_DIR)/$(1).sha: $(2) flow/$(LEVEL)/$(1).tcl flow/$(LEVEL)/eco.mk $(COMMON_TCL) $(ROUTED_TCL) $(ECO_TCL) $(CONFIG) $(or $(ECO_SDC_$(1)),$(SDC_FILE)) \
-    $(foreach mode,$(ECO_MODES),constraints/$(DESIGN_NAME).$(mode).sdc) FORCE
+    $(foreach mode,$(ECO_MODES),constraints/$(DESIGN_NAME).$(mode).sdc) $(LEVEL_VIEWS) FORCE
 	$$(stamp)
 
 $(RESULT_DIR)/$(1).odb: export SDC_FILE := $(or $(ECO_SDC_$(1)),$(SDC_FILE))
@@ -420,7 +420,7 @@ final: $(FINAL_GDS) views
 
 views: $(FINAL_LEF) $(FINAL_LIBS)
 
-$(FINAL_DIR)/final.sha: $(ROUTED_ODB) flow/common/final.tcl $(COMMON_TCL) $(ROUTED_TCL) $(CONFIG) $(SDC_FILE) FORCE
+$(FINAL_DIR)/final.sha: $(ROUTED_ODB) flow/common/final.tcl $(COMMON_TCL) $(ROUTED_TCL) $(CONFIG) $(SDC_FILE) $(LEVEL_VIEWS) FORCE
 	$(stamp)
 
 $(FINAL_ODB): $(FINAL_DIR)/final.sha

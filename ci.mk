@@ -27,5 +27,5 @@ BLACKBOX_BUILD := $(BUILD)/ci/blackbox
 TOP_SRAM_LIB   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
 early-top:
-	$(MAKE) --no-print-directory LEVEL=tru_top synth BUILD=$(BLACKBOX_BUILD) ADDITIONAL_LIBS=$(TOP_SRAM_LIB)
+	$(MAKE) --no-print-directory LEVEL=tru_top synth BUILD=$(BLACKBOX_BUILD) ADDITIONAL_LIBS=$(TOP_SRAM_LIB) LEVEL_VIEWS=
 	$(SIGNOFF) run signoff/tru_top.toml --early $(BLACKBOX_BUILD)/tru_top/synth/tru_top.v --out $(BUILD)/ci/early_top

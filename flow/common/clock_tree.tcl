@@ -131,10 +131,14 @@ proc same_clock {leaf_registers registers} {
 
 # An SRAM's write data needs 0.25 to 0.41 ns of hold at the fast corner.
 # Clocked from a leaf, each data bit of the slice took two delay cells and a
-# buffer, so a macro may hang up to MACRO_CLOCK_LEVELS tree buffers above a
-# leaf, on the lowest net on the way that still has room for its pins.
+# buffer, so a macro hangs MACRO_CLOCK_LEVELS tree buffers above a leaf. A
+# full net on the way is passed over, because the tree's fanout changes from
+# build to build. The macro takes the highest net within those levels that
+# has room for its pins (A_CLK and A_BIST_CLK count as two).
 proc climb {net pins levels} {
     set climbed 0
+    set target $net
+    set reached 0
     while {$climbed < $levels} {
         set driver NULL
         foreach iterm [$net getITerms] {
@@ -146,13 +150,17 @@ proc climb {net pins levels} {
             break
         }
         set input [[$driver findITerm A] getNet]
-        if {$input eq "NULL" || [llength [$input getITerms]] - 1 + $pins > 8} {
+        if {$input eq "NULL"} {
             break
         }
         set net $input
         incr climbed
+        if {[llength [$input getITerms]] - 1 + $pins <= 8} {
+            set target $input
+            set reached $climbed
+        }
     }
-    list $net $climbed
+    list $target $reached
 }
 
 # Among the leaves of its own clock within 100 um of the nearest one with
@@ -197,6 +205,9 @@ foreach {inst entry} $macro_clocks {
     }
     set leaves [leaf_nets]
     puts "clock of [$inst getName] on [$net getName], $climbed above a leaf [expr {$distance / 1000.0}] um away"
+    if {$climbed < $levels} {
+        error "[$inst getName] hangs $climbed tree buffers above a leaf, MACRO_CLOCK_LEVELS is $levels"
+    }
 }
 
 # ------------------------------------------------------------------------------

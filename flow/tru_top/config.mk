@@ -16,6 +16,9 @@ export SLICE                = tru_slice
 export SLICE_VIEWS         ?= build/tru_slice/final
 export SLICE_LEF           ?= $(SLICE_VIEWS)/$(SLICE).lef
 export HARDENED_BLOCKS       = $(SLICE)
+
+# The slice's views are inputs of every stage, so that a new slice reruns them
+LEVEL_VIEWS ?= $(foreach view,$(SLICE).lef $(SLICE)_slow.lib $(SLICE)_typ.lib $(SLICE)_fast.lib,build/tru_slice/final/$(view))
 export TECH_LEF             = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export SC_LEF               = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM).lef $(SLICE_LEF)
