@@ -244,7 +244,11 @@ the top, the nearest leaf regardless of clock once put an output FIFO SRAM
 on the ``clk_lnk`` tree, run 16.) In the slice each SRAM hangs on the net
 three tree buffers above a leaf (``MACRO_CLOCK_LEVELS``), taken from the
 leaves within 100 um of the nearest one that climb furthest with room for
-the pin under the fanout limit. That clocks the SRAMs about 0.2 ns ahead of
+its two clock pins under the fanout limit. A full net on the way is passed
+over, and the stage stops if an SRAM lands lower than three levels, because
+the tree's fanout changes from build to build: in release 2.0's first build
+every net one level up was full, each SRAM hung one buffer above a leaf,
+and its clock came 0.44 ns later (run 24). That clocks the SRAMs about 0.2 ns ahead of
 their lane registers at the fast corner, which covers most of the write
 data's hold time and gives the read path the same time more. The top's
 SRAMs stay on leaves.
