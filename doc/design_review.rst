@@ -155,7 +155,7 @@ E1-11   The interface gave neither the transmit FIFO's depth nor the      minor 
         could not be predicted from it.
 SP-1    Over the SRAMs the top's groups and clock taps both move to the   serious   Groups keep 40 um from each trunk column's centre line. The       ``make floorplan-final``, planted case
         rows between them, where the row offset no longer parts them, so            spare rule fails a group within 30 um of a built tap, trunk or    ``spare_tap``
-        a group can take a tap's site and stop the tree stage.                      delay buffer (nearest 31.0 um). A 30 um margin had left five
+        a group can take a tap's site and stop the tree stage.                      delay buffer (nearest 36.8 um). A 30 um margin had left five
                                                                                     groups 24.2 to 28.7 um away.
 SP-2    The plan signed off the slice with its spares by the slack and    serious   No change in the design. The whole sign-off of both levels with   sign-off, run 24
         electrical checks only, and the top not at all.                             the spares is the release run.
@@ -166,15 +166,15 @@ SP-4    A used flop needs a clock leaf and may need a logic 1, which the  modera
         group lacked, and its new clock sink changes the skew.                      10.2 gives the re-tie and a setup, hold and skew re-check with    ``spare_count`` and ``spare_output``
                                                                                     extracted parasitics after every spare-flop ECO.
 SP-5    The top's rule came from the ideal lattice and failed beside the  moderate  Floorplan 5.4 derives the 150 um rule from the built lattice.     ``make floorplan-final``, planted case
-        SRAMs, where the groups move (144.2 um against 140 um).                     The worst register is 149.4 um from a group.                      ``spare_distance``
+        SRAMs, where the groups move (144.2 um against 140 um).                     The worst register is 146.7 um from a group.                      ``spare_distance``
 SP-6    Where one group is in reach, a synchronizer, a second register    moderate  No change in the amount (2.2 % and 2.1 % of the cells). The rule  ``make floorplan-final``
         or an 8-bit compare does not fit within the rule.                           prints the groups in reach and the cells in reach of the least
                                                                                     served register, and floorplan 5.4 gives the shares (one group
-                                                                                    for 49.4 % of slice and 9.1 % of top registers) and the
+                                                                                    for 49.4 % of slice and 11.5 % of top registers) and the
                                                                                     weakness.
 SP-7    The ECO 1 fit charged cells to registers past ECO 1's own flops,  moderate  Each cell is taken at its site in the release 1.2 ECO layout,     ``make spare-fit`` with planted case
         allocated greedily (three XOR2 cells: 2 of 3) and took ``buf_8``            with all its spares within the rule, ``buf_8`` counts as unfit,   ``spare_fit_greedy`` (greedy 2, exact 3)
-        as ``buf_2``.                                                               and an exact integer program stands next to greedy: 176 and 145
+        as ``buf_2``.                                                               and an exact integer program stands next to greedy: 168 and 148
                                                                                     of 321.
 SP-8    The spare rule passed a wrong supply, a scattered or unfixed      moderate  Rules for the supply, a 40 x 8 um group box, FIRM or FIXED        ``make check-floorplan-selftest`` (12 cases
         group, an unchained flop and re-tie faults, and had no case for             status, every other flop on a chain, a driven output and a        and a clean one), ``make floorplan-final``
@@ -185,7 +185,7 @@ SP-9    Timing checks report the spare flops as unclocked, and nothing    modera
 SP-10   A top spare fed by an unclamped slice output floats while         moderate  Integration 10.3 states both rules. The rule checks each spare's  ``make floorplan-final``, planted case
         VDD_CAP is off, and a slice spare cannot serve always-on logic.             supply, and every spare input is on its own group's tie.          ``spare_supply``
 SP-11   The rule is Euclidean, but ECO wire is routed Manhattan, up to    minor     The rule stays Euclidean and says so. The check prints the        ``make floorplan-final``
-        40 % longer.                                                                Manhattan worst too (205.3 and 207.2 um).
+        40 % longer.                                                                Manhattan worst too (205.3 and 207.1 um).
 SP-12   Antenna repair in a metal-only ECO cannot insert a diode, a       minor     One ``sg13g2_antennanp`` per group, tied low. Integration 10.4    ``make floorplan-final`` (``spare_count``)
         base-layer change.                                                          mends long nets by jumpers or that diode and fails on an
                                                                                     inserted one.

@@ -735,9 +735,9 @@ slices at the top.
 =====================================  ==============  ==============
 Figure                                 Slice           Top
 =====================================  ==============  ==============
-Standard cells, final                  425,535 um2     672,086 um2
-Utilization with spares                52.2 %          41.9 %
-Utilization without spares             51.8 %          41.2 %
+Standard cells, final                  422,209 um2     670,595 um2
+Utilization with spares                52.1 %          41.8 %
+Utilization without spares             51.6 %          41.1 %
 =====================================  ==============  ==============
 
 The slice keeps its outline of 3,610 sites by 306 rows.
@@ -794,11 +794,12 @@ from the planned ones:
   of each line over the SRAMs move to the rows between them (y = 1,330.6 and
   1,489.3 um against 1,292.8 and 1,523.3 um), and the 40 um margin moves the
   groups beside each trunk column by up to 60 um along the line. The worst
-  register, ``u_merger.u_reader.head_time[161]`` beside the SRAMs, reaches
-  only group 18 (2,755.9, 1,292.8) and is 149.4 um from it.
+  register, ``u_reg_ring.u_file.loop[3][22][16]`` in the register file, is
+  146.7 um from its nearest group. In an earlier build of release 2.0 a
+  merger register beside the SRAMs came to 149.4 um.
 
-The top therefore keeps only 0.6 um to the rule, and a changed placement of
-the merger can break it, which the spare rule then reports. The routed
+The top therefore keeps only 3.3 um to the rule, and a changed placement can
+break it, which the spare rule then reports. The routed
 length of an ECO net is nearer the Manhattan distance, which the check prints
 next to the rule's figure. The figures of the final layouts are given in the
 table below.
@@ -807,7 +808,7 @@ table below.
 Level   Rule (um)   Euclidean (um)   Manhattan (um)   Worst register (Euclidean)
 ======  ==========  ===============  ===============  ==============================================
 Slice   150         148.7            205.3            ``u_buffer.lane_data[128]``
-Top     150         149.4            207.2            ``u_merger.u_reader.head_time[161]``
+Top     150         146.7            207.1            ``u_reg_ring.u_file.loop[3][22][16]``
 ======  ==========  ===============  ===============  ==============================================
 
 A register near a lattice point reaches only the one group there. The shares
@@ -824,10 +825,10 @@ already spent. Half the slice's registers reach one group only.
 ===========================  ======  ======
 Groups in reach              Slice   Top
 ===========================  ======  ======
-1                            49.4 %  9.1 %
-2                            49.3 %  77.7 %
-3                            1.2 %   9.2 %
-4 or more                    0.1 %   4.0 %
+1                            49.4 %  11.5 %
+2                            49.4 %  72.7 %
+3                            1.2 %   12.5 %
+4 or more                    0.1 %   3.3 %
 ===========================  ======  ======
 
 5.5 Insertion and checks
@@ -901,29 +902,29 @@ and the cells in reach of the register that reaches the fewest groups.
 -----------
 
 Both levels of release 2.0, with the group of section 5.1, were built from
-the RTL to GDS at 4 threads by ``make final-top``. The flow's worst setup
+the RTL to GDS at 8 threads by ``make final-top``. The flow's worst setup
 slacks at each stage are given in the table below against the release 1.2
 build, in ns, at the slow corner, with the final hold at the fast corner.
 
 ==================  ==============  ==============  ==============  ==============
 Stage               Slice, 1.2      Slice, 2.0      Top, 1.2        Top, 2.0
 ==================  ==============  ==============  ==============  ==============
-Global placement    -0.750          -0.750          -0.180          +0.254
-Detailed placement  +0.876          +0.876          +0.715          +1.393
-Clock tree          +1.139          +0.911          +0.876          +1.289
-Global route        +0.903          +0.773          +0.480          +0.772
-Final               +1.322          +0.957          +0.839          +1.279
-Hold, final         +0.12           +0.02           +0.10           +0.09
+Global placement    -0.750          -0.750          -0.180          +0.373
+Detailed placement  +0.876          +0.876          +0.715          +0.549
+Clock tree          +1.139          +1.310          +0.876          +1.033
+Global route        +0.903          +0.798          +0.480          +0.224
+Final               +1.322          +1.316          +0.839          +0.720
+Hold, final         +0.12           +0.12           +0.10           +0.09
 ==================  ==============  ==============  ==============  ==============
 
 The floorplan rules pass on both final layouts with every spare rule of
-section 5.5, the nearest tap at 31.0 um from a group
-(``clk_tap_6n_delay12254``, group 43). The tree stage's guard counts 32 and
+section 5.5, the nearest tap at 36.8 um from a group
+(``clk_tap_0n_delay11574``, group 25). The tree stage's guard counts 32 and
 48 clock pins without a clock, all of them spare flops. Every flop outside
 the spares is on a chain (3,986 in the slice, 6,417 at the top), and the
 slice's placed netlist, spares included, is proved equal to the RTL by the
-equivalence checker. No sign-off check was run on these layouts. The whole
-sign-off of both levels with the spares is the release run (run 24). The
+equivalence checker (an earlier build of the same release). The whole
+sign-off of both levels with the spares is run 24. The
 final layouts are drawn in ``doc/tru_slice_final.png`` and
 ``doc/tru_top_final.png`` with a square on each group.
 
@@ -949,8 +950,8 @@ XOR2 cells that greedy fits two of and the exact allocation all three, and
 ``make spare-fit`` runs it first. On the final top of release 2.0, 21 groups
 lie within reach of the cells. They hold 126 inverters, 84 NAND2, 84 NOR2,
 42 AOI21, 42 buffers and 21 each of the other types, against ECO 1's need of
-154 inverters, 109 NOR2, 108 NAND2, 53 AOI21 and 39 buffers. So 145 of the
-321 cells fit greedily and 176 at most, as given by type in the table below,
+154 inverters, 109 NOR2, 108 NAND2, 53 AOI21 and 39 buffers. So 148 of the
+321 cells fit greedily and 168 at most, as given by type in the table below,
 and ECO 1 as a whole would not have been a metal-only ECO on these spares.
 The fit counts cells only. It does not route the nets that feed a cell from
 registers farther away.
@@ -958,37 +959,37 @@ registers farther away.
 ==================  =====  ======  =====
 ECO 1 master        Added  Greedy  Exact
 ==================  =====  ======  =====
-sg13g2_buf_2        38     28      29
-sg13g2_inv_1        34     20      27
-sg13g2_nor2_1       32     11      23
-sg13g2_nand2_1      28     13      22
-sg13g2_o21ai_1      26     8       8
-sg13g2_a21oi_1      24     11      12
-sg13g2_nor3_1       19     4       4
-sg13g2_and2_1       13     4       9
-sg13g2_nor2b_1      11     7       3
-sg13g2_xnor2_1      11     4       5
+sg13g2_buf_2        38     26      28
+sg13g2_inv_1        34     21      23
+sg13g2_nor2_1       32     16      23
+sg13g2_nand2_1      28     17      21
+sg13g2_o21ai_1      26     7       7
+sg13g2_a21oi_1      24     10      10
+sg13g2_nor3_1       19     6       5
+sg13g2_and2_1       13     6       8
+sg13g2_nor2b_1      11     2       4
+sg13g2_xnor2_1      11     5       5
 sg13g2_a221oi_1     10     0       0
-sg13g2_nor4_1       10     4       4
-sg13g2_sdfrbpq_1    10     7       7
-sg13g2_xor2_1       8      5       5
-sg13g2_nand3_1      7      3       1
-sg13g2_nand4_1      6      2       0
-sg13g2_a22oi_1      5      4       4
-sg13g2_nand2b_1     5      1       3
-sg13g2_a21o_1       3      0       1
+sg13g2_nor4_1       10     5       3
+sg13g2_sdfrbpq_1    10     6       6
+sg13g2_xor2_1       8      4       5
+sg13g2_nand3_1      7      3       2
+sg13g2_nand4_1      6      1       0
+sg13g2_a22oi_1      5      1       5
+sg13g2_nand2b_1     5      3       3
+sg13g2_a21o_1       3      1       1
 sg13g2_buf_8        3      0       0
-sg13g2_nand3b_1     3      1       2
+sg13g2_nand3b_1     3      1       1
 sg13g2_and2_2       2      1       1
 sg13g2_and3_1       2      0       0
-sg13g2_and3_2       2      1       0
+sg13g2_and3_2       2      2       0
 sg13g2_nand2_2      2      1       2
-sg13g2_a21o_2       1      0       0
+sg13g2_a21o_2       1      0       1
 sg13g2_and4_1       1      1       0
 sg13g2_buf_1        1      1       1
-sg13g2_inv_2        1      1       1
+sg13g2_inv_2        1      0       1
 sg13g2_mux2_1       1      1       1
-sg13g2_nand2b_2     1      1       0
-sg13g2_or2_1        1      0       1
-Total               321    145     176
+sg13g2_nand2b_2     1      0       1
+sg13g2_or2_1        1      0       0
+Total               321    148     168
 ==================  =====  ======  =====
