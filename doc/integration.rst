@@ -240,6 +240,30 @@ Scan                            the same chains and lengths, ten added flops off
 From release 2.0 the ECO's change is part of the RTL, and the hand-off takes
 the top from its own final layout again.
 
+8.2 Release 2.0
+---------------
+
+Release 2.0 hands off both levels from new layouts, laid out from the RTL
+with ECO 1 in it on the floorplans of release 1.1. Against release 1.2 they
+differ as given in the table below. Ports, pins and their order, the
+outlines, the supplies, the power intent, the constraints and the register
+map are unchanged.
+
+==============================  ===========================================================
+Item                            Change in release 2.0
+==============================  ===========================================================
+Spare cells                     32 groups in the slice and 48 at the top, named
+                                ``spare_*``, off the chains and off the clock trees
+                                (section 10)
+Scan chains                     every functional flop on a chain: the top's seven core
+                                chains hold 843 flops and its link chain 419 (842 and 416
+                                in release 1.2); the slice's chains are unchanged
+Slice netlist, GDS, SPEF, views new layout, 22,987 cells against 22,617; setup +1.316 ns
+                                and hold +0.044 ns at sign-off, against +1.322 and +0.059
+Top netlist, GDS, SPEF, views   new layout, 35,282 cells against 33,895; setup +0.721 ns
+                                and hold +0.088 ns at sign-off, against +0.789 and +0.104
+==============================  ===========================================================
+
 9. Power intent
 ===============
 

@@ -44,6 +44,10 @@ Run  Level and change                  Stage         WNS (ns)  TNS (ns)  Hold (n
 22   both, release from a clean clone  release       +0.811    0         +0.104     23        0    \-
 23   top, ECO 1 on release 1.1         final         +0.789    0         +0.104     \-        0    661,050
 23   all, release from a clean clone   release       +0.789    0         +0.104     \-        0    \-
+24   slice, spares, first build        final         +0.957    0         +0.017     9         0    425,535
+24   slice, SRAM clock climb fixed     final         +1.316    0         +0.044     8         0    422,209
+24   top, ECO 1 in RTL, spares         final         +0.721    0         +0.088     47        0    670,595
+24   both, release from a clean clone  release       +0.721    0         +0.088     47        0    \-
 ===  ================================  ============  ========  ========  =========  ========  ===  ==========
 
 Releases are named by their commits. Release 1.0 is commit ``43de27b``,
@@ -51,7 +55,9 @@ with the figures of run 20, whose release runs were made on a clean clone
 of commit ``2569d79``. Release 1.1 is commit ``226cc18``, with the
 figures of run 22, whose release runs were made on a clean clone of commit
 ``7528596``. Release 1.2 is commit ``26df47b``, with the figures of run 23,
-whose release runs were made on a clean clone of commit ``6f2e059``. The
+whose release runs were made on a clean clone of commit ``6f2e059``. Release
+2.0 is named in the README's list of releases, with the figures of run 24,
+whose release runs were made on a clean clone of commit ``67e742c``. The
 commits after each figure commit change only documents and run records.
 Run 23's ECO routes incrementally, so it has no global-route overflow
 figure of its own.
