@@ -331,8 +331,8 @@ CHAIN_LEVEL_DIR = $(CHAIN_DIR)/$(LEVEL)
 # $(1): run name, $(2): stitched list, $(3): chain limit, $(4): spare prefix,
 # $(5): database, the final one unless given
 define chain_run
-	CHAINS_EXPECTED=$(2) CHAINS_TRACED=$(CHAIN_LEVEL_DIR)/$(1).rpt CHAIN_LIMIT=$(3) SPARE_PREFIX='$(4)' \
-	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) LOG_DIR=$(CHAIN_LEVEL_DIR) chain-trace-run CHAIN_RUN_NAME=$(1) \
+	CHAINS_EXPECTED=$(2) CHAINS_TRACED=$(CHAIN_LEVEL_DIR)/$(1).rpt CHAIN_LIMIT=$(3) \
+	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) LOG_DIR=$(CHAIN_LEVEL_DIR) chain-trace-run CHAIN_RUN_NAME=$(1) SPARE_PREFIX='$(4)' \
 	  CHAIN_ODB=$(or $(5),$(FINAL_ODB))
 endef
 

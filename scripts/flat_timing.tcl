@@ -66,42 +66,9 @@ if {$view eq "flat"} {
         read_spef -path $slice $::env(FLAT_SLICE_SPEF_$corner)
     }
 }
-# Every driver must carry parasitics, or the slack means little. The open
-# outputs of the spare groups of both levels drive no net and are counted
-# apart.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found 0 partially unannotated} $annotation]} {
-    puts $annotation
-    error "flat timing: parasitics are missing on some nets"
-}
-set spare_pattern {^(u_slice[0-3]/)?spare_\d+_\S+/\S+$}
-set spares 0
-set missing {}
-set listed 0
-set lines [split $annotation \n]
-set start [lsearch -regexp $lines {^Found \d+ unannotated}]
-foreach line [lrange $lines [expr {$start + 1}] end] {
-    set line [string trim $line]
-    if {[regexp {^Found } $line]} {
-        break
-    }
-    if {$line eq ""} {
-        continue
-    }
-    incr listed
-    if {[regexp $spare_pattern $line]} {
-        incr spares
-    } else {
-        lappend missing $line
-    }
-}
-puts "unannotated drivers: $unannotated, of them spare outputs: $spares"
-if {$listed != $unannotated || [llength $missing] > 0} {
-    error "flat timing: parasitics are missing on some nets, such as [lrange $missing 0 4]"
-}
+# Every driver must carry parasitics, or the slack means little
+source [file join [file dirname [info script]] annotation.tcl]
+check_annotation "flat timing"
 
 # ------------------------------------------------------------------------------
 # Constraints of the mode

@@ -27,13 +27,8 @@ read_verilog $::env(HANDOFF_NETLIST)
 link_design $level
 
 read_spef $::env(HANDOFF_SPEF)
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-puts $annotation
-if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated} $annotation]} {
-    error "handoff timing: parasitics are missing on some nets"
-}
+source [file join [file dirname [info script]] annotation.tcl]
+check_annotation "handoff timing"
 
 # ------------------------------------------------------------------------------
 # Hand-off constraints
