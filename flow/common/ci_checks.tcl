@@ -30,12 +30,37 @@ foreach line [split $sdc_log "\n"] {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-tee -variable setup_log "check_setup -verbose -unconstrained_endpoints -no_clock"
-foreach line [split $setup_log "\n"] {
-    if {[string trim $line] ne ""} {
-        fail "endpoints: $line"
+# The spare flops have their clock pins tied, so exactly they may be listed
+# as unclocked, and their count must match the spares placed.
+set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : ""}]
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {$spare_prefix ne "" && [string match "${spare_prefix}*" [$inst getName]]
+        && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+        incr spare_flops
     }
 }
+set unclocked 0
+set spare_clocks 0
+tee -variable setup_log "check_setup -verbose -unconstrained_endpoints -no_clock"
+foreach line [split $setup_log "\n"] {
+    set text [string trim $line]
+    if {$text eq ""} {
+        continue
+    }
+    if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} $text -> unclocked]} {
+        continue
+    }
+    if {$spare_prefix ne "" && [string match "${spare_prefix}*/CLK" $text]} {
+        incr spare_clocks
+        continue
+    }
+    fail "endpoints: $line"
+}
+if {$unclocked != $spare_clocks || $spare_clocks != $spare_flops} {
+    fail "endpoints: $unclocked unclocked register pins, $spare_clocks of them spare flops, $spare_flops spare flops placed"
+}
+puts "unclocked register pins: $unclocked, all of them spare flops"
 
 # ------------------------------------------------------------------------------
 # Macros
