@@ -227,11 +227,10 @@ Target                     Fault                                          Seen a
 11. Results
 ===========
 
-The results below come from ``make -k checks`` and ``make -k
-checks-selftest`` on the layouts of run 22 (built from commit ``7528596``),
-with ``TOP_NETLIST`` and ``SLICE_NETLIST`` set to the final netlists of both
-levels and ``SIGNOFF_DIR`` holding the whole sign-off runs of run 22 that
-passed with the record.
+The results below come from the checks that ``make signoff`` ran on a clean
+clone of commit ``ffc3a92`` after both release runs of run 24, on the final
+netlists of both levels, and from ``make -k checks-selftest`` on the same
+layouts in the working build.
 ``xcheck`` and ``clampcheck`` also ran on the RTL in the same call.
 
 ===============  ====================================  ========  ===================================================
@@ -249,13 +248,13 @@ clampcheck       RTL and final netlists                pass      clamp outputs 0
                                                                  model after the reload
 bistsim          final netlists                        pass      ``BIST_STATUS`` = 0x10F
 scansim          final slice netlist                   pass      5 chains of 794 to 798 flops
-scansim          final top and slice netlists          pass      29 chains: 20 through the slices, 7 x 842
-                                                                 (``clk_core``), 416 (``clk_lnk``), 97
+scansim          final top and slice netlists          pass      29 chains: 20 through the slices, 7 x 843
+                                                                 (``clk_core``), 419 (``clk_lnk``), 97
                                                                  (``clk_ring``)
-irsum            sign-off reports of run 22            pass      VDD_AON 0.63 %, VDD_CAP 0.48 %, VSS 0.79 %
+irsum            sign-off reports of run 24            pass      VDD_AON 0.63 %, VDD_CAP 0.48 %, VSS 0.80 %
                                                                  (limit 1.6 %)
-flat-timing      sign-off outputs of run 22            pass      worst flat setup +0.811 ns (slow), hold
-                                                                 +0.063 ns (fast)
+flat-timing      sign-off outputs of run 24            pass      worst flat setup +0.721 ns (slow), hold
+                                                                 +0.077 ns (fast)
 slice-shape      final slice DEF                       pass      die 1.4966, core 1.4981
 ===============  ====================================  ========  ===================================================
 
@@ -264,30 +263,35 @@ The flat timing rows are given in the table below, in ns.
 ==========  ========  ======  =======  =========  =======  ========
 Mode        View      Corner  Setup    Setup TNS  Hold     Hold TNS
 ==========  ========  ======  =======  =========  =======  ========
-func_on     flat      slow    0.811    0.000      0.262    0.000
-func_on     flat      fast    3.044    0.000      0.104    0.000
-func_off    flat      slow    0.937    0.000      0.262    0.000
-func_off    flat      fast    2.994    0.000      0.104    0.000
-scan_shift  flat      slow    18.105   0.000      0.262    0.000
-scan_shift  flat      fast    19.138   0.000      0.063    0.000
-func_on     abstract  slow    0.811    0.000      0.262    0.000
-func_on     abstract  fast    2.994    0.000      0.104    0.000
-func_off    abstract  slow    0.937    0.000      0.262    0.000
-func_off    abstract  fast    2.994    0.000      0.104    0.000
-scan_shift  abstract  slow    18.105   0.000      0.262    0.000
-scan_shift  abstract  fast    19.138   0.000      0.104    0.000
+func_on     flat      slow    0.739    0.000      0.258    0.000
+func_on     flat      fast    2.884    0.000      0.088    0.000
+func_off    flat      slow    0.721    0.000      0.258    0.000
+func_off    flat      fast    2.863    0.000      0.088    0.000
+scan_shift  flat      slow    18.225   0.000      0.258    0.000
+scan_shift  flat      fast    19.181   0.000      0.077    0.000
+func_on     abstract  slow    0.722    0.000      0.258    0.000
+func_on     abstract  fast    2.863    0.000      0.088    0.000
+func_off    abstract  slow    0.721    0.000      0.258    0.000
+func_off    abstract  fast    2.863    0.000      0.088    0.000
+scan_shift  abstract  slow    18.225   0.000      0.258    0.000
+scan_shift  abstract  fast    19.181   0.000      0.088    0.000
 ==========  ========  ======  =======  =========  =======  ========
 
-The flat worst setup path at slow (+0.811 ns) is the top's own, through a
-clamp select into the register file's read path, and equals the top's
-sign-off figure; the worst path inside a slice has +1.32 ns. The worst flat
-hold (+0.063 ns) is a scan-shift path inside a slice, whose own sign-off
-reads +0.059 ns, and the top's own paths read +0.104 ns on both views.
+The flat worst setup path at slow (+0.721 ns) is the top's own, from the
+upload input ``up_tready`` into the output FIFO's commit pointer, and equals
+the top's sign-off figure. The worst flat hold (+0.077 ns) is a scan-shift
+path inside a slice, whose own sign-off reads +0.044 ns at its ports'
+budgets, and the top's own paths read +0.088 ns on both views. Flat timing
+and the hand-off check count the spare groups' open outputs apart from the
+drivers that must carry parasitics (4,048 flat, 1,104 at the top alone, 736
+in the slice), through ``scripts/annotation.tcl``. The selftest's empty slice
+SPEF still stops the check.
 
-Every selftest found its fault. The CI floorplan script, run on the final
-DEFs with ``make LEVEL=LEVEL floorplan-rules
-PLACED_DEF=build/LEVEL/final/LEVEL.def``, passes on both levels: the final
-slice is at 51.9 % against 52 +/- 3 % and the final top at 41.2 % against 41 +/- 5 % (run 22).
+Every selftest found its fault in ``make -k checks-selftest``, the chain
+trace's four included (section 13), and ``make check-floorplan-selftest``
+saw each of its thirteen planted floorplans fail on its own rule. The CI
+checks of the placed slice take exactly the spare flops as unclocked; with
+``SPARE_PREFIX=none_`` they fail on the 32 spare clock pins.
 
 The two stage guards of the layout flow have selftests of their own, given
 in the table below (``flow/guards.mk``). They ran on the layouts of run 22,
@@ -392,21 +396,23 @@ The check fails on any of the faults below:
 stage of ``doc/eco.rst`` runs the same trace against its start's list, with
 the flops that it leaves off the chains named in ``ECO_OFF_CHAIN``.
 
-The results on the final layouts that ``make final-top`` builds from the
-frozen release 1.1 RTL, at 2 threads, are given in the table below.
+The results on the final layouts of release 2.0 (run 24, the clean clone's
+``make signoff``) are given in the table below.
 
 =========  ==============================================  ========  ==========================================
 Level      Chains                                          Result    Figures
 =========  ==============================================  ========  ==========================================
 tru_slice  5 chains, ``clk_core``                          pass      3,986 flops (794 to 798 a chain), 3,986
                                                                      clocked flops
-tru_top    9 chains of its own, 20 through the slices      pass      6,407 flops: 7 x 842 (``clk_core``), 416
-                                                                     (``clk_lnk``), 97 (``clk_ring``), 6,407
+tru_top    9 chains of its own, 20 through the slices      pass      6,417 flops: 7 x 843 (``clk_core``), 419
+                                                                     (``clk_lnk``), 97 (``clk_ring``), 6,417
                                                                      clocked flops
 =========  ==============================================  ========  ==========================================
 
 The selftest stopped the check on each of its four planted faults (section
-10). The faults of a chain of two clocks and of a chain that forks, runs
+10). Its planted spare prefix first reached the trace through the
+environment, where the level's own setting overrode it, and the selftest
+failed because the check passed; it is now passed as a make variable. The faults of a chain of two clocks and of a chain that forks, runs
 inverted or ends short have not been seen to fail, since no layout or plant
 has had them.
 
