@@ -258,9 +258,9 @@ Spare cells                     32 groups in the slice and 48 at the top, named
 Scan chains                     every functional flop on a chain: the top's seven core
                                 chains hold 843 flops and its link chain 419 (842 and 416
                                 in release 1.2); the slice's chains are unchanged
-Slice netlist, GDS, SPEF, views new layout, 22,987 cells against 22,617; setup +1.316 ns
+Slice layout and views          new layout, 22,987 cells against 22,617; setup +1.316 ns
                                 and hold +0.044 ns at sign-off, against +1.322 and +0.059
-Top netlist, GDS, SPEF, views   new layout, 35,282 cells against 33,895; setup +0.721 ns
+Top layout and views            new layout, 35,282 cells against 33,895; setup +0.721 ns
                                 and hold +0.088 ns at sign-off, against +0.789 and +0.104
 ==============================  ===========================================================
 
