@@ -56,7 +56,7 @@ of commit ``2569d79``. Release 1.1 is commit ``226cc18``, with the
 figures of run 22, whose release runs were made on a clean clone of commit
 ``7528596``. Release 1.2 is commit ``26df47b``, with the figures of run 23,
 whose release runs were made on a clean clone of commit ``6f2e059``. Release
-2.0 is named in the README's list of releases, with the figures of run 24,
+2.0 is commit ``5540cff``, with the figures of run 24,
 whose release runs were made on a clean clone of commit ``ffc3a92``. The
 commits after each figure commit change only documents and run records.
 Run 23's ECO routes incrementally, so it has no global-route overflow

@@ -64,11 +64,11 @@ main, is built from `26df47b`.
 | 1.0 | `43de27b` | `2569d79`, run 20 | first release: both levels signed off with the release bars, hand-off views and their check |
 | 1.1 | `226cc18` | `7528596`, run 22 | the flow and the hand-off SPEF files extract each corner as sign-off does, a planned core clock trunk at the top, the router's wire loops routed again; setup +0.811 ns and hold +0.104 ns at the top |
 | 1.2 | `26df47b` | `6f2e059`, run 23 | ECO 1 on the release 1.1 top: `LINK_ERR` and `LINK_RETURNS` cleared by a ring write, the receive overflow flag on `clk_core`; setup +0.789 ns and hold +0.104 ns at the top |
-| 2.0 | the commit of run 24's record | `ffc3a92`, run 24 | a new base of both levels: ECO 1 in the RTL, 80 spare cell groups for metal-only ECOs, every functional flop on a chain; setup +1.316 and +0.721 ns, hold +0.044 and +0.088 ns |
+| 2.0 | `5540cff` | `ffc3a92`, run 24 | a new base of both levels: ECO 1 in the RTL, 80 spare cell groups for metal-only ECOs, every functional flop on a chain; setup +1.316 and +0.721 ns, hold +0.044 and +0.088 ns |
 
 ## Status
 
-**Release 2.0 is the commit that adds run 24's record. Both levels pass the sign-off command's whole
+**Release 2.0 is commit `5540cff`. Both levels pass the sign-off command's whole
 run with the release bars (`signoff run --release`) on a clean clone:
 SIGNOFF PASS for `tru_slice` (30 checks) and for `tru_top` (31), and every
 own check passes (run 24).** The figures above come from the layouts that
