@@ -517,6 +517,29 @@ The hub's armed stamp is cleared by ``CAP_CTRL.rearm`` and by power-down. A
 clear wins over a candidate in the same cycle, which then neither arms the hub
 nor originates a message.
 
+The hub keeps the source of its armed stamp with it, as the table below gives,
+and ``ARM_HI`` reads it (section 7.3). The source and the local flag change
+whenever the armed stamp is replaced by a candidate, including an earlier stamp
+that arms the hub again, and not when a re-epoch converts the armed stamp. A
+local and a received candidate in the same cycle follow the rule above: the
+winner's source is kept, and an equal pair keeps the received message's source.
+The source and the flag are cleared to 0 with the armed stamp, by
+``CAP_CTRL.rearm`` and by power-down, and read 0 while the hub is not armed.
+
+================================================  ====================================  =====
+Candidate that arms the hub                       Source                                Local
+================================================  ====================================  =====
+local trigger                                     ``HUB_ID`` in the cycle of the arm    1
+received trigger of the hub's epoch               the message's source                  0
+received trigger of the previous epoch            the message's source                  0
+held stamp released by a re-epoch                 the source of the message that the    0
+                                                  held stamp came from
+================================================  ====================================  =====
+
+A held stamp keeps the source of its message. When an earlier stamp of the
+same epoch replaces it, its source is replaced too, and a later or equal stamp
+changes neither.
+
 6.4 Re-epoch
 ------------
 
@@ -637,7 +660,7 @@ written with all bits 0 keeps its value.
 =============  ================  ====  ===========================================  ===========
 Address        Name              Type  Bits                                         Reset
 =============  ================  ====  ===========================================  ===========
-0x0000         ``ID``            RO    31:0 0x54525501                              0x54525501
+0x0000         ``ID``            RO    31:0 0x54525502                              0x54525502
 0x0001         ``HUB_ID``        RW    3:0 hub number                               0
 0x0002         ``PWR_CTRL``      RW    0 on (slices powered)                        0
 0x0003         ``PWR_STATUS``    RO    2:0 state, 3 pwr_good, 4 clamps closed,      0x10
@@ -647,7 +670,8 @@ Address        Name              Type  Bits                                     
                                        9 draining, 10 drain done, 11 aborted,
                                        15:12 late flags
 0x0006         ``ARM_LO``        RO    31:0 armed stamp bits 31:0                   0
-0x0007         ``ARM_HI``        RO    15:0 armed stamp bits 47:32                  0
+0x0007         ``ARM_HI``        RO    15:0 armed stamp bits 47:32, 19:16 source    0
+                                       hub of the armed stamp, 20 local (6.3)
 0x0008         ``LINK_CTRL``     RW    2:0 copies (0 counts as 1)                   2
 0x0009         ``LINK_DELAY``    RW    15:0 cycles added to a received re-epoch     0
 0x000A         ``REEPOCH``       W     31:0 new hub time (bits 47:32 become 0)      \-
@@ -673,6 +697,9 @@ Address        Name              Type  Bits                                     
 =============  ================  ====  ===========================================  ===========
 
 Writes to RO registers are ignored without an error, and ``REEPOCH`` reads 0.
+Bits not named in the table read 0, ``ARM_HI`` bits 31:21 among them. The
+``ID`` value 0x54525502 is revision 2 of the part (section 11); revision 1 read
+0x54525501.
 In the master configuration, words 0x18 to 0x1F and 0x22 to 0x3F are
 unmapped, and enable bits 31 to 3 read 0. ``TS_LO`` reads the hub time as the
 slices receive it (``ts_now``). ``PWR_STATUS`` bit 4 is the sequencer's clamp
@@ -880,8 +907,9 @@ Power-down during the memory test                       the top test ends normal
                                                         lost
 ``CAP_CTRL.bist`` while capturing                       the top SRAMs are tested alone, the capture     9         ``bist``
                                                         goes on
-Local and received trigger in one cycle                 the earlier stamp arms, an equal pair counts    6.3       ``link``
-                                                        as received
+Local and received trigger in one cycle                 the earlier stamp arms, an equal pair counts    6.3       ``link``,
+                                                        as received; ``ARM_HI`` gives the winner's                ``armsource``
+                                                        source
 Forwarded and originated message in one cycle           the forwarded message enters the FIFO first     6.2       ``link``
 Rearm or power-down and a candidate in one cycle        the clear wins, nothing is armed or originated  6.3       ``link``
 Rearm and freeze at one edge                            the rearm wins, the buffer is emptied           4.3       ``link``
@@ -906,3 +934,29 @@ Overflow flag clear and the flag set at one edge        the flag stays set and r
 Overflow flag clear while ``clk_lnk`` is stopped        the access completes and the flag reads 0       7.3       ``linkclear``
 Overflow flag clear while ``rst_lnk_n`` is asserted     the access completes and the flag reads 0       3.2, 7.3  ``linkclear``
 ======================================================  ==============================================  ========  ===================
+
+11. Revisions
+=============
+
+The part's revision is the low byte of ``ID``. The table below gives what each
+release changed at the ports and in the register file. Both changes were made
+on the routed top of the previous release, as ECOs (the implementation notes
+give their method), and release 1.2 kept the ``ID`` of 1.1. Every other
+section of this document holds for every release except where it names one.
+
+========  =======  ===========  =====================================================
+Release   ``ID``   Change       What software sees
+========  =======  ===========  =====================================================
+1.0, 1.1  ...01    none         the first register map
+1.2       ...01    ECO 1        ``LINK_ERR`` fields and ``LINK_RETURNS`` are cleared by
+                                a write of one (7.3); the receive overflow flag is
+                                set from ``clk_lnk`` and kept on ``clk_core``
+2.0       ...01    none         the same register map as 1.2
+2.1       ...02    ECO 2        ``ARM_HI`` bits 19:16 give the source hub of the armed
+                                stamp and bit 20 whether a local trigger armed the hub
+                                (6.3, 7.3); ``ID`` reads 0x54525502
+========  =======  ===========  =====================================================
+
+Software tells revision 2 from revision 1 by ``ID`` alone. On revision 1,
+``ARM_HI`` bits 20:16 read 0 whatever armed the hub.
+

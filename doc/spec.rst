@@ -225,6 +225,20 @@ back by one cycle for this, and sends both one cycle after the counter
 loads, when the spine copy ``ts_now`` changes. The bench run
 ``+test=reepoch`` covers it with a re-epoch while armed.
 
+From release 2.1 (ECO 2) the sequencer keeps the source of the armed stamp
+beside it: a 4-bit source and a local flag, written in the cycle that the
+stamp arms the hub and cleared with it. A local arm takes ``HUB_ID``. A
+received arm takes the source field of the message in the operation register,
+which holds the whole message. A held stamp gets a 4-bit source register of
+its own, written with the stamp, because the message that it came from has
+left the operation register by the time the re-epoch releases it. The released
+stamp enters the operation register as a candidate that is not forwarded, so
+a candidate with the forward flag low takes the held source. No compare or
+stamp path changes: the nine new registers sit behind the existing arm and
+hold enables, and ``ARM_HI`` reads them through the register file's read
+mux. ECO 2 made the change with the spare cells of release 2.0 (the
+implementation notes' ECO section gives how).
+
 4.3 Power sequence
 ------------------
 
