@@ -7,7 +7,7 @@
 # runs as its level in a folder of its own, on the level's final database,
 # and the level's final stage then fills, extracts and writes its views.
 
-.PHONY: eco-sources eco-final eco-chains
+.PHONY: eco-sources eco-synth eco-final eco-chains
 
 ifdef ECO
 
@@ -47,6 +47,11 @@ ECO_MAKE     = @echo "make $@ in $(ECO_LEVEL_DIR)"; $(MAKE) --no-print-directory
 
 eco-sources:
 	$(ECO_MAKE) $(ECO_DIR)/applied
+
+# Synthesis of the patched RTL, the netlist that the ECO's layout must equal
+eco-synth:
+	$(if $(ECO_PATCHES),$(ECO_MAKE) $(ECO_DIR)/applied)
+	$(ECO_MAKE) synth
 
 eco-final:
 	$(MAKE) --no-print-directory final-top
