@@ -22,6 +22,9 @@ PIN      := taskset -c $(CPUS)
 
 TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
+empty :=
+space := $(empty) $(empty)
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
@@ -34,6 +37,19 @@ define run_synthesis
 	  $(TOOLS_DIR)/synth.tcl > $(LOG_DIR)/1_synth.log 2>&1 \
 	  || { tail -30 $(LOG_DIR)/1_synth.log; exit 1; }
 	@grep -h "\[FLOW-040\]" $(LOG_DIR)/1_synth.log | tail -1
+endef
+
+# An ECO patch on spare cells: $(1) source, $(2) top module, $(3) netlist to
+# write, $(4) the only cells allowed. One core and a fixed seed, so that the
+# plan is the same on every machine.
+define run_patch_synthesis
+	@mkdir -p $(dir $(3))
+	$(GATESYN) --top $(2) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --goal area \
+	  --period 8333 --threads 1 \
+	  $$(grep -o 'cell *( *"\?sg13g2_[a-z0-9_]*' $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	     | grep -o 'sg13g2_[a-z0-9_]*' | grep -v -x -E '$(subst $(space),|,$(strip $(4)))' | sed 's/^/--dont-use /') \
+	  -o $(3) $(1) > $(basename $(3)).log 2>&1 || { tail -20 $(basename $(3)).log; exit 1; }
+	@echo "patch $(3): $$(grep -c '^ *sg13g2_' $(3)) cells"
 endef
 
 # ------------------------------------------------------------------------------
