@@ -7,7 +7,7 @@
 # runs as its level in a folder of its own, on the level's final database,
 # and the level's final stage then fills, extracts and writes its views.
 
-.PHONY: eco-sources eco-synth eco-final eco-chains
+.PHONY: eco-sources eco-synth eco-plan eco-final eco-chains
 
 ifdef ECO
 
@@ -32,6 +32,11 @@ ECO_FANOUT       ?= 8
 ECO_OFF_CHAIN    ?=
 ECO_MODES        ?= func scan_shift
 ECO_PATCHES      ?= $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_PATCH        ?= $(wildcard eco/$(ECO)/$(ECO)_patch.sv)
+ECO_MAP          ?= $(wildcard eco/$(ECO)/$(ECO)_map.toml)
+ECO_PATCH_CELLS  ?= sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 \
+                    sg13g2_inv_1 sg13g2_buf_2
+ECO_SPARE_LIMIT  ?= 300
 
 ECO_DIR       := $(BUILD)/$(ECO)
 ECO_LEVEL_DIR := $(BUILD)/$(ECO_LEVEL)_$(ECO)
@@ -52,6 +57,12 @@ eco-sources:
 eco-synth:
 	$(if $(ECO_PATCHES),$(ECO_MAKE) $(ECO_DIR)/applied)
 	$(ECO_MAKE) synth
+
+# A metal-only ECO's patch on the start layout's nets, synthesised to the
+# spare cell types and assigned to spares
+eco-plan:
+	$(if $(ECO_PATCHES),$(ECO_MAKE) $(ECO_DIR)/applied)
+	$(ECO_MAKE) eco-plan-level
 
 eco-final:
 	$(MAKE) --no-print-directory final-top
@@ -99,6 +110,43 @@ $(ECO_DIR)/applied: $(ECO_DIR)/sources.sha
 	@sha256sum $(ECO_PATCHES) > $@
 
 $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(ECO_RTL)): $(ECO_DIR)/applied ;
+
+# ------------------------------------------------------------------------------
+# Plan of a metal-only ECO
+# ------------------------------------------------------------------------------
+
+# The pivots are checked on the start layout's netlist against the patched
+# RTL, the patch is synthesised to the allowed spare types, and each of its
+# cells and flops is assigned to a spare of the start layout.
+ECO_PLAN_DIR    := $(ECO_LEVEL_DIR)/plan
+ECO_ALLOCATION  := $(ECO_PLAN_DIR)/$(ECO)_allocation.txt
+ECO_START_V     := $(ECO_START_DIR)/$(DESIGN_NAME).v
+ECO_START_DEF   := $(ECO_START_DIR)/$(DESIGN_NAME).def
+ECO_BOX_LIBS     = $(wildcard $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_*x64_c2_bm_bist_typ_1p20V_25C.lib) \
+                   $(filter-out $(PLATFORM_DIR)/%,$(subst _slow.lib,_typ.lib,$(ADDITIONAL_LIBS)))
+
+.PHONY: eco-plan-level
+
+eco-plan-level: $(ECO_PLAN_DIR)/$(ECO)_plan.rpt
+
+$(ECO_PLAN_DIR)/$(ECO)_pivots.rpt: $(ECO_MAP) $(ECO_START_V) $(ECO_DIR)/applied scripts/eco_pivots.py scripts/netsim.py
+	@mkdir -p $(ECO_PLAN_DIR)
+	$(PYTHON) scripts/eco_pivots.py --map $(ECO_MAP) --netlist $(ECO_START_V) \
+	  --rtl $(foreach file,$(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(ECO_RTL)),$(if $(findstring /slice/,$(file)),,$(file))) \
+	  --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --box $(ECO_BOX_LIBS) \
+	  --work $(ECO_PLAN_DIR)/pivots --report $@.tmp > /dev/null || { cat $@.tmp; exit 1; }
+	@mv $@.tmp $@; tail -1 $@
+
+$(ECO_PLAN_DIR)/$(ECO)_patch.v: $(ECO_PATCH) $(ECO_PLAN_DIR)/$(ECO)_pivots.rpt
+	$(call run_patch_synthesis,$(ECO_PATCH),$(ECO)_patch,$@,$(ECO_PATCH_CELLS))
+
+$(ECO_PLAN_DIR)/$(ECO)_plan.rpt: $(ECO_PLAN_DIR)/$(ECO)_patch.v $(ECO_MAP) $(ECO_START_DEF) scripts/eco_plan.py
+	$(PYTHON) scripts/eco_plan.py --map $(ECO_MAP) --patch $< --def $(ECO_START_DEF) --config $(CONFIG) \
+	  --name $(ECO) --limit $(ECO_SPARE_LIMIT) --allocation $(ECO_ALLOCATION) --report $@.tmp \
+	  || { rm -f $(ECO_ALLOCATION); exit 1; }
+	@mv $@.tmp $@
+
+$(ECO_ALLOCATION): $(ECO_PLAN_DIR)/$(ECO)_plan.rpt ;
 
 # ------------------------------------------------------------------------------
 # Stage

@@ -9,3 +9,9 @@
 ECO_LEVEL := tru_top
 ECO_EDIT  := flow/tru_top/eco2.tcl
 ECO_MODES := func_on func_off scan_shift
+
+# The spare groups hold one o21ai each, so a patch that uses ten of them
+# spreads over ten groups and reaches 281 um from its sites. Without it the
+# patch takes 55 cells within 169 um.
+ECO_PATCH_CELLS := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_inv_1 sg13g2_buf_2
+ECO_SPARE_LIMIT := 300
