@@ -161,12 +161,13 @@ export ECO_OFF_CHAIN
 export ECO_MODES
 export CHAIN_LIMIT
 export SPARE_PREFIX
+export ECO_ALLOCATION
 
 ECO_START_ODB := $(ECO_START_DIR)/$(DESIGN_NAME).odb
 
 $(RESULT_DIR)/$(ECO).sha: $(ECO_START_ODB) $(ECO_START_CHAINS) $(ECO_EDIT) $(ECO_CONFIG) flow/common/eco.tcl \
     flow/common/chain_trace.tcl $(ECO_TCL) $(COMMON_TCL) $(ROUTED_TCL) $(CONFIG) \
-    $(foreach mode,$(ECO_MODES),constraints/$(DESIGN_NAME).$(mode).sdc) FORCE
+    $(foreach mode,$(ECO_MODES),constraints/$(DESIGN_NAME).$(mode).sdc) $(if $(ECO_MAP),$(ECO_ALLOCATION)) FORCE
 	$(stamp)
 
 $(ECO_ODB): $(RESULT_DIR)/$(ECO).sha

@@ -60,6 +60,12 @@ def stubs(work, cells, libs, boxes):
     return path
 
 
+def boxed(stub):
+    """Options that keep the stub modules as black boxes in the RTL's elaboration."""
+    names = re.findall(r"^module (\w+)", open(stub).read(), re.M)
+    return " ".join(f"--blackboxed-module {name}" for name in names if not name.startswith("sg13g2_"))
+
+
 # ------------------------------------------------------------------------------
 # Expressions
 # ------------------------------------------------------------------------------
@@ -157,7 +163,7 @@ def main():
     cells = sorted(set(re.findall(r"\b(sg13g2_\w+)\s+\w+\s*\(", " ".join(open(f).read() for f in args.rtl))))
     stub = stubs(args.work, cells, args.lib, args.box)
     old = Netlist(flatten(args.work, "start", f"read_verilog {args.netlist}\n", args.lib, args.box), "tru_top")
-    reads = (f"read_slang --empty-blackboxes --top tru_top {stub} {' '.join(args.rtl)}\n"
+    reads = (f"read_slang --empty-blackboxes {boxed(stub)} --top tru_top {stub} {' '.join(args.rtl)}\n"
              f"delete {' '.join(cells)}\n")
     new = Netlist(flatten(args.work, "patched", reads, args.lib, []), "tru_top")
     new.prefer(old.variables())
