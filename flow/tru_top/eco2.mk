@@ -15,3 +15,7 @@ ECO_MODES := func_on func_off scan_shift
 # patch takes 55 cells within 169 um.
 ECO_PATCH_CELLS := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_inv_1 sg13g2_buf_2
 ECO_SPARE_LIMIT := 300
+
+# Only wiring and vias change: no cell is added, removed, moved or resized,
+# and the stage stops on a miss instead of repairing it
+ECO_METAL_ONLY := 1

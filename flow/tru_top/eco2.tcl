@@ -28,7 +28,7 @@ proc eco_connect {block name pin net_name kind} {
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         $old setDoNotTouch 0
-        dict set touched [$old getName] 1
+        dict set touched [$old getName] $old
         $iterm disconnect
     }
     set net [$block findNet [db_name $net_name]]
@@ -40,7 +40,7 @@ proc eco_connect {block name pin net_name kind} {
     }
     $net setDoNotTouch 0
     $iterm connect $net
-    dict set touched [$net getName] 1
+    dict set touched [$net getName] $net
 }
 
 # ------------------------------------------------------------------------------
@@ -69,6 +69,11 @@ puts "eco2: [expr {[llength $flops] / 2}] spare flops, $connections pins connect
 # Spare flops into service
 # ------------------------------------------------------------------------------
 
+# Each new register takes a clk_core leaf, the reset tree of the register
+# that it sits beside in the RTL, and the scan enable, and is stitched into
+# the nearest link of a clk_core chain
 foreach {spare like} $flops {
-    spare_flop_into_service $block [db_name $spare] [db_name $like]
+    set reset [[[eco_inst $block $like] findITerm RESET_B] getNet]
+    connect_spare_flop $spare clk_core [$reset getName]
+    stitch_spare_flop $spare
 }
