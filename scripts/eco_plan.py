@@ -180,6 +180,7 @@ def main():
             spares.setdefault(master, {})[name] = placed[name]
 
     chosen = {}
+    flop_sites = {}
     lines = []
     for kind in ["sg13g2_sdfrbpq_1"] + sorted({e["master"] for e in objects.values()} - {"sg13g2_sdfrbpq_1"}):
         wanted = [(n, site[n]) for n, e in sorted(objects.items()) if e["master"] == kind]
@@ -190,7 +191,9 @@ def main():
                          f"{args.limit:.0f} um for every cell")
             continue
         chosen.update(result)
+        wanted_site = dict(wanted)
         if kind == "sg13g2_sdfrbpq_1":
+            flop_sites = dict(wanted_site)
             # The flops are fixed first, so that their logic gathers round them
             for register in result:
                 anchors.setdefault(flops[register]["d"], []).append(placed[result[register]])
@@ -259,21 +262,35 @@ def main():
         if name not in chosen:
             report.append(f"{name:<34} {objects[name]['master']:<18} {'none':<28}")
             continue
-        distance = math.dist(site[name], placed[chosen[name]])
+        where = flop_sites[name] if name in flops else site[name]
+        distance = math.dist(where, placed[chosen[name]])
         worst = max(worst, distance)
         report.append(f"{name:<34} {objects[name]['master']:<18} {chosen[name]:<28} "
-                      f"{site[name][0]:>8.1f} {site[name][1]:>8.1f} {distance:>9.1f}")
+                      f"{where[0]:>8.1f} {where[1]:>8.1f} {distance:>9.1f}")
     report += ["", f"{'Net':<28} {'Layout net':<28} {'Pins':>5} {'HPWL um':>9}"]
     for net in sorted(nets):
         target = port_net.get(net, new_nets.get(net))
         report.append(f"{net:<28} {target:<28} {len(nets[net]) + (1 if net in reconnect else 0):>5} "
                       f"{lengths[net]:>9.1f}")
+    # Nets routed again: the patch's own, the existing nets that gain pins,
+    # the spares' tie nets that lose them, and for each flop its clock leaf,
+    # reset, scan enable and the chain link that it splits
+    tie_nets = set()
+    for name, spare in chosen.items():
+        for pin in objects[name]["pins"]:
+            net = pin_net.get((spare, pin))
+            if net and pin not in outputs_of(objects[name]["master"]):
+                tie_nets.add(net)
+    existing = {port_net[n] for n in nets if n in port_net}
+    estimate = len(new_nets) + len(existing) + len(tie_nets) + 4 * len(flops)
     groups = sorted({re.match(rf"{prefix}(\d+)_", chosen[n]).group(1) for n in chosen})
     report += ["",
                f"patch cells {len(patch)}, flops {len(flops)}, groups used {len(groups)} ({' '.join(groups)})",
                f"worst distance from site to spare {worst:.1f} um (limit {args.limit:.0f})",
                f"nets: {len(new_nets)} new, {len([n for n in nets if n in port_net])} existing gain pins, "
-               f"new wire about {sum(lengths[n] for n in new_nets):.0f} um (HPWL)"]
+               f"new wire about {sum(lengths[n] for n in new_nets):.0f} um (HPWL)",
+               f"nets routed again, estimate {estimate}: {len(new_nets)} new, {len(existing)} existing with new "
+               f"pins, {len(tie_nets)} tie nets, {4 * len(flops)} clock, reset, scan enable and chain link nets"]
     report += shortfall
     report.append("")
     report.append(f"ECO PLAN {'FAIL' if shortfall else 'PASS'}")
