@@ -199,3 +199,138 @@ cone copy, estimate and goal bounds                   left main: a metal-only EC
 figures and die picture                               left main: the figures read the cone estimate,
                                                       and the picture needs an added cell
 ====================================================  ===================================================
+
+6. ECO 2 (release 2.1)
+======================
+
+ECO 2 adds the source hub and local flag of the armed stamp to ``ARM_HI`` and
+moves ``ID`` to 0x54525502 (``doc/interface.rst`` sections 6.3, 7.3 and 11).
+It is a metal-only ECO on the release 2.0 top: every cell of the change is a
+spare that release 2.0 placed, and only wiring and vias change. The RTL
+change is ``eco/eco2/eco2_rtl.patch``; the testbench and model change is
+``eco/eco2/eco2_tb.patch``.
+
+6.1 Registers and cones
+-----------------------
+
+The patch adds nine registers in ``trig_seq`` and changes the next state of
+seven bits of the register file's read data, as given in the table below.
+
+================================  ======  ==========================================================
+Register                          Bits    Next state
+================================  ======  ==========================================================
+``u_trig_seq.held_source_q``      4       the operation's message source when the held stamp is taken
+``u_trig_seq.arm_source_q``       4       at an arm, ``HUB_ID`` for a local win, else the held source
+                                          for a released stamp or the message source; cleared by a
+                                          clear, kept otherwise
+``u_trig_seq.arm_local_q``        1       at an arm, the local win; cleared by a clear
+``u_reg_ring.u_file.rsp_rdata``   20:16   the old next state, or the new fields on a read of ``ARM_HI``
+``u_reg_ring.u_file.rsp_rdata``   1:0     the old next state, with bit 1 set and bit 0 cleared on a
+                                          read of ``ID``
+================================  ======  ==========================================================
+
+The cones are not synthesised again from the RTL, because the arm decision
+alone is three 48-bit compares. The patch ``eco/eco2/eco2_patch.sv`` reads
+seven existing nets of the release 2.0 netlist instead, given in the table
+below with the function that each must have. ``make eco-plan ECO=eco2``
+checks each against the patched RTL on 4,096 random register states, with
+register addresses biased towards the low map so that the decodes are seen
+true, and stops on any difference. All seven are equal in every state.
+
+=============  ===========  ===================================================================
+Port           Net          Function
+=============  ===========  ===================================================================
+arm_now        ``_03033_``  a candidate arms the hub in this cycle
+local_wins     ``_02897_``  the local candidate wins
+clear_n        ``_02941_``  no ``CAP_CTRL.rearm`` pulse and no power-down
+held_take      ``net4885``  the operation's stamp becomes the held stamp
+read_low       ``_01586_``  register file executes a read with address bits 15:5 all 0
+addr_low_7     ``_01798_``  address bits 4:0 are 7
+read_id_n      ``_02376_``  not a read of address 0 being executed
+=============  ===========  ===================================================================
+
+The other inputs are register outputs: ``op_candidate_q``, ``op_forward_q``,
+``op_message_q[51:48]``, ``HUB_ID`` and the new registers. A candidate with
+the forward flag low is a released held stamp, because every received
+candidate is also forwarded.
+
+6.2 Cells and their spares
+--------------------------
+
+The patch is synthesised with only the spare group's logic types allowed and
+with ``sg13g2_o21ai_1`` left out as well. A group holds one o21ai, so a first
+plan with it took ten o21ai from ten groups and placed one of them 281 um
+from its site. Without it the patch is 55 cells, as given in the table
+below, with the nine flops on spare ``sg13g2_sdfrbpq_1`` cells. Each cell's
+site is the mean of the pins that it connects, found by repeated averaging
+with the existing nets' drivers held; the flops are assigned first, and each
+type is then assigned to the spares of that type by a least-total-distance
+flow, within 300 um of the site. The allocation uses eleven groups (8 to 12
+and 32 to 37).
+
+==================  =====  ==========  ================
+Cell                Used   Spares      Worst distance
+==================  =====  ==========  ================
+sg13g2_nand2_1      27     192
+sg13g2_a21oi_1      10     96
+sg13g2_inv_1        12     288
+sg13g2_mux2_1       4      48
+sg13g2_nor2_1       2      192
+sg13g2_sdfrbpq_1    9      48
+All                 64                 198.3 um (a flop)
+==================  =====  ==========  ================
+
+The report ``build/tru_top_eco2/plan/eco2_plan.rpt`` lists every cell with
+its spare and distance, and every net with its estimated length. The patch
+makes 64 new nets, about 10.1 mm of wire by half-perimeter, and the longest
+run from the trigger sequencer at x = 1,600 to 1,960 um to the register file
+at x = 1,260 to 1,320 um, about 500 um.
+
+6.3 Spare flops
+---------------
+
+Each new register takes a spare flop as ``doc/integration.rst`` section 10.2
+gives: the nearest ``clk_core`` leaf with fewer than eight sinks, the
+nearest net of the reset tree of ``u_trig_seq.armed_q``, the nearest net of
+the scan enable tree, and the nearest link of a ``clk_core`` chain, which it
+splits. The flops and their groups are given in the table below.
+
+=================================  ==================================
+Register                           Spare
+=================================  ==================================
+``u_trig_seq.held_source_q[0]``    ``spare_37_sdfrbpq_1_0``
+``u_trig_seq.held_source_q[1]``    ``spare_12_sdfrbpq_1_0``
+``u_trig_seq.held_source_q[2]``    ``spare_36_sdfrbpq_1_0``
+``u_trig_seq.held_source_q[3]``    ``spare_35_sdfrbpq_1_0``
+``u_trig_seq.arm_source_q[0]``     ``spare_10_sdfrbpq_1_0``
+``u_trig_seq.arm_source_q[1]``     ``spare_34_sdfrbpq_1_0``
+``u_trig_seq.arm_source_q[2]``     ``spare_11_sdfrbpq_1_0``
+``u_trig_seq.arm_source_q[3]``     ``spare_09_sdfrbpq_1_0``
+``u_trig_seq.arm_local_q``         ``spare_33_sdfrbpq_1_0``
+=================================  ==================================
+
+6.4 Hold, antennas and masks
+----------------------------
+
+No cell may be added, so neither the router's antenna repair nor timing
+repair runs, and the stage stops on an antenna fault or a timing miss with
+the nets and endpoints named. The change lengthens the read data's paths by
+one or two gates and starts every new path at a register through at least
+two gates, so no hold miss is expected. A hold miss is mended by a further
+plan round with spare ``sg13g2_buf_2`` cells or inverter pairs in the path,
+and an antenna fault with the group's ``sg13g2_antennanp`` beside the gate
+or a jumper to a higher layer. The masks below Metal1 (every well,
+diffusion, poly and contact mask) and TopMetal1, TopMetal2 and their vias
+are held and compared with release 2.0 by sign-off; only Metal1 to Metal5
+and Via1 to Via4 may change.
+
+6.5 Nets routed again
+---------------------
+
+The plan estimates 160 nets routed again: the 64 new nets, 24 existing nets
+that gain a pin (7 pivots, 10 register outputs and the 7 read data nets that
+now feed the patch), 36 tie nets of the spares taken into use, and for each
+flop its clock leaf, reset, scan enable and chain link. ECO 1 routed 1.47
+times its estimate again, because the router also moves neighbouring wires,
+so the sign-off goal ``nets_rerouted`` is bounded at 80 to 400, half to two
+and a half times the estimate, before the layout is run.

@@ -202,3 +202,10 @@ max    = 0
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# Bounded from make eco-plan's estimate of 160 nets before the layout: ECO 1
+# routed 1.47 times its estimate again, so half to two and a half times
+[[goal]]
+figure = "nets_rerouted"
+min    = 80
+max    = 400

@@ -19,3 +19,7 @@ ECO_SPARE_LIMIT := 300
 # Only wiring and vias change: no cell is added, removed, moved or resized,
 # and the stage stops on a miss instead of repairing it
 ECO_METAL_ONLY := 1
+
+# TopMetal1 holds the grid and the clock trunks and stays as released, so
+# the ECO's nets are routed on Metal2 to Metal5
+MAX_ROUTING_LAYER := Metal5
