@@ -185,6 +185,23 @@ def main():
     rules = [(r"^(scan_en|test_mode)$", lambda rng, width, name: 0),
              (r"acc_addr\[\d+\]$", short_address)]
     values = random_values(old.variables() | new.variables(), PATTERNS, SEED, rules)
+
+    # Vectors that the design compares are made equal in a quarter of the
+    # states and one count apart in an eighth, since random 48-bit values
+    # never meet
+    for first, second in mapping.get("equal", []):
+        same = source.getrandbits(PATTERNS) & source.getrandbits(PATTERNS)
+        near = source.getrandbits(PATTERNS) & source.getrandbits(PATTERNS) & source.getrandbits(PATTERNS) & ~same
+        index = 0
+        while f"{first}[{index}]" in values and f"{second}[{index}]" in values:
+            a, b = f"{first}[{index}]", f"{second}[{index}]"
+            values[a] = (values[a] & ~(same | near)) | (values[b] & (same | near))
+            if index == 0:
+                values[a] ^= near
+            index += 1
+        if index == 0:
+            raise RuntimeError(f"equal: {first} or {second} is no register vector of both netlists")
+
     old.simulate(values, PATTERNS)
     new.simulate(values, PATTERNS)
     named = {}
@@ -214,6 +231,17 @@ def main():
             failed += 1
         else:
             lines.append(f"{port:<16} {pivot['net']:<12} {ones:>6}  equal in {PATTERNS} states")
+        for name, expression in pivot.get("joint", {}).items():
+            try:
+                count = bin(evaluate(expression, scope) & wanted).count("1")
+            except (KeyError, NameError, TypeError) as error:
+                lines.append(f"{'':<16} {name}: FAIL: {error}")
+                failed += 1
+                continue
+            lines.append(f"{'':<16} {'':<12} {count:>6}  of them with {name}")
+            if count == 0:
+                lines.append(f"{'':<16} FAIL: no state with {name}")
+                failed += 1
 
     for port, register in mapping.get("registers", {}).items():
         for name in (register if isinstance(register, list) else [register]):

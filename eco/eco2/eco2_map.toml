@@ -5,6 +5,13 @@
 # The new flops take the clock, reset and scan enable of this register
 flop_like = "u_trig_seq.armed_q$_DFF_PP0_"
 
+# Stamp registers that the arm and hold decisions compare, made equal or one
+# count apart in part of the random states
+equal = [["u_trig_seq.local_stamp_q", "u_trig_seq.arm_stamp_q"],
+         ["u_trig_seq.op_stamp_q", "u_trig_seq.arm_stamp_q"],
+         ["u_trig_seq.local_stamp_q", "u_trig_seq.op_stamp_q"],
+         ["u_trig_seq.op_stamp_q", "u_trig_seq.held_stamp_q"]]
+
 # Existing nets that feed the patch. The pivots were found by their function
 # in the release 2.0 netlist; make eco-pivots ECO=eco2 checks each against the
 # expression given, on random states of the patched RTL.
