@@ -318,9 +318,13 @@ chain-trace:
 
 # Four bad inputs on the slice: two flops swapped in the stitched list, a
 # spare prefix that names flops on the chains, a chain limit of 500, and a
-# copy of the database with one flop taken off its chain
+# copy of the database with one flop taken off its chain. On copies of the
+# top with a trial spare flop in service: the flop stitched, with and
+# without its report, left off the chains, and a chain cut short or forked
+# after it.
 chain-trace-selftest:
 	$(MAKE) --no-print-directory LEVEL=tru_slice chain-trace-fault
+	$(MAKE) --no-print-directory LEVEL=tru_top chain-trace-spare-fault
 
 ifdef LEVEL
 
@@ -328,32 +332,43 @@ ifdef LEVEL
 
 CHAIN_LEVEL_DIR = $(CHAIN_DIR)/$(LEVEL)
 
+# An ECO's layout is traced against its start's list, with the spare flops
+# that it used and the flops that it leaves off the chains
+CHAIN_EXPECTED    ?= $(REPORT_DIR)/scan_chains.rpt
+CHAIN_SPARES_USED ?=
+CHAIN_OFF_CHAIN   ?=
+
 # $(1): run name, $(2): stitched list, $(3): chain limit, $(4): spare prefix,
-# $(5): database, the final one unless given
+# $(5): database, the final one unless given, $(6): used spare report
 define chain_run
 	CHAINS_EXPECTED=$(2) CHAINS_TRACED=$(CHAIN_LEVEL_DIR)/$(1).rpt CHAIN_LIMIT=$(3) \
+	  CHAINS_SPARES_USED=$(6) CHAINS_OFF_CHAIN='$(CHAIN_OFF_CHAIN)' \
 	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) LOG_DIR=$(CHAIN_LEVEL_DIR) chain-trace-run CHAIN_RUN_NAME=$(1) SPARE_PREFIX='$(4)' \
 	  CHAIN_ODB=$(or $(5),$(FINAL_ODB))
 endef
 
-.PHONY: chain-trace-run chain-trace-plant
+.PHONY: chain-trace-run chain-trace-plant chain-trace-spare-plant chain-trace-spare-fault
 chain-trace-run:
 	$(call run_layout,flow/common/chain_check.tcl,$(CHAIN_RUN_NAME),$(CHAIN_ODB),$(CHAIN_LEVEL_DIR)/$(CHAIN_RUN_NAME).odb)
 
 chain-trace-plant:
 	$(call run_layout,tests/faults/chain_bypass.tcl,chain_bypass,$(FINAL_ODB),$(CHAIN_LEVEL_DIR)/fault/bypass.odb)
 
+chain-trace-spare-plant:
+	$(call run_layout,tests/faults/eco_spare_chain.tcl,spare_$(CHAIN_PLANT),$(FINAL_ODB),$(CHAIN_LEVEL_DIR)/spare/$(CHAIN_PLANT).odb)
+
 chain-trace-level:
 	$(call need_layout,$(FINAL_ODB))
-	$(call need_layout,$(REPORT_DIR)/scan_chains.rpt)
+	$(call need_layout,$(CHAIN_EXPECTED))
+	$(if $(CHAIN_SPARES_USED),$(call need_layout,$(CHAIN_SPARES_USED)))
 	@mkdir -p $(CHAIN_LEVEL_DIR)
-	@$(call chain_run,chains,$(REPORT_DIR)/scan_chains.rpt,$(CHAIN_LIMIT),$(SPARE_PREFIX)) > $(CHAIN_LEVEL_DIR)/chains.out 2>&1; \
+	@$(call chain_run,chains,$(CHAIN_EXPECTED),$(CHAIN_LIMIT),$(SPARE_PREFIX),,$(CHAIN_SPARES_USED)) > $(CHAIN_LEVEL_DIR)/chains.out 2>&1; \
 	  status=$$?; grep -h "^chain \|^CHAIN TRACE" $(CHAIN_LEVEL_DIR)/chains.log; exit $$status
 
 # $(1): run name, $(2) to $(4) as for chain_run, $(5): the fault it must
-# report, $(6): database as for chain_run
+# report, $(6): database and $(7): used spare report as for chain_run
 define chain_fault
-	@$(call chain_run,$(1),$(2),$(3),$(4),$(6)) > $(CHAIN_LEVEL_DIR)/$(1).out 2>&1; status=$$?; \
+	@$(call chain_run,$(1),$(2),$(3),$(4),$(6),$(7)) > $(CHAIN_LEVEL_DIR)/$(1).out 2>&1; status=$$?; \
 	  grep -h "^CHAIN TRACE F" $(CHAIN_LEVEL_DIR)/$(1).log | head -3; \
 	  if [ $$status -ne 0 ] && grep -q "^CHAIN TRACE FAULT: $(5)" $(CHAIN_LEVEL_DIR)/$(1).log; then \
 	    echo "selftest: $(1) stopped the chain trace"; \
@@ -376,6 +391,33 @@ chain-trace-fault:
 
 # Flops on the slice's chains, named as if they were spares
 CHAIN_FAULT_SPARES ?= u_buffer.lane_data
+
+# $(1): plant of tests/faults/eco_spare_chain.tcl
+define spare_plant
+	CHAIN_PLANT=$(1) CHAIN_PLANT_USED=$(CHAIN_LEVEL_DIR)/spare/$(1)_used.rpt CHAIN_LIMIT=$(CHAIN_LIMIT) \
+	  $(MAKE) --no-print-directory \
+	  LEVEL=$(LEVEL) LOG_DIR=$(CHAIN_LEVEL_DIR)/spare chain-trace-spare-plant
+	@grep -h "^spare \|^planted:" $(CHAIN_LEVEL_DIR)/spare/spare_$(1).log
+endef
+
+chain-trace-spare-fault:
+	$(call need_layout,$(FINAL_ODB))
+	$(call need_layout,$(REPORT_DIR)/scan_chains.rpt)
+	@rm -rf $(CHAIN_LEVEL_DIR)/spare && mkdir -p $(CHAIN_LEVEL_DIR)/spare
+	$(call spare_plant,none)
+	$(call spare_plant,unstitched)
+	$(call spare_plant,short)
+	$(call spare_plant,fork)
+	@$(call chain_run,spare_stitched,$(REPORT_DIR)/scan_chains.rpt,$(CHAIN_LIMIT),$(SPARE_PREFIX),$(CHAIN_LEVEL_DIR)/spare/none.odb,$(CHAIN_LEVEL_DIR)/spare/none_used.rpt) \
+	  > $(CHAIN_LEVEL_DIR)/spare_stitched.out 2>&1; status=$$?; log=$(CHAIN_LEVEL_DIR)/spare_stitched.log; \
+	  grep -h "^CHAIN TRACE" $$log; \
+	  if [ $$status -eq 0 ] && grep -q "^CHAIN TRACE PASS: .* 1 used spares" $$log; then \
+	    echo "selftest: the stitched spare flop passed the chain trace"; \
+	  else echo "SELFTEST FAILED: $$log (exit $$status)"; exit 1; fi
+	$(call chain_fault,spare_unlisted,$(REPORT_DIR)/scan_chains.rpt,$(CHAIN_LIMIT),$(SPARE_PREFIX),spare flop spare_10_sdfrbpq_1_0 is on chain [0-9]* and is not a used spare,$(CHAIN_LEVEL_DIR)/spare/none.odb)
+	$(call chain_fault,spare_unstitched,$(REPORT_DIR)/scan_chains.rpt,$(CHAIN_LIMIT),$(SPARE_PREFIX),used spare flop spare_10_sdfrbpq_1_0 is on no chain,$(CHAIN_LEVEL_DIR)/spare/unstitched.odb,$(CHAIN_LEVEL_DIR)/spare/unstitched_used.rpt)
+	$(call chain_fault,spare_short,$(REPORT_DIR)/scan_chains.rpt,$(CHAIN_LIMIT),$(SPARE_PREFIX),chain [0-9]* ends at position [0-9]* without reaching,$(CHAIN_LEVEL_DIR)/spare/short.odb,$(CHAIN_LEVEL_DIR)/spare/short_used.rpt)
+	$(call chain_fault,spare_fork,$(REPORT_DIR)/scan_chains.rpt,$(CHAIN_LIMIT),$(SPARE_PREFIX),chain [0-9]* forks after position [0-9]*,$(CHAIN_LEVEL_DIR)/spare/fork.odb,$(CHAIN_LEVEL_DIR)/spare/fork_used.rpt)
 
 endif
 

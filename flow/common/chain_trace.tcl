@@ -128,12 +128,38 @@ proc report_lines {file} {
 # Check
 # ------------------------------------------------------------------------------
 
+# The list with a spare flop put between two neighbours of a chain, and the
+# positions after it moved on by one; empty where they are no link of it
+proc insert_spare {lines spare chain after before} {
+    set count [llength $lines]
+    for {set index 0} {$index + 1 < $count} {incr index} {
+        lassign [lindex $lines $index] line_chain position flop
+        if {$line_chain == $chain && $flop eq $after} {
+            break
+        }
+    }
+    if {$index + 1 >= $count || [lindex $lines $index+1] ne "$chain [expr {$position + 1}] $before"} {
+        return {}
+    }
+    set result [lrange $lines 0 $index]
+    lappend result "$chain [expr {$position + 1}] $spare"
+    foreach line [lrange $lines $index+1 end] {
+        lassign $line line_chain position flop
+        if {$line_chain == $chain} {
+            set line "$chain [expr {$position + 1}] $flop"
+        }
+        lappend result $line
+    }
+    return $result
+}
+
 # Traces every scan input of the open block to its scan output, writes the
 # chains to traced_report and fails on any rule that they break. A scan input
 # not in the expected list must pass through a hardened block to the scan
 # output of the same index. Flops matching a pattern of exempt may stay off
-# the chains.
-proc check_chains {expected_report traced_report limit spare_prefix {exempt {}}} {
+# the chains. The spare flops of used_report, where one is given, belong on
+# the chains at the links named there, and no other spare flop does.
+proc check_chains {expected_report traced_report limit spare_prefix {exempt {}} {used_report {}}} {
     set block [ord::get_db_block]
     set expected [report_lines $expected_report]
     if {[llength $expected] == 0} {
@@ -152,6 +178,32 @@ proc check_chains {expected_report traced_report limit spare_prefix {exempt {}}}
     }
 
     set faults {}
+
+    # Used spares where the edit stitched them
+    set used {}
+    if {$used_report ne ""} {
+        if {![file exists $used_report]} {
+            error "used spare report $used_report not found"
+        }
+        foreach line [report_lines $used_report] {
+            if {[llength $line] < 4 || ([lindex $line 1] ne "-" && ![string is integer -strict [lindex $line 1]])} {
+                error "line of $used_report not understood: $line"
+            }
+            lassign $line spare chain after before
+            dict set used $spare $chain
+            if {$chain eq "-"} {
+                continue
+            }
+            set inserted [insert_spare $expected $spare $chain $after $before]
+            if {$inserted eq ""} {
+                lappend faults "used spare flop $spare: $after and $before are no link of chain $chain"
+            } else {
+                set expected $inserted
+            }
+        }
+    }
+
+    # Chains as traced
     set chained {}
     set traced [open $traced_report w]
     puts $traced "# chain position flop (scan_in first, scan_out last), traced in [file tail $::env(STAGE_INPUT)]"
@@ -193,6 +245,7 @@ proc check_chains {expected_report traced_report limit spare_prefix {exempt {}}}
 
         # A chain of this level
         set position 0
+        set spares_on 0
         set chain_clocks {}
         set last $net
         while {[llength $loads]} {
@@ -220,7 +273,11 @@ proc check_chains {expected_report traced_report limit spare_prefix {exempt {}}}
                 lappend faults "$name on chain $index has no clock"
             }
             if {$spare_prefix ne "" && [string match ${spare_prefix}* $name]} {
-                lappend faults "spare flop $name is on chain $index"
+                if {[dict exists $used $name]} {
+                    incr spares_on
+                } else {
+                    lappend faults "spare flop $name is on chain $index and is not a used spare"
+                }
             }
             incr position
             set last [[$inst findITerm Q] getNet]
@@ -239,7 +296,7 @@ proc check_chains {expected_report traced_report limit spare_prefix {exempt {}}}
         if {[dict size $chain_clocks] > 1} {
             lappend faults "chain $index mixes the clocks [dict keys $chain_clocks]"
         }
-        puts "chain $index: $position flops, [join [dict keys $chain_clocks] { }]"
+        puts "chain $index: $position flops, [join [dict keys $chain_clocks] { }][expr {$spares_on ? ", $spares_on used spares" : ""}]"
     }
     close $traced
 
@@ -262,12 +319,18 @@ proc check_chains {expected_report traced_report limit spare_prefix {exempt {}}}
     if {[llength $off]} {
         lappend faults "[llength $off] clocked flops are on no chain: [lrange [lsort $off] 0 9]"
     }
+    dict for {spare chain} $used {
+        if {![dict exists $chained $spare]} {
+            lappend faults "used spare flop $spare is on no chain"
+        }
+    }
 
     # The chains as stitched, flop for flop
     set found [report_lines $traced_report]
     if {$found ne $expected} {
         set first [lindex [lmap a $expected b $found {expr {$a ne $b ? "listed '$a', traced '$b'" : [continue]}}] 0]
-        lappend faults "scan chains differ from $expected_report: [llength $expected] listed against [llength $found] traced flops, first difference $first"
+        set source [expr {[dict size $used] ? "$expected_report with the used spares" : $expected_report}]
+        lappend faults "scan chains differ from $source: [llength $expected] listed against [llength $found] traced flops, first difference $first"
     }
 
     foreach fault $faults {
@@ -276,5 +339,5 @@ proc check_chains {expected_report traced_report limit spare_prefix {exempt {}}}
     if {[llength $faults]} {
         error "CHAIN TRACE FAIL: [llength $faults] faults in [file tail $::env(STAGE_INPUT)]"
     }
-    puts "CHAIN TRACE PASS: [llength $found] flops in [dict size $listed] chains of at most $limit, one clock each, [dict size $clocks] clocked flops"
+    puts "CHAIN TRACE PASS: [llength $found] flops in [dict size $listed] chains of at most $limit, one clock each, [dict size $clocks] clocked flops, [dict size $used] used spares"
 }
