@@ -28,6 +28,7 @@ endif
 ECO_START_DIR    ?= $(BUILD)/$(ECO_LEVEL)/final
 ECO_START_CHAINS ?= $(BUILD)/$(ECO_LEVEL)/reports/scan_chains.rpt
 ECO_REMOVE_FILL  ?= 0
+ECO_METAL_ONLY   ?= 0
 ECO_FANOUT       ?= 8
 ECO_OFF_CHAIN    ?=
 ECO_MODES        ?= func scan_shift
@@ -58,9 +59,12 @@ eco-final:
 	$(if $(ECO_PATCHES),$(ECO_MAKE) $(ECO_DIR)/applied)
 	$(ECO_MAKE) final
 
-# The release chain trace on the ECO's final database
+# The release chain trace on the ECO's final database, against the start's
+# list with the spare flops that the ECO used at their links
 eco-chains:
-	$(ECO_MAKE) CHECK_DIR=$(BUILD)/checks_$(ECO) chain-trace-level
+	$(ECO_MAKE) CHECK_DIR=$(BUILD)/checks_$(ECO) CHAIN_EXPECTED=$(ECO_START_CHAINS) \
+	  CHAIN_SPARES_USED=$(ECO_LEVEL_DIR)/reports/$(ECO)_spares_used.rpt CHAIN_OFF_CHAIN='$(ECO_OFF_CHAIN)' \
+	  chain-trace-level
 
 # ==============================================================================
 # The ECO's own level
@@ -108,6 +112,7 @@ export ECO_NAME := $(ECO)
 export ECO_EDIT
 export ECO_START_CHAINS
 export ECO_REMOVE_FILL
+export ECO_METAL_ONLY
 export ECO_FANOUT
 export ECO_OFF_CHAIN
 export ECO_MODES
@@ -117,7 +122,7 @@ export SPARE_PREFIX
 ECO_START_ODB := $(ECO_START_DIR)/$(DESIGN_NAME).odb
 
 $(RESULT_DIR)/$(ECO).sha: $(ECO_START_ODB) $(ECO_START_CHAINS) $(ECO_EDIT) $(ECO_CONFIG) flow/common/eco.tcl \
-    flow/common/chain_trace.tcl $(ECO_TCL) $(COMMON_TCL) $(ROUTED_TCL) $(CONFIG) \
+    flow/common/chain_trace.tcl flow/common/eco_spares.tcl $(ECO_TCL) $(COMMON_TCL) $(ROUTED_TCL) $(CONFIG) \
     $(foreach mode,$(ECO_MODES),constraints/$(DESIGN_NAME).$(mode).sdc) FORCE
 	$(stamp)
 

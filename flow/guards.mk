@@ -2,7 +2,7 @@
 # guards.mk: stage guards on built and planted-fault databases
 # ==============================================================================
 
-.PHONY: clock-domains-check clock-domains-selftest eco-hold-guard-selftest
+.PHONY: clock-domains-check clock-domains-selftest eco-hold-guard-selftest eco-metal-selftest
 
 # ------------------------------------------------------------------------------
 # Both levels
@@ -21,13 +21,18 @@ clock-domains-selftest:
 eco-hold-guard-selftest:
 	$(MAKE) --no-print-directory LEVEL=tru_top eco-hold-fault
 
+# A metal-only ECO stage on the final top with a trial spare flop and one
+# fault each: a start cell moved, a buffer added, the flop off the chains
+eco-metal-selftest:
+	$(MAKE) --no-print-directory LEVEL=tru_top eco-metal-fault
+
 # ==============================================================================
 # One level, by LEVEL=name
 # ==============================================================================
 
 ifdef LEVEL
 
-.PHONY: guard-run clock-domains-level clock-domains-fault eco-hold-fault
+.PHONY: guard-run clock-domains-level clock-domains-fault eco-hold-fault eco-metal-fault
 
 # Logs and reports of these runs stay apart from the level's own
 GUARD_DIR = $(LEVEL_DIR)/guards
@@ -112,5 +117,37 @@ eco-hold-fault:
 	  if [ $$status -ne 0 ] && [ ! -f $(GUARD_DIR)/eco_hold_absent_mode.odb ] && grep -q "mode absent can't be read" $$log; then \
 	    echo "selftest: the mode without constraints stopped the stage"; \
 	  else echo "SELFTEST FAILED: $$log (exit $$status)"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Metal-only ECO stage
+# ------------------------------------------------------------------------------
+
+# $(1): run name, $(2): fault of tests/faults/eco_metal_fault.tcl, $(3):
+# ECO_METAL_ONLY, $(4): the stop it must report, $(5): settings of the run.
+# The stage must stop and write no database.
+define eco_metal_fault
+	@rm -f $(GUARD_DIR)/logs/$(1).log $(GUARD_DIR)/$(1).odb
+	@ECO_NAME=$(1) ECO_EDIT=tests/faults/eco_metal_fault.tcl ECO_FAULT=$(2) ECO_METAL_ONLY=$(3) \
+	  ECO_START_CHAINS=$(REPORT_DIR)/scan_chains.rpt ECO_REMOVE_FILL=0 ECO_FANOUT=8 ECO_OFF_CHAIN= \
+	  CHAIN_LIMIT=$(CHAIN_LIMIT) SPARE_PREFIX=$(SPARE_PREFIX) $(GUARD_RUN) $(5) \
+	  GUARD_SCRIPT=flow/common/eco.tcl GUARD_NAME=$(1) \
+	  GUARD_INPUT=$(FINAL_ODB) GUARD_OUTPUT=$(GUARD_DIR)/$(1).odb \
+	  > $(GUARD_DIR)/$(1).out 2>&1; status=$$?; \
+	  log=$(GUARD_DIR)/logs/$(1).log; \
+	  grep -h "^planted:\|stopped\|moved:\|^CHAIN TRACE F\|^miss:" $$log | sort -u; \
+	  if [ $$status -ne 0 ] && [ ! -f $(GUARD_DIR)/$(1).odb ] && grep -q "$(4)" $$log; then \
+	    echo "selftest: $(1) stopped the stage"; \
+	  else echo "SELFTEST FAILED: $$log (exit $$status)"; exit 1; fi
+endef
+
+eco-metal-fault:
+	$(call need_database,$(FINAL_ODB))
+	$(call need_database,$(REPORT_DIR)/scan_chains.rpt)
+	@mkdir -p $(GUARD_DIR)
+	$(call eco_metal_fault,eco_moved,moved,1,stopped$(comma) metal-only ECO after the edit$(comma) cells 1 moved: u_trig_seq.u_ts_counter.ts_now_q)
+	$(call eco_metal_fault,eco_added,added,1,stopped$(comma) metal-only ECO after the edit$(comma) cells 1 added: eco_trial_buffer (sg13g2_buf_2))
+	$(call eco_metal_fault,eco_off_chain,off_chain,1,CHAIN TRACE FAULT: used spare flop spare_10_sdfrbpq_1_0 is on no chain)
+	$(call eco_metal_fault,eco_moved_functional,moved,0,held cells moved: .*u_trig_seq.u_ts_counter.ts_now_q)
+	$(call eco_metal_fault,eco_setup_margin,none,1,stopped$(comma) metal-only ECO not repaired: 2 scenes miss,SETUP_SLACK_MARGIN=1.0)
 
 endif
