@@ -222,6 +222,11 @@ Target                     Fault                                          Seen a
                            ``tests/faults/chain_bypass.tcl`` on a copy
                            of the slice: the sixth flop of chain 0
                            bypassed, its own Q on its SCD
+                           ``tests/faults/eco_spare_chain.tcl`` on        passes with its report; spare flop not a
+                           copies of the top with one spare flop in       used spare on chain 24, used spare flop
+                           service: stitched without its report, left     on no chain, chain 24 ends short of its
+                           off the chains, the chain cut after it, a      scan output, chain 24 forks
+                           second SCD on its Q
 =========================  =============================================  ==========================================
 
 11. Results
@@ -293,10 +298,12 @@ saw each of its thirteen planted floorplans fail on its own rule. The CI
 checks of the placed slice take exactly the spare flops as unclocked; with
 ``SPARE_PREFIX=none_`` they fail on the 32 spare clock pins.
 
-The two stage guards of the layout flow have selftests of their own, given
-in the table below (``flow/guards.mk``). They ran on the layouts of run 22,
-with ``make flow-timing-selftest``, whose planted nominal SPEF at the slow
-corner failed the flow-timing table (section 2.8 of ``doc/floorplan.rst``).
+The stage guards of the layout flow have selftests of their own, given in
+the table below (``flow/guards.mk``). The first two ran on the layouts of
+run 22, with ``make flow-timing-selftest``, whose planted nominal SPEF at
+the slow corner failed the flow-timing table (section 2.8 of
+``doc/floorplan.rst``). ``eco-metal-selftest`` ran on the final top of
+release 2.0.
 
 ==============================  ===============================================  ==========================================
 Target                          Fault                                            Seen as
@@ -307,6 +314,11 @@ Target                          Fault                                           
 ``eco-hold-guard-selftest``     three delay cells before the worst functional    ``setup below 0.1`` in func_on and
                                 endpoint ahead of the hold stage, and a mode     func_off slow, the stage stops with no
                                 without constraints                              database; ``mode absent can't be read``
+``eco-metal-selftest``          the ECO stage on the final top with a trial      each stops the stage with no database
+                                spare flop and a moved register, an added        (``doc/eco.rst`` section 4)
+                                buffer, the flop off the chains or a setup
+                                margin of 1.0 ns, and the moved register in a
+                                functional ECO
 ==============================  ===============================================  ==========================================
 
 Misses found by these checks on earlier layouts, and mended since: the final
@@ -388,13 +400,18 @@ The check fails on any of the faults below:
   (``build/LEVEL/reports/scan_chains.rpt``) in any chain, position or flop;
 - a flop that a clock of the functional constraints reaches is on no chain;
 - a chain holds more than ``CHAIN_LIMIT`` flops (1,000) or flops of two clocks;
-- a flop whose name starts with ``SPARE_PREFIX`` (``spare_``) is on a chain;
+- a flop whose name starts with ``SPARE_PREFIX`` (``spare_``) is on a chain,
+  unless an ECO's report lists it as used;
+- a spare flop that an ECO's report lists as used is on no chain;
 - a chain forks, runs inverted into an ``SCD`` pin, or ends short of its
   scan output.
 
 ``make checks`` runs it, so ``make signoff`` runs it on both levels. The ECO
 stage of ``doc/eco.rst`` runs the same trace against its start's list, with
-the flops that it leaves off the chains named in ``ECO_OFF_CHAIN``.
+the spare flops that the ECO used inserted at the links where they were
+stitched (``NAME_spares_used.rpt``) and the flops that it leaves off the
+chains named in ``ECO_OFF_CHAIN``. ``make eco-chains ECO=NAME`` runs it so on
+the ECO's final layout.
 
 The results on the final layouts of release 2.0 (run 24, the clean clone's
 ``make signoff``) are given in the table below.
@@ -409,12 +426,15 @@ tru_top    9 chains of its own, 20 through the slices      pass      6,417 flops
                                                                      clocked flops
 =========  ==============================================  ========  ==========================================
 
-The selftest stopped the check on each of its four planted faults (section
-10). Its planted spare prefix first reached the trace through the
-environment, where the level's own setting overrode it, and the selftest
-failed because the check passed; it is now passed as a make variable. The faults of a chain of two clocks and of a chain that forks, runs
-inverted or ends short have not been seen to fail, since no layout or plant
-has had them.
+The selftest stopped the check on each of its four planted faults on the
+slice (section 10). Its planted spare prefix first reached the trace through
+the environment, where the level's own setting overrode it, and the selftest
+failed because the check passed; it is now passed as a make variable. On
+the top, with the trial spare flop of ``tests/faults/eco_spare_trial.tcl``
+stitched into chain 24, the check passed with 844 flops on that chain and
+stopped on each of the four plants of section 10. The faults of a chain of
+two clocks and of one that runs inverted have not been seen to fail, since
+no layout or plant has had them.
 
 Release 1.2 had ``make eco1-checks``, which ran these checks on ECO 1's
 layout and its sign-off run and passed (run 23), and ECO 1's stage compared

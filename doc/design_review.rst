@@ -161,7 +161,10 @@ SP-2    The plan signed off the slice with its spares by the slack and    seriou
         electrical checks only, and the top not at all.                             the spares is the release run.
 SP-3    A spare flop that a later ECO uses as a register stays off every  serious   Integration 10.2 gives the stitch into the nearest link of its    ``make floorplan-final`` (3,986 and 6,417
         chain, the fault of ECO 1's ten flops.                                      clock's chain and the chain update under 1,000 flops. The rule    flops on chains), planted case
-                                                                                    fails any other flop off a chain.                                 ``chain_member``
+                                                                                    fails any other flop off a chain. The ECO stage stitches every    ``chain_member``, ``make eco-metal-selftest``
+                                                                                    used flop, and its chain trace fails one left off a chain.        (``eco_off_chain``) and
+                                                                                                                                                      ``make chain-trace-selftest``
+                                                                                                                                                      (``spare_unstitched``)
 SP-4    A used flop needs a clock leaf and may need a logic 1, which the  moderate  One ``sg13g2_tiehi`` per group with its output open. Integration  ``make floorplan-final``, planted cases
         group lacked, and its new clock sink changes the skew.                      10.2 gives the re-tie and a setup, hold and skew re-check with    ``spare_count`` and ``spare_output``
                                                                                     extracted parasitics after every spare-flop ECO.

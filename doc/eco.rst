@@ -49,9 +49,12 @@ Variable                Default                                     Meaning
 ``ECO_EDIT``            none, must be set                           the edit script
 ``ECO_START_DIR``       ``build/LEVEL/final``                       folder of the start database
 ``ECO_START_CHAINS``    ``build/LEVEL/reports/scan_chains.rpt``     stitched chains of the start
-``ECO_REMOVE_FILL``     0                                           1 where the edit adds cells
+``ECO_METAL_ONLY``      0                                           1 for a metal-only ECO (section 3.1)
+``ECO_REMOVE_FILL``     0                                           1 where the edit adds cells, never in a
+                                                                    metal-only ECO
 ``ECO_FANOUT``          8                                           loads a net of the ECO may drive
-``ECO_OFF_CHAIN``       empty                                       flops that stay off the chains
+``ECO_OFF_CHAIN``       empty                                       flops that stay off the chains, never a
+                                                                    used spare flop
 ``ECO_MODES``           ``func_on func_off scan_shift`` (top),      modes timed after the route, the
                         ``func scan_shift`` (slice)                 functional one first
 ``ECO_PATCHES``         ``eco/NAME/*.patch``                        patches applied to the copy
@@ -80,26 +83,31 @@ The nets of new cells are added to ``touched`` by the stage.
 =========
 
 The stage is ``flow/common/eco.tcl``. Its steps are given in the table below,
-in the order in which they run.
+in the order in which they run. Where a step differs in a metal-only ECO,
+the table gives both.
 
 ====  ===================================================================  ==========================
 Step  Work                                                                 Script
 ====  ===================================================================  ==========================
 1     fill removed where set, incremental global route started, places     ``eco.tcl``
       and masters of the start recorded
-2     the edit                                                             ``ECO_EDIT``
+2     the edit, the report of the spare flops that it used                 ``ECO_EDIT``,
+      (``NAME_spares_used.rpt``), in a metal-only ECO the cell check,      ``eco_spares.tcl``,
+      and the chain trace of step 8                                        ``chain_trace.tcl``
 3     detailed placement with every start cell locked                      ``eco_route.tcl``
 4     wires of the touched nets destroyed, global route ended, detailed    ``eco_route.tcl``
       route; nets with wire loops routed again where the level sets
       ``LOOP_NET_LAYERS``
-5     up to three antenna rounds of diodes, held placement and route       ``eco_antenna.tcl``
+5     up to three antenna rounds of diodes, held placement and route;      ``eco_antenna.tcl``,
+      in a metal-only ECO the antenna check alone                          ``eco.tcl``
 6     every mode of ``ECO_MODES`` at the slow and fast corner on the       ``eco_timing.tcl``
       extracted wires, and the limits on the ECO's nets
 7     where a scene misses or a limit breaks: repair on the ECO's cells    ``eco.tcl``
       and nets with every other cell and net held, then steps 3 to 6
+      again; in a metal-only ECO no repair, and the stage stops
+8     cell list (``NAME_cells.rpt``), chain trace against the start's      ``chain_trace.tcl``
+      list with the used spare flops, in a metal-only ECO the cell check
       again
-8     cell list (``NAME_cells.rpt``) and chain trace against the start's   ``chain_trace.tcl``
-      list
 9     fill, global connect, extraction at three corners, GDS and views     ``final.tcl``
 ====  ===================================================================  ==========================
 
@@ -111,59 +119,189 @@ Target            Work
 ``eco-sources``   the patches applied to a copy of ``rtl/`` and ``tb/``
 ``eco-final``     the start release, then the ECO's stage and final stage
 ``eco-chains``    the release chain trace (``doc/checks.rst`` section 13) on the
-                  ECO's final database
+                  ECO's final database, against ``ECO_START_CHAINS`` with the
+                  spare flops of ``NAME_spares_used.rpt`` at their links
 ================  ================================================================
 
 The top's own stages after routing (``eco_clocks.tcl`` and ``eco_hold.tcl``
-in ``flow/tru_top``) use the same route and timing scripts. A make of an
-ECO's folder without its settings stops, because it would rebuild the
-level's flow there over the ECO's database.
+in ``flow/tru_top``) use the same route and timing scripts. The metal-only
+steps therefore stand in ``eco.tcl`` and ``eco_spares.tcl``, which the
+release flow does not read, so that a change to them leaves the start
+release as built. A make of an ECO's folder without its settings stops,
+because it would rebuild the level's flow there over the ECO's database.
 
 3.1 Metal-only ECO with spare cells
 -----------------------------------
 
 Spare cells are placed by the flow, with names that start with
 ``SPARE_PREFIX``, their inputs tied and their outputs open. A metal-only ECO
-keeps ``ECO_REMOVE_FILL`` at 0 and starts from the final database. Its edit
-moves spare inputs from their ties to the nets of the change and the loads
-of the change to spare outputs, and adds each of those nets to ``touched``.
-No cell is added or moved, so the held placement leaves the fill and every
-mask below the routing as they are. A spare flop taken into use is joined to
-a leaf of its clock's tree and stays off the chains, under
-``ECO_OFF_CHAIN``. A spare flop is never stitched into a chain, and the
-chain trace fails when one is.
+sets ``ECO_METAL_ONLY`` to 1, keeps ``ECO_REMOVE_FILL`` at 0 and starts from
+the final database. Its edit moves spare inputs from their ties to the nets
+of the change and the loads of the change to spare outputs, and adds each of
+those nets and each tie net that loses a pin to ``touched``. A tie cell may
+be left without loads, but it is never removed. No cell is added, removed,
+resized or moved, so the held placement leaves the fill and every mask below
+the routing as they are. The stage checks this after the edit and again
+before it writes its database.
+
+The edit takes spare flops with the procedures of
+``flow/common/eco_spares.tcl``, given in the table below. They change
+connections only, and they add every net that they change to ``touched``.
+
+==========================================  ============================================================
+Procedure                                   Work
+==========================================  ============================================================
+``connect_spare_flop SPARE CLOCK RESET``    puts the flop into service as integration notes section
+                                            10.2 gives. ``CLK``, ``RESET_B`` and ``SCE`` leave their tie.
+                                            Nets are near by the Manhattan distance to their nearest
+                                            cell. ``CLK`` goes to the nearest leaf of ``CLOCK``'s tree that
+                                            has fewer than ``ECO_FANOUT`` loads and no clock gate above
+                                            it. ``RESET_B`` goes to the nearest net with room in the
+                                            buffer tree of the net ``RESET``, or to the group's
+                                            ``sg13g2_tiehi`` output where ``RESET`` is ``high``.
+                                            ``SCE`` goes to the nearest net with room in the scan
+                                            enable's buffer tree. Returns the flop.
+``stitch_spare_flop SPARE``                 stitches the flop into a chain of its clock, as given
+                                            below
+``move_pin CELL PIN NET``                   moves a pin from its net to another, for ``D`` and the
+                                            loads of the change
+``output_net CELL PIN``                     the net on an output, made where the output is open
+``write_used_spares FILE``                  the report of the used spare flops, written by the stage
+==========================================  ============================================================
+
+The stitch splits the link between two neighbouring flops A and B of a
+chain of the flop's clock. The spare's ``SCD`` takes the net on B's ``SCD``,
+which is A's ``Q`` or, where hold cells stand in the link, their output, and
+B's ``SCD`` takes the spare's ``Q``. Of all such links the one that adds the
+least Manhattan wire is taken, counted from the driver of B's ``SCD`` to the
+spare and on to B, less the direct way, on a chain that holds fewer than
+``CHAIN_LIMIT`` flops. Only links between two flops
+are split, so the first and last flop of every chain stay as stitched, and
+no chain comes to end on a synchroniser's first stage. The procedures stop
+the edit when a spare is already in use or an input is off its tie, or when
+no leaf, net or link has room.
+
+``NAME_spares_used.rpt`` holds one line per used flop, in the order in which
+the edit took them, with the fields given in the table below. A flop that
+was not stitched has ``-`` in its chain, after and before fields.
+
+==============  ===============================================
+Field           Contents
+==============  ===============================================
+spare           the spare flop
+chain           the scan chain index, as in ``scan_chains.rpt``
+after           the flop whose scan output now feeds the spare
+before          the flop that now takes the spare's ``Q``
+clock           the clock named by the edit
+clock_net       the clock leaf
+reset_net       the reset net or tie-high net
+enable_net      the scan enable net
+==============  ===============================================
+
+The chain trace inserts each used flop into the start's list at its link
+and compares the chains with that list, so every chain that took a flop is
+one longer. A used spare flop on no chain fails the trace, whether or not
+``ECO_OFF_CHAIN`` names it, and so does any other spare flop on a chain.
+
+The router's antenna repair would insert diodes, so a metal-only ECO has no
+antenna rounds. The stage checks every net, and where any breaks the rule it
+writes ``NAME_antennas.rpt``, names the touched nets among them and stops.
+The edit then connects the group's ``sg13g2_antennanp`` next to the gate
+input or breaks the net with a jumper to a higher layer.
+
+The repair of step 7 would insert or resize cells too. In a metal-only ECO
+the stage stops instead on a scene below the setup margin or below 0 for
+hold, or on a limit broken on the ECO's nets, and names up to ten endpoints
+per scene and check. The edit then mends a hold miss with spare buffers or
+inverter pairs on the failing input.
 
 4. Checks and stops
 ===================
 
 The stage stops and writes no database in each case given in the table
-below.
+below. A stop is marked as seen failing only where a planted case made it
+fail. ``make eco-metal-selftest`` (``flow/guards.mk``) runs the stage on the
+final top with the trial edit of ``tests/faults/eco_spare_trial.tcl`` and
+one planted fault each, in ``build/tru_top/guards``, and ``make
+chain-trace-selftest`` plants its chain faults on copies of the top with
+the same trial flop (``doc/checks.rst`` section 13).
 
-==========================================================  =====================  =========================================
-Stop                                                        Step                   Seen failing
-==========================================================  =====================  =========================================
-a start cell moved by the held placement                    3, 5, 7                no
-a net still over the antenna rule after three rounds        5                      no
-a scene without its extraction, or with less wire than      6                      no
+==========================================================  =======  =========================================
+Stop                                                        Step     Seen failing
+==========================================================  =======  =========================================
+metal-only: a cell added, removed, resized or moved since   2, 8     after the edit: ``eco_moved`` (a start
+the start                                                            register moved by one site) and
+                                                                     ``eco_added`` (a ``sg13g2_buf_2`` on the
+                                                                     spare's ``D``); removed, resized and the
+                                                                     check after the route: no
+metal-only: ``ECO_REMOVE_FILL`` set to 1                    1        no
+a spare flop taken that is not free, or no clock leaf,      2        no
+reset net, scan enable net or chain link with room
+a start cell moved by the held placement                    3, 5, 7  ``eco_moved_functional``, the same
+                                                                     register with ``ECO_METAL_ONLY`` 0
+a net still over the antenna rule after three rounds        5        no
+metal-only: any net over the antenna rule                   5        no; a load 1.85 mm away on the trial
+                                                                     flop's ``Q`` routed without a fault
+a scene without its extraction, or with less wire than      6        no
 the others
-a scene below the setup margin or below 0 for hold after    7                      in ``eco_hold.tcl`` (``make
-repair                                                                             eco-hold-guard-selftest``)
-a net of the ECO over ``ECO_FANOUT`` or a slew or           7                      trial edit with ``ECO_FANOUT`` 0
+a scene below the setup margin or below 0 for hold after    7        in ``eco_hold.tcl``, by
+repair                                                               ``make eco-hold-guard-selftest``
+a net of the ECO over ``ECO_FANOUT`` or a slew or           7        trial edit with ``ECO_FANOUT`` 0
 capacitance limit after repair
-a chain that differs from the start's list, a clocked flop  8                      ``make chain-trace-selftest``
-off the chains and not in ``ECO_OFF_CHAIN``, a chain over
-``CHAIN_LIMIT`` or of two clocks, a spare flop on a chain
-a patch that needs fuzz or leaves a reject                  sources                no
-==========================================================  =====================  =========================================
+metal-only: a scene below the setup margin or below 0 for   7        ``eco_setup_margin``: setup margin
+hold, or a limit broken, endpoints named                             1.0 ns, func_on and func_off slow at
+                                                                     0.720 ns, three endpoints each; hold
+                                                                     and limits: no
+chains that differ from the start's list with the used      2, 8     ``swapped``, ``spare_unlisted``
+spare flops at their links
+a clocked flop off the chains and not in ``ECO_OFF_CHAIN``  2, 8     ``bypass``
+a used spare flop on no chain                               2, 8     ``eco_off_chain`` (the stage after the
+                                                                     edit), ``spare_unstitched``
+a spare flop on a chain that is not a used one              2, 8     ``spare``, ``spare_unlisted``
+a chain that ends short of its scan output                  2, 8     ``spare_short``: the flop after the
+                                                                     trial spare on its own ``Q``
+a chain that forks                                          2, 8     ``spare_fork``: the next flop but one on
+                                                                     the trial spare's ``Q`` as well
+a chain over ``CHAIN_LIMIT``                                2, 8     ``long`` (limit 500)
+a chain of two clocks, or inverted into an ``SCD`` pin      2, 8     no
+a patch that needs fuzz or leaves a reject                  sources  no
+==========================================================  =======  =========================================
 
-The general stage was run on the final top of the current release with a
-trial edit that put one buffer on a net of the register file, in a scratch
+The general stage was run on the final top of release 2.0 with a trial
+edit that put one buffer on a net of the register file, in a scratch
 folder and not as a design change. It added the one cell, routed 2 nets
 again, found no antenna fault, passed all six scenes and traced the 29
-chains equal to the release's. After the stage, the ECO is judged by its own
-sign-off configuration, by ``make eco-chains`` and by the checks of
-``doc/checks.rst`` with their netlist and sign-off settings pointed at the
-ECO's folder.
+chains equal to the release's.
+
+The metal-only stage was run on the same database with the trial edit of
+``tests/faults/eco_spare_trial.tcl``, also in a scratch build folder. The
+edit put ``spare_10_sdfrbpq_1_0`` into service on ``clk_core`` as a toggle
+flop, with its ``Q`` through ``spare_10_inv_1_0`` onto its ``D``. Its clock
+is the leaf ``clknet_leaf_36_clk_tap_3s_out``, 22.1 um away, and its reset
+is a branch of the timestamp counter's reset tree. The stitch took chain 24
+between ``u_trig_seq.op_time_q[28]`` and ``u_trig_seq.local_stamp_q[28]``,
+so that chain holds 844 flops. The stage added, removed, resized and moved
+no cell, routed 8 nets again, found no antenna fault and wrote its
+database, and ``make eco-chains`` traced 6,418 flops with the one used
+spare. The six scenes after the route equal those of the start, as given
+in the table below in ns. The skew at the new clock sink against the tree
+before the ECO, which integration notes section 10.2 asks for, is not
+reported by the stage.
+
+==========  ======  ===========  ==========
+Mode        Corner  Setup        Hold
+==========  ======  ===========  ==========
+func_on     slow    +0.720       +0.258
+func_on     fast    +2.862       +0.087
+func_off    slow    +0.720       +0.258
+func_off    fast    +2.862       +0.087
+scan_shift  slow    +18.211      +0.258
+scan_shift  fast    +19.175      +0.087
+==========  ======  ===========  ==========
+
+After the stage, the ECO is judged by its own sign-off configuration, by
+``make eco-chains`` and by the checks of ``doc/checks.rst`` with their
+netlist and sign-off settings pointed at the ECO's folder.
 
 5. ECO 1 (release 1.2)
 ======================

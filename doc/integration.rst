@@ -339,22 +339,27 @@ Pin         Connection
 ==========  ==================================================================
 D           the new logic
 CLK         the nearest leaf net of the register's own clock tree
-            (``clk_core``, ``clk_lnk`` or ``clk_ring``)
-RESET_B     the domain's reset net, or the group's tie-high output for a
-            register without an asynchronous reset
+            (``clk_core``, ``clk_lnk`` or ``clk_ring``) with fewer than
+            eight loads and no clock gate above it
+RESET_B     the domain's reset net or the nearest branch of its buffer tree
+            with fewer than eight loads, or the group's tie-high output for
+            a register without an asynchronous reset
 SCE         the scan enable net of the level (``scan_en`` after its buffer
-            tree)
+            tree), the nearest branch with fewer than eight loads
 SCD         the Q of a neighbouring flop on the same clock's chain
 Q           the new loads, and the SCD of the neighbour's old successor
 ==========  ==================================================================
 
 The flop must then be stitched into a chain, or it repeats the fault of
-ECO 1, whose ten flops were left off the chains. The nearest link of a chain
-of the same clock is split: the flop takes the neighbour's Q on its SCD, and
-the neighbour's old successor takes the flop's Q. The hand-off chain lengths
-and the scan DEF are then updated, and no chain may exceed 1,000 flops. The
-slice's chains hold 798 flops and the top's ``clk_core`` chains 843, so every
-chain has room.
+ECO 1, whose ten flops were left off the chains. The nearest link between
+two flops of a chain of the same clock is split: the flop takes the
+neighbour's Q on its SCD, and the neighbour's old successor takes the flop's
+Q. Where hold cells stand in that link, they stay ahead of the flop. The
+chain lengths of section 5 are then updated from the ECO's traced list
+(``build/LEVEL_NAME/reports/scan_chains.rpt``), and no chain may exceed
+1,000 flops. The slice's chains hold 798 flops and the top's ``clk_core``
+chains 843, so every chain has room. The ECO stage does this re-tie and
+stitch through the procedures of ``doc/eco.rst`` section 3.1.
 
 A new sink on a clock leaf changes that leaf's load and its skew, which the
 tree was balanced without. After every ECO that uses a spare flop, setup and
