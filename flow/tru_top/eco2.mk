@@ -6,6 +6,7 @@
 # 0x54525502 (doc/interface.rst sections 6.3, 7.3 and 11; doc/eco.rst
 # section 6). Every cell of the change is a spare of release 2.0.
 
-ECO_LEVEL := tru_top
-ECO_EDIT  := flow/tru_top/eco2.tcl
-ECO_MODES := func_on func_off scan_shift
+ECO_LEVEL      := tru_top
+ECO_EDIT       := flow/tru_top/eco2.tcl
+ECO_MODES      := func_on func_off scan_shift
+ECO_METAL_ONLY := 1
