@@ -212,7 +212,7 @@ input or breaks the net with a jumper to a higher layer.
 The repair of step 7 would insert or resize cells too. In a metal-only ECO
 the stage stops instead on a scene below the setup margin or below 0 for
 hold, or on a limit broken on the ECO's nets, and names up to ten endpoints
-per scene and check. The edit then mends a hold miss with spare buffers or
+per path group of each failing scene and check. The edit then mends a hold miss with spare buffers or
 inverter pairs on the failing input.
 
 4. Checks and stops
