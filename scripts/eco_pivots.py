@@ -104,6 +104,7 @@ class Scope:
         space = {
             "lt": lambda a, b: self.less(a, b),
             "equal": lambda v, hi, lo, value: self.equal(v, hi, lo, value),
+            "same": lambda a, b: self.same(a, b),
         }
         for name in set(re.findall(r"[A-Za-z_]\w*", expression)) - set(space):
             try:
@@ -120,6 +121,12 @@ class Scope:
             less |= same & ~x & y
             same &= ~(x ^ y) & mask
         return less & mask
+
+    def same(self, a, b):
+        result = self.mask
+        for x, y in zip(self.vector(a), self.vector(b)):
+            result &= ~(x ^ y) & self.mask
+        return result
 
     def equal(self, name, high, low, value):
         bits = self.vector(name)
@@ -231,14 +238,14 @@ def main():
             failed += 1
         else:
             lines.append(f"{port:<16} {pivot['net']:<12} {ones:>6}  equal in {PATTERNS} states")
-        for name, expression in pivot.get("joint", {}).items():
+        for name, expression in pivot.get("seen", {}).items():
             try:
-                count = bin(evaluate(expression, scope) & wanted).count("1")
+                count = bin(evaluate(expression, scope)).count("1")
             except (KeyError, NameError, TypeError) as error:
                 lines.append(f"{'':<16} {name}: FAIL: {error}")
                 failed += 1
                 continue
-            lines.append(f"{'':<16} {'':<12} {count:>6}  of them with {name}")
+            lines.append(f"{'':<16} {'':<12} {count:>6}  states with {name}")
             if count == 0:
                 lines.append(f"{'':<16} FAIL: no state with {name}")
                 failed += 1
