@@ -29,12 +29,14 @@ ECO_START_DIR    ?= $(BUILD)/$(ECO_LEVEL)/final
 ECO_START_CHAINS ?= $(BUILD)/$(ECO_LEVEL)/reports/scan_chains.rpt
 ECO_REMOVE_FILL  ?= 0
 ECO_METAL_ONLY   ?= 0
+ECO_HELD_LAYERS  ?=
 ECO_FANOUT       ?= 8
 ECO_OFF_CHAIN    ?=
 ECO_MODES        ?= func scan_shift
 ECO_PATCHES      ?= $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_PATCH        ?= $(wildcard eco/$(ECO)/$(ECO)_patch.sv)
 ECO_MAP          ?= $(wildcard eco/$(ECO)/$(ECO)_map.toml)
+ECO_PATCH_SDC    ?= $(wildcard eco/$(ECO)/$(ECO)_patch.sdc)
 ECO_PATCH_CELLS  ?= sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 \
                     sg13g2_inv_1 sg13g2_buf_2
 ECO_SPARE_LIMIT  ?= 300
@@ -141,8 +143,8 @@ $(ECO_PLAN_DIR)/$(ECO)_pivots.rpt: $(ECO_MAP) $(ECO_START_V) $(ECO_DIR)/applied 
 	  --work $(ECO_PLAN_DIR)/pivots --report $@.tmp > /dev/null || { cat $@.tmp; exit 1; }
 	@mv $@.tmp $@; tail -1 $@
 
-$(ECO_PLAN_DIR)/$(ECO)_patch.v: $(ECO_PATCH) $(ECO_PLAN_DIR)/$(ECO)_pivots.rpt
-	$(call run_patch_synthesis,$(ECO_PATCH),$(ECO)_patch,$@,$(ECO_PATCH_CELLS))
+$(ECO_PLAN_DIR)/$(ECO)_patch.v: $(ECO_PATCH) $(ECO_PATCH_SDC) $(ECO_PLAN_DIR)/$(ECO)_pivots.rpt
+	$(call run_patch_synthesis,$(ECO_PATCH),$(ECO)_patch,$@,$(ECO_PATCH_CELLS),$(ECO_PATCH_SDC))
 
 $(ECO_PLAN_DIR)/$(ECO)_plan.rpt: $(ECO_PLAN_DIR)/$(ECO)_patch.v $(ECO_MAP) $(ECO_START_DEF) scripts/eco_plan.py
 	$(PYTHON) scripts/eco_plan.py --map $(ECO_MAP) --patch $< --def $(ECO_START_DEF) --config $(CONFIG) \
@@ -161,6 +163,7 @@ export ECO_EDIT
 export ECO_START_CHAINS
 export ECO_REMOVE_FILL
 export ECO_METAL_ONLY
+export ECO_HELD_LAYERS
 export ECO_FANOUT
 export ECO_OFF_CHAIN
 export ECO_MODES

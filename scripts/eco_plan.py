@@ -139,13 +139,20 @@ def main():
             raise RuntimeError(f"reconnected flop {flop} is not in the start layout")
         port_net[entry["old"]] = pin_net[(flop, "D")]
         reconnect[entry["new"]] = flop
+    # A late input pulls its cells towards its driver, and a late output
+    # towards its flop, by the weight that the map gives
+    weights = mapping.get("weights", {})
+
+    def weight(port):
+        return int(weights.get(re.sub(r"\[\d+\]$", "", port), 1))
+
     for port, net in port_net.items():
         source = driver(net)
         if source is None:
             raise RuntimeError(f"port {port}: net {net} has no driver")
-        anchors[port] = [placed[source]]
+        anchors[port] = [placed[source]] * weight(port)
     for port, flop in reconnect.items():
-        anchors[port] = [placed[flop]]
+        anchors[port] = [placed[flop]] * weight(port)
 
     # Objects to place: patch cells and new flops
     flops = mapping["flops"]
@@ -164,10 +171,16 @@ def main():
     # Sites by repeated averaging over the nets, anchors fixed
     like = placed[mapping["flop_like"]]
     site = {name: like for name in objects}
+    # A new flop sits by the logic of its D, since its Q launches early and
+    # may run far
+    def pulls(name, entry):
+        pins = {"D": entry["pins"]["D"]} if name in flops else entry["pins"]
+        return pins.values()
+
     for _ in range(ROUNDS):
         for name, entry in objects.items():
             points = []
-            for net in entry["pins"].values():
+            for net in pulls(name, entry):
                 points += anchors.get(net, [])
                 points += [site[o] for o, _ in nets[net] if o != name]
             if points:
@@ -196,7 +209,7 @@ def main():
             flop_sites = dict(wanted_site)
             # The flops are fixed first, so that their logic gathers round them
             for register in result:
-                anchors.setdefault(flops[register]["d"], []).append(placed[result[register]])
+                anchors.setdefault(flops[register]["d"], []).extend([placed[result[register]]] * weight(flops[register]["d"]))
                 anchors.setdefault(flops[register]["q"], []).append(placed[result[register]])
             for _ in range(ROUNDS):
                 for name, entry in objects.items():
@@ -244,7 +257,7 @@ def main():
 
     lengths = {}
     for net, members in nets.items():
-        points = [place_of(o) for o, _ in members] + anchors.get(net, [])[:1]
+        points = [place_of(o) for o, _ in members] + list(set(anchors.get(net, [])))[:1]
         if net in reconnect:
             points.append(placed[reconnect[net]])
         xs, ys = [p[0] for p in points], [p[1] for p in points]

@@ -19,10 +19,22 @@ equal = [["u_trig_seq.local_stamp_q", "u_trig_seq.arm_stamp_q"],
 arm_now    = { net = "_03033_", scope = "u_trig_seq", is = "arm_now", seen = { "a clear with a candidate" = "clear & (local_candidate | rx_candidate)", "an earlier local stamp while armed" = "armed_q & local_candidate & lt(local_stamp_q, arm_stamp_q)", "an equal local stamp while armed" = "armed_q & local_candidate & same(local_stamp_q, arm_stamp_q)", "an equal received stamp while armed" = "armed_q & rx_candidate & same(op_stamp_q, arm_stamp_q)" } }
 local_wins = { net = "_02897_", scope = "u_trig_seq", is = "local_wins", seen = { "both candidates" = "local_candidate & rx_candidate", "both candidates with equal stamps" = "local_candidate & rx_candidate & same(local_stamp_q, op_stamp_q)" } }
 clear_n    = { net = "_02941_", scope = "u_trig_seq", is = "~clear" }
-held_take  = { net = "net4885", scope = "u_trig_seq", is = "op_valid_q & op_hold_q & (~held_q | lt(op_stamp_q, held_stamp_q)) & ~clear & ~apply", seen = { "an equal stamp held" = "op_valid_q & op_hold_q & held_q & same(op_stamp_q, held_stamp_q)" } }
+held_take  = { net = "net10546", scope = "u_trig_seq", is = "op_valid_q & op_hold_q & (~held_q | lt(op_stamp_q, held_stamp_q)) & ~clear & ~apply", seen = { "an equal stamp held" = "op_valid_q & op_hold_q & held_q & same(op_stamp_q, held_stamp_q)" } }
 read_low   = { net = "_01586_", scope = "u_reg_ring.u_file", is = "equal(state, 1, 0, 1) & ~acc_write & equal(acc_addr, 15, 5, 0)", seen = { "a read of ARM_HI" = "equal(state, 1, 0, 1) & ~acc_write & equal(acc_addr, 15, 0, 7)" } }
 addr_low_7 = { net = "_01798_", scope = "u_reg_ring.u_file", is = "equal(acc_addr, 4, 0, 7)" }
 read_id_n  = { net = "_02376_", scope = "u_reg_ring.u_file", is = "~(equal(state, 1, 0, 1) & ~acc_write & equal(acc_addr, 15, 0, 0))", seen = { "a read of ID" = "equal(state, 1, 0, 1) & ~acc_write & equal(acc_addr, 15, 0, 0)" } }
+
+# Late inputs and outputs, whose cells sit near their driver or flop
+[weights]
+arm_now      = 6
+local_wins   = 6
+held_take    = 4
+arm_hi_d     = 6
+id_d         = 6
+arm_hi_new_d = 6
+id_new_d     = 6
+arm_source_d = 6
+arm_local_d  = 6
 
 # Register outputs that feed the patch
 [registers]

@@ -36,14 +36,25 @@ module eco2_patch (
     logic [3:0] op_source;
     logic [3:0] arm_candidate;
     logic       read_arm_hi;
+    logic       arm_now_tap;
+    logic       local_wins_tap;
+    logic       held_take_tap;
+    logic       clear_n_tap;
+
+    // The pivots already drive their own loads, so each reaches the patch
+    // through one buffer placed beside its driver
+    sg13g2_buf_2 u_arm_now_tap    (.A(arm_now),    .X(arm_now_tap));
+    sg13g2_buf_2 u_local_wins_tap (.A(local_wins), .X(local_wins_tap));
+    sg13g2_buf_2 u_held_take_tap  (.A(held_take),  .X(held_take_tap));
+    sg13g2_buf_2 u_clear_n_tap    (.A(clear_n),    .X(clear_n_tap));
 
     // Source registers
     assign released      = op_candidate && !op_forward;
     assign op_source     = released ? held_source : message_source;
-    assign arm_candidate = local_wins ? hub_id : op_source;
-    assign arm_source_d  = arm_now ? arm_candidate : (arm_source & {4{clear_n}});
-    assign arm_local_d   = arm_now ? local_wins : (arm_local && clear_n);
-    assign held_source_d = held_take ? message_source : held_source;
+    assign arm_candidate = local_wins_tap ? hub_id : op_source;
+    assign arm_source_d  = arm_now_tap ? arm_candidate : (arm_source & {4{clear_n_tap}});
+    assign arm_local_d   = arm_now_tap ? local_wins_tap : (arm_local && clear_n_tap);
+    assign held_source_d = held_take_tap ? message_source : held_source;
 
     // ARM_HI bits 20:16 and ID bits 1:0
     assign read_arm_hi  = read_low && addr_low_7;

@@ -8,6 +8,13 @@ source $::env(FLOW_COMMON)/open.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(FLOW_COMMON)/route_layers.tcl
 
+# Layers that the ECO holds get no room in the global route, so the nets
+# routed again stay below them. The top routing layer itself is kept, since
+# lowering it would route every net with wire above it anew.
+foreach layer $::env(ECO_HELD_LAYERS) {
+    set_global_routing_layer_adjustment $layer 1.0
+}
+
 set block [ord::get_db_block]
 source $::env(FLOW_COMMON)/chain_trace.tcl
 source $::env(FLOW_COMMON)/eco_route.tcl

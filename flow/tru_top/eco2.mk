@@ -21,5 +21,6 @@ ECO_SPARE_LIMIT := 300
 ECO_METAL_ONLY := 1
 
 # TopMetal1 holds the grid and the clock trunks and stays as released, so
-# the ECO's nets are routed on Metal2 to Metal5
-MAX_ROUTING_LAYER := Metal5
+# the nets routed again get no room on it. A lower top routing layer would
+# route the 74 nets with TopMetal1 wire anew, the clock trunks among them.
+ECO_HELD_LAYERS := TopMetal1
