@@ -7,7 +7,7 @@
 # runs as its level in a folder of its own, on the level's final database,
 # and the level's final stage then fills, extracts and writes its views.
 
-.PHONY: eco-sources eco-synth eco-plan eco-final eco-chains
+.PHONY: eco-sources eco-synth eco-plan eco-final eco-chains eco-skew
 
 ifdef ECO
 
@@ -71,6 +71,10 @@ eco-final:
 	$(MAKE) --no-print-directory final-top
 	$(if $(ECO_PATCHES),$(ECO_MAKE) $(ECO_DIR)/applied)
 	$(ECO_MAKE) final
+
+# Clock arrivals on the leaves that the ECO changed, against the start
+eco-skew:
+	$(ECO_MAKE) eco-skew-level
 
 # The release chain trace on the ECO's final database, against the start's
 # list with the spare flops that the ECO used at their links
@@ -153,6 +157,34 @@ $(ECO_PLAN_DIR)/$(ECO)_plan.rpt: $(ECO_PLAN_DIR)/$(ECO)_patch.v $(ECO_MAP) $(ECO
 	@mv $@.tmp $@
 
 $(ECO_ALLOCATION): $(ECO_PLAN_DIR)/$(ECO)_plan.rpt ;
+
+# ------------------------------------------------------------------------------
+# Clock skew at the ECO's registers
+# ------------------------------------------------------------------------------
+
+ECO_SKEW_DIR := $(ECO_LEVEL_DIR)/skew
+STA          ?= sta
+
+.PHONY: eco-skew-level
+
+eco-skew-level: $(ECO_LEVEL_DIR)/final/$(DESIGN_NAME).def scripts/eco_skew.py scripts/eco_skew.tcl
+	@mkdir -p $(ECO_SKEW_DIR)
+	$(PYTHON) scripts/eco_skew.py leaves --used $(REPORT_DIR)/$(ECO)_spares_used.rpt --map $(ECO_MAP) \
+	  --def $< > $(ECO_SKEW_DIR)/leaves.txt
+	@for corner in slow fast; do \
+	  for side in start eco; do \
+	    dir=$$( [ $$side = start ] && echo $(ECO_START_DIR) || echo $(ECO_LEVEL_DIR)/final ); \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SKEW_NETLIST=$$dir/$(DESIGN_NAME).v SKEW_SPEF=$$dir/$(DESIGN_NAME)_$$corner.spef \
+	    SKEW_SDC=constraints/$(DESIGN_NAME).$(firstword $(ECO_MODES)).sdc \
+	    SKEW_SLICE_LIB=$(SLICE_VIEWS)/$(SLICE)_$$corner.lib SKEW_CORNER=$$corner \
+	    SKEW_LEAVES=$(ECO_SKEW_DIR)/leaves.txt SKEW_REPORT=$(ECO_SKEW_DIR)/$$side.$$corner.txt \
+	    $(PIN) $(STA) -no_init -no_splash -exit scripts/eco_skew.tcl > $(ECO_SKEW_DIR)/$$side.$$corner.log 2>&1 \
+	    || { tail -5 $(ECO_SKEW_DIR)/$$side.$$corner.log; exit 1; }; \
+	  done; \
+	done
+	$(PYTHON) scripts/eco_skew.py compare --corners slow fast \
+	  --before $(ECO_SKEW_DIR)/start.slow.txt $(ECO_SKEW_DIR)/start.fast.txt \
+	  --after $(ECO_SKEW_DIR)/eco.slow.txt $(ECO_SKEW_DIR)/eco.fast.txt --report $(REPORT_DIR)/$(ECO)_skew.rpt
 
 # ------------------------------------------------------------------------------
 # Stage
