@@ -624,6 +624,7 @@ $(SPINE_PICTURE): export PICTURE_DEF := $(FINAL_DIR)/$(DESIGN_NAME).def
 $(SPINE_PICTURE): export PICTURE := $(SPINE_PICTURE)
 $(SPINE_PICTURE): export PICTURE_WIDTH := 1600
 $(SPINE_PICTURE): export PICTURE_SPINE := 1
+$(SPINE_PICTURE): export PICTURE_USED := $(PICTURE_USED)
 $(SPINE_PICTURE): $(FINAL_ODB) flow/common/picture.tcl
 	@mkdir -p $(@D)
 	$(call run_picture,flow/common/picture.tcl)

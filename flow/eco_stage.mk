@@ -7,7 +7,7 @@
 # runs as its level in a folder of its own, on the level's final database,
 # and the level's final stage then fills, extracts and writes its views.
 
-.PHONY: eco-sources eco-synth eco-plan eco-final eco-chains eco-skew
+.PHONY: eco-sources eco-synth eco-plan eco-final eco-chains eco-skew eco-picture
 
 ifdef ECO
 
@@ -71,6 +71,10 @@ eco-final:
 	$(MAKE) --no-print-directory final-top
 	$(if $(ECO_PATCHES),$(ECO_MAKE) $(ECO_DIR)/applied)
 	$(ECO_MAKE) final
+
+# The spine of the ECO's layout, the spares in use marked apart
+eco-picture:
+	$(ECO_MAKE) PICTURE_USED=$(ECO_LEVEL_DIR)/plan/$(ECO)_allocation.txt spine-picture
 
 # Clock arrivals on the leaves that the ECO changed, against the start
 eco-skew:
