@@ -7,7 +7,7 @@
 # runs as its level in a folder of its own, on the level's final database,
 # and the level's final stage then fills, extracts and writes its views.
 
-.PHONY: eco-sources eco-synth eco-plan eco-final eco-chains eco-skew eco-picture
+.PHONY: eco-sources eco-synth eco-plan eco-pivots-selftest eco-final eco-chains eco-skew eco-picture
 
 ifdef ECO
 
@@ -66,6 +66,12 @@ eco-synth:
 eco-plan:
 	$(if $(ECO_PATCHES),$(ECO_MAKE) $(ECO_DIR)/applied)
 	$(ECO_MAKE) eco-plan-level
+
+# The pivot check on a copy of the map with the first two pivots' nets
+# swapped: it must fail on both
+eco-pivots-selftest:
+	$(if $(ECO_PATCHES),$(ECO_MAKE) $(ECO_DIR)/applied)
+	$(ECO_MAKE) eco-pivots-selftest-level
 
 eco-final:
 	$(MAKE) --no-print-directory final-top
@@ -150,6 +156,23 @@ $(ECO_PLAN_DIR)/$(ECO)_pivots.rpt: $(ECO_MAP) $(ECO_START_V) $(ECO_DIR)/applied 
 	  --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --box $(ECO_BOX_LIBS) \
 	  --work $(ECO_PLAN_DIR)/pivots --report $@.tmp > /dev/null || { cat $@.tmp; exit 1; }
 	@mv $@.tmp $@; tail -1 $@
+
+.PHONY: eco-pivots-selftest-level
+
+eco-pivots-selftest-level: $(ECO_MAP) $(ECO_START_V) $(ECO_DIR)/applied scripts/eco_pivots.py
+	@mkdir -p $(ECO_PLAN_DIR)/selftest
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); nets = re.findall(r"net = \"([^\"]+)\"", text); \
+	  text = text.replace(f"\"{nets[0]}\"", "\"@\"").replace(f"\"{nets[1]}\"", f"\"{nets[0]}\"").replace("\"@\"", f"\"{nets[1]}\""); \
+	  open(sys.argv[2], "w").write(text)' $(ECO_MAP) $(ECO_PLAN_DIR)/selftest/swapped.toml
+	@if $(PYTHON) scripts/eco_pivots.py --map $(ECO_PLAN_DIR)/selftest/swapped.toml --netlist $(ECO_START_V) \
+	  --rtl $(foreach file,$(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(ECO_RTL)),$(if $(findstring /slice/,$(file)),,$(file))) \
+	  --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --box $(ECO_BOX_LIBS) \
+	  --work $(ECO_PLAN_DIR)/selftest/work --report $(ECO_PLAN_DIR)/selftest/pivots.rpt > /dev/null; then \
+	  echo "FAILED: the pivot check passed a map with two pivots swapped"; exit 1; fi
+	@test $$(grep -c "FAIL: differs" $(ECO_PLAN_DIR)/selftest/pivots.rpt) -ge 2 \
+	  || { cat $(ECO_PLAN_DIR)/selftest/pivots.rpt; echo "FAILED: the swapped pivots were not both found"; exit 1; }
+	@grep "FAIL" $(ECO_PLAN_DIR)/selftest/pivots.rpt
+	@echo "PIVOT SELFTEST PASS: the swapped pivots fail the check"
 
 $(ECO_PLAN_DIR)/$(ECO)_patch.v: $(ECO_PATCH) $(ECO_PATCH_SDC) $(ECO_PLAN_DIR)/$(ECO)_pivots.rpt
 	$(call run_patch_synthesis,$(ECO_PATCH),$(ECO)_patch,$@,$(ECO_PATCH_CELLS),$(ECO_PATCH_SDC))
