@@ -54,7 +54,8 @@ endef
 checks: xcheck clampcheck bistsim scansim irsum flat-timing slice-shape floorplan-final chain-trace
 
 checks-selftest: xcheck-selftest clampcheck-selftest bistsim-selftest irsum-selftest \
-                 scansim-selftest flat-timing-selftest slice-shape-selftest chain-trace-selftest
+                 scansim-selftest flat-timing-selftest slice-shape-selftest chain-trace-selftest \
+                 spares-used-selftest
 
 # ------------------------------------------------------------------------------
 # Four-state reset check
@@ -392,7 +393,7 @@ ECO1_CELLS   ?= build/tru_top_eco1/reports/eco1_cells.rpt
 ECO1_LEFS     = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                 $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef build/tru_slice/final/tru_slice.lef
 
-.PHONY: eco1-charges spare-fit spare-fit-selftest floorplan-final
+.PHONY: eco1-charges spare-fit spare-fit-selftest spares-used-selftest floorplan-final
 
 eco1-charges:
 	$(call need_layout,$(ECO1_DEF))
@@ -405,6 +406,21 @@ spare-fit: spare-fit-selftest
 	$(call need_layout,build/tru_top/final/tru_top.def)
 	python3 scripts/spare_fit.py --cells $(ECO1_CHARGES) --def build/tru_top/final/tru_top.def \
 	  --config flow/tru_top/config.mk
+
+# The list of spare flops in use written from a planted ECO report and held
+# to it, then a report with one flop more and one with a line that names no
+# spare
+SPARES_USED_CASES := tests/cases/spares_used
+SPARES_USED_DIR   := $(CHECK_DIR)/spares_used
+
+spares-used-selftest:
+	@mkdir -p $(SPARES_USED_DIR)
+	python3 scripts/spares_used.py $(SPARES_USED_CASES)/used.rpt --toml $(SPARES_USED_DIR)/used.toml --write
+	python3 scripts/spares_used.py $(SPARES_USED_CASES)/used.rpt --toml $(SPARES_USED_DIR)/used.toml
+	python3 scripts/spares_used.py $(SPARES_USED_CASES)/more.rpt --toml $(SPARES_USED_DIR)/used.toml \
+	  > $(SPARES_USED_DIR)/more.log; test $$? -eq 1 && grep "differs" $(SPARES_USED_DIR)/more.log
+	python3 scripts/spares_used.py $(SPARES_USED_CASES)/unparsed.rpt --toml $(SPARES_USED_DIR)/used.toml \
+	  > $(SPARES_USED_DIR)/unparsed.log; test $$? -eq 1 && grep "names no spare cell" $(SPARES_USED_DIR)/unparsed.log
 
 # Three XOR2 cells and three groups, of which greedy places two and the
 # exact allocation all three

@@ -62,6 +62,24 @@ eco-final:
 eco-chains:
 	$(ECO_MAKE) CHECK_DIR=$(BUILD)/checks_$(ECO) chain-trace-level
 
+# ------------------------------------------------------------------------------
+# Spare flops in use
+# ------------------------------------------------------------------------------
+
+# The ECO's report of the spare cells it uses gives the flops whose clock pins
+# its sign-off configuration lets change. The list is committed beside the
+# configuration, and eco-spares-check holds it to the report.
+ECO_SPARES_REPORT := $(ECO_LEVEL_DIR)/reports/$(ECO)_spares_used.rpt
+ECO_SPARES_TOML   := signoff/$(ECO_LEVEL)_$(ECO).spares.toml
+
+.PHONY: eco-spares eco-spares-check
+
+eco-spares:
+	$(PYTHON) scripts/spares_used.py $(ECO_SPARES_REPORT) --toml $(ECO_SPARES_TOML) --prefix $(SPARE_PREFIX) --write
+
+eco-spares-check:
+	$(PYTHON) scripts/spares_used.py $(ECO_SPARES_REPORT) --toml $(ECO_SPARES_TOML) --prefix $(SPARE_PREFIX)
+
 # ==============================================================================
 # The ECO's own level
 # ==============================================================================

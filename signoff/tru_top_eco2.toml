@@ -2,7 +2,7 @@
 # tru_top_eco2.toml: top after ECO 2 (release 2.1), sign-off configuration
 # ==============================================================================
 
-include  = "signoff/tru_top.limits.toml"
+include  = ["signoff/tru_top.limits.toml", "signoff/tru_top_eco2.spares.toml"]
 name     = "tru_top-eco2"
 design   = "designs/tru_top_eco2.json"
 patience = 3                       # the die is 9.5 mm2 with four slices drawn flat
@@ -183,8 +183,12 @@ macro_mw.tru_slice = 65.0
 [frozen]
 start  = "build/tru_top/final/tru_top.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
-reason = "ECO 2 rewires spare cells of release 2.0 and changes only the routing below TopMetal1"
+layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+reason = "ECO 2 rewires spare cells of release 2.0 and changes only the routing below TopMetal1. A spare flop that it takes into use moves its clock pin from the group's tie to a leaf of its clock's tree, which changes the clock tree at that flop alone, so except names exactly those flops."
+
+# The except list of the spare flops in use stands in
+# signoff/tru_top_eco2.spares.toml, written from the ECO's report by make
+# eco-spares ECO=eco2 and held to it by make eco-checks ECO=eco2.
 
 # A metal-only change: no cell is added, removed, resized or moved
 [[goal]]
@@ -202,3 +206,8 @@ max    = 0
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# Recorded without bounds until the plan's estimate of the nets that the ECO
+# routes again gives them
+[[goal]]
+figure = "nets_rerouted"
