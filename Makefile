@@ -16,7 +16,7 @@ BUILD := build
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-slice place-slice synth-top place-top place route-slice final-slice \
-        final-top flow-timing flow-timing-selftest handoff handoff-slice handoff-check handoff-selftest signoff-slice signoff model bench \
+        final-top final-eco flow-timing flow-timing-selftest handoff handoff-slice handoff-check handoff-selftest signoff-slice signoff model bench \
         ci-flow equivalence-slice check-floorplan \
         check-floorplan-selftest FORCE
 
@@ -57,20 +57,33 @@ SIGNOFF_FLAGS ?=
 signoff-slice: final-slice
 	$(SIGNOFF) run signoff/tru_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_slice
 
-# Both levels from the RTL to GDS, the whole sign-off of each, one after the
-# other, and the project's own checks on the final netlists and the sign-off
-# outputs. Every step runs; make fails if any of them failed.
+# The top of the current release is this ECO's layout on the release 2.0 top
+RELEASE_ECO ?= eco2
+
+# The ECO's synthesis, the netlist that its sign-off compares with, and its
+# layout on the final top
+final-eco: final-top
+	$(MAKE) --no-print-directory eco-synth ECO=$(RELEASE_ECO)
+	$(MAKE) --no-print-directory eco-final ECO=$(RELEASE_ECO)
+
+# Both levels from the RTL to GDS, then the ECO on the top, the whole sign-off
+# of the slice, the top and the ECO, one after the other, and the project's
+# own checks on the final netlists and the sign-off outputs of the top and of
+# the ECO. Every step runs; make fails if any of them failed.
 SIGNOFF_FAILED := $(BUILD)/signoff/failed
 
 # The sign-off runs stand on lines of their own, without $(MAKE), so that
 # make -n prints them rather than running them
-signoff: final-top
+signoff: final-top final-eco
 	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/tru_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_slice || echo tru_slice >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/tru_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_top || echo tru_top >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/tru_top_$(RELEASE_ECO).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_top_$(RELEASE_ECO) \
+	  || echo tru_top-$(RELEASE_ECO) >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k checks \
 	  TOP_NETLIST=$(BUILD)/tru_top/final/tru_top.v \
 	  SLICE_NETLIST=$(BUILD)/tru_slice/final/tru_slice.v || echo checks >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-checks ECO=$(RELEASE_ECO) || echo $(RELEASE_ECO)-checks >> $(SIGNOFF_FAILED)
 	@test ! -f $(SIGNOFF_FAILED) || { echo "FAILED: make signoff: $$(cat $(SIGNOFF_FAILED) | tr '\n' ' ')failed"; exit 1; }
 
 # ------------------------------------------------------------------------------
@@ -235,13 +248,17 @@ handoff-selftest:
 
 # A release run leaves the kit's extra rules out at these sizes, so they run
 # once on each final GDS, the drc check alone, each in a folder of its own
-.PHONY: drc-extra
+.PHONY: drc-extra drc-extra-eco
 
 drc-extra: final-top
 	@status=0; \
 	$(SIGNOFF) run signoff/tru_slice.drc_extra.toml --only drc --out $(BUILD)/signoff/drc_extra_slice || status=1; \
 	$(SIGNOFF) run signoff/tru_top.drc_extra.toml --only drc --out $(BUILD)/signoff/drc_extra_top || status=1; \
 	test $$status -eq 0 || { echo "FAILED: DRC with the extra rules"; exit 1; }
+
+# The same once on the ECO's GDS, whose new wiring they have not seen
+drc-extra-eco: final-eco
+	$(SIGNOFF) run signoff/tru_top_$(RELEASE_ECO).drc_extra.toml --only drc --out $(BUILD)/signoff/drc_extra_top_$(RELEASE_ECO)
 
 # ------------------------------------------------------------------------------
 # Release figures

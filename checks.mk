@@ -4,7 +4,7 @@
 
 include tools/sim_checks.mk
 
-.PHONY: checks checks-selftest xcheck xcheck-rtl xcheck-netlist xcheck-selftest clampcheck clampcheck-rtl \
+.PHONY: checks checks-selftest eco-checks xcheck xcheck-rtl xcheck-netlist xcheck-selftest clampcheck clampcheck-rtl \
         clampcheck-netlist clampcheck-selftest bistsim bistsim-selftest \
         irsum irsum-selftest flat-timing flat-timing-selftest scansim scansim-slice scansim-top \
         scansim-selftest slice-shape slice-shape-selftest chain-trace chain-trace-selftest
@@ -62,29 +62,30 @@ checks-selftest: xcheck-selftest clampcheck-selftest bistsim-selftest irsum-self
 # ------------------------------------------------------------------------------
 
 XCHECK_DIR   := $(CHECK_DIR)/xcheck
+XCHECK_BENCH ?= tb/xcheck_tb.sv
 XCHECK_FAULT := tests/faults/xcheck_lost_reset.patch
 XCHECK_SCAN_FAULT := tests/faults/xcheck_scan_out_high.patch
 
 xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl:
-	$(call file_list,$(XCHECK_DIR)/rtl.f,$(TOP_RTL) $(KIT_CELLS) $(KIT_MACROS) tb/xcheck_tb.sv)
+	$(call file_list,$(XCHECK_DIR)/rtl.f,$(TOP_RTL) $(KIT_CELLS) $(KIT_MACROS) $(XCHECK_BENCH))
 	$(call run_simulation,$(XCHECK_DIR)/rtl.f,xcheck_tb,$(XCHECK_DIR)/rtl.log,,XCHECK PASS)
 	$(call run_simulation,$(XCHECK_DIR)/rtl.f,xcheck_tb,$(XCHECK_DIR)/rtl_random.log,$(call random_start,11,tru_top),XCHECK PASS)
 
 xcheck-netlist:
 	$(call need_netlist,$(TOP_NETLIST))
-	$(call file_list,$(XCHECK_DIR)/netlist.f,$(SLICE_MODEL) $(TOP_NETLIST) $(KIT_CELLS) $(KIT_MACROS) tb/xcheck_tb.sv)
+	$(call file_list,$(XCHECK_DIR)/netlist.f,$(SLICE_MODEL) $(TOP_NETLIST) $(KIT_CELLS) $(KIT_MACROS) $(XCHECK_BENCH))
 	$(call run_simulation,$(XCHECK_DIR)/netlist.f,xcheck_tb,$(XCHECK_DIR)/netlist.log,,XCHECK PASS)
 	$(call run_simulation,$(XCHECK_DIR)/netlist.f,xcheck_tb,$(XCHECK_DIR)/netlist_random.log,$(call random_start,12,tru_top),XCHECK PASS)
 
 xcheck-selftest:
 	@mkdir -p $(XCHECK_DIR)/fault
 	patch -s -o - rtl/top/pwr_seq.sv $(XCHECK_FAULT) > $(XCHECK_DIR)/fault/pwr_seq.sv
-	$(call file_list,$(XCHECK_DIR)/fault.f,$(subst rtl/top/pwr_seq.sv,$(XCHECK_DIR)/fault/pwr_seq.sv,$(TOP_RTL)) $(KIT_CELLS) $(KIT_MACROS) tb/xcheck_tb.sv)
+	$(call file_list,$(XCHECK_DIR)/fault.f,$(subst rtl/top/pwr_seq.sv,$(XCHECK_DIR)/fault/pwr_seq.sv,$(TOP_RTL)) $(KIT_CELLS) $(KIT_MACROS) $(XCHECK_BENCH))
 	$(call run_simulation_fault,$(XCHECK_DIR)/fault.f,xcheck_tb,$(XCHECK_DIR)/fault.log,,XCHECK FAIL)
 	patch -s -o - rtl/top/tru_top.sv $(XCHECK_SCAN_FAULT) > $(XCHECK_DIR)/fault/tru_top.sv
-	$(call file_list,$(XCHECK_DIR)/scan_fault.f,$(subst rtl/top/tru_top.sv,$(XCHECK_DIR)/fault/tru_top.sv,$(TOP_RTL)) $(KIT_CELLS) $(KIT_MACROS) tb/xcheck_tb.sv)
+	$(call file_list,$(XCHECK_DIR)/scan_fault.f,$(subst rtl/top/tru_top.sv,$(XCHECK_DIR)/fault/tru_top.sv,$(TOP_RTL)) $(KIT_CELLS) $(KIT_MACROS) $(XCHECK_BENCH))
 	$(call run_simulation_fault,$(XCHECK_DIR)/scan_fault.f,xcheck_tb,$(XCHECK_DIR)/scan_fault.log,,held at 0 with test_mode low)
 
 # ------------------------------------------------------------------------------
@@ -92,7 +93,7 @@ xcheck-selftest:
 # ------------------------------------------------------------------------------
 
 NETSIM_DIR   := $(CHECK_DIR)/netsim
-NETSIM_BENCH := tb/tru_model.sv tb/netsim_tb.sv
+NETSIM_BENCH ?= tb/tru_model.sv tb/netsim_tb.sv
 CLAMP_FAULT  := tests/faults/clamp_open_bit.patch
 SRAM_FAULT   := tests/faults/sram_stuck_bit.patch
 
@@ -428,13 +429,51 @@ spare-fit-selftest:
 	python3 scripts/spare_fit.py --cells tests/cases/spare_fit_greedy/cells.txt \
 	  --def tests/cases/spare_fit_greedy/tru_slice.def --config flow/tru_slice/config.mk --expect 2,3
 
-# The floorplan rules, spare groups included, on both final layouts
+# The floorplan rules, spare groups included, on both final layouts. With
+# ECO=NAME the top is that ECO's layout.
+FLOORPLAN_TOP_DIR = $(if $(ECO),$(ECO_LEVEL_DIR),build/tru_top)
+
 floorplan-final:
+	$(if $(ECO),$(call need_eco_of_top))
 	$(call need_layout,build/tru_slice/final/tru_slice.def)
-	$(call need_layout,build/tru_top/final/tru_top.def)
+	$(call need_layout,$(FLOORPLAN_TOP_DIR)/final/tru_top.def)
 	python3 scripts/check_floorplan.py --config flow/tru_slice/config.mk \
 	  --registers build/tru_slice/reports/synth_registers.rpt \
 	  --chains build/tru_slice/reports/scan_chains.rpt --after-tree build/tru_slice/final/tru_slice.def
 	python3 scripts/check_floorplan.py --config flow/tru_top/config.mk \
-	  --registers build/tru_top/reports/synth_registers.rpt \
-	  --chains build/tru_top/reports/scan_chains.rpt --after-tree build/tru_top/final/tru_top.def
+	  --registers $(FLOORPLAN_TOP_DIR)/reports/synth_registers.rpt \
+	  --chains $(FLOORPLAN_TOP_DIR)/reports/scan_chains.rpt --after-tree $(FLOORPLAN_TOP_DIR)/final/tru_top.def
+
+# ------------------------------------------------------------------------------
+# An ECO's layout
+# ------------------------------------------------------------------------------
+
+define need_eco_of_top
+	@test "$(ECO_LEVEL)" = tru_top || { echo "FAILED: the ECO checks cover ECOs of tru_top, and $(ECO) is of $(ECO_LEVEL)"; exit 1; }
+endef
+
+# The checks of the release on the final netlist and sign-off run of an ECO
+# of the top (ECO=NAME), with its patched RTL and benches, then the floorplan
+# rules with its spares, its list of spare flops in use and its chain trace
+ECO_CHECK_SETTINGS = CHECK_DIR=$(BUILD)/checks_$(ECO) \
+  TOP_RTL="$(if $(ECO_PATCHES),$(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(TOP_RTL)),$(TOP_RTL))" \
+  XCHECK_BENCH=$(if $(ECO_PATCHES),$(ECO_DIR)/)tb/xcheck_tb.sv \
+  NETSIM_BENCH="$(addprefix $(if $(ECO_PATCHES),$(ECO_DIR)/),tb/tru_model.sv tb/netsim_tb.sv)" \
+  TOP_NETLIST=$(ECO_LEVEL_DIR)/final/tru_top.v \
+  SLICE_NETLIST=build/tru_slice/final/tru_slice.v \
+  SCAN_TOP_NETLIST=$(ECO_LEVEL_DIR)/final/tru_top.v \
+  SCAN_TOP_REPORT=$(ECO_LEVEL_DIR)/reports/scan_chains.rpt \
+  IRSUM_TOP=$(SIGNOFF_DIR)/tru_top_$(ECO)/report.json \
+  FLAT_TOP_OUT=$(SIGNOFF_DIR)/tru_top_$(ECO)
+
+eco-checks:
+	$(if $(ECO),,@echo "FAILED: eco-checks needs ECO=NAME"; exit 1)
+	$(call need_eco_of_top)
+	@status=0; \
+	$(if $(ECO_PATCHES),$(MAKE) --no-print-directory eco-sources || status=1;) \
+	$(MAKE) --no-print-directory -k xcheck clampcheck bistsim scansim-top irsum flat-timing \
+	  $(ECO_CHECK_SETTINGS) || status=1; \
+	$(MAKE) --no-print-directory floorplan-final || status=1; \
+	$(MAKE) --no-print-directory eco-spares-check || status=1; \
+	$(MAKE) --no-print-directory eco-chains || status=1; \
+	test $$status -eq 0 || { echo "FAILED: an own check of the $(ECO) layout failed"; exit 1; }

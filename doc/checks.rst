@@ -61,6 +61,16 @@ Variable                Default                                          Made by
 The top netlist holds the slices as black boxes. They take the slice netlist
 when it exists and the slice RTL otherwise.
 
+``make eco-checks ECO=NAME`` runs the checks of the top on the final layout
+of an ECO of the top, in ``build/checks_NAME``. The four-state and off and
+on runs then take the ECO's patched copy of the RTL and of the benches, the
+netlist runs the ECO's final netlist and chain report, and ``irsum`` and
+``flat-timing`` its sign-off run ``build/signoff/tru_top_NAME``. It adds the
+floorplan rules on the ECO's layout (``make floorplan-final ECO=NAME``), the
+list of spare flops in use against the ECO's report (``make
+eco-spares-check``) and the chain trace (``make eco-chains``). ``make
+signoff`` runs it for the ECO of the current release.
+
 3. Four-state reset check
 =========================
 

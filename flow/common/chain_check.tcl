@@ -7,4 +7,7 @@ read_db $::env(STAGE_INPUT)
 read_sdc $::env(SDC_FILE)
 
 source $::env(FLOW_COMMON)/chain_trace.tcl
-check_chains $::env(CHAINS_EXPECTED) $::env(CHAINS_TRACED) $::env(CHAIN_LIMIT) $::env(SPARE_PREFIX)
+# In an ECO's folder the flops that its settings leave off the chains are
+# exempt, as in the ECO's own stage
+set off_chain [expr {[info exists ::env(ECO_OFF_CHAIN)] ? $::env(ECO_OFF_CHAIN) : {}}]
+check_chains $::env(CHAINS_EXPECTED) $::env(CHAINS_TRACED) $::env(CHAIN_LIMIT) $::env(SPARE_PREFIX) $off_chain
