@@ -308,6 +308,12 @@ SPARE_CASE_FLAGS = --spares-only --after-tree --config flow/tru_slice/config.mk 
   --set SPARE_GROUPS=2 --set 'SPARE_TAP_CELLS=clk_tap_*' --set SPARE_TAP_CLEARANCE=30
 SPARE_CASES := $(notdir $(wildcard tests/cases/spares_bad/*))
 
+# Planted ECO cases: in spares_eco an ECO has taken a flop, an inverter and
+# the tie-high cell of group 00 into use, which passes with its report and
+# breaks the tie, clock and output rules without it. Each folder of
+# spares_eco_bad holds one fault of an ECO's layout.
+SPARE_ECO_CASES := $(notdir $(wildcard tests/cases/spares_eco_bad/*))
+
 check-floorplan-selftest:
 	$(PYTHON) scripts/check_floorplan.py --expect-fail keepout,utilization,orientation,pins,layers,scan \
 	    --config flow/tru_slice/config.mk \
@@ -320,6 +326,20 @@ check-floorplan-selftest:
 	  echo "planted case $$case"; \
 	  output=$$($(PYTHON) scripts/check_floorplan.py $(SPARE_CASE_FLAGS) --expect-fail $$case \
 	    --chains tests/cases/spares_bad/$$case/scan_chains.rpt tests/cases/spares_bad/$$case/tru_slice.def 2>&1); \
+	  status=$$?; \
+	  printf '%s\n' "$$output" | grep -E '^(FAIL|self-test)|Error'; \
+	  test $$status -eq 0 || exit 1; \
+	done
+	$(PYTHON) scripts/check_floorplan.py $(SPARE_CASE_FLAGS) --used-spares tests/cases/spares_eco/spares_used.rpt \
+	    --chains tests/cases/spares_eco/scan_chains.rpt tests/cases/spares_eco/tru_slice.def
+	$(PYTHON) scripts/check_floorplan.py $(SPARE_CASE_FLAGS) --expect-fail spare_clock,spare_output,spare_tie \
+	    --chains tests/cases/spares_eco/scan_chains.rpt tests/cases/spares_eco/tru_slice.def
+	@test -n "$(SPARE_ECO_CASES)" || { echo "no planted ECO case in tests/cases/spares_eco_bad"; exit 1; }
+	@for case in $(SPARE_ECO_CASES); do \
+	  echo "planted ECO case $$case"; \
+	  folder=tests/cases/spares_eco_bad/$$case; \
+	  output=$$($(PYTHON) scripts/check_floorplan.py $(SPARE_CASE_FLAGS) --expect-fail $$case \
+	    --used-spares $$folder/spares_used.rpt --chains $$folder/scan_chains.rpt $$folder/tru_slice.def 2>&1); \
 	  status=$$?; \
 	  printf '%s\n' "$$output" | grep -E '^(FAIL|self-test)|Error'; \
 	  test $$status -eq 0 || exit 1; \

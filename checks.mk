@@ -430,7 +430,8 @@ spare-fit-selftest:
 	  --def tests/cases/spare_fit_greedy/tru_slice.def --config flow/tru_slice/config.mk --expect 2,3
 
 # The floorplan rules, spare groups included, on both final layouts. With
-# ECO=NAME the top is that ECO's layout.
+# ECO=NAME the top is that ECO's layout, whose spares in use must be those
+# that its report names, and are counted apart from the unused ones.
 FLOORPLAN_TOP_DIR = $(if $(ECO),$(ECO_LEVEL_DIR),build/tru_top)
 
 floorplan-final:
@@ -442,7 +443,8 @@ floorplan-final:
 	  --chains build/tru_slice/reports/scan_chains.rpt --after-tree build/tru_slice/final/tru_slice.def
 	python3 scripts/check_floorplan.py --config flow/tru_top/config.mk \
 	  --registers $(FLOORPLAN_TOP_DIR)/reports/synth_registers.rpt \
-	  --chains $(FLOORPLAN_TOP_DIR)/reports/scan_chains.rpt --after-tree $(FLOORPLAN_TOP_DIR)/final/tru_top.def
+	  --chains $(FLOORPLAN_TOP_DIR)/reports/scan_chains.rpt --after-tree \
+	  $(if $(ECO),--used-spares $(ECO_SPARES_REPORT)) $(FLOORPLAN_TOP_DIR)/final/tru_top.def
 
 # ------------------------------------------------------------------------------
 # An ECO's layout

@@ -893,10 +893,33 @@ Rule                Fails on
                     (``clk_tap_*``, ``clk_trunk_*``) of a layout after the
                     tree; such a layout without any of them also fails
 ``spare_distance``  a register farther from every group than the rule
+``spare_used``      in an ECO's layout, a spare in use that the ECO's report
+                    does not name, or one that it names and that is not in use
 ==================  ==========================================================
 
 The rule also prints the worst Manhattan distance, the shares of section 5.4
 and the cells in reach of the register that reaches the fewest groups.
+
+On the final layout of a metal-only ECO (``make floorplan-final ECO=NAME``)
+the rule is given the ECO's report of the spare cells it uses
+(``NAME_spares_used.rpt``). A spare is in use when an input has left the
+ties of its group, when an output has loads, or, for a tie, when it drives a
+pin outside its group. The spares in use must be exactly those that the
+report names. They are exempt from ``spare_tie``, ``spare_clock`` and
+``spare_output``, and a tie whose pins were all taken may drive nothing.
+Every other rule holds for them as for the unused ones, so they must stay in
+their group's box, FIRM or FIXED, on ``SPARE_SUPPLY`` and off the chains.
+The rule prints the spares in use by type and by group and the cells left
+in each group. The distance rule is then measured to the groups that still
+hold an unused cell besides their ties, and the spare flops in use count as
+registers. The planted ECO cases in ``tests/cases/spares_eco_bad`` are a
+report that leaves out a spare in use (``spare_used``), a spare in use on
+the other supply (``spare_supply``), one moved out of its group's box
+(``spare_box``) and a group with every cell in use, which leaves a register
+beyond the rule (``spare_distance``). ``tests/cases/spares_eco`` holds a
+flop, an inverter and the tie-high cell in use, which must pass with its
+report and fail ``spare_tie``, ``spare_clock`` and ``spare_output`` without
+it. ``make check-floorplan-selftest`` runs them all.
 
 5.6 Results
 -----------

@@ -11,6 +11,8 @@ import re
 import sys
 import tomllib
 
+from spares_used import read_report
+
 ORIENT_DEF = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
               "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -307,8 +309,34 @@ def check(design, config, sizes, registers, limits):
 # Spare groups
 # ------------------------------------------------------------------------------
 
-def check_spares(design, config, sizes, pins, supplies, chains, after_tree):
-    """Spare groups: cells, names, ties, clock, chains, supply, box, status, taps and reach."""
+def spares_in_use(groups, pins, nets_of, design, prefix, tie_cell, tie_port):
+    """Spares that a metal-only ECO took into use: a pin off the group's ties,
+    an output with loads, or a tie that drives a pin outside its group."""
+    used = set()
+    for group, members in groups.items():
+        ties = {nets_of.get((member[0], tie_port)) for member in members if member[1] == tie_cell}
+        for member in members:
+            name, master = member[0], member[1]
+            for pin, direction in pins.get(master, {}).items():
+                net = nets_of.get((name, pin))
+                if net is None:
+                    continue
+                loads = [term for term in design["nets"].get(net, []) if term != (name, pin)]
+                if master == tie_cell:
+                    if any(not comp.startswith(f"{prefix}{group}_") for comp, _ in loads):
+                        used.add(name)
+                elif direction == "INPUT" and net not in ties:
+                    used.add(name)
+                elif direction != "INPUT" and loads:
+                    used.add(name)
+    return used
+
+
+def check_spares(design, config, sizes, pins, supplies, chains, after_tree, listed_used=None):
+    """Spare groups: cells, names, ties, clock, chains, supply, box, status, taps and reach.
+    With listed_used, the spares that an ECO's report names, the layout is an
+    ECO's: spares in use leave the tie and output rules, and the reach is that
+    of the unused ones."""
     failures = []
     prefix = config["SPARE_PREFIX"]
     tie_cell, tie_port = config["TIELO_CELL_AND_PORT"].split()
@@ -370,6 +398,8 @@ def check_spares(design, config, sizes, pins, supplies, chains, after_tree):
     for net, terms in design["nets"].items():
         for comp, pin in terms:
             nets_of[(comp, pin)] = net
+    eco = listed_used is not None
+    used = spares_in_use(groups, pins, nets_of, design, prefix, tie_cell, tie_port) if eco else set()
     for group, members in sorted(groups.items()):
         ties = {nets_of.get((member[0], tie_port)) for member in members if member[1] == tie_cell}
         for member in members:
@@ -377,10 +407,15 @@ def check_spares(design, config, sizes, pins, supplies, chains, after_tree):
             if master not in pins:
                 failures.append(("spare_tie", f"no LEF pins for {master}"))
                 continue
+            if name in used:
+                continue
             for pin, direction in pins[master].items():
                 net = nets_of.get((name, pin))
                 if master == tie_cell:
                     loads = [term for term in design["nets"].get(net, []) if term != (name, pin)]
+                    # An ECO may take every pin off a tie
+                    if eco and not loads:
+                        continue
                     if net is None or not loads:
                         failures.append(("spare_tie", f"tie {name} drives nothing"))
                     elif len(loads) > tie_fanout:
@@ -393,6 +428,32 @@ def check_spares(design, config, sizes, pins, supplies, chains, after_tree):
                         failures.append((rule_name, f"{name}/{pin} is on {net or 'no net'}, not on a tie of group {group}"))
                 elif net is not None and len(design["nets"].get(net, [])) > 1:
                     failures.append(("spare_output", f"output {name}/{pin} drives {net}"))
+
+    # Spares in use against the ECO's report, and the inventory left
+    if eco:
+        unlisted = sorted(used - set(listed_used))
+        unused = sorted(set(listed_used) - used)
+        if unlisted:
+            failures.append(("spare_used", f"{len(unlisted)} spares are in use that the ECO's report does not "
+                             f"name, such as {unlisted[0]}"))
+        if unused:
+            failures.append(("spare_used", f"{len(unused)} spares that the ECO's report names are not in use, "
+                             f"such as {unused[0]}"))
+        masters = {member[0]: member[1] for members in groups.values() for member in members}
+        def by_master(names):
+            counts = {}
+            for name in names:
+                counts[masters[name]] = counts.get(masters[name], 0) + 1
+            return ", ".join(f"{master} {count}" for master, count in sorted(counts.items()))
+        print(f"spares in use: {len(used)} of {len(masters)}" + (f" ({by_master(used)})" if used else ""))
+        for group, members in sorted(groups.items()):
+            taken = sorted(member[0] for member in members if member[0] in used)
+            if taken:
+                print(f"spares in use in group {group}: {' '.join(taken)}")
+        print(f"spares left by type: {by_master(set(masters) - used)}")
+        print("spares left by group, ties aside: " + ", ".join(
+            f"{group} {sum(member[0] not in used and member[1] != tie_cell for member in members)}"
+            for group, members in sorted(groups.items())))
 
     # Chains: no spare flop on a chain, every other flop on one
     registers = [c for c in design["components"] if c[1].startswith("sg13g2_sdf") and not c[0].startswith(prefix)]
@@ -421,6 +482,17 @@ def check_spares(design, config, sizes, pins, supplies, chains, after_tree):
                              f"over {box_width:g} x {box_height:g} um"))
     centres = {group: ((x0 + x1) / 2, (y0 + y1) / 2) for group, (x0, y0, x1, y1) in outlines.items()}
 
+    # An ECO's layout is measured to the groups that still hold an unused cell
+    # besides their ties
+    if eco:
+        drained = sorted(group for group, members in groups.items()
+                         if all(member[0] in used or member[1] == tie_cell for member in members))
+        if drained:
+            print(f"spares: groups with no unused cell left: {' '.join(drained)}")
+        reach_centres = {group: centre for group, centre in centres.items() if group not in drained}
+    else:
+        reach_centres = centres
+
     # Clock taps, trunk and delay buffers of the tree stage
     patterns = config.get("SPARE_TAP_CELLS", "").split()
     if patterns:
@@ -447,8 +519,10 @@ def check_spares(design, config, sizes, pins, supplies, chains, after_tree):
                 print(f"spares: {len(taps)} clock tap and trunk cells, nearest {nearest:.1f} um "
                       f"({nearest_pair[0]} to group {nearest_pair[1]}), clearance {clearance:g} um")
 
-    # Register to group distance
+    # Register to group distance; in an ECO's layout the spare flops in use
+    # are registers too
     registers = [c for c in registers if c[2] is not None]
+    registers += [c for c in design["components"] if c[0] in used and c[1].startswith("sg13g2_sdf") and c[2] is not None]
 
     # After global placement a register may still lie on a macro, where it
     # has no site; it is measured once it is legalized
@@ -462,8 +536,9 @@ def check_spares(design, config, sizes, pins, supplies, chains, after_tree):
     if unsited:
         print(f"spares: {len(unsited)} registers lie on a macro and are not measured, such as {unsited[0][0]}")
         registers = [c for c in registers if not on_macro(c)]
-    if not centres or not registers:
-        failures.append(("spare_distance", f"{len(centres)} placed groups and {len(registers)} registers to measure"))
+    if not reach_centres or not registers:
+        failures.append(("spare_distance", f"{len(reach_centres)} placed groups with unused cells and "
+                         f"{len(registers)} registers to measure"))
         return failures
 
     # The rule is Euclidean; the Manhattan figure bounds an ECO net's wire
@@ -473,18 +548,20 @@ def check_spares(design, config, sizes, pins, supplies, chains, after_tree):
     for register in registers:
         box = footprint(register, sizes)
         x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-        distances = {group: math.hypot(x - cx, y - cy) for group, (cx, cy) in centres.items()}
+        distances = {group: math.hypot(x - cx, y - cy) for group, (cx, cy) in reach_centres.items()}
         nearest = min(distances.values())
-        manhattan = min(abs(x - cx) + abs(y - cy) for cx, cy in centres.values())
+        manhattan = min(abs(x - cx) + abs(y - cy) for cx, cy in reach_centres.values())
         reach[register[0].replace("\\", "")] = (sorted(group for group, distance in distances.items() if distance <= rule), nearest)
         if nearest > worst:
             worst, worst_name = nearest, register[0].replace("\\", "")
         if manhattan > worst_manhattan:
             worst_manhattan, manhattan_name = manhattan, register[0].replace("\\", "")
-    print(f"spares: {len(groups)} groups, worst register distance {worst:.1f} um Euclidean ({worst_name}), "
+    print(f"spares: {len(reach_centres)} groups{' with unused cells' if eco else ''}, "
+          f"worst register distance {worst:.1f} um Euclidean ({worst_name}), "
           f"{worst_manhattan:.1f} um Manhattan ({manhattan_name}), rule {rule:.0f} um Euclidean")
     if worst > rule:
-        failures.append(("spare_distance", f"{worst_name} is {worst:.1f} um from the nearest group, over {rule:.0f} um"))
+        failures.append(("spare_distance", f"{worst_name} is {worst:.1f} um from the nearest group"
+                         f"{' with unused cells' if eco else ''}, over {rule:.0f} um"))
 
     # Groups in reach of each register, and what the least served one reaches
     histogram = {}
@@ -498,7 +575,7 @@ def check_spares(design, config, sizes, pins, supplies, chains, after_tree):
     cells = {}
     for group in reach[least][0]:
         for member in groups[group]:
-            if member[1] != tie_cell:
+            if member[1] != tie_cell and member[0] not in used:
                 cells[member[1]] = cells.get(member[1], 0) + 1
     print(f"spares: least served register {least}, {len(reach[least][0])} groups in reach "
           f"({', '.join(reach[least][0])}): " + ", ".join(f"{master} {count}" for master, count in sorted(cells.items())))
@@ -539,6 +616,8 @@ def main():
                         help="the layout has its clock tree, so the clock taps must be found")
     parser.add_argument("--spares-only", action="store_true",
                         help="only the spare rules, for the planted spare cases")
+    parser.add_argument("--used-spares", metavar="REPORT",
+                        help="an ECO's report of the spare cells it uses: the layout is that ECO's")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="a setting over the config file's, for the planted cases")
     parser.add_argument("--expect-fail", default="",
@@ -559,8 +638,12 @@ def main():
     failures = [] if args.spares_only else check(design, config, sizes, read_registers(args.registers), limits)
     if config.get("SPARE_PREFIX"):
         chains = read_chains(args.chains) if args.chains else None
+        listed_used = None
+        if args.used_spares:
+            listed_used, problems = read_report(args.used_spares, config["SPARE_PREFIX"])
+            failures += [("spare_used", problem) for problem in problems]
         failures += check_spares(design, config, sizes, read_lef_pins(lefs), read_lef_supplies(lefs),
-                                 chains, args.after_tree)
+                                 chains, args.after_tree, listed_used)
     elif args.spares_only:
         failures.append(("spare_count", "no SPARE_PREFIX in the settings"))
     for rule, text in failures:
