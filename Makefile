@@ -90,9 +90,11 @@ signoff: final-top final-eco
 # Hand-off
 # ------------------------------------------------------------------------------
 
-# Views, constraints by mode, pin orders and drop reports of both levels from
-# the final layouts, with the sign-off runs' outputs in $(BUILD)/signoff.
-handoff: final-top
+# Views, constraints by mode, pin orders, scan chains and drop reports of both
+# levels from the final layouts of the current release, with the sign-off
+# runs' outputs in $(BUILD)/signoff. The top's come from the layout of its
+# ECO.
+handoff: final-eco
 	$(MAKE) --no-print-directory LEVEL=tru_slice handoff-level
 	$(MAKE) --no-print-directory $(HANDOFF_TOP) handoff-level
 
@@ -103,17 +105,20 @@ HANDOFF_ROOT      ?= $(BUILD)/handoff
 HANDOFF_CHECK_DIR ?= $(HANDOFF_ROOT)/check
 HANDOFF_LEVELS    := tru_slice:func,scan_shift tru_top:func_on,func_off,scan_shift
 
-# The tables read each level's sign-off run from a folder of links named by
-# level, so that a top built in another folder can be handed off the same way
-HANDOFF_TOP        = LEVEL=tru_top HANDOFF_SIGNOFF=$(BUILD)/signoff/tru_top
+# The released top is the layout of ECO $(RELEASE_ECO) in its own folder,
+# signed off as tru_top-$(RELEASE_ECO). The tables read each level's sign-off
+# run from a folder of links named by level.
+HANDOFF_TOP_RUN    = $(BUILD)/signoff/tru_top_$(RELEASE_ECO)
+HANDOFF_TOP        = $(call eco_settings,$(RELEASE_ECO),tru_top,$(wildcard eco/$(RELEASE_ECO)/*.patch)) \
+                     HANDOFF_SIGNOFF=$(HANDOFF_TOP_RUN) HANDOFF_CONFIG=signoff/tru_top_$(RELEASE_ECO).toml
 HANDOFF_RUNS      := $(HANDOFF_ROOT)/signoff_runs
 
 define handoff_runs
 	@rm -rf $(HANDOFF_RUNS) && mkdir -p $(HANDOFF_RUNS)
-	@test -f $(BUILD)/signoff/tru_slice/report.json && test -f $(BUILD)/signoff/tru_top/report.json \
-	  || { echo "FAILED: the sign-off runs of tru_slice and tru_top are missing"; exit 1; }
+	@test -f $(BUILD)/signoff/tru_slice/report.json && test -f $(HANDOFF_TOP_RUN)/report.json \
+	  || { echo "FAILED: the sign-off runs of tru_slice and tru_top-$(RELEASE_ECO) are missing"; exit 1; }
 	ln -s $$(realpath $(BUILD)/signoff/tru_slice) $(HANDOFF_RUNS)/tru_slice
-	ln -s $$(realpath $(BUILD)/signoff/tru_top) $(HANDOFF_RUNS)/tru_top
+	ln -s $$(realpath $(HANDOFF_TOP_RUN)) $(HANDOFF_RUNS)/tru_top
 endef
 
 # Largest gap in worst slack, at any mode and corner, between the hand-off
@@ -173,12 +178,13 @@ flow-timing-selftest:
 	    echo "selftest: the missing results failed the table"; \
 	  else echo "SELFTEST FAILED: $(FLOW_TIMING_FAULT_DIR)/missing.log (exit $$status)"; exit 1; fi
 
-# Six bad inputs: for the check, a hand-off folder without the slice's
+# Seven bad inputs: for the check, a hand-off folder without the slice's
 # scan-shift constraints, one whose functional constraints hold no clock and
 # so time no path, one whose functional constraints source the sign-off's
 # port budget script, and a top whose slow parasitics are the nominal
 # extraction; for the contents list, a GDS that is not the one signed off;
-# for the drop reports, a rail without the solver's voltages.
+# for the drop reports, a rail without the solver's voltages; for the scan
+# DEF, a chain list whose first two flops are swapped.
 HANDOFF_FAULT_DIR := $(BUILD)/handoff_fault
 
 handoff-selftest:
@@ -241,6 +247,16 @@ handoff-selftest:
 	  if [ $$status -ne 0 ] && grep -q "DROP MAP FAIL: tru_slice VSS" $(HANDOFF_FAULT_DIR)/ir.log; then \
 	    echo "selftest: the rail without voltages stopped the drop reports"; \
 	  else echo "SELFTEST FAILED: $(HANDOFF_FAULT_DIR)/ir.log (exit $$status)"; exit 1; fi
+	awk '/^#/ { print; next } $$2 == 0 && !done { first = $$0; next } \
+	  first != "" && !done { print $$1, 0, $$3; split(first, word); print word[1], 1, word[3]; done = 1; next } { print }' \
+	  $(BUILD)/tru_slice/reports/scan_chains.rpt > $(HANDOFF_FAULT_DIR)/swapped_chains.rpt
+	@$(PYTHON) scripts/scan_def.py --def $(BUILD)/tru_slice/final/tru_slice.def --chains $(HANDOFF_FAULT_DIR)/swapped_chains.rpt \
+	  --config flow/tru_slice/config.mk --scan-def $(HANDOFF_FAULT_DIR)/tru_slice.scan.def \
+	  --lengths $(HANDOFF_FAULT_DIR)/tru_slice.chains > $(HANDOFF_FAULT_DIR)/scan.log 2>&1; status=$$?; \
+	  cat $(HANDOFF_FAULT_DIR)/scan.log; \
+	  if [ $$status -ne 0 ] && grep -q "SCAN DEF FAIL: scan_in\[0\] reaches .* the report starts chain 0 with" $(HANDOFF_FAULT_DIR)/scan.log; then \
+	    echo "selftest: the swapped chain list stopped the scan DEF"; \
+	  else echo "SELFTEST FAILED: $(HANDOFF_FAULT_DIR)/scan.log (exit $$status)"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # DRC with the kit's extra rules
@@ -502,11 +518,13 @@ HANDOFF_DIR     := $(HANDOFF_ROOT)/$(DESIGN_NAME)
 HANDOFF_MODES   ?= $(subst $(comma), ,$(patsubst $(DESIGN_NAME):%,%,$(filter $(DESIGN_NAME):%,$(HANDOFF_LEVELS))))
 HANDOFF_RAILS   := $(POWER_NET) $(SLICE_POWER_NET) $(GROUND_NET)
 HANDOFF_SIGNOFF := $(BUILD)/signoff/$(DESIGN_NAME)
+HANDOFF_CONFIG  ?= signoff/$(DESIGN_NAME).toml
 HANDOFF_COPIES  := $(DESIGN_NAME).gds $(DESIGN_NAME).lef $(DESIGN_NAME).v \
                    $(foreach corner,slow typ fast,$(DESIGN_NAME)_$(corner).lib $(DESIGN_NAME)_$(corner).spef)
 HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN_NAME).$(mode).sdc)
+HANDOFF_SCAN    := $(HANDOFF_DIR)/$(DESIGN_NAME).scan.def $(HANDOFF_DIR)/$(DESIGN_NAME).chains
 HANDOFF_FILES   := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COPIES) $(DESIGN_NAME).upf $(DESIGN_NAME).pins) \
-                   $(HANDOFF_SDCS) $(HANDOFF_DIR)/ir/summary.txt
+                   $(HANDOFF_SDCS) $(HANDOFF_SCAN) $(HANDOFF_DIR)/ir/summary.txt
 
 CORNER_slow := slow_1p08V_125C
 CORNER_typ  := typ_1p20V_25C
@@ -532,6 +550,19 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).pins: $(FINAL_DIR)/$(DESIGN_NAME).def scripts/pin_
 	@mkdir -p $(@D)
 	$(PIN) $(PYTHON) scripts/pin_order.py $< --output $@ || { rm -f $@; exit 1; }
 
+# The chains as the level's report gives them, which in an ECO's folder is
+# the ECO's own trace, with the chains of the hardened blocks traced from the
+# ports in the final DEF
+SCAN_BLOCK_REPORTS := $(foreach block,$(HARDENED_BLOCKS),$(BUILD)/$(block)/reports/scan_chains.rpt)
+
+$(HANDOFF_SCAN) &: $(REPORT_DIR)/scan_chains.rpt $(FINAL_DIR)/$(DESIGN_NAME).def $(CONFIG) scripts/scan_def.py \
+    $(SCAN_BLOCK_REPORTS)
+	@mkdir -p $(HANDOFF_DIR)
+	$(PIN) $(PYTHON) scripts/scan_def.py --def $(FINAL_DIR)/$(DESIGN_NAME).def --chains $(REPORT_DIR)/scan_chains.rpt \
+	    --config $(CONFIG) $(foreach block,$(HARDENED_BLOCKS),--block $(block) $(BUILD)/$(block)/reports/scan_chains.rpt \
+	    flow/$(block)/config.mk) --scan-def $(word 1,$(HANDOFF_SCAN)) --lengths $(word 2,$(HANDOFF_SCAN)) \
+	    || { rm -f $(HANDOFF_SCAN); exit 1; }
+
 # Each mode is read after the tree on the final layout at the slow corner,
 # and written back with the port budgets resolved
 define handoff_sdc_rule
@@ -546,13 +577,13 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(mode))))
 
 # Drop reports and maps of every rail from the level's sign-off run
-$(HANDOFF_DIR)/ir/summary.txt: $(HANDOFF_SIGNOFF)/report.json signoff/$(DESIGN_NAME).toml \
+$(HANDOFF_DIR)/ir/summary.txt: $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_CONFIG) \
     $(FINAL_DIR)/$(DESIGN_NAME).def scripts/drop_map.py
 	@test -f $(HANDOFF_SIGNOFF)/ir/$(GROUND_NET).voltage.csv \
 	  || { echo "FAILED: $(HANDOFF_SIGNOFF)/ir holds no drop results; run the level's sign-off first"; exit 1; }
 	@mkdir -p $(@D)
 	$(PIN) $(PYTHON) scripts/drop_map.py --level $(DESIGN_NAME) --nets $(HANDOFF_RAILS) \
-	    --signoff $(HANDOFF_SIGNOFF) --config signoff/$(DESIGN_NAME).toml \
+	    --signoff $(HANDOFF_SIGNOFF) --config $(HANDOFF_CONFIG) \
 	    --def $(FINAL_DIR)/$(DESIGN_NAME).def --lef $(ADDITIONAL_LEFS) \
 	    $(if $(SLICE),--slice-report $(BUILD)/signoff/$(SLICE)/report.json) \
 	    --reports $(@D) --pictures $(@D) > $(@D)/drop_map.log || { cat $(@D)/drop_map.log; rm -f $@; exit 1; }

@@ -179,9 +179,9 @@ west     ``ring_in_*``, ``ring_out_*``, ``clk_ring``, resets, ``pwr_good``, ``pw
 8. Hand-off views
 =================
 
-``make handoff`` writes the views below from the final layouts of both
-levels (``build/tru_slice`` and ``build/tru_top``) and their sign-off runs
-into ``build/handoff/LEVEL``, where LEVEL is ``tru_top`` or ``tru_slice``,
+``make handoff`` writes the views below from the final layouts of the
+current release (``build/tru_slice`` and the top of its ECO,
+``build/tru_top_eco2``) and their sign-off runs into ``build/handoff/LEVEL``, where LEVEL is ``tru_top`` or ``tru_slice``,
 and ``make handoff-check`` times every mode's constraints at every corner on
 them. The corners are slow (1.08 V, 125 C), typical
 (1.2 V, 25 C) and fast (1.32 V, -40 C). A ``README.rst`` in each folder lists
@@ -199,8 +199,16 @@ parasitics     ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``  flat timing a
 constraints    ``LEVEL.MODE.sdc``, one a mode                      stand-alone, port delays as numbers
 power intent   ``LEVEL.upf``                                       domains, supplies and isolation
 pin order      ``LEVEL.pins``                                      every pin with edge, layer and position
+scan chains    ``LEVEL.scan.def``, ``LEVEL.chains``                chip test: chains in shift order, lengths
 drop reports   ``ir/RAIL.txt``, ``ir/ir_LEVEL_RAIL.png``           static drop of each rail, worst point
 =============  ==================================================  =========================================
+
+The scan DEF holds each chain of the level from its ``scan_in`` to its
+``scan_out`` port, the flops in shift order with ``SCD`` in and ``Q`` out, and
+each chain in a partition named after its clock. At the top a chain through a
+slice is one element, the slice instance with its chain's pins and length.
+Both files are written from the level's chain report, and the first element
+of each chain is traced from its port in the final DEF.
 
 The modes are ``func`` and ``scan_shift`` for the slice, and ``func_on``,
 ``func_off`` and ``scan_shift`` for the top. The parasitics are extracted as

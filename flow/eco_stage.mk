@@ -9,6 +9,16 @@
 
 .PHONY: eco-sources eco-synth eco-final eco-chains
 
+# RTL files of level $(1), as its design file lists them
+level_rtl = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+              designs/$(1).json)
+
+# Settings of a make in the folder of ECO $(1) of level $(2), which takes the
+# place of the routed stages there, on the patched RTL copy when $(3), the
+# ECO's patches, is not empty. The hand-off uses them without ECO set.
+eco_settings = ECO=$(1) LEVEL=$(2) LEVEL_DIR=$(BUILD)/$(2)_$(1) ECO_STAGES= ROUTED_ODB=$(BUILD)/$(2)_$(1)/pnr/$(1).odb \
+               $(if $(3),RTL_FILES="$(patsubst rtl/%,$(BUILD)/$(1)/rtl/%,$(call level_rtl,$(2)))")
+
 ifdef ECO
 
 ECO_CONFIG ?= $(firstword $(wildcard flow/*/$(ECO).mk))
@@ -36,13 +46,9 @@ ECO_PATCHES      ?= $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_DIR       := $(BUILD)/$(ECO)
 ECO_LEVEL_DIR := $(BUILD)/$(ECO_LEVEL)_$(ECO)
 ECO_ODB       := $(ECO_LEVEL_DIR)/pnr/$(ECO).odb
-ECO_RTL       = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-                  designs/$(ECO_LEVEL).json)
+ECO_RTL       = $(call level_rtl,$(ECO_LEVEL))
 
-# The ECO's stage takes the place of the routed stages in its own folder,
-# on the patched RTL copy where it has patches
-ECO_SETTINGS = LEVEL=$(ECO_LEVEL) LEVEL_DIR=$(ECO_LEVEL_DIR) ECO_STAGES= ROUTED_ODB=$(ECO_ODB) \
-               $(if $(ECO_PATCHES),RTL_FILES="$(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(ECO_RTL))")
+ECO_SETTINGS = $(call eco_settings,$(ECO),$(ECO_LEVEL),$(ECO_PATCHES))
 ECO_MAKE     = @echo "make $@ in $(ECO_LEVEL_DIR)"; $(MAKE) --no-print-directory $(ECO_SETTINGS)
 
 eco-sources:

@@ -33,6 +33,10 @@ def expected_files(level, modes, rails, blocks):
         (f"{level}.v", "final netlist, fill cells and supply connections left out"),
         (f"{level}.upf", "power intent: domains, supplies and power states"),
         (f"{level}.pins", "pin order: every pin shape with its edge, layer and position, in order along each edge"),
+        (f"{level}.scan.def", "scan chains as stitched, in DEF, each in shift order"
+                              + (", a block's chain as one element" if blocks else "")),
+        (f"{level}.chains", "length and clock of each scan chain"
+                            + (", with the block chain it runs through" if blocks else "")),
     ]
     for corner, name in CORNERS.items():
         files.append((f"{level}_{corner}.lib", f"timing view at {name}, from the final layout"))
@@ -78,18 +82,23 @@ def main():
     digests = {row[0]: row[3] for row in rows}
     signed = {}
     verdicts = []
+    # Only the runs that read files of this layout are named, so a top handed
+    # off from an ECO's folder does not cite the run of the top it started from
     for path in arguments.signoff_report:
         try:
             with open(path) as stream:
                 report = json.load(stream)
             inputs = report["inputs"]
-            verdicts.append(f"SIGNOFF {report['verdict']} for {report['name']}")
+            verdict = f"SIGNOFF {report['verdict']} for {report['name']}"
         except (OSError, KeyError, ValueError) as error:
             problems.append(f"{path}: no inputs or verdict ({error})")
             continue
-        for source, digest in inputs.items():
-            if os.path.dirname(source) == final_dir and os.path.basename(source) in digests:
-                signed[os.path.basename(source)] = (digest, report["name"])
+        read = [source for source in inputs if os.path.dirname(source) == final_dir]
+        if read and verdict not in verdicts:
+            verdicts.append(verdict)
+        for source in read:
+            if os.path.basename(source) in digests:
+                signed[os.path.basename(source)] = (inputs[source], report["name"])
     if f"{arguments.level}.gds" not in signed:
         problems.append(f"no sign-off run read {arguments.final_gds}")
     for name, (digest, run) in sorted(signed.items()):
