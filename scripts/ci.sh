@@ -35,6 +35,12 @@ step slice_bench signoff run signoff/tru_slice.toml -j 8 --only lock,design,benc
 step top_bench   signoff run signoff/tru_top.toml   -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 
 # ------------------------------------------------------------------------------
+# ECO 2: the patched copy, then the same checks on its configuration
+# ------------------------------------------------------------------------------
+step eco2_sources make eco-sources ECO=eco2
+step eco2_bench   signoff run signoff/tru_top_eco2.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_eco2
+
+# ------------------------------------------------------------------------------
 # Flow through global placement of the slice, then equivalence
 # ------------------------------------------------------------------------------
 step slice_flow  make ci-flow
@@ -51,6 +57,7 @@ step top_early   make early-top
 # ------------------------------------------------------------------------------
 step floorplan          make check-floorplan PLACED_DEF=build/tru_slice/pnr/global_place.def
 step floorplan_selftest make check-floorplan-selftest
+step spares_selftest    make spares-used-selftest
 
 # ------------------------------------------------------------------------------
 # Tally
@@ -58,5 +65,6 @@ step floorplan_selftest make check-floorplan-selftest
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
 fi
+echo "ci time: ${SECONDS} s"
 echo "ci: ${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
