@@ -6,6 +6,7 @@
 import argparse
 import re
 import sys
+import tomllib
 
 
 # ------------------------------------------------------------------------------
@@ -57,7 +58,6 @@ def toml_text(flops, source, name):
 
 def read_toml_list(path):
     """The except list of a written part, as tomllib reads it."""
-    import tomllib
     with open(path, "rb") as stream:
         data = tomllib.load(stream)
     return sorted(data.get("frozen", {}).get("except", []))
