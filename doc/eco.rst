@@ -113,29 +113,29 @@ Step  Work                                                                 Scrip
 
 The make targets are given in the table below. Each takes ``ECO=NAME``.
 
-====================  ================================================================
-Target                Work
-====================  ================================================================
-``eco-sources``       the patches applied to a copy of ``rtl/`` and ``tb/``
-``eco-synth``         synthesis of the patched RTL, the netlist that the ECO's
-                      sign-off compares its final netlist with
-``eco-plan``          a metal-only ECO's pivot check, patch synthesis and spare
-                      allocation (section 6)
-``eco-pivots-selftest`` the pivot check on a map with two pivots swapped, which
-                      must fail
-``eco-final``         the start release, then the ECO's stage and final stage
-``eco-chains``        the release chain trace (``doc/checks.rst`` section 13) on the
-                      ECO's final database, against ``ECO_START_CHAINS`` with the
-                      spare flops of ``NAME_spares_used.rpt`` at their links
-``eco-skew``          clock arrivals at the sinks of the leaves that the ECO changed,
-                      before and after, at the slow and fast corners
-``eco-picture``       the spine of the ECO's layout with the groups that gave
-                      spares marked apart
-``eco-spares``        the spare flops that the ECO's report ``NAME_spares_used.rpt``
-                      names, written as the ``[frozen]`` exception of its sign-off
-                      configuration (``signoff/LEVEL_NAME.spares.toml``)
-``eco-spares-check``  that committed list held to the report, failing when it is stale
-====================  ================================================================
+=======================  ================================================================
+Target                   Work
+=======================  ================================================================
+``eco-sources``          the patches applied to a copy of ``rtl/`` and ``tb/``
+``eco-synth``            synthesis of the patched RTL, the netlist that the ECO's sign-
+                         off compares its final netlist with
+``eco-plan``             a metal-only ECO's pivot check, patch synthesis and spare
+                         allocation (section 6)
+``eco-pivots-selftest``  the pivot check on a map with two pivots swapped, which must
+                         fail
+``eco-final``            the start release, then the ECO's stage and final stage
+``eco-chains``           the release chain trace (``doc/checks.rst`` section 13) on the
+                         ECO's final database, against ``ECO_START_CHAINS`` with the
+                         spare flops of ``NAME_spares_used.rpt`` at their links
+``eco-skew``             clock arrivals at the sinks of the leaves that the ECO changed,
+                         before and after, at the slow and fast corners
+``eco-picture``          the spine of the ECO's layout with the groups that gave spares
+                         marked apart
+``eco-spares``           the spare flops that the ECO's report ``NAME_spares_used.rpt``
+                         names, written as the ``[frozen]`` exception of its sign-off
+                         configuration (``signoff/LEVEL_NAME.spares.toml``)
+``eco-spares-check``     that committed list held to the report, failing when it is stale
+=======================  ================================================================
 
 The top's own stages after routing (``eco_clocks.tcl`` and ``eco_hold.tcl``
 in ``flow/tru_top``) use the same route and timing scripts. The metal-only

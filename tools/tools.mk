@@ -40,12 +40,12 @@ define run_synthesis
 endef
 
 # An ECO patch on spare cells: $(1) source, $(2) top module, $(3) netlist to
-# write, $(4) the only cells allowed. One core and a fixed seed, so that the
-# plan is the same on every machine.
+# write, $(4) the only cells allowed, $(5) the inputs' arrival times. One
+# core, so that the plan is the same on every machine.
 define run_patch_synthesis
 	@mkdir -p $(dir $(3))
-	$(GATESYN) --top $(2) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --goal area \
-	  --period 8333 --threads 1 \
+	$(GATESYN) --top $(2) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --sdc $(5) --threads 1 \
 	  $$(grep -o 'cell *( *"\?sg13g2_[a-z0-9_]*' $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	     | grep -o 'sg13g2_[a-z0-9_]*' | grep -v -x -E '$(subst $(space),|,$(strip $(4)))' | sed 's/^/--dont-use /') \
 	  -o $(3) $(1) > $(basename $(3)).log 2>&1 || { tail -20 $(basename $(3)).log; exit 1; }
