@@ -2,9 +2,16 @@
 # tru_top_eco2.spares.toml: spare flops in use, frozen exception
 # ==============================================================================
 
-# Written by make eco-spares ECO=eco2 from the ECO's report
-# build/tru_top_eco2/reports/eco2_spares_used.rpt. It stays empty until that
-# layout is built, and the frozen check then fails on every spare flop that
-# the ECO puts on a clock.
+# Written by make eco-spares from build/tru_top_eco2/reports/eco2_spares_used.rpt
 [frozen]
-except = []
+except = [
+    "spare_09_sdfrbpq_1_0",
+    "spare_10_sdfrbpq_1_0",
+    "spare_11_sdfrbpq_1_0",
+    "spare_12_sdfrbpq_1_0",
+    "spare_13_sdfrbpq_1_0",
+    "spare_34_sdfrbpq_1_0",
+    "spare_35_sdfrbpq_1_0",
+    "spare_36_sdfrbpq_1_0",
+    "spare_37_sdfrbpq_1_0",
+]
