@@ -80,5 +80,9 @@ tops = [cell.name for cell in layout.top_cells()]
 if tops != [top.name]:
     sys.exit("more than one top cell: " + " ".join(tops))
 
-layout.write(args.out)
+# Without time stamps the same layout streams to the same bytes, so digests
+# taken at sign-off hold for a later rebuild
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.out, options)
 print(f"stream {args.out}: top {top.name}, {layout.cells()} cells")
