@@ -348,7 +348,7 @@ check-floorplan-selftest:
 	done
 	$(PYTHON) scripts/check_floorplan.py $(SPARE_CASE_FLAGS) --used-spares tests/cases/spares_eco/spares_used.rpt \
 	    --chains tests/cases/spares_eco/scan_chains.rpt tests/cases/spares_eco/tru_slice.def
-	$(PYTHON) scripts/check_floorplan.py $(SPARE_CASE_FLAGS) --expect-fail spare_clock,spare_output,spare_tie \
+	$(PYTHON) scripts/check_floorplan.py $(SPARE_CASE_FLAGS) --expect-fail spare_chain,spare_clock,spare_output,spare_tie \
 	    --chains tests/cases/spares_eco/scan_chains.rpt tests/cases/spares_eco/tru_slice.def
 	@test -n "$(SPARE_ECO_CASES)" || { echo "no planted ECO case in tests/cases/spares_eco_bad"; exit 1; }
 	@for case in $(SPARE_ECO_CASES); do \

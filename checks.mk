@@ -486,7 +486,7 @@ floorplan-final:
 	python3 scripts/check_floorplan.py --config flow/tru_top/config.mk \
 	  --registers $(FLOORPLAN_TOP_DIR)/reports/synth_registers.rpt \
 	  --chains $(FLOORPLAN_TOP_DIR)/reports/scan_chains.rpt --after-tree \
-	  $(if $(ECO),--used-spares $(ECO_SPARES_REPORT)) $(FLOORPLAN_TOP_DIR)/final/tru_top.def
+	  $(if $(ECO),--used-spares $(ECO_SPARES_ALL)) $(FLOORPLAN_TOP_DIR)/final/tru_top.def
 
 # ------------------------------------------------------------------------------
 # An ECO's layout

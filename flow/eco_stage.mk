@@ -107,6 +107,10 @@ eco-chains:
 # its sign-off configuration lets change. The list is committed beside the
 # configuration, and eco-spares-check holds it to the report.
 ECO_SPARES_REPORT := $(ECO_LEVEL_DIR)/reports/$(ECO)_spares_used.rpt
+
+# Every spare that a metal-only ECO takes, its logic with its flops, from the
+# plan; the floorplan rules hold the layout to it
+ECO_SPARES_ALL    := $(if $(ECO_MAP),$(ECO_LEVEL_DIR)/plan/$(ECO)_spares.txt,$(ECO_SPARES_REPORT))
 ECO_SPARES_TOML   := signoff/$(ECO_LEVEL)_$(ECO).spares.toml
 
 .PHONY: eco-spares eco-spares-check
@@ -204,6 +208,7 @@ $(ECO_PLAN_DIR)/$(ECO)_patch.v: $(ECO_PATCH) $(ECO_PATCH_SDC) $(ECO_PLAN_DIR)/$(
 $(ECO_PLAN_DIR)/$(ECO)_plan.rpt: $(ECO_PLAN_DIR)/$(ECO)_patch.v $(ECO_MAP) $(ECO_START_DEF) scripts/eco_plan.py
 	$(PYTHON) scripts/eco_plan.py --map $(ECO_MAP) --patch $< --def $(ECO_START_DEF) --config $(CONFIG) \
 	  --name $(ECO) --limit $(ECO_SPARE_LIMIT) --allocation $(ECO_ALLOCATION) --report $@.tmp \
+	  --spares $(ECO_PLAN_DIR)/$(ECO)_spares.txt \
 	  || { rm -f $(ECO_ALLOCATION); exit 1; }
 	@mv $@.tmp $@
 

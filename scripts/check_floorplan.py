@@ -455,17 +455,21 @@ def check_spares(design, config, sizes, pins, supplies, chains, after_tree, list
             f"{group} {sum(member[0] not in used and member[1] != tie_cell for member in members)}"
             for group, members in sorted(groups.items())))
 
-    # Chains: no spare flop on a chain, every other flop on one
-    registers = [c for c in design["components"] if c[1].startswith("sg13g2_sdf") and not c[0].startswith(prefix)]
+    # Chains: no unused spare flop on a chain, every other flop on one, a
+    # spare flop in use among them
+    registers = [c for c in design["components"] if c[1].startswith("sg13g2_sdf")
+                 and (not c[0].startswith(prefix) or c[0] in used)]
     if chains is None:
         failures.append(("spare_chain", "no scan chain report to check the flops against"))
     else:
-        chained = [name for name in chains if name.startswith(prefix)]
+        chained = [name for name in chains if name.startswith(prefix) and name not in used]
         if chained:
-            failures.append(("spare_chain", f"{len(chained)} spare flops are on a scan chain, such as {chained[0]}"))
+            failures.append(("spare_chain", f"{len(chained)} unused spare flops are on a scan chain, "
+                             f"such as {chained[0]}"))
         listed = set(chains)
         off_chain = [c[0].replace("\\", "") for c in registers if c[0].replace("\\", "") not in listed]
-        print(f"chains: {len(registers) - len(off_chain)} of {len(registers)} flops outside the spares on a chain")
+        print(f"chains: {len(registers) - len(off_chain)} of {len(registers)} flops outside the unused spares "
+              f"on a chain")
         if off_chain:
             failures.append(("chain_member", f"{len(off_chain)} flops are on no scan chain, such as {off_chain[0]}"))
 

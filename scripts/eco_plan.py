@@ -84,6 +84,7 @@ def main():
     parser.add_argument("--limit", type=float, required=True, help="largest distance from a cell's site to its spare")
     parser.add_argument("--allocation", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--spares", required=True, help="list of the spares taken into use, one a line")
     args = parser.parse_args()
 
     config = read_config(args.config)
@@ -250,6 +251,11 @@ def main():
                 handle.write(f"cell {name} {chosen[name]} {objects[name]['master']}\n")
         for instance, pin, net, kind in connections:
             handle.write(f"connect {instance} {pin} {net} {kind}\n")
+
+    with open(args.spares, "w") as handle:
+        handle.write(f"# Spares taken into use by {args.name}, written by scripts/eco_plan.py\n")
+        for name in sorted(chosen.values()):
+            handle.write(f"{name}\n")
 
     # Report
     def place_of(name):
