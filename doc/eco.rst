@@ -385,104 +385,157 @@ The cones are not synthesised again from the RTL, because the arm decision
 alone is three 48-bit compares. The patch ``eco/eco2/eco2_patch.sv`` reads
 seven existing nets of the release 2.0 netlist instead, given in the table
 below with the function that each must have. ``make eco-plan ECO=eco2``
-checks each against the patched RTL on 4,096 random register states, with
-register addresses biased towards the low map so that the decodes are seen
-true, and stops on any difference. All seven are equal in every state.
+checks each against the patched RTL on 4,096 random register states and
+stops on any difference. Register addresses are biased towards the low map
+so that the decodes are seen true, and the compared stamp registers are made
+equal in a quarter of the states and one count apart in an eighth, since
+random 48-bit stamps never meet. The report counts the states that reach
+each case the ECO depends on (a clear with a candidate, earlier and equal
+stamps while armed, equal local and received candidates, an equal held
+stamp, and 19 reads of ``ARM_HI`` and 14 of ``ID``), and fails on a case
+that no state reaches. All seven pivots are equal in every state, and
+``make eco-pivots-selftest`` shows the check failing with two of them
+swapped. The random states are a sieve, not a proof: the proof is sign-off's
+equivalence of the ECO's final netlist with the synthesised patched RTL and
+with the RTL itself, register by register.
 
-=============  ===========  ===================================================================
-Port           Net          Function
-=============  ===========  ===================================================================
-arm_now        ``_03033_``  a candidate arms the hub in this cycle
-local_wins     ``_02897_``  the local candidate wins
-clear_n        ``_02941_``  no ``CAP_CTRL.rearm`` pulse and no power-down
-held_take      ``net4885``  the operation's stamp becomes the held stamp
-read_low       ``_01586_``  register file executes a read with address bits 15:5 all 0
-addr_low_7     ``_01798_``  address bits 4:0 are 7
-read_id_n      ``_02376_``  not a read of address 0 being executed
-=============  ===========  ===================================================================
+=============  ============  ===================================================================
+Port           Net           Function
+=============  ============  ===================================================================
+arm_now        ``_03033_``   a candidate arms the hub in this cycle
+local_wins     ``_02897_``   the local candidate wins
+clear_n        ``_02941_``   no ``CAP_CTRL.rearm`` pulse and no power-down
+held_take      ``net10546``  the operation's stamp becomes the held stamp
+read_low       ``_01586_``   register file executes a read with address bits 15:5 all 0
+addr_low_7     ``_01798_``   address bits 4:0 are 7
+read_id_n      ``_02376_``   not a read of address 0 being executed
+=============  ============  ===================================================================
 
 The other inputs are register outputs: ``op_candidate_q``, ``op_forward_q``,
-``op_message_q[51:48]``, ``HUB_ID`` and the new registers. A candidate with
-the forward flag low is a released held stamp, because every received
-candidate is also forwarded.
+``op_message_q[51:48]``, ``HUB_ID`` and the new registers. The operation
+register holds the received message without its CRC byte, so bits 51:48 are
+the source field of bits 59:56 on the link (interface 6.1). A candidate with
+the forward flag low is a released held stamp, because a received trigger
+candidate always has its forward flag set in the same cycle (the flag is
+written from the same take of the receive FIFO and only the source decides
+it), and a release never takes a message. The bench's ``armsource`` run
+covers both kinds.
 
 6.2 Cells and their spares
 --------------------------
 
 The patch is synthesised with only the spare group's logic types allowed and
-with ``sg13g2_o21ai_1`` left out as well. A group holds one o21ai, so a first
-plan with it took ten o21ai from ten groups and placed one of them 281 um
-from its site. Without it the patch is 55 cells, as given in the table
-below, with the nine flops on spare ``sg13g2_sdfrbpq_1`` cells. Each cell's
-site is the mean of the pins that it connects, found by repeated averaging
-with the existing nets' drivers held; the flops are assigned first, and each
-type is then assigned to the spares of that type by a least-total-distance
-flow, within 300 um of the site. The allocation uses eleven groups (8 to 12
-and 32 to 37).
+with ``sg13g2_o21ai_1`` left out as well, against the inputs' arrival times
+in ``eco/eco2/eco2_patch.sdc`` (the arm and local-win decisions at 7.0 ns,
+the held take at 6.5 ns and the old read data at 6.0 ns, of 8.333 ns). A
+group holds one o21ai, so a first plan with it took ten o21ai from ten
+groups and placed one of them 281 um from its site. Each late pivot enters
+the patch through a spare ``sg13g2_buf_2``, because the pivots drive their
+own critical loads. The patch is 63 cells, given in the table below, with
+the nine flops on spare ``sg13g2_sdfrbpq_1`` cells.
 
-==================  =====  ==========  ================
-Cell                Used   Spares      Worst distance
-==================  =====  ==========  ================
-sg13g2_nand2_1      27     192
-sg13g2_a21oi_1      10     96
-sg13g2_inv_1        12     288
-sg13g2_mux2_1       4      48
-sg13g2_nor2_1       2      192
-sg13g2_sdfrbpq_1    9      48
-All                 64                 198.3 um (a flop)
-==================  =====  ==========  ================
+==================  =====  ======  ==============
+Cell                Used   Spares  Worst distance
+==================  =====  ======  ==============
+sg13g2_nand2_1      13     192     115.1 um
+sg13g2_nor2_1       11     192     115.9 um
+sg13g2_a21oi_1      13     96      136.2 um
+sg13g2_inv_1        18     288     127.3 um
+sg13g2_mux2_1       4      48      102.5 um
+sg13g2_buf_2        4      96      113.2 um
+sg13g2_sdfrbpq_1    9      48      214.5 um
+==================  =====  ======  ==============
 
-The report ``build/tru_top_eco2/plan/eco2_plan.rpt`` lists every cell with
-its spare and distance, and every net with its estimated length. The patch
-makes 64 new nets, about 10.1 mm of wire by half-perimeter, and the longest
-run from the trigger sequencer at x = 1,600 to 1,960 um to the register file
-at x = 1,260 to 1,320 um, about 500 um.
+Each cell's site is the mean of the pins that it connects, found by repeated
+averaging with the existing nets' drivers and the moved flops held. Late
+inputs and outputs (``[weights]`` in the map) pull harder, so that the arm
+logic sits by its driver and the read-data gates by their flops, and a new
+flop sits by the logic of its D, since its Q launches early. The flops are
+assigned first, and each type is then assigned to the spares of that type
+by a least-total-distance flow within 300 um of the site. The allocation
+uses twelve groups (8 to 13 and 32 to 37), shown in the spine picture
+``doc/tru_top_eco2_spine.png``, and makes 72 new nets of about 9.2 mm by
+half-perimeter. ``build/tru_top_eco2/plan/eco2_plan.rpt`` lists every cell
+with its spare and distance and every net with its estimated length.
+
+The first allocation, from a patch synthesised for area, missed setup by
+1.47 ns on the arm path: the arm decision arrives 7.3 ns into the cycle and
+then crossed six patch cells in four groups. The arrival times, the buffer
+taps and the weighted sites took the same path to +0.277 ns. The held-take
+pivot also moved from ``net4885`` to ``net10546``, an equal net with four
+loads, because the first had eight and the tap made nine, over the fanout
+limit.
 
 6.3 Spare flops
 ---------------
 
 Each new register takes a spare flop as ``doc/integration.rst`` section 10.2
-gives: the nearest ``clk_core`` leaf with fewer than eight sinks, the
-nearest net of the reset tree of ``u_trig_seq.armed_q``, the nearest net of
-the scan enable tree, and the nearest link of a ``clk_core`` chain, which it
-splits. The flops and their groups are given in the table below.
+gives: the nearest ``clk_core`` leaf without a clock gate above it and with
+fewer than eight sinks, the nearest net of the reset tree of
+``u_trig_seq.armed_q``, the nearest net of the scan enable tree, and the
+flop-to-flop link of a ``clk_core`` chain that adds the least wire, which it
+splits. The connections that the ECO stage made are given in the table
+below (``build/tru_top_eco2/reports/eco2_spares_used.rpt``).
 
-=================================  ==================================
-Register                           Spare
-=================================  ==================================
-``u_trig_seq.held_source_q[0]``    ``spare_37_sdfrbpq_1_0``
-``u_trig_seq.held_source_q[1]``    ``spare_12_sdfrbpq_1_0``
-``u_trig_seq.held_source_q[2]``    ``spare_36_sdfrbpq_1_0``
-``u_trig_seq.held_source_q[3]``    ``spare_35_sdfrbpq_1_0``
-``u_trig_seq.arm_source_q[0]``     ``spare_10_sdfrbpq_1_0``
-``u_trig_seq.arm_source_q[1]``     ``spare_34_sdfrbpq_1_0``
-``u_trig_seq.arm_source_q[2]``     ``spare_11_sdfrbpq_1_0``
-``u_trig_seq.arm_source_q[3]``     ``spare_09_sdfrbpq_1_0``
-``u_trig_seq.arm_local_q``         ``spare_33_sdfrbpq_1_0``
-=================================  ==================================
+=============================  ======================  ===============================  =====  ======================================
+Register                       Spare                   Clock leaf                       Chain  Link split (after, before)
+=============================  ======================  ===============================  =====  ======================================
+``held_source_q[0]``           ``spare_37``            ``clknet_leaf_35_clk_tap_4n``    25     ``u_link_tx.u_fifo.store_q[3][20]``,
+                                                                                               ``u_link_rx.u_fifo.rd_bin_q[0]``
+``held_source_q[1]``           ``spare_13``            ``clknet_leaf_25_clk_tap_4s``    25     ``u_link_rx.u_fifo.u_wr_gray_sync``
+                                                                                               ``.meta_q[1]``, ``.meta_q[2]``
+``held_source_q[2]``           ``spare_36``            ``clknet_leaf_11_clk_tap_4n``    25     ``spare_37``, ``u_link_rx.u_fifo``
+                                                                                               ``.rd_bin_q[0]``
+``held_source_q[3]``           ``spare_12``            ``clknet_leaf_19_clk_tap_4s``    25     ``op_stamp_q[47]``, ``trg_stamp_q[44]``
+``arm_source_q[0]``            ``spare_11``            ``clknet_leaf_48_clk_tap_3s``    24     ``op_stamp_q[33]``, ``held_stamp_q[34]``
+``arm_source_q[1]``            ``spare_35``            ``clknet_leaf_46_clk_tap_3n``    24     ``op_message_q[4]``, ``op_stamp_q[15]``
+``arm_source_q[2]``            ``spare_34``            ``clknet_leaf_41_clk_tap_3n``    24     ``ts_now_q[4]``, ``ts_now_q[3]``
+``arm_source_q[3]``            ``spare_10``            ``clknet_leaf_36_clk_tap_3s``    24     ``op_time_q[28]``, ``local_stamp_q[28]``
+``arm_local_q``                ``spare_09``            ``clknet_leaf_10_clk_tap_3s``    24     ``u_pwr_seq.state_q[2]``,
+                                                                                               ``u_pwr_seq.slice_clk_en_q``
+=============================  ======================  ===============================  =====  ======================================
+
+The registers are in ``u_trig_seq`` and the spares are the groups' flops
+(``spare_GG_sdfrbpq_1_0``); the leaves end in ``_out``. Chains 24 and 25
+are top ``clk_core`` core chains, so no slice chain and no slice pin is
+touched, and they grow from 843 to 848 and 845 flops. The clock arrival at
+every sink of the fifteen leaves that the ECO changed (the nine above and
+the six of the seven moved read-data flops) is reported before and after by
+``make eco-skew``: the new sinks sit within 1 ps of their leaf's mean, and
+no sink that was on a leaf before moved more than 18 ps.
 
 6.4 Hold, antennas and masks
 ----------------------------
 
 No cell may be added, so neither the router's antenna repair nor timing
 repair runs, and the stage stops on an antenna fault or a timing miss with
-the nets and endpoints named. The change lengthens the read data's paths by
-one or two gates and starts every new path at a register through at least
-two gates, so no hold miss is expected. A hold miss is mended by a further
-plan round with spare ``sg13g2_buf_2`` cells or inverter pairs in the path,
-and an antenna fault with the group's ``sg13g2_antennanp`` beside the gate
-or a jumper to a higher layer. The masks below Metal1 (every well,
-diffusion, poly and contact mask) and TopMetal1, TopMetal2 and their vias
-are held and compared with release 2.0 by sign-off; only Metal1 to Metal5
-and Via1 to Via4 may change.
+the nets and endpoints named. Some new paths are short: ``op_message_q``
+reaches ``held_source_q`` through one mux, and each split chain link is a
+direct Q to scan-input path between flops on different leaves. Hold is
+therefore checked at the fast corner in every mode on the extracted wires,
+and a miss would be mended by a further plan round with spare
+``sg13g2_buf_2`` cells or inverter pairs in the path. An antenna fault would
+take the group's ``sg13g2_antennanp``, wired to the faulty net, or a jumper.
+The ECO's layout met hold with +0.087 ns and had no antenna fault.
+
+The masks below Metal1 (every well, diffusion, poly and contact mask) and
+TopMetal1, TopVia1, TopMetal2 and TopVia2 are held and compared with
+release 2.0 by sign-off (``[frozen]`` ``base_layers`` and ``layers``). The
+global route of the ECO gives TopMetal1 no room (``ECO_HELD_LAYERS``), so
+the nets routed again stay on Metal2 to Metal5. The top routing layer itself
+is not lowered, because a first run with Metal5 as the top layer routed the
+74 nets with TopMetal1 wire anew, the clock trunks among them.
 
 6.5 Nets routed again
 ---------------------
 
-The plan estimates 160 nets routed again: the 64 new nets, 24 existing nets
-that gain a pin (7 pivots, 10 register outputs and the 7 read data nets that
-now feed the patch), 36 tie nets of the spares taken into use, and for each
-flop its clock leaf, reset, scan enable and chain link. ECO 1 routed 1.47
-times its estimate again, because the router also moves neighbouring wires,
-so the sign-off goal ``nets_rerouted`` is bounded at 80 to 400, half to two
-and a half times the estimate, before the layout is run.
+The plan estimated 160 nets routed again before the first layout: the new
+nets, the existing nets that gain a pin (pivots, register outputs and the
+read data nets that now feed the patch), the tie nets of the spares taken
+into use, and for each flop its clock leaf, reset, scan enable and chain
+link. ECO 1 routed 1.47 times its estimate again, because the router also
+moves neighbouring wires, so the sign-off goal ``nets_rerouted`` is bounded
+at 80 to 400, half to two and a half times the estimate. The final plan
+estimates 170 (72 new nets, 24 existing nets with new pins, 38 tie nets and
+36 flop connections); the stage routed 169 nets again, and sign-off counts
+192 nets whose wiring changed.

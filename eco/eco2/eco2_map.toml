@@ -13,8 +13,8 @@ equal = [["u_trig_seq.local_stamp_q", "u_trig_seq.arm_stamp_q"],
          ["u_trig_seq.op_stamp_q", "u_trig_seq.held_stamp_q"]]
 
 # Existing nets that feed the patch. The pivots were found by their function
-# in the release 2.0 netlist; make eco-pivots ECO=eco2 checks each against the
-# expression given, on random states of the patched RTL.
+# in the release 2.0 netlist; make eco-plan ECO=eco2 checks each against the
+# expression given, on random states of the patched RTL (make eco-plan).
 [pivots]
 arm_now    = { net = "_03033_", scope = "u_trig_seq", is = "arm_now", seen = { "a clear with a candidate" = "clear & (local_candidate | rx_candidate)", "an earlier local stamp while armed" = "armed_q & local_candidate & lt(local_stamp_q, arm_stamp_q)", "an equal local stamp while armed" = "armed_q & local_candidate & same(local_stamp_q, arm_stamp_q)", "an equal received stamp while armed" = "armed_q & rx_candidate & same(op_stamp_q, arm_stamp_q)" } }
 local_wins = { net = "_02897_", scope = "u_trig_seq", is = "local_wins", seen = { "both candidates" = "local_candidate & rx_candidate", "both candidates with equal stamps" = "local_candidate & rx_candidate & same(local_stamp_q, op_stamp_q)" } }
