@@ -517,8 +517,8 @@ The hub's armed stamp is cleared by ``CAP_CTRL.rearm`` and by power-down. A
 clear wins over a candidate in the same cycle, which then neither arms the hub
 nor originates a message.
 
-The hub keeps the source of its armed stamp with it, as the table below gives,
-and ``ARM_HI`` reads it (section 7.3). The source and the local flag change
+From release 2.1 (section 11) the hub keeps the source of its armed stamp
+with it, as the table below gives, and ``ARM_HI`` reads it (section 7.3). The source and the local flag change
 whenever the armed stamp is replaced by a candidate, including an earlier stamp
 that arms the hub again, and not when a re-epoch converts the armed stamp. A
 local and a received candidate in the same cycle follow the rule above: the
@@ -660,7 +660,7 @@ written with all bits 0 keeps its value.
 =============  ================  ====  ===========================================  ===========
 Address        Name              Type  Bits                                         Reset
 =============  ================  ====  ===========================================  ===========
-0x0000         ``ID``            RO    31:0 0x54525502                              0x54525502
+0x0000         ``ID``            RO    31:0 0x54525502 (0x54525501 before 2.1)      0x54525502
 0x0001         ``HUB_ID``        RW    3:0 hub number                               0
 0x0002         ``PWR_CTRL``      RW    0 on (slices powered)                        0
 0x0003         ``PWR_STATUS``    RO    2:0 state, 3 pwr_good, 4 clamps closed,      0x10
@@ -670,8 +670,9 @@ Address        Name              Type  Bits                                     
                                        9 draining, 10 drain done, 11 aborted,
                                        15:12 late flags
 0x0006         ``ARM_LO``        RO    31:0 armed stamp bits 31:0                   0
-0x0007         ``ARM_HI``        RO    15:0 armed stamp bits 47:32, 19:16 source    0
-                                       hub of the armed stamp, 20 local (6.3)
+0x0007         ``ARM_HI``        RO    15:0 armed stamp bits 47:32; from release    0
+                                       2.1, 19:16 source hub of the armed stamp
+                                       and 20 local (6.3)
 0x0008         ``LINK_CTRL``     RW    2:0 copies (0 counts as 1)                   2
 0x0009         ``LINK_DELAY``    RW    15:0 cycles added to a received re-epoch     0
 0x000A         ``REEPOCH``       W     31:0 new hub time (bits 47:32 become 0)      \-

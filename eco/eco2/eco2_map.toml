@@ -2,7 +2,7 @@
 # eco2_map.toml: ECO 2 patch ports on the release 2.0 top
 # ==============================================================================
 
-# The new flops take the clock, reset and scan enable of this register
+# The new flops take a net of this register's reset tree
 flop_like = "u_trig_seq.armed_q$_DFF_PP0_"
 
 # Stamp registers that the arm and hold decisions compare, made equal or one
