@@ -15,7 +15,10 @@ before the patch was written, and rows E1-10 and E1-11 were found while its
 testbench was written from the specification. All are fixed for release 1.2
 in run 23. Rows SP-1 to SP-12 are the review of the spare-cell plan against
 the requirements, made before the spares were built, and all are fixed or
-answered for release 2.0 in run 24.
+answered for release 2.0 in run 24. Rows EC2-1 to EC2-19 are the review of
+the ECO 2 plan against the requirements and the specification, made before
+its layout by a reviewer given only those and the plan, and are answered for
+release 2.1 in run 25.
 Every fault found, its fix and the run that covers it are given in the table
 below. Bench runs are named as the testbench
 selects them, and the model is run by ``make model``.
@@ -192,6 +195,64 @@ SP-11   The rule is Euclidean, but ECO wire is routed Manhattan, up to    minor 
 SP-12   Antenna repair in a metal-only ECO cannot insert a diode, a       minor     One ``sg13g2_antennanp`` per group, tied low. Integration 10.4    ``make floorplan-final`` (``spare_count``)
         base-layer change.                                                          mends long nets by jumpers or that diode and fails on an
                                                                                     inserted one.
+EC2-1   The spare flop's clock rule could take a gated leaf, such as a    serious   The stage takes only leaves with no clock gate above them and     ``eco2_spares_used.rpt``, ``make eco-skew``,
+        slice clock gate's output, so a new register would miss the                 with fewer than eight sinks, and lists each flop's leaf. All      bench run ``+test=armsource`` (power-down
+        power-down clear.                                                           nine are on ungated clk_core leaves (ECO notes 6.3).              clear) on the RTL and in sign-off's gate
+                                                                                                                                                      simulation
+EC2-2   The patch lets an arm win over a clear, which is right only if    serious   The arm pivot is the RTL's arm decision, which holds the clear    ``tru_top-eco2`` sign-off (``equiv``,
+        the arm pivot is low in every clear.                                        already. The pivot check saw it equal in 503 states with a clear  ``rtl``), ``make eco-plan``, bench run
+                                                                                    and a candidate, and equivalence proves it.                       ``+test=armsource``
+EC2-3   Random 48-bit stamps never meet, so the equal-stamp cases of the  serious   Compared stamps are made equal in a quarter of the states and     ``make eco-plan``, ``tru_top-eco2`` sign-off
+        pivots were not seen.                                                       one count apart in an eighth; the report counts the equal cases   (``equiv``, ``rtl``)
+                                                                                    (27 to 114 states each). The proof is equivalence of the final
+                                                                                    netlist.
+EC2-4   The new registers sit on spare instances whose names differ from  moderate  Sign-off's equivalence matches renamed registers; both checks     ``tru_top-eco2`` sign-off (``equiv`` and
+        the RTL's registers, and an undecided proof fails.                          prove all items with the spare names.                             ``rtl``, 6 of 6 items each)
+EC2-5   The plan named no simulation of the patched RTL or of the ECO's   moderate  The bench gains ``armsource``, which checks every case of 6.3     bench runs on the RTL and in sign-off's gate
+        netlist, and did not map the cases of 6.3 to tests.                         and the new ``ID``, and every run that reads ``ARM_HI`` compares  simulation of the ECO's netlist, coverage and
+                                                                                    the whole word. Its faults were seen on the release 2.0 RTL and   mutants of ``tru_top-eco2``
+                                                                                    seven faulty copies.
+EC2-6   A candidate with the forward flag low is taken as a released      moderate  A received trigger candidate needs a source other than            bench runs ``+test=link``, ``+test=reepoch``
+        held stamp, which holds only over reachable states.                         ``HUB_ID``, and the same take sets the forward flag, so the two   and ``+test=armsource`` against the model
+                                                                                    are never apart; the notes (6.1) say so. The RTL uses the same
+                                                                                    decode.
+EC2-7   The map binds ``op_message_q[51:48]`` as the source by name,      moderate  The operation register holds the message without its CRC byte,    ``tru_top-eco2`` sign-off (``rtl``), bench run
+        while the link message's source is bits 59:56.                              so bits 51:48 are the source; the notes state the layout.         ``+test=armsource`` with sources unlike the
+                                                                                                                                                      stamp bits
+EC2-8   The hold argument of the plan (two gates on every new path) was   moderate  The argument is replaced by hold at the fast corner in every      ECO stage timing and ``tru_top-eco2`` sign-off
+        wrong: the held source has a one-mux path, and each split link              mode on the extracted wires, with spare buffers as the mend.      (``slack``: hold +0.088 ns)
+        is flop to flop.
+EC2-9   The pivots drive critical loads, repair may not run, and the      moderate  Each late pivot enters the patch through a spare buffer, the      ECO stage timing, ``tru_top-eco2`` sign-off
+        plan gave no slack before and after.                                        patch is synthesised against their arrival times and its cells    (``slack``), run 25's before-and-after table
+                                                                                    sit by their drivers. The first allocation missed by 1.47 ns,
+                                                                                    the final one meets +0.277 ns.
+EC2-10  The nearest chain link could lie in a slice chain, changing a     moderate  The stitch splits only links between two top flops, keeps chain   ``make eco-chains``, scan shift simulation of
+        slice chain or joining an always-on scan input to an unclamped              ends, and the nine flops went into top core chains 24 and 25      the ECO's netlist (``make eco-checks``)
+        output.                                                                     (848 and 845 flops).
+EC2-11  Long new nets end on small gates, antenna repair is off, and the  moderate  The stage stops on any antenna fault with the nets named; ECO 2   ECO stage, ``tru_top-eco2`` sign-off
+        twelve groups hold only twelve diodes.                                      had none. Sign-off's antenna check and the kit's extra rules run  (``antenna``, ``drc``), ``make drc-extra-eco``
+                                                                                    on the ECO's GDS.
+EC2-12  The plan left the held masks to a comparison after the fact and   moderate  The ECO's global route gives TopMetal1 no room                    ``tru_top-eco2`` sign-off (``frozen``:
+        did not keep the router off TopMetal1.                                      (``ECO_HELD_LAYERS``). A lower top layer was tried and rerouted   ``layers``, ``base_layers``)
+                                                                                    the 74 nets with TopMetal1 wire, clock trunks among them.
+EC2-13  The pivot check had never been seen to fail and gave no counts    moderate  ``make eco-pivots-selftest`` swaps two pivots and fails on both   ``make eco-pivots-selftest``, ``make eco-
+        of the cases it reached.                                                    (279 of 4,096 states); the report counts each case.               plan``
+EC2-14  Interface section 10 lacked three meeting points that the ECO     moderate  Rows added to interface section 10 with the outcome of each.      bench run ``+test=armsource``
+        creates: an ``ARM_HI`` read at the edge of an arm or clear, a
+        ``HUB_ID`` write at the edge of a local arm, and a local arm
+        held back by a re-epoch.
+EC2-15  The plan did not say which hand-off views change, that every      moderate  Integration 8.3 lists the views of release 2.1. Every group used  ``make floorplan-final ECO=eco2``
+        spare used is always-on, or that no patch input comes before a              is a top group on VDD_AON, and every patch input is a top         (``spare_supply``), ``tru_top-eco2`` sign-off
+        clamp.                                                                      register or top net after the clamps.                             (``lvs``), ``make handoff-check``
+EC2-16  The plan did not report the spares left, and groups near the      minor     The floorplan rules print the spares left by type and group, and  ``make floorplan-final ECO=eco2``
+        sequencer are nearly empty.                                                 integration 10 gives them with the worst distance of the unused
+                                                                                    groups (146.7 um).
+EC2-17  Interface 6.3 and 7.3 gave the new fields without the release,    minor     The paragraph, the ``ARM_HI`` row and the ``ID`` row name         document
+        while section 11 says only named sections differ.                           release 2.1.
+EC2-18  The plan cited files instead of sections, named a make target     minor     Fixed in the notes and the map.                                   document
+        that does not exist, and left the worst distance column empty.
+EC2-19  The tie-net count was not derived, and a diode beside a gate      minor     The plan counts the tie nets from the layout, and the notes say   document, ``make eco-plan``
+        cannot be built from a fixed spare.                                         the group's diode is wired to the faulty net.
 ======  ================================================================  ========  ================================================================  ==============================================
 
 The cases ``link_*`` are in ``tests/cases``. Rows LM-1 to LM-4 are the link
