@@ -228,7 +228,7 @@ EC2-9   The pivots drive critical loads, repair may not run, and the      modera
                                                                                     the final one meets +0.277 ns.
 EC2-10  The nearest chain link could lie in a slice chain, changing a     moderate  The stitch splits only links between two top flops, keeps chain   ``make eco-chains``, scan shift simulation of
         slice chain or joining an always-on scan input to an unclamped              ends, and the nine flops went into top core chains 24 and 25      the ECO's netlist (``make eco-checks``)
-        output.                                                                     (848 and 845 flops).
+        output.                                                                     (848 and 847 flops).
 EC2-11  Long new nets end on small gates, antenna repair is off, and the  moderate  The stage stops on any antenna fault with the nets named; ECO 2   ECO stage, ``tru_top-eco2`` sign-off
         twelve groups hold only twelve diodes.                                      had none. Sign-off's antenna check and the kit's extra rules run  (``antenna``, ``drc``), ``make drc-extra-eco``
                                                                                     on the ECO's GDS.

@@ -498,7 +498,7 @@ Register                       Spare                   Clock leaf               
 The registers are in ``u_trig_seq`` and the spares are the groups' flops
 (``spare_GG_sdfrbpq_1_0``); the leaves end in ``_out``. Chains 24 and 25
 are top ``clk_core`` core chains, so no slice chain and no slice pin is
-touched, and they grow from 843 to 848 and 845 flops. The clock arrival at
+touched, and they grow from 843 to 848 and 847 flops. The clock arrival at
 every sink of the fifteen leaves that the ECO changed (the nine above and
 the six of the seven moved read-data flops) is reported before and after by
 ``make eco-skew``: the new sinks sit within 1 ps of their leaf's mean, and

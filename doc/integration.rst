@@ -126,11 +126,14 @@ resets the logic behind them. The reset ports must be held high during shift.
 The block has 29 chains of at most 1,000 flip-flops each, shifted at 25 MHz
 on every clock port with ``scan_en`` and ``test_mode`` high. Chains 0 to 19
 run through the slices (five per slice, 798 flip-flops or fewer), chains 20
-to 26 through the top on ``clk_core`` (843 each), chain 27 on ``clk_lnk``
+to 26 through the top on ``clk_core`` (843 each in release 2.0; in release
+2.1 chain 24 holds 848 and chain 25 holds 847), chain 27 on ``clk_lnk``
 (419) and chain 28 on ``clk_ring`` (97). Each chain holds one clock domain.
+The hand-off's ``tru_top.chains`` and scan DEF give each release's chains.
 
 Every functional flip-flop of both levels is on a chain, the ten that
-ECO 1 added in release 1.2 included, which are now part of the RTL. The
+ECO 1 added in release 1.2 included, which are now part of the RTL, and the
+nine spare flip-flops that ECO 2 took into use in release 2.1. The unused
 spare flip-flops are not (section 10).
 
 6. Port timing
@@ -272,6 +275,33 @@ Top layout and views            new layout, 35,282 cells against 33,895; setup +
                                 and hold +0.088 ns at sign-off, against +0.789 and +0.104
 ==============================  ===========================================================
 
+8.3 Release 2.1
+---------------
+
+Release 2.1 is ECO 2 on the routed top of release 2.0, a metal-only change
+on the top's spare cells. The slice and its views are those of release 2.0.
+Against release 2.0 the top differs as given in the table below. Ports,
+pins and their order, the outline, the supplies, the power intent, the
+constraints, the LEF abstract's pins and every mask below Metal1 and above
+Metal5 are unchanged.
+
+==============================  ===========================================================
+Item                            Change in release 2.1
+==============================  ===========================================================
+Register map                    ``ARM_HI`` bits 19:16 give the source hub of the armed
+                                stamp and bit 20 a local arm (interface 6.3, 7.3)
+``ID``                          0x54525502, revision 2 (0x54525501 before)
+Spare cells                     72 of the top's 1,440 in use in twelve groups: 9 flops,
+                                13 a21oi, 13 nand2, 11 nor2, 18 inv, 4 mux2, 4 buf_2
+                                (section 10.5)
+Scan chains                     the nine new registers stitched into top chains 24 and 25,
+                                which hold 848 and 847 flops; the scan DEF and chain
+                                table are new
+Top netlist, DEF, GDS           Metal1 to Metal5 and their vias changed on about 190
+                                nets; every cell in the same place
+Top timing views, parasitics    written again from the ECO's layout
+==============================  ===========================================================
+
 9. Power intent
 ===============
 
@@ -394,3 +424,35 @@ do. A long new net is mended with layer jumpers, or with the group's own
 ``sg13g2_antennanp``, which is taken off its tie and connected to the net
 next to the gate input that it protects. The ECO fails on any diode that the
 repair would add.
+
+10.5 Spares used by ECO 2
+-------------------------
+
+ECO 2 (release 2.1) took the top spares given in the table below from
+groups 8 to 13 and 32 to 37, along the trigger sequencer and the register
+file. The implementation notes (ECO section) give each cell's function and
+distance.
+
+==================  =====  ====
+Cell                Used   Left
+==================  =====  ====
+sg13g2_sdfrbpq_1    9      39
+sg13g2_nand2_1      13     179
+sg13g2_nor2_1       11     181
+sg13g2_a21oi_1      13     83
+sg13g2_o21ai_1      0      48
+sg13g2_mux2_1       4      44
+sg13g2_xor2_1       0      48
+sg13g2_inv_1        18     270
+sg13g2_buf_2        4      92
+sg13g2_antennanp    0      48
+==================  =====  ====
+
+Of their 24 logic cells and flops, groups 8 to 13 keep 17, 15, 14, 13, 10
+and 22, and groups 32 to 37 keep 19, 23, 20, 22, 19 and 22; the other 36
+groups are whole. Each
+of the 48 groups still holds unused cells, and the worst distance from a top
+register to the nearest group with unused cells stays 146.7 um (rule
+150 um). A later ECO near the trigger sequencer will find no spare flop in
+groups 9 to 13 and 34 to 37, and should plan on groups 8, 14, 32, 33 and 38.
+
