@@ -7,7 +7,7 @@
 # runs as its level in a folder of its own, on the level's final database,
 # and the level's final stage then fills, extracts and writes its views.
 
-.PHONY: eco-sources eco-synth eco-plan eco-pivots-selftest eco-final eco-chains eco-skew eco-picture
+.PHONY: eco-sources eco-synth eco-plan eco-pivots-selftest eco-final eco-chains eco-skew eco-picture eco-masks
 
 # RTL files of level $(1), as its design file lists them
 level_rtl = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
@@ -87,6 +87,22 @@ eco-final:
 # The spine of the ECO's layout, the spares in use marked apart
 eco-picture:
 	$(ECO_MAKE) PICTURE_USED=$(ECO_LEVEL_DIR)/plan/$(ECO)_allocation.txt spine-picture
+
+# The GDS layers that the ECO changed, held ones failing; and once with a
+# changed layer held, which must fail
+ECO_MASKS_HELD ?=
+ECO_GDS_START  := $(ECO_START_DIR)/$(ECO_LEVEL).gds
+ECO_GDS        := $(ECO_LEVEL_DIR)/final/$(ECO_LEVEL).gds
+MASK_DIFF       = $(PYTHON) scripts/mask_diff.py $(ECO_GDS_START) $(ECO_GDS) \
+                  --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+eco-masks:
+	$(if $(strip $(ECO_MASKS_HELD)),,@echo "FAILED: $(ECO_CONFIG) holds no mask (ECO_MASKS_HELD)"; exit 1)
+	@mkdir -p $(ECO_LEVEL_DIR)/reports
+	$(MASK_DIFF) --hold $(ECO_MASKS_HELD) --report $(ECO_LEVEL_DIR)/reports/$(ECO)_masks.rpt
+	@if $(MASK_DIFF) --hold Metal2 --report $(ECO_LEVEL_DIR)/reports/$(ECO)_masks_selftest.rpt > /dev/null; then \
+	  echo "FAILED: the mask comparison passed with the changed Metal2 held"; exit 1; fi
+	@tail -1 $(ECO_LEVEL_DIR)/reports/$(ECO)_masks_selftest.rpt
 
 # Clock arrivals on the leaves that the ECO changed, against the start
 eco-skew:

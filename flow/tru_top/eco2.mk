@@ -24,3 +24,7 @@ ECO_METAL_ONLY := 1
 # the nets routed again get no room on it. A lower top routing layer would
 # route the 74 nets with TopMetal1 wire anew, the clock trunks among them.
 ECO_HELD_LAYERS := TopMetal1
+
+# Masks that must come out as released: every layer below Metal1, TopMetal1
+# and TopMetal2 with their vias, and the placed cells
+ECO_MASKS_HELD := NWell nBuLay Activ GatPoly pSD nSD Cont ThickGateOx TopVia1 TopMetal1 TopVia2 TopMetal2 "cells placed"
