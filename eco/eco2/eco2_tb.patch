@@ -15,7 +15,21 @@ diff -ru a/tb/README.rst b/tb/README.rst
  register map. The comparator count of a slice is the package's constant
  ``NUM_TRIGGERS`` (3), and every run that covers comparators takes its count
  from there. The sequences and checks live in the class ``tru_bench``, which
-@@ -163,8 +164,28 @@
+@@ -99,9 +100,10 @@
+                     enabled and the others at reset (no early hit), capture
+                     through power-up against the model, power-down mid-drain
+                     (abort trailer at a record boundary), armed stamp cleared,
+-                    capture after a power cycle against the model, a power-down
+-                    once the trailer is formed (whole packet, abort 0),
+-                    ``pwr_good`` lost.
++                    a ``PWR_STATUS`` read timed to reach the core in ``RELOAD``
++                    at the next power-up, capture after a power cycle against
++                    the model, a power-down once the trailer is formed (whole
++                    packet, abort 0), ``pwr_good`` lost.
+ ``resets``          Ring, link and core reset alone in mid-traffic, with the
+                     effects of the interface specification, and a transfer in the
+                     first cycle after each synchroniser releases.
+@@ -163,8 +165,28 @@
                      after it. Clears at, and executed at, the first core edge
                      after the link synchroniser releases, in the first ring frame
                      after a ring reset, and held over a core reset.
@@ -44,7 +58,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  The slice bench ``slice_tb`` drives one ``tru_slice`` alone and checks the
  read acceptance of the interface specification (section 4.7) at every cycle.
  A request made while ``st_state`` shows ``IDLE`` or ``FROZEN`` must be
-@@ -176,6 +197,32 @@
+@@ -176,6 +198,32 @@
  ``FROZEN`` whether or not its reads are refused, so only this bench checks it.
  The slice's sign-off configuration runs it as an extra bench.
  
@@ -77,7 +91,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  4. Meeting sweeps
  =================
  
-@@ -190,19 +237,23 @@
+@@ -190,19 +238,23 @@
  by exactly one cycle from one attempt to the next. The sweeps are given in
  the table below.
  
@@ -114,7 +128,17 @@ diff -ru a/tb/README.rst b/tb/README.rst
  
  The leads in ``tru_tb.sv`` (``LOCAL_LEAD``, ``CLEAR_LEAD``, ``FREEZE_LEAD``,
  ``REEPOCH_LEAD``) place the meeting in the middle of each sweep. The trigger
-@@ -260,3 +311,11 @@
+@@ -240,7 +292,8 @@
+ 
+ The clamp release 4 cycles after the last configuration write, the slice reset
+ length and the reload order cannot be seen at the ports, so the power run
+-checks them only through their effects. The mark
++checks them only through their effects. Its ``PWR_STATUS`` read in ``RELOAD``
++shows only that the sequencer stays there beyond the first 14 cycles. The mark
+ pointer is checked against the lines written between 16 cycles before the
+ trigger word and the mark time, because its cycle is not specified. Which record
+ of a slice a rearm cuts depends on the drain's timing, so the ``axi`` run
+@@ -260,3 +313,11 @@
  burst. The round trip of an overflow through the second synchroniser is not
  given in edges, so one further set just after a clear is allowed, except while
  ``clk_lnk`` is held and the waiting overflow cannot come through.
@@ -771,7 +795,42 @@ diff -ru a/tb/tru_tb.sv b/tb/tru_tb.sv
    // Run: power sequence
    // ==========================================================================
  
-@@ -2289,6 +2532,7 @@
+@@ -2282,6 +2525,34 @@
+   longint off_request_rise;
+   longint power_good_rise;
+ 
++  // A PWR_STATUS read whose frame starts with the wait for pwr_good, like the
++  // held write of the ring run, reaches the core about 14 cycles into
++  // RELOAD. The reload's 26 writes keep the sequencer there for longer.
++  task power_up_read_in_reload();
++    localparam int RELOAD_LEAD = 30;
++    logic [63:0] reply;
++    bit          got;
++    int unsigned data;
++    regulator_auto = 0;
++    reg_write(REG_PWR_CTRL, 1);
++    while (vif.pwr_off_req !== 1'b0)
++      tick();
++    ring_tag = (ring_tag + 1) & 8'hFF;
++    fork
++      ring_send_now(ring_frame(OP_READ, 0, 0, 0, REG_PWR_STATUS, 0, ring_tag), 8);
++      begin
++        wait_core(RELOAD_LEAD);
++        @(negedge vif.clk_core);
++        vif.pwr_good = 1'b1;
++      end
++    join
++    ring_receive(ring_tag, 200, reply, got);
++    check(got && frame_done(reply) && !frame_error(reply), "PWR_STATUS read during RELOAD not answered");
++    check_value(frame_data(reply) & 'h3F, 'h18 | PWR_RELOAD, "PWR_STATUS read during RELOAD");
++    regulator_auto = 1;
++    reg_poll(REG_PWR_STATUS, 'h7, PWR_ON, 10, "sequencer reaches ON", data);
++  endtask
++
+   task run_power();
+     longint        request_edge;
+     longint        on_edge;
+@@ -2289,6 +2560,7 @@
      longint        first_edge;
      longint        armed;
      int unsigned   data;
@@ -779,7 +838,7 @@ diff -ru a/tb/tru_tb.sv b/tb/tru_tb.sv
      int            previous;
      slice_status_t status [4];
      bit            frozen [4];
-@@ -2339,8 +2583,9 @@
+@@ -2339,8 +2611,9 @@
  
      // the first trigger word arms with its own stamp
      freeze_on_marker(0, 30, 150, 0, trigger_edge, status);
@@ -790,7 +849,16 @@ diff -ru a/tb/tru_tb.sv b/tb/tru_tb.sv
      for (int s = 0; s < 4; s++)
        frozen[s] = 1;
      reg_write(REG_CAP_CTRL, CAP_RUN | CAP_DRAIN);
-@@ -3506,6 +3751,7 @@
+@@ -2402,7 +2675,7 @@
+     link_expect_forward(link_message(MSG_TRIGGER, 0, OTHER_HUB, clock.hub(core_edge, 0) + 500),
+                         "trigger forwarded after power-down");
+     expect_unarmed("trigger after power-down");
+-    power_up();
++    power_up_read_in_reload();
+     expect_unarmed("power-up after a trigger while off");
+     for (int s = 0; s < 4; s++) begin
+       slice_status_t fresh;
+@@ -3506,6 +3779,7 @@
        "power":    run_power();
        "resets":   run_resets();
        "linkclear": run_linkclear();
