@@ -58,7 +58,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  The slice bench ``slice_tb`` drives one ``tru_slice`` alone and checks the
  read acceptance of the interface specification (section 4.7) at every cycle.
  A request made while ``st_state`` shows ``IDLE`` or ``FROZEN`` must be
-@@ -176,6 +198,32 @@
+@@ -176,6 +198,36 @@
  ``FROZEN`` whether or not its reads are refused, so only this bench checks it.
  The slice's sign-off configuration runs it as an extra bench.
  
@@ -88,10 +88,14 @@ diff -ru a/tb/README.rst b/tb/README.rst
 +                                              power-down (10 checks)
 +============================================  ===================================================
 +
++The ``power`` run's read in ``RELOAD`` was seen to fail in the same way, on a
++copy whose reload engine reports done from reset on. The sequencer then
++reached ``ON`` at once, and the read gave 0x0D against 0x1B.
++
  4. Meeting sweeps
  =================
  
-@@ -190,19 +238,23 @@
+@@ -190,19 +242,23 @@
  by exactly one cycle from one attempt to the next. The sweeps are given in
  the table below.
  
@@ -128,7 +132,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  
  The leads in ``tru_tb.sv`` (``LOCAL_LEAD``, ``CLEAR_LEAD``, ``FREEZE_LEAD``,
  ``REEPOCH_LEAD``) place the meeting in the middle of each sweep. The trigger
-@@ -240,7 +292,8 @@
+@@ -240,7 +296,8 @@
  
  The clamp release 4 cycles after the last configuration write, the slice reset
  length and the reload order cannot be seen at the ports, so the power run
@@ -138,7 +142,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  pointer is checked against the lines written between 16 cycles before the
  trigger word and the mark time, because its cycle is not specified. Which record
  of a slice a rearm cuts depends on the drain's timing, so the ``axi`` run
-@@ -260,3 +313,11 @@
+@@ -260,3 +317,11 @@
  burst. The round trip of an overflow through the second synchroniser is not
  given in edges, so one further set just after a clear is allowed, except while
  ``clk_lnk`` is held and the waiting overflow cannot come through.
