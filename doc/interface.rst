@@ -538,7 +538,26 @@ held stamp released by a re-epoch                 the source of the message that
 
 A held stamp keeps the source of its message. When an earlier stamp of the
 same epoch replaces it, its source is replaced too, and a later or equal stamp
-changes neither.
+changes neither. A released held stamp is a candidate like a received
+trigger: against a local trigger in the same cycle the earlier stamp wins,
+and an equal pair keeps the held stamp and its source. A released stamp that
+cannot arm the hub, because the clamps are closed or no slice captures, is
+dropped with its source.
+
+A local arm takes ``HUB_ID`` as it was before the arm's edge, so a
+``HUB_ID`` write that the register file executes at that edge applies from
+the next arm. Originated trigger copies carry ``HUB_ID`` as it is when each
+is sent, so ``HUB_ID`` must be written only while no slice is in
+``CAPTURE`` or ``ARMED``; otherwise the copies and ``ARM_HI`` can give
+different sources.
+
+``ARM_LO`` and ``ARM_HI`` are two reads and are not latched together, and a
+read executed at the edge of an arm or a clear returns the value before that
+edge. Once every slice has frozen no candidate can arm the hub, so reads
+after the freeze give the stamp and source of one arm, while reads during a
+capture can pair the stamp of one arm with the source of a later one. The
+source 0 with bit 20 low is both a received stamp from hub 0 and the value
+of a hub that is not armed, which ``CAP_STATUS.armed`` tells apart.
 
 6.4 Re-epoch
 ------------
@@ -911,8 +930,14 @@ Power-down during the memory test                       the top test ends normal
 Local and received trigger in one cycle                 the earlier stamp arms, an equal pair counts    6.3       ``link``,
                                                         as received; ``ARM_HI`` gives the winner's                ``armsource``
                                                         source
+Released held stamp and local trigger in one cycle      the earlier stamp arms, an equal pair keeps     6.3       ``armsource``
+                                                        the held stamp and its source
+``HUB_ID`` write and a local arm at one edge            the arm takes the old ``HUB_ID``, the new one   6.3       ``armsource``
+                                                        applies from the next arm
+``ARM_HI`` read and an arm or clear at one edge         the read returns the value before the edge      6.3, 7.3  ``armsource``
 Forwarded and originated message in one cycle           the forwarded message enters the FIFO first     6.2       ``link``
-Rearm or power-down and a candidate in one cycle        the clear wins, nothing is armed or originated  6.3       ``link``
+Rearm or power-down and a candidate in one cycle        the clear wins, nothing is armed or originated  6.3       ``link``,
+                                                        and ``ARM_HI`` bits 20:16 read 0                          ``armsource``
 Rearm and freeze at one edge                            the rearm wins, the buffer is emptied           4.3       ``link``
 ``REEPOCH`` write and a received message in one cycle   the message is taken first, the re-epoch in     6.4       ``reepoch``
                                                         the next cycle with none waiting
