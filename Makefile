@@ -280,9 +280,9 @@ drc-extra-eco: final-eco
 # Release figures
 # ------------------------------------------------------------------------------
 
-# This release's figures from both sign-off runs against release 1.2's, with
+# This release's figures from its sign-off runs against release 2.0's, with
 # every slack loss over RELEASE_LOSS_PS listed for tracing
-RELEASE_BEFORE  ?= runs/release_1_2_figures.csv
+RELEASE_BEFORE  ?= runs/release_2_0_figures.csv
 RELEASE_LOSS_PS ?= 50
 
 .PHONY: release-table
@@ -290,8 +290,8 @@ RELEASE_LOSS_PS ?= 50
 release-table:
 	@mkdir -p $(BUILD)/release
 	$(PYTHON) scripts/release_table.py --extract tru_slice $(BUILD)/signoff/tru_slice/report.json \
-	    --extract tru_top $(BUILD)/signoff/tru_top/report.json \
-	    --source "the sign-off runs in $(BUILD)/signoff" --output $(BUILD)/release/figures.csv
+	    --extract tru_top $(BUILD)/signoff/tru_top_$(RELEASE_ECO)/report.json \
+	    --source "the sign-off runs in $(BUILD)/signoff, the top as tru_top-$(RELEASE_ECO)" --output $(BUILD)/release/figures.csv
 	$(PYTHON) scripts/release_table.py --before $(RELEASE_BEFORE) --after $(BUILD)/release/figures.csv \
 	    --loss-ps $(RELEASE_LOSS_PS) --output $(BUILD)/release/table.rst
 
