@@ -553,7 +553,8 @@ different sources.
 
 ``ARM_LO`` and ``ARM_HI`` are two reads and are not latched together, and a
 read executed at the edge of an arm or a clear returns the value before that
-edge. Once every slice has frozen no candidate can arm the hub, so reads
+edge. A ``CAP_CTRL.rearm`` is itself a register access, so no read meets it.
+Once every slice has frozen no candidate can arm the hub, so reads
 after the freeze give the stamp and source of one arm, while reads during a
 capture can pair the stamp of one arm with the source of a later one. The
 source 0 with bit 20 low is both a received stamp from hub 0 and the value
@@ -934,7 +935,7 @@ Released held stamp and local trigger in one cycle      the earlier stamp arms, 
                                                         the held stamp and its source
 ``HUB_ID`` write and a local arm at one edge            the arm takes the old ``HUB_ID``, the new one   6.3       ``armsource``
                                                         applies from the next arm
-``ARM_HI`` read and an arm or clear at one edge         the read returns the value before the edge      6.3, 7.3  ``armsource``
+``ARM_HI`` read and an arm or a power-down at one edge  the read returns the value before the edge      6.3, 7.3  ``armsource``
 Forwarded and originated message in one cycle           the forwarded message enters the FIFO first     6.2       ``link``
 Rearm or power-down and a candidate in one cycle        the clear wins, nothing is armed or originated  6.3       ``link``,
                                                         and ``ARM_HI`` bits 20:16 read 0                          ``armsource``
