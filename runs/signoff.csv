@@ -41,3 +41,15 @@ tru_top,setup_slack_ns,0.720801
 tru_top,synth_cells,21077
 tru_top,timed_endpoints,58042
 tru_top,wire_length_um,2.7152e+06
+tru_top-eco2,cell_area_um2,670595
+tru_top-eco2,core_area_um2,1.0082e+07
+tru_top-eco2,die_area_um2,1.01637e+07
+tru_top-eco2,excepted_endpoints,13376
+tru_top-eco2,exceptions,20
+tru_top-eco2,hold_slack_ns,0.087918
+tru_top-eco2,max_delays_ns,48.333
+tru_top-eco2,period_ns,8.333
+tru_top-eco2,setup_slack_ns,0.278967
+tru_top-eco2,synth_cells,21129
+tru_top-eco2,timed_endpoints,58123
+tru_top-eco2,wire_length_um,2.72899e+06
