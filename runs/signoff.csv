@@ -41,6 +41,14 @@ tru_top,setup_slack_ns,0.720801
 tru_top,synth_cells,21077
 tru_top,timed_endpoints,58042
 tru_top,wire_length_um,2.7152e+06
+tru_top-eco2,bench_arm_latency_cycles,7
+tru_top-eco2,bench_capture_end_ns,85387
+tru_top-eco2,bench_capture_rate_permille,1000
+tru_top-eco2,bench_capture_start_ns,75377
+tru_top-eco2,bench_drain_cycles_per_record,13.83
+tru_top-eco2,bench_drain_end_ns,448639
+tru_top-eco2,bench_drain_start_ns,163039
+tru_top-eco2,bench_mark_latency_cycles,6
 tru_top-eco2,cell_area_um2,670595
 tru_top-eco2,core_area_um2,1.0082e+07
 tru_top-eco2,die_area_um2,1.01637e+07
@@ -49,6 +57,7 @@ tru_top-eco2,exceptions,20
 tru_top-eco2,hold_slack_ns,0.087918
 tru_top-eco2,max_delays_ns,48.333
 tru_top-eco2,period_ns,8.333
+tru_top-eco2,power_mw,311.054
 tru_top-eco2,setup_slack_ns,0.278967
 tru_top-eco2,synth_cells,21129
 tru_top-eco2,timed_endpoints,58123
