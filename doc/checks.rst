@@ -449,3 +449,34 @@ no layout or plant has had them.
 Release 1.2 had ``make eco1-checks``, which ran these checks on ECO 1's
 layout and its sign-off run and passed (run 23), and ECO 1's stage compared
 its chains with release 1.1's. Both left main with ECO 1.
+
+14. ECO checks
+==============
+
+A metal-only ECO has four checks of its own beside the stage's stops, given
+in the table below with their results on ECO 2 (run 25). ``make eco-checks
+ECO=eco2`` runs the checks of sections 3 to 9 and 13 on the ECO's layout,
+netlist and sign-off run, and all passed there.
+
+=======================  ===========================================  ======================================
+Check                    Stops on                                     ECO 2
+=======================  ===========================================  ======================================
+``make eco-plan``        a pivot net unequal to its function in any   7 pivots equal in 4,096 states; the
+                         of 4,096 random states, a case that no       plan's 72 spares within 300 um
+                         state reaches, a cell without a spare
+                         within ``ECO_SPARE_LIMIT``
+``make eco-masks``       a held GDS layer or placed cell changed      9 masks changed, Metal1 to Metal5 and
+                         against the start                            Via1 to Via4; none held
+``make eco-skew``        a leaf or sink without a clock arrival       largest move of an old sink 18 ps
+``make floorplan-final`` spares in use that the plan does not name,   72 of 1,440 in use, unused groups'
+``ECO=eco2``             a spare flop in use off the chains, and the  worst register distance 146.7 um
+                         rules of section 10 on the unused spares
+=======================  ===========================================  ======================================
+
+Each was seen to fail once. ``make eco-pivots-selftest`` swaps the arm and
+local-win pivots, and the check fails on both (279 of 4,096 states differ).
+``make eco-masks`` runs once more with the changed Metal2 held and fails
+on it and on the Via1 and Via2 cells. The floorplan rules fail the planted
+ECO cases of ``tests/cases/spares_eco_bad``, among them a spare flop in use
+left off the chains (``chain_member``). The skew report is a figure and has
+no bound.
