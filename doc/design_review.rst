@@ -211,7 +211,7 @@ EC2-4   The new registers sit on spare instances whose names differ from  modera
 EC2-5   The plan named no simulation of the patched RTL or of the ECO's   moderate  The bench gains ``armsource``, which checks every case of 6.3     bench runs on the RTL and in sign-off's gate
         netlist, and did not map the cases of 6.3 to tests.                         and the new ``ID``, and every run that reads ``ARM_HI`` compares  simulation of the ECO's netlist, coverage and
                                                                                     the whole word. Its faults were seen on the release 2.0 RTL and   mutants of ``tru_top-eco2``
-                                                                                    seven faulty copies.
+                                                                                    twelve faulty copies.
 EC2-6   A candidate with the forward flag low is taken as a released      moderate  A received trigger candidate needs a source other than            bench runs ``+test=link``, ``+test=reepoch``
         held stamp, which holds only over reachable states.                         ``HUB_ID``, and the same take sets the forward flag, so the two   and ``+test=armsource`` against the model
                                                                                     are never apart; the notes (6.1) say so. The RTL uses the same

@@ -48,6 +48,9 @@ Run  Level and change                  Stage         WNS (ns)  TNS (ns)  Hold (n
 24   slice, SRAM clock climb fixed     final         +1.316    0         +0.044     8         0    422,209
 24   top, ECO 1 in RTL, spares         final         +0.721    0         +0.088     47        0    670,595
 24   both, release from a clean clone  release       +0.721    0         +0.088     47        0    \-
+25   top, ECO 2 on release 2.0         final         +0.279    0         +0.088     \-        0    670,595
+25   all, release from a clean clone   release       +0.279    0         +0.088     \-        0    \-
+25   top, extra rules on ECO 2's GDS   DRC           \-        \-        \-         \-        0    \-
 ===  ================================  ============  ========  ========  =========  ========  ===  ==========
 
 Releases are named by their commits. Release 1.0 is commit ``43de27b``,
@@ -57,10 +60,12 @@ figures of run 22, whose release runs were made on a clean clone of commit
 ``7528596``. Release 1.2 is commit ``26df47b``, with the figures of run 23,
 whose release runs were made on a clean clone of commit ``6f2e059``. Release
 2.0 is commit ``5540cff``, with the figures of run 24,
-whose release runs were made on a clean clone of commit ``ffc3a92``. The
+whose release runs were made on a clean clone of commit ``ffc3a92``.
+Release 2.1 has the figures of run 25, whose release runs were made on a
+clean clone of commit ``dcce429``. The
 commits after each figure commit change only documents and run records.
-Run 23's ECO routes incrementally, so it has no global-route overflow
-figure of its own.
+The ECOs of runs 23 and 25 route incrementally, so they have no
+global-route overflow figure of their own.
 
 Run 21's final layouts were timed by the sign-off command's slack,
 electrical and clocks checks alone, and its first row gives the flow's slack
