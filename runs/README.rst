@@ -61,8 +61,8 @@ figures of run 22, whose release runs were made on a clean clone of commit
 whose release runs were made on a clean clone of commit ``6f2e059``. Release
 2.0 is commit ``5540cff``, with the figures of run 24,
 whose release runs were made on a clean clone of commit ``ffc3a92``.
-Release 2.1 has the figures of run 25, whose release runs were made on a
-clean clone of commit ``dcce429``. The
+Release 2.1 is commit ``39a70d8``, with the figures of run 25, whose
+release runs were made on a clean clone of commit ``dcce429``. The
 commits after each figure commit change only documents and run records.
 The ECOs of runs 23 and 25 route incrementally, so they have no
 global-route overflow figure of their own.

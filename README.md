@@ -71,7 +71,7 @@ on main builds release 2.0's layouts as well, and ECO 2 on them).
 | 1.1 | `226cc18` | `7528596`, run 22 | the flow and the hand-off SPEF files extract each corner as sign-off does, a planned core clock trunk at the top, the router's wire loops routed again; setup +0.811 ns and hold +0.104 ns at the top |
 | 1.2 | `26df47b` | `6f2e059`, run 23 | ECO 1 on the release 1.1 top: `LINK_ERR` and `LINK_RETURNS` cleared by a ring write, the receive overflow flag on `clk_core`; setup +0.789 ns and hold +0.104 ns at the top |
 | 2.0 | `5540cff` | `ffc3a92`, run 24 | a new base of both levels: ECO 1 in the RTL, 80 spare cell groups for metal-only ECOs, every functional flop on a chain; setup +1.316 and +0.721 ns, hold +0.044 and +0.088 ns |
-| 2.1 | see below | `dcce429`, run 25 | ECO 2, metal-only on the spares of release 2.0's top: `ARM_HI` gives the source of the armed stamp, `ID` 0x54525502; 72 spares used, Metal1 to Metal5 and Via1 to Via4 changed; setup +0.279 ns and hold +0.088 ns at the top |
+| 2.1 | `39a70d8` | `dcce429`, run 25 | ECO 2, metal-only on the spares of release 2.0's top: `ARM_HI` gives the source of the armed stamp, `ID` 0x54525502; 72 spares used, Metal1 to Metal5 and Via1 to Via4 changed; setup +0.279 ns and hold +0.088 ns at the top |
 
 ## Status
 
@@ -85,8 +85,8 @@ The figures come from the layouts that `make signoff` builds from commit
 release runs and the own checks passed in one call (run 25 section 6); they
 equal byte for byte the layouts of the first release runs at `dcd8140` and
 `e863709`, whose commits differ only in the record file and documents.
-The release commit and the commit of its figures are in the releases
-table. The RTL and the bench of release 2.0
+Release 2.1 is commit `39a70d8`, whose commits after `dcce429` change
+only documents and run records. The RTL and the bench of release 2.0
 stay frozen at `67f5e9c`; ECO 2's change is `eco/eco2/eco2_rtl.patch` and
 `eco/eco2/eco2_tb.patch`. CI (`bash .ci/run`, empty HOME) passed on a clean
 clone of `dcce429` (11 passed, 0 failed, 15.6 minutes on 5 cores, of which
