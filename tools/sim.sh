@@ -3,24 +3,27 @@
 # sim.sh: top testbench runs in Poppy
 # ============================================================================
 #
-# Usage: tools/sim.sh BUILD_DIR SEED PLUSARGS...
-# Compiles and runs one testbench run in four states. The file list comes
-# from designs/tru_top.json, with the kit's SRAM and cell models.
+# Usage: tools/sim.sh BUILD_DIR SEED PERIOD_NS DESIGN PLUSARGS...
+# Compiles and runs one testbench run in four states, with clk_core at
+# PERIOD_NS. The file list comes from the design description DESIGN
+# (designs/tru_top.json, for example), with the kit's SRAM and cell models.
 
 set -e
 build=$1
 seed=$2
-shift 2
+period=$3
+design=$4
+shift 4
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$build"
 
-python3 - "$root" > "$build/bench.f" <<'PY'
+python3 - "$root" "$root/$design" > "$build/bench.f" <<'PY'
 import json, sys
 root = sys.argv[1]
-design = json.load(open(root + "/designs/tru_top.json"))
+design = json.load(open(sys.argv[2]))
 for name in design["bench"]["files"] + design["files"]:
     print(root + "/" + name)
 PY
@@ -33,4 +36,4 @@ $cells/sg13g2_udp.v
 LIST
 
 cd "$root"
-exec poppy sim -f "$build/bench.f" -DFUNCTIONAL --top tru_tb --seed "$seed" "$@" +period_ns=8.333
+exec poppy sim -f "$build/bench.f" -DFUNCTIONAL --top tru_tb --seed "$seed" "$@" +period_ns="$period"
