@@ -16,7 +16,7 @@ BUILD := build
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-slice place-slice synth-top place-top place route-slice final-slice \
-        final-top final-eco flow-timing flow-timing-selftest handoff handoff-slice handoff-check handoff-selftest signoff-slice signoff model bench \
+        final-top final-eco flow-timing flow-timing-selftest handoff handoff-slice handoff-check handoff-selftest signoff-slice signoff model bench bench-run bench-periods bench-sweep \
         ci-flow equivalence-slice check-floorplan \
         check-floorplan-selftest FORCE
 
@@ -304,6 +304,36 @@ model:
 
 bench:
 	$(SIGNOFF) run signoff/tru_top.toml --only lock,design,bench
+
+# The bench with clk_core at a given period (make bench-run PERIOD=7.5), at the
+# design's period when none is given. BENCH_DESIGN=designs/tru_top_eco2.json
+# runs ECO 2's patched RTL and bench, which make eco-sources ECO=eco2 writes.
+PERIOD       ?=
+BENCH_DESIGN ?= designs/tru_top.json
+BENCH_PERIODS := 8.333 7.9 7.5
+bench-run:
+	sh tb/run.sh $(if $(PERIOD),--period $(PERIOD)) --design $(BENCH_DESIGN) \
+	  $(BUILD)/bench/$(basename $(notdir $(BENCH_DESIGN)))_$(or $(PERIOD),design)
+
+# Every run at 8.333, 7.9 and 7.5 ns, on the release RTL and on ECO 2's
+bench-periods:
+	$(MAKE) --no-print-directory eco-sources ECO=eco2
+	status=0; \
+	for design in designs/tru_top.json designs/tru_top_eco2.json; do \
+	  for period in $(BENCH_PERIODS); do \
+	    $(MAKE) --no-print-directory bench-run BENCH_DESIGN=$$design PERIOD=$$period || status=1; \
+	  done; \
+	done; \
+	test $$status -eq 0
+
+# Every run in SWEEP_COUNT clock settings (core period, link and ring offsets
+# and phases) drawn from SWEEP_SEED
+SWEEP_COUNT ?= 24
+SWEEP_SEED  ?= 1
+SWEEP_JOBS  ?= 8
+bench-sweep:
+	sh tb/sweep.sh --design $(BENCH_DESIGN) --count $(SWEEP_COUNT) --seed $(SWEEP_SEED) --jobs $(SWEEP_JOBS) \
+	  $(BUILD)/bench/sweep_$(basename $(notdir $(BENCH_DESIGN)))_$(SWEEP_SEED)
 
 # The slice through global placement, held to its constraints, macros and
 # supplies, then the floorplan rules and the equivalence of its netlist.

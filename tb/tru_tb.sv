@@ -41,6 +41,10 @@ interface tru_bench_if;
   // clock stops, held low
   logic         core_hold;
   logic         lnk_hold;
+
+  // periods of the free-running clocks in this run, in ns
+  real          lnk_period;
+  real          ring_period;
 endinterface
 
 // ============================================================================
@@ -3634,21 +3638,82 @@ module tru_tb;
     end
   end
 
+  // clk_lnk and clk_ring run free at their stated periods (10 ns and 50 ns)
+  // with a small frequency offset of each run's own, so that their phase to
+  // clk_core walks through every relation during a run. Each edge is placed
+  // at its exact time from the clock's start (rounded to 1 ps), so the offset
+  // holds over any length of run. +lnk_ppm, +ring_ppm, +lnk_phase_ns and
+  // +ring_phase_ns override a run's offsets and first edges.
+  function automatic void clock_plan(string test, output real lnk_ppm, output real ring_ppm);
+    case (test)
+      "workload":  begin lnk_ppm =    0.0; ring_ppm =    0.0; end
+      "random":    begin lnk_ppm =  300.0; ring_ppm = -200.0; end
+      "link":      begin lnk_ppm = -350.0; ring_ppm =  250.0; end
+      "reepoch":   begin lnk_ppm =  400.0; ring_ppm = -300.0; end
+      "ring":      begin lnk_ppm = -250.0; ring_ppm =  350.0; end
+      "power":     begin lnk_ppm =  250.0; ring_ppm =  400.0; end
+      "resets":    begin lnk_ppm = -400.0; ring_ppm = -250.0; end
+      "axi":       begin lnk_ppm =  350.0; ring_ppm =  300.0; end
+      "bist":      begin lnk_ppm = -300.0; ring_ppm = -350.0; end
+      "quiet":     begin lnk_ppm =  200.0; ring_ppm = -400.0; end
+      "linkclear": begin lnk_ppm = -200.0; ring_ppm =  200.0; end
+      default:     begin lnk_ppm =  450.0; ring_ppm = -450.0; end
+    endcase
+  endfunction
+
+  real lnk_ppm, ring_ppm, lnk_phase, ring_phase;
+  string clock_test;
+
   initial begin
+    if (!$value$plusargs("test=%s", clock_test))
+      clock_test = "workload";
+    clock_plan(clock_test, lnk_ppm, ring_ppm);
+    void'($value$plusargs("lnk_ppm=%f", lnk_ppm));
+    void'($value$plusargs("ring_ppm=%f", ring_ppm));
+    if (!$value$plusargs("lnk_phase_ns=%f", lnk_phase))
+      lnk_phase = 2.9;
+    if (!$value$plusargs("ring_phase_ns=%f", ring_phase))
+      ring_phase = 13.7;
+    bus.lnk_period = 10.0 * (1.0 + lnk_ppm * 1.0e-6);
+    bus.ring_period = 50.0 * (1.0 + ring_ppm * 1.0e-6);
+    $display("[%0t] clk_lnk %0.6f ns (%0.0f ppm), clk_ring %0.6f ns (%0.0f ppm)",
+             $time, bus.lnk_period, lnk_ppm, bus.ring_period, ring_ppm);
+  end
+
+  initial begin
+    real    start;
+    longint half;
     bus.lnk_hold = 1'b0;
     bus.clk_lnk = 1'b0;
-    #2.9;
+    #0;
+    #(lnk_phase);
+    start = $realtime;
+    half = 0;
     forever begin
-      #5.0 bus.clk_lnk = 1'b1;
-      #5.0 bus.clk_lnk = 1'b0;
-      wait (!bus.lnk_hold);
+      half++;
+      #(start + half * bus.lnk_period / 2.0 - $realtime) bus.clk_lnk = 1'b1;
+      half++;
+      #(start + half * bus.lnk_period / 2.0 - $realtime) bus.clk_lnk = 1'b0;
+      if (bus.lnk_hold) begin
+        wait (!bus.lnk_hold);
+        start = $realtime;
+        half = 0;
+      end
     end
   end
 
   initial begin
+    real    start;
+    longint half;
     bus.clk_ring = 1'b0;
-    #13.7;
-    forever #25.0 bus.clk_ring = ~bus.clk_ring;
+    #0;
+    #(ring_phase);
+    start = $realtime;
+    half = 0;
+    forever begin
+      half++;
+      #(start + half * bus.ring_period / 2.0 - $realtime) bus.clk_ring = ~bus.clk_ring;
+    end
   end
 
   initial begin
