@@ -7,7 +7,7 @@ include tools/sim_checks.mk
 .PHONY: checks checks-selftest eco-checks xcheck xcheck-rtl xcheck-netlist xcheck-selftest clampcheck clampcheck-rtl \
         clampcheck-netlist clampcheck-selftest bistsim bistsim-selftest \
         irsum irsum-selftest flat-timing flat-timing-selftest scansim scansim-slice scansim-top \
-        scansim-selftest slice-shape slice-shape-selftest chain-trace chain-trace-selftest
+        scansim-selftest slice-shape slice-shape-selftest chain-trace chain-trace-selftest slice-reads check-periods
 
 CHECK_DIR ?= build/checks
 PDK_ROOT  ?= /opt/pdk
@@ -34,6 +34,11 @@ KIT_MACROS = $(KIT_SRAM) \
 # The top netlist holds the slices as black boxes, which take the slice
 # netlist once it is built and the slice RTL before.
 SLICE_MODEL = $(if $(wildcard $(SLICE_NETLIST)),$(SLICE_NETLIST),$(SLICE_RTL))
+
+# clk_core period of the check benches, at the design's 8.333 ns when none
+# is given (make xcheck CHECK_PERIOD=7.5, for example)
+CHECK_PERIOD ?=
+check_clock = $(if $(CHECK_PERIOD),+period_ns=$(CHECK_PERIOD))
 
 # $(1): file list to write, $(2): files
 define file_list
@@ -70,14 +75,14 @@ xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl:
 	$(call file_list,$(XCHECK_DIR)/rtl.f,$(TOP_RTL) $(KIT_CELLS) $(KIT_MACROS) $(XCHECK_BENCH))
-	$(call run_simulation,$(XCHECK_DIR)/rtl.f,xcheck_tb,$(XCHECK_DIR)/rtl.log,,XCHECK PASS)
-	$(call run_simulation,$(XCHECK_DIR)/rtl.f,xcheck_tb,$(XCHECK_DIR)/rtl_random.log,$(call random_start,11,tru_top),XCHECK PASS)
+	$(call run_simulation,$(XCHECK_DIR)/rtl.f,xcheck_tb,$(XCHECK_DIR)/rtl.log,$(check_clock),XCHECK PASS)
+	$(call run_simulation,$(XCHECK_DIR)/rtl.f,xcheck_tb,$(XCHECK_DIR)/rtl_random.log,$(call random_start,11,tru_top) $(check_clock),XCHECK PASS)
 
 xcheck-netlist:
 	$(call need_netlist,$(TOP_NETLIST))
 	$(call file_list,$(XCHECK_DIR)/netlist.f,$(SLICE_MODEL) $(TOP_NETLIST) $(KIT_CELLS) $(KIT_MACROS) $(XCHECK_BENCH))
-	$(call run_simulation,$(XCHECK_DIR)/netlist.f,xcheck_tb,$(XCHECK_DIR)/netlist.log,,XCHECK PASS)
-	$(call run_simulation,$(XCHECK_DIR)/netlist.f,xcheck_tb,$(XCHECK_DIR)/netlist_random.log,$(call random_start,12,tru_top),XCHECK PASS)
+	$(call run_simulation,$(XCHECK_DIR)/netlist.f,xcheck_tb,$(XCHECK_DIR)/netlist.log,$(check_clock),XCHECK PASS)
+	$(call run_simulation,$(XCHECK_DIR)/netlist.f,xcheck_tb,$(XCHECK_DIR)/netlist_random.log,$(call random_start,12,tru_top) $(check_clock),XCHECK PASS)
 
 xcheck-selftest:
 	@mkdir -p $(XCHECK_DIR)/fault
@@ -110,13 +115,13 @@ clampcheck: clampcheck-rtl clampcheck-netlist
 
 clampcheck-rtl:
 	$(call file_list,$(NETSIM_DIR)/rtl.f,$(TOP_RTL) $(KIT_CELLS) $(KIT_MACROS) $(NETSIM_BENCH))
-	$(call run_simulation,$(NETSIM_DIR)/rtl.f,netsim_tb,$(NETSIM_DIR)/clamp_rtl.log,+test=clamp,NETSIM PASS)
+	$(call run_simulation,$(NETSIM_DIR)/rtl.f,netsim_tb,$(NETSIM_DIR)/clamp_rtl.log,+test=clamp $(check_clock),NETSIM PASS)
 
 clampcheck-netlist:
 	$(call need_netlist,$(TOP_NETLIST))
 	$(call clamp_nets,$(NETSIM_DIR)/include/clamp_nets.svh)
 	$(call file_list,$(NETSIM_DIR)/netlist.f,$(SLICE_MODEL) $(TOP_NETLIST) $(KIT_CELLS) $(KIT_MACROS) $(NETSIM_BENCH))
-	$(call run_simulation,$(NETSIM_DIR)/netlist.f,netsim_tb,$(NETSIM_DIR)/clamp_netlist.log,+test=clamp -DNETLIST +incdir+$(NETSIM_DIR)/include,NETSIM PASS)
+	$(call run_simulation,$(NETSIM_DIR)/netlist.f,netsim_tb,$(NETSIM_DIR)/clamp_netlist.log,+test=clamp -DNETLIST +incdir+$(NETSIM_DIR)/include $(check_clock),NETSIM PASS)
 
 clampcheck-selftest:
 	@mkdir -p $(NETSIM_DIR)/fault
@@ -133,7 +138,7 @@ bistsim:
 	$(call need_netlist,$(SLICE_NETLIST))
 	$(call clamp_nets,$(NETSIM_DIR)/include/clamp_nets.svh)
 	$(call file_list,$(NETSIM_DIR)/gates.f,$(SLICE_NETLIST) $(TOP_NETLIST) $(KIT_CELLS) $(KIT_MACROS) $(NETSIM_BENCH))
-	$(call run_simulation,$(NETSIM_DIR)/gates.f,netsim_tb,$(NETSIM_DIR)/bist_netlist.log,+test=bist -DNETLIST +incdir+$(NETSIM_DIR)/include,NETSIM PASS)
+	$(call run_simulation,$(NETSIM_DIR)/gates.f,netsim_tb,$(NETSIM_DIR)/bist_netlist.log,+test=bist -DNETLIST +incdir+$(NETSIM_DIR)/include $(check_clock),NETSIM PASS)
 
 bistsim-selftest:
 	$(call need_netlist,$(TOP_NETLIST))
@@ -143,6 +148,25 @@ bistsim-selftest:
 	patch -s -o - $(KIT_SRAM) $(SRAM_FAULT) > $(NETSIM_DIR)/fault/sram_core.v
 	$(call file_list,$(NETSIM_DIR)/bist_fault.f,$(SLICE_NETLIST) $(TOP_NETLIST) $(KIT_CELLS) $(subst $(KIT_SRAM),$(NETSIM_DIR)/fault/sram_core.v,$(KIT_MACROS)) $(NETSIM_BENCH))
 	$(call run_simulation_fault,$(NETSIM_DIR)/bist_fault.f,netsim_tb,$(NETSIM_DIR)/bist_fault.log,+test=bist -DNETLIST +incdir+$(NETSIM_DIR)/include,memory test fails in slices 1111)
+
+# ------------------------------------------------------------------------------
+# Slice read acceptance and the RTL checks at every clk_core period
+# ------------------------------------------------------------------------------
+
+SLICE_BENCH_DIR := $(CHECK_DIR)/slice_bench
+CHECK_PERIODS   := 8.333 7.9 7.5
+
+slice-reads:
+	$(call file_list,$(SLICE_BENCH_DIR)/rtl.f,$(SLICE_RTL) $(KIT_MACROS) tb/slice_tb.sv)
+	$(call run_simulation,$(SLICE_BENCH_DIR)/rtl.f,slice_tb,$(SLICE_BENCH_DIR)/reads.log,+test=reads $(check_clock),BENCH PASS)
+
+check-periods:
+	status=0; \
+	for period in $(CHECK_PERIODS); do \
+	  $(MAKE) --no-print-directory xcheck-rtl clampcheck-rtl slice-reads CHECK_PERIOD=$$period \
+	    CHECK_DIR=$(CHECK_DIR)/period_$$period || status=1; \
+	done; \
+	test $$status -eq 0
 
 # ------------------------------------------------------------------------------
 # Static drop of both levels added

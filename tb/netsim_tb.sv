@@ -95,19 +95,51 @@ module netsim_tb;
   // Clocks
   // ==========================================================================
 
+  // clk_core runs at +period_ns. clk_lnk and clk_ring run free at their
+  // stated periods with a frequency offset (+lnk_ppm, +ring_ppm) and a first
+  // edge (+lnk_phase_ns, +ring_phase_ns) of their own, each edge placed from
+  // the clock's start so that the offset holds over the whole run.
+  real core_period;
+  real lnk_period;
+  real ring_period;
+
   initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 8.333;
     #0.4;
-    forever #4.1665 clk_core = ~clk_core;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
   end
 
   initial begin
-    #2.9;
-    forever #5.0 clk_lnk = ~clk_lnk;
+    real    ppm;
+    real    start;
+    longint half;
+    if (!$value$plusargs("lnk_ppm=%f", ppm))
+      ppm = 300.0;
+    if (!$value$plusargs("lnk_phase_ns=%f", start))
+      start = 2.9;
+    lnk_period = 10.0 * (1.0 + ppm * 1.0e-6);
+    half = 0;
+    forever begin
+      half++;
+      #(start + half * lnk_period / 2.0 - $realtime) clk_lnk = ~clk_lnk;
+    end
   end
 
   initial begin
-    #13.7;
-    forever #25.0 clk_ring = ~clk_ring;
+    real    ppm;
+    real    start;
+    longint half;
+    if (!$value$plusargs("ring_ppm=%f", ppm))
+      ppm = -200.0;
+    if (!$value$plusargs("ring_phase_ns=%f", start))
+      start = 13.7;
+    ring_period = 50.0 * (1.0 + ppm * 1.0e-6);
+    half = 0;
+    forever begin
+      half++;
+      #(start + half * ring_period / 2.0 - $realtime) clk_ring = ~clk_ring;
+    end
   end
 
   longint core_edge;

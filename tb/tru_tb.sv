@@ -663,6 +663,17 @@ class tru_bench;
     note($sformatf("%s: slice %0d rebuilt %0d words from the upload", what, slice, checked));
   endfunction
 
+  // Core cycles that the drain of the predicted packet may take: up to 16 a
+  // record in the merger, with every beat waiting for up_tready
+  function int drain_budget();
+    logic [63:0] beats [$];
+    int          owner [$];
+    int          ready;
+    packet_beats(expected_records, 1'b0, beats, owner);
+    ready = ready_mode == READY_ALWAYS ? 1000 : ready_permille;
+    return 16 * expected_records.size() + beats.size() * 1000 / ready + 2000;
+  endfunction
+
   // Packet as seen against the records uploaded by the merger
   task drain_and_compare(int timeout, string what);
     logic [63:0] seen [$];
@@ -1007,7 +1018,7 @@ class tru_bench;
     predict(frozen, 1, 1);
     for (int s = 0; s < 4; s++)
       note($sformatf("slice %0d: %0d lines written, wrap %0d", s, slices[s].lines_written, slices[s].wrap));
-    drain_and_compare(60000, "random upload");
+    drain_and_compare(drain_budget(), "random upload");
     for (int s = 0; s < 4; s++)
       rebuild_check(s, segment, "random");
   endtask
@@ -1392,8 +1403,13 @@ class tru_bench;
   endtask
 
   task run_ring();
-    localparam int RELOAD_LEAD = 30;
+    localparam int RELOAD_LEAD = 10;
     longint      good_edge;
+    longint      take;
+    longint      reply_edge;
+    longint      acknowledged;
+    real         start;
+    int          latency;
     int unsigned reset_value;
     int unsigned writable;
     int unsigned data;
@@ -1509,28 +1525,55 @@ class tru_bench;
     for (int w = 4; w < 8; w++)
       reg_write(master_addr(0, w), 0);
 
-    // A ring write of the enables that the reload also writes. pwr_good rises
-    // so that the frame reaches the core about ten cycles into RELOAD (2
-    // synchroniser cycles, 16 in RESET), and the write must be held until
-    // the reload has ended, which takes at least 26 cycles more.
+    // A ring write of the enables that the reload also writes, taken by the
+    // register file RELOAD_LEAD cycles into RELOAD (pwr_good, 3 cycles to
+    // RESET, 16 in RESET), and placed from the measured clock edges. RELOAD
+    // lasts at least 26 cycles, and the held write then waits for the
+    // enables to come round the master copy again, which takes it more than
+    // 26 cycles past the edge that took it. Without the hold it would be
+    // executed within 26 cycles.
     regulator_auto = 0;
     reg_write(REG_PWR_CTRL, 1);
     while (vif.pwr_off_req !== 1'b0)
       tick();
+    ring_reply_latency(latency);
+    take = -1;
+    for (int move = 0; move < 3 && take < 0; move++) begin
+      if (move > 0)
+        phase_move(1'b1);
+      for (int choice = 0; choice < 20 && take < 0; choice++) begin
+        start = ring_start_choice(choice);
+        take = ring_take_edge(start);
+        if (take >= 0 && take - RELOAD_LEAD - 16 - 3 <= core_edge + 2)
+          take = -1;
+      end
+    end
+    check(take >= 0, "no ring slot places the enables write in RELOAD");
+    good_edge = take - RELOAD_LEAD - 16 - 3;
     ring_tag = (ring_tag + 1) & 8'hFF;
     fork
-      ring_send_now(ring_frame(OP_WRITE, 0, 0, 0, master_addr(0, CFG_ENABLES), 1, ring_tag), 8);
       begin
-        wait_core(RELOAD_LEAD);
+        ring_wait_before(start);
+        ring_send_now(ring_frame(OP_WRITE, 0, 0, 0, master_addr(0, CFG_ENABLES), 1, ring_tag), 8);
+      end
+      begin
+        while (core_edge < good_edge - 1)
+          tick();
         @(negedge vif.clk_core);
         vif.pwr_good = 1'b1;
-        good_edge = core_edge + 1;
+        check_value(core_edge + 1, good_edge, "core edge that sees pwr_good rise");
       end
     join
-    ring_receive(ring_tag, 200, reply, got);
+    ring_receive_edge(ring_tag, 200, reply, got, reply_edge);
     check(got && frame_done(reply) && !frame_error(reply), "enables written during RELOAD not acknowledged");
     check(core_edge >= good_edge + 3 + 16 + 26 + 48,
           $sformatf("write during RELOAD acknowledged %0d cycles after pwr_good", core_edge - good_edge));
+    acknowledged = core_edge_past(ring_edge_at(reply_edge - latency - 1), 0.0);
+    note($sformatf("enables written during RELOAD: taken at edge %0d, pwr_good seen at %0d, acknowledged after %0d",
+                   take, good_edge, acknowledged));
+    check(acknowledged > take + 26,
+          $sformatf("enables written during RELOAD acknowledged between edges %0d and %0d after the edge that took it",
+                    acknowledged - take, core_edge_past(ring_edge_at(reply_edge - latency), 0.0) - take));
     regulator_auto = 1;
     reg_poll(REG_PWR_STATUS, 'h7, PWR_ON, 10, "sequencer reaches ON", data);
     for (int s = 0; s < 4; s++)
@@ -1590,6 +1633,7 @@ class tru_bench;
     int unsigned   data;
     slice_status_t status;
     real           gap;
+    int            meeting;
 
     // forwarding while the slices are off
     bring_up(0);
@@ -1736,8 +1780,8 @@ class tru_bench;
     reg_write(REG_LINK_CTRL, 1);
     write_post('h200);
     trigger_sweeps();
-    clear_sweep();
-    freeze_sweep();
+    clear_sweep(meeting);
+    freeze_sweep(meeting);
     check(ltx_fragments == 0, "cut message on ltx after the meeting sweeps");
   endtask
 
@@ -1747,27 +1791,46 @@ class tru_bench;
 
   // The ports cannot name the cycle in which two requests reach the hub, so
   // each case is repeated with one request moved by one cycle at a time,
-  // across the cycle in which they meet. A link message is timed from the
-  // link edge after its last beat and a ring frame from the core edge after
-  // its last byte. The crossings into the core take a fixed number of core
-  // edges from there, so the distance between the two requests at the hub
-  // moves by exactly one cycle from one attempt to the next.
+  // across the cycle in which they meet. The other request is a link message
+  // or a ring frame started at a planned edge of its own clock. Its crossing
+  // takes a fixed number of core edges from the first core edge after the
+  // link edge that writes it into the receive FIFO, or after the ring edge
+  // that raises its request. That core edge is predicted from the measured
+  // edges of the clocks, so the distance between the two requests at the hub
+  // moves by exactly one cycle per attempt at any ratio and phase.
 
-  localparam int LOCAL_LEAD = -1;
-  localparam int CLEAR_LEAD = 15;
-  localparam int FREEZE_LEAD = 19;
-  localparam int SWEEP = 4;
+  localparam int  LOCAL_LEAD   = -1;
+  localparam int  CLEAR_LEAD   = 0;
+  localparam int  FREEZE_LEAD  = 4;
+  localparam int  SWEEP        = 4;
+  localparam real SWEEP_AHEAD  = 3000.0;
+  localparam real SWEEP_MARGIN = 0.5;
+
+  // Core edge n, past or predicted from the last two edges
+  function real edge_at(longint n);
+    if (n <= core_edge)
+      return edge_time[n - 1];
+    return edge_time[core_edge - 1] + (n - core_edge) * (edge_time[core_edge - 1] - edge_time[core_edge - 2]);
+  endfunction
 
   // Index of the first core edge after a time
   function longint edge_after(real at);
-    real    period;
     longint cycle;
-    period = (edge_time[edge_time.size() - 1] - edge_time[0]) / (edge_time.size() - 1);
-    cycle = longint'((at - edge_time[0]) / period) + 1;
-    while (cycle > 1 && edge_time[0] + (cycle - 2) * period > at)
+    cycle = core_edge;
+    while (cycle > 1 && edge_at(cycle - 1) > at)
       cycle--;
-    while (edge_time[0] + (cycle - 1) * period <= at)
+    while (edge_at(cycle) <= at)
       cycle++;
+    return cycle;
+  endfunction
+
+  // First core edge after a crossing edge, or 0 where a core edge lies within
+  // the margin of it
+  function longint crossing_edge(real at);
+    longint cycle;
+    cycle = edge_after(at);
+    if (edge_at(cycle) - at < SWEEP_MARGIN || at - edge_at(cycle - 1) < SWEEP_MARGIN)
+      return 0;
     return cycle;
   endfunction
 
@@ -1784,32 +1847,61 @@ class tru_bench;
     end
   endtask
 
+  // Falling edge of clk_lnk or clk_ring, some time ahead, at which a message
+  // or frame starts, and the first core edge after the edge of the same
+  // clock at which it crosses. Where four edges in turn cross within the
+  // margin of a core edge, clk_core is held for 2 ns and the plan is made
+  // again. Near a clk_core period of 50/6 ns the ring edges keep their phase
+  // to clk_core for many microseconds, and only the hold moves them apart.
+  task crossing_plan(real last_rise, real period, real delay, real ahead, output real start, output longint base);
+    forever begin
+      start = last_rise + period * ($ceil(($realtime + ahead - last_rise) / period) + 0.5);
+      for (int step = 0; step < 4; step++) begin
+        base = crossing_edge(start + delay);
+        if (base != 0)
+          return;
+        start += period;
+      end
+      core_pause(2.0);
+    end
+  endtask
+
+  // A link message enters the receive FIFO at the link edge 8.5 periods
+  // after its first beat is driven
+  task link_plan(real ahead, output real start, output longint base);
+    crossing_plan(link_time[1], vif.lnk_period, 8.5 * vif.lnk_period, ahead, start, base);
+  endtask
+
+  // First beat driven at a planned link falling edge
+  task link_send_at(logic [63:0] message, real start, string what);
+    longint last_edge;
+    do
+      @(negedge vif.clk_lnk);
+    while ($realtime + 1.5 * vif.lnk_period < start);
+    check($realtime + vif.lnk_period - start < 0.1 && start - $realtime - vif.lnk_period < 0.1,
+          {what, ": message planned too late for its link edge"});
+    link_send_one(message, last_edge);
+  endtask
+
   // A local hit on slice 2 and a received trigger whose stamp is the local
-  // stamp plus delta. The message starts at the link edge that follows a
-  // lead time. Its last beat is sampled 75 ns later, and the link edge after
-  // that one writes it into the receive FIFO.
+  // stamp plus delta
   task trigger_meeting(int delta, int offset, output longint armed, output longint mark_time,
                        output bit originated, output bit forward_first);
     real          start;
     longint       base;
     longint       word_edge;
-    longint       beat_edge;
     longint       local_stamp;
     logic [63:0]  message;
     logic [63:0]  sent [$];
     streams_off();
     rearm();
     streams(PROBE_FULL, 0);
-    start = 12.9 + 10.0 * $ceil(($realtime + 3000.0 - 12.9) / 10.0);
-    base = edge_after(start + 85.0);
+    link_plan(SWEEP_AHEAD, start, base);
     word_edge = base + LOCAL_LEAD + offset;
     local_stamp = clock.hub(word_edge, 0);
     reg_write(master_addr(2, 0), full_word(2, word_edge) & 'hFFFF);
     message = link_message(MSG_TRIGGER, 0, OTHER_HUB, local_stamp + delta);
-    check($realtime + 10.0 < start, "meeting sweep: comparator written after the message was due");
-    while ($realtime + 11.0 < start)
-      @(negedge vif.clk_lnk);
-    link_send_one(message, beat_edge);
+    link_send_at(message, start, "meeting sweep");
     ltx_gather(100, sent);
     originated = 0;
     forward_first = sent.size() > 0 && sent[0] == message;
@@ -1824,12 +1916,10 @@ class tru_bench;
     mark_time -= local_stamp;
   endtask
 
-  // A rearm whose frame starts at a ring edge after a lead time. The last
-  // byte is sampled 375 ns later, and the core edge after that one is
-  // returned.
+  // A ring frame raises its request at the ring edge 9.5 periods after its
+  // first byte is driven
   task timed_rearm_plan(output real start, output longint base);
-    start = 38.7 + 50.0 * $ceil(($realtime + 3000.0 - 38.7) / 50.0);
-    base = edge_after(start + 375.0);
+    crossing_plan(ring_time[1], vif.ring_period, 9.5 * vif.ring_period, SWEEP_AHEAD, start, base);
   endtask
 
   task timed_rearm(real start);
@@ -1837,9 +1927,11 @@ class tru_bench;
     bit          got;
     while (ring_edge - ring_last_start < 26)
       @(negedge vif.clk_ring);
-    check($realtime + 50.0 < start, "meeting sweep: ring busy when the rearm was due");
-    while ($realtime + 51.0 < start)
+    do
       @(negedge vif.clk_ring);
+    while ($realtime + 1.5 * vif.ring_period < start);
+    check($realtime + vif.ring_period - start < 0.1 && start - $realtime - vif.ring_period < 0.1,
+          "meeting sweep: ring busy when the rearm was due");
     ring_tag = (ring_tag + 1) & 8'hFF;
     ring_send_now(ring_frame(OP_WRITE, 0, 0, 0, REG_CAP_CTRL, CAP_RUN | CAP_REARM, ring_tag), 8);
     ring_receive(ring_tag, 200, reply, got);
@@ -1849,8 +1941,9 @@ class tru_bench;
   // A rearm swept across a local trigger. A trigger before the clear arms
   // and originates a message, and the clear then takes the armed stamp. One
   // in the same cycle must do neither, and one after it arms. The sweep must
-  // show exactly one attempt of the middle kind, between the other two.
-  task clear_sweep();
+  // show exactly one attempt of the middle kind, between the other two, and
+  // returns its offset.
+  task clear_sweep(output int meeting);
     string  kinds;
     string  expected;
     int     middle;
@@ -1895,12 +1988,15 @@ class tru_bench;
       expected = {expected, i < middle ? "b" : i == middle ? "m" : "a"};
     check(middle > 0 && middle < kinds.len() - 1 && kinds == expected,
           $sformatf("clear sweep: outcomes %s, expected one meeting between triggers before and after the clear", kinds));
+    meeting = middle > 0 ? middle - SWEEP : 0;
   endtask
 
   // A rearm swept across the freeze edge of an armed window. Whatever the
   // order, the rearm must leave every slice capturing with an empty buffer,
-  // no mark, no late flag and the hub unarmed.
-  task freeze_sweep();
+  // no mark, no late flag and the hub unarmed. The ports do not show which
+  // attempt met the freeze edge, so the sweep is centred on the rearm's
+  // latency as the clear sweep found it.
+  task freeze_sweep(int meeting);
     for (int offset = -SWEEP; offset <= SWEEP; offset++) begin
       real          start;
       longint       base;
@@ -1910,7 +2006,7 @@ class tru_bench;
       rearm();
       streams(PROBE_FULL, 0);
       timed_rearm_plan(start, base);
-      freeze_edge = base + FREEZE_LEAD + offset;
+      freeze_edge = base + FREEZE_LEAD + meeting + offset;
       link_expect_forward(link_message(MSG_TRIGGER, 0, OTHER_HUB, clock.hub(freeze_edge, 0) - 'h200),
                           "trigger for the freeze sweep");
       timed_rearm(start);
@@ -1960,6 +2056,193 @@ class tru_bench;
   endtask
 
   // ==========================================================================
+  // Crossing plans
+  // ==========================================================================
+
+  // A request that crosses into clk_core is placed from the measured edge
+  // times of both clocks. A synchroniser takes exactly two edges in
+  // simulation, so the core edge that sees a crossing is known whenever no
+  // core edge lies within PLAN_MARGIN of the edge that launches it.
+
+  localparam real PLAN_MARGIN = 0.2;
+
+  // Core edge n, past or predicted from the last period
+  function real core_edge_at(longint n);
+    real period;
+    if (n <= core_edge)
+      return edge_time[n - 1];
+    period = edge_time[core_edge - 1] - edge_time[core_edge - 2];
+    return edge_time[core_edge - 1] + (n - core_edge) * period;
+  endfunction
+
+  // First core edge after a time, or -1 where a core edge lies within the margin
+  function longint core_edge_past(real at, real margin = PLAN_MARGIN);
+    longint n;
+    n = core_edge;
+    while (n > 2 && core_edge_at(n - 1) > at)
+      n--;
+    while (core_edge_at(n) <= at)
+      n++;
+    if (core_edge_at(n) - at < margin || (n > 1 && at - core_edge_at(n - 1) < margin))
+      return -1;
+    return n;
+  endfunction
+
+  // Rising edge k of clk_ring, past or predicted
+  function real ring_edge_at(longint k);
+    return ring_time[1] + (k - ring_edge) * vif.ring_period;
+  endfunction
+
+  // First ring edge after a time, or -1 where one lies within the margin
+  function longint ring_edge_past(real at);
+    longint k;
+    k = ring_edge + longint'($ceil((at - ring_time[1]) / vif.ring_period));
+    while (ring_edge_at(k) <= at)
+      k++;
+    if (ring_edge_at(k) - at < PLAN_MARGIN || at - ring_edge_at(k - 1) < PLAN_MARGIN)
+      return -1;
+    return k;
+  endfunction
+
+  // Falling ring edge number choice among those at which a new frame may
+  // start, at least 26 ring cycles after the last one
+  function real ring_start_choice(int choice);
+    longint k;
+    k = ring_edge;
+    if (k < ring_last_start + 27)
+      k = ring_last_start + 27;
+    while (ring_edge_at(k) + vif.ring_period / 2.0 < $realtime + 0.1)
+      k++;
+    return ring_edge_at(k + choice) + vif.ring_period / 2.0;
+  endfunction
+
+  // Core edge at which the register file takes a frame started at a falling
+  // ring edge: the request rises at the second ring edge after the one that
+  // takes the last byte, and the access is taken at the third core edge
+  // after that
+  function longint ring_take_edge(real start);
+    longint first;
+    first = core_edge_past(start + 9.5 * vif.ring_period);
+    return first < 0 ? -1 : first + 2;
+  endfunction
+
+  // Core edge that takes message number index of a burst whose first beat is
+  // driven at a falling link edge: the third after the link edge that writes
+  // it into the receive FIFO
+  function longint link_take_edge(real start, int index);
+    longint first;
+    first = core_edge_past(start + (8 * index + 8.5) * vif.lnk_period);
+    return first < 0 ? -1 : first + 2;
+  endfunction
+
+  // Falling link edge from which a burst's first message is taken at a given
+  // core edge, or -1 where no link edge fits
+  function real link_start_for(longint take);
+    real low;
+    real high;
+    real entry;
+    low = core_edge_at(take - 3) + PLAN_MARGIN;
+    high = core_edge_at(take - 2) - PLAN_MARGIN;
+    entry = link_time[1] + vif.lnk_period * $ceil((low - link_time[1]) / vif.lnk_period);
+    if (entry > high)
+      return -1.0;
+    return entry - 8.5 * vif.lnk_period;
+  endfunction
+
+  // Where the edges as they run cannot place a plan, clk_core or clk_lnk is
+  // held low to move its phase against the other clocks, and the plan is
+  // made again. The two holds differ in length, so that one of each also
+  // moves clk_lnk against clk_ring. Nothing may be in flight across the
+  // clock that is held.
+  task phase_move(bit core_clock);
+    if (core_clock) begin
+      vif.core_hold = 1'b1;
+      @(negedge vif.clk_core);
+      #1.3;
+      vif.core_hold = 1'b0;
+      wait_core(3);
+    end else begin
+      vif.lnk_hold = 1'b1;
+      @(negedge vif.clk_lnk);
+      #2.9;
+      vif.lnk_hold = 1'b0;
+      repeat (2) @(posedge vif.clk_lnk);
+      #0.01;
+    end
+  endtask
+
+  // Return at the falling edge before a planned one, so that the next falling
+  // edge is the planned one
+  task ring_wait_before(real start);
+    while ($realtime + vif.ring_period < start - 0.1)
+      @(negedge vif.clk_ring);
+    check(start - $realtime > 0.1 && start - $realtime < vif.ring_period + 0.1,
+          $sformatf("ring frame planned at %0.3f ns reached at %0.3f ns", start, $realtime));
+  endtask
+
+  task link_wait_before(real start);
+    while ($realtime + vif.lnk_period < start - 0.1)
+      @(negedge vif.clk_lnk);
+    check(start - $realtime > 0.1 && start - $realtime < vif.lnk_period + 0.1,
+          $sformatf("link burst planned at %0.3f ns reached at %0.3f ns", start, $realtime));
+  endtask
+
+  // Wait for the frame with a tag, and give the ring edge that took its last byte
+  task ring_receive_edge(int tag, int timeout, output logic [63:0] frame, output bit got, output longint last_edge);
+    got = 0;
+    frame = 0;
+    last_edge = -1;
+    for (int cycle = 0; cycle < timeout && !got; cycle++) begin
+      foreach (ring_frames[i])
+        if (frame_tag(ring_frames[i]) == tag) begin
+          frame = ring_frames[i];
+          ring_frames.delete(i);
+          got = 1;
+          break;
+        end
+      if (got && cycle == 0)
+        fail($sformatf("ring frame with tag %0d came back before it was awaited", tag));
+      if (got)
+        last_edge = ring_edge;
+      else begin
+        @(posedge vif.clk_ring);
+        #0.01;
+      end
+    end
+  endtask
+
+  // Ring edges from the acknowledge of an access to the last byte of its
+  // reply. A HUB_ID write is executed, and acknowledged, at the core edge
+  // after the one that takes it.
+  task ring_reply_latency(output int latency);
+    real         start;
+    longint      take;
+    longint      seen;
+    longint      last_edge;
+    logic [63:0] reply;
+    bit          got;
+    seen = -1;
+    for (int move = 0; move < 3 && seen < 0; move++) begin
+      if (move > 0)
+        phase_move(1'b1);
+      for (int choice = 0; choice < 20 && seen < 0; choice++) begin
+        start = ring_start_choice(choice);
+        take = ring_take_edge(start);
+        if (take >= 0)
+          seen = ring_edge_past(core_edge_at(take + 1));
+      end
+    end
+    check(seen >= 0, "no ring slot places the acknowledge clear of a ring edge");
+    ring_tag = (ring_tag + 1) & 8'hFF;
+    ring_wait_before(start);
+    ring_send_now(ring_frame(OP_WRITE, 0, 0, 0, REG_HUB_ID, HUB, ring_tag), 8);
+    ring_receive_edge(ring_tag, 200, reply, got, last_edge);
+    check(got && frame_done(reply) && !frame_error(reply), "HUB_ID write for the reply latency not acknowledged");
+    latency = last_edge - seen;
+    note($sformatf("ring reply: last byte %0d ring edges after the edge that sees the acknowledge", latency));
+  endtask
+
+  // ==========================================================================
   // Run: re-epoch
   // ==========================================================================
 
@@ -1989,10 +2272,14 @@ class tru_bench;
     localparam longint TIME4 = 48'h0000_0300_0000;
     localparam longint TIME5 = 48'h0000_0040_0000;
     localparam longint TIME6 = 48'h0000_0500_0000;
-    localparam int     WINDOW = 12000;
-    localparam int     BURST = 3;
-    localparam int     REEPOCH_LEAD = 30;
+    localparam int     WINDOW = 24000;
+    localparam int     BURST = REEPOCH_BURST;
     logic [63:0]   burst [$];
+    longint        burst_take [REEPOCH_ATTEMPTS][BURST];
+    longint        load_after [REEPOCH_ATTEMPTS];
+    longint        value;
+    longint        last_value;
+    longint        chained;
     logic [63:0]   corrupt [$];
     longint        edges [$];
     logic [63:0]   reply;
@@ -2168,12 +2455,14 @@ class tru_bench;
                         "trigger of the previous epoch");
     expect_armed(stamp - 5, "trigger of the previous epoch, converted");
 
-    // REEPOCH writes while armed, each sent so that it reaches the core
-    // during a burst of received triggers. The burst starts one cycle later
-    // at each write, so that over the ten writes the re-epoch meets a
-    // waiting message at every phase of the message rate (9.6 cycles). The
-    // rearm first drops the held stamp of epoch 1, which would otherwise arm
-    // at the first of them.
+    // REEPOCH writes while armed, each meeting a burst of received triggers.
+    // Each attempt is placed from the measured clock edges, so that the core
+    // takes the burst's first message a chosen number of edges after it
+    // takes the write, one edge more at each attempt and over more than a
+    // message period. The armed stamp that each re-epoch converts gives the
+    // edge at which the hub time took the written value. The rearm first
+    // drops the held stamp of epoch 1, which would otherwise arm at the
+    // first of them.
     streams_off();
     write_post(WINDOW);
     rearm();
@@ -2194,22 +2483,56 @@ class tru_bench;
     streams_off();
     hub_epoch = 0;
     armed = clock.hub(trigger_edge, segment[4]);
-    for (int attempt = 0; attempt < 10; attempt++) begin
-      longint value;
+    for (int attempt = 0; attempt < REEPOCH_ATTEMPTS; attempt++) begin
+      real    ring_start;
+      real    link_start;
+      longint take;
       int     forwards;
       int     copies;
+
+      // plan, within the next two microseconds
       value = TIME5 + attempt * 48'h1_0000;
+      ring_start = -1.0;
+      for (int move = 0; move < 12 && ring_start < 0.0; move++) begin
+        if (move > 0)
+          phase_move(move % 2 == 1);
+        for (int choice = 0; choice < 40 && ring_start < 0.0; choice++) begin
+          real start;
+          bit  placed;
+          start = ring_start_choice(choice);
+          take = ring_take_edge(start);
+          if (take < 0)
+            continue;
+          link_start = link_start_for(take + REEPOCH_FIRST + attempt);
+          placed = link_start > $realtime + vif.lnk_period;
+          for (int m = 0; m < BURST && placed; m++) begin
+            burst_take[attempt][m] = link_take_edge(link_start, m) - take;
+            placed = link_take_edge(link_start, m) >= 0;
+          end
+          if (placed)
+            ring_start = start;
+        end
+      end
+      if (ring_start < 0.0) begin
+        fail($sformatf("REEPOCH write %0d: no ring and link edges place the burst %0d edges after the write", attempt,
+                       REEPOCH_FIRST + attempt));
+        break;
+      end
+      check_value(burst_take[attempt][0], REEPOCH_FIRST + attempt, $sformatf("REEPOCH write %0d: planned distance", attempt));
+
+      // write and burst
       burst.delete();
       for (int m = 0; m < BURST; m++)
         burst.push_back(link_message(MSG_TRIGGER, hub_epoch, OTHER_HUB, armed + 100 + m));
-      while (ring_edge - ring_last_start < 26)
-        @(negedge vif.clk_ring);
       ring_tag = (ring_tag + 1) & 8'hFF;
       write_low[5] = core_edge;
       fork
-        ring_send_now(ring_frame(OP_WRITE, 0, 0, 0, REG_REEPOCH, value, ring_tag), 8);
         begin
-          wait_core(REEPOCH_LEAD + attempt);
+          ring_wait_before(ring_start);
+          ring_send_now(ring_frame(OP_WRITE, 0, 0, 0, REG_REEPOCH, value, ring_tag), 8);
+        end
+        begin
+          link_wait_before(link_start);
           link_send(burst, corrupt, edges);
         end
       join
@@ -2218,6 +2541,7 @@ class tru_bench;
       check(got && frame_done(reply) && !frame_error(reply), "REEPOCH write during a burst not acknowledged");
       hub_epoch = (hub_epoch + 1) % 4;
       segment[5] = clock.add_segment(hub_epoch);
+      last_value = value;
 
       // every trigger forwarded in order, and both re-epoch copies sent
       forwards = 0;
@@ -2238,8 +2562,21 @@ class tru_bench;
       check(forwards == BURST && copies == 2,
             $sformatf("REEPOCH write %0d during a burst: %0d of %0d triggers forwarded, %0d of 2 copies", attempt,
                       forwards, BURST, copies));
+
+      // the converted stamp times the new segment, and so the load
       reg_read48(REG_ARM_LO, armed);
+      clock.calibrate(segment[5], armed, trigger_edge);
+      load_after[attempt] = clock.edge_of(value, segment[5]) - take;
     end
+    reepoch_meeting(burst_take, load_after);
+
+    // The probes change again for the last 2,000 cycles of the window only,
+    // to keep the drain short.
+    note($sformatf("REEPOCH writes took %0d cycles", core_edge - trigger_edge));
+    check(core_edge < trigger_edge + WINDOW - 3000,
+          $sformatf("REEPOCH writes took %0d cycles of a window of %0d", core_edge - trigger_edge, WINDOW));
+    while (core_edge < trigger_edge + WINDOW - 2000)
+      tick();
     probe_segment = segment[5];
     streams_start(PROBE_RANDOM, 0);
     reg_expect(REG_EPOCH, hub_epoch, "EPOCH after REEPOCH writes while armed");
@@ -2266,16 +2603,101 @@ class tru_bench;
     check(complete, "packet not finished after a received re-epoch while draining");
     reg_expect(REG_EPOCH, (hub_epoch + 1) % 4, "EPOCH after a re-epoch received while draining");
     decode_packet(seen, records);
+    chained = clock.offset[segment[5]];
     void'(calibrate_from_packet(records, segment[5], 0));
+    check_value(clock.offset[segment[5]], chained, "hub time offset from the upload against the converted stamps");
     predict(frozen, hub_epoch, 0);
     compare_packet(seen, 1'b0, "upload across REEPOCH writes while armed and a received re-epoch");
-    check(write_low[5] <= TIME5 + 9 * 48'h1_0000 - clock.offset[segment[5]] &&
-          TIME5 + 9 * 48'h1_0000 - clock.offset[segment[5]] <= write_high[5],
+    check(write_low[5] <= last_value - clock.offset[segment[5]] &&
+          last_value - clock.offset[segment[5]] <= write_high[5],
           "hub time does not start from the last REEPOCH write");
     stamp = clock.hub(trigger_edge, segment[5]);
     check_value(armed, stamp, "armed stamp converted by a REEPOCH write");
     for (int s = 0; s < 4; s++)
       check_value(mark_stamp[s], stamp, $sformatf("slice %0d mark stamp converted by a REEPOCH write", s));
+  endtask
+
+  // REEPOCH sweep
+  // The fourteen attempts leave the hub in epoch 2, so that the window's
+  // records of epoch 0 and of the last epoch keep their epoch age in the
+  // upload.
+  localparam int REEPOCH_FIRST    = -3;
+  localparam int REEPOCH_ATTEMPTS = 14;
+  localparam int REEPOCH_BURST    = 3;
+
+  // A received message that the core takes at one distance from the REEPOCH
+  // write, and at that distance only, delays the load of the hub time by one
+  // edge, because the message is taken first. The sweep must show that
+  // distance with the distances just before and after it, where the load
+  // keeps its edge.
+
+  task reepoch_meeting(longint distance [REEPOCH_ATTEMPTS][REEPOCH_BURST], longint load_after [REEPOCH_ATTEMPTS]);
+    longint base;
+    longint low;
+    longint high;
+    longint meet;
+    bit     found;
+    string  loads;
+    base = load_after[0];
+    low = distance[0][0];
+    high = distance[0][0];
+    foreach (load_after[a]) begin
+      if (load_after[a] < base)
+        base = load_after[a];
+      foreach (distance[a][m]) begin
+        if (distance[a][m] < low)
+          low = distance[a][m];
+        if (distance[a][m] > high)
+          high = distance[a][m];
+      end
+    end
+    loads = "";
+    foreach (load_after[a])
+      loads = {loads, load_after[a] == base ? "0" : load_after[a] == base + 1 ? "1" : "?"};
+
+    // the one distance that explains every delayed load
+    found = 0;
+    for (longint d = low + 1; d < high && !found; d++) begin
+      bit fits;
+      bit seen;
+      fits = 1;
+      seen = 0;
+      foreach (load_after[a]) begin
+        bit at;
+        at = 0;
+        foreach (distance[a][m])
+          if (distance[a][m] == d)
+            at = 1;
+        seen |= at;
+        if ((load_after[a] == base + 1) != at)
+          fits = 0;
+      end
+      if (fits && seen) begin
+        found = 1;
+        meet = d;
+      end
+    end
+    note($sformatf("REEPOCH sweep: loads %s edges late at first distances %0d to %0d, meeting at distance %0d",
+                   loads, distance[0][0], distance[REEPOCH_ATTEMPTS - 1][0], found ? meet : 0));
+    foreach (load_after[a])
+      check(load_after[a] == base || load_after[a] == base + 1,
+            $sformatf("REEPOCH write %0d: hub time loaded %0d edges after the write, the others %0d or one later", a,
+                      load_after[a], base));
+    check(found, $sformatf("REEPOCH sweep: no message distance explains the delayed loads (%s)", loads));
+    if (!found)
+      return;
+
+    // a message just before and just after the meeting leaves the load on time
+    for (int side = -1; side <= 1; side += 2) begin
+      bit reached;
+      reached = 0;
+      foreach (load_after[a])
+        foreach (distance[a][m])
+          if (distance[a][m] == meet + side && load_after[a] == base)
+            reached = 1;
+      check(reached, $sformatf("REEPOCH sweep: no message %s the meeting at distance %0d",
+                               side < 0 ? "just before" : "just after", meet));
+    end
   endtask
 
   // ==========================================================================
@@ -2426,6 +2848,11 @@ class tru_bench;
     predict(frozen, 0, 1);
     drain_and_compare(20000, "upload after a power cycle");
 
+    // beat limit of the next window
+    fork
+      sparse_window();
+    join_none
+
     // Power-down once the trailer is formed. A sparse window fits the output
     // FIFO, the upload stalls until the merger has read every record, and the
     // packet then leaves whole with abort 0.
@@ -2442,7 +2869,9 @@ class tru_bench;
       logic [63:0] planned [$];
       int          owner [$];
       packet_beats(expected_records, 1'b0, planned, owner);
-      check(planned.size() < 400, $sformatf("sparse window of %0d beats does not fit the output FIFO", planned.size()));
+      check(planned.size() < SPARSE_BEATS,
+            $sformatf("sparse window of %0d beats does not fit the output FIFO", planned.size()));
+      note($sformatf("sparse window: %0d records in %0d beats", expected_records.size(), planned.size()));
     end
     ready_mode = READY_RANDOM;
     ready_permille = 0;
@@ -2471,9 +2900,158 @@ class tru_bench;
     check_value(data & 'h37, 'h30, "PWR_STATUS after vif.pwr_good fell");
   endtask
 
+  // The record count of a random window depends on where the run's clocks
+  // leave the random sequence. This task runs while the next logged streams
+  // do and holds every word before the packet could reach SPARSE_BEATS,
+  // counting a record that could be a key record as four beats.
+  localparam int SPARSE_BEATS = 400;
+
+  task sparse_window();
+    int beats;
+    int bytes [4];
+    int counted [4];
+
+    // trailer and marker
+    beats = 1 + 4;
+    for (int s = 0; s < 4; s++) begin
+      bytes[s] = 0;
+      counted[s] = 0;
+    end
+
+    while (!probe_log[0])
+      tick();
+    while (probe_log[0]) begin
+      // records logged since the last edge
+      for (int s = 0; s < 4; s++)
+        for (int i = counted[s]; i < slices[s].log.size(); i++) begin
+          int groups;
+          groups = 16;
+          if (i > 0 && !slices[s].log[i].start) begin
+            groups = 0;
+            for (int g = 0; g < 16; g++)
+              if (slices[s].log[i].word[8*g +: 8] != slices[s].log[i - 1].word[8*g +: 8])
+                groups++;
+          end
+          if (bytes[s] >= (KEY_LINES - 2) * LINE_BYTES)
+            groups = 16;
+          beats += 1 + (2 + groups + 7) / 8;
+          bytes[s] += 4 + groups;
+          counted[s] = i + 1;
+        end
+
+      // room for one more record per slice
+      if (beats + 4 * 4 >= SPARSE_BEATS)
+        for (int s = 0; s < 4; s++)
+          probe_mode[s] = PROBE_HOLD;
+      tick();
+    end
+  endtask
+
   // ==========================================================================
   // Run: resets of one domain
   // ==========================================================================
+
+  // The cycle of a forward's push into the transmit FIFO is not specified,
+  // so rst_lnk_n is asserted between the n-th and the next core edge after
+  // the message's entry, for n = 1 to 8, and at least one attempt must drop.
+  // At n = 1 the message has not crossed and is lost with the receive FIFO.
+  localparam int DROP_ATTEMPTS = 8;
+
+  task reset_forward_drops();
+    logic [63:0] message;
+    longint      last_edge;
+    int unsigned data;
+    int unsigned drops;
+    int          sent;
+    int          dropped;
+    string       leads;
+    dropped = 0;
+    leads = "";
+    reg_read(REG_LINK_ERR, data);
+    drops = data[23:16];
+    for (int lead = 1; lead <= DROP_ATTEMPTS; lead++) begin
+      message = link_message(MSG_TRIGGER, 3, OTHER_HUB, 48'h0000_0000_5000 + lead);
+      sent = ltx_messages.size();
+      link_send_one(message, last_edge);
+
+      // entry edge, then the reset between two core edges
+      @(posedge vif.clk_lnk);
+      repeat (lead) @(posedge vif.clk_core);
+      @(negedge vif.clk_core);
+      vif.rst_lnk_n = 1'b0;
+      repeat (3) @(negedge vif.clk_lnk);
+      vif.rst_lnk_n = 1'b1;
+      repeat (4) @(posedge vif.clk_lnk);
+      wait_core(4);
+
+      reg_read(REG_LINK_ERR, data);
+      check(data[23:16] <= drops + 1,
+            $sformatf("link reset %0d core edges after an entry: %0d drops counted for one forward", lead,
+                      data[23:16] - drops));
+      if (lead == 1)
+        check(data[23:16] == drops && ltx_messages.size() == sent,
+              "link reset one core edge after an entry: the message was not lost with the receive FIFO");
+      if (data[23:16] > drops) begin
+        dropped++;
+        leads = {leads, $sformatf(" %0d", lead)};
+        check(ltx_messages.size() == sent,
+              $sformatf("link reset %0d core edges after an entry: the forward was counted as dropped and sent",
+                        lead));
+      end
+      drops = data[23:16];
+    end
+    check(dropped > 0, $sformatf("no transmit drop counted in %0d link resets across a forward", DROP_ATTEMPTS));
+    note($sformatf("link resets across a forward: %0d of %0d dropped, at core edges%s", dropped, DROP_ATTEMPTS,
+                   leads));
+    ltx_next = ltx_messages.size();
+  endtask
+
+  // A LINK_DELAY write meets rst_core_n after the core has executed it,
+  // either before the node can have seen the acknowledge, when it must be
+  // executed again, or once the reply has started, when it must not. The
+  // core executes at the fourth core edge after the request rises and the
+  // node samples the acknowledge at ring edges, so the first reset is placed
+  // after the fifth core edge and before the next ring edge.
+  task core_reset_across_ack(bit after_reply, int unsigned data);
+    logic [63:0] reply;
+    bit          got;
+    longint      request_edge;
+    while (ring_edge - ring_last_start < 26)
+      @(negedge vif.clk_ring);
+    ring_tag = (ring_tag + 1) & 8'hFF;
+    ring_send_now(ring_frame(OP_WRITE, 0, 0, 0, REG_LINK_DELAY, data, ring_tag), 8);
+
+    if (after_reply) begin
+      for (int cycle = 0; cycle < 100 && vif.ring_out_valid !== 1'b1; cycle++)
+        @(posedge vif.clk_ring);
+      if (vif.ring_out_valid !== 1'b1) begin
+        fail("core reset after a reply: no reply started on ring_out");
+        return;
+      end
+    end else begin
+      // request edge, then five core edges
+      request_edge = ring_edge + 2;
+      repeat (2) @(posedge vif.clk_ring);
+      repeat (5) @(posedge vif.clk_core);
+      @(negedge vif.clk_core);
+      if (ring_edge != request_edge || ring_time[1] + vif.ring_period - $realtime < 0.5) begin
+        fail("core reset across an acknowledge: a ring edge comes before the reset");
+        return;
+      end
+    end
+    vif.rst_core_n = 1'b0;
+
+    repeat (4) @(negedge vif.clk_ring);
+    @(negedge vif.clk_core);
+    vif.rst_core_n = 1'b1;
+    ring_receive(ring_tag, 100, reply, got);
+    check(got && frame_done(reply) && !frame_error(reply),
+          $sformatf("write with a core reset across its acknowledge not answered (reply 0x%016h)", reply));
+    if (after_reply)
+      reg_expect(REG_LINK_DELAY, 0, "write whose reply had started before a core reset, executed again");
+    else
+      reg_expect(REG_LINK_DELAY, data, "write executed just before a core reset, not executed again");
+  endtask
 
   task run_resets();
     logic [63:0] messages [$];
@@ -2561,11 +3139,13 @@ class tru_bench;
       end
       check_value(forwarded_count, 1, "message in the first link cycle after reset, times forwarded");
       reg_read(REG_LINK_ERR, data);
-      check(data[23:16] >= 1, "no transmit drop counted during link reset");
       check(data[23:16] == drops_before && copies_sent == 3,
             $sformatf("re-epoch copies: %0d dropped and %0d sent, of 3", data[23:16] - drops_before, copies_sent));
     end
     reg_expect(REG_EPOCH, 1, "EPOCH after a re-epoch during link reset");
+
+    // forwards pushed while the link is in reset
+    reset_forward_drops();
 
     // core reset with a register write in flight
     ring_tag = (ring_tag + 1) & 8'hFF;
@@ -2599,6 +3179,10 @@ class tru_bench;
     check(ts >= 0 && ts <= core_edge - release_edge, $sformatf("hub time %0d after core reset", ts));
     link_expect_forward(link_message(MSG_TRIGGER, 0, OTHER_HUB, 48'h0000_0000_3000), "forwarding after core reset");
     reg_expect(REG_LINK_RETURNS, 0, "LINK_RETURNS after core reset");
+
+    // core reset across the acknowledge of a write
+    core_reset_across_ack(1'b0, 'h66);
+    core_reset_across_ack(1'b1, 'h77);
   endtask
 
   // ==========================================================================
@@ -2609,8 +3193,9 @@ class tru_bench;
   // its ring request rises, and a link event is counted three (errors) or
   // four (own messages) core edges after it enters the receive FIFO. Both
   // are placed from predicted edge times, so each meeting is made in one
-  // attempt. Where an edge falls within the margin of a crossing, a clock is
-  // held for a few nanoseconds to move its phase and the plan is made again.
+  // attempt. Where an edge falls within the margin of a crossing, clk_core
+  // or clk_lnk is held once, for the time that moves the crossing to the
+  // middle of its period, while the ring frame goes out.
 
   localparam real EDGE_MARGIN   = 0.5;
   localparam int  CLEAR_EDGE    = 5;
@@ -2648,12 +3233,15 @@ class tru_bench;
     return n;
   endfunction
 
+  // Link edge at or after a time, predicted from the last one
+  function real link_edge_from(real at);
+    return link_time[1] + vif.lnk_period * $ceil((at - link_time[1]) / vif.lnk_period);
+  endfunction
+
   // First link edge inside a window, or -1
   function real link_edge_between(real low, real high);
-    real period;
     real at;
-    period = link_time[1] - link_time[0];
-    at = link_time[1] + period * $ceil((low + EDGE_MARGIN - link_time[1]) / period);
+    at = link_edge_from(low + EDGE_MARGIN);
     return at <= high - EDGE_MARGIN ? at : -1.0;
   endfunction
 
@@ -2674,13 +3262,48 @@ class tru_bench;
     #0.01;
   endtask
 
+  // Each hold is sized from the prediction and made while the frame goes
+  // out. A fixed hold before a later ring slot can leave the phase where it
+  // was (2.5 ns and 50 ns cancel at a core period near 7.92 ns).
+  task core_place(real at);
+    real period;
+    real phase;
+    if (core_edge_after(at) >= 0)
+      return;
+    period = core_time(core_edge) - core_time(core_edge - 1);
+    phase = at - core_time(next_core_edge(at) - 1);
+    core_pause(phase < period / 2.0 ? phase + period / 2.0 : phase - period / 2.0);
+  endtask
+
+  task link_place(real low, real high);
+    real middle;
+    if (link_edge_between(low, high) >= 0.0)
+      return;
+    middle = (low + high) / 2.0;
+    link_pause(middle - link_edge_from(middle) + vif.lnk_period);
+  endtask
+
+  // A ring request clear of the core edges, and a link edge inside the core
+  // period that starts a number of edges after the request's first edge.
+  // Either is -1 where no phase places it.
+  task place_meeting(real request, int after, output longint first_edge, output real link_edge);
+    core_place(request);
+    first_edge = core_edge_after(request);
+    link_edge = -1.0;
+    if (first_edge < 0)
+      return;
+    link_place(core_time(first_edge + after), core_time(first_edge + after + 1));
+    link_edge = link_edge_between(core_time(first_edge + after), core_time(first_edge + after + 1));
+  endtask
+
   // Ring edge at which a frame may start, and the time at which the request
-  // of a frame started there rises
+  // of a frame started there rises. The last byte is taken 7.5 ring periods
+  // after the first is driven, and the request rises two edges later.
   task ring_slot(output real request);
     while (ring_edge - ring_last_start < 26)
       @(negedge vif.clk_ring);
     @(negedge vif.clk_ring);
-    request = $realtime + 9.5 * (ring_time[1] - ring_time[0]);
+    request = $realtime + 9.5 * vif.ring_period;
   endtask
 
   // Frame from the ring edge that the caller waited for
@@ -2703,7 +3326,7 @@ class tru_bench;
     logic [63:0] messages [$];
     logic [63:0] corrupt [$];
     longint      edges [$];
-    period = link_time[1] - link_time[0];
+    period = vif.lnk_period;
     first = entry - period * (beats < 8 ? beats + 1.5 : 8.5);
     do
       @(negedge vif.clk_lnk);
@@ -2756,7 +3379,6 @@ class tru_bench;
     real         request;
     real         entry;
     longint      first_edge;
-    longint      count_edge;
     logic [63:0] message;
     logic [63:0] reply;
     int          beats;
@@ -2765,31 +3387,22 @@ class tru_bench;
     message = event_message(field, beats);
     count_after = field == LINK_RETURNED ? RETURN_EDGE : ERROR_EDGE;
     link_settle();
-    entry = -1.0;
-    for (int attempt = 0; attempt < 8 && entry < 0.0; attempt++) begin
-      ring_slot(request);
-      first_edge = core_edge_after(request);
-      if (first_edge < 0) begin
-        core_pause(2.5);
-        continue;
-      end
-      count_edge = first_edge + CLEAR_EDGE - 1 + offset;
-      entry = link_edge_between(core_time(count_edge - count_after), core_time(count_edge - count_after + 1));
-      if (entry < 0.0)
-        link_pause(4.0);
-    end
-    if (entry < 0.0) begin
-      fail({what, ": no clock phase places the meeting"});
-      return;
-    end
+    ring_slot(request);
     ring_tag = (ring_tag + 1) & 8'hFF;
     fork
       ring_bytes(ring_frame(OP_WRITE, 0, 0, 0, addr, data, ring_tag));
-      link_send_entering(message, beats, entry);
+      begin
+        place_meeting(request, CLEAR_EDGE - 1 + offset - count_after, first_edge, entry);
+        if (entry >= 0.0)
+          link_send_entering(message, beats, entry);
+      end
     join
     ring_receive(ring_tag, 100, reply, got);
     check(got && frame_done(reply) && !frame_error(reply), {what, ": write not acknowledged"});
-    if (offset < 0) begin
+    if (entry < 0.0) begin
+      fail({what, ": no clock phase places the meeting"});
+      counters.write(addr, data);
+    end else if (offset < 0) begin
       counters.add(field);
       counters.write(addr, data);
     end else begin
@@ -2866,7 +3479,7 @@ class tru_bench;
     for (int m = 0; m < messages_sent; m++)
       messages.push_back(link_message(MSG_TRIGGER, 0, HUB, 48'h0000_0000_0C00 + m));
     link_settle();
-    gap = messages_per_edge * 8.0 * (link_time[1] - link_time[0]) - core_period;
+    gap = messages_per_edge * 8.0 * vif.lnk_period - (core_time(core_edge) - core_time(core_edge - 1));
     vif.core_hold = 1'b1;
     @(negedge vif.clk_core);
     sending = 1'b1;
@@ -2940,33 +3553,30 @@ class tru_bench;
     logic [63:0] reply;
     bit          got;
     link_settle();
-    first_edge = -1;
-    for (int attempt = 0; attempt < 8 && first_edge < 0; attempt++) begin
-      ring_slot(request);
-      first_edge = core_edge_after(request);
-      if (first_edge < 0)
-        core_pause(2.5);
-    end
-    if (first_edge < 0) begin
-      fail({what, ": no clock phase places the meeting"});
-      return;
-    end
+    ring_slot(request);
     ring_tag = (ring_tag + 1) & 8'hFF;
     fork
       ring_bytes(ring_frame(OP_WRITE, 0, 0, 0, REG_LINK_ERR, 32'h0100_0000, ring_tag));
       begin
-        while (core_edge < first_edge + stop_after - 1)
-          tick();
-        vif.core_hold = 1'b1;
-        @(negedge vif.clk_core);
-        overflow_burst();
-        vif.core_hold = 1'b0;
+        core_place(request);
+        first_edge = core_edge_after(request);
+        if (first_edge >= 0) begin
+          while (core_edge < first_edge + stop_after - 1)
+            tick();
+          vif.core_hold = 1'b1;
+          @(negedge vif.clk_core);
+          overflow_burst();
+          vif.core_hold = 1'b0;
+        end
       end
     join
     ring_receive(ring_tag, 100, reply, got);
     check(got && frame_done(reply) && !frame_error(reply), {what, ": write not acknowledged"});
     set_edge = first_edge + stop_after - 1 + OVERFLOW_EDGE;
-    if (set_edge < first_edge + CLEAR_EDGE - 1) begin
+    if (first_edge < 0) begin
+      fail({what, ": no clock phase places the meeting"});
+      counters.write(REG_LINK_ERR, 32'h0100_0000);
+    end else if (set_edge < first_edge + CLEAR_EDGE - 1) begin
       counters.add(LINK_OVERFLOW);
       counters.write(REG_LINK_ERR, 32'h0100_0000);
     end else begin
@@ -2990,7 +3600,7 @@ class tru_bench;
     for (int lead = 1; lead <= 6; lead++) begin
       link_settle();
       link_send_one(link_message(MSG_TRIGGER, 0, OTHER_HUB, 48'h0000_0000_0D00 + lead), last_edge);
-      entry_edge = next_core_edge(link_time[1] + (link_time[1] - link_time[0]));
+      entry_edge = next_core_edge(link_time[1] + vif.lnk_period);
       while (core_edge < entry_edge + lead - 1)
         tick();
       #((core_time(core_edge) + core_time(core_edge + 1)) / 2.0 - $realtime);
@@ -3023,36 +3633,26 @@ class tru_bench;
     longint      first_edge;
     logic [63:0] reply;
     bit          got;
-    release_time = -1.0;
-    for (int attempt = 0; attempt < 8 && release_time < 0.0; attempt++) begin
-      ring_slot(request);
-      first_edge = core_edge_after(request);
-      if (first_edge < 0) begin
-        core_pause(2.5);
-        continue;
-      end
-      release_time = link_edge_between(core_time(first_edge + after - 2), core_time(first_edge + after - 1));
-      if (release_time < 0.0)
-        link_pause(4.0);
-    end
-    if (release_time < 0.0) begin
-      fail({what, ": no clock phase places the meeting"});
-      return;
-    end
+    ring_slot(request);
     ring_tag = (ring_tag + 1) & 8'hFF;
-    period = link_time[1] - link_time[0];
+    period = vif.lnk_period;
     fork
       ring_bytes(ring_frame(OP_WRITE, 0, 0, 0, addr, data, ring_tag));
       begin
-        do
-          @(negedge vif.clk_lnk);
-        while ($realtime < release_time - 1.5 * period - 0.1);
-        check($realtime < release_time - 1.5 * period + 0.1, {what, ": link reset release planned too late"});
+        place_meeting(request, after - 2, first_edge, release_time);
+        if (release_time >= 0.0) begin
+          do
+            @(negedge vif.clk_lnk);
+          while ($realtime < release_time - 1.5 * period - 0.1);
+          check($realtime < release_time - 1.5 * period + 0.1, {what, ": link reset release planned too late"});
+        end
         vif.rst_lnk_n = 1'b1;
       end
     join
     ring_receive(ring_tag, 100, reply, got);
     check(got && frame_done(reply) && !frame_error(reply), {what, ": write not acknowledged"});
+    if (release_time < 0.0)
+      fail({what, ": no clock phase places the meeting"});
     counters.write(addr, data);
     expect_counters(what);
   endtask
@@ -3517,7 +4117,7 @@ class tru_bench;
 
   task watchdog();
     real limit;
-    limit = test_name inside {"quiet", "bist", "power", "link"} ? 1500.0 : 800.0;
+    limit = test_name inside {"quiet", "bist", "power", "link", "random"} ? 1500.0 : 800.0;
     #(limit * 1000.0);
     fail($sformatf("watchdog: %s still running after %0.0f us", test_name, limit));
     finish_bench();

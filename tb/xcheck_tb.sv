@@ -76,9 +76,51 @@ module xcheck_tb;
   // Clocks
   // ==========================================================================
 
-  always #4.1665 clk_core = ~clk_core;
-  always #5.0    clk_lnk = ~clk_lnk;
-  always #25.0   clk_ring = ~clk_ring;
+  // clk_core runs at +period_ns. clk_lnk and clk_ring run free at their
+  // stated periods with a frequency offset (+lnk_ppm, +ring_ppm) and a first
+  // edge (+lnk_phase_ns, +ring_phase_ns) of their own, each edge placed from
+  // the clock's start so that the offset holds over the whole run.
+  real core_period;
+  real lnk_period;
+  real ring_period;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 8.333;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    real    ppm;
+    real    start;
+    longint half;
+    if (!$value$plusargs("lnk_ppm=%f", ppm))
+      ppm = 250.0;
+    if (!$value$plusargs("lnk_phase_ns=%f", start))
+      start = 0.0;
+    lnk_period = 10.0 * (1.0 + ppm * 1.0e-6);
+    half = 0;
+    forever begin
+      half++;
+      #(start + half * lnk_period / 2.0 - $realtime) clk_lnk = ~clk_lnk;
+    end
+  end
+
+  initial begin
+    real    ppm;
+    real    start;
+    longint half;
+    if (!$value$plusargs("ring_ppm=%f", ppm))
+      ppm = -350.0;
+    if (!$value$plusargs("ring_phase_ns=%f", start))
+      start = 0.0;
+    ring_period = 50.0 * (1.0 + ppm * 1.0e-6);
+    half = 0;
+    forever begin
+      half++;
+      #(start + half * ring_period / 2.0 - $realtime) clk_ring = ~clk_ring;
+    end
+  end
 
   // ==========================================================================
   // Output checks
