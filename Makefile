@@ -16,7 +16,7 @@ BUILD := build
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-slice place-slice synth-top place-top place route-slice final-slice \
-        final-top final-eco flow-timing flow-timing-selftest handoff handoff-slice handoff-check handoff-selftest signoff-slice signoff model bench bench-run bench-periods bench-sweep \
+        final-top final-eco flow-timing flow-timing-selftest handoff handoff-slice handoff-check handoff-selftest signoff-slice signoff model bench bench-run bench-periods bench-sweep bench-faults \
         ci-flow equivalence-slice check-floorplan \
         check-floorplan-selftest FORCE
 
@@ -325,6 +325,12 @@ bench-periods:
 	  done; \
 	done; \
 	test $$status -eq 0
+
+# Each faulty RTL copy of tests/faults/bench fails the run that its header
+# names; ECO 2's copies need make eco-sources ECO=eco2 first
+bench-faults:
+	$(MAKE) --no-print-directory eco-sources ECO=eco2
+	bash tb/faults.sh --jobs 3 $(BUILD)/bench/faults
 
 # Every run in SWEEP_COUNT clock settings (core period, link and ring offsets
 # and phases) drawn from SWEEP_SEED

@@ -1,0 +1,129 @@
+#!/bin/bash
+# ============================================================================
+# faults.sh: bench runs on faulty RTL copies
+# ============================================================================
+#
+# Usage: tb/faults.sh [--jobs J] BUILD_DIR [PATCH...]
+# Each patch of tests/faults/bench (or each one named) breaks one rule of the
+# RTL, and its header names the design description, the run, the clk_core
+# period, further plusargs and a part of the BENCH FAIL line that the run
+# must print. The patch is applied to a copy of the design's RTL, and the run
+# must fail with that line; the same run on the unchanged RTL must pass.
+
+set -e
+jobs=3
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --jobs) jobs=$2; shift 2 ;;
+    -*)     echo "faults.sh: unknown option $1" >&2; exit 2 ;;
+    *)      break ;;
+  esac
+done
+test $# -ge 1 || { echo "usage: tb/faults.sh [--jobs J] BUILD_DIR [PATCH...]" >&2; exit 2; }
+root=$(cd "$(dirname "$0")/.." && pwd)
+mkdir -p "$1"
+build=$(cd "$1" && pwd)
+shift
+if [ $# -eq 0 ]; then
+  set -- "$root"/tests/faults/bench/*.patch
+fi
+test -f "$1" || { echo "faults.sh: no fault patch found" >&2; exit 2; }
+
+field() {
+  sed -n "s/^# $2: *//p" "$1" | head -n 1
+}
+
+# Copy of a design's sources with a patch, and its bench built
+build_copy() {
+  design=$1
+  patch=$2
+  copy=$3
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  python3 - "$root" "$root/$design" "$copy" > "$copy/bench.f" <<'PY'
+import json, os, shutil, sys
+root, design_file, copy = sys.argv[1:]
+design = json.load(open(design_file))
+for name in design["bench"]["files"] + design["files"]:
+    parts = name.split("/")
+    for top in ("rtl", "tb"):
+        if top in parts:
+            local = "/".join(parts[parts.index(top):])
+            break
+    else:
+        sys.exit("faults.sh: %s is outside rtl/ and tb/" % name)
+    os.makedirs(os.path.dirname(os.path.join(copy, local)), exist_ok=True)
+    shutil.copy(os.path.join(root, name), os.path.join(copy, local))
+    print(os.path.join(copy, local))
+PY
+  if [ -n "$patch" ]; then
+    patch -p1 -d "$copy" --fuzz=0 --batch --no-backup-if-mismatch --reject-file=- < "$patch" \
+      > "$copy/patch.log" 2>&1 || { cat "$copy/patch.log"; return 1; }
+  fi
+  sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+  cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+  printf '%s\n' "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" >> "$copy/bench.f"
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
+    --top-module tru_tb -f "$copy/bench.f" -Mdir "$copy/obj" -o bench -j 2 > "$copy/build.log" 2>&1 ||
+    { tail -n 20 "$copy/build.log"; return 1; }
+}
+
+# One fault: the unchanged RTL passes the run, the faulty copy fails it
+one_fault() {
+  patch=$1
+  name=$(basename "$patch" .patch)
+  design=$(field "$patch" design)
+  run=$(field "$patch" run)
+  period=$(field "$patch" period)
+  plusargs=$(field "$patch" plusargs)
+  expect=$(field "$patch" expect)
+  out="$build/$name"
+  mkdir -p "$out"
+  if [ -z "$design" ] || [ -z "$run" ] || [ -z "$period" ] || [ -z "$expect" ]; then
+    echo "FAULT ERROR $name: header lacks design, run, period or expect"
+    return 0
+  fi
+  base="$build/base_$(basename "$design" .json)"
+  if ! build_copy "$design" "$patch" "$out/copy" > "$out/build.txt" 2>&1; then
+    echo "FAULT ERROR $name: the faulty copy does not build or the patch does not apply"
+    return 0
+  fi
+  (cd "$root" && "$base/obj/bench" $run $plusargs +period_ns=$period) > "$out/good.log" 2>&1 || true
+  (cd "$root" && "$out/copy/obj/bench" $run $plusargs +period_ns=$period) > "$out/fault.log" 2>&1 || true
+  good=$(grep -v '^- ' "$out/good.log" | tail -n 1)
+  if [ "$good" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$out/good.log"; then
+    echo "FAULT ERROR $name: $run fails on the unchanged RTL: $(grep -m 1 'BENCH FAIL' "$out/good.log")"
+  elif grep "BENCH FAIL" "$out/fault.log" | grep -qF -- "$expect"; then
+    echo "fault seen $name: $(grep "BENCH FAIL" "$out/fault.log" | grep -F -m 1 -- "$expect" | cut -c 1-150)"
+  else
+    echo "FAULT MISSED $name: $run did not print the expected failure '$expect'"
+  fi
+  rm -rf "$out/copy/obj"
+}
+
+# Unchanged builds of each design named
+for design in $(for patch in "$@"; do field "$patch" design; done | sort -u); do
+  base="$build/base_$(basename "$design" .json)"
+  test -f "$root/$design" || { echo "faults.sh: no design description $design" >&2; exit 2; }
+  build_copy "$design" "" "$base" || exit 2
+done
+
+start=$(date +%s)
+export root build
+for patch in "$@"; do
+  echo "$patch"
+done > "$build/list.txt"
+: > "$build/results.txt"
+while read -r patch; do
+  one_fault "$patch" >> "$build/results.txt" &
+  while [ "$(jobs -r | wc -l)" -ge "$jobs" ]; do
+    sleep 1
+  done
+done < "$build/list.txt"
+wait
+sort "$build/results.txt"
+total=$(wc -l < "$build/list.txt")
+seen=$(grep -c '^fault seen' "$build/results.txt" || true)
+printf 'bench faults: %d of %d seen, %d s\n' "$seen" "$total" "$(( $(date +%s) - start ))"
+test "$seen" -eq "$total"
