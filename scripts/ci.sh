@@ -25,7 +25,7 @@ step() {
         echo "--- ${name}: FAIL ($((SECONDS - start)) s), last lines of ${log}:"
         tail -n 25 "$log"
     fi
-    grep -E '^(SIGNOFF|BENCH|FIGURE)|^ *(FAIL|fail)' "$log" | tail -n 15 || true
+    grep -E '^(SIGNOFF|BENCH|FIGURE)|^ *(FAIL|fail)|^bench |^sweep |^fault |^FAULT ' "$log" | tail -n 15 || true
 }
 
 # ------------------------------------------------------------------------------
@@ -39,6 +39,15 @@ step top_bench   signoff run signoff/tru_top.toml   -j 8 --only lock,design,benc
 # ------------------------------------------------------------------------------
 step eco2_sources make eco-sources ECO=eco2
 step eco2_bench   signoff run signoff/tru_top_eco2.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_eco2
+
+# ------------------------------------------------------------------------------
+# Bench at the 7.5 ns grade, at drawn clock settings and on faulty RTL copies
+# ------------------------------------------------------------------------------
+step bench_7_5      make bench-run PERIOD=7.5
+step eco2_bench_7_5 make bench-run PERIOD=7.5 BENCH_DESIGN=designs/tru_top_eco2.json
+step bench_sweep    make bench-sweep SWEEP_JOBS=4
+step eco2_sweep     make bench-sweep SWEEP_JOBS=4 BENCH_DESIGN=designs/tru_top_eco2.json
+step bench_faults   make bench-faults
 
 # ------------------------------------------------------------------------------
 # Flow through global placement of the slice, then equivalence
