@@ -3,23 +3,26 @@
 # faults.sh: bench runs on faulty RTL copies
 # ============================================================================
 #
-# Usage: tb/faults.sh [--jobs J] BUILD_DIR [PATCH...]
+# Usage: tb/faults.sh [--verilator] [--jobs J] BUILD_DIR [PATCH...]
 # Each patch of tests/faults/bench (or each one named) breaks one rule of the
 # RTL, and its header names the design description, the run, the clk_core
 # period, further plusargs and a part of the BENCH FAIL line that the run
 # must print. The patch is applied to a copy of the design's RTL, and the run
-# must fail with that line; the same run on the unchanged RTL must pass.
+# must fail with that line in the project's simulator (in a Verilator build
+# with --verilator); the same run on the unchanged RTL must pass.
 
 set -e
+mode=simulator
 jobs=3
 while [ $# -gt 0 ]; do
   case "$1" in
+    --verilator) mode=verilator; shift ;;
     --jobs) jobs=$2; shift 2 ;;
     -*)     echo "faults.sh: unknown option $1" >&2; exit 2 ;;
     *)      break ;;
   esac
 done
-test $# -ge 1 || { echo "usage: tb/faults.sh [--jobs J] BUILD_DIR [PATCH...]" >&2; exit 2; }
+test $# -ge 1 || { echo "usage: tb/faults.sh [--verilator] [--jobs J] BUILD_DIR [PATCH...]" >&2; exit 2; }
 root=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "$1"
 build=$(cd "$1" && pwd)
@@ -44,22 +47,31 @@ build_copy() {
 import json, os, shutil, sys
 root, design_file, copy = sys.argv[1:]
 design = json.load(open(design_file))
-for name in design["bench"]["files"] + design["files"]:
-    parts = name.split("/")
-    for top in ("rtl", "tb"):
-        if top in parts:
-            local = "/".join(parts[parts.index(top):])
-            break
+for key, names in (("bench", design["bench"]["files"]), ("rtl", design["files"])):
+    copied = []
+    for name in names:
+        parts = name.split("/")
+        for top in ("rtl", "tb"):
+            if top in parts:
+                local = "/".join(parts[parts.index(top):])
+                break
+        else:
+            sys.exit("faults.sh: %s is outside rtl/ and tb/" % name)
+        os.makedirs(os.path.dirname(os.path.join(copy, local)), exist_ok=True)
+        shutil.copy(os.path.join(root, name), os.path.join(copy, local))
+        copied.append(os.path.join(copy, local))
+        print(os.path.join(copy, local))
+    if key == "bench":
+        design["bench"]["files"] = copied
     else:
-        sys.exit("faults.sh: %s is outside rtl/ and tb/" % name)
-    os.makedirs(os.path.dirname(os.path.join(copy, local)), exist_ok=True)
-    shutil.copy(os.path.join(root, name), os.path.join(copy, local))
-    print(os.path.join(copy, local))
+        design["files"] = copied
+json.dump(design, open(os.path.join(copy, "design.json"), "w"), indent=1)
 PY
   if [ -n "$patch" ]; then
     patch -p1 -d "$copy" --fuzz=0 --batch --no-backup-if-mismatch --reject-file=- < "$patch" \
       > "$copy/patch.log" 2>&1 || { cat "$copy/patch.log"; return 1; }
   fi
+  test "$mode" = verilator || return 0
   sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
   cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
   printf '%s\n' "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
@@ -89,8 +101,15 @@ one_fault() {
     echo "FAULT ERROR $name: the faulty copy does not build or the patch does not apply"
     return 0
   fi
-  (cd "$root" && "$base/obj/bench" $run $plusargs +period_ns=$period) > "$out/good.log" 2>&1 || true
-  (cd "$root" && "$out/copy/obj/bench" $run $plusargs +period_ns=$period) > "$out/fault.log" 2>&1 || true
+  if [ "$mode" = verilator ]; then
+    (cd "$root" && "$base/obj/bench" $run $plusargs +period_ns=$period) > "$out/good.log" 2>&1 || true
+    (cd "$root" && "$out/copy/obj/bench" $run $plusargs +period_ns=$period) > "$out/fault.log" 2>&1 || true
+  else
+    "$root/tools/sim.sh" "$out/sim_good" 1 "$period" "$base/design.json" $run $plusargs \
+      > "$out/good.log" 2> "$out/good.err" || true
+    "$root/tools/sim.sh" "$out/sim_fault" 1 "$period" "$out/copy/design.json" $run $plusargs \
+      > "$out/fault.log" 2> "$out/fault.err" || true
+  fi
   good=$(grep -v '^- ' "$out/good.log" | tail -n 1)
   if [ "$good" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$out/good.log"; then
     echo "FAULT ERROR $name: $run fails on the unchanged RTL: $(grep -m 1 'BENCH FAIL' "$out/good.log")"
@@ -110,7 +129,7 @@ for design in $(for patch in "$@"; do field "$patch" design; done | sort -u); do
 done
 
 start=$(date +%s)
-export root build
+export root build mode
 for patch in "$@"; do
   echo "$patch"
 done > "$build/list.txt"

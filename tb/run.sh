@@ -3,23 +3,25 @@
 # run.sh: build the top testbench and run every entry
 # ============================================================================
 #
-# Usage: tb/run.sh [--simulator] [--period NS] [--design FILE] [--plusargs ARGS]
+# Usage: tb/run.sh [--verilator] [--period NS] [--design FILE] [--plusargs ARGS]
 #                  [BUILD_DIR]
-# Builds the testbench in Verilator and runs each plusargs entry of the design
-# description (designs/tru_top.json unless --design names another), or hands
-# each run to tools/sim.sh with --simulator. clk_core runs at the period given
-# by --period, else at the first clock's period_ns of the design description.
-# --plusargs adds arguments to every run (+lnk_ppm=..., for example). A run
-# passes when its last line is BENCH PASS.
+# Runs each plusargs entry of the design description (designs/tru_top.json
+# unless --design names another) in the project's simulator through
+# tools/sim.sh, or with --verilator in a Verilator build as the sign-off
+# command makes it. clk_core runs at the period given by --period, else at the
+# first clock's period_ns of the design description. --plusargs adds
+# arguments to every run (+lnk_ppm=..., for example). A run passes when the
+# last line of its output is BENCH PASS; the simulator's messages go to a
+# file of their own.
 
 set -e
-mode=verilator
+mode=simulator
 period=
 design=designs/tru_top.json
 extra=
 while [ $# -gt 0 ]; do
   case "$1" in
-    --simulator) mode=simulator; shift ;;
+    --verilator) mode=verilator; shift ;;
     --period)    period=$2; shift 2 ;;
     --design)    design=$2; shift 2 ;;
     --plusargs)  extra=$2; shift 2 ;;
@@ -66,7 +68,7 @@ PY
 fi
 
 # Runs
-echo "core period $period ns, design $design${extra:+, plusargs $extra}"
+echo "core period $period ns, design $design, $mode${extra:+, plusargs $extra}"
 failed=0
 total_start=$(date +%s.%N)
 while read -r entry; do
@@ -76,7 +78,8 @@ while read -r entry; do
     (cd "$root" && "$build/obj/bench" $entry $extra +period_ns=$period) > "$build/$name.log" 2>&1 || true
   else
     seed=$(echo "$entry" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p')
-    "$root/tools/sim.sh" "$build/sim" "${seed:-1}" "$period" "$design" $entry $extra > "$build/$name.log" 2>&1 || true
+    "$root/tools/sim.sh" "$build/sim_$name" "${seed:-1}" "$period" "$design" $entry $extra \
+      > "$build/$name.log" 2> "$build/$name.err" || true
   fi
   end=$(date +%s.%N)
   # Verilator prints its own run report after $finish, so its lines are skipped.

@@ -3,9 +3,10 @@
 # sweep.sh: every bench run at many clock ratios and phases
 # ============================================================================
 #
-# Usage: tb/sweep.sh [--design FILE] [--count N] [--seed S] [--jobs J] BUILD_DIR
-# Builds the testbench as tb/run.sh does (into BUILD_DIR/build), then runs
-# each plusargs entry of the design description in N clock settings drawn
+# Usage: tb/sweep.sh [--verilator] [--design FILE] [--count N] [--seed S] [--jobs J]
+#                    BUILD_DIR
+# Runs each plusargs entry of the design description in the project's
+# simulator (in a Verilator build with --verilator) in N clock settings drawn
 # from seed S: clk_core at 8.333 ns, 7.5 ns or a period between them, clk_lnk
 # and clk_ring within 500 ppm of their stated periods, and their first edges
 # anywhere in one period. Every run must pass in every setting. The settings
@@ -13,12 +14,14 @@
 # BUILD_DIR/failed.txt, so that a failure can be repeated.
 
 set -e
+mode=simulator
 design=designs/tru_top.json
 count=24
 seed=1
 jobs=8
 while [ $# -gt 0 ]; do
   case "$1" in
+    --verilator) mode=verilator; shift ;;
     --design) design=$2; shift 2 ;;
     --count)  count=$2; shift 2 ;;
     --seed)   seed=$2; shift 2 ;;
@@ -27,25 +30,27 @@ while [ $# -gt 0 ]; do
     *)        break ;;
   esac
 done
-test $# -eq 1 || { echo "usage: tb/sweep.sh [--design FILE] [--count N] [--seed S] [--jobs J] BUILD_DIR" >&2; exit 2; }
+test $# -eq 1 || { echo "usage: tb/sweep.sh [--verilator] [--design FILE] [--count N] [--seed S] [--jobs J] BUILD_DIR" >&2; exit 2; }
 root=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "$1"
 build=$(cd "$1" && pwd)
 
-python3 - "$root" "$root/$design" > "$build/bench.f" <<'PY'
+if [ "$mode" = verilator ]; then
+  python3 - "$root" "$root/$design" > "$build/bench.f" <<'PY'
 import json, sys
 root = sys.argv[1]
 design = json.load(open(sys.argv[2]))
 for name in design["bench"]["files"] + design["files"]:
     print(root + "/" + name)
 PY
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-printf '%s\n' "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" >> "$build/bench.f"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
-  --top-module tru_tb -f "$build/bench.f" -Mdir "$build/obj" -o bench -j 4 > "$build/build.log" 2>&1 ||
-  { tail -n 20 "$build/build.log"; exit 2; }
+  sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+  cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+  printf '%s\n' "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" >> "$build/bench.f"
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
+    --top-module tru_tb -f "$build/bench.f" -Mdir "$build/obj" -o bench -j 4 > "$build/build.log" 2>&1 ||
+    { tail -n 20 "$build/build.log"; exit 2; }
+fi
 
 # Settings: number, core period, link ppm, ring ppm, link phase, ring phase
 python3 - "$count" "$seed" > "$build/settings.txt" <<'PY'
@@ -68,7 +73,13 @@ PY
 while read -r number period lppm rppm lphase rphase; do
   while read -r entry; do
     name=$(echo "$entry" | tr -d '+' | tr ' =' ',=')
-    echo "cd $root && $build/obj/bench $entry +lnk_ppm=$lppm +ring_ppm=$rppm +lnk_phase_ns=$lphase +ring_phase_ns=$rphase +period_ns=$period > $build/$number.$name.log 2>&1" >> "$build/commands.txt"
+    clocks="+lnk_ppm=$lppm +ring_ppm=$rppm +lnk_phase_ns=$lphase +ring_phase_ns=$rphase"
+    log=$build/$number.$name.log
+    if [ "$mode" = verilator ]; then
+      echo "cd $root && $build/obj/bench $entry $clocks +period_ns=$period > $log 2>&1"
+    else
+      echo "$root/tools/sim.sh $build/sim/$number.$name 1 $period $design $entry $clocks > $log 2> $log.err"
+    fi >> "$build/commands.txt"
   done < "$build/runs.txt"
 done < "$build/settings.txt"
 start=$(date +%s)
@@ -79,7 +90,7 @@ tr '\n' '\0' < "$build/commands.txt" | xargs -0 -P "$jobs" -I{} sh -c '{} || tru
 runs=0
 failed=0
 while read -r command; do
-  log=$(echo "$command" | sed 's/.*> \([^ ]*\) 2>&1$/\1/')
+  log=$(echo "$command" | sed 's/.*> \([^ ]*\) 2>.*$/\1/')
   runs=$((runs + 1))
   last=$(grep -v '^- ' "$log" 2>/dev/null | tail -n 1)
   if [ "$last" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log"; then
