@@ -2263,6 +2263,14 @@ class tru_bench;
     end
   endtask
 
+  // REEPOCH sweep
+  // The fourteen attempts leave the hub in epoch 2, so that the window's
+  // records of epoch 0 and of the last epoch keep their epoch age in the
+  // upload.
+  localparam int REEPOCH_FIRST    = -3;
+  localparam int REEPOCH_ATTEMPTS = 14;
+  localparam int REEPOCH_BURST    = 3;
+
   task run_reepoch();
     localparam int     POST = 300;
     localparam int     DELAY = 100;
@@ -2617,14 +2625,6 @@ class tru_bench;
       check_value(mark_stamp[s], stamp, $sformatf("slice %0d mark stamp converted by a REEPOCH write", s));
   endtask
 
-  // REEPOCH sweep
-  // The fourteen attempts leave the hub in epoch 2, so that the window's
-  // records of epoch 0 and of the last epoch keep their epoch age in the
-  // upload.
-  localparam int REEPOCH_FIRST    = -3;
-  localparam int REEPOCH_ATTEMPTS = 14;
-  localparam int REEPOCH_BURST    = 3;
-
   // A received message that the core takes at one distance from the REEPOCH
   // write, and at that distance only, delays the load of the hub time by one
   // edge, because the message is taken first. The sweep must show that
@@ -2644,7 +2644,7 @@ class tru_bench;
     foreach (load_after[a]) begin
       if (load_after[a] < base)
         base = load_after[a];
-      foreach (distance[a][m]) begin
+      for (int m = 0; m < REEPOCH_BURST; m++) begin
         if (distance[a][m] < low)
           low = distance[a][m];
         if (distance[a][m] > high)
@@ -2665,7 +2665,7 @@ class tru_bench;
       foreach (load_after[a]) begin
         bit at;
         at = 0;
-        foreach (distance[a][m])
+        for (int m = 0; m < REEPOCH_BURST; m++)
           if (distance[a][m] == d)
             at = 1;
         seen |= at;
@@ -2692,7 +2692,7 @@ class tru_bench;
       bit reached;
       reached = 0;
       foreach (load_after[a])
-        foreach (distance[a][m])
+        for (int m = 0; m < REEPOCH_BURST; m++)
           if (distance[a][m] == meet + side && load_after[a] == base)
             reached = 1;
       check(reached, $sformatf("REEPOCH sweep: no message %s the meeting at distance %0d",
@@ -2707,6 +2707,9 @@ class tru_bench;
   longint off_request_fall;
   longint off_request_rise;
   longint power_good_rise;
+
+  // packet limit of the sparse window, below the output FIFO's 512 beats
+  localparam int SPARSE_BEATS = 400;
 
   task run_power();
     longint        request_edge;
@@ -2904,8 +2907,6 @@ class tru_bench;
   // leave the random sequence. This task runs while the next logged streams
   // do and holds every word before the packet could reach SPARSE_BEATS,
   // counting a record that could be a key record as four beats.
-  localparam int SPARSE_BEATS = 400;
-
   task sparse_window();
     int beats;
     int bytes [4];
