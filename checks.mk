@@ -7,7 +7,7 @@ include tools/sim_checks.mk
 .PHONY: checks checks-selftest eco-checks xcheck xcheck-rtl xcheck-netlist xcheck-selftest clampcheck clampcheck-rtl \
         clampcheck-netlist clampcheck-selftest bistsim bistsim-selftest \
         irsum irsum-selftest flat-timing flat-timing-selftest scansim scansim-slice scansim-top \
-        scansim-selftest slice-shape slice-shape-selftest chain-trace chain-trace-selftest slice-reads check-periods
+        scansim-selftest slice-shape slice-shape-selftest chain-trace chain-trace-selftest slice-reads slice-reads-selftest check-periods
 
 CHECK_DIR ?= build/checks
 PDK_ROOT  ?= /opt/pdk
@@ -60,7 +60,7 @@ checks: xcheck clampcheck bistsim scansim irsum flat-timing slice-shape floorpla
 
 checks-selftest: xcheck-selftest clampcheck-selftest bistsim-selftest irsum-selftest \
                  scansim-selftest flat-timing-selftest slice-shape-selftest chain-trace-selftest \
-                 spares-used-selftest
+                 spares-used-selftest slice-reads-selftest
 
 # ------------------------------------------------------------------------------
 # Four-state reset check
@@ -159,6 +159,16 @@ CHECK_PERIODS   := 8.333 7.9 7.5
 slice-reads:
 	$(call file_list,$(SLICE_BENCH_DIR)/rtl.f,$(SLICE_RTL) $(KIT_MACROS) tb/slice_tb.sv)
 	$(call run_simulation,$(SLICE_BENCH_DIR)/rtl.f,slice_tb,$(SLICE_BENCH_DIR)/reads.log,+test=reads $(check_clock),BENCH PASS)
+
+# Buffer SRAMs clocked on the falling edge return the next request's data
+# when one lane is read in consecutive cycles
+SLICE_READS_FAULT := tests/faults/slice_sram_clock.patch
+
+slice-reads-selftest:
+	@mkdir -p $(SLICE_BENCH_DIR)/fault
+	patch -s -o - rtl/common/sram_512x64.sv $(SLICE_READS_FAULT) > $(SLICE_BENCH_DIR)/fault/sram_512x64.sv
+	$(call file_list,$(SLICE_BENCH_DIR)/fault.f,$(subst rtl/common/sram_512x64.sv,$(SLICE_BENCH_DIR)/fault/sram_512x64.sv,$(SLICE_RTL)) $(KIT_MACROS) tb/slice_tb.sv)
+	$(call run_simulation_fault,$(SLICE_BENCH_DIR)/fault.f,slice_tb,$(SLICE_BENCH_DIR)/fault.log,+test=reads,read in consecutive cycles)
 
 check-periods:
 	status=0; \

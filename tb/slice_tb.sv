@@ -1,5 +1,5 @@
 // ============================================================================
-// slice_tb.sv: buffer read acceptance of one capture slice
+// slice_tb.sv: read acceptance and memory test of one capture slice
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -26,6 +26,7 @@ module slice_tb;
   logic         ctl_rearm = 1'b0;
   logic         rd_req = 1'b0;
   logic [10:0]  rd_addr = '0;
+  logic         bist_start = 1'b0;
   wire          trg_hit;
   wire  [63:0]  rd_data;
   wire          rd_valid;
@@ -67,7 +68,7 @@ module slice_tb;
     .st_mark_stamp (st_mark_stamp),
     .st_mark_ptr   (st_mark_ptr),
     .st_mark_time  (st_mark_time),
-    .bist_start    (1'b0),
+    .bist_start    (bist_start),
     .bist_done     (bist_done),
     .bist_fail     (bist_fail),
     .scan_en       (1'b0),
@@ -153,6 +154,46 @@ module slice_tb;
       rd_addr <= rd_addr + 11'd37;
 
   // ==========================================================================
+  // Memory test
+  // ==========================================================================
+
+  // A test started at the next edge must set bist_done exactly 5,124 edges
+  // later, with bist_fail clear
+  task automatic memory_test(string what);
+    int count;
+    bist_start = 1'b1;
+    edges(1);
+    bist_start = 1'b0;
+    count = 0;
+    while (bist_done !== 1'b1 && count < 6000) begin
+      edges(1);
+      count++;
+    end
+    if (count != 5124 || bist_fail !== 1'b0)
+      fail($sformatf("%s: bist_done %b after %0d edges, bist_fail %b", what, bist_done, count, bist_fail));
+  endtask
+
+  // A one-edge reset in a test, with a new test requested at the next edge.
+  // The reset falls around the first read of the third element, which
+  // expects the word that the second element wrote, the opposite of the
+  // last word read.
+  task automatic memory_test_reset();
+    for (int lead = 1536; lead <= 1538; lead++) begin
+      bist_start = 1'b1;
+      edges(1);
+      bist_start = 1'b0;
+      edges(lead - 1);
+      rst_n = 1'b0;
+      edges(1);
+      rst_n = 1'b1;
+      if (bist_done !== 1'b0 || bist_fail !== 1'b0 || st_state !== 2'(ST_IDLE))
+        fail($sformatf("reset %0d edges into a memory test: done %b, fail %b, state %0d", lead, bist_done,
+                       bist_fail, st_state));
+      memory_test($sformatf("memory test after a reset %0d edges into the one before", lead));
+    end
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -210,6 +251,29 @@ module slice_tb;
     if (rd_valid !== 1'b1 || rd_data[47:0] !== first_time[47:0] || rd_data[54:48] !== 7'b110_0000)
       fail($sformatf("line 0 header 0x%016h, valid %b, wanted time 0x%0h with start and key at offset 0", rd_data,
                      rd_valid, first_time));
+
+    // Reads of one lane in consecutive cycles return what single reads do
+    begin
+      logic [63:0] single [8][4];
+      for (int line = 0; line < 8; line++)
+        for (int lane = 0; lane < 4; lane++) begin
+          rd_addr = {9'(line), 2'(lane)};
+          rd_req = 1'b1;
+          edges(1);
+          rd_req = 1'b0;
+          edges(2);
+          single[line][lane] = rd_data;
+        end
+      for (int lane = 0; lane < 4; lane++)
+        for (int i = 0; i < 11; i++) begin
+          if (i >= 3 && rd_data !== single[i - 3][lane])
+            fail($sformatf("lane %0d of line %0d read in consecutive cycles 0x%016h, alone 0x%016h", lane, i - 3,
+                           rd_data, single[i - 3][lane]));
+          rd_addr = {9'(i < 8 ? i : 0), 2'(lane)};
+          rd_req = i < 8;
+          edges(1);
+        end
+    end
     rd_req = 1'b1;
     walk = 1;
 
@@ -231,6 +295,9 @@ module slice_tb;
     rd_req = 1'b0;
     edges(4);
 
+    // memory test cut by a reset
+    memory_test_reset();
+
     $display("FIGURE reads_answered %0d", answered);
     $display("FIGURE reads_refused %0d", refused);
     if (answered < 100 || refused < 100)
@@ -238,12 +305,12 @@ module slice_tb;
     if (errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL: %0d checks failed", errors);
+      $fatal(1, "BENCH FAIL: %0d checks failed", errors);
     $finish;
   end
 
   initial begin
-    #200us;
+    #600us;
     fail("watchdog");
     $display("BENCH FAIL: watchdog");
     $finish;

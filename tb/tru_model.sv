@@ -462,6 +462,10 @@ package tru_model;
     bit         open_key;
     int         open_epoch;
 
+    // partial line and last record time when the words ran out
+    bit         tail_open;
+    longint     tail_time;
+
     function new(int slice_id);
       id = slice_id;
       clear();
@@ -623,6 +627,8 @@ package tru_model;
         have_record = 1;
         need_key = 0;
       end
+      tail_open = open_bytes.size() != 0;
+      tail_time = previous_time;
       write_line();
     endfunction
 
@@ -639,6 +645,16 @@ package tru_model;
       count = lines_written;
       cut_edge = saved_cut;
       cut_set = saved_set;
+      return count;
+    endfunction
+
+    // Lines written by an edge after the last word, with the partial line
+    // still open until the quiet gap has passed
+    function longint lines_open_by_edge(hub_clock clock, longint cycle, int segment);
+      longint count;
+      count = lines_by_edge(clock, cycle);
+      if (tail_open && clock.hub(cycle, segment) - tail_time < QUIET)
+        count--;
       return count;
     endfunction
 

@@ -131,6 +131,7 @@ class tru_bench;
   localparam int PROBE_FULL   = 1;
   localparam int PROBE_RANDOM = 2;
   localparam int PROBE_HOLD   = 3;
+  localparam int PROBE_BURST  = 4;
 
   hub_clock     clock;
   slice_model   slices [4];
@@ -140,25 +141,31 @@ class tru_bench;
   int           probe_segment;
   int           change_permille [4];
   int           valid_permille [4];
+  int           burst_words [4];
   logic [127:0] probe_last [4];
   logic [127:0] logged_last [4];
   logic [127:0] forced_word [longint];
   bit           log_unchanged;
   int           forced_slice [longint];
 
+  // Groups 15 and 14 hold 0x5A and 0xA5 only in a forced trigger word
+  localparam logic [15:0] MARKER = 16'h5AA5;
+
   // Every group changes at every edge, and groups 0 and 1 together name the
   // edge modulo 65,536, so a comparator on them picks exactly one word.
+  // Groups 15 and 14 would form the marker at one edge in 65,536 for each
+  // slice, so group 14 is moved by two there, which still changes it at
+  // both neighbouring edges.
   function logic [127:0] full_word(int slice, longint cycle);
     logic [127:0] word;
     longint high;
     high = cycle >> 8;
     for (int g = 0; g < 16; g++)
       word[8*g +: 8] = cycle + high * (g + 1) + g * 29 + slice * 71;
+    if (word[127:112] == MARKER)
+      word[119:112] = word[119:112] + 8'd2;
     return word;
   endfunction
-
-  // Groups 15 and 14 hold 0x5A and 0xA5 only in a forced trigger word
-  localparam logic [15:0] MARKER = 16'h5AA5;
 
   function logic [127:0] random_word(int slice, logic [127:0] previous);
     logic [127:0] word;
@@ -1021,6 +1028,110 @@ class tru_bench;
     drain_and_compare(drain_budget(), "random upload");
     for (int s = 0; s < 4; s++)
       rebuild_check(s, segment, "random");
+    carry_windows(trigger_slice, post);
+  endtask
+
+  // The slice judges a gap across a carry out of bit 16 from the high time
+  // bits that differ. Received re-epochs place three carries inside short
+  // windows of one capture: into bit 17 alone, through bits 17 to 27, and
+  // through bits 17 to 47. At each carry two slices record a word at every
+  // edge across it and two stop some edges before it. Every write pointer is
+  // read while the partial lines are still open, because a gap wrongly taken
+  // as long flushes a line early and leaves the upload itself unchanged.
+  task carry_windows(int trigger_slice, int post);
+    localparam int CARRIES = 3;
+
+    // The re-epoch loads the hub time about 7 edges after its last beat, so
+    // LEAD puts the carry near edge 33 of a window that starts START edges
+    // after that beat.
+    localparam int START = 40;
+    localparam int LEAD = 67;
+    localparam int EARLIEST = 22;
+    localparam int LATEST = 44;
+
+    // A key record and 63 one-group records fill 13 lines and 23 bytes, so a
+    // line flushed early anywhere from EARLIEST to LATEST leaves one line more
+    // at the read. The 11 words of a slice that stops hold 22 bytes open.
+    localparam int THROUGH_WORDS = 64;
+    localparam int BEFORE_WORDS = 11;
+
+    longint        carry [CARRIES] = '{48'h0000_0006_0000, 48'h0000_0800_0000, 48'h8000_0000_0000};
+    bit [3:0]      through [CARRIES] = '{4'b0011, 4'b1100, 4'b0101};
+    int            segment [CARRIES];
+    longint        start_edge [CARRIES];
+    longint        read_edge [CARRIES];
+    int unsigned   wptr [CARRIES][4];
+    longint        beat_edge;
+    longint        trigger_edge;
+    logic [63:0]   message;
+    logic [63:0]   seen [$];
+    record_t       records [$];
+    bit            got;
+    bit            complete;
+    bit            frozen [4];
+    streams_off();
+    rearm();
+
+    // trigger copies of the first capture go unchecked
+    ltx_next = ltx_messages.size();
+
+    // one window for each carry
+    for (int w = 0; w < CARRIES; w++) begin
+      int epoch;
+      epoch = (2 + w) % 4;
+      streams_off();
+      link_send_one(link_message(MSG_REEPOCH, epoch, OTHER_HUB, carry[w] - LEAD), beat_edge);
+      segment[w] = clock.add_segment(epoch);
+      while (core_edge < beat_edge + START)
+        tick();
+      probe_segment = segment[w];
+      for (int s = 0; s < 4; s++)
+        burst_words[s] = through[w][s] ? THROUGH_WORDS : BEFORE_WORDS;
+      streams_start(PROBE_BURST, w == 0);
+      start_edge[w] = core_edge + 1;
+      wait_core(THROUGH_WORDS + 20);
+      read_edge[w] = core_edge;
+      for (int s = 0; s < 4; s++)
+        reg_read(status_addr(s, SST_WPTR), wptr[w][s]);
+      ltx_take(200, message, got);
+      check(got && msg_crc_good(message) && msg_kind(message) == MSG_REEPOCH && msg_epoch(message) == epoch &&
+            msg_source(message) == OTHER_HUB, $sformatf("re-epoch below carry %0d forwarded as %s", w, msg_text(message)));
+    end
+
+    // freeze, drain and time each window from its first record
+    streams(PROBE_OFF, 1);
+    trigger_edge = core_edge + 5;
+    while (core_edge < trigger_edge - 2)
+      tick();
+    force_word(trigger_slice, trigger_edge, marker_word(trigger_slice));
+    wait_states(ST_FROZEN, 40, "slices freeze after the carry windows");
+    streams(PROBE_OFF, 0);
+    for (int s = 0; s < 4; s++) begin
+      slices[s].cut(trigger_edge + post);
+      frozen[s] = 1;
+    end
+    reg_write(REG_CAP_CTRL, CAP_RUN | CAP_DRAIN);
+    collect_packet(40000, seen, complete);
+    check(complete, $sformatf("carry upload: packet not finished (%0d beats)", seen.size()));
+    decode_packet(seen, records);
+    for (int w = 0; w < CARRIES; w++)
+      void'(calibrate_from_packet(records, segment[w], 0));
+    predict(frozen, 0, 1);
+    compare_packet(seen, 1'b0, "carry upload");
+    note($sformatf("carry upload: %0d beats, %0d records compared", seen.size(), expected_records.size()));
+
+    // every carry inside its window, and the lines written by then
+    for (int w = 0; w < CARRIES; w++) begin
+      longint carry_edge;
+      carry_edge = clock.edge_of(carry[w], segment[w]);
+      note($sformatf("carry %0d: hub time 0x%012h at edge %0d of the window", w, carry[w], carry_edge - start_edge[w]));
+      check(carry_edge - start_edge[w] >= EARLIEST && carry_edge - start_edge[w] <= LATEST,
+            $sformatf("hub time 0x%012h reached at edge %0d of its window, outside edges %0d to %0d", carry[w],
+                      carry_edge - start_edge[w], EARLIEST, LATEST));
+      for (int s = 0; s < 4; s++)
+        check_value(wptr[w][s], slices[s].lines_open_by_edge(clock, read_edge[w], segment[w]) % LINES,
+                    $sformatf("slice %0d write pointer after the carry to 0x%012h", s, carry[w]));
+    end
   endtask
 
   // ==========================================================================
@@ -1030,7 +1141,10 @@ class tru_bench;
   // Two full-change words leave line 1 holding only the tail of the second
   // record. After a gap longer than the delta, full-change words run until
   // exactly 513 lines are written, so line 1 is the oldest line when the
-  // buffer freezes and the merger must skip it.
+  // buffer freezes and the merger must skip it. Slices 1 and 3 change one
+  // group a word after the gap instead, because a key record differs from
+  // a full-change record only in its line header, and the key that falls
+  // due 32 lines after the last one must show in the upload.
   task run_quiet();
     localparam int POST = 100;
     localparam longint GAP = 66600;
@@ -1086,6 +1200,10 @@ class tru_bench;
     while (core_edge < resume_edge - 1)
       tick();
     streams(PROBE_FULL, 1);
+    for (int s = 1; s < 4; s += 2) begin
+      burst_words[s] = 1 << 30;
+      probe_mode[s] = PROBE_BURST;
+    end
     wait_states(ST_FROZEN, 60, "slices freeze after the quiet gap");
     for (int s = 0; s < 4; s++) begin
       slices[s].cut(trigger_edge + POST);
@@ -1228,6 +1346,126 @@ class tru_bench;
   // Run: memory test
   // ==========================================================================
 
+  // Core edges from the take of a test request to the take of the first
+  // BIST_STATUS read that sees the top done bit, as found on this RTL
+  localparam int DONE_LEAD = 5127;
+  localparam int DONE_ATTEMPTS = 6;
+
+  // Ring frame taken by the register file at a planned core edge. The first
+  // slot that is taken at or after that edge is chosen, and clk_core is held
+  // for the whole periods in between while the frame goes out, so that the
+  // request keeps its phase and is taken at the planned edge. The hold ends
+  // long before the request rises, 9.5 ring periods after the first byte.
+  // The slot is chosen 0.5 ns clear of the core edges, so that the period
+  // measured for the hold, which may be 1 ps off, cannot bring the request
+  // within the planning margin.
+  task ring_take_at(longint take, logic [63:0] frame, output bit placed);
+    real    start;
+    real    period;
+    longint planned;
+    placed = 0;
+    planned = -1;
+    for (int move = 0; move < 8 && planned < take; move++) begin
+      if (move > 0)
+        phase_move(1'b1);
+      for (int choice = 2; choice < 80 && planned < take; choice++) begin
+        start = ring_start_choice(choice);
+        planned = core_edge_past(start + 9.5 * vif.ring_period, 0.5);
+        if (planned >= 0)
+          planned += 2;
+      end
+
+      // slots near the planned edge all within the margin: move the phase
+      if (planned > take + 8)
+        planned = -1;
+    end
+    if (planned < take)
+      return;
+    period = core_edge_at(core_edge) - core_edge_at(core_edge - 1);
+    fork
+      begin
+        ring_wait_before(start);
+        ring_send_now(frame, 8);
+      end
+      begin
+        while ($realtime < start + 1.0)
+          tick();
+        if (planned > take)
+          core_pause((planned - take) * period);
+      end
+    join
+    placed = ring_take_edge(start) == take;
+  endtask
+
+  // A memory test requested by a ring write, and BIST_STATUS read by a frame
+  // taken a given number of core edges after the write
+  task timed_bist_status(int offset, output int unsigned data);
+    real         start;
+    longint      request_take;
+    logic [63:0] reply;
+    bit          placed;
+    bit          got;
+    request_take = -1;
+    for (int move = 0; move < 3 && request_take < 0; move++) begin
+      if (move > 0)
+        phase_move(1'b1);
+      for (int choice = 0; choice < 20 && request_take < 0; choice++) begin
+        start = ring_start_choice(choice);
+        request_take = ring_take_edge(start);
+      end
+    end
+    check(request_take >= 0, "no ring slot places the test request");
+    ring_tag = (ring_tag + 1) & 8'hFF;
+    ring_wait_before(start);
+    ring_send_now(ring_frame(OP_WRITE, 0, 0, 0, REG_CAP_CTRL, CAP_BIST, ring_tag), 8);
+    ring_receive(ring_tag, 200, reply, got);
+    check(got && frame_done(reply) && !frame_error(reply), "timed test request not acknowledged");
+
+    // status read at its planned edge
+    while (core_edge < request_take + offset - 300)
+      tick();
+    ring_tag = (ring_tag + 1) & 8'hFF;
+    ring_take_at(request_take + offset, ring_frame(OP_READ, 0, 0, 0, REG_BIST_STATUS, 0, ring_tag), placed);
+    check(placed, $sformatf("no ring slot places the BIST_STATUS read %0d edges after the request", offset));
+    ring_receive(ring_tag, 200, reply, got);
+    check(got && frame_done(reply) && !frame_error(reply), "timed BIST_STATUS read not answered");
+    data = frame_data(reply) & 'h3FF;
+    note($sformatf("BIST_STATUS 0x%03h read %0d edges after the test request", data, offset));
+  endtask
+
+  // The slices take the test request one cycle after the top SRAMs, and
+  // every test sets its done bit 5,124 edges after its start, so the slice
+  // done bits follow the top's by exactly one edge. The read moves by one
+  // edge a test until it meets the top done bit, because the edge at which
+  // the top starts after the write is not specified.
+  task bist_done_order();
+    int unsigned seen [int];
+    int          offset;
+    int          first;
+    offset = DONE_LEAD - 1;
+    first = 0;
+    for (int attempt = 0; attempt < DONE_ATTEMPTS && first == 0; attempt++) begin
+      timed_bist_status(offset, seen[offset]);
+      if (seen[offset][8] && seen.exists(offset - 1))
+        first = offset;
+      else if (seen[offset][8])
+        offset--;
+      else if (seen.exists(offset + 1))
+        first = offset + 1;
+      else
+        offset++;
+    end
+    if (first == 0) begin
+      fail($sformatf("top done bit not met in %0d timed reads", DONE_ATTEMPTS));
+      return;
+    end
+    if (!seen.exists(first + 1))
+      timed_bist_status(first + 1, seen[first + 1]);
+    check_value(seen[first - 1], 0, "BIST_STATUS one edge before the top done bit is seen");
+    check_value(seen[first], 'h100, "BIST_STATUS when the top done bit is first seen");
+    check_value(seen[first + 1], 'h10F, "BIST_STATUS one edge after the top done bit is seen");
+  endtask
+
   task run_bist();
     localparam int BIST_CYCLES = 5120;
     int unsigned   data;
@@ -1270,6 +1508,9 @@ class tru_bench;
     check_value(data & 'hE00, 0, "CAP_STATUS drain bits after a drain written during the memory test");
     check(up_beats.size() == 0, "upload packet after a drain written during the memory test");
     reg_write(REG_CAP_CTRL, 0);
+
+    // done bits of the slices and the top
+    bist_done_order();
 
     // Power-down in a test. The top finishes its own, and the slices' test
     // is lost with their supply.
@@ -3918,6 +4159,13 @@ class tru_bench;
         end
         PROBE_HOLD:
           valid = 1'b1;
+        PROBE_BURST: begin
+          if (burst_words[s] > 0) begin
+            word[7:0] = word[7:0] + 8'd1;
+            burst_words[s]--;
+          end
+          valid = 1'b1;
+        end
         default:
           valid = 1'b0;
       endcase
@@ -4082,6 +4330,7 @@ class tru_bench;
       logged_last[s] = 0;
       change_permille[s] = 1000;
       valid_permille[s] = 1000;
+      burst_words[s] = 0;
       vif.probe_data[s] = 0;
       vif.probe_valid[s] = 0;
     end
