@@ -51,6 +51,7 @@ Run  Level and change                  Stage         WNS (ns)  TNS (ns)  Hold (n
 25   top, ECO 2 on release 2.0         final         +0.279    0         +0.088     \-        0    670,595
 25   all, release from a clean clone   release       +0.279    0         +0.088     \-        0    \-
 25   top, extra rules on ECO 2's GDS   DRC           \-        \-        \-         \-        0    \-
+26   all, release 2.1 with new bench   sign-off      +0.279    0         +0.088     \-        0    \-
 ===  ================================  ============  ========  ========  =========  ========  ===  ==========
 
 Releases are named by their commits. Release 1.0 is commit ``43de27b``,
