@@ -124,6 +124,10 @@ same run on the unchanged RTL to pass::
     fault seen resets_drop_uncounted: BENCH FAIL [35280000] no transmit drop counted in 8 link resets across a forward
     bench faults: 29 of 29 seen, 10 s
 
+A thirtieth copy, ``bench_delay_rounded``, breaks the bench's own time
+precision (section 7); with it, ``make bench-faults`` printed
+``bench faults: 30 of 30 seen, 43 s``.
+
 Release 2.1's bench passes on ``reepoch_message_second`` and
 ``ring_reload_unheld``. The sign-off draw left five mutants at the top and
 seven in the slice. Tests were added for five of them: the random run now
@@ -161,8 +165,18 @@ Seed         Design      Simulator  Runs         Result
 71, 74       top         both       2 x 528      1 and 2 bist failures, fixed
 75, 76       ECO 2       both       2 x 576      1 bist failure, fixed; 0 failed
 81           top         simulator  528          0 failed (final bench)
-82           ECO 2       simulator  576          1 bist failure (final bench), open
+82           ECO 2       simulator  576          1 bist failure (bench of ``9346f10``), traced
+82           ECO 2       simulator  576          0 failed (bench with its time precision)
+91, 95       top         simulator  2 x 528      0 failed (bench with its time precision)
+92           ECO 2       simulator  576          0 failed (bench with its time precision)
+93           top         Verilator  528          0 failed (bench with its time precision)
+94           ECO 2       Verilator  576          0 failed (bench with its time precision)
 ===========  ==========  =========  ===========  ========================================
+
+Section 7 traces the seed 82 failure. With the bench's time precision
+declared, every run again passes at 8.333, 7.9 and 7.5 ns on both RTLs in
+the project's simulator (``make bench-periods``) and at 7.5 ns in the
+Verilator build, and the 30 faulty copies are all seen (43 s).
 
 The check benches pass at the three periods (``make check-periods``) on the
 RTL, and on release 2.1's netlists at the three periods
@@ -228,3 +242,39 @@ Drain cycles per record            13.83        13.83
   carry windows of the random run rest on a re-epoch load about 7 edges after
   its last beat; three plan helpers predict core edges in three similar
   functions.
+
+7. The bist miss: delays rounded to 1 ns
+========================================
+
+Setting 43 of seed 82 (ECO 2's bench, ``clk_core`` 7.5 ns, ``clk_lnk``
++462 ppm, ``clk_ring`` -192 ppm, phases 8.447 and 21.113 ns) failed the
+bist run in the project's simulator::
+
+    BENCH FAIL [168989000] no ring slot places the BIST_STATUS read 5128 edges after the request
+
+The plan had chosen a ring slot whose request fell 0.500 ns after core edge
+22,537 on the edges as they ran, and held ``clk_core`` for five periods
+(37.5 ns) while the frame went out, so that the frame would be taken at
+edge 22,535. Printing the hold's edges showed that it lasted 38.0 ns: the
+core edges moved 0.5 ns later, onto the request's rising edge, and the
+prediction fell inside its margin. The bench's class lies in the compilation
+unit's scope, which the ```timescale`` directive of ``tb/tru_tb.sv`` does not
+reach (IEEE 1800-2017, 3.14.2.3); the project's simulator gives that scope a
+precision of 1 ns, so every delay of the class was rounded to a whole
+nanosecond (37.5 ns to 38, the 1.3 ns and 2.9 ns phase steps to 1 and 3, the
+0.01 ns after each core edge to none). The Verilator build, whose default
+precision is 1 ps, ran the same delays exactly, which is why only the
+project's simulator failed, and only where a rounded hold moved an edge onto
+a planned crossing. No RTL fault is involved.
+
+``tb/tru_tb.sv`` now declares ``timeunit 1ns`` and ``timeprecision 1ps`` in
+that scope, and every run checks at its start that delays of 0.001 ns and
+1.3 ns take exactly that long. The check was seen failing on the bench
+without the two declarations (both delays rounded, in the quiet run) and is
+kept as the faulty copy ``bench_delay_rounded`` (a precision of 1 ns), which
+``make bench-faults`` requires to fail; in the Verilator build that copy's
+delays are not rounded and its run passes, so it is seen in the project's
+simulator only. The failing setting then passed, and the sweeps of section 4
+were run again on this bench. All earlier runs in the project's simulator
+(sections 1 to 4 and release 2.1's) had the rounded delays; the sign-off
+command's bench, coverage and mutants, built with Verilator, had exact ones.

@@ -5,7 +5,7 @@
 #
 # Usage: tb/faults.sh [--verilator] [--jobs J] BUILD_DIR [PATCH...]
 # Each patch of tests/faults/bench (or each one named) breaks one rule of the
-# RTL, and its header names the design description, the run, the clk_core
+# RTL (one, bench_delay_rounded, breaks the bench's own timing), and its header names the design description, the run, the clk_core
 # period, further plusargs and a part of the BENCH FAIL line that the run
 # must print. The patch is applied to a copy of the design's RTL, and the run
 # must fail with that line in the project's simulator (in a Verilator build

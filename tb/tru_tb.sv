@@ -4,6 +4,14 @@
 
 `timescale 1ns/1ps
 
+// The bench class below lies in the compilation unit's scope, which a
+// `timescale directive does not reach (IEEE 1800-2017, 3.14.2.3): without
+// these two declarations its delays take the simulator's default precision,
+// and one that rounds to 1 ns moves every planned hold and phase step
+// (37.5 ns of hold became 38 ns). run() checks the precision at its start.
+timeunit 1ns;
+timeprecision 1ps;
+
 import tru_model::*;
 
 // ============================================================================
@@ -4289,6 +4297,20 @@ class tru_bench;
     vif = bus;
   endfunction
 
+  // The plans hold clocks for fractions of a nanosecond: a delay of 1 ps and
+  // the 1.3 ns of a core phase step must take exactly that long
+  task delay_precision();
+    realtime start;
+    start = $realtime;
+    #0.001;
+    check($realtime - start > 0.0005 && $realtime - start < 0.0015,
+          $sformatf("a delay of 0.001 ns took %.4f ns: bench delays are rounded", $realtime - start));
+    start = $realtime;
+    #1.3;
+    check($realtime - start > 1.2995 && $realtime - start < 1.3005,
+          $sformatf("a delay of 1.3 ns took %.4f ns: bench delays are rounded", $realtime - start));
+  endtask
+
   task run();
     errors = 0;
     core_edge = 0;
@@ -4321,6 +4343,7 @@ class tru_bench;
       core_period = 8.333;
     random = new(seed);
     clock = new();
+    delay_precision();
     for (int s = 0; s < 4; s++) begin
       slices[s] = new(s);
       probe_mode[s] = PROBE_OFF;
