@@ -4343,7 +4343,10 @@ class tru_bench;
       core_period = 8.333;
     random = new(seed);
     clock = new();
-    delay_precision();
+    // in a thread of its own, so that the ports are driven at time 0
+    fork
+      delay_precision();
+    join_none
     for (int s = 0; s < 4; s++) begin
       slices[s] = new(s);
       probe_mode[s] = PROBE_OFF;
