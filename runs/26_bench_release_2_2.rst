@@ -164,19 +164,24 @@ Seed         Design      Simulator  Runs         Result
 61, 62       both        simulator  528, 576     0 failed (before the mutant tests)
 71, 74       top         both       2 x 528      1 and 2 bist failures, fixed
 75, 76       ECO 2       both       2 x 576      1 bist failure, fixed; 0 failed
-81           top         simulator  528          0 failed (final bench)
+81           top         simulator  528          0 failed (bench of ``9346f10``)
 82           ECO 2       simulator  576          1 bist failure (bench of ``9346f10``), traced
-82           ECO 2       simulator  576          0 failed (bench with its time precision)
-91, 95       top         simulator  2 x 528      0 failed (bench with its time precision)
-92           ECO 2       simulator  576          0 failed (bench with its time precision)
-93           top         Verilator  528          0 failed (bench with its time precision)
-94           ECO 2       Verilator  576          0 failed (bench with its time precision)
+82           ECO 2       simulator  576          0 failed (bench of ``b53311c``)
+91, 95       top         simulator  2 x 528      0 failed (bench of ``b53311c``)
+92           ECO 2       simulator  576          0 failed (bench of ``b53311c``)
+93           top         Verilator  528          0 failed (bench of ``b53311c``)
+94           ECO 2       Verilator  576          0 failed (bench of ``b53311c``)
+82           ECO 2       simulator  576          0 failed (final bench, ``7da5ea3``)
+93           top         Verilator  528          0 failed (final bench)
+96           top         simulator  528          0 failed (final bench)
+97           ECO 2       Verilator  576          0 failed (final bench)
 ===========  ==========  =========  ===========  ========================================
 
 Section 7 traces the seed 82 failure. With the bench's time precision
 declared, every run again passes at 8.333, 7.9 and 7.5 ns on both RTLs in
 the project's simulator (``make bench-periods``) and at 7.5 ns in the
-Verilator build, and the 30 faulty copies are all seen (43 s).
+Verilator build, and the 30 faulty copies are all seen (43 s; 34 s on the
+final bench, where every run again passes at the three periods).
 
 The check benches pass at the three periods (``make check-periods``) on the
 RTL, and on release 2.1's netlists at the three periods
@@ -184,6 +189,9 @@ RTL, and on release 2.1's netlists at the three periods
 
 5. Sign-off of release 2.1's layouts with the revised bench
 ===========================================================
+
+Whole runs with the bench before the mutant tests
+-------------------------------------------------
 
 Release 2.1's layouts were built from a clean clone of ``b64d57a``; the
 DEF files of the slice, of release 2.0's top and of the ECO equal release
@@ -195,45 +203,81 @@ as it stood before the mutant tests::
     SIGNOFF PASS tru_top: 30 passed; not applicable: frozen, rebuilt, faults, record
     SIGNOFF PASS tru_top-eco2: 31 passed; not applicable: rebuilt, faults, record
 
-The ECO's run passed ``bench`` (17 items) and ``gatesim`` (24, the final
-netlist among them) with the offset clocks. The record it wrote,
-``runs/signoff.csv``, is byte for byte the file of release 2.1, because the
-workload run keeps the stated periods and every other figure comes from the
-unchanged layouts. The bench figures against release 2.1 are given below.
+The record it wrote, ``runs/signoff.csv``, is byte for byte the file of
+release 2.1, because the workload run keeps the stated periods and every
+other figure comes from the unchanged layouts.
+
+Release runs of the final bench
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS="--release -j 8"`` on a clean clone of
+``7da5ea3`` with an empty build folder built the three layouts, whose DEF
+files again equal release 2.1's byte for byte (``a730d746``, ``97bd62f6``,
+``8eacdc66``), signed off the three configurations with the release bars and
+compared the record, and ran every own check in the same call (47.9 min,
+exit 0)::
+
+    SIGNOFF PASS tru_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tru_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS tru_top-eco2: 32 passed; not applicable: rebuilt, faults
+
+The record check compared 23 of 23 figures in each configuration with
+``runs/signoff.csv``, which is unchanged. The bench passed 13, 16 and 17
+items and the gate simulation 20, 22 and 24 (the final netlists among them,
+from four initial states). Excerpts of the own checks of the same call::
+
+    SCANSIM PASS (5 slice chains; 29 top chains on release 2.0 and on the ECO)
+    VDD_AON 0.626 / 0.627 %, VDD_CAP 0.481 %, VSS 0.798 / 0.799 % of 1.60   IRSUM PASS
+    FLAT TIMING PASS (release 2.0 and ECO)
+    die 1742.40 x 1164.24 1.4966, core 1.4981   SHAPE PASS
+    CHAIN TRACE PASS: 3986 flops in 5 chains (slice), 6417 in 9 (top), 6426 with 9 used spares (ECO)
+    PIVOTS PASS: 7 pivots, 0 failed
+    XCHECK PASS, NETSIM PASS, floorplan check passed
+
+The first release run, on a clean clone of ``b53311c``, passed ``tru_slice``
+and failed the gate simulation of both tops (section 7); nothing else
+differed.
+
+The bench figures and the function checks against release 2.1 are given
+below; release 2.1's come from its release runs (runs 24 and 25), release
+2.2's from the release runs above.
 
 =================================  ===========  ===========
-Figure                             Release 2.1  This bench
+Figure                             Release 2.1  Release 2.2
 =================================  ===========  ===========
 Probe words recorded per 1000      1000         1000
 Mark latency, cycles               6            6
 Arm latency, cycles                7            7
 Drain cycles per record            13.83        13.83
+Top coverage, lines and branches   98.4, 97.6   98.4, 97.6
+ECO 2 coverage                     98.4, 97.7   98.4, 97.7
+Slice coverage (own bench)         99.2, 98.1   99.2, 98.1
+Top mutants, all and control       27/30 17/20  28/30 19/20
+ECO 2 mutants                      28/30 17/20  28/30 19/20
+Slice mutants (own bench)          27/30 15/20  27/30 18/20
 =================================  ===========  ===========
+
+The top's coverage is that of release 2.0's RTL, which release 2.1 keeps
+for ``tru_top``. The bench figures are unchanged because the workload run
+keeps the stated clock periods with no offset.
 
 6. What failed or went unchecked
 ================================
 
-* The release runs (``make signoff SIGNOFF_FLAGS=--release`` on a clean
-  clone of the final commit) were not made: the work reached the final bench
-  too late in the session to finish them and CI within its time. There is
-  therefore no release 2.2; release 2.1 stays the current release, and its
-  layouts and RTL are unchanged.
-* The whole sign-off runs of section 5 used the bench before the mutant
-  tests of section 3 and the last fix of the bist plan. The final bench ran
-  the sign-off command's lock, design, bench, coverage and mutant checks of
-  the top and of ECO 2 in CI, and those of the slice once (README).
-* On the final bench, setting 43 of seed 82 (ECO 2's bench) failed once in
-  the bist run: ``no ring slot places the BIST_STATUS read 5128 edges after
-  the request``. It stays a listed miss of that plan; its cause was not
-  traced.
-* CI passed on a clean clone of ``9346f10`` (16 passed, 0 failed, 722 s).
-  Coverage and mutants of the final bench: top 98.4 % and 97.6 %, 28 of 30
-  and 19 of 20; ECO 2 98.4 % and 97.7 %, 28 of 30 and 19 of 20; slice by its
-  own bench 99.2 % and 98.1 %, 27 of 30 and 18 of 20 (release 2.1: 27 of 30
-  and 15 of 20 for the slice, 17 of 20 control mutants for the top).
+* On the bench of ``9346f10``, setting 43 of seed 82 (ECO 2's bench) failed
+  the bist run in the project's simulator; section 7 gives the cause, a
+  bench fault, and its fix. The first release run then failed the gate
+  simulation on the fix's own side effect (section 7), fixed in
+  ``7da5ea3``.
+* Every run in the project's simulator before ``b53311c`` had its bench
+  delays rounded to 1 ns; the sweeps and faulty copies of sections 3 and 4
+  were run again on the final bench only as far as the table of section 4
+  shows (seeds 82, 93, 96 and 97, and all 30 copies).
 * No RTL fault was found, so nothing was added to ``signoff/pending``.
 * The hand-off views were not written again, and the kit's extra DRC rules
-  not run, since the layouts are release 2.1's.
+  not run, since the layouts are release 2.1's byte for byte.
+* ``bench_delay_rounded`` is seen in the project's simulator only; the
+  Verilator build does not round the class's delays with it.
 * Weaknesses left, in ``tb/README.rst`` sections 6 and 8: no synchroniser
   that resolves either way near an edge is modelled; the freeze sweep is
   centred on the clear sweep's meeting; the 600-cycle leads of the workload
@@ -241,7 +285,7 @@ Drain cycles per record            13.83        13.83
   records after its trigger; no core reset is asserted during a drain; the
   carry windows of the random run rest on a re-epoch load about 7 edges after
   its last beat; three plan helpers predict core edges in three similar
-  functions.
+  functions; six surviving mutants cannot be shown at the ports.
 
 7. The bist miss: delays rounded to 1 ns
 ========================================
@@ -278,3 +322,19 @@ simulator only. The failing setting then passed, and the sweeps of section 4
 were run again on this bench. All earlier runs in the project's simulator
 (sections 1 to 4 and release 2.1's) had the rounded delays; the sign-off
 command's bench, coverage and mutants, built with Verilator, had exact ones.
+
+The first release run (clean clone of ``b53311c``) then failed the gate
+simulation of both tops: seven runs of the synthesised top and three of the
+final netlists failed from random initial state seed 2 or all ones, each by
+a message on ``ltx`` before any was expected::
+
+    BENCH FAIL [3072000] trigger forwarded while off: sent type 1 epoch 2 source 9 stamp 0x1d3a64daec38 crc 0xb4, expected type 0 epoch 0 source 3 stamp 0x000000123456 crc 0x1a
+
+The precision check had run in the run's own thread before the ports were
+first driven, so for its 1.301 ns the resets and link inputs were undriven,
+and the netlists, whose flops start in a drawn state, came out of that time
+with a message in flight. The RTL runs had not shown it. The check now runs
+in a thread of its own (``7da5ea3``), the ports are driven at time 0 as
+before, and the sign-off command's gate simulation passed 22 of 22 items on
+release 2.0's top and 24 of 24 on the ECO's (``--only gatesim`` on the
+first release run's layouts).

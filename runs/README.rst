@@ -52,6 +52,7 @@ Run  Level and change                  Stage         WNS (ns)  TNS (ns)  Hold (n
 25   all, release from a clean clone   release       +0.279    0         +0.088     \-        0    \-
 25   top, extra rules on ECO 2's GDS   DRC           \-        \-        \-         \-        0    \-
 26   all, release 2.1 with new bench   sign-off      +0.279    0         +0.088     \-        0    \-
+26   all, release 2.2 from a clone     release       +0.279    0         +0.088     \-        0    \-
 ===  ================================  ============  ========  ========  =========  ========  ===  ==========
 
 Releases are named by their commits. Release 1.0 is commit ``43de27b``,
@@ -63,8 +64,11 @@ whose release runs were made on a clean clone of commit ``6f2e059``. Release
 2.0 is commit ``5540cff``, with the figures of run 24,
 whose release runs were made on a clean clone of commit ``ffc3a92``.
 Release 2.1 is commit ``39a70d8``, with the figures of run 25, whose
-release runs were made on a clean clone of commit ``dcce429``. The
-commits after each figure commit change only documents and run records.
+release runs were made on a clean clone of commit ``dcce429``. Release
+2.2 is commit ``7da5ea3``, release 2.1's layouts byte for byte with the
+bench of run 26, whose release runs were made on a clean clone of that
+commit. The commits after each figure commit change only documents and run
+records.
 The ECOs of runs 23 and 25 route incrementally, so they have no
 global-route overflow figure of their own.
 

@@ -28,6 +28,8 @@ result and the run that measured it. Timing is at the slow corner
 parasitics, by the sign-off command. The slice's figures come from run 24,
 whose slice release 2.1 keeps, and the top's from run 25, the layout of ECO 2
 (release 2.1); a figure that ECO 2 leaves as it was in release 2.0 names run 24.
+Release 2.2 keeps these layouts byte for byte; its coverage and mutant
+figures come from the release runs of run 26, with the revised bench.
 
 | Target | Limit | Slice | Top | Run |
 | --- | --- | --- | --- | --- |
@@ -52,8 +54,8 @@ whose slice release 2.1 keeps, and the top's from run 25, the layout of ECO 2
 | Cells at synthesis (plan), comparators | 17,000 and 14,000, 1 to 4 | 16,050, 3 comparators | 21,129 (the patched RTL) | 24, 25 |
 | Cells in the final layout | | 22,987 | 35,282, none added by ECO 2 | 24, 25 |
 | DRC and LVS | no marker | pass (main and extra rules) | pass (main rules, and the extra rules on their own on the ECO's GDS), no marker | 24, 25 |
-| Coverage, lines and branches | >= 90 % | 99.2 %, 98.1 % | 98.4 %, 97.7 % | 24, 25 |
-| Mutants caught, all and control | >= 85 % of 30, 70 % of 20 | 27 of 30, 15 of 20 | 28 of 30, 17 of 20 | 24, 25 |
+| Coverage, lines and branches | >= 90 % | 99.2 %, 98.1 % | 98.4 %, 97.7 % | 26 |
+| Mutants caught, all and control | >= 85 % of 30, 70 % of 20 | 27 of 30, 18 of 20 | 28 of 30, 19 of 20 | 26 |
 
 ## Releases
 
@@ -72,41 +74,70 @@ on main builds release 2.0's layouts as well, and ECO 2 on them).
 | 1.2 | `26df47b` | `6f2e059`, run 23 | ECO 1 on the release 1.1 top: `LINK_ERR` and `LINK_RETURNS` cleared by a ring write, the receive overflow flag on `clk_core`; setup +0.789 ns and hold +0.104 ns at the top |
 | 2.0 | `5540cff` | `ffc3a92`, run 24 | a new base of both levels: ECO 1 in the RTL, 80 spare cell groups for metal-only ECOs, every functional flop on a chain; setup +1.316 and +0.721 ns, hold +0.044 and +0.088 ns |
 | 2.1 | `39a70d8` | `dcce429`, run 25 | ECO 2, metal-only on the spares of release 2.0's top: `ARM_HI` gives the source of the armed stamp, `ID` 0x54525502; 72 spares used, Metal1 to Metal5 and Via1 to Via4 changed; setup +0.279 ns and hold +0.088 ns at the top |
+| 2.2 | `7da5ea3` | `7da5ea3`, run 26 | release 2.1's layouts and RTL byte for byte, signed off with the bench that holds at every ratio and phase of the asynchronous clocks and with `clk_core` at 7.5 ns |
 
 ## Status
 
-**The bench now holds at every ratio and phase of the asynchronous clocks,
-and release 2.2 is not made yet.** `clk_lnk` and `clk_ring` run free with a
-frequency offset of each run's own, and every timed plan and sweep places
-its crossings from the measured clock edges (`tb/README.rst`, run 26). Every
-run passes with `clk_core` at 8.333, 7.9 and 7.5 ns on the release 2.0 RTL
-and on ECO 2's patched RTL, in the simulator and in a Verilator build, and
-in drawn settings of period, offsets and phases (`make bench-periods`,
-`make bench-sweep`). The failures of release 2.1's bench at 7.5 ns were all
-plans that assumed one crossing latency; no fault of the RTL was found, so
-`signoff/pending` stays empty. 29 faulty RTL copies each fail the run that
-checks their rule (`make bench-faults`), and tests were added for five
-surviving mutants; six more cannot be shown at the ports (`tb/README.rst`
-section 8). With the bench before those mutant tests, whole sign-off runs of
-release 2.1's layouts, built again byte for byte from a clean clone of
-`b64d57a`, passed all three configurations (`tru_slice` 29, `tru_top` 30,
-`tru_top-eco2` 31 checks) and wrote `runs/signoff.csv` unchanged.
+**Release 2.2 is release 2.1's layouts, unchanged byte for byte, signed off
+with a bench that holds at every ratio and phase of the asynchronous clocks.
+With the release bars on a clean clone of `7da5ea3`, all three
+configurations pass: SIGNOFF PASS for `tru_slice` (30 checks), `tru_top`
+(31, release 2.0's top) and `tru_top-eco2` (ECO 2's top, 32), and every own
+check passes in the same call (run 26 section 5).** The DEF files of the
+slice, of release 2.0's top and of the ECO equal release 2.1's
+(`a730d746`, `97bd62f6`, `8eacdc66`), and the record check compared 23 of
+23 figures with `runs/signoff.csv`, which is unchanged. Release 2.2 is
+commit `7da5ea3`; the commits after it change only documents and run
+records.
 
-Open: the release runs of release 2.2 (`make signoff
-SIGNOFF_FLAGS=--release` on a clean clone of the final bench) were not made
-in this session, so release 2.1 (`39a70d8`) stays the current release, with
-its layouts and RTL unchanged. In one of 2,208 runs of the final sweeps
-(seed 82, setting 43, ECO 2's bench) the bist run's timed `BIST_STATUS` read
-found no ring slot (`no ring slot places the BIST_STATUS read 5128 edges
-after the request`); this is a listed miss of that plan, not traced. CI
-(`bash .ci/run`, empty HOME) passed on a clean clone of `9346f10`, the
-final bench (16 passed, 0 failed, 12 minutes on 5 cores; the bench at
-7.5 ns took 15 and 16 s, the two sweeps 86 and 100 s, the faulty copies
-33 s). Coverage and mutants on the final bench: top 98.4 % / 97.6 %, 28 of
-30 and 19 of 20; ECO 2 98.4 % / 97.7 %, 28 of 30 and 19 of 20; slice 99.2 %
-/ 98.1 % by its own bench, 27 of 30 and 18 of 20 by its own bench (28 and
-19 with the slice bench). The commits after `9346f10` change only
-documents.
+Closed in release 2.2 (`tb/README.rst`, `runs/26_bench_release_2_2.rst`):
+
+- Cause of each failure of release 2.1's bench at 7.5 ns: bench plans that
+  assumed one crossing latency (the link run's clear sweep on a fixed grid,
+  the resets run's link reset 3.75 ns after a push, and eight more plans);
+  no fault of the RTL, so `signoff/pending` stays empty.
+- `clk_lnk` and `clk_ring` run free with a frequency offset of each run's
+  own (0 to 400 ppm, `tb/README.rst` section 1); every timed plan and sweep
+  places its crossings from the measured clock edges; no check dropped or
+  widened.
+- The bench's class declares its time unit and precision, and every run
+  checks that its delays are not rounded: the project's simulator had
+  rounded them to 1 ns, which made the bist run miss a ring slot in one
+  drawn setting (run 26 section 7).
+- Every run passes with `clk_core` at 8.333, 7.9 and 7.5 ns on the release
+  2.0 RTL (11 runs) and on ECO 2's patched RTL (12 runs) in the simulator,
+  at 7.5 ns in a Verilator build, and in sweeps of drawn periods, offsets
+  and phases in both (`make bench-periods`, `make bench-sweep`, run 26
+  section 4). Gate simulation of the final netlists at the design's period
+  passes in the sign-off runs (20, 22 and 24 items).
+- 30 faulty copies each fail the run that checks their rule
+  (`make bench-faults`, `tb/README.rst` section 7).
+- Coverage and mutants (release runs): top 98.4 % / 97.6 %, 28 of 30 and 19
+  of 20; ECO 2 98.4 % / 97.7 %, 28 of 30 and 19 of 20; slice by its own
+  bench 99.2 % / 98.1 %, 27 of 30 and 18 of 20. Six survivors are shown
+  unreachable at the ports (`tb/README.rst` section 8). Bench figures
+  unchanged: 1000 per 1000 words, mark 6 and arm 7 cycles, 13.83 drain
+  cycles per record.
+- CI (`bash .ci/run`, empty HOME) runs the bench at 7.5 ns on both RTLs
+  (20 and 22 s), the two sweeps (111 and 143 s) and the faulty copies (48 s);
+  it passed on a clean clone of `b53311c` (16 passed, 0 failed, 15.1 minutes
+  on 5 cores while a release run shared the machine).
+
+Open and known limits:
+
+- Nothing is in `signoff/pending`; no limit misstates the requirements; no
+  'tool:' row.
+- The hand-off views were not written again and the kit's extra DRC rules
+  not run, since the layouts are release 2.1's; density rules are not run.
+- `make flow-timing` has not been run on the ECO's layout; on release 2.0 it
+  fails on 3 of 30 figures (listed misses, run 24).
+- The faulty copy `bench_delay_rounded` is seen in the simulator only (the
+  Verilator build does not round the class's delays with it).
+- Bench weaknesses (`tb/README.rst` sections 6 and 8): no synchroniser that
+  resolves either way near an edge is modelled; the freeze sweep is centred
+  on the clear sweep's meeting; the 600-cycle leads of the workload and axi
+  runs leave 31 to 38 cycles at 7.5 ns; no core reset during a drain; three
+  similar edge predictors; six surviving mutants unreachable at the ports.
 
 The section below describes release 2.1.
 
