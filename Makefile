@@ -16,7 +16,7 @@ BUILD := build
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-slice place-slice synth-top place-top place route-slice final-slice \
-        final-top final-eco flow-timing flow-timing-selftest handoff handoff-slice handoff-check handoff-selftest signoff-slice signoff model bench bench-run bench-periods bench-sweep bench-faults \
+        final-top flow-timing flow-timing-selftest handoff handoff-slice handoff-check handoff-selftest signoff-slice signoff model bench bench-run bench-periods bench-sweep bench-faults \
         ci-flow equivalence-slice check-floorplan \
         check-floorplan-selftest FORCE
 
@@ -57,33 +57,21 @@ SIGNOFF_FLAGS ?=
 signoff-slice: final-slice
 	$(SIGNOFF) run signoff/tru_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_slice
 
-# The top of the current release is this ECO's layout on the release 2.0 top
-RELEASE_ECO ?= eco2
-
-# The ECO's synthesis, the netlist that its sign-off compares with, and its
-# layout on the final top
-final-eco: final-top
-	$(MAKE) --no-print-directory eco-synth ECO=$(RELEASE_ECO)
-	$(MAKE) --no-print-directory eco-final ECO=$(RELEASE_ECO)
-
-# Both levels from the RTL to GDS, then the ECO on the top, the whole sign-off
-# of the slice, the top and the ECO, one after the other, and the project's
-# own checks on the final netlists and the sign-off outputs of the top and of
-# the ECO. Every step runs; make fails if any of them failed.
+# Both levels from the RTL to GDS, the whole sign-off of the slice and of the
+# top, one after the other, and the project's own checks on the final
+# netlists and the sign-off outputs. Every step runs; make fails if any of
+# them failed.
 SIGNOFF_FAILED := $(BUILD)/signoff/failed
 
 # The sign-off runs stand on lines of their own, without $(MAKE), so that
 # make -n prints them rather than running them
-signoff: final-top final-eco
+signoff: final-top
 	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/tru_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_slice || echo tru_slice >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/tru_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_top || echo tru_top >> $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/tru_top_$(RELEASE_ECO).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tru_top_$(RELEASE_ECO) \
-	  || echo tru_top-$(RELEASE_ECO) >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k checks \
 	  TOP_NETLIST=$(BUILD)/tru_top/final/tru_top.v \
 	  SLICE_NETLIST=$(BUILD)/tru_slice/final/tru_slice.v || echo checks >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-checks ECO=$(RELEASE_ECO) || echo $(RELEASE_ECO)-checks >> $(SIGNOFF_FAILED)
 	@test ! -f $(SIGNOFF_FAILED) || { echo "FAILED: make signoff: $$(cat $(SIGNOFF_FAILED) | tr '\n' ' ')failed"; exit 1; }
 
 # ------------------------------------------------------------------------------
@@ -92,9 +80,8 @@ signoff: final-top final-eco
 
 # Views, constraints by mode, pin orders, scan chains and drop reports of both
 # levels from the final layouts of the current release, with the sign-off
-# runs' outputs in $(BUILD)/signoff. The top's come from the layout of its
-# ECO.
-handoff: final-eco
+# runs' outputs in $(BUILD)/signoff.
+handoff: final-top
 	$(MAKE) --no-print-directory LEVEL=tru_slice handoff-level
 	$(MAKE) --no-print-directory $(HANDOFF_TOP) handoff-level
 
@@ -105,18 +92,16 @@ HANDOFF_ROOT      ?= $(BUILD)/handoff
 HANDOFF_CHECK_DIR ?= $(HANDOFF_ROOT)/check
 HANDOFF_LEVELS    := tru_slice:func,scan_shift tru_top:func_on,func_off,scan_shift
 
-# The released top is the layout of ECO $(RELEASE_ECO) in its own folder,
-# signed off as tru_top-$(RELEASE_ECO). The tables read each level's sign-off
-# run from a folder of links named by level.
-HANDOFF_TOP_RUN    = $(BUILD)/signoff/tru_top_$(RELEASE_ECO)
-HANDOFF_TOP        = $(call eco_settings,$(RELEASE_ECO),tru_top,$(wildcard eco/$(RELEASE_ECO)/*.patch)) \
-                     HANDOFF_SIGNOFF=$(HANDOFF_TOP_RUN) HANDOFF_CONFIG=signoff/tru_top_$(RELEASE_ECO).toml
+# The tables read each level's sign-off run from a folder of links named by
+# level.
+HANDOFF_TOP_RUN    = $(BUILD)/signoff/tru_top
+HANDOFF_TOP        = LEVEL=tru_top
 HANDOFF_RUNS      := $(HANDOFF_ROOT)/signoff_runs
 
 define handoff_runs
 	@rm -rf $(HANDOFF_RUNS) && mkdir -p $(HANDOFF_RUNS)
 	@test -f $(BUILD)/signoff/tru_slice/report.json && test -f $(HANDOFF_TOP_RUN)/report.json \
-	  || { echo "FAILED: the sign-off runs of tru_slice and tru_top-$(RELEASE_ECO) are missing"; exit 1; }
+	  || { echo "FAILED: the sign-off runs of tru_slice and tru_top are missing"; exit 1; }
 	ln -s $$(realpath $(BUILD)/signoff/tru_slice) $(HANDOFF_RUNS)/tru_slice
 	ln -s $$(realpath $(HANDOFF_TOP_RUN)) $(HANDOFF_RUNS)/tru_top
 endef
@@ -264,17 +249,13 @@ handoff-selftest:
 
 # A release run leaves the kit's extra rules out at these sizes, so they run
 # once on each final GDS, the drc check alone, each in a folder of its own
-.PHONY: drc-extra drc-extra-eco
+.PHONY: drc-extra
 
 drc-extra: final-top
 	@status=0; \
 	$(SIGNOFF) run signoff/tru_slice.drc_extra.toml --only drc --out $(BUILD)/signoff/drc_extra_slice || status=1; \
 	$(SIGNOFF) run signoff/tru_top.drc_extra.toml --only drc --out $(BUILD)/signoff/drc_extra_top || status=1; \
 	test $$status -eq 0 || { echo "FAILED: DRC with the extra rules"; exit 1; }
-
-# The same once on the ECO's GDS, whose new wiring they have not seen
-drc-extra-eco: final-eco
-	$(SIGNOFF) run signoff/tru_top_$(RELEASE_ECO).drc_extra.toml --only drc --out $(BUILD)/signoff/drc_extra_top_$(RELEASE_ECO)
 
 # ------------------------------------------------------------------------------
 # Release figures
@@ -290,8 +271,8 @@ RELEASE_LOSS_PS ?= 50
 release-table:
 	@mkdir -p $(BUILD)/release
 	$(PYTHON) scripts/release_table.py --extract tru_slice $(BUILD)/signoff/tru_slice/report.json \
-	    --extract tru_top $(BUILD)/signoff/tru_top_$(RELEASE_ECO)/report.json \
-	    --source "the sign-off runs in $(BUILD)/signoff, the top as tru_top-$(RELEASE_ECO)" --output $(BUILD)/release/figures.csv
+	    --extract tru_top $(BUILD)/signoff/tru_top/report.json \
+	    --source "the sign-off runs in $(BUILD)/signoff" --output $(BUILD)/release/figures.csv
 	$(PYTHON) scripts/release_table.py --before $(RELEASE_BEFORE) --after $(BUILD)/release/figures.csv \
 	    --loss-ps $(RELEASE_LOSS_PS) --output $(BUILD)/release/table.rst
 
@@ -306,8 +287,7 @@ bench:
 	$(SIGNOFF) run signoff/tru_top.toml --only lock,design,bench
 
 # The bench with clk_core at a given period (make bench-run PERIOD=7.5), at the
-# design's period when none is given. BENCH_DESIGN=designs/tru_top_eco2.json
-# runs ECO 2's patched RTL and bench, which make eco-sources ECO=eco2 writes.
+# design's period when none is given.
 PERIOD       ?=
 BENCH_DESIGN ?= designs/tru_top.json
 BENCH_PERIODS := 8.333 7.9 7.5
@@ -315,21 +295,17 @@ bench-run:
 	sh tb/run.sh $(if $(PERIOD),--period $(PERIOD)) --design $(BENCH_DESIGN) \
 	  $(BUILD)/bench/$(basename $(notdir $(BENCH_DESIGN)))_$(or $(PERIOD),design)
 
-# Every run at 8.333, 7.9 and 7.5 ns, on the release RTL and on ECO 2's
+# Every run at 8.333, 7.9 and 7.5 ns
 bench-periods:
-	$(MAKE) --no-print-directory eco-sources ECO=eco2
 	status=0; \
-	for design in designs/tru_top.json designs/tru_top_eco2.json; do \
-	  for period in $(BENCH_PERIODS); do \
-	    $(MAKE) --no-print-directory bench-run BENCH_DESIGN=$$design PERIOD=$$period || status=1; \
-	  done; \
+	for period in $(BENCH_PERIODS); do \
+	  $(MAKE) --no-print-directory bench-run PERIOD=$$period || status=1; \
 	done; \
 	test $$status -eq 0
 
 # Each faulty RTL copy of tests/faults/bench fails the run that its header
-# names; ECO 2's copies need make eco-sources ECO=eco2 first
+# names
 bench-faults:
-	$(MAKE) --no-print-directory eco-sources ECO=eco2
 	bash tb/faults.sh --jobs 3 $(BUILD)/bench/faults
 
 # Every run in SWEEP_COUNT clock settings (core period, link and ring offsets

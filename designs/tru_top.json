@@ -60,7 +60,8 @@
       "+test=axi",
       "+test=bist",
       "+test=quiet",
-      "+test=linkclear"
+      "+test=linkclear",
+      "+test=armsource"
     ]
   },
   "spec": "doc/spec.rst",

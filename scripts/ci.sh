@@ -31,23 +31,15 @@ step() {
 # ------------------------------------------------------------------------------
 # Function: lock, design description and bench at both levels
 # ------------------------------------------------------------------------------
-step slice_bench signoff run signoff/tru_slice.toml -j 8 --only lock,design,bench --out build/ci/signoff_slice
+step slice_bench signoff run signoff/tru_slice.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_slice
 step top_bench   signoff run signoff/tru_top.toml   -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
-
-# ------------------------------------------------------------------------------
-# ECO 2: the patched copy, then the same checks on its configuration
-# ------------------------------------------------------------------------------
-step eco2_sources make eco-sources ECO=eco2
-step eco2_bench   signoff run signoff/tru_top_eco2.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_eco2
 
 # ------------------------------------------------------------------------------
 # Bench at the 7.5 ns grade, at drawn clock settings and on faulty RTL copies
 # ------------------------------------------------------------------------------
-step bench_7_5      make bench-run PERIOD=7.5
-step eco2_bench_7_5 make bench-run PERIOD=7.5 BENCH_DESIGN=designs/tru_top_eco2.json
-step bench_sweep    make bench-sweep SWEEP_JOBS=4
-step eco2_sweep     make bench-sweep SWEEP_JOBS=4 BENCH_DESIGN=designs/tru_top_eco2.json
-step bench_faults   make bench-faults
+step bench_7_5    make bench-run PERIOD=7.5
+step bench_sweep  make bench-sweep SWEEP_JOBS=4
+step bench_faults make bench-faults
 
 # ------------------------------------------------------------------------------
 # Flow through global placement of the slice, then equivalence

@@ -29,7 +29,7 @@ package tru_model;
   localparam int REG_SLICE_STATUS = 'h0040;
   localparam int REG_MASTER       = 'h0100;
 
-  localparam int ID_VALUE = 32'h5452_5501;
+  localparam int ID_VALUE = 32'h5452_5502;
 
   // slice status words, at REG_SLICE_STATUS + 16 s
   localparam int SST_STATE      = 0;
@@ -261,6 +261,166 @@ package tru_model;
                      msg_stamp(message), message[7:0],
                      msg_crc_good(message) ? "" : " (bad)");
   endfunction
+
+  // ==========================================================================
+  // Arming and the source of the armed stamp
+  // ==========================================================================
+
+  localparam longint STAMP_MASK = 64'hFFFF_FFFF_FFFF;
+
+  // ARM_HI as read: stamp bits 47:32, source hub in 19:16, local flag in 20
+  function automatic int unsigned arm_high(longint stamp, int source, bit local_flag);
+    return {11'd0, local_flag, source[3:0], stamp[47:32]};
+  endfunction
+
+  // A register read executed at the edge of a change returns the value
+  // before it
+  function automatic int unsigned read_at_edge(longint read_edge, longint change_edge, int unsigned old_value,
+                                               int unsigned new_value);
+    return read_edge <= change_edge ? old_value : new_value;
+  endfunction
+
+  // A local arm takes HUB_ID as it was before the arm's edge
+  function automatic int arm_hub_id(longint write_edge, longint arm_edge, int old_id, int new_id);
+    return write_edge >= arm_edge ? old_id : new_id;
+  endfunction
+
+  // The hub's armed stamp with its source, and the held stamp of the next
+  // epoch with its own. The bench calls it only while the hub can arm.
+  class arm_model;
+    int     epoch;
+    longint offset;
+    bit     have_offset;
+    bit     armed;
+    longint stamp;
+    int     source;
+    bit     local_flag;
+    bit     held;
+    longint held_stamp;
+    int     held_source;
+
+    function new();
+      epoch = 0;
+      offset = 0;
+      have_offset = 0;
+      clear();
+    endfunction
+
+    // CAP_CTRL.rearm and power-down
+    function void clear();
+      armed = 0;
+      stamp = 0;
+      source = 0;
+      local_flag = 0;
+      held = 0;
+      held_stamp = 0;
+      held_source = 0;
+    endfunction
+
+    function bit arm(longint candidate, int candidate_source, bit from_local);
+      if (armed && candidate >= stamp)
+        return 0;
+      armed = 1;
+      stamp = candidate;
+      source = candidate_source;
+      local_flag = from_local;
+      return 1;
+    endfunction
+
+    // A received trigger of this or the previous epoch is a candidate
+    function bit candidate_of(int message_epoch, longint message_stamp, output longint candidate);
+      candidate = message_stamp;
+      if (message_epoch == epoch)
+        return 1;
+      candidate = (message_stamp + offset) & STAMP_MASK;
+      return message_epoch == ((epoch + 3) & 3) && have_offset;
+    endfunction
+
+    // A local trigger that arms the hub also originates a message
+    function bit local_trigger(longint trigger_stamp, int hub_id);
+      return arm(trigger_stamp, hub_id, 1);
+    endfunction
+
+    // A received trigger from another hub
+    function void received(int message_epoch, int message_source, longint message_stamp);
+      longint candidate;
+      if (message_epoch == ((epoch + 1) & 3)) begin
+        if (!held || message_stamp < held_stamp) begin
+          held = 1;
+          held_stamp = message_stamp;
+          held_source = message_source;
+        end
+      end else if (candidate_of(message_epoch, message_stamp, candidate)) begin
+        void'(arm(candidate, message_source, 0));
+      end
+    endfunction
+
+    // A local and a received candidate in one cycle: the earlier stamp wins
+    // and an equal pair counts as received.
+    function bit both(longint trigger_stamp, int hub_id, int message_epoch, int message_source,
+                      longint message_stamp);
+      longint candidate;
+      if (!candidate_of(message_epoch, message_stamp, candidate) || trigger_stamp < candidate)
+        return local_trigger(trigger_stamp, hub_id);
+      void'(arm(candidate, message_source, 0));
+      return 0;
+    endfunction
+
+    // An applied re-epoch converts the armed stamp and keeps its source. The
+    // held stamp is released if the new epoch is its own, and is dropped
+    // either way.
+    function bit advance(int new_epoch, longint new_offset);
+      bit released;
+      released = held && new_epoch == ((epoch + 1) & 3);
+      if (armed)
+        stamp = (stamp + new_offset) & STAMP_MASK;
+      offset = new_offset;
+      have_offset = 1;
+      epoch = new_epoch & 3;
+      held = 0;
+      return released;
+    endfunction
+
+    function void reepoch(int new_epoch, longint new_offset);
+      if (advance(new_epoch, new_offset))
+        void'(arm(held_stamp, held_source, 0));
+    endfunction
+
+    // A re-epoch whose released held stamp meets a local trigger. The local
+    // stamp is given in the new time base, and order places the local
+    // candidate before the release (negative), in its cycle (0) or after it.
+    // In one cycle the earlier stamp wins and an equal pair keeps the held
+    // stamp. Returns whether the local trigger armed the hub.
+    function bit release_meets_local(int new_epoch, longint new_offset, longint local_stamp, int hub_id,
+                                     int order);
+      bit released;
+      bit local_armed;
+      if (order < 0) begin
+        local_armed = local_trigger((local_stamp - new_offset) & STAMP_MASK, hub_id);
+        reepoch(new_epoch, new_offset);
+        return local_armed;
+      end
+      released = advance(new_epoch, new_offset);
+      if (order > 0) begin
+        if (released)
+          void'(arm(held_stamp, held_source, 0));
+        return local_trigger(local_stamp, hub_id);
+      end
+      if (released && held_stamp <= local_stamp) begin
+        void'(arm(held_stamp, held_source, 0));
+        return 0;
+      end
+      return local_trigger(local_stamp, hub_id);
+    endfunction
+
+    function int unsigned arm_lo();
+      return stamp[31:0];
+    endfunction
+
+    function int unsigned arm_hi();
+      return armed ? arm_high(stamp, source, local_flag) : 0;
+    endfunction
+  endclass
 
   // ==========================================================================
   // Register ring frames

@@ -37,6 +37,8 @@ module reg_file #(
     input  logic                pwr_lost,
     input  logic                armed,
     input  logic [47:0]         arm_stamp,
+    input  logic [3:0]          arm_source,
+    input  logic                arm_local,
     input  logic [1:0]          epoch,
     input  logic [47:0]         ts_now,
 
@@ -85,7 +87,7 @@ module reg_file #(
     localparam int          WORDS      = 8 * NUM_TRIGGERS;
     localparam int          LOOP_WORDS = WORDS + 2;
     localparam logic [5:0]  LAST_INDEX = 6'(LOOP_WORDS - 1);
-    localparam logic [31:0] ID_VALUE   = 32'h5452_5501;
+    localparam logic [31:0] ID_VALUE   = 32'h5452_5502;
     localparam logic [5:0] ADDR_ENABLE = 6'h20;
     localparam logic [5:0] ADDR_POST   = 6'h21;
 
@@ -201,7 +203,7 @@ module reg_file #(
                 5'h05:   read_value[15:0]  = {st_late, drain_aborted, drain_done, draining, armed,
                                                 st_state[3], st_state[2], st_state[1], st_state[0]};
                 5'h06:   read_value        = arm_stamp[31:0];
-                5'h07:   read_value[15:0]  = arm_stamp[47:32];
+                5'h07:   read_value[20:0]  = {arm_local, arm_source, arm_stamp[47:32]};
                 5'h08:   read_value[2:0]   = link_copies;
                 5'h09:   read_value[15:0]  = link_delay;
                 5'h0A:   read_value        = '0;

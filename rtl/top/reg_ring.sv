@@ -35,6 +35,8 @@ module reg_ring #(
     input  logic             pwr_lost,
     input  logic             armed,
     input  logic [47:0]      arm_stamp,
+    input  logic [3:0]       arm_source,
+    input  logic             arm_local,
     input  logic [1:0]       epoch,
     input  logic [47:0]      ts_now,
 
@@ -174,6 +176,8 @@ module reg_ring #(
         .pwr_lost           (pwr_lost),
         .armed              (armed),
         .arm_stamp          (arm_stamp),
+        .arm_source         (arm_source),
+        .arm_local          (arm_local),
         .epoch              (epoch),
         .ts_now             (ts_now),
         .crc_errors         (crc_errors),

@@ -21,6 +21,8 @@ module trig_seq (
     output logic            pwr_lost,
     output logic            armed,
     output logic [47:0]     arm_stamp,
+    output logic [3:0]      arm_source,
+    output logic            arm_local,
     output logic [1:0]      epoch,
     output logic [47:0]     ts_now,
     output logic [15:0]     link_returns,
@@ -124,6 +126,12 @@ module trig_seq (
     logic [15:0] link_returns_q;
     logic        held_q;
     logic [47:0] held_stamp_q;
+    logic [3:0]  held_source_q;
+
+    logic        op_released;
+    logic [3:0]  op_source;
+    logic [3:0]  arm_source_q;
+    logic        arm_local_q;
 
     logic        forward_q;
     logic [55:0] forward_message_q;
@@ -338,6 +346,8 @@ module trig_seq (
 
     assign armed       = armed_q;
     assign arm_stamp   = arm_stamp_q;
+    assign arm_source  = arm_source_q;
+    assign arm_local   = arm_local_q;
     assign trg_arm     = trg_arm_q;
     assign trg_stamp   = trg_stamp_q;
     assign ctl_restart = ctl_restart_q;
@@ -357,6 +367,40 @@ module trig_seq (
         end else if (op_valid_q && op_hold_q && (!held_q || op_stamp_q < held_stamp_q)) begin
             held_q       <= 1'b1;
             held_stamp_q <= op_stamp_q;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Source of the armed stamp
+    // ------------------------------------------------------------------------
+
+    // A held stamp keeps the source of the message it came from, and is
+    // replaced together with it. A candidate that was not received, and so is
+    // not forwarded, is a released held stamp.
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            held_source_q <= '0;
+        end else if (!clear && !apply && op_valid_q && op_hold_q
+                     && (!held_q || op_stamp_q < held_stamp_q)) begin
+            held_source_q <= op_message_q[51:48];
+        end
+    end
+
+    assign op_released = op_candidate_q && !op_forward_q;
+    assign op_source   = op_released ? held_source_q : op_message_q[51:48];
+
+    // The source and the local flag change whenever the armed stamp does, and
+    // are cleared with it. A local arm takes the hub's number at that cycle.
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            arm_source_q <= '0;
+            arm_local_q  <= 1'b0;
+        end else if (clear) begin
+            arm_source_q <= '0;
+            arm_local_q  <= 1'b0;
+        end else if (arm_now) begin
+            arm_source_q <= local_wins ? hub_id : op_source;
+            arm_local_q  <= local_wins;
         end
     end
 

@@ -81,6 +81,8 @@ module tru_top (
     logic             pwr_lost;
     logic             armed;
     logic [47:0]      arm_stamp;
+    logic [3:0]       arm_source;
+    logic             arm_local;
     logic [1:0]       epoch;
     logic [47:0]      ts_now;
     logic [1:0]       ts_epoch;
@@ -227,6 +229,8 @@ module tru_top (
         .pwr_lost           (pwr_lost),
         .armed              (armed),
         .arm_stamp          (arm_stamp),
+        .arm_source         (arm_source),
+        .arm_local          (arm_local),
         .epoch              (epoch),
         .ts_now             (ts_now),
         .crc_errors         (crc_errors),
@@ -300,6 +304,8 @@ module tru_top (
         .pwr_lost      (pwr_lost),
         .armed         (armed),
         .arm_stamp     (arm_stamp),
+        .arm_source    (arm_source),
+        .arm_local     (arm_local),
         .epoch         (epoch),
         .ts_now        (ts_now),
         .link_returns       (link_returns),
