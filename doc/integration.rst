@@ -78,11 +78,12 @@ that it is good from ``pwr_good``. The chip must follow the sequence below.
   within range, and hold it high while the rail stays in range. The block
   then resets the slices for 16 cycles with the clock running, reloads their
   configuration and opens the clamps. From ``pwr_good`` high this takes at
-  most 2 cycles of synchroniser, 16 of reset, up to 25 before the reload
-  starts, 26 of reload and 4 of settling, about 73 ``clk_core`` cycles
-  (0.61 us at 120 MHz).
+  most 2 cycles of synchroniser, 16 of reset, 54 of reload and 4 of
+  settling, 76 ``clk_core`` cycles (0.63 us at 120 MHz).
 * Loss. If ``pwr_good`` falls while the slices are powered, the block powers
-  down at once and sets ``PWR_STATUS.lost``.
+  down at once and sets ``PWR_STATUS.lost``. ``pwr_good`` must stay low for
+  at least two ``clk_core`` cycles to be seen, because it is only sampled
+  through a synchroniser.
 
 ``pwr_good`` is asynchronous and is synchronized in the block. ``pwr_off_req``
 is a registered ``clk_core`` output and is high after ``rst_core_n``.

@@ -87,7 +87,8 @@ Reset           Effect
                 return to their reset values. The sequencer returns to ``OFF``, so the
                 clamps are asserted, the slice clocks stop and ``pwr_off_req`` is
                 asserted. Both link FIFOs are emptied, and a message in the transmit
-                FIFO is lost. A ring request in flight gets no acknowledge until the
+                FIFO is lost. A message already being sent on ``ltx_*`` is completed.
+                A ring request in flight gets no acknowledge until the
                 core leaves reset, and is then executed. An access that the core
                 acknowledged just before the reset, before the ring node saw the
                 acknowledge, is executed a second time.
@@ -235,9 +236,9 @@ The state changes are:
 * ``CAPTURE`` or ``ARMED`` to ``IDLE`` when ``ctl_run`` is low. The partial
   line is flushed.
 * ``CAPTURE`` to ``ARMED`` at ``trg_arm``. The mark is taken: the mark stamp is
-  ``trg_stamp``, the mark pointer is the write pointer and the mark time is
-  ``ts_now`` at the edge that loads the mark, one edge after the slice
-  registers ``trg_arm``. The freeze time is ``trg_stamp`` plus the
+  ``trg_stamp``, the mark pointer is the write pointer as it stood before
+  the edge that loads the mark, and the mark time is ``ts_now`` at that edge,
+  one edge after the slice registers ``trg_arm``. The freeze time is ``trg_stamp`` plus the
   post-trigger count, fixed at the arm, so a count written while armed applies
   from the next arm.
 * ``ARMED`` at ``trg_arm``: the mark stamp and the freeze time are replaced
@@ -250,7 +251,8 @@ The state changes are:
   arrives, the buffer freezes at once and ``st_late`` is set.
 * An arm request in ``IDLE`` or ``FROZEN`` is ignored, and so is one registered
   with ``ctl_rearm`` or with ``ctl_run`` low. ``rst_n`` low returns the slice to
-  ``IDLE`` with every status field 0.
+  ``IDLE`` with every status field 0. With ``CAP_CTRL.run`` already 1 at a
+  power-up, the slices start a capture when their reset ends in ``RELOAD``.
 
 An arm is judged at the edge that registers it, against the new freeze time.
 If the record time of that edge is greater than the freeze time, the buffer
@@ -568,7 +570,9 @@ into its hub time, advances its epoch by one (modulo 4) and originates a
 re-epoch message that carries the new epoch and the hub time at which the
 message enters the transmit FIFO, sent ``LINK_CTRL.copies`` times. The written
 value is latched, and the re-epoch is applied in the first cycle in which no
-received message is waiting. No received message is taken in a cycle that
+received message is waiting. With no received message waiting, the word
+registered at the fifth edge after the one that executes a ``REEPOCH`` write
+has the written value as its record time. No received message is taken in a cycle that
 applies a re-epoch, local or received, so a message that arrives then waits
 one cycle.
 
@@ -576,7 +580,7 @@ Every copy of a re-epoch, originated or forwarded, enters the transmit FIFO
 only when the transmitter is idle, which is when the FIFO has been empty for 2
 cycles and the serializer is not sending. The time from the stamp's sample to
 the wire is then fixed. The copies are therefore not back to back but 15 to 16
-core cycles apart at the nominal clocks. Waiting copies of the same epoch and
+core cycles apart with each clock within 400 ppm of its nominal frequency. Waiting copies of the same epoch and
 source are counted and sent in turn, each with its own entry time. A re-epoch
 of another epoch or source replaces those still waiting. A re-epoch can wait
 without bound while the ring keeps the transmitter busy.
@@ -636,7 +640,8 @@ Each node receives a whole frame before it sends it on. A frame with op 1 or 2,
 done 0 and hop count 0 is executed by this node: a write writes the data, a read
 replaces the data with the register's value, and done is set. An address that is
 not in the map sets error as well and leaves the data of the frame as it came,
-so such a write changes nothing. Any other frame with op 1 or 2 and done 0 has
+so such a write changes nothing. An executed frame's error bit is replaced by
+the access's result, whatever it held. Any other frame with op 1 or 2 and done 0 has
 its hop count decremented. Frames with done set, op 0 or op 3 are forwarded
 unchanged.
 
@@ -683,8 +688,8 @@ Address        Name              Type  Bits                                     
 0x0000         ``ID``            RO    31:0 0x54525502 (0x54525501 before 2.1)      0x54525502
 0x0001         ``HUB_ID``        RW    3:0 hub number                               0
 0x0002         ``PWR_CTRL``      RW    0 on (slices powered)                        0
-0x0003         ``PWR_STATUS``    RO    2:0 state, 3 pwr_good, 4 clamps closed,      0x10
-                                       5 lost
+0x0003         ``PWR_STATUS``    RO    2:0 state, 3 ``pwr_good`` after its          0x10
+                                       synchroniser, 4 clamps closed, 5 lost
 0x0004         ``CAP_CTRL``      RW    0 run; W1: 1 rearm, 2 drain, 3 bist          0
 0x0005         ``CAP_STATUS``    RO    7:0 slice states (2 bits each), 8 armed,     0
                                        9 draining, 10 drain done, 11 aborted,
@@ -718,6 +723,8 @@ Address        Name              Type  Bits                                     
 =============  ================  ====  ===========================================  ===========
 
 Writes to RO registers are ignored without an error, and ``REEPOCH`` reads 0.
+The slices register ``CAP_CTRL.run`` and ``CAP_CTRL.rearm`` at the edge after
+the one that executes the write.
 Bits not named in the table read 0, ``ARM_HI`` bits 31:21 among them. The
 ``ID`` value 0x54525502 is revision 2 of the part (section 11); revision 1 read
 0x54525501.
@@ -756,7 +763,8 @@ that is from the assertion of ``rst_core_n`` or ``rst_lnk_n`` until the second
 
 The register file keeps every slice's configuration words. A write to a master
 word is also written to the slice when the sequencer is in ``SETTLE`` or
-``ON``. During ``RELOAD`` a ring write to a master word is held, and its
+``ON``, and the slice takes it at the second edge after the one that
+executes it. During ``RELOAD`` a ring write to a master word is held, and its
 acknowledge delayed, until the sequencer has left ``RELOAD`` and the reload
 has ended. It is then applied to the master, and to the slice if the sequencer
 is in ``SETTLE`` or ``ON``. Reads of master words are not held. In ``OFF``,
@@ -770,8 +778,10 @@ slices in parallel, one word a cycle: the post-trigger count, then each
 comparator's value and mask words, then the enables last. It starts when the
 master copy next presents the post-trigger count, up to
 8 x ``NUM_TRIGGERS`` + 1 = 25 cycles after ``RELOAD`` is entered, and writes
-the 8 x ``NUM_TRIGGERS`` + 2 = 26 words on consecutive cycles. ``SETTLE``
-follows.
+the 8 x ``NUM_TRIGGERS`` + 2 = 26 words on consecutive cycles. ``RELOAD``
+lasts 29 to 54 cycles: up to 25 cycles of waiting for the post-trigger count,
+the 26 words on consecutive cycles, and 3 cycles through the configuration
+bus and the sequencer. ``SETTLE`` follows.
 
 8. Readout and upload
 =====================
@@ -779,7 +789,9 @@ follows.
 8.1 Drain
 ---------
 
-``CAP_CTRL.drain`` starts a drain of every slice in ``FROZEN``. The merger reads
+``CAP_CTRL.drain`` starts a drain of every slice in ``FROZEN``. The drain
+reads every slice that shows ``FROZEN`` in ``st_state`` at the second edge
+after the one that executes the write. The merger reads
 each such buffer from its oldest line, skips lines with ``start`` 0 until the
 first line that holds a record start, and parses records from that line's
 offset. The first record parsed in a line takes the line header's time. Every
@@ -818,7 +830,10 @@ records sent.
 Records are uploaded in order of epoch age first (oldest epoch first, age being
 the hub's epoch minus the line's epoch, modulo 4) and then record time, with
 ties going to the lower slice number. The hub's epoch is taken when the drain
-starts, and a record's epoch is that of the line in which it starts.
+starts, and a record's epoch is that of the line in which it starts. Record
+times compare as 48-bit unsigned numbers, so the hub time must be re-epoched
+before it would wrap inside a capture window (2^48 cycles, about 27 days at
+120 MHz).
 
 8.3 Upload packet
 -----------------
@@ -844,7 +859,9 @@ trailer         0             abort
                 63:32         0
 ==============  ============  =====================================================
 
-A record with n changed groups has 1 + ceil((2 + n) / 8) beats. The trailer is
+A record with n changed groups has 1 + ceil((2 + n) / 8) beats. The
+trailer's abort bit is set only by a power-down (section 8.4), so a slice
+dropped from a drain by a rearm leaves it 0. The trailer is
 the last beat of the packet and the only one with ``up_tlast`` high. A drain
 with no frozen slice sends a trailer alone.
 
@@ -875,7 +892,9 @@ register.
 =========================
 
 ``CAP_CTRL.bist`` starts the memory test in every slice in ``IDLE`` and in the
-two top SRAMs, when no drain runs. Results are in ``BIST_STATUS``. When
+two top SRAMs, when no drain runs. Results are in ``BIST_STATUS``. The top
+test starts at the second edge after the one that executes the write, and
+clears top done and top fail. When
 ``CAP_CTRL.drain`` and ``CAP_CTRL.bist`` are written together, the drain runs
 and neither test starts.
 
@@ -921,6 +940,10 @@ Power-down during a drain                               packet closed at a recor
                                                         abort trailer
 Power-down once the trailer is formed                   packet whole, abort 0                           8.4       ``power``
 Drain and test requested in one write                   the drain runs and no test starts               9         ``bist``
+Rearm and drain requested in one write                  the rearm acts first, so the drain reads no     4.3, 8.1  not run
+                                                        slice and sends a trailer alone
+Rearm and test requested in one write                   the rearm acts first, so the slices test only   4.3, 9    not run
+                                                        when run is low, and the top test runs
 Run or rearm written during the memory test             ignored, a rise of run is lost                  4.8       ``bist``
 ``CAP_CTRL.drain`` during the memory test               ignored                                         8.1       ``bist``
 ``CAP_CTRL.bist`` during the memory test                ignored, the test is not restarted              4.8, 9    ``bist``
