@@ -7,7 +7,7 @@ include tools/sim_checks.mk
 .PHONY: checks checks-selftest eco-checks xcheck xcheck-rtl xcheck-netlist xcheck-selftest clampcheck clampcheck-rtl \
         clampcheck-netlist clampcheck-selftest bistsim bistsim-selftest \
         irsum irsum-selftest flat-timing flat-timing-selftest scansim scansim-slice scansim-top \
-        scansim-selftest slice-shape slice-shape-selftest chain-trace chain-trace-selftest slice-reads slice-reads-selftest check-periods
+        scansim-selftest slice-shape slice-shape-selftest chain-trace chain-trace-selftest slice-reads slice-reads-selftest slice-bist-selftest check-periods
 
 CHECK_DIR ?= build/checks
 PDK_ROOT  ?= /opt/pdk
@@ -60,7 +60,7 @@ checks: xcheck clampcheck bistsim scansim irsum flat-timing slice-shape floorpla
 
 checks-selftest: xcheck-selftest clampcheck-selftest bistsim-selftest irsum-selftest \
                  scansim-selftest flat-timing-selftest slice-shape-selftest chain-trace-selftest \
-                 spares-used-selftest slice-reads-selftest
+                 spares-used-selftest slice-reads-selftest slice-bist-selftest
 
 # ------------------------------------------------------------------------------
 # Four-state reset check
@@ -169,6 +169,16 @@ slice-reads-selftest:
 	patch -s -o - rtl/common/sram_512x64.sv $(SLICE_READS_FAULT) > $(SLICE_BENCH_DIR)/fault/sram_512x64.sv
 	$(call file_list,$(SLICE_BENCH_DIR)/fault.f,$(subst rtl/common/sram_512x64.sv,$(SLICE_BENCH_DIR)/fault/sram_512x64.sv,$(SLICE_RTL)) $(KIT_MACROS) tb/slice_tb.sv)
 	$(call run_simulation_fault,$(SLICE_BENCH_DIR)/fault.f,slice_tb,$(SLICE_BENCH_DIR)/fault.log,+test=reads,read in consecutive cycles)
+
+# A test write enable stuck high turns every March read into a write-through,
+# which hides the stuck array bit of the slice bench
+SLICE_BIST_FAULT := tests/faults/slice_bist_write_stuck.patch
+
+slice-bist-selftest:
+	@mkdir -p $(SLICE_BENCH_DIR)/bist_fault
+	patch -s -o - rtl/common/sram_512x64.sv $(SLICE_BIST_FAULT) > $(SLICE_BENCH_DIR)/bist_fault/sram_512x64.sv
+	$(call file_list,$(SLICE_BENCH_DIR)/bist_fault.f,$(subst rtl/common/sram_512x64.sv,$(SLICE_BENCH_DIR)/bist_fault/sram_512x64.sv,$(SLICE_RTL)) $(KIT_MACROS) tb/slice_tb.sv)
+	$(call run_simulation_fault,$(SLICE_BENCH_DIR)/bist_fault.f,slice_tb,$(SLICE_BENCH_DIR)/bist_fault.log,+test=reads,stuck at 0: bist_done 1 after 5124 edges)
 
 check-periods:
 	status=0; \

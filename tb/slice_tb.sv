@@ -158,8 +158,8 @@ module slice_tb;
   // ==========================================================================
 
   // A test started at the next edge must set bist_done exactly 5,124 edges
-  // later, with bist_fail clear
-  task automatic memory_test(string what);
+  // later, with bist_fail as expected
+  task automatic memory_test(string what, logic expected_fail = 1'b0);
     int count;
     bist_start = 1'b1;
     edges(1);
@@ -169,7 +169,7 @@ module slice_tb;
       edges(1);
       count++;
     end
-    if (count != 5124 || bist_fail !== 1'b0)
+    if (count != 5124 || bist_fail !== expected_fail)
       fail($sformatf("%s: bist_done %b after %0d edges, bist_fail %b", what, bist_done, count, bist_fail));
   endtask
 
@@ -191,6 +191,25 @@ module slice_tb;
                        bist_fail, st_state));
       memory_test($sformatf("memory test after a reset %0d edges into the one before", lead));
     end
+  endtask
+
+  // Bit 37 of word 300 of the third buffer SRAM is held at 0 in the kit
+  // model's array, rewritten at every falling edge because Verilator cannot
+  // force an element of an unpacked array. The SRAM reads and writes only at
+  // rising edges, so every read sees the stuck value. The bench reaches into
+  // the model here because a stuck cell cannot be made at the ports.
+  bit stuck_bit;
+
+  always @(negedge clk_core)
+    if (stuck_bit)
+      dut.u_buffer.u_sram2.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[300][37] = 1'b0;
+
+  task automatic memory_test_stuck_bit();
+    stuck_bit = 1;
+    edges(1);
+    memory_test("memory test with bit 37 of word 300 of SRAM 2 stuck at 0", 1'b1);
+    stuck_bit = 0;
+    memory_test("memory test after the stuck bit is released");
   endtask
 
   // ==========================================================================
@@ -297,6 +316,9 @@ module slice_tb;
 
     // memory test cut by a reset
     memory_test_reset();
+
+    // memory test of a faulty array
+    memory_test_stuck_bit();
 
     $display("FIGURE reads_answered %0d", answered);
     $display("FIGURE reads_refused %0d", refused);
