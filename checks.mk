@@ -178,7 +178,7 @@ slice-bist-selftest:
 	@mkdir -p $(SLICE_BENCH_DIR)/bist_fault
 	patch -s -o - rtl/common/sram_512x64.sv $(SLICE_BIST_FAULT) > $(SLICE_BENCH_DIR)/bist_fault/sram_512x64.sv
 	$(call file_list,$(SLICE_BENCH_DIR)/bist_fault.f,$(subst rtl/common/sram_512x64.sv,$(SLICE_BENCH_DIR)/bist_fault/sram_512x64.sv,$(SLICE_RTL)) $(KIT_MACROS) tb/slice_tb.sv)
-	$(call run_simulation_fault,$(SLICE_BENCH_DIR)/bist_fault.f,slice_tb,$(SLICE_BENCH_DIR)/bist_fault.log,+test=reads,stuck at 0: bist_done 1 after 5124 edges)
+	$(call run_simulation_fault,$(SLICE_BENCH_DIR)/bist_fault.f,slice_tb,$(SLICE_BENCH_DIR)/bist_fault.log,+test=reads,of SRAM 0 stuck at 1: bist_done 1 after 5124 edges)
 
 check-periods:
 	status=0; \

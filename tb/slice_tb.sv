@@ -193,23 +193,29 @@ module slice_tb;
     end
   endtask
 
-  // Bit 37 of word 300 of the third buffer SRAM is held at 0 in the kit
-  // model's array, rewritten at every falling edge because Verilator cannot
-  // force an element of an unpacked array. The SRAM reads and writes only at
-  // rising edges, so every read sees the stuck value. The bench reaches into
-  // the model here because a stuck cell cannot be made at the ports.
-  bit stuck_bit;
+  // One stuck array bit at a time, held by stuck_cell below. Each buffer
+  // SRAM is tested alone, so that a fault hidden in one of them is not
+  // covered by a fail of another.
+  int stuck_sram = -1;
+  int stuck_word;
+  int stuck_index;
+  bit stuck_value;
 
-  always @(negedge clk_core)
-    if (stuck_bit)
-      dut.u_buffer.u_sram2.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[300][37] = 1'b0;
-
-  task automatic memory_test_stuck_bit();
-    stuck_bit = 1;
-    edges(1);
-    memory_test("memory test with bit 37 of word 300 of SRAM 2 stuck at 0", 1'b1);
-    stuck_bit = 0;
-    memory_test("memory test after the stuck bit is released");
+  task automatic memory_test_stuck_bits();
+    int word  [4] = '{5, 511, 300, 0};
+    int index [4] = '{0, 63, 37, 12};
+    bit value [4] = '{1'b1, 1'b0, 1'b0, 1'b1};
+    for (int sram = 0; sram < 4; sram++) begin
+      stuck_word = word[sram];
+      stuck_index = index[sram];
+      stuck_value = value[sram];
+      stuck_sram = sram;
+      edges(1);
+      memory_test($sformatf("memory test with bit %0d of word %0d of SRAM %0d stuck at %0d", index[sram],
+                            word[sram], sram, value[sram]), 1'b1);
+      stuck_sram = -1;
+    end
+    memory_test("memory test after the stuck bits are released");
   endtask
 
   // ==========================================================================
@@ -318,7 +324,7 @@ module slice_tb;
     memory_test_reset();
 
     // memory test of a faulty array
-    memory_test_stuck_bit();
+    memory_test_stuck_bits();
 
     $display("FIGURE reads_answered %0d", answered);
     $display("FIGURE reads_refused %0d", refused);
@@ -339,3 +345,39 @@ module slice_tb;
   end
 
 endmodule
+
+// ============================================================================
+// Stuck cell in one buffer SRAM
+// ============================================================================
+
+// The array bit that slice_tb names is written at every falling edge while
+// slice_tb.stuck_sram names this SRAM. Verilator cannot force an element of
+// an unpacked array, and the SRAM samples only on rising edges, so every
+// access sees the stuck value. The cell is bound to the macro type and finds
+// its SRAM by its instance path, because sign-off flattens the slice for its
+// mutants and the path above the macro then differs.
+module stuck_cell;
+
+  function automatic bit in_path(string path, string name);
+    for (int i = 0; i + name.len() <= path.len(); i++)
+      if (path.substr(i, i + name.len() - 1) == name)
+        return 1;
+    return 0;
+  endfunction
+
+  int sram;
+
+  initial begin
+    sram = -1;
+    for (int i = 0; i < 4; i++)
+      if (in_path($sformatf("%m"), $sformatf("u_sram%0d", i)))
+        sram = i;
+  end
+
+  always @(negedge slice_tb.clk_core)
+    if (sram >= 0 && sram == slice_tb.stuck_sram)
+      i_SRAM_1P_behavioral_bm_bist.memory[slice_tb.stuck_word][slice_tb.stuck_index] = slice_tb.stuck_value;
+
+endmodule
+
+bind RM_IHPSG13_1P_512x64_c2_bm_bist stuck_cell u_stuck_cell ();
