@@ -114,10 +114,13 @@ Closed in release 2.2 (`tb/README.rst`, `runs/26_bench_release_2_2.rst`):
   (`make bench-faults`, `tb/README.rst` section 7).
 - Coverage and mutants (release runs): top 98.4 % / 97.6 %, 28 of 30 and 19
   of 20; ECO 2 98.4 % / 97.7 %, 28 of 30 and 19 of 20; slice by its own
-  bench 99.2 % / 98.1 %, 27 of 30 and 18 of 20. Six survivors are shown
-  unreachable at the ports (`tb/README.rst` section 8). Bench figures
-  unchanged: 1000 per 1000 words, mark 6 and arm 7 cycles, 13.83 drain
-  cycles per record.
+  bench 99.2 % / 98.1 %, 27 of 30 and 18 of 20. The same checks on the
+  current bench give the slice 99.6 % / 99.4 %, 30 of 30 and 19 of 20 with
+  its slice bench (`slice_tb`) counted, and the top 98.4 % / 97.7 %, 28 of
+  30 and 19 of 20. Four survivors remain without a test, three in the
+  top's draw and one in the slice's (`tb/README.rst` section 8). Bench
+  figures unchanged: 1000 per 1000 words, mark 6 and arm 7 cycles, 13.83
+  drain cycles per record.
 - CI (`bash .ci/run`, empty HOME) runs the bench at 7.5 ns on both RTLs
   (20 and 22 s), the two sweeps (111 and 143 s) and the faulty copies (48 s);
   it passed on a clean clone of `b53311c` (16 passed, 0 failed, 15.1 minutes
@@ -137,7 +140,7 @@ Open and known limits:
   resolves either way near an edge is modelled; the freeze sweep is centred
   on the clear sweep's meeting; the 600-cycle leads of the workload and axi
   runs leave 31 to 38 cycles at 7.5 ns; no core reset during a drain; three
-  similar edge predictors; six surviving mutants unreachable at the ports.
+  similar edge predictors; four surviving mutants without a test.
 
 The section below describes release 2.1.
 
