@@ -158,8 +158,8 @@ module slice_tb;
   // ==========================================================================
 
   // A test started at the next edge must set bist_done exactly 5,124 edges
-  // later, with bist_fail clear
-  task automatic memory_test(string what);
+  // later, with bist_fail as expected
+  task automatic memory_test(string what, logic expected_fail = 1'b0);
     int count;
     bist_start = 1'b1;
     edges(1);
@@ -169,7 +169,7 @@ module slice_tb;
       edges(1);
       count++;
     end
-    if (count != 5124 || bist_fail !== 1'b0)
+    if (count != 5124 || bist_fail !== expected_fail)
       fail($sformatf("%s: bist_done %b after %0d edges, bist_fail %b", what, bist_done, count, bist_fail));
   endtask
 
@@ -191,6 +191,31 @@ module slice_tb;
                        bist_fail, st_state));
       memory_test($sformatf("memory test after a reset %0d edges into the one before", lead));
     end
+  endtask
+
+  // One stuck array bit at a time, held by stuck_cell below. Each buffer
+  // SRAM is tested alone, so that a fault hidden in one of them is not
+  // covered by a fail of another.
+  int stuck_sram = -1;
+  int stuck_word;
+  int stuck_index;
+  bit stuck_value;
+
+  task automatic memory_test_stuck_bits();
+    int word  [4] = '{5, 511, 300, 0};
+    int index [4] = '{0, 63, 37, 12};
+    bit value [4] = '{1'b1, 1'b0, 1'b0, 1'b1};
+    for (int sram = 0; sram < 4; sram++) begin
+      stuck_word = word[sram];
+      stuck_index = index[sram];
+      stuck_value = value[sram];
+      stuck_sram = sram;
+      edges(1);
+      memory_test($sformatf("memory test with bit %0d of word %0d of SRAM %0d stuck at %0d", index[sram],
+                            word[sram], sram, value[sram]), 1'b1);
+      stuck_sram = -1;
+    end
+    memory_test("memory test after the stuck bits are released");
   endtask
 
   // ==========================================================================
@@ -298,6 +323,9 @@ module slice_tb;
     // memory test cut by a reset
     memory_test_reset();
 
+    // memory test of a faulty array
+    memory_test_stuck_bits();
+
     $display("FIGURE reads_answered %0d", answered);
     $display("FIGURE reads_refused %0d", refused);
     if (answered < 100 || refused < 100)
@@ -317,3 +345,39 @@ module slice_tb;
   end
 
 endmodule
+
+// ============================================================================
+// Stuck cell in one buffer SRAM
+// ============================================================================
+
+// The array bit that slice_tb names is written at every falling edge while
+// slice_tb.stuck_sram names this SRAM. Verilator cannot force an element of
+// an unpacked array, and the SRAM samples only on rising edges, so every
+// access sees the stuck value. The cell is bound to the macro type and finds
+// its SRAM by its instance path, because sign-off flattens the slice for its
+// mutants and the path above the macro then differs.
+module stuck_cell;
+
+  function automatic bit in_path(string path, string name);
+    for (int i = 0; i + name.len() <= path.len(); i++)
+      if (path.substr(i, i + name.len() - 1) == name)
+        return 1;
+    return 0;
+  endfunction
+
+  int sram;
+
+  initial begin
+    sram = -1;
+    for (int i = 0; i < 4; i++)
+      if (in_path($sformatf("%m"), $sformatf("u_sram%0d", i)))
+        sram = i;
+  end
+
+  always @(negedge slice_tb.clk_core)
+    if (sram >= 0 && sram == slice_tb.stuck_sram)
+      i_SRAM_1P_behavioral_bm_bist.memory[slice_tb.stuck_word][slice_tb.stuck_index] = slice_tb.stuck_value;
+
+endmodule
+
+bind RM_IHPSG13_1P_512x64_c2_bm_bist stuck_cell u_stuck_cell ();
