@@ -40,6 +40,7 @@ step top_bench   signoff run signoff/tru_top.toml   -j 8 --only lock,design,benc
 step bench_7_5    make bench-run PERIOD=7.5
 step bench_sweep  make bench-sweep SWEEP_JOBS=4
 step bench_faults make bench-faults
+step slice_bench_selftests make slice-reads-selftest slice-bist-selftest
 
 # ------------------------------------------------------------------------------
 # Flow through global placement of the slice, then equivalence
