@@ -73,6 +73,7 @@ module trig_seq (
     logic        hit_q;
     logic [47:0] local_stamp_q;
     logic        capture_active_q;
+    logic        capture_ended_q;
 
     logic        reepoch_pending_q;
     logic [31:0] reepoch_value_q;
@@ -190,18 +191,30 @@ module trig_seq (
     // Hit combine
     // ------------------------------------------------------------------------
 
+    // A capture has ended once no slice is in CAPTURE or ARMED and one is
+    // IDLE. Both flags come from the same sample of the slice states, so the
+    // clear that follows from the first never meets a candidate that the
+    // second allows.
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             hit_q            <= 1'b0;
             local_stamp_q    <= '0;
             capture_active_q <= 1'b0;
+            capture_ended_q  <= 1'b0;
         end else begin
             hit_q            <= |slice_hit;
             local_stamp_q    <= ts_next - LOCAL_DELAY;
             capture_active_q <= 1'b0;
+            capture_ended_q  <= 1'b0;
+            for (int s = 0; s < 4; s++) begin
+                if (slice_state[s] == 2'd0) begin
+                    capture_ended_q <= 1'b1;
+                end
+            end
             for (int s = 0; s < 4; s++) begin
                 if (slice_state[s] == 2'd1 || slice_state[s] == 2'd2) begin
                     capture_active_q <= 1'b1;
+                    capture_ended_q  <= 1'b0;
                 end
             end
         end
@@ -288,7 +301,7 @@ module trig_seq (
     assign apply   = op_valid_q && op_apply_q;
     assign adjust  = apply ? op_offset_q : 48'd0;
     assign can_arm = !clamp_en && capture_active_q;
-    assign clear   = rearm_pulse || power_down;
+    assign clear   = rearm_pulse || power_down || capture_ended_q;
 
     assign local_candidate = hit_q && can_arm;
     assign rx_candidate    = op_valid_q && op_candidate_q && can_arm;
@@ -326,7 +339,7 @@ module trig_seq (
                 arm_stamp_q <= '0;
             end else if (arm_now) begin
                 arm_stamp_q <= win_stamp;
-            end else begin
+            end else if (armed_q) begin
                 arm_stamp_q <= converted;
             end
 
