@@ -156,9 +156,11 @@ module merger (
           end
         end
         RUN: begin
+          // A stop in the cycle that forms the trailer leaves its abort bit
+          // 0, so the flag must stay clear with it.
           if (stop) begin
             abort_seen <= 1'b1;
-            drain_aborted <= 1'b1;
+            drain_aborted <= !finish;
           end
           if (beat_last) begin
             record_count <= record_count + 24'd1;
