@@ -61,7 +61,9 @@
       "+test=bist",
       "+test=quiet",
       "+test=linkclear",
-      "+test=armsource"
+      "+test=armsource",
+      "+test=restart",
+      "+test=trailer"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3589,6 +3589,365 @@ class tru_bench;
     power_read_sweep();
   endtask
 
+  // ==========================================================================
+  // Run: capture restarted by CAP_CTRL.run, and clears before a re-epoch
+  // ==========================================================================
+
+  localparam int     RESTART_POST = 60;
+  localparam longint RESTART_TIME = 48'h0000_4000_0000;
+
+  int restart_epoch;
+
+  // A marker word on one slice, picked by comparator 0 of every slice
+  task marker_hit(int slice, output longint hit_edge);
+    hit_edge = core_edge + 20;
+    while (core_edge < hit_edge - 2)
+      tick();
+    force_word(slice, hit_edge, marker_word(slice));
+    while (core_edge < hit_edge + 20)
+      tick();
+  endtask
+
+  // A hit that must arm the hub and every capturing slice, checked against
+  // the mark stamp of one of them
+  task arm_again(int slice, int unsigned armed_status, int marked, string what);
+    longint      hit_edge;
+    longint      mark;
+    int unsigned data;
+    marker_hit(slice, hit_edge);
+    reg_poll(REG_CAP_STATUS, 'h1FF, armed_status, 10, {what, ": hub and slices armed"}, data);
+    if ((data & 'h1FF) != armed_status)
+      return;
+    reg_read48(status_addr(marked, SST_MARK_STAMP), mark);
+    expect_armed(mark, HUB, 1, what);
+  endtask
+
+  // A received re-epoch to the next epoch, applied by the hub
+  task restart_reepoch(string what);
+    longint last_edge;
+    restart_epoch = (restart_epoch + 1) & 3;
+    link_send_one(link_message(MSG_REEPOCH, restart_epoch, OTHER_HUB, RESTART_TIME * (restart_epoch + 1)),
+                  last_edge);
+    wait_core(30);
+    reg_expect(REG_EPOCH, restart_epoch, {what, ": EPOCH"});
+  endtask
+
+  task local_armed(string what);
+    longint      hit_edge;
+    int unsigned data;
+    marker_hit(2, hit_edge);
+    reg_poll(REG_CAP_STATUS, 'h1FF, 'h100 | all_states(ST_ARMED), 10, {what, ": hub and slices armed"}, data);
+  endtask
+
+  // The hub is armed before CAP_CTRL.run falls, and in the capture that the
+  // next rise starts the only valid probe word is a marker on slice 0,
+  // moved by one core edge an attempt across the edge at which the slices
+  // register the rise. The marker must arm the hub and the slices exactly
+  // when it is recorded, which the write pointer shows once run falls again.
+  localparam int FIRST_LEAD  = 1;
+  localparam int FIRST_SWEEP = 3;
+
+  task first_word_sweep();
+    string kinds;
+    int    changes;
+    streams_off();
+    reg_write(REG_CAP_CTRL, 0);
+    wait_states(ST_IDLE, 10, "restart: slices idle before the first-word sweep");
+    for (int i = -FIRST_SWEEP; i <= FIRST_SWEEP; i++) begin
+      real         start;
+      longint      take;
+      int unsigned data;
+      int unsigned wptr;
+      bit          recorded;
+      reg_write(REG_CAP_CTRL, CAP_RUN);
+      wait_states(ST_CAPTURE, 10, "restart: slices capture before a first-word attempt");
+      local_armed("restart: local arm before a first-word attempt");
+      reg_write(REG_CAP_CTRL, 0);
+      wait_states(ST_IDLE, 10, "restart: slices idle before a first-word attempt");
+      slot_plan(start, take);
+      force_word(0, take + 1 + FIRST_LEAD + i, marker_word(0));
+      write_at(start, REG_CAP_CTRL, CAP_RUN);
+      reg_read(REG_CAP_STATUS, data);
+      reg_write(REG_CAP_CTRL, 0);
+      wait_states(ST_IDLE, 10, "restart: slices idle after a first-word attempt");
+      reg_read(status_addr(0, SST_WPTR), wptr);
+      recorded = wptr[8:0] != 0;
+      check((data & 'h1FF) == (recorded ? 'h1AA : all_states(ST_CAPTURE)),
+            $sformatf("restart: marker %0d edges after the run write: recorded %0d, CAP_STATUS 0x%03h",
+                      FIRST_LEAD + i, recorded, data & 'h1FF));
+      kinds = {kinds, recorded ? "r" : "-"};
+    end
+    note($sformatf("restart: first-word sweep %s (r marker recorded)", kinds));
+    changes = 0;
+    for (int i = 1; i <= 2 * FIRST_SWEEP; i++)
+      if (kinds[i] != kinds[i - 1])
+        changes++;
+    check(kinds[0] == "-" && kinds[2 * FIRST_SWEEP] == "r" && changes == 1,
+          $sformatf("restart: the rise of CAP_CTRL.run does not fall once inside the first-word sweep (%s)", kinds));
+  endtask
+
+  task run_restart();
+    longint        hit_edge;
+    longint        trigger_edge;
+    int unsigned   data;
+    slice_status_t status [4];
+    bit            frozen [4];
+
+    bring_up(1);
+    restart_epoch = 0;
+    for (int s = 0; s < 4; s++) begin
+      comparator(s, 3, {MARKER, 16'h0000}, 32'hFFFF_0000, 1'b1);
+      change_permille[s] = 20;
+      valid_permille[s] = 1000;
+      frozen[s] = 1;
+    end
+
+    // armed capture ended by CAP_CTRL.run low
+    write_post(100000);
+    start_run();
+    streams(PROBE_RANDOM, 0);
+    marker_hit(1, hit_edge);
+    reg_poll(REG_CAP_STATUS, 'h1FF, 'h100 | all_states(ST_ARMED), 10, "restart: armed by a hit on slice 1", data);
+    reg_write(REG_CAP_CTRL, 0);
+    wait_states(ST_IDLE, 10, "restart: slices idle after CAP_CTRL.run fell");
+    expect_unarmed("restart: every slice idle after CAP_CTRL.run fell");
+
+    // Capture started by CAP_CTRL.run alone. A hit on slice 0 arms the hub
+    // and every slice freezes 60 cycles after its stamp, against the model.
+    write_post(RESTART_POST);
+    streams_off();
+    start_run();
+    streams_start(PROBE_RANDOM, 1);
+    wait_core(100);
+    trigger_edge = core_edge + 5;
+    while (core_edge < trigger_edge - 2)
+      tick();
+    force_word(0, trigger_edge, marker_word(0));
+    reg_poll(REG_CAP_STATUS, 'hFF, all_states(ST_FROZEN), 20,
+             "restart: slices freeze on a hit after CAP_CTRL.run rose", data);
+    if ((data & 'hFF) == all_states(ST_FROZEN)) begin
+      for (int s = 0; s < 4; s++)
+        slices[s].cut(trigger_edge + RESTART_POST);
+      calibrate_from_mark(0, trigger_edge, status);
+      expect_armed(status[0].mark_stamp, HUB, 1, "restart: hit after CAP_CTRL.run rose");
+      streams(PROBE_RANDOM, 0);
+      predict(frozen, 0, 1);
+      drain_and_compare(20000, "restart: window after CAP_CTRL.run rose");
+    end
+
+    // slice 0 frozen and the others idle after CAP_CTRL.run fell
+    streams_off();
+    for (int s = 1; s < 4; s++)
+      reg_write(master_addr(s, CFG_POST), 100000);
+    rearm();
+    streams(PROBE_RANDOM, 0);
+    marker_hit(2, hit_edge);
+    reg_poll(REG_CAP_STATUS, 'h1FF, 'h1AB, 20, "restart: slice 0 frozen and the others armed", data);
+    reg_write(REG_CAP_CTRL, 0);
+    reg_poll(REG_CAP_STATUS, 'hFF, 'h03, 10, "restart: slice 0 frozen and the others idle", data);
+    expect_unarmed("restart: slice 0 frozen and the others idle");
+    reg_write(REG_CAP_CTRL, CAP_RUN);
+    reg_poll(REG_CAP_STATUS, 'hFF, 'h57, 10, "restart: slices 1 to 3 capture beside frozen slice 0", data);
+    arm_again(3, 'h1AB, 1, "restart: hit beside frozen slice 0");
+
+    // rearm, then a received re-epoch and a REEPOCH write
+    reg_write(master_addr(0, CFG_POST), 100000);
+    streams_off();
+    rearm();
+    streams(PROBE_RANDOM, 0);
+    local_armed("restart: local arm before a rearm");
+    rearm();
+    expect_unarmed("restart: rearm after a local arm");
+    restart_reepoch("restart: received re-epoch after a rearm");
+    expect_unarmed("restart: received re-epoch after a rearm");
+    local_armed("restart: local arm before a second rearm");
+    rearm();
+    reg_write(REG_REEPOCH, RESTART_TIME * 8);
+    restart_epoch = (restart_epoch + 1) & 3;
+    wait_core(60);
+    reg_expect(REG_EPOCH, restart_epoch, "restart: EPOCH after a REEPOCH write");
+    expect_unarmed("restart: REEPOCH write after a rearm");
+    arm_again(2, 'h1AA, 0, "restart: local arm after a rearm and re-epochs");
+
+    // run low, then a received re-epoch while every slice is idle
+    streams_off();
+    rearm();
+    streams(PROBE_RANDOM, 0);
+    local_armed("restart: local arm before CAP_CTRL.run fell");
+    reg_write(REG_CAP_CTRL, 0);
+    wait_states(ST_IDLE, 10, "restart: slices idle before a re-epoch");
+    restart_reepoch("restart: received re-epoch while idle");
+    expect_unarmed("restart: received re-epoch while idle");
+    reg_write(REG_CAP_CTRL, CAP_RUN);
+    wait_states(ST_CAPTURE, 10, "restart: slices capture after the re-epoch");
+    arm_again(2, 'h1AA, 0, "restart: local arm after a re-epoch while idle");
+
+    // power-down, then a received re-epoch while off
+    streams_off();
+    rearm();
+    streams(PROBE_RANDOM, 0);
+    local_armed("restart: local arm before a power-down");
+    reg_write(REG_PWR_CTRL, 0);
+    reg_poll(REG_PWR_STATUS, 'h7, PWR_OFF, 10, "restart: sequencer reaches OFF", data);
+    expect_unarmed("restart: power-down after a local arm");
+    restart_reepoch("restart: received re-epoch after a power-down");
+    expect_unarmed("restart: received re-epoch after a power-down");
+    power_up();
+    wait_states(ST_CAPTURE, 10, "restart: slices capture after power-up");
+    expect_unarmed("restart: power-up after a re-epoch");
+    arm_again(2, 'h1AA, 0, "restart: local arm after a power-down and a re-epoch");
+
+    // a hit on the first recorded word
+    first_word_sweep();
+  endtask
+
+  // ==========================================================================
+  // Run: power-down across the trailer
+  // ==========================================================================
+
+  // The power-down write is executed this many core edges before the
+  // trailer edge T, first to last, and T is measured from a first drain of
+  // the same window.
+  localparam int TRAILER_FIRST = 9;
+  localparam int TRAILER_LAST  = 3;
+
+  // First ring slot clear of the core edges, and the core edge that takes
+  // a frame sent there
+  task slot_plan(output real start, output longint take);
+    take = -1;
+    for (int move = 0; move < 3 && take < 0; move++) begin
+      if (move > 0)
+        phase_move(1'b1);
+      for (int choice = 0; choice < 20 && take < 0; choice++) begin
+        start = ring_start_choice(choice);
+        take = ring_take_edge(start);
+      end
+    end
+    check(take >= 0, "no ring slot places a timed write");
+  endtask
+
+  task write_at(real start, int addr, int unsigned data);
+    logic [63:0] reply;
+    bit          got;
+    ring_tag = (ring_tag + 1) & 8'hFF;
+    ring_wait_before(start);
+    ring_send_now(ring_frame(OP_WRITE, 0, 0, 0, addr, data, ring_tag), 8);
+    ring_receive(ring_tag, 200, reply, got);
+    check(got && frame_done(reply) && !frame_error(reply), $sformatf("timed write of 0x%04h not acknowledged", addr));
+  endtask
+
+  task write_timed(int addr, int unsigned data, output longint take);
+    real start;
+    slot_plan(start, take);
+    write_at(start, addr, data);
+  endtask
+
+  // One attempt: a new window, drained whole and then again with a
+  // power-down. The second packet must be the first, or a head of it at a
+  // record boundary with an abort trailer, and CAP_STATUS.aborted must
+  // agree with the trailer.
+  task trailer_attempt(int lead, output bit abort_bit);
+    longint      hit_edge;
+    longint      take;
+    longint      length;
+    logic [63:0] whole [$];
+    logic [63:0] cut [$];
+    logic [63:0] reply;
+    record_t     records [$];
+    bit          complete;
+    bit          placed;
+    bit          got;
+    int unsigned data;
+    string       what;
+    what = $sformatf("trailer: power-down executed at T-%0d", lead);
+    abort_bit = 0;
+
+    // new window
+    streams_off();
+    rearm();
+    streams(PROBE_RANDOM, 0);
+    wait_core(1200);
+    marker_hit(0, hit_edge);
+    wait_states(ST_FROZEN, 20, {what, ": slices freeze"});
+
+    // first drain gives T
+    write_timed(REG_CAP_CTRL, CAP_RUN | CAP_DRAIN, take);
+    collect_packet(40000, whole, complete);
+    check(complete && whole.size() > 0 && whole[whole.size() - 1][0] == 1'b0, {what, ": first packet not whole"});
+    length = packet_last_edge - take - 1;
+    check(length > 400, $sformatf("%s: trailer %0d edges after the drain write, too close for a second access",
+                                  what, length));
+    if (!complete || length <= 400)
+      return;
+
+    // second drain with the power-down
+    write_timed(REG_CAP_CTRL, CAP_RUN | CAP_DRAIN, take);
+    while (core_edge < take + length - lead - 300)
+      tick();
+    ring_tag = (ring_tag + 1) & 8'hFF;
+    ring_take_at(take + length - lead, ring_frame(OP_WRITE, 0, 0, 0, REG_PWR_CTRL, 0, ring_tag), placed);
+    check(placed, {what, ": no ring slot places the power-down"});
+    ring_receive(ring_tag, 200, reply, got);
+    check(got && frame_done(reply) && !frame_error(reply), {what, ": power-down write not acknowledged"});
+    collect_packet(40000, cut, complete);
+    check(complete && cut.size() > 0, {what, ": second packet not closed"});
+    if (!complete || cut.size() == 0)
+      return;
+    abort_bit = cut[cut.size() - 1][0];
+    if (abort_bit) begin
+      decode_packet(cut, records);
+      for (int i = 0; i + 1 < cut.size(); i++)
+        if (i >= whole.size() - 1 || cut[i] != whole[i]) begin
+          fail($sformatf("%s: aborted packet differs from the whole one at beat %0d", what, i));
+          break;
+        end
+      check_value(cut[cut.size() - 1], trailer_beat(records.size(), 1'b1), {what, ": abort trailer"});
+    end else begin
+      check(cut.size() == whole.size(), $sformatf("%s: %0d beats with trailer abort 0, %0d in the whole packet", what,
+                                                  cut.size(), whole.size()));
+      foreach (cut[i])
+        if (i < whole.size() && cut[i] != whole[i]) begin
+          fail($sformatf("%s: packet with trailer abort 0 differs from the whole one at beat %0d", what, i));
+          break;
+        end
+      check_value(packet_last_edge - take - 1, length, {what, ": trailer edge of the second drain"});
+    end
+    reg_read(REG_CAP_STATUS, data);
+    check(data[11] == abort_bit, $sformatf("%s: CAP_STATUS.aborted %0d with trailer abort %0d", what, data[11],
+                                           abort_bit));
+    check(data[10] == 1, {what, ": CAP_STATUS.drain_done clear"});
+    reg_poll(REG_PWR_STATUS, 'h7, PWR_OFF, 10, {what, ": sequencer reaches OFF"}, data);
+    power_up();
+  endtask
+
+  task run_trailer();
+    bit    abort_bit [$];
+    string kinds;
+    int    changes;
+    bring_up(1);
+    comparator(0, 3, {MARKER, 16'h0000}, 32'hFFFF_0000, 1'b1);
+    write_post(150);
+    for (int s = 0; s < 4; s++) begin
+      change_permille[s] = 3;
+      valid_permille[s] = 1000;
+    end
+    reg_write(REG_CAP_CTRL, CAP_RUN);
+    for (int lead = TRAILER_FIRST; lead >= TRAILER_LAST; lead--) begin
+      bit aborted;
+      trailer_attempt(lead, aborted);
+      abort_bit.push_back(aborted);
+      kinds = {kinds, aborted ? "a" : "w"};
+    end
+    note($sformatf("trailer: power-down at T-%0d to T-%0d gives %s (a abort trailer, w whole packet)",
+                   TRAILER_FIRST, TRAILER_LAST, kinds));
+    changes = 0;
+    for (int i = 1; i < abort_bit.size(); i++)
+      if (abort_bit[i] != abort_bit[i - 1])
+        changes++;
+    check(abort_bit[0] == 1 && abort_bit[abort_bit.size() - 1] == 0 && changes == 1,
+          $sformatf("trailer: the sweep does not cross the trailer's formation once (%s)", kinds));
+  endtask
+
   // A received message that the core takes at one distance from the REEPOCH
   // write, and at that distance only, delays the load of the hub time by one
   // edge, because the message is taken first. The sweep must show that
@@ -5148,6 +5507,8 @@ class tru_bench;
       "resets":   run_resets();
       "linkclear": run_linkclear();
       "armsource": run_armsource();
+      "restart":  run_restart();
+      "trailer":  run_trailer();
       default:    fail($sformatf("no run named %s", test_name));
     endcase
     finish_bench();
@@ -5295,6 +5656,8 @@ module tru_tb;
       "bist":      begin lnk_ppm = -300.0; ring_ppm = -350.0; end
       "quiet":     begin lnk_ppm =  200.0; ring_ppm = -400.0; end
       "linkclear": begin lnk_ppm = -200.0; ring_ppm =  200.0; end
+      "restart":   begin lnk_ppm = -150.0; ring_ppm =  450.0; end
+      "trailer":   begin lnk_ppm =  150.0; ring_ppm = -150.0; end
       default:     begin lnk_ppm =  450.0; ring_ppm = -450.0; end
     endcase
   endfunction
