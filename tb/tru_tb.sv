@@ -3587,10 +3587,13 @@ class tru_bench;
     power_up();
     power_sweep();
     power_read_sweep();
+
+    // capture restarted by run, and clears before re-epochs
+    restart_steps();
   endtask
 
   // ==========================================================================
-  // Run: capture restarted by CAP_CTRL.run, and clears before a re-epoch
+  // Armsource steps: capture restarted by CAP_CTRL.run, clears and re-epochs
   // ==========================================================================
 
   localparam int     RESTART_POST = 60;
@@ -3686,15 +3689,18 @@ class tru_bench;
           $sformatf("restart: the rise of CAP_CTRL.run does not fall once inside the first-word sweep (%s)", kinds));
   endtask
 
-  task run_restart();
+  task restart_steps();
     longint        hit_edge;
     longint        trigger_edge;
     int unsigned   data;
     slice_status_t status [4];
     bit            frozen [4];
 
-    bring_up(1);
-    restart_epoch = 0;
+    // Comparator 0 of every slice on the marker alone. Slice 2's mask on
+    // word 0 is left from the steps before.
+    reg_read(REG_EPOCH, data);
+    restart_epoch = data & 3;
+    reg_write(master_addr(2, 4), 0);
     for (int s = 0; s < 4; s++) begin
       comparator(s, 3, {MARKER, 16'h0000}, 32'hFFFF_0000, 1'b1);
       change_permille[s] = 20;
@@ -3704,7 +3710,7 @@ class tru_bench;
 
     // armed capture ended by CAP_CTRL.run low
     write_post(100000);
-    start_run();
+    rearm();
     streams(PROBE_RANDOM, 0);
     marker_hit(1, hit_edge);
     reg_poll(REG_CAP_STATUS, 'h1FF, 'h100 | all_states(ST_ARMED), 10, "restart: armed by a hit on slice 1", data);
@@ -3717,6 +3723,7 @@ class tru_bench;
     write_post(RESTART_POST);
     streams_off();
     start_run();
+    probe_segment = clock.add_segment(restart_epoch);
     streams_start(PROBE_RANDOM, 1);
     wait_core(100);
     trigger_edge = core_edge + 5;
@@ -3728,10 +3735,10 @@ class tru_bench;
     if ((data & 'hFF) == all_states(ST_FROZEN)) begin
       for (int s = 0; s < 4; s++)
         slices[s].cut(trigger_edge + RESTART_POST);
-      calibrate_from_mark(0, trigger_edge, status);
+      calibrate_from_mark(probe_segment, trigger_edge, status);
       expect_armed(status[0].mark_stamp, HUB, 1, "restart: hit after CAP_CTRL.run rose");
       streams(PROBE_RANDOM, 0);
-      predict(frozen, 0, 1);
+      predict(frozen, restart_epoch, 1);
       drain_and_compare(20000, "restart: window after CAP_CTRL.run rose");
     end
 
@@ -3802,7 +3809,7 @@ class tru_bench;
   endtask
 
   // ==========================================================================
-  // Run: power-down across the trailer
+  // Power steps: power-down across the trailer
   // ==========================================================================
 
   // The power-down write is executed this many core edges before the
@@ -3810,6 +3817,7 @@ class tru_bench;
   // the same window.
   localparam int TRAILER_FIRST = 9;
   localparam int TRAILER_LAST  = 3;
+  localparam int TRAILER_WORDS = 40;
 
   // First ring slot clear of the core edges, and the core edge that takes
   // a frame sent there
@@ -3847,7 +3855,7 @@ class tru_bench;
   // record boundary with an abort trailer, and CAP_STATUS.aborted must
   // agree with the trailer.
   task trailer_attempt(int lead, output bit abort_bit);
-    longint      hit_edge;
+    logic [127:0] marker;
     longint      take;
     longint      length;
     logic [63:0] whole [$];
@@ -3862,12 +3870,17 @@ class tru_bench;
     what = $sformatf("trailer: power-down executed at T-%0d", lead);
     abort_bit = 0;
 
-    // new window
+    // The probes are idle apart from one fixed sequence of words, so that
+    // every attempt drains the same window in the same number of edges.
+    // Where the trailer's formation lies before T depends on the records
+    // still in the output FIFO, and so on the window.
     streams_off();
     rearm();
-    streams(PROBE_RANDOM, 0);
-    wait_core(1200);
-    marker_hit(0, hit_edge);
+    for (int i = 0; i < 4 * TRAILER_WORDS; i++)
+      force_word(i % 4, core_edge + 20 + i, full_word(i % 4, 1000 + i / 4));
+    marker = full_word(0, 1000 + TRAILER_WORDS);
+    marker[127:112] = MARKER;
+    force_word(0, core_edge + 20 + 4 * TRAILER_WORDS, marker);
     wait_states(ST_FROZEN, 20, {what, ": slices freeze"});
 
     // first drain gives T
@@ -3912,6 +3925,7 @@ class tru_bench;
         end
       check_value(packet_last_edge - take - 1, length, {what, ": trailer edge of the second drain"});
     end
+    note($sformatf("%s: %0d beats, trailer %0d edges after the drain write", what, whole.size(), length));
     reg_read(REG_CAP_STATUS, data);
     check(data[11] == abort_bit, $sformatf("%s: CAP_STATUS.aborted %0d with trailer abort %0d", what, data[11],
                                            abort_bit));
@@ -3920,18 +3934,10 @@ class tru_bench;
     power_up();
   endtask
 
-  task run_trailer();
+  task trailer_sweep();
     bit    abort_bit [$];
     string kinds;
     int    changes;
-    bring_up(1);
-    comparator(0, 3, {MARKER, 16'h0000}, 32'hFFFF_0000, 1'b1);
-    write_post(150);
-    for (int s = 0; s < 4; s++) begin
-      change_permille[s] = 3;
-      valid_permille[s] = 1000;
-    end
-    reg_write(REG_CAP_CTRL, CAP_RUN);
     for (int lead = TRAILER_FIRST; lead >= TRAILER_LAST; lead--) begin
       bit aborted;
       trailer_attempt(lead, aborted);
@@ -4259,6 +4265,11 @@ class tru_bench;
     reg_read(REG_CAP_STATUS, data);
     check(data[11] == 0 && data[10] == 1, "CAP_STATUS after a power-down behind the trailer");
     power_up();
+    streams_off();
+    rearm();
+
+    // power-down swept across the trailer edge
+    trailer_sweep();
     streams_off();
     rearm();
 
@@ -5507,8 +5518,6 @@ class tru_bench;
       "resets":   run_resets();
       "linkclear": run_linkclear();
       "armsource": run_armsource();
-      "restart":  run_restart();
-      "trailer":  run_trailer();
       default:    fail($sformatf("no run named %s", test_name));
     endcase
     finish_bench();
@@ -5516,7 +5525,8 @@ class tru_bench;
 
   task watchdog();
     real limit;
-    limit = test_name inside {"quiet", "bist", "power", "link", "armsource", "random"} ? 1500.0 : 800.0;
+    limit = test_name inside {"power", "armsource"} ? 2000.0 :
+            test_name inside {"quiet", "bist", "link", "random"} ? 1500.0 : 800.0;
     #(limit * 1000.0);
     fail($sformatf("watchdog: %s still running after %0.0f us", test_name, limit));
     finish_bench();
@@ -5656,8 +5666,6 @@ module tru_tb;
       "bist":      begin lnk_ppm = -300.0; ring_ppm = -350.0; end
       "quiet":     begin lnk_ppm =  200.0; ring_ppm = -400.0; end
       "linkclear": begin lnk_ppm = -200.0; ring_ppm =  200.0; end
-      "restart":   begin lnk_ppm = -150.0; ring_ppm =  450.0; end
-      "trailer":   begin lnk_ppm =  150.0; ring_ppm = -150.0; end
       default:     begin lnk_ppm =  450.0; ring_ppm = -450.0; end
     endcase
   endfunction
