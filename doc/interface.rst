@@ -500,7 +500,10 @@ applies a re-epoch can originate a trigger before the next copy of that
 re-epoch has arrived, and the next hub may have lost the earlier copy. The hub
 keeps the earliest held stamp. The held stamp becomes a candidate when the hub
 applies the re-epoch to its epoch, and is discarded when the hub applies a
-re-epoch to any other epoch, at ``CAP_CTRL.rearm`` and at power-down.
+re-epoch to any other epoch, at ``CAP_CTRL.rearm``, at power-down and while a
+capture has ended as given below. A held stamp received between a rise of
+``CAP_CTRL.run`` and the first cycle in which a slice shows ``CAPTURE`` is
+therefore dropped, as a trigger of the hub's epoch is ignored then.
 
 Trigger messages of any other epoch are forwarded and not acted on. When a local
 trigger and a received one are candidates in the same cycle, the earlier stamp
@@ -515,9 +518,16 @@ the ring's round trip plus the copies' duration (8 link cycles each). A hub that
 receives its arm after the freeze time freezes at once and sets ``st_late`` in
 every slice.
 
-The hub's armed stamp is cleared by ``CAP_CTRL.rearm`` and by power-down. A
-clear wins over a candidate in the same cycle, which then neither arms the hub
-nor originates a message.
+The hub's armed stamp is cleared by ``CAP_CTRL.rearm``, by power-down, and
+in every cycle after one in which no slice is in ``CAPTURE`` or ``ARMED`` and
+at least one is ``IDLE``. The last clear ends a capture that ``ctl_run`` low
+ended, also when other slices are left ``FROZEN``, so a capture started by a
+rise of ``CAP_CTRL.run`` starts with the hub unarmed, as one started by a
+rearm does, and ``CAP_STATUS.armed``, ``ARM_LO`` and ``ARM_HI`` read 0 while
+the slices are idle. This clear never meets a candidate, because the hub arms
+only from the cycle after a slice shows ``CAPTURE``. A clear by a rearm or a
+power-down wins over a candidate in the same cycle, which then neither arms
+the hub nor originates a message.
 
 From release 2.1 (section 11) the hub keeps the source of its armed stamp
 with it, as the table below gives, and ``ARM_HI`` reads it (section 7.3). The source and the local flag change
@@ -525,8 +535,8 @@ whenever the armed stamp is replaced by a candidate, including an earlier stamp
 that arms the hub again, and not when a re-epoch converts the armed stamp. A
 local and a received candidate in the same cycle follow the rule above: the
 winner's source is kept, and an equal pair keeps the received message's source.
-The source and the flag are cleared to 0 with the armed stamp, by
-``CAP_CTRL.rearm`` and by power-down, and read 0 while the hub is not armed.
+The source and the flag are cleared to 0 with the armed stamp, by the same
+three clears, and read 0 while the hub is not armed.
 
 ================================================  ====================================  =====
 Candidate that arms the hub                       Source                                Local
@@ -609,7 +619,8 @@ Applying a re-epoch, local or received, does the following in every state:
 * The offset (new time minus old time) is kept for converting later trigger
   stamps of the previous epoch.
 * An armed stamp is converted by the offset and sent again to the slices with
-  ``trg_arm``, so every hub keeps the same window.
+  ``trg_arm``, so every hub keeps the same window. A hub that is not armed
+  has no stamp to convert, and ``ARM_LO`` and ``ARM_HI`` stay 0.
 * Slices in ``CAPTURE`` or ``ARMED`` get ``ctl_restart``. Frozen buffers are
   left alone.
 
@@ -876,9 +887,10 @@ Power-down during a drain stops the merger at once, because the slice clocks
 stop in the same cycle and a read in flight never returns. Every record whose
 beats are all in the output FIFO is sent, and a record that is only partly
 written is removed from the FIFO. A trailer with abort set follows. ``CAP_STATUS.aborted`` is set until the next drain. The trailer
-counts the records actually sent. A power-down after the trailer has been
-formed does not abort the drain, so the trailer has abort 0 and
-``CAP_STATUS.aborted`` stays clear.
+counts the records actually sent. A power-down in the cycle that forms the
+trailer, or after it, does not abort the drain, so the trailer has abort 0
+and ``CAP_STATUS.aborted`` stays clear. The flag always equals the abort bit
+of the last trailer.
 
 8.5 Output FIFO
 ---------------
@@ -938,7 +950,11 @@ Ring access and ``rst_core_n``                          executed after the reset
 ``CAP_CTRL.bist`` during a drain                        ignored by the top and the slices               9         ``axi``
 Power-down during a drain                               packet closed at a record boundary with an      8.4       ``power``
                                                         abort trailer
-Power-down once the trailer is formed                   packet whole, abort 0                           8.4       ``power``
+Power-down once the trailer is formed, or in the        packet whole, abort 0 and                       8.4       ``power``
+cycle that forms it                                     ``CAP_STATUS.aborted`` clear
+Rise of ``CAP_CTRL.run`` after a capture ended by run   the hub starts unarmed, and the first recorded  4.3, 6.3  ``armsource``
+low                                                     word can arm it
+Re-epoch while the hub is not armed                     ``ARM_LO`` and ``ARM_HI`` stay 0                6.4       ``armsource``
 Drain and test requested in one write                   the drain runs and no test starts               9         ``bist``
 Rearm and drain requested in one write                  the rearm acts first, so the drain reads no     4.3, 8.1  not run
                                                         slice and sends a trailer alone
