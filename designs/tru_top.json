@@ -61,7 +61,8 @@
       "+test=bist",
       "+test=quiet",
       "+test=linkclear",
-      "+test=armsource"
+      "+test=armsource",
+      "+test=ringcore"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1857,6 +1857,140 @@ class tru_bench;
   endtask
 
   // ==========================================================================
+  // Run: ring access across a core reset
+  // ==========================================================================
+
+  // rst_core_n is asserted after the execution edge of an access, in one of
+  // the intervals that the ring edges after it mark out: interval 0 ends at
+  // the first ring edge after the execution edge, and interval n lies between
+  // ring edges n and n + 1. The assertion keeps 1 ns from the interval's ends
+  // and 0.3 ns from any core edge.
+  task reset_after_execute(logic [63:0] frame, int interval, real fraction, real hold,
+                           output logic [63:0] sent, output logic [63:0] reply, output bit got);
+    real    start;
+    real    execute_time;
+    real    low;
+    real    high;
+    real    at;
+    longint execute;
+    longint first_ring;
+    longint near;
+    got = 0;
+    reply = 0;
+    execute = -1;
+    for (int move = 0; move < 4 && execute < 0; move++) begin
+      if (move > 0)
+        phase_move(1'b1);
+      for (int choice = 0; choice < 20 && execute < 0; choice++) begin
+        start = ring_start_choice(choice);
+        execute = ring_take_edge(start);
+        if (execute >= 0) begin
+          execute++;
+          execute_time = core_edge_at(execute);
+          first_ring = ring_edge_past(execute_time);
+          if (first_ring < 0 || (interval == 0 && ring_edge_at(first_ring) - execute_time < 4.0))
+            execute = -1;
+        end
+      end
+    end
+    if (execute < 0) begin
+      fail("no ring slot places a core reset after an execution edge");
+      return;
+    end
+
+    low = interval == 0 ? execute_time : ring_edge_at(first_ring + interval - 1);
+    high = ring_edge_at(first_ring + interval);
+    at = low + 1.0 + fraction * (high - low - 2.0);
+    near = core_edge_past(at, 0.0);
+    if (core_edge_at(near) - at < 0.3)
+      at -= 0.5;
+    else if (at - core_edge_at(near - 1) < 0.3)
+      at += 0.5;
+
+    ring_tag = (ring_tag + 1) & 8'hFF;
+    sent = frame;
+    sent[7:0] = ring_tag;
+    fork
+      begin
+        ring_wait_before(start);
+        ring_send_now(sent, 8);
+      end
+      begin
+        #(at - $realtime);
+        vif.rst_core_n = 1'b0;
+        #(hold);
+        @(negedge vif.clk_core);
+        vif.rst_core_n = 1'b1;
+      end
+    join
+    check(time_of_edge(execute) > execute_time - 0.01 && time_of_edge(execute) < execute_time + 0.01,
+          $sformatf("execution edge %0d at %0.3f ns, planned at %0.3f ns", execute, time_of_edge(execute),
+                    execute_time));
+    ring_receive(ring_tag, 200, reply, got);
+  endtask
+
+  // An ID read, an unmapped read and a LINK_DELAY write, each with rst_core_n
+  // asserted in each interval up to the fourth ring edge after its execution
+  // edge, early and late in the interval. Every read must come back with its
+  // own result. A write is executed again after the reset only when the
+  // reset came before the first ring edge, so that the node never saw its
+  // acknowledge. The writes hold the reset for 100 ns or more, because a
+  // shorter reset can end before the node has dropped a request that it has
+  // already answered.
+  task run_ringcore();
+    localparam int UNMAPPED = 'h0012;
+    real         fractions [2] = '{0.2, 0.8};
+    real         holds [5] = '{60.0, 90.0, 120.0, 150.0, 180.0};
+    int          attempt;
+    logic [63:0] frame;
+    logic [63:0] sent;
+    logic [63:0] reply;
+    bit          got;
+    int unsigned data;
+    string       what;
+    apply_resets();
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    attempt = 0;
+    for (int interval = 0; interval < 4; interval++) begin
+      for (int f = 0; f < 2; f++) begin
+        what = $sformatf("core reset in interval %0d after the execution edge, at %0.1f", interval, fractions[f]);
+
+        // read of ID
+        frame = ring_frame(OP_READ, 0, 0, 0, REG_ID, 32'hA5A5_0F0F, 0);
+        reset_after_execute(frame, interval, fractions[f], holds[attempt % 5], sent, reply, got);
+        if (!got)
+          fail($sformatf("ID read, %s, held %0.0f ns: no reply", what, holds[attempt % 5]));
+        else
+          check_value(reply, ring_expected(sent, 1, ID_VALUE),
+                      $sformatf("ID read, %s, held %0.0f ns", what, holds[attempt % 5]));
+        attempt++;
+
+        // read of an unmapped address
+        frame = ring_frame(OP_READ, 0, 0, 0, UNMAPPED, 32'h1234_5678, 0);
+        reset_after_execute(frame, interval, fractions[f], holds[attempt % 5], sent, reply, got);
+        if (!got)
+          fail($sformatf("unmapped read, %s, held %0.0f ns: no reply", what, holds[attempt % 5]));
+        else
+          check_value(reply, ring_expected(sent, 0, 0),
+                      $sformatf("unmapped read, %s, held %0.0f ns", what, holds[attempt % 5]));
+        attempt++;
+
+        // write of LINK_DELAY
+        data = 'h100 * (interval + 1) + f + 1;
+        frame = ring_frame(OP_WRITE, 0, 0, 0, REG_LINK_DELAY, data, 0);
+        reset_after_execute(frame, interval, fractions[f], 100.0 + 50.0 * f, sent, reply, got);
+        if (!got)
+          fail($sformatf("LINK_DELAY write, %s: no reply", what));
+        else
+          check_value(reply, ring_expected(sent, 1, 0), $sformatf("LINK_DELAY write, %s", what));
+        reg_expect(REG_LINK_DELAY, interval == 0 ? data : 0,
+                   $sformatf("LINK_DELAY after its write, %s", what));
+      end
+    end
+    reg_expect(REG_RING_STATUS, 0, "RING_STATUS after the core resets");
+  endtask
+
+  // ==========================================================================
   // Run: trigger link
   // ==========================================================================
 
@@ -5148,6 +5282,7 @@ class tru_bench;
       "resets":   run_resets();
       "linkclear": run_linkclear();
       "armsource": run_armsource();
+      "ringcore":  run_ringcore();
       default:    fail($sformatf("no run named %s", test_name));
     endcase
     finish_bench();
@@ -5295,6 +5430,7 @@ module tru_tb;
       "bist":      begin lnk_ppm = -300.0; ring_ppm = -350.0; end
       "quiet":     begin lnk_ppm =  200.0; ring_ppm = -400.0; end
       "linkclear": begin lnk_ppm = -200.0; ring_ppm =  200.0; end
+      "ringcore":  begin lnk_ppm = -150.0; ring_ppm =  150.0; end
       default:     begin lnk_ppm =  450.0; ring_ppm = -450.0; end
     endcase
   endfunction

@@ -234,8 +234,6 @@ module reg_file #(
             acc_write <= 1'b0;
             acc_addr  <= '0;
             acc_wdata <= '0;
-            rsp_rdata <= '0;
-            rsp_error <= 1'b0;
         end else begin
             case (state)
                 IDLE: begin
@@ -249,10 +247,8 @@ module reg_file #(
 
                 EXECUTE: begin
                     if (ready) begin
-                        rsp_rdata <= acc_write ? 32'h0 : read_value;
-                        rsp_error <= !read_known;
-                        ack       <= 1'b1;
-                        state     <= DONE;
+                        ack   <= 1'b1;
+                        state <= DONE;
                     end
                 end
 
@@ -267,6 +263,17 @@ module reg_file #(
                     state <= IDLE;
                 end
             endcase
+        end
+    end
+
+    // The response is kept through a core reset. The ring side's acknowledge
+    // synchroniser is reset by rst_ring_n alone, so it can still deliver an
+    // acknowledge given just before the reset, and the node then copies this
+    // response into the frame.
+    always_ff @(posedge clk) begin
+        if (state == EXECUTE && ready) begin
+            rsp_rdata <= acc_write ? 32'h0 : read_value;
+            rsp_error <= !read_known;
         end
     end
 

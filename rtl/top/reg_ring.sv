@@ -121,7 +121,9 @@ module reg_ring #(
     // ------------------------------------------------------------------------
 
     // Only req, ack and the sticky drop flag are synchronised. The access
-    // fields stay still while req is high and the response while ack is high.
+    // fields stay still while req is high. The response stays still from the
+    // acknowledge until the next access is executed, and a core reset does
+    // not clear it.
     sync_2ff u_sync_req (
         .clk   (clk_core),
         .rst_n (rst_core_n),
