@@ -62,7 +62,8 @@
       "+test=quiet",
       "+test=linkclear",
       "+test=armsource",
-      "+test=ringcore"
+      "+test=ringcore",
+      "+test=spacing"
     ]
   },
   "spec": "doc/spec.rst",

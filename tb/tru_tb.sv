@@ -1792,11 +1792,10 @@ class tru_bench;
 
     // A ring write of the enables that the reload also writes, taken by the
     // register file RELOAD_LEAD cycles into RELOAD (pwr_good, 3 cycles to
-    // RESET, 16 in RESET), and placed from the measured clock edges. RELOAD
-    // lasts at least 26 cycles, and the held write then waits for the
-    // enables to come round the master copy again, which takes it more than
-    // 26 cycles past the edge that took it. Without the hold it would be
-    // executed within 26 cycles.
+    // RESET, 16 in RESET), and placed from the measured clock edges. The
+    // held write is acknowledged at the next edge, as any access that does
+    // not wait for the master copy, and reaches the slice once the reload
+    // has ended.
     regulator_auto = 0;
     reg_write(REG_PWR_CTRL, 1);
     while (vif.pwr_off_req !== 1'b0)
@@ -1831,12 +1830,10 @@ class tru_bench;
     join
     ring_receive_edge(ring_tag, 200, reply, got, reply_edge);
     check(got && frame_done(reply) && !frame_error(reply), "enables written during RELOAD not acknowledged");
-    check(core_edge >= good_edge + 3 + 16 + 26 + 48,
-          $sformatf("write during RELOAD acknowledged %0d cycles after pwr_good", core_edge - good_edge));
     acknowledged = core_edge_past(ring_edge_at(reply_edge - latency - 1), 0.0);
     note($sformatf("enables written during RELOAD: taken at edge %0d, pwr_good seen at %0d, acknowledged after %0d",
                    take, good_edge, acknowledged));
-    check(acknowledged > take + 26,
+    check(acknowledged <= take + 1 && core_edge_past(ring_edge_at(reply_edge - latency), 0.0) > take + 1,
           $sformatf("enables written during RELOAD acknowledged between edges %0d and %0d after the edge that took it",
                     acknowledged - take, core_edge_past(ring_edge_at(reply_edge - latency), 0.0) - take));
     regulator_auto = 1;
@@ -1988,6 +1985,183 @@ class tru_bench;
       end
     end
     reg_expect(REG_RING_STATUS, 0, "RING_STATUS after the core resets");
+  endtask
+
+  // ==========================================================================
+  // Run: frame spacing
+  // ==========================================================================
+
+  // The ring master may start a frame this many ring cycles after the last
+  localparam int FRAME_SPACING = 24;
+  localparam int SHORT_POST    = 16;
+
+  // Call as ring_send_now returns from a frame: the next frame starts
+  // FRAME_SPACING ring cycles after it
+  task ring_send_spaced(logic [63:0] frame);
+    longint first_start;
+    first_start = ring_last_start;
+    repeat (FRAME_SPACING - 9) @(negedge vif.clk_ring);
+    ring_send_now(frame, 8);
+    check_value(ring_last_start - first_start, FRAME_SPACING, "ring cycles between two frame starts");
+  endtask
+
+  // A master access taken at each core edge of one turn of the master copy,
+  // so that one of them waits longest for its word, each followed at the
+  // spacing by a read of ID or by a frame for the next hub along
+  task spacing_sweep(bit write, string state_name);
+    localparam int TURN = 8 * NUM_TRIGGERS + 2;
+    longint      base;
+    longint      take;
+    logic [63:0] first;
+    logic [63:0] second;
+    logic [63:0] reply;
+    bit          placed;
+    bit          got;
+    int unsigned value;
+    string       what;
+    base = core_edge;
+    for (int phase = 0; phase < TURN; phase++) begin
+      what = $sformatf("master %s in %s at phase %0d", write ? "write" : "read", state_name, phase);
+      take = core_edge + 160;
+      while ((take - base) % TURN != phase)
+        take++;
+      value = write ? 32'h0000_0100 + phase : 32'h5A5A_0000;
+      ring_tag = (ring_tag + 1) & 8'hFF;
+      first = ring_frame(write ? OP_WRITE : OP_READ, 0, 0, 0, master_addr(write ? 1 : 2, 5),
+                         write ? value : 0, ring_tag);
+      ring_tag = (ring_tag + 1) & 8'hFF;
+      if (phase % 2 == 0)
+        second = ring_frame(OP_READ, 0, 0, 0, REG_ID, 0, ring_tag);
+      else
+        second = ring_frame(OP_READ, 0, 0, 1, REG_ID, 32'h0BAD_CAFE, ring_tag);
+      ring_take_at(take, first, placed);
+      check(placed, $sformatf("%s: not taken at the planned core edge", what));
+      ring_send_spaced(second);
+      ring_receive(frame_tag(first), 200, reply, got);
+      if (!got)
+        fail($sformatf("%s: no reply", what));
+      else
+        check_value(reply, ring_expected(first, 1, value), what);
+      ring_receive(frame_tag(second), 100, reply, got);
+      if (!got)
+        fail($sformatf("%s: the frame %0d ring cycles after it was lost", what, FRAME_SPACING));
+      else
+        check_value(reply, ring_expected(second, 1, ID_VALUE),
+                    $sformatf("%s: the frame %0d ring cycles after it", what, FRAME_SPACING));
+    end
+    reg_expect(REG_RING_STATUS, 0, $sformatf("RING_STATUS after the master %ss in %s", write ? "write" : "read",
+                                             state_name));
+  endtask
+
+  // A write of slice 0's post-trigger count that could execute a given number
+  // of core edges after the edge that sees pwr_good rise (RESET is entered 3
+  // edges and RELOAD 19 edges after it), and a read of ID at the spacing. The
+  // count is then checked in the slice: slice 0 must stay ARMED on its long
+  // count after a hit that freezes slice 1 on the short one.
+  task held_write_attempt(int distance);
+    int unsigned post;
+    real         start;
+    longint      take;
+    longint      good_edge;
+    logic [63:0] write_frame;
+    logic [63:0] read_frame;
+    logic [63:0] reply;
+    bit          got;
+    int unsigned data;
+    string       what;
+    what = $sformatf("post count written %0d edges after pwr_good", distance);
+    post = 32'h0001_0000 + distance;
+    reg_write(master_addr(0, CFG_POST), SHORT_POST);
+    reg_write(REG_PWR_CTRL, 1);
+    while (vif.pwr_off_req !== 1'b0)
+      tick();
+
+    take = -1;
+    for (int move = 0; move < 3 && take < 0; move++) begin
+      if (move > 0)
+        phase_move(1'b1);
+      for (int choice = 0; choice < 20 && take < 0; choice++) begin
+        start = ring_start_choice(choice);
+        take = ring_take_edge(start);
+        if (take >= 0 && take + 1 - distance <= core_edge + 2)
+          take = -1;
+      end
+    end
+    if (take < 0) begin
+      fail($sformatf("%s: no ring slot places the write", what));
+      return;
+    end
+    good_edge = take + 1 - distance;
+
+    ring_tag = (ring_tag + 1) & 8'hFF;
+    write_frame = ring_frame(OP_WRITE, 0, 0, 0, master_addr(0, CFG_POST), post, ring_tag);
+    ring_tag = (ring_tag + 1) & 8'hFF;
+    read_frame = ring_frame(OP_READ, 0, 0, 0, REG_ID, 0, ring_tag);
+    fork
+      begin
+        ring_wait_before(start);
+        ring_send_now(write_frame, 8);
+        ring_send_spaced(read_frame);
+      end
+      begin
+        while (core_edge < good_edge - 1)
+          tick();
+        @(negedge vif.clk_core);
+        vif.pwr_good = 1'b1;
+        check_value(core_edge + 1, good_edge, $sformatf("%s: core edge that sees pwr_good rise", what));
+      end
+    join
+    ring_receive(frame_tag(write_frame), 200, reply, got);
+    if (!got)
+      fail($sformatf("%s: no reply to the write", what));
+    else
+      check_value(reply, ring_expected(write_frame, 1, 0), what);
+    ring_receive(frame_tag(read_frame), 100, reply, got);
+    if (!got)
+      fail($sformatf("%s: ID read %0d ring cycles after the write was lost", what, FRAME_SPACING));
+    else
+      check_value(reply, ring_expected(read_frame, 1, ID_VALUE),
+                  $sformatf("%s: ID read %0d ring cycles after the write", what, FRAME_SPACING));
+    regulator_auto = 1;
+    reg_expect(REG_RING_STATUS, 0, $sformatf("%s: RING_STATUS", what));
+    reg_poll(REG_PWR_STATUS, 'h7, PWR_ON, 10, $sformatf("%s: sequencer reaches ON", what), data);
+    reg_expect(master_addr(0, CFG_POST), post, $sformatf("%s: master copy", what));
+
+    // the count in the slice
+    reg_write(REG_CAP_CTRL, CAP_RUN);
+    streams(PROBE_FULL, 0);
+    wait_core(40);
+    reg_read(REG_CAP_STATUS, data);
+    check(data[8] == 1 && data[1:0] == ST_ARMED && data[3:2] == ST_FROZEN,
+          $sformatf("%s: CAP_STATUS 0x%03h, slice 0 not ARMED on the written count", what, data));
+    streams(PROBE_OFF, 0);
+    reg_write(REG_CAP_CTRL, 0);
+
+    reg_write(REG_PWR_CTRL, 0);
+    reg_poll(REG_PWR_STATUS, 'h7, PWR_OFF, 10, $sformatf("%s: sequencer reaches OFF", what), data);
+    while (vif.pwr_good !== 1'b0)
+      tick();
+    regulator_auto = 0;
+  endtask
+
+  task run_spacing();
+    int distances [] = '{18, 20, 21, 22, 23, 24, 25, 35, 50, 65, 80};
+    apply_resets();
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_write(REG_HUB_ID, HUB);
+    comparator(0, 0, 0, 0, 1'b1);
+    for (int s = 1; s < 4; s++)
+      reg_write(master_addr(s, CFG_POST), SHORT_POST);
+    reg_write(master_addr(2, 5), 32'h5A5A_0000);
+
+    spacing_sweep(1'b1, "OFF");
+    regulator_auto = 0;
+    foreach (distances[i])
+      held_write_attempt(distances[i]);
+    regulator_auto = 1;
+    power_up();
+    spacing_sweep(1'b0, "ON");
+    spacing_sweep(1'b1, "ON");
   endtask
 
   // ==========================================================================
@@ -5283,6 +5457,7 @@ class tru_bench;
       "linkclear": run_linkclear();
       "armsource": run_armsource();
       "ringcore":  run_ringcore();
+      "spacing":   run_spacing();
       default:    fail($sformatf("no run named %s", test_name));
     endcase
     finish_bench();
@@ -5290,7 +5465,7 @@ class tru_bench;
 
   task watchdog();
     real limit;
-    limit = test_name inside {"quiet", "bist", "power", "link", "armsource", "random"} ? 1500.0 : 800.0;
+    limit = test_name inside {"quiet", "bist", "power", "link", "armsource", "random", "spacing"} ? 1500.0 : 800.0;
     #(limit * 1000.0);
     fail($sformatf("watchdog: %s still running after %0.0f us", test_name, limit));
     finish_bench();
@@ -5431,6 +5606,7 @@ module tru_tb;
       "quiet":     begin lnk_ppm =  200.0; ring_ppm = -400.0; end
       "linkclear": begin lnk_ppm = -200.0; ring_ppm =  200.0; end
       "ringcore":  begin lnk_ppm = -150.0; ring_ppm =  150.0; end
+      "spacing":   begin lnk_ppm =  150.0; ring_ppm = -450.0; end
       default:     begin lnk_ppm =  450.0; ring_ppm = -450.0; end
     endcase
   endfunction

@@ -123,6 +123,7 @@ module reg_file #(
     logic [1:0]              status_slice;
     logic [3:0]              status_index;
     logic                    hold;
+    logic                    pending;
     logic                    write_through;
     logic                    do_write;
     logic                    do_read;
@@ -164,12 +165,13 @@ module reg_file #(
     assign status_slice  = acc_addr[5:4];
     assign status_index  = acc_addr[3:0];
 
-    // Ring writes to the master copy wait for the end of RELOAD, and every
-    // master access waits until its word passes the head of the loop.
+    // A ring write to the master copy during RELOAD, or before the reload has
+    // ended, is acknowledged at once and kept in acc_* as pending until then.
+    // Every master access waits until its word passes the head of the loop.
     assign hold          = acc_write && master_sel && (reload_busy || pwr_state == PWR_RELOAD);
     assign ready         = !hold && (!master_known || master_here);
     assign write_through = pwr_state == PWR_SETTLE || pwr_state == PWR_ON;
-    assign do_write      = state == EXECUTE && ready && acc_write;
+    assign do_write      = (state == EXECUTE || pending) && ready && acc_write;
     assign do_read       = state == EXECUTE && ready && !acc_write;
 
     // ------------------------------------------------------------------------
@@ -227,17 +229,24 @@ module reg_file #(
 
     // The fields from the ring are stable for the two synchroniser stages
     // before req is seen, so they are sampled here without a second stage.
+    // No access is taken while a held write is pending, because it still
+    // needs acc_*.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state     <= IDLE;
             ack       <= 1'b0;
+            pending   <= 1'b0;
             acc_write <= 1'b0;
             acc_addr  <= '0;
             acc_wdata <= '0;
         end else begin
+            if (pending && ready) begin
+                pending <= 1'b0;
+            end
+
             case (state)
                 IDLE: begin
-                    if (req && !ack) begin
+                    if (req && !ack && !pending) begin
                         acc_write <= req_write;
                         acc_addr  <= req_addr;
                         acc_wdata <= req_wdata;
@@ -246,9 +255,10 @@ module reg_file #(
                 end
 
                 EXECUTE: begin
-                    if (ready) begin
-                        ack   <= 1'b1;
-                        state <= DONE;
+                    if (ready || hold) begin
+                        pending <= hold && master_known;
+                        ack     <= 1'b1;
+                        state   <= DONE;
                     end
                 end
 
@@ -271,7 +281,7 @@ module reg_file #(
     // acknowledge given just before the reset, and the node then copies this
     // response into the frame.
     always_ff @(posedge clk) begin
-        if (state == EXECUTE && ready) begin
+        if (state == EXECUTE && (ready || hold)) begin
             rsp_rdata <= acc_write ? 32'h0 : read_value;
             rsp_error <= !read_known;
         end
