@@ -61,9 +61,7 @@
       "+test=bist",
       "+test=quiet",
       "+test=linkclear",
-      "+test=armsource",
-      "+test=ringcore",
-      "+test=spacing"
+      "+test=armsource"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1851,10 +1851,13 @@ class tru_bench;
     check(data[8] == 1, "comparator enabled during RELOAD does not arm");
     streams(PROBE_OFF, 0);
     reg_write(REG_CAP_CTRL, 0);
+
+    // frames at the shortest spacing
+    frame_spacing();
   endtask
 
   // ==========================================================================
-  // Run: ring access across a core reset
+  // Ring access across a core reset
   // ==========================================================================
 
   // rst_core_n is asserted after the execution edge of an access, in one of
@@ -1934,7 +1937,7 @@ class tru_bench;
   // acknowledge. The writes hold the reset for 100 ns or more, because a
   // shorter reset can end before the node has dropped a request that it has
   // already answered.
-  task run_ringcore();
+  task core_reset_sweep();
     localparam int UNMAPPED = 'h0012;
     real         fractions [2] = '{0.2, 0.8};
     real         holds [5] = '{60.0, 90.0, 120.0, 150.0, 180.0};
@@ -1945,8 +1948,6 @@ class tru_bench;
     bit          got;
     int unsigned data;
     string       what;
-    apply_resets();
-    reg_expect(REG_ID, ID_VALUE, "ID");
     attempt = 0;
     for (int interval = 0; interval < 4; interval++) begin
       for (int f = 0; f < 2; f++) begin
@@ -1988,7 +1989,7 @@ class tru_bench;
   endtask
 
   // ==========================================================================
-  // Run: frame spacing
+  // Frame spacing
   // ==========================================================================
 
   // The ring master may start a frame this many ring cycles after the last
@@ -2144,10 +2145,10 @@ class tru_bench;
     regulator_auto = 0;
   endtask
 
-  task run_spacing();
+  // Every register and RING_STATUS.dropped start from reset
+  task frame_spacing();
     int distances [] = '{18, 20, 21, 22, 23, 24, 25, 35, 50, 65, 80};
     apply_resets();
-    reg_expect(REG_ID, ID_VALUE, "ID");
     reg_write(REG_HUB_ID, HUB);
     comparator(0, 0, 0, 0, 1'b1);
     for (int s = 1; s < 4; s++)
@@ -2155,6 +2156,8 @@ class tru_bench;
     reg_write(master_addr(2, 5), 32'h5A5A_0000);
 
     spacing_sweep(1'b1, "OFF");
+    while (vif.pwr_good !== 1'b0)
+      tick();
     regulator_auto = 0;
     foreach (distances[i])
       held_write_attempt(distances[i]);
@@ -4502,6 +4505,9 @@ class tru_bench;
     // core reset across the acknowledge of a write
     core_reset_across_ack(1'b0, 'h66);
     core_reset_across_ack(1'b1, 'h77);
+
+    // core reset after the execution edge of reads and writes
+    core_reset_sweep();
   endtask
 
   // ==========================================================================
@@ -5456,8 +5462,6 @@ class tru_bench;
       "resets":   run_resets();
       "linkclear": run_linkclear();
       "armsource": run_armsource();
-      "ringcore":  run_ringcore();
-      "spacing":   run_spacing();
       default:    fail($sformatf("no run named %s", test_name));
     endcase
     finish_bench();
@@ -5465,7 +5469,7 @@ class tru_bench;
 
   task watchdog();
     real limit;
-    limit = test_name inside {"quiet", "bist", "power", "link", "armsource", "random", "spacing"} ? 1500.0 : 800.0;
+    limit = test_name inside {"quiet", "bist", "power", "link", "armsource", "random", "ring"} ? 1500.0 : 800.0;
     #(limit * 1000.0);
     fail($sformatf("watchdog: %s still running after %0.0f us", test_name, limit));
     finish_bench();
@@ -5605,8 +5609,6 @@ module tru_tb;
       "bist":      begin lnk_ppm = -300.0; ring_ppm = -350.0; end
       "quiet":     begin lnk_ppm =  200.0; ring_ppm = -400.0; end
       "linkclear": begin lnk_ppm = -200.0; ring_ppm =  200.0; end
-      "ringcore":  begin lnk_ppm = -150.0; ring_ppm =  150.0; end
-      "spacing":   begin lnk_ppm =  150.0; ring_ppm = -450.0; end
       default:     begin lnk_ppm =  450.0; ring_ppm = -450.0; end
     endcase
   endfunction
