@@ -1792,11 +1792,10 @@ class tru_bench;
 
     // A ring write of the enables that the reload also writes, taken by the
     // register file RELOAD_LEAD cycles into RELOAD (pwr_good, 3 cycles to
-    // RESET, 16 in RESET), and placed from the measured clock edges. RELOAD
-    // lasts at least 26 cycles, and the held write then waits for the
-    // enables to come round the master copy again, which takes it more than
-    // 26 cycles past the edge that took it. Without the hold it would be
-    // executed within 26 cycles.
+    // RESET, 16 in RESET), and placed from the measured clock edges. The
+    // held write is acknowledged at the next edge, as any access that does
+    // not wait for the master copy, and reaches the slice once the reload
+    // has ended.
     regulator_auto = 0;
     reg_write(REG_PWR_CTRL, 1);
     while (vif.pwr_off_req !== 1'b0)
@@ -1831,12 +1830,10 @@ class tru_bench;
     join
     ring_receive_edge(ring_tag, 200, reply, got, reply_edge);
     check(got && frame_done(reply) && !frame_error(reply), "enables written during RELOAD not acknowledged");
-    check(core_edge >= good_edge + 3 + 16 + 26 + 48,
-          $sformatf("write during RELOAD acknowledged %0d cycles after pwr_good", core_edge - good_edge));
     acknowledged = core_edge_past(ring_edge_at(reply_edge - latency - 1), 0.0);
     note($sformatf("enables written during RELOAD: taken at edge %0d, pwr_good seen at %0d, acknowledged after %0d",
                    take, good_edge, acknowledged));
-    check(acknowledged > take + 26,
+    check(acknowledged <= take + 1 && core_edge_past(ring_edge_at(reply_edge - latency), 0.0) > take + 1,
           $sformatf("enables written during RELOAD acknowledged between edges %0d and %0d after the edge that took it",
                     acknowledged - take, core_edge_past(ring_edge_at(reply_edge - latency), 0.0) - take));
     regulator_auto = 1;
@@ -1854,6 +1851,320 @@ class tru_bench;
     check(data[8] == 1, "comparator enabled during RELOAD does not arm");
     streams(PROBE_OFF, 0);
     reg_write(REG_CAP_CTRL, 0);
+
+    // frames at the shortest spacing
+    frame_spacing();
+  endtask
+
+  // ==========================================================================
+  // Ring access across a core reset
+  // ==========================================================================
+
+  // rst_core_n is asserted after the execution edge of an access, in one of
+  // the intervals that the ring edges after it mark out: interval 0 ends at
+  // the first ring edge after the execution edge, and interval n lies between
+  // ring edges n and n + 1. The assertion keeps 1 ns from the interval's ends
+  // and 0.3 ns from any core edge.
+  task reset_after_execute(logic [63:0] frame, int interval, real fraction, real hold,
+                           output logic [63:0] sent, output logic [63:0] reply, output bit got);
+    real    start;
+    real    execute_time;
+    real    low;
+    real    high;
+    real    at;
+    longint execute;
+    longint first_ring;
+    longint near;
+    got = 0;
+    reply = 0;
+    execute = -1;
+    for (int move = 0; move < 4 && execute < 0; move++) begin
+      if (move > 0)
+        phase_move(1'b1);
+      for (int choice = 0; choice < 20 && execute < 0; choice++) begin
+        start = ring_start_choice(choice);
+        execute = ring_take_edge(start);
+        if (execute >= 0) begin
+          execute++;
+          execute_time = core_edge_at(execute);
+          first_ring = ring_edge_past(execute_time);
+          if (first_ring < 0 || (interval == 0 && ring_edge_at(first_ring) - execute_time < 4.0))
+            execute = -1;
+        end
+      end
+    end
+    if (execute < 0) begin
+      fail("no ring slot places a core reset after an execution edge");
+      return;
+    end
+
+    low = interval == 0 ? execute_time : ring_edge_at(first_ring + interval - 1);
+    high = ring_edge_at(first_ring + interval);
+    at = low + 1.0 + fraction * (high - low - 2.0);
+    near = core_edge_past(at, 0.0);
+    if (core_edge_at(near) - at < 0.3)
+      at -= 0.5;
+    else if (at - core_edge_at(near - 1) < 0.3)
+      at += 0.5;
+
+    ring_tag = (ring_tag + 1) & 8'hFF;
+    sent = frame;
+    sent[7:0] = ring_tag;
+    fork
+      begin
+        ring_wait_before(start);
+        ring_send_now(sent, 8);
+      end
+      begin
+        #(at - $realtime);
+        vif.rst_core_n = 1'b0;
+        #(hold);
+        @(negedge vif.clk_core);
+        vif.rst_core_n = 1'b1;
+      end
+    join
+    check(time_of_edge(execute) > execute_time - 0.01 && time_of_edge(execute) < execute_time + 0.01,
+          $sformatf("execution edge %0d at %0.3f ns, planned at %0.3f ns", execute, time_of_edge(execute),
+                    execute_time));
+    ring_receive(ring_tag, 200, reply, got);
+  endtask
+
+  // An ID read, an unmapped read and a LINK_DELAY write, each with rst_core_n
+  // asserted in each interval up to the fourth ring edge after its execution
+  // edge, early and late in the interval. Every read must come back with its
+  // own result. A write is executed again after the reset only when the
+  // reset came before the first ring edge, so that the node never saw its
+  // acknowledge. The writes hold the reset for 100 ns or more, because a
+  // shorter reset can end before the node has dropped a request that it has
+  // already answered.
+  task core_reset_sweep();
+    localparam int UNMAPPED = 'h0012;
+    real         fractions [2] = '{0.2, 0.8};
+    real         holds [5] = '{60.0, 90.0, 120.0, 150.0, 180.0};
+    int          attempt;
+    logic [63:0] frame;
+    logic [63:0] sent;
+    logic [63:0] reply;
+    bit          got;
+    int unsigned data;
+    string       what;
+    attempt = 0;
+    for (int interval = 0; interval < 4; interval++) begin
+      for (int f = 0; f < 2; f++) begin
+        what = $sformatf("core reset in interval %0d after the execution edge, at %0.1f", interval, fractions[f]);
+
+        // read of ID
+        frame = ring_frame(OP_READ, 0, 0, 0, REG_ID, 32'hA5A5_0F0F, 0);
+        reset_after_execute(frame, interval, fractions[f], holds[attempt % 5], sent, reply, got);
+        if (!got)
+          fail($sformatf("ID read, %s, held %0.0f ns: no reply", what, holds[attempt % 5]));
+        else
+          check_value(reply, ring_expected(sent, 1, ID_VALUE),
+                      $sformatf("ID read, %s, held %0.0f ns", what, holds[attempt % 5]));
+        attempt++;
+
+        // read of an unmapped address
+        frame = ring_frame(OP_READ, 0, 0, 0, UNMAPPED, 32'h1234_5678, 0);
+        reset_after_execute(frame, interval, fractions[f], holds[attempt % 5], sent, reply, got);
+        if (!got)
+          fail($sformatf("unmapped read, %s, held %0.0f ns: no reply", what, holds[attempt % 5]));
+        else
+          check_value(reply, ring_expected(sent, 0, 0),
+                      $sformatf("unmapped read, %s, held %0.0f ns", what, holds[attempt % 5]));
+        attempt++;
+
+        // write of LINK_DELAY
+        data = 'h100 * (interval + 1) + f + 1;
+        frame = ring_frame(OP_WRITE, 0, 0, 0, REG_LINK_DELAY, data, 0);
+        reset_after_execute(frame, interval, fractions[f], 100.0 + 50.0 * f, sent, reply, got);
+        if (!got)
+          fail($sformatf("LINK_DELAY write, %s: no reply", what));
+        else
+          check_value(reply, ring_expected(sent, 1, 0), $sformatf("LINK_DELAY write, %s", what));
+        reg_expect(REG_LINK_DELAY, interval == 0 ? data : 0,
+                   $sformatf("LINK_DELAY after its write, %s", what));
+      end
+    end
+    reg_expect(REG_RING_STATUS, 0, "RING_STATUS after the core resets");
+  endtask
+
+  // ==========================================================================
+  // Frame spacing
+  // ==========================================================================
+
+  // The ring master may start a frame this many ring cycles after the last
+  localparam int FRAME_SPACING = 24;
+  localparam int SHORT_POST    = 16;
+
+  // Call as ring_send_now returns from a frame: the next frame starts
+  // FRAME_SPACING ring cycles after it
+  task ring_send_spaced(logic [63:0] frame);
+    longint first_start;
+    first_start = ring_last_start;
+    repeat (FRAME_SPACING - 9) @(negedge vif.clk_ring);
+    ring_send_now(frame, 8);
+    check_value(ring_last_start - first_start, FRAME_SPACING, "ring cycles between two frame starts");
+  endtask
+
+  // A master access taken at each core edge of one turn of the master copy,
+  // so that one of them waits longest for its word, each followed at the
+  // spacing by a read of ID or by a frame for the next hub along
+  task spacing_sweep(bit write, string state_name);
+    localparam int TURN = 8 * NUM_TRIGGERS + 2;
+    longint      base;
+    longint      take;
+    logic [63:0] first;
+    logic [63:0] second;
+    logic [63:0] reply;
+    bit          placed;
+    bit          got;
+    int unsigned value;
+    string       what;
+    base = core_edge;
+    for (int phase = 0; phase < TURN; phase++) begin
+      what = $sformatf("master %s in %s at phase %0d", write ? "write" : "read", state_name, phase);
+      take = core_edge + 160;
+      while ((take - base) % TURN != phase)
+        take++;
+      value = write ? 32'h0000_0100 + phase : 32'h5A5A_0000;
+      ring_tag = (ring_tag + 1) & 8'hFF;
+      first = ring_frame(write ? OP_WRITE : OP_READ, 0, 0, 0, master_addr(write ? 1 : 2, 5),
+                         write ? value : 0, ring_tag);
+      ring_tag = (ring_tag + 1) & 8'hFF;
+      if (phase % 2 == 0)
+        second = ring_frame(OP_READ, 0, 0, 0, REG_ID, 0, ring_tag);
+      else
+        second = ring_frame(OP_READ, 0, 0, 1, REG_ID, 32'h0BAD_CAFE, ring_tag);
+      ring_take_at(take, first, placed);
+      check(placed, $sformatf("%s: not taken at the planned core edge", what));
+      ring_send_spaced(second);
+      ring_receive(frame_tag(first), 200, reply, got);
+      if (!got)
+        fail($sformatf("%s: no reply", what));
+      else
+        check_value(reply, ring_expected(first, 1, value), what);
+      ring_receive(frame_tag(second), 100, reply, got);
+      if (!got)
+        fail($sformatf("%s: the frame %0d ring cycles after it was lost", what, FRAME_SPACING));
+      else
+        check_value(reply, ring_expected(second, 1, ID_VALUE),
+                    $sformatf("%s: the frame %0d ring cycles after it", what, FRAME_SPACING));
+    end
+    reg_expect(REG_RING_STATUS, 0, $sformatf("RING_STATUS after the master %ss in %s", write ? "write" : "read",
+                                             state_name));
+  endtask
+
+  // A write of slice 0's post-trigger count that could execute a given number
+  // of core edges after the edge that sees pwr_good rise (RESET is entered 3
+  // edges and RELOAD 19 edges after it), and a read of ID at the spacing. The
+  // count is then checked in the slice: slice 0 must stay ARMED on its long
+  // count after a hit that freezes slice 1 on the short one.
+  task held_write_attempt(int distance);
+    int unsigned post;
+    real         start;
+    longint      take;
+    longint      good_edge;
+    logic [63:0] write_frame;
+    logic [63:0] read_frame;
+    logic [63:0] reply;
+    bit          got;
+    int unsigned data;
+    string       what;
+    what = $sformatf("post count written %0d edges after pwr_good", distance);
+    post = 32'h0001_0000 + distance;
+    reg_write(master_addr(0, CFG_POST), SHORT_POST);
+    reg_write(REG_PWR_CTRL, 1);
+    while (vif.pwr_off_req !== 1'b0)
+      tick();
+
+    take = -1;
+    for (int move = 0; move < 3 && take < 0; move++) begin
+      if (move > 0)
+        phase_move(1'b1);
+      for (int choice = 0; choice < 20 && take < 0; choice++) begin
+        start = ring_start_choice(choice);
+        take = ring_take_edge(start);
+        if (take >= 0 && take + 1 - distance <= core_edge + 2)
+          take = -1;
+      end
+    end
+    if (take < 0) begin
+      fail($sformatf("%s: no ring slot places the write", what));
+      return;
+    end
+    good_edge = take + 1 - distance;
+
+    ring_tag = (ring_tag + 1) & 8'hFF;
+    write_frame = ring_frame(OP_WRITE, 0, 0, 0, master_addr(0, CFG_POST), post, ring_tag);
+    ring_tag = (ring_tag + 1) & 8'hFF;
+    read_frame = ring_frame(OP_READ, 0, 0, 0, REG_ID, 0, ring_tag);
+    fork
+      begin
+        ring_wait_before(start);
+        ring_send_now(write_frame, 8);
+        ring_send_spaced(read_frame);
+      end
+      begin
+        while (core_edge < good_edge - 1)
+          tick();
+        @(negedge vif.clk_core);
+        vif.pwr_good = 1'b1;
+        check_value(core_edge + 1, good_edge, $sformatf("%s: core edge that sees pwr_good rise", what));
+      end
+    join
+    ring_receive(frame_tag(write_frame), 200, reply, got);
+    if (!got)
+      fail($sformatf("%s: no reply to the write", what));
+    else
+      check_value(reply, ring_expected(write_frame, 1, 0), what);
+    ring_receive(frame_tag(read_frame), 100, reply, got);
+    if (!got)
+      fail($sformatf("%s: ID read %0d ring cycles after the write was lost", what, FRAME_SPACING));
+    else
+      check_value(reply, ring_expected(read_frame, 1, ID_VALUE),
+                  $sformatf("%s: ID read %0d ring cycles after the write", what, FRAME_SPACING));
+    regulator_auto = 1;
+    reg_expect(REG_RING_STATUS, 0, $sformatf("%s: RING_STATUS", what));
+    reg_poll(REG_PWR_STATUS, 'h7, PWR_ON, 10, $sformatf("%s: sequencer reaches ON", what), data);
+    reg_expect(master_addr(0, CFG_POST), post, $sformatf("%s: master copy", what));
+
+    // the count in the slice
+    reg_write(REG_CAP_CTRL, CAP_RUN);
+    streams(PROBE_FULL, 0);
+    wait_core(40);
+    reg_read(REG_CAP_STATUS, data);
+    check(data[8] == 1 && data[1:0] == ST_ARMED && data[3:2] == ST_FROZEN,
+          $sformatf("%s: CAP_STATUS 0x%03h, slice 0 not ARMED on the written count", what, data));
+    streams(PROBE_OFF, 0);
+    reg_write(REG_CAP_CTRL, 0);
+
+    reg_write(REG_PWR_CTRL, 0);
+    reg_poll(REG_PWR_STATUS, 'h7, PWR_OFF, 10, $sformatf("%s: sequencer reaches OFF", what), data);
+    while (vif.pwr_good !== 1'b0)
+      tick();
+    regulator_auto = 0;
+  endtask
+
+  // Every register and RING_STATUS.dropped start from reset
+  task frame_spacing();
+    int distances [] = '{18, 20, 21, 22, 23, 24, 25, 35, 50, 65, 80};
+    apply_resets();
+    reg_write(REG_HUB_ID, HUB);
+    comparator(0, 0, 0, 0, 1'b1);
+    for (int s = 1; s < 4; s++)
+      reg_write(master_addr(s, CFG_POST), SHORT_POST);
+    reg_write(master_addr(2, 5), 32'h5A5A_0000);
+
+    spacing_sweep(1'b1, "OFF");
+    while (vif.pwr_good !== 1'b0)
+      tick();
+    regulator_auto = 0;
+    foreach (distances[i])
+      held_write_attempt(distances[i]);
+    regulator_auto = 1;
+    power_up();
+    spacing_sweep(1'b0, "ON");
+    spacing_sweep(1'b1, "ON");
   endtask
 
   // ==========================================================================
@@ -4564,6 +4875,9 @@ class tru_bench;
     // core reset across the acknowledge of a write
     core_reset_across_ack(1'b0, 'h66);
     core_reset_across_ack(1'b1, 'h77);
+
+    // core reset after the execution edge of reads and writes
+    core_reset_sweep();
   endtask
 
   // ==========================================================================
@@ -5526,7 +5840,7 @@ class tru_bench;
   task watchdog();
     real limit;
     limit = test_name inside {"power", "armsource"} ? 2000.0 :
-            test_name inside {"quiet", "bist", "link", "random"} ? 1500.0 : 800.0;
+            test_name inside {"quiet", "bist", "link", "random", "ring"} ? 1500.0 : 800.0;
     #(limit * 1000.0);
     fail($sformatf("watchdog: %s still running after %0.0f us", test_name, limit));
     finish_bench();
