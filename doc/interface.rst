@@ -89,9 +89,19 @@ Reset           Effect
                 asserted. Both link FIFOs are emptied, and a message in the transmit
                 FIFO is lost. A message already being sent on ``ltx_*`` is completed.
                 A ring request in flight gets no acknowledge until the
-                core leaves reset, and is then executed. An access that the core
-                acknowledged just before the reset, before the ring node saw the
-                acknowledge, is executed a second time.
+                core leaves reset, and is then executed. The node takes the
+                acknowledge through a two-stage synchroniser on ``clk_ring`` that
+                ``rst_core_n`` does not reset, at the first ``clk_ring`` edge after
+                the execution edge, and sees it at the second. An access executed
+                before the reset is executed a second time after it when
+                ``rst_core_n`` is asserted before that first edge. When the reset
+                comes at that edge or later, the node sends the frame with the
+                result from before the reset, which the register file keeps
+                through it: a read returns the register's value, an unmapped read
+                sets error and keeps the frame's data, and a write is answered done
+                with its effect cleared by the reset. Such an access is not
+                executed again when ``rst_core_n`` is held low for at least 100 ns
+                (two ``clk_ring`` periods).
 ``rst_lnk_n``   The link receiver and transmitter and both link FIFOs are reset. Beats
                 on ``lrx_*`` are ignored. A message being sent on ``ltx_*`` is cut short
                 and ``ltx_valid`` falls, so the next hub sees a framing error. Messages
@@ -673,7 +683,8 @@ synchronised back. The data is stable while the request is high. A new
 request is raised only while the acknowledge is low, so after a ring reset in
 mid-handshake the next access waits until the core has finished the last one.
 An access to the master configuration waits in the core until its word comes
-round the master copy, up to 8 x ``NUM_TRIGGERS`` + 1 = 25 core cycles.
+round the master copy, up to 8 x ``NUM_TRIGGERS`` + 1 = 25 core cycles, except
+a write held during ``RELOAD``, which is acknowledged at once (section 7.4).
 
 The node raises the request at the second ``clk_ring`` edge after the one that
 takes the frame's last byte. The register file takes the access at the third
@@ -775,10 +786,15 @@ that is from the assertion of ``rst_core_n`` or ``rst_lnk_n`` until the second
 The register file keeps every slice's configuration words. A write to a master
 word is also written to the slice when the sequencer is in ``SETTLE`` or
 ``ON``, and the slice takes it at the second edge after the one that
-executes it. During ``RELOAD`` a ring write to a master word is held, and its
-acknowledge delayed, until the sequencer has left ``RELOAD`` and the reload
-has ended. It is then applied to the master, and to the slice if the sequencer
-is in ``SETTLE`` or ``ON``. Reads of master words are not held. In ``OFF``,
+executes it. A ring write to a master word during ``RELOAD``, or before the
+reload has ended, is acknowledged at its execution edge and applied once the
+sequencer has left ``RELOAD`` and the reload has ended, when its word next
+comes round the master copy. It goes to the master, and to the slice if the
+sequencer is in ``SETTLE`` or ``ON``, at most 79 cycles after the
+acknowledge. The register file takes no other access until then, so a read of
+the word made after the write's acknowledge returns the written value. At the
+spacing of section 7.1 the next request reaches the core later than that and
+does not wait. Reads of master words are not held. In ``OFF``,
 ``WAIT``, ``RESET`` and ``DOWN`` only the master is written.
 
 7.5 Reload
@@ -936,13 +952,18 @@ testbench run that covers it.
 ======================================================  ==============================================  ========  ===================
 Meeting point                                           Outcome                                         Section   Run
 ======================================================  ==============================================  ========  ===================
-Ring write to a master word during its reload           held until the reload has ended, then written   7.4       ``ring``
-                                                        to the master and the slice
+Ring write to a master word during its reload           acknowledged at once, written to the master     7.4       ``ring``
+                                                        and the slice when the reload has ended, and
+                                                        read back as written meanwhile
 Ring access while the slices are off                    master words written in the master only and     7.3, 7.4  ``ring``, ``power``
                                                         reloaded at power-up, slice status reads 0
-Ring frame while the node holds one                     dropped, ``RING_STATUS.dropped`` set            7.1       ``ring``
-Ring access and ``rst_core_n``                          executed after the reset, twice if              3.2       ``resets``
-                                                        acknowledged just before it
+Ring frame while the node holds one                     dropped, ``RING_STATUS.dropped`` set, and no    7.1       ``ring``
+                                                        frame 24 ring cycles after the last is dropped
+                                                        in any sequencer state
+Ring access and ``rst_core_n``                          executed after the reset, twice if the reset    3.2       ``resets``
+                                                        came before the node's synchroniser took the
+                                                        acknowledge, else answered with the result
+                                                        from before the reset
 ``CAP_CTRL.drain`` during a drain                       ignored, one packet                             8.1       ``axi``
 ``CAP_CTRL.run`` during a drain                         frozen slices stay frozen, the drain goes on    4.3, 8.1  ``axi``
 ``CAP_CTRL.rearm`` during a drain                       the slice is dropped from the drain at its      8.1       ``axi``
