@@ -4064,6 +4064,115 @@ class tru_bench;
       reg_expect(REG_LINK_DELAY, data, "write executed just before a core reset, not executed again");
   endtask
 
+  // ==========================================================================
+  // Link framing after a link reset
+  // ==========================================================================
+
+  // The upstream hub goes on sending through this hub's link reset. The
+  // traffic is built so that the eight bytes across the boundary of A and B,
+  // from byte offset of A on, are a good trigger of the hub's epoch from hub
+  // 7 with a stamp 5,000 cycles back, and the first beat after the release
+  // is byte offset of A. Beat i is taken at the clk_lnk edge that follows the
+  // (i + 1)-th falling edge of the traffic, and the third rising edge after
+  // the port's release is the first that the receiver acts on.
+  localparam real FRAMING_PHASES [3] = '{0.2, 0.45, 0.8};
+
+  function automatic logic [63:0] straddle_first(logic [63:0] window, int offset);
+    logic [63:0] message;
+    for (int b = 1; b < 8; b++)
+      message[63 - 8*b -: 8] = b < offset ? 8'h5A + b : window[63 - 8*(b - offset) -: 8];
+    for (int value = 0; value < 256; value++) begin
+      message[63:56] = value;
+      if (crc8(message[63:8]) == message[7:0])
+        return message;
+    end
+    return 64'h0;
+  endfunction
+
+  function automatic logic [63:0] straddle_second(logic [63:0] window, int offset);
+    logic [63:0] message;
+    for (int b = 0; b < 7; b++)
+      message[63 - 8*b -: 8] = b < offset ? window[63 - 8*(8 - offset + b) -: 8] : 8'hA5 ^ b;
+    message[7:0] = crc8(message[63:8]);
+    return message;
+  endfunction
+
+  task framing_attempt(int offset, real phase, int epoch);
+    logic [63:0] traffic [5];
+    logic [63:0] window;
+    longint      ts;
+    int          sent;
+    string       what;
+    what = $sformatf("link reset with the first beat at byte %0d of a message, release phase %.2f", offset, phase);
+    reg_read48(REG_TS_LO, ts);
+    window = link_message(MSG_TRIGGER, epoch, 7, ts - 5000);
+    traffic[0] = link_message(2, epoch, OTHER_HUB, 48'h0000_0000_7000 + offset);
+    traffic[1] = straddle_first(window, offset);
+    traffic[2] = straddle_second(window, offset);
+    traffic[3] = link_message(2, epoch, OTHER_HUB, 48'h0000_0000_7100 + offset);
+    traffic[4] = link_message(2, epoch, OTHER_HUB, 48'h0000_0000_7200 + offset);
+    if (!msg_crc_good(traffic[1]) || !msg_crc_good(traffic[2])) begin
+      fail({what, ": no pair of messages with good CRCs straddles the window"});
+      return;
+    end
+    sent = ltx_messages.size();
+
+    fork
+      for (int i = 0; i < 40; i++) begin
+        @(negedge vif.clk_lnk);
+        vif.lrx_valid = 1'b1;
+        vif.lrx_data = traffic[i / 8][63 - 8*(i % 8) -: 8];
+      end
+      begin
+        repeat (2) @(negedge vif.clk_lnk);
+        vif.rst_lnk_n = 1'b0;
+        repeat (4 + offset) @(negedge vif.clk_lnk);
+        @(posedge vif.clk_lnk);
+        #(phase * vif.lnk_period);
+        vif.rst_lnk_n = 1'b1;
+      end
+    join
+    @(negedge vif.clk_lnk);
+    vif.lrx_valid = 1'b0;
+    vif.lrx_data = 8'h00;
+
+    repeat (40) @(posedge vif.clk_lnk);
+    for (int m = sent; m < ltx_messages.size(); m++)
+      check(ltx_messages[m] != window, {what, ": the window across the boundary was forwarded"});
+    ltx_next = ltx_messages.size();
+    expect_unarmed(what);
+  endtask
+
+  // The first beat after the release, with lrx_valid low before it, starts a
+  // message.
+  task framing_first_beat(real phase, int epoch);
+    logic [63:0] message;
+    longint      last_edge;
+    message = link_message(MSG_TRIGGER, (epoch + 1) % 4, OTHER_HUB, 48'h0000_0000_7300);
+    @(negedge vif.clk_lnk);
+    vif.rst_lnk_n = 1'b0;
+    repeat (3) @(negedge vif.clk_lnk);
+    @(posedge vif.clk_lnk);
+    #(phase * vif.lnk_period);
+    vif.rst_lnk_n = 1'b1;
+    repeat (2) @(posedge vif.clk_lnk);
+    ltx_next = ltx_messages.size();
+    link_send_one(message, last_edge);
+    ltx_expect(message, 60, $sformatf("message at the first beat after a link reset, release phase %.2f", phase));
+  endtask
+
+  task framing_after_link_reset();
+    int unsigned data;
+    write_post(100000);
+    rearm();
+    reg_read(REG_EPOCH, data);
+    for (int offset = 1; offset <= 7; offset++)
+      foreach (FRAMING_PHASES[p])
+        framing_attempt(offset, FRAMING_PHASES[p], data[1:0]);
+    foreach (FRAMING_PHASES[p])
+      framing_first_beat(FRAMING_PHASES[p], data[1:0]);
+  endtask
+
   task run_resets();
     logic [63:0] messages [$];
     logic [63:0] corrupt [$];
@@ -4154,6 +4263,9 @@ class tru_bench;
             $sformatf("re-epoch copies: %0d dropped and %0d sent, of 3", data[23:16] - drops_before, copies_sent));
     end
     reg_expect(REG_EPOCH, 1, "EPOCH after a re-epoch during link reset");
+
+    // link reset in mid-traffic
+    framing_after_link_reset();
 
     // forwards pushed while the link is in reset
     reset_forward_drops();

@@ -30,6 +30,8 @@ module link_rx (
 
     logic [7:0]  lrx_data_q;
     logic        lrx_valid_q;
+    logic        framed_q;
+    logic        beat_valid;
     logic [2:0]  beat_q;
     logic [55:0] shift_q;
     logic [7:0]  crc_q;
@@ -64,19 +66,29 @@ module link_rx (
     // ------------------------------------------------------------------------
 
     // Port registers
+    // These sample through the link reset, so that the cycle before the
+    // release shows whether a message starts at the first beat after it.
+    always_ff @(posedge clk_lnk) begin
+        lrx_data_q  <= lrx_data;
+        lrx_valid_q <= lrx_valid;
+    end
+
+    // Framing
+    // The upstream hub does not see this reset and keeps sending, so no beat
+    // starts a message until lrx_valid has been low.
     always_ff @(posedge clk_lnk or negedge rst_lnk_n) begin
         if (!rst_lnk_n) begin
-            lrx_data_q  <= '0;
-            lrx_valid_q <= 1'b0;
-        end else begin
-            lrx_data_q  <= lrx_data;
-            lrx_valid_q <= lrx_valid;
+            framed_q <= 1'b0;
+        end else if (!lrx_valid_q) begin
+            framed_q <= 1'b1;
         end
     end
 
+    assign beat_valid = lrx_valid_q && framed_q;
+
     // Beat counter and CRC
     assign crc_seed  = beat_q == 3'd0 ? 8'h00 : crc_q;
-    assign last_beat = lrx_valid_q && beat_q == 3'd7;
+    assign last_beat = beat_valid && beat_q == 3'd7;
     assign cut_short = !lrx_valid_q && beat_q != 3'd0;
 
     link_crc u_crc (
@@ -90,7 +102,7 @@ module link_rx (
             beat_q  <= '0;
             shift_q <= '0;
             crc_q   <= '0;
-        end else if (!lrx_valid_q || last_beat) begin
+        end else if (!beat_valid || last_beat) begin
             beat_q <= '0;
         end else begin
             beat_q  <= beat_q + 3'd1;
