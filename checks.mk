@@ -56,9 +56,9 @@ define need_layout
 	@test -f $(1) || { echo "FAILED: $(1) is missing; it comes from the layout of its level"; exit 1; }
 endef
 
-checks: xcheck clampcheck bistsim scansim irsum flat-timing slice-shape floorplan-final chain-trace
+checks: xcheck rdc-check clampcheck bistsim scansim irsum flat-timing slice-shape floorplan-final chain-trace
 
-checks-selftest: xcheck-selftest clampcheck-selftest bistsim-selftest irsum-selftest \
+checks-selftest: xcheck-selftest rdc-check-selftest clampcheck-selftest bistsim-selftest irsum-selftest \
                  scansim-selftest flat-timing-selftest slice-shape-selftest chain-trace-selftest \
                  spares-used-selftest slice-reads-selftest
 
@@ -92,6 +92,35 @@ xcheck-selftest:
 	patch -s -o - rtl/top/tru_top.sv $(XCHECK_SCAN_FAULT) > $(XCHECK_DIR)/fault/tru_top.sv
 	$(call file_list,$(XCHECK_DIR)/scan_fault.f,$(subst rtl/top/tru_top.sv,$(XCHECK_DIR)/fault/tru_top.sv,$(TOP_RTL)) $(KIT_CELLS) $(KIT_MACROS) $(XCHECK_BENCH))
 	$(call run_simulation_fault,$(XCHECK_DIR)/scan_fault.f,xcheck_tb,$(XCHECK_DIR)/scan_fault.log,,held at 0 with test_mode low)
+
+# ------------------------------------------------------------------------------
+# Reset-domain crossings
+# ------------------------------------------------------------------------------
+
+.PHONY: rdc-check rdc-check-selftest
+
+RDC_DIR    := $(CHECK_DIR)/rdc
+RDC_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+RDC_FAULT  := tests/faults/rdc_fifo_both_resets.patch
+RDC_ARGS    = --design designs/tru_top.json --models $(RDC_MODELS) --gates 'sg13g2_*' \
+              --hold test_mode scan_en --sync '*.meta_q' \
+              --domains clk_core=rst_core_n clk_lnk=rst_lnk_n clk_ring=rst_ring_n
+
+rdc-check:
+	python3 scripts/rdc_check.py $(RDC_ARGS) --work $(RDC_DIR)/rtl
+
+# The link FIFOs with each side cleared by both resets: the serialiser and
+# the operation register must be reported
+rdc-check-selftest:
+	@rm -rf $(RDC_DIR)/fault && mkdir -p $(RDC_DIR)/fault/copy
+	cp -r rtl $(RDC_DIR)/fault/copy/
+	patch -s -p1 -d $(RDC_DIR)/fault/copy --fuzz=0 < $(RDC_FAULT)
+	python3 scripts/rdc_check.py $(RDC_ARGS) --root $(RDC_DIR)/fault/copy --work $(RDC_DIR)/fault \
+	  > $(RDC_DIR)/fault.log; test $$? -eq 1 && grep "RDC FAIL" $(RDC_DIR)/fault.log \
+	  && grep "^RDC VIOLATION: u_link_tx.busy_q .* rst_core_n$$" $(RDC_DIR)/fault.log \
+	  && grep "^RDC VIOLATION: u_trig_seq.op_valid_q .* rst_lnk_n$$" $(RDC_DIR)/fault.log
 
 # ------------------------------------------------------------------------------
 # Off and on cycle with the clamps

@@ -172,12 +172,16 @@ releases it. The crossings are given in the table below.
 =======================  ==================  =====================================  ==========================
 Crossing                 Clocks              Structure                              Covered by
 =======================  ==================  =====================================  ==========================
-link receive FIFO        lnk to core         Gray pointers through two flops, the   sign-off crossings check,
-                                             FIFO word read behind them             bench ``+test=link``
+link receive FIFO        lnk to core         Gray pointers through three flops,     sign-off crossings check,
+                                             the FIFO word read behind them         bench ``+test=link``
 link transmit FIFO       core to lnk         as the receive FIFO                    as above
 link overflow toggle     lnk to core         two-flop synchroniser, one change for  as above, bench
                                              each overflow                          ``+test=linkclear``
 transmitter busy flag    lnk to core         two-flop synchroniser                  as above
+link FIFO side resets    core to lnk,        the other domain's reset through a     sign-off crossings check,
+                         lnk to core         flop that it clears and two flops,     ``make rdc-check``, bench
+                                             each side's reset through two flops    ``+test=resets``
+                                             to the other side
 ring request             ring to core        request through two flops, address     sign-off crossings check,
                                              and data held while it is high         bench ``+test=ring``
 ring acknowledge         core to ring        acknowledge through two flops, read    as above
@@ -189,6 +193,20 @@ ring drop flag           ring to core        two-flop synchroniser              
 ``pwr_good``             port to core        two-flop synchroniser in the           sign-off crossings check,
                                              sequencer                              bench ``+test=power``
 =======================  ==================  =====================================  ==========================
+
+A reset clears only the registers of its own domain at once. Each side of a
+link FIFO takes the other domain's reset through a flop that the reset
+clears and a two-flop synchroniser on its own clock, so it enters reset two or
+three of its own edges after the other side. The pointer synchronisers have
+three flops, one more than that path. A reset moves its side's Gray pointer to
+0 in one step, which the other side's first stage can take as a mix of old and
+new bits, and that side's reset clears the mix before the third flop passes it
+on. A side that leaves its own reset also waits until it has seen the other
+side in reset, so that neither side starts from the other's old pointer. The
+sign-off crossings check does not judge reset-domain crossings. ``make
+rdc-check`` elaborates the RTL and reports every register whose data depends
+on a register that another domain's reset clears, with synchroniser first
+stages exempt.
 
 The reset synchronisers pass the port reset straight through in test mode, so
 in scan shift the reset ports reach every clear pin. The same bound of one

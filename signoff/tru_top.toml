@@ -103,7 +103,13 @@ output_ns = [0.0, 10.0]
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_link_rx.u_fifo.wr_gray_q", "u_link_rx.u_fifo.rd_gray_q", "u_link_tx.u_fifo.wr_gray_q", "u_link_tx.u_fifo.rd_gray_q"]
-reason = "Gray-coded FIFO pointers, each through a two-flop synchroniser"
+stages = 3
+reason = "Gray-coded FIFO pointers, each through three flops, one more than the side reset's synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_link_rx.u_fifo.u_wr_reset.sync_q", "u_link_rx.u_fifo.u_rd_reset.sync_q", "u_link_tx.u_fifo.u_wr_reset.sync_q", "u_link_tx.u_fifo.u_rd_reset.sync_q"]
+reason = "each FIFO side's reset, which the other side must see before it leaves its own reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -144,7 +150,7 @@ reason = "supply good from the board, through two flops in the sequencer"
 scheme = "reset"
 from   = ["rst_core_n", "rst_lnk_n", "rst_ring_n", "u_rst_core.sync_q", "u_rst_lnk.sync_q"]
 modes  = ["func_on", "func_off"]
-reason = "asserted asynchronously, released through two-flop reset synchronisers; each side of a link FIFO also waits for the other side's reset"
+reason = "asserted asynchronously in their own domain and released through two-flop reset synchronisers; a link FIFO side takes the other domain's reset through a flop that it clears and two flops on its own clock"
 
 [[crossing]]
 scheme = "other"

@@ -4313,8 +4313,8 @@ class tru_bench;
   // ==========================================================================
 
   // A write to LINK_ERR or LINK_RETURNS clears at the fifth core edge after
-  // its ring request rises, and a link event is counted three (errors) or
-  // four (own messages) core edges after it enters the receive FIFO. Both
+  // its ring request rises, and a link event is counted four (errors) or
+  // five (own messages) core edges after it enters the receive FIFO. Both
   // are placed from predicted edge times, so each meeting is made in one
   // attempt. Where an edge falls within the margin of a crossing, clk_core
   // or clk_lnk is held once, for the time that moves the crossing to the
@@ -4322,8 +4322,8 @@ class tru_bench;
 
   localparam real EDGE_MARGIN   = 0.5;
   localparam int  CLEAR_EDGE    = 5;
-  localparam int  ERROR_EDGE    = 3;
-  localparam int  RETURN_EDGE   = 4;
+  localparam int  ERROR_EDGE    = 4;
+  localparam int  RETURN_EDGE   = 5;
   localparam int  OVERFLOW_EDGE = 3;
 
   link_counters counters;

@@ -27,46 +27,129 @@ module async_fifo #(
 
     logic                wr_side_rst_n;
     logic                rd_side_rst_n;
+    logic                wr_caught_n_q;
+    logic                rd_caught_n_q;
+    logic                wr_peer_running;
+    logic                rd_peer_running;
+    logic                wr_peer_seen_q;
+    logic                rd_peer_seen_q;
+    logic                wr_side_sync_n;
+    logic                rd_side_sync_n;
     logic [ADDR_WIDTH:0] wr_bin_q;
     logic [ADDR_WIDTH:0] wr_gray_q;
     logic [ADDR_WIDTH:0] wr_bin_next;
     logic [ADDR_WIDTH:0] rd_bin_q;
     logic [ADDR_WIDTH:0] rd_gray_q;
     logic [ADDR_WIDTH:0] rd_bin_next;
+    logic [ADDR_WIDTH:0] rd_gray_meta;
     logic [ADDR_WIDTH:0] rd_gray_sync;
     logic [ADDR_WIDTH:0] rd_bin_sync;
+    logic [ADDR_WIDTH:0] wr_gray_meta;
     logic [ADDR_WIDTH:0] wr_gray_sync;
     logic [WIDTH-1:0]    store_q [DEPTH];
     logic                wr_full;
     logic                write;
     logic                read;
 
-    // Either side's reset empties the FIFO, so each side releases only when
-    // both resets are high, synchronised to its own clock.
-    reset_sync u_wr_reset (
-        .clk       (wr_clk),
-        .rst_in_n  (wr_rst_n & rd_rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (wr_side_rst_n)
+    // ------------------------------------------------------------------------
+    // Side resets
+    // ------------------------------------------------------------------------
+
+    // A side's own reset clears it at once. The other side's reset is caught
+    // by a flop that it clears, and reaches this side through a synchroniser,
+    // so nothing on this side changes between its own clock edges. The catch
+    // is set again only once this side is in reset, so a short pulse or a
+    // stopped clock still gives a reset of at least three edges.
+    always_ff @(posedge wr_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            wr_caught_n_q <= 1'b0;
+        end else if (!wr_side_sync_n) begin
+            wr_caught_n_q <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge rd_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            rd_caught_n_q <= 1'b0;
+        end else if (!rd_side_sync_n) begin
+            rd_caught_n_q <= 1'b1;
+        end
+    end
+
+    // After its own reset a side waits until it has seen the other side in
+    // reset. The other side's pointers are then 0 and stay 0 or step in Gray
+    // code, so neither side can take a stale pointer at its release.
+    sync_2ff #(.RESET_VALUE(1'b1)) u_wr_peer_sync (
+        .clk   (wr_clk),
+        .rst_n (wr_rst_n),
+        .d     (rd_side_rst_n),
+        .q     (wr_peer_running)
     );
 
-    reset_sync u_rd_reset (
-        .clk       (rd_clk),
-        .rst_in_n  (rd_rst_n & wr_rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (rd_side_rst_n)
+    sync_2ff #(.RESET_VALUE(1'b1)) u_rd_peer_sync (
+        .clk   (rd_clk),
+        .rst_n (rd_rst_n),
+        .d     (wr_side_rst_n),
+        .q     (rd_peer_running)
     );
+
+    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            wr_peer_seen_q <= 1'b0;
+        end else if (!wr_peer_running) begin
+            wr_peer_seen_q <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            rd_peer_seen_q <= 1'b0;
+        end else if (!rd_peer_running) begin
+            rd_peer_seen_q <= 1'b1;
+        end
+    end
+
+    sync_2ff u_wr_reset (
+        .clk   (wr_clk),
+        .rst_n (wr_rst_n),
+        .d     (wr_caught_n_q & wr_peer_seen_q),
+        .q     (wr_side_sync_n)
+    );
+
+    sync_2ff u_rd_reset (
+        .clk   (rd_clk),
+        .rst_n (rd_rst_n),
+        .d     (rd_caught_n_q & rd_peer_seen_q),
+        .q     (rd_side_sync_n)
+    );
+
+    // The port resets pass straight through in test, as in reset_sync.
+    assign wr_side_rst_n = test_mode ? wr_rst_n & rd_rst_n : wr_side_sync_n;
+    assign rd_side_rst_n = test_mode ? rd_rst_n & wr_rst_n : rd_side_sync_n;
 
     // ------------------------------------------------------------------------
     // Write side
     // ------------------------------------------------------------------------
 
+    // Pointer synchronisers
+    // Each has one stage more than the side reset's synchroniser. A reset of
+    // the other side moves its pointer to 0 in one step, which the first stage
+    // can take as a mix of old and new bits, and the side reset then clears
+    // the mix before the third stage can pass it on.
     sync_2ff #(.WIDTH(ADDR_WIDTH + 1)) u_rd_gray_sync (
         .clk   (wr_clk),
         .rst_n (wr_side_rst_n),
         .d     (rd_gray_q),
-        .q     (rd_gray_sync)
+        .q     (rd_gray_meta)
     );
+
+    always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
+        if (!wr_side_rst_n) begin
+            rd_gray_sync <= '0;
+        end else begin
+            rd_gray_sync <= rd_gray_meta;
+        end
+    end
 
     assign wr_full = wr_gray_q == {~rd_gray_sync[ADDR_WIDTH:ADDR_WIDTH-1], rd_gray_sync[ADDR_WIDTH-2:0]};
     assign wr_in_reset = ~wr_side_rst_n;
@@ -108,8 +191,16 @@ module async_fifo #(
         .clk   (rd_clk),
         .rst_n (rd_side_rst_n),
         .d     (wr_gray_q),
-        .q     (wr_gray_sync)
+        .q     (wr_gray_meta)
     );
+
+    always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
+        if (!rd_side_rst_n) begin
+            wr_gray_sync <= '0;
+        end else begin
+            wr_gray_sync <= wr_gray_meta;
+        end
+    end
 
     assign rd_in_reset = ~rd_side_rst_n;
     assign rd_valid = rd_gray_q != wr_gray_sync;

@@ -122,7 +122,8 @@ module link_rx (
     // core's copy has come back, because a stopped or slow clk_core would
     // miss a second change; overflows in the meantime wait as one pending
     // change. The toggle and its copies take the FIFO's two side resets,
-    // which either domain's reset asserts, so a reset never shows as a change.
+    // which either domain's reset asserts, and a side enters reset no later
+    // than the edge at which the other side's reset could show as a change.
     assign link_side_rst_n = ~fifo_in_reset;
     assign core_side_rst_n = ~fifo_out_reset;
     assign overflow        = push && fifo_level == 3'd4;
