@@ -4173,6 +4173,33 @@ class tru_bench;
       framing_first_beat(FRAMING_PHASES[p], data[1:0]);
   endtask
 
+  // A short core reset while clk_lnk is stopped. The link sides of both
+  // FIFOs still hold the pointers of the messages below, so the core sides
+  // must stay in reset until clk_lnk runs and the link sides have been seen
+  // in reset, or they take those pointers and send the messages again.
+  task core_reset_link_stopped();
+    logic [63:0] message;
+    for (int m = 0; m < 3; m++) begin
+      message = link_message(MSG_TRIGGER, 2, OTHER_HUB, 48'h0000_0000_7400 + m);
+      link_expect_forward(message, "forward before a core reset with clk_lnk stopped");
+    end
+    repeat (20) @(posedge vif.clk_lnk);
+    ltx_next = ltx_messages.size();
+
+    vif.lnk_hold = 1'b1;
+    @(negedge vif.clk_lnk);
+    @(negedge vif.clk_core);
+    vif.rst_core_n = 1'b0;
+    repeat (2) @(negedge vif.clk_core);
+    vif.rst_core_n = 1'b1;
+    wait_core(40);
+    vif.lnk_hold = 1'b0;
+
+    ltx_expect_none(200, "message forwarded again after a core reset with clk_lnk stopped");
+    link_expect_forward(link_message(MSG_TRIGGER, 2, OTHER_HUB, 48'h0000_0000_7500),
+                        "forwarding after a core reset with clk_lnk stopped");
+  endtask
+
   task run_resets();
     logic [63:0] messages [$];
     logic [63:0] corrupt [$];
@@ -4306,6 +4333,9 @@ class tru_bench;
     // core reset across the acknowledge of a write
     core_reset_across_ack(1'b0, 'h66);
     core_reset_across_ack(1'b1, 'h77);
+
+    // core reset with clk_lnk stopped
+    core_reset_link_stopped();
   endtask
 
   // ==========================================================================
