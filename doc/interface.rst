@@ -88,6 +88,11 @@ Reset           Effect
                 clamps are asserted, the slice clocks stop and ``pwr_off_req`` is
                 asserted. Both link FIFOs are emptied, and a message in the transmit
                 FIFO is lost. A message already being sent on ``ltx_*`` is completed.
+                The link side of each FIFO enters reset two or three ``clk_lnk``
+                edges after the assertion. After either reset a FIFO side stays in
+                reset until it has seen the other side in reset, so while
+                ``clk_lnk`` is stopped the core side stays in reset, and messages
+                pushed then are dropped and counted.
                 A ring request in flight gets no acknowledge until the
                 core leaves reset, and is then executed. The node takes the
                 acknowledge through a two-stage synchroniser on ``clk_ring`` that
@@ -103,15 +108,23 @@ Reset           Effect
                 executed again when ``rst_core_n`` is held low for at least 100 ns
                 (two ``clk_ring`` periods).
 ``rst_lnk_n``   The link receiver and transmitter and both link FIFOs are reset. Beats
-                on ``lrx_*`` are ignored. A message being sent on ``ltx_*`` is cut short
+                on ``lrx_*`` are ignored. After the release no beat starts a message
+                until ``lrx_valid`` has been low for one ``clk_lnk`` cycle, so a
+                message in progress and those that follow it back to back are
+                ignored. The core side of each FIFO enters reset two or three
+                ``clk_core`` edges after the assertion. A message that the core
+                pushes in those cycles is lost with the FIFO and not counted, and a
+                message already in the receive FIFO can still be taken then. A
+                message being sent on ``ltx_*`` is cut short
                 and ``ltx_valid`` falls, so the next hub sees a framing error. Messages
                 pushed by the core while the link is in reset are dropped and counted.
                 Originated trigger and re-epoch copies are not pushed then. They wait
                 and are sent once the reset ends, a re-epoch copy with the hub time of
                 its own entry. A forwarded re-epoch that waits for an idle transmitter
-                waits in the same way. The error counts in ``LINK_ERR`` are kept, and its
-                receive overflow flag is cleared and held clear until the FIFO's core
-                side leaves reset, two ``clk_core`` edges after the link synchroniser.
+                waits in the same way. The error counts in ``LINK_ERR`` are kept. Its
+                receive overflow flag is cleared when the FIFO's core side enters
+                reset and held clear until that side leaves reset, three ``clk_core``
+                edges after the link synchroniser releases.
 ``rst_ring_n``  The ring node is reset and ring bytes are dropped. A register access
                 whose frame was fully received before the reset is either executed in
                 the core or not, and its frame is not forwarded. The core is not
@@ -119,8 +132,9 @@ Reset           Effect
 ==============  ==========================================================================
 
 The first transfer after a reset ends is accepted in the first cycle after the
-synchroniser releases: a probe word, a link beat, a ring byte and an upload beat
-each behave then as in any later cycle.
+synchroniser releases: a probe word, a ring byte and an upload beat each
+behave then as in any later cycle, and a link beat starts a message if
+``lrx_valid`` was low in the cycle before.
 
 4. Capture slice
 ================
@@ -459,8 +473,8 @@ message with a wrong CRC is dropped and counted.
 A received message enters the receive FIFO at the ``clk_lnk`` edge after the
 one that takes its last beat, or after the one that takes the low valid
 signal of a message cut short. When the FIFO holds nothing older, a CRC or
-framing error is counted at the third ``clk_core`` edge after that entry edge,
-and a message of this hub's own is counted in ``LINK_RETURNS`` at the fourth.
+framing error is counted at the fourth ``clk_core`` edge after that entry edge,
+and a message of this hub's own is counted in ``LINK_RETURNS`` at the fifth.
 A message that finds the FIFO full at its entry edge is lost and sets the
 receive overflow flag (section 7.3). The FIFO holds four entries, and the core
 takes one at each of its edges, an error at once and a message unless a
@@ -599,7 +613,7 @@ one cycle.
 Every copy of a re-epoch, originated or forwarded, enters the transmit FIFO
 only when the transmitter is idle, which is when the FIFO has been empty for 2
 cycles and the serializer is not sending. The time from the stamp's sample to
-the wire is then fixed. The copies are therefore not back to back but 15 to 16
+the wire is then fixed. The copies are therefore not back to back but 16 to 17
 core cycles apart with each clock within 400 ppm of its nominal frequency. Waiting copies of the same epoch and
 source are counted and sent in turn, each with its own entry time. A re-epoch
 of another epoch or source replaces those still waiting. A re-epoch can wait
@@ -607,7 +621,7 @@ without bound while the ring keeps the transmitter busy.
 
 Re-epochs must be originated by one hub of the ring only, and ``REEPOCH`` must
 not be written again on it before the ring's round trip plus the copies'
-duration (16 core cycles a copy) has passed. The other hubs take their time from
+duration (17 core cycles a copy) has passed. The other hubs take their time from
 its messages. These are rules for the software, and the hardware does not check
 them. When two hubs originate re-epochs to the same epoch, each ignores the
 other's message and their times stay apart. When re-epochs follow closer
@@ -776,8 +790,9 @@ of overflows therefore sets the flag, also while ``clk_core`` is stopped or
 slow, and an overflow that waited can set the flag again after a clear. A
 clear is a core access alone. It completes while ``clk_lnk`` is stopped and
 while the link domain is in reset. A flag set at the edge of the clear stays
-set. The flag is held clear while either side of the receive FIFO is in reset,
-that is from the assertion of ``rst_core_n`` or ``rst_lnk_n`` until the second
+set. The flag is held clear while the core side of the receive FIFO is in
+reset, that is from the assertion of ``rst_core_n``, or from two or three
+``clk_core`` edges after the assertion of ``rst_lnk_n``, until the third
 ``clk_core`` edge after both synchronisers have released.
 
 7.4 Master configuration
@@ -1020,6 +1035,12 @@ after the ring synchroniser releases
 Overflow flag clear and the flag set at one edge        the flag stays set and reads 1                  7.3       ``linkclear``
 Overflow flag clear while ``clk_lnk`` is stopped        the access completes and the flag reads 0       7.3       ``linkclear``
 Overflow flag clear while ``rst_lnk_n`` is asserted     the access completes and the flag reads 0       3.2, 7.3  ``linkclear``
+Link reset released in back-to-back traffic             no message until ``lrx_valid`` has been low,    3.2, 6.1  ``resets``
+                                                        and a message that starts with the first beat
+                                                        after a low cycle is taken
+Core reset while ``clk_lnk`` is stopped                 the core side of each link FIFO stays in reset  3.2       ``resets``
+                                                        until the link side has been reset, so no
+                                                        message is sent again
 ======================================================  ==============================================  ========  ===================
 
 11. Revisions

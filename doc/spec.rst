@@ -202,10 +202,10 @@ transmit FIFO never overflows.
 Re-epoch copies, forwarded or originated, enter the transmit FIFO only when
 it has been empty for 2 cycles and the serializer's busy flag, synchronized
 into ``clk_core``, is low. The two conditions are both needed because the busy
-flag and the read pointer cross separately. A standalone simulation of
-``link_tx`` with a driver that pushes whenever the transmitter is idle gave 15
-to 16 core cycles between entries at 120 MHz and 100 MHz, for four phases of
-``clk_lnk``. Receive errors cross to the core as flagged entries of the receive
+flag and the read pointer cross separately. In the top's testbench runs at
+120 MHz and 100 MHz the copies' first beats were seen 15.6 to 16.8 core
+cycles apart (whole ``clk_lnk`` periods), which the interface specification
+gives as 16 to 17 core cycles between entries. Receive errors cross to the core as flagged entries of the receive
 FIFO, so the error counters live on ``clk_core`` and keep their values through
 a link reset. The overflow flag is kept on ``clk_core`` and set by a toggle
 that changes on ``clk_lnk`` at each overflow, so that a ring write clears it
@@ -316,18 +316,20 @@ link cycles converted at 10.0 / 8.333 = 1.2 core cycles each.
 Step                                                Core cycles
 ==================================================  ============
 last beat and CRC check, 2 link cycles              2.4
-receive FIFO pointer synchronizer                   3.0
+receive FIFO pointer synchronizer                   4.0
 receive FIFO read                                   1.0
 stamp compare into the spine's arm register         1.0
 slice input register                                1.0
 armed register in the slice                         1.0
-Total                                               9.4
+Total                                               10.4
 ==================================================  ============
 
-The total of 9.4 cycles leaves 1.6 cycles spare. Counted from the RTL, the
-design takes 4.2 to 5.2 cycles from the last beat to ``trg_arm`` at the slice
-pins and 6.2 to 7.2 cycles to the armed mark. A synchronizer that resolves one
-cycle late gives 8.2, and a message held back by a re-epoch in the same cycle
+The total of 10.4 cycles leaves 0.6 cycles spare. The pointer synchronizer
+has three stages, one more than the reset that clears the FIFO's other side,
+so that a pointer torn by that reset is never used. Counted from the RTL, the
+design takes 5.2 to 6.2 cycles from the last beat to ``trg_arm`` at the slice
+pins and 7.2 to 8.2 cycles to the armed mark. A synchronizer that resolves one
+cycle late gives 9.2, and a message held back by a re-epoch in the same cycle
 takes one cycle more. The post-trigger count must
 exceed this latency plus the ring's round trip and the copies' duration.
 
