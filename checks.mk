@@ -105,7 +105,7 @@ RDC_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 RDC_FAULT  := tests/faults/rdc_fifo_both_resets.patch
 RDC_ARGS    = --design designs/tru_top.json --models $(RDC_MODELS) --gates 'sg13g2_*' \
-              --hold test_mode scan_en --sync '*.meta_q' \
+              --hold test_mode scan_en --sync '*.meta_q' '*_meta_n_q' \
               --domains clk_core=rst_core_n clk_lnk=rst_lnk_n clk_ring=rst_ring_n
 
 rdc-check:

@@ -30,6 +30,8 @@ Target               Checks                                       Design under t
 ``flat-timing``      setup and hold with the slices flat          both levels' final netlists and parasitics
 ``slice-shape``      3:2 outline of the slice                     the slice's final DEF
 ``chain-trace``      scan chains from port to port as stitched    both levels' final databases
+``rdc-check``        no register samples another reset domain's   top RTL, elaborated
+                     asynchronous clear
 ===================  ===========================================  ===============================================
 
 2. Running
@@ -196,6 +198,18 @@ the floorplan hold its utilization, keep-out, pins and layers, and
 rows from the slice's final DEF and requires the width over the height of
 the die and of the core to lie within 1 % of 1.5.
 
+9.1 Reset-domain crossings
+--------------------------
+
+``scripts/rdc_check.py`` elaborates the top's RTL with the kit's cell and
+SRAM models, takes each clock's own reset as its domain (``rst_core_n``,
+``rst_lnk_n``, ``rst_ring_n``), and follows each register's data input back
+through logic to the registers that drive it. A register fails when one of
+those is cleared asynchronously by a reset of another domain, because its
+sample can then change between this register's clock edges. Synchroniser
+first stages (``*.meta_q``, ``*_meta_n_q``) are exempt, and ``test_mode`` and
+``scan_en`` are held at 0.
+
 10. Selftests
 =============
 
@@ -237,6 +251,9 @@ Target                     Fault                                          Seen a
                            service: stitched without its report, left     on no chain, chain 24 ends short of its
                            off the chains, the chain cut after it, a      scan output, chain 24 forks
                            second SCD on its Q
+``rdc-check-selftest``     ``tests/faults/rdc_fifo_both_resets.patch``:   31 registers sample another domain's
+                           each link FIFO side cleared by either          clear, ``u_link_tx.busy_q`` and
+                           domain's reset                                 ``u_trig_seq.op_valid_q`` among them
 =========================  =============================================  ==========================================
 
 11. Results
@@ -468,8 +485,8 @@ Check                    Stops on                                     ECO 2
 ``make eco-masks``       a held GDS layer or placed cell changed      9 masks changed, Metal1 to Metal5 and
                          against the start                            Via1 to Via4; none held
 ``make eco-skew``        a leaf or sink without a clock arrival       largest move of an old sink 18 ps
-``make floorplan-final`` spares in use that the plan does not name,   72 of 1,440 in use, unused groups'
-``ECO=eco2``             a spare flop in use off the chains, and the  worst register distance 146.7 um
+``make floorplan-``      spares in use that the plan does not name,   72 of 1,440 in use, unused groups'
+``final ECO=eco2``       a spare flop in use off the chains, and the  worst register distance 146.7 um
                          rules of section 10 on the unused spares
 =======================  ===========================================  ======================================
 

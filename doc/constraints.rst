@@ -179,9 +179,9 @@ link overflow toggle     lnk to core         two-flop synchroniser, one change f
                                              each overflow                          ``+test=linkclear``
 transmitter busy flag    lnk to core         two-flop synchroniser                  as above
 link FIFO side resets    core to lnk,        the other domain's reset through a     sign-off crossings check,
-                         lnk to core         flop that it clears and two flops,     ``make rdc-check``, bench
-                                             each side's reset through two flops    ``+test=resets``
-                                             to the other side
+                         lnk to core         flop that it clears and one more       ``make rdc-check``, bench
+                                             flop, each side's reset through two    ``+test=resets``
+                                             flops to the other side
 ring request             ring to core        request through two flops, address     sign-off crossings check,
                                              and data held while it is high         bench ``+test=ring``
 ring acknowledge         core to ring        acknowledge through two flops, read    as above
@@ -196,15 +196,17 @@ ring drop flag           ring to core        two-flop synchroniser              
 
 A reset clears only the registers of its own domain at once. Each side of a
 link FIFO takes the other domain's reset through a flop that the reset
-clears and a two-flop synchroniser on its own clock, so it enters reset two or
-three of its own edges after the other side. The pointer synchronisers have
-three flops, one more than that path. A reset moves its side's Gray pointer to
+clears, one more flop on its own clock and the side reset's own flop, so it
+enters reset two or three of its own edges after the other side, and a
+counter holds the side reset for at least three edges. The pointer
+synchronisers have three flops, one more than the path to the side reset. A reset moves its side's Gray pointer to
 0 in one step, which the other side's first stage can take as a mix of old and
 new bits, and that side's reset clears the mix before the third flop passes it
 on. A side that leaves its own reset also waits until it has seen the other
 side in reset, so that neither side starts from the other's old pointer. The
-sign-off crossings check does not judge reset-domain crossings. ``make
-rdc-check`` elaborates the RTL and reports every register whose data depends
+sign-off crossings check reads the structure of each reset synchroniser but
+does not follow data from a register that another domain's reset clears.
+``make rdc-check`` elaborates the RTL and reports every register whose data depends
 on a register that another domain's reset clears, with synchroniser first
 stages exempt.
 

@@ -539,3 +539,15 @@ at 80 to 400, half to two and a half times the estimate. The final plan
 estimates 170 (72 new nets, 24 existing nets with new pins, 38 tie nets and
 36 flop connections); the stage routed 169 nets again, and sign-off counts
 192 nets whose wiring changed.
+
+6.6 Release 3.0
+---------------
+
+Release 3.0 takes ECO 2's RTL and bench changes into ``rtl/`` and ``tb/``
+and lays the top out from the RTL again, so ECO 2's configuration left the
+build and CI. Its patches (``eco/eco2``), flow settings
+(``flow/tru_top/eco2.mk`` and ``eco2.tcl``), design description
+(``designs/tru_top_eco2.json``) and sign-off configuration
+(``signoff/tru_top_eco2.toml``) stay in the tree and run at commit
+``7da5ea3`` (release 2.2), where ``make signoff`` builds ECO 2 on the
+release 2.0 top. The general stage of section 3 is unchanged.

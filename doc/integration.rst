@@ -184,8 +184,9 @@ west     ``ring_in_*``, ``ring_out_*``, ``clk_ring``, resets, ``pwr_good``, ``pw
 =================
 
 ``make handoff`` writes the views below from the final layouts of the
-current release (``build/tru_slice`` and the top of its ECO,
-``build/tru_top_eco2``) and their sign-off runs into ``build/handoff/LEVEL``, where LEVEL is ``tru_top`` or ``tru_slice``,
+current release (``build/tru_slice`` and ``build/tru_top``) and their
+sign-off runs into ``build/handoff/LEVEL``, where LEVEL is ``tru_top`` or
+``tru_slice``,
 and ``make handoff-check`` times every mode's constraints at every corner on
 them. The corners are slow (1.08 V, 125 C), typical
 (1.2 V, 25 C) and fast (1.32 V, -40 C). A ``README.rst`` in each folder lists

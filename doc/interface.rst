@@ -1047,10 +1047,13 @@ Core reset while ``clk_lnk`` is stopped                 the core side of each li
 =============
 
 The part's revision is the low byte of ``ID``. The table below gives what each
-release changed at the ports and in the register file. Both changes were made
-on the routed top of the previous release, as ECOs (the implementation notes
-give their method), and release 1.2 kept the ``ID`` of 1.1. Every other
-section of this document holds for every release except where it names one.
+release changed at the ports and in the register file. The changes of
+releases 1.2 and 2.1 were made on the routed top of the previous release, as
+ECOs (the implementation notes give their method), and release 1.2 kept the
+``ID`` of 1.1. Release 3.0 mends behaviour at the ports without a change of
+the register map and keeps the ``ID`` of 2.1. Every other section of this
+document holds for release 3.0, and for earlier releases except where it
+names one or where the table below gives a change.
 
 ========  =======  ===========  =====================================================
 Release   ``ID``   Change       What software sees
@@ -1063,8 +1066,20 @@ Release   ``ID``   Change       What software sees
 2.1       ...02    ECO 2        ``ARM_HI`` bits 19:16 give the source hub of the armed
                                 stamp and bit 20 whether a local trigger armed the hub
                                 (6.3, 7.3); ``ID`` reads 0x54525502
+3.0       ...02    mends        a capture started by run starts unarmed (6.3); a
+                                re-epoch leaves an unarmed hub at 0 (6.4); no link beat
+                                starts a message after a link reset until ``lrx_valid``
+                                has been low (3.2); each link FIFO side enters the
+                                other domain's reset on its own clock, and errors and
+                                returns count one core edge later (3.2, 6.1); a ring
+                                reply keeps its result through a core reset (3.2); a
+                                master write in ``RELOAD`` is acknowledged at once
+                                (7.4); ``CAP_STATUS.aborted`` equals the trailer's
+                                abort bit (8.4)
 ========  =======  ===========  =====================================================
 
 Software tells revision 2 from revision 1 by ``ID`` alone. On revision 1,
-``ARM_HI`` bits 20:16 read 0 whatever armed the hub.
+``ARM_HI`` bits 20:16 read 0 whatever armed the hub. Releases 2.1 and 3.0 read the same
+``ID``, and software that must tell them apart cannot do so from the
+register file.
 

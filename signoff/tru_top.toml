@@ -108,7 +108,7 @@ reason = "Gray-coded FIFO pointers, each through three flops, one more than the 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_link_rx.u_fifo.u_wr_reset.sync_q", "u_link_rx.u_fifo.u_rd_reset.sync_q", "u_link_tx.u_fifo.u_wr_reset.sync_q", "u_link_tx.u_fifo.u_rd_reset.sync_q"]
+from   = ["u_link_rx.u_fifo.wr_side_sync_n", "u_link_rx.u_fifo.rd_side_sync_n", "u_link_tx.u_fifo.wr_side_sync_n", "u_link_tx.u_fifo.rd_side_sync_n"]
 reason = "each FIFO side's reset, which the other side must see before it leaves its own reset"
 
 [[crossing]]
@@ -150,7 +150,7 @@ reason = "supply good from the board, through two flops in the sequencer"
 scheme = "reset"
 from   = ["rst_core_n", "rst_lnk_n", "rst_ring_n", "u_rst_core.sync_q", "u_rst_lnk.sync_q"]
 modes  = ["func_on", "func_off"]
-reason = "asserted asynchronously in their own domain and released through two-flop reset synchronisers; a link FIFO side takes the other domain's reset through a flop that it clears and two flops on its own clock"
+reason = "asserted asynchronously in their own domain and released through two-flop reset synchronisers; a link FIFO side takes the other domain's reset through a flop that it clears and one more flop on its own clock, and holds it for at least three edges"
 
 [[crossing]]
 scheme = "other"

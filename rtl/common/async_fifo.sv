@@ -29,6 +29,10 @@ module async_fifo #(
     logic                rd_side_rst_n;
     logic                wr_caught_n_q;
     logic                rd_caught_n_q;
+    logic                wr_meta_n_q;
+    logic                rd_meta_n_q;
+    logic [1:0]          wr_hold_q;
+    logic [1:0]          rd_hold_q;
     logic                wr_peer_running;
     logic                rd_peer_running;
     logic                wr_peer_seen_q;
@@ -55,15 +59,16 @@ module async_fifo #(
     // Side resets
     // ------------------------------------------------------------------------
 
-    // A side's own reset clears it at once. The other side's reset is caught
-    // by a flop that it clears, and reaches this side through a synchroniser,
-    // so nothing on this side changes between its own clock edges. The catch
-    // is set again only once this side is in reset, so a short pulse or a
-    // stopped clock still gives a reset of at least three edges.
+    // A side's own reset clears it at once. The other side's reset clears a
+    // catch flop, which reaches this side through one more flop, so nothing
+    // on this side changes between its own clock edges. A counter on this
+    // side holds the side reset for at least three edges, so that a short
+    // pulse or a stopped clock still gives a reset that the other side can
+    // see.
     always_ff @(posedge wr_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
             wr_caught_n_q <= 1'b0;
-        end else if (!wr_side_sync_n) begin
+        end else begin
             wr_caught_n_q <= 1'b1;
         end
     end
@@ -71,8 +76,24 @@ module async_fifo #(
     always_ff @(posedge rd_clk or negedge wr_rst_n) begin
         if (!wr_rst_n) begin
             rd_caught_n_q <= 1'b0;
-        end else if (!rd_side_sync_n) begin
+        end else begin
             rd_caught_n_q <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            wr_meta_n_q <= 1'b0;
+        end else begin
+            wr_meta_n_q <= wr_caught_n_q;
+        end
+    end
+
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            rd_meta_n_q <= 1'b0;
+        end else begin
+            rd_meta_n_q <= rd_caught_n_q;
         end
     end
 
@@ -109,19 +130,42 @@ module async_fifo #(
         end
     end
 
-    sync_2ff u_wr_reset (
-        .clk   (wr_clk),
-        .rst_n (wr_rst_n),
-        .d     (wr_caught_n_q & wr_peer_seen_q),
-        .q     (wr_side_sync_n)
-    );
+    // Side reset hold
+    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            wr_hold_q <= '0;
+        end else if (wr_side_sync_n) begin
+            wr_hold_q <= '0;
+        end else if (wr_hold_q != 2'd2) begin
+            wr_hold_q <= wr_hold_q + 2'd1;
+        end
+    end
 
-    sync_2ff u_rd_reset (
-        .clk   (rd_clk),
-        .rst_n (rd_rst_n),
-        .d     (rd_caught_n_q & rd_peer_seen_q),
-        .q     (rd_side_sync_n)
-    );
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            rd_hold_q <= '0;
+        end else if (rd_side_sync_n) begin
+            rd_hold_q <= '0;
+        end else if (rd_hold_q != 2'd2) begin
+            rd_hold_q <= rd_hold_q + 2'd1;
+        end
+    end
+
+    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            wr_side_sync_n <= 1'b0;
+        end else begin
+            wr_side_sync_n <= wr_meta_n_q && (wr_side_sync_n || (wr_hold_q == 2'd2 && wr_peer_seen_q));
+        end
+    end
+
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            rd_side_sync_n <= 1'b0;
+        end else begin
+            rd_side_sync_n <= rd_meta_n_q && (rd_side_sync_n || (rd_hold_q == 2'd2 && rd_peer_seen_q));
+        end
+    end
 
     // The port resets pass straight through in test, as in reset_sync.
     assign wr_side_rst_n = test_mode ? wr_rst_n & rd_rst_n : wr_side_sync_n;
