@@ -89,10 +89,10 @@ Reset           Effect
                 asserted. Both link FIFOs are emptied, and a message in the transmit
                 FIFO is lost. A message already being sent on ``ltx_*`` is completed.
                 The link side of each FIFO enters reset two or three ``clk_lnk``
-                edges after the assertion. After either reset a FIFO side stays in
-                reset until it has seen the other side in reset, so while
-                ``clk_lnk`` is stopped the core side stays in reset, and messages
-                pushed then are dropped and counted.
+                edges after the assertion. A FIFO side that leaves its own reset
+                stays in reset until it has seen the other side in reset, so
+                while ``clk_lnk`` is stopped the core side stays in reset, and
+                messages pushed then are dropped and counted.
                 A ring request in flight gets no acknowledge until the
                 core leaves reset, and is then executed. The node takes the
                 acknowledge through a two-stage synchroniser on ``clk_ring`` that
