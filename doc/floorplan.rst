@@ -772,11 +772,13 @@ height, moved 3 rows towards the long edges (``SPARE_LINE_OFFSET_ROWS``).
 The tree stage puts the clock taps and their delay buffers at exactly a
 quarter and three quarters, centred on the eight trunk columns, and holds
 them there. Over the SRAMs both move to the rows between them, where the row
-offset no longer parts them. Every group therefore keeps 40 um from a trunk
+offset no longer parts them. Every group therefore keeps 36 um from a trunk
 column's centre line (``SPARE_TAP_MARGIN``), so that the built taps, which
 stand up to 6 um off the line with their delay buffers, are at least 30 um
 from every group (``SPARE_TAP_CLEARANCE``). With a margin of 30 um the
-first build left five groups 24.2 to 28.7 um from a tap or delay buffer.
+first build of release 2.0 left five groups 24.2 to 28.7 um from a tap or
+delay buffer. The nearest tap of the release 3.0 layout is 31.0 um from its
+group.
 The spine with its groups marked is drawn in ``doc/tru_top_spine.png``.
 
 5.4 Distance rule
@@ -792,13 +794,14 @@ from the planned ones:
   the middle line, 148.7 um on the final layout.
 * At the top the line pitch is 144.1 um west of the SRAMs. The five groups
   of each line over the SRAMs move to the rows between them (y = 1,330.6 and
-  1,489.3 um against 1,292.8 and 1,523.3 um), and the 40 um margin moves the
-  groups beside each trunk column by up to 60 um along the line. The worst
-  register, ``u_reg_ring.u_file.loop[3][22][16]`` in the register file, is
-  146.7 um from its nearest group. In an earlier build of release 2.0 a
-  merger register beside the SRAMs came to 149.4 um.
+  1,489.3 um against 1,292.8 and 1,523.3 um), and the margin moves the
+  groups beside each trunk column by up to 56 um along the line. The worst
+  register, ``u_merger.u_reader.byte_pos[7]`` in the middle of the spine
+  beside the column at 2,478 um, is 147.5 um from its nearest group. With a
+  margin of 40 um the first release 3.0 layout left 203 um between the
+  groups beside that column, and the same register 150.6 um from its group.
 
-The top therefore keeps only 3.3 um to the rule, and a changed placement can
+The top therefore keeps only 2.5 um to the rule, and a changed placement can
 break it, which the spare rule then reports. The routed
 length of an ECO net is nearer the Manhattan distance, which the check prints
 next to the rule's figure. The figures of the final layouts are given in the
@@ -808,7 +811,7 @@ table below.
 Level   Rule (um)   Euclidean (um)   Manhattan (um)   Worst register (Euclidean)
 ======  ==========  ===============  ===============  ==============================================
 Slice   150         148.7            205.3            ``u_buffer.lane_data[128]``
-Top     150         146.7            207.1            ``u_reg_ring.u_file.loop[3][22][16]``
+Top     150         147.5            208.0            ``u_merger.u_reader.byte_pos[7]``
 ======  ==========  ===============  ===============  ==============================================
 
 A register near a lattice point reaches only the one group there. The shares
@@ -825,9 +828,9 @@ already spent. Half the slice's registers reach one group only.
 ===========================  ======  ======
 Groups in reach              Slice   Top
 ===========================  ======  ======
-1                            49.4 %  11.5 %
-2                            49.4 %  72.7 %
-3                            1.2 %   12.5 %
+1                            49.4 %  8.5 %
+2                            49.4 %  76.8 %
+3                            1.2 %   11.4 %
 4 or more                    0.1 %   3.3 %
 ===========================  ======  ======
 

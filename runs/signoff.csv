@@ -28,19 +28,19 @@ tru_top,bench_drain_cycles_per_record,13.83
 tru_top,bench_drain_end_ns,448639
 tru_top,bench_drain_start_ns,163039
 tru_top,bench_mark_latency_cycles,6
-tru_top,cell_area_um2,680175
+tru_top,cell_area_um2,677009
 tru_top,core_area_um2,1.0082e+07
 tru_top,die_area_um2,1.01637e+07
 tru_top,excepted_endpoints,13378
 tru_top,exceptions,20
-tru_top,hold_slack_ns,0.077854
+tru_top,hold_slack_ns,0.09827
 tru_top,max_delays_ns,48.333
 tru_top,period_ns,8.333
-tru_top,power_mw,311.475
-tru_top,setup_slack_ns,0.951185
+tru_top,power_mw,311.153
+tru_top,setup_slack_ns,1.13611
 tru_top,synth_cells,21144
 tru_top,timed_endpoints,58347
-tru_top,wire_length_um,2.697e+06
+tru_top,wire_length_um,2.68865e+06
 tru_top-eco2,bench_arm_latency_cycles,7
 tru_top-eco2,bench_capture_end_ns,85387
 tru_top-eco2,bench_capture_rate_permille,1000

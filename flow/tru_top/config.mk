@@ -141,10 +141,12 @@ export SPARE_GROUP_BOX        = 40 8
 
 # No group within SPARE_TAP_CLEARANCE of a clock tap, trunk or delay buffer,
 # which the tree stage places at planned sites and holds there. The groups
-# keep SPARE_TAP_MARGIN from each trunk column's centre line, since the taps
-# and their delay buffers stand up to 6 um off it.
+# keep SPARE_TAP_MARGIN from each trunk column's centre line, the clearance
+# plus the 6 um that the taps and their delay buffers stand off it. A wider
+# margin left 203 um between the groups beside a column, where a register
+# in the middle of the spine lay 150.6 um from the nearest group.
 export SPARE_TAP_CLEARANCE    = 30
-export SPARE_TAP_MARGIN       = 40
+export SPARE_TAP_MARGIN       = 36
 export SPARE_TAP_CELLS        = clk_tap_* clk_trunk_*
 
 # ------------------------------------------------------------------------------
