@@ -304,6 +304,32 @@ Top netlist, DEF, GDS           Metal1 to Metal5 and their vias changed on about
 Top timing views, parasitics    written again from the ECO's layout
 ==============================  ===========================================================
 
+8.4 Release 3.0
+---------------
+
+Release 3.0 lays the top out again from the RTL with ECO 2 in it and seven
+mends at the ports (``doc/interface.rst`` section 11). The slice is release
+2.0's, built again byte for byte. Against release 2.1 the top differs as
+given in the table below. Ports, the register map, the outline, the
+supplies, the power intent, the constraints and the pin script are
+unchanged. The hand-off views of release 3.0 have not been written; ``make
+handoff`` and ``make handoff-check`` write and time them from the release
+layouts.
+
+==============================  ===========================================================
+Item                            Change in release 3.0
+==============================  ===========================================================
+Behaviour at the ports          interface sections 3.2, 6.1, 6.3, 6.4, 7.2, 7.4 and 8.4;
+                                ``ID`` stays 0x54525502
+Link FIFOs                      three-stage pointer synchronisers and side resets taken
+                                on each side's own clock; the arm latency is 8 cycles
+Spare cells                     48 groups, 1,440 cells, none in use (72 in use in 2.1)
+Scan chains                     seven core chains of 848 (the last 842), the link chain
+                                438 and the ring chain 97 flops
+Top layout                      new, 35,752 cells; setup +1.136 ns and hold +0.098 ns at
+                                sign-off, against +0.279 and +0.088
+==============================  ===========================================================
+
 9. Power intent
 ===============
 

@@ -135,3 +135,91 @@ The re-epoch copy spacing of the interface specification was measured once
 in a scratch copy of the bench that printed the first beat of every message:
 the copies' first beats were 15.6 to 16.8 core cycles apart at 8.333 ns
 (14.4 to 15.6 before the extra pointer stage).
+
+4. Layouts
+==========
+
+The first layout of the mended RTL (with the first FIFO mend) gave setup
++1.192 ns and hold +0.106 ns, and failed only the crossings check of
+section 1. The second, with the final FIFO, passed every sign-off check
+(setup +0.951 ns, hold +0.078 ns), but the release run's own floorplan check
+failed on the spare rule::
+
+    FAIL spare_distance: u_merger.u_reader.byte_pos[7]$_DFFE_PP0P_ is 150.6 um from the nearest group, over 150 um
+
+The register lay in the middle of the spine beside the trunk column at
+2,478 um, where the 40 um margin around the column left 203 um between the
+groups on each line. The margin is now 36 um, the tap clearance of 30 um
+plus the 6 um that the taps stand off the column's centre
+(``doc/floorplan.rst`` sections 5.3 and 5.4). The third layout gives the
+register 147.5 um to its nearest group and the nearest tap 31.0 um to its
+group, and is the release layout. The top's layout figures are given in the
+table below.
+
+=====================  ===================  ===================  ===================
+Figure                 First layout         Second layout        Release layout
+=====================  ===================  ===================  ===================
+Setup, slow (ns)       +1.192               +0.951               +1.136
+Hold, worst (ns)       +0.106               +0.078               +0.098
+Cells at synthesis     21,107               21,144               21,144
+Cells, final           35,464               35,744               35,752
+Cell area (um2)        673,799              680,175              677,009
+Spare rule (um)        not measured         150.6, failed        147.5
+Crossings check        failed               pass                 pass
+=====================  ===================  ===================  ===================
+
+5. Release runs
+===============
+
+``make signoff SIGNOFF_FLAGS="--release -j 8"`` ran on a clean clone of
+``17de86d`` with an empty build folder (RELTIME). Its verdicts::
+
+    SIGNOFF PASS tru_slice: SLICELINE
+    SIGNOFF PASS tru_top: TOPLINE
+
+The own checks passed in the same call: four-state and reset-domain checks
+(``RDC PASS: 939 registers checked, 392 cleared asynchronously``), the off and
+on cycle and the memory test on the netlists, scan shift through every chain,
+the drop sums (VDD_AON 0.622 %, VDD_CAP 0.481 %, VSS 0.801 %), flat timing
+(setup +1.136 ns, hold +0.084 ns, slices flat), the slice's shape, the
+floorplan and spare rules (top 147.5 um) and the chain trace (6,465 flops in
+9 chains at the top, 3,986 in 5 in the slice). The slice's DEF equals release
+2.0's (SHA-256 ``a730d746``); the top's is new (``aba4ac29`` for the second
+layout, ``a9baf285`` for the release layout). The record check compared 23 of 23
+figures with ``runs/signoff.csv``, written by the whole runs of section 4.
+
+6. Before and after
+===================
+
+The top's sign-off figures of release 3.0 against release 2.2's (the
+``tru_top-eco2`` rows of ``runs/signoff.csv``) are given in the table below.
+
+=========================  ============  ============
+Figure                     Release 2.2   Release 3.0
+=========================  ============  ============
+Setup, slow (ns)           +0.279        +1.136
+Hold, worst (ns)           +0.088        +0.098
+Power at the drain (mW)    311.05        311.15
+Cell area (um2)            670,595       677,009
+Wire length (mm)           2,729         2,689
+Cells at synthesis         21,129        21,144
+Timed endpoints            58,123        58,347
+Arm latency (cycles)       7             8
+=========================  ============  ============
+
+Release 2.2's worst path was ECO 2's arm path through minimum-size spare
+gates (run 25). In release 3.0 that logic is synthesized and placed with the
+rest; the worst path of the new layout was not traced.
+
+7. Not run and open
+===================
+
+* The hand-off views and their check, the kit's extra DRC rules on the new
+  top GDS, density rules and ``make flow-timing`` were not run for this
+  release.
+* The trailer sweep's failure in sweep seed 104 (section 3) stays a listed
+  miss, its cause not traced.
+* The interface's rows for rearm with drain and rearm with test in one
+  write are not run by the testbench.
+* The slice's ``A_BIST_WEN`` and ``march_value`` mutants are caught by the
+  slice bench only, which does not count at a release.

@@ -54,8 +54,9 @@ Run  Level and change                  Stage         WNS (ns)  TNS (ns)  Hold (n
 26   all, release 2.1 with new bench   sign-off      +0.279    0         +0.088     \-        0    \-
 26   all, release 2.2 from a clone     release       +0.279    0         +0.088     \-        0    \-
 27   top, seven mends, first layout    sign-off      +1.192    0         +0.106     \-        0    673,799
-27   top, FIFO reset hold, final       final         +0.951    0         +0.078     52        0    680,175
-27   both, release 3.0 from a clone    release       +0.951    0         +0.078     52        0    \-
+27   top, FIFO reset hold              sign-off      +0.951    0         +0.078     52        0    680,175
+27   top, spare margin 36 um, final    final         +1.136    0         +0.098     54        0    677,009
+27   both, release 3.0 from a clone    release       +1.136    0         +0.098     54        0    \-
 ===  ================================  ============  ========  ========  =========  ========  ===  ==========
 
 Releases are named by their commits. Release 1.0 is commit ``43de27b``,
@@ -70,7 +71,7 @@ Release 2.1 is commit ``39a70d8``, with the figures of run 25, whose
 release runs were made on a clean clone of commit ``dcce429``. Release
 2.2 is commit ``7da5ea3``, release 2.1's layouts byte for byte with the
 bench of run 26, whose release runs were made on a clean clone of that
-commit. Release 3.0 is commit ``50f426e``, with the figures of run 27,
+commit. Release 3.0 is commit ``17de86d``, with the figures of run 27,
 whose release runs were made on a clean clone of that commit. The commits
 after each figure commit change only documents and run
 records.
