@@ -172,10 +172,10 @@ Crossings check        failed               pass                 pass
 ===============
 
 ``make signoff SIGNOFF_FLAGS="--release -j 8"`` ran on a clean clone of
-``17de86d`` with an empty build folder (RELTIME). Its verdicts::
+``17de86d`` with an empty build folder (35.1 minutes, exit 0). Its verdicts::
 
-    SIGNOFF PASS tru_slice: SLICELINE
-    SIGNOFF PASS tru_top: TOPLINE
+    SIGNOFF PASS tru_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tru_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 The own checks passed in the same call: four-state and reset-domain checks
 (``RDC PASS: 939 registers checked, 392 cleared asynchronously``), the off and
@@ -223,3 +223,8 @@ rest; the worst path of the new layout was not traced.
   write are not run by the testbench.
 * The slice's ``A_BIST_WEN`` and ``march_value`` mutants are caught by the
   slice bench only, which does not count at a release.
+
+CI (``bash .ci/run``, empty HOME) passed on a clean clone of ``6e9cb5f``, 13
+steps, 0 failed, in 777 s while the release run shared the machine, and on
+``50f426e`` in 723 s. The slice's step with coverage and mutants took 163
+and 169 s.

@@ -78,8 +78,8 @@ flow settings and sign-off configuration (still in `eco/eco2`,
 
 **Release 3.0 mends seven defects at the ports of the top, with ECO 2 in
 the RTL, on a new top layout. With the release bars on a clean clone of
-`17de86d`, both levels pass: SIGNOFF PASS for `tru_slice` (SLICECHK checks)
-and `tru_top` (TOPCHK), and every own check passes in the same call
+`17de86d`, both levels pass: SIGNOFF PASS for `tru_slice` (30 checks)
+and `tru_top` (31), and every own check passes in the same call
 (`make signoff`, run 27 section 5).** The slice's layout is release 2.0's,
 built again byte for byte (DEF `a730d746`). Release 3.0 is commit
 `17de86d`; the commits after it change only documents and run records.
@@ -116,7 +116,9 @@ Closed in release 3.0 (`runs/27_release_3_0.rst`, interface sections 3.2,
   of 30 and 19 of 20 with the slice bench, which does not count at a
   release). Bench figures 1000 per 1000 words, mark 6 and arm 8 cycles,
   13.83 drain cycles per record.
-- CI (`bash .ci/run`, empty HOME) passed on a clean clone of CIHASH (CIRES).
+- CI (`bash .ci/run`, empty HOME) passed on a clean clone of `6e9cb5f`
+  (13 passed, 0 failed, 777 s, while a release run shared the machine); the
+  slice's coverage and mutant step took 163 s of it.
 
 Open and known limits:
 
