@@ -148,7 +148,7 @@ Open and known limits:
   resolves either way near an edge is modelled; no zero-delay run shows the
   FIFO's torn sample; the freeze sweep is centred on the clear sweep's
   meeting; no core reset during a drain; three similar edge predictors;
-  four top and slice survivors without a test.
+  four survivors of the top's draw and one of the slice's without a test.
 
 ## Building and testing
 
