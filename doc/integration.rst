@@ -123,6 +123,11 @@ scan.
 With ``test_mode`` high every reset synchronizer is bypassed and each domain's
 reset follows its port, so shifting through the synchronizer flops never
 resets the logic behind them. The reset ports must be held high during shift.
+``test_mode`` changes only while ``rst_core_n``, ``rst_lnk_n`` and
+``rst_ring_n`` are asserted. In test mode each link FIFO side's reset follows
+the port resets, so a side that never saw the other side in reset would wait
+for it without end once ``test_mode`` falls, and the link would stop or send
+old messages again.
 
 The block has 29 chains of at most 1,000 flip-flops each, shifted at 25 MHz
 on every clock port with ``scan_en`` and ``test_mode`` high. Chains 0 to 19

@@ -86,10 +86,13 @@ Reset           Effect
 ``rst_core_n``  Every core register, the register file and the master configuration
                 return to their reset values. The sequencer returns to ``OFF``, so the
                 clamps are asserted, the slice clocks stop and ``pwr_off_req`` is
-                asserted. Both link FIFOs are emptied, and a message in the transmit
-                FIFO is lost. A message already being sent on ``ltx_*`` is completed.
-                The link side of each FIFO enters reset two or three ``clk_lnk``
-                edges after the assertion. A FIFO side that leaves its own reset
+                asserted. Both link FIFOs are emptied. A message already being sent
+                on ``ltx_*`` is completed. The link side of each FIFO enters reset
+                two or three ``clk_lnk`` edges after the assertion, and a message
+                that the transmitter takes from the transmit FIFO before then, with
+                its first beat by the fourth ``clk_lnk`` edge after the assertion,
+                is sent whole. Every other message in the transmit FIFO is lost.
+                A FIFO side that leaves its own reset
                 stays in reset until it has seen the other side in reset, so
                 while ``clk_lnk`` is stopped the core side stays in reset, and
                 messages pushed then are dropped and counted.
