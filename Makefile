@@ -16,7 +16,7 @@ BUILD := build
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-slice place-slice synth-top place-top place route-slice final-slice \
-        final-top flow-timing flow-timing-selftest handoff handoff-slice handoff-check handoff-selftest signoff-slice signoff model bench bench-run bench-periods bench-sweep bench-faults \
+        final-top flow-timing flow-timing-selftest handoff handoff-slice handoff-check handoff-selftest signoff-slice signoff model bench bench-run bench-periods bench-sweep bench-faults bench-late-crossings \
         ci-flow equivalence-slice check-floorplan \
         check-floorplan-selftest FORCE
 
@@ -307,6 +307,11 @@ bench-periods:
 # names
 bench-faults:
 	bash tb/faults.sh --jobs 3 $(BUILD)/bench/faults
+
+# Each copy of tests/crossings, with one more edge in some synchronisers,
+# passes the run that its header names and fails it under the rule before
+bench-late-crossings:
+	bash tb/late_crossings.sh $(BUILD)/bench/late_crossings
 
 # Every run in SWEEP_COUNT clock settings (core period, link and ring offsets
 # and phases) drawn from SWEEP_SEED

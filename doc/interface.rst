@@ -685,8 +685,25 @@ unchanged.
 
 The node sends the frame on ``ring_out_*`` once the core has acknowledged the
 access, on eight consecutive edges. A node can hold one frame, so the ring
-master must leave at least 24 ring cycles between frame starts. A frame whose
-first byte arrives while the node is busy is dropped, and
+master must leave at least 27 ring cycles between frame starts. With one more
+edge in each crossing (section 7.2) a node is busy for up to 26 ring cycles
+from a frame's first byte, as the table below gives for an access that waits
+longest for a master word. The last cycle of the spacing is margin, which also
+covers a ``clk_core`` as slow as 100 MHz.
+
+=====================================================  ===========
+Step                                                   Ring cycles
+=====================================================  ===========
+frame received and the request raised                  9
+request to acknowledge: up to 4 edges into the         5
+register file, 25 waiting for the word and 1 to raise
+the acknowledge (30 ``clk_core`` cycles at 120 MHz)
+acknowledge synchroniser (three edges) and the edge    4
+that takes the response
+frame sent                                             8
+=====================================================  ===========
+
+A frame whose first byte arrives while the node is busy is dropped, and
 ``RING_STATUS.dropped`` is set at that byte and stays set until ``rst_ring_n``.
 A frame cut short, with the valid signal low before its eighth byte, is
 discarded without setting ``dropped``.
@@ -976,8 +993,9 @@ Ring write to a master word during its reload           acknowledged at once, wr
 Ring access while the slices are off                    master words written in the master only and     7.3, 7.4  ``ring``, ``power``
                                                         reloaded at power-up, slice status reads 0
 Ring frame while the node holds one                     dropped, ``RING_STATUS.dropped`` set, and no    7.1       ``ring``
-                                                        frame 24 ring cycles after the last is dropped
-                                                        in any sequencer state
+                                                        frame 27 ring cycles after the last is dropped
+                                                        in any sequencer state, also with one more
+                                                        edge in each handshake crossing
 Ring access and ``rst_core_n``                          executed after the reset, twice if the reset    3.2       ``resets``
                                                         came before the node's synchroniser took the
                                                         acknowledge, else answered with the result

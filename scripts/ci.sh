@@ -25,7 +25,7 @@ step() {
         echo "--- ${name}: FAIL ($((SECONDS - start)) s), last lines of ${log}:"
         tail -n 25 "$log"
     fi
-    grep -E '^(SIGNOFF|BENCH|FIGURE)|^ *(FAIL|fail)|^bench |^sweep |^fault |^FAULT ' "$log" | tail -n 15 || true
+    grep -E '^(SIGNOFF|BENCH|FIGURE)|^ *(FAIL|fail)|^bench |^sweep |^fault |^FAULT |^crossing |^CROSSING ' "$log" | tail -n 15 || true
 }
 
 # ------------------------------------------------------------------------------
@@ -35,11 +35,13 @@ step slice_bench signoff run signoff/tru_slice.toml -j 8 --only lock,design,benc
 step top_bench   signoff run signoff/tru_top.toml   -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 
 # ------------------------------------------------------------------------------
-# Bench at the 7.5 ns grade, at drawn clock settings and on faulty RTL copies
+# Bench at the 7.5 ns grade, at drawn clock settings, on faulty RTL copies and
+# with slower crossings
 # ------------------------------------------------------------------------------
 step bench_7_5    make bench-run PERIOD=7.5
 step bench_sweep  make bench-sweep SWEEP_JOBS=4
 step bench_faults make bench-faults
+step bench_late_crossings make bench-late-crossings
 step slice_bench_selftests make slice-reads-selftest slice-bist-selftest
 
 # ------------------------------------------------------------------------------

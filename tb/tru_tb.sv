@@ -1681,6 +1681,13 @@ class tru_bench;
     int          unmapped [$] = '{'h0012, 'h003F, 'h0047, 'h0200, 'h8000, 'hFFFF};
     logic [63:0] reply;
     bit          got;
+
+    // Frame spacing alone, for design copies whose crossings take longer
+    if ($test$plusargs("spacing_only")) begin
+      note($sformatf("frame spacing part alone, %0d ring cycles", ring_spacing));
+      frame_spacing();
+      return;
+    end
     apply_resets();
 
     // Master words past the last comparator and past the post count
@@ -1992,18 +1999,18 @@ class tru_bench;
   // Frame spacing
   // ==========================================================================
 
-  // The ring master may start a frame this many ring cycles after the last
-  localparam int FRAME_SPACING = 24;
+  // Shortest frame spacing that the ring master may keep, in ring cycles
+  int ring_spacing;
   localparam int SHORT_POST    = 16;
 
   // Call as ring_send_now returns from a frame: the next frame starts
-  // FRAME_SPACING ring cycles after it
+  // ring_spacing ring cycles after it
   task ring_send_spaced(logic [63:0] frame);
     longint first_start;
     first_start = ring_last_start;
-    repeat (FRAME_SPACING - 9) @(negedge vif.clk_ring);
+    repeat (ring_spacing - 9) @(negedge vif.clk_ring);
     ring_send_now(frame, 8);
-    check_value(ring_last_start - first_start, FRAME_SPACING, "ring cycles between two frame starts");
+    check_value(ring_last_start - first_start, ring_spacing, "ring cycles between two frame starts");
   endtask
 
   // A master access taken at each core edge of one turn of the master copy,
@@ -2045,10 +2052,10 @@ class tru_bench;
         check_value(reply, ring_expected(first, 1, value), what);
       ring_receive(frame_tag(second), 100, reply, got);
       if (!got)
-        fail($sformatf("%s: the frame %0d ring cycles after it was lost", what, FRAME_SPACING));
+        fail($sformatf("%s: the frame %0d ring cycles after it was lost", what, ring_spacing));
       else
         check_value(reply, ring_expected(second, 1, ID_VALUE),
-                    $sformatf("%s: the frame %0d ring cycles after it", what, FRAME_SPACING));
+                    $sformatf("%s: the frame %0d ring cycles after it", what, ring_spacing));
     end
     reg_expect(REG_RING_STATUS, 0, $sformatf("RING_STATUS after the master %ss in %s", write ? "write" : "read",
                                              state_name));
@@ -2119,10 +2126,10 @@ class tru_bench;
       check_value(reply, ring_expected(write_frame, 1, 0), what);
     ring_receive(frame_tag(read_frame), 100, reply, got);
     if (!got)
-      fail($sformatf("%s: ID read %0d ring cycles after the write was lost", what, FRAME_SPACING));
+      fail($sformatf("%s: ID read %0d ring cycles after the write was lost", what, ring_spacing));
     else
       check_value(reply, ring_expected(read_frame, 1, ID_VALUE),
-                  $sformatf("%s: ID read %0d ring cycles after the write", what, FRAME_SPACING));
+                  $sformatf("%s: ID read %0d ring cycles after the write", what, ring_spacing));
     regulator_auto = 1;
     reg_expect(REG_RING_STATUS, 0, $sformatf("%s: RING_STATUS", what));
     reg_poll(REG_PWR_STATUS, 'h7, PWR_ON, 10, $sformatf("%s: sequencer reaches ON", what), data);
@@ -5928,6 +5935,8 @@ class tru_bench;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 8.333;
+    if (!$value$plusargs("ring_spacing=%d", ring_spacing))
+      ring_spacing = 27;
     random = new(seed);
     clock = new();
     // in a thread of its own, so that the ports are driven at time 0

@@ -98,8 +98,8 @@ Closed in release 3.0 (`runs/27_release_3_0.rst`, interface sections 3.2,
   domain's asynchronous clear (`make rdc-check`, a check of the project's
   own). The arm latency grows to 8 cycles (9 at 7.5 ns), under the limit of
   11.
-- A master write held in `RELOAD` is acknowledged at once, so a frame 24 ring
-  cycles later is not dropped.
+- A master write held in `RELOAD` is acknowledged at once, so it does not
+  keep the ring node busy until the reload has ended.
 - `CAP_STATUS.aborted` always equals the last trailer's abort bit.
 - `ARM_LO` and `ARM_HI` read 0 while the hub is not armed, also after a
   re-epoch.
@@ -138,14 +138,14 @@ Open and known limits:
 - Releases 2.1 and 3.0 read the same `ID`.
 - A core reset shorter than two ring periods can execute an access twice
   even after the node saw its acknowledge; the interface gives 100 ns as the
-  width that avoids it. Section 7.2 allows one more edge per crossing in
-  silicon, which could take a master access that waits a whole loop turn
-  past the 24-cycle frame spacing.
+  width that avoids it.
 - The `A_BIST_WEN`, `march_value`, read-refusal and `march_read` mutants of
   the slice are caught by the slice bench only, since the sign-off command
   refuses a main bench that reaches inside the design.
-- Bench weaknesses (`tb/README.rst` sections 6 and 8): no synchroniser that
-  resolves either way near an edge is modelled; no zero-delay run shows the
+- Bench weaknesses (`tb/README.rst` sections 6, 8 and 9): no synchroniser that
+  resolves either way near an edge is modelled, and the slower-crossing copy
+  reaches 25 of the 26 busy ring cycles of interface 7.1's budget, since the
+  last needs clock-to-output delays; no zero-delay run shows the
   FIFO's torn sample; the freeze sweep is centred on the clear sweep's
   meeting; no core reset during a drain; three similar edge predictors;
   four survivors of the top's draw and one of the slice's without a test.
@@ -184,13 +184,15 @@ to a cache folder.
 | `make bench-periods` | every bench run at 8.333, 7.9 and 7.5 ns |
 | `make bench-sweep` | every bench run in 24 drawn clock settings (period, `clk_lnk` and `clk_ring` offsets and phases) |
 | `make bench-faults` | the 39 faulty RTL copies of `tests/faults/bench`, each against the run that must catch it |
+| `make bench-late-crossings` | the RTL copies of `tests/crossings`, with one more edge in some synchronisers, against the rule that they must keep and the earlier one that they must fail |
 | `make slice-reads-selftest slice-bist-selftest` | the slice bench on SRAMs clocked on the falling edge and on SRAMs whose test write enable is stuck at 1, which it must fail |
 | `make check-periods` | the own RTL checks (four-state, clamps, slice reads) at 8.333, 7.9 and 7.5 ns |
 | `make model` | the Murphi model of the trigger link (outside CI) |
 
 `make ci` runs, and tallies, the sign-off command's lock, design, bench,
 coverage and mutant checks at both levels, the bench at 7.5 ns and in 24
-drawn clock settings, the faulty RTL copies, the slice bench's self-tests,
+drawn clock settings, the faulty RTL copies, the copies with slower
+crossings, the slice bench's self-tests,
 the slice's flow through global placement with its constraint, macro and supply
 checks, the equivalence of that netlist with the RTL, the early constraint
 checks of both levels and the floorplan and spare rules with their failing
