@@ -57,6 +57,7 @@ Run  Level and change                  Stage         WNS (ns)  TNS (ns)  Hold (n
 27   top, FIFO reset hold              sign-off      +0.951    0         +0.078     52        0    680,175
 27   top, spare margin 36 um, final    final         +1.136    0         +0.098     54        0    677,009
 27   both, release 3.0 from a clone    release       +1.136    0         +0.098     54        0    \-
+28   both, release 3.0, ring spacing   release       +1.136    0         +0.098     54        0    \-
 ===  ================================  ============  ========  ========  =========  ========  ===  ==========
 
 Releases are named by their commits. Release 1.0 is commit ``43de27b``,
@@ -72,7 +73,9 @@ release runs were made on a clean clone of commit ``dcce429``. Release
 2.2 is commit ``7da5ea3``, release 2.1's layouts byte for byte with the
 bench of run 26, whose release runs were made on a clean clone of that
 commit. Release 3.0 is commit ``17de86d``, with the figures of run 27,
-whose release runs were made on a clean clone of that commit. The commits
+whose release runs were made on a clean clone of that commit, and run 28
+signed its layouts off again, byte for byte, with the bench and documents
+of ``48008a4``. The commits
 after each figure commit change only documents and run
 records.
 The ECOs of runs 23 and 25 route incrementally, so they have no

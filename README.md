@@ -22,8 +22,9 @@ The specification's targets are given in the table below with the measured
 result and the run that measured it. Timing is at the slow corner
 (1.08 V, 125 C) with 5 % OCV and 250 ps setup uncertainty, from extracted
 parasitics, by the sign-off command. The figures come from the release runs
-of run 27 on a clean clone of `17de86d`. The slice's layout is release
-2.0's, built again byte for byte, so its layout figures name run 24.
+of run 27 on a clean clone of `17de86d`, and run 28 gave the same figures
+with the testbench of `48008a4`. The slice's layout is release 2.0's, built
+again byte for byte, so its layout figures name run 24.
 
 | Target | Limit | Slice | Top | Run |
 | --- | --- | --- | --- | --- |
@@ -82,7 +83,24 @@ the RTL, on a new top layout. With the release bars on a clean clone of
 and `tru_top` (31), and every own check passes in the same call
 (`make signoff`, run 27 section 5).** The slice's layout is release 2.0's,
 built again byte for byte (DEF `a730d746`). Release 3.0 is commit
-`17de86d`; the commits after it change only documents and run records.
+`17de86d`; the commits after it change only documents, run records, the
+testbench and its tests. Run 28 signed release 3.0's layouts off again,
+byte for byte, with the release bars on a clean clone of `48008a4` and the
+new testbench: SIGNOFF PASS for `tru_slice` (30) and `tru_top` (31), every
+own check passing, and the same figures (31.9 minutes).
+
+Closed after release 3.0, in the documents and testbench alone
+(`runs/28_ring_spacing.rst`):
+
+- The ring master leaves at least 27 ring cycles between frame starts
+  (interface 7.1, which gives the node's busy budget of 26 ring cycles with
+  one more edge in each crossing). `make bench-late-crossings` runs the
+  frame spacing sweeps on an RTL copy whose handshake synchronisers take one
+  more edge: it passes at 27 and fails at the earlier 24.
+- At `rst_core_n`, a message that the transmitter takes before the link
+  side enters reset is sent whole (interface 3.2).
+- `test_mode` changes only while the three reset ports are asserted
+  (integration notes 5).
 
 Closed in release 3.0 (`runs/27_release_3_0.rst`, interface sections 3.2,
 6.1, 6.3, 6.4, 7.2, 7.4, 8.4, 10 and 11):
