@@ -128,6 +128,10 @@ mutants 27 of 30 and 19 of 20 (top), 99.2 % and 98.1 %, 27 of 30 and 18 of
 bench, coverage and mutant checks passed on the working tree at both levels
 (slice with its own bench: 99.6 % and 99.4 %, 30 of 30 and 19 of 20).
 
+CI (``bash .ci/run``, empty HOME) passed on a clean clone of ``7d4d9de``,
+14 steps, 0 failed, in 649 s; the new step ``bench_late_crossings`` took
+5 s.
+
 6. Not run and open
 ===================
 

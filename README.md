@@ -134,9 +134,9 @@ Closed in release 3.0 (`runs/27_release_3_0.rst`, interface sections 3.2,
   of 30 and 19 of 20 with the slice bench, which does not count at a
   release). Bench figures 1000 per 1000 words, mark 6 and arm 8 cycles,
   13.83 drain cycles per record.
-- CI (`bash .ci/run`, empty HOME) passed on a clean clone of `6e9cb5f`
-  (13 passed, 0 failed, 777 s, while a release run shared the machine); the
-  slice's coverage and mutant step took 163 s of it.
+- CI (`bash .ci/run`, empty HOME) passed on a clean clone of `7d4d9de`
+  (14 passed, 0 failed, 649 s), with the copies of slower crossings as a
+  step of their own; the slice's coverage and mutant step took 154 s of it.
 
 Open and known limits:
 
